@@ -1,0 +1,627 @@
+=========================================
+Alcyone-QRD interface specification
+=========================================
+
+Alcyone-QRD takes channel matrices and receive vectors of one 160 MHz
+segment of 2,048 tones on a 256-bit input stream and returns the
+triangular factor R of each tone and the rotated receive vectors on a
+256-bit output stream. A byte-wide register ring on its own clock carries
+configuration and self-test status. This document gives every port and
+register of the top level ``alcyone_top`` and of the hardened partition
+``alcyone_part``, and the outcome wherever two requests meet on one
+resource.
+
+1. Top-level ports
+==================
+
+The top-level ports are listed below. Every port except the two clocks
+and the two resets is timed against the clock named in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - Core clock, 851 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Core reset, active low
+   * - ``in_data``
+     - in
+     - 256
+     - clk
+     - south
+     - Input beat (section 2)
+   * - ``in_kind``
+     - in
+     - 1
+     - clk
+     - south
+     - 0 for a channel beat, 1 for a data beat
+   * - ``in_first``
+     - in
+     - 1
+     - clk
+     - south
+     - First beat of a channel pass or of a data symbol
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - Beat offered
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - south
+     - Beat accepted when high with ``in_valid``
+   * - ``out_data``
+     - out
+     - 256
+     - clk
+     - north
+     - Output beat (section 3)
+   * - ``out_side``
+     - out
+     - 24
+     - clk
+     - north
+     - Output sideband (section 3)
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - north
+     - Beat offered
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - north
+     - Detector takes the beat
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - Ring clock, 4 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Ring reset, active low
+   * - ``ring_in``
+     - in
+     - 8
+     - ring_clk
+     - south
+     - Ring bytes in (section 5)
+   * - ``ring_out``
+     - out
+     - 8
+     - ring_clk
+     - south
+     - Ring bytes out
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - south
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - clk
+     - south
+     - Test mode: clock gates open, resets held by scan
+   * - ``scan_in``
+     - in
+     - 54
+     - clk
+     - south
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 54
+     - clk
+     - south
+     - Scan chain outputs
+
+A transfer takes place on a rising edge of the port's clock at which
+valid and ready are both high. ``in_valid`` and ``out_valid`` never wait
+for ready, and a beat that is offered stays unchanged until it is taken.
+
+2. Input stream
+===============
+
+2.1 Beat layout
+---------------
+
+An input beat holds eight complex samples of 32 bits. Sample ``s`` lies in
+``in_data[32*s +: 32]`` with the in-phase part in the lower 16 bits and
+the quadrature part in the upper 16 bits, both in two's complement with a
+full scale of 1.0 (1 LSB is 2^-15).
+
+The samples of the two beat kinds are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Sample ``s = 4*c + r``
+   * - Channel beat, first of a tone
+     - ``H[r][c]``, columns 0 and 1
+   * - Channel beat, second of a tone
+     - ``H[r][c + 2]``, columns 2 and 3
+   * - Data beat ``m``
+     - ``y[r]`` of tone ``2*m + c``
+
+2.2 Passes and symbols
+----------------------
+
+A channel pass is 4,096 channel beats, two for each tone from 0 to 2,047
+in order. A data symbol is 1,024 data beats for tones 0 to 2,047 in pairs.
+``in_first`` is high on the first beat of each pass and of each symbol and
+low on every other beat. A beat with ``in_first`` high restarts the tone
+count at 0 and sets the kind of the pass or symbol that it opens.
+
+The block keeps one flag, the channel set, which is cleared by a core
+reset, by the first beat of a channel pass and by the end of a self-test,
+and set when the last beat of a channel pass is accepted. Beats are
+accepted and discarded, with no output, in these cases:
+
+- every beat after a core reset up to the first beat with ``in_first``
+  high;
+- every data beat while the channel set is clear;
+- every beat whose kind differs from that of the pass or symbol it
+  belongs to.
+
+A data symbol is rotated with the records of the last complete channel
+pass.
+
+2.3 Flow control
+----------------
+
+``in_ready`` is low in these cases:
+
+- while the core reset is asserted and until its release has reached
+  every partition;
+- while the target partitions of the offered beat have no output credit
+  (section 4.3);
+- on the first beat of a new kind, until every result of the other kind
+  has left the partitions (the drain rule);
+- from a self-test request until the self-test has finished.
+
+The input never waits for ``out_ready`` directly. Back-pressure from the
+detector fills the output credits, and only then lowers ``in_ready``.
+
+3. Output stream
+================
+
+3.1 Beat layout
+---------------
+
+An R beat holds the factor of one tone as sixteen 16-bit values. Value
+``v`` lies in ``out_data[16*v +: 16]`` in the order below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Values
+     - Content
+   * - 0 to 3
+     - ``r00``, ``r11``, ``r22``, ``r33`` (real)
+   * - 4, 5
+     - ``r01`` in-phase, quadrature
+   * - 6, 7
+     - ``r02``
+   * - 8, 9
+     - ``r03``
+   * - 10, 11
+     - ``r12``
+   * - 12, 13
+     - ``r13``
+   * - 14, 15
+     - ``r23``
+
+A vector beat holds the rotated vectors ``z = Q^H y`` of two tones as
+eight complex samples, placed as in an input data beat (sample ``4*c + r``
+is ``z[r]`` of tone ``2*m + c``).
+
+R and z are given at a fixed scale of 2^-2 against the input samples, so
+an output value of 1 LSB is 2^-13 of input full scale, rounded to nearest
+and saturated to 16 bits. R is the factor of ``H P``, where the column
+permutation ``P`` puts the least-energy column first, and ``H P = Q R``
+with a real non-negative diagonal.
+
+3.2 Sideband
+------------
+
+The sideband fields are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 10:0
+     - tone
+     - Tone of an R beat, or the even tone ``2*m`` of a vector beat
+   * - 11
+     - kind
+     - 0 for an R beat, 1 for a vector beat
+   * - 16:12
+     - order
+     - Column order code on an R beat, 0 on a vector beat
+   * - 17
+     - first
+     - 1 on the beat that carries tone 0
+   * - 23:18
+     -
+     - 0
+
+The column order code is the lexicographic rank (0 to 23) of the
+permutation ``(p0, p1, p2, p3)``, where column ``k`` of ``H P`` is column
+``pk`` of ``H``. It is ``6*a0 + 2*a1 + a2``, where ``ai`` counts the
+entries after position ``i`` that are smaller than ``pi``. The identity
+has code 0 and ``(3, 2, 1, 0)`` has code 23.
+
+3.3 Order and latency
+---------------------
+
+Results leave in tone order within each pass or symbol. Every R beat of a
+channel pass leaves before the first vector beat that follows it, and
+every vector beat before the first R beat of a later channel pass. A
+vector beat leaves at most 40 cycles after the acceptance of its input
+beat, provided ``out_ready`` has been high since that acceptance.
+
+4. Partition ports
+==================
+
+4.1 Port list
+-------------
+
+The partition ``alcyone_part`` is one netlist placed four times. Every
+functional port is registered inside the partition, and driven from or
+captured into a register in the spine. Its ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Gated core clock from the spine
+   * - ``rst``
+     - in
+     - 1
+     - clk
+     - Synchronous core reset, active high
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - Input word present
+   * - ``in_kind``
+     - in
+     - 1
+     - clk
+     - 0 for a channel half-matrix, 1 for a receive vector
+   * - ``in_half``
+     - in
+     - 1
+     - clk
+     - Which half of a matrix (0 for columns 0 and 1)
+   * - ``in_tone``
+     - in
+     - 11
+     - clk
+     - Tone of the word
+   * - ``in_data``
+     - in
+     - 256
+     - clk
+     - Half-matrix as an input channel beat, or ``y`` in bits 127:0
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - Result word present
+   * - ``out_kind``
+     - out
+     - 1
+     - clk
+     - 0 for R, 1 for a rotated vector
+   * - ``out_tone``
+     - out
+     - 11
+     - clk
+     - Tone of the result
+   * - ``out_order``
+     - out
+     - 5
+     - clk
+     - Column order code of an R result
+   * - ``out_data``
+     - out
+     - 256
+     - clk
+     - R as an output R beat, or ``z`` in bits 127:0
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - The spine can take result words
+   * - ``bist_mode``
+     - in
+     - 1
+     - clk
+     - Collars in self-test position
+   * - ``bist_clear``
+     - in
+     - 1
+     - clk
+     - Clear the sticky fail flags
+   * - ``bist_valid``
+     - in
+     - 1
+     - clk
+     - A march operation this cycle
+   * - ``bist_write``
+     - in
+     - 1
+     - clk
+     - 1 to write, 0 to read and compare
+   * - ``bist_addr``
+     - in
+     - 8
+     - clk
+     - Address for all six macros
+   * - ``bist_pattern``
+     - in
+     - 2
+     - clk
+     - Bit 0 background, bit 1 inverted
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock
+   * - ``ring_rst``
+     - in
+     - 1
+     - ring_clk
+     - Synchronous ring reset, active high
+   * - ``ring_id``
+     - in
+     - 3
+     - static
+     - Node number of this copy on the ring
+   * - ``ring_in``
+     - in
+     - 8
+     - ring_clk
+     - Ring bytes in
+   * - ``ring_out``
+     - out
+     - 8
+     - ring_clk
+     - Ring bytes out
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - clk
+     - Test mode
+   * - ``scan_in``
+     - in
+     - 12
+     - clk
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - clk
+     - Scan chain outputs
+
+4.2 Input words
+---------------
+
+A matrix arrives as two words of the same tone, half 0 and then half 1,
+at least one cycle apart and at most eight. A receive vector arrives as
+one word. A partition takes a matrix every 8 cycles and a vector every 2
+cycles at most. The partition never stalls and has no ready output. The
+spine sends a word only against a credit (section 4.3) and obeys the
+drain rule, so a partition never holds matrices and vectors in its lanes
+at the same time.
+
+The record of a tone lies at partition index ``i = tone >> 2`` (0 to 511),
+in bank ``i[8]`` at address ``i[7:0]``. A matrix writes the record of its
+tone, and a vector reads it.
+
+4.3 Result words and credits
+----------------------------
+
+Each finished tone puts one result word into the partition's output
+queue of 24 words. The partition sends the oldest word, one a cycle, while
+the registered copy of ``out_ready`` is high. The spine holds a credit
+count for each partition, which starts at 24 after reset, falls by one
+for each tone sent to the partition and rises by one for each result word
+received. The queue therefore never overflows. After the spine lowers
+``out_ready`` the partition sends at most two more words.
+
+4.4 Self-test port
+------------------
+
+While ``bist_mode`` is high the collar of each macro selects the
+self-test inputs. An operation with ``bist_valid`` high writes, or reads
+and compares, the same address of all six macros. The data word is the
+background (bit 0 of ``bist_pattern``: 0 for all zeros, 1 for the
+checkerboard in which bit ``j`` equals ``j mod 2``), inverted when bit 1
+is set. A read is compared at the capture register of each macro, and a
+mismatch sets that macro's sticky fail flag. ``bist_clear`` clears the six
+flags. Macro ``3*bank + slice`` reports in bit ``3*bank + slice`` of the
+partition's ring register.
+
+5. Register ring
+================
+
+5.1 Protocol
+------------
+
+The ring carries one byte per ``ring_clk`` cycle. It runs from
+``ring_in`` through the spine's node 0, then the partitions in the order
+south-west (node 1), north-west (node 2), north-east (node 3) and
+south-east (node 4), and back through the spine to ``ring_out``. The idle
+byte is 0x00. A command is two consecutive bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Content
+   * - Command
+     - 7
+     - 1, start of a command
+   * -
+     - 6
+     - 1 to write, 0 to read
+   * -
+     - 5:3
+     - Node
+   * -
+     - 2:0
+     - Register
+   * - Data
+     - 7:0
+     - Write data, or the read value filled in by the addressed node
+
+The byte that follows a command byte is always its data byte, whatever its
+bit 7. Every node delays the stream by one cycle and the spine adds one
+more at the tail, so a command comes back at ``ring_out`` six cycles after
+it entered, with the read value in its data byte. Reads of an unmapped
+register return 0, and writes to it or to a read-only register are
+ignored.
+
+5.2 Registers
+-------------
+
+The spine's registers at node 0 are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reg
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0
+     - CTRL
+     - rw
+     - 0x02
+     - Bit 0 ``bist_start``, bit 1 ``gate_en``
+   * - 1
+     - STATUS
+     - ro
+     - 0x00
+     - Bit 0 ``bist_done``, bit 1 ``bist_busy``, bit 3 ``core_ready``
+   * - 2
+     - BIST_CYCLES_LO
+     - ro
+     - 0x00
+     - Bits 7:0 of the cycle count of the last self-test
+   * - 3
+     - BIST_CYCLES_HI
+     - ro
+     - 0x00
+     - Bits 15:8 of that count
+
+Each partition has one register at its node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reg
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0
+     - FAIL
+     - ro
+     - 0x00
+     - Bits 5:0 sticky fail flag of macro ``3*bank + slice``
+
+A self-test starts on a rising edge of ``bist_start`` as the core sees it
+through its synchronizer. The edge detector leaves reset at 1, so a bit
+that is already set when a core reset ends starts nothing. Software
+writes 0 before the next start. ``gate_en`` lets the partition clock
+gates close when a partition is idle. Its changes reach the core through
+a synchronizer within four core cycles and never alter a result.
+``bist_done``, the fail flags and the counts are stable from ``bist_done``
+rising until the next start, and are read only in that window.
+
+6. Self-test
+============
+
+A self-test runs March C- with two data backgrounds over all 24 macros at
+once. On a start the spine lowers ``in_ready``, waits until every
+partition has returned all its results, and then runs the march. The
+cycle count runs from the start edge to ``bist_done`` and is about 5,200.
+When the self-test ends the channel set is cleared, so data beats are
+discarded until a new channel pass is complete. A core reset during a
+self-test ends it with ``bist_done`` low.
+
+7. Resets
+=========
+
+A core reset alone clears the datapath, the pass state, the channel set,
+the output queues, the credits and the self-test state, and holds
+``in_ready`` and ``out_valid`` low until its release has reached every
+partition. The first beat offered in the first cycle after ``in_ready``
+rises is accepted. While the core reset is asserted, and for the depth of
+its distribution after release, every partition clock gate is open, so the
+synchronous resets reach every register. The ring's configuration keeps
+its value through a core reset.
+
+A ring reset alone clears the ring registers and the ring pipeline, and
+``ring_out`` is 0x00 while it lasts. The core sees ``gate_en`` return to 1
+through its synchronizer, and ``bist_start`` fall, which starts nothing.
+A command whose bytes straddle the end of a ring reset is lost. Traffic on
+the core streams continues unchanged.
+
+8. Test modes
+=============
+
+In scan shift mode ``scan_en`` and ``test_mode`` are high and both clocks
+run at 100 MHz. ``test_mode`` holds every clock gate open. Scan chain
+``c`` of the top runs from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
+5 lie in the spine, and chains ``6 + 12*p`` to ``17 + 12*p`` in partition
+``p``.
