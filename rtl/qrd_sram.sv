@@ -1,0 +1,106 @@
+// ============================================================================
+// qrd_sram.sv
+// Factor store macro with self-test collar and capture
+// ============================================================================
+
+module qrd_sram (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         bist_mode,
+
+  input  logic         func_ce,
+  input  logic         func_we,
+  input  logic [7:0]   func_addr,
+  input  logic [127:0] func_wdata,
+
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic [127:0] bist_wdata,
+
+  output logic [127:0] rd_data,
+  output logic [127:0] capture
+);
+
+  logic         bist_mode_n;
+  logic         pin_ce;
+  logic         pin_we;
+  logic [7:0]   pin_addr;
+  logic [127:0] pin_wdata;
+  logic [127:0] read_word;
+  logic         read_pending;
+
+  assign bist_mode_n = ~bist_mode;
+
+  // ---------------------------------------------------------------------------
+  // Collar
+  // ---------------------------------------------------------------------------
+
+  qrd_collar_mux #(.WIDTH(1)) u_collar_ce (
+    .func_in  (func_ce),
+    .test_in  (bist_ce),
+    .select   (bist_mode),
+    .select_n (bist_mode_n),
+    .mux_out  (pin_ce)
+  );
+
+  qrd_collar_mux #(.WIDTH(1)) u_collar_we (
+    .func_in  (func_we),
+    .test_in  (bist_we),
+    .select   (bist_mode),
+    .select_n (bist_mode_n),
+    .mux_out  (pin_we)
+  );
+
+  qrd_collar_mux #(.WIDTH(8)) u_collar_addr (
+    .func_in  (func_addr),
+    .test_in  (bist_addr),
+    .select   (bist_mode),
+    .select_n (bist_mode_n),
+    .mux_out  (pin_addr)
+  );
+
+  qrd_collar_mux #(.WIDTH(128)) u_collar_wdata (
+    .func_in  (func_wdata),
+    .test_in  (bist_wdata),
+    .select   (bist_mode),
+    .select_n (bist_mode_n),
+    .mux_out  (pin_wdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Macro
+  // ---------------------------------------------------------------------------
+
+  fakeram_256x128 u_macro (
+    .rd_out  (read_word),
+    .addr_in (pin_addr),
+    .we_in   (pin_we),
+    .wd_in   (pin_wdata),
+    .clk     (clk),
+    .ce_in   (pin_ce)
+  );
+
+  assign rd_data = read_word;
+
+  // ---------------------------------------------------------------------------
+  // Capture register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= pin_ce & ~pin_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture <= '0;
+    end else if (read_pending) begin
+      capture <= read_word;
+    end
+  end
+
+endmodule
