@@ -1,0 +1,158 @@
+=============================
+Alcyone-QRD design review
+=============================
+
+Before design work the plan was taken apart by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the hazards
+of the design itself. Findings DR-1 to DR-8 come from that review, and
+SR-1 to SR-3 from a second review of the plan after those fixes. Each
+finding and its outcome is listed below. Bench runs are those of the
+testbench plan in the specification (chapter 14, Verification), and the
+model test is ``tests/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A data beat follows the last channel beat at once. The matrices
+       still in the lanes hold their slots for up to ``Lc`` cycles while
+       the first vectors need every slot, and 42 ``R`` beats and 83
+       vector beats fall due within 83 cycles. A vector then overtakes
+       the last ``R``, and the fixed merge cannot form beats in tone
+       order. A channel pass that follows data at once overlaps in the
+       same way.
+     - serious
+     - Drain rule. No vector enters a partition until the last matrix of
+       the pass has left its lanes, and no matrix until the last vector
+       has. The spine holds the first data beat until every ``R`` of the
+       pass has left, at most ``Lc - Lv`` cycles once per packet. Vector
+       latency counts from acceptance.
+     - Bench runs ``data_after_channel`` and ``channel_after_data``
+       (order, gap and latency)
+   * - DR-2
+     - ``mu = b / a`` is a ratio of two Rayleigh entries. Over 200,000
+       sorted tones the largest ``|mu|`` exceeded 16 in 1.6% of tones and
+       reached about 2^10, so no 16-bit fixed format of ``mu`` reaches
+       45 dB. One exponent per column for ``kappa`` left 3 of 40 passes
+       below 45 dB (worst 39.4 dB), the replay words grew by up to 10
+       bits, and a zero column, which sorts first, gave 0/0.
+     - serious
+     - Each rotation takes the form that keeps ``|mu|`` bounded and
+       records it in a swap bit. ``mu`` has an exponent per column and
+       ``kappa`` one per rotation, and the record layout was recomputed.
+       The lanes carry guard bits. A zero pivot gives the identity
+       rotation (row scale as in SR-1).
+     - ``tests/test_model.py`` (20 Rayleigh passes, zero, one-LSB and
+       full-scale columns) and bench run ``extremes``
+   * - DR-3
+     - A vector beat holds two tones with four 4-bit row exponents each,
+       32 bits that do not fit the 24-bit sideband beside the tone and
+       kind. A diagonal entry of ``R`` for full-scale orthogonal columns
+       is ``sqrt(8)`` times 32,767, beyond 16 bits.
+     - serious
+     - The normalization applies the row scales in full. ``R`` and ``z``
+       leave at a fixed scale of 2^-2 with no exponent, and the sideband
+       holds the tone, the kind and, on an ``R`` beat, the column order.
+     - Bench run ``extremes`` (full-scale orthogonal columns and
+       full-scale vectors, values and sideband fields)
+   * - DR-4
+     - A core reset clears the credit and in-flight state, which closes
+       every partition clock gate about two edges before the synchronous
+       reset arrives. The partition's flops keep their old state, and
+       ``out_valid`` follows a stale queue.
+     - serious
+     - Every clock-gate enable is forced on while the core reset is
+       asserted and for the depth of the reset distribution after
+       release.
+     - Four-state reset simulation of the top, gate-level simulation
+       from random and all-ones start states, bench runs
+       ``reset_channel`` and ``reset_data``
+   * - DR-5
+     - A core reset in mid-data clears the record-valid state, and the
+       next data beat waits for records that only a later channel pass
+       can write, so ``in_ready`` never rises. A core reset in mid-pass
+       restarts the tone count at half a matrix or at tone 1,000.
+     - serious
+     - After a core reset the input accepts and discards beats until one
+       marked first of pass. Data beats with no complete channel pass
+       since the reset are accepted and discarded, never held.
+     - Bench runs ``reset_channel`` and ``reset_data``, each with a beat
+       offered in the first cycle after release
+   * - DR-6
+     - The top's 2% share of the IR drop with one feed point per bump at
+       a 50 um pitch. That arrangement has been measured at 2.7% for
+       1.6 W/mm^2 with the same tools, and the plan's own figures (about
+       54,000 flops at 1.175 GHz and 48 mW of SRAM) put the block above
+       that density.
+     - serious
+     - Each bump is modelled as feed points along the M9 straps under its
+       16 um pad. Power is measured at placement to size the M8 and M9
+       mesh before routing. The split of 1% and 2% stands.
+     - Static IR-drop check of the sign-off command at both levels, with
+       the bump map from the floorplan script, and the placement-stage
+       power estimate in ``runs/``
+   * - DR-7
+     - Two 145 um partitions and a 30 um spine make 320 um, wider than
+       the 316 um top of the plan.
+     - minor
+     - The top outline is derived as twice the partition width plus spine
+       and margins, by twice the height plus channel and margins, about
+       324 x 446 um, and fixed at RTL freeze.
+     - Floorplan script and the floorplan target check
+   * - DR-8
+     - Choosing ``LANES`` by the cell count nearest 70,000 can pick four
+       lanes where six fit, and the channel pass then takes 5.3 us.
+     - minor
+     - No change to the rule. Six lanes are built, and a lower value
+       would leave the channel-pass goal as a listed miss with its
+       figure.
+     - First-synthesis record in ``runs/`` with the cell count at each
+       value tried
+   * - SR-1
+     - A zero column makes the zero-pivot rule of the plan
+       (``g_k = 0``) discard the row. For an ``H`` with one zero column
+       and the columns (0.5, 0, 0, 0), (0, 0.6, 0, 0) and (0, 0, 0.7, 0),
+       all three streams are lost.
+     - serious
+     - For a zero pivot ``r_kk = 0`` and ``g_k = sqrt(d_k)`` with unit
+       phase, so ``R^H R = H^H H`` holds.
+     - ``tests/test_model.py`` (zero and dependent columns) and bench
+       run ``extremes``
+   * - SR-2
+     - Self-test overwrites the factor store, yet later data beats would
+       use it. A channel pass accepted during self-test would lose its
+       writes. A start bit still set across a core reset could start the
+       test again.
+     - serious
+     - A start request lowers ``in_ready`` and drains the partitions
+       before the march. After the test the channel set is cleared, so
+       data beats are discarded until a new channel pass is complete.
+       The test starts only on a rising edge of the synchronized start
+       bit, and the edge detector leaves reset at 1.
+     - Bench runs ``bist_clean`` and ``bist_fault``
+   * - SR-3
+     - Neither scan nor self-test observes the branch of the macro read
+       data that passes through the bank select to the lanes' operand
+       multiplexers, so a stuck bank-select input passes both tests.
+     - serious
+     - Open, because no ATPG or at-speed pattern flow exists yet. The
+       remedy is to load known words by self-test, block macro accesses
+       during shift, and add at-speed scan patterns that read those words
+       through the bank select into scanned lane flops.
+     - None yet
+
+The same review found the following parts of the plan sound: the
+eight-deep rotation chain fits a modulo schedule at every legal ``LANES``
+within the 40-cycle bound, the rotations give a unitary transform and an
+upper-triangular ``R`` with a real diagonal, the bank split never collides
+at a pass boundary, March C- over two backgrounds takes about 5,200
+cycles, the macro channels hold the collars, capture registers and hold
+buffers, the macro read path and the spine segments fit the period, and
+the M6 and M8 straps stay aligned under mirroring.

@@ -1,0 +1,852 @@
+##############################
+Alcyone-QRD specification
+##############################
+
+==========
+1. Design
+==========
+
+1.1 Function
+============
+
+Alcyone-QRD is the sorted QR preprocessor of a 4x4 Wi-Fi 7 access-point
+receiver. One instance serves one 160 MHz segment of 2,048 tones, and the
+SoC holds four instances. For every tone the block takes the 4x4 complex
+channel matrix ``H`` from the channel estimator, orders its columns by
+energy with the least-energy column first, and factors the ordered matrix
+as ``H P = Q R``. It emits ``R``, which is upper triangular with a real
+non-negative diagonal, and keeps the rotations that make up ``Q^H``. Every
+receive vector ``y`` of the data symbols that follow is then rotated into
+``z = Q^H y`` and passed to the detector with the same tone order.
+
+The detector solves ``z = R P^T x + Q^H n`` one layer at a time from the
+last row of ``R`` upwards. The column order puts the strongest stream in
+the last row, where detection starts and where an error would propagate
+furthest [SQRD]_. The order is computed once per tone from the column
+energies of ``H``.
+
+The triangularization uses square-root-free Givens rotations [SRF]_. Every
+rotation is a pair of complex multiply-adds on weighted rows, and one
+inverse square root per row at the end gives ``R`` its real diagonal. The
+boundary and internal cells of the reference array ([RLS]_, section 2) map
+onto the boundary unit and the multiply-add lanes described below. The
+ports carry 16-bit fixed-point samples in the complex convention of [WF]_.
+
+1.2 Structure
+=============
+
+The top level ``alcyone_top`` holds a spine and four copies of the hardened
+partition ``alcyone_part``. Partition ``p`` processes the tones with
+``tone mod 4 = p``. Partitions 0 and 1 form the south pair and partitions 2
+and 3 the north pair. The west copies (0 and 2) are the same netlist as the
+east copies, placed mirrored.
+
+The units of a partition are listed below in the order in which a tone
+passes through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Column-norm and sort
+     - Computes the four column energies, finds the least-energy-first
+       order and permutes ``H``
+   * - Boundary unit
+     - Forms the pivot reciprocal, the rotation factors ``mu`` and
+       ``kappa``, the swap bits and the row weights
+   * - Lanes
+     - ``LANES`` complex multiply-add pipelines of three stages on a static
+       modulo schedule, shared by the channel and data passes
+   * - Normalization
+     - Takes one inverse square root per row, applies the row scales and
+       emits ``R`` and ``z`` at the output scale
+   * - Factor store
+     - Six ``fakeram_256x128`` macros in two banks of three slices, one
+       384-bit record for each of the partition's 512 tones
+   * - Output queue
+     - Holds 24 result words until the spine takes them
+
+The spine holds the input register, the taps that stripe tones to the
+partitions, the merge that returns results in tone order, the credit
+counters, the self-test controller, the reset synchronizers, the root
+clock gates and the ring's head and tail node.
+
+``LANES`` sets the size of a partition. Six lanes are planned, and 2, 3, 4
+and 6 are legal because both 48 and 12 must divide by the value. Every
+figure in this specification assumes six lanes.
+
+1.3 Targets
+===========
+
+The targets of the block are listed below with the section that derives or
+meets each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Item
+     - Target
+     - Section
+   * - Core clock at SS, 0.63 V, 100 C
+     - 1.175 GHz (851 ps)
+     - 6.1, 9.1
+   * - Channel pass of 2,048 tones
+     - within 3.6 us (4,230 cycles)
+     - 6.3
+   * - Receive vector in to rotated vector out
+     - at most 40 cycles
+     - 6.4
+   * - Accuracy of ``R`` and ``z`` against double precision
+     - 45 dB over 20 passes, no pass below 40 dB
+     - 4.8
+   * - Memory self-test of all 24 macros in parallel
+     - within 10,000 cycles
+     - 10.1
+   * - Scan chain length within each partition
+     - within 10% of each other
+     - 10.2
+   * - Partition utilization and aspect ratio
+     - 63%, height 1.5 times width
+     - 12.1
+   * - Channel between partitions
+     - at most 10 um
+     - 12.2
+   * - Static IR drop per rail
+     - 3% in all, 1% partition and 2% top
+     - 12.4
+   * - SLVT share of cells
+     - at most 28%
+     - 6.2
+   * - Idle standard-cell power (clocks on, no tones)
+     - within 15% of the full-rate data pass
+     - 12.3
+
+No figure in this specification rests on a run yet. Figures marked as plan
+figures are estimates made before the first synthesis, and the runs that
+replace them are named where each figure is given.
+
+=====================
+2. Normal operation
+=====================
+
+2.1 Packets
+===========
+
+The receiver works packet by packet. The channel estimator first sends a
+channel pass, which holds ``H`` for every tone of the segment in tone
+order, two input beats per tone. It then sends the data symbols of the
+packet, each as 1,024 beats that carry the receive vectors of two
+consecutive tones. The block answers a channel pass with one ``R`` beat per
+tone and a data symbol with one vector beat per input beat, both in tone
+order. The next packet starts with a new channel pass.
+
+The spine sends the two beats of a matrix to the partition of its tone, so
+each partition receives one matrix in every eight cycles. Data beat ``m``
+holds tones ``2m`` and ``2m + 1``, which belong to one pair, so the even
+beats feed the south pair and the odd beats the north pair. Each partition
+then receives one vector in every two cycles. At one input beat per cycle
+the partitions run at their full rate in both passes, which is the rate
+for which ``LANES = 6`` was chosen.
+
+A data symbol is rotated with the records written by the last complete
+channel pass. The factor store holds one record per tone, so the channel
+pass of the next packet overwrites them in the same tone order.
+
+2.2 Pass boundaries
+===================
+
+The channel and data schedules never share the lanes. A partition admits
+no vector while a matrix of the pass is still in its lanes, and no matrix
+while a vector is. The spine therefore holds the first data beat of a
+packet until every ``R`` of the channel pass has left the partitions, and
+the first channel beat of the next packet until every vector has left.
+Every ``R`` beat of a pass leaves before the first vector beat that
+follows, so the merge can stay a fixed interleave. The wait is derived in
+section 6.5.
+
+2.3 Flow control
+================
+
+The partitions never stall. Each partition has an output queue of 24
+result words, and the spine admits a tone to a partition only against a
+credit for a free queue entry. When the detector lowers ``out_ready`` the
+queues fill, the credits run out, and only then does ``in_ready`` fall.
+Back-pressure from the detector therefore stops the intake and never
+reaches the datapath.
+
+2.4 Configuration and status
+============================
+
+An 8-bit register ring on its own clock runs through the spine and every
+partition. It carries the control register (self-test start and clock-gate
+enable) and returns the self-test status and the fail flags of every macro.
+Ring traffic never disturbs the streams.
+
+The cases outside normal operation are defined with the ports in chapter 3:
+beats that are discarded after a reset or without a complete channel pass,
+the effect of each reset alone, and the behaviour during a self-test.
+
+=========================
+3. Ports and registers
+=========================
+
+.. include:: interface.rst
+   :start-line: 3
+
+=============
+4. Arithmetic
+=============
+
+This chapter derives the operations of the datapath. The number formats,
+the rounding of every step and the record layout are given in chapter 5.
+
+4.1 Weighted rows
+=================
+
+The partition works on the permuted matrix ``A = H P``. Each row ``i`` of
+the working matrix is held in scaled form as
+
+.. math::
+
+   a_i = c_i \, u_i, \qquad |c_i|^2 = d_i,
+
+where ``u_i`` is the stored row, ``d_i`` is a real positive weight and
+``c_i`` is a complex scale whose phase is never formed. Every row starts
+with ``u_i = a_i`` and ``d_i = 1``. A Givens rotation on rows ``p``
+(pivot) and ``q`` (target) in column ``k`` is applied to the stored rows
+and the weights, so no square root is taken while the matrix is reduced.
+Column ``k`` takes ``3 - k`` rotations, six in all, in the order
+(0,1), (0,2), (0,3), (1,2), (1,3), (2,3).
+
+4.2 Rotation without exchange
+=============================
+
+Let ``a = u_p[k]`` and ``b = u_q[k]`` be the pivot and target entries. The
+unitary rotation that clears ``a_q[k]`` leaves the rows
+
+.. math::
+
+   a_p' = \frac{\overline{c_p a}\, a_p + \overline{c_q b}\, a_q}{n}, \qquad
+   a_q' = \frac{c_p a\, a_q - c_q b\, a_p}{n}, \qquad
+   n^2 = d_p |a|^2 + d_q |b|^2 .
+
+Substituting the scaled rows and collecting terms gives the update of the
+stored rows and weights with ``mu = b / a``:
+
+.. math::
+
+   u_q' &= u_q - \mu\, u_p \\
+   u_p' &= u_p + \kappa\, \overline{\mu}\, u_q' \\
+   d_p' &= d_p + d_q |\mu|^2, \qquad
+   \kappa = d_q / d_p', \qquad
+   d_q' = d_p\, \kappa .
+
+The new target row has ``u_q'[k] = 0``, and the pivot entry is unchanged,
+``u_p'[k] = a``. The second multiply-add uses the updated target row, which
+is what lets a rotation run as two dependent operations of one lane each.
+
+4.3 Rotation with exchange
+==========================
+
+The form in section 4.2 bounds ``d_q |mu|^2 <= d_p`` only when
+``d_p |a|^2 >= d_q |b|^2``. In the other case the rows exchange their roles
+before the rotation, which gives
+
+.. math::
+
+   \mu &= a / b \\
+   u_q' &= u_p - \mu\, u_q \\
+   u_p' &= u_q + \kappa\, \overline{\mu}\, u_q' \\
+   d_p' &= d_q + d_p |\mu|^2, \qquad
+   \kappa = d_p / d_p', \qquad
+   d_q' = d_q\, \kappa .
+
+The new pivot entry is ``b``. The boundary unit records the choice in the
+rotation's swap bit, and the lanes select their operands from it in the
+channel and in the data pass alike. In both forms the scaled factor obeys
+``sqrt(d_t / d_s) |mu| <= 1``, where ``s`` is the row that becomes the
+pivot and ``t`` the other, so ``|mu|`` follows the ratio of the two
+weights. Without the exchange ``mu`` is a ratio of two Rayleigh entries and
+is unbounded (finding DR-2 of chapter 15).
+
+Each rotation multiplies the two weights by factors between 1/2 and 2, so
+the weights drift slowly over the six rotations. They are kept in floating
+form, a 16-bit mantissa with a block exponent, and the exponents pass into
+the exponents of ``mu``, ``kappa`` and the row scales in the record. No
+weight leaves its range, and the lanes carry guard bits for the growth of
+``u_q'`` within a column.
+
+4.4 Zero pivot
+==============
+
+A pivot is zero when the remaining entries of column ``k`` are all zero,
+which happens for a zero column of ``H`` (which sorts first) and for a
+column that depends on the columns before it. The rotation is then the
+identity: ``mu = 0``, the swap bit is clear and the weights are kept. The
+row itself is kept as well. Its diagonal entry is ``r_kk = 0`` and its row
+scale is ``g_k = sqrt(d_k)`` with unit phase (section 4.5), so row ``k`` of
+``R`` still carries the entries of the later columns and
+``R^H R = H^H H`` holds.
+
+Setting ``g_k = 0`` instead would discard the row. For an ``H`` with one
+zero column and the columns (0.5, 0, 0, 0), (0, 0.6, 0, 0) and
+(0, 0, 0.7, 0), every pivot after the first is zero as well, and all three
+streams would be lost (finding SR-1 of chapter 15).
+
+4.5 Final normalization
+=======================
+
+After the six rotations the stored rows form an upper-triangular ``U``
+with complex diagonal ``u_kk``. Row ``k`` is scaled by
+
+.. math::
+
+   g_k = \sqrt{d_k}\, \frac{\overline{u_{kk}}}{|u_{kk}|}
+       = \overline{u_{kk}} \left( \frac{|u_{kk}|^2}{d_k} \right)^{-1/2},
+   \qquad u_{kk} \ne 0,
+
+so that ``r_kk = sqrt(d_k) |u_kk|`` is real and non-negative. This costs
+one inverse square root per row and no division. With ``G = diag(g)`` the
+block emits
+
+.. math::
+
+   R = 2^{-2}\, G\, U, \qquad z = 2^{-2}\, G\, M_6 \cdots M_1\, y,
+
+where ``M_r`` is the scaled rotation ``r`` of sections 4.2 and 4.3 applied
+to the vector. ``G M_6 ... M_1`` equals the unitary product of the six
+Givens rotations up to a unit-modulus diagonal, so it is a valid ``Q^H``.
+The fixed scale of ``2^-2`` covers the largest diagonal entry, which
+reaches ``sqrt(8)`` times full scale for four full-scale orthogonal
+columns. Output beats carry no exponent.
+
+4.6 Replay on receive vectors
+=============================
+
+A receive vector goes through the same six rotations with the stored
+``mu``, ``kappa`` and swap bits, as two multiply-adds per rotation, and is
+then scaled by ``g``. The product ``kappa conj(mu)`` is formed from the
+record as it is read. The dependence chain of the twelve operations is
+eight operations deep: the pivot update of rotation (0,1) feeds rotation
+(0,2), and so on down the columns, and the last operation is the pivot
+update of rotation (2,3).
+
+4.7 Tone record
+===============
+
+Each tone's record holds, for each of the six rotations, the swap bit,
+``mu`` and ``kappa``, and for the tone the three column exponents of
+``mu``, the four row scales ``g_k`` and the column order. It fills 384
+bits, one word of each of the three 128-bit slices of a bank. The field
+layout is given in chapter 5.
+
+4.8 Accuracy
+============
+
+A bit-exact model of the arithmetic is the reference for the RTL. Against
+double precision its ``R`` and ``z`` must reach a signal-to-error ratio of
+at least 45 dB over 20 passes of random Rayleigh channels, with no pass
+below 40 dB. It must also give the results defined above for a zero
+column, a dependent column, a column of one LSB and full-scale columns.
+The model's test is described in chapter 14.
+
+==============================
+5. Number formats and record
+==============================
+
+.. include:: arithmetic.rst
+   :start-line: 3
+
+======================================
+6. Pipeline, throughput and latency
+======================================
+
+6.1 Stage budget
+================
+
+Every stage of logic between registers must fit the 851 ps period at the
+slow corner. The budget below uses the PDK's SS Liberty (0.63 V, 100 C)
+for an LVT flop (``DFFHQNx1``) and a plan allowance for clock skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Clock period
+     - 851
+   * - Setup uncertainty
+     - -25
+   * - Setup time of the capturing flop
+     - -10
+   * - Clock skew and clock-path derate (plan allowance)
+     - -30
+   * - Clock-to-output of the launching flop, 5.8 fF load
+     - -84
+   * - Late derate of 5% on the data path
+     - -35
+   * - Left for logic and wires
+     - 667
+
+A stage is designed for at most about 500 ps of logic, which leaves about
+170 ps for wires and the buffering that placement adds. A 16x16
+multiplier therefore takes two stages, and an adder wider than about 24
+bits takes a stage of its own. Each lane is a complex multiply-add in three
+stages: partial products, product sums with rounding, and the accumulation
+with saturation.
+
+6.2 Threshold voltage
+=====================
+
+SLVT cells are limited to 28% of all cells. The SS Liberty gives the
+trade for a NAND2xp5 with a 5 ps input slew and a 2.88 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell type
+     - Rise delay (ps)
+     - Leakage, one input state (nW)
+   * - RVT
+     - 35.5
+     - 1.3
+   * - LVT
+     - 28.3
+     - 8.2
+   * - SLVT
+     - 23.9
+     - 51.7
+
+SLVT is 16% faster than LVT and leaks 6.3 times as much at 100 C. It can
+recover at most about 80 ps of a 500 ps stage, so a stage that misses by
+more must be split, and SLVT is kept for the last tens of picoseconds on
+the factor-store read path, the lanes and the spine stations. The share is
+measured on each netlist by the project's target check. Until the first
+synthesis there is no measured figure.
+
+6.3 Channel pass
+================
+
+A channel pass is 4,096 input beats, taken at one beat per cycle. Each
+partition then receives a matrix every 8 cycles, which is the channel
+schedule's initiation interval of ``48 / LANES`` cycles. The pass ends when
+the last ``R`` leaves, so with ``Lc`` the latency from the second beat of a
+matrix to its ``R`` at ``out_``
+
+.. math::
+
+   4096 + L_c \le \lfloor 3.6\ \mu s / 0.851\ ns \rfloor = 4230,
+   \qquad L_c \le 134 .
+
+The plan bounds ``Lc`` at 120 cycles and keeps 14 cycles in reserve. The
+whole pass then takes 4,216 cycles (3.59 us), a plan figure until the
+workload bench run prints ``FIGURE channel_pass_cycles``. With four lanes
+a partition would take a matrix every 12 cycles, and the pass would need
+6,144 cycles (5.2 us), which misses the target.
+
+The 48 lane slots per matrix hold the 28 multiply-adds of the six
+rotations on the remaining columns (18 for column 0, 8 for column 1 and 2
+for column 2) and leave 20 slots for the factor products and the scaling
+of ``R``.
+
+6.4 Vector latency
+==================
+
+A data symbol needs 12 lane operations per vector, so each partition
+takes a vector every ``12 / LANES`` = 2 cycles, and the block takes one
+data beat per cycle. The latency from the acceptance of a data beat to its
+rotated vectors at ``out_``, with ``out_ready`` high, must be at most 40
+cycles. The plan's budget is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Stage
+     - Cycles
+   * - Input register, spine tap, partition input register
+     - 3
+   * - Factor-store read, issued from the tone index
+     - 1
+   * - Rotation chain, eight dependent operations of three cycles
+     - 24
+   * - Normalization (complex scale, round, saturate)
+     - 3
+   * - Partition output register, merge, output register
+     - 3
+   * - Total
+     - 34
+
+The south partitions receive their input one cycle earlier and send their
+output through one more station than the north ones, so every tone sees the
+same depth through the spine and the merge is a fixed interleave. The
+budget leaves six cycles, of which the spine may use up to three for
+stations. The measured figure comes from the workload bench run
+(``FIGURE vector_latency_cycles``).
+
+6.5 Gap at a pass boundary
+==========================
+
+The drain rule of section 2.2 holds the first data beat of a packet until
+the last ``R`` has left, which costs at most ``Lc - Lv`` cycles over the
+time the data beat would otherwise take. With ``Lc = 120`` and
+``Lv = 34`` the gap is at most 86 cycles (73 ns) once per packet, a plan
+figure. The bench runs ``data_after_channel`` and ``channel_after_data``
+check the order and the latency across both boundaries.
+
+6.6 Factor-store read path
+==========================
+
+A record read must reach the operand multiplexers of the lanes that start
+the data schedule in the cycle of the read. The macros have a typical
+Liberty view only (access 218 ps, setup 50 ps), and they are timed at the
+slow corner with a 10% derate on top of the cells' 5%. The read budget is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Clock period
+     - 851
+   * - Setup uncertainty
+     - -25
+   * - Access time with 10% derate
+     - -240
+   * - Setup time of the lane flop
+     - -10
+   * - Clock skew (plan allowance)
+     - -30
+   * - Left for the bank select, the wire and the operand multiplexer
+     - 546
+
+The read pins of both banks face the lanes (section 12.1), so the wire is
+a few tens of microns. The capture register beside each macro takes the
+same read data for self-test, and nothing else is added to the read data
+before the first flop.
+
+==============================
+7. Partition datapath
+==============================
+
+.. include:: datapath.rst
+   :start-line: 3
+
+=========
+8. Spine
+=========
+
+.. include:: spine.rst
+   :start-line: 3
+
+=============================
+9. Clocks, resets and modes
+=============================
+
+9.1 Clocks
+==========
+
+The block has two clocks, both entering at the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 851 ps
+     - Core, streams, self-test and scan shift
+   * - ``ring_clk``
+     - 4 ns
+     - Register ring, asynchronous to ``clk``
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners. Uncertainty is 25 ps for setup and 8 ps for hold on every
+clock. Cells and nets are derated by 5% early and late, and the macros by
+10% because they have a typical view only.
+
+9.2 Modes
+=========
+
+Three modes are timed at both levels. Each holds its control inputs by case
+analysis, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 30 30
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Case analysis
+     - Paths timed
+   * - ``func``
+     - 851 ps
+     - 4 ns
+     - ``scan_en = 0``, ``test_mode = 0``, ``bist_mode = 0``
+     - Functional paths. The collars pass the functional inputs only.
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en = 1``, ``test_mode = 1``
+     - Scan paths, including the ring flops behind the lockup latch
+   * - ``bist``
+     - 851 ps
+     - 4 ns
+     - ``scan_en = 0``, ``test_mode = 0``, ``bist_mode = 1``
+     - The march from the controller through the ``bist_`` ports and the
+       collars to the macros, and the compare at the capture registers
+
+In ``func`` and ``bist`` the collars are held in one position, so each
+mode times one input of every collar gate and the other is a false path by
+constant, not by exception. ``bist_mode`` is the output of a register in
+the self-test controller, and the case value is set on that register's
+output at the top and on the ``bist_mode`` port of the partition. In
+``shift`` the tester drives both clocks at 100 MHz with aligned edges, so
+the two domains are timed as one there and the lockup latch covers the
+hold between them.
+
+9.3 Clock-domain crossings
+==========================
+
+In ``func`` and ``bist`` the two clocks are asynchronous. Every crossing
+passes through a synchronizer wrapper, and only single-bit controls cross
+(``bist_start`` and ``gate_en`` into the core). The status and fail flags
+cross as quasi-static values, which are read only between ``bist_done``
+rising and the next start. Each crossing path has a maximum delay of one
+core period (851 ps) instead of being left untimed, so that a
+synchronizer's input settles well within one ring cycle.
+
+9.4 Resets
+==========
+
+Each clock has its own reset input, synchronized in the spine with
+asynchronous assertion and synchronous release. The spine then distributes
+registered synchronous resets, and every other flop in the design uses a
+synchronous active-high reset or none. The ASAP7 scan flop has no
+asynchronous reset, which is why the synchronizer wrappers hold the only
+asynchronous resets, and their stages are kept off the scan chains.
+
+A core reset clears the credit and in-flight state, which would close the
+partitions' clock gates before the distributed reset arrives. Every
+clock-gate enable is therefore forced on while the core reset is asserted
+and for the depth of the reset distribution after release (finding DR-4).
+After a core reset the input discards beats up to the first beat of a pass,
+so the tone count restarts on a pass boundary (finding DR-5). What each
+reset alone does at the ports is defined in chapter 3 (Resets).
+
+================================
+10. Memory self-test and scan
+================================
+
+10.1 Self-test
+==============
+
+The self-test controller in the spine runs March C- on all 24 macros at
+once and broadcasts each operation to the four partitions over registered
+``bist_`` ports. March C- takes ``10 N`` operations, so with ``N = 256``
+words and two data backgrounds it takes 5,120 operations at one per cycle.
+The drain before the march, the synchronization of the start bit and the
+pipeline of the broadcast add a few tens of cycles, for about 5,200 cycles
+against the limit of 10,000, a plan figure until the bench run
+``bist_clean`` prints ``FIGURE bist_cycles``.
+
+Each macro has one collar gate (an AO22 cell held by ``dont_touch``) on
+every address, control and write-data pin, and nothing on its read data
+before the capture register. A start request lowers ``in_ready`` and waits
+for every partition to return its results before the march begins, because
+the march overwrites the factor store. For the same reason the channel set
+is cleared when the test ends, and data beats are discarded until a new
+channel pass is complete (finding SR-2).
+
+10.2 Scan chains
+================
+
+The partition has 12 chains and the spine 6, so the top has 54 scan inputs
+and outputs. Flops are replaced by scan flops after the floorplan and
+stitched by location after the first global placement, in equal counts,
+which keeps the chains of a partition within one flop of each other and
+well inside the 10% limit. The ring's flops sit at the tail of one chain
+behind a lockup latch, and no chain ends on a synchronizer stage.
+
+The chain length is the flop count of the first synthesis divided by 12.
+At the plan's estimate of 12,000 flops per partition a chain holds about
+1,000 flops and a full load takes 10 us at 100 MHz, a plan figure.
+
+The logic around every macro (collars and capture registers) is on the
+chains. The branch of the read data that passes through the bank select
+to the lanes' operand multiplexers is observed by neither scan nor
+self-test. That gap is open (finding SR-3).
+
+========================
+11. Test logic
+========================
+
+.. include:: test_logic.rst
+   :start-line: 3
+
+======================================
+12. Floorplan, clocking and power
+======================================
+
+12.1 Partition outline
+======================
+
+A partition is sized so that its standard cells and macros fill 63% of its
+core, with a height of 1.5 times the width. Until the first synthesis gives
+the cell area, the plan takes 70,000 cells at an average of 0.16 um^2,
+which lies between a NAND2xp5 (0.058 um^2) and a scan flop (SDFHx1,
+0.365 um^2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - um^2
+   * - Standard cells, 70,000 at 0.16 um^2 (plan figure)
+     - 11,300
+   * - Six macros of 16.72 x 84 um
+     - 8,427
+   * - Total
+     - 19,727
+   * - Core at 63% utilization
+     - 31,313
+
+A core of ``W x 1.5 W`` gives ``W = 144.5`` um, which is rounded to
+145 x 216 um. The height is 800 rows of 0.27 um. The outline is fixed at
+RTL freeze from the measured area.
+
+The six macros stand in three columns of two along the edge away from the
+spine, with 8 um channels between the columns for the collars and capture
+registers. The south row is flipped about the horizontal axis, so the read
+pins of both banks face the middle of the partition, where the lanes sit.
+The partition has about 600 signal pins, all on the spine side. Split
+between M4 and M6 with three free tracks between neighbours, they occupy
+about 80 um of the 216 um edge. Data enter at the south end of that edge
+and leave at its north end.
+
+12.2 Top outline
+================
+
+The top places the native partitions east of the spine and the mirrored
+copies west of it. Its outline is derived below with 2 um margins on each
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Derivation
+     - um
+   * - Width
+     - 145 + 30 (spine) + 145 + 2 x 2
+     - 324
+   * - Height
+     - 216 + 10 (channel) + 216 + 2 x 2
+     - 446
+
+The spine is 30 um wide, a plan figure set by its wiring. At mid-height it
+carries northwards the input words and self-test operations of the north
+pair and the result words of the south pair, about 830 wires. A 30 um
+spine has 833 tracks on M3, 625 on M5 and 468 on M7, so these wires need
+about 43% of the vertical tracks. Its 30,000 cells (plan estimate) fill
+about 36% of its area. The
+channel between the north and south partitions is 10 um, the limit. No
+signal crosses it, because every partition pin faces the spine.
+
+12.3 Clock tree and gating
+==========================
+
+The clock enters at the south edge and runs up the spine to the root clock
+gates at its centre. Each partition's clock pin sits at mid-height on its
+spine-side edge, so the four partition pins lie at equal distance from the
+centre in both orientations. A partition's gate closes when it has no tone
+in flight, no credit outstanding and no self-test running, and when
+``gate_en`` allows it. The idle power (clocks on, no tones) must stay within
+15% of the standard-cell power of the full-rate data pass. The workload
+bench run gives the activity of both windows.
+
+12.4 Power grid and IR drop
+===========================
+
+The static IR-drop check runs at the typical corner (0.7 V), where 3% is
+21 mV per rail. A partition is analysed alone with its M6 straps as ideal
+supply pins, and the top from its bumps down to those pins, so the two
+drops add. The limit is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - mV at 0.7 V
+     - Path
+   * - Partition
+     - 1%
+     - 7
+     - M6 straps down to the cell rails
+   * - Top
+     - 2%
+     - 14
+     - Bumps through M9 and M8 and the via stacks to the partition straps
+
+The top gets the larger share because its current is that of the whole
+block and flows over the distance between bumps, 50 um in both
+directions, while a partition's current flows only between its own
+straps. Each bump is modelled as feed points along the M9 straps under its
+16 um pad, because a single feed point per bump overstates the drop
+(finding DR-6). Power is measured at placement to size the M8 and M9 mesh
+before routing, and each macro is taken at 2 mW, an estimate.
+
+Partitions route on M1 to M6 and carry their grid up to the M6 straps. The
+top routes signals on M1 to M7 and carries its mesh on M8 and M9. The M8
+pitch divides the 226 um offset between the north and south partitions,
+so every copy's straps lie under top straps, and the mirror about the
+vertical axis leaves horizontal straps in place.
+
+==================
+13. Physical plan
+==================
+
+.. include:: floorplan.rst
+   :start-line: 3
+
+=================
+14. Verification
+=================
+
+.. include:: verification.rst
+   :start-line: 3
+
+==================
+15. Design review
+==================
+
+.. include:: design_review.rst
+   :start-line: 3
+
+===============
+16. References
+===============
+
+.. [RLS] Y. Yokoyama, M. Kim and H. Arai, "FPGA implementation of RLS
+   systolic array", section 2 (boundary and internal cells).
+
+.. [SRF] W. M. Gentleman, "Least squares computations by Givens
+   transformations without square roots", Journal of the Institute of
+   Mathematics and its Applications, 12 (1973), pp. 329-336.
+
+.. [SQRD] D. Wubben, R. Bohnke, J. Rinas, V. Kuhn and K.-D. Kammeyer,
+   "Efficient algorithm for decoding layered space-time codes",
+   Electronics Letters, 37 (22), 2001, pp. 1348-1350.
+
+.. [WF] Waveflow DSP blocks, "Linear-Algebra Conventions" (complex
+   fixed-point operand formats).
