@@ -1,0 +1,92 @@
+# =============================================================================
+# Makefile
+# Build, test and sign-off targets of Alcyone-QRD
+# =============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := test
+
+ROOT      := $(CURDIR)
+BUILD     := $(ROOT)/build
+SYNTH_DIR := $(BUILD)/synth
+CI_DIR    := $(BUILD)/ci
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+
+PART   := alcyone_part
+TOP    := alcyone_top
+LEVELS := $(PART) $(TOP)
+
+# -----------------------------------------------------------------------------
+# Design files
+# -----------------------------------------------------------------------------
+# The RTL of each level is the file list of its design description.
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+RTL_$(PART) := $(call design_files,$(PART))
+RTL_$(TOP)  := $(call design_files,$(TOP))
+
+SYNTH_SDC_$(PART)   := constraints/$(PART).flow.sdc
+SYNTH_SDC_$(TOP)    := constraints/$(TOP).flow.sdc
+SYNTH_BOXES_$(PART) := -
+SYNTH_BOXES_$(TOP)  := $(PART)
+
+include tools/tools.mk
+include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stamp is rewritten only when the content of its inputs changes, so the
+# stages behind it are redone on content and not on dates.
+$(SYNTH_DIR)/%.inputs.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(RTL_$*) $(wildcard constraints/$*.*.sdc) tools/synth.tcl | cmp -s - $@ \
+	    || sha256sum $(RTL_$*) $(wildcard constraints/$*.*.sdc) tools/synth.tcl > $@
+
+# -----------------------------------------------------------------------------
+# Synthesis and equivalence
+# -----------------------------------------------------------------------------
+.PHONY: synth equiv
+
+synth: $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level).v)
+
+equiv: $(EQUIV_DIR)/$(PART)/pass
+
+# The layout of each level starts from its own netlist.
+$(PART_WORK)/inputs.stamp: $(SYNTH_DIR)/$(PART).v
+$(TOP_WORK)/inputs.stamp: $(SYNTH_DIR)/$(TOP).v
+
+# -----------------------------------------------------------------------------
+# Tests
+# -----------------------------------------------------------------------------
+.PHONY: test test-python test-bench test-early check-targets
+
+test: test-python test-bench synth place test-early check-targets
+
+test-python:
+	$(PYTHON) -m pytest -q tests
+
+test-bench:
+	$(foreach level,$(LEVELS),\
+	    $(SIGNOFF) run signoff/$(level).toml --only lock,design,bench --out $(CI_DIR)/$(level).bench;)
+
+# Each level is held to its constraints on its placed database, or on its
+# netlist where the flow does not place it.
+EARLY_INPUT_$(PART) ?= $(PART_WORK)/$(PART).place.def
+EARLY_INPUT_$(TOP)  ?= $(TOP_WORK)/$(TOP).place.def
+
+test-early: place
+	$(foreach level,$(LEVELS),\
+	    $(SIGNOFF) run signoff/$(level).toml --early $(EARLY_INPUT_$(level)) --out $(CI_DIR)/$(level).early;)
+
+check-targets: part-check top-check
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+.PHONY: signoff
+
+signoff: route
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml;)

@@ -1,0 +1,26 @@
+# =============================================================================
+# alcyone_part.bist.sdc
+# Partition constraints, self-test mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+set clk_period  851
+set ring_period 4000
+create_clock -name clk      -period $clk_period  [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Scan shift off
+set_case_analysis 0 [get_ports scan_en]
+# Clock gates and resets in functional control
+set_case_analysis 0 [get_ports test_mode]
+# Collars in self-test position, held where the bist_mode register leaves
+# for the six collars
+set_case_analysis BIST_MODE_TEST [get_pins {BIST_MODE_PIN}]
+
+source [file join [file dirname [info script]] alcyone_part.ports.sdc]
+source [file join [file dirname [info script]] alcyone_part.async.sdc]

@@ -1,0 +1,19 @@
+# =============================================================================
+# alcyone_part.flow.sdc
+# Partition constraints for synthesis and layout
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+set clk_period  851
+set ring_period 4000
+create_clock -name clk      -period $clk_period  [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# scan_en, test_mode and the collar select are left free, so that the
+# functional and self-test paths are both timed at speed and the shift paths
+# get hold repair. Sign-off holds them per mode.
+
+source [file join [file dirname [info script]] alcyone_part.ports.sdc]
+source [file join [file dirname [info script]] alcyone_part.async.sdc]

@@ -1,0 +1,21 @@
+# =============================================================================
+# alcyone_top.flow.sdc
+# Top constraints for synthesis and layout
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+set clk_period  851
+set ring_period 4000
+create_clock -name clk      -period $clk_period  [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# scan_en, test_mode and the collar select are left free, so that the
+# functional and self-test paths are both timed at speed and the shift paths
+# get hold repair. Sign-off holds them per mode.
+
+set scan_budget 380
+source [file join [file dirname [info script]] alcyone_top.ports.sdc]
+source [file join [file dirname [info script]] alcyone_top.resets.sdc]
+source [file join [file dirname [info script]] alcyone_top.async.sdc]
