@@ -1,0 +1,72 @@
+# =============================================================================
+# alcyone_part.toml
+# Sign-off configuration of the hardened partition
+# =============================================================================
+
+include = "signoff/alcyone_part.limits.toml"
+design  = "designs/alcyone_part.json"
+
+[files]
+synth = "build/synth/alcyone_part.v"
+def   = "build/flowb/alcyone_part/alcyone_part.final.def"
+gds   = "build/flowb/alcyone_part/alcyone_part.final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/alcyone_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/alcyone_part.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/alcyone_part.bist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every port is registered on both sides, so the partition keeps half of the
+# period of its clock and the spine has the other half. The same budgets hold
+# for the native and the mirrored copies.
+[[timing.port]]
+name       = "*"
+modes      = ["func", "shift", "bist"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5.0
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["FAIL_FLAGS"]
+reason = "sticky fail flags of the core read by the ring node through qrd_sync"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 2.0

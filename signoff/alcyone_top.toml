@@ -1,0 +1,85 @@
+# =============================================================================
+# alcyone_top.toml
+# Sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/alcyone_top.limits.toml"
+design  = "designs/alcyone_top.json"
+
+# The placed partition's abstract and views; -D part_views=... points the
+# early check at another set.
+[vars]
+part_build = "build/flowb/alcyone_part"
+part_views = "build/flowb/alcyone_part/views"
+
+[files]
+synth = "build/synth/alcyone_top.v"
+def   = "build/flowb/alcyone_top/alcyone_top.final.def"
+gds   = "build/flowb/alcyone_top/alcyone_top.final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/alcyone_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/alcyone_top.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/alcyone_top.bist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "alcyone_part"
+lef   = "$part_views/alcyone_part.lef"
+gds   = "$part_build/alcyone_part.final.gds"
+lib   = { slow = "$part_views/alcyone_part_slow.lib", typical = "$part_views/alcyone_part_typical.lib", fast = "$part_views/alcyone_part_fast.lib" }
+model = ["rtl/qrd_pkg.sv", "rtl/qrd_arith_pkg.sv", "rtl/qrd_sync.sv", "rtl/qrd_clock_gate.sv",
+         "rtl/qrd_collar_mux.sv", "rtl/qrd_sram.sv", "rtl/qrd_out_queue.sv", "rtl/qrd_ring_node.sv",
+         "rtl/qrd_bist_compare.sv", "rtl/qrd_norm_sort.sv", "rtl/qrd_boundary.sv", "rtl/qrd_coef.sv",
+         "rtl/qrd_row_scale.sv", "rtl/qrd_scale_out.sv", "rtl/qrd_lane.sv", "rtl/qrd_lane_array.sv",
+         "rtl/qrd_delay.sv", "rtl/qrd_channel_ctrl.sv", "rtl/qrd_data_ctrl.sv", "rtl/qrd_factor_store.sv",
+         "rtl/alcyone_part.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the spine's chains are stitched after placement; the RTL ties their scan_out bits low"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+# The reset synchronizers have no bypass, and their stages stay off the
+# chains, so shift mode keeps the same structure but is listed apart as the
+# test modes should be.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "bist"]
+reason = "core and ring resets from outside pins, asserted at any time"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "the tester holds both resets released while it shifts"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+[power]
+mode = "func"
