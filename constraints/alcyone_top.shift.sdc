@@ -16,7 +16,7 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# Chains shifting
+# Scan chains shifting
 set_case_analysis 1 [get_ports scan_en]
 # Clock gates held open
 set_case_analysis 1 [get_ports test_mode]
