@@ -35,10 +35,12 @@ package qrd_arith_pkg;
 
   localparam int MU_W          = 14;
   localparam int MU_EXP_W      = 5;
+  localparam int MU_SHIFT_MIN  = 9;
   localparam int KAPPA_MANT_W  = 9;
   localparam int KAPPA_EXP_W   = 5;
   localparam int G_MANT_W      = 11;
   localparam int G_EXP_W       = 4;
+  localparam int G_SHIFT_MIN   = 7;
   localparam int ORDER_W       = 5;
 
   localparam int ROTATIONS     = 6;
@@ -52,7 +54,7 @@ package qrd_arith_pkg;
   localparam int NORM_SORT_LAT = 6;
   localparam int BOUNDARY_LAT  = 24;
   localparam int COEF1_LAT     = 1;
-  localparam int COEF2_LAT     = 3;
+  localparam int COEF2_LAT     = 2;
   localparam int ROW_SCALE_LAT = 16;
   localparam int SCALE_OUT_LAT = 3;
 
