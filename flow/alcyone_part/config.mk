@@ -1,0 +1,55 @@
+# =============================================================================
+# config.mk
+# Layout settings of the partition alcyone_part
+# =============================================================================
+
+export PLATFORM    = asap7
+export DESIGN_NAME = alcyone_part
+FLOW_LEVEL         = $(FLOW_BUILD)/alcyone_part
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(FLOW_LEVEL)/results/asap7/alcyone_part/base/1_2_yosys.v
+export SDC_FILE            = $(FLOW_LEVEL)/results/asap7/alcyone_part/base/1_2_yosys.sdc
+export ASAP7_USE_VT        = RVT LVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Both corners are repaired. The SRAM has a typical view only, which
+# serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+include $(FLOW_LEVEL)/floorplan/floorplan.mk
+
+export FOOTPRINT_TCL       = $(FLOW_LEVEL)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/floorplan/macros.tcl
+export TAPCELL_TCL         = $(FLOW_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(FLOW_ROOT)/flow/pdn_part.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/flow/scan_swap.tcl
+
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAP_DISTANCE      = 25
+
+# Routing stops at the supply pins' layer.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export SCAN_CHAINS            = 12
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY          = 0.62
+export SKIP_REPORT_METRICS    = 0

@@ -1,0 +1,137 @@
+# =============================================================================
+# flow.mk
+# Floorplan and placement targets of both levels
+# =============================================================================
+
+FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_BUILD  ?= $(FLOW_ROOT)/build/flowb
+FLOW_PYTHON ?= python3
+FLOW_CORES  ?= 8
+
+# The layout tool comes from the tools include. OPENROAD_EXE names the
+# placer and router, VIEWER_EXE the open tool that reads their DEF and
+# draws pictures.
+OPENROAD_EXE ?=
+VIEWER_EXE   ?= openroad
+
+SYNTH_DIR ?= $(FLOW_ROOT)/build/synth
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+PART       := alcyone_part
+TOP        := alcyone_top
+PART_WORK  := $(FLOW_BUILD)/$(PART)
+TOP_WORK   := $(FLOW_BUILD)/$(TOP)
+PART_RES   := $(PART_WORK)/results/asap7/$(PART)/base
+TOP_RES    := $(TOP_WORK)/results/asap7/$(TOP)/base
+
+PART_NETLIST ?= $(SYNTH_DIR)/$(PART).v
+TOP_NETLIST  ?= $(SYNTH_DIR)/$(TOP).v
+PART_SDC     ?= $(FLOW_ROOT)/constraints/$(PART).func.sdc
+TOP_SDC      ?= $(FLOW_ROOT)/constraints/$(TOP).func.sdc
+
+# Content stamps: a target is redone when a file's content changes, not
+# its date.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+ORFS = cd $(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+       -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(2)/config.mk \
+       FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(1) \
+       OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES)
+
+.PHONY: flow-tool part-floorplan part-place part-views part-check part-images \
+        top-floorplan top-place top-check top-images floorplan place
+
+flow-tool:
+	@test -n "$(OPENROAD_EXE)" || { echo "flow.mk: OPENROAD_EXE is not set (tools/tools.mk sets it)"; exit 1; }
+
+floorplan: part-floorplan top-floorplan
+place: part-place top-place
+
+# -----------------------------------------------------------------------------
+# Partition
+# -----------------------------------------------------------------------------
+$(PART_WORK)/inputs.stamp: FORCE
+	$(call content_stamp,$@,$(PART_NETLIST) $(PART_SDC) $(wildcard $(FLOW_ROOT)/constraints/$(PART).*.sdc))
+
+$(PART_WORK)/floorplan/floorplan.json: $(PART_WORK)/inputs.stamp $(FLOW_ROOT)/flow/floorplan_part.py $(FLOW_ROOT)/flow/floorplan_common.py
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/floorplan_part.py --netlist $(PART_NETLIST) \
+	    --out $(PART_WORK)/floorplan
+
+# The netlist and SDC enter the layout flow as its synthesis results.
+$(PART_RES)/1_2_yosys.v: $(PART_WORK)/inputs.stamp
+	@mkdir -p $(PART_RES)
+	cp $(PART_NETLIST) $@
+	echo "source $(PART_SDC)" > $(PART_RES)/1_2_yosys.sdc
+
+part-floorplan: flow-tool $(PART_RES)/1_2_yosys.v $(PART_WORK)/floorplan/floorplan.json
+	$(call ORFS,$(PART_WORK),$(PART)) -o $(PART_RES)/1_2_yosys.v -o $(PART_RES)/1_2_yosys.sdc floorplan
+
+part-place: part-floorplan
+	$(call ORFS,$(PART_WORK),$(PART)) -o $(PART_RES)/1_2_yosys.v -o $(PART_RES)/1_2_yosys.sdc place
+	cd $(PART_WORK) && RESULTS_DIR=$(PART_RES) DEF_OUT=$(PART_WORK)/$(PART).place.def \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_def.tcl
+
+# Timing views of the placed partition, one corner a session, from the
+# SDC without driving cells
+part-views: flow-tool
+	for corner in slow fast; do \
+	    cd $(PART_WORK) && SDC_FOR_VIEWS=1 VIEW_CORNER=$$corner RESULTS_DIR=$(PART_RES) \
+	    VIEW_SDC=$(PART_SDC) VIEW_DIR=$(PART_WORK)/views FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_views.tcl || exit 1; \
+	done
+
+part-check:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_targets.py --level part \
+	    --def $(PART_WORK)/$(PART).place.def --floorplan $(PART_WORK)/floorplan/floorplan.json \
+	    --config $(FLOW_ROOT)/flow/$(PART)/config.mk
+
+part-images:
+	cd $(PART_WORK) && QT_QPA_PLATFORM=offscreen DEF_IN=$(PART_WORK)/$(PART).place.def \
+	    IMAGE_OUT=$(PART_WORK)/$(PART).place.png FLOW_HOME=$(FLOW_HOME) \
+	    $(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/save_image.tcl
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+$(TOP_WORK)/inputs.stamp: FORCE
+	$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(wildcard $(FLOW_ROOT)/constraints/$(TOP).*.sdc) \
+	    $(PART_WORK)/floorplan/floorplan.json $(wildcard $(PART_WORK)/views/*))
+
+$(TOP_WORK)/floorplan/floorplan.json: $(TOP_WORK)/inputs.stamp $(FLOW_ROOT)/flow/floorplan_top.py $(FLOW_ROOT)/flow/floorplan_common.py
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/floorplan_top.py --netlist $(TOP_NETLIST) \
+	    --partition $(PART_WORK)/floorplan/floorplan.json --out $(TOP_WORK)/floorplan
+
+$(TOP_RES)/1_2_yosys.v: $(TOP_WORK)/inputs.stamp
+	@mkdir -p $(TOP_RES)
+	cp $(TOP_NETLIST) $@
+	echo "source $(TOP_SDC)" > $(TOP_RES)/1_2_yosys.sdc
+
+top-floorplan: flow-tool $(TOP_RES)/1_2_yosys.v $(TOP_WORK)/floorplan/floorplan.json
+	$(call ORFS,$(TOP_WORK),$(TOP)) -o $(TOP_RES)/1_2_yosys.v -o $(TOP_RES)/1_2_yosys.sdc floorplan
+
+top-place: top-floorplan
+	$(call ORFS,$(TOP_WORK),$(TOP)) -o $(TOP_RES)/1_2_yosys.v -o $(TOP_RES)/1_2_yosys.sdc place
+	cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RES) DEF_OUT=$(TOP_WORK)/$(TOP).place.def \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_def.tcl
+
+top-check:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_targets.py --level top \
+	    --def $(TOP_WORK)/$(TOP).place.def --floorplan $(TOP_WORK)/floorplan/floorplan.json \
+	    --config $(FLOW_ROOT)/flow/$(TOP)/config.mk
+
+top-images:
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP_WORK)/$(TOP).place.def \
+	    IMAGE_OUT=$(TOP_WORK)/$(TOP).place.png FLOW_HOME=$(FLOW_HOME) \
+	    EXTRA_LEFS=$(PART_WORK)/views/$(PART).lef \
+	    $(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/save_image.tcl
+
+.PHONY: FORCE
+FORCE:

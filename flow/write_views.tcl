@@ -1,0 +1,34 @@
+# =============================================================================
+# write_views.tcl
+# Abstract and timing view of the placed partition, one corner
+# =============================================================================
+
+# One corner is loaded per session: with several, every view takes the
+# slow corner's clock-to-output and hides hold misses at the top.
+set corner   $::env(VIEW_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set speed    [dict get {slow SS fast FF} $corner]
+
+foreach flavour {RVT LVT} {
+  foreach library [glob $lib_dir/asap7sc7p5t_*_${flavour}_${speed}_nldm_*.lib*] {
+    if {![string match *FAKE* $library]} {
+      read_liberty $library
+    }
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The SDC is read with SDC_FOR_VIEWS set, which leaves out the input
+# driving cells, because the view would count the driver into every arc.
+read_sdc $::env(VIEW_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(VIEW_DIR)
+write_timing_model -library_name alcyone_part_$corner $::env(VIEW_DIR)/alcyone_part_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/alcyone_part.lef
+}
