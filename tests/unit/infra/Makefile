@@ -40,16 +40,26 @@ BENCHES   := qrd_sync_tb qrd_reset_sync_tb qrd_clock_gate_tb qrd_collar_mux_tb \
 # Build and run
 # ----------------------------------------------------------------------------
 
-.PHONY: all $(BENCHES)
+.PHONY: all queue_loads $(BENCHES)
 
-all: $(BENCHES)
+all: $(BENCHES) queue_loads
 
-# A run passes only when its last line is BENCH PASS
+# A run passes only when it exits cleanly and its last line is BENCH PASS
 $(BENCHES):
 	@mkdir -p $(BUILD)/$@
-	$(VERILATOR) --Mdir $(BUILD)/$@ --top-module $@ $($@) $(HERE)/$@.sv > $(BUILD)/$@/build.log 2>&1 \
-	  || { tail -20 $(BUILD)/$@/build.log; exit 1; }
-	cd $(ROOT) && $(BUILD)/$@/V$@ $(PLUSARGS) > $(BUILD)/$@/run.log 2>&1; \
-	  status=$$?; tail -5 $(BUILD)/$@/run.log; \
-	  test $$status -eq 0 && ! grep -q "BENCH FAIL\|%Error" $(BUILD)/$@/run.log \
-	  && test "$$(grep -v '^- ' $(BUILD)/$@/run.log | tail -1)" = "BENCH PASS"
+	@$(VERILATOR) --Mdir $(BUILD)/$@ --top-module $@ $($@) $(HERE)/$@.sv > $(BUILD)/$@/build.log 2>&1 \
+	  || { tail -20 $(BUILD)/$@/build.log; echo "$@: build failed"; exit 1; }
+	@cd $(ROOT) && $(BUILD)/$@/V$@ $(PLUSARGS) > $(BUILD)/$@/run.log 2>&1; \
+	  status=$$?; \
+	  last="$$(grep -v '^- ' $(BUILD)/$@/run.log | tail -1)"; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $(BUILD)/$@/run.log; then \
+	    echo "$@ $(PLUSARGS): pass"; \
+	  else \
+	    grep -m3 "%Error\|BENCH FAIL" $(BUILD)/$@/run.log; echo "$@ $(PLUSARGS): FAIL"; exit 1; \
+	  fi
+
+# Queue under other load mixes
+queue_loads: qrd_out_queue_tb
+	@$(MAKE) --no-print-directory qrd_out_queue_tb PLUSARGS="+push_percent=90 +ready_percent=20"
+	@$(MAKE) --no-print-directory qrd_out_queue_tb PLUSARGS="+push_percent=30 +ready_percent=95"
+	@$(MAKE) --no-print-directory qrd_out_queue_tb PLUSARGS="+push_percent=100 +ready_percent=50"
