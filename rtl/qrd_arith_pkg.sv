@@ -55,8 +55,24 @@ package qrd_arith_pkg;
   localparam int BOUNDARY_LAT  = 24;
   localparam int COEF1_LAT     = 1;
   localparam int COEF2_LAT     = 2;
-  localparam int ROW_SCALE_LAT = 16;
+  localparam int ROW_SCALE_LAT = 18;
   localparam int SCALE_OUT_LAT = 3;
+
+  // --------------------------------------------------------------------------
+  // Shared helpers
+  // --------------------------------------------------------------------------
+
+  // Leading zeros of a 48-bit word, 48 when the word is zero
+  function automatic logic [5:0] leading_zeros(logic [47:0] value);
+    logic [5:0] count;
+    count = 6'd48;
+    for (int i = 0; i < 48; i++) begin
+      if (value[i]) begin
+        count = 6'(47 - i);
+      end
+    end
+    return count;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Record layout
