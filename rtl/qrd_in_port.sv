@@ -1,0 +1,431 @@
+// ============================================================================
+// qrd_in_port.sv
+// Input register, pass state, credits and tone striping
+// ============================================================================
+
+module qrd_in_port
+  import qrd_pkg::*;
+#(
+  parameter int CREDITS       = QUEUE_DEPTH,
+  parameter int MATRIX_SPACING = 8,
+  parameter int VECTOR_SPACING = 2
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               released,
+  input  logic               bist_hold,
+  input  logic               bist_run,
+  input  logic               bist_end,
+
+  // Input stream
+  input  logic [BEAT_W-1:0]  in_data,
+  input  logic               in_kind,
+  input  logic               in_first,
+  input  logic               in_valid,
+  output logic               in_ready,
+
+  // Tap register
+  output logic [PARTS-1:0]   tap_valid,
+  output logic               tap_kind,
+  output logic               tap_half,
+  output logic [TONE_W-3:0]  tap_tone_high,
+  output logic [BEAT_W/2-1:0] tap_data_high,
+  output logic [BEAT_W/2-1:0] tap_data_low,
+  output logic [BEAT_W/2-1:0] tap_data_odd,
+
+  // Credits and state for the gates and the self-test
+  input  logic [PARTS-1:0]   credit_return,
+  output logic [PARTS-1:0]   part_busy,
+  output logic               idle
+);
+
+  localparam int POS_W        = 12;
+  localparam int CREDIT_W     = $clog2(CREDITS + 1);
+  localparam int SPACING_W    = $clog2(MATRIX_SPACING);
+  localparam logic [POS_W-1:0] CHANNEL_LAST = POS_W'(2 * TONES - 1);
+  localparam logic [POS_W-1:0] DATA_LAST    = POS_W'(TONES / 2 - 1);
+
+  typedef enum logic [1:0] {
+    HOLD_EMPTY,
+    HOLD_HALF0,
+    HOLD_HALF1
+  } hold_state_t;
+
+  // --------------------------------------------------------------------------
+  // Input register and skid register
+  // --------------------------------------------------------------------------
+
+  logic              ready_q;
+  logic              push;
+  logic              pop;
+  logic              a_valid;
+  logic [BEAT_W-1:0] a_data;
+  logic              a_kind;
+  logic              a_first;
+  logic              s_valid;
+  logic [BEAT_W-1:0] s_data;
+  logic              s_kind;
+  logic              s_first;
+
+  assign push = in_valid & ready_q;
+  assign in_ready = ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+      s_valid <= 1'b0;
+    end else begin
+      if (pop) begin
+        a_valid <= s_valid | push;
+        s_valid <= 1'b0;
+      end else if (push) begin
+        a_valid <= 1'b1;
+        s_valid <= a_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop || !a_valid) begin
+      if (s_valid) begin
+        a_data <= s_data;
+        a_kind <= s_kind;
+        a_first <= s_first;
+      end else if (push) begin
+        a_data <= in_data;
+        a_kind <= in_kind;
+        a_first <= in_first;
+      end
+    end
+    if (push && a_valid && !pop) begin
+      s_data <= in_data;
+      s_kind <= in_kind;
+      s_first <= in_first;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port tracker
+  // --------------------------------------------------------------------------
+
+  // The tracker follows the pass position of the beats taken at the port, so
+  // the registered in_ready can fall before the first beat after a channel
+  // pass. That beat may be a vector, which must wait for the drain without
+  // being accepted, because its latency counts from acceptance.
+  logic             port_valid_q;
+  logic             port_kind_q;
+  logic             port_first_q;
+  logic             port_taken_q;
+  logic             track_open;
+  logic             track_kind;
+  logic [POS_W-1:0] track_pos;
+  logic             track_complete;
+  logic             track_open_next;
+  logic             track_kind_next;
+  logic [POS_W-1:0] track_pos_next;
+  logic             track_complete_next;
+  logic             track_at_last;
+
+  always_ff @(posedge clk) begin
+    port_valid_q <= in_valid;
+    port_kind_q <= in_kind;
+    port_first_q <= in_first;
+  end
+
+  assign track_at_last = track_pos == (track_kind == KIND_CHANNEL ? CHANNEL_LAST : DATA_LAST);
+
+  always_comb begin
+    track_open_next = track_open;
+    track_kind_next = track_kind;
+    track_pos_next = track_pos;
+    track_complete_next = track_complete;
+    if (port_taken_q) begin
+      if (port_first_q) begin
+        track_open_next = 1'b1;
+        track_kind_next = port_kind_q;
+        track_pos_next = POS_W'(1);
+        track_complete_next = 1'b0;
+      end else if (track_open) begin
+        track_pos_next = track_pos + 1'b1;
+        if (track_at_last) begin
+          track_open_next = 1'b0;
+          track_complete_next = track_kind == KIND_CHANNEL;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_taken_q <= 1'b0;
+      track_open <= 1'b0;
+      track_kind <= KIND_CHANNEL;
+      track_pos <= '0;
+      track_complete <= 1'b0;
+    end else begin
+      port_taken_q <= push;
+      track_open <= track_open_next;
+      track_kind <= track_kind_next;
+      track_pos <= track_pos_next;
+      track_complete <= track_complete_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pass state and beat classification
+  // --------------------------------------------------------------------------
+
+  logic             pass_open;
+  logic             pass_kind;
+  logic [POS_W-1:0] pass_pos;
+  logic             pass_whole;
+  logic             channel_set;
+  logic             context_open;
+  logic             context_kind;
+  logic [POS_W-1:0] position;
+  logic             is_channel;
+  logic             forward;
+  logic             is_last;
+  logic [TONE_W-1:0] channel_tone;
+  logic [1:0]       channel_part;
+  logic             data_pair;
+  logic [TONE_W-3:0] data_tone_high;
+
+  assign context_open = a_first | pass_open;
+  assign context_kind = a_first ? a_kind : pass_kind;
+  assign position = a_first ? '0 : pass_pos;
+  assign is_channel = a_kind == KIND_CHANNEL;
+  assign forward = context_open & (a_kind == context_kind) & (is_channel | channel_set);
+  assign is_last = position == (context_kind == KIND_CHANNEL ? CHANNEL_LAST : DATA_LAST);
+
+  assign channel_tone = position[POS_W-1:1];
+  assign channel_part = position[2:1];
+  assign data_pair = position[0];
+  assign data_tone_high = position[TONE_W-2:1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_open <= 1'b0;
+      pass_kind <= KIND_CHANNEL;
+      pass_pos <= '0;
+      pass_whole <= 1'b0;
+      channel_set <= 1'b0;
+    end else if (bist_end) begin
+      pass_whole <= 1'b0;
+      channel_set <= 1'b0;
+    end else if (pop && context_open) begin
+      pass_pos <= position + 1'b1;
+      pass_kind <= context_kind;
+      pass_open <= !is_last;
+      if (a_first && is_channel) begin
+        pass_whole <= 1'b1;
+        channel_set <= 1'b0;
+      end
+      if (is_last && context_kind == KIND_CHANNEL && is_channel && (pass_whole || a_first)) begin
+        channel_set <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Half-matrix hold register
+  // --------------------------------------------------------------------------
+
+  // Half 0 of a matrix waits here for half 1, so the partition always gets
+  // both halves on consecutive cycles however long the source stalls.
+  hold_state_t       hold_state;
+  logic [BEAT_W-1:0] hold_data;
+  logic [TONE_W-1:0] hold_tone;
+  logic              hold_matches;
+
+  logic [PARTS-1:0]  send_ok;
+  logic              last_kind;
+  logic              all_home;
+  logic              drain_channel_ok;
+  logic              drain_data_ok;
+  logic              a_half0;
+  logic              a_half1;
+  logic              a_vector;
+  logic              send_half0;
+  logic              send_half1;
+  logic              send_vector;
+  logic              tap_load;
+  logic              tap_from_hold;
+
+  assign hold_matches = hold_state == HOLD_HALF0 && hold_tone == channel_tone;
+
+  assign a_half0 = a_valid & forward & is_channel & !position[0];
+  assign a_half1 = a_valid & forward & is_channel & position[0];
+  assign a_vector = a_valid & forward & !is_channel;
+
+  assign drain_channel_ok = last_kind == KIND_CHANNEL || all_home;
+  assign drain_data_ok = last_kind == KIND_DATA || all_home;
+
+  // Send decisions
+  assign send_half1 = hold_state == HOLD_HALF1;
+  assign send_half0 = a_half1 & hold_matches & send_ok[channel_part] & drain_channel_ok & !bist_run;
+  assign send_vector = a_vector & !send_half1 & send_ok[{data_pair, 1'b0}] & send_ok[{data_pair, 1'b1}]
+                     & drain_data_ok & !bist_run;
+
+  // A half 1 without its half 0 is dropped with the rest of its matrix
+  assign pop = (a_valid & !forward) | a_half0 | (a_half1 & !hold_matches) | send_half0 | send_vector;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_state <= HOLD_EMPTY;
+    end else if (a_half0) begin
+      hold_state <= HOLD_HALF0;
+    end else if (send_half0) begin
+      hold_state <= HOLD_HALF1;
+    end else if (send_half1 || (hold_state == HOLD_HALF0 && pop)) begin
+      hold_state <= HOLD_EMPTY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_half0 || send_half0) begin
+      hold_data <= a_data;
+      hold_tone <= channel_tone;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tap register
+  // --------------------------------------------------------------------------
+
+  assign tap_from_hold = send_half0 | send_half1;
+  assign tap_load = tap_from_hold | send_vector;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tap_valid <= '0;
+    end else if (tap_from_hold) begin
+      tap_valid <= PARTS'(1) << hold_tone[1:0];
+    end else if (send_vector) begin
+      tap_valid <= data_pair ? 4'b1100 : 4'b0011;
+    end else begin
+      tap_valid <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tap_load) begin
+      tap_kind <= tap_from_hold ? KIND_CHANNEL : KIND_DATA;
+      tap_half <= send_half1;
+      tap_tone_high <= tap_from_hold ? hold_tone[TONE_W-1:2] : data_tone_high;
+      tap_data_high <= tap_from_hold ? hold_data[BEAT_W-1:BEAT_W/2] : a_data[BEAT_W-1:BEAT_W/2];
+      tap_data_low <= tap_from_hold ? hold_data[BEAT_W/2-1:0] : a_data[BEAT_W/2-1:0];
+      tap_data_odd <= tap_from_hold ? hold_data[BEAT_W/2-1:0] : a_data[BEAT_W-1:BEAT_W/2];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits and partition spacing
+  // --------------------------------------------------------------------------
+
+  logic [CREDIT_W-1:0]  credit [PARTS];
+  logic [CREDIT_W-1:0]  credit_next [PARTS];
+  logic [SPACING_W-1:0] spacing [PARTS];
+  logic [SPACING_W-1:0] spacing_next [PARTS];
+  logic [PARTS-1:0]     credit_take;
+  logic [PARTS-1:0]     home_next;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      credit_take[p] = (send_half0 && channel_part == p[1:0])
+                     || (send_vector && data_pair == p[1]);
+      credit_next[p] = credit[p] - CREDIT_W'(credit_take[p]) + CREDIT_W'(credit_return[p]);
+      home_next[p] = credit_next[p] == CREDIT_W'(CREDITS);
+      if (credit_take[p]) begin
+        spacing_next[p] = send_half0 ? SPACING_W'(MATRIX_SPACING - 1) : SPACING_W'(VECTOR_SPACING - 1);
+      end else if (spacing[p] != '0) begin
+        spacing_next[p] = spacing[p] - 1'b1;
+      end else begin
+        spacing_next[p] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int p = 0; p < PARTS; p++) begin
+        credit[p] <= CREDIT_W'(CREDITS);
+        spacing[p] <= '0;
+      end
+      send_ok <= '1;
+      all_home <= 1'b1;
+      last_kind <= KIND_CHANNEL;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        credit[p] <= credit_next[p];
+        spacing[p] <= spacing_next[p];
+        send_ok[p] <= credit_next[p] != '0 && spacing_next[p] == '0;
+      end
+      all_home <= &home_next;
+      if (send_half0) begin
+        last_kind <= KIND_CHANNEL;
+      end else if (send_vector) begin
+        last_kind <= KIND_DATA;
+      end
+    end
+  end
+
+  // Busy partitions keep their clock gates open
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      part_busy[p] = !home_next[p]
+                   || (hold_state != HOLD_EMPTY && hold_tone[1:0] == p[1:0])
+                   || (a_valid && forward && is_channel && channel_part == p[1:0])
+                   || (a_valid && forward && !is_channel && data_pair == p[1]);
+    end
+  end
+
+  // Everything taken has left the partitions, and nothing waits to be sent
+  // but a parked half 0
+  assign idle = all_home & !a_valid & !s_valid & hold_state != HOLD_HALF1;
+
+  // --------------------------------------------------------------------------
+  // in_ready
+  // --------------------------------------------------------------------------
+
+  logic [1:0] room_count;
+  logic       room;
+  logic       last_may_enter;
+  logic       drained;
+  logic       offered_channel;
+  logic       boundary_wait;
+
+  // The next beat is assumed to be taken whenever in_ready is high
+  assign room_count = 2'(a_valid) + 2'(s_valid) - 2'(pop) + 2'(ready_q);
+  assign room = room_count <= 2'd1;
+
+  assign last_may_enter = ready_q & track_open_next & track_kind_next == KIND_CHANNEL
+                        & track_pos_next == CHANNEL_LAST;
+
+  assign drained = all_home & !a_valid & !s_valid & hold_state == HOLD_EMPTY;
+  assign offered_channel = port_valid_q & !port_taken_q & port_kind_q == KIND_CHANNEL;
+  assign boundary_wait = track_complete_next & !drained & !offered_channel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= released & !bist_hold & room & !last_may_enter & !boundary_wait;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      skid_overrun : assert (!(push && s_valid));
+      for (int p = 0; p < PARTS; p++) begin
+        credit_above_queue : assert (credit[p] <= CREDIT_W'(CREDITS));
+        send_without_credit : assert (!(credit_take[p] && credit[p] == '0));
+      end
+    end
+  end
+
+endmodule
