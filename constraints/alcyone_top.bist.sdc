@@ -18,11 +18,13 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_case_analysis 0 [get_ports scan_en]
 # Clock gates and resets in functional control
 set_case_analysis 0 [get_ports test_mode]
-# Collars in self-test position, held at the spine register that drives the
-# bist_mode pins of the four partitions
-set_case_analysis BIST_MODE_TEST [get_pins {BIST_MODE_PIN}]
+# Collars in self-test position. bist_mode is high, so the inverted output of its
+# spine register, which feeds all four partitions, is low.
+set_case_analysis 0 [get_pins {u_bist_ctrl.bist_mode$_DFF_P_/QN}]
 
-set scan_budget 380
+# Budgets outside the block, ps
+set detector_budget 340
+set scan_budget     380
 source [file join [file dirname [info script]] alcyone_top.ports.sdc]
 source [file join [file dirname [info script]] alcyone_top.resets.sdc]
 source [file join [file dirname [info script]] alcyone_top.async.sdc]

@@ -15,7 +15,9 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 # functional and self-test paths are both timed at speed and the shift paths
 # get hold repair. Sign-off holds them per mode.
 
-set scan_budget 380
+# Budgets outside the block, ps
+set detector_budget 340
+set scan_budget     380
 source [file join [file dirname [info script]] alcyone_top.ports.sdc]
 source [file join [file dirname [info script]] alcyone_top.resets.sdc]
 source [file join [file dirname [info script]] alcyone_top.async.sdc]

@@ -44,10 +44,10 @@ set_output_delay {*}$core_clock -min 0   [get_ports in_ready]
 # Detector interface, north edge
 # -----------------------------------------------------------------------------
 set detector_outputs [get_ports {out_data* out_side* out_valid}]
-set_output_delay {*}$core_clock -max 340 $detector_outputs
-set_output_delay {*}$core_clock -min 0   $detector_outputs
-set_input_delay  {*}$core_clock -max 340 [get_ports out_ready]
-set_input_delay  {*}$core_clock -min 0   [get_ports out_ready]
+set_output_delay {*}$core_clock -max $detector_budget $detector_outputs
+set_output_delay {*}$core_clock -min 0                $detector_outputs
+set_input_delay  {*}$core_clock -max $detector_budget [get_ports out_ready]
+set_input_delay  {*}$core_clock -min 0                [get_ports out_ready]
 
 # -----------------------------------------------------------------------------
 # Register ring, south edge

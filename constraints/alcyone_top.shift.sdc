@@ -21,7 +21,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Clock gates held open
 set_case_analysis 1 [get_ports test_mode]
 
-# The tester allows 4 ns of the shift period on the scan ports
-set scan_budget 4000
+# The tester allows 4 ns of the shift period on the scan ports. The detector
+# side keeps the default budget of 380 ps while shifting.
+set detector_budget 380
+set scan_budget     4000
 source [file join [file dirname [info script]] alcyone_top.ports.sdc]
 source [file join [file dirname [info script]] alcyone_top.resets.sdc]

@@ -4,12 +4,14 @@
     "rtl/qrd_pkg.sv",
     "rtl/qrd_arith_pkg.sv",
     "rtl/qrd_sync.sv",
-    "rtl/qrd_clock_gate.sv",
     "rtl/qrd_collar_mux.sv",
     "rtl/qrd_sram.sv",
     "rtl/qrd_out_queue.sv",
     "rtl/qrd_ring_node.sv",
     "rtl/qrd_bist_compare.sv",
+    "rtl/qrd_mult.sv",
+    "rtl/qrd_recip.sv",
+    "rtl/qrd_rsqrt.sv",
     "rtl/qrd_norm_sort.sv",
     "rtl/qrd_boundary.sv",
     "rtl/qrd_coef.sv",
@@ -52,6 +54,7 @@
     "top": "alcyone_tb",
     "files": [
       "rtl/qrd_reset_sync.sv",
+      "rtl/qrd_clock_gate.sv",
       "rtl/qrd_in_port.sv",
       "rtl/qrd_station.sv",
       "rtl/qrd_merge.sv",
