@@ -13,7 +13,7 @@ module qrd_clock_gate_tb;
   logic    gclk;
   int      gated_edges = 0;
   int      errors      = 0;
-  realtime rise_time   = 0.0;
+  realtime rise_time   = -1.0;
 
   always #0.5 clk = ~clk;
 
@@ -31,7 +31,7 @@ module qrd_clock_gate_tb;
 
   // Every gated pulse must last the full high phase
   always @(negedge gclk) begin
-    if ($realtime - rise_time < 0.49) begin
+    if (rise_time >= 0.0 && $realtime - rise_time < 0.49) begin
       $error("short gated pulse at %0t", $realtime);
       errors++;
     end
