@@ -1,0 +1,54 @@
+# =============================================================================
+# test_check_targets.py
+# The target check passes a good layout and fails bad ones
+# =============================================================================
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "check_targets"
+CHECK = ROOT / "scripts" / "check_targets.py"
+
+
+def run_check(def_file, floorplan=CASES / "floorplan.json"):
+    result = subprocess.run(
+        [sys.executable, str(CHECK), "--level", "part", "--def", str(def_file),
+         "--floorplan", str(floorplan), "--config", str(CASES / "config.mk")],
+        capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_cases_match_their_generator(tmp_path):
+    subprocess.run([sys.executable, str(CASES / "make_cases.py"), str(tmp_path)], check=True)
+    for made in tmp_path.iterdir():
+        assert made.read_text() == (CASES / made.name).read_text(), made.name
+
+
+def test_good_layout_passes():
+    code, output = run_check(CASES / "good.def")
+    assert code == 0, output
+    assert "FAIL" not in output
+
+
+@pytest.mark.parametrize("case, failed_check", [
+    ("bad_orientation.def", "macro orientation"),
+    ("bad_channel.def", "column channels"),
+    ("bad_chain_balance.def", "partition scan chain balance"),
+    ("bad_pin_side.def", "pins on the spine side"),
+    ("bad_layer.def", "routing layers"),
+])
+def test_bad_layout_fails(case, failed_check):
+    code, output = run_check(CASES / case)
+    assert code == 1, output
+    failed = [line for line in output.splitlines() if line.startswith("FAIL")]
+    assert any(failed_check in line for line in failed), output
+
+
+def test_missing_input_fails(tmp_path):
+    code, output = run_check(tmp_path / "absent.def")
+    assert code == 1
+    assert "FAIL" in output
