@@ -122,7 +122,7 @@ proc ports_of {buses} {
     foreach port $bits {
       lappend bus_names [get_name $port]
     }
-    lappend names {*}[lsort -dictionary $bus_names]
+    lappend names {*}[lsort -unique -dictionary $bus_names]
   }
   return $names
 }

@@ -133,7 +133,7 @@ proc ports_of {buses} {
     foreach port $bits {
       lappend bus_names [get_name $port]
     }
-    lappend names {*}[lsort -dictionary $bus_names]
+    lappend names {*}[lsort -unique -dictionary $bus_names]
   }
   return $names
 }
@@ -146,11 +146,12 @@ proc ports_of {buses} {
         text += fc.section(f"{edge.capitalize()} edge")
         for layer, step, offset, pitch in PIN_LAYERS:
             text += f"set x({layer}) {fc.um(fc.snap_up(start - offset, pitch) + offset)}\n"
+        text += "set size(M5) {0.024 0.096}\nset size(M7) {0.032 0.128}\n"
         text += "set layer M5\n"
         buses = [bus for _, group in groups for bus in group]
         text += f"foreach pin [ports_of {{{' '.join(buses)}}}] {{\n"
         text += (f"  place_pin -pin_name $pin -layer $layer -location [list $x($layer) {fc.um(y)}] "
-                 "-pin_size {0.024 0.096} -force_to_die_boundary\n")
+                 "-pin_size $size($layer) -force_to_die_boundary\n")
         text += "  set x($layer) [expr {$x($layer) + ($layer eq \"M5\" ? 0.144 : 0.128)}]\n"
         text += "  set layer [expr {$layer eq \"M5\" ? \"M7\" : \"M5\"}]\n"
         text += "}\n"

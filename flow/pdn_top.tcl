@@ -1,0 +1,65 @@
+# =============================================================================
+# pdn_top.tcl
+# Top power mesh on M8 and M9, joined to the partitions
+# =============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Mesh and spine grid
+# -----------------------------------------------------------------------------
+# M8 repeats every 8.64 um, twice the partitions' M6 pitch, from the south
+# partitions' lower edge (TOP_STRAP_OFFSET). Every M8 strap then lies on a
+# partition strap of its own net, VDD 1.08 um and VSS 3.24 um into the
+# period, in all four copies. Offsets are centres.
+set base $::env(TOP_STRAP_OFFSET)
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 2.040 -pitch 4.32 -offset 1.080
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.560 -pitch 8.64 \
+  -offset [expr {fmod($base + 1.08, 8.64)}]
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.80 -offset 2.700
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+# M7 straps over each partition cross its M6 straps and the M8 straps
+# above them, so every crossing is a via stack from M6 to M8. The M6 to M7
+# cuts are spaced apart, because the default array breaks the V6 spacing
+# rule.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells alcyone_part
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 2.700
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M7 M8}
+
+# -----------------------------------------------------------------------------
+# Supply pins
+# -----------------------------------------------------------------------------
+# The grid also marks rail and M8 ends at the die edge as pin shapes. The
+# top is fed from the bumps over its M9 straps alone, so only those stay.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          odb::dbBox_destroy $box
+        }
+      }
+      if {[llength [$bpin getBoxes]] == 0} {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+  }
+}
