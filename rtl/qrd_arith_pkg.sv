@@ -51,7 +51,7 @@ package qrd_arith_pkg;
   // Unit latencies in cycles
   // --------------------------------------------------------------------------
 
-  localparam int NORM_SORT_LAT = 6;
+  localparam int NORM_SORT_LAT = 8;
   localparam int BOUNDARY_LAT  = 24;
   localparam int COEF1_LAT     = 1;
   localparam int COEF2_LAT     = 2;

@@ -80,7 +80,9 @@ module qrd_coef
       shift_amount <= '0;
     end else begin
       product_re   <= $signed({1'b0, in_kappa_mant}) * in_mu_re;
-      product_im   <= -($signed({1'b0, in_kappa_mant}) * in_mu_im);
+      // -K * mu_im as K * ~mu_im + K keeps the negation inside the adder tree
+      product_im   <= $signed({1'b0, in_kappa_mant}) * $signed(~in_mu_im)
+                    + $signed({1'b0, in_kappa_mant});
       shift_amount <= {1'b0, in_mu_exp} + {1'b0, in_kappa_exp};
     end
   end

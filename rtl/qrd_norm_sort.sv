@@ -17,8 +17,8 @@ module qrd_norm_sort
   output logic        [ORDER_W-1:0] out_order
 );
 
-  // The matrix is held for the whole latency, so a new one may enter only
-  // once per NORM_SORT_LAT cycles.
+  // The matrix is held for the whole latency and its columns are squared
+  // one a cycle, so a new matrix may enter once per 8 cycles.
 
   // --------------------------------------------------------------------------
   // Input hold
@@ -26,7 +26,7 @@ module qrd_norm_sort
 
   logic signed [15:0] hold_re [16];
   logic signed [15:0] hold_im [16];
-  logic [5:0]         valid_pipe;
+  logic [7:0]         valid_pipe;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -36,16 +36,41 @@ module qrd_norm_sort
   end
 
   // --------------------------------------------------------------------------
-  // Squares
+  // Squares of one column a cycle
   // --------------------------------------------------------------------------
 
-  logic [30:0] square_re [16];
-  logic [30:0] square_im [16];
+  logic [1:0]  column;
+  logic        squaring;
+  logic [30:0] square_re [4];
+  logic [30:0] square_im [4];
+  logic [1:0]  square_column;
+  logic        square_valid;
+
+  assign squaring = |valid_pipe[3:0];
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      square_re[i] <= 31'(hold_re[i] * hold_re[i]);
-      square_im[i] <= 31'(hold_im[i] * hold_im[i]);
+    if (rst) begin
+      column <= 2'd0;
+    end else if (in_valid) begin
+      column <= 2'd0;
+    end else if (squaring) begin
+      column <= column + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 4; row++) begin
+      square_re[row] <= 31'(hold_re[4*column+row] * hold_re[4*column+row]);
+      square_im[row] <= 31'(hold_im[4*column+row] * hold_im[4*column+row]);
+    end
+    square_column <= column;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= squaring;
     end
   end
 
@@ -53,19 +78,13 @@ module qrd_norm_sort
   // Column sums
   // --------------------------------------------------------------------------
 
-  logic [32:0] half_energy [8];
   logic [33:0] energy [4];
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 8; h++) begin
-      half_energy[h] <= 33'(square_re[2*h]) + 33'(square_im[2*h])
-                      + 33'(square_re[2*h+1]) + 33'(square_im[2*h+1]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      energy[c] <= 34'(half_energy[2*c]) + 34'(half_energy[2*c+1]);
+    if (square_valid) begin
+      energy[square_column] <= 34'(square_re[0]) + 34'(square_im[0]) + 34'(square_re[1])
+                             + 34'(square_im[1]) + 34'(square_re[2]) + 34'(square_im[2])
+                             + 34'(square_re[3]) + 34'(square_im[3]);
     end
   end
 
@@ -132,14 +151,22 @@ module qrd_norm_sort
   // Sorted output
   // --------------------------------------------------------------------------
 
+  logic signed [15:0] sorted_re [16];
+  logic signed [15:0] sorted_im [16];
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       for (int row = 0; row < 4; row++) begin
-        out_re[4*k+row] <= LANE_W'(hold_re[4*perm[k]+row]);
-        out_im[4*k+row] <= LANE_W'(hold_im[4*perm[k]+row]);
+        sorted_re[4*k+row] <= hold_re[4*perm[k]+row];
+        sorted_im[4*k+row] <= hold_im[4*perm[k]+row];
       end
     end
     out_order <= code;
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_extend
+    assign out_re[i] = LANE_W'(sorted_re[i]);
+    assign out_im[i] = LANE_W'(sorted_im[i]);
   end
 
   // --------------------------------------------------------------------------
@@ -150,10 +177,10 @@ module qrd_norm_sort
     if (rst) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[4:0], in_valid};
+      valid_pipe <= {valid_pipe[6:0], in_valid};
     end
   end
 
-  assign out_valid = valid_pipe[5];
+  assign out_valid = valid_pipe[7];
 
 endmodule

@@ -146,9 +146,10 @@ module qrd_row_scale
   logic [15:0] root_mant;
   exponent_t   root_exp;
 
-  assign root_mant = root_raw[15] ? root_raw : {root_raw[14:0], 1'b0};
-  assign root_exp  = root_raw[15] ? (exponent_t'(-16) - half_d[ROOT_LAT-1])
-                                  : (exponent_t'(-17) - half_d[ROOT_LAT-1]);
+  // The root is at least 2^15 for every input mantissa (checked over all of
+  // them on the model), so it needs no normalization.
+  assign root_mant = root_raw;
+  assign root_exp  = exponent_t'(-16) - half_d[ROOT_LAT-1];
 
   logic signed [33:0] diag_product;
   logic signed [33:0] scale_product;

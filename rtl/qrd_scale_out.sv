@@ -19,26 +19,37 @@ module qrd_scale_out
   output logic signed [OUT_W-1:0]     out_im
 );
 
-  localparam int PROD_W = G_MANT_W + LANE_W;
-  localparam int SUM_W  = PROD_W + 1;
+  localparam int SUM_W  = G_MANT_W + LANE_W + 1;
 
   // --------------------------------------------------------------------------
   // Partial products
   // --------------------------------------------------------------------------
 
-  logic signed [PROD_W-1:0] product_rr;
-  logic signed [PROD_W-1:0] product_ii;
-  logic signed [PROD_W-1:0] product_ri;
-  logic signed [PROD_W-1:0] product_ir;
+  // Each lane value is split in two halves, so the first stage holds
+  // 11 x 11 arrays and the second stage one carry-save sum per part.
+  localparam int LOW_W = LANE_W / 2;
+
+  logic signed [G_MANT_W+LOW_W:0]        low_rr;
+  logic signed [G_MANT_W+LOW_W:0]        low_ii;
+  logic signed [G_MANT_W+LOW_W:0]        low_ri;
+  logic signed [G_MANT_W+LOW_W:0]        low_ir;
+  logic signed [G_MANT_W+LANE_W-LOW_W-1:0] high_rr;
+  logic signed [G_MANT_W+LANE_W-LOW_W-1:0] high_ii;
+  logic signed [G_MANT_W+LANE_W-LOW_W-1:0] high_ri;
+  logic signed [G_MANT_W+LANE_W-LOW_W-1:0] high_ir;
   logic        [4:0]        amount_1;
   logic                     valid_1;
 
   always_ff @(posedge clk) begin
-    product_rr <= in_g_re * in_re;
-    product_ii <= in_g_im * in_im;
-    product_ri <= in_g_re * in_im;
-    product_ir <= in_g_im * in_re;
-    amount_1   <= 5'(in_g_exp) + 5'(G_SHIFT_MIN + 2);
+    low_rr   <= in_g_re * $signed({1'b0, in_re[LOW_W-1:0]});
+    low_ii   <= in_g_im * $signed({1'b0, in_im[LOW_W-1:0]});
+    low_ri   <= in_g_re * $signed({1'b0, in_im[LOW_W-1:0]});
+    low_ir   <= in_g_im * $signed({1'b0, in_re[LOW_W-1:0]});
+    high_rr  <= in_g_re * $signed(in_re[LANE_W-1:LOW_W]);
+    high_ii  <= in_g_im * $signed(in_im[LANE_W-1:LOW_W]);
+    high_ri  <= in_g_re * $signed(in_im[LANE_W-1:LOW_W]);
+    high_ir  <= in_g_im * $signed(in_re[LANE_W-1:LOW_W]);
+    amount_1 <= 5'(in_g_exp) + 5'(G_SHIFT_MIN + 2);
   end
 
   // --------------------------------------------------------------------------
@@ -51,8 +62,10 @@ module qrd_scale_out
   logic                    valid_2;
 
   always_ff @(posedge clk) begin
-    sum_re   <= SUM_W'(product_rr) - SUM_W'(product_ii);
-    sum_im   <= SUM_W'(product_ri) + SUM_W'(product_ir);
+    sum_re   <= SUM_W'(low_rr) + (SUM_W'(high_rr) <<< LOW_W)
+              - SUM_W'(low_ii) - (SUM_W'(high_ii) <<< LOW_W);
+    sum_im   <= SUM_W'(low_ri) + (SUM_W'(high_ri) <<< LOW_W)
+              + SUM_W'(low_ir) + (SUM_W'(high_ir) <<< LOW_W);
     amount_2 <= amount_1;
   end
 

@@ -86,6 +86,11 @@ def test_reciprocal_and_root_accuracy():
         assert abs(qrd_arith.rsqrt16(mant) - exact) <= exact * 2 ** -14
 
 
+def test_root_and_reciprocal_stay_normalized():
+    assert min(qrd_arith.rsqrt16(m) for m in range(1 << 15, 1 << 17)) >= 1 << 15
+    assert min(qrd_arith.recip16(m) for m in range(1 << 15, 1 << 16)) >= 1 << 15
+
+
 def test_record_fields_round_trip():
     rng = np.random.default_rng(3)
     H, _ = accuracy.random_tone(rng)

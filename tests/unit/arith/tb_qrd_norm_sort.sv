@@ -15,6 +15,8 @@ module tb_qrd_norm_sort;
   int            count;
   int            errors;
   int            received;
+  int            cycle;
+  int            sent_cycle [DEPTH];
   string         path;
 
   logic                      in_valid;
@@ -39,6 +41,10 @@ module tb_qrd_norm_sort;
 
   always #1 clk = ~clk;
 
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
   // Outputs checked in arrival order, one matrix per valid
   always @(posedge clk) begin
     #0.5;
@@ -46,7 +52,7 @@ module tb_qrd_norm_sort;
       logic [1039:0] expect_word;
       logic          bad;
       expect_word = vectors[received];
-      bad = out_order !== expect_word[1028:1024];
+      bad = out_order !== expect_word[1028:1024] || cycle - sent_cycle[received] != NORM_SORT_LAT;
       for (int i = 0; i < 16; i++) begin
         if (out_re[i] !== LANE_W'($signed(expect_word[512 + 32*i +: 16]))) begin
           bad = 1'b1;
@@ -81,6 +87,7 @@ module tb_qrd_norm_sort;
       $fatal(1, "no vectors read from %s", path);
     end
 
+    cycle = 0;
     errors = 0;
     received = 0;
     in_valid = 1'b0;
@@ -93,6 +100,7 @@ module tb_qrd_norm_sort;
 
     for (int m = 0; m < count; m++) begin
       in_valid = 1'b1;
+      sent_cycle[m] = cycle;
       for (int i = 0; i < 16; i++) begin
         in_re[i] = vectors[m][32*i +: 16];
         in_im[i] = vectors[m][32*i + 16 +: 16];
