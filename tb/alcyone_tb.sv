@@ -1,0 +1,974 @@
+// ============================================================================
+// alcyone_tb.sv
+// Self-checking top-level testbench of Alcyone-QRD
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module alcyone_tb;
+
+  // --------------------------------------------------------------------------
+  // Sizes and limits
+  // --------------------------------------------------------------------------
+
+  localparam int    BEAT_TABLE_MAX   = 32768;
+  localparam int    EXPECT_TABLE_MAX = 32768;
+  localparam int    SEQUENCE_MAX     = 40960;
+  localparam int    SCRIPT_MAX       = 4096;
+  localparam int    PHASE_MAX        = 16;
+  localparam string CASE_DIR         = "tests/cases/bench/";
+
+  localparam int OP_SEND   = 1;
+  localparam int OP_EXPECT = 2;
+  localparam int OP_PHASE  = 3;
+  localparam int OP_END    = 4;
+
+  localparam int LATENCY_LIMIT    = 40;
+  localparam int DRAIN_MARGIN     = 6;
+  localparam int RESET_SETTLE     = 4;
+  localparam int RESET_HOLD       = 12;
+  localparam int RELEASE_LIMIT    = 32;
+  localparam int BIST_LIMIT       = 10000;
+  localparam int RING_LATENCY     = 6;
+  localparam int RING_RELEASE_MAX = 4;
+  localparam int STALL_TIMEOUT    = 4000;
+  localparam int WATCHDOG_CYCLES  = 80000;
+
+  localparam int TOP_CHAINS = 54;
+
+  // Macro that takes the injected fault in bist_fault
+  localparam int FAULT_PARTITION = 2;
+  localparam int FAULT_BANK      = 1;
+  localparam int FAULT_SLICE     = 1;
+  localparam int FAULT_BIT       = 77;
+
+  // Ring node of each partition
+  localparam int NODE_OF_PART [4] = '{1, 4, 2, 3};
+
+  // Ring registers
+  localparam int REG_CTRL     = 0;
+  localparam int REG_STATUS   = 1;
+  localparam int REG_BIST_LO  = 2;
+  localparam int REG_BIST_HI  = 3;
+  localparam int REG_FAIL     = 0;
+  localparam int CTRL_RESET   = 8'h02;
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+
+  logic                  clk        = 1'b0;
+  logic                  rst_n      = 1'b0;
+  logic [255:0]          in_data    = '0;
+  logic                  in_kind    = 1'b0;
+  logic                  in_first   = 1'b0;
+  logic                  in_valid   = 1'b0;
+  logic                  in_ready;
+  logic [255:0]          out_data;
+  logic [23:0]           out_side;
+  logic                  out_valid;
+  logic                  out_ready  = 1'b0;
+  logic                  ring_clk   = 1'b0;
+  logic                  ring_rst_n = 1'b0;
+  logic [7:0]            ring_in    = '0;
+  logic [7:0]            ring_out;
+  logic                  scan_en    = 1'b0;
+  logic                  test_mode  = 1'b0;
+  logic [TOP_CHAINS-1:0] scan_in    = '0;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  alcyone_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_data    (in_data),
+    .in_kind    (in_kind),
+    .in_first   (in_first),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .out_data   (out_data),
+    .out_side   (out_side),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+
+  real         period_ns;
+  string       test_name;
+  int unsigned seed;
+
+  initial begin
+    period_ns = 0.851;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+  end
+
+  // Clocks
+  initial begin
+    #(period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #2.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core-side state
+  // --------------------------------------------------------------------------
+
+  int  cycle            = 0;
+  int  in_ptr           = 0;
+  int  in_limit         = 0;
+  int  exp_ptr          = 0;
+  bit  driver_enable    = 0;
+  bit  accepted         = 0;
+  bit  judging          = 0;
+  int  reset_cycle      = 0;
+  int  release_cycle    = -1;
+  int  last_ready_low   = 0;
+  int  last_accept      = -1;
+  int  worst_latency    = -1;
+  int  worst_channel    = -1;
+  int  held_valid       = 0;
+  int  stall_cycles     = 0;
+  logic [279:0] held_beat;
+
+  int         ring_cycle      = 0;
+  logic [7:0] ring_seen [256];
+  int         ring_reset_cycle = 0;
+
+  // --------------------------------------------------------------------------
+  // Tables and the run's script
+  // --------------------------------------------------------------------------
+
+  logic [257:0] beat_table   [BEAT_TABLE_MAX];
+  logic [279:0] expect_table [EXPECT_TABLE_MAX];
+  logic [159:0] script       [SCRIPT_MAX];
+
+  int in_seq       [SEQUENCE_MAX];
+  int exp_seq      [SEQUENCE_MAX];
+  int exp_src      [SEQUENCE_MAX];
+  int accept_cycle [SEQUENCE_MAX];
+  int match_cycle  [SEQUENCE_MAX];
+
+  int phase_arg     [PHASE_MAX];
+  int phase_in_end  [PHASE_MAX];
+  int phase_exp_end [PHASE_MAX];
+  int phases;
+  int in_total;
+  int exp_total;
+
+  task automatic load_case();
+    int op;
+    int a;
+    int b;
+    int c;
+    int d;
+    bit ended;
+    for (int i = 0; i < SCRIPT_MAX; i++) begin
+      script[i] = '0;
+    end
+    $readmemh({CASE_DIR, "beats.hex"}, beat_table);
+    $readmemh({CASE_DIR, "expect.hex"}, expect_table);
+    $readmemh({CASE_DIR, test_name, ".hex"}, script);
+    in_total = 0;
+    exp_total = 0;
+    phases = 0;
+    ended = 0;
+    for (int i = 0; i < SCRIPT_MAX && !ended; i++) begin
+      op = script[i][159:128];
+      a = script[i][127:96];
+      b = script[i][95:64];
+      c = script[i][63:32];
+      d = script[i][31:0];
+      case (op)
+        OP_SEND: begin
+          for (int k = 0; k < b; k++) begin
+            in_seq[in_total] = a + k;
+            in_total++;
+          end
+        end
+        OP_EXPECT: begin
+          for (int k = 0; k < b; k++) begin
+            exp_seq[exp_total] = a + k;
+            exp_src[exp_total] = c + d * k;
+            exp_total++;
+          end
+        end
+        OP_PHASE: begin
+          if (b != in_total || c != exp_total || phases == PHASE_MAX) begin
+            fail($sformatf("script %s: phase %0d does not match its sequences", test_name, phases));
+          end
+          phase_arg[phases] = a;
+          phase_in_end[phases] = b;
+          phase_exp_end[phases] = c;
+          phases++;
+        end
+        OP_END: begin
+          if (a != in_total || b != exp_total) begin
+            fail($sformatf("script %s: totals do not match", test_name));
+          end
+          ended = 1;
+        end
+        default: begin
+          fail($sformatf("script %s: entry %0d has no operation (missing or short file)", test_name, i));
+        end
+      endcase
+    end
+    if (!ended || phases == 0) begin
+      fail($sformatf("script %s has no end", test_name));
+    end
+    for (int i = 0; i < in_total; i++) begin
+      accept_cycle[i] = -1;
+    end
+    for (int i = 0; i < exp_total; i++) begin
+      match_cycle[i] = -1;
+    end
+    $display("run %s: %0d input beats, %0d expected output beats, %0d phases",
+             test_name, in_total, exp_total, phases);
+  endtask
+
+  function automatic int phase_in_start(int k);
+    return (k == 0) ? 0 : phase_in_end[k - 1];
+  endfunction
+
+  function automatic int phase_exp_start(int k);
+    return (k == 0) ? 0 : phase_exp_end[k - 1];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ending a run
+  // --------------------------------------------------------------------------
+
+  int failures = 0;
+
+  task automatic fail(string message);
+    failures++;
+    $display("BENCH FAIL %s: %s at %0.3f ns, cycle %0d", test_name, message, $realtime, cycle);
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pacing
+  // --------------------------------------------------------------------------
+
+  int unsigned random_state;
+  int          gap_percent      = 0;
+  int          out_ready_mode   = 0;
+  int          out_ready_percent = 100;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Input driver, on the falling edge
+  // --------------------------------------------------------------------------
+
+  always @(negedge clk) begin
+    if (!driver_enable) begin
+      in_valid = 1'b0;
+    end else if (in_valid && !accepted) begin
+      in_valid = 1'b1;
+    end else if (in_ptr < in_limit && !chance(gap_percent)) begin
+      {in_first, in_kind, in_data} = beat_table[in_seq[in_ptr]];
+      in_valid = 1'b1;
+    end else begin
+      in_valid = 1'b0;
+    end
+
+    case (out_ready_mode)
+      READY_HIGH: out_ready = 1'b1;
+      READY_RANDOM: out_ready = chance(out_ready_percent);
+      default: out_ready = 1'b0;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Monitor and scoreboard, on the rising edge
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    cycle++;
+    accepted = 1'b0;
+
+    if (!rst_n) begin
+      if (cycle - reset_cycle >= RESET_SETTLE) begin
+        judging = 1'b1;
+        if (in_ready !== 1'b0) begin
+          fail($sformatf("in_ready is %b while the core reset is asserted", in_ready));
+        end
+        if (out_valid !== 1'b0) begin
+          fail($sformatf("out_valid is %b while the core reset is asserted", out_valid));
+        end
+      end
+      held_valid = 0;
+    end else if (judging) begin
+      if (release_cycle >= 0 && in_ready === 1'b1) begin
+        if (cycle - release_cycle > RELEASE_LIMIT) begin
+          fail($sformatf("in_ready rose %0d cycles after the core reset ended", cycle - release_cycle));
+        end
+        $display("FIGURE reset_release_cycles %0d", cycle - release_cycle);
+        release_cycle = -1;
+      end
+      if (in_valid && in_ready === 1'bx) begin
+        fail("in_ready unknown while a beat is offered");
+      end
+      if (out_valid === 1'bx) begin
+        fail("out_valid unknown");
+      end
+
+      // input transfer
+      if (in_valid && in_ready === 1'b1) begin
+        if (in_ptr >= in_limit) begin
+          fail("beat accepted beyond the offered sequence");
+        end
+        accept_cycle[in_ptr] = cycle;
+        last_accept = cycle;
+        in_ptr++;
+        accepted = 1'b1;
+      end
+      if (in_valid && in_ready === 1'b0) begin
+        stall_cycles++;
+      end
+
+      // output must hold while not taken
+      if (held_valid) begin
+        if (out_valid !== 1'b1 || {out_side, out_data} !== held_beat) begin
+          fail($sformatf("output beat changed or withdrawn before it was taken (side %h to %h)",
+                         held_beat[279:256], out_side));
+        end
+      end
+      held_valid = (out_valid === 1'b1 && !out_ready);
+      held_beat = {out_side, out_data};
+
+      // output transfer
+      if (!out_ready) begin
+        last_ready_low = cycle;
+      end
+      if (out_valid === 1'b1 && out_ready) begin
+        check_output();
+      end
+    end
+  end
+
+  task automatic check_output();
+    logic [279:0] want;
+    int           source;
+    int           latency;
+    if (exp_ptr >= exp_total) begin
+      fail($sformatf("unexpected output beat, side %h (tone %0d kind %0d order %0d first %0d)",
+                     out_side, out_side[10:0], out_side[11], out_side[16:12], out_side[17]));
+    end
+    want = expect_table[exp_seq[exp_ptr]];
+    source = exp_src[exp_ptr];
+    if ({out_side, out_data} !== want) begin
+      report_mismatch(want, source);
+    end
+    match_cycle[exp_ptr] = cycle;
+    latency = cycle - accept_cycle[source];
+    if (accept_cycle[source] < 0) begin
+      fail($sformatf("output %0d arrived before its input beat %0d was accepted", exp_ptr, source));
+    end
+    if (last_ready_low < accept_cycle[source]) begin
+      if (want[267]) begin
+        if (latency > worst_latency) begin
+          worst_latency = latency;
+        end
+        if (latency > LATENCY_LIMIT) begin
+          fail($sformatf("vector of tone %0d left %0d cycles after its beat was accepted (limit %0d)",
+                         want[266:256], latency, LATENCY_LIMIT));
+        end
+      end else if (latency > worst_channel) begin
+        worst_channel = latency;
+      end
+    end
+    exp_ptr++;
+  endtask
+
+  task automatic report_mismatch(logic [279:0] want, int source);
+    logic [15:0] got_value;
+    logic [15:0] want_value;
+    int          shown;
+    $display("mismatch at output %0d of run %s, made by input beat %0d (accepted at cycle %0d)",
+             exp_ptr, test_name, source, accept_cycle[source]);
+    $display("  sideband  got %h: tone %0d kind %0d order %0d first %0d spare %h",
+             out_side, out_side[10:0], out_side[11], out_side[16:12], out_side[17], out_side[23:18]);
+    $display("  sideband want %h: tone %0d kind %0d order %0d first %0d spare %h",
+             want[279:256], want[266:256], want[267], want[272:268], want[273], want[279:274]);
+    shown = 0;
+    for (int v = 0; v < 16; v++) begin
+      got_value = out_data[16 * v +: 16];
+      want_value = want[16 * v +: 16];
+      if (got_value !== want_value) begin
+        if (want[267]) begin
+          $display("  z[%0d] of tone %0d %s: got %0d want %0d", (v / 2) % 4,
+                   want[266:256] + v / 8, (v % 2) ? "Q" : "I",
+                   $signed(got_value), $signed(want_value));
+        end else begin
+          $display("  R value %0d (%s): got %0d want %0d", v, r_name(v),
+                   $signed(got_value), $signed(want_value));
+        end
+        shown++;
+      end
+    end
+    fail($sformatf("output beat %0d differs from the model in %0d values", exp_ptr, shown));
+  endtask
+
+  function automatic string r_name(int v);
+    string names [16] = '{"r00", "r11", "r22", "r33", "r01 I", "r01 Q", "r02 I", "r02 Q",
+                          "r03 I", "r03 Q", "r12 I", "r12 Q", "r13 I", "r13 Q", "r23 I", "r23 Q"};
+    return names[v];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core-side procedures
+  // --------------------------------------------------------------------------
+
+  // Procedures act a quarter period after the rising edge.
+  task automatic tick(int count = 1);
+    repeat (count) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  task automatic wait_accepted(int position);
+    int since = cycle;
+    int seen = in_ptr;
+    while (in_ptr < position) begin
+      tick();
+      if (in_ptr != seen) begin
+        seen = in_ptr;
+        since = cycle;
+      end
+      if (cycle - since > STALL_TIMEOUT) begin
+        fail($sformatf("input stalled at beat %0d of %0d", in_ptr, position));
+      end
+    end
+  endtask
+
+  task automatic wait_outputs(int position);
+    int since = cycle;
+    int seen = exp_ptr;
+    while (exp_ptr < position) begin
+      tick();
+      if (exp_ptr != seen) begin
+        seen = exp_ptr;
+        since = cycle;
+      end
+      if (cycle - since > STALL_TIMEOUT) begin
+        fail($sformatf("output stalled at expected beat %0d of %0d", exp_ptr, position));
+      end
+    end
+  endtask
+
+  task automatic send_to(int position);
+    in_limit = position;
+    driver_enable = 1;
+  endtask
+
+  task automatic core_reset_start();
+    rst_n = 1'b0;
+    reset_cycle = cycle;
+  endtask
+
+  // Core reset in phase k: its outputs still in flight are lost, and the
+  // next phase is offered from the first cycle in which in_ready is high.
+  task automatic core_reset(int k);
+    core_reset_start();
+    tick(RESET_SETTLE + 1);
+    driver_enable = 0;
+    tick();
+    if (exp_ptr > phase_exp_end[k]) begin
+      fail("outputs of a later phase before the core reset");
+    end
+    $display("core reset in phase %0d after %0d of %0d beats, %0d of %0d outputs", k,
+             in_ptr - phase_in_start(k), phase_in_end[k] - phase_in_start(k),
+             exp_ptr - phase_exp_start(k), phase_exp_end[k] - phase_exp_start(k));
+    exp_ptr = phase_exp_end[k];
+    in_ptr = phase_in_end[k];
+    send_to(phase_in_end[k + 1]);
+    tick(RESET_HOLD);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_accepted(phase_in_end[k] + 1);
+  endtask
+
+  // The first beat of phase k+1 may wait for the drain of phase k, and no
+  // longer than the last output of phase k plus DRAIN_MARGIN.
+  task automatic check_switch(int k);
+    int first_new = accept_cycle[phase_in_end[k]];
+    int last_old = match_cycle[phase_exp_end[k] - 1];
+    int gap = first_new - accept_cycle[phase_in_end[k] - 1];
+    $display("FIGURE drain_gap_cycles %0d", gap);
+    if (first_new > last_old + DRAIN_MARGIN) begin
+      fail($sformatf("first beat of phase %0d accepted %0d cycles after the last output of phase %0d",
+                     k + 1, first_new - last_old, k));
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_accepted(in_total);
+    wait_outputs(exp_total);
+    tick(64);
+    if (exp_ptr != exp_total) begin
+      fail("output count differs from the model");
+    end
+    if (worst_latency >= 0) begin
+      $display("FIGURE vector_latency_cycles %0d", worst_latency);
+    end
+    if (worst_channel >= 0) begin
+      $display("FIGURE channel_latency_cycles %0d", worst_channel);
+    end
+    $display("run %s: %0d input beats accepted, %0d output beats checked, %0d cycles",
+             test_name, in_ptr, exp_ptr, cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register ring
+  // --------------------------------------------------------------------------
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    ring_seen[ring_cycle % 256] = ring_out;
+    if (!ring_rst_n && ring_cycle - ring_reset_cycle >= 3 && ring_out !== 8'h00) begin
+      fail($sformatf("ring_out is %h during the ring reset", ring_out));
+    end
+  end
+
+  task automatic ring_tick(int count = 1);
+    repeat (count) begin
+      @(posedge ring_clk);
+      #1.0;
+    end
+  endtask
+
+  function automatic logic [7:0] ring_command(bit write, int node, int register);
+    return {1'b1, write, node[2:0], register[2:0]};
+  endfunction
+
+  // One command: the value read back, or -1 where the command did not return.
+  task automatic ring_access(input bit write, input int node, input int register,
+                             input logic [7:0] data, output int value);
+    int          start;
+    logic [7:0]  command;
+    command = ring_command(write, node, register);
+    ring_tick();
+    start = ring_cycle;
+    ring_in = command;
+    ring_tick();
+    ring_in = data;
+    ring_tick();
+    ring_in = 8'h00;
+    ring_tick(RING_LATENCY + 1);
+    value = -1;
+    if (ring_seen[(start + RING_LATENCY + 1) % 256] === command) begin
+      value = ring_seen[(start + RING_LATENCY + 2) % 256];
+    end else begin
+      for (int late = 1; late <= RING_LATENCY + 3; late++) begin
+        if (ring_seen[(start + late) % 256] === command) begin
+          $display("ring command %h came back after %0d cycles", command, late - 1);
+        end
+      end
+    end
+  endtask
+
+  task automatic ring_read(int node, int register, output int value);
+    ring_access(0, node, register, 8'h00, value);
+    if (value < 0) begin
+      fail($sformatf("ring read of node %0d register %0d did not come back after %0d cycles",
+                     node, register, RING_LATENCY));
+    end
+  endtask
+
+  task automatic ring_write(int node, int register, logic [7:0] data);
+    int value;
+    ring_access(1, node, register, data, value);
+    if (value < 0) begin
+      fail($sformatf("ring write of node %0d register %0d did not come back", node, register));
+    end
+  endtask
+
+  task automatic expect_register(int node, int register, int want, string name);
+    int value;
+    ring_read(node, register, value);
+    if (value !== want) begin
+      fail($sformatf("%s (node %0d register %0d) reads %h, want %h", name, node, register, value, want));
+    end
+  endtask
+
+  task automatic check_fail_flags(int partition, int flags);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(NODE_OF_PART[p], REG_FAIL, (p == partition) ? flags : 0,
+                      $sformatf("FAIL of partition %0d", p));
+    end
+  endtask
+
+  // Request a self-test and wait for bist_done. No beat may be accepted
+  // between the starts of the first and the last read that show bist_busy,
+  // because the status reaches the ring through a synchronizer.
+  task automatic self_test(output int cycles);
+    int status;
+    int blocked_at = -1;
+    int low;
+    int high;
+    int polls = 0;
+    int snapshot;
+    ring_write(0, REG_CTRL, 8'h03);
+    do begin
+      snapshot = in_ptr;
+      ring_read(0, REG_STATUS, status);
+      polls++;
+      if (status[1] && !status[0]) begin
+        if (blocked_at < 0) begin
+          blocked_at = snapshot;
+        end else if (snapshot != blocked_at) begin
+          fail("a beat was accepted while the self-test was busy");
+        end
+      end
+      if (polls > 2000) begin
+        fail("self-test did not finish");
+      end
+    end while (!status[0]);
+    if (blocked_at < 0) begin
+      fail("bist_busy was never seen");
+    end
+    ring_read(0, REG_BIST_LO, low);
+    ring_read(0, REG_BIST_HI, high);
+    cycles = high * 256 + low;
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles == 0 || cycles > BIST_LIMIT) begin
+      fail($sformatf("self-test took %0d cycles (limit %0d)", cycles, BIST_LIMIT));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Start-up
+  // --------------------------------------------------------------------------
+
+  task automatic start_up();
+    random_state = seed * 32'h9E3779B9 + 32'h1234567;
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    load_case();
+    out_ready_mode = READY_HIGH;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    tick(40);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    release_cycle = cycle;
+    tick(RELEASE_LIMIT);
+    if (release_cycle >= 0) begin
+      fail("in_ready did not rise after the power-up reset");
+    end
+    ring_tick(4);
+  endtask
+
+  initial begin
+    #(period_ns * WATCHDOG_CYCLES);
+    fail("watchdog");
+  end
+
+  initial begin
+    #(period_ns / 8.0);
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "reset_channel": run_reset_channel();
+      "reset_data": run_reset_data();
+      "ring_reset": run_ring_reset();
+      "data_after_channel": run_data_after_channel();
+      "channel_after_data": run_channel_after_data();
+      "extremes": run_extremes();
+      "bist_clean": run_bist_clean();
+      "bist_fault": run_bist_fault();
+      "stream_rules": run_stream_rules();
+      default: fail("unknown run");
+    endcase
+    finish_run();
+  end
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    int first_channel;
+    send_to(phase_in_end[1]);
+    wait_outputs(phase_exp_end[0]);
+    first_channel = accept_cycle[0];
+    $display("FIGURE channel_pass_cycles %0d", match_cycle[phase_exp_end[0] - 1] - first_channel);
+
+    wait_accepted(phase_in_end[0] + 64);
+    $display("FIGURE data_start_ns %0d", int'($realtime));
+    wait_accepted(phase_in_end[1]);
+    $display("FIGURE data_end_ns %0d", int'($realtime));
+    wait_outputs(exp_total);
+    $display("FIGURE data_beats_per_cycle %0.3f",
+             real'(phase_in_end[1] - phase_in_end[0])
+             / real'(accept_cycle[phase_in_end[1] - 1] - accept_cycle[phase_in_end[0]] + 1));
+
+    tick(64);
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    tick(1024);
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+  endtask
+
+  task automatic run_backpressure();
+    int hold_stalls;
+    gap_percent = 25;
+    out_ready_mode = READY_RANDOM;
+    out_ready_percent = 65;
+    send_to(phase_in_end[0]);
+    wait_accepted(phase_in_end[0]);
+    send_to(phase_in_end[1]);
+
+    // Credits run out while out_ready is held low
+    wait_accepted(phase_in_start(1) + 1500);
+    out_ready_mode = READY_LOW;
+    hold_stalls = stall_cycles;
+    tick(400);
+    hold_stalls = stall_cycles - hold_stalls;
+    $display("FIGURE backpressure_stall_cycles %0d", hold_stalls);
+    if (hold_stalls < 100) begin
+      fail("in_ready stayed high with out_ready held low for 400 cycles");
+    end
+    out_ready_mode = READY_RANDOM;
+
+    wait_accepted(phase_in_end[1]);
+    send_to(phase_in_end[2]);
+  endtask
+
+  task automatic run_reset_channel();
+    send_to(phase_in_end[0]);
+    wait_accepted(phase_arg[0]);
+    core_reset(0);
+
+    wait_accepted(phase_in_start(1) + phase_arg[1]);
+    core_reset(1);
+    send_to(phase_in_end[4]);
+  endtask
+
+  task automatic run_reset_data();
+    send_to(phase_in_end[1]);
+    wait_accepted(phase_in_start(1) + phase_arg[1]);
+    core_reset(1);
+    send_to(phase_in_end[4]);
+  endtask
+
+  task automatic run_ring_reset();
+    int value;
+    int status;
+    int first_good;
+    int start;
+    logic [7:0] command;
+    send_to(phase_in_end[0]);
+
+    // Registers at their reset values
+    expect_register(0, REG_CTRL, CTRL_RESET, "CTRL");
+    expect_register(0, REG_BIST_LO, 0, "BIST_CYCLES_LO");
+    expect_register(0, REG_BIST_HI, 0, "BIST_CYCLES_HI");
+    check_fail_flags(-1, 0);
+    ring_read(0, REG_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("STATUS %h shows a self-test before any start", status));
+    end
+
+    // Read-only and unmapped registers
+    ring_write(0, REG_STATUS, 8'hFF);
+    expect_register(0, REG_STATUS, status, "STATUS after a write");
+    ring_write(0, 5, 8'h5A);
+    expect_register(0, 5, 0, "unmapped node 0 register 5");
+    ring_write(2, 3, 8'hA5);
+    expect_register(2, 3, 0, "unmapped node 2 register 3");
+    expect_register(6, 0, 0, "absent node 6");
+    ring_write(1, REG_FAIL, 8'h3F);
+    expect_register(1, REG_FAIL, 0, "FAIL after a write");
+
+    // Configuration that the ring reset must clear
+    ring_write(0, REG_CTRL, 8'h00);
+    expect_register(0, REG_CTRL, 8'h00, "CTRL after a write");
+
+    // Ring reset alone in mid-traffic
+    wait_accepted(phase_in_end[0] / 2);
+    ring_tick();
+    ring_rst_n = 1'b0;
+    ring_reset_cycle = ring_cycle;
+    ring_tick(6);
+
+    // Back-to-back reads of CTRL from the first ring cycle after release
+    ring_rst_n = 1'b1;
+    start = ring_cycle;
+    command = ring_command(0, 0, REG_CTRL);
+    for (int i = 0; i < 8; i++) begin
+      ring_in = command;
+      ring_tick();
+      ring_in = 8'h00;
+      ring_tick();
+    end
+    ring_tick(RING_LATENCY + 2);
+    first_good = -1;
+    for (int i = 0; i < 8; i++) begin
+      if (ring_seen[(start + 2 * i + RING_LATENCY + 1) % 256] === command
+          && ring_seen[(start + 2 * i + RING_LATENCY + 2) % 256] === CTRL_RESET) begin
+        if (first_good < 0) begin
+          first_good = 2 * i;
+        end
+      end else if (first_good >= 0) begin
+        fail($sformatf("ring command %0d after the ring reset was lost", i));
+      end
+    end
+    $display("FIGURE ring_release_cycles %0d", first_good);
+    if (first_good < 0 || first_good > RING_RELEASE_MAX) begin
+      fail($sformatf("no ring command within %0d cycles of the ring reset worked", RING_RELEASE_MAX));
+    end
+
+    expect_register(0, REG_CTRL, CTRL_RESET, "CTRL after the ring reset");
+    check_fail_flags(-1, 0);
+    if (in_ptr >= phase_in_end[0]) begin
+      fail("core traffic ended before the ring checks");
+    end
+  endtask
+
+  task automatic run_data_after_channel();
+    send_to(phase_in_end[1]);
+    wait_outputs(exp_total);
+    check_switch(0);
+  endtask
+
+  task automatic run_channel_after_data();
+    send_to(phase_in_end[3]);
+    wait_outputs(exp_total);
+    check_switch(0);
+    check_switch(1);
+  endtask
+
+  task automatic run_extremes();
+    send_to(phase_in_end[1]);
+  endtask
+
+  task automatic run_bist_clean();
+    int cycles;
+    send_to(phase_in_end[1]);
+    wait_outputs(phase_exp_end[1]);
+    tick(16);
+    self_test(cycles);
+    check_fail_flags(-1, 0);
+    ring_write(0, REG_CTRL, CTRL_RESET);
+    send_to(phase_in_end[4]);
+  endtask
+
+  task automatic run_bist_fault();
+    int cycles;
+    int gap_position;
+    int low_run;
+    send_to(phase_in_end[1]);
+    wait_accepted(phase_in_start(1) + phase_arg[1]);
+
+    fork
+      self_test(cycles);
+      begin
+        // The fault goes in once in_ready has stayed low for 16 cycles, after
+        // the factor-store reads of the last vectors and before the march.
+        low_run = 0;
+        while (low_run < 16) begin
+          tick();
+          low_run = (in_valid && !accepted) ? low_run + 1 : 0;
+        end
+        gap_position = in_ptr;
+        qrd_fault_pkg::fault_path = $sformatf(
+            "alcyone_tb.dut.u_part%0d.u_store.g_bank[%0d].g_slice[%0d].u_sram.u_macro",
+            FAULT_PARTITION, FAULT_BANK, FAULT_SLICE);
+        qrd_fault_pkg::fault_bit = FAULT_BIT;
+        qrd_fault_pkg::fault_value = 1'b1;
+        qrd_fault_pkg::fault_enable = 1'b1;
+        wait_outputs(phase_exp_start(1));
+        while (exp_ptr < phase_exp_end[1] && exp_src[exp_ptr] < gap_position) begin
+          tick();
+          if (cycle - last_accept > STALL_TIMEOUT) begin
+            fail("results accepted before the self-test did not drain");
+          end
+        end
+        $display("self-test request took effect after %0d data beats, %0d vectors out",
+                 gap_position - phase_in_start(1), exp_ptr - phase_exp_start(1));
+        exp_ptr = phase_exp_end[1];
+      end
+    join
+    qrd_fault_pkg::fault_enable = 1'b0;
+    check_fail_flags(FAULT_PARTITION, 1 << (3 * FAULT_BANK + FAULT_SLICE));
+
+    // Core reset alone with bist_start still set
+    wait_accepted(phase_in_end[1]);
+    core_reset(1);
+    fork
+      begin
+        int status;
+        repeat (40) begin
+          ring_read(0, REG_STATUS, status);
+          if (status[1]) begin
+            fail("a core reset with bist_start set started a self-test");
+          end
+        end
+      end
+      wait_accepted(phase_in_end[2]);
+    join
+    ring_write(0, REG_CTRL, CTRL_RESET);
+  endtask
+
+  task automatic run_stream_rules();
+    send_to(phase_in_end[2]);
+    wait_outputs(phase_exp_end[2]);
+
+    // Results must not depend on gate_en
+    ring_write(0, REG_CTRL, 8'h00);
+    tick(8);
+    send_to(phase_in_end[3]);
+    wait_outputs(phase_exp_end[3]);
+    ring_write(0, REG_CTRL, CTRL_RESET);
+    tick(300);
+    send_to(phase_in_end[4]);
+  endtask
+
+endmodule

@@ -1,0 +1,473 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py
+# Top-level testbench vectors from the models
+# =============================================================================
+
+import argparse
+import importlib
+import math
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import qrd_stream as stream  # noqa: E402
+
+FULL = 32767
+LOW = -32768
+
+# Sizes of the testbench arrays
+BEAT_TABLE_MAX = 32768
+EXPECT_TABLE_MAX = 32768
+SEQUENCE_MAX = 40960
+SCRIPT_MAX = 4096
+
+OP_SEND = 1
+OP_EXPECT = 2
+OP_PHASE = 3
+OP_END = 4
+
+
+# -----------------------------------------------------------------------------
+# Arithmetic model with memoized results
+# -----------------------------------------------------------------------------
+
+class CachedArith:
+    def __init__(self, module):
+        self.module = module
+        self.channels = {}
+        self.rotations = {}
+
+    def channel(self, H):
+        key = tuple(tuple(row) for row in H)
+        if key not in self.channels:
+            values, order, record = self.module.channel([list(row) for row in H])
+            self.channels[key] = (list(values), order, record)
+        return self.channels[key]
+
+    def rotate(self, record, y):
+        key = (record, tuple(y))
+        if key not in self.rotations:
+            z = self.module.rotate(record, list(y))
+            self.rotations[key] = [tuple(s) for s in z]
+        return self.rotations[key]
+
+
+# -----------------------------------------------------------------------------
+# Channel matrices and receive vectors
+# -----------------------------------------------------------------------------
+
+def clip(value):
+    return max(LOW, min(FULL, int(round(value))))
+
+
+def rayleigh_matrix(rng, sigma=0.25):
+    part = sigma / math.sqrt(2) * 32768
+    return [[(clip(rng.gauss(0, part)), clip(rng.gauss(0, part)))
+             for _ in range(4)] for _ in range(4)]
+
+
+def receive_vector(rng, H, amplitude=0.5, noise=0.01):
+    level = amplitude / math.sqrt(2)
+    x = [(rng.choice((-level, level)), rng.choice((-level, level))) for _ in range(4)]
+    y = []
+    for r in range(4):
+        re = sum(H[r][c][0] * x[c][0] - H[r][c][1] * x[c][1] for c in range(4))
+        im = sum(H[r][c][0] * x[c][1] + H[r][c][1] * x[c][0] for c in range(4))
+        re += rng.gauss(0, noise * 32768)
+        im += rng.gauss(0, noise * 32768)
+        y.append((clip(re), clip(im)))
+    return y
+
+
+def from_columns(columns):
+    return [[columns[c][r] for c in range(4)] for r in range(4)]
+
+
+def scaled(column, factor):
+    return [(clip(re * factor), clip(im * factor)) for re, im in column]
+
+
+def extreme_matrices(rng):
+    """Defined cases, each with the receive vector used in the data pass."""
+    zero = [(0, 0)] * 4
+    half = int(0.5 * 32768)
+    six = int(round(0.6 * 32768))
+    seven = int(round(0.7 * 32768))
+    fs_y = [(FULL, FULL)] * 4
+    low_y = [(LOW, LOW)] * 4
+    mixed_y = [(FULL, LOW), (LOW, FULL), (FULL, FULL), (LOW, LOW)]
+    cases = []
+
+    # zero matrix and zero columns
+    cases.append((from_columns([zero] * 4), fs_y))
+    spread = [[(half, 0), (0, 0), (0, 0), (0, 0)],
+              [(0, 0), (six, 0), (0, 0), (0, 0)],
+              [(0, 0), (0, 0), (seven, 0), (0, 0)]]
+    for position in range(4):
+        columns = list(spread)
+        columns.insert(position, zero)
+        cases.append((from_columns(columns), mixed_y))
+    random_columns = rayleigh_matrix(rng)
+    columns = [[random_columns[r][c] for r in range(4)] for c in range(4)]
+    columns[2] = zero
+    cases.append((from_columns(columns), fs_y))
+
+    # linearly dependent columns
+    base = [[random_columns[r][c] for r in range(4)] for c in range(4)]
+    cases.append((from_columns([base[0], base[1], base[0], base[1]]), mixed_y))
+    cases.append((from_columns([base[0], scaled(base[0], 2.0), scaled(base[0], -0.5), base[3]]), fs_y))
+    rotated = [(-im, re) for re, im in base[1]]
+    cases.append((from_columns([base[1], rotated, scaled(base[1], 3.0), scaled(rotated, -1.0)]), low_y))
+
+    # one-LSB columns
+    lsb = [(1, 0), (0, 1), (-1, 0), (0, -1)]
+    cases.append((from_columns([lsb, lsb[1:] + lsb[:1], lsb[2:] + lsb[:2], lsb[3:] + lsb[:3]]),
+                  [(1, 1), (-1, 1), (1, -1), (-1, -1)]))
+    cases.append((from_columns([base[0], [(1, 1)] * 4, base[2], base[3]]), fs_y))
+    cases.append((from_columns([[(FULL, FULL)] * 4, [(1, 0), (0, 0), (0, 0), (0, 0)],
+                                [(0, 0), (0, 0), (-1, 0), (0, 0)], [(LOW, LOW)] * 4]), mixed_y))
+
+    # full-scale columns
+    cases.append((from_columns([[(FULL, FULL)] * 4] * 4), fs_y))
+    cases.append((from_columns([[(LOW, LOW)] * 4] * 4), low_y))
+    cases.append((from_columns([[(FULL, FULL)] * 4, [(LOW, LOW)] * 4,
+                                [(FULL, LOW)] * 4, [(LOW, FULL)] * 4]), mixed_y))
+
+    # full-scale orthogonal columns
+    hadamard = [[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]]
+    cases.append(([[(FULL * h, FULL * h) for h in row] for row in hadamard], fs_y))
+    cases.append(([[(FULL * h, -FULL * h) for h in row] for row in hadamard], low_y))
+    dft = [[1j ** (r * c) for c in range(4)] for r in range(4)]
+    cases.append(([[(clip(FULL * v.real), clip(FULL * v.imag)) for v in row] for row in dft], mixed_y))
+    cases.append(([[(FULL if r == c else 0, FULL if r == c else 0) for c in range(4)]
+                   for r in range(4)], fs_y))
+    cases.append(([[(LOW if r + c == 3 else 0, 0) for c in range(4)] for r in range(4)], low_y))
+
+    # equal energies keep the lower column first
+    for row_shift in range(4):
+        cases.append(([[(20000 if (r + row_shift) % 4 == c else 0, 0) for c in range(4)]
+                       for r in range(4)], mixed_y))
+
+    # every column order code
+    levels = [1000, 4000, 12000, 30000]
+    for code in range(24):
+        permutation = order_permutation(code)
+        columns = [None] * 4
+        for k, column in enumerate(permutation):
+            columns[column] = [(levels[k] if r == k else 0, levels[k] // 3) for r in range(4)]
+        cases.append((from_columns(columns), receive_vector(rng, from_columns(columns))))
+    return cases
+
+
+def order_permutation(code):
+    remaining = [0, 1, 2, 3]
+    permutation = []
+    for weight in (6, 2, 1, 1):
+        index = code // weight
+        code %= weight
+        permutation.append(remaining.pop(index))
+    return permutation
+
+
+def random_pass(seed):
+    rng = random.Random(seed)
+    matrices = [rayleigh_matrix(rng) for _ in range(stream.TONES)]
+    vectors = [[receive_vector(rng, H) for H in matrices] for _ in range(2)]
+    return matrices, vectors
+
+
+def extreme_pass(seed):
+    rng = random.Random(seed)
+    matrices = []
+    vectors = []
+    for H, y in extreme_matrices(rng):
+        for _ in range(4):
+            matrices.append(H)
+            vectors.append(y)
+    while len(matrices) < stream.TONES:
+        H = rayleigh_matrix(rng)
+        matrices.append(H)
+        vectors.append(receive_vector(rng, H))
+    return matrices, [vectors]
+
+
+# -----------------------------------------------------------------------------
+# Shared beat tables
+# -----------------------------------------------------------------------------
+
+class Tables:
+    def __init__(self):
+        self.beats = {}
+        self.expects = {}
+
+    def beat(self, beat):
+        key = (beat.first, beat.kind, beat.data)
+        if key not in self.beats:
+            self.beats[key] = len(self.beats)
+        return self.beats[key]
+
+    def expect(self, out):
+        key = (out.side, out.data)
+        if key not in self.expects:
+            self.expects[key] = len(self.expects)
+        return self.expects[key]
+
+
+class Case:
+    """One run: its input sequence, expected outputs and phase marks."""
+
+    def __init__(self, name, tables, arith):
+        self.name = name
+        self.tables = tables
+        self.model = stream.StreamModel(arith)
+        self.ops = []
+        self.position = 0
+        self.send_run = None
+        self.expect_run = None
+        self.expected = 0
+
+    def send(self, beats):
+        for beat in beats:
+            index = self.tables.beat(beat)
+            if self.send_run and self.send_run[0] + self.send_run[1] == index:
+                self.send_run[1] += 1
+            else:
+                self._flush_send()
+                self.send_run = [index, 1]
+            for out in self.model.accept(beat):
+                self._add_expect(self.tables.expect(out), self.position)
+            self.position += 1
+
+    def _add_expect(self, index, source):
+        run = self.expect_run
+        if run and run[0] + run[1] == index:
+            stride = source - (run[2] + run[3] * (run[1] - 1))
+            if run[1] == 1 and stride > 0:
+                run[3] = stride
+            if stride == run[3]:
+                run[1] += 1
+                self.expected += 1
+                return
+        self._flush_expect()
+        self.expect_run = [index, 1, source, 1]
+        self.expected += 1
+
+    def _flush_send(self):
+        if self.send_run:
+            self.ops.append((OP_SEND, self.send_run[0], self.send_run[1], 0, 0))
+        self.send_run = None
+
+    def _flush_expect(self):
+        if self.expect_run:
+            self.ops.append((OP_EXPECT, *self.expect_run))
+        self.expect_run = None
+
+    def phase(self, argument=0):
+        self._flush_send()
+        self._flush_expect()
+        self.ops.append((OP_PHASE, argument, self.position, self.expected, 0))
+
+    def reset(self):
+        self.model.reset()
+
+    def self_test(self):
+        self.model.self_test_end()
+
+    def finish(self):
+        self.phase()
+        self.ops.append((OP_END, self.position, self.expected, 0, 0))
+        if self.position > SEQUENCE_MAX or self.expected > SEQUENCE_MAX:
+            raise ValueError(f"{self.name}: sequence longer than the testbench holds")
+        if len(self.ops) > SCRIPT_MAX:
+            raise ValueError(f"{self.name}: script longer than the testbench holds")
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+def build_cases(arith):
+    tables = Tables()
+    pass_a, vectors_a = random_pass(11)
+    pass_b, vectors_b = random_pass(12)
+    pass_x, vectors_x = extreme_pass(13)
+
+    chan_a = stream.channel_beats(pass_a)
+    chan_b = stream.channel_beats(pass_b)
+    chan_x = stream.channel_beats(pass_x)
+    data_a1 = stream.data_beats(vectors_a[0])
+    data_a2 = stream.data_beats(vectors_a[1])
+    data_b1 = stream.data_beats(vectors_b[0])
+    data_x1 = stream.data_beats(vectors_x[0])
+    cases = []
+
+    def new(name):
+        case = Case(name, tables, arith)
+        cases.append(case)
+        return case
+
+    # Full pass and two symbols at full rate
+    case = new("workload")
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1 + data_a2)
+
+    # Short pass, full pass and data under random pacing
+    case = new("backpressure")
+    case.send(chan_b[:201])
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    case.send(data_b1[:256])
+
+    # Core reset twice in a channel pass
+    case = new("reset_channel")
+    case.send(chan_a[:640])
+    case.phase(601)
+    case.reset()
+    case.send(chan_a[:432])
+    case.phase(400)
+    case.reset()
+    case.send(chan_a[400:480])
+    case.phase()
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:128])
+
+    # Core reset in a data symbol
+    case = new("reset_data")
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:300])
+    case.phase(150)
+    case.reset()
+    case.send(data_a1[150:200])
+    case.send(data_a1[:32])
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    case.send(data_b1[:128])
+
+    # Ring reset under core traffic
+    case = new("ring_reset")
+    case.send(chan_a[:1600])
+
+    # Data right after the last channel beat
+    case = new("data_after_channel")
+    case.send(chan_b)
+    case.phase()
+    case.send(data_b1[:256])
+
+    # Channel pass right after data
+    case = new("channel_after_data")
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:128])
+    case.phase()
+    case.send(chan_b[:600])
+    case.phase()
+    case.send(data_b1[:16])
+
+    # Defined cases of the arithmetic
+    case = new("extremes")
+    case.send(chan_x)
+    case.phase()
+    case.send(data_x1[:128])
+
+    # Self-test without a fault
+    case = new("bist_clean")
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:64])
+    case.phase()
+    case.self_test()
+    case.send(data_a1[:64])
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    case.send(data_b1[:64])
+
+    # Self-test with a fault, requested in mid-data
+    case = new("bist_fault")
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:512])
+    case.phase(200)
+    case.self_test()
+    case.reset()
+    case.send(chan_b[:400])
+
+    # Discard rules and restarts
+    case = new("stream_rules")
+    case.send(data_a1[:32])
+    case.phase()
+    mismatch_data = stream.InBeat(stream.KIND_DATA, 0, data_a1[5].data)
+    mismatch_channel = stream.InBeat(stream.KIND_CHANNEL, 0, chan_a[7].data)
+    case.send(chan_a[:21] + [mismatch_data] + chan_a[21:40] + [mismatch_data]
+              + chan_a[40:])
+    case.phase()
+    case.send(data_a1[:40] + [mismatch_channel] + data_a1[40:64])
+    case.send(data_a2[:48])
+    case.phase()
+    case.send(data_a1[:64])
+    case.phase()
+    case.send(data_a2[:64])
+
+    for case in cases:
+        case.finish()
+    return tables, cases
+
+
+# -----------------------------------------------------------------------------
+# Files
+# -----------------------------------------------------------------------------
+
+HEADER = "// Generated by tests/gen_cases.py from the models; do not edit\n"
+
+
+def write_tables(out, tables):
+    if len(tables.beats) > BEAT_TABLE_MAX or len(tables.expects) > EXPECT_TABLE_MAX:
+        raise ValueError("beat tables larger than the testbench holds")
+    beats = sorted(tables.beats.items(), key=lambda item: item[1])
+    with open(out / "beats.hex", "w") as handle:
+        handle.write(HEADER)
+        for (first, kind, data), _ in beats:
+            handle.write(f"{(first << 257) | (kind << 256) | data:065x}\n")
+    expects = sorted(tables.expects.items(), key=lambda item: item[1])
+    with open(out / "expect.hex", "w") as handle:
+        handle.write(HEADER)
+        for (side, data), _ in expects:
+            handle.write(f"{(side << 256) | data:070x}\n")
+
+
+def write_case(out, case):
+    with open(out / f"{case.name}.hex", "w") as handle:
+        handle.write(HEADER)
+        for op in case.ops:
+            handle.write("".join(f"{field:08x}" for field in op) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "bench"))
+    parser.add_argument("--arith", default="model.qrd_arith",
+                        help="module with channel() and rotate()")
+    args = parser.parse_args()
+
+    arith = CachedArith(importlib.import_module(args.arith))
+    tables, cases = build_cases(arith)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    write_tables(out, tables)
+    for case in cases:
+        write_case(out, case)
+    print(f"{len(tables.beats)} input beats, {len(tables.expects)} output beats, "
+          f"{len(cases)} runs in {out}")
+
+
+if __name__ == "__main__":
+    main()
