@@ -4,10 +4,9 @@
 // ============================================================================
 
 module qrd_out_queue #(
-  parameter  int DEPTH     = 24,
-  parameter  int WIDTH     = 274,
-  localparam int COUNT_W   = bits_for(DEPTH),
-  localparam int POINTER_W = bits_for(DEPTH - 1)
+  parameter  int DEPTH   = 24,
+  parameter  int WIDTH   = 274,
+  localparam int COUNT_W = bits_for(DEPTH)
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -31,14 +30,15 @@ module qrd_out_queue #(
     return result;
   endfunction
 
-  logic [WIDTH-1:0]     entry [DEPTH];
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
-  logic                 ready_q;
-  logic                 empty;
-  logic                 bypass;
-  logic                 store;
-  logic                 pop;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [DEPTH-1:0]            write_select;
+  logic [DEPTH-1:0]            read_select;
+  logic [WIDTH-1:0]            head;
+  logic                        ready_q;
+  logic                        empty;
+  logic                        bypass;
+  logic                        store;
+  logic                        pop;
 
   // ---------------------------------------------------------------------------
   // Flow control
@@ -63,25 +63,38 @@ module qrd_out_queue #(
   // Storage
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      entry[write_pointer] <= push_data;
-    end
-  end
-
+  // One-hot pointers keep the write decode and the head select to a single
+  // AND-OR level over the entries.
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
+      write_select <= DEPTH'(1);
     end else if (store) begin
-      write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
     end else if (pop) begin
-      read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
+  // An entry is also written on a bypass, without moving the pointer, to
+  // keep the queue state off the wide write enables.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push_valid && write_select[i]) begin
+        entry[i] <= push_data;
+      end
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | (entry[i] & {WIDTH{read_select[i]}});
     end
   end
 
@@ -111,7 +124,7 @@ module qrd_out_queue #(
     if (bypass) begin
       out_data <= push_data;
     end else if (pop) begin
-      out_data <= entry[read_pointer];
+      out_data <= head;
     end
   end
 
