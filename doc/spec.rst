@@ -29,8 +29,8 @@ The triangularization uses square-root-free Givens rotations [SRF]_. Every
 rotation is a pair of complex multiply-adds on weighted rows, and one
 inverse square root per row at the end gives ``R`` its real diagonal. The
 boundary and internal cells of the reference array ([RLS]_, section 2) map
-onto the boundary unit and the multiply-add lanes described below. The
-ports carry 16-bit fixed-point samples in the complex convention of [WF]_.
+onto the boundary unit and the multiply-add lanes described below, and
+the ports carry 16-bit complex fixed-point samples.
 
 1.2 Structure
 =============
@@ -101,7 +101,7 @@ meets each of them.
      - 6.4
    * - Accuracy of ``R`` and ``z`` against double precision
      - 45 dB over 20 passes, no pass below 40 dB
-     - 4.8
+     - 5 (Accuracy)
    * - Memory self-test of all 24 macros in parallel
      - within 10,000 cycles
      - 10.1
@@ -200,8 +200,10 @@ the effect of each reset alone, and the behaviour during a self-test.
 4. Arithmetic
 =============
 
-This chapter derives the operations of the datapath. The number formats,
-the rounding of every step and the record layout are given in chapter 5.
+This chapter derives the operations of the datapath. A bit-exact model of
+the arithmetic is the reference for the RTL, and chapter 5 gives its
+number formats, the rounding of every step, the record layout, the defined
+results of the special cases and the accuracy against double precision.
 
 4.1 Weighted rows
 =================
@@ -272,12 +274,20 @@ pivot and ``t`` the other, so ``|mu|`` follows the ratio of the two
 weights. Without the exchange ``mu`` is a ratio of two Rayleigh entries and
 is unbounded (finding DR-2 of chapter 15).
 
-Each rotation multiplies the two weights by factors between 1/2 and 2, so
-the weights drift slowly over the six rotations. They are kept in floating
-form, a 16-bit mantissa with a block exponent, and the exponents pass into
-the exponents of ``mu``, ``kappa`` and the row scales in the record. No
-weight leaves its range, and the lanes carry guard bits for the growth of
-``u_q'`` within a column.
+In both forms the weight that goes with each row changes by a factor
+between 1/2 and 2, so the weights stay within a small range. They are held
+as floating values with a 16-bit mantissa, and the record carries block
+exponents in place of wider fields: one shift for the three values of
+``mu`` in a column, one exponent for each ``kappa`` and one shift for each
+row scale. The true rows never exceed the column norm of ``H``, which
+bounds the stored values, and the lanes carry guard bits above that bound
+for the growth of ``u_q'`` within a column.
+
+The exchange is decided on the weighted energies ``E_i = d_i |u_i[k]|^2``.
+The pivot's energy after a rotation is the sum of the energies of the two
+rows, so rotation ``(k, q)`` exchanges when ``E_q`` exceeds the sum of
+``E_k`` to ``E_(q-1)``, and the decisions of a column follow from the
+energies alone.
 
 4.4 Zero pivot
 ==============
@@ -300,17 +310,19 @@ streams would be lost (finding SR-1 of chapter 15).
 =======================
 
 After the six rotations the stored rows form an upper-triangular ``U``
-with complex diagonal ``u_kk``. Row ``k`` is scaled by
+with complex diagonal ``u_kk``. With the pivot energy ``S_k = d_k |u_kk|^2``
+row ``k`` is scaled by
 
 .. math::
 
    g_k = \sqrt{d_k}\, \frac{\overline{u_{kk}}}{|u_{kk}|}
-       = \overline{u_{kk}} \left( \frac{|u_{kk}|^2}{d_k} \right)^{-1/2},
-   \qquad u_{kk} \ne 0,
+       = d_k\, \overline{u_{kk}}\, S_k^{-1/2},
+   \qquad r_{kk} = g_k u_{kk} = \sqrt{S_k},
 
-so that ``r_kk = sqrt(d_k) |u_kk|`` is real and non-negative. This costs
-one inverse square root per row and no division. With ``G = diag(g)`` the
-block emits
+so the diagonal is real and non-negative. This costs one inverse square
+root per row and no division. For a zero pivot the inverse square root is
+taken of ``d_k`` and ``conj(u_kk)`` is replaced by 1. With ``G = diag(g)``
+the block emits
 
 .. math::
 
@@ -342,16 +354,6 @@ Each tone's record holds, for each of the six rotations, the swap bit,
 ``mu``, the four row scales ``g_k`` and the column order. It fills 384
 bits, one word of each of the three 128-bit slices of a bank. The field
 layout is given in chapter 5.
-
-4.8 Accuracy
-============
-
-A bit-exact model of the arithmetic is the reference for the RTL. Against
-double precision its ``R`` and ``z`` must reach a signal-to-error ratio of
-at least 45 dB over 20 passes of random Rayleigh channels, with no pass
-below 40 dB. It must also give the results defined above for a zero
-column, a dependent column, a column of one LSB and full-scale columns.
-The model's test is described in chapter 14.
 
 ==============================
 5. Number formats and record
@@ -423,27 +425,30 @@ trade for a NAND2xp5 with a 5 ps input slew and a 2.88 fF load.
 
 SLVT is 16% faster than LVT and leaks 6.3 times as much at 100 C. It can
 recover at most about 80 ps of a 500 ps stage, so a stage that misses by
-more must be split, and SLVT is kept for the last tens of picoseconds on
-the factor-store read path, the lanes and the spine stations. The share is
-measured on each netlist by the project's target check. Until the first
-synthesis there is no measured figure.
+more must be split. Synthesis therefore maps to RVT and LVT cells only,
+and SLVT enters only by timing repair in layout, where it mends the last
+tens of picoseconds. The share starts at zero in the netlist and is
+counted on the placed design. No placed design exists yet, so there is no
+measured figure.
 
 6.3 Channel pass
 ================
 
 A channel pass is 4,096 input beats, taken at one beat per cycle. Each
 partition then receives a matrix every 8 cycles, which is the channel
-schedule's initiation interval of ``48 / LANES`` cycles. The pass ends when
-the last ``R`` leaves, so with ``Lc`` the latency from the second beat of a
-matrix to its ``R`` at ``out_``
+schedule's initiation interval of ``48 / LANES`` cycles. The pass runs from
+the acceptance of its first beat to the transfer of its last ``R``. With
+``Lc`` the latency from the acceptance of the second beat of a matrix to
+its ``R`` at ``out_``, the last beat is accepted 4,095 cycles after the
+first, and
 
 .. math::
 
-   4096 + L_c \le \lfloor 3.6\ \mu s / 0.851\ ns \rfloor = 4230,
-   \qquad L_c \le 134 .
+   4095 + L_c \le \lfloor 3.6\ \mu s / 0.851\ ns \rfloor = 4230,
+   \qquad L_c \le 135 .
 
-The plan bounds ``Lc`` at 120 cycles and keeps 14 cycles in reserve. The
-whole pass then takes 4,216 cycles (3.59 us), a plan figure until the
+The plan bounds ``Lc`` at 120 cycles and keeps 15 cycles in reserve. The
+whole pass then takes 4,215 cycles (3.59 us), a plan figure until the
 workload bench run prints ``FIGURE channel_pass_cycles``. With four lanes
 a partition would take a matrix every 12 cycles, and the pass would need
 6,144 cycles (5.2 us), which misses the target.
@@ -605,24 +610,27 @@ analysis, as listed below.
        collars to the macros, and the compare at the capture registers
 
 In ``func`` and ``bist`` the collars are held in one position, so each
-mode times one input of every collar gate and the other is a false path by
-constant, not by exception. ``bist_mode`` is the output of a register in
-the self-test controller, and the case value is set on that register's
-output at the top and on the ``bist_mode`` port of the partition. In
-``shift`` the tester drives both clocks at 100 MHz with aligned edges, so
-the two domains are timed as one there and the lockup latch covers the
-hold between them.
+mode times one input of every collar gate and the other is blocked by a
+constant, not by an exception. ``bist_mode`` comes from one register in the
+self-test controller that feeds all four partitions. At the top the case
+value is set on that register's inverted output, and in the partition on
+its ``bist_mode`` port. In ``shift`` the tester drives both clocks at
+100 MHz with aligned edges, so the two domains are timed as one there and
+the lockup latch covers the hold between them.
 
 9.3 Clock-domain crossings
 ==========================
 
 In ``func`` and ``bist`` the two clocks are asynchronous. Every crossing
-passes through a synchronizer wrapper, and only single-bit controls cross
-(``bist_start`` and ``gate_en`` into the core). The status and fail flags
-cross as quasi-static values, which are read only between ``bist_done``
-rising and the next start. Each crossing path has a maximum delay of one
-core period (851 ps) instead of being left untimed, so that a
-synchronizer's input settles well within one ring cycle.
+passes through a two-stage synchronizer, one per bit, and only
+quasi-static values cross. Into the core these are ``bist_start`` and
+``gate_en``. Into the ring domain they are the status bits, the self-test
+cycle count and the fail flags, which settle before ``bist_done`` rises
+and hold until the next start, so a read after ``bist_done`` sees
+consistent values. Each crossing path is held to a maximum delay of one
+core period (851 ps), and its hold check is dropped, so that the wire to
+the first synchronizer stage stays short without timing the two clocks
+against each other.
 
 9.4 Resets
 ==========
@@ -699,11 +707,12 @@ self-test. That gap is open (finding SR-3).
 12.1 Partition outline
 ======================
 
-A partition is sized so that its standard cells and macros fill 63% of its
-core, with a height of 1.5 times the width. Until the first synthesis gives
-the cell area, the plan takes 70,000 cells at an average of 0.16 um^2,
-which lies between a NAND2xp5 (0.058 um^2) and a scan flop (SDFHx1,
-0.365 um^2).
+A partition is sized so that its standard cells, the area that the scan
+swap adds, and its macros fill 63% of the core, with a height of about 1.5
+times the width. The floorplan script computes the outline from the
+synthesized netlist. Until the first synthesis the plan takes 70,000 cells
+at an average of 0.16 um^2 after the scan swap, which lies between a
+NAND2xp5 (0.058 um^2) and a scan flop (SDFHx1, 0.365 um^2).
 
 .. list-table::
    :header-rows: 1
@@ -720,25 +729,54 @@ which lies between a NAND2xp5 (0.058 um^2) and a scan flop (SDFHx1,
    * - Core at 63% utilization
      - 31,313
 
-A core of ``W x 1.5 W`` gives ``W = 144.5`` um, which is rounded to
-145 x 216 um. The height is 800 rows of 0.27 um. The outline is fixed at
-RTL freeze from the measured area.
+A core of ``W x 1.5 W`` would be 144.5 x 216.7 um. The height is then
+adjusted so that the north copy of a pair sits a whole number of 8.64 um
+placement periods above the south copy, with a channel near 6 um. Every
+grid of both levels divides 8.64 um (sites, rows, the M4 to M9 tracks and
+the top's M8 strap pitch), so a partition placed on that period keeps its
+pins and straps on the top's grids in both orientations. The plan figures
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Derivation
+     - um
+   * - Pair offset
+     - 26 periods of 8.64 um
+     - 224.64
+   * - Height
+     - offset less 6 um, down to 2 rows
+     - 218.16
+   * - Channel
+     - offset less height
+     - 6.48
+   * - Width
+     - area over height, up to 8 sites
+     - 143.86
+
+The aspect ratio is then 1.52 and the utilization 62.9%. The outline is
+fixed at RTL freeze from the measured area.
 
 The six macros stand in three columns of two along the edge away from the
 spine, with 8 um channels between the columns for the collars and capture
 registers. The south row is flipped about the horizontal axis, so the read
 pins of both banks face the middle of the partition, where the lanes sit.
-The partition has about 600 signal pins, all on the spine side. Split
-between M4 and M6 with three free tracks between neighbours, they occupy
-about 80 um of the 216 um edge. Data enter at the south end of that edge
-and leave at its north end.
+The partition's 608 pins all lie on M4 along the spine-side edge, input
+pins at the south end, output pins at the north end, and clock, reset,
+ring, self-test and scan pins between them.
 
 12.2 Top outline
 ================
 
 The top places the native partitions east of the spine and the mirrored
-copies west of it. Its outline is derived below with 2 um margins on each
-side.
+copies west of it, 2.16 um from the die edge. The spine takes the largest
+of three widths: 30 um, its cells at 55% utilization, and the field of top
+pins at its south edge. The top's 390 south pins alternate between M5 and
+M7 at 0.144 um a pair, which takes 30.1 um, so the pin field sets the
+spine. The plan outline follows.
 
 .. list-table::
    :header-rows: 1
@@ -747,20 +785,19 @@ side.
      - Derivation
      - um
    * - Width
-     - 145 + 30 (spine) + 145 + 2 x 2
-     - 324
+     - 2.16 + 143.86 + 30.13 (spine) + 143.86 + 2.16
+     - 322.2
    * - Height
-     - 216 + 10 (channel) + 216 + 2 x 2
-     - 446
+     - 2.16 + 224.64 (pair offset) + 218.16 + 2.16
+     - 447.1
 
-The spine is 30 um wide, a plan figure set by its wiring. At mid-height it
-carries northwards the input words and self-test operations of the north
-pair and the result words of the south pair, about 830 wires. A 30 um
-spine has 833 tracks on M3, 625 on M5 and 468 on M7, so these wires need
-about 43% of the vertical tracks. Its 30,000 cells (plan estimate) fill
-about 36% of its area. The
-channel between the north and south partitions is 10 um, the limit. No
-signal crosses it, because every partition pin faces the spine.
+At mid-height the spine carries northwards the input words and self-test
+operations of the north pair and the result words of the south pair,
+about 830 wires. A 30 um spine has 833 tracks on M3, 625 on M5 and 468 on
+M7, so these wires need about 43% of the vertical tracks. Its 30,000 cells
+(plan estimate) fill about 36% of its area. No signal crosses the channel
+between the north and south partitions, because every partition pin faces
+the spine.
 
 12.3 Clock tree and gating
 ==========================
@@ -806,11 +843,12 @@ straps. Each bump is modelled as feed points along the M9 straps under its
 (finding DR-6). Power is measured at placement to size the M8 and M9 mesh
 before routing, and each macro is taken at 2 mW, an estimate.
 
-Partitions route on M1 to M6 and carry their grid up to the M6 straps. The
-top routes signals on M1 to M7 and carries its mesh on M8 and M9. The M8
-pitch divides the 226 um offset between the north and south partitions,
-so every copy's straps lie under top straps, and the mirror about the
-vertical axis leaves horizontal straps in place.
+Partitions route on M1 to M6, and their M6 straps, every 4.32 um, are
+their supply pins. The top routes signals on M1 to M7 and carries its mesh
+on M8 (every 8.64 um) and M9. Because the pair offset is a multiple of
+8.64 um, every M8 strap lies over a partition strap of its own net in all
+four copies, and the mirror about the vertical axis leaves horizontal
+straps in place. M7 straps over each partition join the two by via stacks.
 
 ==================
 13. Physical plan
@@ -848,5 +886,3 @@ vertical axis leaves horizontal straps in place.
    "Efficient algorithm for decoding layered space-time codes",
    Electronics Letters, 37 (22), 2001, pp. 1348-1350.
 
-.. [WF] Waveflow DSP blocks, "Linear-Algebra Conventions" (complex
-   fixed-point operand formats).
