@@ -43,23 +43,3 @@ add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partition -layers {M7 M8}
 
-# -----------------------------------------------------------------------------
-# Supply pins
-# -----------------------------------------------------------------------------
-# The grid also marks rail and M8 ends at the die edge as pin shapes. The
-# top is fed from the bumps over its M9 straps alone, so only those stay.
-set block [ord::get_db_block]
-foreach net_name {VDD VSS} {
-  foreach bterm [[$block findNet $net_name] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne "M9"} {
-          odb::dbBox_destroy $box
-        }
-      }
-      if {[llength [$bpin getBoxes]] == 0} {
-        odb::dbBPin_destroy $bpin
-      }
-    }
-  }
-}

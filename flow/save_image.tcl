@@ -16,9 +16,17 @@ if {[info exists ::env(EXTRA_LEFS)]} {
 }
 read_def $::env(DEF_IN)
 
-# Cells and macros alone, wires and pin shapes off
+# Cells and macros alone, or with IMAGE_VIEW=grid the straps above M4
 set options {}
-foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins} {
+set hidden {Nets/Signal Nets/Clock Misc/Instances/Names Misc/Instances/Pins}
+if {[info exists ::env(IMAGE_VIEW)] && $::env(IMAGE_VIEW) eq "grid"} {
+  lappend hidden Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/V1 Layers/V2 Layers/V3 Layers/V4
+} else {
+  lappend hidden Nets/Power Nets/Ground
+}
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $::env(IMAGE_OUT)
+# About 900 pixels tall
+set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+save_image -resolution [expr {$height / 900.0}] {*}$options $::env(IMAGE_OUT)
