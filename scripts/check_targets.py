@@ -135,6 +135,7 @@ class Def:
             self.pins[name] = {
                 "use": use.group(1) if use else "SIGNAL",
                 "layer": layer.group(1) if layer else None,
+                "layers": set(re.findall(r"\+ LAYER (\w+)", entry)),
                 "x": int(placed.group(2)) / self.dbu if placed else None,
                 "y": int(placed.group(3)) / self.dbu if placed else None,
             }
@@ -293,7 +294,10 @@ def check_layers(report, design, settings, supply_layer):
                    if p["use"] == "SIGNAL" and p["layer"] in LAYERS and LAYERS.index(p["layer"]) > limit})
     report.item("routing layers", not high and not pins,
                 f"top {top}; signal wires above it on {high or 'none'}, pins on {pins or 'none'}")
-    supply = {p["layer"] for p in design.pins.values() if p["use"] in ("POWER", "GROUND")}
+    supply = set()
+    for pin in design.pins.values():
+        if pin["use"] in ("POWER", "GROUND"):
+            supply |= pin["layers"]
     report.item("supply pin layer", supply == {supply_layer}, f"{sorted(supply) or 'none'} (target {supply_layer})")
 
 
