@@ -52,6 +52,7 @@ module qrd_bist_ctrl
   logic                   start_edge;
   logic [WAIT_W-1:0]      wait_count;
   logic [15:0]            count;
+  logic                   count_full;
   logic                   background;
   logic [2:0]             element;
   logic [SRAM_ADDR_W-1:0] address;
@@ -203,19 +204,22 @@ module qrd_bist_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
+      count_full <= 1'b0;
       cycles <= '0;
       done <= 1'b0;
       busy <= 1'b0;
     end else begin
       if (state == STATE_IDLE && start_edge) begin
         count <= 16'd1;
+        count_full <= 1'b0;
         done <= 1'b0;
         busy <= 1'b1;
-      end else if (state != STATE_IDLE && count != '1) begin
+      end else if (busy && !count_full) begin
         count <= count + 1'b1;
+        count_full <= count == 16'hfffe;
       end
       if (finish) begin
-        cycles <= count == '1 ? count : count + 1'b1;
+        cycles <= count_full ? count : count + 1'b1;
         done <= 1'b1;
         busy <= 1'b0;
       end

@@ -52,57 +52,56 @@ module qrd_in_port
   } hold_state_t;
 
   // --------------------------------------------------------------------------
-  // Input register and skid register
+  // Input registers
   // --------------------------------------------------------------------------
 
+  // Two slots with pointers, so the wide registers load on registered
+  // enables and only the pointers and the count wait for the send decision.
   logic              ready_q;
   logic              push;
   logic              pop;
+  logic [BEAT_W-1:0] slot_data [2];
+  logic [1:0]        slot_kind;
+  logic [1:0]        slot_first;
+  logic              write_slot;
+  logic              read_slot;
+  logic [1:0]        slot_count;
   logic              a_valid;
   logic [BEAT_W-1:0] a_data;
   logic              a_kind;
   logic              a_first;
-  logic              s_valid;
-  logic [BEAT_W-1:0] s_data;
-  logic              s_kind;
-  logic              s_first;
 
   assign push = in_valid & ready_q;
   assign in_ready = ready_q;
 
+  // A slot is free whenever in_ready is high, so it may take the port
+  // whether or not a beat is offered.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      a_valid <= 1'b0;
-      s_valid <= 1'b0;
-    end else begin
-      if (pop) begin
-        a_valid <= s_valid | push;
-        s_valid <= 1'b0;
-      end else if (push) begin
-        a_valid <= 1'b1;
-        s_valid <= a_valid;
+    for (int i = 0; i < 2; i++) begin
+      if (ready_q && write_slot == i[0]) begin
+        slot_data[i] <= in_data;
+        slot_kind[i] <= in_kind;
+        slot_first[i] <= in_first;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop || !a_valid) begin
-      if (s_valid) begin
-        a_data <= s_data;
-        a_kind <= s_kind;
-        a_first <= s_first;
-      end else if (push) begin
-        a_data <= in_data;
-        a_kind <= in_kind;
-        a_first <= in_first;
-      end
-    end
-    if (push && a_valid && !pop) begin
-      s_data <= in_data;
-      s_kind <= in_kind;
-      s_first <= in_first;
+    if (rst) begin
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      slot_count <= '0;
+    end else begin
+      write_slot <= write_slot ^ push;
+      read_slot <= read_slot ^ pop;
+      slot_count <= slot_count + 2'(push) - 2'(pop);
     end
   end
+
+  assign a_valid = slot_count != '0;
+  assign a_data = slot_data[read_slot];
+  assign a_kind = slot_kind[read_slot];
+  assign a_first = slot_first[read_slot];
 
   // --------------------------------------------------------------------------
   // Port tracker
@@ -228,15 +227,17 @@ module qrd_in_port
   end
 
   // --------------------------------------------------------------------------
-  // Half-matrix hold register
+  // Half-matrix hold registers
   // --------------------------------------------------------------------------
 
   // Half 0 of a matrix waits here for half 1, so the partition always gets
   // both halves on consecutive cycles however long the source stalls.
   hold_state_t       hold_state;
-  logic [BEAT_W-1:0] hold_data;
+  logic [BEAT_W-1:0] half0_data;
+  logic [BEAT_W-1:0] half1_data;
   logic [TONE_W-1:0] hold_tone;
   logic              hold_matches;
+  logic              a_even;
 
   logic [PARTS-1:0]  send_ok;
   logic              last_kind;
@@ -249,13 +250,13 @@ module qrd_in_port
   logic              send_half0;
   logic              send_half1;
   logic              send_vector;
-  logic              tap_load;
   logic              tap_from_hold;
 
   assign hold_matches = hold_state == HOLD_HALF0 && hold_tone == channel_tone;
+  assign a_even = a_first | !pass_pos[0];
 
-  assign a_half0 = a_valid & forward & is_channel & !position[0];
-  assign a_half1 = a_valid & forward & is_channel & position[0];
+  assign a_half0 = a_valid & forward & is_channel & a_even;
+  assign a_half1 = a_valid & forward & is_channel & !a_even;
   assign a_vector = a_valid & forward & !is_channel;
 
   assign drain_channel_ok = last_kind == KIND_CHANNEL || all_home;
@@ -283,9 +284,20 @@ module qrd_in_port
   end
 
   always_ff @(posedge clk) begin
-    if (a_half0 || send_half0) begin
-      hold_data <= a_data;
+    if (a_half0) begin
       hold_tone <= channel_tone;
+    end
+  end
+
+  // The halves load on the beat alone. A half 1 that waits for a credit
+  // reloads the same word, and a half 0 is replaced only by a beat that
+  // would drop it anyway.
+  always_ff @(posedge clk) begin
+    if (a_valid && is_channel && a_even) begin
+      half0_data <= a_data;
+    end
+    if (a_valid && is_channel && !a_even) begin
+      half1_data <= a_data;
     end
   end
 
@@ -293,8 +305,10 @@ module qrd_in_port
   // Tap register
   // --------------------------------------------------------------------------
 
+  // The data select follows the hold state alone, so the credit and drain
+  // checks reach only the few control bits. Data that is not sent is never
+  // marked valid.
   assign tap_from_hold = send_half0 | send_half1;
-  assign tap_load = tap_from_hold | send_vector;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -309,14 +323,31 @@ module qrd_in_port
   end
 
   always_ff @(posedge clk) begin
-    if (tap_load) begin
+    if (tap_from_hold || send_vector) begin
       tap_kind <= tap_from_hold ? KIND_CHANNEL : KIND_DATA;
       tap_half <= send_half1;
       tap_tone_high <= tap_from_hold ? hold_tone[TONE_W-1:2] : data_tone_high;
-      tap_data_high <= tap_from_hold ? hold_data[BEAT_W-1:BEAT_W/2] : a_data[BEAT_W-1:BEAT_W/2];
-      tap_data_low <= tap_from_hold ? hold_data[BEAT_W/2-1:0] : a_data[BEAT_W/2-1:0];
-      tap_data_odd <= tap_from_hold ? hold_data[BEAT_W/2-1:0] : a_data[BEAT_W-1:BEAT_W/2];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    case (hold_state)
+      HOLD_HALF0: begin
+        tap_data_high <= half0_data[BEAT_W-1:BEAT_W/2];
+        tap_data_low <= half0_data[BEAT_W/2-1:0];
+        tap_data_odd <= half0_data[BEAT_W/2-1:0];
+      end
+      HOLD_HALF1: begin
+        tap_data_high <= half1_data[BEAT_W-1:BEAT_W/2];
+        tap_data_low <= half1_data[BEAT_W/2-1:0];
+        tap_data_odd <= half1_data[BEAT_W/2-1:0];
+      end
+      default: begin
+        tap_data_high <= a_data[BEAT_W-1:BEAT_W/2];
+        tap_data_low <= a_data[BEAT_W/2-1:0];
+        tap_data_odd <= a_data[BEAT_W-1:BEAT_W/2];
+      end
+    endcase
   end
 
   // --------------------------------------------------------------------------
@@ -324,25 +355,29 @@ module qrd_in_port
   // --------------------------------------------------------------------------
 
   logic [CREDIT_W-1:0]  credit [PARTS];
-  logic [CREDIT_W-1:0]  credit_next [PARTS];
+  logic [CREDIT_W-1:0]  credit_keep [PARTS];
+  logic [CREDIT_W-1:0]  credit_take_value [PARTS];
   logic [SPACING_W-1:0] spacing [PARTS];
-  logic [SPACING_W-1:0] spacing_next [PARTS];
+  logic [SPACING_W-1:0] spacing_keep [PARTS];
+  logic [PARTS-1:0]     keep_ok;
+  logic [PARTS-1:0]     keep_home;
+  logic [PARTS-1:0]     take_home;
   logic [PARTS-1:0]     credit_take;
   logic [PARTS-1:0]     home_next;
 
+  // Both outcomes are formed from registers, and the send decision only
+  // selects between them.
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
+      credit_keep[p] = credit[p] + CREDIT_W'(credit_return[p]);
+      credit_take_value[p] = credit_keep[p] - 1'b1;
+      spacing_keep[p] = spacing[p] == '0 ? '0 : spacing[p] - 1'b1;
+      keep_ok[p] = credit_keep[p] != '0 && spacing_keep[p] == '0;
+      keep_home[p] = credit_keep[p] == CREDIT_W'(CREDITS);
+      take_home[p] = credit_take_value[p] == CREDIT_W'(CREDITS);
       credit_take[p] = (send_half0 && channel_part == p[1:0])
                      || (send_vector && data_pair == p[1]);
-      credit_next[p] = credit[p] - CREDIT_W'(credit_take[p]) + CREDIT_W'(credit_return[p]);
-      home_next[p] = credit_next[p] == CREDIT_W'(CREDITS);
-      if (credit_take[p]) begin
-        spacing_next[p] = send_half0 ? SPACING_W'(MATRIX_SPACING - 1) : SPACING_W'(VECTOR_SPACING - 1);
-      end else if (spacing[p] != '0) begin
-        spacing_next[p] = spacing[p] - 1'b1;
-      end else begin
-        spacing_next[p] = '0;
-      end
+      home_next[p] = credit_take[p] ? take_home[p] : keep_home[p];
     end
   end
 
@@ -357,10 +392,14 @@ module qrd_in_port
       last_kind <= KIND_CHANNEL;
     end else begin
       for (int p = 0; p < PARTS; p++) begin
-        credit[p] <= credit_next[p];
-        spacing[p] <= spacing_next[p];
-        send_ok[p] <= credit_next[p] != '0 && spacing_next[p] == '0;
+        credit[p] <= credit_take[p] ? credit_take_value[p] : credit_keep[p];
+        if (credit_take[p]) begin
+          spacing[p] <= send_half0 ? SPACING_W'(MATRIX_SPACING - 1) : SPACING_W'(VECTOR_SPACING - 1);
+        end else begin
+          spacing[p] <= spacing_keep[p];
+        end
       end
+      send_ok <= keep_ok & ~credit_take;
       all_home <= &home_next;
       if (send_half0) begin
         last_kind <= KIND_CHANNEL;
@@ -382,7 +421,7 @@ module qrd_in_port
 
   // Everything taken has left the partitions, and nothing waits to be sent
   // but a parked half 0
-  assign idle = all_home & !a_valid & !s_valid & hold_state != HOLD_HALF1;
+  assign idle = all_home & !a_valid & hold_state != HOLD_HALF1;
 
   // --------------------------------------------------------------------------
   // in_ready
@@ -396,13 +435,13 @@ module qrd_in_port
   logic       boundary_wait;
 
   // The next beat is assumed to be taken whenever in_ready is high
-  assign room_count = 2'(a_valid) + 2'(s_valid) - 2'(pop) + 2'(ready_q);
+  assign room_count = slot_count - 2'(pop) + 2'(ready_q);
   assign room = room_count <= 2'd1;
 
   assign last_may_enter = ready_q & track_open_next & track_kind_next == KIND_CHANNEL
                         & track_pos_next == CHANNEL_LAST;
 
-  assign drained = all_home & !a_valid & !s_valid & hold_state == HOLD_EMPTY;
+  assign drained = all_home & !a_valid & hold_state == HOLD_EMPTY;
   assign offered_channel = port_valid_q & !port_taken_q & port_kind_q == KIND_CHANNEL;
   assign boundary_wait = track_complete_next & !drained & !offered_channel;
 
@@ -420,7 +459,7 @@ module qrd_in_port
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      skid_overrun : assert (!(push && s_valid));
+      slot_overrun : assert (!(push && slot_count == 2'd2));
       for (int p = 0; p < PARTS; p++) begin
         credit_above_queue : assert (credit[p] <= CREDIT_W'(CREDITS));
         send_without_credit : assert (!(credit_take[p] && credit[p] == '0));

@@ -34,7 +34,7 @@ module qrd_merge
   input  logic                            out_ready
 );
 
-  localparam int ENTRY_W   = 1 + 5 + TONE_W + BEAT_W;
+  localparam int ENTRY_W   = 2 + 5 + TONE_W + BEAT_W;
   localparam int RPTR_W    = $clog2(RECEIVE_DEPTH);
   localparam int RCOUNT_W  = $clog2(RECEIVE_DEPTH + 1);
   localparam int OPTR_W    = $clog2(ORDER_DEPTH);
@@ -57,9 +57,13 @@ module qrd_merge
   logic [PARTS-1:0]    receive_pop;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_receive
+    // The free entry at the write pointer takes the incoming word on every
+    // cycle, so word_valid reaches only the pointers and the count.
     always_ff @(posedge clk) begin
-      if (word_valid[p]) begin
-        receive_entry[p][receive_write[p]] <= {word_kind[p], word_order[p], word_tone[p], word_data[p]};
+      for (int i = 0; i < RECEIVE_DEPTH; i++) begin
+        if (receive_write[p] == RPTR_W'(i) && receive_count[p] != RCOUNT_W'(RECEIVE_DEPTH)) begin
+          receive_entry[p][i] <= {word_kind[p], word_tone[p] == '0, word_order[p], word_tone[p], word_data[p]};
+        end
       end
     end
 
@@ -79,7 +83,16 @@ module qrd_merge
       end
     end
 
-    assign head[p] = receive_entry[p][receive_read[p]];
+    // Read select spelt out, so the unused pointer values give a defined 0
+    always_comb begin
+      head[p] = '0;
+      for (int i = 0; i < RECEIVE_DEPTH; i++) begin
+        if (receive_read[p] == RPTR_W'(i)) begin
+          head[p] = receive_entry[p][i];
+        end
+      end
+    end
+
     assign head_valid[p] = receive_count[p] != '0;
 
     // Partition flow control
@@ -155,7 +168,8 @@ module qrd_merge
   // --------------------------------------------------------------------------
 
   // An R unit names its partition, and a vector unit the even partition of
-  // its pair. The low half of a beat always comes from that source.
+  // its pair. The low half of a beat always comes from that source. The
+  // first flag is formed on entry, off the merge path.
   logic [1:0]        odd_source;
   logic              merge_valid;
   logic [BEAT_W-1:0] merge_data;
@@ -183,7 +197,7 @@ module qrd_merge
     merge_side[SIDE_TONE_LSB +: TONE_W] = merge_tone;
     merge_side[SIDE_KIND_BIT] = unit_is_vector;
     merge_side[SIDE_ORDER_LSB +: 5] = unit_is_vector ? 5'd0 : head[unit_source][BEAT_W + TONE_W +: 5];
-    merge_side[SIDE_FIRST_BIT] = merge_tone == '0;
+    merge_side[SIDE_FIRST_BIT] = head[unit_source][ENTRY_W-2];
   end
 
   merge_kind_mismatch : assert property (@(posedge clk) disable iff (rst)
@@ -195,8 +209,8 @@ module qrd_merge
   // Output register and skid register
   // --------------------------------------------------------------------------
 
-  // out_ready only enables these registers. The merge sees the registered
-  // skid state, so a beat that meets a fall of out_ready waits in the skid.
+  // The merge sees the registered skid state, so a beat that meets a fall
+  // of out_ready waits in the skid register.
   logic [BEAT_W-1:0] skid_data;
   logic [SIDE_W-1:0] skid_side;
   logic              output_load;
@@ -217,12 +231,14 @@ module qrd_merge
     end
   end
 
+  // An empty skid register follows the merge on every cycle, so out_ready
+  // reaches only the output register's enable.
   always_ff @(posedge clk) begin
-    if (output_load && (skid_valid || fire)) begin
+    if (output_load) begin
       out_data <= skid_valid ? skid_data : merge_data;
       out_side <= skid_valid ? skid_side : merge_side;
     end
-    if (fire && !output_load) begin
+    if (!skid_valid) begin
       skid_data <= merge_data;
       skid_side <= merge_side;
     end
