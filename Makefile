@@ -40,6 +40,8 @@ include flow/flow.mk
 # -----------------------------------------------------------------------------
 # A stamp is rewritten only when the content of its inputs changes, so the
 # stages behind it are redone on content and not on dates.
+.PRECIOUS: $(SYNTH_DIR)/%.inputs.sum
+
 $(SYNTH_DIR)/%.inputs.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(RTL_$*) $(wildcard constraints/$*.*.sdc) tools/synth.tcl | cmp -s - $@ \

@@ -84,7 +84,8 @@
       "+test=channel_after_data",
       "+test=extremes",
       "+test=bist_clean",
-      "+test=bist_fault"
+      "+test=bist_fault",
+      "+test=stream_rules"
     ]
   },
   "spec": "doc/spec.rst",

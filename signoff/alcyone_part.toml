@@ -61,8 +61,8 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 # -----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["FAIL_FLAGS"]
-reason = "sticky fail flags of the core read by the ring node through qrd_sync"
+from   = ["u_bist.fail*"]
+reason = "sticky fail flags of the core reach the ring node through a two-stage qrd_sync"
 
 # -----------------------------------------------------------------------------
 # Power

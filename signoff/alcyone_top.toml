@@ -78,6 +78,16 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "the tester holds both resets released while it shifts"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_spine.control*"]
+reason = "CTRL bits of the ring reach the core through a two-stage qrd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_ctrl.done*", "u_bist_ctrl.busy*", "u_bist_ctrl.cycles*", "u_reset_tree.core_released*"]
+reason = "self-test status and core release reach the ring through a two-stage qrd_sync; the cycle count is stable from done until the next start"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
