@@ -276,8 +276,8 @@ cycle to the output cycle.
      - ``NORM_SORT_LAT`` = 8
      - One matrix per 8 cycles
    * - ``qrd_boundary``
-     - ``BOUNDARY_LAT``
-     - One column per 8 cycles
+     - ``BOUNDARY_LAT`` = 24
+     - One column a cycle
    * - ``qrd_coef``
      - ``COEF1_LAT`` = 1, ``COEF2_LAT`` = 2
      - One rotation a cycle
