@@ -46,7 +46,7 @@ ORFS = cd $(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
        FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(1) \
        OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-tool part-floorplan part-place part-views part-check part-images \
+.PHONY: flow-tool part-stamps top-stamps part-floorplan part-place part-views part-check part-images \
         top-floorplan top-place top-check top-images floorplan place
 
 flow-tool:
@@ -58,6 +58,22 @@ place: part-place top-place
 # -----------------------------------------------------------------------------
 # Partition
 # -----------------------------------------------------------------------------
+# Stamps by stage. The layout flow dates only some of its inputs, so when
+# a stamp's content changes the saved databases from that stage on are
+# removed, and the flow restarts there.
+SYNTH_STAGES = 1_synth.* 2_* 3_*
+FLOOR_STAGES = 2_* 3_*
+PLACE_STAGES = 3_3_* 3_4_* 3_5_* 3_place.*
+FLOOR_HOOKS  = $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/pdn_pins.tcl
+PLACE_HOOKS  = $(FLOW_ROOT)/flow/scan_stitch.tcl
+
+define stage_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; \
+	 else mv $(1).new $(1); cd $(3) && rm -f $(4); echo "restart from $(notdir $(1))"; fi
+endef
+
 $(PART_WORK)/inputs.stamp: FORCE
 	$(call content_stamp,$@,$(PART_NETLIST) $(PART_SDC) $(wildcard $(FLOW_ROOT)/constraints/$(PART).*.sdc))
 
@@ -70,8 +86,14 @@ $(PART_RES)/1_2_yosys.v: $(PART_WORK)/inputs.stamp
 	@mkdir -p $(PART_RES)
 	cp $(PART_NETLIST) $@
 	echo "source $(PART_SDC)" > $(PART_RES)/1_2_yosys.sdc
+	cd $(PART_RES) && rm -f $(SYNTH_STAGES)
 
-part-floorplan: flow-tool $(PART_RES)/1_2_yosys.v $(PART_WORK)/floorplan/floorplan.json
+part-stamps: $(PART_RES)/1_2_yosys.v
+	$(call stage_stamp,$(PART_WORK)/config.stamp,$(FLOW_ROOT)/flow/$(PART)/config.mk,$(PART_RES),$(SYNTH_STAGES))
+	$(call stage_stamp,$(PART_WORK)/floorplan.stamp,$(FLOOR_HOOKS),$(PART_RES),$(FLOOR_STAGES))
+	$(call stage_stamp,$(PART_WORK)/place.stamp,$(PLACE_HOOKS),$(PART_RES),$(PLACE_STAGES))
+
+part-floorplan: flow-tool $(PART_WORK)/floorplan/floorplan.json part-stamps
 	$(call ORFS,$(PART_WORK),$(PART)) -o $(PART_RES)/1_2_yosys.v -o $(PART_RES)/1_2_yosys.sdc floorplan
 
 part-place: part-floorplan
@@ -113,8 +135,14 @@ $(TOP_RES)/1_2_yosys.v: $(TOP_WORK)/inputs.stamp
 	@mkdir -p $(TOP_RES)
 	cp $(TOP_NETLIST) $@
 	echo "source $(TOP_SDC)" > $(TOP_RES)/1_2_yosys.sdc
+	cd $(TOP_RES) && rm -f $(SYNTH_STAGES)
 
-top-floorplan: flow-tool $(TOP_RES)/1_2_yosys.v $(TOP_WORK)/floorplan/floorplan.json
+top-stamps: $(TOP_RES)/1_2_yosys.v
+	$(call stage_stamp,$(TOP_WORK)/config.stamp,$(FLOW_ROOT)/flow/$(TOP)/config.mk,$(TOP_RES),$(SYNTH_STAGES))
+	$(call stage_stamp,$(TOP_WORK)/floorplan.stamp,$(FLOOR_HOOKS),$(TOP_RES),$(FLOOR_STAGES))
+	$(call stage_stamp,$(TOP_WORK)/place.stamp,$(PLACE_HOOKS),$(TOP_RES),$(PLACE_STAGES))
+
+top-floorplan: flow-tool $(TOP_WORK)/floorplan/floorplan.json top-stamps
 	$(call ORFS,$(TOP_WORK),$(TOP)) -o $(TOP_RES)/1_2_yosys.v -o $(TOP_RES)/1_2_yosys.sdc floorplan
 
 top-place: top-floorplan

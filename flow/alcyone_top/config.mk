@@ -33,7 +33,8 @@ export FOOTPRINT_TCL       = $(FLOW_LEVEL)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/floorplan/partitions.tcl
 export TAPCELL_TCL         = $(FLOW_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(FLOW_ROOT)/flow/pdn_top.tcl
-export POST_PDN_TCL        = $(FLOW_ROOT)/flow/pdn_top_pins.tcl
+export POST_PDN_TCL        = $(FLOW_ROOT)/flow/pdn_pins.tcl
+export SUPPLY_PIN_LAYER    = M9
 export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/flow/scan_swap.tcl
 
 # The reset synchronizers stay out of the chains.
