@@ -197,7 +197,8 @@ def trace_chains(design, count, first):
                 result = (None, f"loop at net {net}")
                 break
             seen.add(net)
-            # Scan inputs on this net, or behind the buffers that repair put on it
+            # Scan inputs on this net, or behind the buffers and inverter pairs that
+            # repair put on it
             scan_steps = []
             frontier = [net]
             while frontier:
@@ -214,7 +215,7 @@ def trace_chains(design, count, first):
                         scan_steps.append(("latch", (inst, "Q")))
                     elif pin == "scan_in" or (master == PARTITION and pin.startswith("scan_in")):
                         scan_steps.append(("partition", None))
-                    elif pin == "A" and master.startswith("BUF"):
+                    elif pin == "A" and master.startswith(("BUF", "INV")):
                         frontier += [n for n in pin_nets.get((inst, "Y"), []) if n not in seen]
                         seen.update(pin_nets.get((inst, "Y"), []))
             if len(scan_steps) != 1:
@@ -254,7 +255,7 @@ def partition_passes(design, first, count):
                     master = design.components.get(inst, {}).get("master", "")
                     if master == PARTITION and term.startswith(pin):
                         reached = True
-                    elif master.startswith("BUF"):
+                    elif master.startswith(("BUF", "INV")):
                         other = "Y" if term == "A" else "A"
                         frontier += [n for n, t in design.nets.items() if (inst, other) in t]
             if not reached:
