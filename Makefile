@@ -35,6 +35,9 @@ SYNTH_BOXES_$(TOP)  := $(PART)
 include tools/tools.mk
 include flow/flow.mk
 
+# Synthesis reads the flow SDC and its includes, not the mode files.
+synth_sdc = $(filter-out %.func.sdc %.shift.sdc %.bist.sdc,$(wildcard constraints/$(1).*.sdc))
+
 # -----------------------------------------------------------------------------
 # Content stamps
 # -----------------------------------------------------------------------------
@@ -44,8 +47,8 @@ include flow/flow.mk
 
 $(SYNTH_DIR)/%.inputs.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(RTL_$*) $(wildcard constraints/$*.*.sdc) tools/synth.tcl | cmp -s - $@ \
-	    || sha256sum $(RTL_$*) $(wildcard constraints/$*.*.sdc) tools/synth.tcl > $@
+	@sha256sum $(RTL_$*) $(call synth_sdc,$*) tools/synth.tcl | cmp -s - $@ \
+	    || sha256sum $(RTL_$*) $(call synth_sdc,$*) tools/synth.tcl > $@
 
 # -----------------------------------------------------------------------------
 # Synthesis and equivalence

@@ -18,9 +18,9 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_case_analysis 0 [get_ports scan_en]
 # Clock gates and resets in functional control
 set_case_analysis 0 [get_ports test_mode]
-# Collars in self-test position, held where the bist_mode register leaves
-# for the six collars
-set_case_analysis BIST_MODE_TEST [get_pins {BIST_MODE_PIN}]
+# Collars in self-test position. bist_mode is high, so the inverted output of its
+# input register, which feeds all six collars, is low.
+set_case_analysis 0 [get_pins {bist_mode_q$_DFF_P_/QN}]
 
 source [file join [file dirname [info script]] alcyone_part.ports.sdc]
 source [file join [file dirname [info script]] alcyone_part.async.sdc]
