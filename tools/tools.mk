@@ -54,6 +54,7 @@ $(EQUIV_DIR)/%/pass: $(SYNTH_DIR)/%.v
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "threads: 4"; \
 	} > $(EQUIV_DIR)/$*/job.yaml
 	cd $$(realpath $(EQUIV_DIR)/$*) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
 	    || { tail -n 40 run.log; exit 1; }
