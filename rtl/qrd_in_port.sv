@@ -243,7 +243,6 @@ module qrd_in_port
   logic              last_kind;
   logic              all_home;
   logic              drain_channel_ok;
-  logic              drain_data_ok;
   logic              a_half0;
   logic              a_half1;
   logic              a_vector;
@@ -260,13 +259,15 @@ module qrd_in_port
   assign a_vector = a_valid & forward & !is_channel;
 
   assign drain_channel_ok = last_kind == KIND_CHANNEL || all_home;
-  assign drain_data_ok = last_kind == KIND_DATA || all_home;
 
   // Send decisions
   assign send_half1 = hold_state == HOLD_HALF1;
   assign send_half0 = a_half1 & hold_matches & send_ok[channel_part] & drain_channel_ok & !bist_run;
+  // A vector needs no drain check here, because a data beat is forwarded
+  // only after a complete channel pass, and in_ready stays low after such a
+  // pass until every R has left.
   assign send_vector = a_vector & !send_half1 & send_ok[{data_pair, 1'b0}] & send_ok[{data_pair, 1'b1}]
-                     & drain_data_ok & !bist_run;
+                     & !bist_run;
 
   // A half 1 without its half 0 is dropped with the rest of its matrix
   assign pop = (a_valid & !forward) | a_half0 | (a_half1 & !hold_matches) | send_half0 | send_vector;

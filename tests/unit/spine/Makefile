@@ -5,7 +5,7 @@
 
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 HERE      := $(ROOT)/tests/unit/spine
-BUILD     := $(ROOT)/build/spine/unit
+BUILD     ?= $(ROOT)/build/spine/unit
 FLOW_HOME ?= /opt/orfs/flow
 CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TEST      ?= all
@@ -13,7 +13,9 @@ TEST      ?= all
 # Kit cell models for the clock gates
 KIT_CELLS := -v $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-RTL := $(addprefix $(ROOT)/rtl/,qrd_pkg.sv qrd_sync.sv qrd_reset_sync.sv qrd_clock_gate.sv \
+RTL_DIR   ?= $(ROOT)/rtl
+
+RTL := $(addprefix $(RTL_DIR)/,qrd_pkg.sv qrd_sync.sv qrd_reset_sync.sv qrd_clock_gate.sv \
          qrd_out_queue.sv qrd_ring_node.sv qrd_reset_tree.sv qrd_root_gates.sv qrd_station.sv \
          qrd_in_port.sv qrd_merge.sv qrd_bist_ctrl.sv qrd_ring_spine.sv alcyone_top.sv)
 

@@ -181,6 +181,9 @@ module spine_tb;
       ready_rise_offered++;
     end
     ready_prev <= in_ready;
+    if (in_ready && (dut.u_part0.rst_q || dut.u_part1.rst_q || dut.u_part2.rst_q || dut.u_part3.rst_q)) begin
+      fail("in_ready high while a partition is in reset");
+    end
     if (dut.u_bist_ctrl.finish) begin
       model_channel_set = 1'b0;
       model_whole = 1'b0;
@@ -354,21 +357,22 @@ module spine_tb;
     $display("- stream: channel, data at once, channel at once, data");
     max_latency = 0;
     beats_taken = 0;
+    results_seen = 0;
     first_data_cycle = 0;
     watch_boundary = 1'b1;
     add_channel_pass();
     add_data_symbol();
     add_data_symbol();
-    wait (beats_taken == CHANNEL_BEATS);
-    wait (expected.size() == 0);
-    pass_cycles = int'(last_r_cycle - first_accept_cycle + 1);
-    wait_drained(20000);
-    watch_boundary = 1'b0;
-    $display("FIGURE channel_pass_cycles %0d", pass_cycles);
-    $display("FIGURE drain_gap_cycles %0d", first_data_cycle - last_channel_cycle - 1);
     add_channel_pass();
     add_data_symbol();
-    wait_drained(20000);
+    wait (beats_taken == CHANNEL_BEATS);
+    wait (results_seen == CHANNEL_BEATS / 2);
+    pass_cycles = int'(last_r_cycle - first_accept_cycle + 1);
+    wait (first_data_cycle != 0);
+    watch_boundary = 1'b0;
+    wait_drained(40000);
+    $display("FIGURE channel_pass_cycles %0d", pass_cycles);
+    $display("FIGURE drain_gap_cycles %0d", first_data_cycle - last_channel_cycle - 1);
     $display("FIGURE vector_latency_cycles %0d", max_latency);
     if (max_latency > LATENCY_LIMIT || max_latency == 0) begin
       fail($sformatf("vector latency %0d cycles", max_latency));
@@ -410,9 +414,21 @@ module spine_tb;
       add_beat(i == 7 ? 1'b0 : 1'b1, i == 0);
     end
     add_beat(1'b1, 1'b0);
-    for (int i = 0; i < 300; i++) begin
+    for (int i = 0; i < 301; i++) begin
       add_beat(1'b1, i == 0);
     end
+    add_data_symbol();
+    wait_drained(40000);
+
+    // Restarts in mid-symbol and mid-pass, onto the partitions just used
+    for (int i = 0; i < 5; i++) begin
+      add_beat(1'b1, i == 0);
+    end
+    add_data_symbol();
+    for (int i = 0; i < 10; i++) begin
+      add_beat(1'b0, i == 0);
+    end
+    add_channel_pass();
     add_data_symbol();
     wait_drained(40000);
     if (results_seen == 0) begin
