@@ -489,6 +489,7 @@ module spine_tb;
 
   task automatic test_resets();
     logic [7:0] data;
+    longint release_cycle;
     $display("- core reset during a channel pass");
     add_channel_pass();
     add_data_symbol();
@@ -496,7 +497,10 @@ module spine_tb;
     core_reset(12);
     ready_rise_taken = 0;
     ready_rise_offered = 0;
+    wait (!dut.u_reset_tree.core_rst_sync);
+    release_cycle = cycle;
     wait (in_ready);
+    $display("FIGURE ready_after_release_cycles %0d", cycle - release_cycle);
     @(posedge clk);
     @(negedge clk);
     if (ready_rise_taken != 1 || ready_rise_offered != 1) begin

@@ -1,0 +1,294 @@
+=====
+Spine
+=====
+
+The spine joins the two streams to the four partitions. It holds the input
+register at the south edge, the tap register that stripes words to the
+partitions, one station at mid-height, the receive buffers and the merge
+below the output register at the north edge, the credit counters, the
+self-test controller, the reset synchronizers, the root clock gates and
+the head and tail of the register ring. Every spine flop runs on ``clk``
+or ``ring_clk`` without gating.
+
+8.1 Pipeline
+============
+
+An accepted beat enters one of two input slots. The beat at the head of
+the slots is classified against the pass state and either discarded, parked
+as half 0 of a matrix, or sent. A send loads the tap register, which drives
+the south partitions directly and the north partitions through the input
+station. Results of the south partitions pass a return station at
+mid-height, so a word of either pair reaches the receive buffers after the
+same number of spine registers. The merge takes words from the receive
+buffers in the order in which their tones were sent and loads the output
+register.
+
+The registers that a vector passes are listed below, counted in clock
+edges from the edge that accepts its beat. ``P`` is the partition's own
+count from its input register to its output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Register
+     - South pair
+     - North pair
+   * - Input slot (acceptance)
+     - 0
+     - 0
+   * - Tap register
+     - 1
+     - 1
+   * - Input station
+     -
+     - 2
+   * - Partition input register
+     - 2
+     - 3
+   * - Partition output register
+     - 2 + P
+     - 3 + P
+   * - Return station
+     - 3 + P
+     -
+   * - Receive buffer
+     - 4 + P
+     - 4 + P
+   * - Output register (``out_valid``)
+     - 5 + P
+     - 5 + P
+   * - Transfer with ``out_ready`` high
+     - 6 + P
+     - 6 + P
+
+The spine therefore adds six cycles to the partition's count. With the
+behavioural partition of the spine testbench (``P = 31``, a 30-cycle
+pipeline and the queue's bypass into its output register) the vector
+latency is 37 cycles against the limit of 40.
+
+Half 0 of a matrix is parked in a hold register and sent only in the cycle
+in which its half 1 is sent on, so the two halves reach the partition on
+consecutive cycles however long the estimator stalls between them. A
+matrix whose half 0 or half 1 is discarded is not sent at all.
+
+8.2 Striping
+============
+
+The tap register carries one 256-bit word, the tone bits 10 to 2 and one
+valid bit per partition. Bits 1 and 0 of ``in_tone`` are tied to the
+partition number. An even partition takes the beat as it is, and an odd
+partition takes a copy in which bits 127 to 0 carry the upper vector of a
+data beat, so each partition finds its ``y`` in bits 127 to 0.
+
+The spine never sends two matrices to one partition less than 8 cycles
+apart, nor two vectors less than 2 cycles apart. At one beat per cycle the
+stream meets these spacings by itself, so the check only delays a word
+after a pass or symbol that restarts in mid-course.
+
+8.3 Merge
+=========
+
+Every send of a matrix (at its half 0) or of a vector beat pushes one unit
+into the order buffer, which names the partition of an ``R`` unit or the
+pair of a vector unit. The merge takes the oldest unit and waits until its
+word, or both words of the pair, stand at the head of the receive buffers.
+In normal operation this gives a fixed interleave, partitions 0, 1, 2, 3
+for ``R`` beats and the south and north pairs in turn for vector beats.
+Because the order is recorded as sent, tones that were discarded and
+passes that restarted keep their place without further rules.
+
+The buffers are sized as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Buffer
+     - Entries
+     - Bound
+   * - Receive buffer, per partition
+     - 6
+     - ``out_ready`` margin of 4 words
+   * - Order buffer
+     - 128
+     - 4 x (24 credits + 6 buffered words) = 120 units
+   * - Input slots
+     - 2
+     - One beat taken while the head waits
+
+A vector beat is formed from the even partition's word in bits 127 to 0
+and the odd partition's word in bits 255 to 128. The sideband takes the
+tone and order of the source word, and the first flag is set on tone 0.
+
+8.4 Flow control and credits
+============================
+
+Each partition has a credit counter that starts at 24, falls when a matrix
+or a vector is sent to it, and rises one cycle after its result word enters
+a receive buffer. A word is sent only against a credit, so the partition's
+queue never overflows.
+
+The spine drives ``out_ready`` of a partition from a register that is high
+while the words in that receive buffer and in its return station, plus 4,
+fit the buffer. The 4 cover the word in the partition's output register,
+the two that its registered ready still lets out, and the one decided in
+the cycle in which the spine's register falls.
+
+``in_ready`` is a register, so it cannot answer the beat on offer in the
+same cycle. It falls when both input slots may be full after the next edge,
+after the last beat of a channel pass (section 8.5), and from a self-test
+request to the end of the test. A beat whose partitions have no credit is
+therefore taken into a free slot and waits there, and ``in_ready`` falls
+at most two beats after the credits run out.
+
+8.5 Drain rule
+==============
+
+The port keeps its own count of the beats it has taken. In a cycle in
+which it may take the last beat of a channel pass, it lowers ``in_ready``
+for the next cycle, and once that beat is taken ``in_ready`` stays low
+until every credit is home and the input is empty. The offered beat is then a data beat, which must not
+be taken before the last ``R`` has left because its latency counts from
+acceptance. When the registered copy of the port shows a channel beat
+instead, ``in_ready`` rises at once, two cycles after the previous pass.
+
+A channel pass that follows data is held at half 1 of its first matrix,
+which waits in the input slots until every vector result has left the
+partitions. In the spine testbench, with a 100-cycle channel and a 30-cycle
+vector partition, 108 cycles passed between the last channel beat and the
+first data beat, and the channel pass took 4,204 cycles from its first beat
+to its last ``R``.
+
+8.6 Self-test
+=============
+
+A rising edge of ``bist_start`` at the output of its synchronizer starts
+the sequence below. The edge register leaves reset at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - State
+     - Cycles
+     - Action
+   * - Start
+     - 1
+     - ``in_ready`` falls, ``bist_done`` is cleared
+   * - Drain
+     - 1 or more
+     - Wait until every credit is home and the input holds no beat other
+       than a parked half 0
+   * - Open
+     - 2
+     - Root clock gates open
+   * - Clear
+     - 1
+     - ``bist_mode`` and ``bist_clear`` high
+   * - March
+     - 5,120
+     - One operation per cycle on ``bist_valid``, ``bist_write``,
+       ``bist_addr`` and ``bist_pattern``
+   * - Flush
+     - 8
+     - ``bist_mode`` held while the last compares finish in the partitions
+   * - Close
+     - 2
+     - ``bist_mode`` low with the gates still open
+   * - Done
+     -
+     - ``bist_done`` set, cycle count latched, channel set cleared
+
+The march is March C- over the 256 addresses, ``up(w0) up(r0,w1)
+up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, first with background 0 and
+then with background 1. The value 1 is the background inverted, so an
+operation carries ``bist_pattern = {inverted, background}``. All
+``bist_`` ports are registers in the controller and reach every partition
+in the next cycle.
+
+The cycle count runs from the start edge to ``bist_done`` and is
+``5,134 + D``, where ``D`` is the drain wait of at least one cycle. From an idle core the
+spine testbench read 5,135 cycles. A self-test that starts in mid-pass
+lets the pass finish, but that pass cannot set the channel set.
+
+8.7 Resets and clock gates
+==========================
+
+Each reset input has its own synchronizer. Their outputs feed the registered
+resets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reset
+     - Registers after the synchronizer
+   * - Spine core logic
+     - 1
+   * - Partition ``rst``
+     - 2 (trunk and one per partition)
+   * - Spine ring logic
+     - 1
+   * - Partition ``ring_rst``
+     - 2 (trunk and one per partition)
+
+A release counter clears with the core reset and counts 8 cycles after the
+synchronizer releases. Until it has finished, every root clock gate is
+forced open and ``in_ready`` stays low, which covers the two distribution
+registers, one or two reset registers inside the partition and a margin.
+The force is the synchronizer output OR the unfinished count, so the gates
+open as soon as the reset is asserted. In the spine testbench ``in_ready``
+rose 10 cycles after the synchronizer released, and the beat on offer in
+that cycle was taken.
+
+Each partition clock has one gate. Its enable is a register that is high
+while the partition holds a credit out, while a word for it waits at the
+input, during a self-test from the open state to the close state, or while
+``gate_en`` is low. The reset force is joined after that register, and
+``test_mode`` drives the gate's test enable. A send raises the enable one
+cycle before the word reaches the partition's input register.
+
+8.8 Register ring
+=================
+
+The spine's node 0 holds CTRL and returns STATUS and the two cycle-count
+registers, all read from registers in the ring domain. The status bits and
+the cycle count cross from the core through two-stage synchronizers, and
+``bist_start`` and ``gate_en`` cross into the core the same way, with both
+core stages leaving reset at 1. A byte passes node 0, the four partitions
+and the tail register, so a command returns at ``ring_out`` six ring cycles
+after it entered.
+
+8.9 Implementation
+==================
+
+Synthesis of the spine at the slow corner, with the partitions as black
+boxes, gave the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Result
+     - 851 ps clock
+     - 700 ps clock
+   * - Cells
+     - 35,107
+     - 35,405
+   * - Registers
+     - 10,194
+     - 10,194
+   * - Worst slack by the layout estimate
+     - met, 3 ps to spare
+     - 4 ps short, on ports only
+   * - Merge unit (receive buffers, order buffer, output register)
+     - 26,100 cells
+     -
+
+The run at 700 ps checks the 150 ps margin. Its worst internal path, from
+the unit register of the order buffer to the buffer's count, misses by 2 ps
+on the estimate, and the paths that miss further are those of the output
+ports, whose external budgets do not scale with the period. The
+receive buffers hold most of the spine's cells, so a spine of about 35,000
+cells stands against the plan's estimate of 30,000.
