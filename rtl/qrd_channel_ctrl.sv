@@ -289,7 +289,7 @@ module qrd_channel_ctrl
   logic [WEIGHT_W-1:0]        column_weight [4][4];
 
   logic                       boundary_valid     [4];
-  logic [2:0]                 boundary_swap      [4];
+  logic                       boundary_swap      [4][3];
   logic signed [MU_W-1:0]     boundary_mu_re     [4][3];
   logic signed [MU_W-1:0]     boundary_mu_im     [4][3];
   logic [MU_EXP_W-1:0]        boundary_mu_exp    [4];
