@@ -63,6 +63,10 @@ set_keep_registers
 # across the unit borders.
 set_keep_hierarchy -all -across
 
+# The output queues and receive buffers are register arrays of several
+# thousand bits by design.
+set_memory_limit 65536
+
 if {$boxes ne "-"} {
     foreach box [split $boxes ,] {
         read_rtl -blackbox $box
@@ -71,6 +75,10 @@ if {$boxes ne "-"} {
 read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# Port budgets count from the mean clock arrival at the registers, so the
+# depth of the clock tree is not charged to the ports.
+set_layout_estimate -figures {latency 0 latency_growth 0}
 
 # -----------------------------------------------------------------------------
 # Synthesis

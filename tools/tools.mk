@@ -35,7 +35,7 @@ $(EQUIV_DIR)/%/pass: $(SYNTH_DIR)/%.v
 	cp -r $(SYNTH_DIR)/$*/stages $(EQUIV_DIR)/$*/in/stages
 	TMPDIR=/tmp $(SYNTH_EXE) ref --top $* \
 	    $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/$*/libs.txt)) \
-	    $(addprefix --blackbox ,$(subst $(comma), ,$(SYNTH_BOXES_$*))) \
+	    $(addprefix --blackbox ,$(filter-out -,$(subst $(comma), ,$(SYNTH_BOXES_$*)))) \
 	    --findings $(EQUIV_DIR)/$*/in/findings.txt \
 	    -o $(EQUIV_DIR)/$*/in/reference.v $(RTL_$*) > $(EQUIV_DIR)/$*/reference.log 2>&1 \
 	    || { tail -n 40 $(EQUIV_DIR)/$*/reference.log; exit 1; }
