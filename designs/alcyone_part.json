@@ -3,26 +3,27 @@
   "files": [
     "rtl/qrd_pkg.sv",
     "rtl/qrd_arith_pkg.sv",
-    "rtl/qrd_sync.sv",
-    "rtl/qrd_collar_mux.sv",
-    "rtl/qrd_sram.sv",
-    "rtl/qrd_out_queue.sv",
-    "rtl/qrd_ring_node.sv",
     "rtl/qrd_bist_compare.sv",
+    "rtl/qrd_dot2.sv",
     "rtl/qrd_mult.sv",
     "rtl/qrd_recip.sv",
-    "rtl/qrd_rsqrt.sv",
-    "rtl/qrd_norm_sort.sv",
     "rtl/qrd_boundary.sv",
-    "rtl/qrd_coef.sv",
-    "rtl/qrd_row_scale.sv",
-    "rtl/qrd_scale_out.sv",
-    "rtl/qrd_lane.sv",
-    "rtl/qrd_lane_array.sv",
     "rtl/qrd_delay.sv",
+    "rtl/qrd_norm_sort.sv",
+    "rtl/qrd_rsqrt.sv",
+    "rtl/qrd_row_scale.sv",
     "rtl/qrd_channel_ctrl.sv",
     "rtl/qrd_data_ctrl.sv",
+    "rtl/qrd_collar_mux.sv",
+    "rtl/qrd_sram.sv",
     "rtl/qrd_factor_store.sv",
+    "rtl/qrd_coef.sv",
+    "rtl/qrd_lane.sv",
+    "rtl/qrd_lane_array.sv",
+    "rtl/qrd_out_queue.sv",
+    "rtl/qrd_ring_node.sv",
+    "rtl/qrd_scale_out.sv",
+    "rtl/qrd_sync.sv",
     "rtl/alcyone_part.sv"
   ],
   "inc": [],
@@ -53,15 +54,15 @@
   "bench": {
     "top": "alcyone_tb",
     "files": [
-      "rtl/qrd_reset_sync.sv",
-      "rtl/qrd_clock_gate.sv",
-      "rtl/qrd_in_port.sv",
-      "rtl/qrd_station.sv",
-      "rtl/qrd_merge.sv",
       "rtl/qrd_bist_ctrl.sv",
-      "rtl/qrd_ring_spine.sv",
+      "rtl/qrd_in_port.sv",
+      "rtl/qrd_merge.sv",
+      "rtl/qrd_reset_sync.sv",
       "rtl/qrd_reset_tree.sv",
+      "rtl/qrd_ring_spine.sv",
+      "rtl/qrd_clock_gate.sv",
       "rtl/qrd_root_gates.sv",
+      "rtl/qrd_station.sv",
       "rtl/alcyone_top.sv",
       "tb/models/qrd_fault_pkg.sv",
       "tb/models/fakeram_256x128.sv",

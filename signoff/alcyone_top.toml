@@ -44,12 +44,12 @@ name  = "alcyone_part"
 lef   = "$part_views/alcyone_part.lef"
 gds   = "$part_build/alcyone_part.final.gds"
 lib   = { slow = "$part_views/alcyone_part_slow.lib", typical = "$part_views/alcyone_part_typical.lib", fast = "$part_views/alcyone_part_fast.lib" }
-model = ["rtl/qrd_pkg.sv", "rtl/qrd_arith_pkg.sv", "rtl/qrd_sync.sv", "rtl/qrd_collar_mux.sv",
-         "rtl/qrd_sram.sv", "rtl/qrd_out_queue.sv", "rtl/qrd_ring_node.sv", "rtl/qrd_bist_compare.sv",
-         "rtl/qrd_mult.sv", "rtl/qrd_recip.sv", "rtl/qrd_rsqrt.sv", "rtl/qrd_norm_sort.sv",
-         "rtl/qrd_boundary.sv", "rtl/qrd_coef.sv", "rtl/qrd_row_scale.sv", "rtl/qrd_scale_out.sv",
-         "rtl/qrd_lane.sv", "rtl/qrd_lane_array.sv", "rtl/qrd_delay.sv", "rtl/qrd_channel_ctrl.sv",
-         "rtl/qrd_data_ctrl.sv", "rtl/qrd_factor_store.sv", "rtl/alcyone_part.sv"]
+model = ["rtl/qrd_pkg.sv", "rtl/qrd_arith_pkg.sv", "rtl/qrd_bist_compare.sv", "rtl/qrd_dot2.sv",
+         "rtl/qrd_mult.sv", "rtl/qrd_recip.sv", "rtl/qrd_boundary.sv", "rtl/qrd_delay.sv",
+         "rtl/qrd_norm_sort.sv", "rtl/qrd_rsqrt.sv", "rtl/qrd_row_scale.sv", "rtl/qrd_channel_ctrl.sv",
+         "rtl/qrd_data_ctrl.sv", "rtl/qrd_collar_mux.sv", "rtl/qrd_sram.sv", "rtl/qrd_factor_store.sv",
+         "rtl/qrd_coef.sv", "rtl/qrd_lane.sv", "rtl/qrd_lane_array.sv", "rtl/qrd_out_queue.sv",
+         "rtl/qrd_ring_node.sv", "rtl/qrd_scale_out.sv", "rtl/qrd_sync.sv", "rtl/alcyone_part.sv"]
 
 # -----------------------------------------------------------------------------
 # Scan
