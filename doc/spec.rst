@@ -113,7 +113,7 @@ meets each of them.
      - 12.1
    * - Channel between partitions
      - at most 10 um
-     - 12.2
+     - 12.1
    * - Static IR drop per rail
      - 3% in all, 1% partition and 2% top
      - 12.4
@@ -124,9 +124,9 @@ meets each of them.
      - within 15% of the full-rate data pass
      - 12.3
 
-No figure in this specification rests on a run yet. Figures marked as plan
-figures are estimates made before the first synthesis, and the runs that
-replace them are named where each figure is given.
+Figures marked as plan figures are estimates made before the first
+synthesis, and the run that replaces each of them is named where it is
+given.
 
 =====================
 2. Normal operation
@@ -274,8 +274,8 @@ pivot and ``t`` the other, so ``|mu|`` follows the ratio of the two
 weights. Without the exchange ``mu`` is a ratio of two Rayleigh entries and
 is unbounded (finding DR-2 of chapter 15).
 
-In both forms the weight that goes with each row changes by a factor
-between 1/2 and 2, so the weights stay within a small range. They are held
+Either way, the weight that goes with each row changes by a factor between
+1/2 and 2, so the weights stay within a small range. They are held
 as floating values with a 16-bit mantissa, and the record carries block
 exponents in place of wider fields: one shift for the three values of
 ``mu`` in a column, one exponent for each ``kappa`` and one shift for each
@@ -660,11 +660,12 @@ reset alone does at the ports is defined in chapter 3 (Resets).
 The self-test controller in the spine runs March C- on all 24 macros at
 once and broadcasts each operation to the four partitions over registered
 ``bist_`` ports. March C- takes ``10 N`` operations, so with ``N = 256``
-words and two data backgrounds it takes 5,120 operations at one per cycle.
-The drain before the march, the synchronization of the start bit and the
-pipeline of the broadcast add a few tens of cycles, for about 5,200 cycles
-against the limit of 10,000, a plan figure until the bench run
-``bist_clean`` prints ``FIGURE bist_cycles``.
+words and two data backgrounds the march takes 5,120 cycles at one
+operation per cycle. The controller's fixed steps add 14 cycles and the
+drain before the march at least one (chapter 8, Self-test), which gives
+5,135 cycles from an idle core against the limit of 10,000. The spine
+testbench read that figure, and the bench run ``bist_clean`` prints it for
+the whole block as ``FIGURE bist_cycles``.
 
 Each macro has one collar gate (an AO22 cell held by ``dont_touch``) on
 every address, control and write-data pin, and nothing on its read data
@@ -684,9 +685,12 @@ which keeps the chains of a partition within one flop of each other and
 well inside the 10% limit. The ring's flops sit at the tail of one chain
 behind a lockup latch, and no chain ends on a synchronizer stage.
 
-The chain length is the flop count of the first synthesis divided by 12.
-At the plan's estimate of 12,000 flops per partition a chain holds about
-1,000 flops and a full load takes 10 us at 100 MHz, a plan figure.
+The chain length is the flop count divided by the number of chains. The
+plan estimated 12,000 flops per partition, or 1,000 per chain. The first
+synthesis of the partition has 82,107 flops (chapter 13), so a partition
+chain holds about 6,840 flops and a full load takes 68 us at 100 MHz. The
+spine's 10,194 registers (chapter 8, Implementation) give about 1,700
+flops on each of its six chains.
 
 The logic around every macro (collars and capture registers) is on the
 chains. The branch of the read data that passes through the bank select
@@ -708,65 +712,63 @@ self-test. That gap is open (finding SR-3).
 ======================
 
 A partition is sized so that its standard cells, the area that the scan
-swap adds, and its macros fill 63% of the core, with a height of about 1.5
-times the width. The floorplan script computes the outline from the
-synthesized netlist. Until the first synthesis the plan takes 70,000 cells
-at an average of 0.16 um^2 after the scan swap, which lies between a
-NAND2xp5 (0.058 um^2) and a scan flop (SDFHx1, 0.365 um^2).
+swap adds, and its macros fill 63% of the core at a height of about 1.5
+times the width. The height is then adjusted so that the north copy of a
+pair sits a whole number of 8.64 um placement periods above the south
+copy, with a channel near 6 um, and the width is recomputed to keep the
+utilization. Every grid of both levels divides 8.64 um (sites, rows, the
+M4 to M9 tracks and the top's M8 strap pitch), so a partition placed on
+that period keeps its pins and straps on the top's grids in both
+orientations. The floorplan script applies these rules to the synthesized
+netlist (chapter 13).
+
+The plan estimated 70,000 cells at an average of 0.16 um^2 after the scan
+swap, which lies between a NAND2xp5 (0.058 um^2) and a scan flop (SDFHx1,
+0.365 um^2). The first synthesis of the partition kept the average close
+to that (0.163 um^2 with the swap) but has 5.2 times the cells. The
+outline that follows from each is listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
-
-   * - Item
-     - um^2
-   * - Standard cells, 70,000 at 0.16 um^2 (plan figure)
-     - 11,300
-   * - Six macros of 16.72 x 84 um
-     - 8,427
-   * - Total
-     - 19,727
-   * - Core at 63% utilization
-     - 31,313
-
-A core of ``W x 1.5 W`` would be 144.5 x 216.7 um. The height is then
-adjusted so that the north copy of a pair sits a whole number of 8.64 um
-placement periods above the south copy, with a channel near 6 um. Every
-grid of both levels divides 8.64 um (sites, rows, the M4 to M9 tracks and
-the top's M8 strap pitch), so a partition placed on that period keeps its
-pins and straps on the top's grids in both orientations. The plan figures
-are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 30 20
+   :widths: 40 30 30
 
    * - Figure
-     - Derivation
-     - um
-   * - Pair offset
-     - 26 periods of 8.64 um
-     - 224.64
-   * - Height
-     - offset less 6 um, down to 2 rows
+     - Plan estimate
+     - First synthesis
+   * - Cells
+     - 70,000
+     - 361,917
+   * - Cell area with the scan swap (um^2)
+     - 11,300
+     - 59,154
+   * - Six macros of 16.72 x 84 um (um^2)
+     - 8,427
+     - 8,427
+   * - Core at 63% (um^2)
+     - 31,313
+     - 107,272
+   * - Pair offset (um)
+     - 224.64 (26 periods)
+     - 406.08 (47 periods)
+   * - Height (um)
      - 218.16
-   * - Channel
-     - offset less height
-     - 6.48
-   * - Width
-     - area over height, up to 8 sites
+     - 399.60
+   * - Width (um)
      - 143.86
+     - 268.70
+   * - Channel between the partitions of a pair (um)
+     - 6.48
+     - 6.48
 
-The aspect ratio is then 1.52 and the utilization 62.9%. The outline is
-fixed at RTL freeze from the measured area.
+The outline is fixed at RTL freeze from the measured area.
 
 The six macros stand in three columns of two along the edge away from the
-spine, with 8 um channels between the columns for the collars and capture
-registers. The south row is flipped about the horizontal axis, so the read
-pins of both banks face the middle of the partition, where the lanes sit.
-The partition's 608 pins all lie on M4 along the spine-side edge, input
-pins at the south end, output pins at the north end, and clock, reset,
-ring, self-test and scan pins between them.
+spine, with 8 um channels between the columns for the collars, capture
+registers and hold buffers. The south row is flipped about the horizontal
+axis, so the read pins of both banks face the middle of the partition,
+where the lanes sit. The partition's 608 pins all lie on M4 along the
+spine-side edge, input pins at the south end, output pins at the north
+end, and clock, reset, ring, self-test and scan pins between them.
 
 12.2 Top outline
 ================
@@ -775,29 +777,34 @@ The top places the native partitions east of the spine and the mirrored
 copies west of it, 2.16 um from the die edge. The spine takes the largest
 of three widths: 30 um, its cells at 55% utilization, and the field of top
 pins at its south edge. The top's 390 south pins alternate between M5 and
-M7 at 0.144 um a pair, which takes 30.1 um, so the pin field sets the
-spine. The plan outline follows.
+M7 at 0.144 um a pair, which takes 30.1 um, and the spine's cells (about
+35,000 after synthesis, chapter 8) need well under half of that, so the
+pin field sets the spine at 30.13 um. The outline follows from the
+partition outline as listed below.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 40 15 15
 
    * - Direction
      - Derivation
-     - um
+     - Plan estimate (um)
+     - First synthesis (um)
    * - Width
-     - 2.16 + 143.86 + 30.13 (spine) + 143.86 + 2.16
+     - 2.16 + partition + 30.13 (spine) + partition + 2.16
      - 322.2
+     - 571.9
    * - Height
-     - 2.16 + 224.64 (pair offset) + 218.16 + 2.16
+     - 2.16 + pair offset + partition height + 2.16
      - 447.1
+     - 810.0
 
 At mid-height the spine carries northwards the input words and self-test
 operations of the north pair and the result words of the south pair,
 about 830 wires. A 30 um spine has 833 tracks on M3, 625 on M5 and 468 on
-M7, so these wires need about 43% of the vertical tracks. Its 30,000 cells
-(plan estimate) fill about 36% of its area. No signal crosses the channel
-between the north and south partitions, because every partition pin faces
-the spine.
+M7, so these wires need about 43% of the vertical tracks. No signal
+crosses the channel between the north and south partitions, because every
+partition pin faces the spine.
 
 12.3 Clock tree and gating
 ==========================
