@@ -18,6 +18,10 @@ CHANNEL_TARGET = 6.0
 CHANNEL_MAX = 10.0
 COLUMN_CHANNEL = 8.0
 MACRO_HALO = 1.0
+# Gap between the macro rows, where the bank select and the lanes that
+# take the read data sit. At the planned height of 216 um it puts the rows
+# flush with the south and north edges.
+ROW_GAP = 48.0
 
 PIN_GROUPS = [
     # name, buses, share of the edge from south to north
@@ -63,9 +67,14 @@ def outline(area, swap_area, macro_area):
 def macro_sites(width, height):
     """Lower-left corner and orientation of each (bank, slice)."""
     sites = {}
-    # Read pins of both rows face the middle: the south row is flipped.
-    south_y = 0.024
-    north_y = fc.snap_down(height - fc.SRAM_HEIGHT, fc.M4_PITCH)
+    # Read pins of both rows face the middle: the south row is flipped. The
+    # rows stand ROW_GAP apart about mid-height, or flush with the south and
+    # north edges in a shorter partition. The south row's corner is 0.024 um
+    # off the M4 grid, so that its flipped pins land on tracks.
+    south_top = height / 2 - ROW_GAP / 2
+    south_y = max(0.024, fc.snap_down(south_top - fc.SRAM_HEIGHT - 0.024, fc.M4_PITCH) + 0.024)
+    north_y = min(fc.snap_down(height - fc.SRAM_HEIGHT, fc.M4_PITCH),
+                  fc.snap_up(height / 2 + ROW_GAP / 2, fc.M4_PITCH))
     for slice_index in range(3):
         x = width - (3 - slice_index) * fc.SRAM_WIDTH - (2 - slice_index) * COLUMN_CHANNEL
         sites[(0, slice_index)] = (round(x, 3), south_y, "MX")
@@ -185,6 +194,7 @@ def main():
         "channel_um": round(channel, 3),
         "column_channel_um": COLUMN_CHANNEL,
         "macro_halo_um": MACRO_HALO,
+        "row_gap_um": ROW_GAP,
         "macros": {f"{b},{s}": [x, y, o] for (b, s), (x, y, o) in sites.items()},
         "pin_groups": {name: {"buses": buses, "span": [low * height, high * height]}
                        for name, buses, (low, high) in PIN_GROUPS},

@@ -29,8 +29,8 @@ TOP_RES    := $(TOP_WORK)/results/asap7/$(TOP)/base
 
 PART_NETLIST ?= $(SYNTH_DIR)/$(PART).v
 TOP_NETLIST  ?= $(SYNTH_DIR)/$(TOP).v
-PART_SDC     ?= $(FLOW_ROOT)/constraints/$(PART).func.sdc
-TOP_SDC      ?= $(FLOW_ROOT)/constraints/$(TOP).func.sdc
+PART_SDC     ?= $(FLOW_ROOT)/constraints/$(PART).flow.sdc
+TOP_SDC      ?= $(FLOW_ROOT)/constraints/$(TOP).flow.sdc
 
 # Content stamps: a target is redone when a file's content changes, not
 # its date.

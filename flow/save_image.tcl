@@ -16,13 +16,19 @@ if {[info exists ::env(EXTRA_LEFS)]} {
 }
 read_def $::env(DEF_IN)
 
-# Cells and macros alone, or with IMAGE_VIEW=grid the straps above M4
+# Cells and macros alone, with IMAGE_VIEW=grid the straps above M4, with
+# IMAGE_VIEW=density the placement density, which stays readable where
+# cells are smaller than a pixel
 set options {}
+set view [expr {[info exists ::env(IMAGE_VIEW)] ? $::env(IMAGE_VIEW) : "cells"}]
 set hidden {Nets/Signal Nets/Clock Misc/Instances/Names Misc/Instances/Pins}
-if {[info exists ::env(IMAGE_VIEW)] && $::env(IMAGE_VIEW) eq "grid"} {
+if {$view eq "grid"} {
   lappend hidden Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/V1 Layers/V2 Layers/V3 Layers/V4
 } else {
   lappend hidden Nets/Power Nets/Ground
+}
+if {$view eq "density"} {
+  lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
 foreach control $hidden {
   lappend options -display_option [list $control false]

@@ -1,0 +1,39 @@
+# =============================================================================
+# report_paths.tcl
+# Worst paths of a placed level at the slow corner
+# =============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+foreach flavour {RVT LVT} {
+  foreach library [glob $lib_dir/asap7sc7p5t_*_${flavour}_SS_nldm_*.lib*] {
+    if {![string match *FAKE* $library]} {
+      read_liberty $library
+    }
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+if {[info exists ::env(EXTRA_LIBS)]} {
+  foreach library $::env(EXTRA_LIBS) {
+    read_liberty $library
+  }
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(RESULTS_DIR)/3_place.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Functional view: shift off, as the functional mode holds it
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew}
+report_checks -path_delay max -format end -group_path_count 40
+
+# Factor store read path
+set read_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "direction == output"]
+if {[llength $read_pins] > 0} {
+  report_checks -path_delay max -through $read_pins -group_path_count 3
+}
