@@ -35,6 +35,7 @@ PART_UTILIZATION = (0.63, 0.015)      # sizing utilization and tolerance
 PART_ASPECT = (1.5, 0.05)
 PART_PLACED_UTILIZATION_MAX = 0.72
 COLUMN_CHANNEL = (8.0, 0.1)
+ROW_GAP = 48.0
 FLUSH_TOLERANCE = 0.1
 CHANNEL_MAX = 10.0
 SPINE = (30.0, 5.0)
@@ -352,11 +353,20 @@ def check_part(report, design, plan, settings, sizes):
     south = [b for b in boxes.values() if b[1] < height / 2]
     north = [b for b in boxes.values() if b[1] >= height / 2]
     flush = (len(columns) == 3 and len(south) == 3 and len(north) == 3
-             and all(b[1] - design.die[1] <= FLUSH_TOLERANCE for b in south)
-             and all(design.die[3] - b[3] <= FLUSH_TOLERANCE for b in north)
              and abs(max(b[2] for b in boxes.values()) - design.die[2]) <= FLUSH_TOLERANCE)
-    report.item("macros flush with the core", flush,
+    report.item("macro columns flush east", flush,
                 f"{len(columns)} columns, {len(south)} south, {len(north)} north")
+    if len(south) == 3 and len(north) == 3:
+        south_top = max(b[3] for b in south)
+        north_low = min(b[1] for b in north)
+        gap = north_low - south_top
+        middle = (north_low + south_top) / 2 - design.die[1]
+        edges = (min(b[1] for b in south) - design.die[1] <= FLUSH_TOLERANCE
+                 and design.die[3] - max(b[3] for b in north) <= FLUSH_TOLERANCE)
+        centred = abs(middle - height / 2) <= 0.5 and gap <= ROW_GAP + 0.2
+        report.item("macro rows about the middle", (centred or edges) and gap >= 0,
+                    f"gap {gap:.3f} um centred at {middle:.2f} um of {height:.2f}"
+                    f" (gap at most {ROW_GAP}, or rows flush with the edges)")
     if len(columns) == 3:
         right = {round(b[0], 3): b[2] for b in boxes.values()}
         gaps = [columns[i + 1] - right[columns[i]] for i in range(2)]

@@ -23,7 +23,8 @@ def dbu(value):
 
 def macros(bad_orientation=False, channel=8.0):
     rows = []
-    for bank, (y, orient) in enumerate(((0.024, "FS"), (HEIGHT - 84.0, "N"))):
+    # Rows 48 um apart about mid-height
+    for bank, (y, orient) in enumerate(((HEIGHT / 2 - 24.0 - 84.0, "FS"), (HEIGHT / 2 + 24.0, "N"))):
         for slice_index in range(3):
             x = WIDTH - (3 - slice_index) * 16.72 - (2 - slice_index) * channel
             wrong = bad_orientation and bank == 0 and slice_index == 1
