@@ -10,7 +10,7 @@ module qrd_recip (
 );
 
   // out_recip is about 2^31 / in_mant for in_mant in [2^15, 2^16), after
-  // seven cycles.
+  // five cycles.
 
   // --------------------------------------------------------------------------
   // Seed table
@@ -34,51 +34,48 @@ module qrd_recip (
   // Error of the seed
   // --------------------------------------------------------------------------
 
-  logic signed [27:0] check_3;
-  logic        [9:0]  seed_2;
-  logic        [9:0]  seed_3;
-  logic signed [18:0] error_4;
-  logic        [9:0]  seed_4;
+  // 2^25 - m * seed wraps to 19 bits, so only the low bits of the product
+  // are formed, and the negation goes into the final sum.
+  localparam int LOW_W = 5;
 
-  qrd_mult #(.A_W(17), .B_W(11)) u_check (
-    .clk         (clk),
-    .in_a        ($signed({1'b0, mant_1})),
-    .in_b        ($signed({1'b0, seed_1})),
-    .out_product (check_3)
-  );
+  logic [20:0] check_low_2;
+  logic [18:0] check_high_2;
+  logic [9:0]  seed_2;
+  logic signed [18:0] error_3;
+  logic [9:0]  seed_3;
 
   always_ff @(posedge clk) begin
-    seed_2  <= seed_1;
+    check_low_2  <= mant_1 * seed_1[LOW_W-1:0];
+    check_high_2 <= 19'(mant_1 * seed_1[9:LOW_W]);
+    seed_2       <= seed_1;
+  end
+
+  always_ff @(posedge clk) begin
+    error_3 <= 19'(19'd0 - 19'(check_low_2) - (check_high_2 << LOW_W));
     seed_3  <= seed_2;
-    error_4 <= 19'((28'sd1 <<< 25) - check_3);
-    seed_4  <= seed_3;
   end
 
   // --------------------------------------------------------------------------
   // Newton step
   // --------------------------------------------------------------------------
 
-  logic signed [29:0] step_6;
-  logic        [9:0]  seed_5;
-  logic        [9:0]  seed_6;
-  logic signed [17:0] sum_7;
-
-  qrd_mult #(.A_W(11), .B_W(19)) u_step (
-    .clk         (clk),
-    .in_a        ($signed({1'b0, seed_4})),
-    .in_b        (error_4),
-    .out_product (step_6)
-  );
+  logic signed [25:0] step_low_4;
+  logic signed [25:0] step_high_4;
+  logic        [9:0]  seed_4;
+  logic signed [37:0] sum_5;
 
   always_ff @(posedge clk) begin
-    seed_5 <= seed_4;
-    seed_6 <= seed_5;
+    step_low_4  <= 26'(error_3 * $signed({1'b0, seed_3[LOW_W-1:0]}));
+    step_high_4 <= 26'(error_3 * $signed({1'b0, seed_3[9:LOW_W]}));
+    seed_4      <= seed_3;
   end
 
-  assign sum_7 = $signed({2'b00, seed_6, 6'b0}) + 18'(step_6 >>> 19);
+  // The seed term has no bits below 2^25, so the floor shift of the whole
+  // sum equals the model's shift of the product alone.
+  assign sum_5 = 38'(step_low_4) + (38'(step_high_4) <<< LOW_W) + $signed({2'b00, seed_4, 25'd0});
 
   always_ff @(posedge clk) begin
-    out_recip <= (sum_7 > 18'sd65535) ? 16'hffff : sum_7[15:0];
+    out_recip <= (sum_5[37:35] != 3'd0) ? 16'hffff : sum_5[34:19];
   end
 
 endmodule

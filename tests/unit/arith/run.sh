@@ -14,7 +14,7 @@ passed=0
 mkdir -p "$work"
 cd "$root"
 
-sources="rtl/qrd_arith_pkg.sv rtl/qrd_mult.sv rtl/qrd_arith_pipe.sv rtl/qrd_recip.sv rtl/qrd_rsqrt.sv"
+sources="rtl/qrd_arith_pkg.sv rtl/qrd_mult.sv rtl/qrd_dot2.sv rtl/qrd_arith_pipe.sv rtl/qrd_recip.sv rtl/qrd_rsqrt.sv"
 
 run_bench() {
   local bench=$1 name=$2

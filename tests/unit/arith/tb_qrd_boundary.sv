@@ -143,7 +143,8 @@ module tb_qrd_boundary #(
     repeat (3) @(posedge clk);
     rst = 1'b0;
 
-    // One job a cycle, faster than the unit needs
+    // Jobs 8 cycles apart, with every eighth gap longer, and inputs
+    // scrambled between jobs
     for (int j = 0; j < count; j++) begin
       in_valid = 1'b1;
       sent_cycle[j] = cycle;
@@ -153,6 +154,15 @@ module tb_qrd_boundary #(
         in_weight[i] = vectors[j][64*i + 44 +: 20];
       end
       @(posedge clk);
+      in_valid = 1'b0;
+      for (int gap = 1; gap < 8 + ((j % 8 == 7) ? j % 5 : 0); gap++) begin
+        for (int i = 0; i < 4; i++) begin
+          in_re[i]     = ~in_re[i];
+          in_im[i]     = in_im[i] ^ LANE_W'(gap);
+          in_weight[i] = ~in_weight[i];
+        end
+        @(posedge clk);
+      end
     end
     in_valid = 1'b0;
     repeat (BOUNDARY_LAT + 4) @(posedge clk);
