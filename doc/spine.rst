@@ -67,6 +67,10 @@ behavioural partition of the spine testbench (``P = 31``, a 30-cycle
 pipeline and the queue's bypass into its output register) the vector
 latency is 37 cycles against the limit of 40.
 
+A beat of the other kind than its pass is discarded and takes no place in
+the pass, so the tone count and a parked half 0 stay as they were. A beat
+that follows the end of a pass without ``in_first`` is discarded too.
+
 Half 0 of a matrix is parked in a hold register and sent only in the cycle
 in which its half 1 is sent on, so the two halves reach the partition on
 consecutive cycles however long the estimator stalls between them. A
@@ -274,21 +278,21 @@ boxes, gave the results below.
      - 851 ps clock
      - 700 ps clock
    * - Cells
-     - 35,107
-     - 35,405
+     - 35,010
+     - 35,409
    * - Registers
      - 10,194
      - 10,194
    * - Worst slack by the layout estimate
      - met, 3 ps to spare
-     - 4 ps short, on ports only
+     - 12 ps short, on ports only
    * - Merge unit (receive buffers, order buffer, output register)
-     - 26,100 cells
+     - 26,048 cells
      -
 
 The run at 700 ps checks the 150 ps margin. Its worst internal path, from
-the unit register of the order buffer to the buffer's count, misses by 2 ps
-on the estimate, and the paths that miss further are those of the output
-ports, whose external budgets do not scale with the period. The
+the read pointer of the order buffer to the unit register, meets with 4 ps
+to spare on the estimate. The paths that miss are those of ``in_ready`` and
+the output ports, whose external budgets do not scale with the period. The
 receive buffers hold most of the spine's cells, so a spine of about 35,000
 cells stands against the plan's estimate of 30,000.

@@ -144,7 +144,7 @@ module qrd_in_port
         track_kind_next = port_kind_q;
         track_pos_next = POS_W'(1);
         track_complete_next = 1'b0;
-      end else if (track_open) begin
+      end else if (track_open && port_kind_q == track_kind) begin
         track_pos_next = track_pos + 1'b1;
         if (track_at_last) begin
           track_open_next = 1'b0;
@@ -180,6 +180,7 @@ module qrd_in_port
   logic             pass_whole;
   logic             channel_set;
   logic             context_open;
+  logic             counted;
   logic             context_kind;
   logic [POS_W-1:0] position;
   logic             is_channel;
@@ -194,7 +195,8 @@ module qrd_in_port
   assign context_kind = a_first ? a_kind : pass_kind;
   assign position = a_first ? '0 : pass_pos;
   assign is_channel = a_kind == KIND_CHANNEL;
-  assign forward = context_open & (a_kind == context_kind) & (is_channel | channel_set);
+  assign counted = context_open & (a_kind == context_kind);
+  assign forward = counted & (is_channel | channel_set);
   assign is_last = position == (context_kind == KIND_CHANNEL ? CHANNEL_LAST : DATA_LAST);
 
   assign channel_tone = position[POS_W-1:1];
@@ -212,7 +214,7 @@ module qrd_in_port
     end else if (bist_end) begin
       pass_whole <= 1'b0;
       channel_set <= 1'b0;
-    end else if (pop && context_open) begin
+    end else if (pop && counted) begin
       pass_pos <= position + 1'b1;
       pass_kind <= context_kind;
       pass_open <= !is_last;
@@ -269,7 +271,9 @@ module qrd_in_port
   assign send_vector = a_vector & !send_half1 & send_ok[{data_pair, 1'b0}] & send_ok[{data_pair, 1'b1}]
                      & !bist_run;
 
-  // A half 1 without its half 0 is dropped with the rest of its matrix
+  // A half 1 without its half 0 is dropped with the rest of its matrix. A
+  // beat of the wrong kind takes no place in its pass and leaves a parked
+  // half 0 alone.
   assign pop = (a_valid & !forward) | a_half0 | (a_half1 & !hold_matches) | send_half0 | send_vector;
 
   always_ff @(posedge clk) begin
@@ -279,7 +283,7 @@ module qrd_in_port
       hold_state <= HOLD_HALF0;
     end else if (send_half0) begin
       hold_state <= HOLD_HALF1;
-    end else if (send_half1 || (hold_state == HOLD_HALF0 && pop)) begin
+    end else if (send_half1 || (hold_state == HOLD_HALF0 && pop && counted)) begin
       hold_state <= HOLD_EMPTY;
     end
   end

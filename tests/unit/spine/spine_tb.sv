@@ -116,6 +116,9 @@ module spine_tb;
         model_whole = 1'b1;
       end
     end
+    if (model_open && beat.kind != model_kind) begin
+      return;
+    end
     if (model_open) begin
       position = model_pos;
       context_kind = model_kind;
@@ -407,10 +410,11 @@ module spine_tb;
       add_beat(1'b0, 1'b0);
     end
     add_data_symbol();
-    for (int i = 0; i < CHANNEL_BEATS; i++) begin
+    // Beats of the wrong kind take no place in their pass
+    for (int i = 0; i < CHANNEL_BEATS + 2; i++) begin
       add_beat((i == 10 || i == 19) ? 1'b1 : 1'b0, i == 0);
     end
-    for (int i = 0; i < DATA_BEATS; i++) begin
+    for (int i = 0; i < DATA_BEATS + 1; i++) begin
       add_beat(i == 7 ? 1'b0 : 1'b1, i == 0);
     end
     add_beat(1'b1, 1'b0);
