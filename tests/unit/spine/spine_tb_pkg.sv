@@ -1,6 +1,6 @@
 // ============================================================================
 // spine_tb_pkg.sv
-// Result functions shared by the partition model and the checker
+// Result functions for the partition model and the checker
 // ============================================================================
 
 package spine_tb_pkg;
