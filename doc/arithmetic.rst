@@ -277,7 +277,7 @@ cycle to the output cycle.
      - One matrix per 8 cycles
    * - ``qrd_boundary``
      - ``BOUNDARY_LAT`` = 24
-     - One column a cycle
+     - One column per 8 cycles
    * - ``qrd_coef``
      - ``COEF1_LAT`` = 1, ``COEF2_LAT`` = 2
      - One rotation a cycle
@@ -287,3 +287,62 @@ cycle to the output cycle.
    * - ``qrd_scale_out``
      - ``SCALE_OUT_LAT`` = 3
      - One product a cycle
+
+A boundary unit takes the rows of its column one a cycle and then the
+rotations one a cycle, on one set of multipliers. It therefore accepts a
+new column job no sooner than 8 cycles after the previous one, at any
+spacing from 8 cycles up, and an assertion in the unit checks this. Every
+register that holds a job's value is written once per job and read within
+the 8 cycles that follow.
+
+10. Unit sizes
+==============
+
+Each unit was synthesized alone at the SS corner with the RVT and LVT
+libraries, a 700 ps clock and an input delay of 50 ps, with the
+register settings of the project's synthesis. The table gives the cells,
+the registers among them and the slack estimated by synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Slack
+   * - ``qrd_boundary``, column 0
+     - 24,497
+     - 4,212
+     - +7 ps
+   * - ``qrd_boundary``, column 1
+     - 23,607
+     - 3,976
+     - +6 ps
+   * - ``qrd_boundary``, column 2
+     - 22,021
+     - 3,737
+     - +4 ps
+   * - ``qrd_boundary``, column 3
+     - 5,442
+     - 982
+     - +2 ps
+   * - ``qrd_row_scale``
+     - 12,023
+     - 2,176
+     - -40 ps
+   * - ``qrd_norm_sort``
+     - 9,186
+     - 1,432
+     - +2 ps
+   * - ``qrd_scale_out``
+     - 3,536
+     - 293
+     - +4 ps
+   * - ``qrd_coef``
+     - 1,845
+     - 128
+     - +5 ps
+
+The boundary unit of column 0 had 75,428 cells and 16,303 registers, and
+missed the clock by 275 ps, when it computed every row and rotation at
+once.
