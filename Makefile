@@ -77,12 +77,12 @@ test-bench:
 	$(foreach level,$(LEVELS),\
 	    $(SIGNOFF) run signoff/$(level).toml --only lock,design,bench --out $(CI_DIR)/$(level).bench;)
 
-# Each level is held to its constraints on its placed database, or on its
-# netlist where the flow does not place it.
+# Each level is held to its constraints on its placed database. The top is
+# timed with the views of the placed partition.
 EARLY_INPUT_$(PART) ?= $(PART_WORK)/$(PART).place.def
 EARLY_INPUT_$(TOP)  ?= $(TOP_WORK)/$(TOP).place.def
 
-test-early: place
+test-early: place part-views
 	$(foreach level,$(LEVELS),\
 	    $(SIGNOFF) run signoff/$(level).toml --early $(EARLY_INPUT_$(level)) --out $(CI_DIR)/$(level).early;)
 

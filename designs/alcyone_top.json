@@ -91,7 +91,8 @@
   "spec": "doc/spec.rst",
   "model": "model/qrd_arith.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "alcyone_part"
   ],
   "platform": "asap7",
   "flow": {
