@@ -49,8 +49,9 @@ model test is ``tests/test_model.py``.
        ``kappa`` one per rotation, and the record layout was recomputed.
        The lanes carry guard bits. A zero pivot gives the identity
        rotation (row scale as in SR-1).
-     - ``tests/test_model.py`` (20 Rayleigh passes, zero, one-LSB and
-       full-scale columns) and bench run ``extremes``
+     - ``tests/test_model.py`` (``test_accuracy_twenty_passes``,
+       ``test_all_zero_matrix``, ``test_one_lsb_columns``,
+       ``test_full_scale_orthogonal_columns``) and bench run ``extremes``
    * - DR-3
      - A vector beat holds two tones with four 4-bit row exponents each,
        32 bits that do not fit the 24-bit sideband beside the tone and
@@ -71,9 +72,9 @@ model test is ``tests/test_model.py``.
      - Every clock-gate enable is forced on while the core reset is
        asserted and for the depth of the reset distribution after
        release.
-     - Four-state reset simulation of the top, gate-level simulation
-       from random and all-ones start states, bench runs
-       ``reset_channel`` and ``reset_data``
+     - Bench runs ``reset_channel`` and ``reset_data``. The four-state
+       reset simulation of the top and the gate-level simulation from
+       random and all-ones start states are not yet written.
    * - DR-5
      - A core reset in mid-data clears the record-valid state, and the
        next data beat waits for records that only a later channel pass
@@ -96,8 +97,8 @@ model test is ``tests/test_model.py``.
        16 um pad. Power is measured at placement to size the M8 and M9
        mesh before routing. The split of 1% and 2% stands.
      - Static IR-drop check of the sign-off command at both levels, with
-       the bump map from the floorplan script, and the placement-stage
-       power estimate in ``runs/``
+       the bump map from the floorplan script, and a placement-stage power
+       estimate. Neither has run yet, and the top has no bump map yet.
    * - DR-7
      - Two 145 um partitions and a 30 um spine make 320 um, wider than
        the 316 um top of the plan.
@@ -105,16 +106,18 @@ model test is ``tests/test_model.py``.
      - The top outline is derived as twice the partition width plus spine
        and margins, by twice the height plus channel and margins, about
        324 x 446 um, and fixed at RTL freeze.
-     - Floorplan script and the floorplan target check
+     - ``flow/floorplan_top.py`` derives the outline, and
+       ``scripts/check_targets.py`` checks the channels and the spine
    * - DR-8
      - Choosing ``LANES`` by the cell count nearest 70,000 can pick four
        lanes where six fit, and the channel pass then takes 5.3 us.
      - minor
-     - No change to the rule. Six lanes are built, and a lower value
-       would leave the channel-pass goal as a listed miss with its
-       figure.
-     - First-synthesis record in ``runs/`` with the cell count at each
-       value tried
+     - No change to the rule. Six lanes are built. The partition is far
+       above 70,000 cells at six lanes and fewer lanes would not bring it
+       near, so the rule keeps six. A lower value would leave the
+       channel-pass goal as a listed miss with its figure.
+     - Run record "First synthesis of both levels", section 3 (Sizing
+       rule for LANES), with the cell count at each value tried
    * - SR-1
      - A zero column makes the zero-pivot rule of the plan
        (``g_k = 0``) discard the row. For an ``H`` with one zero column
@@ -123,8 +126,8 @@ model test is ``tests/test_model.py``.
      - serious
      - For a zero pivot ``r_kk = 0`` and ``g_k = sqrt(d_k)`` with unit
        phase, so ``R^H R = H^H H`` holds.
-     - ``tests/test_model.py`` (zero and dependent columns) and bench
-       run ``extremes``
+     - ``tests/test_model.py`` (``test_zero_column_keeps_other_rows``,
+       ``test_dependent_columns``) and bench run ``extremes``
    * - SR-2
      - Self-test overwrites the factor store, yet later data beats would
        use it. A channel pass accepted during self-test would lose its

@@ -448,8 +448,10 @@ first, and
    \qquad L_c \le 135 .
 
 The plan bounds ``Lc`` at 120 cycles and keeps 15 cycles in reserve. The
-whole pass then takes 4,215 cycles (3.59 us), a plan figure until the
-workload bench run prints ``FIGURE channel_pass_cycles``. With four lanes
+whole pass then takes 4,215 cycles (3.59 us), a plan figure. The channel
+schedule of chapter 7 sets ``Lc``, which the bench runs print as
+``FIGURE channel_latency_cycles``, and the workload bench run prints the
+pass as ``FIGURE channel_pass_cycles``. With four lanes
 a partition would take a matrix every 12 cycles, and the pass would need
 6,144 cycles (5.2 us), which misses the target.
 
@@ -463,9 +465,11 @@ of ``R``.
 
 A data symbol needs 12 lane operations per vector, so each partition
 takes a vector every ``12 / LANES`` = 2 cycles, and the block takes one
-data beat per cycle. The latency from the acceptance of a data beat to its
-rotated vectors at ``out_``, with ``out_ready`` high, must be at most 40
-cycles. The plan's budget is listed below.
+data beat per cycle. The latency from the acceptance of a data beat to
+the transfer of its rotated vectors, with ``out_ready`` high, must be at
+most 40 cycles. The spine adds six cycles to the partition's own count
+from its input register to its output register (chapter 8, Pipeline),
+which leaves 34 cycles for the partition. The budget is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -473,35 +477,36 @@ cycles. The plan's budget is listed below.
 
    * - Stage
      - Cycles
-   * - Input register, spine tap, partition input register
-     - 3
-   * - Factor-store read, issued from the tone index
-     - 1
+   * - Spine, from acceptance to the partition input register and from
+       the partition output register to the transfer
+     - 6
+   * - Factor-store read issued from the tone index, record at the lanes
+     - 2
    * - Rotation chain, eight dependent operations of three cycles
      - 24
    * - Normalization (complex scale, round, saturate)
      - 3
-   * - Partition output register, merge, output register
-     - 3
+   * - Output queue into the partition output register
+     - 1
    * - Total
-     - 34
+     - 36
 
 The south partitions receive their input one cycle earlier and send their
-output through one more station than the north ones, so every tone sees the
-same depth through the spine and the merge is a fixed interleave. The
-budget leaves six cycles, of which the spine may use up to three for
-stations. The measured figure comes from the workload bench run
-(``FIGURE vector_latency_cycles``).
+output through one more station than the north ones, so every tone sees
+the same depth through the spine and the merge is a fixed interleave. The
+budget leaves four cycles. The bench runs with data print the measured
+figure as ``FIGURE vector_latency_cycles``.
 
 6.5 Gap at a pass boundary
 ==========================
 
 The drain rule of section 2.2 holds the first data beat of a packet until
 the last ``R`` has left, which costs at most ``Lc - Lv`` cycles over the
-time the data beat would otherwise take. With ``Lc = 120`` and
-``Lv = 34`` the gap is at most 86 cycles (73 ns) once per packet, a plan
+time the data beat would otherwise take. With the plan's ``Lc = 120`` and
+``Lv = 36`` the gap is at most 84 cycles (72 ns) once per packet, a plan
 figure. The bench runs ``data_after_channel`` and ``channel_after_data``
-check the order and the latency across both boundaries.
+check the order and the drain margin across both boundaries and print the
+gap as ``FIGURE drain_gap_cycles``.
 
 6.6 Factor-store read path
 ==========================
@@ -534,7 +539,10 @@ listed below.
 The read pins of both banks face the lanes (section 12.1), so the wire is
 a few tens of microns. The capture register beside each macro takes the
 same read data for self-test, and nothing else is added to the read data
-before the first flop.
+before the first flop. The budget has no room for arithmetic after the
+bank select. In placement run 2 of the partition a multiplication followed
+the bank select in the same cycle, and the read path missed by 183 ps
+with the rows about mid-height.
 
 ==============================
 7. Partition datapath
