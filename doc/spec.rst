@@ -620,9 +620,9 @@ analysis, as listed below.
 In ``func`` and ``bist`` the collars are held in one position, so each
 mode times one input of every collar gate and the other is blocked by a
 constant, not by an exception. ``bist_mode`` comes from one register in the
-self-test controller that feeds all four partitions. At the top the case
-value is set on that register's inverted output, and in the partition on
-its ``bist_mode`` port. In ``shift`` the tester drives both clocks at
+self-test controller that feeds all four partitions, and each partition
+registers it at its port. The case value is set on the inverted output of
+that register at the top and of the port register in the partition. In ``shift`` the tester drives both clocks at
 100 MHz with aligned edges, so the two domains are timed as one there and
 the lockup latch covers the hold between them.
 
@@ -694,11 +694,10 @@ well inside the 10% limit. The ring's flops sit at the tail of one chain
 behind a lockup latch, and no chain ends on a synchronizer stage.
 
 The chain length is the flop count divided by the number of chains. The
-plan estimated 12,000 flops per partition, or 1,000 per chain. The first
-synthesis of the partition has 82,107 flops (chapter 13), so a partition
-chain holds about 6,840 flops and a full load takes 68 us at 100 MHz. The
-spine's 10,194 registers (chapter 8, Implementation) give about 1,700
-flops on each of its six chains.
+plan estimated 12,000 flops per partition, or 1,000 per chain. Synthesis
+run synth_3 has 50,641 flops in the partition, so a partition chain holds
+about 4,220 flops and a full load takes 42 us at 100 MHz. The spine's
+10,194 flops give about 1,700 on each of its six chains.
 
 The logic around every macro (collars and capture registers) is on the
 chains. The branch of the read data that passes through the bank select
@@ -732,9 +731,9 @@ netlist (chapter 13).
 
 The plan estimated 70,000 cells at an average of 0.16 um^2 after the scan
 swap, which lies between a NAND2xp5 (0.058 um^2) and a scan flop (SDFHx1,
-0.365 um^2). The first synthesis of the partition kept the average close
-to that (0.163 um^2 with the swap) but has 5.2 times the cells. The
-outline that follows from each is listed below.
+0.365 um^2). Synthesis run synth_1, the netlist of both placement runs so
+far, kept the average close to that (0.163 um^2 with the swap) but has
+5.2 times the cells. The outline that follows from each is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +741,7 @@ outline that follows from each is listed below.
 
    * - Figure
      - Plan estimate
-     - First synthesis
+     - synth_1
    * - Cells
      - 70,000
      - 361,917
@@ -768,7 +767,9 @@ outline that follows from each is listed below.
      - 6.48
      - 6.48
 
-The outline is fixed at RTL freeze from the measured area.
+Later runs changed the count (248,421 cells in synth_3), and the outline
+follows the netlist until it is fixed at RTL freeze from the measured
+area.
 
 The six macros stand in three columns of two along the edge away from the
 spine, with 8 um channels between the columns for the collars, capture
@@ -797,7 +798,7 @@ partition outline as listed below.
    * - Direction
      - Derivation
      - Plan estimate (um)
-     - First synthesis (um)
+     - synth_1 (um)
    * - Width
      - 2.16 + partition + 30.13 (spine) + partition + 2.16
      - 322.2
