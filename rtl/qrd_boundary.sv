@@ -32,15 +32,14 @@ module qrd_boundary
 
   // Cycle of each step after the job's input cycle. Row j and rotation t
   // take the step j or t cycles later.
-  localparam int AT_NORM     = 1;
-  localparam int AT_ENERGY   = 6;
-  localparam int AT_ALIGN    = 7;
-  localparam int AT_PREFIX   = 9;
-  localparam int AT_RECIP    = 9;
-  localparam int AT_ROTATION = 11;
+  localparam int AT_NORM     = 0;
+  localparam int AT_ENERGY   = 5;
+  localparam int AT_ALIGN    = 6;
+  localparam int AT_PREFIX   = 8;
+  localparam int AT_RECIP    = 8;
+  localparam int AT_ROTATION = 10;
   localparam int AT_ROUND    = 19;
   localparam int AT_GATHER   = 16;
-  localparam int AT_LATE     = 22;
 
   typedef logic signed [9:0] exponent_t;
 
@@ -97,9 +96,6 @@ module qrd_boundary
   logic signed [LANE_W-1:0] u_re_late [ROWS];
   logic signed [LANE_W-1:0] u_im_late [ROWS];
   logic [WEIGHT_W-1:0]      weight_late [4];
-  localparam int PASSED = (ROTS > 0) ? COLUMN : 4;
-
-  logic [WEIGHT_W-1:0]      weight_end [4];
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -113,11 +109,6 @@ module qrd_boundary
       u_re_late   <= u_re;
       u_im_late   <= u_im;
       weight_late <= weight;
-    end
-    if (at[AT_GATHER]) begin
-      for (int i = 0; i < PASSED; i++) begin
-        weight_end[i] <= weight_late[i];
-      end
     end
   end
 
@@ -133,7 +124,12 @@ module qrd_boundary
     row_re     = '0;
     row_im     = '0;
     row_weight = '0;
-    for (int j = 0; j < ROWS; j++) begin
+    if (in_valid) begin
+      row_re     = in_re[COLUMN];
+      row_im     = in_im[COLUMN];
+      row_weight = in_weight[COLUMN];
+    end
+    for (int j = 1; j < ROWS; j++) begin
       if (at[AT_NORM + j]) begin
         row_re     = u_re[j];
         row_im     = u_im[j];
@@ -476,126 +472,118 @@ module qrd_boundary
       end
     end
 
-    logic signed [15:0]  a_re_1;
-    logic signed [15:0]  a_im_1;
-    logic signed [15:0]  b_re_1;
-    logic signed [15:0]  b_im_1;
-    logic [15:0]         a_recip_1;
-    exponent_t           mu_exp_1;
-    logic [15:0]         a_magnitude_m_1;
-    exponent_t           a_magnitude_e_1;
-    logic [15:0]         prefix_m_1;
-    exponent_t           prefix_e_1;
-    logic                zero_1;
-    logic                swap_1;
-    logic [WEIGHT_W-1:0] own_w_1;
-    logic [WEIGHT_W-1:0] first_w_1;
-    logic                first_1;
-    logic [1:0]          rotation_1;
+    // Stages of the weight chain, counted from the issue cycle. Columns with
+    // fewer than three rotations run both kappa products on one multiplier.
+    localparam bit KAPPA_SHARED = ROTS < 3;
+    localparam int KAPPA_AT     = KAPPA_SHARED ? 9 : 8;
+    localparam int TARGET_AT    = KAPPA_SHARED ? 12 : 10;
+    localparam int STAGES       = TARGET_AT + 1;
+
+    logic [1:0]          pivot_s [STAGES];
+    logic [1:0]          rotation_s [STAGES];
+    logic                zero_s [STAGES];
+    logic                swap_s [STAGES];
+    logic                first_s [STAGES];
+    exponent_t           mu_exp_s [STAGES];
+    logic [15:0]         a_magnitude_m_s [STAGES];
+    exponent_t           a_magnitude_e_s [STAGES];
+    exponent_t           prefix_e_s [STAGES];
+    logic [15:0]         pre_m_s [STAGES];
+    exponent_t           pre_e_s [STAGES];
 
     always_ff @(posedge clk) begin
-      a_re_1          <= top_re[pivot_x];
-      a_im_1          <= top_im[pivot_x];
-      b_re_1          <= top_re[target_x];
-      b_im_1          <= top_im[target_x];
-      a_recip_1       <= recip[pivot_x];
-      mu_exp_1        <= exponent_t'(-16 - 13) - exponent_t'(power_code_r[pivot_x])
-                       + exponent_t'(shift[pivot_x]) - exponent_t'(shift[target_x]);
-      a_magnitude_m_1 <= magnitude_m[pivot_x];
-      a_magnitude_e_1 <= magnitude_e[pivot_x];
-      prefix_m_1      <= prefix_m;
-      prefix_e_1      <= prefix_e;
-      zero_1          <= prefix_m == 16'd0;
-      swap_1          <= swap_x;
-      own_w_1         <= weight_late[COLUMN + 1 + 32'(rotation_0)];
-      first_w_1       <= weight_late[COLUMN];
-      first_1         <= issue_0 && rotation_0 == 2'd0;
-      rotation_1      <= rotation_0;
+      pivot_s[1]         <= pivot_x;
+      rotation_s[1]      <= rotation_0;
+      zero_s[1]          <= prefix_m == 16'd0;
+      swap_s[1]          <= swap_x;
+      first_s[1]         <= issue_0 && rotation_0 == 2'd0;
+      mu_exp_s[1]        <= exponent_t'(-16 - 13) - exponent_t'(power_code_r[pivot_x])
+                          + exponent_t'(shift[pivot_x]) - exponent_t'(shift[target_x]);
+      a_magnitude_m_s[1] <= magnitude_m[pivot_x];
+      a_magnitude_e_s[1] <= magnitude_e[pivot_x];
+      prefix_e_s[1]      <= prefix_e;
+      for (int s = 2; s < STAGES; s++) begin
+        pivot_s[s]         <= pivot_s[s-1];
+        rotation_s[s]      <= rotation_s[s-1];
+        zero_s[s]          <= zero_s[s-1];
+        swap_s[s]          <= swap_s[s-1];
+        first_s[s]         <= first_s[s-1];
+        mu_exp_s[s]        <= mu_exp_s[s-1];
+        a_magnitude_m_s[s] <= a_magnitude_m_s[s-1];
+        a_magnitude_e_s[s] <= a_magnitude_e_s[s-1];
+        prefix_e_s[s]      <= prefix_e_s[s-1];
+      end
+      for (int s = 5; s < STAGES; s++) begin
+        pre_m_s[s] <= pre_m_s[s-1];
+        pre_e_s[s] <= pre_e_s[s-1];
+      end
     end
 
+    // The row reciprocals stay until cycle AT_RECIP + 8, so the pivot's is
+    // read again at stage 3 rather than carried.
+    logic [15:0] a_recip_3;
+
+    assign a_recip_3 = recip[pivot_s[3]];
+
     // ------------------------------------------------------------------------
-    // Pivot weight after the rotation, S / |a|^2
+    // Weight multiplier: pivot weight at stage 0, first kappa product at 3
     // ------------------------------------------------------------------------
 
-    logic signed [33:0]  pivot_product_3;
-    exponent_t           pivot_e_2;
-    exponent_t           pivot_e_3;
-    logic                zero_2;
-    logic                zero_3;
-    logic                swap_2;
-    logic                swap_3;
-    logic [WEIGHT_W-1:0] own_w_2;
-    logic [WEIGHT_W-1:0] own_w_3;
-    logic [WEIGHT_W-1:0] first_w_2;
-    logic [WEIGHT_W-1:0] first_w_3;
-    logic                first_2;
-    logic                first_3;
-    logic [15:0]         a_magnitude_m_2;
-    logic [15:0]         a_magnitude_m_3;
-    exponent_t           a_magnitude_e_2;
-    exponent_t           a_magnitude_e_3;
-    logic [15:0]         a_recip_2;
-    logic [15:0]         a_recip_3;
-    exponent_t           mu_exp_2;
-    exponent_t           mu_exp_3;
-    exponent_t           prefix_e_2;
-    exponent_t           prefix_e_3;
-    logic [1:0]          rotation_2;
-    logic [1:0]          rotation_3;
-
-    qrd_mult #(.A_W(17), .B_W(17)) u_pivot_weight (
-      .clk         (clk),
-      .in_a        ($signed({1'b0, prefix_m_1})),
-      .in_b        ($signed({1'b0, a_recip_1})),
-      .out_product (pivot_product_3)
-    );
+    logic [15:0]        weight_a;
+    logic [15:0]        weight_b;
+    logic signed [33:0] weight_product;
+    logic [15:0]        target_m_3;
+    exponent_t          target_e_3;
 
     always_ff @(posedge clk) begin
-      pivot_e_2       <= prefix_e_1 + exponent_t'(-31) - a_magnitude_e_1;
-      pivot_e_3       <= pivot_e_2;
-      zero_2          <= zero_1;
-      zero_3          <= zero_2;
-      swap_2          <= swap_1;
-      swap_3          <= swap_2;
-      own_w_2         <= own_w_1;
-      own_w_3         <= own_w_2;
-      first_w_2       <= first_w_1;
-      first_w_3       <= first_w_2;
-      first_2         <= first_1;
-      first_3         <= first_2;
-      a_magnitude_m_2 <= a_magnitude_m_1;
-      a_magnitude_m_3 <= a_magnitude_m_2;
-      a_magnitude_e_2 <= a_magnitude_e_1;
-      a_magnitude_e_3 <= a_magnitude_e_2;
-      a_recip_2       <= a_recip_1;
-      a_recip_3       <= a_recip_2;
-      mu_exp_2        <= mu_exp_1;
-      mu_exp_3        <= mu_exp_2;
-      prefix_e_2      <= prefix_e_1;
-      prefix_e_3      <= prefix_e_2;
-      rotation_2      <= rotation_1;
-      rotation_3      <= rotation_2;
+      if (issue_0) begin
+        weight_a <= prefix_m;
+        weight_b <= recip[pivot_x];
+      end else begin
+        weight_a <= target_m_3;
+        weight_b <= a_magnitude_m_s[3];
+      end
+    end
+
+    qrd_mult #(.A_W(17), .B_W(17)) u_weight (
+      .clk         (clk),
+      .in_a        ($signed({1'b0, weight_a})),
+      .in_b        ($signed({1'b0, weight_b})),
+      .out_product (weight_product)
+    );
+
+    // Pivot weight after the rotation, S / |a|^2
+    exponent_t pivot_e_2;
+    exponent_t pivot_e_3;
+
+    always_ff @(posedge clk) begin
+      pivot_e_2 <= prefix_e_s[1] + exponent_t'(-31) - a_magnitude_e_s[1];
+      pivot_e_3 <= pivot_e_2;
     end
 
     // Pivot weight of the rotation before, the input weight for the first
-    logic [15:0] pivot_w_m;
-    exponent_t   pivot_w_e;
-    logic [15:0] before_w_m;
-    exponent_t   before_w_e;
+    logic [WEIGHT_W-1:0] first_w;
+    logic [WEIGHT_W-1:0] own_w_3;
+    logic [15:0]         pivot_w_m;
+    exponent_t           pivot_w_e;
+    logic [15:0]         before_w_m;
+    exponent_t           before_w_e;
 
-    assign before_w_m = first_3 ? first_w_3[WEIGHT_MANT_W-1:0] : pivot_w_m;
-    assign before_w_e = first_3 ? weight_exponent(first_w_3) : pivot_w_e;
+    assign first_w    = weight_late[COLUMN];
+    assign own_w_3    = weight_late[COLUMN + 1 + 32'(rotation_s[3])];
+    assign before_w_m = first_s[3] ? first_w[WEIGHT_MANT_W-1:0] : pivot_w_m;
+    assign before_w_e = first_s[3] ? weight_exponent(first_w) : pivot_w_e;
 
     always_ff @(posedge clk) begin
       if (|at[AT_ROTATION + 3 +: ROTS]) begin
-        if (zero_3) begin
-          pivot_w_m <= first_w_3[WEIGHT_MANT_W-1:0];
-          pivot_w_e <= weight_exponent(first_w_3);
-        end else if (pivot_product_3[31]) begin
-          pivot_w_m <= pivot_product_3[31:16];
+        if (zero_s[3]) begin
+          pivot_w_m <= first_w[WEIGHT_MANT_W-1:0];
+          pivot_w_e <= weight_exponent(first_w);
+        end else if (weight_product[31]) begin
+          pivot_w_m <= weight_product[31:16];
           pivot_w_e <= pivot_e_3 + exponent_t'(16);
         end else begin
-          pivot_w_m <= pivot_product_3[30:15];
+          pivot_w_m <= weight_product[30:15];
           pivot_w_e <= pivot_e_3 + exponent_t'(15);
         end
       end
@@ -605,90 +593,106 @@ module qrd_boundary
     // kappa = d_t |a|^2 / S
     // ------------------------------------------------------------------------
 
-    logic [15:0]         target_m_4;
-    exponent_t           target_e_4;
-    logic [15:0]         pre_m_4;
-    exponent_t           pre_e_4;
-    logic [15:0]         a_magnitude_m_4;
-    exponent_t           a_magnitude_e_4;
+    assign target_m_3 = swap_s[3] ? before_w_m : own_w_3[WEIGHT_MANT_W-1:0];
+    assign target_e_3 = swap_s[3] ? before_w_e : weight_exponent(own_w_3);
+
+    exponent_t target_e_4;
 
     always_ff @(posedge clk) begin
-      target_m_4      <= swap_3 ? before_w_m : own_w_3[WEIGHT_MANT_W-1:0];
-      target_e_4      <= swap_3 ? before_w_e : weight_exponent(own_w_3);
-      pre_m_4         <= swap_3 ? own_w_3[WEIGHT_MANT_W-1:0] : before_w_m;
-      pre_e_4         <= swap_3 ? weight_exponent(own_w_3) : before_w_e;
-      a_magnitude_m_4 <= a_magnitude_m_3;
-      a_magnitude_e_4 <= a_magnitude_e_3;
+      target_e_4 <= target_e_3;
+      pre_m_s[4] <= swap_s[3] ? own_w_3[WEIGHT_MANT_W-1:0] : before_w_m;
+      pre_e_s[4] <= swap_s[3] ? weight_exponent(own_w_3) : before_w_e;
     end
-
-    logic signed [33:0] first_product_6;
-    exponent_t          first_e_5;
-    exponent_t          first_e_6;
-
-    qrd_mult #(.A_W(17), .B_W(17)) u_kappa_first (
-      .clk         (clk),
-      .in_a        ($signed({1'b0, target_m_4})),
-      .in_b        ($signed({1'b0, a_magnitude_m_4})),
-      .out_product (first_product_6)
-    );
 
     // The first product goes on unnormalized: its top 17 bits, with the
     // bit below a 16-bit mantissa cleared, are the mantissa times 1 or 2.
     logic [16:0] first_scaled_6;
 
-    assign first_scaled_6 = {first_product_6[31:16], first_product_6[15] & ~first_product_6[31]};
+    assign first_scaled_6 = {weight_product[31:16], weight_product[15] & ~weight_product[31]};
 
     // Reciprocal of the prefix sum, taken from the unit one cycle late
     logic [15:0] prefix_recip_6;
-    exponent_t   prefix_e_d [4];
+    exponent_t   first_e_5;
+    exponent_t   kappa_e_s [STAGES];
 
     always_ff @(posedge clk) begin
       prefix_recip_6 <= prefix_recip;
-      prefix_e_d[0]  <= prefix_e_3;
-      for (int s = 1; s < 4; s++) begin
-        prefix_e_d[s] <= prefix_e_d[s-1];
+      first_e_5      <= target_e_4 + a_magnitude_e_s[4] + exponent_t'(15);
+      kappa_e_s[6]   <= first_e_5 - exponent_t'(31) - prefix_e_s[5];
+      for (int s = 7; s < STAGES; s++) begin
+        kappa_e_s[s] <= kappa_e_s[s-1];
       end
-      first_e_5 <= target_e_4 + a_magnitude_e_4 + exponent_t'(15);
-      first_e_6 <= first_e_5 - exponent_t'(31) - prefix_e_d[1];
     end
 
-    logic signed [34:0] kappa_product_8;
-    exponent_t          kappa_e_7;
-    exponent_t          kappa_e_8;
+    logic signed [34:0] kappa_product;
+    logic signed [35:0] target_product;
+    logic [17:0]        kappa_scaled;
 
-    qrd_mult #(.A_W(18), .B_W(17)) u_kappa_second (
-      .clk         (clk),
-      .in_a        ($signed({1'b0, first_scaled_6})),
-      .in_b        ($signed({1'b0, prefix_recip_6})),
-      .out_product (kappa_product_8)
-    );
+    if (KAPPA_SHARED) begin : g_kappa_shared
 
-    always_ff @(posedge clk) begin
-      kappa_e_7 <= first_e_6;
-      kappa_e_8 <= kappa_e_7;
+      // Second kappa product at stage 6, target weight at stage 9
+      logic [17:0]        kappa_a;
+      logic [15:0]        kappa_b;
+      logic signed [35:0] product;
+
+      always_ff @(posedge clk) begin
+        if (|at[AT_ROTATION + 6 +: ROTS]) begin
+          kappa_a <= {1'b0, first_scaled_6};
+          kappa_b <= prefix_recip_6;
+        end else begin
+          kappa_a <= kappa_scaled;
+          kappa_b <= pre_m_s[KAPPA_AT];
+        end
+      end
+
+      qrd_mult #(.A_W(19), .B_W(17)) u_kappa (
+        .clk         (clk),
+        .in_a        ($signed({1'b0, kappa_a})),
+        .in_b        ($signed({1'b0, kappa_b})),
+        .out_product (product)
+      );
+
+      assign kappa_product  = product[34:0];
+      assign target_product = product;
+
+    end else begin : g_kappa_split
+
+      qrd_mult #(.A_W(18), .B_W(17)) u_kappa (
+        .clk         (clk),
+        .in_a        ($signed({1'b0, first_scaled_6})),
+        .in_b        ($signed({1'b0, prefix_recip_6})),
+        .out_product (kappa_product)
+      );
+
+      qrd_mult #(.A_W(19), .B_W(17)) u_target (
+        .clk         (clk),
+        .in_a        ($signed({1'b0, kappa_scaled})),
+        .in_b        ($signed({1'b0, pre_m_s[KAPPA_AT]})),
+        .out_product (target_product)
+      );
+
     end
 
     // kappa is the top 16 bits of the product with its leading one in bit
-    // 30, 31 or 32, and exponent kappa_e_8 + position - 15
+    // 30, 31 or 32, and exponent kappa_e + position - 15
     logic [32:0] kappa_raw;
     logic [15:0] kappa_m;
     exponent_t   kappa_e;
-    logic [17:0] kappa_scaled;
 
-    assign kappa_raw = kappa_product_8[32:0];
+    assign kappa_raw = kappa_product[32:0];
 
     always_comb begin
       if (kappa_raw[32]) begin
         kappa_m      = kappa_raw[32:17];
-        kappa_e      = kappa_e_8 + exponent_t'(17);
+        kappa_e      = kappa_e_s[KAPPA_AT] + exponent_t'(17);
         kappa_scaled = {kappa_raw[32:17], 2'b00};
       end else if (kappa_raw[31]) begin
         kappa_m      = kappa_raw[31:16];
-        kappa_e      = kappa_e_8 + exponent_t'(16);
+        kappa_e      = kappa_e_s[KAPPA_AT] + exponent_t'(16);
         kappa_scaled = {1'b0, kappa_raw[31:16], 1'b0};
       end else begin
         kappa_m      = kappa_raw[30:15];
-        kappa_e      = kappa_e_8 + exponent_t'(15);
+        kappa_e      = kappa_e_s[KAPPA_AT] + exponent_t'(15);
         kappa_scaled = {2'b00, kappa_raw[30:15]};
       end
     end
@@ -697,49 +701,13 @@ module qrd_boundary
     // Target weight after the rotation, d_p kappa
     // ------------------------------------------------------------------------
 
-    logic [15:0]         pre_m_d [4];
-    exponent_t           pre_e_d [4];
-    logic                zero_d [7];
-    logic                swap_d [5];
-    logic [WEIGHT_W-1:0] own_w_d [7];
-    logic [1:0]          rotation_d [7];
+    exponent_t target_e_s [STAGES];
 
     always_ff @(posedge clk) begin
-      pre_m_d[0]    <= pre_m_4;
-      pre_e_d[0]    <= pre_e_4;
-      zero_d[0]     <= zero_3;
-      swap_d[0]     <= swap_3;
-      own_w_d[0]    <= own_w_3;
-      rotation_d[0] <= rotation_3;
-      for (int s = 1; s < 4; s++) begin
-        pre_m_d[s] <= pre_m_d[s-1];
-        pre_e_d[s] <= pre_e_d[s-1];
+      target_e_s[KAPPA_AT + 1] <= pre_e_s[KAPPA_AT] + kappa_e_s[KAPPA_AT] + exponent_t'(15);
+      for (int s = KAPPA_AT + 2; s < STAGES; s++) begin
+        target_e_s[s] <= target_e_s[s-1];
       end
-      for (int s = 1; s < 5; s++) begin
-        swap_d[s] <= swap_d[s-1];
-      end
-      for (int s = 1; s < 7; s++) begin
-        zero_d[s]     <= zero_d[s-1];
-        own_w_d[s]    <= own_w_d[s-1];
-        rotation_d[s] <= rotation_d[s-1];
-      end
-    end
-
-    // Stage 8 is pre_*_d[3], zero_d[4], swap_d[4]
-    logic signed [35:0] target_product_10;
-    exponent_t          target_e_9;
-    exponent_t          target_e_10;
-
-    qrd_mult #(.A_W(19), .B_W(17)) u_target_weight (
-      .clk         (clk),
-      .in_a        ($signed({1'b0, kappa_scaled})),
-      .in_b        ($signed({1'b0, pre_m_d[3]})),
-      .out_product (target_product_10)
-    );
-
-    always_ff @(posedge clk) begin
-      target_e_9  <= pre_e_d[3] + kappa_e_8 + exponent_t'(15);
-      target_e_10 <= target_e_9;
     end
 
     // Record form of kappa: K = round(m / 2^7), kappa = K * 2^-(KE + 2)
@@ -755,7 +723,7 @@ module qrd_boundary
         mant  = 10'd256;
         field = field - exponent_t'(1);
       end
-      if (zero_d[4] || field > exponent_t'(31)) begin
+      if (zero_s[KAPPA_AT] || field > exponent_t'(31)) begin
         kappa_mant_field = '0;
         kappa_exp_field  = '0;
       end else if (field < exponent_t'(0)) begin
@@ -768,29 +736,28 @@ module qrd_boundary
     end
 
     // The weight product has its leading one in bit 30 to 33, and the
-    // value is its top 16 bits at exponent target_e_10 + position - 15
-    logic [33:0] target_raw;
-
-    assign target_raw = target_product_10[33:0];
-
+    // value is its top 16 bits at exponent target_e + position - 15
+    logic [33:0]         target_raw;
+    exponent_t           target_e;
     logic [WEIGHT_W-1:0] target_w;
 
+    assign target_raw = target_product[33:0];
+    assign target_e   = target_e_s[TARGET_AT];
+
     always_comb begin
-      if (zero_d[6]) begin
-        target_w = own_w_d[6];
-      end else if (target_raw[33]) begin
-        target_w = pack_weight(target_raw[33:18], target_e_10 + exponent_t'(18));
+      if (target_raw[33]) begin
+        target_w = pack_weight(target_raw[33:18], target_e + exponent_t'(18));
       end else if (target_raw[32]) begin
-        target_w = pack_weight(target_raw[32:17], target_e_10 + exponent_t'(17));
+        target_w = pack_weight(target_raw[32:17], target_e + exponent_t'(17));
       end else if (target_raw[31]) begin
-        target_w = pack_weight(target_raw[31:16], target_e_10 + exponent_t'(16));
+        target_w = pack_weight(target_raw[31:16], target_e + exponent_t'(16));
       end else begin
-        target_w = pack_weight(target_raw[30:15], target_e_10 + exponent_t'(15));
+        target_w = pack_weight(target_raw[30:15], target_e + exponent_t'(15));
       end
     end
 
     always_ff @(posedge clk) begin
-      if (at[AT_LATE]) begin
+      if (at[AT_GATHER]) begin
         out_weight[COLUMN] <= pack_weight(pivot_w_m, pivot_w_e);
       end
     end
@@ -799,61 +766,58 @@ module qrd_boundary
     // mu = b conj(a) / |a|^2
     // ------------------------------------------------------------------------
 
-    logic signed [33:0] dot_re_3;
-    logic signed [33:0] dot_im_3;
-
-    qrd_dot2 #(.A_W(17), .B_W(16)) u_num_re (
-      .clk     (clk),
-      .in_a0   (17'(b_re_1)),
-      .in_b0   (a_re_1),
-      .in_a1   (17'(b_im_1)),
-      .in_b1   (a_im_1),
-      .out_sum (dot_re_3)
-    );
-
-    qrd_dot2 #(.A_W(17), .B_W(16)) u_num_im (
-      .clk     (clk),
-      .in_a0   (17'(b_im_1)),
-      .in_b0   (a_re_1),
-      .in_a1   (-17'(b_re_1)),
-      .in_b1   (a_im_1),
-      .out_sum (dot_im_3)
-    );
-
-    logic signed [34:0] mu_product_re_5;
-    logic signed [34:0] mu_product_im_5;
-
-    qrd_mult #(.A_W(18), .B_W(17)) u_mu_re (
-      .clk         (clk),
-      .in_a        (18'(dot_re_3 >>> 15)),
-      .in_b        ($signed({1'b0, a_recip_3})),
-      .out_product (mu_product_re_5)
-    );
-
-    qrd_mult #(.A_W(18), .B_W(17)) u_mu_im (
-      .clk         (clk),
-      .in_a        (18'(dot_im_3 >>> 15)),
-      .in_b        ($signed({1'b0, a_recip_3})),
-      .out_product (mu_product_im_5)
-    );
-
-    exponent_t mu_exp_4;
-    exponent_t mu_exp_5;
-    logic      zero_4;
-    logic      zero_5;
+    // Each part's multiplier takes the numerator at stage 0 and the product
+    // with the pivot reciprocal at stage 3.
+    logic signed [17:0] mu_a0_re;
+    logic signed [17:0] mu_a0_im;
+    logic signed [17:0] mu_a1_re;
+    logic signed [17:0] mu_a1_im;
+    logic signed [16:0] mu_b0;
+    logic signed [16:0] mu_b1;
+    logic signed [35:0] dot_re;
+    logic signed [35:0] dot_im;
 
     always_ff @(posedge clk) begin
-      mu_exp_4 <= mu_exp_3;
-      mu_exp_5 <= mu_exp_4;
-      zero_4   <= zero_3;
-      zero_5   <= zero_4;
+      if (issue_0) begin
+        mu_a0_re <= 18'(top_re[target_x]);
+        mu_a1_re <= 18'(top_im[target_x]);
+        mu_a0_im <= 18'(top_im[target_x]);
+        mu_a1_im <= -18'(top_re[target_x]);
+        mu_b0    <= 17'(top_re[pivot_x]);
+        mu_b1    <= 17'(top_im[pivot_x]);
+      end else begin
+        mu_a0_re <= 18'(dot_re >>> 15);
+        mu_a1_re <= '0;
+        mu_a0_im <= 18'(dot_im >>> 15);
+        mu_a1_im <= '0;
+        mu_b0    <= $signed({1'b0, a_recip_3});
+        mu_b1    <= '0;
+      end
     end
 
-    logic signed [34:0] mu_raw_re_5;
-    logic signed [34:0] mu_raw_im_5;
+    qrd_dot2 #(.A_W(18), .B_W(17)) u_mu_re (
+      .clk     (clk),
+      .in_a0   (mu_a0_re),
+      .in_b0   (mu_b0),
+      .in_a1   (mu_a1_re),
+      .in_b1   (mu_b1),
+      .out_sum (dot_re)
+    );
 
-    assign mu_raw_re_5 = zero_5 ? '0 : mu_product_re_5;
-    assign mu_raw_im_5 = zero_5 ? '0 : mu_product_im_5;
+    qrd_dot2 #(.A_W(18), .B_W(17)) u_mu_im (
+      .clk     (clk),
+      .in_a0   (mu_a0_im),
+      .in_b0   (mu_b0),
+      .in_a1   (mu_a1_im),
+      .in_b1   (mu_b1),
+      .out_sum (dot_im)
+    );
+
+    logic signed [34:0] mu_raw_re_6;
+    logic signed [34:0] mu_raw_im_6;
+
+    assign mu_raw_re_6 = zero_s[6] ? '0 : dot_re[34:0];
+    assign mu_raw_im_6 = zero_s[6] ? '0 : dot_im[34:0];
 
     // Shared shift of the column, the least fit over every part
     localparam exponent_t MU_SHIFT_MAX = exponent_t'(MU_SHIFT_MIN + (1 << MU_EXP_W) - 1);
@@ -870,14 +834,14 @@ module qrd_boundary
 
     always_ff @(posedge clk) begin
       for (int t = 0; t < ROTS; t++) begin
-        if (at[AT_ROTATION + 5 + t]) begin
+        if (at[AT_ROTATION + 6 + t]) begin
           exponent_t shift_now;
           shift_now = (t == 0) ? MU_SHIFT_MAX : mu_shift;
-          if (mu_raw_re_5 != 0 && part_fit(mu_raw_re_5, mu_exp_5) < shift_now) begin
-            shift_now = part_fit(mu_raw_re_5, mu_exp_5);
+          if (mu_raw_re_6 != 0 && part_fit(mu_raw_re_6, mu_exp_s[6]) < shift_now) begin
+            shift_now = part_fit(mu_raw_re_6, mu_exp_s[6]);
           end
-          if (mu_raw_im_5 != 0 && part_fit(mu_raw_im_5, mu_exp_5) < shift_now) begin
-            shift_now = part_fit(mu_raw_im_5, mu_exp_5);
+          if (mu_raw_im_6 != 0 && part_fit(mu_raw_im_6, mu_exp_s[6]) < shift_now) begin
+            shift_now = part_fit(mu_raw_im_6, mu_exp_s[6]);
           end
           if (t == ROTS - 1 && shift_now < exponent_t'(MU_SHIFT_MIN)) begin
             shift_now = exponent_t'(MU_SHIFT_MIN);
@@ -888,16 +852,16 @@ module qrd_boundary
     end
 
     // Raw values wait for the last rotation's fit
-    localparam int MU_WAIT = AT_ROUND - (AT_ROTATION + 5);
+    localparam int MU_WAIT = AT_ROUND - (AT_ROTATION + 6);
 
     logic signed [34:0] mu_wait_re [MU_WAIT];
     logic signed [34:0] mu_wait_im [MU_WAIT];
     exponent_t          mu_wait_e [MU_WAIT];
 
     always_ff @(posedge clk) begin
-      mu_wait_re[0] <= mu_raw_re_5;
-      mu_wait_im[0] <= mu_raw_im_5;
-      mu_wait_e[0]  <= mu_exp_5;
+      mu_wait_re[0] <= mu_raw_re_6;
+      mu_wait_im[0] <= mu_raw_im_6;
+      mu_wait_e[0]  <= mu_exp_s[6];
       for (int s = 1; s < MU_WAIT; s++) begin
         mu_wait_re[s] <= mu_wait_re[s-1];
         mu_wait_im[s] <= mu_wait_im[s-1];
@@ -961,12 +925,16 @@ module qrd_boundary
           out_mu_re[t]      <= mu_re_field;
           out_mu_im[t]      <= mu_im_field;
         end
-        if (at[AT_ROUND + t]) begin
-          out_swap[t]       <= swap_d[4];
+        if (at[AT_ROTATION + KAPPA_AT + t]) begin
+          out_swap[t]       <= swap_s[KAPPA_AT];
           out_kappa_mant[t] <= kappa_mant_field;
           out_kappa_exp[t]  <= kappa_exp_field;
         end
-        if (at[AT_ROUND + 2 + t]) begin
+        // A rotation without energy keeps the target's weight
+        if (at[AT_GATHER]) begin
+          out_weight[COLUMN + 1 + t] <= weight_late[COLUMN + 1 + t];
+        end
+        if (at[AT_ROTATION + TARGET_AT + t] && !zero_s[TARGET_AT]) begin
           out_weight[COLUMN + 1 + t] <= target_w;
         end
       end
@@ -993,8 +961,8 @@ module qrd_boundary
     end
 
     always_ff @(posedge clk) begin
-      if (at[AT_LATE]) begin
-        out_weight[COLUMN] <= weight_end[COLUMN];
+      if (at[AT_GATHER]) begin
+        out_weight[COLUMN] <= weight_late[COLUMN];
       end
     end
 
@@ -1003,8 +971,8 @@ module qrd_boundary
   // Rows above the column pass their weights
   for (genvar i = 0; i < COLUMN; i++) begin : g_passed
     always_ff @(posedge clk) begin
-      if (at[AT_LATE]) begin
-        out_weight[i] <= weight_end[i];
+      if (at[AT_GATHER]) begin
+        out_weight[i] <= weight_late[i];
       end
     end
   end
