@@ -9,9 +9,10 @@ Each run of a level is one row of the table below, with the last stage it
 reached. Slack is setup slack at the slow corner (SS, 0.63 V, 100 C) in the
 functional mode, and hold slack is at the fast corner. Figures of a netlist
 come from the synthesis estimate of the layout, with ideal clocks, so they
-are estimates. Area is the standard-cell area with the six SRAMs of a
-partition where they are present. A dash marks a figure that the stage does
-not give.
+are estimates. Area is the cell area with the six SRAMs of a partition, or
+the utilization where the record of a layout run gives that instead. The
+worst slack of both placement runs is on ``scan_out[11]``, and -357 ps and
+-343 ps on register paths. A dash marks a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ not give.
      - -
      - -
      - 61,424
-     - synthesis.rst, section 2
+     - synthesis.rst
    * - synth_1
      - alcyone_top
      - synthesis
@@ -44,18 +45,18 @@ not give.
      - -
      - -
      - -
-     - 5,176
-     - synthesis.rst, section 2
+     - 5,237
+     - synthesis.rst
    * - synth_2
      - alcyone_part
      - synthesis
      - -255
-     - -426
+     - -
      - -
      - -
      - -
      - 43,993
-     - synthesis.rst, section 3
+     - synthesis.rst
    * - synth_2
      - alcyone_top
      - synthesis
@@ -65,4 +66,64 @@ not give.
      - -
      - -
      - 5,235
-     - synthesis.rst, section 3
+     - synthesis.rst
+   * - synth_3
+     - alcyone_part
+     - synthesis
+     - -234
+     - -
+     - -
+     - -
+     - -
+     - 44,541
+     - synthesis.rst
+   * - synth_3
+     - alcyone_top
+     - synthesis
+     - +5
+     - -
+     - -
+     - -
+     - -
+     - 5,235
+     - synthesis.rst
+   * - part_place_1
+     - alcyone_part
+     - placement
+     - -713
+     - -1,080
+     - -
+     - 12 edges
+     - -
+     - 67.3% utilization
+     - part_place_1.rst
+   * - synth_4
+     - alcyone_part
+     - synthesis
+     - -244
+     - -
+     - -
+     - -
+     - -
+     - 42,838
+     - synthesis.rst
+   * - synth_4
+     - alcyone_top
+     - synthesis
+     - +5
+     - -
+     - -
+     - -
+     - -
+     - 5,235
+     - synthesis.rst
+   * - part_place_2
+     - alcyone_part
+     - placement
+     - -587
+     - -1,028
+     - -
+     - 17 edges
+     - -
+     - 67.5% utilization
+     - part_place_2.rst
