@@ -118,22 +118,18 @@ module qrd_boundary
 
   logic signed [LANE_W-1:0] row_re;
   logic signed [LANE_W-1:0] row_im;
-  logic [WEIGHT_W-1:0]      row_weight;
 
   always_comb begin
     row_re     = '0;
     row_im     = '0;
-    row_weight = '0;
     if (in_valid) begin
       row_re     = in_re[COLUMN];
       row_im     = in_im[COLUMN];
-      row_weight = in_weight[COLUMN];
     end
     for (int j = 1; j < ROWS; j++) begin
       if (at[AT_NORM + j]) begin
         row_re     = u_re[j];
         row_im     = u_im[j];
-        row_weight = weight[COLUMN + j];
       end
     end
   end
@@ -142,7 +138,6 @@ module qrd_boundary
   logic signed [15:0]  top_re_n;
   logic signed [15:0]  top_im_n;
   logic [4:0]          shift_n;
-  logic [WEIGHT_W-1:0] weight_n;
 
   always_ff @(posedge clk) begin
     logic [20:0]              flags;
@@ -157,7 +152,6 @@ module qrd_boundary
     top_re_n   <= shifted_re[LANE_W-1:LANE_W-16];
     top_im_n   <= shifted_im[LANE_W-1:LANE_W-16];
     shift_n    <= count[4:0];
-    weight_n   <= row_weight;
   end
 
   // Power
@@ -165,7 +159,6 @@ module qrd_boundary
   logic signed [15:0]  top_re_q [2];
   logic signed [15:0]  top_im_q [2];
   logic [4:0]          shift_q [2];
-  logic [WEIGHT_W-1:0] weight_q [2];
 
   qrd_dot2 #(.A_W(16), .B_W(16)) u_square (
     .clk     (clk),
@@ -180,11 +173,30 @@ module qrd_boundary
     top_re_q[0] <= top_re_n;
     top_im_q[0] <= top_im_n;
     shift_q[0]  <= shift_n;
-    weight_q[0] <= weight_n;
     top_re_q[1] <= top_re_q[0];
     top_im_q[1] <= top_im_q[0];
     shift_q[1]  <= shift_q[0];
-    weight_q[1] <= weight_q[0];
+  end
+
+  // Row weights are read from the input registers, which hold until cycle 8
+  logic [15:0] energy_weight;
+  exponent_t   row_weight_e;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < ROWS; j++) begin
+      if (at[AT_NORM + 2 + j]) begin
+        energy_weight <= weight[COLUMN + j][WEIGHT_MANT_W-1:0];
+      end
+    end
+  end
+
+  always_comb begin
+    row_weight_e = '0;
+    for (int j = 0; j < ROWS; j++) begin
+      if (at[AT_ENERGY + j]) begin
+        row_weight_e = weight_exponent(weight[COLUMN + j]);
+      end
+    end
   end
 
   // The power of a normalized value is 0 or in [2^28, 2^31]
@@ -226,7 +238,7 @@ module qrd_boundary
   qrd_mult #(.A_W(20), .B_W(17)) u_energy (
     .clk         (clk),
     .in_a        ($signed({1'b0, power_scaled})),
-    .in_b        ($signed({1'b0, weight_q[1][WEIGHT_MANT_W-1:0]})),
+    .in_b        ($signed({1'b0, energy_weight})),
     .out_product (energy_product)
   );
 
@@ -243,7 +255,6 @@ module qrd_boundary
   logic [1:0]         power_code_e [2];
   logic [15:0]        power_mant_e [2];
   exponent_t          magnitude_e_e [2];
-  exponent_t          weight_e_e [2];
 
   always_ff @(posedge clk) begin
     top_re_e[0]      <= top_re_q[1];
@@ -253,14 +264,12 @@ module qrd_boundary
     power_mant_e[0]  <= power_mant;
     magnitude_e_e[0] <= exponent_t'(13 + 12) + exponent_t'(power_code)
                       - exponent_t'(2) * exponent_t'(shift_q[1]);
-    weight_e_e[0]    <= weight_exponent(weight_q[1]);
     top_re_e[1]      <= top_re_e[0];
     top_im_e[1]      <= top_im_e[0];
     shift_e[1]       <= shift_e[0];
     power_code_e[1]  <= power_code_e[0];
     power_mant_e[1]  <= power_mant_e[0];
     magnitude_e_e[1] <= magnitude_e_e[0];
-    weight_e_e[1]    <= weight_e_e[0];
   end
 
   // The energy product has its leading one in bit 30 to 34
@@ -269,7 +278,7 @@ module qrd_boundary
 
   always_comb begin
     exponent_t base;
-    base        = weight_e_e[1] + magnitude_e_e[1] - exponent_t'(power_code_e[1]) - exponent_t'(15);
+    base        = row_weight_e + magnitude_e_e[1] - exponent_t'(power_code_e[1]) - exponent_t'(15);
     energy_mant = energy_product[30:15];
     energy_exp  = base + exponent_t'(30);
     for (int position = 31; position <= 34; position++) begin
@@ -486,8 +495,7 @@ module qrd_boundary
     logic                first_s [STAGES];
     exponent_t           mu_exp_s [STAGES];
     logic [15:0]         a_magnitude_m_s [STAGES];
-    exponent_t           a_magnitude_e_s [STAGES];
-    exponent_t           prefix_e_s [STAGES];
+    exponent_t           ratio_e_s [STAGES];
     logic [15:0]         pre_m_s [STAGES];
     exponent_t           pre_e_s [STAGES];
 
@@ -500,8 +508,7 @@ module qrd_boundary
       mu_exp_s[1]        <= exponent_t'(-16 - 13) - exponent_t'(power_code_r[pivot_x])
                           + exponent_t'(shift[pivot_x]) - exponent_t'(shift[target_x]);
       a_magnitude_m_s[1] <= magnitude_m[pivot_x];
-      a_magnitude_e_s[1] <= magnitude_e[pivot_x];
-      prefix_e_s[1]      <= prefix_e;
+      ratio_e_s[1]       <= magnitude_e[pivot_x] - prefix_e;
       for (int s = 2; s < STAGES; s++) begin
         pivot_s[s]         <= pivot_s[s-1];
         rotation_s[s]      <= rotation_s[s-1];
@@ -510,8 +517,7 @@ module qrd_boundary
         first_s[s]         <= first_s[s-1];
         mu_exp_s[s]        <= mu_exp_s[s-1];
         a_magnitude_m_s[s] <= a_magnitude_m_s[s-1];
-        a_magnitude_e_s[s] <= a_magnitude_e_s[s-1];
-        prefix_e_s[s]      <= prefix_e_s[s-1];
+        ratio_e_s[s]       <= ratio_e_s[s-1];
       end
       for (int s = 5; s < STAGES; s++) begin
         pre_m_s[s] <= pre_m_s[s-1];
@@ -557,7 +563,7 @@ module qrd_boundary
     exponent_t pivot_e_3;
 
     always_ff @(posedge clk) begin
-      pivot_e_2 <= prefix_e_s[1] + exponent_t'(-31) - a_magnitude_e_s[1];
+      pivot_e_2 <= exponent_t'(-31) - ratio_e_s[1];
       pivot_e_3 <= pivot_e_2;
     end
 
@@ -617,8 +623,8 @@ module qrd_boundary
 
     always_ff @(posedge clk) begin
       prefix_recip_6 <= prefix_recip;
-      first_e_5      <= target_e_4 + a_magnitude_e_s[4] + exponent_t'(15);
-      kappa_e_s[6]   <= first_e_5 - exponent_t'(31) - prefix_e_s[5];
+      first_e_5      <= target_e_4 + ratio_e_s[4] - exponent_t'(16);
+      kappa_e_s[6]   <= first_e_5;
       for (int s = 7; s < STAGES; s++) begin
         kappa_e_s[s] <= kappa_e_s[s-1];
       end
