@@ -64,6 +64,14 @@ scheme = "synchroniser"
 from   = ["u_bist.fail*"]
 reason = "sticky fail flags of the core reach the ring node through a two-stage qrd_sync"
 
+# The ring-domain flops end one scan chain behind a lockup latch, so that
+# chain's scan_out is launched by ring_clk.
+[[crossing]]
+scheme = "other"
+from   = ["u_ring.*", "u_fail_sync.*"]
+to     = ["scan_out"]
+reason = "the tester shifts both clocks in phase, and outside shift mode this scan output carries no data"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------

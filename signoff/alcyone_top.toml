@@ -88,6 +88,14 @@ scheme = "synchroniser"
 from   = ["u_bist_ctrl.done*", "u_bist_ctrl.busy*", "u_bist_ctrl.cycles*", "u_reset_tree.core_released*"]
 reason = "self-test status and core release reach the ring through a two-stage qrd_sync; the cycle count is stable from done until the next start"
 
+# In each partition the ring-domain flops end one scan chain behind a
+# lockup latch, so that chain's scan_out is launched by ring_clk.
+[[crossing]]
+scheme = "other"
+from   = ["u_part*.scan_out"]
+to     = ["scan_out"]
+reason = "the tester shifts both clocks in phase, and outside shift mode these scan outputs carry no data"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
