@@ -17,3 +17,8 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
 source [file join [file dirname [info script]] alcyone_part.ports.sdc]
 source [file join [file dirname [info script]] alcyone_part.async.sdc]
+
+# scan_en and test_mode change only between tests, with the clocks slow, so
+# their own paths are not timed at speed. The shift paths through the scan
+# muxes stay timed and get hold repair.
+set_false_path -from [get_ports {scan_en test_mode}]

@@ -21,3 +21,8 @@ set scan_budget     380
 source [file join [file dirname [info script]] alcyone_top.ports.sdc]
 source [file join [file dirname [info script]] alcyone_top.resets.sdc]
 source [file join [file dirname [info script]] alcyone_top.async.sdc]
+
+# scan_en and test_mode change only between tests, with the clocks slow, so
+# their own paths are not timed at speed. The shift paths through the scan
+# muxes stay timed and get hold repair.
+set_false_path -from [get_ports {scan_en test_mode}]
