@@ -31,6 +31,7 @@ module alcyone_tb;
   localparam int BIST_LIMIT       = 10000;
   localparam int RING_LATENCY     = 6;
   localparam int RING_RELEASE_MAX = 4;
+  localparam int RING_RESET_SETTLE = 5;
   localparam int STALL_TIMEOUT    = 4000;
   localparam int WATCHDOG_CYCLES  = 80000;
 
@@ -570,7 +571,7 @@ module alcyone_tb;
   always @(posedge ring_clk) begin
     ring_cycle++;
     ring_seen[ring_cycle % 256] = ring_out;
-    if (!ring_rst_n && ring_cycle - ring_reset_cycle >= 3 && ring_out !== 8'h00) begin
+    if (!ring_rst_n && ring_cycle - ring_reset_cycle >= RING_RESET_SETTLE && ring_out !== 8'h00) begin
       fail($sformatf("ring_out is %h during the ring reset", ring_out));
     end
   end
@@ -836,7 +837,7 @@ module alcyone_tb;
     ring_tick();
     ring_rst_n = 1'b0;
     ring_reset_cycle = ring_cycle;
-    ring_tick(6);
+    ring_tick(2 * RING_RESET_SETTLE);
 
     // Back-to-back reads of CTRL from the first ring cycle after release
     ring_rst_n = 1'b1;

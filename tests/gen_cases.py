@@ -354,7 +354,7 @@ def build_cases(arith):
 
     # Ring reset under core traffic
     case = new("ring_reset")
-    case.send(chan_a[:1600])
+    case.send(chan_a[:2400])
 
     # Data right after the last channel beat
     case = new("data_after_channel")

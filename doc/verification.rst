@@ -1,0 +1,357 @@
+================================
+Alcyone-QRD verification plan
+================================
+
+The top level is verified by one self-checking testbench, ``alcyone_tb``,
+which drives ``alcyone_top`` at its ports and compares every output beat,
+data and sideband, with the beats that the reference models predict. The
+testbench was written from the interface specification and not from the
+RTL. The same testbench serves the partition, whose instance
+``dut.u_part0`` it exercises through the spine.
+
+1. Structure
+============
+
+1.1 Models and vectors
+----------------------
+
+Two Python models give the expected results. The arithmetic model
+(``model/qrd_arith.py``) computes ``R``, the column order code and the
+384-bit record of one tone, and the rotated vector ``z`` of one receive
+vector, bit for bit. The stream model (``model/qrd_stream.py``) applies the
+rules of the input stream (interface specification, section 2.2) to a list
+of accepted beats: the tone count, the channel set, the three discard rules
+and the restart on a first beat. It returns the expected output beats in
+order, each with the position of the input beat that produced it.
+
+The generator ``tests/gen_cases.py`` builds the input sequence of every run,
+passes it through both models, and writes three kinds of file into
+``tests/cases/bench/``:
+
+- ``beats.hex``, the table of distinct input beats (``in_first``,
+  ``in_kind`` and 256 data bits),
+- ``expect.hex``, the table of distinct expected output beats (24 sideband
+  bits and 256 data bits),
+- one script per run, which lists the run's input beats and expected beats
+  as ranges of the two tables and marks the phase boundaries where the
+  testbench acts (a reset, a self-test or a change of pacing).
+
+A core reset or a self-test in the models is applied at a phase boundary.
+The testbench decides from the ports when such an event took effect, so the
+scripts carry the data and the testbench carries the timing.
+
+1.2 Stimulus sets
+-----------------
+
+The channel matrices and receive vectors of the runs are listed below.
+Every set is drawn from a fixed seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Set
+     - Content
+     - Used by
+   * - A
+     - 2,048 Rayleigh channels, i.i.d. CN(0, 0.25^2) of full scale,
+       and two symbols of QPSK at amplitude 0.5 through ``H`` with noise
+       at 0.01 of full scale
+     - workload, reset runs, ring_reset, channel_after_data, bist runs,
+       stream_rules
+   * - B
+     - As A with another seed
+     - backpressure, reset_data, data_after_channel, channel_after_data,
+       bist runs
+   * - X
+     - 48 defined matrices, each on four consecutive tones so that every
+       partition takes it, then Rayleigh channels up to 2,048 tones
+     - extremes
+
+The defined matrices of set X are the following:
+
+- the zero matrix,
+- one zero column, in each of the four positions, beside the columns
+  (0.5, 0, 0, 0), (0, 0.6, 0, 0) and (0, 0, 0.7, 0),
+- a Rayleigh matrix with one zero column,
+- three matrices with linearly dependent columns (repeated, scaled and
+  rotated by 90 degrees),
+- three matrices with one-LSB columns, one of them beside full-scale
+  columns,
+- three matrices of full-scale columns (all parts 32,767, all parts
+  -32,768, and mixed signs),
+- five matrices of full-scale orthogonal columns (Hadamard times
+  (1 + j) in two signs, the 4-point DFT, and scaled identity and
+  anti-identity), whose ``r_kk`` reach sqrt(8) x 32,767 input LSB,
+- four matrices with equal column energies, which keep the lower column
+  first,
+- 24 matrices whose column energies give every column order code.
+
+The receive vectors of the defined tones are full scale (every part
+32,767, every part -32,768, or mixed signs), or one LSB for the one-LSB
+matrix.
+
+1.3 Ports and timing
+--------------------
+
+The testbench drives every input from time 0, with ``scan_en``,
+``test_mode`` and ``scan_in`` held at 0, and judges no output until the
+core reset has been asserted for four cycles. ``clk`` runs at the period
+given by ``+period_ns`` and ``ring_clk`` at 4 ns with an offset of 0.37 ns,
+so the two clocks drift against each other. Inputs change on the falling
+edge of their clock and outputs are sampled on the rising edge. A watchdog
+ends a run after 80,000 core cycles.
+
+Pacing is set per phase. At full rate ``in_valid`` is high whenever a beat
+is left to send and ``out_ready`` is always high. Random pacing withholds
+``in_valid`` in 25% of cycles and raises ``out_ready`` in 65%, both from a
+seeded generator, so a run repeats exactly for one seed.
+
+2. Checks
+=========
+
+The checks below apply in every run. A failed check prints the cycle, the
+output position, the input beat that produced the expected result and
+every field that differs, and ends the run with ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Output values
+     - Every output beat equals the next expected beat in all 256 data
+       bits and all 24 sideband bits, including the spare bits 23:18.
+   * - Output count
+     - No output beat arrives beyond the expected ones, and all expected
+       beats arrive, with no progress gap longer than 4,000 cycles.
+   * - Output hold
+     - A beat offered with ``out_ready`` low stays offered and unchanged
+       until it is taken.
+   * - Vector latency
+     - A vector beat leaves at most 40 cycles after the acceptance of its
+       input beat, where ``out_ready`` has been high since that acceptance.
+   * - Core reset
+     - From four cycles after ``rst_n`` falls until it rises, ``in_ready``
+       and ``out_valid`` are 0. ``in_ready`` rises within 32 cycles of the
+       release.
+   * - Known values
+     - After the first reset ``in_ready`` is never unknown while a beat is
+       offered, and ``out_valid`` is never unknown.
+   * - Ring commands
+     - A command comes back at ``ring_out`` exactly six ring cycles after
+       it entered, with the read value in its data byte.
+   * - Ring reset
+     - From five ring cycles after ``ring_rst_n`` falls until it rises,
+       ``ring_out`` is 0x00.
+
+The drain rule is checked where one kind of beat follows the other at
+once. The first beat of the new kind must be accepted no later than six
+cycles after the last result of the old kind has left at ``out_``, which is
+the depth of the partition output register, the merge and the output
+register with a margin of three cycles. Order across the change is checked
+by the output sequence itself, since every expected ``R`` of a pass
+precedes its first expected vector.
+
+3. Runs
+=======
+
+The eleven runs are selected by ``+test=NAME``. Each is listed with what it
+does and the requirement or design-review finding that it covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - Sequence and run-specific checks
+     - Covers
+   * - ``workload``
+     - A 2,048-tone pass of set A at full rate, then two full data symbols
+       at full rate from the cycle after the last channel beat, then
+       1,024 idle cycles with the clocks running.
+     - Throughput, vector latency, idle and data activity for power
+   * - ``backpressure``
+     - Random pacing throughout. A pass of set B cut after 100 tones and
+       half a matrix and restarted by a first beat, the full pass, and
+       256 data beats. Midway ``out_ready`` is held low for 400 cycles,
+       and ``in_ready`` must be low for at least 100 of them with a beat
+       offered.
+     - Back-pressure by credits, restart of a pass, interface section 4.3
+   * - ``reset_channel``
+     - Core reset after 601 beats of a pass (inside a matrix). The next
+       pass is offered from the first cycle of ``in_ready`` and reset
+       again after 400 beats. Then 80 beats without a first flag, which
+       are discarded, a full pass and 128 data beats.
+     - Core reset alone during a channel pass, access after release,
+       discard until first, DR-4, DR-5
+   * - ``reset_data``
+     - A full pass of set A, then a core reset after 150 data beats. From
+       the first cycle after release, 50 data beats that continue the
+       symbol and 32 of a new symbol, all discarded. Then a full pass of
+       set B and 128 data beats.
+     - Core reset alone during data, DR-5
+   * - ``ring_reset``
+     - 1,200 tones at full rate while the ring checks the register reset
+       values, read-only and unmapped registers and absent nodes, writes
+       CTRL to 0x00, and then asserts a ring reset for ten ring cycles.
+       From the first ring cycle after release, eight back-to-back reads
+       of CTRL follow. One that entered within four ring cycles of the
+       release, and every later one, must return 0x02. Every ``R`` of the
+       core traffic is checked.
+     - Ring reset alone in mid-traffic, access after release
+   * - ``data_after_channel``
+     - A full pass of set B with 256 data beats offered from the cycle
+       after the last channel beat. Drain margin and vector latency.
+     - DR-1
+   * - ``channel_after_data``
+     - A full pass of set A and 128 data beats, then 600 tones of set B
+       from the cycle after the last data beat, then 16 data beats that
+       are discarded because that pass is incomplete. Drain margin at both
+       changes.
+     - DR-1
+   * - ``extremes``
+     - The full pass of set X and 128 data beats (tones 0 to 255), which
+       cover every defined matrix with its receive vector.
+     - DR-2, DR-3, SR-1, order code and sideband
+   * - ``bist_clean``
+     - A full pass of set A and 64 data beats, then a self-test over the
+       ring with the input idle. ``bist_done`` must rise, ``bist_busy``
+       must be seen, the count must lie between 1 and 10,000 and every
+       FAIL register must read 0. Then 64 data beats are discarded, and a
+       full pass of set B and 64 data beats are checked.
+     - Memory self-test, SR-2
+   * - ``bist_fault``
+     - A full pass of set A and 512 data beats. After 200 of them a
+       self-test is requested with ``in_valid`` held high. When
+       ``in_ready`` has been low for 16 cycles, read data bit 77 of the
+       macro in bank 1, slice 1 of partition 2 is held at 1, and every
+       vector accepted before then must still leave. No beat may be
+       accepted while ``bist_busy`` reads 1. Only bit 4 of the FAIL
+       register of node 2 may be set. A core reset with ``bist_start``
+       still 1 must start no self-test over 40 status reads, while 400
+       tones of set B are checked.
+     - Self-test with a fault in mid-traffic, SR-2
+   * - ``stream_rules``
+     - 32 data beats before any pass (discarded), a full pass with a data
+       beat inside a matrix and another between matrices, 40 data beats,
+       a channel beat, 24 more data beats and a symbol restarted after 48.
+       Then 64 data beats with ``gate_en`` at 0, and 64 after it returns
+       to 1 and 300 idle cycles.
+     - Interface section 2.2, ``gate_en`` (section 5.2)
+
+4. Figures
+==========
+
+The runs print the figures below as ``FIGURE NAME VALUE`` lines. Cycles are
+core cycles counted at the rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 12 13
+
+   * - Figure
+     - Definition
+     - Limit
+     - Runs
+   * - ``channel_pass_cycles``
+     - From the acceptance of the first channel beat of a 2,048-tone pass
+       to the transfer of its last ``R`` beat
+     - 4,230
+     - workload
+   * - ``vector_latency_cycles``
+     - Worst acceptance-to-output time of a vector beat with ``out_ready``
+       high throughout
+     - 40
+     - all with data
+   * - ``bist_cycles``
+     - The count read from BIST_CYCLES_HI and BIST_CYCLES_LO
+     - 10,000
+     - bist_clean, bist_fault
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - Window of 1,024 cycles with the clocks running and no tones, 64
+       cycles after the last output
+     -
+     - workload
+   * - ``data_start_ns``, ``data_end_ns``
+     - Window from the 64th data beat to the last data beat of two
+       symbols at full rate
+     -
+     - workload
+   * - ``data_beats_per_cycle``
+     - Data beats accepted per cycle over the two symbols
+     -
+     - workload
+   * - ``channel_latency_cycles``
+     - Worst time from the second beat of a matrix to its ``R`` beat, with
+       ``out_ready`` high throughout
+     -
+     - all with a pass
+   * - ``drain_gap_cycles``
+     - Cycles between the last beat of one kind and the first of the next
+     -
+     - data_after_channel, channel_after_data
+   * - ``reset_release_cycles``
+     - Cycles from the release of ``rst_n`` to ``in_ready`` high
+     - 32
+     - all
+   * - ``ring_release_cycles``
+     - Ring cycles from the release of ``ring_rst_n`` to the entry of the
+       first command that works
+     - 4
+     - ring_reset
+   * - ``backpressure_stall_cycles``
+     - Cycles with a beat offered and ``in_ready`` low while ``out_ready``
+       is held low
+     - at least 100
+     - backpressure
+
+5. Model tests
+==============
+
+``tests/test_stream.py`` tests the stream model with a stand-in arithmetic
+whose results name their tone. It covers the beat and sideband layout, a
+full pass, data after a full and after a short pass, the restart of a pass
+and of a symbol, beats of the wrong kind, a beat beyond the end of a pass,
+both resets and the end of a self-test. One test holds a deliberately
+wrong expectation (data after a short pass) and is marked as a strict
+expected failure, so it fails the suite if the model ever satisfies it.
+
+6. Running
+==========
+
+The vectors are rebuilt with ``python3 tests/gen_cases.py`` and the model
+tests run with ``python3 -m pytest tests/test_stream.py``. The testbench is
+built from the project's root with ``verilator --binary --timing
+--timescale 1ns/1ps``, the RTL of ``alcyone_top``, the ASAP7 cell models of
+the clock gate and collar, ``tb/models/qrd_fault_pkg.sv``,
+``tb/models/fakeram_256x128.sv`` and ``tb/alcyone_tb.sv``, and each run
+is started as ``obj_dir/Valcyone_tb +test=NAME +period_ns=0.851``. The
+four-state simulator named in ``tools/README.rst`` runs the same files.
+
+7. Interpretations
+==================
+
+The interface specification leaves three points open that the testbench
+must decide. They are listed below with the rule that the testbench and the
+stream model apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Point
+     - Rule applied
+   * - A beat of the wrong kind inside a pass or symbol (section 2.2)
+     - It is discarded and takes no place in the tone count, because a
+       channel pass consists of channel beats only.
+   * - End of a ring reset (section 7)
+     - The ring reset ends within four ring cycles of the release of
+       ``ring_rst_n``, which allows a two-stage synchronizer and one
+       register of distribution.
+   * - Withdrawing an offered beat
+     - During a core reset the testbench lowers ``in_valid`` and offers
+       the first beat of the next phase before the release, because the
+       stream rule that an offered beat stays until taken cannot hold
+       across a reset of the receiver.
