@@ -160,14 +160,29 @@ module qrd_boundary
   logic signed [15:0]  top_im_q [2];
   logic [4:0]          shift_q [2];
 
-  qrd_dot2 #(.A_W(16), .B_W(16)) u_square (
-    .clk     (clk),
-    .in_a0   (top_re_n),
-    .in_b0   (top_re_n),
-    .in_a1   (top_im_n),
-    .in_b1   (top_im_n),
-    .out_sum (square_sum)
-  );
+  // Each square is split at bit 8 into the two half squares and the
+  // cross product, which takes about half the array of a general product.
+  logic [15:0]        high_square_re;
+  logic [15:0]        high_square_im;
+  logic [15:0]        low_square_re;
+  logic [15:0]        low_square_im;
+  logic signed [16:0] cross_re;
+  logic signed [16:0] cross_im;
+
+  always_ff @(posedge clk) begin
+    high_square_re <= 16'($signed(top_re_n[15:8]) * $signed(top_re_n[15:8]));
+    high_square_im <= 16'($signed(top_im_n[15:8]) * $signed(top_im_n[15:8]));
+    low_square_re  <= top_re_n[7:0] * top_re_n[7:0];
+    low_square_im  <= top_im_n[7:0] * top_im_n[7:0];
+    cross_re       <= 17'($signed(top_re_n[15:8]) * $signed({1'b0, top_re_n[7:0]}));
+    cross_im       <= 17'($signed(top_im_n[15:8]) * $signed({1'b0, top_im_n[7:0]}));
+  end
+
+  always_ff @(posedge clk) begin
+    square_sum <= 33'({high_square_re, 16'd0}) + 33'({high_square_im, 16'd0})
+                + 33'(low_square_re) + 33'(low_square_im)
+                + ((33'(cross_re) + 33'(cross_im)) <<< 9);
+  end
 
   always_ff @(posedge clk) begin
     top_re_q[0] <= top_re_n;
