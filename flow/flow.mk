@@ -139,7 +139,7 @@ $(TOP_RES)/1_2_yosys.v: $(TOP_WORK)/inputs.stamp
 
 top-stamps: $(TOP_RES)/1_2_yosys.v
 	$(call stage_stamp,$(TOP_WORK)/config.stamp,$(FLOW_ROOT)/flow/$(TOP)/config.mk,$(TOP_RES),$(SYNTH_STAGES))
-	$(call stage_stamp,$(TOP_WORK)/floorplan.stamp,$(FLOOR_HOOKS),$(TOP_RES),$(FLOOR_STAGES))
+	$(call stage_stamp,$(TOP_WORK)/floorplan.stamp,$(FLOOR_HOOKS) $(TOP_WORK)/floorplan/root_gates.tcl,$(TOP_RES),$(FLOOR_STAGES))
 	$(call stage_stamp,$(TOP_WORK)/place.stamp,$(PLACE_HOOKS),$(TOP_RES),$(PLACE_STAGES))
 
 top-floorplan: flow-tool $(TOP_WORK)/floorplan/floorplan.json top-stamps

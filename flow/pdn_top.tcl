@@ -12,19 +12,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Mesh and spine grid
 # -----------------------------------------------------------------------------
-# M8 repeats every 8.64 um, twice the partitions' M6 pitch, from the south
+# M8 repeats every 4.32 um, the partitions' M6 pitch, from the south
 # partitions' lower edge (TOP_STRAP_OFFSET). Every M8 strap then lies on a
 # partition strap of its own net, VDD 1.08 um and VSS 3.24 um into the
-# period, in all four copies. Offsets are centres.
+# period, in all four copies. Offsets are centres. M8 and M9 straps of
+# 1 um or more need 1 um of space, which sets the M8 width of 1.12 um.
 set base $::env(TOP_STRAP_OFFSET)
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 2.040 -pitch 4.32 -offset 1.080
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.560 -pitch 8.64 \
-  -offset [expr {fmod($base + 1.08, 8.64)}]
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.80 -offset 2.700
+add_pdn_stripe -grid core -layer M8 -width 1.120 -spacing 1.040 -pitch 4.32 \
+  -offset [expr {fmod($base + 1.08, 4.32)}]
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch 5.40 -offset 2.700
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -23,9 +23,18 @@ read_sdc $::env(RESULTS_DIR)/3_place.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-# Functional view: shift off, as the functional mode holds it
+# Functional view: shift off, as the functional mode holds it. Scan paths
+# are left out here, because shift mode times them at 10 ns.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+set scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+set_false_path -to $scan_inputs
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+set blocks [get_cells -hierarchical -filter "ref_name == alcyone_part"]
+if {[llength $blocks] > 0} {
+  set_false_path -through [get_pins -of_objects $blocks -filter "name =~ scan_*"]
+}
 
 report_tns
 report_wns

@@ -52,6 +52,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
+# Root clock gates placed at the spine centre ahead of global placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LEVEL)/floorplan/root_gates.tcl
+
 export SCAN_CHAINS           = 6
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY         = 0.60
