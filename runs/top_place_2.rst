@@ -54,8 +54,7 @@ scan paths, slow corner, placement parasitics).
 
 With the gates at the centre, the four gated clocks leave from one point
 about 173 um up or down the spine from each of the four partition clock
-pins, as the
-clock plan asks. The gate enables still miss by 99 ps, because their logic
+pins, as the clock plan asks. The gate enables still miss by 99 ps, because their logic
 starts at the input port at the south end, about 300 um away, and passes
 about 18 cells. The enable needs a register stage near the input port, or
 one fewer level of logic, in the spine RTL.
