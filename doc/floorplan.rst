@@ -1,0 +1,480 @@
+=====================================
+Alcyone-QRD floorplan and placement
+=====================================
+
+Both levels are laid out from their synthesized netlists by the scripts in
+``flow/``. Two Python generators turn the measured cell area into the
+outlines and write the macro, partition and pin placement as Tcl that
+finds its objects by query (``get_cells -filter "ref_name == ..."``,
+``get_ports``). The power grids, the well taps and the scan swap and
+stitch are fixed Tcl scripts of OpenROAD commands, run as hooks of the
+layout flow. ``make part-place`` and ``make top-place`` take a level to a
+placed database and a DEF, and ``scripts/check_targets.py`` holds that DEF
+to the targets of section 9.
+
+1. Partition outline
+====================
+
+The partition generator (``flow/floorplan_part.py``) sums the areas of the
+cells in the netlist from their LEF sizes, adds the area that the scan
+swap of section 7 will add, and adds the six macros. The core is sized so
+that this total fills 63% of it at a height of 1.5 times the width. The
+height is then moved by at most half of 8.64 um so that the north copy of
+a pair sits a whole number of 8.64 um periods above the south copy with a
+channel near 6 um, and the width is recomputed from the height to keep the
+utilization. Core and die coincide, so the macros and pins lie on the die
+edge.
+
+The figures of the partition netlist in ``build/synth`` (LANES = 6) are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells in the netlist
+     - 244,350
+   * - Cell area
+     - 35,736.9 um^2
+   * - Area added by the scan swap (49,460 flops)
+     - 3,605.6 um^2
+   * - Six macros
+     - 8,426.9 um^2
+   * - Core at 63%
+     - 75,824 um^2
+   * - Pair offset (40 periods of 8.64 um)
+     - 345.60 um
+   * - Height (1,256 rows)
+     - 339.12 um
+   * - Width (a multiple of 8 sites)
+     - 223.776 um
+   * - Channel between the partitions of a pair
+     - 6.48 um
+   * - Utilization, aspect ratio
+     - 62.9%, 1.515
+
+This netlist is 3.5 times the 70,000 cells of the plan, and the outline
+grows with it. The plan's figures of 145 x 216 um hold only for a netlist
+of the planned size.
+
+2. Macro arrangement
+====================
+
+The six ``fakeram_256x128`` macros (16.72 x 84 um, pins on the west edge in
+M4) stand in three columns along the east edge of the native partition,
+with 8 um channels between the columns for the collars, capture registers
+and hold buffers. Bank 0 forms the south row and bank 1 the north row, and
+slice ``s`` sits in column ``s`` counted from the west. The south row is
+placed FS (MX in the database), so the read pins of both rows, which lie
+at the south end of a native macro, face the middle of the partition.
+
+The two rows stand 48 um apart about mid-height, the gap that a partition
+of the planned 216 um height leaves between rows flush with its south and
+north edges. In a taller partition the read pins of both rows then still
+lie within 24 um of the middle, where the lanes take the read data, and the
+collars and capture registers stay in the column channels beside their
+macros. A partition shorter than 216 um keeps its rows flush with the
+edges. Placement run 2 (``runs/part_place_2.rst``) measured the effect.
+
+The macro sites of the partition above are listed below. The table gives
+the lower-left corner after orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x (um)
+     - y (um)
+     - Orientation
+   * - ``u_store.g_bank[0].g_slice[0]``
+     - 157.616
+     - 61.560
+     - FS
+   * - ``u_store.g_bank[0].g_slice[1]``
+     - 182.336
+     - 61.560
+     - FS
+   * - ``u_store.g_bank[0].g_slice[2]``
+     - 207.056
+     - 61.560
+     - FS
+   * - ``u_store.g_bank[1].g_slice[0]``
+     - 157.616
+     - 193.584
+     - N
+   * - ``u_store.g_bank[1].g_slice[1]``
+     - 182.336
+     - 193.584
+     - N
+   * - ``u_store.g_bank[1].g_slice[2]``
+     - 207.056
+     - 193.584
+     - N
+
+The east column is flush with the east edge, because a row shorter than
+about 14 um between a macro and the core edge gets no well tap. The south
+row's corner lies 0.024 um off the M4 grid and the north row's on it, so
+that the macro pins of both orientations lie on M4 tracks. A keep-out of
+1 um is cut from the rows around every macro. The tap script places a tap
+in any row that the tap command leaves without one.
+
+3. Pin plan
+===========
+
+Every partition pin lies on an M4 track on the west edge of the native
+copy, in the groups below. Bits of a bus follow in index order from south
+to north, spread evenly over the span of their group. The west copies are
+the same cell mirrored about the vertical axis (FN), which leaves every
+pin at its height and turns it toward the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Span (share of the height)
+   * - Input
+     - ``in_valid``, ``in_kind``, ``in_half``, ``in_tone``, ``in_data``
+     - 0.5% to 30%
+   * - Control
+     - ``rst``, ``bist_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 33% to 49%
+   * - Clock
+     - ``clk``
+     - 50%
+   * - Ring
+     - ``ring_clk``, ``ring_rst``, ``ring_id``, ``ring_in``, ``ring_out``
+     - 52% to 66%
+   * - Output
+     - ``out_ready``, ``out_valid``, ``out_kind``, ``out_tone``, ``out_order``, ``out_data``
+     - 70% to 99.5%
+
+At the top, 390 pins lie on the south edge (scan, input, clock and reset,
+ring, in that order from west to east) and 282 output pins on the north
+edge, all within the spine. Consecutive pins alternate between M5 and M7,
+each layer at its own pitch (0.144 um on M5, 0.128 um on M7), so that a
+pair of pins takes 0.144 um of edge.
+
+4. Top outline
+==============
+
+The partitions stand 2.16 um from the die edge, the native copies east of
+the spine and the mirrored copies west of it. Partition 0 is south-west, 1
+south-east, 2 north-west and 3 north-east. The spine takes the largest of
+30 um, the spine's cells at 55% utilization, and the south pin field, and
+is then widened to put the east column on the site grid. Every partition
+corner lies on the 2.16 um grid of rows and M4 tracks, and the two rows of
+a column are one pair offset apart. The top generator
+(``flow/floorplan_top.py``) reads the partition's outline from the
+partition generator's results.
+
+The outline from the netlists in ``build/synth`` is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - um
+   * - Width
+     - 2.16 + 223.776 + 30.132 (spine) + 223.776 + 2.16
+     - 482.004
+   * - Height
+     - 2.16 + 345.60 (pair offset) + 339.12, up to 2 rows
+     - 689.04
+   * - Partition corners (x)
+     - west column, east column
+     - 2.16, 256.068
+   * - Partition corners (y)
+     - south row, north row
+     - 2.16, 347.76
+
+The spine's 35,080 cells and the area of their scan swap fill 34% of it.
+The south pin field (390 pins at 0.144 um a pair) sets its width.
+
+5. Power grid
+=============
+
+5.1 Partition
+-------------
+
+The partition grid is listed below. Offsets are strap centres from the
+partition's lower-left corner, and every strap pair holds VDD at the
+offset and VSS half a pitch further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - VDD offset (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails
+     - cell rails
+   * - M5
+     - vertical
+     - 0.120
+     - 4.32
+     - 1.08
+     - straps, over the macros too
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - 1.08
+     - straps and supply pins
+
+The rails join M5 by stacked vias, and M5 joins M6. The macros' rails are
+horizontal M4 stripes under the M5 straps, joined to them by a macro grid
+with a 1 um halo. Only the M6 shapes remain supply pins, because the
+partition is fed over its M6 straps.
+
+5.2 Top
+-------
+
+The top grid is listed below. M8 offsets count from the die's lower edge,
+M9 offsets from its west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - VDD offset (um)
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails
+     - spine and channels
+   * - M5
+     - vertical
+     - 0.120
+     - 4.32
+     - 1.08
+     - spine and channels
+   * - M7
+     - vertical
+     - 0.544
+     - 5.40
+     - 2.70
+     - over each partition
+   * - M8
+     - horizontal
+     - 1.120
+     - 4.32
+     - 3.24
+     - whole die
+   * - M9
+     - vertical
+     - 1.600
+     - 5.40
+     - 2.70
+     - whole die, supply pins
+
+An M8 strap lies over every M6 strap of each partition, because the
+partition's lower edge is 2.16 um up, its VDD strap 1.08 um above that,
+and the pair offset is a whole number of M8 pitches. The M7 straps over a
+partition cross both, so each crossing is a via stack from M6 to M8. In
+the spine the M5 straps join M8 by via stacks. The cuts between M6 and M7
+and between M5 and M8 are spaced at 0.34 by 0.08 um, and those between M8
+and M9 at 0.114 um, because the default via arrays break the V6 spacing
+rule and the spacing of the M8 and M9 cuts. Shapes of 1 um width or more
+on M8 and M9 need 1 um of space over a run of 1.8 um, which sets the M8
+width of 1.12 um between straps 2.16 um apart. Only the M9 shapes remain
+supply pins.
+
+5.3 Bumps and mesh sizing
+-------------------------
+
+The top is fed at one bump a rail every 50 um in both directions, VSS half
+a pitch off VDD. Each bump is modelled as three feed points along each M9
+strap of its net under its 16 um pad. The top generator writes these
+points as ``bumps.toml`` (the ``[power.sources]`` table of the sign-off
+configuration), 1,008 on VDD and 975 on VSS for the outline of section 4.
+
+The placement-stage estimate at the typical corner, with the timer's
+default activity, is 1.15 W for each partition and 66 mW for the spine,
+4.67 W in all, or 14 W/mm^2 and about 50 mA for each bump of a rail. The
+M8 and M9 straps are therefore as dense as the spacing rule and the
+partition straps allow. The drop itself is judged at sign-off from the
+routed layout. The estimate is recorded in ``runs/top_place_1.rst``.
+
+6. Clock
+========
+
+The clock enters at the south edge of the spine. The four root clock gates
+are placed at the spine centre before global placement and held there,
+those of the west partitions west of the centre line and those of the south
+partitions below the middle row. Each partition's clock pin sits at
+mid-height on its spine-side edge, so each gated clock runs about 173 um
+up or down the spine to its partition. Inside a partition the clock pin is
+at mid-height of the west edge. The macros' clock pins lie at the far ends
+of the macro rows (the top of the north row and the bottom of the flipped
+south row).
+
+7. Scan
+=======
+
+After the floorplan every ``DFFHQNxN`` is replaced by ``SDFHxN`` of the same
+threshold flavour, under the same name, with D, CLK and QN kept and SE on
+``scan_en``. Flops of other kinds stay out of the chains: the reset
+synchronizers' asynchronous flops at the top (``u_core_sync``,
+``u_ring_sync``), and the clock gates, which take ``test_mode`` on their
+test enable in the RTL.
+
+After global placement the scan flops are ordered along bands 10 um high,
+read west to east and back, and the order is cut into chains of equal
+length. The ring-domain flops (found by tracing each clock pin back to its
+port through buffers and clock gates) form the tail of the last chain,
+behind a lockup latch (``DLLx1``) clocked by the core clock and transparent
+while it is low. No chain ends on a synchronizer's first stage
+(``stage_first``). The chain map is written to the flow's reports as
+``scan_chains.txt``. The placement repair builds the buffer tree of
+``scan_en``.
+
+The chains of the netlists in ``build/synth`` are listed below. A chain's
+cells include its lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Cells a chain
+     - Ports
+   * - Partition
+     - 12
+     - 4,121 to 4,123
+     - ``scan_in[11:0]``, ``scan_out[11:0]``
+   * - Spine
+     - 6
+     - 1,698 to 1,700
+     - top ``scan_in[5:0]``, ``scan_out[5:0]``
+   * - Partition ``p`` at the top
+     - 12
+     - as the partition
+     - top ``scan_in[6+12p +: 12]`` to the partition's ports
+
+8. Placement
+============
+
+Each level is placed by the layout flow with the slow and fast corners
+loaded, the partition from its netlist and the top with the placed
+partition as a hardened block. The top reads the partition's abstract and
+one timing view per corner, each written in a session of its own from the
+flow SDC without driving cells (``make part-views``). A DEF of each placed
+level is written for the open tools and the sign-off command's early
+check. The settings of each level are in ``flow/<level>/config.mk``, and
+the stamps in ``flow/flow.mk`` restart the flow at the first stage whose
+inputs changed.
+
+Three scripts read a placed database: ``flow/report_paths.tcl`` (worst
+paths at the slow corner with shift held off and the scan paths left out),
+``flow/congestion.tcl`` (global routing on the level's layers) and
+``flow/power.tcl`` (power at the typical corner). The placements of the
+netlists in ``build/synth`` gave the figures below, and ``runs/`` keeps the
+record of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Placed utilization
+     - 67.2%
+     - 34.2% of the spine
+   * - Worst slack, functional view
+     - -275.6 ps (lane multiply-add)
+     - -156.8 ps (merge select)
+   * - Global routing usage
+     - 30.1%
+     - 14.3%
+   * - Placement time on 8 threads
+     - 3.5 minutes
+     - 1.6 minutes
+
+Both worst slacks are set by the depth of pipeline stages in the RTL, as
+the synthesis estimates foretold, and not by the floorplan.
+
+9. Targets checked
+==================
+
+``scripts/check_targets.py`` reads a placed DEF, the generator's results
+and the flow settings, and fails on any item below, or on an input that it
+cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Level
+     - Limit
+   * - Sizing utilization
+     - partition
+     - 63% +- 1.5%
+   * - Placed utilization (cells, taps and macros)
+     - partition
+     - at most 72%
+   * - Aspect ratio
+     - partition
+     - 1.5 +- 0.05
+   * - Macro orientation
+     - partition
+     - south row FS, north row N
+   * - Macro columns flush with the east edge, fixed, not overlapping
+     - partition
+     - within 0.1 um
+   * - Macro rows about the middle
+     - partition
+     - gap at most 48 um centred within 0.5 um, or rows flush with the edges
+   * - Column channels
+     - partition
+     - 8 +- 0.1 um
+   * - Macro keep-out
+     - partition
+     - no cell within the row halo
+   * - Pin side and groups
+     - partition
+     - west edge, each group in its span
+   * - Partition orientation and quadrants
+     - top
+     - 0 and 2 FN, 1 and 3 N
+   * - North-south channels
+     - top
+     - at most 10 um
+   * - Pair offset
+     - top
+     - a multiple of 8.64 um
+   * - Spine width
+     - top
+     - 30 +- 5 um
+   * - Spine utilization
+     - top
+     - at most 70%
+   * - Pin sides
+     - top
+     - ``out_*`` north, all others south, within the spine
+   * - Scan chains traced, all scan flops on them
+     - both
+     - 12 (partition), 6 (spine), 48 joined to the partitions
+   * - Scan chain balance
+     - both
+     - longest at most 10% over the shortest
+   * - Routing layers
+     - both
+     - no signal wire or pin above M6 (partition) or M7 (top)
+   * - Supply pin layer
+     - both
+     - M6 (partition), M9 (top)
