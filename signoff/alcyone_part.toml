@@ -57,6 +57,19 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch on the core clock hands a chain over to its ring-domain tail"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no clock gate of its own; the port stays for the common test contract"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 [[crossing]]

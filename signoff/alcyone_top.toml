@@ -61,6 +61,14 @@ stage  = "layout"
 reason = "the spine's chains are stitched after placement; the RTL ties their scan_out bits low"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch on the core clock hands a chain over to its ring-domain tail"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 # The reset synchronizers have no bypass, and their stages stay off the
