@@ -31,13 +31,15 @@ module qrd_boundary
   localparam int ROTS = 3 - COLUMN;
 
   // Cycle of each step after the job's input cycle. Row j and rotation t
-  // take the step j or t cycles later.
-  localparam int AT_NORM     = 0;
-  localparam int AT_ENERGY   = 5;
-  localparam int AT_ALIGN    = 6;
-  localparam int AT_PREFIX   = 8;
-  localparam int AT_RECIP    = 8;
-  localparam int AT_ROTATION = 10;
+  // take the step j or t cycles later. The last column starts three cycles
+  // late, so that its energy is still held at the gather cycle and needs no
+  // prefix register.
+  localparam int AT_NORM     = (ROWS > 1) ? 0 : 3;
+  localparam int AT_ENERGY   = AT_NORM + 5;
+  localparam int AT_ALIGN    = AT_NORM + 6;
+  localparam int AT_PREFIX   = AT_NORM + 8;
+  localparam int AT_RECIP    = AT_NORM + 8;
+  localparam int AT_ROTATION = AT_NORM + 10;
   localparam int AT_ROUND    = 19;
   localparam int AT_GATHER   = 16;
 
@@ -122,11 +124,11 @@ module qrd_boundary
   always_comb begin
     row_re     = '0;
     row_im     = '0;
-    if (in_valid) begin
+    if (AT_NORM == 0 && in_valid) begin
       row_re     = in_re[COLUMN];
       row_im     = in_im[COLUMN];
     end
-    for (int j = 1; j < ROWS; j++) begin
+    for (int j = (AT_NORM == 0) ? 1 : 0; j < ROWS; j++) begin
       if (at[AT_NORM + j]) begin
         row_re     = u_re[j];
         row_im     = u_im[j];
@@ -350,68 +352,78 @@ module qrd_boundary
   // Prefix sums, one a cycle
   // ==========================================================================
 
-  // Prefix j sums rows 0..j aligned to their largest exponent
-  logic [17:0] term [ROWS];
-  exponent_t   top_exp;
-
-  // energy_top holds the largest exponent of rows 0..j
-  always_ff @(posedge clk) begin
-    int last;
-    last = 0;
-    for (int j = 0; j < ROWS; j++) begin
-      if (at[AT_ALIGN + j]) begin
-        last = j;
-      end
-    end
-    top_exp <= energy_top;
-    for (int i = 0; i < ROWS; i++) begin
-      exponent_t distance;
-      distance = energy_top - energy_e[i];
-      if (i > last || energy_m[i] == 16'd0 || distance > exponent_t'(17)) begin
-        term[i] <= 18'd0;
-      end else begin
-        term[i] <= {energy_m[i], 2'b00} >> distance[4:0];
-      end
-    end
-  end
-
-  logic [19:0] sum;
-  exponent_t   sum_exp;
-
-  always_ff @(posedge clk) begin
-    logic [19:0] total;
-    total = 20'd0;
-    for (int i = 0; i < ROWS; i++) begin
-      total = total + 20'(term[i]);
-    end
-    sum     <= total;
-    sum_exp <= top_exp - exponent_t'(2);
-  end
-
   logic [15:0] prefix_m;
   exponent_t   prefix_e;
 
-  always_ff @(posedge clk) begin
-    logic [5:0] count;
-    logic       load;
-    load = 1'b0;
-    for (int j = 0; j < ROWS; j++) begin
-      load = load | at[AT_PREFIX + j];
+  if (ROWS > 1) begin : g_prefix
+
+    // Prefix j sums rows 0..j aligned to their largest exponent
+    logic [17:0] term [ROWS];
+    exponent_t   top_exp;
+
+    // energy_top holds the largest exponent of rows 0..j
+    always_ff @(posedge clk) begin
+      int last;
+      last = 0;
+      for (int j = 0; j < ROWS; j++) begin
+        if (at[AT_ALIGN + j]) begin
+          last = j;
+        end
+      end
+      top_exp <= energy_top;
+      for (int i = 0; i < ROWS; i++) begin
+        exponent_t distance;
+        distance = energy_top - energy_e[i];
+        if (i > last || energy_m[i] == 16'd0 || distance > exponent_t'(17)) begin
+          term[i] <= 18'd0;
+        end else begin
+          term[i] <= {energy_m[i], 2'b00} >> distance[4:0];
+        end
+      end
     end
-    count = leading_zeros({sum, 28'd0});
-    if (!load) begin
-      prefix_m <= prefix_m;
-      prefix_e <= prefix_e;
-    end else if (sum == 20'd0) begin
-      prefix_m <= 16'd0;
-      prefix_e <= exponent_t'(0);
-    end else if (count < 6'd4) begin
-      prefix_m <= 16'(sum >> (6'd4 - count));
-      prefix_e <= sum_exp + exponent_t'(4) - exponent_t'(count);
-    end else begin
-      prefix_m <= 16'(sum << (count - 6'd4));
-      prefix_e <= sum_exp + exponent_t'(4) - exponent_t'(count);
+
+    logic [19:0] sum;
+    exponent_t   sum_exp;
+
+    always_ff @(posedge clk) begin
+      logic [19:0] total;
+      total = 20'd0;
+      for (int i = 0; i < ROWS; i++) begin
+        total = total + 20'(term[i]);
+      end
+      sum     <= total;
+      sum_exp <= top_exp - exponent_t'(2);
     end
+
+    always_ff @(posedge clk) begin
+      logic [5:0] count;
+      logic       load;
+      load = 1'b0;
+      for (int j = 0; j < ROWS; j++) begin
+        load = load | at[AT_PREFIX + j];
+      end
+      count = leading_zeros({sum, 28'd0});
+      if (!load) begin
+        prefix_m <= prefix_m;
+        prefix_e <= prefix_e;
+      end else if (sum == 20'd0) begin
+        prefix_m <= 16'd0;
+        prefix_e <= exponent_t'(0);
+      end else if (count < 6'd4) begin
+        prefix_m <= 16'(sum >> (6'd4 - count));
+        prefix_e <= sum_exp + exponent_t'(4) - exponent_t'(count);
+      end else begin
+        prefix_m <= 16'(sum << (count - 6'd4));
+        prefix_e <= sum_exp + exponent_t'(4) - exponent_t'(count);
+      end
+    end
+
+  end else begin : g_single
+
+    // The sum of one term is the term
+    assign prefix_m = energy_m[0];
+    assign prefix_e = energy_e[0];
+
   end
 
   // prefix_m holds prefix j from cycle AT_PREFIX + j + 1
