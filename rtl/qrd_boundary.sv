@@ -508,9 +508,13 @@ module qrd_boundary
       end
     end
 
-    // Stages of the weight chain, counted from the issue cycle. Columns with
-    // fewer than three rotations run both kappa products on one multiplier.
+    // Stages counted from the issue cycle. Columns with fewer than three
+    // rotations run both kappa products on one multiplier. With one rotation,
+    // one two-product unit takes the numerator parts, the pivot weight and
+    // the mu parts in turn, and the kappa multiplier also the first product.
     localparam bit KAPPA_SHARED = ROTS < 3;
+    localparam bit SERIAL       = ROTS == 1;
+    localparam int PIVOT_AT     = SERIAL ? 5 : 3;
     localparam int KAPPA_AT     = KAPPA_SHARED ? 9 : 8;
     localparam int TARGET_AT    = KAPPA_SHARED ? 12 : 10;
     localparam int STAGES       = TARGET_AT + 1;
@@ -559,39 +563,46 @@ module qrd_boundary
     assign a_recip_3 = recip[pivot_s[3]];
 
     // ------------------------------------------------------------------------
-    // Weight multiplier: pivot weight at stage 0, first kappa product at 3
+    // Pivot weight after the rotation, S / |a|^2
     // ------------------------------------------------------------------------
 
-    logic [15:0]        weight_a;
-    logic [15:0]        weight_b;
-    logic signed [33:0] weight_product;
+    logic signed [33:0] pivot_product;
+    logic signed [33:0] first_product;
     logic [15:0]        target_m_3;
     exponent_t          target_e_3;
+    exponent_t          pivot_e;
 
     always_ff @(posedge clk) begin
-      if (issue_0) begin
-        weight_a <= prefix_m;
-        weight_b <= recip[pivot_x];
-      end else begin
-        weight_a <= target_m_3;
-        weight_b <= a_magnitude_m_s[3];
-      end
+      pivot_e <= exponent_t'(-31) - ratio_e_s[PIVOT_AT - 1];
     end
 
-    qrd_mult #(.A_W(17), .B_W(17)) u_weight (
-      .clk         (clk),
-      .in_a        ($signed({1'b0, weight_a})),
-      .in_b        ($signed({1'b0, weight_b})),
-      .out_product (weight_product)
-    );
+    if (!SERIAL) begin : g_weight
 
-    // Pivot weight after the rotation, S / |a|^2
-    exponent_t pivot_e_2;
-    exponent_t pivot_e_3;
+      // Pivot weight at stage 0, first kappa product at stage 3
+      logic [15:0]        weight_a;
+      logic [15:0]        weight_b;
+      logic signed [33:0] product;
 
-    always_ff @(posedge clk) begin
-      pivot_e_2 <= exponent_t'(-31) - ratio_e_s[1];
-      pivot_e_3 <= pivot_e_2;
+      always_ff @(posedge clk) begin
+        if (issue_0) begin
+          weight_a <= prefix_m;
+          weight_b <= recip[pivot_x];
+        end else begin
+          weight_a <= target_m_3;
+          weight_b <= a_magnitude_m_s[3];
+        end
+      end
+
+      qrd_mult #(.A_W(17), .B_W(17)) u_weight (
+        .clk         (clk),
+        .in_a        ($signed({1'b0, weight_a})),
+        .in_b        ($signed({1'b0, weight_b})),
+        .out_product (product)
+      );
+
+      assign pivot_product = product;
+      assign first_product = product;
+
     end
 
     // Pivot weight of the rotation before, the input weight for the first
@@ -608,16 +619,16 @@ module qrd_boundary
     assign before_w_e = first_s[3] ? weight_exponent(first_w) : pivot_w_e;
 
     always_ff @(posedge clk) begin
-      if (|at[AT_ROTATION + 3 +: ROTS]) begin
-        if (zero_s[3]) begin
+      if (|at[AT_ROTATION + PIVOT_AT +: ROTS]) begin
+        if (zero_s[PIVOT_AT]) begin
           pivot_w_m <= first_w[WEIGHT_MANT_W-1:0];
           pivot_w_e <= weight_exponent(first_w);
-        end else if (weight_product[31]) begin
-          pivot_w_m <= weight_product[31:16];
-          pivot_w_e <= pivot_e_3 + exponent_t'(16);
+        end else if (pivot_product[31]) begin
+          pivot_w_m <= pivot_product[31:16];
+          pivot_w_e <= pivot_e + exponent_t'(16);
         end else begin
-          pivot_w_m <= weight_product[30:15];
-          pivot_w_e <= pivot_e_3 + exponent_t'(15);
+          pivot_w_m <= pivot_product[30:15];
+          pivot_w_e <= pivot_e + exponent_t'(15);
         end
       end
     end
@@ -641,7 +652,7 @@ module qrd_boundary
     // bit below a 16-bit mantissa cleared, are the mantissa times 1 or 2.
     logic [16:0] first_scaled_6;
 
-    assign first_scaled_6 = {weight_product[31:16], weight_product[15] & ~weight_product[31]};
+    assign first_scaled_6 = {first_product[31:16], first_product[15] & ~first_product[31]};
 
     // Reciprocal of the prefix sum, taken from the unit one cycle late
     logic [15:0] prefix_recip_6;
@@ -663,13 +674,17 @@ module qrd_boundary
 
     if (KAPPA_SHARED) begin : g_kappa_shared
 
-      // Second kappa product at stage 6, target weight at stage 9
+      // Second kappa product at stage 6, target weight at stage 9, and the
+      // first kappa product at stage 3 with one rotation
       logic [17:0]        kappa_a;
       logic [15:0]        kappa_b;
       logic signed [35:0] product;
 
       always_ff @(posedge clk) begin
-        if (|at[AT_ROTATION + 6 +: ROTS]) begin
+        if (SERIAL && at[AT_ROTATION + 3]) begin
+          kappa_a <= {2'b00, target_m_3};
+          kappa_b <= a_magnitude_m_s[3];
+        end else if (|at[AT_ROTATION + 6 +: ROTS]) begin
           kappa_a <= {1'b0, first_scaled_6};
           kappa_b <= prefix_recip_6;
         end else begin
@@ -687,6 +702,10 @@ module qrd_boundary
 
       assign kappa_product  = product[34:0];
       assign target_product = product;
+
+      if (SERIAL) begin : g_first
+        assign first_product = product[33:0];
+      end
 
     end else begin : g_kappa_split
 
@@ -799,61 +818,9 @@ module qrd_boundary
     // mu = b conj(a) / |a|^2
     // ------------------------------------------------------------------------
 
-    // Each part's multiplier takes the numerator at stage 0 and the product
-    // with the pivot reciprocal at stage 3.
-    logic signed [17:0] mu_a0_re;
-    logic signed [17:0] mu_a0_im;
-    logic signed [17:0] mu_a1_re;
-    logic signed [17:0] mu_a1_im;
-    logic signed [16:0] mu_b0;
-    logic signed [16:0] mu_b1;
-    logic signed [35:0] dot_re;
-    logic signed [35:0] dot_im;
-
-    always_ff @(posedge clk) begin
-      if (issue_0) begin
-        mu_a0_re <= 18'(top_re[target_x]);
-        mu_a1_re <= 18'(top_im[target_x]);
-        mu_a0_im <= 18'(top_im[target_x]);
-        mu_a1_im <= -18'(top_re[target_x]);
-        mu_b0    <= 17'(top_re[pivot_x]);
-        mu_b1    <= 17'(top_im[pivot_x]);
-      end else begin
-        mu_a0_re <= 18'(dot_re >>> 15);
-        mu_a1_re <= '0;
-        mu_a0_im <= 18'(dot_im >>> 15);
-        mu_a1_im <= '0;
-        mu_b0    <= $signed({1'b0, a_recip_3});
-        mu_b1    <= '0;
-      end
-    end
-
-    qrd_dot2 #(.A_W(18), .B_W(17)) u_mu_re (
-      .clk     (clk),
-      .in_a0   (mu_a0_re),
-      .in_b0   (mu_b0),
-      .in_a1   (mu_a1_re),
-      .in_b1   (mu_b1),
-      .out_sum (dot_re)
-    );
-
-    qrd_dot2 #(.A_W(18), .B_W(17)) u_mu_im (
-      .clk     (clk),
-      .in_a0   (mu_a0_im),
-      .in_b0   (mu_b0),
-      .in_a1   (mu_a1_im),
-      .in_b1   (mu_b1),
-      .out_sum (dot_im)
-    );
-
-    logic signed [34:0] mu_raw_re_6;
-    logic signed [34:0] mu_raw_im_6;
-
-    assign mu_raw_re_6 = zero_s[6] ? '0 : dot_re[34:0];
-    assign mu_raw_im_6 = zero_s[6] ? '0 : dot_im[34:0];
-
     // Shared shift of the column, the least fit over every part
     localparam exponent_t MU_SHIFT_MAX = exponent_t'(MU_SHIFT_MIN + (1 << MU_EXP_W) - 1);
+    localparam int        MU_WAIT      = AT_ROUND - (AT_ROTATION + 6);
 
     function automatic exponent_t part_fit(input logic signed [34:0] part, input exponent_t exponent);
       logic [47:0] magnitude;
@@ -863,43 +830,186 @@ module qrd_boundary
       return exponent_t'(13) - exponent - length;
     endfunction
 
-    exponent_t mu_shift;
+    exponent_t          mu_shift;
+    logic signed [34:0] round_re;
+    logic signed [34:0] round_im;
+    exponent_t          round_e;
 
-    always_ff @(posedge clk) begin
-      for (int t = 0; t < ROTS; t++) begin
-        if (at[AT_ROTATION + 6 + t]) begin
+    if (SERIAL) begin : g_mu_serial
+
+      // Numerator parts at stages 0 and 1, pivot weight at 2, mu parts at 3
+      // and 4, so the raw mu parts come out at stages 6 and 7.
+      logic signed [17:0] mu_a0;
+      logic signed [17:0] mu_a1;
+      logic signed [16:0] mu_b0;
+      logic signed [16:0] mu_b1;
+      logic signed [35:0] dot;
+
+      always_ff @(posedge clk) begin
+        if (issue_0) begin
+          mu_a0 <= 18'(top_re[target_x]);
+          mu_a1 <= 18'(top_im[target_x]);
+          mu_b0 <= 17'(top_re[pivot_x]);
+          mu_b1 <= 17'(top_im[pivot_x]);
+        end else if (at[AT_ROTATION + 1]) begin
+          mu_a0 <= 18'(top_im[target_x]);
+          mu_a1 <= -18'(top_re[target_x]);
+          mu_b0 <= 17'(top_re[pivot_x]);
+          mu_b1 <= 17'(top_im[pivot_x]);
+        end else if (at[AT_ROTATION + 2]) begin
+          mu_a0 <= $signed({2'b00, prefix_m});
+          mu_a1 <= '0;
+          mu_b0 <= $signed({1'b0, recip[pivot_x]});
+          mu_b1 <= '0;
+        end else begin
+          mu_a0 <= 18'(dot >>> 15);
+          mu_a1 <= '0;
+          mu_b0 <= $signed({1'b0, a_recip_3});
+          mu_b1 <= '0;
+        end
+      end
+
+      qrd_dot2 #(.A_W(18), .B_W(17)) u_mu (
+        .clk     (clk),
+        .in_a0   (mu_a0),
+        .in_b0   (mu_b0),
+        .in_a1   (mu_a1),
+        .in_b1   (mu_b1),
+        .out_sum (dot)
+      );
+
+      assign pivot_product = dot[33:0];
+
+      logic               second;
+      logic signed [34:0] mu_raw;
+      exponent_t          mu_exp;
+
+      assign second = at[AT_ROTATION + 7];
+      assign mu_raw = (second ? zero_s[7] : zero_s[6]) ? '0 : dot[34:0];
+      assign mu_exp = second ? mu_exp_s[7] : mu_exp_s[6];
+
+      always_ff @(posedge clk) begin
+        if (at[AT_ROTATION + 6] || second) begin
           exponent_t shift_now;
-          shift_now = (t == 0) ? MU_SHIFT_MAX : mu_shift;
-          if (mu_raw_re_6 != 0 && part_fit(mu_raw_re_6, mu_exp_s[6]) < shift_now) begin
-            shift_now = part_fit(mu_raw_re_6, mu_exp_s[6]);
+          shift_now = second ? mu_shift : MU_SHIFT_MAX;
+          if (mu_raw != 0 && part_fit(mu_raw, mu_exp) < shift_now) begin
+            shift_now = part_fit(mu_raw, mu_exp);
           end
-          if (mu_raw_im_6 != 0 && part_fit(mu_raw_im_6, mu_exp_s[6]) < shift_now) begin
-            shift_now = part_fit(mu_raw_im_6, mu_exp_s[6]);
-          end
-          if (t == ROTS - 1 && shift_now < exponent_t'(MU_SHIFT_MIN)) begin
+          if (second && shift_now < exponent_t'(MU_SHIFT_MIN)) begin
             shift_now = exponent_t'(MU_SHIFT_MIN);
           end
           mu_shift <= shift_now;
         end
       end
-    end
 
-    // Raw values wait for the last rotation's fit
-    localparam int MU_WAIT = AT_ROUND - (AT_ROTATION + 6);
+      // Raw parts wait for the fit of the second
+      logic signed [34:0] mu_wait [MU_WAIT];
 
-    logic signed [34:0] mu_wait_re [MU_WAIT];
-    logic signed [34:0] mu_wait_im [MU_WAIT];
-    exponent_t          mu_wait_e [MU_WAIT];
-
-    always_ff @(posedge clk) begin
-      mu_wait_re[0] <= mu_raw_re_6;
-      mu_wait_im[0] <= mu_raw_im_6;
-      mu_wait_e[0]  <= mu_exp_s[6];
-      for (int s = 1; s < MU_WAIT; s++) begin
-        mu_wait_re[s] <= mu_wait_re[s-1];
-        mu_wait_im[s] <= mu_wait_im[s-1];
-        mu_wait_e[s]  <= mu_wait_e[s-1];
+      always_ff @(posedge clk) begin
+        mu_wait[0] <= mu_raw;
+        for (int s = 1; s < MU_WAIT; s++) begin
+          mu_wait[s] <= mu_wait[s-1];
+        end
       end
+
+      assign round_re = mu_wait[MU_WAIT-1];
+      assign round_im = mu_wait[MU_WAIT-2];
+      assign round_e  = mu_exp_s[AT_ROUND - AT_ROTATION];
+
+    end else begin : g_mu_parallel
+
+      // Each part's unit takes the numerator at stage 0 and the product
+      // with the pivot reciprocal at stage 3.
+      logic signed [17:0] mu_a0_re;
+      logic signed [17:0] mu_a0_im;
+      logic signed [17:0] mu_a1_re;
+      logic signed [17:0] mu_a1_im;
+      logic signed [16:0] mu_b0;
+      logic signed [16:0] mu_b1;
+      logic signed [35:0] dot_re;
+      logic signed [35:0] dot_im;
+
+      always_ff @(posedge clk) begin
+        if (issue_0) begin
+          mu_a0_re <= 18'(top_re[target_x]);
+          mu_a1_re <= 18'(top_im[target_x]);
+          mu_a0_im <= 18'(top_im[target_x]);
+          mu_a1_im <= -18'(top_re[target_x]);
+          mu_b0    <= 17'(top_re[pivot_x]);
+          mu_b1    <= 17'(top_im[pivot_x]);
+        end else begin
+          mu_a0_re <= 18'(dot_re >>> 15);
+          mu_a1_re <= '0;
+          mu_a0_im <= 18'(dot_im >>> 15);
+          mu_a1_im <= '0;
+          mu_b0    <= $signed({1'b0, a_recip_3});
+          mu_b1    <= '0;
+        end
+      end
+
+      qrd_dot2 #(.A_W(18), .B_W(17)) u_mu_re (
+        .clk     (clk),
+        .in_a0   (mu_a0_re),
+        .in_b0   (mu_b0),
+        .in_a1   (mu_a1_re),
+        .in_b1   (mu_b1),
+        .out_sum (dot_re)
+      );
+
+      qrd_dot2 #(.A_W(18), .B_W(17)) u_mu_im (
+        .clk     (clk),
+        .in_a0   (mu_a0_im),
+        .in_b0   (mu_b0),
+        .in_a1   (mu_a1_im),
+        .in_b1   (mu_b1),
+        .out_sum (dot_im)
+      );
+
+      logic signed [34:0] mu_raw_re;
+      logic signed [34:0] mu_raw_im;
+
+      assign mu_raw_re = zero_s[6] ? '0 : dot_re[34:0];
+      assign mu_raw_im = zero_s[6] ? '0 : dot_im[34:0];
+
+      always_ff @(posedge clk) begin
+        for (int t = 0; t < ROTS; t++) begin
+          if (at[AT_ROTATION + 6 + t]) begin
+            exponent_t shift_now;
+            shift_now = (t == 0) ? MU_SHIFT_MAX : mu_shift;
+            if (mu_raw_re != 0 && part_fit(mu_raw_re, mu_exp_s[6]) < shift_now) begin
+              shift_now = part_fit(mu_raw_re, mu_exp_s[6]);
+            end
+            if (mu_raw_im != 0 && part_fit(mu_raw_im, mu_exp_s[6]) < shift_now) begin
+              shift_now = part_fit(mu_raw_im, mu_exp_s[6]);
+            end
+            if (t == ROTS - 1 && shift_now < exponent_t'(MU_SHIFT_MIN)) begin
+              shift_now = exponent_t'(MU_SHIFT_MIN);
+            end
+            mu_shift <= shift_now;
+          end
+        end
+      end
+
+      // Raw values wait for the last rotation's fit
+      logic signed [34:0] mu_wait_re [MU_WAIT];
+      logic signed [34:0] mu_wait_im [MU_WAIT];
+      exponent_t          mu_wait_e [MU_WAIT];
+
+      always_ff @(posedge clk) begin
+        mu_wait_re[0] <= mu_raw_re;
+        mu_wait_im[0] <= mu_raw_im;
+        mu_wait_e[0]  <= mu_exp_s[6];
+        for (int s = 1; s < MU_WAIT; s++) begin
+          mu_wait_re[s] <= mu_wait_re[s-1];
+          mu_wait_im[s] <= mu_wait_im[s-1];
+          mu_wait_e[s]  <= mu_wait_e[s-1];
+        end
+      end
+
+      assign round_re = mu_wait_re[MU_WAIT-1];
+      assign round_im = mu_wait_im[MU_WAIT-1];
+      assign round_e  = mu_wait_e[MU_WAIT-1];
+
     end
 
     // Round at the shared shift: the amount first, then the shift with one
@@ -912,9 +1022,9 @@ module qrd_boundary
     logic signed [37:0] mu_partial_im;
 
     always_ff @(posedge clk) begin
-      mu_amount_re <= -(mu_wait_e[MU_WAIT-1] + mu_shift);
-      mu_hold_re   <= mu_wait_re[MU_WAIT-1];
-      mu_hold_im   <= mu_wait_im[MU_WAIT-1];
+      mu_amount_re <= -(round_e + mu_shift);
+      mu_hold_re   <= round_re;
+      mu_hold_im   <= round_im;
       if (mu_amount_re <= 0) begin
         mu_partial_re <= 38'(mu_hold_re) <<< (exponent_t'(1) - mu_amount_re);
         mu_partial_im <= 38'(mu_hold_im) <<< (exponent_t'(1) - mu_amount_re);
