@@ -472,6 +472,13 @@ cannot read.
    * - Scan chain balance
      - both
      - longest at most 10% over the shortest
+   * - Scan chain ends
+     - both
+     - no chain ends on a synchronizer's first stage
+   * - Scan enable tree
+     - both
+     - every scan flop reached from ``scan_en`` through buffers and
+       inverters, no net of the tree over 128 loads
    * - Routing layers
      - both
      - no signal wire or pin above M6 (partition) or M7 (top)

@@ -104,7 +104,7 @@ part-place: part-floorplan
 # Timing views of the placed partition, one corner a session, from the
 # SDC without driving cells
 part-views: flow-tool
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	    cd $(PART_WORK) && SDC_FOR_VIEWS=1 VIEW_CORNER=$$corner RESULTS_DIR=$(PART_RES) \
 	    VIEW_SDC=$(PART_SDC) VIEW_DIR=$(PART_WORK)/views FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_views.tcl || exit 1; \

@@ -8,7 +8,7 @@
 set corner   $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
-set speed    [dict get {slow SS fast FF} $corner]
+set speed    [dict get {slow SS fast FF typical TT} $corner]
 
 foreach flavour {RVT LVT} {
   foreach library [glob $lib_dir/asap7sc7p5t_*_${flavour}_${speed}_nldm_*.lib*] {

@@ -27,6 +27,9 @@ PARTITION = "alcyone_part"
 # A cell that carries no function and is left out of utilization checks
 # other than the total (taps) or of every count (fill)
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Single-input cells that repair puts on a net (buffers, inverters, clock
+# inverters, hold buffers), whose output continues it
+REPEATER = ("BUF", "INV", "CKINV", "HB")
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -41,6 +44,7 @@ CHANNEL_MAX = 10.0
 SPINE = (30.0, 5.0)
 STRAP_PERIOD = 8.64
 CHAIN_SPREAD = 0.10
+SCAN_ENABLE_FANOUT = 128
 SPINE_UTILIZATION_MAX = 0.70
 SOUTH_PREFIXES = ("in_", "ring_", "scan_", "clk", "rst_n", "test_mode")
 NORTH_PREFIXES = ("out_",)
@@ -191,6 +195,7 @@ def trace_chains(design, count, first):
             continue
         net = nets[0]
         flops = 0
+        last = None
         seen = set()
         result = None
         while result is None:
@@ -216,7 +221,7 @@ def trace_chains(design, count, first):
                         scan_steps.append(("latch", (inst, "Q")))
                     elif pin == "scan_in" or (master == PARTITION and pin.startswith("scan_in")):
                         scan_steps.append(("partition", None))
-                    elif pin == "A" and master.startswith(("BUF", "INV")):
+                    elif pin == "A" and master.startswith(REPEATER):
                         frontier += [n for n in pin_nets.get((inst, "Y"), []) if n not in seen]
                         seen.update(pin_nets.get((inst, "Y"), []))
             if len(scan_steps) != 1:
@@ -224,11 +229,15 @@ def trace_chains(design, count, first):
                 break
             kind, target = scan_steps[0]
             if kind == "end":
-                result = (flops, None)
+                if last is not None and "stage_first" in last:
+                    result = (None, f"ends on the synchronizer stage {last}")
+                else:
+                    result = (flops, None)
             elif kind == "partition":
                 result = (None, "passes through a partition")
             else:
                 flops += kind == "flop"
+                last = target[0]
                 outputs = pin_nets.get(target)
                 if not outputs:
                     result = (None, f"{target[0]} {target[1]} drives nothing")
@@ -256,7 +265,7 @@ def partition_passes(design, first, count):
                     master = design.components.get(inst, {}).get("master", "")
                     if master == PARTITION and term.startswith(pin):
                         reached = True
-                    elif master.startswith(("BUF", "INV")):
+                    elif master.startswith(REPEATER):
                         other = "Y" if term == "A" else "A"
                         frontier += [n for n, t in design.nets.items() if (inst, other) in t]
             if not reached:
@@ -283,6 +292,37 @@ def check_chains(report, design, settings, first, label):
                     f"{min(lengths)} to {max(lengths)} flops, spread {spread:.1%} (limit {CHAIN_SPREAD:.0%})")
     else:
         report.item(f"{label} scan chain balance", False, "no chain with flops")
+
+
+def check_scan_enable(report, design):
+    """scan_en reaches every scan flop through a tree of buffers and inverters."""
+    pin_nets = defaultdict(list)
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            pin_nets[(inst, pin)].append(net)
+    frontier = list(pin_nets.get(("PIN", "scan_en"), []))
+    seen = set(frontier)
+    reached = 0
+    widest = 0
+    while frontier:
+        net = frontier.pop()
+        loads = 0
+        for inst, pin in design.nets.get(net, []):
+            if inst == "PIN":
+                continue
+            loads += 1
+            master = design.components.get(inst, {}).get("master", "")
+            if pin == "SE" and master.startswith("SDFH"):
+                reached += 1
+            elif pin == "A" and master.startswith(REPEATER):
+                for out in pin_nets.get((inst, "Y"), []):
+                    if out not in seen:
+                        seen.add(out)
+                        frontier.append(out)
+        widest = max(widest, loads)
+    flops = sum(1 for c in design.components.values() if c["master"].startswith("SDFH"))
+    report.item("scan enable tree", flops > 0 and reached == flops and widest <= SCAN_ENABLE_FANOUT,
+                f"{reached} of {flops} scan flops, widest net {widest} loads (at most {SCAN_ENABLE_FANOUT})")
 
 
 def check_layers(report, design, settings, supply_layer):
@@ -416,6 +456,7 @@ def check_part(report, design, plan, settings, sizes):
                 f"in_ up to {input_top} um, out_ from {output_low} um, {len(misplaced)} outside their span")
 
     check_chains(report, design, settings, 0, "partition")
+    check_scan_enable(report, design)
     check_layers(report, design, settings, "M6")
 
 
@@ -480,6 +521,7 @@ def check_top(report, design, plan, settings, sizes):
                 + (f", e.g. {wrong[0]}" if wrong else ""))
 
     check_chains(report, design, settings, 0, "spine")
+    check_scan_enable(report, design)
     count = int(settings.get("SCAN_CHAINS", "0"))
     passes = partition_passes(design, count, 48)
     report.item("partition chains joined", not passes, f"{48 - len(passes) // 2} of 48 ports reach their partition"

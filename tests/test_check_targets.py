@@ -40,6 +40,8 @@ def test_good_layout_passes():
     ("bad_chain_balance.def", "partition scan chain balance"),
     ("bad_pin_side.def", "pins on the spine side"),
     ("bad_layer.def", "routing layers"),
+    ("bad_scan_enable.def", "scan enable tree"),
+    ("bad_chain_end.def", "partition scan chains traced"),
 ])
 def test_bad_layout_fails(case, failed_check):
     code, output = run_check(CASES / case)

@@ -40,7 +40,8 @@ def chain_lengths(balanced=True):
     return lengths
 
 
-def write_def(path, macro_rows, lengths, out_pin_x=0.0, pin_layer="M4"):
+def write_def(path, macro_rows, lengths, out_pin_x=0.0, pin_layer="M4", enable_all=True,
+              first_stage_last=False):
     components = [(n, m, x, y, o, "FIXED") for n, m, x, y, o in macro_rows]
     nets = []
     pins = []
@@ -51,6 +52,8 @@ def write_def(path, macro_rows, lengths, out_pin_x=0.0, pin_layer="M4"):
                     f"        + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
 
     pin("clk", "INPUT", 0.0, HEIGHT / 2)
+    pin("scan_en", "INPUT", 0.0, 90.0)
+    enable_loads = []
     pin("in_data[0]", "INPUT", 0.0, 10.0)
     pin("out_data[0]", "OUTPUT", out_pin_x, HEIGHT - 10.0, pin_layer)
     nets.append("    - clk ( PIN clk ) ;")
@@ -64,10 +67,21 @@ def write_def(path, macro_rows, lengths, out_pin_x=0.0, pin_layer="M4"):
         previous = f"PIN scan_in[{chain}]"
         for index in range(length):
             name = f"chain{chain}_flop{index}"
+            if first_stage_last and chain == 3 and index == length - 1:
+                name = "u_sync.stage_first\\[0\\]"
+            if enable_all or chain != 5:
+                enable_loads.append(f"( {name} SE )")
             components.append((name, FLOP, 10.0 + index * 2.0, y, "N", "PLACED"))
             nets.append(f"    - net_{name}_si ( {previous} ) ( {name} SI ) ;")
             previous = f"{name} QN"
         nets.append(f"    - net_chain{chain}_out ( {previous} ) ( PIN scan_out[{chain}] ) ;")
+
+    # Enable tree: the port drives two buffers, each half of the flops
+    half = (len(enable_loads) + 1) // 2
+    for index, loads in enumerate((enable_loads[:half], enable_loads[half:])):
+        components.append((f"enable_buffer{index}", "BUFx4_ASAP7_75t_R", 5.0, 95.0 + index, "N", "PLACED"))
+        nets.append(f"    - net_enable{index} ( enable_buffer{index} Y ) " + " ".join(loads) + " ;")
+    nets.append("    - scan_en ( PIN scan_en ) ( enable_buffer0 A ) ( enable_buffer1 A ) ;")
 
     supply = []
     for name, use, y in (("VDD", "POWER", 1.08), ("VSS", "GROUND", 3.24)):
@@ -116,6 +130,8 @@ def main():
     write_def(out / "bad_chain_balance.def", macros(), chain_lengths(balanced=False))
     write_def(out / "bad_pin_side.def", macros(), chain_lengths(), out_pin_x=WIDTH)
     write_def(out / "bad_layer.def", macros(), chain_lengths(), pin_layer="M7")
+    write_def(out / "bad_scan_enable.def", macros(), chain_lengths(), enable_all=False)
+    write_def(out / "bad_chain_end.def", macros(), chain_lengths(), first_stage_last=True)
 
 
 if __name__ == "__main__":
