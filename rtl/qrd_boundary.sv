@@ -30,6 +30,11 @@ module qrd_boundary
   localparam int ROWS = 4 - COLUMN;
   localparam int ROTS = 3 - COLUMN;
 
+  // With one or two rotations, the row reciprocals are taken a cycle later
+  // and the prefix reciprocals come within the same 8 cycles, so one unit
+  // serves both.
+  localparam bit RECIP_SHARED = ROTS == 1 || ROTS == 2;
+
   // Cycle of each step after the job's input cycle. Row j and rotation t
   // take the step j or t cycles later. The last column starts three cycles
   // late, so that its energy is still held at the gather cycle and needs no
@@ -38,7 +43,7 @@ module qrd_boundary
   localparam int AT_ENERGY   = AT_NORM + 5;
   localparam int AT_ALIGN    = AT_NORM + 6;
   localparam int AT_PREFIX   = AT_NORM + 8;
-  localparam int AT_RECIP    = AT_NORM + 8;
+  localparam int AT_RECIP    = AT_NORM + (RECIP_SHARED ? 9 : 8);
   localparam int AT_ROTATION = AT_NORM + 10;
   localparam int AT_ROUND    = 19;
   localparam int AT_GATHER   = 16;
@@ -259,12 +264,6 @@ module qrd_boundary
     .out_product (energy_product)
   );
 
-  qrd_recip u_row_recip (
-    .clk       (clk),
-    .in_mant   (power_mant),
-    .out_recip (row_recip)
-  );
-
   // Power exponent is 13 + power_code, magnitude exponent adds 2 (6 - shift)
   logic signed [15:0] top_re_e [2];
   logic signed [15:0] top_im_e [2];
@@ -426,14 +425,42 @@ module qrd_boundary
 
   end
 
+  // ==========================================================================
+  // Reciprocals
+  // ==========================================================================
+
   // prefix_m holds prefix j from cycle AT_PREFIX + j + 1
   logic [15:0] prefix_recip;
 
-  qrd_recip u_prefix_recip (
-    .clk       (clk),
-    .in_mant   (prefix_m),
-    .out_recip (prefix_recip)
-  );
+  if (RECIP_SHARED) begin : g_recip_shared
+
+    logic [15:0] recip_in;
+
+    assign recip_in = (|at[AT_ROTATION +: ROTS]) ? prefix_m : power_mant_e[0];
+
+    qrd_recip u_recip (
+      .clk       (clk),
+      .in_mant   (recip_in),
+      .out_recip (row_recip)
+    );
+
+    assign prefix_recip = row_recip;
+
+  end else begin : g_recip_split
+
+    qrd_recip u_row_recip (
+      .clk       (clk),
+      .in_mant   (power_mant),
+      .out_recip (row_recip)
+    );
+
+    qrd_recip u_prefix_recip (
+      .clk       (clk),
+      .in_mant   (prefix_m),
+      .out_recip (prefix_recip)
+    );
+
+  end
 
   // ==========================================================================
   // Exchanges
@@ -562,6 +589,12 @@ module qrd_boundary
 
     assign a_recip_3 = recip[pivot_s[3]];
 
+    // A shared reciprocal unit gives the newest row's value at its issue
+    // cycle, one cycle before the row store has it.
+    logic [15:0] pivot_recip_0;
+
+    assign pivot_recip_0 = (RECIP_SHARED && 32'(pivot_x) == 32'(rotation_0) + 1) ? row_recip : recip[pivot_x];
+
     // ------------------------------------------------------------------------
     // Pivot weight after the rotation, S / |a|^2
     // ------------------------------------------------------------------------
@@ -586,7 +619,7 @@ module qrd_boundary
       always_ff @(posedge clk) begin
         if (issue_0) begin
           weight_a <= prefix_m;
-          weight_b <= recip[pivot_x];
+          weight_b <= pivot_recip_0;
         end else begin
           weight_a <= target_m_3;
           weight_b <= a_magnitude_m_s[3];
