@@ -462,18 +462,50 @@ module qrd_channel_ctrl
   end
 
   // ==========================================================================
+  // Coefficient feeds
+  // ==========================================================================
+
+  // Lane r takes the rotation words of column LANE_COLUMN[r], one every 6
+  // cycles. The words are zero outside their feed cycle, and every lane has
+  // its own copy of the feed tokens to keep the fan-out low.
+  localparam int LANE_COLUMN [LANES] = '{0, 0, 0, 1, 1, 2};
+
+  for (genvar r = 0; r < LANES; r++) begin : g_feed
+
+    localparam int C = LANE_COLUMN[r];
+
+    logic [2:0]       feeding;
+    logic [ROT_W-1:0] word;
+
+    always_comb begin
+      word = '0;
+      for (int i = 0; i < 3 - C; i++) begin
+        word = word | ({ROT_W{feeding[i]}} & rotation_late[C][i]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        feeding <= '0;
+      end else begin
+        for (int i = 0; i < 3; i++) begin
+          feeding[i] <= (i < 3 - C) && token[FIRST[C] + 6 * i - COEF1_LAT - 1];
+        end
+      end
+    end
+
+    assign rot[r] = word;
+
+  end
+
+  // ==========================================================================
   // Lanes 0 to 2: rotations of column 0 on columns 1 to 3
   // ==========================================================================
 
   // Each lane runs op1 and op2 of rotations 0, 1 and 2 at FIRST0, FIRST0 + 3,
   // .., FIRST0 + 15 on its own column, taking the pivot row from its own
   // output after the first rotation.
-  logic [ROT_W-1:0] group0_rot;
   logic             group0_swap;
-
-  assign group0_rot = ({ROT_W{token[FIRST0 - COEF1_LAT]}} & rotation_late[0][0])
-                    | ({ROT_W{token[FIRST0 + 6 - COEF1_LAT]}} & rotation_late[0][1])
-                    | ({ROT_W{token[FIRST0 + 12 - COEF1_LAT]}} & rotation_late[0][2]);
 
   assign group0_swap = (token[FIRST0 - 1] & swap_late[0][0])
                      | (token[FIRST0 + 5] & swap_late[0][1])
@@ -522,7 +554,6 @@ module qrd_channel_ctrl
     assign a_own[r] = token[FIRST0 + 5] | token[FIRST0 + 11];
     assign op2[r]   = token[FIRST0 + 2] | token[FIRST0 + 8] | token[FIRST0 + 14];
     assign swap[r]  = group0_swap;
-    assign rot[r]   = group0_rot;
 
   end
 
@@ -530,11 +561,7 @@ module qrd_channel_ctrl
   // Lanes 3 and 4: rotations of column 1 on columns 2 and 3
   // ==========================================================================
 
-  logic [ROT_W-1:0] group1_rot;
   logic             group1_swap;
-
-  assign group1_rot = ({ROT_W{token[FIRST1 - COEF1_LAT]}} & rotation_late[1][0])
-                    | ({ROT_W{token[FIRST1 + 6 - COEF1_LAT]}} & rotation_late[1][1]);
 
   assign group1_swap = (token[FIRST1 - 1] & swap_late[1][0])
                      | (token[FIRST1 + 5] & swap_late[1][1]);
@@ -592,7 +619,6 @@ module qrd_channel_ctrl
     assign a_own[r] = token[FIRST1 + 5];
     assign op2[r]   = token[FIRST1 + 2] | token[FIRST1 + 8];
     assign swap[r]  = group1_swap;
-    assign rot[r]   = group1_rot;
 
   end
 
@@ -625,7 +651,6 @@ module qrd_channel_ctrl
   assign a_own[5] = 1'b0;
   assign op2[5]   = token[FIRST2 + 2];
   assign swap[5]  = token[FIRST2 - 1] & swap_late[2][0];
-  assign rot[5]   = rotation_late[2][0];
 
   // ==========================================================================
   // Row scales
@@ -692,25 +717,56 @@ module qrd_channel_ctrl
     );
   end
 
-  // Unit 0: r01 and r12, unit 1: r02 and r23, unit 2: r03, unit 3: r13
-  assign scale_valid[0] = token[SCALE0] | token[SCALE1];
-  assign scale_valid[1] = token[SCALE0] | token[SCALE2];
-  assign scale_valid[2] = token[SCALE0];
-  assign scale_valid[3] = token[SCALE1];
+  // Unit 0: r01 and r12, unit 1: r02 and r23, unit 2: r03, unit 3: r13.
+  // Inputs are zero outside their cycle, so that they join those of the
+  // data pass without a select. Each unit has its own copy of the tokens.
+  localparam int UNIT_ROW_A [4] = '{0, 0, 0, 1};
+  localparam int UNIT_ROW_B [4] = '{1, 2, -1, -1};
+  localparam int UNIT_LANE_A [4] = '{0, 1, 2, 4};
+  localparam int UNIT_LANE_B [4] = '{3, 5, -1, -1};
 
-  assign scale_g[0] = token[SCALE0] ? g_late[0] : g_late[1];
-  assign scale_g[1] = token[SCALE0] ? g_late[0] : g_late[2];
-  assign scale_g[2] = g_late[0];
-  assign scale_g[3] = g_late[1];
+  for (genvar u = 0; u < 4; u++) begin : g_unit
 
-  assign scale_re[0] = token[SCALE0] ? final_re[0] : final_re[3];
-  assign scale_im[0] = token[SCALE0] ? final_im[0] : final_im[3];
-  assign scale_re[1] = token[SCALE0] ? final_re[1] : final_re[5];
-  assign scale_im[1] = token[SCALE0] ? final_im[1] : final_im[5];
-  assign scale_re[2] = final_re[2];
-  assign scale_im[2] = final_im[2];
-  assign scale_re[3] = final_re[4];
-  assign scale_im[3] = final_im[4];
+    logic [1:0] active_a;
+    logic [1:0] active_b;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        active_a <= '0;
+      end else begin
+        active_a <= {2{token[SCALE_AT[UNIT_ROW_A[u]] - 1]}};
+      end
+    end
+
+    if (UNIT_ROW_B[u] >= 0) begin : g_second
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          active_b <= '0;
+        end else begin
+          active_b <= {2{token[SCALE_AT[UNIT_ROW_B[u]] - 1]}};
+        end
+      end
+
+      assign scale_g[u]  = ({G_FIELD_W{active_a[0]}} & g_late[UNIT_ROW_A[u]])
+                         | ({G_FIELD_W{active_b[0]}} & g_late[UNIT_ROW_B[u]]);
+      assign scale_re[u] = ({LANE_W{active_a[0]}} & final_re[UNIT_LANE_A[u]])
+                         | ({LANE_W{active_b[0]}} & final_re[UNIT_LANE_B[u]]);
+      assign scale_im[u] = ({LANE_W{active_a[1]}} & final_im[UNIT_LANE_A[u]])
+                         | ({LANE_W{active_b[1]}} & final_im[UNIT_LANE_B[u]]);
+
+    end else begin : g_single
+
+      assign active_b    = '0;
+      assign scale_g[u]  = {G_FIELD_W{active_a[0]}} & g_late[UNIT_ROW_A[u]];
+      assign scale_re[u] = {LANE_W{active_a[0]}} & final_re[UNIT_LANE_A[u]];
+      assign scale_im[u] = {LANE_W{active_a[1]}} & final_im[UNIT_LANE_A[u]];
+
+    end
+
+    assign scale_valid[u] = active_a[0] | active_b[0];
+
+  end
 
   // Results in the order of the output values: r01, r02, r03, r12, r13, r23
   localparam int ENTRY_UNIT [6] = '{0, 1, 2, 0, 3, 1};

@@ -194,7 +194,12 @@ module qrd_data_ctrl
 
     end
 
-    assign rot[r] = word;
+    // The read data are zero outside the cycle after a read
+    if (feed_at(r) == READ_DATA) begin : g_read_word
+      assign rot[r] = word;
+    end else begin : g_held_word
+      assign rot[r] = {ROT_W{token[feed_at(r)]}} & word;
+    end
 
     if (prepare_at(r) == feed_at(r)) begin : g_swap_with_word
 
@@ -333,6 +338,8 @@ module qrd_data_ctrl
 
   for (genvar row = 0; row < 4; row++) begin : g_scale
 
+    logic [G_FIELD_W-1:0] g_late;
+
     qrd_delay #(
       .WIDTH   (G_FIELD_W),
       .DEPTH   (ROW_READY[row] - CAPTURED),
@@ -341,12 +348,26 @@ module qrd_data_ctrl
       .clk      (clk),
       .token    (token[CAPTURED +: ROW_READY[row] - CAPTURED]),
       .in_data  (capture_record[REC_G_LSB + G_FIELD_W * row +: G_FIELD_W]),
-      .out_data (scale_g[row])
+      .out_data (g_late)
     );
 
-    assign scale_valid[row] = token[ROW_READY[row]];
-    assign scale_re[row]    = lane_re[ROW_LANE[row]];
-    assign scale_im[row]    = lane_im[ROW_LANE[row]];
+    // Inputs are zero outside their cycle, so that they join those of the
+    // channel pass without a select. A copy of the token for each part keeps
+    // the fan-out low.
+    logic [1:0] active;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        active <= '0;
+      end else begin
+        active <= {2{token[ROW_READY[row] - 1]}};
+      end
+    end
+
+    assign scale_valid[row] = active[0];
+    assign scale_g[row]     = {G_FIELD_W{active[0]}} & g_late;
+    assign scale_re[row]    = {LANE_W{active[0]}} & lane_re[ROW_LANE[row]];
+    assign scale_im[row]    = {LANE_W{active[1]}} & lane_im[ROW_LANE[row]];
 
     logic [2*OUT_W-1:0] z_late;
 
