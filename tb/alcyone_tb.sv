@@ -23,17 +23,17 @@ module alcyone_tb;
   localparam int OP_PHASE  = 3;
   localparam int OP_END    = 4;
 
-  localparam int LATENCY_LIMIT    = 40;
-  localparam int DRAIN_MARGIN     = 6;
-  localparam int RESET_SETTLE     = 4;
-  localparam int RESET_HOLD       = 12;
-  localparam int RELEASE_LIMIT    = 32;
-  localparam int BIST_LIMIT       = 10000;
-  localparam int RING_LATENCY     = 6;
-  localparam int RING_RELEASE_MAX = 4;
+  localparam int LATENCY_LIMIT     = 40;
+  localparam int DRAIN_MARGIN      = 6;
+  localparam int RESET_SETTLE      = 4;
+  localparam int RESET_HOLD        = 12;
+  localparam int RELEASE_LIMIT     = 32;
+  localparam int BIST_LIMIT        = 10000;
+  localparam int RING_LATENCY      = 6;
+  localparam int RING_RELEASE_MAX  = 4;
   localparam int RING_RESET_SETTLE = 5;
-  localparam int STALL_TIMEOUT    = 4000;
-  localparam int WATCHDOG_CYCLES  = 80000;
+  localparam int STALL_TIMEOUT     = 4000;
+  localparam int WATCHDOG_CYCLES   = 80000;
 
   localparam int TOP_CHAINS = 54;
 
@@ -47,12 +47,12 @@ module alcyone_tb;
   localparam int NODE_OF_PART [4] = '{1, 4, 2, 3};
 
   // Ring registers
-  localparam int REG_CTRL     = 0;
-  localparam int REG_STATUS   = 1;
-  localparam int REG_BIST_LO  = 2;
-  localparam int REG_BIST_HI  = 3;
-  localparam int REG_FAIL     = 0;
-  localparam int CTRL_RESET   = 8'h02;
+  localparam int REG_CTRL    = 0;
+  localparam int REG_STATUS  = 1;
+  localparam int REG_BIST_LO = 2;
+  localparam int REG_BIST_HI = 3;
+  localparam int REG_FAIL    = 0;
+  localparam int CTRL_RESET  = 8'h02;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -120,11 +120,17 @@ module alcyone_tb;
   end
 
   // Clocks
+  // The high phase is rounded to the time precision and the low phase takes
+  // the rest, so the period stays exact where half of it is not.
   initial begin
+    real high_ns;
     #(period_ns);
+    high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
     forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
     end
   end
 
@@ -140,26 +146,26 @@ module alcyone_tb;
   // Core-side state
   // --------------------------------------------------------------------------
 
-  int  cycle            = 0;
-  int  in_ptr           = 0;
-  int  in_limit         = 0;
-  int  exp_ptr          = 0;
-  bit  driver_enable    = 0;
-  bit  accepted         = 0;
-  bit  judging          = 0;
-  int  reset_cycle      = 0;
-  int  release_cycle    = -1;
-  int  last_ready_low   = 0;
-  int  last_accept      = -1;
-  int  worst_latency    = -1;
-  int  worst_channel    = -1;
-  int  held_valid       = 0;
-  int  stall_cycles     = 0;
+  int           cycle          = 0;
+  int           in_ptr         = 0;
+  int           in_limit       = 0;
+  int           exp_ptr        = 0;
+  bit           driver_enable  = 0;
+  bit           accepted       = 0;
+  bit           judging        = 0;
+  int           reset_cycle    = 0;
+  int           release_cycle  = -1;
+  int           last_ready_low = 0;
+  int           last_accept    = -1;
+  int           worst_latency  = -1;
+  int           worst_channel  = -1;
+  bit           held_valid     = 0;
+  int           stall_cycles   = 0;
   logic [279:0] held_beat;
 
-  int         ring_cycle      = 0;
-  logic [7:0] ring_seen [256];
-  int         ring_reset_cycle = 0;
+  int           ring_cycle       = 0;
+  int           ring_reset_cycle = 0;
+  logic [7:0]   ring_seen [256];
 
   // --------------------------------------------------------------------------
   // Tables and the run's script
@@ -277,8 +283,8 @@ module alcyone_tb;
   // --------------------------------------------------------------------------
 
   int unsigned random_state;
-  int          gap_percent      = 0;
-  int          out_ready_mode   = 0;
+  int          gap_percent       = 0;
+  int          out_ready_mode    = 0;
   int          out_ready_percent = 100;
 
   localparam int READY_HIGH   = 0;
@@ -400,11 +406,11 @@ module alcyone_tb;
     if ({out_side, out_data} !== want) begin
       report_mismatch(want, source);
     end
-    match_cycle[exp_ptr] = cycle;
-    latency = cycle - accept_cycle[source];
     if (accept_cycle[source] < 0) begin
       fail($sformatf("output %0d arrived before its input beat %0d was accepted", exp_ptr, source));
     end
+    match_cycle[exp_ptr] = cycle;
+    latency = cycle - accept_cycle[source];
     if (last_ready_low < accept_cycle[source]) begin
       if (want[267]) begin
         if (latency > worst_latency) begin
