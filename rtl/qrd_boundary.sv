@@ -30,10 +30,6 @@ module qrd_boundary
   localparam int ROWS = 4 - COLUMN;
   localparam int ROTS = 3 - COLUMN;
 
-  // With one or two rotations, the row reciprocals are taken a cycle later
-  // and the prefix reciprocals come within the same 8 cycles, so one unit
-  // serves both.
-  localparam bit RECIP_SHARED = ROTS == 1 || ROTS == 2;
 
   // Cycle of each step after the job's input cycle. Row j and rotation t
   // take the step j or t cycles later. The last column starts three cycles
@@ -43,7 +39,7 @@ module qrd_boundary
   localparam int AT_ENERGY   = AT_NORM + 5;
   localparam int AT_ALIGN    = AT_NORM + 6;
   localparam int AT_PREFIX   = AT_NORM + 8;
-  localparam int AT_RECIP    = AT_NORM + (RECIP_SHARED ? 9 : 8);
+  localparam int AT_RECIP    = AT_NORM + 9;
   localparam int AT_ROTATION = AT_NORM + 10;
   localparam int AT_ROUND    = 19;
   localparam int AT_GATHER   = 16;
@@ -432,35 +428,26 @@ module qrd_boundary
   // prefix_m holds prefix j from cycle AT_PREFIX + j + 1
   logic [15:0] prefix_recip;
 
-  if (RECIP_SHARED) begin : g_recip_shared
+  // The rows take the unit two cycles after their power and the prefix sums
+  // at the issue of their rotation, so that both fall within 8 cycles.
+  logic [15:0] recip_in;
 
-    logic [15:0] recip_in;
-
-    assign recip_in = (|at[AT_ROTATION +: ROTS]) ? prefix_m : power_mant_e[0];
-
-    qrd_recip u_recip (
-      .clk       (clk),
-      .in_mant   (recip_in),
-      .out_recip (row_recip)
-    );
-
-    assign prefix_recip = row_recip;
-
-  end else begin : g_recip_split
-
-    qrd_recip u_row_recip (
-      .clk       (clk),
-      .in_mant   (power_mant),
-      .out_recip (row_recip)
-    );
-
-    qrd_recip u_prefix_recip (
-      .clk       (clk),
-      .in_mant   (prefix_m),
-      .out_recip (prefix_recip)
-    );
-
+  always_comb begin
+    recip_in = power_mant_e[1];
+    for (int t = 0; t < ROTS; t++) begin
+      if (at[AT_ROTATION + t]) begin
+        recip_in = prefix_m;
+      end
+    end
   end
+
+  qrd_recip u_recip (
+    .clk       (clk),
+    .in_mant   (recip_in),
+    .out_recip (row_recip)
+  );
+
+  assign prefix_recip = row_recip;
 
   // ==========================================================================
   // Exchanges
@@ -589,11 +576,11 @@ module qrd_boundary
 
     assign a_recip_3 = recip[pivot_s[3]];
 
-    // A shared reciprocal unit gives the newest row's value at its issue
-    // cycle, one cycle before the row store has it.
+    // The reciprocal unit gives the newest row's value at its issue cycle,
+    // one cycle before the row store has it.
     logic [15:0] pivot_recip_0;
 
-    assign pivot_recip_0 = (RECIP_SHARED && 32'(pivot_x) == 32'(rotation_0) + 1) ? row_recip : recip[pivot_x];
+    assign pivot_recip_0 = (32'(pivot_x) == 32'(rotation_0) + 1) ? row_recip : recip[pivot_x];
 
     // ------------------------------------------------------------------------
     // Pivot weight after the rotation, S / |a|^2
@@ -687,13 +674,15 @@ module qrd_boundary
 
     assign first_scaled_6 = {first_product[31:16], first_product[15] & ~first_product[31]};
 
-    // Reciprocal of the prefix sum, taken from the unit one cycle late
+    // Reciprocal of the prefix sum, out of the unit at stage 4
+    logic [15:0] prefix_recip_5;
     logic [15:0] prefix_recip_6;
     exponent_t   first_e_5;
     exponent_t   kappa_e_s [STAGES];
 
     always_ff @(posedge clk) begin
-      prefix_recip_6 <= prefix_recip;
+      prefix_recip_5 <= prefix_recip;
+      prefix_recip_6 <= prefix_recip_5;
       first_e_5      <= target_e_4 + ratio_e_s[4] - exponent_t'(16);
       kappa_e_s[6]   <= first_e_5;
       for (int s = 7; s < STAGES; s++) begin

@@ -10,7 +10,8 @@ module qrd_recip (
 );
 
   // out_recip is about 2^31 / in_mant for in_mant in [2^15, 2^16), after
-  // five cycles.
+  // four cycles. in_mant must come from a register, because the seed is
+  // looked up in the cycle of the first product.
 
   // --------------------------------------------------------------------------
   // Seed table
@@ -22,13 +23,9 @@ module qrd_recip (
     assign seed_rom[i] = 10'(((1 << 19) + 257 + 2 * i) / (2 * (257 + 2 * i)));
   end
 
-  logic [9:0]  seed_1;
-  logic [15:0] mant_1;
+  logic [9:0] seed_1;
 
-  always_ff @(posedge clk) begin
-    seed_1 <= seed_rom[in_mant[14:8]];
-    mant_1 <= in_mant;
-  end
+  assign seed_1 = seed_rom[in_mant[14:8]];
 
   // --------------------------------------------------------------------------
   // Error of the seed
@@ -45,8 +42,8 @@ module qrd_recip (
   logic [9:0]  seed_3;
 
   always_ff @(posedge clk) begin
-    check_low_2  <= mant_1 * seed_1[LOW_W-1:0];
-    check_high_2 <= 19'(mant_1 * seed_1[9:LOW_W]);
+    check_low_2  <= in_mant * seed_1[LOW_W-1:0];
+    check_high_2 <= 19'(in_mant * seed_1[9:LOW_W]);
     seed_2       <= seed_1;
   end
 
