@@ -13,11 +13,15 @@ export OPENROAD_EXE
 # Synthesis
 # -----------------------------------------------------------------------------
 # The script writes the netlist into SYNTH_DIR and its reports, stages and
-# the list of Liberty files it read into SYNTH_DIR/TOP.
+# the list of Liberty files it read into SYNTH_DIR/TOP. It reads a copy of
+# the RTL kept beside them, so that the reference of the equivalence check
+# is built from the same text while the sources move on.
 $(SYNTH_DIR)/%.v: $(SYNTH_DIR)/%.inputs.sum
 	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/$*/rtl && mkdir -p $(SYNTH_DIR)/$*/rtl && cp $(RTL_$*) $(SYNTH_DIR)/$*/rtl/
 	TMPDIR=/tmp $(SYNTH_EXE) tools/synth.tcl $* $(SYNTH_DIR) $(SYNTH_SDC_$*) \
-	    $(or $(SYNTH_BOXES_$*),-) $(RTL_$*) > $(SYNTH_DIR)/$*.log 2>&1 \
+	    $(or $(SYNTH_BOXES_$*),-) $(addprefix $(SYNTH_DIR)/$*/rtl/,$(notdir $(RTL_$*))) \
+	    > $(SYNTH_DIR)/$*.log 2>&1 \
 	    || { tail -n 40 $(SYNTH_DIR)/$*.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/$*.log
 
@@ -26,6 +30,8 @@ $(SYNTH_DIR)/%.v: $(SYNTH_DIR)/%.inputs.sum
 # -----------------------------------------------------------------------------
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real folder with its inputs one level below.
+# Where the reference holds values that the RTL leaves open, any value of
+# the netlist passes there.
 EQUIV_DIR    ?= $(BUILD)/equiv
 EQUIV_WALL_S ?= 3600
 
@@ -37,7 +43,8 @@ $(EQUIV_DIR)/%/pass: $(SYNTH_DIR)/%.v
 	    $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/$*/libs.txt)) \
 	    $(addprefix --blackbox ,$(filter-out -,$(subst $(comma), ,$(SYNTH_BOXES_$*)))) \
 	    --findings $(EQUIV_DIR)/$*/in/findings.txt \
-	    -o $(EQUIV_DIR)/$*/in/reference.v $(RTL_$*) > $(EQUIV_DIR)/$*/reference.log 2>&1 \
+	    -o $(EQUIV_DIR)/$*/in/reference.v $(addprefix $(SYNTH_DIR)/$*/rtl/,$(notdir $(RTL_$*))) \
+	    > $(EQUIV_DIR)/$*/reference.log 2>&1 \
 	    || { tail -n 40 $(EQUIV_DIR)/$*/reference.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -46,9 +53,11 @@ $(EQUIV_DIR)/%/pass: $(SYNTH_DIR)/%.v
 	  echo "verilog_design2_top: '$*'"; \
 	  echo "liberty_files: [$$(sed 's/ /, /g' $(SYNTH_DIR)/$*/libs.txt)]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/$*/in/findings.txt \
+	      && echo "golden_x: dont_care" || echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma)$(space),$(EQUIV_CLOCKS))]"; \
+	  echo "reset: {$(EQUIV_RESET_$*)}"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "report_json: 'report.json'"; \
@@ -65,3 +74,5 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 EQUIV_CLOCKS ?= clk ring_clk
+EQUIV_RESET_alcyone_part ?= rst: 1, ring_rst: 1
+EQUIV_RESET_alcyone_top  ?= rst_n: 0, ring_rst_n: 0
