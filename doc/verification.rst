@@ -355,3 +355,83 @@ stream model apply.
        the first beat of the next phase before the release, because the
        stream rule that an offered beat stays until taken cannot hold
        across a reset of the receiver.
+
+8. Results
+==========
+
+The eleven runs were built and run by the sign-off bench step at both
+levels (``+period_ns=0.851``) on the RTL at the time of writing. Every run
+ended with ``BENCH PASS``. The runs took 30 s together in Verilator. The
+cycles, output beats and main figures of each run are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Run
+     - Cycles
+     - Outputs
+     - Figures
+   * - workload
+     - 7,580
+     - 4,096
+     - channel_pass_cycles 4,255, vector_latency_cycles 36,
+       data_beats_per_cycle 1.000, channel_latency_cycles 160
+   * - backpressure
+     - 6,772
+     - 2,404
+     - backpressure_stall_cycles 275
+   * - reset_channel
+     - 5,713
+     - 2,712
+     - reset_release_cycles 13, vector_latency_cycles 36
+   * - reset_data
+     - 9,090
+     - 4,524
+     - reset_release_cycles 13, vector_latency_cycles 36
+   * - ring_reset
+     - 2,712
+     - 1,200
+     - ring_release_cycles 4
+   * - data_after_channel
+     - 4,700
+     - 2,304
+     - drain_gap_cycles 161, vector_latency_cycles 36
+   * - channel_after_data
+     - 5,329
+     - 2,476
+     - drain_gap_cycles 161 and 1, vector_latency_cycles 36
+   * - extremes
+     - 4,572
+     - 2,176
+     - vector_latency_cycles 36
+   * - bist_clean
+     - 14,483
+     - 4,224
+     - bist_cycles 5,135
+   * - bist_fault
+     - 12,100
+     - 2,760
+     - bist_cycles 5,171 (the drain is counted)
+   * - stream_rules
+     - 5,199
+     - 2,288
+     - vector_latency_cycles 37
+
+The channel pass takes 4,255 cycles against the limit of 4,230, because
+the latency from the second beat of a matrix to its ``R`` beat is 160
+cycles where the plan allows 120. This is a miss of the design, and the
+testbench reports it as a figure without failing the run.
+
+A change from channel to data beats holds the first data beat until the
+last ``R`` has left (161 cycles). A change from data to channel beats
+accepts the first channel beat one cycle after the last data beat, while
+vectors are still in the partitions, and holds it inside the spine. The
+output order is correct in both cases.
+
+The same runs were also made in Verilator from all-ones and from random
+register states (two seeds), with the RTL's assertions switched off, and
+all passed. In the four-state simulator every run ends with ``BENCH PASS``,
+but concurrent assertions in the partition RTL fail at 2.98 ns, before the
+core reset has reached the partitions, so the simulator exits with status
+1.
