@@ -88,8 +88,8 @@ The defined matrices of set X are the following:
 - 24 matrices whose column energies give every column order code.
 
 The receive vectors of the defined tones are full scale (every part
-32,767, every part -32,768, or mixed signs), or one LSB for the one-LSB
-matrix.
+32,767, every part -32,768, or mixed signs), one LSB for the first one-LSB
+matrix, and QPSK through ``H`` for the 24 order-code matrices.
 
 1.3 Ports and timing
 --------------------

@@ -452,7 +452,7 @@ def write_case(out, case):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "bench"))
     parser.add_argument("--arith", default="model.qrd_arith",
                         help="module with channel() and rotate()")
