@@ -41,7 +41,7 @@ module qrd_boundary
   localparam int AT_PREFIX   = AT_NORM + 8;
   localparam int AT_RECIP    = AT_NORM + 9;
   localparam int AT_ROTATION = AT_NORM + 10;
-  localparam int AT_ROUND    = 19;
+  localparam int AT_ROUND    = AT_ROTATION + ((ROTS == 2) ? 11 : 9);
   localparam int AT_GATHER   = 16;
 
   typedef logic signed [9:0] exponent_t;
@@ -534,6 +534,7 @@ module qrd_boundary
     localparam int STAGES       = TARGET_AT + 1;
 
     logic [1:0]          pivot_s [STAGES];
+    logic [1:0]          target_s [STAGES];
     logic [1:0]          rotation_s [STAGES];
     logic                zero_s [STAGES];
     logic                swap_s [STAGES];
@@ -546,6 +547,7 @@ module qrd_boundary
 
     always_ff @(posedge clk) begin
       pivot_s[1]         <= pivot_x;
+      target_s[1]        <= target_x;
       rotation_s[1]      <= rotation_0;
       zero_s[1]          <= prefix_m == 16'd0;
       swap_s[1]          <= swap_x;
@@ -556,6 +558,7 @@ module qrd_boundary
       ratio_e_s[1]       <= magnitude_e[pivot_x] - prefix_e;
       for (int s = 2; s < STAGES; s++) begin
         pivot_s[s]         <= pivot_s[s-1];
+        target_s[s]        <= target_s[s-1];
         rotation_s[s]      <= rotation_s[s-1];
         zero_s[s]          <= zero_s[s-1];
         swap_s[s]          <= swap_s[s-1];
@@ -938,6 +941,118 @@ module qrd_boundary
       assign round_im = mu_wait[MU_WAIT-2];
       assign round_e  = mu_exp_s[AT_ROUND - AT_ROTATION];
 
+    end else if (ROTS == 2) begin : g_mu_pair
+
+      // Numerator parts at stages 0 to 3, in the order re and im of the
+      // first rotation, then of the second. The mu parts follow at stages 4
+      // to 7 with the numerator held one cycle, and come out at 7 to 10.
+      logic signed [17:0] mu_a0;
+      logic signed [17:0] mu_a1;
+      logic signed [16:0] mu_b0;
+      logic signed [16:0] mu_b1;
+      logic signed [35:0] dot;
+      logic signed [17:0] numerator;
+      logic               numerator_turn;
+      logic               quadrature;
+      logic [1:0]         a_row;
+      logic [1:0]         b_row;
+      logic [1:0]         recip_row;
+
+      always_comb begin
+        numerator_turn = |at[AT_ROTATION +: 4];
+        quadrature     = at[AT_ROTATION + 1] || at[AT_ROTATION + 3];
+        a_row          = pivot_x;
+        b_row          = target_x;
+        if (at[AT_ROTATION + 1] || at[AT_ROTATION + 2]) begin
+          a_row = pivot_s[1];
+          b_row = target_s[1];
+        end else if (at[AT_ROTATION + 3]) begin
+          a_row = pivot_s[2];
+          b_row = target_s[2];
+        end
+        recip_row = pivot_s[6];
+        if (at[AT_ROTATION + 4]) begin
+          recip_row = pivot_s[4];
+        end else if (at[AT_ROTATION + 5] || at[AT_ROTATION + 6]) begin
+          recip_row = pivot_s[5];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        numerator <= 18'(dot >>> 15);
+        if (numerator_turn) begin
+          mu_a0 <= quadrature ? 18'(top_im[b_row]) : 18'(top_re[b_row]);
+          mu_a1 <= quadrature ? -18'(top_re[b_row]) : 18'(top_im[b_row]);
+          mu_b0 <= 17'(top_re[a_row]);
+          mu_b1 <= 17'(top_im[a_row]);
+        end else begin
+          mu_a0 <= numerator;
+          mu_a1 <= '0;
+          mu_b0 <= $signed({1'b0, recip[recip_row]});
+          mu_b1 <= '0;
+        end
+      end
+
+      qrd_dot2 #(.A_W(18), .B_W(17)) u_mu (
+        .clk     (clk),
+        .in_a0   (mu_a0),
+        .in_b0   (mu_b0),
+        .in_a1   (mu_a1),
+        .in_b1   (mu_b1),
+        .out_sum (dot)
+      );
+
+      // Stage of the rotation whose part comes out
+      logic               first_part;
+      logic               last_part;
+      logic               part_zero;
+      exponent_t          part_exp;
+      logic signed [34:0] mu_raw;
+
+      always_comb begin
+        first_part = at[AT_ROTATION + 7];
+        last_part  = at[AT_ROTATION + 10];
+        part_zero  = zero_s[8];
+        part_exp   = mu_exp_s[8];
+        if (first_part) begin
+          part_zero = zero_s[7];
+          part_exp  = mu_exp_s[7];
+        end else if (last_part) begin
+          part_zero = zero_s[9];
+          part_exp  = mu_exp_s[9];
+        end
+      end
+
+      assign mu_raw = part_zero ? '0 : dot[34:0];
+
+      always_ff @(posedge clk) begin
+        if (|at[AT_ROTATION + 7 +: 4]) begin
+          exponent_t shift_now;
+          shift_now = first_part ? MU_SHIFT_MAX : mu_shift;
+          if (mu_raw != 0 && part_fit(mu_raw, part_exp) < shift_now) begin
+            shift_now = part_fit(mu_raw, part_exp);
+          end
+          if (last_part && shift_now < exponent_t'(MU_SHIFT_MIN)) begin
+            shift_now = exponent_t'(MU_SHIFT_MIN);
+          end
+          mu_shift <= shift_now;
+        end
+      end
+
+      // Raw parts wait for the fit of the last
+      logic signed [34:0] mu_wait [4];
+
+      always_ff @(posedge clk) begin
+        mu_wait[0] <= mu_raw;
+        for (int s = 1; s < 4; s++) begin
+          mu_wait[s] <= mu_wait[s-1];
+        end
+      end
+
+      assign round_re = at[AT_ROUND] ? mu_wait[3] : mu_wait[2];
+      assign round_im = at[AT_ROUND] ? mu_wait[2] : mu_wait[1];
+      assign round_e  = mu_exp_s[AT_ROUND - AT_ROTATION];
+
     end else begin : g_mu_parallel
 
       // Each part's unit takes the numerator at stage 0 and the product
@@ -1034,25 +1149,22 @@ module qrd_boundary
 
     end
 
-    // Round at the shared shift: the amount first, then the shift with one
-    // bit kept below the point, then the rounding add and saturation. A
-    // left shift keeps a zero below the point, so the add changes nothing.
-    exponent_t          mu_amount_re;
-    logic signed [34:0] mu_hold_re;
-    logic signed [34:0] mu_hold_im;
+    // Round at the shared shift: the shift with one bit kept below the
+    // point, then the rounding add and saturation. A left shift keeps a zero
+    // below the point, so the add changes nothing.
+    exponent_t          mu_amount;
     logic signed [37:0] mu_partial_re;
     logic signed [37:0] mu_partial_im;
 
+    assign mu_amount = -(round_e + mu_shift);
+
     always_ff @(posedge clk) begin
-      mu_amount_re <= -(round_e + mu_shift);
-      mu_hold_re   <= round_re;
-      mu_hold_im   <= round_im;
-      if (mu_amount_re <= 0) begin
-        mu_partial_re <= 38'(mu_hold_re) <<< (exponent_t'(1) - mu_amount_re);
-        mu_partial_im <= 38'(mu_hold_im) <<< (exponent_t'(1) - mu_amount_re);
+      if (mu_amount <= 0) begin
+        mu_partial_re <= 38'(round_re) <<< (exponent_t'(1) - mu_amount);
+        mu_partial_im <= 38'(round_im) <<< (exponent_t'(1) - mu_amount);
       end else begin
-        mu_partial_re <= 38'(mu_hold_re) >>> (mu_amount_re - exponent_t'(1));
-        mu_partial_im <= 38'(mu_hold_im) >>> (mu_amount_re - exponent_t'(1));
+        mu_partial_re <= 38'(round_re) >>> (mu_amount - exponent_t'(1));
+        mu_partial_im <= 38'(round_im) >>> (mu_amount - exponent_t'(1));
       end
     end
 
@@ -1086,7 +1198,7 @@ module qrd_boundary
 
     for (genvar t = 0; t < ROTS; t++) begin : g_out
       always_ff @(posedge clk) begin
-        if (at[AT_ROUND + 2 + t]) begin
+        if (at[AT_ROUND + 1 + t]) begin
           out_mu_re[t]      <= mu_re_field;
           out_mu_im[t]      <= mu_im_field;
         end
