@@ -26,6 +26,24 @@ for file in rtl/qrd_mult.sv rtl/qrd_lzc.sv rtl/qrd_recip.sv rtl/qrd_rsqrt.sv; do
   fi
 done
 
+# Lane alone against the lane operation
+lane_log="$work/lane.log"
+if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j 2 \
+      --top-module tb_qrd_lane --Mdir "$work/lane" -o tb_qrd_lane \
+      rtl/qrd_arith_pkg.sv rtl/qrd_lane.sv tests/unit/part/tb_qrd_lane.sv > "$lane_log" 2>&1; then
+  tail -20 "$lane_log"
+  echo "FAIL lane bench: build failed"
+  exit 1
+fi
+"$work/lane/tb_qrd_lane" > "$work/lane_run.log" 2>&1
+lane_status=$?
+grep -E "checked|BENCH" "$work/lane_run.log"
+lane_last=$(grep -v '^- ' "$work/lane_run.log" | tail -1)
+if [ $lane_status -ne 0 ] || [ "$lane_last" != "BENCH PASS" ]; then
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 log="$work/build.log"
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-SPECIFYIGN -j 2 \
       --timescale 1ns/1ps --top-module tb_alcyone_part --Mdir "$work/obj" -o tb_alcyone_part \
@@ -44,8 +62,8 @@ status=$?
 grep -E "FIGURE|checked|BENCH" "$run"
 last=$(grep -v '^- ' "$run" | tail -1)
 if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$run"; then
-  echo "1 passed, 0 failed"
+  echo "2 passed, 0 failed"
 else
-  echo "0 passed, 1 failed"
+  echo "1 passed, 1 failed"
   exit 1
 fi
