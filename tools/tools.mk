@@ -58,6 +58,7 @@ $(EQUIV_DIR)/%/pass: $(SYNTH_DIR)/%.v
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma)$(space),$(EQUIV_CLOCKS))]"; \
 	  echo "reset: {$(EQUIV_RESET_$*)}"; \
+	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "report_json: 'report.json'"; \
@@ -76,3 +77,4 @@ space := $(empty) $(empty)
 EQUIV_CLOCKS ?= clk ring_clk
 EQUIV_RESET_alcyone_part ?= rst: 1, ring_rst: 1
 EQUIV_RESET_alcyone_top  ?= rst_n: 0, ring_rst_n: 0
+EQUIV_RESET_CYCLES       ?= 4
