@@ -530,7 +530,7 @@ module qrd_boundary
     localparam bit SERIAL       = ROTS == 1;
     localparam int PIVOT_AT     = SERIAL ? 5 : 3;
     localparam int KAPPA_AT     = KAPPA_SHARED ? 9 : 8;
-    localparam int TARGET_AT    = KAPPA_SHARED ? 12 : 10;
+    localparam int TARGET_AT    = KAPPA_SHARED ? 12 : 11;
     localparam int STAGES       = TARGET_AT + 1;
 
     logic [1:0]          pivot_s [STAGES];
@@ -732,21 +732,32 @@ module qrd_boundary
         assign first_product = product[33:0];
       end
 
-    end else begin : g_kappa_split
+    end else begin : g_kappa_direct
 
-      qrd_mult #(.A_W(18), .B_W(17)) u_kappa (
+      // Three rotations leave no cycle for a register ahead of the second
+      // kappa product, so its operands, both straight from registers, pass
+      // a multiplexer. The target weight follows at stage 8.
+      logic [17:0]        kappa_a;
+      logic [15:0]        kappa_b;
+      logic               second;
+      logic signed [35:0] product;
+
+      assign second = |at[AT_ROTATION + 6 +: ROTS];
+
+      always_ff @(posedge clk) begin
+        kappa_a <= kappa_scaled;
+        kappa_b <= pre_m_s[KAPPA_AT];
+      end
+
+      qrd_mult #(.A_W(19), .B_W(17)) u_kappa (
         .clk         (clk),
-        .in_a        ($signed({1'b0, first_scaled_6})),
-        .in_b        ($signed({1'b0, prefix_recip_6})),
-        .out_product (kappa_product)
+        .in_a        (second ? $signed({2'b00, first_scaled_6}) : $signed({1'b0, kappa_a})),
+        .in_b        (second ? $signed({1'b0, prefix_recip_6}) : $signed({1'b0, kappa_b})),
+        .out_product (product)
       );
 
-      qrd_mult #(.A_W(19), .B_W(17)) u_target (
-        .clk         (clk),
-        .in_a        ($signed({1'b0, kappa_scaled})),
-        .in_b        ($signed({1'b0, pre_m_s[KAPPA_AT]})),
-        .out_product (target_product)
-      );
+      assign kappa_product  = product[34:0];
+      assign target_product = product;
 
     end
 
