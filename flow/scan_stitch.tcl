@@ -257,3 +257,6 @@ for {set c 0} {$c < $chain_count} {incr c} {
   puts "Scan chain $port: $index cells"
 }
 close $map
+
+# The lockup latches are new since the grid was built.
+global_connect
