@@ -854,6 +854,16 @@ module qrd_boundary
     // mu = b conj(a) / |a|^2
     // ------------------------------------------------------------------------
 
+    // A product with an unsigned 16-bit value r is taken on the 16-bit signed
+    // operands as x * r[14:0] + (-x) * (-2^15 r[15]).
+    function automatic logic signed [15:0] low_part(input logic [15:0] value);
+      return $signed({1'b0, value[14:0]});
+    endfunction
+
+    function automatic logic signed [15:0] high_part(input logic [15:0] value);
+      return value[15] ? 16'sh8000 : 16'sh0000;
+    endfunction
+
     // Shared shift of the column, the least fit over every part
     localparam exponent_t MU_SHIFT_MAX = exponent_t'(MU_SHIFT_MIN + (1 << MU_EXP_W) - 1);
     localparam int        MU_WAIT      = AT_ROUND - (AT_ROTATION + 6);
@@ -877,35 +887,35 @@ module qrd_boundary
       // and 4, so the raw mu parts come out at stages 6 and 7.
       logic signed [17:0] mu_a0;
       logic signed [17:0] mu_a1;
-      logic signed [16:0] mu_b0;
-      logic signed [16:0] mu_b1;
+      logic signed [15:0] mu_b0;
+      logic signed [15:0] mu_b1;
       logic signed [35:0] dot;
 
       always_ff @(posedge clk) begin
         if (issue_0) begin
           mu_a0 <= 18'(top_re[target_x]);
           mu_a1 <= 18'(top_im[target_x]);
-          mu_b0 <= 17'(top_re[pivot_x]);
-          mu_b1 <= 17'(top_im[pivot_x]);
+          mu_b0 <= top_re[pivot_x];
+          mu_b1 <= top_im[pivot_x];
         end else if (at[AT_ROTATION + 1]) begin
           mu_a0 <= 18'(top_im[target_x]);
           mu_a1 <= -18'(top_re[target_x]);
-          mu_b0 <= 17'(top_re[pivot_x]);
-          mu_b1 <= 17'(top_im[pivot_x]);
+          mu_b0 <= top_re[pivot_x];
+          mu_b1 <= top_im[pivot_x];
         end else if (at[AT_ROTATION + 2]) begin
           mu_a0 <= $signed({2'b00, prefix_m});
-          mu_a1 <= '0;
-          mu_b0 <= $signed({1'b0, recip[pivot_x]});
-          mu_b1 <= '0;
+          mu_a1 <= -$signed({2'b00, prefix_m});
+          mu_b0 <= low_part(recip[pivot_x]);
+          mu_b1 <= high_part(recip[pivot_x]);
         end else begin
           mu_a0 <= 18'(dot >>> 15);
-          mu_a1 <= '0;
-          mu_b0 <= $signed({1'b0, a_recip_3});
-          mu_b1 <= '0;
+          mu_a1 <= -18'(dot >>> 15);
+          mu_b0 <= low_part(a_recip_3);
+          mu_b1 <= high_part(a_recip_3);
         end
       end
 
-      qrd_dot2 #(.A_W(18), .B_W(17)) u_mu (
+      qrd_dot2 #(.A_W(18), .B_W(16)) u_mu (
         .clk     (clk),
         .in_a0   (mu_a0),
         .in_b0   (mu_b0),
@@ -959,8 +969,8 @@ module qrd_boundary
       // to 7 with the numerator held one cycle, and come out at 7 to 10.
       logic signed [17:0] mu_a0;
       logic signed [17:0] mu_a1;
-      logic signed [16:0] mu_b0;
-      logic signed [16:0] mu_b1;
+      logic signed [15:0] mu_b0;
+      logic signed [15:0] mu_b1;
       logic signed [35:0] dot;
       logic signed [17:0] numerator;
       logic               numerator_turn;
@@ -994,17 +1004,17 @@ module qrd_boundary
         if (numerator_turn) begin
           mu_a0 <= quadrature ? 18'(top_im[b_row]) : 18'(top_re[b_row]);
           mu_a1 <= quadrature ? -18'(top_re[b_row]) : 18'(top_im[b_row]);
-          mu_b0 <= 17'(top_re[a_row]);
-          mu_b1 <= 17'(top_im[a_row]);
+          mu_b0 <= top_re[a_row];
+          mu_b1 <= top_im[a_row];
         end else begin
           mu_a0 <= numerator;
-          mu_a1 <= '0;
-          mu_b0 <= $signed({1'b0, recip[recip_row]});
-          mu_b1 <= '0;
+          mu_a1 <= -numerator;
+          mu_b0 <= low_part(recip[recip_row]);
+          mu_b1 <= high_part(recip[recip_row]);
         end
       end
 
-      qrd_dot2 #(.A_W(18), .B_W(17)) u_mu (
+      qrd_dot2 #(.A_W(18), .B_W(16)) u_mu (
         .clk     (clk),
         .in_a0   (mu_a0),
         .in_b0   (mu_b0),
@@ -1072,8 +1082,8 @@ module qrd_boundary
       logic signed [17:0] mu_a0_im;
       logic signed [17:0] mu_a1_re;
       logic signed [17:0] mu_a1_im;
-      logic signed [16:0] mu_b0;
-      logic signed [16:0] mu_b1;
+      logic signed [15:0] mu_b0;
+      logic signed [15:0] mu_b1;
       logic signed [35:0] dot_re;
       logic signed [35:0] dot_im;
 
@@ -1083,19 +1093,19 @@ module qrd_boundary
           mu_a1_re <= 18'(top_im[target_x]);
           mu_a0_im <= 18'(top_im[target_x]);
           mu_a1_im <= -18'(top_re[target_x]);
-          mu_b0    <= 17'(top_re[pivot_x]);
-          mu_b1    <= 17'(top_im[pivot_x]);
+          mu_b0    <= top_re[pivot_x];
+          mu_b1    <= top_im[pivot_x];
         end else begin
           mu_a0_re <= 18'(dot_re >>> 15);
-          mu_a1_re <= '0;
+          mu_a1_re <= -18'(dot_re >>> 15);
           mu_a0_im <= 18'(dot_im >>> 15);
-          mu_a1_im <= '0;
-          mu_b0    <= $signed({1'b0, a_recip_3});
-          mu_b1    <= '0;
+          mu_a1_im <= -18'(dot_im >>> 15);
+          mu_b0    <= low_part(a_recip_3);
+          mu_b1    <= high_part(a_recip_3);
         end
       end
 
-      qrd_dot2 #(.A_W(18), .B_W(17)) u_mu_re (
+      qrd_dot2 #(.A_W(18), .B_W(16)) u_mu_re (
         .clk     (clk),
         .in_a0   (mu_a0_re),
         .in_b0   (mu_b0),
@@ -1104,7 +1114,7 @@ module qrd_boundary
         .out_sum (dot_re)
       );
 
-      qrd_dot2 #(.A_W(18), .B_W(17)) u_mu_im (
+      qrd_dot2 #(.A_W(18), .B_W(16)) u_mu_im (
         .clk     (clk),
         .in_a0   (mu_a0_im),
         .in_b0   (mu_b0),
