@@ -34,27 +34,27 @@ listed below.
    * - Figure
      - Value
    * - Cells in the netlist
-     - 244,350
+     - 228,847
    * - Cell area
-     - 35,736.9 um^2
-   * - Area added by the scan swap (49,460 flops)
-     - 3,605.6 um^2
+     - 34,582.0 um^2
+   * - Area added by the scan swap (49,864 flops)
+     - 3,635.1 um^2
    * - Six macros
      - 8,426.9 um^2
    * - Core at 63%
-     - 75,824 um^2
-   * - Pair offset (40 periods of 8.64 um)
-     - 345.60 um
-   * - Height (1,256 rows)
-     - 339.12 um
+     - 74,038 um^2
+   * - Pair offset (39 periods of 8.64 um)
+     - 336.96 um
+   * - Height (1,224 rows)
+     - 330.48 um
    * - Width (a multiple of 8 sites)
-     - 223.776 um
+     - 224.208 um
    * - Channel between the partitions of a pair
      - 6.48 um
    * - Utilization, aspect ratio
-     - 62.9%, 1.515
+     - 62.9%, 1.474
 
-This netlist is 3.5 times the 70,000 cells of the plan, and the outline
+This netlist is 3.3 times the 70,000 cells of the plan, and the outline
 grows with it. The plan's figures of 145 x 216 um hold only for a netlist
 of the planned size.
 
@@ -88,28 +88,28 @@ the lower-left corner after orientation.
      - y (um)
      - Orientation
    * - ``u_store.g_bank[0].g_slice[0]``
-     - 157.616
-     - 61.560
+     - 158.048
+     - 57.240
      - FS
    * - ``u_store.g_bank[0].g_slice[1]``
-     - 182.336
-     - 61.560
+     - 182.768
+     - 57.240
      - FS
    * - ``u_store.g_bank[0].g_slice[2]``
-     - 207.056
-     - 61.560
+     - 207.488
+     - 57.240
      - FS
    * - ``u_store.g_bank[1].g_slice[0]``
-     - 157.616
-     - 193.584
+     - 158.048
+     - 189.264
      - N
    * - ``u_store.g_bank[1].g_slice[1]``
-     - 182.336
-     - 193.584
+     - 182.768
+     - 189.264
      - N
    * - ``u_store.g_bank[1].g_slice[2]``
-     - 207.056
-     - 193.584
+     - 207.488
+     - 189.264
      - N
 
 The east column is flush with the east edge, because a row shorter than
@@ -178,19 +178,19 @@ The outline from the netlists in ``build/synth`` is listed below.
      - Derivation
      - um
    * - Width
-     - 2.16 + 223.776 + 30.132 (spine) + 223.776 + 2.16
-     - 482.004
+     - 2.16 + 224.208 + 30.132 (spine) + 224.208 + 2.16
+     - 482.868
    * - Height
-     - 2.16 + 345.60 (pair offset) + 339.12, up to 2 rows
-     - 689.04
+     - 2.16 + 336.96 (pair offset) + 330.48 + 2.16
+     - 671.76
    * - Partition corners (x)
      - west column, east column
-     - 2.16, 256.068
+     - 2.16, 256.5
    * - Partition corners (y)
      - south row, north row
-     - 2.16, 347.76
+     - 2.16, 339.12
 
-The spine's 35,080 cells and the area of their scan swap fill 34% of it.
+The spine's 35,044 cells and the area of their scan swap fill 35% of it.
 The south pin field (390 pins at 0.144 um a pair) sets its width.
 
 5. Power grid
@@ -301,14 +301,15 @@ The top is fed at one bump a rail every 50 um in both directions, VSS half
 a pitch off VDD. Each bump is modelled as three feed points along each M9
 strap of its net under its 16 um pad. The top generator writes these
 points as ``bumps.toml`` (the ``[power.sources]`` table of the sign-off
-configuration), 1,008 on VDD and 975 on VSS for the outline of section 4.
+configuration), 936 on VDD and 975 on VSS for the outline of section 4.
 
 The placement-stage estimate at the typical corner, with the timer's
-default activity, is 1.15 W for each partition and 66 mW for the spine,
-4.67 W in all, or 14 W/mm^2 and about 50 mA for each bump of a rail. The
+default activity, is 0.99 W for each partition and 65 mW for the spine,
+4.04 W in all, or 12.5 W/mm^2 and about 45 mA for each bump of a rail. The
 M8 and M9 straps are therefore as dense as the spacing rule and the
 partition straps allow. The drop itself is judged at sign-off from the
-routed layout. The estimate is recorded in ``runs/top_place_1.rst``.
+routed layout. The estimates are recorded in ``runs/top_place_1.rst`` and
+``runs/top_place_3.rst``.
 
 6. Clock
 ========
@@ -355,7 +356,7 @@ cells include its lockup latch.
      - Ports
    * - Partition
      - 12
-     - 4,121 to 4,123
+     - 4,155 to 4,157
      - ``scan_in[11:0]``, ``scan_out[11:0]``
    * - Spine
      - 6
@@ -393,20 +394,18 @@ record of each run.
      - Partition
      - Top
    * - Placed utilization
-     - 67.2%
-     - 34.2% of the spine
+     - 65.1%
+     - 34.6% of the spine
    * - Worst slack, functional view
-     - -275.6 ps (lane multiply-add)
-     - -156.8 ps (merge select)
+     - -239.7 ps (boundary unit)
+     - -120.2 ps (merge select)
    * - Global routing usage
-     - 30.1%
-     - 14.3%
-   * - Placement time on 8 threads
-     - 3.5 minutes
-     - 1.6 minutes
+     - 32.0%
+     - 14.7%
 
 Both worst slacks are set by the depth of pipeline stages in the RTL, as
-the synthesis estimates foretold, and not by the floorplan.
+the synthesis estimates foretold, and not by the floorplan. Placement of
+both levels, with the partition's views, takes 6 minutes on 8 threads.
 
 9. Targets checked
 ==================
