@@ -198,7 +198,20 @@ module qrd_data_ctrl
     if (feed_at(r) == READ_DATA) begin : g_read_word
       assign rot[r] = word;
     end else begin : g_held_word
-      assign rot[r] = {ROT_W{token[feed_at(r)]}} & word;
+
+      // Own copy of the feed token, to keep the fan-out low
+      logic feeding;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          feeding <= 1'b0;
+        end else begin
+          feeding <= token[feed_at(r) - 1];
+        end
+      end
+
+      assign rot[r] = {ROT_W{feeding}} & word;
+
     end
 
     if (prepare_at(r) == feed_at(r)) begin : g_swap_with_word
