@@ -58,6 +58,12 @@ module qrd_boundary
     return {field[WEIGHT_EXP_W-1:0], mant};
   endfunction
 
+  // Exponent of |u|^2: 13 + power_code for the power, 2 (6 - shift) for
+  // the normalization
+  function automatic exponent_t magnitude_exponent(input logic [1:0] power_code, input logic [4:0] shift);
+    return exponent_t'(25) + exponent_t'(power_code) - exponent_t'(2) * exponent_t'(shift);
+  endfunction
+
   function automatic exponent_t weight_exponent(input logic [WEIGHT_W-1:0] weight);
     return exponent_t'($signed(weight[WEIGHT_W-1:WEIGHT_MANT_W])) - exponent_t'(15);
   endfunction
@@ -260,13 +266,12 @@ module qrd_boundary
     .out_product (energy_product)
   );
 
-  // Power exponent is 13 + power_code, magnitude exponent adds 2 (6 - shift)
+  // Row terms wait for the energy product
   logic signed [15:0] top_re_e [2];
   logic signed [15:0] top_im_e [2];
   logic [4:0]         shift_e [2];
   logic [1:0]         power_code_e [2];
   logic [15:0]        power_mant_e [2];
-  exponent_t          magnitude_e_e [2];
 
   always_ff @(posedge clk) begin
     top_re_e[0]      <= top_re_q[1];
@@ -274,14 +279,11 @@ module qrd_boundary
     shift_e[0]       <= shift_q[1];
     power_code_e[0]  <= power_code;
     power_mant_e[0]  <= power_mant;
-    magnitude_e_e[0] <= exponent_t'(13 + 12) + exponent_t'(power_code)
-                      - exponent_t'(2) * exponent_t'(shift_q[1]);
     top_re_e[1]      <= top_re_e[0];
     top_im_e[1]      <= top_im_e[0];
     shift_e[1]       <= shift_e[0];
     power_code_e[1]  <= power_code_e[0];
     power_mant_e[1]  <= power_mant_e[0];
-    magnitude_e_e[1] <= magnitude_e_e[0];
   end
 
   // The energy product has its leading one in bit 30 to 34
@@ -290,7 +292,7 @@ module qrd_boundary
 
   always_comb begin
     exponent_t base;
-    base        = row_weight_e + magnitude_e_e[1] - exponent_t'(power_code_e[1]) - exponent_t'(15);
+    base        = row_weight_e + exponent_t'(10) - exponent_t'(2) * exponent_t'(shift_e[1]);
     energy_mant = energy_product[30:15];
     energy_exp  = base + exponent_t'(30);
     for (int position = 31; position <= 34; position++) begin
@@ -307,7 +309,6 @@ module qrd_boundary
   logic [4:0]         shift [ROWS];
   logic [1:0]         power_code_r [ROWS];
   logic [15:0]        magnitude_m [ROWS];
-  exponent_t          magnitude_e [ROWS];
   logic [15:0]        energy_m [ROWS];
   exponent_t          energy_e [ROWS];
   logic [15:0]        recip [ROWS];
@@ -328,7 +329,6 @@ module qrd_boundary
         shift[j]        <= shift_e[1];
         power_code_r[j] <= power_code_e[1];
         magnitude_m[j]  <= power_mant_e[1];
-        magnitude_e[j]  <= magnitude_e_e[1];
         if (power_mant_e[1] == 16'd0) begin
           energy_m[j] <= 16'd0;
           energy_e[j] <= exponent_t'(0);
@@ -555,7 +555,7 @@ module qrd_boundary
       mu_exp_s[1]        <= exponent_t'(-16 - 13) - exponent_t'(power_code_r[pivot_x])
                           + exponent_t'(shift[pivot_x]) - exponent_t'(shift[target_x]);
       a_magnitude_m_s[1] <= magnitude_m[pivot_x];
-      ratio_e_s[1]       <= magnitude_e[pivot_x] - prefix_e;
+      ratio_e_s[1]       <= magnitude_exponent(power_code_r[pivot_x], shift[pivot_x]) - prefix_e;
       for (int s = 2; s < STAGES; s++) begin
         pivot_s[s]         <= pivot_s[s-1];
         target_s[s]        <= target_s[s-1];
