@@ -68,7 +68,7 @@ $(TOP_WORK)/inputs.stamp: $(SYNTH_DIR)/$(TOP).v
 # -----------------------------------------------------------------------------
 .PHONY: test test-python test-bench test-early check-targets
 
-test: test-python test-bench synth place test-early check-targets
+test: test-python test-bench synth equiv place test-early check-targets
 
 test-python:
 	$(PYTHON) -m pytest -q tests

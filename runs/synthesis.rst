@@ -60,10 +60,17 @@ totals of each.
      - -244
      - 35,048
      - +5
+   * - synth_5
+     - one reciprocal unit a column, four-cycle reciprocal
+     - 219,502
+     - 48,249
+     - -226
+     - 35,048
+     - +5
 
 The plan expects 70,000 cells in a partition and 30,000 in the spine. The
-spine is within 17% of its estimate. The partition is 3.3 times its
-estimate in synth_4, and above the 210,000 cells (1.5 times the locked
+spine is within 17% of its estimate. The partition is 3.1 times its
+estimate in synth_5, and above the 210,000 cells (1.5 times the locked
 140,000) that the sign-off size check allows.
 
 2. Cell counts by unit
@@ -320,7 +327,7 @@ crossing, for example::
 7. Equivalence
 ==============
 
-The equivalence checker compared the synth_2 partition netlist with a
+The equivalence checker first compared the synth_2 partition netlist with a
 reference built from the RTL, with both clocks named and the pulse rule
 off. After 37 minutes it ended with no answer (exit 2)::
 
@@ -328,8 +335,19 @@ off. After 37 minutes it ended with no answer (exit 2)::
 
 The reference had been built from the sources a few minutes after the
 netlist, while the boundary unit was changing, and the job named no reset.
-The rule now builds both from one copy of the RTL and names ``rst`` and
-``ring_rst``.
+The rule now synthesizes from a copy of the RTL and builds the reference
+from the same copy, and the job holds ``rst`` and ``ring_rst`` for four
+cycles. On the synth_5 netlist (219,502 cells) the check then passed in
+about three minutes::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+
+The pass takes any value where the RTL leaves one open (``golden_x:
+dont_care``, since the reference holds reads past the end of arrays in
+``qrd_boundary``), does not look for glitches on clocks and resets, and
+compares the six SRAMs at their pins. A copy of the netlist with one AND2
+of a lane turned into an OR2 was run through the same job to see the check
+fail (section 8).
 
 8. Not checked
 ==============

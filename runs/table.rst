@@ -47,6 +47,16 @@ worst slack of both placement runs is on ``scan_out[11]``, and -357 ps and
      - -
      - 5,237
      - synthesis.rst
+   * - part_place_1
+     - alcyone_part
+     - placement
+     - -713
+     - -1,080
+     - -
+     - 12 edges
+     - -
+     - 67.3% utilization
+     - part_place_1.rst
    * - synth_2
      - alcyone_part
      - synthesis
@@ -87,16 +97,16 @@ worst slack of both placement runs is on ``scan_out[11]``, and -357 ps and
      - -
      - 5,235
      - synthesis.rst
-   * - part_place_1
+   * - part_place_2
      - alcyone_part
      - placement
-     - -713
-     - -1,080
+     - -587
+     - -1,028
      - -
-     - 12 edges
+     - 17 edges
      - -
-     - 67.3% utilization
-     - part_place_1.rst
+     - 67.5% utilization
+     - part_place_2.rst
    * - synth_4
      - alcyone_part
      - synthesis
@@ -117,13 +127,23 @@ worst slack of both placement runs is on ``scan_out[11]``, and -357 ps and
      - -
      - 5,235
      - synthesis.rst
-   * - part_place_2
+   * - synth_5
      - alcyone_part
-     - placement
-     - -587
-     - -1,028
+     - synthesis
+     - -226
      - -
-     - 17 edges
      - -
-     - 67.5% utilization
-     - part_place_2.rst
+     - -
+     - -
+     - 41,363
+     - synthesis.rst
+   * - synth_5
+     - alcyone_top
+     - synthesis
+     - +5
+     - -
+     - -
+     - -
+     - -
+     - 5,235
+     - synthesis.rst
