@@ -365,13 +365,13 @@ cells and registers of its units are listed below.
      - Cells
      - Registers
    * - Six lanes
-     - 28,300
+     - 28,240
      - 4,236
    * - Six coefficient units
      - 11,130
      - 768
    * - Lane operand registers and selection
-     - 4,460
+     - 4,510
      - 1,800
    * - Four boundary units
      - 48,020
@@ -383,8 +383,8 @@ cells and registers of its units are listed below.
      - 8,410
      - 1,428
    * - Channel schedule (hold registers, record, result)
-     - 21,350
-     - 7,035
+     - 21,340
+     - 9,035
    * - Data schedule (hold registers, result)
      - 9,090
      - 3,761
@@ -398,7 +398,7 @@ cells and registers of its units are listed below.
      - 2,640
      - 777
    * - Self-test compare, ring node, synchronizer, ports
-     - 3,350
+     - 3,370
      - 463
    * - Partition
      - 220,727
