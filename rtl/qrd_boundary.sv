@@ -889,7 +889,7 @@ module qrd_boundary
       logic signed [17:0] mu_a1;
       logic signed [15:0] mu_b0;
       logic signed [15:0] mu_b1;
-      logic signed [35:0] dot;
+      logic signed [34:0] dot;
 
       always_ff @(posedge clk) begin
         if (issue_0) begin
@@ -971,7 +971,7 @@ module qrd_boundary
       logic signed [17:0] mu_a1;
       logic signed [15:0] mu_b0;
       logic signed [15:0] mu_b1;
-      logic signed [35:0] dot;
+      logic signed [34:0] dot;
       logic signed [17:0] numerator;
       logic               numerator_turn;
       logic               quadrature;
@@ -1084,8 +1084,8 @@ module qrd_boundary
       logic signed [17:0] mu_a1_im;
       logic signed [15:0] mu_b0;
       logic signed [15:0] mu_b1;
-      logic signed [35:0] dot_re;
-      logic signed [35:0] dot_im;
+      logic signed [34:0] dot_re;
+      logic signed [34:0] dot_im;
 
       always_ff @(posedge clk) begin
         if (issue_0) begin
