@@ -25,8 +25,9 @@ channel near 6 um, and the width is recomputed from the height to keep the
 utilization. Core and die coincide, so the macros and pins lie on the die
 edge.
 
-The figures of the partition netlist in ``build/synth`` (LANES = 6) are
-listed below.
+The figures of the partition netlist of placement run 4
+(``runs/part_place_4.rst``, LANES = 6) are listed below. The generator
+recomputes them from each new netlist.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +170,8 @@ a column are one pair offset apart. The top generator
 (``flow/floorplan_top.py``) reads the partition's outline from the
 partition generator's results.
 
-The outline from the netlists in ``build/synth`` is listed below.
+The outline from the netlists of partition run 4 and top run 3 is listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +346,7 @@ while it is low. No chain ends on a synchronizer's first stage
 ``scan_chains.txt``. The placement repair builds the buffer tree of
 ``scan_en``.
 
-The chains of the netlists in ``build/synth`` are listed below. A chain's
+The chains of the same netlists are listed below. A chain's
 cells include its lockup latch.
 
 .. list-table::
@@ -384,7 +386,7 @@ Three scripts read a placed database: ``flow/report_paths.tcl`` (worst
 paths at the slow corner with shift held off and the scan paths left out),
 ``flow/congestion.tcl`` (global routing on the level's layers) and
 ``flow/power.tcl`` (power at the typical corner). The placements of the
-netlists in ``build/synth`` gave the figures below, and ``runs/`` keeps the
+same netlists gave the figures below, and ``runs/`` keeps the
 record of each run.
 
 .. list-table::

@@ -96,14 +96,18 @@ part-stamps: $(PART_RES)/1_2_yosys.v
 part-floorplan: flow-tool $(PART_WORK)/floorplan/floorplan.json part-stamps
 	$(call ORFS,$(PART_WORK),$(PART)) -o $(PART_RES)/1_2_yosys.v -o $(PART_RES)/1_2_yosys.sdc floorplan
 
+# The DEF and the views are written again only when the placed database is
+# newer than they are.
 part-place: part-floorplan
 	$(call ORFS,$(PART_WORK),$(PART)) -o $(PART_RES)/1_2_yosys.v -o $(PART_RES)/1_2_yosys.sdc place
-	cd $(PART_WORK) && RESULTS_DIR=$(PART_RES) DEF_OUT=$(PART_WORK)/$(PART).place.def \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_def.tcl
+	if [ $(PART_RES)/3_place.odb -nt $(PART_WORK)/$(PART).place.def ]; then \
+	    cd $(PART_WORK) && RESULTS_DIR=$(PART_RES) DEF_OUT=$(PART_WORK)/$(PART).place.def \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_def.tcl; fi
 
 # Timing views of the placed partition, one corner a session, from the
 # SDC without driving cells
-part-views: flow-tool
+part-views: part-place
+	[ $(PART_RES)/3_place.odb -nt $(PART_WORK)/views/$(PART)_typical.lib ] || exit 0; \
 	for corner in slow fast typical; do \
 	    cd $(PART_WORK) && SDC_FOR_VIEWS=1 VIEW_CORNER=$$corner RESULTS_DIR=$(PART_RES) \
 	    VIEW_SDC=$(PART_SDC) VIEW_DIR=$(PART_WORK)/views FLOW_HOME=$(FLOW_HOME) \
@@ -123,7 +127,7 @@ part-images:
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
-$(TOP_WORK)/inputs.stamp: FORCE
+$(TOP_WORK)/inputs.stamp: part-views
 	$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(wildcard $(FLOW_ROOT)/constraints/$(TOP).*.sdc) \
 	    $(PART_WORK)/floorplan/floorplan.json $(wildcard $(PART_WORK)/views/*))
 
@@ -147,8 +151,9 @@ top-floorplan: flow-tool $(TOP_WORK)/floorplan/floorplan.json top-stamps
 
 top-place: top-floorplan
 	$(call ORFS,$(TOP_WORK),$(TOP)) -o $(TOP_RES)/1_2_yosys.v -o $(TOP_RES)/1_2_yosys.sdc place
-	cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RES) DEF_OUT=$(TOP_WORK)/$(TOP).place.def \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_def.tcl
+	if [ $(TOP_RES)/3_place.odb -nt $(TOP_WORK)/$(TOP).place.def ]; then \
+	    cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RES) DEF_OUT=$(TOP_WORK)/$(TOP).place.def \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_def.tcl; fi
 
 top-check:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_targets.py --level top \
