@@ -30,7 +30,6 @@ module qrd_boundary
   localparam int ROWS = 4 - COLUMN;
   localparam int ROTS = 3 - COLUMN;
 
-
   // Cycle of each step after the job's input cycle. Row j and rotation t
   // take the step j or t cycles later. The last column starts three cycles
   // late, so that its energy is still held at the gather cycle and needs no
