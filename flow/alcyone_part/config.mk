@@ -54,4 +54,3 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SCAN_CHAINS            = 12
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY          = 0.62
-export SKIP_REPORT_METRICS    = 0
