@@ -119,6 +119,86 @@ with ``S^(q) = 0`` (both values zero) is the identity: ``mu = 0``,
 final pivot value ``a_k`` (the raw lane value of the last pivot row) and
 ``S_k = S^(3)``. For column 3 the unit gives only ``E_3`` and ``u_3[3]``.
 
+3.5 Schedule
+------------
+
+Cycles are counted from the job's input cycle. Row ``j`` is normalized in
+cycle ``j`` (row 0 straight from the inputs), its power is formed in the
+next two cycles and its energy product in the two after. Each square of the
+power is split at bit 8 into two half squares and a cross product, which
+needs about half the array of a general product. Prefix ``j`` is aligned,
+summed and normalized in cycles 6 + ``j`` to 8 + ``j``, and the exchange of
+row ``j`` is decided in cycle 8 + ``j``. Rotation ``t`` is issued in cycle
+10 + ``t``. Column 3 has no rotation and starts three cycles later, so that
+its energy is still in the row store when the outputs are written and no
+prefix register is needed.
+
+A job of column ``k`` has 4 - ``k`` rows and 3 - ``k`` rotations. Every
+product unit serves a fixed list of steps, and all of a unit's steps fall
+within 8 consecutive cycles, so the next job never meets them. The
+reciprocal unit (four cycles) takes the rows two cycles after their power
+(cycles 5 to 8 at most) and the prefix sums at the issue of their rotation
+(cycles 10 to 12). The newest row's reciprocal is taken from the unit's
+output at its first use, one cycle before the row store holds it. The
+energy product has a multiplier of its own in every column.
+
+The rotation steps are shared as in the table below, which gives the
+stage after the issue cycle in which each step's operands are selected. A
+two-product unit forms the sum of two 18 by 16 products, and a multiplier
+one product of at most 19 by 17 bits. The mu product takes the 16-bit
+reciprocal ``r`` as ``x r[14:0] + (-x)(-2^15 r[15])``, so it fits the
+16-bit signed operand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Unit
+     - Steps (stage)
+   * - 0
+     - Two-product unit, in-phase
+     - Numerator (0), mu (3)
+   * - 0
+     - Two-product unit, quadrature
+     - Numerator (0), mu (3)
+   * - 0
+     - Weight multiplier
+     - Pivot weight (0), first kappa product (3)
+   * - 0
+     - Kappa multiplier
+     - Second kappa product (6), target weight (8)
+   * - 1
+     - Two-product unit
+     - Numerator parts (0 to 3), mu parts (4 to 7)
+   * - 1
+     - Weight multiplier
+     - Pivot weight (0), first kappa product (3)
+   * - 1
+     - Kappa multiplier
+     - Second kappa product (6), target weight (9)
+   * - 2
+     - Two-product unit
+     - Numerator parts (0, 1), pivot weight (2), mu parts (3, 4)
+   * - 2
+     - Kappa multiplier
+     - First kappa product (3), second (6), target weight (9)
+
+The operands of the rotation units are loaded into registers ahead of the
+units, with one exception. In column 0
+the second kappa product takes its operands from the first product and
+the prefix reciprocal through a multiplexer, because three rotations leave
+no cycle for a register there. In column 1 the numerator parts come in the
+order in-phase and quadrature of the first rotation, then of the second,
+and each mu part uses its numerator one cycle after it is formed.
+
+The column's mu shift is known after the fit of the last part, in cycle 17
+for column 2, 18 for column 0 and 20 for column 1. The raw mu parts wait for
+it in a delay line of three or four cycles, and each rotation is then
+rounded in one cycle. The record fields are written between cycles 16 and
+23. At cycle 16 the pivot weight is written, and every other weight is
+written from the input. The target weight of a rotation with
+``S^(q) > 0`` replaces its row's value later.
+
 4. Lane operation and coefficients
 ==================================
 
@@ -288,12 +368,15 @@ cycle to the output cycle.
      - ``SCALE_OUT_LAT`` = 3
      - One product a cycle
 
-A boundary unit takes the rows of its column one a cycle and then the
-rotations one a cycle, on one set of multipliers. It therefore accepts a
-new column job no sooner than 8 cycles after the previous one, at any
-spacing from 8 cycles up, and an assertion in the unit checks this. Every
-register that holds a job's value is written once per job and read within
-the 8 cycles that follow.
+A boundary unit takes the rows of its column one a cycle and then issues
+the rotations one a cycle, and each of its product units serves a fixed
+list of steps within 8 cycles of the job (section 3.5). It therefore
+accepts a new column job no sooner than 8 cycles after the previous one,
+at any spacing from 8 cycles up, and an assertion in the unit checks this.
+Most job values are held in registers written once per job and read
+within the 8 cycles that follow. Short delay lines carry the values of a
+rotation from stage to stage and the raw mu values until the column's
+shift is known.
 
 10. Unit sizes
 ==============
@@ -311,21 +394,21 @@ the registers among them and the slack estimated by synthesis.
      - Registers
      - Slack
    * - ``qrd_boundary``, column 0
-     - 24,497
-     - 4,212
-     - +7 ps
+     - 20,000
+     - 3,291
+     - +4 ps
    * - ``qrd_boundary``, column 1
-     - 23,607
-     - 3,976
+     - 16,442
+     - 2,884
      - +6 ps
    * - ``qrd_boundary``, column 2
-     - 22,021
-     - 3,737
+     - 14,096
+     - 2,458
      - +4 ps
    * - ``qrd_boundary``, column 3
-     - 5,442
-     - 982
-     - +2 ps
+     - 4,261
+     - 734
+     - +1 ps
    * - ``qrd_row_scale``
      - 12,023
      - 2,176
@@ -345,4 +428,39 @@ the registers among them and the slack estimated by synthesis.
 
 The boundary unit of column 0 had 75,428 cells and 16,303 registers, and
 missed the clock by 275 ps, when it computed every row and rotation at
-once.
+once. The table below compares the four boundary units before and after
+their product units were shared within a job as in section 3.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+   * - 0
+     - 24,497
+     - 20,000
+     - 4,212
+     - 3,291
+   * - 1
+     - 23,607
+     - 16,442
+     - 3,976
+     - 2,884
+   * - 2
+     - 22,021
+     - 14,096
+     - 3,737
+     - 2,458
+   * - 3
+     - 5,442
+     - 4,261
+     - 982
+     - 734
+   * - All four
+     - 75,567
+     - 54,799
+     - 12,907
+     - 9,367
