@@ -957,9 +957,10 @@ module qrd_boundary
         end
       end
 
+      // Both parts are rounded on the in-phase lane, one cycle apart
       assign round_re = mu_wait[MU_WAIT-1];
-      assign round_im = mu_wait[MU_WAIT-2];
-      assign round_e  = mu_exp_s[AT_ROUND - AT_ROTATION];
+      assign round_im = '0;
+      assign round_e  = at[AT_ROUND] ? mu_exp_s[AT_ROUND - AT_ROTATION] : mu_exp_s[AT_ROUND - AT_ROTATION + 1];
 
     end else if (ROTS == 2) begin : g_mu_pair
 
@@ -1220,7 +1221,12 @@ module qrd_boundary
       always_ff @(posedge clk) begin
         if (at[AT_ROUND + 1 + t]) begin
           out_mu_re[t]      <= mu_re_field;
+        end
+        if (at[AT_ROUND + 1 + t] && !SERIAL) begin
           out_mu_im[t]      <= mu_im_field;
+        end
+        if (at[AT_ROUND + 2] && SERIAL) begin
+          out_mu_im[t]      <= mu_re_field;
         end
         if (at[AT_ROTATION + KAPPA_AT + t]) begin
           out_swap[t]       <= swap_s[KAPPA_AT];
