@@ -81,16 +81,44 @@ netlist. The tightest global routing area, at (199.5, 222.3) um, lies at
 the south-west corner of the north row, at 106%, with 0.3% of the die
 above 100%.
 
-4. Fix
+4. Supply drop estimate
+=======================
+
+The placed partition of the newest netlist (219,496 cells, placed after
+this run with the same flow) was analysed for static drop on VDD at the
+typical corner with the timer's default activity (0.95 W), fed at points
+every 4.32 um along every M6 VDD strap, as sign-off feeds a block over its
+pins. The figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Average drop
+     - 2.7 mV (0.39%)
+   * - Worst drop
+     - 31.8 mV (4.54%), in ``g_scale[0].u_scale_out`` at (85, 167) um
+   * - Pins over 1% (7 mV)
+     - 22,092 of 246,806 (9%)
+
+The drop changes sharply from row to row and forms a bowl about 13 um
+across, wider than the 4.32 um pitch of the M5 straps. The cause was not
+found in this session: a trial that rebuilt the grid on the placed
+database with M5 straps every 2.16 um stopped in the grid generator
+(PDN-0179), so the effect of a denser M5 is not known. The partition's
+limit is 1%, and the default activity is not the workload's.
+
+5. Fix
 ======
 
 The floorplan stays as it is. The misses go to the RTL: the row scaling
 and boundary unit stages, and the multiplication in the read cycle.
 
-5. Not checked
+6. Not checked
 ==============
 
-No clock tree, routing or hold repair was run. The drop analysis that
-found the unconnected latch used the analysis tool's own feed points, not
-the sign-off model of feeding at every M6 strap, so its figures are not
-recorded here. The power rests on default activity.
+No clock tree, routing or hold repair was run. The drop analysis of run 3
+that found the unconnected latch used the analysis tool's own feed points,
+so its figures are not recorded. The power and the drop rest on default
+activity.
