@@ -45,6 +45,9 @@ module qrd_boundary
 
   typedef logic signed [9:0] exponent_t;
 
+  // The mu exponent -29 - power_code + n_a - n_b lies in [-53, -8]
+  typedef logic signed [6:0] mu_exp_t;
+
   function automatic logic [WEIGHT_W-1:0] pack_weight(input logic [15:0] mant, input exponent_t exponent);
     exponent_t field;
     field = exponent + exponent_t'(15);
@@ -538,7 +541,7 @@ module qrd_boundary
     logic                zero_s [STAGES];
     logic                swap_s [STAGES];
     logic                first_s [STAGES];
-    exponent_t           mu_exp_s [STAGES];
+    mu_exp_t             mu_exp_s [STAGES];
     logic [15:0]         a_magnitude_m_s [STAGES];
     exponent_t           ratio_e_s [STAGES];
     logic [15:0]         pre_m_s [STAGES];
@@ -551,8 +554,8 @@ module qrd_boundary
       zero_s[1]          <= prefix_m == 16'd0;
       swap_s[1]          <= swap_x;
       first_s[1]         <= issue_0 && rotation_0 == 2'd0;
-      mu_exp_s[1]        <= exponent_t'(-16 - 13) - exponent_t'(power_code_r[pivot_x])
-                          + exponent_t'(shift[pivot_x]) - exponent_t'(shift[target_x]);
+      mu_exp_s[1]        <= mu_exp_t'(-16 - 13) - mu_exp_t'(power_code_r[pivot_x])
+                          + mu_exp_t'(shift[pivot_x]) - mu_exp_t'(shift[target_x]);
       a_magnitude_m_s[1] <= magnitude_m[pivot_x];
       ratio_e_s[1]       <= magnitude_exponent(power_code_r[pivot_x], shift[pivot_x]) - prefix_e;
       for (int s = 2; s < STAGES; s++) begin
@@ -867,18 +870,18 @@ module qrd_boundary
     localparam exponent_t MU_SHIFT_MAX = exponent_t'(MU_SHIFT_MIN + (1 << MU_EXP_W) - 1);
     localparam int        MU_WAIT      = AT_ROUND - (AT_ROTATION + 6);
 
-    function automatic exponent_t part_fit(input logic signed [34:0] part, input exponent_t exponent);
+    function automatic exponent_t part_fit(input logic signed [34:0] part, input mu_exp_t exponent);
       logic [47:0] magnitude;
       exponent_t   length;
       magnitude = {13'd0, part ^ {35{part[34]}}};
       length    = exponent_t'(48) - exponent_t'(leading_zeros(magnitude));
-      return exponent_t'(13) - exponent - length;
+      return exponent_t'(13) - exponent_t'(exponent) - length;
     endfunction
 
     exponent_t          mu_shift;
     logic signed [34:0] round_re;
     logic signed [34:0] round_im;
-    exponent_t          round_e;
+    mu_exp_t            round_e;
 
     if (SERIAL) begin : g_mu_serial
 
@@ -927,7 +930,7 @@ module qrd_boundary
 
       logic               second;
       logic signed [34:0] mu_raw;
-      exponent_t          mu_exp;
+      mu_exp_t            mu_exp;
 
       assign second = at[AT_ROTATION + 7];
       assign mu_raw = (second ? zero_s[7] : zero_s[6]) ? '0 : dot[34:0];
@@ -1027,7 +1030,7 @@ module qrd_boundary
       logic               first_part;
       logic               last_part;
       logic               part_zero;
-      exponent_t          part_exp;
+      mu_exp_t            part_exp;
       logic signed [34:0] mu_raw;
 
       always_comb begin
@@ -1151,7 +1154,7 @@ module qrd_boundary
       // Raw values wait for the last rotation's fit
       logic signed [34:0] mu_wait_re [MU_WAIT];
       logic signed [34:0] mu_wait_im [MU_WAIT];
-      exponent_t          mu_wait_e [MU_WAIT];
+      mu_exp_t            mu_wait_e [MU_WAIT];
 
       always_ff @(posedge clk) begin
         mu_wait_re[0] <= mu_raw_re;
@@ -1177,7 +1180,7 @@ module qrd_boundary
     logic signed [37:0] mu_partial_re;
     logic signed [37:0] mu_partial_im;
 
-    assign mu_amount = -(round_e + mu_shift);
+    assign mu_amount = -(exponent_t'(round_e) + mu_shift);
 
     always_ff @(posedge clk) begin
       if (mu_amount <= 0) begin
