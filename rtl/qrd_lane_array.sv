@@ -45,7 +45,7 @@ module qrd_lane_array
   // ==========================================================================
 
   // Lane r takes its pivot row (A) or its target row (B) straight from the
-  // output of lane OTHER_A[r] or OTHER_B[r]; -1 means never.
+  // output of lane OTHER_A[r] or OTHER_B[r], where -1 stands for no lane
   localparam int OTHER_A [LANES] = '{-1, 0, 1, -1, 3, -1};
   localparam int OTHER_B [LANES] = '{-1, -1, -1, 1, 2, 4};
 
@@ -259,6 +259,9 @@ module qrd_lane_array
 
     assign m_re = coef1_re | coef2_hold_re;
     assign m_im = coef1_im | coef2_hold_im;
+
+    coefficients_apart : assert property (@(posedge clk) disable iff (rst)
+      !((|{coef1_re, coef1_im}) && (|{coef2_hold_re, coef2_hold_im})));
 
     // ------------------------------------------------------------------------
     // Lane
