@@ -43,6 +43,12 @@ close $list
 # platform.
 set_dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Each constant output gets a tie cell of its own. The scan outputs are
+# tied low until stitching, and a shared tie net would follow the port
+# when the layout removes buffers, leaving its other loads undriven once
+# the port is stitched.
+set_tie_cells -per_port
+
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
