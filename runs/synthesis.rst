@@ -67,10 +67,17 @@ totals of each.
      - -226
      - 35,048
      - +5
+   * - synth_6
+     - output scale operands registered; a tie cell for each constant output
+     - 223,762
+     - 47,962
+     - -143
+     - 35,048
+     - +5
 
 The plan expects 70,000 cells in a partition and 30,000 in the spine. The
-spine is within 17% of its estimate. The partition is 3.1 times its
-estimate in synth_5, and above the 210,000 cells (1.5 times the locked
+spine is within 17% of its estimate. The partition is 3.2 times its
+estimate in synth_6, and above the 210,000 cells (1.5 times the locked
 140,000) that the sign-off size check allows.
 
 2. Cell counts by unit
@@ -288,6 +295,15 @@ The synthesis estimate also reports ``ring_rst`` to
 ``u_fail_sync/stage_first`` at -158 ps, because it gives that pin one
 required time for both the ring clock and the crossing bound. The static
 timer reads +1,847 ps on the same path, so it is no fault of the design.
+
+In synth_6 each constant output of a level has a tie cell of its own. The
+spine's scan outputs had shared one tie net with the constant inputs of
+the partitions (``in_tone[1:0]``, ``ring_id``) and the first stages of both
+reset synchronizers. The layout flow removed the port buffers, so the net
+took the name of ``scan_out[0]``, and once that port was stitched the
+early check of the placed top found 13 partition pins with no driver::
+
+    fail endpoints/func: 13 endpoints are unconstrained: u_part0/in_tone[0], u_part0/in_tone[1], u_part0/ring_id[1], ...
 
 5. Cell flavours
 ================

@@ -147,3 +147,23 @@ worst slack of both placement runs is on ``scan_out[11]``, and -357 ps and
      - -
      - 5,235
      - synthesis.rst
+   * - synth_6
+     - alcyone_part
+     - synthesis
+     - -143
+     - -
+     - -
+     - -
+     - -
+     - 41,625
+     - synthesis.rst
+   * - synth_6
+     - alcyone_top
+     - synthesis
+     - +5
+     - -
+     - -
+     - -
+     - -
+     - 5,235
+     - synthesis.rst
