@@ -21,7 +21,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 2.040 -pitch 4.32 -offset 1.080
+# M5 pairs every 2.16 um keep the rail runs short. At 4.32 um the drop
+# estimate of the placed partition was 4.5% at its worst, against 2.5%.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.960 -pitch 2.16 -offset 1.080
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.080
 
 add_pdn_connect -grid core -layers {M1 M2}
