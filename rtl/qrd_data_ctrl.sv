@@ -418,4 +418,9 @@ module qrd_data_ctrl
 
   assign result_valid = token[SCALED];
 
+  // Vectors arrive at least 2 cycles apart, so a waiting vector has started
+  // before the next one arrives
+  vector_interval : assert property (@(posedge clk) disable iff (rst)
+    in_valid |-> !waiting);
+
 endmodule
