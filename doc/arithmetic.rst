@@ -194,7 +194,8 @@ and each mu part uses its numerator one cycle after it is formed.
 The column's mu shift is known after the fit of the last part, in cycle 17
 for column 2, 18 for column 0 and 20 for column 1. The raw mu parts wait for
 it in a delay line of three or four cycles, and each rotation is then
-rounded in one cycle. The record fields are written between cycles 16 and
+rounded in one cycle. Column 2 rounds the two parts of its one rotation on
+one lane, a cycle apart. The record fields are written between cycles 16 and
 23. At cycle 16 the pivot weight is written, and every other weight is
 written from the input. The target weight of a rotation with
 ``S^(q) > 0`` replaces its row's value later.
@@ -394,17 +395,17 @@ the registers among them and the slack estimated by synthesis.
      - Registers
      - Slack
    * - ``qrd_boundary``, column 0
-     - 20,000
-     - 3,291
-     - +4 ps
+     - 19,603
+     - 3,264
+     - +11 ps
    * - ``qrd_boundary``, column 1
-     - 16,442
-     - 2,884
+     - 16,222
+     - 2,851
      - +6 ps
    * - ``qrd_boundary``, column 2
-     - 14,096
-     - 2,458
-     - +4 ps
+     - 13,635
+     - 2,400
+     - +7 ps
    * - ``qrd_boundary``, column 3
      - 4,261
      - 734
@@ -441,19 +442,19 @@ their product units were shared within a job as in section 3.5.
      - Registers after
    * - 0
      - 24,497
-     - 20,000
+     - 19,603
      - 4,212
-     - 3,291
+     - 3,264
    * - 1
      - 23,607
-     - 16,442
+     - 16,222
      - 3,976
-     - 2,884
+     - 2,851
    * - 2
      - 22,021
-     - 14,096
+     - 13,635
      - 3,737
-     - 2,458
+     - 2,400
    * - 3
      - 5,442
      - 4,261
@@ -461,6 +462,6 @@ their product units were shared within a job as in section 3.5.
      - 734
    * - All four
      - 75,567
-     - 54,799
+     - 53,721
      - 12,907
-     - 9,367
+     - 9,249
