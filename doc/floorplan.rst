@@ -223,7 +223,7 @@ offset and VSS half a pitch further.
    * - M5
      - vertical
      - 0.120
-     - 4.32
+     - 2.16
      - 1.08
      - straps, over the macros too
    * - M6
@@ -233,7 +233,11 @@ offset and VSS half a pitch further.
      - 1.08
      - straps and supply pins
 
-The rails join M5 by stacked vias, and M5 joins M6. The macros' rails are
+The rails join M5 by stacked vias, and M5 joins M6. The M5 pitch is set by
+the drop in the rails: a placement-stage estimate of the partition (the
+timer's default activity, 0.95 W, fed along every M6 VDD strap) gave a
+worst drop of 4.5% with M5 pairs every 4.32 um and 2.5% every 2.16 um
+(``runs/part_place_5.rst``), against a limit of 1%. The macros' rails are
 horizontal M4 stripes under the M5 straps, joined to them by a macro grid
 with a 1 um halo. Only the M6 shapes remain supply pins, because the
 partition is fed over its M6 straps.
