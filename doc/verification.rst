@@ -218,21 +218,24 @@ does and the requirement or design-review finding that it covers.
    * - ``bist_clean``
      - A full pass of set A and 64 data beats, then a self-test over the
        ring with the input idle. ``bist_done`` must rise, ``bist_busy``
-       must be seen, the count must lie between 1 and 10,000 and every
-       FAIL register must read 0. Then 64 data beats are discarded, and a
-       full pass of set B and 64 data beats are checked.
+       must be seen, and every FAIL register must read 0. Then 64 data
+       beats are discarded, and a full pass of set B and 64 data beats are
+       checked.
      - Memory self-test, SR-2
    * - ``bist_fault``
      - A full pass of set A and 512 data beats. After 200 of them a
        self-test is requested with ``in_valid`` held high. When
        ``in_ready`` has been low for 16 cycles, read data bit 77 of the
-       macro in bank 1, slice 1 of partition 2 is held at 1, and every
+       macro in bank 1, slice 1 of partition 0 is held at 1, and every
        vector accepted before then must still leave. No beat may be
        accepted while ``bist_busy`` reads 1. Only bit 4 of the FAIL
-       register of node 2 may be set. A core reset with ``bist_start``
-       still 1 must start no self-test over 40 status reads, while 400
-       tones of set B are checked.
-     - Self-test with a fault in mid-traffic, SR-2
+       register of node 1 may be set. A second self-test is then started
+       and cut by a core reset after 600 cycles, with ``bist_start`` left
+       at 1. Over 40 status reads ``bist_busy`` and ``bist_done`` must stay
+       0, every FAIL register must read 0, and 400 tones of set B are
+       checked.
+     - Self-test with a fault in mid-traffic, core reset in a self-test,
+       SR-2
    * - ``stream_rules``
      - 32 data beats before any pass (discarded), a full pass with a data
        beat inside a matrix and another between matrices, 40 data beats,
@@ -267,7 +270,7 @@ core cycles counted at the rising edge.
      - all with data
    * - ``bist_cycles``
      - The count read from BIST_CYCLES_HI and BIST_CYCLES_LO
-     - 10,000
+     - 5,120 to 5,220
      - bist_clean, bist_fault
    * - ``idle_start_ns``, ``idle_end_ns``
      - Window of 1,024 cycles with the clocks running and no tones, 64
@@ -333,7 +336,7 @@ four-state simulator named in ``tools/README.rst`` runs the same files.
 7. Interpretations
 ==================
 
-The interface specification leaves three points open that the testbench
+The interface specification leaves five points open that the testbench
 must decide. They are listed below with the rule that the testbench and the
 stream model apply.
 
@@ -350,6 +353,14 @@ stream model apply.
      - The ring reset ends within four ring cycles of the release of
        ``ring_rst_n``, which allows a two-stage synchronizer and one
        register of distribution.
+   * - Self-test count (section 6)
+     - March C- over two backgrounds needs 5,120 operations at one a
+       cycle, and the drain, the start synchronizer and the broadcast
+       pipeline may add at most 100 cycles to the count, well inside the
+       required 10,000.
+   * - Fail flags after a core reset (sections 6 and 7)
+     - A core reset clears the self-test state, so every FAIL register
+       reads 0 after it until the next self-test.
    * - Withdrawing an offered beat
      - During a core reset the testbench lowers ``in_valid`` and offers
        the first beat of the next phase before the release, because the

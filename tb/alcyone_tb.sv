@@ -29,6 +29,8 @@ module alcyone_tb;
   localparam int RESET_HOLD        = 12;
   localparam int RELEASE_LIMIT     = 32;
   localparam int BIST_LIMIT        = 10000;
+  localparam int MARCH_CYCLES      = 5120;
+  localparam int MARCH_OVERHEAD    = 100;
   localparam int RING_LATENCY      = 6;
   localparam int RING_RELEASE_MAX  = 4;
   localparam int RING_RESET_SETTLE = 5;
@@ -38,7 +40,7 @@ module alcyone_tb;
   localparam int TOP_CHAINS = 54;
 
   // Macro that takes the injected fault in bist_fault
-  localparam int FAULT_PARTITION = 2;
+  localparam int FAULT_PARTITION = 0;
   localparam int FAULT_BANK      = 1;
   localparam int FAULT_SLICE     = 1;
   localparam int FAULT_BIT       = 77;
@@ -683,8 +685,12 @@ module alcyone_tb;
     ring_read(0, REG_BIST_HI, high);
     cycles = high * 256 + low;
     $display("FIGURE bist_cycles %0d", cycles);
-    if (cycles == 0 || cycles > BIST_LIMIT) begin
+    if (cycles > BIST_LIMIT) begin
       fail($sformatf("self-test took %0d cycles (limit %0d)", cycles, BIST_LIMIT));
+    end
+    if (cycles < MARCH_CYCLES || cycles > MARCH_CYCLES + MARCH_OVERHEAD) begin
+      fail($sformatf("self-test took %0d cycles, where March C- over two backgrounds needs %0d and at most %0d more",
+                     cycles, MARCH_CYCLES, MARCH_OVERHEAD));
     end
   endtask
 
@@ -909,6 +915,8 @@ module alcyone_tb;
 
   task automatic run_bist_fault();
     int cycles;
+    int status;
+    int polls;
     int gap_position;
     int low_run;
     send_to(phase_in_end[1]);
@@ -943,21 +951,32 @@ module alcyone_tb;
         exp_ptr = phase_exp_end[1];
       end
     join
-    qrd_fault_pkg::fault_enable = 1'b0;
     check_fail_flags(FAULT_PARTITION, 1 << (3 * FAULT_BANK + FAULT_SLICE));
 
-    // Core reset alone with bist_start still set
+    // Core reset alone in a second self-test, with bist_start left set
     wait_accepted(phase_in_end[1]);
+    ring_write(0, REG_CTRL, CTRL_RESET);
+    ring_write(0, REG_CTRL, 8'h03);
+    polls = 0;
+    do begin
+      ring_read(0, REG_STATUS, status);
+      polls++;
+      if (polls > 20) begin
+        fail("the second self-test did not start");
+      end
+    end while (!status[1]);
+    tick(600);
     core_reset(1);
+    qrd_fault_pkg::fault_enable = 1'b0;
     fork
       begin
-        int status;
         repeat (40) begin
           ring_read(0, REG_STATUS, status);
-          if (status[1]) begin
-            fail("a core reset with bist_start set started a self-test");
+          if (status[1:0] != 2'b00) begin
+            fail($sformatf("STATUS %h after a core reset in a self-test with bist_start set", status));
           end
         end
+        check_fail_flags(-1, 0);
       end
       wait_accepted(phase_in_end[2]);
     join
