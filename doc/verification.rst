@@ -371,8 +371,9 @@ stream model apply.
 ==========
 
 The eleven runs were built and run by the sign-off bench step at both
-levels (``+period_ns=0.851``) on the RTL at the time of writing. Every run
-ended with ``BENCH PASS``. The runs took 30 s together in Verilator. The
+levels (``+period_ns=0.851``) on the RTL at the time of writing, and again
+in Verilator after the last change to the ``bist_fault`` run. Every run
+ended with ``BENCH PASS``. The runs took 25 to 30 s together in Verilator. The
 cycles, output beats and main figures of each run are listed below.
 
 .. list-table::
@@ -417,15 +418,15 @@ cycles, output beats and main figures of each run are listed below.
      - 2,176
      - vector_latency_cycles 36
    * - bist_clean
-     - 14,483
+     - 14,490
      - 4,224
      - bist_cycles 5,135
    * - bist_fault
-     - 12,100
+     - 13,040
      - 2,760
      - bist_cycles 5,171 (the drain is counted)
    * - stream_rules
-     - 5,199
+     - 5,200
      - 2,288
      - vector_latency_cycles 37
 
