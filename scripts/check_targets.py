@@ -46,6 +46,10 @@ STRAP_PERIOD = 8.64
 CHAIN_SPREAD = 0.10
 SCAN_ENABLE_FANOUT = 128
 SPINE_UTILIZATION_MAX = 0.70
+SLVT_SHARE_MAX = 0.28
+SLVT_SUFFIX = "_ASAP7_75t_SL"
+# The flop that synthesis may map to and that has no scan twin
+UNSCANNABLE_FLOP = "DFFHQx4_"
 SOUTH_PREFIXES = ("in_", "ring_", "scan_", "clk", "rst_n", "test_mode")
 NORTH_PREFIXES = ("out_",)
 
@@ -343,6 +347,17 @@ def check_layers(report, design, settings, supply_layer):
     report.item("supply pin layer", supply == {supply_layer}, f"{sorted(supply) or 'none'} (target {supply_layer})")
 
 
+def check_cells(report, design):
+    logic = [c["master"] for c in design.components.values()
+             if c["master"] not in (SRAM, PARTITION) and not PHYSICAL.match(c["master"])]
+    slvt = sum(1 for master in logic if master.endswith(SLVT_SUFFIX))
+    share = slvt / len(logic) if logic else 1.0
+    report.item("SLVT share", bool(logic) and share <= SLVT_SHARE_MAX,
+                f"{slvt} of {len(logic)} cells, {100 * share:.1f}% (at most {100 * SLVT_SHARE_MAX:.0f}%)")
+    unscannable = [master for master in logic if master.startswith(UNSCANNABLE_FLOP)]
+    report.item("flops without a scan twin", not unscannable, f"{len(unscannable)} {UNSCANNABLE_FLOP.rstrip('_')}")
+
+
 # -----------------------------------------------------------------------------
 # Partition
 # -----------------------------------------------------------------------------
@@ -557,6 +572,7 @@ def main():
         check_part(report, design, plan, settings, sizes)
     else:
         check_top(report, design, plan, settings, sizes)
+    check_cells(report, design)
     print(f"check_targets: {'PASS' if report.failures == 0 else 'FAIL'} ({report.failures} failed)")
     return 1 if report.failures else 0
 

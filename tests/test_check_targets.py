@@ -42,6 +42,8 @@ def test_good_layout_passes():
     ("bad_layer.def", "routing layers"),
     ("bad_scan_enable.def", "scan enable tree"),
     ("bad_chain_end.def", "partition scan chains traced"),
+    ("bad_slvt_share.def", "SLVT share"),
+    ("bad_unscannable_flop.def", "flops without a scan twin"),
 ])
 def test_bad_layout_fails(case, failed_check):
     code, output = run_check(CASES / case)

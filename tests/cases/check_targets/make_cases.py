@@ -41,8 +41,13 @@ def chain_lengths(balanced=True):
 
 
 def write_def(path, macro_rows, lengths, out_pin_x=0.0, pin_layer="M4", enable_all=True,
-              first_stage_last=False):
+              first_stage_last=False, slvt_gates=2, unscannable_flop=False):
     components = [(n, m, x, y, o, "FIXED") for n, m, x, y, o in macro_rows]
+    # Gates left unconnected, which no check traces
+    for index in range(slvt_gates):
+        components.append((f"slvt_gate{index}", "NAND2x1_ASAP7_75t_SL", 20.0 + index, 60.0, "N", "PLACED"))
+    if unscannable_flop:
+        components.append(("plain_flop", "DFFHQx4_ASAP7_75t_R", 20.0, 70.0, "N", "PLACED"))
     nets = []
     pins = []
 
@@ -132,6 +137,8 @@ def main():
     write_def(out / "bad_layer.def", macros(), chain_lengths(), pin_layer="M7")
     write_def(out / "bad_scan_enable.def", macros(), chain_lengths(), enable_all=False)
     write_def(out / "bad_chain_end.def", macros(), chain_lengths(), first_stage_last=True)
+    write_def(out / "bad_slvt_share.def", macros(), chain_lengths(), slvt_gates=12)
+    write_def(out / "bad_unscannable_flop.def", macros(), chain_lengths(), unscannable_flop=True)
 
 
 if __name__ == "__main__":
