@@ -58,6 +58,7 @@ module qrd_in_port
   // Two slots with pointers, so the wide registers load on registered
   // enables and only the pointers and the count wait for the send decision.
   logic              ready_q;
+  logic [1:0]        slot_ready;
   logic              push;
   logic              pop;
   logic [BEAT_W-1:0] slot_data [2];
@@ -78,7 +79,7 @@ module qrd_in_port
   // whether or not a beat is offered.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (ready_q && write_slot == i[0]) begin
+      if (slot_ready[i] && write_slot == i[0]) begin
         slot_data[i] <= in_data;
         slot_kind[i] <= in_kind;
         slot_first[i] <= in_first;
@@ -124,6 +125,11 @@ module qrd_in_port
   logic [POS_W-1:0] track_pos_next;
   logic             track_complete_next;
   logic             track_at_last;
+  logic             track_advance;
+  logic             track_channel_last;
+  logic             track_channel_before;
+  logic             track_data_last;
+  logic             track_channel_last_next;
 
   always_ff @(posedge clk) begin
     port_valid_q <= in_valid;
@@ -131,25 +137,30 @@ module qrd_in_port
     port_first_q <= in_first;
   end
 
-  assign track_at_last = track_pos == (track_kind == KIND_CHANNEL ? CHANNEL_LAST : DATA_LAST);
+  // The end positions are kept as flags beside the count, with one more for
+  // the position before the channel end, so the ready decision sees no wide
+  // compare.
+  assign track_at_last = track_kind == KIND_CHANNEL ? track_channel_last : track_data_last;
+  assign track_advance = port_taken_q & !port_first_q & track_open & port_kind_q == track_kind;
 
   always_comb begin
     track_open_next = track_open;
     track_kind_next = track_kind;
     track_pos_next = track_pos;
     track_complete_next = track_complete;
-    if (port_taken_q) begin
-      if (port_first_q) begin
-        track_open_next = 1'b1;
-        track_kind_next = port_kind_q;
-        track_pos_next = POS_W'(1);
-        track_complete_next = 1'b0;
-      end else if (track_open && port_kind_q == track_kind) begin
-        track_pos_next = track_pos + 1'b1;
-        if (track_at_last) begin
-          track_open_next = 1'b0;
-          track_complete_next = track_kind == KIND_CHANNEL;
-        end
+    track_channel_last_next = track_channel_last;
+    if (port_taken_q && port_first_q) begin
+      track_open_next = 1'b1;
+      track_kind_next = port_kind_q;
+      track_pos_next = POS_W'(1);
+      track_complete_next = 1'b0;
+      track_channel_last_next = CHANNEL_LAST == POS_W'(1);
+    end else if (track_advance) begin
+      track_pos_next = track_pos + 1'b1;
+      track_channel_last_next = track_channel_before;
+      if (track_at_last) begin
+        track_open_next = 1'b0;
+        track_complete_next = track_kind == KIND_CHANNEL;
       end
     end
   end
@@ -161,14 +172,30 @@ module qrd_in_port
       track_kind <= KIND_CHANNEL;
       track_pos <= '0;
       track_complete <= 1'b0;
+      track_channel_last <= CHANNEL_LAST == '0;
+      track_channel_before <= CHANNEL_LAST == POS_W'(1);
+      track_data_last <= DATA_LAST == '0;
     end else begin
       port_taken_q <= push;
       track_open <= track_open_next;
       track_kind <= track_kind_next;
       track_pos <= track_pos_next;
       track_complete <= track_complete_next;
+      track_channel_last <= track_channel_last_next;
+      if (port_taken_q && port_first_q) begin
+        track_channel_before <= CHANNEL_LAST == POS_W'(2);
+        track_data_last <= DATA_LAST == POS_W'(1);
+      end else if (track_advance) begin
+        track_channel_before <= track_pos == CHANNEL_LAST - POS_W'(2);
+        track_data_last <= track_pos == DATA_LAST - POS_W'(1);
+      end
     end
   end
+
+  track_flags : assert property (@(posedge clk) disable iff (rst)
+    track_open |-> track_channel_last == (track_pos == CHANNEL_LAST)
+                   && track_channel_before == (track_pos == CHANNEL_LAST - POS_W'(1))
+                   && track_data_last == (track_pos == DATA_LAST));
 
   // --------------------------------------------------------------------------
   // Pass state and beat classification
@@ -415,12 +442,17 @@ module qrd_in_port
   end
 
   // Busy partitions keep their clock gates open
-  always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      part_busy[p] = !home_next[p]
-                   || (hold_state != HOLD_EMPTY && hold_tone[1:0] == p[1:0])
-                   || (a_valid && forward && is_channel && channel_part == p[1:0])
-                   || (a_valid && forward && !is_channel && data_pair == p[1]);
+  // The busy term passes a second register at the gates, so it is formed one
+  // cycle ahead of the send. A beat on the port or in the slots opens every
+  // gate, because its partition is known only after classification. The
+  // credit term takes over from the cycle after the send.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_busy <= '1;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        part_busy[p] <= push || a_valid || credit[p] != CREDIT_W'(CREDITS);
+      end
     end
   end
 
@@ -438,23 +470,30 @@ module qrd_in_port
   logic       drained;
   logic       offered_channel;
   logic       boundary_wait;
+  logic       ready_next;
 
   // The next beat is assumed to be taken whenever in_ready is high
   assign room_count = slot_count - 2'(pop) + 2'(ready_q);
   assign room = room_count <= 2'd1;
 
   assign last_may_enter = ready_q & track_open_next & track_kind_next == KIND_CHANNEL
-                        & track_pos_next == CHANNEL_LAST;
+                        & track_channel_last_next;
 
   assign drained = all_home & !a_valid & hold_state == HOLD_EMPTY;
   assign offered_channel = port_valid_q & !port_taken_q & port_kind_q == KIND_CHANNEL;
   assign boundary_wait = track_complete_next & !drained & !offered_channel;
 
+  assign ready_next = released & !bist_hold & room & !last_may_enter & !boundary_wait;
+
+  // Each slot has its own copy of the ready register for its wide enable,
+  // so the port copy can stay beside the ready logic.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
+      slot_ready <= '0;
     end else begin
-      ready_q <= released & !bist_hold & room & !last_may_enter & !boundary_wait;
+      ready_q <= ready_next;
+      slot_ready <= {2{ready_next}};
     end
   end
 

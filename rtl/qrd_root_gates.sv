@@ -17,8 +17,13 @@ module qrd_root_gates #(
 );
 
   logic [PARTS-1:0] enable_q;
+  logic [PARTS-1:0] override_q;
 
   // Enable registers
+  // These registers and the override copies are placed beside the gates,
+  // so that only the gate's own OR lies between a register and its enable.
+  // The override copy opens the gates one edge after the synchronizer,
+  // which is still ahead of the partition reset registers.
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_q <= '1;
@@ -29,11 +34,15 @@ module qrd_root_gates #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    override_q <= {PARTS{gate_override}};
+  end
+
   // Gates
   for (genvar p = 0; p < PARTS; p++) begin : g_gate
     qrd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (enable_q[p] | gate_override),
+      .enable      (enable_q[p] | override_q[p]),
       .test_enable (test_mode),
       .gclk        (part_clk[p])
     );

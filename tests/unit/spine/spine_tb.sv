@@ -85,6 +85,11 @@ module spine_tb;
   logic [255:0] model_half0;
   logic         model_half0_ok = 1'b0;
 
+  logic [3:0] gate_enable;
+
+  assign gate_enable = {dut.u_root_gates.g_gate[3].u_gate.enable, dut.u_root_gates.g_gate[2].u_gate.enable,
+                        dut.u_root_gates.g_gate[1].u_gate.enable, dut.u_root_gates.g_gate[0].u_gate.enable};
+
   task automatic fail(input string message);
     $display("ERROR at cycle %0d: %s", cycle, message);
     errors++;
@@ -214,6 +219,13 @@ module spine_tb;
         end else begin
           last_r_cycle = cycle;
         end
+      end
+    end
+
+    // A word for a partition must meet an open gate
+    for (int p = 0; p < 4; p++) begin
+      if (dut.part_in_valid[p] && !gate_enable[p]) begin
+        fail($sformatf("word for partition %0d meets a closed clock gate", p));
       end
     end
 
