@@ -44,17 +44,26 @@ module qrd_merge
   // the same cycle as the fall.
   localparam int READY_MARGIN = 4;
 
+  // Every select is a one-hot register with one copy per 32-bit slice of the
+  // beat and one for the sideband, so no select bit drives more than one
+  // slice of the wide mux.
+  localparam int COPY_W      = 32;
+  localparam int HALF_COPIES = BEAT_W / 2 / COPY_W;
+  localparam int COPIES      = 2 * HALF_COPIES;
+  localparam int SIDE_COPY   = COPIES;
+
   // --------------------------------------------------------------------------
   // Receive buffers
   // --------------------------------------------------------------------------
 
-  logic [ENTRY_W-1:0]  receive_entry [PARTS][RECEIVE_DEPTH];
-  logic [RPTR_W-1:0]   receive_write [PARTS];
-  logic [RPTR_W-1:0]   receive_read [PARTS];
-  logic [RCOUNT_W-1:0] receive_count [PARTS];
-  logic [ENTRY_W-1:0]  head [PARTS];
-  logic [PARTS-1:0]    head_valid;
-  logic [PARTS-1:0]    receive_pop;
+  logic [ENTRY_W-1:0]       receive_entry [PARTS][RECEIVE_DEPTH];
+  logic [RPTR_W-1:0]        receive_write [PARTS];
+  logic [RECEIVE_DEPTH-1:0] read_select [PARTS][COPIES+1];
+  logic [RCOUNT_W-1:0]      receive_count [PARTS];
+  logic [RCOUNT_W-1:0]      receive_keep [PARTS];
+  logic [ENTRY_W-1:0]       head [PARTS];
+  logic [PARTS-1:0]         head_valid;
+  logic [PARTS-1:0]         receive_pop;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_receive
     // The free entry at the write pointer takes the incoming word on every
@@ -67,28 +76,39 @@ module qrd_merge
       end
     end
 
+    assign receive_keep[p] = receive_count[p] + RCOUNT_W'(word_valid[p]);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         receive_write[p] <= '0;
-        receive_read[p] <= '0;
         receive_count[p] <= '0;
+        for (int c = 0; c <= COPIES; c++) begin
+          read_select[p][c] <= RECEIVE_DEPTH'(1);
+        end
       end else begin
         if (word_valid[p]) begin
           receive_write[p] <= receive_write[p] == RPTR_W'(RECEIVE_DEPTH - 1) ? '0 : receive_write[p] + 1'b1;
         end
         if (receive_pop[p]) begin
-          receive_read[p] <= receive_read[p] == RPTR_W'(RECEIVE_DEPTH - 1) ? '0 : receive_read[p] + 1'b1;
+          for (int c = 0; c <= COPIES; c++) begin
+            read_select[p][c] <= {read_select[p][c][RECEIVE_DEPTH-2:0], read_select[p][c][RECEIVE_DEPTH-1]};
+          end
         end
-        receive_count[p] <= receive_count[p] + RCOUNT_W'(word_valid[p]) - RCOUNT_W'(receive_pop[p]);
+        receive_count[p] <= receive_pop[p] ? receive_keep[p] - 1'b1 : receive_keep[p];
       end
     end
 
-    // Read select spelt out, so the unused pointer values give a defined 0
+    // Head word, slice by slice
     always_comb begin
       head[p] = '0;
       for (int i = 0; i < RECEIVE_DEPTH; i++) begin
-        if (receive_read[p] == RPTR_W'(i)) begin
-          head[p] = receive_entry[p][i];
+        for (int c = 0; c < COPIES; c++) begin
+          if (read_select[p][c][i]) begin
+            head[p][c*COPY_W +: COPY_W] |= receive_entry[p][i][c*COPY_W +: COPY_W];
+          end
+        end
+        if (read_select[p][SIDE_COPY][i]) begin
+          head[p][ENTRY_W-1:BEAT_W] |= receive_entry[p][i][ENTRY_W-1:BEAT_W];
         end
       end
     end
@@ -108,45 +128,56 @@ module qrd_merge
 
     receive_overflow : assert property (@(posedge clk) disable iff (rst)
       !(word_valid[p] && !receive_pop[p] && receive_count[p] == RCOUNT_W'(RECEIVE_DEPTH)));
+    read_select_one_hot : assert property (@(posedge clk) disable iff (rst)
+      receive_pop[p] |-> $onehot(read_select[p][0]) && read_select[p][0] == read_select[p][SIDE_COPY]);
   end
 
   // --------------------------------------------------------------------------
   // Order of units
   // --------------------------------------------------------------------------
 
+  // The oldest unit waits in the next register, so the unit register and
+  // its selects load from three flops and not from the order buffer's read
+  // mux. The words come at least four cycles after their unit.
   logic [2:0]        order_entry [ORDER_DEPTH];
-  logic [OPTR_W-1:0] order_write;
-  logic [OPTR_W-1:0] order_read;
-  logic [OPTR_W:0]   order_count;
-  logic              order_take;
+  logic [OPTR_W:0]   order_write;
+  logic [OPTR_W:0]   order_read;
+  logic              order_empty;
+  logic              order_pull;
+  logic              next_valid;
+  logic              next_is_vector;
+  logic [1:0]        next_part;
+  logic              unit_take;
   logic              unit_valid;
-  logic              unit_is_vector;
-  logic [1:0]        unit_source;
   logic              fire;
 
   always_ff @(posedge clk) begin
     if (unit_push) begin
-      order_entry[order_write] <= {unit_kind, unit_part};
+      order_entry[order_write[OPTR_W-1:0]] <= {unit_kind, unit_part};
     end
   end
 
-  assign order_take = order_count != '0 && (!unit_valid || fire);
+  assign order_empty = order_write == order_read;
+  assign unit_take = next_valid && (!unit_valid || fire);
+  assign order_pull = !order_empty && (!next_valid || unit_take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       order_write <= '0;
       order_read <= '0;
-      order_count <= '0;
+      next_valid <= 1'b0;
       unit_valid <= 1'b0;
     end else begin
       if (unit_push) begin
         order_write <= order_write + 1'b1;
       end
-      if (order_take) begin
+      if (order_pull) begin
         order_read <= order_read + 1'b1;
+        next_valid <= 1'b1;
+      end else if (unit_take) begin
+        next_valid <= 1'b0;
       end
-      order_count <= order_count + (OPTR_W+1)'(unit_push) - (OPTR_W+1)'(order_take);
-      if (order_take) begin
+      if (unit_take) begin
         unit_valid <= 1'b1;
       end else if (fire) begin
         unit_valid <= 1'b0;
@@ -155,55 +186,113 @@ module qrd_merge
   end
 
   always_ff @(posedge clk) begin
-    if (order_take) begin
-      {unit_is_vector, unit_source} <= order_entry[order_read];
+    if (order_pull) begin
+      {next_is_vector, next_part} <= order_entry[order_read[OPTR_W-1:0]];
     end
   end
 
   order_overflow : assert property (@(posedge clk) disable iff (rst)
-    !(unit_push && !order_take && order_count == (OPTR_W+1)'(ORDER_DEPTH)));
+    !(unit_push && order_write - order_read == (OPTR_W+1)'(ORDER_DEPTH)));
+
+  // --------------------------------------------------------------------------
+  // Unit selects
+  // --------------------------------------------------------------------------
+
+  // An R unit names its partition, and a vector unit the even partition of
+  // its pair. The low half of a beat always comes from that source, and the
+  // high half from the source's high half or from the odd partition's low
+  // half.
+  logic [PARTS-1:0] low_select [HALF_COPIES+1];
+  logic [PARTS-1:0] high_select [HALF_COPIES];
+  logic [1:0]       pair_select [HALF_COPIES];
+  logic [PARTS-1:0] unit_need;
+  logic             unit_is_vector;
+  logic [PARTS-1:0] next_source;
+  logic [PARTS-1:0] next_need;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      next_source[p] = next_part == p[1:0];
+      next_need[p] = next_source[p] || (next_is_vector && p[0] && next_part[1] == p[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unit_take) begin
+      for (int c = 0; c <= HALF_COPIES; c++) begin
+        low_select[c] <= next_source;
+      end
+      for (int c = 0; c < HALF_COPIES; c++) begin
+        high_select[c] <= next_is_vector ? '0 : next_source;
+        pair_select[c] <= next_is_vector ? {next_part[1], !next_part[1]} : 2'b00;
+      end
+      unit_need <= next_need;
+      unit_is_vector <= next_is_vector;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Merge
   // --------------------------------------------------------------------------
 
-  // An R unit names its partition, and a vector unit the even partition of
-  // its pair. The low half of a beat always comes from that source. The
-  // first flag is formed on entry, off the merge path.
-  logic [1:0]        odd_source;
   logic              merge_valid;
   logic [BEAT_W-1:0] merge_data;
   logic [SIDE_W-1:0] merge_side;
-  logic [TONE_W-1:0] merge_tone;
+  logic [ENTRY_W-1:BEAT_W] merge_entry_side;
   logic              skid_valid;
 
-  assign odd_source = {unit_source[1], 1'b1};
-  assign merge_valid = unit_valid && head_valid[unit_source] && (!unit_is_vector || head_valid[odd_source]);
+  assign merge_valid = unit_valid && (head_valid | ~unit_need) == '1;
   assign fire = merge_valid & !skid_valid;
+  assign receive_pop = {PARTS{fire}} & unit_need;
 
   always_comb begin
+    merge_data = '0;
+    merge_entry_side = '0;
     for (int p = 0; p < PARTS; p++) begin
-      receive_pop[p] = fire && (unit_source == p[1:0] || (unit_is_vector && odd_source == p[1:0]));
+      for (int c = 0; c < HALF_COPIES; c++) begin
+        if (low_select[c][p]) begin
+          merge_data[c*COPY_W +: COPY_W] |= head[p][c*COPY_W +: COPY_W];
+        end
+        if (high_select[c][p]) begin
+          merge_data[BEAT_W/2 + c*COPY_W +: COPY_W] |= head[p][BEAT_W/2 + c*COPY_W +: COPY_W];
+        end
+        if (p[0] && pair_select[c][p/2]) begin
+          merge_data[BEAT_W/2 + c*COPY_W +: COPY_W] |= head[p][c*COPY_W +: COPY_W];
+        end
+      end
+      if (low_select[HALF_COPIES][p]) begin
+        merge_entry_side |= head[p][ENTRY_W-1:BEAT_W];
+      end
     end
   end
 
-  assign merge_tone = head[unit_source][BEAT_W +: TONE_W];
-  assign merge_data[BEAT_W/2-1:0] = head[unit_source][BEAT_W/2-1:0];
-  assign merge_data[BEAT_W-1:BEAT_W/2] = unit_is_vector ? head[odd_source][BEAT_W/2-1:0]
-                                                        : head[unit_source][BEAT_W-1:BEAT_W/2];
-
+  // The first flag is formed on entry, off the merge path
   always_comb begin
     merge_side = '0;
-    merge_side[SIDE_TONE_LSB +: TONE_W] = merge_tone;
+    merge_side[SIDE_TONE_LSB +: TONE_W] = merge_entry_side[BEAT_W +: TONE_W];
     merge_side[SIDE_KIND_BIT] = unit_is_vector;
-    merge_side[SIDE_ORDER_LSB +: 5] = unit_is_vector ? 5'd0 : head[unit_source][BEAT_W + TONE_W +: 5];
-    merge_side[SIDE_FIRST_BIT] = head[unit_source][ENTRY_W-2];
+    merge_side[SIDE_ORDER_LSB +: 5] = unit_is_vector ? 5'd0 : merge_entry_side[BEAT_W + TONE_W +: 5];
+    merge_side[SIDE_FIRST_BIT] = merge_entry_side[ENTRY_W-2];
+  end
+
+  logic [TONE_W-1:0] pair_tone;
+
+  always_comb begin
+    pair_tone = '0;
+    for (int p = 1; p < PARTS; p += 2) begin
+      if (unit_need[p] && !low_select[0][p]) begin
+        pair_tone = head[p][BEAT_W +: TONE_W];
+      end
+    end
   end
 
   merge_kind_mismatch : assert property (@(posedge clk) disable iff (rst)
-    fire |-> head[unit_source][ENTRY_W-1] == unit_is_vector);
+    fire |-> merge_entry_side[ENTRY_W-1] == unit_is_vector);
   merge_pair_mismatch : assert property (@(posedge clk) disable iff (rst)
-    fire && unit_is_vector |-> head[odd_source][BEAT_W +: TONE_W] == merge_tone + 1'b1);
+    fire && unit_is_vector |-> pair_tone == merge_side[SIDE_TONE_LSB +: TONE_W] + 1'b1);
+  merge_selects_one_hot : assert property (@(posedge clk) disable iff (rst)
+    unit_valid |-> $onehot(low_select[0]) && low_select[0] == low_select[HALF_COPIES]
+                   && $onehot(high_select[0] | {pair_select[0][1], 1'b0, pair_select[0][0], 1'b0}));
 
   // --------------------------------------------------------------------------
   // Output register and skid register
