@@ -24,6 +24,9 @@ package qrd_arith_pkg;
   localparam int WEIGHT_EXP_W  = 4;
   localparam int WEIGHT_W      = WEIGHT_MANT_W + WEIGHT_EXP_W;
 
+  // Unit weight: m = 2^15, f = 0
+  localparam logic [WEIGHT_W-1:0] WEIGHT_ONE = {WEIGHT_EXP_W'(0), WEIGHT_MANT_W'(1 << 15)};
+
   // Weighted energy: unsigned mantissa in [2^15, 2^16) or 0, signed exponent
   localparam int ENERGY_MANT_W = 16;
   localparam int ENERGY_EXP_W  = 8;
@@ -51,12 +54,13 @@ package qrd_arith_pkg;
   // Unit latencies in cycles
   // --------------------------------------------------------------------------
 
-  localparam int NORM_SORT_LAT = 8;
-  localparam int BOUNDARY_LAT  = 24;
-  localparam int COEF1_LAT     = 1;
-  localparam int COEF2_LAT     = 2;
-  localparam int ROW_SCALE_LAT = 18;
-  localparam int SCALE_OUT_LAT = 3;
+  localparam int NORM_SORT_LAT     = 8;
+  localparam int BOUNDARY_LAT      = 24;
+  localparam int BOUNDARY_LAST_LAT = 7;
+  localparam int COEF1_LAT         = 1;
+  localparam int COEF2_LAT         = 2;
+  localparam int ROW_SCALE_LAT     = 18;
+  localparam int SCALE_OUT_LAT     = 3;
 
   // --------------------------------------------------------------------------
   // Shared helpers

@@ -30,11 +30,11 @@ module qrd_boundary
   localparam int ROWS = 4 - COLUMN;
   localparam int ROTS = 3 - COLUMN;
 
+  localparam int LATENCY = (ROTS > 0) ? BOUNDARY_LAT : BOUNDARY_LAST_LAT;
+
   // Cycle of each step after the job's input cycle. Row j and rotation t
-  // take the step j or t cycles later. The last column starts three cycles
-  // late, so that its energy is still held at the gather cycle and needs no
-  // prefix register.
-  localparam int AT_NORM     = (ROWS > 1) ? 0 : 3;
+  // take the step j or t cycles later.
+  localparam int AT_NORM     = 0;
   localparam int AT_ENERGY   = AT_NORM + 5;
   localparam int AT_ALIGN    = AT_NORM + 6;
   localparam int AT_PREFIX   = AT_NORM + 8;
@@ -76,8 +76,8 @@ module qrd_boundary
 
   // at[c] marks cycle c of the job in flight. A register written at cycle
   // c holds its value through cycle c + 8, when the next job may write it.
-  logic [BOUNDARY_LAT:1] after;
-  logic [BOUNDARY_LAT:0] at;
+  logic [LATENCY:1] after;
+  logic [LATENCY:0] at;
 
   assign at = {after, in_valid};
 
@@ -85,7 +85,7 @@ module qrd_boundary
     if (rst) begin
       after <= '0;
     end else begin
-      after <= at[BOUNDARY_LAT-1:0];
+      after <= at[LATENCY-1:0];
     end
   end
 
@@ -95,264 +95,409 @@ module qrd_boundary
     end
   end
 
-  assign out_valid = at[BOUNDARY_LAT];
+  assign out_valid = at[LATENCY];
 
-  // ==========================================================================
-  // Job registers
-  // ==========================================================================
 
-  logic signed [LANE_W-1:0] u_re [ROWS];
-  logic signed [LANE_W-1:0] u_im [ROWS];
-  logic [WEIGHT_W-1:0]      weight [4];
-  logic signed [LANE_W-1:0] u_re_late [ROWS];
-  logic signed [LANE_W-1:0] u_im_late [ROWS];
-  logic [WEIGHT_W-1:0]      weight_late [4];
+  if (ROTS == 0) begin : g_last
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
+    // ========================================================================
+    // Job registers
+    // ========================================================================
+
+    logic signed [LANE_W-1:0] pivot_re;
+    logic signed [LANE_W-1:0] pivot_im;
+    logic [WEIGHT_W-1:0]      weight [4];
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        pivot_re <= in_re[COLUMN];
+        pivot_im <= in_im[COLUMN];
+        weight   <= in_weight;
+      end
+    end
+
+    // ========================================================================
+    // Energy of the last row
+    // ========================================================================
+
+    // Normalize
+    logic signed [15:0] top_re;
+    logic signed [15:0] top_im;
+    logic [4:0]         shift [6];
+
+    always_ff @(posedge clk) begin
+      logic [20:0]              flags;
+      logic [5:0]               count;
+      logic signed [LANE_W-1:0] shifted_re;
+      logic signed [LANE_W-1:0] shifted_im;
+      flags      = (in_re[COLUMN][20:0] ^ {21{in_re[COLUMN][21]}})
+                 | (in_im[COLUMN][20:0] ^ {21{in_im[COLUMN][21]}});
+      count      = leading_zeros({flags, 27'd0});
+      count      = (count > 6'd21) ? 6'd21 : count;
+      shifted_re = in_re[COLUMN] <<< count;
+      shifted_im = in_im[COLUMN] <<< count;
+      top_re     <= shifted_re[LANE_W-1:LANE_W-16];
+      top_im     <= shifted_im[LANE_W-1:LANE_W-16];
+      shift[0]   <= count[4:0];
+      for (int i = 1; i < 6; i++) begin
+        shift[i] <= shift[i-1];
+      end
+    end
+
+    // Half squares and cross products
+    logic [15:0]        high_square_re;
+    logic [15:0]        high_square_im;
+    logic [15:0]        low_square_re;
+    logic [15:0]        low_square_im;
+    logic signed [16:0] cross_re;
+    logic signed [16:0] cross_im;
+
+    always_ff @(posedge clk) begin
+      high_square_re <= 16'($signed(top_re[15:8]) * $signed(top_re[15:8]));
+      high_square_im <= 16'($signed(top_im[15:8]) * $signed(top_im[15:8]));
+      low_square_re  <= top_re[7:0] * top_re[7:0];
+      low_square_im  <= top_im[7:0] * top_im[7:0];
+      cross_re       <= 17'($signed(top_re[15:8]) * $signed({1'b0, top_re[7:0]}));
+      cross_im       <= 17'($signed(top_im[15:8]) * $signed({1'b0, top_im[7:0]}));
+    end
+
+    // Power in two adder stages. A half square is below 2^16, so the high
+    // and low half squares of a part are joined without an adder.
+    logic [32:0]        square_sum;
+    logic signed [17:0] cross_sum;
+    logic [32:0]        power_full;
+
+    always_ff @(posedge clk) begin
+      square_sum <= 33'({high_square_re, low_square_re}) + 33'({high_square_im, low_square_im});
+      cross_sum  <= 18'(cross_re) + 18'(cross_im);
+      power_full <= square_sum + (33'(cross_sum) <<< 9);
+    end
+
+    // The power of a normalized value is 0 or in [2^28, 2^31]
+    logic [31:0] power;
+    logic [18:0] power_scaled;
+    logic        power_zero [2];
+
+    assign power = power_full[31:0];
+    assign power_scaled = {power[31:16],
+                           power[15] & ~power[31],
+                           power[14] & ~(power[31] | power[30]),
+                           power[13] & ~(power[31] | power[30] | power[29])};
+
+    always_ff @(posedge clk) begin
+      power_zero[0] <= power[31:28] == 4'd0;
+      power_zero[1] <= power_zero[0];
+    end
+
+    logic signed [36:0] energy_product;
+
+    qrd_mult #(.A_W(20), .B_W(17)) u_energy (
+      .clk         (clk),
+      .in_a        ($signed({1'b0, power_scaled})),
+      .in_b        ($signed({1'b0, weight[COLUMN][WEIGHT_MANT_W-1:0]})),
+      .out_product (energy_product)
+    );
+
+    // The energy product has its leading one in bit 30 to 34
+    logic [15:0] energy_mant;
+    exponent_t   energy_exp;
+
+    always_comb begin
+      exponent_t base;
+      base        = weight_exponent(weight[COLUMN]) + exponent_t'(10) - exponent_t'(2) * exponent_t'(shift[5]);
+      energy_mant = energy_product[30:15];
+      energy_exp  = base + exponent_t'(30);
+      for (int position = 31; position <= 34; position++) begin
+        if (energy_product[position]) begin
+          energy_mant = 16'(energy_product >> (position - 15));
+          energy_exp  = base + exponent_t'(position);
+        end
+      end
+      if (power_zero[1]) begin
+        energy_mant = 16'd0;
+        energy_exp  = exponent_t'(0);
+      end
+    end
+
+    // ========================================================================
+    // Outputs
+    // ========================================================================
+
+    always_ff @(posedge clk) begin
+      if (at[BOUNDARY_LAST_LAT - 1]) begin
+        out_pivot_re <= pivot_re;
+        out_pivot_im <= pivot_im;
+        out_energy   <= {energy_exp[ENERGY_EXP_W-1:0], energy_mant};
+        out_weight   <= weight;
+      end
+    end
+
+    assign out_mu_exp = MU_EXP_W'((1 << MU_EXP_W) - 1);
+
+    for (genvar t = 0; t < 3; t++) begin : g_unused
+      assign out_swap[t]       = 1'b0;
+      assign out_mu_re[t]      = '0;
+      assign out_mu_im[t]      = '0;
+      assign out_kappa_mant[t] = '0;
+      assign out_kappa_exp[t]  = '0;
+    end
+
+  end else begin : g_full
+
+    // ========================================================================
+    // Job registers
+    // ========================================================================
+
+    logic signed [LANE_W-1:0] u_re [ROWS];
+    logic signed [LANE_W-1:0] u_im [ROWS];
+    logic [WEIGHT_W-1:0]      weight [4];
+    logic signed [LANE_W-1:0] u_re_late [ROWS];
+    logic signed [LANE_W-1:0] u_im_late [ROWS];
+    logic [WEIGHT_W-1:0]      weight_late [4];
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        for (int j = 0; j < ROWS; j++) begin
+          u_re[j] <= in_re[COLUMN + j];
+          u_im[j] <= in_im[COLUMN + j];
+        end
+        weight <= in_weight;
+      end
+      if (at[8]) begin
+        u_re_late   <= u_re;
+        u_im_late   <= u_im;
+        weight_late <= weight;
+      end
+    end
+
+    // ========================================================================
+    // Row terms, one row a cycle
+    // ========================================================================
+
+    logic signed [LANE_W-1:0] row_re;
+    logic signed [LANE_W-1:0] row_im;
+
+    always_comb begin
+      row_re     = '0;
+      row_im     = '0;
+      if (in_valid) begin
+        row_re     = in_re[COLUMN];
+        row_im     = in_im[COLUMN];
+      end
+      for (int j = 1; j < ROWS; j++) begin
+        if (at[AT_NORM + j]) begin
+          row_re     = u_re[j];
+          row_im     = u_im[j];
+        end
+      end
+    end
+
+    // Normalize
+    logic signed [15:0]  top_re_n;
+    logic signed [15:0]  top_im_n;
+    logic [4:0]          shift_n;
+
+    always_ff @(posedge clk) begin
+      logic [20:0]              flags;
+      logic [5:0]               count;
+      logic signed [LANE_W-1:0] shifted_re;
+      logic signed [LANE_W-1:0] shifted_im;
+      flags      = (row_re[20:0] ^ {21{row_re[21]}}) | (row_im[20:0] ^ {21{row_im[21]}});
+      count      = leading_zeros({flags, 27'd0});
+      count      = (count > 6'd21) ? 6'd21 : count;
+      shifted_re = row_re <<< count;
+      shifted_im = row_im <<< count;
+      top_re_n   <= shifted_re[LANE_W-1:LANE_W-16];
+      top_im_n   <= shifted_im[LANE_W-1:LANE_W-16];
+      shift_n    <= count[4:0];
+    end
+
+    // Power
+    logic signed [32:0]  square_sum;
+    logic signed [15:0]  top_re_q [2];
+    logic signed [15:0]  top_im_q [2];
+    logic [4:0]          shift_q [2];
+
+    // Each square is split at bit 8 into the two half squares and the
+    // cross product, which takes about half the array of a general product.
+    logic [15:0]        high_square_re;
+    logic [15:0]        high_square_im;
+    logic [15:0]        low_square_re;
+    logic [15:0]        low_square_im;
+    logic signed [16:0] cross_re;
+    logic signed [16:0] cross_im;
+
+    always_ff @(posedge clk) begin
+      high_square_re <= 16'($signed(top_re_n[15:8]) * $signed(top_re_n[15:8]));
+      high_square_im <= 16'($signed(top_im_n[15:8]) * $signed(top_im_n[15:8]));
+      low_square_re  <= top_re_n[7:0] * top_re_n[7:0];
+      low_square_im  <= top_im_n[7:0] * top_im_n[7:0];
+      cross_re       <= 17'($signed(top_re_n[15:8]) * $signed({1'b0, top_re_n[7:0]}));
+      cross_im       <= 17'($signed(top_im_n[15:8]) * $signed({1'b0, top_im_n[7:0]}));
+    end
+
+    always_ff @(posedge clk) begin
+      square_sum <= 33'({high_square_re, 16'd0}) + 33'({high_square_im, 16'd0})
+                  + 33'(low_square_re) + 33'(low_square_im)
+                  + ((33'(cross_re) + 33'(cross_im)) <<< 9);
+    end
+
+    always_ff @(posedge clk) begin
+      top_re_q[0] <= top_re_n;
+      top_im_q[0] <= top_im_n;
+      shift_q[0]  <= shift_n;
+      top_re_q[1] <= top_re_q[0];
+      top_im_q[1] <= top_im_q[0];
+      shift_q[1]  <= shift_q[0];
+    end
+
+    // Row weights are read from the input registers, which hold until cycle 8
+    logic [15:0] energy_weight;
+    exponent_t   row_weight_e;
+
+    always_ff @(posedge clk) begin
       for (int j = 0; j < ROWS; j++) begin
-        u_re[j] <= in_re[COLUMN + j];
-        u_im[j] <= in_im[COLUMN + j];
-      end
-      weight <= in_weight;
-    end
-    if (at[8]) begin
-      u_re_late   <= u_re;
-      u_im_late   <= u_im;
-      weight_late <= weight;
-    end
-  end
-
-  // ==========================================================================
-  // Row terms, one row a cycle
-  // ==========================================================================
-
-  logic signed [LANE_W-1:0] row_re;
-  logic signed [LANE_W-1:0] row_im;
-
-  always_comb begin
-    row_re     = '0;
-    row_im     = '0;
-    if (AT_NORM == 0 && in_valid) begin
-      row_re     = in_re[COLUMN];
-      row_im     = in_im[COLUMN];
-    end
-    for (int j = (AT_NORM == 0) ? 1 : 0; j < ROWS; j++) begin
-      if (at[AT_NORM + j]) begin
-        row_re     = u_re[j];
-        row_im     = u_im[j];
-      end
-    end
-  end
-
-  // Normalize
-  logic signed [15:0]  top_re_n;
-  logic signed [15:0]  top_im_n;
-  logic [4:0]          shift_n;
-
-  always_ff @(posedge clk) begin
-    logic [20:0]              flags;
-    logic [5:0]               count;
-    logic signed [LANE_W-1:0] shifted_re;
-    logic signed [LANE_W-1:0] shifted_im;
-    flags      = (row_re[20:0] ^ {21{row_re[21]}}) | (row_im[20:0] ^ {21{row_im[21]}});
-    count      = leading_zeros({flags, 27'd0});
-    count      = (count > 6'd21) ? 6'd21 : count;
-    shifted_re = row_re <<< count;
-    shifted_im = row_im <<< count;
-    top_re_n   <= shifted_re[LANE_W-1:LANE_W-16];
-    top_im_n   <= shifted_im[LANE_W-1:LANE_W-16];
-    shift_n    <= count[4:0];
-  end
-
-  // Power
-  logic signed [32:0]  square_sum;
-  logic signed [15:0]  top_re_q [2];
-  logic signed [15:0]  top_im_q [2];
-  logic [4:0]          shift_q [2];
-
-  // Each square is split at bit 8 into the two half squares and the
-  // cross product, which takes about half the array of a general product.
-  logic [15:0]        high_square_re;
-  logic [15:0]        high_square_im;
-  logic [15:0]        low_square_re;
-  logic [15:0]        low_square_im;
-  logic signed [16:0] cross_re;
-  logic signed [16:0] cross_im;
-
-  always_ff @(posedge clk) begin
-    high_square_re <= 16'($signed(top_re_n[15:8]) * $signed(top_re_n[15:8]));
-    high_square_im <= 16'($signed(top_im_n[15:8]) * $signed(top_im_n[15:8]));
-    low_square_re  <= top_re_n[7:0] * top_re_n[7:0];
-    low_square_im  <= top_im_n[7:0] * top_im_n[7:0];
-    cross_re       <= 17'($signed(top_re_n[15:8]) * $signed({1'b0, top_re_n[7:0]}));
-    cross_im       <= 17'($signed(top_im_n[15:8]) * $signed({1'b0, top_im_n[7:0]}));
-  end
-
-  always_ff @(posedge clk) begin
-    square_sum <= 33'({high_square_re, 16'd0}) + 33'({high_square_im, 16'd0})
-                + 33'(low_square_re) + 33'(low_square_im)
-                + ((33'(cross_re) + 33'(cross_im)) <<< 9);
-  end
-
-  always_ff @(posedge clk) begin
-    top_re_q[0] <= top_re_n;
-    top_im_q[0] <= top_im_n;
-    shift_q[0]  <= shift_n;
-    top_re_q[1] <= top_re_q[0];
-    top_im_q[1] <= top_im_q[0];
-    shift_q[1]  <= shift_q[0];
-  end
-
-  // Row weights are read from the input registers, which hold until cycle 8
-  logic [15:0] energy_weight;
-  exponent_t   row_weight_e;
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < ROWS; j++) begin
-      if (at[AT_NORM + 2 + j]) begin
-        energy_weight <= weight[COLUMN + j][WEIGHT_MANT_W-1:0];
-      end
-    end
-  end
-
-  always_comb begin
-    row_weight_e = '0;
-    for (int j = 0; j < ROWS; j++) begin
-      if (at[AT_ENERGY + j]) begin
-        row_weight_e = weight_exponent(weight[COLUMN + j]);
-      end
-    end
-  end
-
-  // The power of a normalized value is 0 or in [2^28, 2^31]
-  logic [31:0] power;
-  logic [15:0] power_mant;
-  logic [1:0]  power_code;
-
-  assign power = square_sum[31:0];
-
-  always_comb begin
-    power_code = 2'd0;
-    power_mant = power[28:13];
-    if (power[31]) begin
-      power_code = 2'd3;
-      power_mant = power[31:16];
-    end else if (power[30]) begin
-      power_code = 2'd2;
-      power_mant = power[30:15];
-    end else if (power[29]) begin
-      power_code = 2'd1;
-      power_mant = power[29:14];
-    end else if (!power[28]) begin
-      power_mant = 16'd0;
-    end
-  end
-
-  // The energy product takes the power's top bits with those below its
-  // 16-bit mantissa cleared, which is the mantissa times 2^power_code.
-  logic [18:0] power_scaled;
-
-  assign power_scaled = {power[31:16],
-                         power[15] & ~power[31],
-                         power[14] & ~(power[31] | power[30]),
-                         power[13] & ~(power[31] | power[30] | power[29])};
-
-  logic signed [36:0] energy_product;
-  logic [15:0]        row_recip;
-
-  qrd_mult #(.A_W(20), .B_W(17)) u_energy (
-    .clk         (clk),
-    .in_a        ($signed({1'b0, power_scaled})),
-    .in_b        ($signed({1'b0, energy_weight})),
-    .out_product (energy_product)
-  );
-
-  // Row terms wait for the energy product
-  logic signed [15:0] top_re_e [2];
-  logic signed [15:0] top_im_e [2];
-  logic [4:0]         shift_e [2];
-  logic [1:0]         power_code_e [2];
-  logic [15:0]        power_mant_e [2];
-
-  always_ff @(posedge clk) begin
-    top_re_e[0]      <= top_re_q[1];
-    top_im_e[0]      <= top_im_q[1];
-    shift_e[0]       <= shift_q[1];
-    power_code_e[0]  <= power_code;
-    power_mant_e[0]  <= power_mant;
-    top_re_e[1]      <= top_re_e[0];
-    top_im_e[1]      <= top_im_e[0];
-    shift_e[1]       <= shift_e[0];
-    power_code_e[1]  <= power_code_e[0];
-    power_mant_e[1]  <= power_mant_e[0];
-  end
-
-  // The energy product has its leading one in bit 30 to 34
-  logic [15:0] energy_mant;
-  exponent_t   energy_exp;
-
-  always_comb begin
-    exponent_t base;
-    base        = row_weight_e + exponent_t'(10) - exponent_t'(2) * exponent_t'(shift_e[1]);
-    energy_mant = energy_product[30:15];
-    energy_exp  = base + exponent_t'(30);
-    for (int position = 31; position <= 34; position++) begin
-      if (energy_product[position]) begin
-        energy_mant = 16'(energy_product >> (position - 15));
-        energy_exp  = base + exponent_t'(position);
-      end
-    end
-  end
-
-  // Row store, written once per job
-  logic signed [15:0] top_re [ROWS];
-  logic signed [15:0] top_im [ROWS];
-  logic [4:0]         shift [ROWS];
-  logic [1:0]         power_code_r [ROWS];
-  logic [15:0]        magnitude_m [ROWS];
-  logic [15:0]        energy_m [ROWS];
-  exponent_t          energy_e [ROWS];
-  logic [15:0]        recip [ROWS];
-  exponent_t          energy_top;
-  logic               energy_any;
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < ROWS; j++) begin
-      if (at[AT_ENERGY + j]) begin
-        if (power_mant_e[1] != 16'd0 && (j == 0 || !energy_any || energy_exp > energy_top)) begin
-          energy_top <= energy_exp;
-        end else if (j == 0) begin
-          energy_top <= exponent_t'(0);
-        end
-        energy_any <= (power_mant_e[1] != 16'd0) || (j > 0 && energy_any);
-        top_re[j]       <= top_re_e[1];
-        top_im[j]       <= top_im_e[1];
-        shift[j]        <= shift_e[1];
-        power_code_r[j] <= power_code_e[1];
-        magnitude_m[j]  <= power_mant_e[1];
-        if (power_mant_e[1] == 16'd0) begin
-          energy_m[j] <= 16'd0;
-          energy_e[j] <= exponent_t'(0);
-        end else begin
-          energy_m[j] <= energy_mant;
-          energy_e[j] <= energy_exp;
+        if (at[AT_NORM + 2 + j]) begin
+          energy_weight <= weight[COLUMN + j][WEIGHT_MANT_W-1:0];
         end
       end
-      if (at[AT_RECIP + j]) begin
-        recip[j] <= row_recip;
+    end
+
+    always_comb begin
+      row_weight_e = '0;
+      for (int j = 0; j < ROWS; j++) begin
+        if (at[AT_ENERGY + j]) begin
+          row_weight_e = weight_exponent(weight[COLUMN + j]);
+        end
       end
     end
-  end
 
-  // ==========================================================================
-  // Prefix sums, one a cycle
-  // ==========================================================================
+    // The power of a normalized value is 0 or in [2^28, 2^31]
+    logic [31:0] power;
+    logic [15:0] power_mant;
+    logic [1:0]  power_code;
 
-  logic [15:0] prefix_m;
-  exponent_t   prefix_e;
+    assign power = square_sum[31:0];
 
-  if (ROWS > 1) begin : g_prefix
+    always_comb begin
+      power_code = 2'd0;
+      power_mant = power[28:13];
+      if (power[31]) begin
+        power_code = 2'd3;
+        power_mant = power[31:16];
+      end else if (power[30]) begin
+        power_code = 2'd2;
+        power_mant = power[30:15];
+      end else if (power[29]) begin
+        power_code = 2'd1;
+        power_mant = power[29:14];
+      end else if (!power[28]) begin
+        power_mant = 16'd0;
+      end
+    end
+
+    // The energy product takes the power's top bits with those below its
+    // 16-bit mantissa cleared, which is the mantissa times 2^power_code.
+    logic [18:0] power_scaled;
+
+    assign power_scaled = {power[31:16],
+                           power[15] & ~power[31],
+                           power[14] & ~(power[31] | power[30]),
+                           power[13] & ~(power[31] | power[30] | power[29])};
+
+    logic signed [36:0] energy_product;
+    logic [15:0]        row_recip;
+
+    qrd_mult #(.A_W(20), .B_W(17)) u_energy (
+      .clk         (clk),
+      .in_a        ($signed({1'b0, power_scaled})),
+      .in_b        ($signed({1'b0, energy_weight})),
+      .out_product (energy_product)
+    );
+
+    // Row terms wait for the energy product
+    logic signed [15:0] top_re_e [2];
+    logic signed [15:0] top_im_e [2];
+    logic [4:0]         shift_e [2];
+    logic [1:0]         power_code_e [2];
+    logic [15:0]        power_mant_e [2];
+
+    always_ff @(posedge clk) begin
+      top_re_e[0]      <= top_re_q[1];
+      top_im_e[0]      <= top_im_q[1];
+      shift_e[0]       <= shift_q[1];
+      power_code_e[0]  <= power_code;
+      power_mant_e[0]  <= power_mant;
+      top_re_e[1]      <= top_re_e[0];
+      top_im_e[1]      <= top_im_e[0];
+      shift_e[1]       <= shift_e[0];
+      power_code_e[1]  <= power_code_e[0];
+      power_mant_e[1]  <= power_mant_e[0];
+    end
+
+    // The energy product has its leading one in bit 30 to 34
+    logic [15:0] energy_mant;
+    exponent_t   energy_exp;
+
+    always_comb begin
+      exponent_t base;
+      base        = row_weight_e + exponent_t'(10) - exponent_t'(2) * exponent_t'(shift_e[1]);
+      energy_mant = energy_product[30:15];
+      energy_exp  = base + exponent_t'(30);
+      for (int position = 31; position <= 34; position++) begin
+        if (energy_product[position]) begin
+          energy_mant = 16'(energy_product >> (position - 15));
+          energy_exp  = base + exponent_t'(position);
+        end
+      end
+    end
+
+    // Row store, written once per job
+    logic signed [15:0] top_re [ROWS];
+    logic signed [15:0] top_im [ROWS];
+    logic [4:0]         shift [ROWS];
+    logic [1:0]         power_code_r [ROWS];
+    logic [15:0]        magnitude_m [ROWS];
+    logic [15:0]        energy_m [ROWS];
+    exponent_t          energy_e [ROWS];
+    logic [15:0]        recip [ROWS];
+    exponent_t          energy_top;
+    logic               energy_any;
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < ROWS; j++) begin
+        if (at[AT_ENERGY + j]) begin
+          if (power_mant_e[1] != 16'd0 && (j == 0 || !energy_any || energy_exp > energy_top)) begin
+            energy_top <= energy_exp;
+          end else if (j == 0) begin
+            energy_top <= exponent_t'(0);
+          end
+          energy_any <= (power_mant_e[1] != 16'd0) || (j > 0 && energy_any);
+          top_re[j]       <= top_re_e[1];
+          top_im[j]       <= top_im_e[1];
+          shift[j]        <= shift_e[1];
+          power_code_r[j] <= power_code_e[1];
+          magnitude_m[j]  <= power_mant_e[1];
+          if (power_mant_e[1] == 16'd0) begin
+            energy_m[j] <= 16'd0;
+            energy_e[j] <= exponent_t'(0);
+          end else begin
+            energy_m[j] <= energy_mant;
+            energy_e[j] <= energy_exp;
+          end
+        end
+        if (at[AT_RECIP + j]) begin
+          recip[j] <= row_recip;
+        end
+      end
+    end
+
+    // ========================================================================
+    // Prefix sums, one a cycle
+    // ========================================================================
+
+    logic [15:0] prefix_m;
+    exponent_t   prefix_e;
 
     // Prefix j sums rows 0..j aligned to their largest exponent
     logic [17:0] term [ROWS];
@@ -415,96 +560,86 @@ module qrd_boundary
       end
     end
 
-  end else begin : g_single
+    // ========================================================================
+    // Reciprocals
+    // ========================================================================
 
-    // The sum of one term is the term
-    assign prefix_m = energy_m[0];
-    assign prefix_e = energy_e[0];
+    // prefix_m holds prefix j from cycle AT_PREFIX + j + 1
+    logic [15:0] prefix_recip;
 
-  end
+    // The rows take the unit two cycles after their power and the prefix sums
+    // at the issue of their rotation, so that both fall within 8 cycles.
+    logic [15:0] recip_in;
 
-  // ==========================================================================
-  // Reciprocals
-  // ==========================================================================
-
-  // prefix_m holds prefix j from cycle AT_PREFIX + j + 1
-  logic [15:0] prefix_recip;
-
-  // The rows take the unit two cycles after their power and the prefix sums
-  // at the issue of their rotation, so that both fall within 8 cycles.
-  logic [15:0] recip_in;
-
-  always_comb begin
-    recip_in = power_mant_e[1];
-    for (int t = 0; t < ROTS; t++) begin
-      if (at[AT_ROTATION + t]) begin
-        recip_in = prefix_m;
+    always_comb begin
+      recip_in = power_mant_e[1];
+      for (int t = 0; t < ROTS; t++) begin
+        if (at[AT_ROTATION + t]) begin
+          recip_in = prefix_m;
+        end
       end
     end
-  end
 
-  qrd_recip u_recip (
-    .clk       (clk),
-    .in_mant   (recip_in),
-    .out_recip (row_recip)
-  );
+    qrd_recip u_recip (
+      .clk       (clk),
+      .in_mant   (recip_in),
+      .out_recip (row_recip)
+    );
 
-  assign prefix_recip = row_recip;
+    assign prefix_recip = row_recip;
 
-  // ==========================================================================
-  // Exchanges
-  // ==========================================================================
+    // ========================================================================
+    // Exchanges
+    // ========================================================================
 
-  function automatic logic greater(input logic [15:0] a_mant, input exponent_t a_exp,
-                                   input logic [15:0] b_mant, input exponent_t b_exp);
-    if (a_mant == 16'd0) begin
-      return 1'b0;
-    end
-    if (b_mant == 16'd0) begin
-      return 1'b1;
-    end
-    if (a_exp != b_exp) begin
-      return a_exp > b_exp;
-    end
-    return a_mant > b_mant;
-  endfunction
+    function automatic logic greater(input logic [15:0] a_mant, input exponent_t a_exp,
+                                     input logic [15:0] b_mant, input exponent_t b_exp);
+      if (a_mant == 16'd0) begin
+        return 1'b0;
+      end
+      if (b_mant == 16'd0) begin
+        return 1'b1;
+      end
+      if (a_exp != b_exp) begin
+        return a_exp > b_exp;
+      end
+      return a_mant > b_mant;
+    endfunction
 
-  // Decided for row j in cycle AT_PREFIX + j, with prefix j - 1 in hand
-  logic       swap_x;
-  logic [1:0] pivot_x;
-  logic [1:0] target_x;
-  logic [1:0] pivot_now;
+    // Decided for row j in cycle AT_PREFIX + j, with prefix j - 1 in hand
+    logic       swap_x;
+    logic [1:0] pivot_x;
+    logic [1:0] target_x;
+    logic [1:0] pivot_now;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < ROWS; j++) begin
-      if (at[AT_PREFIX + j]) begin
-        logic swap;
-        swap = (j > 0) && greater(energy_m[j], energy_e[j], prefix_m, prefix_e);
-        swap_x    <= swap;
-        pivot_x   <= swap ? 2'(j) : pivot_now;
-        target_x  <= swap ? pivot_now : 2'(j);
-        pivot_now <= (j == 0) ? 2'd0 : (swap ? 2'(j) : pivot_now);
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < ROWS; j++) begin
+        if (at[AT_PREFIX + j]) begin
+          logic swap;
+          swap = (j > 0) && greater(energy_m[j], energy_e[j], prefix_m, prefix_e);
+          swap_x    <= swap;
+          pivot_x   <= swap ? 2'(j) : pivot_now;
+          target_x  <= swap ? pivot_now : 2'(j);
+          pivot_now <= (j == 0) ? 2'd0 : (swap ? 2'(j) : pivot_now);
+        end
       end
     end
-  end
 
-  // ==========================================================================
-  // Column outputs of the gather cycle
-  // ==========================================================================
+    // ========================================================================
+    // Column outputs of the gather cycle
+    // ========================================================================
 
-  always_ff @(posedge clk) begin
-    if (at[AT_GATHER]) begin
-      out_pivot_re <= u_re_late[pivot_now];
-      out_pivot_im <= u_im_late[pivot_now];
-      out_energy   <= {prefix_e[ENERGY_EXP_W-1:0], prefix_m};
+    always_ff @(posedge clk) begin
+      if (at[AT_GATHER]) begin
+        out_pivot_re <= u_re_late[pivot_now];
+        out_pivot_im <= u_im_late[pivot_now];
+        out_energy   <= {prefix_e[ENERGY_EXP_W-1:0], prefix_m};
+      end
     end
-  end
 
-  // ==========================================================================
-  // Rotations, one a cycle
-  // ==========================================================================
-
-  if (ROTS > 0) begin : g_rotations
+    // ========================================================================
+    // Rotations, one a cycle
+    // ========================================================================
 
     // ------------------------------------------------------------------------
     // Operands of the pivot and target rows
@@ -1254,33 +1389,15 @@ module qrd_boundary
       assign out_kappa_exp[t]  = '0;
     end
 
-  end else begin : g_last_column
-
-    assign out_mu_exp = MU_EXP_W'((1 << MU_EXP_W) - 1);
-
-    for (genvar t = 0; t < 3; t++) begin : g_unused
-      assign out_swap[t]       = 1'b0;
-      assign out_mu_re[t]      = '0;
-      assign out_mu_im[t]      = '0;
-      assign out_kappa_mant[t] = '0;
-      assign out_kappa_exp[t]  = '0;
-    end
-
-    always_ff @(posedge clk) begin
-      if (at[AT_GATHER]) begin
-        out_weight[COLUMN] <= weight_late[COLUMN];
+    // Rows above the column pass their weights
+    for (genvar i = 0; i < COLUMN; i++) begin : g_passed
+      always_ff @(posedge clk) begin
+        if (at[AT_GATHER]) begin
+          out_weight[i] <= weight_late[i];
+        end
       end
     end
 
-  end
-
-  // Rows above the column pass their weights
-  for (genvar i = 0; i < COLUMN; i++) begin : g_passed
-    always_ff @(posedge clk) begin
-      if (at[AT_GATHER]) begin
-        out_weight[i] <= weight_late[i];
-      end
-    end
   end
 
 endmodule

@@ -8,7 +8,8 @@ module tb_qrd_boundary #(
 );
   import qrd_arith_pkg::*;
 
-  localparam int DEPTH = 1024;
+  localparam int DEPTH   = 1024;
+  localparam int LATENCY = (COLUMN == 3) ? BOUNDARY_LAST_LAT : BOUNDARY_LAT;
 
   logic [607:0] vectors [DEPTH];
   logic         clk = 1'b0;
@@ -68,7 +69,7 @@ module tb_qrd_boundary #(
       logic [607:0] word;
       logic         bad;
       word = vectors[received];
-      bad = cycle - sent_cycle[received] != BOUNDARY_LAT;
+      bad = cycle - sent_cycle[received] != LATENCY;
       for (int t = 0; t < 3; t++) begin
         if (out_swap[t] !== word[256 + 43*t]
             || out_mu_re[t] !== word[257 + 43*t +: 14]
@@ -157,7 +158,7 @@ module tb_qrd_boundary #(
       in_valid = 1'b0;
       for (int gap = 1; gap < 8 + ((j % 8 == 7) ? j % 5 : 0); gap++) begin
         for (int i = 0; i < 4; i++) begin
-          in_re[i]     = ~in_re[i];
+          in_re[i]     = ~in_re[i] ^ (LANE_W'(1) << (LANE_W - 1 - gap));
           in_im[i]     = in_im[i] ^ LANE_W'(gap);
           in_weight[i] = ~in_weight[i];
         end
@@ -165,7 +166,7 @@ module tb_qrd_boundary #(
       end
     end
     in_valid = 1'b0;
-    repeat (BOUNDARY_LAT + 4) @(posedge clk);
+    repeat (LATENCY + 4) @(posedge clk);
 
     if (errors != 0 || received != count) begin
       $fatal(1, "FAIL qrd_boundary: column %0d, %0d mismatches, %0d of %0d jobs", COLUMN, errors, received, count);
