@@ -48,20 +48,36 @@ module qrd_coef
   // coef1 = -mu
   // --------------------------------------------------------------------------
 
-  logic signed [39:0] neg_re_scaled;
-  logic signed [39:0] neg_im_scaled;
-
-  // mu = M * 2^-(exp + 9), and COEF_FRAC = 14 puts the binary point 5 bits up
-  assign neg_re_scaled = -(40'(in_mu_re) <<< 5);
-  assign neg_im_scaled = -(40'(in_mu_im) <<< 5);
+  // mu = M * 2^-(exp + 9), and COEF_FRAC = 14 puts the binary point 5 bits
+  // up. The negation is moved behind the shift to keep the path from the
+  // factor store short: round(-u / 2^a) = (~u >>> a) + 1 - h, where h is
+  // set when the fraction of u / 2^a is above one half.
+  function automatic logic signed [COEF_W-1:0] negate_round(input logic signed [MU_W-1:0] mantissa,
+                                                            input logic [MU_EXP_W-1:0] amount);
+    logic signed [31:0]     scaled;
+    logic [31:0]            below;
+    logic                   above_half;
+    logic signed [MU_W+5:0] result;
+    scaled     = 32'(mantissa) <<< 5;
+    below      = scaled & ((32'd1 << amount) - 32'd1);
+    above_half = (amount != 0) && (below > (32'd1 << (amount - 5'd1)));
+    result     = (MU_W+6)'(~scaled >>> amount) + (MU_W+6)'(!above_half);
+    if (result > (MU_W+6)'(COEF_MAX)) begin
+      return COEF_W'(COEF_MAX);
+    end
+    if (result < (MU_W+6)'(COEF_MIN)) begin
+      return COEF_W'(COEF_MIN);
+    end
+    return result[COEF_W-1:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_coef1_re <= '0;
       out_coef1_im <= '0;
     end else begin
-      out_coef1_re <= saturate_coef(round_right(neg_re_scaled, {1'b0, in_mu_exp}));
-      out_coef1_im <= saturate_coef(round_right(neg_im_scaled, {1'b0, in_mu_exp}));
+      out_coef1_re <= negate_round(in_mu_re, in_mu_exp);
+      out_coef1_im <= negate_round(in_mu_im, in_mu_exp);
     end
   end
 
@@ -69,35 +85,43 @@ module qrd_coef
   // coef2 = kappa conj(mu)
   // --------------------------------------------------------------------------
 
+  // Fields are registered first, so that the product starts from a
+  // register and not from the factor store's read data.
+  logic signed [MU_W-1:0]         mu_re;
+  logic signed [MU_W-1:0]         mu_im;
+  logic        [KAPPA_MANT_W-1:0] kappa_mant;
+  logic        [MU_EXP_W-1:0]     mu_exp;
+  logic        [KAPPA_EXP_W-1:0]  kappa_exp;
+
+  always_ff @(posedge clk) begin
+    mu_re      <= in_mu_re;
+    mu_im      <= in_mu_im;
+    kappa_mant <= in_kappa_mant;
+    mu_exp     <= in_mu_exp;
+    kappa_exp  <= in_kappa_exp;
+  end
+
   logic signed [MU_W+KAPPA_MANT_W+1:0] product_re;
   logic signed [MU_W+KAPPA_MANT_W+1:0] product_im;
   logic        [5:0]                   shift_amount;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      product_re   <= '0;
-      product_im   <= '0;
-      shift_amount <= '0;
-    end else begin
-      product_re   <= $signed({1'b0, in_kappa_mant}) * in_mu_re;
-      // -K * mu_im as K * ~mu_im + K keeps the negation inside the adder tree
-      product_im   <= $signed({1'b0, in_kappa_mant}) * $signed(~in_mu_im)
-                    + $signed({1'b0, in_kappa_mant});
-      shift_amount <= {1'b0, in_mu_exp} + {1'b0, in_kappa_exp};
-    end
+    logic [5:0] total;
+    product_re   <= $signed({1'b0, kappa_mant}) * mu_re;
+    // -K * mu_im as K * ~mu_im + K keeps the negation inside the adder tree
+    product_im   <= $signed({1'b0, kappa_mant}) * $signed(~mu_im)
+                  + $signed({1'b0, kappa_mant});
+    total        = {1'b0, mu_exp} + {1'b0, kappa_exp};
+    shift_amount <= (total > 6'd34) ? 6'd34 : total;
   end
-
-  logic [5:0] shift_clamped;
-
-  assign shift_clamped = (shift_amount > 6'd34) ? 6'd34 : shift_amount;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_coef2_re <= '0;
       out_coef2_im <= '0;
     end else begin
-      out_coef2_re <= saturate_coef(round_right(40'(product_re) <<< 3, shift_clamped));
-      out_coef2_im <= saturate_coef(round_right(40'(product_im) <<< 3, shift_clamped));
+      out_coef2_re <= saturate_coef(round_right(40'(product_re) <<< 3, shift_amount));
+      out_coef2_im <= saturate_coef(round_right(40'(product_im) <<< 3, shift_amount));
     end
   end
 
