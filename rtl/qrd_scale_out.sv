@@ -22,6 +22,27 @@ module qrd_scale_out
   localparam int SUM_W  = G_MANT_W + LANE_W + 1;
 
   // --------------------------------------------------------------------------
+  // Operands
+  // --------------------------------------------------------------------------
+
+  // The operands come from the lanes through a select, so they are
+  // registered before the products.
+  logic signed [G_MANT_W-1:0] g_re;
+  logic signed [G_MANT_W-1:0] g_im;
+  logic        [4:0]          amount_0;
+  logic signed [LANE_W-1:0]   value_re;
+  logic signed [LANE_W-1:0]   value_im;
+  logic                       valid_0;
+
+  always_ff @(posedge clk) begin
+    g_re      <= in_g_re;
+    g_im      <= in_g_im;
+    amount_0  <= 5'(in_g_exp) + 5'(G_SHIFT_MIN + 2);
+    value_re  <= in_re;
+    value_im  <= in_im;
+  end
+
+  // --------------------------------------------------------------------------
   // Partial products
   // --------------------------------------------------------------------------
 
@@ -41,15 +62,15 @@ module qrd_scale_out
   logic                     valid_1;
 
   always_ff @(posedge clk) begin
-    low_rr   <= in_g_re * $signed({1'b0, in_re[LOW_W-1:0]});
-    low_ii   <= in_g_im * $signed({1'b0, in_im[LOW_W-1:0]});
-    low_ri   <= in_g_re * $signed({1'b0, in_im[LOW_W-1:0]});
-    low_ir   <= in_g_im * $signed({1'b0, in_re[LOW_W-1:0]});
-    high_rr  <= in_g_re * $signed(in_re[LANE_W-1:LOW_W]);
-    high_ii  <= in_g_im * $signed(in_im[LANE_W-1:LOW_W]);
-    high_ri  <= in_g_re * $signed(in_im[LANE_W-1:LOW_W]);
-    high_ir  <= in_g_im * $signed(in_re[LANE_W-1:LOW_W]);
-    amount_1 <= 5'(in_g_exp) + 5'(G_SHIFT_MIN + 2);
+    low_rr   <= g_re * $signed({1'b0, value_re[LOW_W-1:0]});
+    low_ii   <= g_im * $signed({1'b0, value_im[LOW_W-1:0]});
+    low_ri   <= g_re * $signed({1'b0, value_im[LOW_W-1:0]});
+    low_ir   <= g_im * $signed({1'b0, value_re[LOW_W-1:0]});
+    high_rr  <= g_re * $signed(value_re[LANE_W-1:LOW_W]);
+    high_ii  <= g_im * $signed(value_im[LANE_W-1:LOW_W]);
+    high_ri  <= g_re * $signed(value_im[LANE_W-1:LOW_W]);
+    high_ir  <= g_im * $signed(value_re[LANE_W-1:LOW_W]);
+    amount_1 <= amount_0;
   end
 
   // --------------------------------------------------------------------------
@@ -99,11 +120,13 @@ module qrd_scale_out
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      valid_0   <= 1'b0;
       valid_1   <= 1'b0;
       valid_2   <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      valid_1   <= in_valid;
+      valid_0   <= in_valid;
+      valid_1   <= valid_0;
       valid_2   <= valid_1;
       out_valid <= valid_2;
     end
