@@ -39,38 +39,54 @@ module qrd_norm_sort
   // Squares of one column a cycle
   // --------------------------------------------------------------------------
 
-  logic [1:0]  column;
-  logic        squaring;
-  logic [30:0] square_re [4];
-  logic [30:0] square_im [4];
-  logic [1:0]  square_column;
-  logic        square_valid;
+  // Column 0 is squared from the inputs in the input cycle and columns 1 to
+  // 3 from the hold registers in the three cycles after, which leaves room
+  // for the power of a row to take a stage of its own.
+  logic signed [15:0] column_re [4];
+  logic signed [15:0] column_im [4];
 
-  assign squaring = |valid_pipe[3:0];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      column <= 2'd0;
-    end else if (in_valid) begin
-      column <= 2'd0;
-    end else if (squaring) begin
-      column <= column + 2'd1;
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      column_re[row] = in_re[row];
+      column_im[row] = in_im[row];
+      for (int c = 1; c < 4; c++) begin
+        if (valid_pipe[c-1]) begin
+          column_re[row] = hold_re[4*c+row];
+          column_im[row] = hold_im[4*c+row];
+        end
+      end
     end
   end
+
+  // Each square is split at bit 8 into two half squares and a cross
+  // product. A half square is below 2^16, so the high and low half squares
+  // of a part are joined without an adder.
+  logic [15:0]        high_square_re [4];
+  logic [15:0]        high_square_im [4];
+  logic [15:0]        low_square_re [4];
+  logic [15:0]        low_square_im [4];
+  logic signed [16:0] cross_re [4];
+  logic signed [16:0] cross_im [4];
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 4; row++) begin
-      square_re[row] <= 31'(hold_re[4*column+row] * hold_re[4*column+row]);
-      square_im[row] <= 31'(hold_im[4*column+row] * hold_im[4*column+row]);
+      high_square_re[row] <= 16'($signed(column_re[row][15:8]) * $signed(column_re[row][15:8]));
+      high_square_im[row] <= 16'($signed(column_im[row][15:8]) * $signed(column_im[row][15:8]));
+      low_square_re[row]  <= column_re[row][7:0] * column_re[row][7:0];
+      low_square_im[row]  <= column_im[row][7:0] * column_im[row][7:0];
+      cross_re[row]       <= 17'($signed(column_re[row][15:8]) * $signed({1'b0, column_re[row][7:0]}));
+      cross_im[row]       <= 17'($signed(column_im[row][15:8]) * $signed({1'b0, column_im[row][7:0]}));
     end
-    square_column <= column;
   end
 
+  // Power of each row, at most 2^31
+  logic [31:0] power [4];
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      square_valid <= 1'b0;
-    end else begin
-      square_valid <= squaring;
+    for (int row = 0; row < 4; row++) begin
+      power[row] <= 32'({high_square_re[row], low_square_re[row]})
+                  + 32'({high_square_im[row], low_square_im[row]})
+                  + 32'((34'(cross_re[row]) + 34'(cross_im[row])) <<< 9);
     end
   end
 
@@ -81,10 +97,10 @@ module qrd_norm_sort
   logic [33:0] energy [4];
 
   always_ff @(posedge clk) begin
-    if (square_valid) begin
-      energy[square_column] <= 34'(square_re[0]) + 34'(square_im[0]) + 34'(square_re[1])
-                             + 34'(square_im[1]) + 34'(square_re[2]) + 34'(square_im[2])
-                             + 34'(square_re[3]) + 34'(square_im[3]);
+    for (int c = 0; c < 4; c++) begin
+      if (valid_pipe[c+1]) begin
+        energy[c] <= 34'(power[0]) + 34'(power[1]) + 34'(power[2]) + 34'(power[3]);
+      end
     end
   end
 

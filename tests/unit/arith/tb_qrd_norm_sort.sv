@@ -107,7 +107,13 @@ module tb_qrd_norm_sort;
       end
       @(posedge clk);
       in_valid = 1'b0;
-      repeat (SPACING - 1) @(posedge clk);
+      for (int gap = 1; gap < SPACING; gap++) begin
+        for (int i = 0; i < 16; i++) begin
+          in_re[i] = ~in_re[i];
+          in_im[i] = in_im[i] ^ 16'(gap << 9);
+        end
+        @(posedge clk);
+      end
     end
     repeat (NORM_SORT_LAT + 2) @(posedge clk);
 
