@@ -328,7 +328,10 @@ With the slow view standing in for the typical one in a copy of the
 configuration, exceptions and constrained passed and sdc failed only on
 the partition instances, which the check then takes for blocks with a
 typical view alone (5% derate against 10%). A real typical view removes
-that item.
+that item. On the layouts that ``make test`` placed from synth_6, with the
+partition views of all three corners, both levels passed every item of
+the early check (lock, placement, 3 of exceptions, 26 of constrained and 33
+of sdc).
 
 The crossing and structure checks ran on a database linked from the synth_2
 top netlist and on the placed partition that the layout flow wrote. They
@@ -361,9 +364,11 @@ about three minutes::
 The pass takes any value where the RTL leaves one open (``golden_x:
 dont_care``, since the reference holds reads past the end of arrays in
 ``qrd_boundary``), does not look for glitches on clocks and resets, and
-compares the six SRAMs at their pins. A copy of the netlist with one AND2
-of a lane turned into an OR2 was run through the same job to see the check
-fail (section 8).
+compares the six SRAMs at their pins. To see the check fail, the same job
+ran on copies of the netlist. With the drivers of ``out_valid`` and
+``out_kind`` exchanged it ended NOT-EQUIVALENT (exit 1) after 17 minutes.
+With one AND2 of a lane turned into an OR2 it had given no answer when it
+was stopped after 30 minutes.
 
 8. Not checked
 ==============
