@@ -58,7 +58,6 @@ module qrd_in_port
   // Two slots with pointers, so the wide registers load on registered
   // enables and only the pointers and the count wait for the send decision.
   logic              ready_q;
-  logic [1:0]        slot_ready;
   logic              push;
   logic              pop;
   logic [BEAT_W-1:0] slot_data [2];
@@ -75,11 +74,12 @@ module qrd_in_port
   assign push = in_valid & ready_q;
   assign in_ready = ready_q;
 
-  // A slot is free whenever in_ready is high, so it may take the port
-  // whether or not a beat is offered.
+  // A free slot at the write pointer takes the port whether or not a beat
+  // is offered or in_ready is high, so the ready decision stays off the
+  // wide enables. The slot is free whenever in_ready is high.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (slot_ready[i] && write_slot == i[0]) begin
+      if (write_slot == i[0] && slot_count != 2'd2) begin
         slot_data[i] <= in_data;
         slot_kind[i] <= in_kind;
         slot_first[i] <= in_first;
@@ -206,24 +206,19 @@ module qrd_in_port
   logic [POS_W-1:0] pass_pos;
   logic             pass_whole;
   logic             channel_set;
-  logic             context_open;
   logic             counted;
   logic             context_kind;
   logic [POS_W-1:0] position;
   logic             is_channel;
-  logic             forward;
   logic             is_last;
   logic [TONE_W-1:0] channel_tone;
   logic [1:0]       channel_part;
   logic             data_pair;
   logic [TONE_W-3:0] data_tone_high;
 
-  assign context_open = a_first | pass_open;
   assign context_kind = a_first ? a_kind : pass_kind;
   assign position = a_first ? '0 : pass_pos;
   assign is_channel = a_kind == KIND_CHANNEL;
-  assign counted = context_open & (a_kind == context_kind);
-  assign forward = counted & (is_channel | channel_set);
   assign is_last = position == (context_kind == KIND_CHANNEL ? CHANNEL_LAST : DATA_LAST);
 
   assign channel_tone = position[POS_W-1:1];
@@ -265,7 +260,6 @@ module qrd_in_port
   logic [BEAT_W-1:0] half0_data;
   logic [BEAT_W-1:0] half1_data;
   logic [TONE_W-1:0] hold_tone;
-  logic              hold_matches;
   logic              a_even;
 
   logic [PARTS-1:0]  send_ok;
@@ -273,35 +267,63 @@ module qrd_in_port
   logic              all_home;
   logic              drain_channel_ok;
   logic              a_half0;
-  logic              a_half1;
-  logic              a_vector;
   logic              send_half0;
   logic              send_half1;
   logic              send_vector;
   logic              tap_from_hold;
 
-  assign hold_matches = hold_state == HOLD_HALF0 && hold_tone == channel_tone;
   assign a_even = a_first | !pass_pos[0];
-
-  assign a_half0 = a_valid & forward & is_channel & a_even;
-  assign a_half1 = a_valid & forward & is_channel & !a_even;
-  assign a_vector = a_valid & forward & !is_channel;
-
   assign drain_channel_ok = last_kind == KIND_CHANNEL || all_home;
+  assign send_half1 = hold_state == HOLD_HALF1;
 
   // Send decisions
-  assign send_half1 = hold_state == HOLD_HALF1;
-  assign send_half0 = a_half1 & hold_matches & send_ok[channel_part] & drain_channel_ok & !bist_run;
-  // A vector needs no drain check here, because a data beat is forwarded
-  // only after a complete channel pass, and in_ready stays low after such a
-  // pass until every R has left.
-  assign send_vector = a_vector & !send_half1 & send_ok[{data_pair, 1'b0}] & send_ok[{data_pair, 1'b1}]
-                     & !bist_run;
+  // Both slots are classified at once from registers, and the head is
+  // selected last, so the read pointer and its fanout stay off the send
+  // decision. A half 1 is never first in its pass, so its checks use the
+  // pass position alone.
+  logic [1:0] slot_counted;
+  logic [1:0] slot_forward;
+  logic [1:0] slot_half0;
+  logic [1:0] slot_half1;
+  logic [1:0] slot_vector;
+  logic [1:0] slot_send_half0;
+  logic [1:0] slot_send_vector;
+  logic [1:0] slot_pop;
+  logic       hold_matches;
+  logic       part_ok;
+  logic       pair_ok;
+  logic       pair_ok_first;
 
-  // A half 1 without its half 0 is dropped with the rest of its matrix. A
-  // beat of the wrong kind takes no place in its pass and leaves a parked
-  // half 0 alone.
-  assign pop = (a_valid & !forward) | a_half0 | (a_half1 & !hold_matches) | send_half0 | send_vector;
+  assign hold_matches = hold_state == HOLD_HALF0 && hold_tone == pass_pos[POS_W-1:1];
+  assign part_ok = send_ok[pass_pos[2:1]];
+  assign pair_ok = send_ok[{pass_pos[0], 1'b0}] & send_ok[{pass_pos[0], 1'b1}];
+  assign pair_ok_first = send_ok[0] & send_ok[1];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      slot_counted[i] = slot_first[i] | (pass_open & slot_kind[i] == pass_kind);
+      slot_forward[i] = slot_counted[i] & (slot_kind[i] == KIND_CHANNEL | channel_set);
+      slot_half0[i] = slot_forward[i] & slot_kind[i] == KIND_CHANNEL & (slot_first[i] | !pass_pos[0]);
+      slot_half1[i] = slot_forward[i] & slot_kind[i] == KIND_CHANNEL & !slot_first[i] & pass_pos[0];
+      slot_vector[i] = slot_forward[i] & slot_kind[i] == KIND_DATA;
+      slot_send_half0[i] = slot_half1[i] & hold_matches & part_ok & drain_channel_ok & !bist_run;
+      // A vector needs no drain check here, because a data beat is forwarded
+      // only after a complete channel pass, and in_ready stays low after such
+      // a pass until every R has left.
+      slot_send_vector[i] = slot_vector[i] & !send_half1 & (slot_first[i] ? pair_ok_first : pair_ok) & !bist_run;
+      // A half 1 without its half 0 is dropped with the rest of its matrix.
+      // A beat of the wrong kind takes no place in its pass and leaves a
+      // parked half 0 alone.
+      slot_pop[i] = !slot_forward[i] | slot_half0[i] | (slot_half1[i] & !hold_matches)
+                  | slot_send_half0[i] | slot_send_vector[i];
+    end
+  end
+
+  assign counted = slot_counted[read_slot];
+  assign a_half0 = a_valid & slot_half0[read_slot];
+  assign send_half0 = a_valid & slot_send_half0[read_slot];
+  assign send_vector = a_valid & slot_send_vector[read_slot];
+  assign pop = a_valid & slot_pop[read_slot];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -485,15 +507,11 @@ module qrd_in_port
 
   assign ready_next = released & !bist_hold & room & !last_may_enter & !boundary_wait;
 
-  // Each slot has its own copy of the ready register for its wide enable,
-  // so the port copy can stay beside the ready logic.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
-      slot_ready <= '0;
     end else begin
       ready_q <= ready_next;
-      slot_ready <= {2{ready_next}};
     end
   end
 
