@@ -300,8 +300,11 @@ module qrd_merge
 
   // The merge sees the registered skid state, so a beat that meets a fall
   // of out_ready waits in the skid register.
+  // The skid state has one copy per slice as well, for the output select
+  // and the skid enables.
   logic [BEAT_W-1:0] skid_data;
   logic [SIDE_W-1:0] skid_side;
+  logic [COPIES:0]   skid_held;
   logic              output_load;
 
   assign output_load = !out_valid || out_ready;
@@ -310,12 +313,15 @@ module qrd_merge
     if (rst) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_held <= '0;
     end else begin
       if (output_load) begin
         out_valid <= skid_valid | fire;
         skid_valid <= 1'b0;
+        skid_held <= '0;
       end else if (fire) begin
         skid_valid <= 1'b1;
+        skid_held <= '1;
       end
     end
   end
@@ -323,12 +329,18 @@ module qrd_merge
   // An empty skid register follows the merge on every cycle, so out_ready
   // reaches only the output register's enable.
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      out_data <= skid_valid ? skid_data : merge_data;
-      out_side <= skid_valid ? skid_side : merge_side;
+    for (int c = 0; c < COPIES; c++) begin
+      if (output_load) begin
+        out_data[c*COPY_W +: COPY_W] <= skid_held[c] ? skid_data[c*COPY_W +: COPY_W] : merge_data[c*COPY_W +: COPY_W];
+      end
+      if (!skid_held[c]) begin
+        skid_data[c*COPY_W +: COPY_W] <= merge_data[c*COPY_W +: COPY_W];
+      end
     end
-    if (!skid_valid) begin
-      skid_data <= merge_data;
+    if (output_load) begin
+      out_side <= skid_held[SIDE_COPY] ? skid_side : merge_side;
+    end
+    if (!skid_held[SIDE_COPY]) begin
       skid_side <= merge_side;
     end
   end
