@@ -125,6 +125,16 @@ A vector beat is formed from the even partition's word in bits 127 to 0
 and the odd partition's word in bits 255 to 128. The sideband takes the
 tone and order of the source word, and the first flag is set on tone 0.
 
+The oldest unit waits in a next register ahead of the unit register, so
+the unit register loads from three flops and not from the order buffer's
+read mux. Because the words of a unit reach the receive buffers at least
+four cycles after the unit is pushed, this register adds no latency. The
+unit register holds its selects one-hot, and so does the read pointer of
+each receive buffer. Both have one copy for each 32-bit slice of the beat
+and one for the sideband, as has the skid flag that selects between the
+skid register and the merge. No select bit therefore drives more than one
+slice of the 256-bit mux, and each copy can be placed beside its slice.
+
 8.4 Flow control and credits
 ============================
 
@@ -242,16 +252,51 @@ synchronizer releases. Until it has finished, every root clock gate is
 forced open and ``in_ready`` stays low, which covers the two distribution
 registers, one or two reset registers inside the partition and a margin.
 The force is the synchronizer output OR the unfinished count, so the gates
-open as soon as the reset is asserted. In the spine testbench ``in_ready``
+open one edge after the reset is asserted, through the copy of the force
+that is registered at the gates. In the spine testbench ``in_ready``
 rose 10 cycles after the synchronizer released, and the beat on offer in
 that cycle was taken.
 
-Each partition clock has one gate. Its enable is a register that is high
-while the partition holds a credit out, while a word for it waits at the
-input, during a self-test from the open state to the close state, or while
-``gate_en`` is low. The reset force is joined after that register, and
-``test_mode`` drives the gate's test enable. A send raises the enable one
-cycle before the word reaches the partition's input register.
+Each partition clock has one gate at the spine centre, with two registers
+placed beside it, the enable register and a copy of the reset force. The
+gate is enabled when either register is high, and ``test_mode`` drives its
+test enable. The enable register follows the partition's busy register in
+the input port one cycle later, and is forced high during a self-test from
+the open state to the close state and while ``gate_en`` is low. The busy
+register is set while the partition holds a credit out, and for every
+partition while a beat is taken at the port or waits in the input slots,
+because the partition of a beat is known only after classification.
+
+The busy term therefore passes two registers before it reaches the gate,
+and it starts one cycle ahead of the earliest send. The timing of the
+earliest word of a south partition is listed below, counted in clock
+edges from the edge that accepts its beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Event
+     - Edge
+   * - Beat accepted, busy register set
+     - 0
+   * - Send decided, tap register loaded
+     - 1
+   * - Enable register set
+     - 1
+   * - First gated edge, partition input register loaded
+     - 2
+
+The gate thus opens exactly in time for a south partition and one cycle
+early for a north partition. The credit term takes over in the cycle
+after the send and holds the gate open until the result has left the
+partition. The spine testbench checks at every edge that no word meets a
+closed gate.
+
+The copy of the reset force opens the gates one edge after the
+synchronizer asserts, which is one edge ahead of the partition reset
+registers. After release it holds the gates open for one cycle more than
+the release count, and ``in_ready`` rises in the same cycle as before.
 
 8.8 Register ring
 =================
@@ -278,21 +323,30 @@ boxes, gave the results below.
      - 851 ps clock
      - 700 ps clock
    * - Cells
-     - 35,010
-     - 35,409
+     - 36,835
+     - 36,644
    * - Registers
-     - 10,194
-     - 10,194
+     - 10,462
+     - 10,462
    * - Worst slack by the layout estimate
+     - met, 0.3 ps to spare
      - met, 3 ps to spare
-     - 12 ps short, on ports only
    * - Merge unit (receive buffers, order buffer, output register)
-     - 26,048 cells
-     -
+     - 27,731 cells
+     - 27,632 cells
+   * - Input port
+     - 4,950 cells
+     - 4,888 cells
 
-The run at 700 ps checks the 150 ps margin. Its worst internal path, from
-the read pointer of the order buffer to the unit register, meets with 4 ps
-to spare on the estimate. The paths that miss are those of ``in_ready`` and
-the output ports, whose external budgets do not scale with the period. The
-receive buffers hold most of the spine's cells, so a spine of about 35,000
-cells stands against the plan's estimate of 30,000.
+At 851 ps the latest path on the estimate runs from the ``out_valid`` of a
+south partition to the load enables of its return station, so it depends
+on the partition's own output timing. By ideal clocks the worst path inside
+the spine, from the order buffer's read pointer to the next register, has
+23 ps to spare. The run at 700 ps checks the 150 ps margin. Its worst paths
+run from the pass position to the hold state and from a copy of a receive
+buffer's read select to the output register.
+
+The one-hot selects and their copies add about 1,700 cells to the merge,
+and the classification of both input slots about 250 to the input port.
+The receive buffers hold most of the spine's cells, so a spine of about
+36,800 cells stands against the plan's estimate of 30,000.
