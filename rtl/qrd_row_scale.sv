@@ -35,8 +35,17 @@ module qrd_row_scale
   exponent_t          energy_exp_1;
   logic signed [LANE_W-1:0] pivot_re_1;
   logic signed [LANE_W-1:0] pivot_im_1;
+  logic [5:0]         pivot_shift_1;
 
+  // The pivot's leading bits are counted on the inputs, and the shift
+  // follows in the next cycle.
   always_ff @(posedge clk) begin
+    logic [20:0] flags;
+    logic [5:0]  count;
+    flags         = (in_pivot_re[20:0] ^ {21{in_pivot_re[21]}})
+                  | (in_pivot_im[20:0] ^ {21{in_pivot_im[21]}});
+    count         = leading_zeros({flags, 27'd0});
+    pivot_shift_1 <= (count > 6'd21) ? 6'd21 : count;
     weight_mant_1 <= in_weight[WEIGHT_MANT_W-1:0];
     weight_exp_1  <= exponent_t'($signed(in_weight[WEIGHT_W-1:WEIGHT_MANT_W])) - exponent_t'(15);
     energy_mant_1 <= in_energy[ENERGY_MANT_W-1:0];
@@ -53,18 +62,12 @@ module qrd_row_scale
   logic               zero_1;
   logic [15:0]        root_mant_1;
   exponent_t          root_exp_1;
-  logic [20:0]        pivot_flags_1;
-  logic [5:0]         pivot_shift_1;
   logic signed [LANE_W-1:0] pivot_re_shifted_1;
   logic signed [LANE_W-1:0] pivot_im_shifted_1;
 
   assign zero_1        = energy_mant_1 == 16'd0;
   assign root_mant_1   = zero_1 ? weight_mant_1 : energy_mant_1;
   assign root_exp_1    = zero_1 ? weight_exp_1 : energy_exp_1;
-  assign pivot_flags_1 = (pivot_re_1[20:0] ^ {21{pivot_re_1[21]}})
-                       | (pivot_im_1[20:0] ^ {21{pivot_im_1[21]}});
-  assign pivot_shift_1 = leading_zeros({pivot_flags_1, 27'd0}) > 6'd21 ? 6'd21
-                       : leading_zeros({pivot_flags_1, 27'd0});
   assign pivot_re_shifted_1 = pivot_re_1 <<< pivot_shift_1;
   assign pivot_im_shifted_1 = pivot_im_1 <<< pivot_shift_1;
 
@@ -168,7 +171,7 @@ module qrd_row_scale
     .out_product (scale_product)
   );
 
-  exponent_t          diag_exp_d  [MULT_LAT];
+  exponent_t          diag_shift_d [MULT_LAT];
   exponent_t          scale_exp_d [MULT_LAT];
   logic               zero_m      [MULT_LAT];
   logic signed [15:0] top_re_m    [MULT_LAT];
@@ -176,14 +179,14 @@ module qrd_row_scale
   logic [5:0]         shift_m     [MULT_LAT];
 
   always_ff @(posedge clk) begin
-    diag_exp_d[0]  <= energy_e_d[ROOT_LAT-1] + root_exp;
+    diag_shift_d[0] <= exponent_t'(1) - energy_e_d[ROOT_LAT-1] - root_exp;
     scale_exp_d[0] <= weight_e_d[ROOT_LAT-1] + root_exp;
     zero_m[0]      <= zero_d[ROOT_LAT-1];
     top_re_m[0]    <= top_re_d[ROOT_LAT-1];
     top_im_m[0]    <= top_im_d[ROOT_LAT-1];
     shift_m[0]     <= shift_d[ROOT_LAT-1];
     for (int i = 1; i < MULT_LAT; i++) begin
-      diag_exp_d[i]  <= diag_exp_d[i-1];
+      diag_shift_d[i] <= diag_shift_d[i-1];
       scale_exp_d[i] <= scale_exp_d[i-1];
       zero_m[i]      <= zero_m[i-1];
       top_re_m[i]    <= top_re_m[i-1];
@@ -196,28 +199,26 @@ module qrd_row_scale
   // Diagonal entry and normalized scale
   // --------------------------------------------------------------------------
 
-  logic [15:0] diag_mant;
-  exponent_t   diag_exp;
+  // The diagonal is round(P / 2^(s + 1)) for the product P and the shift s
+  // known ahead of it, whichever bit leads P. P is at least 2^30, so a shift
+  // of 14 or less always saturates.
   logic [15:0] scale_mant;
   exponent_t   scale_exp;
-  exponent_t   diag_amount;
   logic [17:0] diag_rounded;
 
-  assign diag_mant = diag_product[31] ? diag_product[31:16] : diag_product[30:15];
-  assign diag_exp  = diag_product[31] ? diag_exp_d[MULT_LAT-1] + exponent_t'(16)
-                                      : diag_exp_d[MULT_LAT-1] + exponent_t'(15);
   assign scale_mant = scale_product[31] ? scale_product[31:16] : scale_product[30:15];
   assign scale_exp  = scale_product[31] ? scale_exp_d[MULT_LAT-1] + exponent_t'(16)
                                         : scale_exp_d[MULT_LAT-1] + exponent_t'(15);
-  assign diag_amount = exponent_t'(2) - diag_exp;
 
   always_comb begin
-    if (diag_amount <= 0) begin
+    exponent_t diag_shift;
+    diag_shift = diag_shift_d[MULT_LAT-1];
+    if (diag_shift <= exponent_t'(14)) begin
       diag_rounded = 18'h3ffff;
-    end else if (diag_amount > 18) begin
+    end else if (diag_shift > exponent_t'(33)) begin
       diag_rounded = '0;
     end else begin
-      diag_rounded = 18'((({2'b00, diag_mant} >> (diag_amount - exponent_t'(1))) + 18'd1) >> 1);
+      diag_rounded = 18'(((diag_product[31:0] >> diag_shift[5:0]) + 32'd1) >> 1);
     end
   end
 
@@ -225,16 +226,18 @@ module qrd_row_scale
   logic [15:0]        scale_mant_3;
   exponent_t          scale_exp_3;
   logic signed [15:0] top_re_3;
-  logic signed [15:0] top_im_3;
+  logic signed [16:0] top_im_neg_3;
   logic [5:0]         shift_3;
 
+  // The quadrature part is negated here, so that the product gives the
+  // conjugate without a negation behind it.
   always_ff @(posedge clk) begin
     diag_3       <= (zero_m[MULT_LAT-1] || diag_rounded > 18'd32767) ?
                     (zero_m[MULT_LAT-1] ? '0 : OUT_W'(32767)) : diag_rounded[OUT_W-1:0];
     scale_mant_3 <= scale_mant;
     scale_exp_3  <= scale_exp;
     top_re_3     <= top_re_m[MULT_LAT-1];
-    top_im_3     <= top_im_m[MULT_LAT-1];
+    top_im_neg_3 <= -17'(top_im_m[MULT_LAT-1]);
     shift_3      <= shift_m[MULT_LAT-1];
   end
 
@@ -243,7 +246,7 @@ module qrd_row_scale
   // --------------------------------------------------------------------------
 
   logic signed [33:0] raw_re;
-  logic signed [33:0] raw_im_neg;
+  logic signed [33:0] raw_im;
 
   qrd_mult #(.A_W(17), .B_W(17)) u_g_re (
     .clk         (clk),
@@ -255,68 +258,83 @@ module qrd_row_scale
   qrd_mult #(.A_W(17), .B_W(17)) u_g_im (
     .clk         (clk),
     .in_a        ($signed({1'b0, scale_mant_3})),
-    .in_b        (17'(top_im_3)),
-    .out_product (raw_im_neg)
+    .in_b        (top_im_neg_3),
+    .out_product (raw_im)
   );
 
-  exponent_t  raw_exp_d  [MULT_LAT];
+  exponent_t        raw_exp_0;
   logic [OUT_W-1:0] diag_d [MULT_LAT];
 
   always_ff @(posedge clk) begin
-    raw_exp_d[0] <= scale_exp_3 + exponent_t'(6) - exponent_t'(shift_3);
-    diag_d[0]    <= diag_3;
+    raw_exp_0 <= scale_exp_3 + exponent_t'(6) - exponent_t'(shift_3);
+    diag_d[0] <= diag_3;
     for (int i = 1; i < MULT_LAT; i++) begin
-      raw_exp_d[i] <= raw_exp_d[i-1];
-      diag_d[i]    <= diag_d[i-1];
+      diag_d[i] <= diag_d[i-1];
     end
+  end
+
+  // Bounds of the shift and of the rounding shifter's count, ready by the
+  // time the products are. The count r is 13 - exponent - fit, clamped to
+  // 0 to 63.
+  localparam exponent_t SHIFT_MAX = exponent_t'(G_SHIFT_MIN + (1 << G_EXP_W) - 1);
+
+  function automatic logic [5:0] count_clamp(input exponent_t value);
+    if (value < exponent_t'(0)) begin
+      return 6'd0;
+    end
+    if (value > exponent_t'(63)) begin
+      return 6'd63;
+    end
+    return value[5:0];
+  endfunction
+
+  exponent_t  fit_base;
+  logic [5:0] count_low;
+  logic [5:0] count_high;
+
+  always_ff @(posedge clk) begin
+    fit_base   <= exponent_t'(10) - raw_exp_0;
+    count_low  <= count_clamp(exponent_t'(13) - raw_exp_0 - SHIFT_MAX);
+    count_high <= count_clamp(exponent_t'(13) - raw_exp_0 - exponent_t'(G_SHIFT_MIN));
   end
 
   // --------------------------------------------------------------------------
   // Shared shift of the two parts
   // --------------------------------------------------------------------------
 
-  logic signed [33:0] raw_im;
-  exponent_t          raw_exp;
-  exponent_t          fit_re;
-  exponent_t          fit_im;
-  exponent_t          fit;
-
-  assign raw_im  = -raw_im_neg;
-  assign raw_exp = raw_exp_d[MULT_LAT-1];
-
-  // Shift that leaves a part within 10 bits besides its sign
-  function automatic exponent_t part_fit(input logic signed [33:0] part, input exponent_t exponent);
-    logic [47:0] magnitude;
-    exponent_t   length;
-    magnitude = {14'd0, part[33:0] ^ {34{part[33]}}};
-    length    = exponent_t'(48) - exponent_t'(leading_zeros(magnitude));
-    return exponent_t'(10) - exponent - length;
-  endfunction
-
-  localparam exponent_t SHIFT_MAX = exponent_t'(G_SHIFT_MIN + (1 << G_EXP_W) - 1);
+  // The longer part sets the shift, and the length of the two magnitudes
+  // ORed is that of the longer one. A zero part sets no limit, but -1 does.
+  exponent_t  fit;
+  logic [5:0] count;
 
   always_comb begin
-    fit_re = (raw_re == 0) ? SHIFT_MAX : part_fit(raw_re, raw_exp);
-    fit_im = (raw_im == 0) ? SHIFT_MAX : part_fit(raw_im, raw_exp);
-    fit    = (fit_re < fit_im) ? fit_re : fit_im;
-    if (fit > SHIFT_MAX) begin
-      fit = SHIFT_MAX;
-    end
-    if (fit < exponent_t'(G_SHIFT_MIN)) begin
-      fit = exponent_t'(G_SHIFT_MIN);
+    logic [47:0] magnitude;
+    exponent_t   length;
+    exponent_t   limit;
+    magnitude = {14'd0, (raw_re ^ {34{raw_re[33]}}) | (raw_im ^ {34{raw_im[33]}})};
+    length    = exponent_t'(48) - exponent_t'(leading_zeros(magnitude));
+    fit       = fit_base - length;
+    limit     = exponent_t'(3) + length;
+    count     = limit[5:0];
+    if (fit >= SHIFT_MAX || (raw_re == 0 && raw_im == 0)) begin
+      fit   = SHIFT_MAX;
+      count = count_low;
+    end else if (fit <= exponent_t'(G_SHIFT_MIN)) begin
+      fit   = exponent_t'(G_SHIFT_MIN);
+      count = count_high;
     end
   end
 
   logic signed [33:0] raw_re_4;
   logic signed [33:0] raw_im_4;
-  exponent_t          amount_4;
+  logic [5:0]         count_4;
   exponent_t          fit_4;
   logic [OUT_W-1:0]   diag_4;
 
   always_ff @(posedge clk) begin
     raw_re_4 <= raw_re;
     raw_im_4 <= raw_im;
-    amount_4 <= -(raw_exp + fit);
+    count_4  <= count;
     fit_4    <= fit;
     diag_4   <= diag_d[MULT_LAT-1];
   end
@@ -325,53 +343,69 @@ module qrd_row_scale
   // Round at the shift and at one less, keep the one in range
   // --------------------------------------------------------------------------
 
-  function automatic logic signed [34:0] round_part(input logic signed [33:0] part, input exponent_t amount);
-    logic signed [34:0] partial;
-    if (amount <= 0) begin
-      return 35'(part) <<< (-amount);
-    end
-    if (amount > 34) begin
-      return '0;
-    end
-    partial = 35'(part) >>> (amount - 1);
-    return (partial + 35'sd1) >>> 1;
-  endfunction
-
-  function automatic logic signed [G_MANT_W-1:0] saturate_g(input logic signed [34:0] value);
-    if (value > 35'sd1023) begin
+  // One shifter gives twice the part at the shift, (x << 14) >>> r, and
+  // both roundings follow from it. A left shift of 13 or more saturates
+  // every nonzero part, so the count stops at 0.
+  function automatic logic signed [G_MANT_W-1:0] saturate_g(input logic signed [47:0] value);
+    if (value > 48'sd1023) begin
       return G_MANT_W'(1023);
     end
-    if (value < -35'sd1024) begin
+    if (value < -48'sd1024) begin
       return G_MANT_W'(-1024);
     end
     return value[G_MANT_W-1:0];
   endfunction
 
-  logic signed [34:0] fine_re;
-  logic signed [34:0] fine_im;
-  logic signed [34:0] coarse_re;
-  logic signed [34:0] coarse_im;
-  logic               use_coarse;
+  logic signed [47:0] twice_re;
+  logic signed [47:0] twice_im;
+  logic signed [47:0] fine_re;
+  logic signed [47:0] fine_im;
+  logic signed [47:0] coarse_re;
+  logic signed [47:0] coarse_im;
 
-  assign fine_re    = round_part(raw_re_4, amount_4);
-  assign fine_im    = round_part(raw_im_4, amount_4);
-  assign coarse_re  = round_part(raw_re_4, amount_4 + exponent_t'(1));
-  assign coarse_im  = round_part(raw_im_4, amount_4 + exponent_t'(1));
-  assign use_coarse = (fit_4 > exponent_t'(G_SHIFT_MIN)) && (fine_re > 35'sd1023 || fine_im > 35'sd1023);
+  assign twice_re  = $signed({raw_re_4, 14'd0}) >>> count_4;
+  assign twice_im  = $signed({raw_im_4, 14'd0}) >>> count_4;
+  assign fine_re   = (twice_re + 48'sd1) >>> 1;
+  assign fine_im   = (twice_im + 48'sd1) >>> 1;
+  assign coarse_re = ((twice_re >>> 1) + 48'sd1) >>> 1;
+  assign coarse_im = ((twice_im >>> 1) + 48'sd1) >>> 1;
+
+  // Both roundings are saturated here and the choice is made a cycle later
+  logic signed [G_MANT_W-1:0] fine_re_5;
+  logic signed [G_MANT_W-1:0] fine_im_5;
+  logic signed [G_MANT_W-1:0] coarse_re_5;
+  logic signed [G_MANT_W-1:0] coarse_im_5;
+  logic                       fine_over_5;
+  exponent_t                  fit_5;
+  logic [OUT_W-1:0]           diag_5;
 
   always_ff @(posedge clk) begin
-    out_g_re  <= use_coarse ? saturate_g(coarse_re) : saturate_g(fine_re);
-    out_g_im  <= use_coarse ? saturate_g(coarse_im) : saturate_g(fine_im);
-    out_g_exp <= use_coarse ? G_EXP_W'(fit_4 - exponent_t'(G_SHIFT_MIN + 1))
-                            : G_EXP_W'(fit_4 - exponent_t'(G_SHIFT_MIN));
-    out_diag  <= diag_4;
+    fine_re_5   <= saturate_g(fine_re);
+    fine_im_5   <= saturate_g(fine_im);
+    coarse_re_5 <= saturate_g(coarse_re);
+    coarse_im_5 <= saturate_g(coarse_im);
+    fine_over_5 <= fine_re > 48'sd1023 || fine_im > 48'sd1023;
+    fit_5       <= fit_4;
+    diag_5      <= diag_4;
+  end
+
+  logic use_coarse;
+
+  assign use_coarse = (fit_5 > exponent_t'(G_SHIFT_MIN)) && fine_over_5;
+
+  always_ff @(posedge clk) begin
+    out_g_re  <= use_coarse ? coarse_re_5 : fine_re_5;
+    out_g_im  <= use_coarse ? coarse_im_5 : fine_im_5;
+    out_g_exp <= use_coarse ? G_EXP_W'(fit_5 - exponent_t'(G_SHIFT_MIN + 1))
+                            : G_EXP_W'(fit_5 - exponent_t'(G_SHIFT_MIN));
+    out_diag  <= diag_5;
   end
 
   // --------------------------------------------------------------------------
   // Valid
   // --------------------------------------------------------------------------
 
-  localparam int VALID_DEPTH = 2 + ROOT_LAT + MULT_LAT + 1 + MULT_LAT + 1 + 1;
+  localparam int VALID_DEPTH = 2 + ROOT_LAT + MULT_LAT + 1 + MULT_LAT + 1 + 1 + 1;
 
   logic [VALID_DEPTH-1:0] valid_pipe;
 
