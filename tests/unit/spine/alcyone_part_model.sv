@@ -57,7 +57,7 @@ module alcyone_part
   logic [10:0]  tone_q;
   logic [255:0] data_q;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     edges <= edges + 1;
     rst_q <= rst;
     valid_q <= in_valid;
@@ -93,7 +93,7 @@ module alcyone_part
 
   assign slot_now = int'(edges % longint'(SLOTS));
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_q) begin
       for (int i = 0; i < SLOTS; i++) begin
         slot_valid[i] <= 1'b0;
@@ -219,7 +219,7 @@ module alcyone_part
   logic [1:0] memory [256];
   logic [5:0] fail;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     bist_mode_q <= bist_mode;
     bist_clear_q <= bist_clear;
     bist_valid_q <= bist_valid;
