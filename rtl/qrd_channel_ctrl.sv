@@ -71,13 +71,37 @@ module qrd_channel_ctrl
   localparam int B2_OUT   = B2_IN + BOUNDARY_LAT;
   localparam int FIRST2   = B2_OUT + LEAD;
   localparam int B3_IN    = FIRST2 + 3;
-  localparam int B3_OUT   = B3_IN + BOUNDARY_LAT;
+  localparam int B3_OUT   = B3_IN + BOUNDARY_LAST_LAT;
 
   localparam int BOUNDARY_IN  [4] = '{B0_IN, B1_IN, B2_IN, B3_IN};
   localparam int BOUNDARY_OUT [4] = '{B0_OUT, B1_OUT, B2_OUT, B3_OUT};
   localparam int FIRST        [3] = '{FIRST0, FIRST1, FIRST2};
-  localparam int ROW_SCALED   [4] = '{B0_OUT + ROW_SCALE_LAT, B1_OUT + ROW_SCALE_LAT,
-                                      B2_OUT + ROW_SCALE_LAT, B3_OUT + ROW_SCALE_LAT};
+
+  // One row-scale unit serves the four rows, each on its own cycle of the
+  // matrix interval. Row 3 ends the matrix, so it goes first and never
+  // waits, and each other row waits for the next free cycle.
+  function automatic int row_scale_start(int k);
+    int         start [4];
+    logic [7:0] used;
+    used = '0;
+    for (int row = 3; row >= 0; row--) begin
+      start[row] = BOUNDARY_OUT[row];
+      for (int step = 0; step < 8; step++) begin
+        if (used[start[row] % 8]) begin
+          start[row]++;
+        end
+      end
+      used[start[row] % 8] = 1'b1;
+    end
+    return start[k];
+  endfunction
+
+  localparam int ROW_SCALE_IN [4] = '{row_scale_start(0), row_scale_start(1),
+                                      row_scale_start(2), row_scale_start(3)};
+  localparam int ROW_SCALED   [4] = '{ROW_SCALE_IN[0] + ROW_SCALE_LAT,
+                                      ROW_SCALE_IN[1] + ROW_SCALE_LAT,
+                                      ROW_SCALE_IN[2] + ROW_SCALE_LAT,
+                                      ROW_SCALE_IN[3] + ROW_SCALE_LAT};
 
   // Row k leaves the lanes final with the last op2 of its column
   localparam int ROW_FINAL [3] = '{FIRST0 + 18, FIRST1 + 12, FIRST2 + 6};
@@ -98,9 +122,6 @@ module qrd_channel_ctrl
   localparam int SCALE_AT [3] = '{SCALE0, SCALE1, SCALE2};
 
   localparam int DONE = later(ROW_SCALED[3], later(SCALE0, later(SCALE1, SCALE2)) + SCALE_OUT_LAT);
-
-  // Unit weight in the packed weight format of the boundary units
-  localparam logic [WEIGHT_W-1:0] WEIGHT_ONE = {WEIGHT_EXP_W'(0), WEIGHT_MANT_W'(1 << 15)};
 
   function automatic int bits_for(int value);
     int result;
@@ -656,27 +677,91 @@ module qrd_channel_ctrl
   // Row scales
   // ==========================================================================
 
-  logic                       scale_row_valid [4];
+  logic [3:0]                 entering;
+  logic [WEIGHT_W-1:0]        waited_weight   [4];
+  logic [ENERGY_W-1:0]        waited_energy   [4];
+  logic signed [LANE_W-1:0]   waited_pivot_re [4];
+  logic signed [LANE_W-1:0]   waited_pivot_im [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_row_wait
+
+    localparam int WAIT = ROW_SCALE_IN[k] - BOUNDARY_OUT[k];
+
+    qrd_delay #(
+      .WIDTH   (WEIGHT_W + ENERGY_W + 2 * LANE_W),
+      .DEPTH   (WAIT),
+      .SPACING (8)
+    ) u_wait (
+      .clk      (clk),
+      .token    (token[BOUNDARY_OUT[k] +: span(WAIT)]),
+      .in_data  ({boundary_weight[k][k], boundary_energy[k],
+                  boundary_pivot_re[k], boundary_pivot_im[k]}),
+      .out_data ({waited_weight[k], waited_energy[k],
+                  waited_pivot_re[k], waited_pivot_im[k]})
+    );
+
+    // Own copy of the token, to keep the fan-out low
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entering[k] <= 1'b0;
+      end else begin
+        entering[k] <= token[ROW_SCALE_IN[k] - 1];
+      end
+    end
+
+  end
+
+  // The select feeds the input register of the unit and nothing else
+  logic [WEIGHT_W-1:0]        row_weight;
+  logic [ENERGY_W-1:0]        row_energy;
+  logic signed [LANE_W-1:0]   row_pivot_re;
+  logic signed [LANE_W-1:0]   row_pivot_im;
+
+  always_comb begin
+    row_weight   = '0;
+    row_energy   = '0;
+    row_pivot_re = '0;
+    row_pivot_im = '0;
+    for (int k = 0; k < 4; k++) begin
+      row_weight   = row_weight   | ({WEIGHT_W{entering[k]}} & waited_weight[k]);
+      row_energy   = row_energy   | ({ENERGY_W{entering[k]}} & waited_energy[k]);
+      row_pivot_re = row_pivot_re | ({LANE_W{entering[k]}} & waited_pivot_re[k]);
+      row_pivot_im = row_pivot_im | ({LANE_W{entering[k]}} & waited_pivot_im[k]);
+    end
+  end
+
+  logic                       scale_row_valid;
+  logic signed [G_MANT_W-1:0] unit_g_re;
+  logic signed [G_MANT_W-1:0] unit_g_im;
+  logic [G_EXP_W-1:0]         unit_g_exp;
+  logic signed [OUT_W-1:0]    unit_diagonal;
+
+  qrd_row_scale u_row_scale (
+    .clk          (clk),
+    .rst          (rst),
+    .in_valid     (|entering),
+    .in_weight    (row_weight),
+    .in_energy    (row_energy),
+    .in_pivot_re  (row_pivot_re),
+    .in_pivot_im  (row_pivot_im),
+    .out_valid    (scale_row_valid),
+    .out_g_re     (unit_g_re),
+    .out_g_im     (unit_g_im),
+    .out_g_exp    (unit_g_exp),
+    .out_diag     (unit_diagonal)
+  );
+
+  // Row k is at the unit output in cycle ROW_SCALED[k] only
   logic signed [G_MANT_W-1:0] g_re [4];
   logic signed [G_MANT_W-1:0] g_im [4];
   logic [G_EXP_W-1:0]         g_exp [4];
   logic signed [OUT_W-1:0]    diagonal [4];
 
-  for (genvar k = 0; k < 4; k++) begin : g_row_scale
-    qrd_row_scale u_row_scale (
-      .clk          (clk),
-      .rst          (rst),
-      .in_valid     (token[BOUNDARY_OUT[k]]),
-      .in_weight    (boundary_weight[k][k]),
-      .in_energy    (boundary_energy[k]),
-      .in_pivot_re  (boundary_pivot_re[k]),
-      .in_pivot_im  (boundary_pivot_im[k]),
-      .out_valid    (scale_row_valid[k]),
-      .out_g_re     (g_re[k]),
-      .out_g_im     (g_im[k]),
-      .out_g_exp    (g_exp[k]),
-      .out_diag     (diagonal[k])
-    );
+  for (genvar k = 0; k < 4; k++) begin : g_row_scaled
+    assign g_re[k]     = unit_g_re;
+    assign g_im[k]     = unit_g_im;
+    assign g_exp[k]    = unit_g_exp;
+    assign diagonal[k] = unit_diagonal;
   end
 
   // ==========================================================================
@@ -910,10 +995,9 @@ module qrd_channel_ctrl
       boundary_valid[c] == token[BOUNDARY_OUT[c]]);
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_check_row_scale
-    row_scale_latency : assert property (@(posedge clk) disable iff (rst)
-      scale_row_valid[k] == token[ROW_SCALED[k]]);
-  end
+  row_scale_latency : assert property (@(posedge clk) disable iff (rst)
+    scale_row_valid == (token[ROW_SCALED[0]] | token[ROW_SCALED[1]]
+                        | token[ROW_SCALED[2]] | token[ROW_SCALED[3]]));
 
   // Second halves arrive at least 8 cycles apart, so a waiting matrix has
   // started before the next one arrives
