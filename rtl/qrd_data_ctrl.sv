@@ -61,7 +61,11 @@ module qrd_data_ctrl
   localparam int READ_DATA = 1;
   localparam int CAPTURED  = READ_DATA + 1;
   localparam int LEAD      = (COEF1_LAT > 1) ? COEF1_LAT : 1;
-  localparam int FIRST     = READ_DATA + LEAD;
+
+  // Every rotation word passes a register ahead of its coefficient unit, so
+  // that the read data meet only the bank select in their cycle
+  localparam int WORD_REG  = 1;
+  localparam int FIRST     = READ_DATA + WORD_REG + LEAD;
 
   localparam int OFFSET [LANES] = '{0, 6, 12, 9, 15, 18};
   localparam int COLUMN [LANES] = '{0, 0, 0, 1, 1, 2};
@@ -88,6 +92,11 @@ module qrd_data_ctrl
 
   function automatic int prepare_at(int r);
     return FIRST + OFFSET[r] - 1;
+  endfunction
+
+  // Cycle in which the word register of lane r loads its rotation
+  function automatic int load_at(int r);
+    return feed_at(r) - WORD_REG;
   endfunction
 
   // ==========================================================================
@@ -172,55 +181,54 @@ module qrd_data_ctrl
   for (genvar r = 0; r < LANES; r++) begin : g_rotation
 
     logic [ROT_W-1:0] word;
+    logic [ROT_W-1:0] word_q;
 
-    // Rotation 0 goes to its coefficient unit from the read data in the
-    // cycle after the read, the others from the capture registers.
-    if (feed_at(r) == READ_DATA) begin : g_read
+    // Rotation 0 is loaded from the read data, which are zero in every
+    // cycle that follows no read. The others come from the capture
+    // registers through hold registers and are gated by their own token.
+    if (load_at(r) == READ_DATA) begin : g_read
 
       assign word = rotation_word(read_record, r);
+
+      always_ff @(posedge clk) begin
+        word_q <= word;
+      end
 
     end else begin : g_captured
 
       qrd_delay #(
         .WIDTH   (ROT_W),
-        .DEPTH   (feed_at(r) - CAPTURED),
+        .DEPTH   (load_at(r) - CAPTURED),
         .SPACING (2)
       ) u_rotation (
         .clk      (clk),
-        .token    (token[CAPTURED +: ((feed_at(r) > CAPTURED) ? feed_at(r) - CAPTURED : 1)]),
+        .token    (token[CAPTURED +: ((load_at(r) > CAPTURED) ? load_at(r) - CAPTURED : 1)]),
         .in_data  (rotation_word(capture_record, r)),
         .out_data (word)
       );
 
-    end
-
-    // The read data are zero outside the cycle after a read
-    if (feed_at(r) == READ_DATA) begin : g_read_word
-      assign rot[r] = word;
-    end else begin : g_held_word
-
-      // Own copy of the feed token, to keep the fan-out low
-      logic feeding;
+      // Own copy of the load token, to keep the fan-out low
+      logic loading;
 
       always_ff @(posedge clk) begin
         if (rst) begin
-          feeding <= 1'b0;
+          loading <= 1'b0;
         end else begin
-          feeding <= token[feed_at(r) - 1];
+          loading <= token[load_at(r) - 1];
         end
       end
 
-      assign rot[r] = {ROT_W{feeding}} & word;
+      always_ff @(posedge clk) begin
+        word_q <= {ROT_W{loading}} & word;
+      end
 
     end
 
+    assign rot[r] = word_q;
+
     if (prepare_at(r) == feed_at(r)) begin : g_swap_with_word
 
-      assign swap[r] = word[ROT_SWAP_OFF];
-
-    end else if (prepare_at(r) == READ_DATA) begin : g_swap_read
-
-      assign swap[r] = rec_get_swap(read_record, r);
+      assign swap[r] = word_q[ROT_SWAP_OFF];
 
     end else begin : g_swap_captured
 

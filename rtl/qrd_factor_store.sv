@@ -91,9 +91,9 @@ module qrd_factor_store
   // Bank select
   // ==========================================================================
 
-  // The read data go to the first coefficient unit in the cycle after the
-  // read, with no register in between, and are zero in other cycles. The
-  // capture registers start the delay lines of the later rotations.
+  // The read data go to the word register of the first rotation in the
+  // cycle after the read and are zero in other cycles. The capture
+  // registers start the delay lines of the later rotations.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_select
     assign read_record[SLICE_W*slice +: SLICE_W] =
       ({SLICE_W{read_bank_data[1]}} & read_data[SLICES + slice])
