@@ -320,6 +320,8 @@ module qrd_boundary
 
     // Each square is split at bit 8 into the two half squares and the
     // cross product, which takes about half the array of a general product.
+    // A half square is below 2^16, so the two of a part are joined without
+    // an adder.
     logic [15:0]        high_square_re;
     logic [15:0]        high_square_im;
     logic [15:0]        low_square_re;
@@ -337,8 +339,7 @@ module qrd_boundary
     end
 
     always_ff @(posedge clk) begin
-      square_sum <= 33'({high_square_re, 16'd0}) + 33'({high_square_im, 16'd0})
-                  + 33'(low_square_re) + 33'(low_square_im)
+      square_sum <= 33'({high_square_re, low_square_re}) + 33'({high_square_im, low_square_im})
                   + ((33'(cross_re) + 33'(cross_im)) <<< 9);
     end
 
@@ -353,7 +354,6 @@ module qrd_boundary
 
     // Row weights are read from the input registers, which hold until cycle 8
     logic [15:0] energy_weight;
-    exponent_t   row_weight_e;
 
     always_ff @(posedge clk) begin
       for (int j = 0; j < ROWS; j++) begin
@@ -363,11 +363,14 @@ module qrd_boundary
       end
     end
 
-    always_comb begin
-      row_weight_e = '0;
+    // The exponent of the energy product is formed a cycle ahead of it
+    exponent_t energy_base;
+
+    always_ff @(posedge clk) begin
       for (int j = 0; j < ROWS; j++) begin
-        if (at[AT_ENERGY + j]) begin
-          row_weight_e = weight_exponent(weight[COLUMN + j]);
+        if (at[AT_ENERGY - 1 + j]) begin
+          energy_base <= weight_exponent(weight[COLUMN + j]) + exponent_t'(10 + 30)
+                       - exponent_t'(2) * exponent_t'(shift_e[0]);
         end
       end
     end
@@ -440,14 +443,12 @@ module qrd_boundary
     exponent_t   energy_exp;
 
     always_comb begin
-      exponent_t base;
-      base        = row_weight_e + exponent_t'(10) - exponent_t'(2) * exponent_t'(shift_e[1]);
       energy_mant = energy_product[30:15];
-      energy_exp  = base + exponent_t'(30);
+      energy_exp  = energy_base;
       for (int position = 31; position <= 34; position++) begin
         if (energy_product[position]) begin
           energy_mant = 16'(energy_product >> (position - 15));
-          energy_exp  = base + exponent_t'(position);
+          energy_exp  = energy_base + exponent_t'(position - 30);
         end
       end
     end
@@ -464,15 +465,29 @@ module qrd_boundary
     exponent_t          energy_top;
     logic               energy_any;
 
+    // Largest exponent of the rows so far
+    logic row_energy;
+    logic row_first;
+    logic row_any;
+
+    assign row_energy = |at[AT_ENERGY +: ROWS];
+    assign row_first  = at[AT_ENERGY];
+    assign row_any    = power_mant_e[1] != 16'd0;
+
+    always_ff @(posedge clk) begin
+      if (row_energy) begin
+        if (row_any && (row_first || !energy_any || energy_exp > energy_top)) begin
+          energy_top <= energy_exp;
+        end else if (row_first) begin
+          energy_top <= exponent_t'(0);
+        end
+        energy_any <= row_any || (!row_first && energy_any);
+      end
+    end
+
     always_ff @(posedge clk) begin
       for (int j = 0; j < ROWS; j++) begin
         if (at[AT_ENERGY + j]) begin
-          if (power_mant_e[1] != 16'd0 && (j == 0 || !energy_any || energy_exp > energy_top)) begin
-            energy_top <= energy_exp;
-          end else if (j == 0) begin
-            energy_top <= exponent_t'(0);
-          end
-          energy_any <= (power_mant_e[1] != 16'd0) || (j > 0 && energy_any);
           top_re[j]       <= top_re_e[1];
           top_im[j]       <= top_im_e[1];
           shift[j]        <= shift_e[1];
