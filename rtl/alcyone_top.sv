@@ -40,6 +40,7 @@ module alcyone_top
   // --------------------------------------------------------------------------
 
   logic             core_rst;
+  logic             merge_rst;
   logic [PARTS-1:0] part_rst;
   logic             ring_rst;
   logic [PARTS-1:0] part_ring_rst;
@@ -58,6 +59,7 @@ module alcyone_top
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .core_rst      (core_rst),
+    .merge_rst     (merge_rst),
     .part_rst      (part_rst),
     .ring_rst      (ring_rst),
     .part_ring_rst (part_ring_rst),
@@ -388,7 +390,7 @@ module alcyone_top
 
   qrd_merge u_merge (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (merge_rst),
     .word_valid    (word_valid),
     .word_kind     (word_kind),
     .word_tone     (word_tone),

@@ -12,6 +12,7 @@ module qrd_reset_tree #(
   input  logic             ring_clk,
   input  logic             ring_rst_n,
   output logic             core_rst,
+  output logic             merge_rst,
   output logic [PARTS-1:0] part_rst,
   output logic             ring_rst,
   output logic [PARTS-1:0] part_ring_rst,
@@ -33,8 +34,11 @@ module qrd_reset_tree #(
     .rst         (core_rst_sync)
   );
 
+  // The merge has a reset register of its own, because its reset flops
+  // spread over the whole north end of the spine.
   always_ff @(posedge clk) begin
     core_rst <= core_rst_sync;
+    merge_rst <= core_rst_sync;
     part_rst_trunk <= core_rst_sync;
     for (int p = 0; p < PARTS; p++) begin
       part_rst[p] <= part_rst_trunk;
