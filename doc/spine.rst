@@ -240,6 +240,8 @@ resets below.
      - Registers after the synchronizer
    * - Spine core logic
      - 1
+   * - Merge
+     - 1 (its own register)
    * - Partition ``rst``
      - 2 (trunk and one per partition)
    * - Spine ring logic
@@ -323,30 +325,28 @@ boxes, gave the results below.
      - 851 ps clock
      - 700 ps clock
    * - Cells
-     - 36,835
-     - 36,644
+     - 36,934
+     - 36,608
    * - Registers
-     - 10,462
-     - 10,462
+     - 10,463
+     - 10,463
    * - Worst slack by the layout estimate
-     - met, 0.3 ps to spare
-     - met, 3 ps to spare
+     - met, 5 ps to spare
+     - met, 1 ps to spare
    * - Merge unit (receive buffers, order buffer, output register)
-     - 27,731 cells
-     - 27,632 cells
+     - 27,791 cells
+     - 27,597 cells
    * - Input port
-     - 4,950 cells
-     - 4,888 cells
+     - 4,990 cells
+     - 4,880 cells
 
-At 851 ps the latest path on the estimate runs from the ``out_valid`` of a
-south partition to the load enables of its return station, so it depends
-on the partition's own output timing. By ideal clocks the worst path inside
-the spine, from the order buffer's read pointer to the next register, has
-23 ps to spare. The run at 700 ps checks the 150 ps margin. Its worst paths
-run from the pass position to the hold state and from a copy of a receive
-buffer's read select to the output register.
+At 851 ps the latest path on the estimate is a partition's scan output
+that passes the spine to a port. The run at 700 ps checks the 150 ps
+margin. Its worst paths run from the order buffer's read pointer to the
+next register, from the unit selects to the receive counts and from the
+input slots to the credits.
 
 The one-hot selects and their copies add about 1,700 cells to the merge,
-and the classification of both input slots about 250 to the input port.
+and the classification of both input slots about 300 to the input port.
 The receive buffers hold most of the spine's cells, so a spine of about
-36,800 cells stands against the plan's estimate of 30,000.
+36,900 cells stands against the plan's estimate of 30,000.
