@@ -129,9 +129,10 @@ power is split at bit 8 into two half squares and a cross product, which
 needs about half the array of a general product. Prefix ``j`` is aligned,
 summed and normalized in cycles 6 + ``j`` to 8 + ``j``, and the exchange of
 row ``j`` is decided in cycle 8 + ``j``. Rotation ``t`` is issued in cycle
-10 + ``t``. Column 3 has no rotation and starts three cycles later, so that
-its energy is still in the row store when the outputs are written and no
-prefix register is needed.
+10 + ``t``. Column 3 has no rotation and a short pipeline of its own. Its
+row is normalized in cycle 0, the half squares are formed in cycle 1, the
+power is summed in cycles 2 and 3 with one adder in each, the energy
+product takes cycles 4 and 5, and the outputs are written in cycle 6.
 
 A job of column ``k`` has 4 - ``k`` rows and 3 - ``k`` rotations. Every
 product unit serves a fixed list of steps, and all of a unit's steps fall
@@ -356,18 +357,28 @@ cycle to the output cycle.
    * - ``qrd_norm_sort``
      - ``NORM_SORT_LAT`` = 8
      - One matrix per 8 cycles
-   * - ``qrd_boundary``
+   * - ``qrd_boundary``, columns 0 to 2
      - ``BOUNDARY_LAT`` = 24
      - One column per 8 cycles
+   * - ``qrd_boundary``, column 3
+     - ``BOUNDARY_LAST_LAT`` = 7
+     - One column per 8 cycles
    * - ``qrd_coef``
-     - ``COEF1_LAT`` = 1, ``COEF2_LAT`` = 2
+     - ``COEF1_LAT`` = 1, ``COEF2_LAT`` = 3
      - One rotation a cycle
    * - ``qrd_row_scale``
-     - ``ROW_SCALE_LAT`` = 18
+     - ``ROW_SCALE_LAT`` = 19
      - One row a cycle
    * - ``qrd_scale_out``
-     - ``SCALE_OUT_LAT`` = 3
+     - ``SCALE_OUT_LAT`` = 4
      - One product a cycle
+
+The coef1 path runs from the record fields to the output register in one
+cycle, with the negation placed after the rounding shift. The coef2 path
+registers the fields first, then forms the product, then rounds. The
+output scaling registers its operands before the products. The unit
+weight (``m = 2^15``, ``f = 0``) is given in the package as
+``WEIGHT_ONE``.
 
 A boundary unit takes the rows of its column one a cycle and then issues
 the rotations one a cycle, and each of its product units serves a fixed
@@ -379,53 +390,104 @@ within the 8 cycles that follow. Short delay lines carry the values of a
 rotation from stage to stage and the raw mu values until the column's
 shift is known.
 
-10. Unit sizes
-==============
+10. Unit sizes and timing
+=========================
 
 Each unit was synthesized alone at the SS corner with the RVT and LVT
-libraries, a 700 ps clock and an input delay of 50 ps, with the
-register settings of the project's synthesis. The table gives the cells,
-the registers among them and the slack estimated by synthesis.
+libraries, a 600 ps clock and an input delay of 50 ps, with the register
+settings of the project's synthesis. The 600 ps clock leaves about 250 ps
+of the 851 ps period for placement, which added 100 to 180 ps to the
+units in the partition. The table below gives the cells, the registers
+among them, the worst slack of the path report and the slack of the
+layout estimate, before and after the changes of this section.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Registers
-     - Slack
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+     - Path slack before
+     - Path slack after
+     - Estimate after
    * - ``qrd_boundary``, column 0
-     - 19,603
+     - 20,332
+     - 20,081
      - 3,264
-     - +11 ps
+     - 3,274
+     - -150 ps
+     - -209 ps
+     - -56 ps
    * - ``qrd_boundary``, column 1
-     - 16,222
+     - 16,412
+     - 16,915
      - 2,851
-     - +6 ps
+     - 2,861
+     - -281 ps
+     - -160 ps
+     - -39 ps
    * - ``qrd_boundary``, column 2
-     - 13,635
+     - 14,280
+     - 13,967
      - 2,400
-     - +7 ps
+     - 2,410
+     - -208 ps
+     - -176 ps
+     - -54 ps
    * - ``qrd_boundary``, column 3
-     - 4,261
+     - 4,536
+     - 3,730
      - 734
-     - +1 ps
-   * - ``qrd_row_scale``
-     - 12,023
-     - 2,176
-     - -40 ps
-   * - ``qrd_norm_sort``
-     - 9,186
-     - 1,432
-     - +2 ps
-   * - ``qrd_scale_out``
-     - 3,536
-     - 293
-     - +4 ps
-   * - ``qrd_coef``
-     - 1,845
-     - 128
+     - 569
+     - -46 ps
+     - -27 ps
      - +5 ps
+   * - ``qrd_row_scale``
+     - 12,129
+     - 12,694
+     - 2,176
+     - 2,286
+     - -216 ps
+     - -32 ps
+     - +4 ps
+   * - ``qrd_norm_sort``
+     - 9,991
+     - 11,024
+     - 1,432
+     - 1,699
+     - -103 ps
+     - -36 ps
+     - 0 ps
+   * - ``qrd_scale_out``
+     - 3,973
+     - 4,751
+     - 293
+     - 365
+     - -70 ps
+     - -42 ps
+     - 0 ps
+   * - ``qrd_coef``
+     - 2,070
+     - 2,151
+     - 128
+     - 175
+     - -56 ps
+     - -14 ps
+     - 0 ps
+
+The remaining paths of the row scale, sort, output scaling and coefficient
+units are half-array multiplier stages (an 11 by 12 to 18 by 9 array and
+its carry-propagate adder), at 614 to 642 ps. The boundary units of
+columns 0 to 2 still miss the 600 ps clock. Their worst paths pass through
+the selects of the shared units, the reciprocal's first stage (seed table
+and product in one cycle) and the mu rounding shift, and the worst
+endpoint moved by 50 to 140 ps between runs with small RTL changes, so the
+figures above are those of one run. Column 0's worst path after the change
+is the row normalization from the inputs, which was not changed. Before the
+row scale changes, one path out of reach made synthesis relax the whole
+clock, so its other paths were not optimized.
 
 The boundary unit of column 0 had 75,428 cells and 16,303 registers, and
 missed the clock by 275 ps, when it computed every row and rotation at
