@@ -40,11 +40,17 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# The platform sets DONT_USE_CELLS after the design's settings are read,
+# so the list is given on the command line. DFFHQx4 has no scan twin, and
+# SLVT enters only through the setup repair hook.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
+
 ORFS = cd $(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
        -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(2)/config.mk \
        FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(1) \
-       OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES)
+       OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
+       'DONT_USE_CELLS=$(DONT_USE)'
 
 .PHONY: flow-tool part-stamps top-stamps part-floorplan part-place part-views part-check part-images \
         top-floorplan top-place top-check top-images floorplan place
@@ -61,11 +67,13 @@ place: part-place top-place
 # Stamps by stage. The layout flow dates only some of its inputs, so when
 # a stamp's content changes the saved databases from that stage on are
 # removed, and the flow restarts there.
-SYNTH_STAGES = 1_synth.* 2_* 3_*
-FLOOR_STAGES = 2_* 3_*
-PLACE_STAGES = 3_3_* 3_4_* 3_5_* 3_place.*
-FLOOR_HOOKS  = $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/pdn_pins.tcl
-PLACE_HOOKS  = $(FLOW_ROOT)/flow/scan_stitch.tcl
+SYNTH_STAGES  = 1_synth.* 2_* 3_*
+FLOOR_STAGES  = 2_* 3_*
+PLACE_STAGES  = 3_3_* 3_4_* 3_5_* 3_place.*
+RESIZE_STAGES = 3_4_* 3_5_* 3_place.*
+FLOOR_HOOKS   = $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/pdn_pins.tcl
+PLACE_HOOKS   = $(FLOW_ROOT)/flow/scan_stitch.tcl
+RESIZE_HOOKS  = $(FLOW_ROOT)/flow/repair_timing.tcl
 
 define stage_stamp
 	@mkdir -p $(dir $(1))
@@ -92,6 +100,7 @@ part-stamps: $(PART_RES)/1_2_yosys.v
 	$(call stage_stamp,$(PART_WORK)/config.stamp,$(FLOW_ROOT)/flow/$(PART)/config.mk,$(PART_RES),$(SYNTH_STAGES))
 	$(call stage_stamp,$(PART_WORK)/floorplan.stamp,$(FLOOR_HOOKS),$(PART_RES),$(FLOOR_STAGES))
 	$(call stage_stamp,$(PART_WORK)/place.stamp,$(PLACE_HOOKS),$(PART_RES),$(PLACE_STAGES))
+	$(call stage_stamp,$(PART_WORK)/resize.stamp,$(RESIZE_HOOKS),$(PART_RES),$(RESIZE_STAGES))
 
 part-floorplan: flow-tool $(PART_WORK)/floorplan/floorplan.json part-stamps
 	$(call ORFS,$(PART_WORK),$(PART)) -o $(PART_RES)/1_2_yosys.v -o $(PART_RES)/1_2_yosys.sdc floorplan
@@ -145,6 +154,7 @@ top-stamps: $(TOP_RES)/1_2_yosys.v
 	$(call stage_stamp,$(TOP_WORK)/config.stamp,$(FLOW_ROOT)/flow/$(TOP)/config.mk,$(TOP_RES),$(SYNTH_STAGES))
 	$(call stage_stamp,$(TOP_WORK)/floorplan.stamp,$(FLOOR_HOOKS) $(TOP_WORK)/floorplan/root_gates.tcl,$(TOP_RES),$(FLOOR_STAGES))
 	$(call stage_stamp,$(TOP_WORK)/place.stamp,$(PLACE_HOOKS),$(TOP_RES),$(PLACE_STAGES))
+	$(call stage_stamp,$(TOP_WORK)/resize.stamp,$(RESIZE_HOOKS),$(TOP_RES),$(RESIZE_STAGES))
 
 top-floorplan: flow-tool $(TOP_WORK)/floorplan/floorplan.json top-stamps
 	$(call ORFS,$(TOP_WORK),$(TOP)) -o $(TOP_RES)/1_2_yosys.v -o $(TOP_RES)/1_2_yosys.sdc floorplan

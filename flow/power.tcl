@@ -7,7 +7,7 @@
 # the timer's defaults where it sets none.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
-foreach flavour {RVT LVT} {
+foreach flavour {RVT LVT SLVT} {
   foreach library [glob $lib_dir/asap7sc7p5t_*_${flavour}_TT_nldm_*.lib*] {
     if {![string match *FAKE* $library]} {
       read_liberty $library

@@ -5,7 +5,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
-foreach flavour {RVT LVT} {
+foreach flavour {RVT LVT SLVT} {
   foreach library [glob $lib_dir/asap7sc7p5t_*_${flavour}_SS_nldm_*.lib*] {
     if {![string match *FAKE* $library]} {
       read_liberty $library
@@ -45,4 +45,24 @@ report_checks -path_delay max -format end -group_path_count 40
 set read_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "direction == output"]
 if {[llength $read_pins] > 0} {
   report_checks -path_delay max -through $read_pins -group_path_count 3
+}
+
+# Worst slack and failing endpoints by unit, two levels of hierarchy deep
+array set unit_worst {}
+array set unit_count {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set name [get_full_name [get_property $path endpoint]]
+  set unit [join [lrange [split $name .] 0 1] .]
+  if {[string first / $unit] >= 0 || [llength [split $name .]] < 3} {
+    set unit [lindex [split $name ./] 0]
+  }
+  set slack [get_property $path slack]
+  if {![info exists unit_worst($unit)] || $slack < $unit_worst($unit)} {
+    set unit_worst($unit) $slack
+  }
+  incr unit_count($unit)
+}
+puts "Unit worst slack (ps) and failing endpoints"
+foreach unit [lsort [array names unit_worst]] {
+  puts [format "  %-60s %9.1f %7d" $unit $unit_worst($unit) $unit_count($unit)]
 }

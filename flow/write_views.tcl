@@ -10,7 +10,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set speed    [dict get {slow SS fast FF typical TT} $corner]
 
-foreach flavour {RVT LVT} {
+foreach flavour {RVT LVT SLVT} {
   foreach library [glob $lib_dir/asap7sc7p5t_*_${flavour}_${speed}_nldm_*.lib*] {
     if {![string match *FAKE* $library]} {
       read_liberty $library

@@ -12,7 +12,7 @@ FLOW_LEVEL         = $(FLOW_BUILD)/alcyone_part
 # -----------------------------------------------------------------------------
 export SYNTH_NETLIST_FILES = $(FLOW_LEVEL)/results/asap7/alcyone_part/base/1_2_yosys.v
 export SDC_FILE            = $(FLOW_LEVEL)/results/asap7/alcyone_part/base/1_2_yosys.sdc
-export ASAP7_USE_VT        = RVT LVT
+export ASAP7_USE_VT        = RVT LVT SLVT
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -22,9 +22,6 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-
-# DFFHQx4 has no scan twin.
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -54,3 +51,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SCAN_CHAINS            = 12
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY          = 0.62
+
+# Setup repair ahead of legalization, SLVT only on the paths that still fail
+export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/repair_timing.tcl

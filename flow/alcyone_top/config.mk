@@ -13,7 +13,7 @@ PART_VIEWS         = $(FLOW_BUILD)/alcyone_part/views
 # -----------------------------------------------------------------------------
 export SYNTH_NETLIST_FILES = $(FLOW_LEVEL)/results/asap7/alcyone_top/base/1_2_yosys.v
 export SDC_FILE            = $(FLOW_LEVEL)/results/asap7/alcyone_top/base/1_2_yosys.sdc
-export ASAP7_USE_VT        = RVT LVT
+export ASAP7_USE_VT        = RVT LVT SLVT
 
 # The partitions enter as the views of the placed partition.
 export ADDITIONAL_LEFS = $(PART_VIEWS)/alcyone_part.lef
@@ -21,8 +21,6 @@ export ADDITIONAL_LEFS = $(PART_VIEWS)/alcyone_part.lef
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/alcyone_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/alcyone_part_fast.lib
-
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -58,3 +56,6 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LEVEL)/floorplan/root_gates.tcl
 export SCAN_CHAINS           = 6
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY         = 0.60
+
+# Setup repair ahead of legalization, SLVT only on the paths that still fail
+export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/repair_timing.tcl
