@@ -446,12 +446,12 @@ layout estimate, before and after the changes of this section.
      - +5 ps
    * - ``qrd_row_scale``
      - 12,129
-     - 12,694
+     - 12,082
      - 2,176
-     - 2,286
+     - 2,196
      - -216 ps
-     - -32 ps
-     - +4 ps
+     - -56 ps
+     - +2 ps
    * - ``qrd_norm_sort``
      - 9,991
      - 11,024
@@ -479,7 +479,9 @@ layout estimate, before and after the changes of this section.
 
 The remaining paths of the row scale, sort, output scaling and coefficient
 units are half-array multiplier stages (an 11 by 12 to 18 by 9 array and
-its carry-propagate adder), at 614 to 642 ps. The boundary units of
+its carry-propagate adder), at 614 to 656 ps. The row scale carries the
+diagonal shift and the scale exponent through the root's delay line in
+place of three exponents, which saves 90 registers. The boundary units of
 columns 0 to 2 still miss the 600 ps clock. Their worst paths pass through
 the selects of the shared units, the reciprocal's first stage (seed table
 and product in one cycle) and the mu rounding shift, and the worst

@@ -108,37 +108,35 @@ module qrd_row_scale
     .out_root (root_raw)
   );
 
-  // Operands wait beside the root
+  // Operands wait beside the root. The root's exponent, -16 - half, is
+  // taken into the diagonal shift and the scale exponent before the wait.
   logic               zero_d      [ROOT_LAT];
-  exponent_t          half_d      [ROOT_LAT];
   logic signed [15:0] top_re_d    [ROOT_LAT];
   logic signed [15:0] top_im_d    [ROOT_LAT];
   logic [5:0]         shift_d     [ROOT_LAT];
   logic [15:0]        weight_m_d  [ROOT_LAT];
-  exponent_t          weight_e_d  [ROOT_LAT];
+  exponent_t          scale_e_d   [ROOT_LAT];
   logic [15:0]        energy_m_d  [ROOT_LAT];
-  exponent_t          energy_e_d  [ROOT_LAT];
+  exponent_t          diag_e_d    [ROOT_LAT];
 
   always_ff @(posedge clk) begin
     zero_d[0]     <= zero_2;
-    half_d[0]     <= half_2;
     top_re_d[0]   <= top_re_2;
     top_im_d[0]   <= top_im_2;
     shift_d[0]    <= shift_2;
     weight_m_d[0] <= weight_mant_2;
-    weight_e_d[0] <= weight_exp_2;
+    scale_e_d[0]  <= weight_exp_2 - exponent_t'(16) - half_2;
     energy_m_d[0] <= energy_mant_2;
-    energy_e_d[0] <= energy_exp_2;
+    diag_e_d[0]   <= exponent_t'(17) + half_2 - energy_exp_2;
     for (int i = 1; i < ROOT_LAT; i++) begin
       zero_d[i]     <= zero_d[i-1];
-      half_d[i]     <= half_d[i-1];
       top_re_d[i]   <= top_re_d[i-1];
       top_im_d[i]   <= top_im_d[i-1];
       shift_d[i]    <= shift_d[i-1];
       weight_m_d[i] <= weight_m_d[i-1];
-      weight_e_d[i] <= weight_e_d[i-1];
+      scale_e_d[i]  <= scale_e_d[i-1];
       energy_m_d[i] <= energy_m_d[i-1];
-      energy_e_d[i] <= energy_e_d[i-1];
+      diag_e_d[i]   <= diag_e_d[i-1];
     end
   end
 
@@ -147,12 +145,10 @@ module qrd_row_scale
   // --------------------------------------------------------------------------
 
   logic [15:0] root_mant;
-  exponent_t   root_exp;
 
   // The root is at least 2^15 for every input mantissa (checked over all of
   // them on the model), so it needs no normalization.
   assign root_mant = root_raw;
-  assign root_exp  = exponent_t'(-16) - half_d[ROOT_LAT-1];
 
   logic signed [33:0] diag_product;
   logic signed [33:0] scale_product;
@@ -179,8 +175,8 @@ module qrd_row_scale
   logic [5:0]         shift_m     [MULT_LAT];
 
   always_ff @(posedge clk) begin
-    diag_shift_d[0] <= exponent_t'(1) - energy_e_d[ROOT_LAT-1] - root_exp;
-    scale_exp_d[0] <= weight_e_d[ROOT_LAT-1] + root_exp;
+    diag_shift_d[0] <= diag_e_d[ROOT_LAT-1];
+    scale_exp_d[0]  <= scale_e_d[ROOT_LAT-1];
     zero_m[0]      <= zero_d[ROOT_LAT-1];
     top_re_m[0]    <= top_re_d[ROOT_LAT-1];
     top_im_m[0]    <= top_im_d[ROOT_LAT-1];
