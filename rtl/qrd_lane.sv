@@ -188,7 +188,7 @@ module qrd_lane
   end
 
   // ==========================================================================
-  // Stage 2: reduction to a sum and a carry word
+  // Stage 2: reduction to a sum and a carry word, with x * 2^14
   // ==========================================================================
 
   logic [ROWS*SUM_W-1:0]    gathered_re;
@@ -203,29 +203,28 @@ module qrd_lane
       gathered_re[i*SUM_W +: SUM_W] = held_re[i];
       gathered_im[i*SUM_W +: SUM_W] = held_im[i];
     end
+    gathered_re[HELD_ROWS*SUM_W +: SUM_W] = SUM_W'(x_re_1) << COEF_FRAC;
+    gathered_im[HELD_ROWS*SUM_W +: SUM_W] = SUM_W'(x_im_1) << COEF_FRAC;
   end
 
-  assign final_re = reduce(gathered_re, HELD_ROWS, 2);
-  assign final_im = reduce(gathered_im, HELD_ROWS, 2);
+  // Six rows take the same three layers as five
+  assign final_re = reduce(gathered_re, HELD_ROWS + 1, 2);
+  assign final_im = reduce(gathered_im, HELD_ROWS + 1, 2);
 
   logic [SUM_W-1:0]         sum_re;
   logic [SUM_W-1:0]         carry_re;
   logic [SUM_W-1:0]         sum_im;
   logic [SUM_W-1:0]         carry_im;
-  logic signed [LANE_W-1:0] x_re_2;
-  logic signed [LANE_W-1:0] x_im_2;
 
   always_ff @(posedge clk) begin
     sum_re   <= final_re[0 +: SUM_W];
     carry_re <= final_re[SUM_W +: SUM_W];
     sum_im   <= final_im[0 +: SUM_W];
     carry_im <= final_im[SUM_W +: SUM_W];
-    x_re_2   <= x_re_1;
-    x_im_2   <= x_im_1;
   end
 
   // ==========================================================================
-  // Stage 3: accumulate, scale and saturate
+  // Stage 3: carry chain, scale and saturate
   // ==========================================================================
 
   logic [SUM_W-1:0]           whole_re;
@@ -233,8 +232,8 @@ module qrd_lane
   logic signed [SCALED_W-1:0] total_re;
   logic signed [SCALED_W-1:0] total_im;
 
-  assign whole_re = sum_re + carry_re + (SUM_W'(x_re_2) << COEF_FRAC);
-  assign whole_im = sum_im + carry_im + (SUM_W'(x_im_2) << COEF_FRAC);
+  assign whole_re = sum_re + carry_re;
+  assign whole_im = sum_im + carry_im;
   assign total_re = whole_re[SUM_W-1:COEF_FRAC];
   assign total_im = whole_im[SUM_W-1:COEF_FRAC];
 
