@@ -226,8 +226,22 @@ module qrd_channel_ctrl
   assign on_grid      = age[2:0] == 3'd0;
   assign start_direct = arrive & on_grid;
   assign start        = start_direct | (waiting & on_grid);
-  assign start_matrix = start_direct ? {in_data, first_half} : waiting_matrix;
-  assign start_tone   = start_direct ? in_tone : waiting_tone;
+
+  // A matrix never arrives while another waits, so the waiting flag alone
+  // selects the start matrix. The sort squares column 0 in this cycle, so
+  // each sample has its own copy of the flag.
+  logic [15:0]         waiting_copy;
+  logic [2*BEAT_W-1:0] direct_matrix;
+
+  assign direct_matrix = {in_data, first_half};
+
+  for (genvar s = 0; s < 16; s++) begin : g_start
+    assign start_matrix[SAMPLE_W*s +: SAMPLE_W] = waiting_copy[s] ?
+                                                  waiting_matrix[SAMPLE_W*s +: SAMPLE_W] :
+                                                  direct_matrix[SAMPLE_W*s +: SAMPLE_W];
+  end
+
+  assign start_tone = waiting_copy[0] ? waiting_tone : in_tone;
 
   always_ff @(posedge clk) begin
     if (in_valid && !in_half) begin
@@ -244,10 +258,12 @@ module qrd_channel_ctrl
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      waiting <= 1'b0;
-      age     <= AGE_W'(AGE_MAX);
+      waiting      <= 1'b0;
+      waiting_copy <= '0;
+      age          <= AGE_W'(AGE_MAX);
     end else begin
-      waiting <= (waiting | arrive) & ~start;
+      waiting      <= (waiting | arrive) & ~start;
+      waiting_copy <= {16{(waiting | arrive) & ~start}};
       if (start) begin
         age <= AGE_W'(1);
       end else if (age != AGE_W'(AGE_MAX)) begin
@@ -443,28 +459,39 @@ module qrd_channel_ctrl
   endfunction
 
   // Rotation i of column c reaches its coefficient unit COEF1_LAT cycles
-  // and its lanes' swap one cycle ahead of its op1
+  // and its lanes' swap one cycle ahead of its op1. A word that is ready
+  // before its feed cycle goes through a word register in each lane, so
+  // that the coefficient unit sees a register and not a select. Only the
+  // first rotation of a column is fed from the boundary unit directly.
+  function automatic int feed_at(int c, int i);
+    return FIRST[c] + 6 * i - COEF1_LAT;
+  endfunction
+
+  function automatic bit registered(int c, int i);
+    return feed_at(c, i) > BOUNDARY_OUT[c];
+  endfunction
+
   logic [ROT_W-1:0] rotation_late [3][3];
   logic             swap_late     [3][3];
 
   for (genvar c = 0; c < 3; c++) begin : g_rotation
     for (genvar i = 0; i < 3 - c; i++) begin : g_index
 
-      localparam int FEED    = FIRST[c] + 6 * i - COEF1_LAT;
+      localparam int READY   = registered(c, i) ? feed_at(c, i) - 1 : feed_at(c, i);
       localparam int PREPARE = FIRST[c] + 6 * i - 1;
 
       qrd_delay #(
         .WIDTH   (ROT_W),
-        .DEPTH   (FEED - BOUNDARY_OUT[c]),
+        .DEPTH   (READY - BOUNDARY_OUT[c]),
         .SPACING (8)
       ) u_word (
         .clk      (clk),
-        .token    (token[BOUNDARY_OUT[c] +: span(FEED - BOUNDARY_OUT[c])]),
+        .token    (token[BOUNDARY_OUT[c] +: span(READY - BOUNDARY_OUT[c])]),
         .in_data  (rotation_word(c, i)),
         .out_data (rotation_late[c][i])
       );
 
-      if (PREPARE == FEED) begin : g_swap_with_word
+      if (PREPARE == READY) begin : g_swap_with_word
         assign swap_late[c][i] = rotation_late[c][i][ROT_SWAP_OFF];
       end else begin : g_swap
         qrd_delay #(
@@ -496,26 +523,40 @@ module qrd_channel_ctrl
     localparam int C = LANE_COLUMN[r];
 
     logic [2:0]       feeding;
-    logic [ROT_W-1:0] word;
+    logic [2:0]       loading;
+    logic [ROT_W-1:0] direct;
+    logic [ROT_W-1:0] chosen;
+    logic [ROT_W-1:0] held;
 
     always_comb begin
-      word = '0;
+      direct = '0;
+      chosen = '0;
       for (int i = 0; i < 3 - C; i++) begin
-        word = word | ({ROT_W{feeding[i]}} & rotation_late[C][i]);
+        if (registered(C, i)) begin
+          chosen = chosen | ({ROT_W{loading[i]}} & rotation_late[C][i]);
+        end else begin
+          direct = direct | ({ROT_W{feeding[i]}} & rotation_late[C][i]);
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         feeding <= '0;
+        loading <= '0;
       end else begin
         for (int i = 0; i < 3; i++) begin
-          feeding[i] <= (i < 3 - C) && token[FIRST[C] + 6 * i - COEF1_LAT - 1];
+          feeding[i] <= (i < 3 - C) && !registered(C, i) && token[feed_at(C, i) - 1];
+          loading[i] <= (i < 3 - C) && registered(C, i) && token[feed_at(C, i) - 2];
         end
       end
     end
 
-    assign rot[r] = word;
+    always_ff @(posedge clk) begin
+      held <= chosen;
+    end
+
+    assign rot[r] = direct | held;
 
   end
 
@@ -1002,6 +1043,6 @@ module qrd_channel_ctrl
   // Second halves arrive at least 8 cycles apart, so a waiting matrix has
   // started before the next one arrives
   matrix_interval : assert property (@(posedge clk) disable iff (rst)
-    arrive |-> !(waiting && !start));
+    arrive |-> !waiting);
 
 endmodule
