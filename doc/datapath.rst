@@ -26,17 +26,20 @@ the present latencies, which are listed below.
    * - Column norm and sort
      - 8
      - One matrix per 8 cycles
-   * - Boundary unit (each column)
+   * - Boundary unit, columns 0 to 2
      - 24
      - One job per 8 cycles
+   * - Boundary unit, column 3
+     - 7
+     - One job per 8 cycles
    * - Coefficient unit, ``coef1`` and ``coef2``
-     - 1 and 2
+     - 1 and 3
      - One rotation per cycle
    * - Row scale
-     - 18
-     - One row per 8 cycles
+     - 19
+     - One row per cycle
    * - Output scaling
-     - 3
+     - 4
      - One product per cycle
    * - Lane
      - 3
@@ -65,10 +68,11 @@ The three stages split the work as follows.
        and one constant row (sign correction and the rounding half), which
        four layers of 3:2 counters reduce to five rows.
    * - 2
-     - Three more layers reduce the five rows to a sum and a carry word.
+     - Three more layers reduce the five rows and ``x * 2^14`` to a sum and
+       a carry word.
    * - 3
-     - One carry chain adds sum, carry and ``x * 2^14``, and the result is
-       shifted by 14 and saturated to 22 bits.
+     - One carry chain adds sum and carry, and the result is shifted by 14
+       and saturated to 22 bits.
 
 The rows keep their sign bits inverted and the constant row takes back the
 weight of each sign, so no row is sign-extended. Only the last stage has a
@@ -80,7 +84,10 @@ with the chosen value, or with zero. The coefficient units get rotation
 words only in their feed cycles and zero otherwise, so ``coef1`` and the
 held ``coef2`` are zero outside their own operations and ``m`` is their OR.
 No select stands between a register and the multiplier except one AND-OR
-level for a lane output.
+level for a lane output. Every rotation word reaches its coefficient unit
+from a word register in its lane, except the first rotation of a column in
+the channel pass, which comes from the output register of the boundary
+unit through one AND level.
 
 Every rotation ``(p, q)`` is two operations three cycles apart. Op1 forms
 the target row ``u_q' = u_q + coef1 * u_p`` and op2 the pivot row
@@ -105,7 +112,9 @@ Lanes 3 and 4 apply the two rotations of column 1 to columns 2 and 3, and
 lane 5 applies the rotation of column 2 to column 3. The boundary unit of
 a column starts when the lanes have produced the column's last entry, and
 the lanes of a column start one cycle after its boundary unit has
-finished, when ``coef1`` leaves the coefficient unit.
+finished, when ``coef1`` leaves the coefficient unit. The unit of column 3
+only forms the energy and pivot of row 3, so it is much shorter than the
+others.
 
 The operation times of one matrix are listed below.
 
@@ -153,28 +162,31 @@ The events of one matrix are listed below in order.
      - Sorted matrix, column 0 into boundary unit 0
    * - 32
      - Boundary 0 done, rotation 0 to the coefficient units of lanes 0 to
-       2, record slice 0 written, row 0 into row scale 0
+       2, record slice 0 written
+   * - 33
+     - Row 0 into the row scale
    * - 48
      - Column 1 complete at lane 0, into boundary unit 1
-   * - 50
-     - ``g_0`` and ``r_00``
    * - 51
-     - Row 0 final, ``r_01``, ``r_02`` and ``r_03`` into output scaling
+     - Row 0 final
+   * - 52
+     - ``g_0`` and ``r_00``, ``r_01``, ``r_02`` and ``r_03`` into output
+       scaling
    * - 72
-     - Boundary 1 done, row 1 into row scale 1
+     - Boundary 1 done, row 1 into the row scale
    * - 82
      - Column 2 complete at lane 3, into boundary unit 2
-   * - 90
+   * - 91
      - ``g_1`` and ``r_11``, ``r_12`` and ``r_13`` into output scaling
    * - 106
-     - Boundary 2 done, record slice 1 written, row 2 into row scale 2
+     - Boundary 2 done, record slice 1 written, row 2 into the row scale
    * - 110
      - ``a_3`` from lane 5, into boundary unit 3
-   * - 124
+   * - 117
+     - Boundary 3 done, row 3 into the row scale
+   * - 125
      - ``g_2`` and ``r_22``, ``r_23`` into output scaling
-   * - 134
-     - Boundary 3 done, row 3 into row scale 3
-   * - 152
+   * - 136
      - ``g_3`` and ``r_33``, record slice 2 written, R word into the
        output queue
 
@@ -182,6 +194,13 @@ Each record slice is written when the last field in it is complete:
 slice 0 holds the rotations of column 0, slice 1 ends with rotation 5, and
 slice 2 holds the row scales. Every field waits only until its own slice
 is written.
+
+One row-scale unit serves the four rows. Row 3 enters as soon as its
+boundary unit is done, because it ends the matrix, and each other row
+enters in the first cycle after its boundary unit whose residue modulo 8 is
+still free. The residues are 5, 2, 0 and 1 for rows 3, 2, 1 and 0, so row 0
+waits one cycle in a hold register. A one-hot AND-OR select feeds the
+unit's input register.
 
 The output-scaling units are shared by the rows. Unit 0 takes ``r_01`` and
 ``r_12``, unit 1 takes ``r_02`` and ``r_23``, unit 2 ``r_03`` and unit 3
@@ -195,12 +214,13 @@ latencies would make them meet.
 A receive vector reads its record in cycle 0, when it stands in the
 partition input register. The record lies at partition index
 ``i = tone >> 2`` in bank ``i[8]`` at address ``i[7:0]``, and all three
-macros of the bank are read. Rotation 0 goes from the read data through
-the bank select to its coefficient unit in cycle 1. The capture registers
-take the same read data at the end of cycle 1, and the fields of the later
-rotations and the row scales go from there through hold registers.
+macros of the bank are read. In cycle 1 the read data pass only the bank
+select and enter the word register of rotation 0, which feeds its
+coefficient unit in cycle 2. The capture registers take the same read data
+at the end of cycle 1, and the fields of the later rotations and the row
+scales go from there through hold registers and a word register per lane.
 
-Lane ``r`` runs rotation ``r``, op1 at cycle ``2 + d_r`` and op2 three
+Lane ``r`` runs rotation ``r``, op1 at cycle ``3 + d_r`` and op2 three
 cycles later, as listed below.
 
 .. list-table::
@@ -214,45 +234,45 @@ cycles later, as listed below.
      - Coefficient feed
    * - 0
      - 0 (rows 0, 1)
+     - 3
+     - 6
      - 2
-     - 5
-     - 1
    * - 1
      - 1 (rows 0, 2)
+     - 9
+     - 12
      - 8
-     - 11
-     - 7
    * - 2
      - 2 (rows 0, 3)
+     - 15
+     - 18
      - 14
-     - 17
-     - 13
    * - 3
      - 3 (rows 1, 2)
+     - 12
+     - 15
      - 11
-     - 14
-     - 10
    * - 4
      - 4 (rows 1, 3)
+     - 18
+     - 21
      - 17
-     - 20
-     - 16
    * - 5
      - 5 (rows 2, 3)
+     - 21
+     - 24
      - 20
-     - 23
-     - 19
 
 A lane's two operations are three cycles apart and so fall on different
 cycle parities. A vector every 2 cycles never meets another in a lane. Row
-0 is final at cycle 20, rows 1 and 3 at 23 and row 2 at 26, each ``z_k``
-three cycles later, and the vector word enters the output queue at cycle
-29.
+0 is final at cycle 21, rows 1 and 3 at 24 and row 2 at 27, each ``z_k``
+four cycles later, and the vector word enters the output queue at cycle
+31.
 
 The lanes pass rows to each other directly where the row is ready in the
-cycle it is needed. Row 1 after rotation 0 (lane 0, cycle 5) waits for
-rotation 3 at cycle 11, and row 2 after rotation 3 (lane 3, cycle 14)
-waits for rotation 5 at cycle 20. These two wait in hold registers.
+cycle it is needed. Row 1 after rotation 0 (lane 0, cycle 6) waits for
+rotation 3 at cycle 12, and row 2 after rotation 3 (lane 3, cycle 15)
+waits for rotation 5 at cycle 21. These two wait in hold registers.
 
 7.4 Arrival grid
 ================
@@ -282,18 +302,19 @@ entering the output queue, is derived below.
      - Cycles
    * - Grid wait
      - 0 or 1
-   * - Record read, coefficient unit (``COEF1_LAT``)
-     - 2
+   * - Record read, word register, coefficient unit (``COEF1_LAT``)
+     - 3
    * - Eight dependent operations of three cycles
      - 24
    * - Output scaling
-     - 3
+     - 4
    * - Total
-     - 29 or 30
+     - 31 or 32
 
 The queue passes a word into its empty output register in the next cycle,
-so ``out_valid`` follows one cycle later. The partition bench measured 29
-cycles at the full rate and 29 to 30 with irregular arrivals.
+so ``out_valid`` follows one cycle later. The partition bench measured 31
+cycles at the full rate and 31 to 32 with irregular arrivals, and the top
+testbench 38 cycles from the top's input to its output.
 
 The matrix latency, from the second half in the input register to the R
 word entering the output queue, is the sum of the steps below.
@@ -306,20 +327,29 @@ word entering the output queue, is the sum of the steps below.
      - Cycles
    * - Sort
      - 8
-   * - Four boundary units in series
-     - 96
+   * - Boundary units of columns 0 to 2 in series
+     - 72
    * - One cycle of ``coef1`` ahead of each of three columns of lanes
      - 3
    * - Lane chains up to the next column: 15, 9 and 3
      - 27
+   * - Boundary unit of column 3
+     - 7
    * - Row scale of row 3
-     - 18
+     - 19
    * - Total, without and with a grid wait
-     - 152 to 159
+     - 136 to 143
 
-The bench measured 152 cycles at the full rate and up to 159 with irregular
-arrivals. The four boundary units take 96 of these cycles, so the matrix
-latency falls by four cycles for every cycle taken off the boundary unit.
+The partition bench measured 135 cycles at the full rate and 135 to 142
+with irregular arrivals. The top testbench measured 143 cycles from the
+top's input to its output, so the spine, the input register and the queue
+add 8 cycles, and a channel pass of 2,048 tones took 4,238 cycles.
+
+Every step of this sum is a unit latency or a dependency of the lane
+chains. The three boundary units of columns 0 to 2 take 72 of the cycles,
+so the matrix latency falls by three cycles for every cycle taken off
+``BOUNDARY_LAT``, and by one for every cycle taken off the sort, the
+column 3 unit or the row scale.
 
 7.6 Drain rule
 ==============
@@ -365,56 +395,54 @@ cells and registers of its units are listed below.
      - Cells
      - Registers
    * - Six lanes
-     - 28,240
-     - 4,236
+     - 28,538
+     - 3,972
    * - Six coefficient units
-     - 11,130
-     - 768
+     - 11,833
+     - 1,050
    * - Lane operand registers and selection
-     - 4,510
-     - 1,800
+     - 4,055
+     - 1,584
    * - Four boundary units
-     - 48,020
-     - 9,325
-   * - Four row-scale units
-     - 45,050
-     - 8,632
+     - 48,238
+     - 8,949
+   * - One row-scale unit
+     - 10,921
+     - 2,177
    * - Column norm and sort
-     - 8,410
-     - 1,428
+     - 9,210
+     - 1,696
    * - Channel schedule (hold registers, record, result)
-     - 21,340
-     - 9,035
-   * - Data schedule (hold registers, result)
-     - 9,090
-     - 3,761
+     - 20,237
+     - 8,657
+   * - Data schedule (hold registers, word registers, result)
+     - 9,856
+     - 4,120
    * - Four output-scaling units
-     - 14,900
-     - 1,160
+     - 15,270
+     - 1,444
    * - Output queue
-     - 24,030
+     - 24,038
      - 6,880
    * - Factor store collars and capture registers
-     - 2,640
+     - 2,624
      - 777
    * - Self-test compare, ring node, synchronizer, ports
-     - 3,370
+     - 3,154
      - 463
    * - Partition
-     - 220,727
-     - 48,265
+     - 187,974
+     - 41,769
 
-By the estimate of the layout the clock was missed by 218 ps, with paths
-inside the row-scale units and into the output-scaling units at the top.
-A second run replaced the boundary, row-scale and sort units by register
-stand-ins to time the rest. There the estimate missed by 41 ps on the ring
-reset input, and by at most 22 ps on paths of the datapath, all of which
-end in the first multiplier stage of an output-scaling or coefficient unit
-behind one AND-OR level. The lanes alone, with registered inputs, met
-700 ps by the same estimate except for a 21 ps path into a coefficient
-unit.
+By the estimate of the layout the clock was missed by 58 ps on the ring
+reset input and by 46 ps inside boundary unit 0. None of the 400 worst
+endpoints before repair starts in the data schedule or the factor store.
+The worst paths of the channel schedule run from the feed of the first
+rotation of a column, through one AND level, into ``coef1`` of its lane.
 
-The partition is about three times the 70,000 cells of the plan. Every
+Before the single row-scale unit, the four row-scale units took 46,172
+cells and the partition 223,762, with the other units at their earlier
+versions. The delay lines hold 11,791 registers in 277 instances. Every
 hold register has an enable, which costs an AO cell beside each flop, so
 clock gating inferred by synthesis on the token enables would remove about
 one cell per held bit.
