@@ -340,10 +340,10 @@ word entering the output queue, is the sum of the steps below.
    * - Total, without and with a grid wait
      - 136 to 143
 
-The partition bench measured 135 cycles at the full rate and 135 to 142
-with irregular arrivals. The top testbench measured 143 cycles from the
+The partition bench measured 136 cycles at the full rate and 136 to 143
+with irregular arrivals. The top testbench measured 144 cycles from the
 top's input to its output, so the spine, the input register and the queue
-add 8 cycles, and a channel pass of 2,048 tones took 4,238 cycles.
+add 8 cycles, and a channel pass of 2,048 tones took 4,239 cycles.
 
 Every step of this sum is a unit latency or a dependency of the lane
 chains. The three boundary units of columns 0 to 2 take 72 of the cycles,
