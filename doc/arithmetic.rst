@@ -367,7 +367,7 @@ cycle to the output cycle.
      - ``COEF1_LAT`` = 1, ``COEF2_LAT`` = 3
      - One rotation a cycle
    * - ``qrd_row_scale``
-     - ``ROW_SCALE_LAT`` = 19
+     - ``ROW_SCALE_LAT`` = 18
      - One row a cycle
    * - ``qrd_scale_out``
      - ``SCALE_OUT_LAT`` = 4
@@ -446,12 +446,12 @@ layout estimate, before and after the changes of this section.
      - +5 ps
    * - ``qrd_row_scale``
      - 12,129
-     - 12,082
+     - 12,292
      - 2,176
-     - 2,196
+     - 2,066
      - -216 ps
-     - -56 ps
-     - +2 ps
+     - -43 ps
+     - +1 ps
    * - ``qrd_norm_sort``
      - 9,991
      - 11,024
@@ -479,9 +479,12 @@ layout estimate, before and after the changes of this section.
 
 The remaining paths of the row scale, sort, output scaling and coefficient
 units are half-array multiplier stages (an 11 by 12 to 18 by 9 array and
-its carry-propagate adder), at 614 to 656 ps. The row scale carries the
+its carry-propagate adder), at 614 to 643 ps. The row scale carries the
 diagonal shift and the scale exponent through the root's delay line in
-place of three exponents, which saves 90 registers. The boundary units of
+place of three exponents. Its inverse square root forms the seed's error
+from the low 26 bits of the two half products in the cycle after them,
+which takes one cycle and 18 bits of the products off the root, so that
+the extra rounding stage leaves the latency at 18. The boundary units of
 columns 0 to 2 still miss the 600 ps clock. Their worst paths pass through
 the selects of the shared units, the reciprocal's first stage (seed table
 and product in one cycle) and the mu rounding shift, and the worst

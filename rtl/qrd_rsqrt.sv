@@ -10,7 +10,7 @@ module qrd_rsqrt (
 );
 
   // out_root is about 2^16 / sqrt(in_mant / 2^15) for in_mant in
-  // [2^15, 2^17), after nine cycles.
+  // [2^15, 2^17), after eight cycles.
 
   // --------------------------------------------------------------------------
   // Seed table
@@ -81,51 +81,51 @@ module qrd_rsqrt (
   // Error of the seed
   // --------------------------------------------------------------------------
 
-  logic signed [34:0] check_5;
+  // 2^31 - m * s^2 wraps to 26 bits before the shift, so only the low bits
+  // of the two half products are formed, and the negation goes into the
+  // final sum of the next cycle.
+  logic [25:0]        check_low_4;
+  logic [17:0]        check_high_4;
   logic        [11:0] seed_4;
+  logic signed [19:0] error_5;
   logic        [11:0] seed_5;
-  logic signed [19:0] error_6;
-  logic        [11:0] seed_6;
-
-  qrd_mult #(.A_W(18), .B_W(17)) u_check (
-    .clk         (clk),
-    .in_a        ($signed({1'b0, mant_3})),
-    .in_b        ($signed({1'b0, square_3[23:8]})),
-    .out_product (check_5)
-  );
 
   always_ff @(posedge clk) begin
-    seed_4  <= seed_3;
+    check_low_4  <= 26'(mant_3 * square_3[15:8]);
+    check_high_4 <= 18'(mant_3 * square_3[23:16]);
+    seed_4       <= seed_3;
+  end
+
+  always_ff @(posedge clk) begin
+    error_5 <= 20'($signed(26'(26'd0 - check_low_4 - {check_high_4, 8'd0})) >>> 6);
     seed_5  <= seed_4;
-    error_6 <= 20'($signed(26'((35'sd1 <<< 31) - check_5)) >>> 6);
-    seed_6  <= seed_5;
   end
 
   // --------------------------------------------------------------------------
   // Newton step
   // --------------------------------------------------------------------------
 
-  logic signed [32:0] step_8;
+  logic signed [32:0] step_7;
+  logic        [11:0] seed_6;
   logic        [11:0] seed_7;
-  logic        [11:0] seed_8;
-  logic signed [17:0] sum_9;
+  logic signed [17:0] sum_8;
 
   qrd_mult #(.A_W(13), .B_W(20)) u_step (
     .clk         (clk),
-    .in_a        ($signed({1'b0, seed_6})),
-    .in_b        (error_6),
-    .out_product (step_8)
+    .in_a        ($signed({1'b0, seed_5})),
+    .in_b        (error_5),
+    .out_product (step_7)
   );
 
   always_ff @(posedge clk) begin
+    seed_6 <= seed_5;
     seed_7 <= seed_6;
-    seed_8 <= seed_7;
   end
 
-  assign sum_9 = $signed({2'b00, seed_8, 4'b0}) + 18'(step_8 >>> 22);
+  assign sum_8 = $signed({2'b00, seed_7, 4'b0}) + 18'(step_7 >>> 22);
 
   always_ff @(posedge clk) begin
-    out_root <= (sum_9 > 18'sd65535) ? 16'hffff : sum_9[15:0];
+    out_root <= (sum_8 > 18'sd65535) ? 16'hffff : sum_8[15:0];
   end
 
 endmodule
