@@ -222,8 +222,8 @@ offset and VSS half a pitch further.
      - cell rails
    * - M5
      - vertical
-     - 0.120
-     - 2.16
+     - 0.216
+     - 1.728
      - 1.08
      - straps, over the macros too
    * - M6
@@ -233,11 +233,40 @@ offset and VSS half a pitch further.
      - 1.08
      - straps and supply pins
 
-The rails join M5 by stacked vias, and M5 joins M6. The M5 pitch is set by
-the drop in the rails: a placement-stage estimate of the partition (the
-timer's default activity, 0.95 W, fed along every M6 VDD strap) gave a
-worst drop of 4.5% with M5 pairs every 4.32 um and 2.5% every 2.16 um
-(``runs/part_place_5.rst``), against a limit of 1%. The macros' rails are
+The rails join M5 by stacked vias, and M5 joins M6. The drop is estimated
+at placement at the typical corner with the timer's default activity, fed
+every 4.32 um along every M6 VDD strap, against the partition's limit of
+1%. Its worst points lie in dense clusters of cells, where the current of
+a rail leaves through the nearest via stacks. Under a 0.120 um strap each
+level of a stack holds two or three cuts, so the stacks, not the rails or
+the straps, set the drop, and wider M6 straps barely change it. M5 straps
+of 0.216 um give wider stacks, and closer straps more of them, but the
+stacks also block M3 tracks. The placements of partition run 6
+(``runs/part_place_6.rst``) gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 straps
+     - Worst drop
+     - Edges over capacity
+     - Die above 100%
+   * - 0.120 um every 2.16 um
+     - 2.77%
+     - 333
+     - 0.3%
+   * - 0.216 um every 1.44 um
+     - 1.06%
+     - 2,488
+     - 1.7%
+   * - 0.216 um every 1.728 um
+     - 1.26%
+     - 922
+     - 0.1%
+
+The last is kept. Its drop still exceeds 1% at the default activity, so
+the sign-off drop check with the bench's activity decides whether the
+straps must close further. The macros' rails are
 horizontal M4 stripes under the M5 straps, joined to them by a macro grid
 with a 1 um halo. Only the M6 shapes remain supply pins, because the
 partition is fed over its M6 straps.
@@ -386,8 +415,23 @@ check. The settings of each level are in ``flow/<level>/config.mk``, and
 the stamps in ``flow/flow.mk`` restart the flow at the first stage whose
 inputs changed.
 
+Setup timing is repaired in the placement stage, after global placement
+and design repair and before legalization, by ``flow/repair_timing.tcl``.
+It times the functional view of the path report below and runs two passes.
+The first may size, buffer and rebuild logic with RVT and LVT cells. The
+second also takes SLVT, but it sizes every cell of the level together and
+turns far more cells to SLVT than the failing paths need (30% of the
+partition's cells), so every SLVT cell whose paths keep more than 150 ps
+in hand is then put back to LVT, in two rounds (above 200 ps, then above
+150 ps). The flop without a scan twin (``DFFHQx4``) stays barred
+throughout. The layout platform overwrites the design's list of barred
+cells, so ``flow/flow.mk`` gives that list on the command line. The
+repair hook has its own stamp, and a change to it restarts the flow at
+design repair with the global placement kept.
+
 Three scripts read a placed database: ``flow/report_paths.tcl`` (worst
-paths at the slow corner with shift held off and the scan paths left out),
+paths at the slow corner with shift held off and the scan paths left out,
+and the worst slack of each unit),
 ``flow/congestion.tcl`` (global routing on the level's layers) and
 ``flow/power.tcl`` (power at the typical corner). The placements of the
 same netlists gave the figures below, and ``runs/`` keeps the
@@ -400,18 +444,23 @@ record of each run.
      - Partition
      - Top
    * - Placed utilization
-     - 65.1%
+     - 65.4%
      - 34.6% of the spine
+   * - SLVT share of the cells
+     - 20.1%
+     - 0
    * - Worst slack, functional view
-     - -239.7 ps (boundary unit)
-     - -120.2 ps (merge select)
+     - +12.7 ps (boundary unit)
+     - +84.7 ps (merge output register)
    * - Global routing usage
-     - 32.0%
-     - 14.7%
+     - 41.5%
+     - 14.8%
 
-Both worst slacks are set by the depth of pipeline stages in the RTL, as
-the synthesis estimates foretold, and not by the floorplan. Placement of
-both levels, with the partition's views, takes 6 minutes on 8 threads.
+The partition keeps its worst slack only through SLVT, on its carry
+chains and on the factor store read path of lane 0 (+16.4 ps), where the
+macro's clock-to-output of 240 ps leaves little for the partial products.
+Placement of the partition from its floorplan takes about 4 minutes on 6
+threads, and the partition's views and the top about 3 minutes on 4.
 
 9. Targets checked
 ==================
@@ -490,3 +539,9 @@ cannot read.
    * - Supply pin layer
      - both
      - M6 (partition), M9 (top)
+   * - SLVT share of the cells other than taps and macros
+     - both
+     - at most 28%
+   * - Flops without a scan twin (``DFFHQx4``)
+     - both
+     - none

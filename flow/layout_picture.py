@@ -65,11 +65,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition view")
-    parser.add_argument("--height", type=int, default=720, help="picture height in pixels")
+    parser.add_argument("--height", type=int, default=600, help="picture height in pixels")
+    parser.add_argument("--partition-def", help="placed partition, drawn inside each of its instances")
     args = parser.parse_args()
 
     design = Def(args.def_file)
     sizes = read_sizes(args.lef)
+    inner = Def(args.partition_def) if args.partition_def else None
     x0, y0, x1, y1 = design.die
     scale = args.height / (y1 - y0)
     margin = 8
@@ -79,11 +81,23 @@ def main():
     def pixel(x, y):
         return (int((x - x0) * scale) + margin, height - 1 - (int((y - y0) * scale) + margin))
 
+    # A partition's cells are moved into each instance, mirrored for FN.
+    placed = list(design.components.values())
+    if inner is not None:
+        inner_width = inner.width
+        for part in [c for c in placed if c["master"] == PARTITION]:
+            for comp in inner.components.values():
+                if comp["x"] is None or comp["master"] == PARTITION:
+                    continue
+                w = sizes.get(comp["master"], (0, 0))[0]
+                x = inner_width - comp["x"] - w if part["orient"] == "FN" else comp["x"]
+                placed.append(dict(comp, x=part["x"] + x, y=part["y"] + comp["y"]))
+
     # Area of each flavour in each pixel
     names = list(FLAVOURS) + [None]
     cover = np.zeros((len(names), height, width))
     blocks = []
-    for comp in design.components.values():
+    for comp in placed:
         master = comp["master"]
         if comp["x"] is None or master.startswith(("FILLER", "DECAP")):
             continue
@@ -114,7 +128,8 @@ def main():
     for master, x, y, w, h in blocks:
         left, top = pixel(x, y + h)
         right, bottom = pixel(x + w, y)
-        image[top:bottom + 1, left:right + 1] = PARTITION_FILL if master == PARTITION else MACRO_FILL
+        if master != PARTITION or inner is None:
+            image[top:bottom + 1, left:right + 1] = PARTITION_FILL if master == PARTITION else MACRO_FILL
         image[top, left:right + 1] = image[bottom, left:right + 1] = OUTLINE
         image[top:bottom + 1, left] = image[top:bottom + 1, right] = OUTLINE
 
@@ -129,7 +144,8 @@ def main():
         column, row = pixel(pin["x"], pin["y"])
         image[max(row - 1, 0):row + 2, max(column - 1, 0):column + 2] = PIN_COLOURS.get(pin["layer"], PIN_DEFAULT)
 
-    write_png(args.out, np.clip(image, 0, 255).astype(np.uint8))
+    # Coarse colour steps keep the file small
+    write_png(args.out, (np.clip(image, 0, 255) // 32 * 32 + 16).astype(np.uint8))
     return 0
 
 

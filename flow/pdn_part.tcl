@@ -21,9 +21,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# M5 pairs every 2.16 um keep the rail runs short. At 4.32 um the drop
-# estimate of the placed partition was 4.5% at its worst, against 2.5%.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.960 -pitch 2.16 -offset 1.080
+# The worst drop lies in dense clusters of cells, in the via stacks from
+# the rails to M5, which a 0.120 um strap limits to two or three cuts a
+# level. Straps of 0.216 um give wider stacks. Every 1.44 um they held the
+# drop estimate to 1.06% but took a quarter of M3 under their stacks and
+# overflowed 2,488 global routing edges, so they stand every 1.728 um.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.648 -pitch 1.728 -offset 1.080
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.080
 
 add_pdn_connect -grid core -layers {M1 M2}

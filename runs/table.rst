@@ -167,3 +167,23 @@ worst slack of both placement runs is on ``scan_out[11]``, and -357 ps and
      - -
      - 5,235
      - synthesis.rst
+   * - part_place_6
+     - alcyone_part
+     - placement
+     - +12.7
+     - 0
+     - -
+     - 922 edges
+     - -
+     - 65.4% utilization
+     - part_place_6.rst
+   * - top_place_4
+     - alcyone_top
+     - placement
+     - +84.7
+     - 0
+     - -
+     - 7 edges
+     - -
+     - 34.6% of the spine
+     - top_place_4.rst
