@@ -25,8 +25,8 @@ channel near 6 um, and the width is recomputed from the height to keep the
 utilization. Core and die coincide, so the macros and pins lie on the die
 edge.
 
-The figures of the partition netlist of placement run 4
-(``runs/part_place_4.rst``, LANES = 6) are listed below. The generator
+The figures of the partition netlist of placement run 6
+(``runs/part_place_6.rst``, LANES = 6) are listed below. The generator
 recomputes them from each new netlist.
 
 .. list-table::
@@ -35,27 +35,27 @@ recomputes them from each new netlist.
    * - Figure
      - Value
    * - Cells in the netlist
-     - 228,847
+     - 223,756
    * - Cell area
-     - 34,582.0 um^2
-   * - Area added by the scan swap (49,864 flops)
-     - 3,635.1 um^2
+     - 33,369.0 um^2
+   * - Area added by the scan swap (47,962 flops)
+     - 3,496.4 um^2
    * - Six macros
      - 8,426.9 um^2
    * - Core at 63%
-     - 74,038 um^2
+     - 71,893 um^2
    * - Pair offset (39 periods of 8.64 um)
      - 336.96 um
    * - Height (1,224 rows)
      - 330.48 um
    * - Width (a multiple of 8 sites)
-     - 224.208 um
+     - 217.728 um
    * - Channel between the partitions of a pair
      - 6.48 um
    * - Utilization, aspect ratio
-     - 62.9%, 1.474
+     - 63.0%, 1.518
 
-This netlist is 3.3 times the 70,000 cells of the plan, and the outline
+This netlist is 3.2 times the 70,000 cells of the plan, and the outline
 grows with it. The plan's figures of 145 x 216 um hold only for a netlist
 of the planned size.
 
@@ -89,27 +89,27 @@ the lower-left corner after orientation.
      - y (um)
      - Orientation
    * - ``u_store.g_bank[0].g_slice[0]``
-     - 158.048
+     - 151.568
      - 57.240
      - FS
    * - ``u_store.g_bank[0].g_slice[1]``
-     - 182.768
+     - 176.288
      - 57.240
      - FS
    * - ``u_store.g_bank[0].g_slice[2]``
-     - 207.488
+     - 201.008
      - 57.240
      - FS
    * - ``u_store.g_bank[1].g_slice[0]``
-     - 158.048
+     - 151.568
      - 189.264
      - N
    * - ``u_store.g_bank[1].g_slice[1]``
-     - 182.768
+     - 176.288
      - 189.264
      - N
    * - ``u_store.g_bank[1].g_slice[2]``
-     - 207.488
+     - 201.008
      - 189.264
      - N
 
@@ -170,7 +170,7 @@ a column are one pair offset apart. The top generator
 (``flow/floorplan_top.py``) reads the partition's outline from the
 partition generator's results.
 
-The outline from the netlists of partition run 4 and top run 3 is listed
+The outline from the netlists of partition run 6 and top run 4 is listed
 below.
 
 .. list-table::
@@ -180,14 +180,14 @@ below.
      - Derivation
      - um
    * - Width
-     - 2.16 + 224.208 + 30.132 (spine) + 224.208 + 2.16
-     - 482.868
+     - 2.16 + 217.728 + 30.132 (spine) + 217.728 + 2.16
+     - 469.908
    * - Height
      - 2.16 + 336.96 (pair offset) + 330.48 + 2.16
      - 671.76
    * - Partition corners (x)
      - west column, east column
-     - 2.16, 256.5
+     - 2.16, 250.02
    * - Partition corners (y)
      - south row, north row
      - 2.16, 339.12
