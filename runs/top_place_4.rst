@@ -56,6 +56,13 @@ the time that its path needs, and its data comes from a scan chain, which
 the functional mode does not use. Placement of the top, with the
 partition's three views written first, took 176 s on 4 threads.
 
+The sign-off command's early check ran on the placed DEF, with the
+partition's views of run 6 in place of those in its configuration
+(``-D part_views=build/flowb2/alcyone_part/views``). It passed every item
+that it judges (lock, placement taps, exceptions, constrained endpoints
+and the SDC, 457 s), and ended PARTIAL, as an early run does. It notes
+that ``rst_n`` and ``ring_rst_n`` are timed by a ``set_max_delay`` alone.
+
 3. Cause
 ========
 
