@@ -20,7 +20,7 @@ module qrd_row_scale
   output logic        [OUT_W-1:0]     out_diag
 );
 
-  localparam int ROOT_LAT = 8;
+  localparam int ROOT_LAT = 4;
   localparam int MULT_LAT = 2;
 
   typedef logic signed [9:0] exponent_t;
@@ -71,8 +71,12 @@ module qrd_row_scale
   assign pivot_re_shifted_1 = pivot_re_1 <<< pivot_shift_1;
   assign pivot_im_shifted_1 = pivot_im_1 <<< pivot_shift_1;
 
+  // The root's seed is looked up from the select in this cycle
+  logic [16:0]        root_in_1;
+
+  assign root_in_1 = root_exp_1[0] ? {1'b0, root_mant_1} : {root_mant_1, 1'b0};
+
   logic               zero_2;
-  logic [16:0]        root_in_2;
   exponent_t          half_2;
   logic signed [15:0] top_re_2;
   logic signed [15:0] top_im_2;
@@ -84,7 +88,6 @@ module qrd_row_scale
 
   always_ff @(posedge clk) begin
     zero_2        <= zero_1;
-    root_in_2     <= root_exp_1[0] ? {1'b0, root_mant_1} : {root_mant_1, 1'b0};
     half_2        <= root_exp_1[0] ? (root_exp_1 + exponent_t'(15)) >>> 1
                                    : (root_exp_1 + exponent_t'(14)) >>> 1;
     top_re_2      <= zero_1 ? 16'sd16384 : pivot_re_shifted_1[LANE_W-1:LANE_W-16];
@@ -104,7 +107,7 @@ module qrd_row_scale
 
   qrd_rsqrt u_rsqrt (
     .clk      (clk),
-    .in_mant  (root_in_2),
+    .in_mant  (root_in_1),
     .out_root (root_raw)
   );
 
@@ -366,42 +369,24 @@ module qrd_row_scale
   assign coarse_re = ((twice_re >>> 1) + 48'sd1) >>> 1;
   assign coarse_im = ((twice_im >>> 1) + 48'sd1) >>> 1;
 
-  // Both roundings are saturated here and the choice is made a cycle later
-  logic signed [G_MANT_W-1:0] fine_re_5;
-  logic signed [G_MANT_W-1:0] fine_im_5;
-  logic signed [G_MANT_W-1:0] coarse_re_5;
-  logic signed [G_MANT_W-1:0] coarse_im_5;
-  logic                       fine_over_5;
-  exponent_t                  fit_5;
-  logic [OUT_W-1:0]           diag_5;
-
-  always_ff @(posedge clk) begin
-    fine_re_5   <= saturate_g(fine_re);
-    fine_im_5   <= saturate_g(fine_im);
-    coarse_re_5 <= saturate_g(coarse_re);
-    coarse_im_5 <= saturate_g(coarse_im);
-    fine_over_5 <= fine_re > 48'sd1023 || fine_im > 48'sd1023;
-    fit_5       <= fit_4;
-    diag_5      <= diag_4;
-  end
-
+  // The part in range is chosen after the saturation of both roundings
   logic use_coarse;
 
-  assign use_coarse = (fit_5 > exponent_t'(G_SHIFT_MIN)) && fine_over_5;
+  assign use_coarse = (fit_4 > exponent_t'(G_SHIFT_MIN)) && (fine_re > 48'sd1023 || fine_im > 48'sd1023);
 
   always_ff @(posedge clk) begin
-    out_g_re  <= use_coarse ? coarse_re_5 : fine_re_5;
-    out_g_im  <= use_coarse ? coarse_im_5 : fine_im_5;
-    out_g_exp <= use_coarse ? G_EXP_W'(fit_5 - exponent_t'(G_SHIFT_MIN + 1))
-                            : G_EXP_W'(fit_5 - exponent_t'(G_SHIFT_MIN));
-    out_diag  <= diag_5;
+    out_g_re  <= use_coarse ? saturate_g(coarse_re) : saturate_g(fine_re);
+    out_g_im  <= use_coarse ? saturate_g(coarse_im) : saturate_g(fine_im);
+    out_g_exp <= use_coarse ? G_EXP_W'(fit_4 - exponent_t'(G_SHIFT_MIN + 1))
+                            : G_EXP_W'(fit_4 - exponent_t'(G_SHIFT_MIN));
+    out_diag  <= diag_4;
   end
 
   // --------------------------------------------------------------------------
   // Valid
   // --------------------------------------------------------------------------
 
-  localparam int VALID_DEPTH = 2 + ROOT_LAT + MULT_LAT + 1 + MULT_LAT + 1 + 1 + 1;
+  localparam int VALID_DEPTH = 2 + ROOT_LAT + MULT_LAT + 1 + MULT_LAT + 1 + 1;
 
   logic [VALID_DEPTH-1:0] valid_pipe;
 

@@ -10,7 +10,8 @@ module qrd_rsqrt (
 );
 
   // out_root is about 2^16 / sqrt(in_mant / 2^15) for in_mant in
-  // [2^15, 2^17), after eight cycles.
+  // [2^15, 2^17), five cycles after in_mant. The seed is looked up in the
+  // input cycle, so in_mant may come through a select.
 
   // --------------------------------------------------------------------------
   // Seed table
@@ -45,36 +46,22 @@ module qrd_rsqrt (
     12'd2079, 12'd2075, 12'd2070, 12'd2066, 12'd2062, 12'd2058, 12'd2054, 12'd2050
   };
 
+  // Bits 23:8 of each seed squared, the only bits of the square that the
+  // error uses, so the square needs no product of its own.
+  logic [15:0] square_rom [192];
+
+  for (genvar i = 0; i < 192; i++) begin : g_square
+    assign square_rom[i] = 16'((int'(SEED[i]) * int'(SEED[i])) >> 8);
+  end
+
   logic [11:0] seed_1;
+  logic [15:0] square_1;
   logic [16:0] mant_1;
 
   always_ff @(posedge clk) begin
-    seed_1 <= SEED[in_mant[16:9] - 8'd64];
-    mant_1 <= in_mant;
-  end
-
-  // --------------------------------------------------------------------------
-  // Seed squared
-  // --------------------------------------------------------------------------
-
-  logic signed [25:0] square_3;
-  logic        [11:0] seed_2;
-  logic        [11:0] seed_3;
-  logic        [16:0] mant_2;
-  logic        [16:0] mant_3;
-
-  qrd_mult #(.A_W(13), .B_W(13)) u_square (
-    .clk         (clk),
-    .in_a        ($signed({1'b0, seed_1})),
-    .in_b        ($signed({1'b0, seed_1})),
-    .out_product (square_3)
-  );
-
-  always_ff @(posedge clk) begin
-    seed_2 <= seed_1;
-    seed_3 <= seed_2;
-    mant_2 <= mant_1;
-    mant_3 <= mant_2;
+    seed_1   <= SEED[in_mant[16:9] - 8'd64];
+    square_1 <= square_rom[in_mant[16:9] - 8'd64];
+    mant_1   <= in_mant;
   end
 
   // --------------------------------------------------------------------------
@@ -84,48 +71,44 @@ module qrd_rsqrt (
   // 2^31 - m * s^2 wraps to 26 bits before the shift, so only the low bits
   // of the two half products are formed, and the negation goes into the
   // final sum of the next cycle.
-  logic [25:0]        check_low_4;
-  logic [17:0]        check_high_4;
-  logic        [11:0] seed_4;
-  logic signed [19:0] error_5;
-  logic        [11:0] seed_5;
+  logic [25:0]        check_low_2;
+  logic [17:0]        check_high_2;
+  logic        [11:0] seed_2;
+  logic signed [19:0] error_3;
+  logic        [11:0] seed_3;
 
   always_ff @(posedge clk) begin
-    check_low_4  <= 26'(mant_3 * square_3[15:8]);
-    check_high_4 <= 18'(mant_3 * square_3[23:16]);
-    seed_4       <= seed_3;
+    check_low_2  <= 26'(mant_1 * square_1[7:0]);
+    check_high_2 <= 18'(mant_1 * square_1[15:8]);
+    seed_2       <= seed_1;
   end
 
   always_ff @(posedge clk) begin
-    error_5 <= 20'($signed(26'(26'd0 - check_low_4 - {check_high_4, 8'd0})) >>> 6);
-    seed_5  <= seed_4;
+    error_3 <= 20'($signed(26'(26'd0 - check_low_2 - {check_high_2, 8'd0})) >>> 6);
+    seed_3  <= seed_2;
   end
 
   // --------------------------------------------------------------------------
   // Newton step
   // --------------------------------------------------------------------------
 
-  logic signed [32:0] step_7;
-  logic        [11:0] seed_6;
-  logic        [11:0] seed_7;
-  logic signed [17:0] sum_8;
-
-  qrd_mult #(.A_W(13), .B_W(20)) u_step (
-    .clk         (clk),
-    .in_a        ($signed({1'b0, seed_5})),
-    .in_b        (error_5),
-    .out_product (step_7)
-  );
+  logic signed [23:0] step_low_4;
+  logic signed [22:0] step_high_4;
+  logic        [11:0] seed_4;
+  logic signed [38:0] sum_5;
 
   always_ff @(posedge clk) begin
-    seed_6 <= seed_5;
-    seed_7 <= seed_6;
+    step_low_4  <= $signed({1'b0, seed_3}) * $signed({1'b0, error_3[9:0]});
+    step_high_4 <= $signed({1'b0, seed_3}) * $signed(error_3[19:10]);
+    seed_4      <= seed_3;
   end
 
-  assign sum_8 = $signed({2'b00, seed_7, 4'b0}) + 18'(step_7 >>> 22);
+  // The seed term has no bits below 2^26, so the floor shift of the whole
+  // sum equals the seed plus the floor shift of the step alone.
+  assign sum_5 = 39'(step_low_4) + (39'(step_high_4) <<< 10) + $signed({1'b0, seed_4, 26'd0});
 
   always_ff @(posedge clk) begin
-    out_root <= (sum_8 > 18'sd65535) ? 16'hffff : sum_8[15:0];
+    out_root <= ($signed(sum_5[38:22]) > 17'sd65535) ? 16'hffff : sum_5[37:22];
   end
 
 endmodule
