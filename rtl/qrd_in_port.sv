@@ -65,6 +65,8 @@ module qrd_in_port
   logic [1:0]        slot_first;
   logic              write_slot;
   logic              read_slot;
+  logic              data_slot;
+  logic              kind_slot;
   logic [1:0]        slot_count;
   logic              a_valid;
   logic [BEAT_W-1:0] a_data;
@@ -91,16 +93,23 @@ module qrd_in_port
     if (rst) begin
       write_slot <= 1'b0;
       read_slot <= 1'b0;
+      data_slot <= 1'b0;
+      kind_slot <= 1'b0;
       slot_count <= '0;
     end else begin
       write_slot <= write_slot ^ push;
       read_slot <= read_slot ^ pop;
+      data_slot <= data_slot ^ pop;
+      kind_slot <= kind_slot ^ pop;
       slot_count <= slot_count + 2'(push) - 2'(pop);
     end
   end
 
   assign a_valid = slot_count != '0;
-  assign a_data = slot_data[read_slot];
+  // The wide selects and enables take copies of the read pointer, one for
+  // the data and one for the kind of the head, so the send decision sees a
+  // lightly loaded one.
+  assign a_data = slot_data[data_slot];
   assign a_kind = slot_kind[read_slot];
   assign a_first = slot_first[read_slot];
 
@@ -237,7 +246,7 @@ module qrd_in_port
       pass_whole <= 1'b0;
       channel_set <= 1'b0;
     end else if (pop && counted) begin
-      pass_pos <= position + 1'b1;
+      pass_pos <= a_first ? POS_W'(1) : pass_pos + 1'b1;
       pass_kind <= context_kind;
       pass_open <= !is_last;
       if (a_first && is_channel) begin
@@ -258,9 +267,9 @@ module qrd_in_port
   // both halves on consecutive cycles however long the source stalls.
   hold_state_t       hold_state;
   logic [BEAT_W-1:0] half0_data;
-  logic [BEAT_W-1:0] half1_data;
+  logic              data_channel;
+  logic              data_even;
   logic [TONE_W-1:0] hold_tone;
-  logic              a_even;
 
   logic [PARTS-1:0]  send_ok;
   logic              last_kind;
@@ -269,10 +278,11 @@ module qrd_in_port
   logic              a_half0;
   logic              send_half0;
   logic              send_half1;
+  logic              send_early;
+  logic              next_half1;
   logic              send_vector;
   logic              tap_from_hold;
 
-  assign a_even = a_first | !pass_pos[0];
   assign drain_channel_ok = last_kind == KIND_CHANNEL || all_home;
   assign send_half1 = hold_state == HOLD_HALF1;
 
@@ -288,13 +298,16 @@ module qrd_in_port
   logic [1:0] slot_vector;
   logic [1:0] slot_send_half0;
   logic [1:0] slot_send_vector;
+  logic [1:0] slot_early;
   logic [1:0] slot_pop;
   logic       hold_matches;
   logic       part_ok;
   logic       pair_ok;
   logic       pair_ok_first;
 
-  assign hold_matches = hold_state == HOLD_HALF0 && hold_tone == pass_pos[POS_W-1:1];
+  // Every counted beat other than a new half 0 empties the hold, so a
+  // parked half 0 always belongs to the pass position and needs no compare.
+  assign hold_matches = hold_state == HOLD_HALF0;
   assign part_ok = send_ok[pass_pos[2:1]];
   assign pair_ok = send_ok[{pass_pos[0], 1'b0}] & send_ok[{pass_pos[0], 1'b1}];
   assign pair_ok_first = send_ok[0] & send_ok[1];
@@ -307,15 +320,17 @@ module qrd_in_port
       slot_half1[i] = slot_forward[i] & slot_kind[i] == KIND_CHANNEL & !slot_first[i] & pass_pos[0];
       slot_vector[i] = slot_forward[i] & slot_kind[i] == KIND_DATA;
       slot_send_half0[i] = slot_half1[i] & hold_matches & part_ok & drain_channel_ok & !bist_run;
+      slot_early[i] = slot_half0[i] & (slot_first[i] ? send_ok[0] : part_ok) & drain_channel_ok & !bist_run;
       // A vector needs no drain check here, because a data beat is forwarded
       // only after a complete channel pass, and in_ready stays low after such
       // a pass until every R has left.
       slot_send_vector[i] = slot_vector[i] & !send_half1 & (slot_first[i] ? pair_ok_first : pair_ok) & !bist_run;
       // A half 1 without its half 0 is dropped with the rest of its matrix.
       // A beat of the wrong kind takes no place in its pass and leaves a
-      // parked half 0 alone.
+      // parked half 0 alone. A half 1 stays at the head while its half 0
+      // goes out, and leaves in the next cycle.
       slot_pop[i] = !slot_forward[i] | slot_half0[i] | (slot_half1[i] & !hold_matches)
-                  | slot_send_half0[i] | slot_send_vector[i];
+                  | slot_send_vector[i];
     end
   end
 
@@ -325,9 +340,20 @@ module qrd_in_port
   assign send_vector = a_valid & slot_send_vector[read_slot];
   assign pop = a_valid & slot_pop[read_slot];
 
+  // Early send of half 0
+  // A half 0 at the head goes out straight from its slot when its half 1 is
+  // taken at the port in the same cycle, so that half 1 follows from the
+  // slot in the next cycle and sees the latency of a vector beat. The port
+  // terms reach only the hold state and the tap valid bits.
+  assign next_half1 = push & in_kind == KIND_CHANNEL & !in_first;
+  assign send_early = a_valid & slot_early[read_slot] & slot_count == 2'd1 & hold_state == HOLD_EMPTY
+                    & next_half1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_state <= HOLD_EMPTY;
+    end else if (send_early) begin
+      hold_state <= HOLD_HALF1;
     end else if (a_half0) begin
       hold_state <= HOLD_HALF0;
     end else if (send_half0) begin
@@ -343,15 +369,14 @@ module qrd_in_port
     end
   end
 
-  // The halves load on the beat alone. A half 1 that waits for a credit
-  // reloads the same word, and a half 0 is replaced only by a beat that
-  // would drop it anyway.
+  // Half 0 loads on the beat alone, and is replaced only by a beat that
+  // would drop it anyway. Half 1 is sent from its slot.
+  assign data_channel = slot_kind[kind_slot] == KIND_CHANNEL;
+  assign data_even = slot_first[kind_slot] | !pass_pos[0];
+
   always_ff @(posedge clk) begin
-    if (a_valid && is_channel && a_even) begin
+    if (a_valid && data_channel && data_even) begin
       half0_data <= a_data;
-    end
-    if (a_valid && is_channel && !a_even) begin
-      half1_data <= a_data;
     end
   end
 
@@ -359,9 +384,9 @@ module qrd_in_port
   // Tap register
   // --------------------------------------------------------------------------
 
-  // The data select follows the hold state alone, so the credit and drain
-  // checks reach only the few control bits. Data that is not sent is never
-  // marked valid.
+  // The data select follows the hold state and the head's kind alone, so
+  // the credit and drain checks reach only the few control bits. Data that
+  // is not sent is never marked valid.
   assign tap_from_hold = send_half0 | send_half1;
 
   always_ff @(posedge clk) begin
@@ -369,6 +394,8 @@ module qrd_in_port
       tap_valid <= '0;
     end else if (tap_from_hold) begin
       tap_valid <= PARTS'(1) << hold_tone[1:0];
+    end else if (send_early) begin
+      tap_valid <= PARTS'(1) << channel_part;
     end else if (send_vector) begin
       tap_valid <= data_pair ? 4'b1100 : 4'b0011;
     end else begin
@@ -377,31 +404,22 @@ module qrd_in_port
   end
 
   always_ff @(posedge clk) begin
-    if (tap_from_hold || send_vector) begin
-      tap_kind <= tap_from_hold ? KIND_CHANNEL : KIND_DATA;
-      tap_half <= send_half1;
-      tap_tone_high <= tap_from_hold ? hold_tone[TONE_W-1:2] : data_tone_high;
-    end
+    tap_kind <= hold_state != HOLD_EMPTY || is_channel ? KIND_CHANNEL : KIND_DATA;
+    tap_half <= hold_state == HOLD_HALF1;
+    tap_tone_high <= hold_state != HOLD_EMPTY ? hold_tone[TONE_W-1:2]
+                   : is_channel ? channel_tone[TONE_W-1:2] : data_tone_high;
   end
 
   always_ff @(posedge clk) begin
-    case (hold_state)
-      HOLD_HALF0: begin
-        tap_data_high <= half0_data[BEAT_W-1:BEAT_W/2];
-        tap_data_low <= half0_data[BEAT_W/2-1:0];
-        tap_data_odd <= half0_data[BEAT_W/2-1:0];
-      end
-      HOLD_HALF1: begin
-        tap_data_high <= half1_data[BEAT_W-1:BEAT_W/2];
-        tap_data_low <= half1_data[BEAT_W/2-1:0];
-        tap_data_odd <= half1_data[BEAT_W/2-1:0];
-      end
-      default: begin
-        tap_data_high <= a_data[BEAT_W-1:BEAT_W/2];
-        tap_data_low <= a_data[BEAT_W/2-1:0];
-        tap_data_odd <= a_data[BEAT_W-1:BEAT_W/2];
-      end
-    endcase
+    if (hold_state == HOLD_HALF0) begin
+      tap_data_high <= half0_data[BEAT_W-1:BEAT_W/2];
+      tap_data_low <= half0_data[BEAT_W/2-1:0];
+      tap_data_odd <= half0_data[BEAT_W/2-1:0];
+    end else begin
+      tap_data_high <= a_data[BEAT_W-1:BEAT_W/2];
+      tap_data_low <= a_data[BEAT_W/2-1:0];
+      tap_data_odd <= data_channel ? a_data[BEAT_W/2-1:0] : a_data[BEAT_W-1:BEAT_W/2];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -420,7 +438,9 @@ module qrd_in_port
   logic [PARTS-1:0]     home_next;
 
   // Both outcomes are formed from registers, and the send decision only
-  // selects between them.
+  // selects between them. A matrix takes its credit with half 1, a cycle
+  // after its first send, because no other send can fall in that cycle. Its
+  // spacing count starts a cycle lower to keep the 8-cycle grid.
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       credit_keep[p] = credit[p] + CREDIT_W'(credit_return[p]);
@@ -429,7 +449,7 @@ module qrd_in_port
       keep_ok[p] = credit_keep[p] != '0 && spacing_keep[p] == '0;
       keep_home[p] = credit_keep[p] == CREDIT_W'(CREDITS);
       take_home[p] = credit_take_value[p] == CREDIT_W'(CREDITS);
-      credit_take[p] = (send_half0 && channel_part == p[1:0])
+      credit_take[p] = (send_half1 && hold_tone[1:0] == p[1:0])
                      || (send_vector && data_pair == p[1]);
       home_next[p] = credit_take[p] ? take_home[p] : keep_home[p];
     end
@@ -448,14 +468,14 @@ module qrd_in_port
       for (int p = 0; p < PARTS; p++) begin
         credit[p] <= credit_take[p] ? credit_take_value[p] : credit_keep[p];
         if (credit_take[p]) begin
-          spacing[p] <= send_half0 ? SPACING_W'(MATRIX_SPACING - 1) : SPACING_W'(VECTOR_SPACING - 1);
+          spacing[p] <= send_half1 ? SPACING_W'(MATRIX_SPACING - 2) : SPACING_W'(VECTOR_SPACING - 1);
         end else begin
           spacing[p] <= spacing_keep[p];
         end
       end
       send_ok <= keep_ok & ~credit_take;
       all_home <= &home_next;
-      if (send_half0) begin
+      if (send_half1) begin
         last_kind <= KIND_CHANNEL;
       end else if (send_vector) begin
         last_kind <= KIND_DATA;
@@ -522,6 +542,9 @@ module qrd_in_port
   always_ff @(posedge clk) begin
     if (!rst) begin
       slot_overrun : assert (!(push && slot_count == 2'd2));
+      read_slot_copies : assert (data_slot == read_slot && kind_slot == read_slot);
+      hold_tone_matches : assert (!(hold_state == HOLD_HALF0 && hold_tone != pass_pos[POS_W-1:1]));
+      half1_at_head : assert (!(send_half1 && !(a_valid && slot_half1[read_slot] && !slot_first[read_slot])));
       for (int p = 0; p < PARTS; p++) begin
         credit_above_queue : assert (credit[p] <= CREDIT_W'(CREDITS));
         send_without_credit : assert (!(credit_take[p] && credit[p] == '0));
