@@ -65,6 +65,7 @@ module spine_tb;
   int      ready_percent = 100;
   longint  ready_low_cycle = -1;
   int      max_latency = 0;
+  int      last_matrix_latency = 0;
   int      beats_taken = 0;
   int      results_seen = 0;
   longint  first_accept_cycle = 0;
@@ -218,6 +219,7 @@ module spine_tb;
           end
         end else begin
           last_r_cycle = cycle;
+          last_matrix_latency = int'(cycle - result.accepted);
         end
       end
     end
@@ -369,6 +371,7 @@ module spine_tb;
 
   task automatic test_stream();
     int pass_cycles;
+    int matrix_latency;
     $display("- stream: channel, data at once, channel at once, data");
     max_latency = 0;
     beats_taken = 0;
@@ -383,14 +386,23 @@ module spine_tb;
     wait (beats_taken == CHANNEL_BEATS);
     wait (results_seen == CHANNEL_BEATS / 2);
     pass_cycles = int'(last_r_cycle - first_accept_cycle + 1);
+    matrix_latency = last_matrix_latency;
     wait (first_data_cycle != 0);
     watch_boundary = 1'b0;
     wait_drained(40000);
     $display("FIGURE channel_pass_cycles %0d", pass_cycles);
     $display("FIGURE drain_gap_cycles %0d", first_data_cycle - last_channel_cycle - 1);
     $display("FIGURE vector_latency_cycles %0d", max_latency);
+    $display("FIGURE matrix_latency_cycles %0d", matrix_latency);
     if (max_latency > LATENCY_LIMIT || max_latency == 0) begin
       fail($sformatf("vector latency %0d cycles", max_latency));
+    end
+
+    // Half 1 of the last matrix passes the same spine registers as a vector
+    // beat
+    if (matrix_latency == 0 || matrix_latency - CHANNEL_LATENCY > max_latency - VECTOR_LATENCY) begin
+      fail($sformatf("matrix latency %0d cycles, where the vector path gives %0d", matrix_latency,
+                     max_latency - VECTOR_LATENCY + CHANNEL_LATENCY));
     end
     if (pass_cycles > 4230) begin
       fail($sformatf("channel pass took %0d cycles", pass_cycles));
