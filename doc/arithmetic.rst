@@ -355,7 +355,7 @@ cycle to the output cycle.
      - Latency
      - Rate
    * - ``qrd_norm_sort``
-     - ``NORM_SORT_LAT`` = 8
+     - ``NORM_SORT_LAT`` = 6
      - One matrix per 8 cycles
    * - ``qrd_boundary``, columns 0 to 2
      - ``BOUNDARY_LAT`` = 24

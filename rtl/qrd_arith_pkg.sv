@@ -54,7 +54,7 @@ package qrd_arith_pkg;
   // Unit latencies in cycles
   // --------------------------------------------------------------------------
 
-  localparam int NORM_SORT_LAT     = 8;
+  localparam int NORM_SORT_LAT     = 6;
   localparam int BOUNDARY_LAT      = 24;
   localparam int BOUNDARY_LAST_LAT = 7;
   localparam int COEF1_LAT         = 1;

@@ -26,7 +26,7 @@ module qrd_norm_sort
 
   logic signed [15:0] hold_re [16];
   logic signed [15:0] hold_im [16];
-  logic [7:0]         valid_pipe;
+  logic [5:0]         valid_pipe;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -40,8 +40,7 @@ module qrd_norm_sort
   // --------------------------------------------------------------------------
 
   // Column 0 is squared from the inputs in the input cycle and columns 1 to
-  // 3 from the hold registers in the three cycles after, which leaves room
-  // for the power of a row to take a stage of its own.
+  // 3 from the hold registers in the three cycles after.
   logic signed [15:0] column_re [4];
   logic signed [15:0] column_im [4];
 
@@ -79,27 +78,27 @@ module qrd_norm_sort
     end
   end
 
-  // Power of each row, at most 2^31
-  logic [31:0] power [4];
-
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 4; row++) begin
-      power[row] <= 32'({high_square_re[row], low_square_re[row]})
-                  + 32'({high_square_im[row], low_square_im[row]})
-                  + 32'((34'(cross_re[row]) + 34'(cross_im[row])) <<< 9);
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Column sums
   // --------------------------------------------------------------------------
 
+  // The sixteen terms of a column go into one sum. Each row's power is at
+  // most 2^31 and the sum is formed modulo 2^34, so the signed cross
+  // products need no adder of their own.
   logic [33:0] energy [4];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (valid_pipe[c+1]) begin
-        energy[c] <= 34'(power[0]) + 34'(power[1]) + 34'(power[2]) + 34'(power[3]);
+      if (valid_pipe[c]) begin
+        logic [33:0] sum;
+        sum = '0;
+        for (int row = 0; row < 4; row++) begin
+          sum = sum + 34'({high_square_re[row], low_square_re[row]})
+                    + 34'({high_square_im[row], low_square_im[row]})
+                    + (34'(cross_re[row]) <<< 9)
+                    + (34'(cross_im[row]) <<< 9);
+        end
+        energy[c] <= sum;
       end
     end
   end
@@ -108,13 +107,14 @@ module qrd_norm_sort
   // Pairwise order
   // --------------------------------------------------------------------------
 
-  // first[i][j] for i < j: column i goes ahead of column j
+  // first[i][j] for i < j: column i goes ahead of column j. The order is
+  // taken straight into the ranks and the output select in the same cycle.
   logic first [4][4];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        first[i][j] <= (i < j) && (energy[i] <= energy[j]);
+        first[i][j] = (i < j) && (energy[i] <= energy[j]);
       end
     end
   end
@@ -193,10 +193,10 @@ module qrd_norm_sort
     if (rst) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[6:0], in_valid};
+      valid_pipe <= {valid_pipe[4:0], in_valid};
     end
   end
 
-  assign out_valid = valid_pipe[7];
+  assign out_valid = valid_pipe[5];
 
 endmodule
