@@ -361,7 +361,7 @@ cycle to the output cycle.
      - ``BOUNDARY_LAT`` = 24
      - One column per 8 cycles
    * - ``qrd_boundary``, column 3
-     - ``BOUNDARY_LAST_LAT`` = 7
+     - ``BOUNDARY_LAST_LAT`` = 5
      - One column per 8 cycles
    * - ``qrd_coef``
      - ``COEF1_LAT`` = 1, ``COEF2_LAT`` = 3

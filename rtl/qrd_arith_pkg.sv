@@ -56,7 +56,7 @@ package qrd_arith_pkg;
 
   localparam int NORM_SORT_LAT     = 6;
   localparam int BOUNDARY_LAT      = 24;
-  localparam int BOUNDARY_LAST_LAT = 7;
+  localparam int BOUNDARY_LAST_LAT = 5;
   localparam int COEF1_LAT         = 1;
   localparam int COEF2_LAT         = 3;
   localparam int ROW_SCALE_LAT     = 13;

@@ -76,8 +76,11 @@ module qrd_boundary
 
   // at[c] marks cycle c of the job in flight. A register written at cycle
   // c holds its value through cycle c + 8, when the next job may write it.
-  logic [LATENCY:1] after;
-  logic [LATENCY:0] at;
+  // The marks run to cycle 7 at least, for the spacing check below.
+  localparam int TRACK = (LATENCY > 7) ? LATENCY : 7;
+
+  logic [TRACK:1] after;
+  logic [TRACK:0] at;
 
   assign at = {after, in_valid};
 
@@ -85,7 +88,7 @@ module qrd_boundary
     if (rst) begin
       after <= '0;
     end else begin
-      after <= at[LATENCY-1:0];
+      after <= at[TRACK-1:0];
     end
   end
 
@@ -123,7 +126,7 @@ module qrd_boundary
     // Normalize
     logic signed [15:0] top_re;
     logic signed [15:0] top_im;
-    logic [4:0]         shift [6];
+    logic [4:0]         shift [4];
 
     always_ff @(posedge clk) begin
       logic [20:0]              flags;
@@ -139,7 +142,7 @@ module qrd_boundary
       top_re     <= shifted_re[LANE_W-1:LANE_W-16];
       top_im     <= shifted_im[LANE_W-1:LANE_W-16];
       shift[0]   <= count[4:0];
-      for (int i = 1; i < 6; i++) begin
+      for (int i = 1; i < 4; i++) begin
         shift[i] <= shift[i-1];
       end
     end
@@ -161,22 +164,19 @@ module qrd_boundary
       cross_im       <= 17'($signed(top_im[15:8]) * $signed({1'b0, top_im[7:0]}));
     end
 
-    // Power in two adder stages. A half square is below 2^16, so the high
+    // Power in one adder stage. A half square is below 2^16, so the high
     // and low half squares of a part are joined without an adder.
-    logic [32:0]        square_sum;
-    logic signed [17:0] cross_sum;
-    logic [32:0]        power_full;
+    logic [32:0] power_full;
 
     always_ff @(posedge clk) begin
-      square_sum <= 33'({high_square_re, low_square_re}) + 33'({high_square_im, low_square_im});
-      cross_sum  <= 18'(cross_re) + 18'(cross_im);
-      power_full <= square_sum + (33'(cross_sum) <<< 9);
+      power_full <= 33'({high_square_re, low_square_re}) + 33'({high_square_im, low_square_im})
+                  + (33'(cross_re) <<< 9) + (33'(cross_im) <<< 9);
     end
 
     // The power of a normalized value is 0 or in [2^28, 2^31]
     logic [31:0] power;
     logic [18:0] power_scaled;
-    logic        power_zero [2];
+    logic        power_zero;
 
     assign power = power_full[31:0];
     assign power_scaled = {power[31:16],
@@ -185,18 +185,21 @@ module qrd_boundary
                            power[13] & ~(power[31] | power[30] | power[29])};
 
     always_ff @(posedge clk) begin
-      power_zero[0] <= power[31:28] == 4'd0;
-      power_zero[1] <= power_zero[0];
+      power_zero <= power[31:28] == 4'd0;
     end
 
+    // Energy product as two half arrays, with their sum taken into the
+    // normalization below
+    logic signed [28:0] energy_low;
+    logic signed [28:0] energy_high;
     logic signed [36:0] energy_product;
 
-    qrd_mult #(.A_W(20), .B_W(17)) u_energy (
-      .clk         (clk),
-      .in_a        ($signed({1'b0, power_scaled})),
-      .in_b        ($signed({1'b0, weight[COLUMN][WEIGHT_MANT_W-1:0]})),
-      .out_product (energy_product)
-    );
+    always_ff @(posedge clk) begin
+      energy_low  <= $signed({1'b0, power_scaled}) * $signed({1'b0, weight[COLUMN][7:0]});
+      energy_high <= $signed({1'b0, power_scaled}) * $signed({1'b0, weight[COLUMN][WEIGHT_MANT_W-1:8]});
+    end
+
+    assign energy_product = 37'(energy_low) + (37'(energy_high) <<< 8);
 
     // The energy product has its leading one in bit 30 to 34
     logic [15:0] energy_mant;
@@ -204,7 +207,7 @@ module qrd_boundary
 
     always_comb begin
       exponent_t base;
-      base        = weight_exponent(weight[COLUMN]) + exponent_t'(10) - exponent_t'(2) * exponent_t'(shift[5]);
+      base        = weight_exponent(weight[COLUMN]) + exponent_t'(10) - exponent_t'(2) * exponent_t'(shift[3]);
       energy_mant = energy_product[30:15];
       energy_exp  = base + exponent_t'(30);
       for (int position = 31; position <= 34; position++) begin
@@ -213,7 +216,7 @@ module qrd_boundary
           energy_exp  = base + exponent_t'(position);
         end
       end
-      if (power_zero[1]) begin
+      if (power_zero) begin
         energy_mant = 16'd0;
         energy_exp  = exponent_t'(0);
       end
