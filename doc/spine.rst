@@ -71,10 +71,15 @@ A beat of the other kind than its pass is discarded and takes no place in
 the pass, so the tone count and a parked half 0 stay as they were. A beat
 that follows the end of a pass without ``in_first`` is discarded too.
 
-Half 0 of a matrix is parked in a hold register and sent only in the cycle
-in which its half 1 is sent on, so the two halves reach the partition on
-consecutive cycles however long the estimator stalls between them. A
-matrix whose half 0 or half 1 is discarded is not sent at all.
+The two halves of a matrix reach the partition on consecutive cycles
+however long the estimator stalls between them. In normal operation half 0
+is sent from its slot in the cycle in which half 1 is accepted at the port,
+and half 1 is sent from its slot in the next cycle. Half 1 therefore passes
+the same registers as a vector beat, and the spine adds the same latency to
+both. When half 1 is not offered in that cycle, half 0 is parked in a hold
+register and is sent once half 1 stands at the head of the slots, with
+half 1 following one cycle later. A matrix whose half 0 or half 1 is
+discarded is not sent at all.
 
 8.2 Striping
 ============
@@ -138,9 +143,11 @@ slice of the 256-bit mux, and each copy can be placed beside its slice.
 8.4 Flow control and credits
 ============================
 
-Each partition has a credit counter that starts at 24, falls when a matrix
-or a vector is sent to it, and rises one cycle after its result word enters
-a receive buffer. A word is sent only against a credit, so the partition's
+Each partition has a credit counter that starts at 24, falls when a vector
+or half 1 of a matrix is sent to it, and rises one cycle after its result
+word enters a receive buffer. No other word can be sent in the cycle of a
+half 1, so the matrix spacing count starts one lower to keep the 8-cycle
+spacing. A word is sent only against a credit, so the partition's
 queue never overflows.
 
 The spine drives ``out_ready`` of a partition from a register that is high
@@ -170,9 +177,11 @@ instead, ``in_ready`` rises at once, two cycles after the previous pass.
 A channel pass that follows data is held at half 1 of its first matrix,
 which waits in the input slots until every vector result has left the
 partitions. In the spine testbench, with a 100-cycle channel and a 30-cycle
-vector partition, 108 cycles passed between the last channel beat and the
-first data beat, and the channel pass took 4,204 cycles from its first beat
-to its last ``R``.
+vector partition, 107 cycles passed between the last channel beat and the
+first data beat, and the channel pass took 4,203 cycles from its first beat
+to its last ``R``. The last matrix took 107 cycles from its half 1 to its
+``R``, which is the partition's 100 plus the 7 that a vector beat spends in
+the spine, and the testbench fails a pass in which it takes longer.
 
 8.6 Self-test
 =============
@@ -291,8 +300,10 @@ edges from the edge that accepts its beat.
 
 The gate thus opens exactly in time for a south partition and one cycle
 early for a north partition. The credit term takes over in the cycle
-after the send and holds the gate open until the result has left the
-partition. The spine testbench checks at every edge that no word meets a
+after the send of a vector, or after half 1 of a matrix, and holds the
+gate open until the result has left the partition. Half 1 stands in the
+input slots until it is sent, so the busy term covers a matrix up to
+then. The spine testbench checks at every edge that no word meets a
 closed gate.
 
 The copy of the reset force opens the gates one edge after the
@@ -325,28 +336,33 @@ boxes, gave the results below.
      - 851 ps clock
      - 700 ps clock
    * - Cells
-     - 36,934
-     - 36,608
+     - 36,031
+     - 36,019
    * - Registers
-     - 10,463
-     - 10,463
+     - 10,209
+     - 10,209
    * - Worst slack by the layout estimate
      - met, 5 ps to spare
-     - met, 1 ps to spare
+     - met, 4 ps to spare
    * - Merge unit (receive buffers, order buffer, output register)
-     - 27,791 cells
-     - 27,597 cells
+     - 27,662 cells
+     - 27,665 cells
    * - Input port
-     - 4,990 cells
-     - 4,880 cells
+     - 4,242 cells
+     - 4,230 cells
 
 At 851 ps the latest path on the estimate is a partition's scan output
-that passes the spine to a port. The run at 700 ps checks the 150 ps
-margin. Its worst paths run from the order buffer's read pointer to the
-next register, from the unit selects to the receive counts and from the
-input slots to the credits.
+that passes the spine to a port, and the latest spine path runs from the
+input slots to the pass state with 6 ps to spare. The run at 700 ps checks
+the 150 ps margin. Its worst paths run from the receive buffers' read
+selects to the output register, from the input slots to the pass position
+and from the order buffer's read pointer to the next register. The port
+terms of the early half 0 reach only the hold state and the tap valid
+bits, with 12 ps to spare at 700 ps.
 
 The one-hot selects and their copies add about 1,700 cells to the merge,
 and the classification of both input slots about 300 to the input port.
-The receive buffers hold most of the spine's cells, so a spine of about
-36,900 cells stands against the plan's estimate of 30,000.
+The half 0 hold register is the only beat register of the input port
+besides the slots and the tap, because half 1 is sent from its slot. The
+receive buffers hold most of the spine's cells, so a spine of about 36,000
+cells stands against the plan's estimate of 30,000.
