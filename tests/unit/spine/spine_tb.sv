@@ -453,7 +453,8 @@ module spine_tb;
       add_beat(1'b1, i == 0);
     end
     add_data_symbol();
-    for (int i = 0; i < 10; i++) begin
+    // The last beat is a lone half 0, which the next pass's first beat drops
+    for (int i = 0; i < 11; i++) begin
       add_beat(1'b0, i == 0);
     end
     add_channel_pass();
