@@ -367,7 +367,7 @@ cycle to the output cycle.
      - ``COEF1_LAT`` = 1, ``COEF2_LAT`` = 3
      - One rotation a cycle
    * - ``qrd_row_scale``
-     - ``ROW_SCALE_LAT`` = 13
+     - ``ROW_SCALE_LAT`` = 12
      - One row a cycle
    * - ``qrd_scale_out``
      - ``SCALE_OUT_LAT`` = 4

@@ -59,7 +59,7 @@ package qrd_arith_pkg;
   localparam int BOUNDARY_LAST_LAT = 5;
   localparam int COEF1_LAT         = 1;
   localparam int COEF2_LAT         = 3;
-  localparam int ROW_SCALE_LAT     = 13;
+  localparam int ROW_SCALE_LAT     = 12;
   localparam int SCALE_OUT_LAT     = 4;
 
   // --------------------------------------------------------------------------

@@ -20,7 +20,7 @@ module qrd_row_scale
   output logic        [OUT_W-1:0]     out_diag
 );
 
-  localparam int ROOT_LAT = 4;
+  localparam int ROOT_LAT = 3;
   localparam int MULT_LAT = 2;
 
   typedef logic signed [9:0] exponent_t;

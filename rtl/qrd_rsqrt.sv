@@ -10,7 +10,7 @@ module qrd_rsqrt (
 );
 
   // out_root is about 2^16 / sqrt(in_mant / 2^15) for in_mant in
-  // [2^15, 2^17), five cycles after in_mant. The seed is looked up in the
+  // [2^15, 2^17), four cycles after in_mant. The seed is looked up in the
   // input cycle, so in_mant may come through a select.
 
   // --------------------------------------------------------------------------
@@ -47,68 +47,63 @@ module qrd_rsqrt (
   };
 
   // Bits 23:8 of each seed squared, the only bits of the square that the
-  // error uses, so the square needs no product of its own.
+  // error uses, and bits 25:9 of the input's top bits times the square,
+  // negated and wrapped. Only the nine low bits of the input are then
+  // multiplied, in the error's own cycle.
   logic [15:0] square_rom [192];
+  logic [16:0] top_rom [192];
 
   for (genvar i = 0; i < 192; i++) begin : g_square
     assign square_rom[i] = 16'((int'(SEED[i]) * int'(SEED[i])) >> 8);
+    assign top_rom[i]    = 17'(0 - (i + 64) * int'(square_rom[i]));
   end
 
   logic [11:0] seed_1;
   logic [15:0] square_1;
-  logic [16:0] mant_1;
+  logic [16:0] top_1;
+  logic [8:0]  low_1;
 
   always_ff @(posedge clk) begin
     seed_1   <= SEED[in_mant[16:9] - 8'd64];
     square_1 <= square_rom[in_mant[16:9] - 8'd64];
-    mant_1   <= in_mant;
+    top_1    <= top_rom[in_mant[16:9] - 8'd64];
+    low_1    <= in_mant[8:0];
   end
 
   // --------------------------------------------------------------------------
   // Error of the seed
   // --------------------------------------------------------------------------
 
-  // 2^31 - m * s^2 wraps to 26 bits before the shift, so only the low bits
-  // of the two half products are formed, and the negation goes into the
-  // final sum of the next cycle.
-  logic [25:0]        check_low_2;
-  logic [17:0]        check_high_2;
+  // 2^31 - m * s^2 wraps to 26 bits before the shift
+  logic signed [19:0] error_2;
   logic        [11:0] seed_2;
-  logic signed [19:0] error_3;
-  logic        [11:0] seed_3;
 
   always_ff @(posedge clk) begin
-    check_low_2  <= 26'(mant_1 * square_1[7:0]);
-    check_high_2 <= 18'(mant_1 * square_1[15:8]);
-    seed_2       <= seed_1;
-  end
-
-  always_ff @(posedge clk) begin
-    error_3 <= 20'($signed(26'(26'd0 - check_low_2 - {check_high_2, 8'd0})) >>> 6);
-    seed_3  <= seed_2;
+    error_2 <= 20'($signed(26'({top_1, 9'd0} - 26'(low_1 * square_1))) >>> 6);
+    seed_2  <= seed_1;
   end
 
   // --------------------------------------------------------------------------
   // Newton step
   // --------------------------------------------------------------------------
 
-  logic signed [23:0] step_low_4;
-  logic signed [22:0] step_high_4;
-  logic        [11:0] seed_4;
-  logic signed [38:0] sum_5;
+  logic signed [23:0] step_low_3;
+  logic signed [22:0] step_high_3;
+  logic        [11:0] seed_3;
+  logic signed [38:0] sum_4;
 
   always_ff @(posedge clk) begin
-    step_low_4  <= $signed({1'b0, seed_3}) * $signed({1'b0, error_3[9:0]});
-    step_high_4 <= $signed({1'b0, seed_3}) * $signed(error_3[19:10]);
-    seed_4      <= seed_3;
+    step_low_3  <= $signed({1'b0, seed_2}) * $signed({1'b0, error_2[9:0]});
+    step_high_3 <= $signed({1'b0, seed_2}) * $signed(error_2[19:10]);
+    seed_3      <= seed_2;
   end
 
   // The seed term has no bits below 2^26, so the floor shift of the whole
   // sum equals the seed plus the floor shift of the step alone.
-  assign sum_5 = 39'(step_low_4) + (39'(step_high_4) <<< 10) + $signed({1'b0, seed_4, 26'd0});
+  assign sum_4 = 39'(step_low_3) + (39'(step_high_3) <<< 10) + $signed({1'b0, seed_3, 26'd0});
 
   always_ff @(posedge clk) begin
-    out_root <= ($signed(sum_5[38:22]) > 17'sd65535) ? 16'hffff : sum_5[37:22];
+    out_root <= ($signed(sum_4[38:22]) > 17'sd65535) ? 16'hffff : sum_4[37:22];
   end
 
 endmodule
