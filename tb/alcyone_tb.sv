@@ -23,19 +23,24 @@ module alcyone_tb;
   localparam int OP_PHASE  = 3;
   localparam int OP_END    = 4;
 
-  localparam int LATENCY_LIMIT     = 40;
-  localparam int DRAIN_MARGIN      = 6;
-  localparam int RESET_SETTLE      = 4;
-  localparam int RESET_HOLD        = 12;
-  localparam int RELEASE_LIMIT     = 32;
-  localparam int BIST_LIMIT        = 10000;
-  localparam int MARCH_CYCLES      = 5120;
-  localparam int MARCH_OVERHEAD    = 100;
-  localparam int RING_LATENCY      = 6;
-  localparam int RING_RELEASE_MAX  = 4;
-  localparam int RING_RESET_SETTLE = 5;
-  localparam int STALL_TIMEOUT     = 4000;
-  localparam int WATCHDOG_CYCLES   = 80000;
+  localparam int LATENCY_LIMIT      = 40;
+  localparam int DRAIN_MARGIN       = 6;
+  localparam int RESET_SETTLE       = 4;
+  localparam int RESET_HOLD         = 12;
+  localparam int RELEASE_LIMIT      = 32;
+  localparam int BIST_LIMIT         = 10000;
+  localparam int MARCH_CYCLES       = 5120;
+  localparam int MARCH_OVERHEAD     = 100;
+  localparam int RING_LATENCY       = 6;
+  localparam int RING_RELEASE_MAX   = 4;
+  localparam int RING_RESET_SETTLE  = 5;
+  localparam int STALL_TIMEOUT      = 4000;
+  localparam int ISOLATION_CYCLES   = 256;
+  localparam int VECTOR_GRID_WAIT   = 1;
+  localparam int SPARSE_TONE_GAP    = 8;
+  localparam int SPARSE_TONE_SPREAD = 40;
+  localparam int SPARSE_DATA_SPREAD = 12;
+  localparam int WATCHDOG_CYCLES    = 80000;
 
   localparam int TOP_CHAINS = 54;
 
@@ -159,6 +164,7 @@ module alcyone_tb;
   int           release_cycle  = -1;
   int           last_ready_low = 0;
   int           last_accept    = -1;
+  int           last_of_kind [2] = '{-1, -1};
   int           worst_latency  = -1;
   int           worst_channel  = -1;
   bit           held_valid     = 0;
@@ -181,6 +187,9 @@ module alcyone_tb;
   int exp_seq      [SEQUENCE_MAX];
   int exp_src      [SEQUENCE_MAX];
   int accept_cycle [SEQUENCE_MAX];
+  bit accept_alone [SEQUENCE_MAX];
+  int out_latency  [SEQUENCE_MAX];
+  bit out_alone    [SEQUENCE_MAX];
   int match_cycle  [SEQUENCE_MAX];
 
   int phase_arg     [PHASE_MAX];
@@ -255,6 +264,7 @@ module alcyone_tb;
     end
     for (int i = 0; i < exp_total; i++) begin
       match_cycle[i] = -1;
+      out_latency[i] = -1;
     end
     $display("run %s: %0d input beats, %0d expected output beats, %0d phases",
              test_name, in_total, exp_total, phases);
@@ -367,6 +377,10 @@ module alcyone_tb;
           fail("beat accepted beyond the offered sequence");
         end
         accept_cycle[in_ptr] = cycle;
+        accept_alone[in_ptr] = (last_of_kind[in_kind] < reset_cycle
+                                || cycle - last_of_kind[in_kind] >= ISOLATION_CYCLES)
+                               && (exp_ptr >= exp_total || exp_src[exp_ptr] >= in_ptr);
+        last_of_kind[in_kind] = cycle;
         last_accept = cycle;
         in_ptr++;
         accepted = 1'b1;
@@ -413,7 +427,10 @@ module alcyone_tb;
     end
     match_cycle[exp_ptr] = cycle;
     latency = cycle - accept_cycle[source];
+    out_latency[exp_ptr] = -1;
     if (last_ready_low < accept_cycle[source]) begin
+      out_latency[exp_ptr] = latency;
+      out_alone[exp_ptr] = want[267] ? accept_alone[source] : source > 0 && accept_alone[source - 1];
       if (want[267]) begin
         if (latency > worst_latency) begin
           worst_latency = latency;
@@ -551,6 +568,33 @@ module alcyone_tb;
     end
   endtask
 
+  // A word that finds its lanes idle starts on the grid at once, so it
+  // takes the least latency of its kind in the run, and a vector waits at
+  // most one cycle for the grid.
+  task automatic check_latency_spread(bit vector, string kind);
+    int least = -1;
+    int most = -1;
+    for (int i = 0; i < exp_ptr; i++) begin
+      if (out_latency[i] >= 0 && expect_table[exp_seq[i]][267] == vector) begin
+        if (least < 0 || out_latency[i] < least) begin
+          least = out_latency[i];
+        end
+        if (out_latency[i] > most) begin
+          most = out_latency[i];
+        end
+      end
+    end
+    for (int i = 0; i < exp_ptr; i++) begin
+      if (out_latency[i] > least && out_alone[i] && expect_table[exp_seq[i]][267] == vector) begin
+        fail($sformatf("%s output %0d after idle lanes took %0d cycles, where the least in the run is %0d",
+                       kind, i, out_latency[i], least));
+      end
+    end
+    if (vector && most > least + VECTOR_GRID_WAIT) begin
+      fail($sformatf("vector latency spreads from %0d to %0d cycles", least, most));
+    end
+  endtask
+
   task automatic finish_run();
     wait_accepted(in_total);
     wait_outputs(exp_total);
@@ -558,6 +602,8 @@ module alcyone_tb;
     if (exp_ptr != exp_total) begin
       fail("output count differs from the model");
     end
+    check_latency_spread(1'b1, "vector");
+    check_latency_spread(1'b0, "matrix");
     if (worst_latency >= 0) begin
       $display("FIGURE vector_latency_cycles %0d", worst_latency);
     end
@@ -995,6 +1041,30 @@ module alcyone_tb;
     ring_write(0, REG_CTRL, CTRL_RESET);
     tick(300);
     send_to(phase_in_end[4]);
+    wait_outputs(phase_exp_end[4]);
+
+    send_sparse_data(phase_in_end[5]);
+    wait_outputs(phase_exp_end[5]);
+    send_sparse_tones(phase_in_end[6]);
+  endtask
+
+  // Vectors alone or in short bursts, one beat at a time
+  task automatic send_sparse_data(int position);
+    for (int k = in_ptr + 1; k <= position; k++) begin
+      send_to(k);
+      wait_accepted(k);
+      tick(next_random() % SPARSE_DATA_SPREAD);
+    end
+  endtask
+
+  // Matrices reach each partition 40 to 200 cycles apart, at every phase
+  // of its start grid
+  task automatic send_sparse_tones(int position);
+    for (int k = in_ptr + 2; k <= position; k += 2) begin
+      send_to(k);
+      wait_accepted(k);
+      tick(SPARSE_TONE_GAP + next_random() % SPARSE_TONE_SPREAD);
+    end
   endtask
 
 endmodule

@@ -189,10 +189,38 @@ def extreme_pass(seed):
             matrices.append(H)
             vectors.append(y)
     while len(matrices) < stream.TONES:
-        H = rayleigh_matrix(rng)
+        H = stress_matrix(rng)
         matrices.append(H)
-        vectors.append(receive_vector(rng, H))
+        if rng.random() < 0.5:
+            vectors.append(receive_vector(rng, H, amplitude=rng.choice((0.5, 1.0, 2.0))))
+        else:
+            vectors.append([(rng.randint(LOW, FULL), rng.randint(LOW, FULL)) for _ in range(4)])
     return matrices, [vectors]
+
+
+def stress_matrix(rng):
+    """Random matrix of one of four wide-range kinds."""
+    kind = rng.randrange(4)
+    if kind == 0:
+        base = rayleigh_matrix(rng)
+        factors = [2.0 ** -rng.randint(0, 12) for _ in range(4)]
+        return [[(clip(base[r][c][0] * factors[c]), clip(base[r][c][1] * factors[c]))
+                 for c in range(4)] for r in range(4)]
+    if kind == 1:
+        base = rayleigh_matrix(rng, sigma=0.4)
+        source = rng.randrange(4)
+        target = (source + rng.randint(1, 3)) % 4
+        a = complex(rng.uniform(-1.5, 1.5), rng.uniform(-1.5, 1.5))
+        noise = 2.0 ** -rng.randint(4, 14) * 32768
+        for r in range(4):
+            value = complex(*base[r][source]) * a
+            base[r][target] = (clip(value.real + rng.gauss(0, noise)),
+                               clip(value.imag + rng.gauss(0, noise)))
+        return base
+    if kind == 2:
+        return [[(rng.randint(LOW, FULL), rng.randint(LOW, FULL)) for _ in range(4)]
+                for _ in range(4)]
+    return rayleigh_matrix(rng, sigma=rng.uniform(0.5, 0.8))
 
 
 # -----------------------------------------------------------------------------
@@ -376,7 +404,7 @@ def build_cases(arith):
     case = new("extremes")
     case.send(chan_x)
     case.phase()
-    case.send(data_x1[:128])
+    case.send(data_x1)
 
     # Self-test without a fault
     case = new("bist_clean")
@@ -416,6 +444,10 @@ def build_cases(arith):
     case.send(data_a1[:64])
     case.phase()
     case.send(data_a2[:64])
+    case.phase()
+    case.send(data_a1[:256])
+    case.phase()
+    case.send(chan_b[:512])
 
     for case in cases:
         case.finish()
