@@ -106,6 +106,12 @@ and 12,657 and then 18,318 cells went back to LVT with no path failing.
 After legalization the worst slack was +12.7 ps. Placement from the
 floorplan took 252 s on 6 threads.
 
+The sign-off command's early check ran on the placed DEF
+(``build/flowb2/alcyone_part/alcyone_part.place.def``) in 1,767 s on 4
+cores. It passed every item that it judges (lock, placement taps on all
+245,793 cells, exceptions, constrained endpoints and the SDC, with
+288,480 timed endpoints) and ended PARTIAL, as an early run does.
+
 The worst paths of run 6 are listed below. No path fails.
 
 .. list-table::
