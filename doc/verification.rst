@@ -65,7 +65,8 @@ Every set is drawn from a fixed seed.
        bist runs
    * - X
      - 48 defined matrices, each on four consecutive tones so that every
-       partition takes it, then Rayleigh channels up to 2,048 tones
+       partition takes it, then wide-range random matrices up to 2,048
+       tones
      - extremes
 
 The defined matrices of set X are the following:
@@ -90,6 +91,19 @@ The defined matrices of set X are the following:
 The receive vectors of the defined tones are full scale (every part
 32,767, every part -32,768, or mixed signs), one LSB for the first one-LSB
 matrix, and QPSK through ``H`` for the 24 order-code matrices.
+
+The remaining tones of set X draw one of four kinds of matrix with equal
+chance:
+
+- Rayleigh columns, each scaled by its own power of two from 2^0 to 2^-12,
+- a Rayleigh matrix at 0.4 of full scale in which one column is a complex
+  multiple (parts up to 1.5) of another, plus noise of 2^-4 to 2^-14 of
+  full scale,
+- entries drawn uniformly over the full 16-bit range,
+- a Rayleigh matrix at 0.5 to 0.8 of full scale, which saturates often.
+
+Half of their receive vectors are QPSK through ``H`` at an amplitude of
+0.5, 1 or 2, and the other half are drawn uniformly over the full range.
 
 1.3 Ports and timing
 --------------------
@@ -145,6 +159,16 @@ every field that differs, and ends the run with ``BENCH FAIL``.
    * - Ring reset
      - From five ring cycles after ``ring_rst_n`` falls until it rises,
        ``ring_out`` is 0x00.
+   * - Latency after idle
+     - A word that is accepted with every earlier result delivered, and
+       with no beat of its kind in the previous 256 cycles or since the
+       last core reset, leaves at the least latency of its kind in the
+       run. Only words with ``out_ready`` high since their acceptance
+       count, and the latency of an ``R`` is taken from the second beat
+       of its matrix.
+   * - Vector latency spread
+     - Over the vectors that count for the previous check, the latency
+       spreads by at most one cycle.
 
 The drain rule is checked where one kind of beat follows the other at
 once. The first beat of the new kind must be accepted no later than six
@@ -153,6 +177,15 @@ the depth of the partition output register, the merge and the output
 register with a margin of three cycles. Order across the change is checked
 by the output sequence itself, since every expected ``R`` of a pass
 precedes its first expected vector.
+
+The two latency checks follow from the arrival grid (datapath chapter,
+Arrival grid). A partition starts matrices on a grid of 8 cycles and
+vectors on a grid of 2, and the grid restarts with the first word after
+the lanes have emptied. A word after idle lanes therefore never waits, and
+a vector waits at most one cycle. The checks hold no absolute latency,
+so that a change of the unit latencies does not touch the testbench. Words
+held in the spine by the drain rule are excluded because their results of
+the other kind were still in flight at acceptance.
 
 3. Runs
 =======
@@ -212,9 +245,10 @@ does and the requirement or design-review finding that it covers.
        changes.
      - DR-1
    * - ``extremes``
-     - The full pass of set X and 128 data beats (tones 0 to 255), which
-       cover every defined matrix with its receive vector.
-     - DR-2, DR-3, SR-1, order code and sideband
+     - The full pass of set X and a full data symbol, which cover every
+       defined and every wide-range matrix with its receive vector.
+     - DR-2, DR-3, SR-1, order code, sideband, saturation and
+       normalization
    * - ``bist_clean``
      - A full pass of set A and 64 data beats, then a self-test over the
        ring with the input idle. ``bist_done`` must rise, ``bist_busy``
@@ -241,8 +275,13 @@ does and the requirement or design-review finding that it covers.
        beat inside a matrix and another between matrices, 40 data beats,
        a channel beat, 24 more data beats and a symbol restarted after 48.
        Then 64 data beats with ``gate_en`` at 0, and 64 after it returns
-       to 1 and 300 idle cycles.
-     - Interface section 2.2, ``gate_en`` (section 5.2)
+       to 1 and 300 idle cycles. Then 256 data beats one at a time with 0
+       to 11 idle cycles after each, and a new pass of set B cut after 256
+       tones, sent one tone at a time with 8 to 47 idle cycles after each,
+       so that each partition takes a matrix 40 to 200 cycles after the
+       last at every phase of its grid and its clock gate closes between
+       some of them.
+     - Interface section 2.2, ``gate_en`` (section 5.2), arrival grid
 
 4. Figures
 ==========
@@ -370,11 +409,10 @@ stream model apply.
 8. Results
 ==========
 
-The eleven runs were built and run by the sign-off bench step at both
-levels (``+period_ns=0.851``) on the RTL at the time of writing, and again
-in Verilator after the last change to the ``bist_fault`` run. Every run
-ended with ``BENCH PASS``. The runs took 25 to 30 s together in Verilator. The
-cycles, output beats and main figures of each run are listed below.
+The eleven runs were built and run by the sign-off bench step at the top
+level (``+period_ns=0.851``) on the RTL at the time of writing, and every
+run ended with ``BENCH PASS``. The runs took 26 s together in Verilator.
+The cycles, output beats and main figures of each run are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -385,65 +423,125 @@ cycles, output beats and main figures of each run are listed below.
      - Outputs
      - Figures
    * - workload
-     - 7,580
+     - 7,554
      - 4,096
-     - channel_pass_cycles 4,255, vector_latency_cycles 36,
-       data_beats_per_cycle 1.000, channel_latency_cycles 160
+     - channel_pass_cycles 4,227, vector_latency_cycles 38,
+       data_beats_per_cycle 1.000, channel_latency_cycles 132
    * - backpressure
-     - 6,772
+     - 7,049
      - 2,404
-     - backpressure_stall_cycles 275
+     - backpressure_stall_cycles 241
    * - reset_channel
-     - 5,713
+     - 5,687
      - 2,712
-     - reset_release_cycles 13, vector_latency_cycles 36
+     - reset_release_cycles 13, vector_latency_cycles 38
    * - reset_data
-     - 9,090
+     - 9,036
      - 4,524
-     - reset_release_cycles 13, vector_latency_cycles 36
+     - reset_release_cycles 13, vector_latency_cycles 38
    * - ring_reset
-     - 2,712
+     - 2,684
      - 1,200
      - ring_release_cycles 4
    * - data_after_channel
-     - 4,700
+     - 4,674
      - 2,304
-     - drain_gap_cycles 161, vector_latency_cycles 36
+     - drain_gap_cycles 133, vector_latency_cycles 38
    * - channel_after_data
-     - 5,329
+     - 5,276
      - 2,476
-     - drain_gap_cycles 161 and 1, vector_latency_cycles 36
+     - drain_gap_cycles 133 and 1, vector_latency_cycles 38,
+       channel_latency_cycles 168
    * - extremes
-     - 4,572
-     - 2,176
-     - vector_latency_cycles 36
+     - 5,442
+     - 3,072
+     - vector_latency_cycles 38
    * - bist_clean
-     - 14,490
+     - 14,436
      - 4,224
      - bist_cycles 5,135
    * - bist_fault
-     - 13,040
+     - 13,012
      - 2,760
-     - bist_cycles 5,171 (the drain is counted)
+     - bist_cycles 5,173 (the drain is counted)
    * - stream_rules
-     - 5,200
-     - 2,288
-     - vector_latency_cycles 37
+     - 14,359
+     - 2,800
+     - vector_latency_cycles 39, channel_latency_cycles 139
 
-The channel pass takes 4,255 cycles against the limit of 4,230, because
-the latency from the second beat of a matrix to its ``R`` beat is 160
-cycles where the plan allows 120. This is a miss of the design, and the
-testbench reports it as a figure without failing the run.
+The channel pass takes 4,227 cycles, inside the limit of 4,230, with a
+latency of 132 cycles from the second beat of a matrix to its ``R`` beat.
 
 A change from channel to data beats holds the first data beat until the
-last ``R`` has left (161 cycles). A change from data to channel beats
+last ``R`` has left (133 cycles). A change from data to channel beats
 accepts the first channel beat one cycle after the last data beat, while
-vectors are still in the partitions, and holds it inside the spine. The
-output order is correct in both cases.
+vectors are still in the partitions, and holds it inside the spine, which
+gives that matrix a latency of 168 cycles. The output order is correct in
+both cases.
 
-The same runs were also made in Verilator from all-ones and from random
+Before the latency checks and the sparse and wide-range stimulus were
+added, the runs were also made in Verilator from all-ones and from random
 register states (two seeds), with the RTL's assertions switched off, and
-all passed. In the four-state simulator every run ends with ``BENCH PASS``,
-but concurrent assertions in the partition RTL fail at 2.98 ns, before the
-core reset has reached the partitions, so the simulator exits with status
-1.
+all passed. In the four-state simulator every run ended with ``BENCH
+PASS``, but concurrent assertions in the partition RTL failed at 2.98 ns,
+before the core reset had reached the partitions, so the simulator exited
+with status 1. Neither was repeated for the present testbench.
+
+9. Mutants that no test reaches
+===============================
+
+The sign-off mutant check draws single faults in the RTL and requires
+the runs to catch them, and the mutant run record gives the counts. The
+mutants below survived, and each changes no output under any input, or
+none that a two-state simulation can show. They are listed with the
+reason, because no check can be written for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - Reset value of ``bist_clear_q`` in a partition inverted
+     - The fail flags have the same reset, and the compare pipeline
+       ``check`` is cleared by it too, so a clear in the first cycle after
+       the release meets flags that are already 0.
+   * - Collar enable of a macro stuck at 1
+     - The macro then reads in idle cycles. Its read data are gated by the
+       bank flags, and the capture register is taken by the delay lines
+       only in the cycle after a real read, so no output sees the extra
+       reads. In a four-state simulation the macro model would spoil its
+       array on an unknown address, but the sign-off runs are two-state.
+   * - Bank match of a macro's read enable stuck at 1
+     - As for the collar enable: the macro also reads on reads of the
+       other bank, whose data and capture are not selected.
+   * - Root clock-gate override of a partition stuck at 1 or inverted
+     - The enable registers reset to 1 and the busy flags of the input
+       port reset to 1, so every gate is open for the whole core reset,
+       and the partition's reset register has taken the release two edges
+       before an idle gate closes. Inverted, the gate stays open after the
+       release window, which costs power only.
+   * - ``gate_en`` synchronizer stage inverted or with another reset value
+     - ``gate_en`` only allows a gate to close while its partition is idle,
+       and every result is identical with the gates open, so it changes
+       power only. The latency checks would show a gate that freezes the
+       start grid, and none does.
+   * - Reset value of a ring node's register address
+     - The address is loaded by every command byte before a read or write
+       uses it.
+   * - Stage enable of the fail-flag synchronizer stuck at 1
+     - The first stage is cleared by the ring reset, so the second is 0
+       one cycle into the reset, and ``ring_out`` is 0 throughout it.
+   * - Bit 5 of the matrix start-grid age inverted
+     - The low three bits, which set the grid, count as before, and the
+       stored count still reaches its limit after 128 cycles.
+   * - Bit 4 of the lower saturation limit of ``coef1`` inverted
+     - With a 14-bit mantissa shifted up by five, the negated value is a
+       multiple of 32 when the shift amount is 0 and at least -131,056
+       when it is 1 or more, so no value lies between the true and the
+       changed limit.
+
+Mutants of the datapath that only rare operands reach (an entry of a
+leading-one count, a product bit below the rounding point, a shift of
+zero in one coefficient unit) also survived. The wide-range matrices of
+set X did not reach them, and no analysis of their value range was made.
