@@ -130,9 +130,10 @@ needs about half the array of a general product. Prefix ``j`` is aligned,
 summed and normalized in cycles 6 + ``j`` to 8 + ``j``, and the exchange of
 row ``j`` is decided in cycle 8 + ``j``. Rotation ``t`` is issued in cycle
 10 + ``t``. Column 3 has no rotation and a short pipeline of its own. Its
-row is normalized in cycle 0, the half squares are formed in cycle 1, the
-power is summed in cycles 2 and 3 with one adder in each, the energy
-product takes cycles 4 and 5, and the outputs are written in cycle 6.
+row is normalized in cycle 0 and the half squares are formed in cycle 1.
+The power is one four-term sum in cycle 2, and the energy product is
+formed as two half arrays in cycle 3. The two halves are added inside the
+normalization of the energy in cycle 4, in which the outputs are written.
 
 A job of column ``k`` has 4 - ``k`` rows and 3 - ``k`` rotations. Every
 product unit serves a fixed list of steps, and all of a unit's steps fall
@@ -394,12 +395,17 @@ shift is known.
 =========================
 
 Each unit was synthesized alone at the SS corner with the RVT and LVT
-libraries, a 600 ps clock and an input delay of 50 ps, with the register
-settings of the project's synthesis. The 600 ps clock leaves about 250 ps
-of the 851 ps period for placement, which added 100 to 180 ps to the
-units in the partition. The table below gives the cells, the registers
-among them, the worst slack of the path report and the slack of the
-layout estimate, before and after the changes of this section.
+libraries and an input delay of 50 ps, with the register settings of the
+project's synthesis. The first runs used a 600 ps clock, which leaves
+about 250 ps of the 851 ps period for placement, because placement added
+100 to 180 ps to the units in the partition. The table below gives the
+cells, the registers among them, the worst slack of the path report and
+the slack of the layout estimate at 600 ps, before and after the timing
+changes of commit 4ec11a9, with the row-scale row as updated in commit
+52e9fae. These figures belong to the latencies of that time (sort 8,
+column 3 boundary 7, row scale 18). The later changes of the sort, the
+column 3 boundary and the row scale were run at 851 ps and are listed
+further below.
 
 .. list-table::
    :header-rows: 1
@@ -477,14 +483,10 @@ layout estimate, before and after the changes of this section.
      - -14 ps
      - 0 ps
 
-The remaining paths of the row scale, sort, output scaling and coefficient
-units are half-array multiplier stages (an 11 by 12 to 18 by 9 array and
-its carry-propagate adder), at 614 to 643 ps. The row scale carries the
-diagonal shift and the scale exponent through the root's delay line in
-place of three exponents. Its inverse square root forms the seed's error
-from the low 26 bits of the two half products in the cycle after them,
-which takes one cycle and 18 bits of the products off the root, so that
-the extra rounding stage leaves the latency at 18. The boundary units of
+In those runs the remaining paths of the row scale, sort, output scaling
+and coefficient units were half-array multiplier stages (an 11 by 12 to
+18 by 9 array and its carry-propagate adder), at 614 to 643 ps. The
+boundary units of
 columns 0 to 2 still miss the 600 ps clock. Their worst paths pass through
 the selects of the shared units, the reciprocal's first stage (seed table
 and product in one cycle) and the mu rounding shift, and the worst
@@ -493,6 +495,57 @@ figures above are those of one run. Column 0's worst path after the change
 is the row normalization from the inputs, which was not changed. Before the
 row scale changes, one path out of reach made synthesis relax the whole
 clock, so its other paths were not optimized.
+
+The row scale now takes 12 cycles, with an inverse square root of four.
+The root looks up the seed, the seed square and the negated product of
+the input's top bits and the seed square in the input cycle, so the seed
+error in the second cycle is one nine-bit product and a sum. The Newton
+step's two half products follow in the third cycle, and their sum with
+the seed is rounded and saturated in the fourth. The diagonal shift and
+the scale exponent are formed ahead of the root's delay line in place of
+three exponents. The sort now sums the sixteen half-square and cross
+terms of a column in one stage and feeds the pairwise order to the ranks
+and the output select in the same cycle, and the column 3 boundary unit
+follows section 3.5. The figures of these changes at 851 ps, as given in
+the commit of each, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Commit
+     - Latency
+     - Cells
+     - Registers
+     - Worst path
+   * - ``qrd_norm_sort``
+     - b3bf39b
+     - 8 to 6
+     - 8,852 to 8,636
+     - 1,699 to 1,563
+     - -34 ps to -45 ps
+   * - ``qrd_boundary``, column 3
+     - 37e3403
+     - 7 to 5
+     - 3,141 to 3,024
+     - 569 to 495
+     - -47 ps to -33 ps
+   * - ``qrd_row_scale``
+     - 1802de1
+     - 18 to 13
+     - 9,822 to 8,876
+     - 2,066 to 1,496
+     - -47 ps to -35 ps
+   * - ``qrd_row_scale``
+     - 9bc009e
+     - 13 to 12
+     - 8,876 to 8,494
+     - 1,496 to 1,357
+     - -44 ps
+
+The worst path of the sort after its change is the unchanged input select
+and cross products. The root of commit 9bc009e gave the same result as
+the root before it on every mantissa from 2^15 to 2^17.
 
 The boundary unit of column 0 had 75,428 cells and 16,303 registers, and
 missed the clock by 275 ps, when it computed every row and rotation at
