@@ -161,8 +161,9 @@ pass of the next packet overwrites them in the same tone order.
 The channel and data schedules never share the lanes. A partition admits
 no vector while a matrix of the pass is still in its lanes, and no matrix
 while a vector is. The spine therefore holds the first data beat of a
-packet until every ``R`` of the channel pass has left the partitions, and
-the first channel beat of the next packet until every vector has left.
+packet until every ``R`` of the channel pass has left the partitions. It
+takes the first channel beat of the next packet at once but holds it
+inside until every vector has left.
 Every ``R`` beat of a pass leaves before the first vector beat that
 follows, so the merge can stay a fixed interleave. The wait is derived in
 section 6.5.
@@ -401,6 +402,13 @@ bits takes a stage of its own. Each lane is a complex multiply-add in three
 stages: partial products, product sums with rounding, and the accumulation
 with saturation.
 
+Both levels meet the period at placement after setup repair, with
+placement parasitics and an ideal clock. The worst slack was +12.7 ps in
+partition run 6 and +84.7 ps in top run 4, without a failing path. Both
+runs placed the synth_6 netlists of commit 1f20bcf. The present RTL has
+not been placed, and its synthesis estimate misses the period by 81 ps at
+commit 3dcf8f0 (commit 11045c9).
+
 6.2 Threshold voltage
 =====================
 
@@ -428,8 +436,9 @@ recover at most about 80 ps of a 500 ps stage, so a stage that misses by
 more must be split. Synthesis therefore maps to RVT and LVT cells only,
 and SLVT enters only by timing repair in layout, where it mends the last
 tens of picoseconds. The share starts at zero in the netlist and is
-counted on the placed design. No placed design exists yet, so there is no
-measured figure.
+counted on the placed design. After setup repair in placement run 6 of
+the partition, 20.1% of its cells are SLVT, and the top of run 4 has
+none.
 
 6.3 Channel pass
 ================
@@ -447,11 +456,31 @@ first, and
    4095 + L_c \le \lfloor 3.6\ \mu s / 0.851\ ns \rfloor = 4230,
    \qquad L_c \le 135 .
 
-The plan bounds ``Lc`` at 120 cycles and keeps 15 cycles in reserve. The
-whole pass then takes 4,215 cycles (3.59 us), a plan figure. The channel
-schedule of chapter 7 sets ``Lc``, which the bench runs print as
-``FIGURE channel_latency_cycles``, and the workload bench run prints the
-pass as ``FIGURE channel_pass_cycles``. With four lanes
+The plan bounded ``Lc`` at 120 cycles, with 15 cycles in reserve. The
+channel schedule of chapter 7 sets ``Lc``, and its budget at the present
+unit latencies is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Stage
+     - Cycles
+   * - Spine, from acceptance to the partition input register and from
+       the partition output register to the transfer
+     - 6
+   * - Sort, boundary units, lane chains and row scale (section 7.5)
+     - 125
+   * - Output queue into the partition output register
+     - 1
+   * - Total
+     - 132
+
+The bench runs print ``Lc`` as ``FIGURE channel_latency_cycles``, and the
+workload bench run prints the pass as ``FIGURE channel_pass_cycles``. In
+the workload run at commit 906ae48, ``Lc`` was 132 cycles and the pass
+took 4,227 cycles (3.597 us), so the target is met with three cycles in
+hand. With four lanes
 a partition would take a matrix every 12 cycles, and the pass would need
 6,144 cycles (5.2 us), which misses the target.
 
@@ -469,7 +498,8 @@ data beat per cycle. The latency from the acceptance of a data beat to
 the transfer of its rotated vectors, with ``out_ready`` high, must be at
 most 40 cycles. The spine adds six cycles to the partition's own count
 from its input register to its output register (chapter 8, Pipeline),
-which leaves 34 cycles for the partition. The budget is listed below.
+which leaves 34 cycles for the partition. The budget at the present unit
+latencies is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -480,33 +510,40 @@ which leaves 34 cycles for the partition. The budget is listed below.
    * - Spine, from acceptance to the partition input register and from
        the partition output register to the transfer
      - 6
-   * - Factor-store read issued from the tone index, record at the lanes
-     - 2
+   * - Record read, word register and coefficient unit
+     - 3
    * - Rotation chain, eight dependent operations of three cycles
      - 24
-   * - Normalization (complex scale, round, saturate)
-     - 3
+   * - Output scaling (complex scale, round, saturate)
+     - 4
    * - Output queue into the partition output register
      - 1
-   * - Total
-     - 36
+   * - Total at the full rate
+     - 38
 
 The south partitions receive their input one cycle earlier and send their
 output through one more station than the north ones, so every tone sees
-the same depth through the spine and the merge is a fixed interleave. The
-budget leaves four cycles. The bench runs with data print the measured
-figure as ``FIGURE vector_latency_cycles``.
+the same depth through the spine and the merge is a fixed interleave. A
+vector that arrives off the 2-cycle grid of the partition waits one cycle
+more (section 7.4). The bench runs with data print the measured figure as
+``FIGURE vector_latency_cycles``. At commit 906ae48 it was 38 cycles in
+the workload run and 39 in ``stream_rules``, whose sparse vectors meet the
+grid wait, so the limit of 40 is met with one cycle in hand.
 
 6.5 Gap at a pass boundary
 ==========================
 
 The drain rule of section 2.2 holds the first data beat of a packet until
 the last ``R`` has left, which costs at most ``Lc - Lv`` cycles over the
-time the data beat would otherwise take. With the plan's ``Lc = 120`` and
-``Lv = 36`` the gap is at most 84 cycles (72 ns) once per packet, a plan
-figure. The bench runs ``data_after_channel`` and ``channel_after_data``
-check the order and the drain margin across both boundaries and print the
-gap as ``FIGURE drain_gap_cycles``.
+time the data beat would otherwise take. With ``Lc = 132`` and
+``Lv = 38`` this is at most 94 cycles (80 ns) once per packet. The bench
+runs ``data_after_channel`` and ``channel_after_data`` check the order and
+the drain margin across both boundaries and print the gap between the
+last beat of one kind and the first of the next as
+``FIGURE drain_gap_cycles``. At commit 906ae48 the gap from channel to
+data beats was 133 cycles. The first channel beat after data was taken one
+cycle after the last data beat and held in the spine until the vectors had
+left, which gave that matrix a latency of 168 cycles.
 
 6.6 Factor-store read path
 ==========================
@@ -652,8 +689,10 @@ asynchronous resets, and their stages are kept off the scan chains.
 
 A core reset clears the credit and in-flight state, which would close the
 partitions' clock gates before the distributed reset arrives. Every
-clock-gate enable is therefore forced on while the core reset is asserted
-and for the depth of the reset distribution after release (finding DR-4).
+partition clock gate is therefore forced open from one edge after the
+core reset synchronizer asserts, which is one edge ahead of any partition
+reset register, until the reset distribution has settled after release
+(finding DR-4).
 After a core reset the input discards beats up to the first beat of a pass,
 so the tone count restarts on a pass boundary (finding DR-5). What each
 reset alone does at the ports is defined in chapter 3 (Resets).
@@ -694,10 +733,10 @@ well inside the 10% limit. The ring's flops sit at the tail of one chain
 behind a lockup latch, and no chain ends on a synchronizer stage.
 
 The chain length is the flop count divided by the number of chains. The
-plan estimated 12,000 flops per partition, or 1,000 per chain. Synthesis
-run synth_3 has 50,641 flops in the partition, so a partition chain holds
-about 4,220 flops and a full load takes 42 us at 100 MHz. The spine's
-10,194 flops give about 1,700 on each of its six chains.
+plan estimated 12,000 flops per partition, or 1,000 per chain. The netlist
+of placement run 6 has 47,962 flops in the partition, and its chains hold
+4,155 to 4,157 cells each (chapter 13, Scan), so a full load takes 42 us
+at 100 MHz. The spine's chains hold 1,698 to 1,700 cells each.
 
 The logic around every macro (collars and capture registers) is on the
 chains. The branch of the read data that passes through the bank select
@@ -731,9 +770,10 @@ netlist (chapter 13).
 
 The plan estimated 70,000 cells at an average of 0.16 um^2 after the scan
 swap, which lies between a NAND2xp5 (0.058 um^2) and a scan flop (SDFHx1,
-0.365 um^2). Synthesis run synth_1, the netlist of both placement runs so
-far, kept the average close to that (0.163 um^2 with the swap) but has
-5.2 times the cells. The outline that follows from each is listed below.
+0.365 um^2). The netlist of placement run 6 (synth_6, from the RTL of
+commit 1f20bcf) kept the average close to that (0.165 um^2 with the swap)
+but has 3.2 times the cells. The outline that follows from each is listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -741,35 +781,39 @@ far, kept the average close to that (0.163 um^2 with the swap) but has
 
    * - Figure
      - Plan estimate
-     - synth_1
+     - Placement run 6
    * - Cells
      - 70,000
-     - 361,917
+     - 223,756
    * - Cell area with the scan swap (um^2)
      - 11,300
-     - 59,154
+     - 36,865
    * - Six macros of 16.72 x 84 um (um^2)
      - 8,427
      - 8,427
    * - Core at 63% (um^2)
      - 31,313
-     - 107,272
+     - 71,893
    * - Pair offset (um)
      - 224.64 (26 periods)
-     - 406.08 (47 periods)
+     - 336.96 (39 periods)
    * - Height (um)
      - 218.16
-     - 399.60
+     - 330.48
    * - Width (um)
      - 143.86
-     - 268.70
+     - 217.728
    * - Channel between the partitions of a pair (um)
      - 6.48
      - 6.48
 
-Later runs changed the count (248,421 cells in synth_3), and the outline
-follows the netlist until it is fixed at RTL freeze from the measured
-area.
+The RTL has since lost some 40,000 cells, chiefly by the single
+row-scale unit. Synthesis gave 185,410 cells at commit b0c2bd7, 187,974
+for the datapath chapter at commit 112bbe7 and 184,113 at commit 3dcf8f0
+(commit 11045c9). That is 2.6 times the plan's estimate and below the
+210,000 cells that the sign-off size check allows. No netlist of this RTL
+has been placed, and the outline follows the netlist until it is fixed at
+RTL freeze from the measured area.
 
 The six macros stand in three columns of two along the edge away from the
 spine, with 8 um channels between the columns for the collars, capture
@@ -798,15 +842,15 @@ partition outline as listed below.
    * - Direction
      - Derivation
      - Plan estimate (um)
-     - synth_1 (um)
+     - Top run 4 (um)
    * - Width
      - 2.16 + partition + 30.13 (spine) + partition + 2.16
      - 322.2
-     - 571.9
+     - 469.908
    * - Height
      - 2.16 + pair offset + partition height + 2.16
      - 447.1
-     - 810.0
+     - 671.76
 
 At mid-height the spine carries northwards the input words and self-test
 operations of the north pair and the result words of the south pair,
@@ -857,7 +901,11 @@ directions, while a partition's current flows only between its own
 straps. Each bump is modelled as feed points along the M9 straps under its
 16 um pad, because a single feed point per bump overstates the drop
 (finding DR-6). Power is measured at placement to size the M8 and M9 mesh
-before routing, and each macro is taken at 2 mW, an estimate.
+before routing, and each macro is taken at 2 mW, an estimate. In placement
+run 6 the partition's drop estimate at the typical corner, with the
+timer's default activity, was 1.26% at its worst against the partition's
+1% share (chapter 13, Power grid). No drop analysis of the top and no IR
+sign-off run exist yet.
 
 Partitions route on M1 to M6, and their M6 straps, every 4.32 um, are
 their supply pins. The top routes signals on M1 to M7 and carries its mesh
