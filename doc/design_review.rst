@@ -9,17 +9,21 @@ of the design itself. Findings DR-1 to DR-8 come from that review, and
 SR-1 to SR-3 from a second review of the plan after those fixes. Each
 finding and its outcome is listed below. Bench runs are those of the
 testbench plan in the specification (chapter 14, Verification), and the
-model test is ``tests/test_model.py``.
+model test is ``tests/test_model.py``. The status gives the runs that
+exist at commit 906ae48 of the testbench and at placement runs 6 of the
+partition and 4 of the top. No clock tree, routing, IR sign-off run,
+four-state reset simulation or gate-level simulation has been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 6 28 8 26 16 16
 
    * - ID
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Status
    * - DR-1
      - A data beat follows the last channel beat at once. The matrices
        still in the lanes hold their slots for up to ``Lc`` cycles while
@@ -36,6 +40,8 @@ model test is ``tests/test_model.py``.
        latency counts from acceptance.
      - Bench runs ``data_after_channel`` and ``channel_after_data``
        (order, gap and latency)
+     - Both pass. The gap from channel to data beats is 133 cycles, and
+       the first matrix after data takes 168 cycles.
    * - DR-2
      - ``mu = b / a`` is a ratio of two Rayleigh entries. Over 200,000
        sorted tones the largest ``|mu|`` exceeded 16 in 1.6% of tones and
@@ -52,6 +58,7 @@ model test is ``tests/test_model.py``.
      - ``tests/test_model.py`` (``test_accuracy_twenty_passes``,
        ``test_all_zero_matrix``, ``test_one_lsb_columns``,
        ``test_full_scale_orthogonal_columns``) and bench run ``extremes``
+     - The model test (19 cases) and ``extremes`` pass.
    * - DR-3
      - A vector beat holds two tones with four 4-bit row exponents each,
        32 bits that do not fit the 24-bit sideband beside the tone and
@@ -63,18 +70,25 @@ model test is ``tests/test_model.py``.
        holds the tone, the kind and, on an ``R`` beat, the column order.
      - Bench run ``extremes`` (full-scale orthogonal columns and
        full-scale vectors, values and sideband fields)
+     - ``extremes`` passes.
    * - DR-4
      - A core reset clears the credit and in-flight state, which closes
        every partition clock gate about two edges before the synchronous
        reset arrives. The partition's flops keep their old state, and
        ``out_valid`` follows a stale queue.
      - serious
-     - Every clock-gate enable is forced on while the core reset is
-       asserted and for the depth of the reset distribution after
-       release.
-     - Bench runs ``reset_channel`` and ``reset_data``. The four-state
-       reset simulation of the top and the gate-level simulation from
-       random and all-ones start states are not yet written.
+     - Every partition clock gate is forced open from one edge after
+       the core reset synchronizer asserts, one edge ahead of any
+       partition reset register, and for the depth of the reset
+       distribution after release.
+     - Bench runs ``reset_channel`` and ``reset_data``, a four-state
+       reset simulation of the top and a gate-level simulation from
+       random and all-ones start states
+     - Both bench runs pass. The four-state reset simulation and the
+       gate-level simulation have not been run. The bench runs in the
+       four-state simulator ended with ``BENCH PASS``, but assertions of
+       the partition failed at 2.98 ns, before the core reset had reached
+       the partitions (chapter 14, Results).
    * - DR-5
      - A core reset in mid-data clears the record-valid state, and the
        next data beat waits for records that only a later channel pass
@@ -86,6 +100,7 @@ model test is ``tests/test_model.py``.
        since the reset are accepted and discarded, never held.
      - Bench runs ``reset_channel`` and ``reset_data``, each with a beat
        offered in the first cycle after release
+     - Both pass, with ``in_ready`` high 13 cycles after release.
    * - DR-6
      - The top's 2% share of the IR drop with one feed point per bump at
        a 50 um pitch. That arrangement has been measured at 2.7% for
@@ -98,7 +113,11 @@ model test is ``tests/test_model.py``.
        mesh before routing. The split of 1% and 2% stands.
      - Static IR-drop check of the sign-off command at both levels, with
        the bump map from the floorplan script, and a placement-stage power
-       estimate. Neither has run yet, and the top has no bump map yet.
+       estimate
+     - The top generator writes the bump map, and the placement-stage
+       power estimate is 4.04 W. The partition's placement-stage drop
+       estimate is 1.26% in run 6 against its 1% share. No IR sign-off
+       run and no top-level drop analysis exist.
    * - DR-7
      - Two 145 um partitions and a 30 um spine make 320 um, wider than
        the 316 um top of the plan.
@@ -108,6 +127,8 @@ model test is ``tests/test_model.py``.
        324 x 446 um, and fixed at RTL freeze.
      - ``flow/floorplan_top.py`` derives the outline, and
        ``scripts/check_targets.py`` checks the channels and the spine
+     - Top run 4 is 469.908 x 671.760 um from the synth_6 netlists, and
+       its target check passes.
    * - DR-8
      - Choosing ``LANES`` by the cell count nearest 70,000 can pick four
        lanes where six fit, and the channel pass then takes 5.3 us.
@@ -118,6 +139,8 @@ model test is ``tests/test_model.py``.
        channel-pass goal as a listed miss with its figure.
      - Run record "First synthesis of both levels", section 3 (Sizing
        rule for LANES), with the cell count at each value tried
+     - Six lanes are built. The channel pass takes 4,227 cycles against
+       4,230 in the workload run, so no miss is listed.
    * - SR-1
      - A zero column makes the zero-pivot rule of the plan
        (``g_k = 0``) discard the row. For an ``H`` with one zero column
@@ -128,6 +151,7 @@ model test is ``tests/test_model.py``.
        phase, so ``R^H R = H^H H`` holds.
      - ``tests/test_model.py`` (``test_zero_column_keeps_other_rows``,
        ``test_dependent_columns``) and bench run ``extremes``
+     - The model test and ``extremes`` pass.
    * - SR-2
      - Self-test overwrites the factor store, yet later data beats would
        use it. A channel pass accepted during self-test would lose its
@@ -140,6 +164,7 @@ model test is ``tests/test_model.py``.
        The test starts only on a rising edge of the synchronized start
        bit, and the edge detector leaves reset at 1.
      - Bench runs ``bist_clean`` and ``bist_fault``
+     - Both pass, in 5,135 and 5,173 self-test cycles.
    * - SR-3
      - Neither scan nor self-test observes the branch of the macro read
        data that passes through the bank select to the lanes' operand
@@ -150,6 +175,7 @@ model test is ``tests/test_model.py``.
        during shift, and add at-speed scan patterns that read those words
        through the bank select into scanned lane flops.
      - None yet
+     - Open
 
 The same review found the following parts of the plan sound: the
 eight-deep rotation chain fits a modulo schedule at every legal ``LANES``
