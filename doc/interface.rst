@@ -202,8 +202,11 @@ pass.
   every partition;
 - while the target partitions of the offered beat have no output credit
   (section 4.3);
-- on the first beat of a new kind, until every result of the other kind
-  has left the partitions (the drain rule);
+- on the first data beat after a channel pass, until every R beat of the
+  pass has left the partitions (the drain rule). The first channel beat
+  after data is taken one cycle after the last data beat and held inside
+  the spine until every vector has left the partitions, which keeps the
+  order of section 3.3;
 - from a self-test request until the self-test has finished.
 
 The input never waits for ``out_ready`` directly. Back-pressure from the
@@ -606,9 +609,10 @@ A core reset alone clears the datapath, the pass state, the channel set,
 the output queues, the credits and the self-test state, and holds
 ``in_ready`` and ``out_valid`` low until its release has reached every
 partition. The first beat offered in the first cycle after ``in_ready``
-rises is accepted. While the core reset is asserted, and for the depth of
-its distribution after release, every partition clock gate is open, so the
-synchronous resets reach every register. The ring's configuration keeps
+rises is accepted. Every partition clock gate opens one edge after the
+core reset synchronizer asserts, which is one edge ahead of any partition
+reset register, and stays open for the depth of the reset distribution
+after release, so the synchronous resets reach every register. The ring's configuration keeps
 its value through a core reset.
 
 A ring reset alone clears the ring registers and the ring pipeline, and
