@@ -480,8 +480,10 @@ The bench runs print ``Lc`` as ``FIGURE channel_latency_cycles``, and the
 workload bench run prints the pass as ``FIGURE channel_pass_cycles``. In
 the workload run at commit 906ae48, ``Lc`` was 132 cycles and the pass
 took 4,227 cycles (3.597 us), so the target is met with three cycles in
-hand. With four lanes
-a partition would take a matrix every 12 cycles, and the pass would need
+hand. A matrix that arrives off the 8-cycle grid of its partition waits
+up to 7 cycles more (section 7.4), as in ``stream_rules`` with 139
+cycles, but a pass at the full rate never waits. With four lanes a
+partition would take a matrix every 12 cycles, and the pass would need
 6,144 cycles (5.2 us), which misses the target.
 
 The 48 lane slots per matrix hold the 28 multiply-adds of the six
@@ -527,8 +529,9 @@ the same depth through the spine and the merge is a fixed interleave. A
 vector that arrives off the 2-cycle grid of the partition waits one cycle
 more (section 7.4). The bench runs with data print the measured figure as
 ``FIGURE vector_latency_cycles``. At commit 906ae48 it was 38 cycles in
-the workload run and 39 in ``stream_rules``, whose sparse vectors meet the
-grid wait, so the limit of 40 is met with one cycle in hand.
+the workload run and 39 in ``stream_rules``, whose sparse vectors arrive
+at every phase of the grid, so the limit of 40 is met with one cycle in
+hand.
 
 6.5 Gap at a pass boundary
 ==========================
