@@ -24,19 +24,19 @@ the present latencies, which are listed below.
      - Latency
      - Rate
    * - Column norm and sort
-     - 8
+     - 6
      - One matrix per 8 cycles
    * - Boundary unit, columns 0 to 2
      - 24
      - One job per 8 cycles
    * - Boundary unit, column 3
-     - 7
+     - 5
      - One job per 8 cycles
    * - Coefficient unit, ``coef1`` and ``coef2``
      - 1 and 3
      - One rotation per cycle
    * - Row scale
-     - 19
+     - 12
      - One row per cycle
    * - Output scaling
      - 4
@@ -126,26 +126,26 @@ The operation times of one matrix are listed below.
      - Cycle
      - Operation
    * - 0, 1, 2
-     - 33, 36
+     - 31, 34
      - Rotation 0 (rows 0, 1), op1 and op2
    * -
-     - 39, 42
+     - 37, 40
      - Rotation 1 (rows 0, 2), op1 and op2
    * -
-     - 45, 48
+     - 43, 46
      - Rotation 2 (rows 0, 3), op1 and op2
    * - 3, 4
-     - 73, 76
+     - 71, 74
      - Rotation 3 (rows 1, 2), op1 and op2
    * -
-     - 79, 82
+     - 77, 80
      - Rotation 4 (rows 1, 3), op1 and op2
    * - 5
-     - 107, 110
+     - 105, 108
      - Rotation 5 (rows 2, 3), op1 and op2
 
-The residues of lanes 0 to 2 modulo 8 are 1, 4, 7, 2, 5 and 0, and those
-of lanes 3 and 4 are 1, 4, 7 and 2. They are distinct, so a matrix every 8
+The residues of lanes 0 to 2 modulo 8 are 7, 2, 5, 0, 3 and 6, and those
+of lanes 3 and 4 are 7, 2, 5 and 0. They are distinct, so a matrix every 8
 cycles never meets another in a lane.
 
 The events of one matrix are listed below in order.
@@ -158,35 +158,36 @@ The events of one matrix are listed below in order.
      - Event
    * - 0
      - Second half in the input register, matrix into the sort
-   * - 8
+   * - 6
      - Sorted matrix, column 0 into boundary unit 0
-   * - 32
+   * - 30
      - Boundary 0 done, rotation 0 to the coefficient units of lanes 0 to
        2, record slice 0 written
-   * - 33
+   * - 31
      - Row 0 into the row scale
-   * - 48
+   * - 43
+     - ``g_0`` from the row scale
+   * - 46
      - Column 1 complete at lane 0, into boundary unit 1
-   * - 51
-     - Row 0 final
-   * - 52
-     - ``g_0`` and ``r_00``, ``r_01``, ``r_02`` and ``r_03`` into output
-       scaling
-   * - 72
+   * - 49
+     - Row 0 final, ``g_0`` and ``r_00``, ``r_01``, ``r_02`` and ``r_03``
+       into output scaling
+   * - 70
      - Boundary 1 done, row 1 into the row scale
-   * - 82
+   * - 80
      - Column 2 complete at lane 3, into boundary unit 2
-   * - 91
-     - ``g_1`` and ``r_11``, ``r_12`` and ``r_13`` into output scaling
-   * - 106
+   * - 83
+     - Row 1 final, ``g_1`` and ``r_11``, ``r_12`` and ``r_13`` into
+       output scaling
+   * - 104
      - Boundary 2 done, record slice 1 written, row 2 into the row scale
-   * - 110
+   * - 108
      - ``a_3`` from lane 5, into boundary unit 3
-   * - 117
+   * - 113
      - Boundary 3 done, row 3 into the row scale
-   * - 125
+   * - 116
      - ``g_2`` and ``r_22``, ``r_23`` into output scaling
-   * - 136
+   * - 125
      - ``g_3`` and ``r_33``, record slice 2 written, R word into the
        output queue
 
@@ -198,15 +199,18 @@ is written.
 One row-scale unit serves the four rows. Row 3 enters as soon as its
 boundary unit is done, because it ends the matrix, and each other row
 enters in the first cycle after its boundary unit whose residue modulo 8 is
-still free. The residues are 5, 2, 0 and 1 for rows 3, 2, 1 and 0, so row 0
-waits one cycle in a hold register. A one-hot AND-OR select feeds the
+still free. The residues are 1, 0, 6 and 7 for rows 3, 2, 1 and 0, so row 0
+waits one cycle in a hold register. Rows 0 and 1 leave the row scale
+before the lanes have finished them, and their output scaling starts with
+the last op2 result of their column. A one-hot AND-OR select feeds the
 unit's input register.
 
 The output-scaling units are shared by the rows. Unit 0 takes ``r_01`` and
 ``r_12``, unit 1 takes ``r_02`` and ``r_23``, unit 2 ``r_03`` and unit 3
 ``r_13``. A unit that serves two rows must see them in different cycles
 modulo 8, and the schedule moves the later row by one cycle where the
-latencies would make them meet.
+latencies would make them meet. At the present latencies rows 0, 1 and 2
+enter at residues 1, 3 and 4, so no row is moved.
 
 7.3 Data pass
 =============
@@ -312,9 +316,11 @@ entering the output queue, is derived below.
      - 31 or 32
 
 The queue passes a word into its empty output register in the next cycle,
-so ``out_valid`` follows one cycle later. The partition bench measured 31
-cycles at the full rate and 31 to 32 with irregular arrivals, and the top
-testbench 38 cycles from the top's input to its output.
+so ``out_valid`` follows one cycle later. The partition bench, run on the
+RTL of commit 11045c9, measured 31 cycles at the full rate and 31 to 32
+with irregular arrivals. The workload
+run of the top testbench at commit 906ae48 measured 38 cycles from the
+top's input to its output.
 
 The matrix latency, from the second half in the input register to the R
 word entering the output queue, is the sum of the steps below.
@@ -326,7 +332,7 @@ word entering the output queue, is the sum of the steps below.
    * - Step
      - Cycles
    * - Sort
-     - 8
+     - 6
    * - Boundary units of columns 0 to 2 in series
      - 72
    * - One cycle of ``coef1`` ahead of each of three columns of lanes
@@ -334,22 +340,26 @@ word entering the output queue, is the sum of the steps below.
    * - Lane chains up to the next column: 15, 9 and 3
      - 27
    * - Boundary unit of column 3
-     - 7
+     - 5
    * - Row scale of row 3
-     - 19
+     - 12
    * - Total, without and with a grid wait
-     - 136 to 143
+     - 125 to 132
 
-The partition bench measured 136 cycles at the full rate and 136 to 143
-with irregular arrivals. The top testbench measured 144 cycles from the
-top's input to its output, so the spine, the input register and the queue
-add 8 cycles, and a channel pass of 2,048 tones took 4,239 cycles.
+The same partition bench run measured 125 cycles at the full rate and 125
+to 132 with irregular arrivals. The workload run of the top testbench at commit
+906ae48 measured 132 cycles from the top's input to its output, so the
+spine, the input register and the queue add 7 cycles, as they do for a
+vector. A channel pass of 2,048 tones took 4,227 cycles in that run.
 
 Every step of this sum is a unit latency or a dependency of the lane
 chains. The three boundary units of columns 0 to 2 take 72 of the cycles,
 so the matrix latency falls by three cycles for every cycle taken off
 ``BOUNDARY_LAT``, and by one for every cycle taken off the sort, the
-column 3 unit or the row scale.
+column 3 unit or the row scale. The row scale of row 3 ends the matrix
+only while it finishes after the output scaling of row 2 (cycle 120 at
+the present latencies), so a row scale shorter than 7 cycles would gain
+nothing more.
 
 7.6 Drain rule
 ==============
@@ -385,7 +395,9 @@ every value is written before it is read.
 
 The partition was synthesized alone at the slow corner with the RVT and LVT
 libraries and the partition's flow constraints, at a clock of 851 ps. The
-cells and registers of its units are listed below.
+table below gives the cells and registers of its units in the run
+committed with this chapter in commit 112bbe7, when the sort, the column 3
+boundary unit and the row scale still took 8, 7 and 19 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +451,46 @@ reset input and by 46 ps inside boundary unit 0. None of the 400 worst
 endpoints before repair starts in the data schedule or the factor store.
 The worst paths of the channel schedule run from the feed of the first
 rotation of a column, through one AND level, into ``coef1`` of its lane.
+
+The three units were shortened after that run. Each was synthesized alone
+at 851 ps before and after its change, and the commit of each change
+gives the figures listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Unit
+     - Commit
+     - Latency
+     - Cells
+     - Registers
+   * - Column norm and sort
+     - b3bf39b
+     - 8 to 6
+     - 8,852 to 8,636
+     - 1,699 to 1,563
+   * - Boundary unit, column 3
+     - 37e3403
+     - 7 to 5
+     - 3,141 to 3,024
+     - 569 to 495
+   * - Row scale
+     - 1802de1
+     - 18 to 13
+     - 9,822 to 8,876
+     - 2,066 to 1,496
+   * - Row scale
+     - 9bc009e
+     - 13 to 12
+     - 8,876 to 8,494
+     - 1,496 to 1,357
+
+The worst paths of these units alone missed 851 ps by 45 ps (sort), 33 ps
+(column 3) and 44 ps (row scale) in the synthesis estimate. Commit
+11045c9 gives 184,113 cells for the whole partition and a synthesis
+estimate 81 ps short of the clock at commit 3dcf8f0. No unit table of that
+run has been committed.
 
 Before the single row-scale unit, the four row-scale units took 46,172
 cells and the partition 223,762, with the other units at their earlier
