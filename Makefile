@@ -66,12 +66,20 @@ $(TOP_WORK)/inputs.stamp: $(SYNTH_DIR)/$(TOP).v
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
-.PHONY: test test-python test-bench test-early check-targets
+.PHONY: test test-python test-units test-bench test-early check-targets
 
-test: test-python test-bench synth equiv place test-early check-targets
+test: test-python test-units test-bench synth equiv place test-early check-targets
 
 test-python:
 	$(PYTHON) -m pytest -q tests
+
+# Unit benches of the arithmetic units, the partition datapath, the shared
+# units and the spine, each against its own vectors or stand-in
+test-units:
+	bash tests/unit/arith/run.sh
+	bash tests/unit/part/run.sh
+	$(MAKE) -C tests/unit/infra all
+	$(MAKE) -C tests/unit/spine TEST=all
 
 test-bench:
 	$(foreach level,$(LEVELS),\
