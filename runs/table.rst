@@ -187,3 +187,43 @@ worst slack of both placement runs is on ``scan_out[11]``, and -357 ps and
      - -
      - 34.6% of the spine
      - top_place_4.rst
+   * - synth_7
+     - alcyone_part
+     - synthesis
+     - -81
+     - -
+     - -
+     - -
+     - -
+     - 36,126
+     - part_place_7.rst
+   * - synth_7
+     - alcyone_top
+     - synthesis
+     - +5
+     - -
+     - -
+     - -
+     - -
+     - 5,294
+     - top_place_5.rst
+   * - part_place_7
+     - alcyone_part
+     - placement
+     - +13.7
+     - 0
+     - -
+     - not run
+     - -
+     - 65.8% utilization
+     - part_place_7.rst
+   * - top_place_5
+     - alcyone_top
+     - placement
+     - 0.0
+     - 0
+     - -
+     - not run
+     - -
+     - 443.988 x 619.920 um die
+     - top_place_5.rst
