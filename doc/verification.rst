@@ -535,6 +535,10 @@ reason, because no check can be written for them.
    * - Bit 5 of the matrix start-grid age inverted
      - The low three bits, which set the grid, count as before, and the
        stored count still reaches its limit after 128 cycles.
+   * - Reset of the self-test compare pipeline ``check`` lost
+     - The pipeline empties within three cycles once ``bist_mode`` is
+       cleared by the reset, while the fail flags are held at 0 for the
+       whole reset.
    * - Bit 4 of the lower saturation limit of ``coef1`` inverted
      - With a 14-bit mantissa shifted up by five, the negated value is a
        multiple of 32 when the shift amount is 0 and at least -131,056
