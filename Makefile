@@ -81,9 +81,21 @@ test-units:
 	$(MAKE) -C tests/unit/infra all
 	$(MAKE) -C tests/unit/spine TEST=all
 
+# The two levels run side by side, since the mutants take most of the time;
+# each level's output is printed when both have ended.
+BENCH_CHECKS ?= lock,design,bench,mutants
+
 test-bench:
+	@mkdir -p $(CI_DIR)
 	$(foreach level,$(LEVELS),\
-	    $(SIGNOFF) run signoff/$(level).toml --only lock,design,bench --out $(CI_DIR)/$(level).bench;)
+	    $(SIGNOFF) run signoff/$(level).toml --only $(BENCH_CHECKS) --out $(CI_DIR)/$(level).bench \
+	        > $(CI_DIR)/$(level).bench.log 2>&1 & echo $$! > $(CI_DIR)/$(level).bench.pid;) \
+	status=0; \
+	for level in $(LEVELS); do \
+	    wait $$(cat $(CI_DIR)/$$level.bench.pid) || status=1; \
+	    cat $(CI_DIR)/$$level.bench.log; \
+	done; \
+	exit $$status
 
 # Each level is held to its constraints on its placed database. The top is
 # timed with the views of the placed partition.
