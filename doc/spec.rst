@@ -403,11 +403,12 @@ stages: partial products, product sums with rounding, and the accumulation
 with saturation.
 
 Both levels meet the period at placement after setup repair, with
-placement parasitics and an ideal clock. The worst slack was +12.7 ps in
-partition run 6 and +84.7 ps in top run 4, without a failing path. Both
-runs placed the synth_6 netlists of commit 1f20bcf. The present RTL has
-not been placed, and its synthesis estimate misses the period by 81 ps at
-commit 3dcf8f0 (commit 11045c9).
+placement parasitics and ideal clocks. On the synth_6 netlists of commit
+1f20bcf the worst slack was +12.7 ps in partition run 6 and +84.7 ps in
+top run 4. The RTL of commit 3dcf8f0, whose synthesis estimate misses the
+period by 81 ps (commit 11045c9), was placed in partition run 7 with
++13.7 ps and in top run 5 with no negative slack. No run has a failing
+path.
 
 6.2 Threshold voltage
 =====================
@@ -436,9 +437,9 @@ recover at most about 80 ps of a 500 ps stage, so a stage that misses by
 more must be split. Synthesis therefore maps to RVT and LVT cells only,
 and SLVT enters only by timing repair in layout, where it mends the last
 tens of picoseconds. The share starts at zero in the netlist and is
-counted on the placed design. After setup repair in placement run 6 of
-the partition, 20.1% of its cells are SLVT, and the top of run 4 has
-none.
+counted on the placed design. After setup repair, 20.1% of the
+partition's cells were SLVT in placement run 6 and 5.4% in run 7, and the
+top of run 4 had none.
 
 6.3 Channel pass
 ================
@@ -814,9 +815,10 @@ The RTL has since lost some 40,000 cells, chiefly by the single
 row-scale unit. Synthesis gave 185,410 cells at commit b0c2bd7, 187,974
 for the datapath chapter at commit 112bbe7 and 184,113 at commit 3dcf8f0
 (commit 11045c9). That is 2.6 times the plan's estimate and below the
-210,000 cells that the sign-off size check allows. No netlist of this RTL
-has been placed, and the outline follows the netlist until it is fixed at
-RTL freeze from the measured area.
+210,000 cells that the sign-off size check allows. Placement run 7 of
+that netlist has an outline of 204.768 x 304.560 um, and the outline
+follows the netlist until it is fixed at RTL freeze from the measured
+area.
 
 The six macros stand in three columns of two along the edge away from the
 spine, with 8 um channels between the columns for the collars, capture
@@ -836,7 +838,8 @@ pins at its south edge. The top's 390 south pins alternate between M5 and
 M7 at 0.144 um a pair, which takes 30.1 um, and the spine's cells (about
 35,000 after synthesis, chapter 8) need well under half of that, so the
 pin field sets the spine at 30.13 um. The outline follows from the
-partition outline as listed below.
+partition outline as listed below. Top run 5, on the netlists of commit
+3dcf8f0, has a die of 443.988 x 619.920 um.
 
 .. list-table::
    :header-rows: 1
