@@ -10,8 +10,8 @@ SR-1 to SR-3 from a second review of the plan after those fixes. Each
 finding and its outcome is listed below. Bench runs are those of the
 testbench plan in the specification (chapter 14, Verification), and the
 model test is ``tests/test_model.py``. The status gives the runs that
-exist at commit 906ae48 of the testbench and at placement runs 6 of the
-partition and 4 of the top. No clock tree, routing, IR sign-off run,
+exist at commit 906ae48 of the testbench and at placement runs 6 and 7
+of the partition and 4 and 5 of the top. No clock tree, routing, IR sign-off run,
 four-state reset simulation or gate-level simulation has been run yet.
 
 .. list-table::
@@ -127,8 +127,9 @@ four-state reset simulation or gate-level simulation has been run yet.
        324 x 446 um, and fixed at RTL freeze.
      - ``flow/floorplan_top.py`` derives the outline, and
        ``scripts/check_targets.py`` checks the channels and the spine
-     - Top run 4 is 469.908 x 671.760 um from the synth_6 netlists, and
-       its target check passes.
+     - Top run 4 is 469.908 x 671.760 um from the synth_6 netlists and
+       top run 5 is 443.988 x 619.920 um from those of commit 3dcf8f0.
+       The target check passes in both.
    * - DR-8
      - Choosing ``LANES`` by the cell count nearest 70,000 can pick four
        lanes where six fit, and the channel pass then takes 5.3 us.
