@@ -489,8 +489,9 @@ gives the figures listed below.
 The worst paths of these units alone missed 851 ps by 45 ps (sort), 33 ps
 (column 3) and 44 ps (row scale) in the synthesis estimate. Commit
 11045c9 gives 184,113 cells for the whole partition and a synthesis
-estimate 81 ps short of the clock at commit 3dcf8f0. No unit table of that
-run has been committed.
+estimate 81 ps short of the clock at commit 3dcf8f0. Placement run 7 of
+that netlist met the clock with +13.7 ps after setup repair. No unit table
+of that synthesis run has been committed.
 
 Before the single row-scale unit, the four row-scale units took 46,172
 cells and the partition 223,762, with the other units at their earlier
