@@ -57,7 +57,10 @@ recomputes them from each new netlist.
 
 This netlist is 3.2 times the 70,000 cells of the plan, and the outline
 grows with it. The plan's figures of 145 x 216 um hold only for a netlist
-of the planned size.
+of the planned size. The netlist of placement run 7 (184,113 cells,
+``runs/part_place_7.rst``) gave the same generator an outline of
+204.768 x 304.560 um at 62.9%, and the top of run 5 a die of
+443.988 x 619.920 um (``runs/top_place_5.rst``).
 
 2. Macro arrangement
 ====================
