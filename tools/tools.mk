@@ -78,3 +78,6 @@ EQUIV_CLOCKS ?= clk ring_clk
 EQUIV_RESET_alcyone_part ?= rst: 1, ring_rst: 1
 EQUIV_RESET_alcyone_top  ?= rst_n: 0, ring_rst_n: 0
 EQUIV_RESET_CYCLES       ?= 4
+
+# Tool steps of the project's own checks, one include a topic
+include $(sort $(wildcard $(dir $(lastword $(filter %/tools.mk,$(MAKEFILE_LIST))))*.step.mk))
