@@ -35,6 +35,9 @@ SYNTH_BOXES_$(TOP)  := $(PART)
 include tools/tools.mk
 include flow/flow.mk
 
+# Checks of the project's own, one include a topic
+include $(sort $(wildcard mk/*.mk))
+
 # Synthesis reads the flow SDC and its includes, not the mode files.
 synth_sdc = $(filter-out %.func.sdc %.shift.sdc %.bist.sdc,$(wildcard constraints/$(1).*.sdc))
 
