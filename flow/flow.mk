@@ -52,7 +52,7 @@ ORFS = cd $(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
        OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
        'DONT_USE_CELLS=$(DONT_USE)'
 
-.PHONY: flow-tool part-stamps top-stamps part-floorplan part-place part-views part-check part-images \
+.PHONY: flow-tool part-stamps top-stamps part-floorplan part-place part-final top-final final part-views part-check part-images \
         top-floorplan top-place top-check top-images floorplan place
 
 flow-tool:
@@ -60,6 +60,7 @@ flow-tool:
 
 floorplan: part-floorplan top-floorplan
 place: part-place top-place
+final: part-final top-final
 
 # -----------------------------------------------------------------------------
 # Partition
@@ -67,13 +68,16 @@ place: part-place top-place
 # Stamps by stage. The layout flow dates only some of its inputs, so when
 # a stamp's content changes the saved databases from that stage on are
 # removed, and the flow restarts there.
-SYNTH_STAGES  = 1_synth.* 2_* 3_*
-FLOOR_STAGES  = 2_* 3_*
-PLACE_STAGES  = 3_3_* 3_4_* 3_5_* 3_place.*
-RESIZE_STAGES = 3_4_* 3_5_* 3_place.*
+LATE_STAGES   = 4_* 5_* 6_* route.guide
+SYNTH_STAGES  = 1_synth.* 2_* 3_* $(LATE_STAGES)
+FLOOR_STAGES  = 2_* 3_* $(LATE_STAGES)
+PLACE_STAGES  = 3_3_* 3_4_* 3_5_* 3_place.* $(LATE_STAGES)
+RESIZE_STAGES = 3_4_* 3_5_* 3_place.* $(LATE_STAGES)
+CTS_STAGES    = $(LATE_STAGES)
 FLOOR_HOOKS   = $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/pdn_pins.tcl
 PLACE_HOOKS   = $(FLOW_ROOT)/flow/scan_stitch.tcl
 RESIZE_HOOKS  = $(FLOW_ROOT)/flow/repair_timing.tcl
+CTS_HOOKS     = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
 
 define stage_stamp
 	@mkdir -p $(dir $(1))
@@ -101,6 +105,7 @@ part-stamps: $(PART_RES)/1_2_yosys.v
 	$(call stage_stamp,$(PART_WORK)/floorplan.stamp,$(FLOOR_HOOKS),$(PART_RES),$(FLOOR_STAGES))
 	$(call stage_stamp,$(PART_WORK)/place.stamp,$(PLACE_HOOKS),$(PART_RES),$(PLACE_STAGES))
 	$(call stage_stamp,$(PART_WORK)/resize.stamp,$(RESIZE_HOOKS),$(PART_RES),$(RESIZE_STAGES))
+	$(call stage_stamp,$(PART_WORK)/cts.stamp,$(CTS_HOOKS),$(PART_RES),$(CTS_STAGES))
 
 part-floorplan: flow-tool $(PART_WORK)/floorplan/floorplan.json part-stamps
 	$(call ORFS,$(PART_WORK),$(PART)) -o $(PART_RES)/1_2_yosys.v -o $(PART_RES)/1_2_yosys.sdc floorplan
@@ -113,12 +118,21 @@ part-place: part-floorplan
 	    cd $(PART_WORK) && RESULTS_DIR=$(PART_RES) DEF_OUT=$(PART_WORK)/$(PART).place.def \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_def.tcl; fi
 
-# Timing views of the placed partition, one corner a session, from the
+# Clock tree, routing and GDS. The DEF and GDS for sign-off are copied out
+# of the results when the final database is newer than they are.
+part-final: part-place
+	$(call ORFS,$(PART_WORK),$(PART)) -o $(PART_RES)/1_2_yosys.v -o $(PART_RES)/1_2_yosys.sdc finish
+	if [ $(PART_RES)/6_final.odb -nt $(PART_WORK)/$(PART).final.def ]; then \
+	    cd $(PART_WORK) && RESULTS_DIR=$(PART_RES) DEF_STAGE=6_final DEF_OUT=$(PART_WORK)/$(PART).final.def \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_def.tcl \
+	    && cp $(PART_RES)/6_final.gds $(PART_WORK)/$(PART).final.gds; fi
+
+# Timing views of the routed partition, one corner a session, from the
 # SDC without driving cells
-part-views: part-place
-	[ $(PART_RES)/3_place.odb -nt $(PART_WORK)/views/$(PART)_typical.lib ] || exit 0; \
+part-views: part-final
+	[ $(PART_RES)/6_final.odb -nt $(PART_WORK)/views/$(PART)_typical.lib ] || exit 0; \
 	for corner in slow fast typical; do \
-	    cd $(PART_WORK) && SDC_FOR_VIEWS=1 VIEW_CORNER=$$corner RESULTS_DIR=$(PART_RES) \
+	    cd $(PART_WORK) && SDC_FOR_VIEWS=1 VIEW_CORNER=$$corner VIEW_STAGE=6_final RESULTS_DIR=$(PART_RES) \
 	    VIEW_SDC=$(PART_SDC) VIEW_DIR=$(PART_WORK)/views FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_views.tcl || exit 1; \
 	done
@@ -155,6 +169,7 @@ top-stamps: $(TOP_RES)/1_2_yosys.v
 	$(call stage_stamp,$(TOP_WORK)/floorplan.stamp,$(FLOOR_HOOKS) $(TOP_WORK)/floorplan/root_gates.tcl,$(TOP_RES),$(FLOOR_STAGES))
 	$(call stage_stamp,$(TOP_WORK)/place.stamp,$(PLACE_HOOKS),$(TOP_RES),$(PLACE_STAGES))
 	$(call stage_stamp,$(TOP_WORK)/resize.stamp,$(RESIZE_HOOKS),$(TOP_RES),$(RESIZE_STAGES))
+	$(call stage_stamp,$(TOP_WORK)/cts.stamp,$(CTS_HOOKS),$(TOP_RES),$(CTS_STAGES))
 
 top-floorplan: flow-tool $(TOP_WORK)/floorplan/floorplan.json top-stamps
 	$(call ORFS,$(TOP_WORK),$(TOP)) -o $(TOP_RES)/1_2_yosys.v -o $(TOP_RES)/1_2_yosys.sdc floorplan
@@ -164,6 +179,13 @@ top-place: top-floorplan
 	if [ $(TOP_RES)/3_place.odb -nt $(TOP_WORK)/$(TOP).place.def ]; then \
 	    cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RES) DEF_OUT=$(TOP_WORK)/$(TOP).place.def \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_def.tcl; fi
+
+top-final: top-place
+	$(call ORFS,$(TOP_WORK),$(TOP)) -o $(TOP_RES)/1_2_yosys.v -o $(TOP_RES)/1_2_yosys.sdc finish
+	if [ $(TOP_RES)/6_final.odb -nt $(TOP_WORK)/$(TOP).final.def ]; then \
+	    cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RES) DEF_STAGE=6_final DEF_OUT=$(TOP_WORK)/$(TOP).final.def \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_def.tcl \
+	    && cp $(TOP_RES)/6_final.gds $(TOP_WORK)/$(TOP).final.gds; fi
 
 top-check:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_targets.py --level top \

@@ -1,6 +1,6 @@
 # =============================================================================
 # write_views.tcl
-# Abstract and timing view of the placed partition, one corner
+# Abstract and timing view of the partition, one corner
 # =============================================================================
 
 # One corner is loaded per session: with several, every view takes the
@@ -18,13 +18,24 @@ foreach flavour {RVT LVT SLVT} {
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The SDC is read with SDC_FOR_VIEWS set, which leaves out the input
 # driving cells, because the view would count the driver into every arc.
+# Behind a built tree the port budgets count from the mean clock arrival,
+# and the routed wires are extracted.
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)

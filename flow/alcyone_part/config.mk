@@ -54,3 +54,29 @@ export PLACE_DENSITY          = 0.62
 
 # Setup repair ahead of legalization, SLVT only on the paths that still fail
 export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/repair_timing.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The SRAMs leave the net before the tree is built and join its leaves
+# after it. Timing is repaired in the hook, once the SDC has been read
+# again with the tree in place.
+export LEVEL_SDC              = $(FLOW_ROOT)/constraints/alcyone_part.flow.sdc
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Skew is bounded, since the port budgets allow 30 ps about the mean
+# arrival.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -max_skew 25 -max_slew 45
+
+# Flat timing at the top reads hold inside the partition a few ps worse
+# than timing alone.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# -----------------------------------------------------------------------------
+# Routing and finish
+# -----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1

@@ -59,3 +59,28 @@ export PLACE_DENSITY         = 0.60
 
 # Setup repair ahead of legalization, SLVT only on the paths that still fail
 export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/repair_timing.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The root gates stand at the spine centre, at equal length from the four
+# partition clock pins. The partition views carry the partition's own
+# insertion delay, which the tree allows for. Timing is repaired in the
+# hook once the SDC has been read again with the tree in place.
+export LEVEL_SDC              = $(FLOW_ROOT)/constraints/alcyone_top.flow.sdc
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -max_skew 25 -max_slew 45
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# -----------------------------------------------------------------------------
+# Routing and finish
+# -----------------------------------------------------------------------------
+# The partition's GDS is merged into the top's.
+export ADDITIONAL_GDS      = $(FLOW_BUILD)/alcyone_part/alcyone_part.final.gds
+export SKIP_REPORT_METRICS = 1
