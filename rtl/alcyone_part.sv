@@ -418,7 +418,7 @@ module alcyone_part
   // Chains are stitched after placement
   assign scan_out = '0;
 
-  one_result : assert property (@(posedge clk) disable iff (rst_local)
+  one_result : assert property (@(posedge clk) disable iff (rst_local !== 1'b0)
     !(matrix_valid && vector_valid));
 
 endmodule

@@ -1028,21 +1028,21 @@ module qrd_channel_ctrl
   // ==========================================================================
 
   // The units must keep the latencies of the arithmetic package
-  sort_latency : assert property (@(posedge clk) disable iff (rst)
+  sort_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sorted_valid == token[SORTED]);
 
   for (genvar c = 0; c < 4; c++) begin : g_check_boundary
-    boundary_latency : assert property (@(posedge clk) disable iff (rst)
+    boundary_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       boundary_valid[c] == token[BOUNDARY_OUT[c]]);
   end
 
-  row_scale_latency : assert property (@(posedge clk) disable iff (rst)
+  row_scale_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     scale_row_valid == (token[ROW_SCALED[0]] | token[ROW_SCALED[1]]
                         | token[ROW_SCALED[2]] | token[ROW_SCALED[3]]));
 
   // Second halves arrive at least 8 cycles apart, so a waiting matrix has
   // started before the next one arrives
-  matrix_interval : assert property (@(posedge clk) disable iff (rst)
+  matrix_interval : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     arrive |-> !waiting);
 
 endmodule

@@ -428,7 +428,7 @@ module qrd_data_ctrl
 
   // Vectors arrive at least 2 cycles apart, so a waiting vector has started
   // before the next one arrives
-  vector_interval : assert property (@(posedge clk) disable iff (rst)
+  vector_interval : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     in_valid |-> !waiting);
 
 endmodule

@@ -103,7 +103,7 @@ module qrd_factor_store
   end
 
   // The drain rule keeps the two passes apart
-  read_or_write : assert property (@(posedge clk) disable iff (rst)
+  read_or_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_valid && (|write_valid)));
 
 endmodule

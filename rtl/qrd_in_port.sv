@@ -201,7 +201,7 @@ module qrd_in_port
     end
   end
 
-  track_flags : assert property (@(posedge clk) disable iff (rst)
+  track_flags : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     track_open |-> track_channel_last == (track_pos == CHANNEL_LAST)
                    && track_channel_before == (track_pos == CHANNEL_LAST - POS_W'(1))
                    && track_data_last == (track_pos == DATA_LAST));

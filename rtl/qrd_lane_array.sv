@@ -260,7 +260,7 @@ module qrd_lane_array
     assign m_re = coef1_re | coef2_hold_re;
     assign m_im = coef1_im | coef2_hold_im;
 
-    coefficients_apart : assert property (@(posedge clk) disable iff (rst)
+    coefficients_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !((|{coef1_re, coef1_im}) && (|{coef2_hold_re, coef2_hold_im})));
 
     // ------------------------------------------------------------------------

@@ -126,9 +126,9 @@ module qrd_merge
       end
     end
 
-    receive_overflow : assert property (@(posedge clk) disable iff (rst)
+    receive_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(word_valid[p] && !receive_pop[p] && receive_count[p] == RCOUNT_W'(RECEIVE_DEPTH)));
-    read_select_one_hot : assert property (@(posedge clk) disable iff (rst)
+    read_select_one_hot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       receive_pop[p] |-> $onehot(read_select[p][0]) && read_select[p][0] == read_select[p][SIDE_COPY]);
   end
 
@@ -191,7 +191,7 @@ module qrd_merge
     end
   end
 
-  order_overflow : assert property (@(posedge clk) disable iff (rst)
+  order_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(unit_push && order_write - order_read == (OPTR_W+1)'(ORDER_DEPTH)));
 
   // --------------------------------------------------------------------------
@@ -286,11 +286,11 @@ module qrd_merge
     end
   end
 
-  merge_kind_mismatch : assert property (@(posedge clk) disable iff (rst)
+  merge_kind_mismatch : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fire |-> merge_entry_side[ENTRY_W-1] == unit_is_vector);
-  merge_pair_mismatch : assert property (@(posedge clk) disable iff (rst)
+  merge_pair_mismatch : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fire && unit_is_vector |-> pair_tone == merge_side[SIDE_TONE_LSB +: TONE_W] + 1'b1);
-  merge_selects_one_hot : assert property (@(posedge clk) disable iff (rst)
+  merge_selects_one_hot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     unit_valid |-> $onehot(low_select[0]) && low_select[0] == low_select[HALF_COPIES]
                    && $onehot(high_select[0] | {pair_select[0][1], 1'b0, pair_select[0][0], 1'b0}));
 

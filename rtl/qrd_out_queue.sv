@@ -129,7 +129,7 @@ module qrd_out_queue #(
   end
 
   // Credits in the spine keep the queue from overflowing
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(store && !pop && count == COUNT_W'(DEPTH)));
 
 endmodule
