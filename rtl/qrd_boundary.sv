@@ -722,10 +722,6 @@ module qrd_boundary
         a_magnitude_m_s[s] <= a_magnitude_m_s[s-1];
         ratio_e_s[s]       <= ratio_e_s[s-1];
       end
-      for (int s = 5; s < STAGES; s++) begin
-        pre_m_s[s] <= pre_m_s[s-1];
-        pre_e_s[s] <= pre_e_s[s-1];
-      end
     end
 
     // The row reciprocals stay until cycle AT_RECIP + 8, so the pivot's is
@@ -824,6 +820,10 @@ module qrd_boundary
       target_e_4 <= target_e_3;
       pre_m_s[4] <= swap_s[3] ? own_w_3[WEIGHT_MANT_W-1:0] : before_w_m;
       pre_e_s[4] <= swap_s[3] ? weight_exponent(own_w_3) : before_w_e;
+      for (int s = 5; s < STAGES; s++) begin
+        pre_m_s[s] <= pre_m_s[s-1];
+        pre_e_s[s] <= pre_e_s[s-1];
+      end
     end
 
     // The first product goes on unnormalized: its top 17 bits, with the
