@@ -1,0 +1,824 @@
+#!/usr/bin/env python3
+# =============================================================================
+# scan_chains.py
+# Scan chain tracer, checks and chain map
+# =============================================================================
+"""Trace the scan chains of a gate-level netlist and check them.
+
+  scan_chains.py trace NETLIST --json OUT.json [--rst OUT.rst] [--block NAME=MAP.json]
+  scan_chains.py render MAP.json... --rst OUT.rst --source TEXT
+
+trace exits 1 when a check fails and 2 when the netlist cannot be read.
+"""
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# -----------------------------------------------------------------------------
+# Cell classes
+# -----------------------------------------------------------------------------
+STD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+STD_OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+MACRO_OUTPUTS = {"fakeram_256x128": ("rd_out",)}
+REPEATERS = {"BUF": False, "HB": False, "CKBUF": False, "INV": True, "CKINV": True}
+LATCH = re.compile(r"^(DLL|DHL)")
+CLOCK_GATE = re.compile(r"^ICG")
+
+BALANCE_LIMIT = 0.10
+FIRST_STAGE = re.compile(r"(^|\.)stage_first(\[|\$|$)")
+
+
+class NetlistError(Exception):
+    pass
+
+
+def repeater_kind(master):
+    """Return None, or whether the single-input repeater inverts."""
+    if not STD_CELL.search(master):
+        return None
+    for prefix, inverts in REPEATERS.items():
+        if re.match(prefix + r"(x|\d)", master):
+            return inverts
+    return None
+
+
+# =============================================================================
+# Netlist reader
+# =============================================================================
+TOKEN = re.compile(
+    r"\\(?P<escaped>\S+)"
+    r"|(?P<name>[A-Za-z_][A-Za-z0-9_$]*)"
+    r"|(?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)"
+    r"|(?P<comment>//[^\n]*|/\*.*?\*/)"
+    r"|(?P<mark>\S)",
+    re.S)
+
+
+def tokens(text):
+    for match in TOKEN.finditer(text):
+        kind = match.lastgroup
+        if kind == "comment":
+            continue
+        if kind == "escaped":
+            yield ("name", match.group("escaped"))
+        else:
+            yield (kind, match.group(kind))
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.port_order = []
+        self.ports = {}            # bit -> direction
+        self.port_ranges = {}      # name -> (msb, lsb)
+        self.ranges = {}           # declared vectors, ports and wires
+        self.instances = {}        # name -> (master, {pin bit: net bit})
+        self.aliases = []          # (net bit, net bit) from assign
+
+
+class Parser:
+    def __init__(self, text):
+        self.stream = list(tokens(text))
+        self.position = 0
+
+    def peek(self, ahead=0):
+        index = self.position + ahead
+        return self.stream[index] if index < len(self.stream) else ("end", "")
+
+    def take(self, expected=None):
+        token = self.peek()
+        if token[0] == "end":
+            raise NetlistError("unexpected end of netlist")
+        if expected is not None and token[1] != expected:
+            raise NetlistError(f"expected '{expected}', found '{token[1]}' (token {self.position})")
+        self.position += 1
+        return token
+
+    def modules(self):
+        found = {}
+        while self.peek()[0] != "end":
+            if self.peek() == ("name", "module"):
+                module = self.module()
+                found[module.name] = module
+            else:
+                self.position += 1
+        return found
+
+    def number(self):
+        kind, value = self.take()
+        if kind != "number" or "'" in value:
+            raise NetlistError(f"expected an index, found '{value}'")
+        return int(value)
+
+    def range(self):
+        self.take("[")
+        msb = self.number()
+        self.take(":")
+        lsb = self.number()
+        self.take("]")
+        return msb, lsb
+
+    def module(self):
+        self.take("module")
+        module = Module(self.take()[1])
+        if self.peek()[1] == "(":
+            self.take("(")
+            while self.peek()[1] != ")":
+                kind, value = self.take()
+                if kind == "name" and value not in ("input", "output", "inout", "wire", "logic"):
+                    module.port_order.append(value)
+            self.take(")")
+        self.take(";")
+        while True:
+            kind, value = self.peek()
+            if kind == "end":
+                raise NetlistError(f"module {module.name} has no endmodule")
+            if value == "endmodule":
+                self.take()
+                return module
+            if value in ("input", "output", "inout"):
+                self.declaration(module, value)
+            elif value in ("wire", "supply0", "supply1", "tri"):
+                self.declaration(module, None)
+            elif value == "assign":
+                self.assign(module)
+            elif kind == "name":
+                self.instance(module)
+            else:
+                raise NetlistError(f"unexpected '{value}' in module {module.name}")
+
+    def declaration(self, module, direction):
+        self.take()
+        if self.peek()[1] in ("wire", "logic", "reg"):
+            self.take()
+        span = self.range() if self.peek()[1] == "[" else None
+        while True:
+            name = self.take()[1]
+            if span is not None:
+                module.ranges[name] = span
+            if direction is not None:
+                if span is not None:
+                    module.port_ranges[name] = span
+                for bit in self.expand(name, span):
+                    module.ports[bit] = direction
+            if self.take()[1] == ";":
+                return
+
+    @staticmethod
+    def expand(name, span):
+        if span is None:
+            return [name]
+        msb, lsb = span
+        step = -1 if msb >= lsb else 1
+        return [f"{name}[{i}]" for i in range(msb, lsb + step, step)]
+
+    def expression(self, module):
+        """Bits of a net expression, most significant first."""
+        kind, value = self.take()
+        if value == "{":
+            bits = []
+            while True:
+                bits.extend(self.expression(module))
+                if self.take()[1] == "}":
+                    return bits
+        if kind == "number":
+            width = int(value.split("'")[0]) if value.split("'")[0] else 1
+            return [f"<const {value}>"] * max(width, 1)
+        if kind != "name":
+            raise NetlistError(f"unexpected '{value}' in a connection")
+        if self.peek()[1] == "[":
+            self.take("[")
+            high = self.number()
+            if self.peek()[1] == ":":
+                self.take(":")
+                low = self.number()
+                self.take("]")
+                return self.expand(value, (high, low))
+            self.take("]")
+            return [f"{value}[{high}]"]
+        return self.expand(value, module.ranges.get(value))
+
+    def assign(self, module):
+        self.take("assign")
+        left = self.expression(module)
+        self.take("=")
+        right = self.expression(module)
+        self.take(";")
+        if len(left) != len(right):
+            raise NetlistError(f"assign of {len(right)} bits to {len(left)}")
+        module.aliases.extend(zip(left, right))
+
+    def instance(self, module):
+        master = self.take()[1]
+        if self.peek()[1] == "#":
+            depth = 0
+            while True:
+                value = self.take()[1]
+                depth += value == "("
+                depth -= value == ")"
+                if value == ")" and depth == 0:
+                    break
+        name = self.take()[1]
+        pins = {}
+        self.take("(")
+        while self.peek()[1] != ")":
+            self.take(".")
+            pin = self.take()[1]
+            self.take("(")
+            bits = self.expression(module) if self.peek()[1] != ")" else []
+            self.take(")")
+            if len(bits) == 1:
+                pins[pin] = bits[0]
+            else:
+                for offset, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - offset}]"] = bit
+            if self.peek()[1] == ",":
+                self.take(",")
+        self.take(")")
+        self.take(";")
+        if name in module.instances:
+            raise NetlistError(f"instance {name} appears twice")
+        module.instances[name] = (master, pins)
+
+
+def read_netlist(path, top=None):
+    text = Path(path).read_text()
+    modules = Parser(text).modules()
+    if not modules:
+        raise NetlistError(f"{path}: no module")
+    if top is None:
+        instantiated = {master for module in modules.values() for master, _ in module.instances.values()}
+        tops = [name for name in modules if name not in instantiated]
+        if len(tops) != 1:
+            raise NetlistError(f"{path}: top module is not unique ({', '.join(tops)}); give --top")
+        top = tops[0]
+    if top not in modules:
+        raise NetlistError(f"{path}: no module {top}")
+    return modules[top], hashlib.sha256(text.encode()).hexdigest()
+
+
+# =============================================================================
+# Connectivity
+# =============================================================================
+class Design:
+    def __init__(self, module, blocks):
+        self.module = module
+        self.blocks = blocks
+        self.parent = {}
+        for left, right in module.aliases:
+            self.join(left, right)
+        self.driver = {}
+        self.conflicts = []
+        for bit, direction in module.ports.items():
+            if direction == "input":
+                self.drive(self.net(bit), ("port", bit))
+        for name, (master, pins) in module.instances.items():
+            outputs = self.output_pins(master, pins)
+            for pin, bit in pins.items():
+                if pin in outputs:
+                    self.drive(self.net(bit), ("pin", name, pin))
+
+    def find(self, bit):
+        root = bit
+        while self.parent.get(root, root) != root:
+            root = self.parent[root]
+        while self.parent.get(bit, bit) != root:
+            self.parent[bit], bit = root, self.parent[bit]
+        return root
+
+    def join(self, left, right):
+        left, right = self.find(left), self.find(right)
+        if left != right:
+            self.parent[left] = right
+
+    def net(self, bit):
+        return self.find(bit) if self.parent else bit
+
+    def drive(self, net, source):
+        if net.startswith("<const"):
+            return
+        if net in self.driver and self.driver[net] != source:
+            self.conflicts.append((net, self.driver[net], source))
+        self.driver[net] = source
+
+    def output_pins(self, master, pins):
+        if STD_CELL.search(master):
+            return {pin for pin in pins if pin in STD_OUTPUTS}
+        if master in self.blocks:
+            outputs = set(self.blocks[master]["outputs"])
+            return {pin for pin in pins if pin in outputs}
+        prefixes = MACRO_OUTPUTS.get(master, ())
+        return {pin for pin in pins if pin.split("[")[0] in prefixes}
+
+    def master(self, name):
+        return self.module.instances[name][0]
+
+    def pin_net(self, name, pin):
+        bit = self.module.instances[name][1].get(pin)
+        return None if bit is None else self.net(bit)
+
+    def back(self, net, through_gates=False):
+        """Follow a net back through repeaters; return the source and inversions."""
+        inversions = 0
+        repeaters = []
+        seen = set()
+        while True:
+            if net is None:
+                return ("open",), inversions, repeaters
+            if net.startswith("<const"):
+                return ("constant", net), inversions, repeaters
+            if net in seen:
+                return ("loop", net), inversions, repeaters
+            seen.add(net)
+            source = self.driver.get(net)
+            if source is None:
+                return ("undriven", net), inversions, repeaters
+            if source[0] == "port":
+                return source, inversions, repeaters
+            _, name, pin = source
+            master = self.master(name)
+            inverts = repeater_kind(master)
+            if inverts is not None and pin == "Y":
+                inversions += inverts
+                repeaters.append(name)
+                net = self.pin_net(name, "A")
+                continue
+            if through_gates and CLOCK_GATE.match(master) and pin == "GCLK":
+                net = self.pin_net(name, "CLK")
+                continue
+            return source, inversions, repeaters
+
+    def clock_root(self, name, cache):
+        net = self.pin_net(name, "CLK")
+        if net in cache:
+            return cache[net]
+        source, _, _ = self.back(net, through_gates=True)
+        if source[0] == "port":
+            root = source[1]
+        elif source[0] == "pin":
+            root = f"{source[1]}/{source[2]}"
+        else:
+            root = source[0]
+        cache[net] = root
+        return root
+
+
+# =============================================================================
+# Chain elements
+# =============================================================================
+def scan_flop_output(pins):
+    for pin in ("QN", "Q"):
+        if pin in pins:
+            return pin
+    return None
+
+
+def unit_of(name):
+    depth = 0
+    cut = -1
+    for index, char in enumerate(name):
+        if char == "[":
+            depth += 1
+        elif char == "]":
+            depth -= 1
+        elif char == "." and depth == 0:
+            cut = index
+    return name[:cut] if cut > 0 else ""
+
+
+def block_chains(block):
+    return {chain["in"]: chain for chain in block["chains"]}
+
+
+def trace(design, args):
+    module = design.module
+    failures = []
+    clock_cache = {}
+
+    # Elements and the pins that feed them
+    elements = {}       # key -> element record
+    source_of = {}      # (instance, output pin) or ("port", bit) -> element key
+    sinks = []          # (element key, net feeding it)
+    for name, (master, pins) in module.instances.items():
+        if STD_CELL.search(master) and "SI" in pins and "CLK" in pins:
+            output = scan_flop_output(pins)
+            if output is None:
+                failures.append(f"scan flop {name} has no output pin")
+                continue
+            key = ("flop", name)
+            elements[key] = {"kind": "flop", "name": name, "master": master,
+                             "inverts": output == "QN", "length": 1}
+            source_of[("pin", name, output)] = key
+            sinks.append((key, design.net(pins["SI"])))
+        elif STD_CELL.search(master) and LATCH.match(master) and "D" in pins:
+            key = ("latch", name)
+            elements[key] = {"kind": "latch", "name": name, "master": master,
+                             "inverts": False, "length": 0}
+            source_of[("pin", name, "Q")] = key
+            sinks.append((key, design.net(pins["D"])))
+        elif master in design.blocks:
+            for chain in design.blocks[master]["chains"]:
+                if chain["in"] not in pins or chain["out"] not in pins:
+                    failures.append(f"block {name} has no pins {chain['in']} and {chain['out']}")
+                    continue
+                key = ("block", name, chain["in"])
+                elements[key] = {"kind": "block", "name": name, "master": master,
+                                 "in": chain["in"], "out": chain["out"],
+                                 "inverts": bool(chain["parity"]), "length": chain["length"]}
+                source_of[("pin", name, chain["out"])] = key
+                sinks.append((key, design.net(pins[chain["in"]])))
+
+    scan_inputs = sorted((bit for bit, d in module.ports.items()
+                          if d == "input" and re.fullmatch(rf"{args.scan_in}(\[\d+\])?", bit)), key=bit_index)
+    scan_outputs = sorted((bit for bit, d in module.ports.items()
+                           if d == "output" and re.fullmatch(rf"{args.scan_out}(\[\d+\])?", bit)), key=bit_index)
+    if not scan_inputs or len(scan_inputs) != len(scan_outputs):
+        raise NetlistError(f"{len(scan_inputs)} scan inputs and {len(scan_outputs)} scan outputs")
+    for bit in scan_inputs:
+        key = ("in", bit)
+        elements[key] = {"kind": "in", "name": bit, "inverts": False, "length": 0}
+        source_of[("port", bit)] = key
+    for bit in scan_outputs:
+        key = ("out", bit)
+        elements[key] = {"kind": "out", "name": bit, "inverts": False, "length": 0}
+        sinks.append((key, design.net(bit)))
+
+    # Each sink traced back to the element ahead of it
+    successors = defaultdict(list)
+    predecessor = {}
+    for key, net in sinks:
+        source, inversions, repeaters = design.back(net)
+        ahead = source_of.get(source)
+        if ahead is None:
+            # A latch whose D is not on a chain is functional, not a lockup.
+            if key[0] == "latch":
+                del elements[key]
+                continue
+            predecessor[key] = None
+            elements[key]["broken"] = describe(design, source)
+            continue
+        predecessor[key] = (ahead, inversions, repeaters)
+        successors[ahead].append(key)
+
+    for ahead, following in successors.items():
+        if len(following) > 1:
+            names = ", ".join(elements[k]["name"] for k in following[:4])
+            failures.append(f"{elements[ahead]['name']} feeds {len(following)} scan inputs ({names})")
+
+    # Chains from each scan input
+    chains = []
+    on_chain = set()
+    for index, start in enumerate(scan_inputs):
+        chain = {"index": index, "in": start, "out": None, "elements": [], "length": 0,
+                 "parity": 0, "repeaters": 0}
+        key = ("in", start)
+        while True:
+            following = successors.get(key, [])
+            if not following:
+                if key[0] != "out":
+                    failures.append(f"chain from {start} stops after {elements[key]['name']}, "
+                                    "which feeds no scan input")
+                break
+            key = following[0]
+            if key in on_chain:
+                failures.append(f"chain from {start} runs into {elements[key]['name']} a second time")
+                break
+            on_chain.add(key)
+            _, inversions, repeaters = predecessor[key]
+            chain["parity"] ^= inversions & 1
+            chain["repeaters"] += len(repeaters)
+            element = elements[key]
+            if key[0] == "out":
+                chain["out"] = element["name"]
+                break
+            chain["parity"] ^= int(element["inverts"])
+            chain["length"] += element["length"]
+            record = {"kind": element["kind"], "name": element["name"]}
+            if key[0] == "block":
+                record.update({"block": element["master"], "in": element["in"], "out": element["out"],
+                               "length": element["length"], "parity": int(element["inverts"])})
+            else:
+                record["clock"] = design.clock_root(element["name"], clock_cache)
+                if key[0] == "flop":
+                    record["unit"] = unit_of(element["name"])
+            chain["elements"].append(record)
+        expected_out = start.replace(args.scan_in, args.scan_out, 1)
+        if chain["out"] is not None and chain["out"] != expected_out:
+            failures.append(f"chain from {start} ends at {chain['out']}, not {expected_out}")
+        chains.append(chain)
+
+    # Everything off the chains
+    for key, element in elements.items():
+        if key[0] in ("flop", "block") and key not in on_chain:
+            why = element.get("broken") or "its chain does not reach a scan input"
+            failures.append(f"{element['kind']} {element['name']} is on no chain: {why}")
+        if key[0] == "out" and key not in on_chain:
+            failures.append(f"{element['name']} is reached by no chain: "
+                            f"{element.get('broken') or 'not fed by a scan element'}")
+
+    for net, first, second in design.conflicts:
+        failures.append(f"net {net} has two drivers")
+
+    check_balance(chains, failures)
+    check_domains(chains, args, failures)
+    check_ends(chains, failures)
+    return chains, failures
+
+
+def bit_index(bit):
+    match = re.search(r"\[(\d+)\]$", bit)
+    return int(match.group(1)) if match else -1
+
+
+def describe(design, source):
+    if source[0] == "pin":
+        return f"driven by {design.master(source[1])} {source[1]}/{source[2]}"
+    if source[0] == "port":
+        return f"driven by port {source[1]}"
+    return f"{source[0]} net {source[1]}" if len(source) > 1 else "unconnected"
+
+
+# =============================================================================
+# Checks
+# =============================================================================
+def chain_group(chain):
+    blocks = {e["name"] for e in chain["elements"] if e["kind"] == "block"}
+    if not blocks:
+        return "own"
+    return ",".join(sorted(blocks))
+
+
+def check_balance(chains, failures):
+    groups = defaultdict(list)
+    for chain in chains:
+        if chain["out"] is not None:
+            groups[chain_group(chain)].append(chain)
+    for group, members in sorted(groups.items()):
+        lengths = [c["length"] for c in members]
+        if min(lengths) == 0:
+            empty = [c["in"] for c in members if c["length"] == 0]
+            failures.append(f"chains without flops: {', '.join(empty)}")
+            continue
+        spread = (max(lengths) - min(lengths)) / min(lengths)
+        if spread > BALANCE_LIMIT:
+            longest = max(members, key=lambda c: c["length"])
+            shortest = min(members, key=lambda c: c["length"])
+            failures.append(f"chain balance: {longest['in']} holds {longest['length']} flops and "
+                            f"{shortest['in']} {shortest['length']}, {spread:.1%} apart "
+                            f"(limit {BALANCE_LIMIT:.0%})")
+
+
+def check_domains(chains, args, failures):
+    for chain in chains:
+        previous = None
+        seen_second = False
+        for position, element in enumerate(chain["elements"]):
+            if element["kind"] == "block":
+                if seen_second:
+                    failures.append(f"{chain['in']}: block {element['name']} follows "
+                                    f"{args.second_clock} flops")
+                previous = element
+                continue
+            clock = element["clock"]
+            if element["kind"] == "latch":
+                if clock != args.clock:
+                    failures.append(f"{chain['in']}: lockup latch {element['name']} is clocked by {clock}")
+                following = chain["elements"][position + 1] if position + 1 < len(chain["elements"]) else None
+                if following is None or following.get("clock") != args.second_clock or \
+                        previous is None or previous.get("clock") != args.clock:
+                    failures.append(f"{chain['in']}: lockup latch {element['name']} is not between "
+                                    f"a {args.clock} flop and a {args.second_clock} flop")
+            elif clock == args.second_clock:
+                if not seen_second and previous is not None and \
+                        not (previous["kind"] == "latch" and previous.get("clock") == args.clock):
+                    failures.append(f"{chain['in']}: {args.second_clock} flop {element['name']} follows "
+                                    f"{previous['name']} with no lockup latch")
+                seen_second = True
+            elif clock == args.clock:
+                if seen_second:
+                    failures.append(f"{chain['in']}: {args.clock} flop {element['name']} follows "
+                                    f"{args.second_clock} flops, so they are not at the tail")
+            else:
+                failures.append(f"{chain['in']}: flop {element['name']} has clock root {clock}")
+            previous = element
+
+
+def check_ends(chains, failures):
+    for chain in chains:
+        if chain["out"] is None or not chain["elements"]:
+            continue
+        last = chain["elements"][-1]
+        if last["kind"] == "flop" and FIRST_STAGE.search(last["name"]):
+            failures.append(f"{chain['in']}: chain ends on synchronizer first stage {last['name']}")
+
+
+# =============================================================================
+# Chain map
+# =============================================================================
+def unit_runs(elements):
+    """Consecutive elements of one unit, as (unit, first, last, count)."""
+    runs = []
+    position = 0
+    for element in elements:
+        length = element.get("length", 1 if element["kind"] == "flop" else 0)
+        unit = element.get("unit") if element["kind"] == "flop" else f"{element['kind']} {element['name']}"
+        if runs and runs[-1][0] == unit and element["kind"] == "flop":
+            runs[-1][2] = position + length - 1
+            runs[-1][3] += length
+        else:
+            runs.append([unit, position, position + max(length, 1) - 1, length])
+        position += length
+    return runs
+
+
+def unit_summary(elements, depth):
+    """Flops of each unit down to the given depth, in order of first appearance."""
+    table = {}
+    position = 0
+    for element in elements:
+        if element["kind"] == "flop":
+            parts = split_path(element["unit"])
+            unit = ".".join(parts[:depth]) if parts else "(top level)"
+            entry = table.setdefault(unit, [position, position, 0])
+            entry[1] = position
+            entry[2] += 1
+            position += 1
+        elif element["kind"] == "block":
+            unit = f"{element['name']} ({element['block']} {element['in']})"
+            table[unit] = [position, position + element["length"] - 1, element["length"]]
+            position += element["length"]
+        else:
+            unit = f"{element['name']} (lockup latch)"
+            table[unit] = [position, position, 0]
+    return table
+
+
+def split_path(unit):
+    parts = []
+    depth = 0
+    current = ""
+    for char in unit:
+        if char == "[":
+            depth += 1
+        elif char == "]":
+            depth -= 1
+        if char == "." and depth == 0:
+            parts.append(current)
+            current = ""
+        else:
+            current += char
+    if current:
+        parts.append(current)
+    return parts
+
+
+def render_level(data, depth):
+    lines = []
+    level = data["level"]
+    title = f"{level}"
+    lines += [title, "-" * len(title), ""]
+    lengths = [c["length"] for c in data["chains"]]
+    lines.append(f"The netlist ``{data['netlist_name']}`` (SHA-256 ``{data['netlist_sha256'][:12]}``) "
+                 f"holds {len(data['chains'])} chains and {data['flops']} scan flops. "
+                 f"The chains are {min(lengths)} to {max(lengths)} shift cycles long. "
+                 + ("Every check passed." if not data["failures"]
+                    else f"{len(data['failures'])} checks failed."))
+    lines.append("")
+    lines.append("The chains are listed below. Parity 1 means that ``scan_out`` shows the "
+                 "complement of the bit shifted in.")
+    lines.append("")
+    lines += ["=====  ================  ================  ======  ======  =========",
+              "Chain  In                Out               Length  Parity  Repeaters",
+              "=====  ================  ================  ======  ======  ========="]
+    for chain in data["chains"]:
+        lines.append(f"{chain['index']:<5}  {chain['in']:<16}  {str(chain['out']):<16}  "
+                     f"{chain['length']:<6}  {chain['parity']:<6}  {chain['repeaters']}")
+    lines += ["=====  ================  ================  ======  ======  =========", ""]
+    if data["failures"]:
+        lines += ["The failed checks are listed below.", ""]
+        lines += [f"* {failure}" for failure in data["failures"]]
+        lines.append("")
+    for chain in data["chains"]:
+        heading = f"Chain {chain['index']} ({chain['in']} to {chain['out']})"
+        lines += [heading, "~" * len(heading), ""]
+        lines.append("The units are listed in the order in which the chain first reaches them. "
+                     "Positions count shift cycles from the scan input.")
+        lines.append("")
+        table = unit_summary(chain["elements"], depth)
+        width = max([len(unit) + 4 for unit in table] + [4])
+        rule = f"{'=' * width}  =====  =====  ====="
+        lines += [rule, f"{'Unit':<{width}}  First  Last   Flops", rule]
+        for unit, (first, last, count) in table.items():
+            lines.append(f"{'``' + unit + '``':<{width}}  {first:<5}  {last:<5}  {count}")
+        lines += [rule, ""]
+    return lines
+
+
+def render(maps, source, depth):
+    lines = [f".. Generated by scripts/scan_chains.py from {source}. Do not edit.", ""]
+    title = "Alcyone-QRD scan chain map"
+    lines += ["=" * len(title), title, "=" * len(title), ""]
+    lines.append("Each chain runs from a scan input through the scan flops, lockup latches, "
+                 "buffers and inverters of the netlist to the scan output of the same index. "
+                 "The full order of the flops is kept in the JSON map beside the netlist.")
+    lines.append("")
+    for data in maps:
+        lines += render_level(data, depth)
+    return "\n".join(lines).rstrip() + "\n"
+
+
+# =============================================================================
+# Command line
+# =============================================================================
+def command_trace(args):
+    blocks = {}
+    for spec in args.block:
+        name, _, path = spec.partition("=")
+        blocks[name] = json.loads(Path(path).read_text())
+        if blocks[name].get("failures"):
+            print(f"block {name}: its map has {len(blocks[name]['failures'])} failed checks")
+            return 1
+    try:
+        module, digest = read_netlist(args.netlist, args.top)
+        design = Design(module, blocks)
+        chains, failures = trace(design, args)
+    except (NetlistError, OSError) as error:
+        print(f"scan chains: {error}")
+        return 2
+
+    flops = sum(1 for e in (x for c in chains for x in c["elements"]) if e["kind"] == "flop")
+    data = {
+        "level": module.name,
+        "netlist_name": Path(args.netlist).name,
+        "netlist_sha256": digest,
+        "outputs": sorted(bit for bit, d in module.ports.items() if d == "output"),
+        "ports": port_list(module),
+        "flops": flops,
+        "chains": chains,
+        "failures": failures,
+    }
+    Path(args.json).write_text(json.dumps(data, indent=1) + "\n")
+    if args.rst:
+        Path(args.rst).write_text(render([data], args.source or Path(args.netlist).name, args.depth))
+
+    print(f"{module.name}: {len(chains)} chains, {flops} scan flops")
+    for chain in chains:
+        print(f"  {chain['in']:<14} -> {str(chain['out']):<14} length {chain['length']:>6}  "
+              f"parity {chain['parity']}  repeaters {chain['repeaters']}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("scan chain checks " + ("passed" if not failures else f"failed ({len(failures)})"))
+    return 1 if failures else 0
+
+
+def port_list(module):
+    ports = []
+    for name in module.port_order:
+        span = module.port_ranges.get(name)
+        bit = name if span is None else f"{name}[{span[0]}]"
+        ports.append({"name": name, "direction": module.ports.get(bit, "unknown"),
+                      "msb": None if span is None else span[0],
+                      "lsb": None if span is None else span[1]})
+    return ports
+
+
+def command_render(args):
+    maps = [json.loads(Path(path).read_text()) for path in args.maps]
+    Path(args.rst).write_text(render(maps, args.source, args.depth))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    tracer = commands.add_parser("trace")
+    tracer.add_argument("netlist")
+    tracer.add_argument("--top")
+    tracer.add_argument("--json", required=True)
+    tracer.add_argument("--rst")
+    tracer.add_argument("--source")
+    tracer.add_argument("--block", action="append", default=[], metavar="MODULE=MAP.json")
+    tracer.add_argument("--scan-in", default="scan_in")
+    tracer.add_argument("--scan-out", default="scan_out")
+    tracer.add_argument("--clock", default="clk")
+    tracer.add_argument("--second-clock", default="ring_clk")
+    tracer.add_argument("--depth", type=int, default=2)
+
+    renderer = commands.add_parser("render")
+    renderer.add_argument("maps", nargs="+")
+    renderer.add_argument("--rst", required=True)
+    renderer.add_argument("--source", required=True)
+    renderer.add_argument("--depth", type=int, default=2)
+
+    args = parser.parse_args()
+    return command_trace(args) if args.command == "trace" else command_render(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
