@@ -16,6 +16,7 @@ import hashlib
 import json
 import re
 import sys
+import textwrap
 from collections import defaultdict
 from pathlib import Path
 
@@ -158,7 +159,9 @@ class Parser:
             self.take()
         span = self.range() if self.peek()[1] == "[" else None
         while True:
-            name = self.take()[1]
+            kind, name = self.take()
+            if kind != "name":
+                raise NetlistError(f"expected a name in a declaration, found '{name}'")
             if span is not None:
                 module.ranges[name] = span
             if direction is not None:
@@ -677,45 +680,60 @@ def split_path(unit):
     return parts
 
 
-def render_level(data, depth):
+def wrap(text):
+    return textwrap.fill(text, width=78, break_on_hyphens=False, break_long_words=False).split("\n")
+
+
+def simple_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip())
+    return lines + [rule, ""]
+
+
+def render_level(data, depth, number):
     lines = []
-    level = data["level"]
-    title = f"{level}"
-    lines += [title, "-" * len(title), ""]
+    title = f"{number}. {data['level']}"
+    lines += [title, "=" * len(title), ""]
     lengths = [c["length"] for c in data["chains"]]
-    lines.append(f"The netlist ``{data['netlist_name']}`` (SHA-256 ``{data['netlist_sha256'][:12]}``) "
-                 f"holds {len(data['chains'])} chains and {data['flops']} scan flops. "
-                 f"The chains are {min(lengths)} to {max(lengths)} shift cycles long. "
-                 + ("Every check passed." if not data["failures"]
-                    else f"{len(data['failures'])} checks failed."))
+    latches = sum(1 for c in data["chains"] for e in c["elements"] if e["kind"] == "latch")
+    lines += wrap(f"The netlist {data['netlist_name']} (SHA-256 {data['netlist_sha256'][:12]}) "
+                  f"holds {len(data['chains'])} chains with {data['flops']} scan flops of its own "
+                  f"and {latches} lockup latches. The chains are {min(lengths)} to {max(lengths)} "
+                  "shift cycles long. "
+                  + ("Every check of the tracer passed." if not data["failures"]
+                     else f"{len(data['failures'])} checks of the tracer failed."))
     lines.append("")
-    lines.append("The chains are listed below. Parity 1 means that ``scan_out`` shows the "
-                 "complement of the bit shifted in.")
+    lines += wrap("The chains are listed below. Parity 1 means that the scan output shows the "
+                  "complement of the bit shifted in, and a chain that passes through a block "
+                  "names the block's instance and scan input.")
     lines.append("")
-    lines += ["=====  ================  ================  ======  ======  =========",
-              "Chain  In                Out               Length  Parity  Repeaters",
-              "=====  ================  ================  ======  ======  ========="]
+    rows = []
     for chain in data["chains"]:
-        lines.append(f"{chain['index']:<5}  {chain['in']:<16}  {str(chain['out']):<16}  "
-                     f"{chain['length']:<6}  {chain['parity']:<6}  {chain['repeaters']}")
-    lines += ["=====  ================  ================  ======  ======  =========", ""]
+        through = [f"{e['name']} {e['in']}" for e in chain["elements"] if e["kind"] == "block"]
+        rows.append([chain["index"], chain["in"], chain["out"], chain["length"], chain["parity"],
+                     ", ".join(through) or "-"])
+    lines += simple_table(["Chain", "In", "Out", "Length", "Parity", "Through"], rows)
     if data["failures"]:
         lines += ["The failed checks are listed below.", ""]
         lines += [f"* {failure}" for failure in data["failures"]]
         lines.append("")
+    section = 0
     for chain in data["chains"]:
-        heading = f"Chain {chain['index']} ({chain['in']} to {chain['out']})"
-        lines += [heading, "~" * len(heading), ""]
-        lines.append("The units are listed in the order in which the chain first reaches them. "
-                     "Positions count shift cycles from the scan input.")
+        if not any(e["kind"] == "flop" for e in chain["elements"]):
+            continue
+        section += 1
+        heading = f"{number}.{section} Chain {chain['index']}"
+        lines += [heading, "-" * len(heading), ""]
+        lines += wrap(f"The units of chain {chain['index']} are listed below in the order in which "
+                      "the chain first reaches them. Positions count shift cycles from "
+                      f"{chain['in']}.")
         lines.append("")
         table = unit_summary(chain["elements"], depth)
-        width = max([len(unit) + 4 for unit in table] + [4])
-        rule = f"{'=' * width}  =====  =====  ====="
-        lines += [rule, f"{'Unit':<{width}}  First  Last   Flops", rule]
-        for unit, (first, last, count) in table.items():
-            lines.append(f"{'``' + unit + '``':<{width}}  {first:<5}  {last:<5}  {count}")
-        lines += [rule, ""]
+        rows = [[f"``{unit}``", first, last, count] for unit, (first, last, count) in table.items()]
+        lines += simple_table(["Unit", "First", "Last", "Flops"], rows)
     return lines
 
 
@@ -723,12 +741,14 @@ def render(maps, source, depth):
     lines = [f".. Generated by scripts/scan_chains.py from {source}. Do not edit.", ""]
     title = "Alcyone-QRD scan chain map"
     lines += ["=" * len(title), title, "=" * len(title), ""]
-    lines.append("Each chain runs from a scan input through the scan flops, lockup latches, "
-                 "buffers and inverters of the netlist to the scan output of the same index. "
-                 "The full order of the flops is kept in the JSON map beside the netlist.")
+    lines += wrap("Each chain runs from a scan input through scan flops, lockup latches, "
+                  "buffers and inverters to the scan output of the same index. The flops of "
+                  "each unit are counted below with the first and last position at which "
+                  "the chain reaches them. The JSON map written beside each netlist holds "
+                  "every flop in shift order.")
     lines.append("")
-    for data in maps:
-        lines += render_level(data, depth)
+    for number, data in enumerate(maps, 1):
+        lines += render_level(data, depth, number)
     return "\n".join(lines).rstrip() + "\n"
 
 
