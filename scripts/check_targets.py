@@ -159,6 +159,17 @@ class Def:
             for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", entry):
                 self.wire_layers.add(layer)
 
+        # Placement blockages, such as the halo around a partition
+        self.blockages = []
+        for entry in statements(section(text, "BLOCKAGES") or ""):
+            rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if entry.split()[1] == "PLACEMENT" and rect:
+                owner = re.search(r"\+ COMPONENT (\S+)", entry)
+                self.blockages.append({
+                    "component": owner.group(1) if owner else None,
+                    "rect": [int(v) / self.dbu for v in rect.groups()],
+                })
+
         special = section(text, "SPECIALNETS") or ""
         for entry in statements(special):
             name = entry.split()[1]
@@ -478,6 +489,41 @@ def check_part(report, design, plan, settings, sizes):
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
+def spine_channels(design, numbered, boxes, sizes):
+    """Width of the strip between each partition and the spine's cells.
+
+    The strip is the partition's placement halo on its spine side where the
+    layout has one. Without a halo it runs up to the nearest standard cell
+    beside the partition, towards the spine.
+    """
+    west = max(boxes[0][2], boxes[2][2])
+    east = min(boxes[1][0], boxes[3][0])
+    beside = {i: [] for i in boxes}
+    for name, comp in design.components.items():
+        if comp["master"] == PARTITION or comp["x"] is None or PHYSICAL.match(comp["master"]):
+            continue
+        if comp["master"] not in sizes:
+            continue
+        x0, y0, x1, y1 = design.box(name, sizes)
+        if x1 <= west or x0 >= east:
+            continue
+        for i, box in boxes.items():
+            if y0 < box[3] and box[1] < y1:
+                beside[i].append((x0, x1))
+    gaps = {}
+    for i, box in boxes.items():
+        facing_east = box[2] <= west + 1e-6
+        halo = [b["rect"] for b in design.blockages if b["component"] == numbered[i]]
+        if halo:
+            gaps[i] = max(r[2] for r in halo) - box[2] if facing_east else box[0] - min(r[0] for r in halo)
+        elif beside[i]:
+            gaps[i] = (min(x0 for x0, _ in beside[i]) - box[2] if facing_east
+                       else box[0] - max(x1 for _, x1 in beside[i]))
+        else:
+            gaps[i] = east - west
+    return gaps
+
+
 def check_top(report, design, plan, settings, sizes):
     width, height = design.width, design.height
     parts = {name: c for name, c in design.components.items() if c["master"] == PARTITION}
@@ -510,6 +556,9 @@ def check_top(report, design, plan, settings, sizes):
     spine = min(boxes[1][0], boxes[3][0]) - max(boxes[0][2], boxes[2][2])
     target, tolerance = SPINE
     report.item("spine width", abs(spine - target) <= tolerance, f"{spine:.3f} um (target {target} +- {tolerance})")
+    gaps = spine_channels(design, numbered, boxes, sizes)
+    report.item("partition to spine channels", all(0 <= g <= CHANNEL_MAX for g in gaps.values()),
+                " ".join(f"{i}:{gaps[i]:.3f}" for i in sorted(gaps)) + f" um (at most {CHANNEL_MAX})")
 
     spine_low = max(boxes[0][2], boxes[2][2])
     spine_high = min(boxes[1][0], boxes[3][0])

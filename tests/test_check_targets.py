@@ -14,12 +14,16 @@ CASES = ROOT / "tests" / "cases" / "check_targets"
 CHECK = ROOT / "scripts" / "check_targets.py"
 
 
-def run_check(def_file, floorplan=CASES / "floorplan.json"):
+def run_check(def_file, floorplan=CASES / "floorplan.json", level="part", config=CASES / "config.mk"):
     result = subprocess.run(
-        [sys.executable, str(CHECK), "--level", "part", "--def", str(def_file),
-         "--floorplan", str(floorplan), "--config", str(CASES / "config.mk")],
+        [sys.executable, str(CHECK), "--level", level, "--def", str(def_file),
+         "--floorplan", str(floorplan), "--config", str(config)],
         capture_output=True, text=True)
     return result.returncode, result.stdout
+
+
+def run_top(def_file):
+    return run_check(def_file, CASES / "floorplan_top.json", "top", CASES / "config_top.mk")
 
 
 def test_cases_match_their_generator(tmp_path):
@@ -28,12 +32,28 @@ def test_cases_match_their_generator(tmp_path):
         assert made.read_text() == (CASES / made.name).read_text(), made.name
 
 
-def test_good_layout_passes():
-    code, output = run_check(CASES / "good.def")
+@pytest.mark.parametrize("case", ["good.def", "good_final.def"])
+def test_good_layout_passes(case):
+    code, output = run_check(CASES / case)
     assert code == 0, output
     assert "FAIL" not in output
 
 
+def test_fill_stays_out_of_utilization():
+    figures = []
+    for case in ("good.def", "good_final.def"):
+        _, output = run_check(CASES / case)
+        figures += [line for line in output.splitlines() if "placed utilization" in line]
+    assert len(figures) == 2 and figures[0] == figures[1], figures
+
+
+def test_good_top_passes():
+    code, output = run_top(CASES / "good_top.def")
+    assert code == 0, output
+    assert "FAIL" not in output
+
+
+# Each bad case below was seen to fail its named check before it was kept.
 @pytest.mark.parametrize("case, failed_check", [
     ("bad_orientation.def", "macro orientation"),
     ("bad_channel.def", "column channels"),
@@ -44,12 +64,25 @@ def test_good_layout_passes():
     ("bad_chain_end.def", "partition scan chains traced"),
     ("bad_slvt_share.def", "SLVT share"),
     ("bad_unscannable_flop.def", "flops without a scan twin"),
+    ("bad_final_layer.def", "routing layers"),
 ])
 def test_bad_layout_fails(case, failed_check):
     code, output = run_check(CASES / case)
     assert code == 1, output
     failed = [line for line in output.splitlines() if line.startswith("FAIL")]
     assert any(failed_check in line for line in failed), output
+
+
+# Each top case below was seen to fail its named check, and no other.
+@pytest.mark.parametrize("case, failed_check", [
+    ("bad_top_channel.def", "north-south channels"),
+    ("bad_spine_channel.def", "partition to spine channels"),
+])
+def test_bad_top_fails(case, failed_check):
+    code, output = run_top(CASES / case)
+    assert code == 1, output
+    failed = [line for line in output.splitlines() if line.startswith("FAIL")]
+    assert len(failed) == 1 and failed_check in failed[0], output
 
 
 def test_missing_input_fails(tmp_path):

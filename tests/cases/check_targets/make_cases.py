@@ -41,7 +41,7 @@ def chain_lengths(balanced=True):
 
 
 def write_def(path, macro_rows, lengths, out_pin_x=0.0, pin_layer="M4", enable_all=True,
-              first_stage_last=False, slvt_gates=2, unscannable_flop=False):
+              first_stage_last=False, slvt_gates=2, unscannable_flop=False, final=None):
     components = [(n, m, x, y, o, "FIXED") for n, m, x, y, o in macro_rows]
     # Gates left unconnected, which no check traces
     for index in range(slvt_gates):
@@ -65,6 +65,7 @@ def write_def(path, macro_rows, lengths, out_pin_x=0.0, pin_layer="M4", enable_a
     nets.append("    - in_data[0] ( PIN in_data[0] ) ;")
     nets.append("    - out_data[0] ( PIN out_data[0] ) ;")
 
+    clock_loads = []
     for chain, length in enumerate(lengths):
         y = 100.0 + chain * 2.0
         pin(f"scan_in[{chain}]", "INPUT", 0.0, y)
@@ -77,9 +78,28 @@ def write_def(path, macro_rows, lengths, out_pin_x=0.0, pin_layer="M4", enable_a
             if enable_all or chain != 5:
                 enable_loads.append(f"( {name} SE )")
             components.append((name, FLOP, 10.0 + index * 2.0, y, "N", "PLACED"))
-            nets.append(f"    - net_{name}_si ( {previous} ) ( {name} SI ) ;")
+            clock_loads.append(f"( {name} CLK )")
+            # Hold repair puts a buffer between the flops of the first chain
+            if final is not None and chain == 0 and index > 0:
+                hold = f"hold{chain}_{index}"
+                components.append((hold, "HB1xp67_ASAP7_75t_R", 9.0 + index * 2.0, y + 0.27, "FS", "PLACED"))
+                nets.append(f"    - net_{hold} ( {previous} ) ( {hold} A ){wire(final, 'M2')} ;")
+                previous = f"{hold} Y"
+            nets.append(f"    - net_{name}_si ( {previous} ) ( {name} SI ){wire(final, 'M2')} ;")
             previous = f"{name} QN"
-        nets.append(f"    - net_chain{chain}_out ( {previous} ) ( PIN scan_out[{chain}] ) ;")
+        nets.append(f"    - net_chain{chain}_out ( {previous} ) ( PIN scan_out[{chain}] ){wire(final, 'M3')} ;")
+
+    # Clock tree, taps and fill of a routed layout
+    if final is not None:
+        components.append(("clkbuf_0_clk", "BUFx4_ASAP7_75t_R", 5.0, HEIGHT / 2, "N", "PLACED"))
+        nets[0] = f"    - clk ( PIN clk ) ( clkbuf_0_clk A ){wire(final, 'M4')} + USE CLOCK ;"
+        nets.append(f"    - clknet_0_clk ( clkbuf_0_clk Y ) {' '.join(clock_loads)}{wire(final, 'M5')} + USE CLOCK ;")
+        for row in range(0, 40, 4):
+            components.append((f"TAP_{row}", "TAPCELL_ASAP7_75t_R", 1.0, 1.08 + row * 0.27, "N", "FIXED"))
+        for index in range(400):
+            master = "FILLERxp5_ASAP7_75t_R" if index % 4 == 3 else "DECAPx10_ASAP7_75t_R"
+            components.append((f"FILLER_{index}", master, 30.0 + (index % 40) * 1.188,
+                               2.16 + (index // 40) * 0.27, "N", "PLACED"))
 
     # Enable tree: the port drives two buffers, each half of the flops
     half = (len(enable_loads) + 1) // 2
@@ -107,6 +127,14 @@ def write_def(path, macro_rows, lengths, out_pin_x=0.0, pin_layer="M4", enable_a
     Path(path).write_text(text)
 
 
+def wire(final, layer):
+    """Routing of a net in a final layout, on the layer given."""
+    if final is None:
+        return ""
+    upper = final.get("layer", layer)
+    return f"\n      + ROUTED {layer} ( 1000 2000 ) ( 3000 * ) M2_M1_via\n      NEW {upper} ( 3000 2000 ) ( * 4000 )"
+
+
 def write_plan(path):
     plan = {
         "level": "part",
@@ -125,6 +153,104 @@ def write_plan(path):
     Path(path).write_text('{"generated_by": "tests/cases/check_targets/make_cases.py",\n' + body[1:] + "\n")
 
 
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+PART_SIZE = (60.0, 97.2)
+MARGIN = 2.16
+SPINE_WIDTH = 30.0
+TOP_CHAINS = 2
+PART_CHAINS = 12
+
+
+def write_top(path, channel=6.48, halo=9.0):
+    width = 2 * MARGIN + 2 * PART_SIZE[0] + SPINE_WIDTH
+    height = 2 * MARGIN + 2 * PART_SIZE[1] + channel
+    spine_low = MARGIN + PART_SIZE[0]
+    spine_middle = spine_low + SPINE_WIDTH / 2
+    sites = {0: (MARGIN, MARGIN, "FN"), 1: (spine_low + SPINE_WIDTH, MARGIN, "N"),
+             2: (MARGIN, MARGIN + PART_SIZE[1] + channel, "FN"),
+             3: (spine_low + SPINE_WIDTH, MARGIN + PART_SIZE[1] + channel, "N")}
+    components = [(f"u_part{i}", "alcyone_part", x, y, o, "FIRM") for i, (x, y, o) in sites.items()]
+    blockages = []
+    for i, (x, y, _) in sites.items():
+        blockages.append(f"    - PLACEMENT + SOFT + COMPONENT u_part{i} RECT ( {dbu(x - halo)} {dbu(y - halo)} ) "
+                         f"( {dbu(x + PART_SIZE[0] + halo)} {dbu(y + PART_SIZE[1] + halo)} ) ;")
+    pins = []
+    nets = []
+
+    def pin(name, direction, x, y):
+        pins.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
+                    f"      + PORT\n        + LAYER M4 ( -48 -12 ) ( 48 12 )\n"
+                    f"        + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
+
+    pin("clk", "INPUT", spine_middle, 0.0)
+    pin("scan_en", "INPUT", spine_middle + 1.0, 0.0)
+    pin("out_data[0]", "OUTPUT", spine_middle, height)
+    nets.append("    - clk ( PIN clk ) ;")
+    nets.append("    - out_data[0] ( PIN out_data[0] ) ;")
+
+    # Spine chains of two flops each
+    enable_loads = []
+    for chain in range(TOP_CHAINS):
+        x = spine_low + 8.0 + chain * 2.0
+        pin(f"scan_in[{chain}]", "INPUT", x, 0.0)
+        pin(f"scan_out[{chain}]", "OUTPUT", x + 0.5, 0.0)
+        previous = f"PIN scan_in[{chain}]"
+        for index in range(2):
+            name = f"spine_chain{chain}_flop{index}"
+            components.append((name, FLOP, x, 20.0 + index * 2.0, "N", "PLACED"))
+            enable_loads.append(f"( {name} SE )")
+            nets.append(f"    - net_{name}_si ( {previous} ) ( {name} SI ) ;")
+            previous = f"{name} QN"
+        nets.append(f"    - net_spine_chain{chain}_out ( {previous} ) ( PIN scan_out[{chain}] ) ;")
+    components.append(("enable_buffer", "BUFx4_ASAP7_75t_R", spine_middle, 10.0, "N", "PLACED"))
+    nets.append("    - net_enable ( enable_buffer Y ) " + " ".join(enable_loads) + " ;")
+    nets.append("    - scan_en ( PIN scan_en ) ( enable_buffer A ) ;")
+
+    # Partition chains pass straight through the spine
+    for part in range(4):
+        for chain in range(PART_CHAINS):
+            port = TOP_CHAINS + part * PART_CHAINS + chain
+            x = spine_low + 1.0 + (port % 24) * 1.1
+            pin(f"scan_in[{port}]", "INPUT", x, 0.0)
+            pin(f"scan_out[{port}]", "OUTPUT", x + 0.5, 0.0)
+            nets.append(f"    - net_part_in{port} ( PIN scan_in[{port}] ) ( u_part{part} scan_in[{chain}] ) ;")
+            nets.append(f"    - net_part_out{port} ( u_part{part} scan_out[{chain}] ) ( PIN scan_out[{port}] ) ;")
+
+    supply = []
+    for name, use, y in (("VDD", "POWER", 1.08), ("VSS", "GROUND", 3.24)):
+        supply.append(f"    - {name} + NET {name} + SPECIAL + DIRECTION INOUT + USE {use}\n"
+                      f"      + PORT\n        + LAYER M9 ( 0 -144 ) ( {dbu(width)} 144 )\n"
+                      f"        + FIXED ( 0 {dbu(y)} ) N ;")
+
+    text = HEADER
+    text += "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN alcyone_top ;\n"
+    text += f"UNITS DISTANCE MICRONS {DBU} ;\n"
+    text += f"DIEAREA ( 0 0 ) ( {dbu(width)} {dbu(height)} ) ;\n"
+    text += f"COMPONENTS {len(components)} ;\n"
+    for name, master, x, y, orient, status in components:
+        text += f"    - {name} {master} + {status} ( {dbu(x)} {dbu(y)} ) {orient} ;\n"
+    text += "END COMPONENTS\n"
+    text += f"PINS {len(pins) + len(supply)} ;\n" + "\n".join(supply + pins) + "\nEND PINS\n"
+    text += f"BLOCKAGES {len(blockages)} ;\n" + "\n".join(blockages) + "\nEND BLOCKAGES\n"
+    text += f"NETS {len(nets)} ;\n" + "\n".join(nets) + "\nEND NETS\nEND DESIGN\n"
+    Path(path).write_text(text)
+
+
+def write_top_plan(path):
+    plan = {"level": "top", "design": "alcyone_top", "partition_size_um": list(PART_SIZE)}
+    body = json.dumps(plan, indent=2, sort_keys=True)
+    Path(path).write_text('{"generated_by": "tests/cases/check_targets/make_cases.py",\n' + body[1:] + "\n")
+
+
+def write_top_cases(out):
+    write_top_plan(out / "floorplan_top.json")
+    write_top(out / "good_top.def")
+    write_top(out / "bad_top_channel.def", channel=15.12)
+    write_top(out / "bad_spine_channel.def", halo=12.0)
+
+
 def main():
     out = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).parent
     out.mkdir(parents=True, exist_ok=True)
@@ -139,6 +265,9 @@ def main():
     write_def(out / "bad_chain_end.def", macros(), chain_lengths(), first_stage_last=True)
     write_def(out / "bad_slvt_share.def", macros(), chain_lengths(), slvt_gates=12)
     write_def(out / "bad_unscannable_flop.def", macros(), chain_lengths(), unscannable_flop=True)
+    write_def(out / "good_final.def", macros(), chain_lengths(), final={})
+    write_def(out / "bad_final_layer.def", macros(), chain_lengths(), final={"layer": "M7"})
+    write_top_cases(out)
 
 
 if __name__ == "__main__":
