@@ -1,0 +1,159 @@
+# =============================================================================
+# flat_timing.tcl
+# Flat timing of the top with its four partitions
+# =============================================================================
+
+set mode    $::env(FLAT_MODE)
+set corner  $::env(FLAT_CORNER)
+set part    $::env(FLAT_PART)
+set top     $::env(FLAT_TOP)
+set out     $::env(FLAT_OUT)
+set root    [file normalize [file join [file dirname [info script]] ..]]
+set clocks  [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "propagated"}]
+set mended  [expr {[info exists ::env(FLAT_LIBERTY)] ? $::env(FLAT_LIBERTY) : ""}]
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+file mkdir $out
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+# A mended copy in FLAT_LIBERTY stands in for the kit's file of the same name.
+set stem [dict get {slow SS fast FF} $corner]
+set groups {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+    dict for {group date} $groups {
+        lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${stem}_nldm_${date}
+    }
+}
+lappend libraries $platform/lib/NLDM/fakeram_256x128.lib
+# The kit's timing groups on output pins warn once a cell
+if {[llength [info commands suppress_msg]]} { suppress_msg 1212 }
+foreach library $libraries {
+    set copy [file join $mended [file tail $library]]
+    if {$mended ne "" && [file exists $copy]} { set library $copy }
+    read_liberty $library
+}
+
+# -----------------------------------------------------------------------------
+# Netlists
+# -----------------------------------------------------------------------------
+read_verilog $part/layout/final.v
+read_verilog $top/layout/final.v
+# OpenROAD flattens the design unless asked to keep the modules, and the
+# partitions' parasitics need their instances.
+if {[llength [info commands ::ord::get_db]]} {
+    link_design -hier alcyone_top
+} else {
+    link_design alcyone_top
+}
+
+set copies [lsort [lmap cell [get_cells -filter "ref_name == alcyone_part" *] { get_full_name $cell }]]
+if {[llength $copies] != 4} { error "expected four copies of alcyone_part, found [llength $copies]: $copies" }
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# One extraction of the partition serves all four copies. A mirrored copy
+# keeps every wire's length and layer, so its parasitics are the same.
+# A flat layout whose names hold a slash is extracted with another divider,
+# which the reader must then be given.
+proc read_parasitics {file args} {
+    set divider /
+    set head [open $file]
+    regexp -line {^\*DIVIDER\s+(\S)} [read $head 4096] -> divider
+    close $head
+    if {$divider ne "/"} {
+        if {![llength [info commands ::sta::set_path_divider]]} { error "$file: divider $divider, which this timer can't take" }
+        sta::set_path_divider $divider
+    }
+    read_spef {*}$args $file
+    if {$divider ne "/"} { sta::set_path_divider / }
+}
+
+read_parasitics $top/parasitics/$corner.spef
+foreach copy $copies {
+    read_parasitics $part/parasitics/$corner.spef -path $copy
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# Without a clock tree the clocks stay ideal, and the port budgets are
+# taken from the clock edge rather than from the mean register arrival.
+if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
+source $root/constraints/alcyone_top.$mode.sdc
+
+# The collar select of each partition comes from its own bist_mode input
+# register, so the top's case value stops at that register. It is set
+# again at the register's output, as the partition's mode SDC does.
+set collar_select {func 1 bist 0}
+if {[dict exists $collar_select $mode]} {
+    foreach copy $copies {
+        set_case_analysis [dict get $collar_select $mode] [get_pins "$copy/bist_mode_q\$_DFF_P_/QN"]
+    }
+}
+
+if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# -----------------------------------------------------------------------------
+# Parasitic annotation
+# -----------------------------------------------------------------------------
+# Each driver that has no parasitics, or only some, is listed with its kind:
+# tie (a constant), open (no net or no load), clock, or other.
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+}
+set listing [open $out/annotation.rpt]
+set kinds [open $out/unannotated.rpt w]
+foreach line [split [read $listing] \n] {
+    if {![string match " *" $line]} continue
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$name in $sources} {
+        set kind clock
+    } elseif {![llength $pin]} {
+        set kind [expr {[llength [get_ports -quiet $name]] ? "other" : "unknown"}]
+    } elseif {[llength [get_property $pin clocks]]} {
+        set kind clock
+    } elseif {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set kind tie
+    } elseif {![llength [set net [get_nets -quiet -of_objects $pin]]]} {
+        set kind open
+    } elseif {[llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+        set kind open
+    } else {
+        set kind other
+    }
+    puts $kinds "$kind $name"
+}
+close $listing
+close $kinds
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+set digits 2
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits $digits > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits $digits > $out/hold.rpt
+
+set summary [open $out/summary.rpt w]
+puts $summary "mode $mode"
+puts $summary "corner $corner"
+puts $summary "clocks $clocks"
+puts $summary "copies $copies"
+close $summary
+foreach side {-max -min} {
+    report_worst_slack $side -digits $digits >> $out/summary.rpt
+    report_tns $side -digits $digits >> $out/summary.rpt
+}
+set summary [open $out/summary.rpt a]
+puts $summary "complete"
+close $summary
