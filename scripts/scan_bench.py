@@ -65,7 +65,8 @@ def main():
     parser.add_argument("map")
     parser.add_argument("--template", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--clocks", default="clk,ring_clk")
+    parser.add_argument("--clocks", default="clk")
+    parser.add_argument("--late-clocks", default="ring_clk")
     parser.add_argument("--resets-high", default="rst,ring_rst")
     parser.add_argument("--resets-low", default="rst_n,ring_rst_n")
     parser.add_argument("--high", default="scan_en,test_mode")
@@ -93,6 +94,7 @@ def main():
 
     # Port connections
     clocks = set(args.clocks.split(","))
+    late_clocks = set(args.late_clocks.split(","))
     resets_high = set(args.resets_high.split(","))
     resets_low = set(args.resets_low.split(","))
     high = set(args.high.split(","))
@@ -111,6 +113,8 @@ def main():
             declarations.append(f"  wire {span}unused_{name};")
         elif name in clocks:
             value = "clock"
+        elif name in late_clocks:
+            value = "late_clock"
         elif name in resets_high:
             value = "reset"
         elif name in resets_low:

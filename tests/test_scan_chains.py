@@ -123,7 +123,7 @@ def test_bench_from_map(tmp_path):
     text = bench.read_text()
     assert "localparam int LENGTH [CHAINS] = '{4, 4};" in text
     assert "localparam bit PARITY [CHAINS] = '{1'b0, 1'b1};" in text
-    assert ".ring_clk(clock)" in text and ".scan_en(1'b1)" in text and ".d(1'd0)" in text
+    assert ".ring_clk(late_clock)" in text and ".scan_en(1'b1)" in text and ".d(1'd0)" in text
     assert "@" not in text.replace("@(negedge", "")
 
 

@@ -20,6 +20,7 @@ module scan_shift_tb;
   // Device under test
   // ---------------------------------------------------------------------------
   logic clock = 1'b0;
+  wire  late_clock;
   logic reset = 1'b1;
   logic [CHAINS-1:0] scan_in_bits = '0;
   wire  [CHAINS-1:0] scan_out_bits;
@@ -30,8 +31,11 @@ module scan_shift_tb;
 @CONNECTIONS@
   );
 
-  // Both clock domains shift on the same 100 MHz clock.
+  // Both clock domains shift at 100 MHz. The second domain's clock lags by
+  // 1 ns, so a crossing without its lockup latch loses a bit.
   always #5 clock = ~clock;
+
+  assign #1 late_clock = clock;
 
   // ---------------------------------------------------------------------------
   // Shift and compare
