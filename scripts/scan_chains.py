@@ -394,10 +394,6 @@ def unit_of(name):
     return name[:cut] if cut > 0 else ""
 
 
-def block_chains(block):
-    return {chain["in"]: chain for chain in block["chains"]}
-
-
 def trace(design, args):
     module = design.module
     failures = []
@@ -623,22 +619,6 @@ def check_ends(chains, failures):
 # =============================================================================
 # Chain map
 # =============================================================================
-def unit_runs(elements):
-    """Consecutive elements of one unit, as (unit, first, last, count)."""
-    runs = []
-    position = 0
-    for element in elements:
-        length = element.get("length", 1 if element["kind"] == "flop" else 0)
-        unit = element.get("unit") if element["kind"] == "flop" else f"{element['kind']} {element['name']}"
-        if runs and runs[-1][0] == unit and element["kind"] == "flop":
-            runs[-1][2] = position + length - 1
-            runs[-1][3] += length
-        else:
-            runs.append([unit, position, position + max(length, 1) - 1, length])
-        position += length
-    return runs
-
-
 def unit_summary(elements, depth):
     """Flops of each unit down to the given depth, in order of first appearance."""
     table = {}
@@ -698,24 +678,33 @@ def render_level(data, depth, number):
     title = f"{number}. {data['level']}"
     lines += [title, "=" * len(title), ""]
     lengths = [c["length"] for c in data["chains"]]
-    latches = sum(1 for c in data["chains"] for e in c["elements"] if e["kind"] == "latch")
-    lines += wrap(f"The netlist {data['netlist_name']} (SHA-256 {data['netlist_sha256'][:12]}) "
-                  f"holds {len(data['chains'])} chains with {data['flops']} scan flops of its own "
-                  f"and {latches} lockup latches. The chains are {min(lengths)} to {max(lengths)} "
-                  "shift cycles long. "
-                  + ("Every check of the tracer passed." if not data["failures"]
-                     else f"{len(data['failures'])} checks of the tracer failed."))
+    latches = [(c, e["name"]) for c in data["chains"] for e in c["elements"] if e["kind"] == "latch"]
+    text = (f"The netlist {data['netlist_name']} (SHA-256 {data['netlist_sha256'][:12]}) holds "
+            f"{len(data['chains'])} chains and {data['flops']:,} scan flops of its own. "
+            f"The chains are {min(lengths):,} to {max(lengths):,} shift cycles long. ")
+    for chain, latch in latches:
+        tail = sum(1 for e in chain["elements"] if e.get("clock") == data["second_clock"])
+        text += (f"Chain {chain['index']} ends with {tail} {data['second_clock']} flops "
+                 f"behind the lockup latch {latch}. ")
+    text += ("Every check of the tracer passed." if not data["failures"]
+             else f"{len(data['failures'])} checks of the tracer failed.")
+    lines += wrap(text)
     lines.append("")
+    blocks = any(e["kind"] == "block" for c in data["chains"] for e in c["elements"])
     lines += wrap("The chains are listed below. Parity 1 means that the scan output shows the "
-                  "complement of the bit shifted in, and a chain that passes through a block "
-                  "names the block's instance and scan input.")
+                  "complement of the bit shifted in."
+                  + (" A chain through a block names the block's instance and scan input."
+                     if blocks else ""))
     lines.append("")
     rows = []
     for chain in data["chains"]:
-        through = [f"{e['name']} {e['in']}" for e in chain["elements"] if e["kind"] == "block"]
-        rows.append([chain["index"], chain["in"], chain["out"], chain["length"], chain["parity"],
-                     ", ".join(through) or "-"])
-    lines += simple_table(["Chain", "In", "Out", "Length", "Parity", "Through"], rows)
+        row = [chain["index"], chain["in"], chain["out"], f"{chain['length']:,}", chain["parity"]]
+        if blocks:
+            through = [f"{e['name']} {e['in']}" for e in chain["elements"] if e["kind"] == "block"]
+            row.append(", ".join(through) or "-")
+        rows.append(row)
+    header = ["Chain", "In", "Out", "Length", "Parity"] + (["Through"] if blocks else [])
+    lines += simple_table(header, rows)
     if data["failures"]:
         lines += ["The failed checks are listed below.", ""]
         lines += [f"* {failure}" for failure in data["failures"]]
@@ -727,9 +716,8 @@ def render_level(data, depth, number):
         section += 1
         heading = f"{number}.{section} Chain {chain['index']}"
         lines += [heading, "-" * len(heading), ""]
-        lines += wrap(f"The units of chain {chain['index']} are listed below in the order in which "
-                      "the chain first reaches them. Positions count shift cycles from "
-                      f"{chain['in']}.")
+        lines += wrap(f"Chain {chain['index']} reaches the units below in this order. Positions "
+                      f"count shift cycles from {chain['in']}.")
         lines.append("")
         table = unit_summary(chain["elements"], depth)
         rows = [[f"``{unit}``", first, last, count] for unit, (first, last, count) in table.items()]
@@ -779,6 +767,8 @@ def command_trace(args):
         "outputs": sorted(bit for bit, d in module.ports.items() if d == "output"),
         "ports": port_list(module),
         "flops": flops,
+        "clock": args.clock,
+        "second_clock": args.second_clock,
         "chains": chains,
         "failures": failures,
     }
