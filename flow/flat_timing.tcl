@@ -71,9 +71,9 @@ proc read_parasitics {file args} {
     if {$divider ne "/"} { sta::set_path_divider / }
 }
 
-read_parasitics $top/parasitics/$corner.spef
+read_parasitics $top/parasitics/$stem.spef
 foreach copy $copies {
-    read_parasitics $part/parasitics/$corner.spef -path $copy
+    read_parasitics $part/parasitics/$stem.spef -path $copy
 }
 
 # -----------------------------------------------------------------------------
@@ -82,7 +82,29 @@ foreach copy $copies {
 # Without a clock tree the clocks stay ideal, and the port budgets are
 # taken from the clock edge rather than from the mean register arrival.
 if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
+
+# The top's port budgets are set against the register nearest the mean
+# clock arrival. In the top's own sign-off the partitions are macros and
+# only the spine's registers count, so the copies' registers are hidden
+# from that search while the SDC is read. Left in, they pull the mean some
+# 190 ps later, into the partitions' deeper tree.
+rename ::sta::all_registers ::sta::flat_every_register
+proc ::sta::all_registers {args} {
+    set pattern "^([join $::copies |])/"
+    lmap object [::sta::flat_every_register {*}$args] {
+        if {[regexp $pattern [get_full_name $object]]} continue
+        set object
+    }
+}
+rename ::all_registers {}
+interp alias {} ::all_registers {} ::sta::all_registers
+
 source $root/constraints/alcyone_top.$mode.sdc
+
+interp alias {} ::all_registers {}
+rename ::sta::all_registers {}
+rename ::sta::flat_every_register ::sta::all_registers
+namespace eval :: { namespace import ::sta::all_registers }
 
 # The collar select of each partition comes from its own bist_mode input
 # register, so the top's case value stops at that register. It is set

@@ -13,7 +13,7 @@ FLAT_LAYOUT_TOOL ?= openroad -no_init -exit -threads $(FLAT_THREADS)
 # -----------------------------------------------------------------------------
 # Timing
 # -----------------------------------------------------------------------------
-# Each folder holds layout/final.v and parasitics/{slow,fast}.spef, as a
+# Each folder holds layout/final.v and parasitics/{SS,FF}.spef, as a
 # sign-off run of that level leaves them. FLAT_CLOCKS = ideal serves a
 # layout without a clock tree.
 FLAT_PART_DIR ?= $(BUILD)/signoff/$(PART)

@@ -18,6 +18,8 @@ ROOT = Path(__file__).resolve().parent.parent
 MODES = ("func", "shift", "bist")
 CORNERS = ("slow", "fast")
 PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
+# Sign-off names its corners, and their SPEF files, after the kit's.
+KIT_CORNER = {"slow": "SS", "fast": "FF"}
 WORST_PATHS = 20
 
 # Kinds of unannotated drivers that carry no timing: constants, and outputs
@@ -40,7 +42,7 @@ ICG_CONDITION = re.compile(r'(timing_type\s*:\s*combinational_fall\s*;\s*)when\s
 
 def mend_liberty(platform, corner, folder):
     folder.mkdir(parents=True, exist_ok=True)
-    stem = {"slow": "SS", "fast": "FF"}[corner]
+    stem = KIT_CORNER[corner]
     for vt in ("RVT", "LVT", "SLVT"):
         source = platform / "lib" / "NLDM" / f"asap7sc7p5t_SEQ_{vt}_{stem}_nldm_220123.lib"
         text, count = ICG_CONDITION.subn(r"\1", source.read_text())
@@ -174,7 +176,7 @@ def session(args, mode, corner, folder):
 
 def inputs_missing(args, corners):
     wanted = [args.part / "layout" / "final.v", args.top / "layout" / "final.v"]
-    wanted += [level / "parasitics" / f"{corner}.spef" for level in (args.part, args.top) for corner in corners]
+    wanted += [level / "parasitics" / f"{KIT_CORNER[corner]}.spef" for level in (args.part, args.top) for corner in corners]
     return [str(path) for path in wanted if not path.is_file()]
 
 
@@ -195,7 +197,8 @@ def table(results):
 # -----------------------------------------------------------------------------
 # Before sign-off has run, a level's DEF gives the same folder: a netlist
 # without physical cells and one SPEF per corner. Placed layouts get
-# parasitics estimated from placement, routed ones are extracted.
+# parasitics estimated from placement, clock nets included, and routed ones
+# are extracted.
 INPUTS_TCL = """
 set platform {platform}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -208,6 +211,7 @@ foreach lib {{{libs}}} {{ read_liberty $lib }}
 read_def {def_file}
 read_sdc {sdc}
 source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
 
 set physical {{}}
 foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {{ $inst getMaster }}]] {{
@@ -219,8 +223,8 @@ write_verilog -remove_cells $physical {out}/layout/final.v
 
 {parasitics}
 """
-ESTIMATE = "estimate_parasitics -placement -spef_file {out}/parasitics/slow.spef"
-EXTRACT = "extract_parasitics -ext_model_file $platform/rcx_patterns.rules\nwrite_spef {out}/parasitics/slow.spef"
+ESTIMATE = "estimate_parasitics -placement -spef_file {out}/parasitics/SS.spef"
+EXTRACT = "extract_parasitics -ext_model_file $platform/rcx_patterns.rules\nwrite_spef {out}/parasitics/SS.spef"
 
 
 def make_inputs(args):
@@ -237,13 +241,13 @@ def make_inputs(args):
     (out / "inputs.tcl").write_text(script)
     with open(out / "inputs.log", "w") as log:
         code = subprocess.run(shlex.split(args.tool) + [str(out / "inputs.tcl")], stdout=log, stderr=subprocess.STDOUT, cwd=ROOT).returncode
-    spef = out / "parasitics" / "slow.spef"
+    spef = out / "parasitics" / "SS.spef"
     if code != 0 or not spef.is_file() or not (out / "layout" / "final.v").is_file():
         print(f"flat_timing: inputs of {args.level} not written (exit {code}); see {out / 'inputs.log'}")
         return 1
     # One set of extraction rules serves both corners, as in sign-off.
-    (out / "parasitics" / "fast.spef").write_bytes(spef.read_bytes())
-    print(f"flat_timing: {out / 'layout' / 'final.v'} and parasitics/{{slow,fast}}.spef")
+    (out / "parasitics" / "FF.spef").write_bytes(spef.read_bytes())
+    print(f"flat_timing: {out / 'layout' / 'final.v'} and parasitics/{{SS,FF}}.spef")
     return 0
 
 

@@ -110,7 +110,7 @@ def platform(tmp_path):
 
 def levels(tmp_path, skip=None):
     for level in ("part", "top"):
-        for name in ("layout/final.v", "parasitics/slow.spef", "parasitics/fast.spef"):
+        for name in ("layout/final.v", "parasitics/SS.spef", "parasitics/FF.spef"):
             path = tmp_path / level / name
             path.parent.mkdir(parents=True, exist_ok=True)
             if f"{level}/{name}" != skip:
@@ -162,9 +162,9 @@ def test_stale_reports_are_not_reused(tmp_path):
 
 
 def test_missing_parasitics_fail(tmp_path):
-    levels(tmp_path, skip="part/parasitics/fast.spef")
+    levels(tmp_path, skip="part/parasitics/FF.spef")
     code, record = run(tmp_path, f"sh -c 'cp {CASES}/met/*.rpt \"$FLAT_OUT\"' timer")
     assert code == 1
     assert len(record["sessions"]) == 6
-    assert all("missing input" in one["faults"][0] and one["faults"][0].endswith("part/parasitics/fast.spef")
+    assert all("missing input" in one["faults"][0] and one["faults"][0].endswith("part/parasitics/FF.spef")
                for one in record["sessions"])
