@@ -280,3 +280,149 @@ synthesis maps them to the kit's flop with asynchronous set and reset
 change in the high phase takes effect at the next rising edge and the
 gated clock never carries a short pulse. ``test_enable`` takes
 ``test_mode`` and holds the gate open.
+
+6. Scan chains
+==============
+
+6.1 Chain structure
+-------------------
+
+Every ``DFFHQNx*`` flop is replaced by the ``SDFHx*`` cell of the same
+drive and threshold flavour after the floorplan, and the chains are
+stitched by location after global placement. The partition holds 12
+chains and the spine 6. The partition chains reach the top ports
+``scan_in[6 + 12*p + k]`` and ``scan_out[6 + 12*p + k]`` through the pins
+of partition ``p``. ``SDFHx1`` has only the ``QN`` output, so each flop
+inverts the shifted bit. The parity of each chain (flops and inverters
+together) is listed in the chain map.
+
+The ``ring_clk`` flops of each level form the tail of its last chain. A
+lockup latch (``DLLx1``, ``scan_lockup_11`` in the partition and
+``scan_lockup_5`` in the spine) sits ahead of them. It is clocked by
+``clk`` and is transparent while ``clk`` is low, so the first ring flop
+takes the value that the last core flop held before the edge, whatever the
+skew between the two trees. The two flops of each reset synchronizer stay
+off the chains. The order of every chain is given in the Alcyone-QRD scan
+chain map.
+
+6.2 Checks
+----------
+
+The tracer (``scripts/scan_chains.py``) reads a netlist written from the
+layout and follows each chain from ``scan_in[i]`` through ``SI`` and
+``QN`` of the scan flops, the lockup latches, buffers and inverters. At
+the top it takes the partition's own map and counts each partition chain
+at its length. The tracer fails the netlist on any of the rules below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Continuity
+     - Chain ``i`` ends at ``scan_out[i]``. Every scan flop lies on exactly
+       one chain, and no output feeds two scan inputs.
+   * - Balance
+     - The longest chain of a level, or of one partition instance, is at
+       most 10% longer than the shortest.
+   * - Ring tail
+     - ``ring_clk`` flops follow every ``clk`` flop of their chain, behind
+       a lockup latch clocked by ``clk``.
+   * - Chain end
+     - No chain ends on a synchronizer's first stage (``stage_first``),
+       which can be metastable at capture.
+
+The shift test is generated from the map. With ``scan_en`` and
+``test_mode`` high, each chain takes a 36-bit pattern of its own (the
+marker 1110, its index in 8 bits each followed by its complement, and
+0011 four times). Every ``scan_out`` must show its pattern, inverted where
+the parity is 1, from exactly the chain's length of shifts on. All chains
+shift at once at 100 MHz, with ``ring_clk`` 1 ns behind ``clk``. The
+simulator runs the gate-level netlists four-state from X, with the kit's
+cell models and without timing. The models are copied for the L and SL
+flavours, and their flop and latch outputs are delayed by 50 ps, so that
+a zero-delay clock tree cannot race the shift. The top runs with the
+partition's netlist in all four instances. ``make test-scan`` runs both
+levels from the final DEFs, or from the DEFs given in ``SCAN_PART_DEF``,
+``SCAN_TOP_DEF`` and ``SCAN_PART_LEF``.
+
+6.3 Results
+-----------
+
+The runs below used copies of the DEFs, taken while the flow went on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - DEF (SHA-256)
+     - Chains and lengths
+     - Tracer
+     - Shift test
+   * - Partition
+     - Partition placement run 7 (``23b2c25fe914``)
+     - 12 of 3,357 to 3,358
+     - passed
+     - passed, 3,395 shifts
+   * - Partition
+     - First routed run (``21bef80f3d54``)
+     - 12 of 3,357 to 3,358
+     - passed
+     - passed, 3,395 shifts
+   * - Top
+     - Top placement run 5 (``5029f8f78965``), partition run 7
+     - 6 of 1,700 to 1,701, and 48 through the partitions
+     - passed
+     - passed, 3,395 shifts
+   * - Top
+     - Placement of the first routed run (``7112fa0cd537``), routed partition
+     - 6 of 1,700 to 1,701, and 48 through the partitions
+     - passed
+     - passed, 3,395 shifts
+
+The whole target took 70 s. Of that, the simulator took about 6 s for the
+partition and 11 s for the top, and the tracer about 15 s for the partition. The
+routed partition also passed with the unchanged cell models, without the
+50 ps output delay. The routed top was not checked, because the top's first
+routed run stopped at global routing.
+
+6.4 Failure tests
+-----------------
+
+Each check was seen to fail on a copy of a netlist with one fault, written
+by ``scripts/scan_mutate.py``. The shift test ran with the testbench made
+from the good map. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist copy
+     - Tracer
+     - Shift test
+   * - Partition, chain 3 cut at flop 1,000
+     - failed, 2,357 flops on no chain
+     - failed, chain 3 (20 mismatches)
+   * - Partition, ``scan_out[2]`` and ``scan_out[5]`` exchanged
+     - failed, chains end at the wrong outputs
+     - failed, chains 2 and 5 (32 mismatches)
+   * - Partition, 672 flops of chain 1 moved to chain 0 (20% longer)
+     - failed, balance 4,029 against 2,685
+     - failed, chains 0 and 1 (49 mismatches)
+   * - Partition, ``scan_lockup_11`` removed
+     - failed, ring flop behind a core flop with no lockup latch
+     - failed, chain 11 (22 mismatches)
+   * - Partition, ``u_fail_sync.stage_first[3]`` moved to the end of chain 11
+     - failed, chain ends on a first stage
+     - passed
+   * - Top, ``scan_out[6]`` and ``scan_out[7]`` exchanged
+     - failed, chains end at the wrong outputs
+     - failed, chains 6 and 7 (6 mismatches)
+   * - Top, 340 flops of chain 1 moved to chain 0 (20% longer)
+     - failed, balance 2,040 against 1,361
+     - failed, chains 0 and 1 (49 mismatches)
+
+The chain end is a rule of the capture, which a shift cannot show. The
+unit tests (``tests/test_scan_chains.py``) hold the tracer to one small
+netlist for each failure, and to a level with a block. A missing DEF stops
+the target before the tracer, and the shift test passes only when the
+simulator exits 0 and prints its pass line.
