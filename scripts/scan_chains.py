@@ -3,12 +3,9 @@
 # scan_chains.py
 # Scan chain tracer, checks and chain map
 # =============================================================================
-"""Trace the scan chains of a gate-level netlist and check them.
+"""Trace the scan chains of a netlist written from the layout and check them.
 
-  scan_chains.py trace NETLIST --json OUT.json [--rst OUT.rst] [--block NAME=MAP.json]
-  scan_chains.py render MAP.json... --rst OUT.rst --source TEXT
-
-trace exits 1 when a check fails and 2 when the netlist cannot be read.
+Exit status 1 when a check fails and 2 when the netlist cannot be read.
 """
 
 import argparse
@@ -31,6 +28,7 @@ LATCH = re.compile(r"^(DLL|DHL)")
 CLOCK_GATE = re.compile(r"^ICG")
 
 BALANCE_LIMIT = 0.10
+PRINTED_FAILURES = 40
 FIRST_STAGE = re.compile(r"(^|\.)stage_first(\[|\$|$)")
 
 
@@ -780,8 +778,10 @@ def command_trace(args):
     for chain in chains:
         print(f"  {chain['in']:<14} -> {str(chain['out']):<14} length {chain['length']:>6}  "
               f"parity {chain['parity']}  repeaters {chain['repeaters']}")
-    for failure in failures:
+    for failure in failures[:PRINTED_FAILURES]:
         print(f"FAIL {failure}")
+    if len(failures) > PRINTED_FAILURES:
+        print(f"FAIL ... and {len(failures) - PRINTED_FAILURES} more in {args.json}")
     print("scan chain checks " + ("passed" if not failures else f"failed ({len(failures)})"))
     return 1 if failures else 0
 

@@ -3,15 +3,7 @@
 # scan_mutate.py
 # Netlist copies with one scan fault each
 # =============================================================================
-"""Write a copy of a netlist with one scan fault, for the checks to find.
-
-  cut CHAIN POSITION     the flop at POSITION takes its scan input from 0
-  swap CHAIN OTHER       the two scan outputs exchange their drivers
-  longer CHAIN FRACTION  the head of the next chain moves to the head of CHAIN
-  bypass CHAIN           the lockup latch is removed and the flop behind it
-                         takes the latch's input
-  end CHAIN              the flop behind the lockup latch moves to the end
-"""
+"""Write a copy of a netlist with one scan fault, for the checks to find."""
 
 import argparse
 import json
@@ -81,7 +73,15 @@ def flops(chain):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    faults = """faults:
+  cut CHAIN POSITION     the flop at POSITION takes its scan input from 0
+  swap CHAIN OTHER       the two scan outputs exchange their drivers
+  longer CHAIN FRACTION  the head of the next chain moves to the head of CHAIN
+  bypass CHAIN           the lockup latch is removed, the flop behind it
+                         takes the latch's input
+  end CHAIN              the flop behind the lockup latch moves to the end"""
+    parser = argparse.ArgumentParser(description=__doc__, epilog=faults,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("netlist")
     parser.add_argument("map")
     parser.add_argument("--out", required=True)

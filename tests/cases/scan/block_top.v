@@ -1,5 +1,8 @@
-// A level above good.v: one chain of its own, and the block's two chains
-// reached through buffers and a concatenation
+// =============================================================================
+// block_top.v
+// A level holding good.v as a block
+// =============================================================================
+
 module scan_level (clk, ring_clk, scan_en, test_mode, scan_in, scan_out);
  input clk;
  input ring_clk;

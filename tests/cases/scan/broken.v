@@ -1,4 +1,8 @@
-// Chain 0 cut: the second flop takes its scan input from a tie cell
+// =============================================================================
+// broken.v
+// Chain 0 cut at its second flop
+// =============================================================================
+
 module scan_case (clk, ring_clk, scan_en, test_mode, d, scan_in, scan_out);
  input clk;
  input ring_clk;

@@ -1,4 +1,8 @@
-// One flop output feeds two scan inputs
+// =============================================================================
+// fork.v
+// One flop output feeding two scan inputs
+// =============================================================================
+
 module scan_case (clk, ring_clk, scan_en, test_mode, d, scan_in, scan_out);
  input clk;
  input ring_clk;

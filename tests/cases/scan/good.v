@@ -1,5 +1,8 @@
-// Two chains of four flops, the second ending in the ring domain behind a
-// lockup latch
+// =============================================================================
+// good.v
+// Two balanced chains, the second with a ring tail
+// =============================================================================
+
 module scan_case (clk, ring_clk, scan_en, test_mode, d, scan_in, scan_out);
  input clk;
  input ring_clk;

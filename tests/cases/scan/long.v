@@ -1,4 +1,8 @@
-// Chain 0 one flop longer, 25% above chain 1
+// =============================================================================
+// long.v
+// Chain 0 one flop longer than chain 1
+// =============================================================================
+
 module scan_case (clk, ring_clk, scan_en, test_mode, d, scan_in, scan_out);
  input clk;
  input ring_clk;

@@ -1,4 +1,8 @@
-// Ring flops joined to the core flop with no lockup latch
+// =============================================================================
+// no_lockup.v
+// Ring flops joined to core flops without a latch
+// =============================================================================
+
 module scan_case (clk, ring_clk, scan_en, test_mode, d, scan_in, scan_out);
  input clk;
  input ring_clk;

@@ -1,4 +1,8 @@
+// =============================================================================
+// ring_head.v
 // A core flop behind the ring flops
+// =============================================================================
+
 module scan_case (clk, ring_clk, scan_en, test_mode, d, scan_in, scan_out);
  input clk;
  input ring_clk;

@@ -1,4 +1,8 @@
+// =============================================================================
+// swapped.v
 // Scan outputs 0 and 1 exchanged
+// =============================================================================
+
 module scan_case (clk, ring_clk, scan_en, test_mode, d, scan_in, scan_out);
  input clk;
  input ring_clk;

@@ -1,4 +1,8 @@
-// Chain 1 ends on the first stage of a synchronizer
+// =============================================================================
+// sync_end.v
+// Chain 1 ending on a synchronizer first stage
+// =============================================================================
+
 module scan_case (clk, ring_clk, scan_en, test_mode, d, scan_in, scan_out);
  input clk;
  input ring_clk;
