@@ -386,8 +386,9 @@ routed partition also passed with the unchanged cell models, without the
 50 ps output delay. The routed top was not checked, because the top's first
 routed run stopped at global routing.
 
-Verilator 5.046 built and ran the testbench on the small netlists of the
-unit tests. On the routed partition netlist its front end was killed by
+Verilator 5.046 built and ran the testbench on the good netlist of the
+unit tests, which passed, and on its copy without a lockup latch, which
+failed. On the routed partition netlist its front end was killed by
 signal 9 after 41 minutes, with the machine's memory shared by other runs,
 so the shift test of both levels runs in the four-state simulator alone.
 
