@@ -166,6 +166,19 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits $digits > $out/hold.rpt
 
+# Worst slack at the register inputs of each copy
+set listing [open $out/copies.rpt w]
+close $listing
+foreach copy $copies {
+    set ends [get_pins -quiet [list $copy/*/D $copy/*/SI]]
+    set listing [open $out/copies.rpt a]
+    puts $listing "copy $copy [llength $ends]"
+    close $listing
+    foreach side {max min} {
+        report_checks -path_delay $side -to $ends -format end -group_path_count 1 -digits $digits >> $out/copies.rpt
+    }
+}
+
 set summary [open $out/summary.rpt w]
 puts $summary "mode $mode"
 puts $summary "corner $corner"

@@ -109,6 +109,29 @@ def parse_annotation(text, kinds_text, clocks):
             "unexplained": sorted(name for kind, names in kinds.items() if kind not in explained for name in names)}
 
 
+END_LINE = re.compile(r"^\S+ \(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)$", re.M)
+
+
+def parse_copies(text):
+    """{copy: {"setup": worst, "hold": worst}} from the end-point reports of each copy."""
+    found = {}
+    for section in re.split(r"^(?=copy \S+ \d+$)", text, flags=re.M):
+        head = re.match(r"copy (\S+) (\d+)$", section, re.M)
+        if not head:
+            continue
+        worst = {}
+        for part in re.split(r"^(?=(?:max_delay/setup|min_delay/hold) group )", section, flags=re.M):
+            check = "setup" if part.startswith("max_delay/setup") else "hold" if part.startswith("min_delay/hold") else None
+            for match in END_LINE.finditer(part) if check else ():
+                worst[check] = min(worst.get(check, float("inf")), float(match[1]))
+        if set(worst) != {"setup", "hold"} or not int(head[2]):
+            raise ReportError(f"copy {head[1]} has no timed register input")
+        found[head[1]] = worst
+    if not found:
+        raise ReportError("copies.rpt names no copy")
+    return found
+
+
 def judge(folder, clocks):
     """The figures of one session folder; raises ReportError when a report is missing or unreadable."""
     def read(name):
@@ -124,6 +147,9 @@ def judge(folder, clocks):
             raise ReportError(f"{check}.rpt's worst path ({paths[0]['slack']}) differs from the worst slack ({figures[f'{check}_wns']})")
         figures[f"{check}_paths"] = paths[:WORST_PATHS]
     figures["annotation"] = parse_annotation(read("annotation.rpt"), read("unannotated.rpt"), clocks)
+    figures["copy_slack"] = parse_copies(read("copies.rpt"))
+    if sorted(figures["copy_slack"]) != sorted(figures["copies"]):
+        raise ReportError(f"copies.rpt covers {sorted(figures['copy_slack'])}, not {sorted(figures['copies'])}")
     return figures
 
 

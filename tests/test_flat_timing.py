@@ -47,6 +47,7 @@ def test_met_session_passes(tmp_path):
     assert [path["slack"] for path in figures["setup_paths"]] == [12.40, 598.40]
     assert figures["annotation"]["kinds"] == {"open": 1, "tie": 3}
     assert figures["copies"] == ["u_part0", "u_part1", "u_part2", "u_part3"]
+    assert figures["copy_slack"]["u_part3"] == {"setup": 33.30, "hold": 4.40}
 
 
 def test_negative_slack_fails(tmp_path):
@@ -57,7 +58,7 @@ def test_negative_slack_fails(tmp_path):
     assert found == ["hold slack -4.20 ps"]
 
 
-@pytest.mark.parametrize("name", ["summary", "setup", "hold", "annotation", "unannotated"])
+@pytest.mark.parametrize("name", ["summary", "setup", "hold", "annotation", "unannotated", "copies"])
 def test_missing_report_fails(tmp_path, name):
     with pytest.raises(flat_timing.ReportError, match="missing"):
         verdict(session_folder(tmp_path, **{name: None}))
@@ -71,6 +72,10 @@ def test_missing_report_fails(tmp_path, name):
     ("hold", lambda text: text.replace("3.10   slack", "5.10   slack"), "differs from the worst slack"),
     ("annotation", lambda text: text.replace("Found 1 partially", "Found one partially"), "partial"),
     ("unannotated", lambda text: text.replace("tie _5932_/L\n", ""), "classified"),
+    ("copies", lambda text: text.replace("copy u_part2 82224", "copy u_part2 0"), "u_part2 has no timed"),
+    ("copies", lambda text: text.replace("min_delay/hold", "min_delay/held"), "no timed register input"),
+    ("copies", lambda text: text.split("copy u_part3")[0], "not \\['u_part0'"),
+    ("copies", lambda text: "", "names no copy"),
 ])
 def test_unreadable_report_fails(tmp_path, name, edit, message):
     with pytest.raises(flat_timing.ReportError, match=message):
@@ -90,7 +95,8 @@ def test_ideal_clock_net_explained_only_with_ideal_clocks(tmp_path):
 
 
 def test_missing_copy_fails(tmp_path):
-    folder = session_folder(tmp_path, summary=lambda text: text.replace(" u_part3\n", "\n"))
+    folder = session_folder(tmp_path, summary=lambda text: text.replace(" u_part3\n", "\n"),
+                            copies=lambda text: text.split("copy u_part3")[0])
     assert verdict(folder)[1] == ["3 partition copies timed, not 4"]
 
 
