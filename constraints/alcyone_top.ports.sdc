@@ -24,7 +24,11 @@ if {[llength [get_lib_cells -quiet */fakeram_256x128]]} {
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing view is written with SDC_FOR_VIEWS set, because the
+# driving cell would otherwise be counted into every arc.
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -183,6 +183,7 @@ def main():
         "level": "part",
         "design": args.top,
         "cells": summary["cells"],
+        "signal_pins": sum(width for _, width in ports.values()),
         "cell_area_um2": round(summary["cell_area_um2"], 1),
         "scan_area_um2": round(summary["scan_area_um2"], 1),
         "macro_area_um2": round(summary["macro_area_um2"], 1),

@@ -20,6 +20,14 @@ M9_OFFSET = 2.7
 M9_PITCH = 5.4
 SPINE_MIN = 30.0
 SPINE_UTILIZATION = 0.55
+
+# Vertical tracks a micron of spine on M3, M5 and M7 (pitches 36, 48 and
+# 64 nm) at the global router's 0.25 adjustment, and the share of them
+# that the nets along the spine may take. At 30 um the north half of the
+# spine overflowed on these three layers (top run 6): 1,357 nets had to
+# cross its edge against 1,451 tracks.
+SPINE_TRACKS_PER_UM = (1 / 0.036 + 1 / 0.048 + 1 / 0.064) * 0.75
+SPINE_ROUTE_SHARE = 0.6
 MARGIN = 2.16
 
 # South and north pins alternate between M5 and M7, each layer on its own
@@ -72,7 +80,11 @@ def main():
     south_pins = sum(ports[bus][1] for _, buses in SOUTH_GROUPS for bus in buses)
     north_pins = sum(ports[bus][1] for _, buses in NORTH_GROUPS for bus in buses)
     spine_pins = max(south_pins, north_pins) * PIN_PAIR / 2 + 2.0
-    spine0 = max(SPINE_MIN, spine_cells, spine_pins)
+    # The nets along one half of the spine are those of a partition pair
+    # and the port bus at that end.
+    spine_nets = 2 * part["signal_pins"] + max(south_pins, north_pins)
+    spine_route = spine_nets / (SPINE_TRACKS_PER_UM * SPINE_ROUTE_SHARE)
+    spine0 = max(SPINE_MIN, spine_cells, spine_pins, spine_route)
     east_x = fc.snap_up(MARGIN + part_width + spine0, fc.SITE_WIDTH)
     spine = east_x - MARGIN - part_width
     width = fc.snap_up(east_x + part_width + MARGIN, fc.SITE_WIDTH)

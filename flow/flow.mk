@@ -52,7 +52,7 @@ ORFS = cd $(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
        OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
        'DONT_USE_CELLS=$(DONT_USE)'
 
-.PHONY: flow-tool part-stamps top-stamps part-floorplan part-place part-final top-final final part-views part-check part-images \
+.PHONY: flow-tool part-stamps top-stamps part-floorplan part-place part-final top-final final top-bumps part-views part-check part-images \
         top-floorplan top-place top-check top-images floorplan place
 
 flow-tool:
@@ -142,9 +142,13 @@ part-check:
 	    --def $(PART_WORK)/$(PART).place.def --floorplan $(PART_WORK)/floorplan/floorplan.json \
 	    --config $(FLOW_ROOT)/flow/$(PART)/config.mk
 
+# IMAGE_STAGE is place or final, IMAGE_VIEW as in save_image.tcl
+IMAGE_STAGE ?= place
+IMAGE_VIEW  ?= cells
+
 part-images:
-	cd $(PART_WORK) && QT_QPA_PLATFORM=offscreen DEF_IN=$(PART_WORK)/$(PART).place.def \
-	    IMAGE_OUT=$(PART_WORK)/$(PART).place.png FLOW_HOME=$(FLOW_HOME) \
+	cd $(PART_WORK) && QT_QPA_PLATFORM=offscreen DEF_IN=$(PART_WORK)/$(PART).$(IMAGE_STAGE).def \
+	    IMAGE_OUT=$(PART_WORK)/$(PART).$(IMAGE_STAGE).$(IMAGE_VIEW).png IMAGE_VIEW=$(IMAGE_VIEW) FLOW_HOME=$(FLOW_HOME) \
 	    $(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/save_image.tcl
 
 # -----------------------------------------------------------------------------
@@ -171,7 +175,12 @@ top-stamps: $(TOP_RES)/1_2_yosys.v
 	$(call stage_stamp,$(TOP_WORK)/resize.stamp,$(RESIZE_HOOKS),$(TOP_RES),$(RESIZE_STAGES))
 	$(call stage_stamp,$(TOP_WORK)/cts.stamp,$(CTS_HOOKS),$(TOP_RES),$(CTS_STAGES))
 
-top-floorplan: flow-tool $(TOP_WORK)/floorplan/floorplan.json top-stamps
+# Sign-off reads the committed bump map, which must match the floorplan's.
+top-bumps: $(TOP_WORK)/floorplan/floorplan.json
+	cmp $(TOP_WORK)/floorplan/bumps.toml $(FLOW_ROOT)/signoff/$(TOP).bumps.toml \
+	    || { echo "signoff/$(TOP).bumps.toml differs from $(TOP_WORK)/floorplan/bumps.toml: copy the new map over it"; exit 1; }
+
+top-floorplan: flow-tool $(TOP_WORK)/floorplan/floorplan.json top-bumps top-stamps
 	$(call ORFS,$(TOP_WORK),$(TOP)) -o $(TOP_RES)/1_2_yosys.v -o $(TOP_RES)/1_2_yosys.sdc floorplan
 
 top-place: top-floorplan
@@ -193,10 +202,64 @@ top-check:
 	    --config $(FLOW_ROOT)/flow/$(TOP)/config.mk
 
 top-images:
-	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP_WORK)/$(TOP).place.def \
-	    IMAGE_OUT=$(TOP_WORK)/$(TOP).place.png FLOW_HOME=$(FLOW_HOME) \
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP_WORK)/$(TOP).$(IMAGE_STAGE).def \
+	    IMAGE_OUT=$(TOP_WORK)/$(TOP).$(IMAGE_STAGE).$(IMAGE_VIEW).png IMAGE_VIEW=$(IMAGE_VIEW) FLOW_HOME=$(FLOW_HOME) \
 	    EXTRA_LEFS=$(PART_WORK)/views/$(PART).lef \
 	    $(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/save_image.tcl
 
 .PHONY: FORCE
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Hand-off views of both levels
+# -----------------------------------------------------------------------------
+# GDS, LEF, Liberty a corner, netlist, SPEF and the mode SDCs of each
+# level. The top's views are written like the partition's, one corner a
+# session, with the partition's view of that corner read in.
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+
+.PHONY: handoff
+handoff: part-views top-final
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP)
+	cp $(PART_WORK)/views/* $(PART_WORK)/$(PART).final.gds $(HANDOFF_DIR)/$(PART)/
+	cp $(TOP_WORK)/$(TOP).final.gds $(HANDOFF_DIR)/$(TOP)/
+	cd $(PART_WORK) && RESULTS_DIR=$(PART_RES) HANDOFF_DIR=$(HANDOFF_DIR)/$(PART) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_handoff.tcl
+	cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RES) HANDOFF_DIR=$(HANDOFF_DIR)/$(TOP) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_handoff.tcl
+	for corner in slow fast typical; do \
+	    cd $(TOP_WORK) && SDC_FOR_VIEWS=1 VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DESIGN=$(TOP) \
+	    VIEW_BLOCK_DIR=$(PART_WORK)/views RESULTS_DIR=$(TOP_RES) VIEW_SDC=$(TOP_SDC) \
+	    VIEW_DIR=$(HANDOFF_DIR)/$(TOP) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_views.tcl || exit 1; \
+	done
+	for level in $(PART) $(TOP); do \
+	    cp $(FLOW_ROOT)/constraints/$$level.*.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	ls -l $(HANDOFF_DIR)/*
+
+# -----------------------------------------------------------------------------
+# Slack of the routed levels, a mode and corner a session
+# -----------------------------------------------------------------------------
+REPORT_MODES   ?= func shift bist
+REPORT_CORNERS ?= SS FF
+
+.PHONY: part-report top-report
+part-report:
+	mkdir -p $(PART_WORK)/final_reports
+	for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
+	    cd $(FLOW_ROOT) && RESULTS_DIR=$(PART_RES) REPORT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    REPORT_SDC=$(FLOW_ROOT)/constraints/$(PART).$$mode.sdc \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/report_final.tcl \
+	    > $(PART_WORK)/final_reports/$$mode.$$corner.log 2>&1 || exit 1; \
+	done; done
+
+top-report:
+	mkdir -p $(TOP_WORK)/final_reports
+	for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
+	    view=$$(echo $$corner | sed 's/SS/slow/; s/FF/fast/'); \
+	    cd $(FLOW_ROOT) && RESULTS_DIR=$(TOP_RES) REPORT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    REPORT_SDC=$(FLOW_ROOT)/constraints/$(TOP).$$mode.sdc EXTRA_LIBS=$(PART_WORK)/views/$(PART)_$$view.lib \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/report_final.tcl \
+	    > $(TOP_WORK)/final_reports/$$mode.$$corner.log 2>&1 || exit 1; \
+	done; done

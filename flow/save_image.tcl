@@ -1,6 +1,6 @@
 # =============================================================================
 # save_image.tcl
-# Picture of a placed level
+# Picture of a placed or routed level
 # =============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -18,11 +18,14 @@ read_def $::env(DEF_IN)
 
 # Cells and macros alone, with IMAGE_VIEW=grid the straps above M4, with
 # IMAGE_VIEW=density the placement density, which stays readable where
-# cells are smaller than a pixel
+# cells are smaller than a pixel, and with IMAGE_VIEW=routing the signal
+# and clock wires
 set options {}
 set view [expr {[info exists ::env(IMAGE_VIEW)] ? $::env(IMAGE_VIEW) : "cells"}]
 set hidden {Nets/Signal Nets/Clock Misc/Instances/Names Misc/Instances/Pins}
-if {$view eq "grid"} {
+if {$view eq "routing"} {
+  set hidden {Misc/Instances/Names Misc/Instances/Pins Nets/Power Nets/Ground}
+} elseif {$view eq "grid"} {
   lappend hidden Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/V1 Layers/V2 Layers/V3 Layers/V4
 } else {
   lappend hidden Nets/Power Nets/Ground

@@ -1,6 +1,6 @@
 # =============================================================================
 # write_views.tcl
-# Abstract and timing view of the partition, one corner
+# Abstract and timing view of a level, one corner
 # =============================================================================
 
 # One corner is loaded per session: with several, every view takes the
@@ -18,6 +18,12 @@ foreach flavour {RVT LVT SLVT} {
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib
+set design [expr {[info exists ::env(VIEW_DESIGN)] ? $::env(VIEW_DESIGN) : "alcyone_part"}]
+
+# A top reads its partition's view of the same corner (VIEW_BLOCK_DIR).
+if {[info exists ::env(VIEW_BLOCK_DIR)]} {
+  read_liberty $::env(VIEW_BLOCK_DIR)/alcyone_part_$corner.lib
+}
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "3_place"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
 
@@ -39,7 +45,7 @@ if {$stage eq "6_final"} {
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name alcyone_part_$corner $::env(VIEW_DIR)/alcyone_part_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/alcyone_part.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }

@@ -3,10 +3,12 @@
 # Sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/alcyone_top.limits.toml"
+# The bump feed points are generated with the floorplan (flow/floorplan_top.py)
+# and checked against the floorplan build by make top-floorplan.
+include = ["signoff/alcyone_top.limits.toml", "signoff/alcyone_top.bumps.toml"]
 design  = "designs/alcyone_top.json"
 
-# The placed partition's abstract and views; -D part_views=... points the
+# The routed partition's abstract and views; -D part_views=... points the
 # early check at another set.
 [vars]
 part_build = "build/flowb/alcyone_part"

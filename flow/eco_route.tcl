@@ -1,0 +1,69 @@
+# =============================================================================
+# eco_route.tcl
+# Timing ECO on the routed database with extracted wires
+# =============================================================================
+
+# Repair after the global route reads hold up to about 28 ps better than
+# extraction after detailed routing does (partition run 9, SRAM write data
+# and input registers at FF). This round repairs on extracted wires, then
+# routes again only the nets whose cells were added, resized or moved.
+set platform $::env(PLATFORM_DIR)
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports -quiet scan_in*]
+set_false_path -setup -to [get_ports -quiet scan_out*]
+
+proc eco_slack {label} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  puts "ECO $label: setup [format %.2f [sta::worst_slack -max]] ps, hold [format %.2f [sta::worst_slack -min]] ps"
+}
+eco_slack "before"
+
+# -----------------------------------------------------------------------------
+# Snapshot of the cells
+# -----------------------------------------------------------------------------
+set block [ord::get_db_block]
+array unset ::eco_before
+foreach inst [$block getInsts] {
+  set ::eco_before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN) || [sta::worst_slack -max] < 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0 -verbose
+  }
+  detailed_placement
+
+  # Wires of every net on a new, resized or moved cell are taken out, so
+  # that the router lays them afresh.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[info exists ::eco_before($name)] && $::eco_before($name) eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets taken out for routing again"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  eco_slack "after"
+}

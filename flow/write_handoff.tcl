@@ -1,0 +1,18 @@
+# =============================================================================
+# write_handoff.tcl
+# Netlist and parasitics of a routed level for hand-off
+# =============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+file mkdir $::env(HANDOFF_DIR)
+set design [[ord::get_db_block] getName]
+
+# Netlist without fillers, taps or supply pins, as simulators and timers
+# read it
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(HANDOFF_DIR)/$design.v
+
+# ASAP7 has one set of extraction rules, which serves every corner.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(HANDOFF_DIR)/$design.spef
