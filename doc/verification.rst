@@ -549,3 +549,183 @@ Mutants of the datapath that only rare operands reach (an entry of a
 leading-one count, a product bit below the rounding point, a shift of
 zero in one coefficient unit) also survived. The wide-range matrices of
 set X did not reach them, and no analysis of their value range was made.
+
+10. Four-state reset simulation
+===============================
+
+The reset testbench ``tests/reset/reset_tb.sv`` holds one ``alcyone_top``
+and one separate ``alcyone_part``, both with the behavioural model of the
+256x128 macro. It runs in the four-state simulator named in
+``tools/README.rst``, in which every register, every macro word and every
+input that the testbench has not yet driven starts unknown. ``make
+test-reset`` builds and runs it in about 3 s.
+
+10.1 Sequence
+-------------
+
+Both core resets and both ring resets are asserted from time 0, with
+``clk`` at 851 ps and ``ring_clk`` at 4 ns. Every other input stays
+unknown for the first four core cycles and then takes its idle value:
+``in_valid``, ``in_kind``, ``in_first``, the self-test inputs, ``scan_en``,
+``test_mode`` and ``scan_in`` at 0, ``out_ready`` at 1 and ``ring_in`` at
+0x00. The partition's ``ring_id`` is 1. ``in_data`` at both levels is never
+driven, because no valid is raised. The core resets are released after
+28 core cycles and the ring resets after six ring cycles.
+
+From the release the control outputs are sampled on every falling edge of
+their clock, for 600 core cycles. Six ring cycles after the ring release
+the testbench reads the registers listed below over each ring.
+
+10.2 Checks
+-----------
+
+The outputs and registers checked are listed below. Every sample of an
+output must be 0 or 1 in every bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Output or register
+     - Rule after release
+   * - Top
+     - ``in_ready``
+     - Known, and high within 32 cycles
+   * - Top
+     - ``out_valid``
+     - Known and 0, since no beat has been offered
+   * - Top
+     - ``out_side`` 23:0 (tone, kind, order, first, spare)
+     - Known
+   * - Top
+     - ``ring_out`` 7:0
+     - Known
+   * - Top
+     - STATUS (node 0, register 1)
+     - Reads 0x08 (``core_ready`` set, ``bist_done`` and ``bist_busy`` clear)
+   * - Top
+     - BIST_CYCLES_LO and BIST_CYCLES_HI (node 0, registers 2 and 3)
+     - Read 0x00
+   * - Top
+     - FAIL of nodes 1 to 4
+     - Reads 0x00
+   * - Partition
+     - ``out_valid``
+     - Known and 0
+   * - Partition
+     - ``out_kind``, ``out_tone`` 10:0, ``out_order`` 4:0
+     - Known
+   * - Partition
+     - ``ring_out`` 7:0
+     - Known
+   * - Partition
+     - FAIL (node 1, register 0)
+     - Reads 0x00
+
+``out_data`` carries no meaning while ``out_valid`` is low and is not
+checked. ``scan_out`` is tied low in the RTL until the chains are stitched.
+The top level has no self-test status port, so that status is read over
+the ring. A read whose command does not come back, or whose data byte is
+unknown, fails.
+
+The run fails on any unknown sample or wrong register value, and also on a
+failed RTL assertion or an error report of the simulator, so the make
+target exits nonzero in each case. The concurrent assertions of the RTL
+are disabled while their reset is 1 or unknown (``disable iff (rst !==
+1'b0)``). Before that change, 120 of them failed in the partitions of the
+top at 0.426 ns and 1.278 ns, the first two core edges, while the
+partition reset registers were still unknown.
+
+10.3 Results
+------------
+
+The runs below were made on the RTL of commit 6226a4f, with changed
+copies in the build folder standing in for the files of the same name
+(``RESET_REPLACE``). No change was applied to ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - RTL
+     - Result
+     - Outputs found unknown
+   * - As committed
+     - Fail
+     - Partition ``out_kind``, ``out_tone`` and ``out_order``, and top
+       ``out_side`` bit 11 (kind), in all 600 samples. 2,400 errors, no
+       failed assertion.
+   * - With the sideband bits of the partition output register and the
+       merge's ``unit_is_vector`` register reset
+     - Pass
+     - None. ``in_ready`` rose 11 cycles after release, and every register
+       read gave its expected value.
+   * - As the previous row, with the reset of the output queue's ``count``
+       removed
+     - Fail
+     - Partition ``out_valid`` in 597 samples, with 4,728 failed
+       assertions in the merge and the input port of the spine
+
+The output register of the partition queue has no reset, so kind, tone
+and order stay unknown until the first result. At the top, sideband bit 11
+comes from ``unit_is_vector`` in the merge, which loads only when a unit is
+taken. Both registers need a reset to meet the requirement that no control
+output is unknown after reset, and until then this check fails.
+
+The third row is the check's own failing input. The copy is made from
+``tests/reset/count_reset_removed.patch``, which applies with or without
+the sideband change, and is run as follows.
+
+.. code-block:: sh
+
+   mkdir -p build/reset/broken
+   cp rtl/qrd_out_queue.sv build/reset/broken/
+   patch build/reset/broken/qrd_out_queue.sv tests/reset/count_reset_removed.patch
+   make test-reset RESET_DIR=build/reset/broken \
+       RESET_REPLACE=build/reset/broken/qrd_out_queue.sv
+
+Without its reset the queue count stays unknown, and so do the queue's
+empty flag and ``out_valid``. The simulator exited with status 1 and the
+make target with status 2. On the committed RTL alone the same copy gives
+2,997 errors, the unknown sideband of the first row included.
+
+The testbench also builds in Verilator (``--binary --timing`` with
+``--output-groups 4 --output-split-cfuncs 1000``, 244 s on two threads)
+and ends there with ``RESET PASS`` on the committed RTL. Verilator is
+two-state, so that run shows no unknown value and only the register reads
+and the ``in_ready`` and ``out_valid`` rules are tested by it.
+
+11. Coverage
+============
+
+The sign-off coverage check counts the lines and branches of the RTL that
+the eleven testbench runs reach, with every instance of a module counted
+once, and requires 90% of each. The figures below were measured on commit
+6226a4f with ``signoff run signoff/alcyone_top.toml --only
+lock,design,bench,coverage --out build/reset/top_bench`` and the same
+command for ``alcyone_part`` into ``build/reset/part_bench``. The bench
+check passed at both levels in the same runs (238 s at the top, 294 s for
+the partition).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``alcyone_top``
+     - 98.66% (1,773 of 1,797)
+     - 97.79% (619 of 633)
+   * - ``alcyone_part``
+     - 98.35% (1,311 of 1,333)
+     - 97.16% (411 of 423)
+
+No exclusion is needed. The check leaves out 57 points in constant
+functions and in code that parameters switch off. The branches not
+reached are saturation and range limits of the datapath (the lane sums,
+the reciprocal and root outputs, the shift limits of the boundary unit and
+the row scale), one count branch of the boundary unit, and at the top the
+default state of the self-test controller and the saturated self-test
+cycle count.
