@@ -635,7 +635,9 @@ target exits nonzero in each case. The concurrent assertions of the RTL
 are disabled while their reset is 1 or unknown (``disable iff (rst !==
 1'b0)``). Before that change, 120 of them failed in the partitions of the
 top at 0.426 ns and 1.278 ns, the first two core edges, while the
-partition reset registers were still unknown.
+partition reset registers were still unknown. With the change, each of the
+eleven runs of the top-level testbench ends with ``BENCH PASS`` in the
+four-state simulator as well, with exit status 0 and no failed assertion.
 
 10.3 Results
 ------------
