@@ -379,12 +379,19 @@ The runs below used copies of the DEFs, taken while the flow went on.
      - 6 of 1,700 to 1,701, and 48 through the partitions
      - passed
      - passed, 3,395 shifts
+   * - Top
+     - Placement of the second routed run (``122365363744``), routed partition
+     - 6 of 1,700 to 1,701, and 48 through the partitions
+     - passed
+     - passed, 3,395 shifts
 
-The whole target took 70 s. Of that, the simulator took about 6 s for the
+The whole target took 57 to 70 s. Of that, the simulator took about 6 s for the
 partition and 11 s for the top, and the tracer about 15 s for the partition. The
 routed partition also passed with the unchanged cell models, without the
 50 ps output delay. The routed top was not checked, because the top's first
-routed run stopped at global routing.
+routed run stopped at global routing and the second ahead of routing. The
+chain map was made from the routed partition and the second top
+placement.
 
 Verilator 5.046 built and ran the testbench on the good netlist of the
 unit tests, which passed, and on its copy without a lockup latch, which
