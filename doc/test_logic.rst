@@ -396,8 +396,9 @@ placement.
 Verilator 5.046 built and ran the testbench on the good netlist of the
 unit tests, which passed, and on its copy without a lockup latch, which
 failed. On the routed partition netlist its front end was killed by
-signal 9 after 41 minutes, with the machine's memory shared by other runs,
-so the shift test of both levels runs in the four-state simulator alone.
+signal 9 after 41 minutes, while other runs held most of the machine's
+memory. The shift test of both levels therefore runs in the four-state
+simulator alone.
 
 6.4 Failure tests
 -----------------
