@@ -366,8 +366,9 @@ module alcyone_part
                       {KIND_DATA, vector_tone, ORDER_W'(0), BEAT_W'(vector_data)};
 
   qrd_out_queue #(
-    .DEPTH (QUEUE_DEPTH),
-    .WIDTH (ENTRY_W)
+    .DEPTH  (QUEUE_DEPTH),
+    .WIDTH  (ENTRY_W),
+    .SIDE_W (ENTRY_W - BEAT_W)
   ) u_queue (
     .clk        (clk),
     .rst        (rst_local),

@@ -227,6 +227,13 @@ module qrd_merge
         pair_select[c] <= next_is_vector ? {next_part[1], !next_part[1]} : 2'b00;
       end
       unit_need <= next_need;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_is_vector <= 1'b0;
+    end else if (unit_take) begin
       unit_is_vector <= next_is_vector;
     end
   end

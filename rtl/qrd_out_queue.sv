@@ -6,6 +6,7 @@
 module qrd_out_queue #(
   parameter  int DEPTH   = 24,
   parameter  int WIDTH   = 274,
+  parameter  int SIDE_W  = 18,
   localparam int COUNT_W = bits_for(DEPTH)
 ) (
   input  logic               clk,
@@ -120,13 +121,29 @@ module qrd_out_queue #(
     end
   end
 
+  // Sideband register, reset to be known before the first result
+  logic [SIDE_W-1:0]       out_side;
+  logic [WIDTH-SIDE_W-1:0] out_body;
+
   always_ff @(posedge clk) begin
-    if (bypass) begin
-      out_data <= push_data;
+    if (rst) begin
+      out_side <= '0;
+    end else if (bypass) begin
+      out_side <= push_data[WIDTH-1 -: SIDE_W];
     end else if (pop) begin
-      out_data <= head;
+      out_side <= head[WIDTH-1 -: SIDE_W];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (bypass) begin
+      out_body <= push_data[WIDTH-SIDE_W-1:0];
+    end else if (pop) begin
+      out_body <= head[WIDTH-SIDE_W-1:0];
+    end
+  end
+
+  assign out_data = {out_side, out_body};
 
   // Credits in the spine keep the queue from overflowing
   no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
