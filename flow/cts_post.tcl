@@ -80,11 +80,6 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# Scan ports carry data only in shift mode, whose clock runs at 10 ns, so
-# their setup is left out of the repair. Their hold is still repaired.
-set_false_path -setup -from [get_ports -quiet scan_in*]
-set_false_path -setup -to [get_ports -quiet scan_out*]
-
 repair_timing_helper
 detailed_placement
 

@@ -11,11 +11,12 @@ set platform $::env(PLATFORM_DIR)
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-set_false_path -setup -from [get_ports -quiet scan_in*]
-set_false_path -setup -to [get_ports -quiet scan_out*]
 
+# The timer reads the extraction through a SPEF file.
 proc eco_slack {label} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco.spef
+  read_spef $::env(RESULTS_DIR)/eco.spef
   puts "ECO $label: setup [format %.2f [sta::worst_slack -max]] ps, hold [format %.2f [sta::worst_slack -min]] ps"
 }
 eco_slack "before"

@@ -74,6 +74,8 @@ FLOOR_STAGES  = 2_* 3_* $(LATE_STAGES)
 PLACE_STAGES  = 3_3_* 3_4_* 3_5_* 3_place.* $(LATE_STAGES)
 RESIZE_STAGES = 3_4_* 3_5_* 3_place.* $(LATE_STAGES)
 CTS_STAGES    = $(LATE_STAGES)
+ROUTE_STAGES  = 5_2_* 5_3_* 6_*
+ROUTE_HOOKS   = $(FLOW_ROOT)/flow/eco_route.tcl
 FLOOR_HOOKS   = $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/pdn_pins.tcl
 PLACE_HOOKS   = $(FLOW_ROOT)/flow/scan_stitch.tcl
 RESIZE_HOOKS  = $(FLOW_ROOT)/flow/repair_timing.tcl
@@ -106,6 +108,7 @@ part-stamps: $(PART_RES)/1_2_yosys.v
 	$(call stage_stamp,$(PART_WORK)/place.stamp,$(PLACE_HOOKS),$(PART_RES),$(PLACE_STAGES))
 	$(call stage_stamp,$(PART_WORK)/resize.stamp,$(RESIZE_HOOKS),$(PART_RES),$(RESIZE_STAGES))
 	$(call stage_stamp,$(PART_WORK)/cts.stamp,$(CTS_HOOKS),$(PART_RES),$(CTS_STAGES))
+	$(call stage_stamp,$(PART_WORK)/route.stamp,$(ROUTE_HOOKS),$(PART_RES),$(ROUTE_STAGES))
 
 part-floorplan: flow-tool $(PART_WORK)/floorplan/floorplan.json part-stamps
 	$(call ORFS,$(PART_WORK),$(PART)) -o $(PART_RES)/1_2_yosys.v -o $(PART_RES)/1_2_yosys.sdc floorplan
@@ -174,6 +177,7 @@ top-stamps: $(TOP_RES)/1_2_yosys.v
 	$(call stage_stamp,$(TOP_WORK)/place.stamp,$(PLACE_HOOKS),$(TOP_RES),$(PLACE_STAGES))
 	$(call stage_stamp,$(TOP_WORK)/resize.stamp,$(RESIZE_HOOKS),$(TOP_RES),$(RESIZE_STAGES))
 	$(call stage_stamp,$(TOP_WORK)/cts.stamp,$(CTS_HOOKS),$(TOP_RES),$(CTS_STAGES))
+	$(call stage_stamp,$(TOP_WORK)/route.stamp,$(ROUTE_HOOKS),$(TOP_RES),$(ROUTE_STAGES))
 
 # Sign-off reads the committed bump map, which must match the floorplan's.
 top-bumps: $(TOP_WORK)/floorplan/floorplan.json

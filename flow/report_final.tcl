@@ -26,7 +26,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
+# The timer reads the extraction through a SPEF file.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file join [pwd] report_final.[pid].spef]
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 report_tns
 report_wns

@@ -39,6 +39,11 @@ source $platform/setRC.tcl
 if {$stage eq "6_final"} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(VIEW_DIR)/$design.$corner.spef
+  file mkdir $::env(VIEW_DIR)
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }

@@ -71,12 +71,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                   -max_skew 25 -max_slew 45
 
-# Flat timing at the top reads hold inside the partition a few ps worse
-# than timing alone.
-export HOLD_SLACK_MARGIN  = 10
+# Extraction after detailed routing read hold up to 28 ps worse than the
+# global-route estimate at the SRAM write data and the input registers
+# (run 9), and flat timing at the top reads it a few ps worse again.
+export HOLD_SLACK_MARGIN  = 25
 export SETUP_SLACK_MARGIN = 0
 
 # -----------------------------------------------------------------------------
 # Routing and finish
 # -----------------------------------------------------------------------------
+# Timing ECO on extracted wires after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/eco_route.tcl
+export ECO_HOLD_MARGIN       = 5
+
 export SKIP_REPORT_METRICS = 1

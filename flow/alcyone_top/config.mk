@@ -81,6 +81,10 @@ export SETUP_SLACK_MARGIN = 0
 # -----------------------------------------------------------------------------
 # Routing and finish
 # -----------------------------------------------------------------------------
+# Timing ECO on extracted wires after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/eco_route.tcl
+export ECO_HOLD_MARGIN       = 5
+
 # The partition's GDS is merged into the top's.
 export ADDITIONAL_GDS      = $(FLOW_BUILD)/alcyone_part/alcyone_part.final.gds
 export SKIP_REPORT_METRICS = 1
