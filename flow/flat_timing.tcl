@@ -14,6 +14,9 @@ set mended  [expr {[info exists ::env(FLAT_LIBERTY)] ? $::env(FLAT_LIBERTY) : ""
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 file mkdir $out
 
+# Settings of the timer's own, from the tools include
+if {[info exists ::env(FLAT_TIMER_SETUP)]} { uplevel #0 $::env(FLAT_TIMER_SETUP) }
+
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
@@ -125,7 +128,8 @@ set sta_gated_clock_checks_enabled 1
 # Parasitic annotation
 # -----------------------------------------------------------------------------
 # Each driver that has no parasitics, or only some, is listed with its kind:
-# tie (a constant), open (no net or no load), clock, or other.
+# tie (a constant), open (no net or no load), clock, or other. Loads listed
+# under a driver are indented further and are not counted.
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set sources {}
 foreach clock [all_clocks] {
@@ -134,7 +138,7 @@ foreach clock [all_clocks] {
 set listing [open $out/annotation.rpt]
 set kinds [open $out/unannotated.rpt w]
 foreach line [split [read $listing] \n] {
-    if {![string match " *" $line]} continue
+    if {![regexp {^ \S} $line]} continue
     set name [string trim $line]
     set pin [get_pins -quiet $name]
     if {$name in $sources} {

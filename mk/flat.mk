@@ -6,8 +6,10 @@
 FLAT_DIR     ?= $(BUILD)/flat
 FLAT_THREADS ?= 4
 
-# The tools include may name other programs for both.
+# The tools include may name other programs for both, and give the timer
+# settings of its own.
 FLAT_TIMER       ?= sta -no_init -exit -threads $(FLAT_THREADS)
+FLAT_TIMER_SETUP ?=
 FLAT_LAYOUT_TOOL ?= openroad -no_init -exit -threads $(FLAT_THREADS)
 
 # -----------------------------------------------------------------------------
@@ -24,7 +26,7 @@ FLAT_CLOCKS   ?= propagated
 
 check-flat:
 	$(PYTHON) scripts/flat_timing.py run --part $(FLAT_PART_DIR) --top $(FLAT_TOP_DIR) \
-	    --out $(FLAT_DIR)/run --timer '$(FLAT_TIMER)' --clocks $(FLAT_CLOCKS)
+	    --out $(FLAT_DIR)/run --timer '$(FLAT_TIMER)' --timer-setup '$(FLAT_TIMER_SETUP)' --clocks $(FLAT_CLOCKS)
 
 # -----------------------------------------------------------------------------
 # Inputs from the layout flow

@@ -175,7 +175,7 @@ def session(args, mode, corner, folder):
     folder.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_PART=str(args.part), FLAT_TOP=str(args.top),
                FLAT_OUT=str(folder), FLAT_CLOCKS=args.clocks, FLAT_LIBERTY=str(args.out / "liberty" / corner),
-               PLATFORM_DIR=str(args.platform))
+               FLAT_TIMER_SETUP=args.timer_setup, PLATFORM_DIR=str(args.platform))
     command = shlex.split(args.timer) + [str(args.script)]
     started = time.time()
     with open(folder / "session.log", "w") as log:
@@ -286,6 +286,7 @@ def main(argv=None):
     run.add_argument("--top", type=Path, required=True, help="top folder holding layout/final.v and parasitics/")
     run.add_argument("--out", type=Path, default=ROOT / "build" / "flat")
     run.add_argument("--timer", required=True, help="command that runs a Tcl script and exits")
+    run.add_argument("--timer-setup", default="", help="Tcl that the session runs first, for settings of the timer's own")
     run.add_argument("--script", type=Path, default=ROOT / "flow" / "flat_timing.tcl")
     run.add_argument("--modes", default=",".join(MODES))
     run.add_argument("--corners", default=",".join(CORNERS))
@@ -325,7 +326,7 @@ def run_sessions(args):
                 print(table(results[-1:]).splitlines()[-1], flush=True)
 
     passed = all(not one["faults"] for one in results) and len(results) == len(modes) * len(corners)
-    record = {"part": str(args.part), "top": str(args.top), "timer": args.timer, "clocks": args.clocks,
+    record = {"part": str(args.part), "top": str(args.top), "timer": args.timer, "timer_setup": args.timer_setup, "clocks": args.clocks,
               "verdict": "pass" if passed else "fail", "sessions": results}
     (args.out / "flat_timing.json").write_text(json.dumps(record, indent=1) + "\n")
     (args.out / "flat_timing.txt").write_text(table(results) + f"verdict: {record['verdict']}\n")
