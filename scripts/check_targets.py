@@ -41,7 +41,9 @@ COLUMN_CHANNEL = (8.0, 0.1)
 ROW_GAP = 48.0
 FLUSH_TOLERANCE = 0.1
 CHANNEL_MAX = 10.0
-SPINE = (30.0, 5.0)
+# The floorplan widens the spine beyond its least width where its nets need
+# the tracks, so the layout is held to the floorplan's width.
+SPINE_MIN = 30.0
 STRAP_PERIOD = 8.64
 CHAIN_SPREAD = 0.10
 SCAN_ENABLE_FANOUT = 128
@@ -547,17 +549,19 @@ def check_top(report, design, plan, settings, sizes):
                  and boxes[0][1] < boxes[2][1] and boxes[1][1] < boxes[3][1])
     report.item("partition quadrants", quadrants, "0 south-west, 1 south-east, 2 north-west, 3 north-east")
     channels = [boxes[2][1] - boxes[0][3], boxes[3][1] - boxes[1][3]]
-    report.item("north-south channels", all(0 <= c <= CHANNEL_MAX for c in channels),
+    report.item("north-south channels", all(0 <= round(c, 3) <= CHANNEL_MAX for c in channels),
                 " ".join(f"{c:.3f}" for c in channels) + f" um (at most {CHANNEL_MAX})")
     offsets = [boxes[2][1] - boxes[0][1], boxes[3][1] - boxes[1][1]]
     aligned = all(abs(o / STRAP_PERIOD - round(o / STRAP_PERIOD)) < 1e-4 for o in offsets)
     report.item("pair offset on the strap period", aligned,
                 " ".join(f"{o:.3f}" for o in offsets) + f" um (period {STRAP_PERIOD})")
     spine = min(boxes[1][0], boxes[3][0]) - max(boxes[0][2], boxes[2][2])
-    target, tolerance = SPINE
-    report.item("spine width", abs(spine - target) <= tolerance, f"{spine:.3f} um (target {target} +- {tolerance})")
+    planned = plan.get("spine_um")
+    report.item("spine width", planned is not None and abs(spine - planned) <= FLUSH_TOLERANCE
+                and spine >= SPINE_MIN - 1e-6,
+                f"{spine:.3f} um (floorplan {planned}, at least {SPINE_MIN})")
     gaps = spine_channels(design, numbered, boxes, sizes)
-    report.item("partition to spine channels", all(0 <= g <= CHANNEL_MAX for g in gaps.values()),
+    report.item("partition to spine channels", all(0 <= round(g, 3) <= CHANNEL_MAX for g in gaps.values()),
                 " ".join(f"{i}:{gaps[i]:.3f}" for i in sorted(gaps)) + f" um (at most {CHANNEL_MAX})")
 
     spine_low = max(boxes[0][2], boxes[2][2])

@@ -239,7 +239,7 @@ def write_top(path, channel=6.48, halo=9.0):
 
 
 def write_top_plan(path):
-    plan = {"level": "top", "design": "alcyone_top", "partition_size_um": list(PART_SIZE)}
+    plan = {"level": "top", "design": "alcyone_top", "partition_size_um": list(PART_SIZE), "spine_um": SPINE_WIDTH}
     body = json.dumps(plan, indent=2, sort_keys=True)
     Path(path).write_text('{"generated_by": "tests/cases/check_targets/make_cases.py",\n' + body[1:] + "\n")
 
