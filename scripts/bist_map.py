@@ -3,13 +3,10 @@
 # bist_map.py
 # Self-test map of the macros from the RTL
 # =============================================================================
-"""Write the self-test map document from the RTL.
+"""Write the self-test map document from the RTL, or with --check compare it.
 
-The sizes come from the shared package, the macro index of each bank and
-slice from the factor store, the compare and ring register from the
-partition, and the ring node and order of each copy from the top. With
---check the document is compared with what the RTL gives, and a difference
-is a failure.
+An RTL construct that cannot be read, or a document that differs from what
+the RTL gives, is a failure.
 """
 
 import argparse

@@ -5,11 +5,8 @@
 # =============================================================================
 """Standard-cell power of the top in the idle window against the data window.
 
-The top bench's workload runs twice: on the RTL, for the window times it
-prints, and on the netlists of both levels with a VCD from the first window
-on, which is then cut into one file a window. The timer reads each window's
-VCD and reports power (flow/idle_power.tcl). Exit status 0 only when every
-step ran and the idle power is within the limit of the data pass.
+Exit status 0 only when every step ran and the idle power is within the
+limit. A missing input, a failed run or an unread report is a failure.
 """
 
 import argparse
@@ -31,6 +28,7 @@ CORNER = "TT"
 IDLE_RATIO_MAX = 0.15
 WORKLOAD = "+test=workload"
 WINDOWS = {"data": ("data_start_ns", "data_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+UNANNOTATED_MAX = 0.05
 # Power groups of the timer's report that are not standard cells
 NOT_CELLS = ("Macro", "Pad")
 
@@ -335,6 +333,10 @@ def time_power(out, netlists, spefs, sdc, timer):
     annotated = [int(n) for n in re.findall(r"^Annotated (\d+) pin activities", log, re.M)]
     if len(annotated) != len(WINDOWS) or min(annotated) == 0:
         raise StepFailed(f"the VCDs annotated {annotated} pins")
+    # As in sign-off, the simulation must give the activity of 95% of the pins.
+    for seen, missed in re.findall(r"^vcd\s+(\d+)\nunannotated\s+(\d+)", log, re.M):
+        if int(missed) > UNANNOTATED_MAX * (int(seen) + int(missed)):
+            raise StepFailed(f"{missed} of {int(seen) + int(missed)} pins have no activity from the VCD")
     return {name: power_groups((out / f"{name}.power.rpt").read_text()) for name in WINDOWS}, annotated
 
 

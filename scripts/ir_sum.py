@@ -3,12 +3,11 @@
 # ir_sum.py
 # Static drop of both levels added per rail
 # =============================================================================
-"""Add the worst static drop of the partition's and the top's sign-off runs.
+"""Add the worst static drop per rail of the partition's and the top's runs.
 
 Each input is a sign-off report.json, the output folder of a run, or its ir
-folder with NET.voltage.csv files. A rail is failed when the sum of its two
-drops exceeds the total share, or when a level exceeds its own. A missing or
-unreadable input, or a rail that one level lacks, is a failure.
+folder. A missing or unreadable input, or a rail that one level lacks, is a
+failure.
 """
 
 import argparse
