@@ -157,7 +157,13 @@ part-images:
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
+# With PART_DONE=1 the top takes the partition's views as they stand, so
+# that a sign-off run can read the partition's files meanwhile.
+ifeq ($(PART_DONE),1)
+$(TOP_WORK)/inputs.stamp: FORCE
+else
 $(TOP_WORK)/inputs.stamp: part-views
+endif
 	$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(wildcard $(FLOW_ROOT)/constraints/$(TOP).*.sdc) \
 	    $(PART_WORK)/floorplan/floorplan.json $(wildcard $(PART_WORK)/views/*))
 
