@@ -275,12 +275,15 @@ def cut_vcd(path, target, start, end, opening):
     """Copy the part of a VCD from its dump of all values at start up to end."""
     size = path.stat().st_size
     with open(path, "rb") as source, open(target, "wb") as out:
-        head = source.read(1 << 26)
-        definitions = head.find(b"$enddefinitions")
-        if definitions < 0:
+        # The header names every pin of the design and runs to hundreds of MB.
+        body = None
+        for line in source:
+            out.write(line)
+            if line.startswith(b"$enddefinitions"):
+                body = source.tell()
+                break
+        if body is None:
             raise StepFailed(f"{path} has no end of definitions")
-        body = head.index(b"\n", definitions) + 1
-        out.write(head[:body])
         begin, seen = first_after(source, body, size, start - 1)
         if seen != start:
             raise StepFailed(f"{path} has no time {start} ps to open a window on")
