@@ -1,0 +1,408 @@
+==========================
+Alcyone-QRD flat timing
+==========================
+
+The top ``alcyone_top`` is signed off with the Liberty views of the
+hardened partition, so its slack leaves out every path inside the four
+copies of ``alcyone_part`` and takes the views' arcs for every path that
+crosses their edge. Flat timing reads both netlists and the parasitics of
+each copy, and times the whole chip with the partitions' inner registers in
+one timer session per mode and corner. ``make check-flat`` runs the six
+sessions (func, shift and bist, each at the slow and the fast corner) with
+``flow/flat_timing.tcl``, and ``scripts/flat_timing.py`` judges their
+reports.
+
+1. Design under timing
+======================
+
+The top contains four copies of the partition (204.77 x 304.56 um). Their
+placement in the routed top's DEF (469.42 x 619.92 um) is listed below. The
+west copies are mirrored about the vertical axis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Side
+   * - ``u_part0``
+     - 2.16, 2.16
+     - FN
+     - south-west
+   * - ``u_part1``
+     - 262.49, 2.16
+     - N
+     - south-east
+   * - ``u_part2``
+     - 2.16, 313.20
+     - FN
+     - north-west
+   * - ``u_part3``
+     - 262.49, 313.20
+     - N
+     - north-east
+
+One extraction of the partition serves all four copies, because a mirrored
+copy keeps the length, layer and neighbours of every wire. Each copy is
+annotated from that SPEF under its own instance (``read_spef -path``), and
+the nets that cross a copy's edge are joined with the top's part of the net
+into one network. In run A of section 6 a partition output net
+(``rebuffer24794/Y`` to ``scan_out[11]`` of ``u_part3``) carried 7.30 fF
+from the partition's SPEF and 3.80 fF from the top's, and the timer loaded
+its driver with 11.60 fF including the receiver's pin.
+
+2. Inputs
+=========
+
+Each level is read from a folder that holds ``layout/final.v`` and
+``parasitics/SS.spef`` and ``parasitics/FF.spef``, as a sign-off run of that
+level leaves them. Sign-off names its corners after the kit's (SS, TT, FF),
+and its SPEF files with them. The make variables are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``FLAT_PART_DIR``
+     - ``build/signoff/alcyone_part``
+     - partition netlist and parasitics
+   * - ``FLAT_TOP_DIR``
+     - ``build/signoff/alcyone_top``
+     - top netlist and parasitics
+   * - ``FLAT_CLOCKS``
+     - ``propagated``
+     - ``ideal`` for a layout without a clock tree
+   * - ``FLAT_DIR``
+     - ``build/flat``
+     - reports in ``FLAT_DIR/run``
+   * - ``FLAT_TIMER``
+     - ``sta`` (the tools include sets the router's timer)
+     - command that runs the session script
+   * - ``FLAT_THREADS``
+     - 4
+     - threads of each session
+
+Before sign-off has run, ``make flat-inputs`` writes the same two folders
+from the DEFs of a flow stage (``FLAT_STAGE`` = ``place`` or ``final``, or
+``FLAT_PART_DEF`` and ``FLAT_TOP_DEF``). A placed layout gets parasitics
+estimated from placement, with the clock nets included, and a routed one is
+extracted with the platform's ``rcx_patterns.rules``. The top's DEF is read
+with the partition's LEF and slow view from ``FLAT_VIEWS``.
+
+The cells are timed with the ASAP7 NLDM libraries of the RVT, LVT and SLVT
+flavours at SS (slow) or FF (fast), and the SRAM with
+``fakeram_256x128.lib``, its only view, which the top's SDC derates by 10%
+either way. The SEQ libraries are read from copies whose clock-gate arc has
+lost the condition ``(ENA) + (!ENA * SE)``. In OpenSTA that condition
+disables the default arc once case analysis holds SE at 1, and every
+register behind the gate would go unclocked in shift mode. Sign-off times
+with the same change.
+
+The tools include selects the router's timer and gives it one setting
+(``FLAT_TIMER_SETUP``). By default that timer adds delay where several
+inputs of a gate carry one signal and may switch together, which
+sign-off's OpenSTA does not. On the routed partition alone (func, slow) the
+path into ``u_channel.u_norm_sort.energy[2][19]$_DFFE_PP_/D``, through six
+adders, read -9.41 ps that way, 26.82 ps with the setting, and 26.91 ps in
+OpenSTA. The worst setup slack of the partition read 15.24 ps against
+OpenSTA's 15.30 ps, and the worst hold slack 21.01 against 20.95 ps.
+
+3. Session
+==========
+
+Each session runs these steps:
+
+1. reads the libraries of the corner, the partition netlist and the top
+   netlist, and links ``alcyone_top`` with its module hierarchy;
+2. finds the four copies by their cell (``ref_name == alcyone_part``) and
+   stops unless there are exactly four;
+3. reads the top's SPEF, then the partition's SPEF once for each copy with
+   ``-path``;
+4. sources ``constraints/alcyone_top.MODE.sdc`` with the clock tree taken as
+   built and the copies' registers hidden from the mean clock arrival, and
+   adds the case values of section 4;
+5. propagates the clocks, selects on-chip variation and enables recovery,
+   removal and clock-gating checks;
+6. writes ``annotation.rpt`` and ``unannotated.rpt`` (each driver without
+   parasitics, with its kind), ``setup.rpt`` and ``hold.rpt`` (the 20 worst
+   paths of each path group), ``copies.rpt`` (the worst setup and hold
+   slack at the D and SI pins of each copy) and ``summary.rpt``, whose last
+   line is ``complete``.
+
+4. Constraints in flat timing
+=============================
+
+The mode SDCs of the top were written for the top with the partitions as
+macros. Read flat, they name the partitions' inner registers through the
+clocks (uncertainty, derates, the crossing bounds of
+``alcyone_top.async.sdc``), which both levels set to the same values. The
+case values on ``scan_en`` and ``test_mode`` reach the copies through their
+ports. In func mode the SE pins of the flops in ``u_part1`` were seen at
+logic 0 by case propagation, and no timed path ran through them. The
+partitions' own port budgets no longer apply, since their ports are now
+internal nets. Two items had to change.
+
+The collar select of each partition comes from its own input register
+``bist_mode_q$_DFF_P_``, and the top's case value on
+``u_bist_ctrl.bist_mode$_DFF_P_/QN`` stops at that register. Without a
+value there, the functional and the self-test paths of the collars would
+both be timed in every mode. The session sets the register's QN in each
+copy to 1 in func mode and 0 in bist mode, as the partition's mode SDCs do.
+The same lines could stand in ``alcyone_top.func.sdc`` (and with 0 in
+``alcyone_top.bist.sdc``), guarded so that the top's own sign-off, where the
+pins do not exist, is unchanged::
+
+    if {[llength [get_pins -quiet {u_part*/bist_mode_q$_DFF_P_/QN}]]} {
+        set_case_analysis 1 [get_pins {u_part*/bist_mode_q$_DFF_P_/QN}]
+    }
+
+The top's port budgets are set against the register nearest the mean
+clock arrival (``at_mean_arrival`` of the sign-off helper). In the top's
+own sign-off only the spine's registers count. Read flat, the copies'
+registers entered the mean too. In a session of run B made that way, the
+reference moved to
+``u_part0/u_lanes.g_lane[2].u_lane.held_re[1][36]$_DFF_P_/CLK``, whose
+clock arrived at 828.53 ps against 643.28 ps at the spine register that
+launched the path, and the top's output ports missed hold by up to
+18.67 ps (func, slow), which the top's own constraints do not ask for. The
+session therefore hides the copies' registers from that search while the
+SDC is read, and the reference returned to a spine register
+(``u_merge.receive_entry[1][3][15]$_DFFE_PP_/CLK``). The helper belongs to
+sign-off, so this stays in the session.
+
+5. Verdict
+==========
+
+``scripts/flat_timing.py run`` writes ``flat_timing.json`` (every figure,
+the 20 worst setup and hold paths and the per-copy slack of each session)
+and ``flat_timing.txt`` (one line a session) into ``FLAT_DIR/run``, and
+exits 1 on any of these faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Seen as
+   * - negative slack
+     - worst setup or hold slack below 0 in any session
+   * - missing input
+     - a netlist or SPEF of either level absent (no session starts)
+   * - crashed session
+     - the timer's exit code is not 0, or its log has an error line
+   * - stopped session
+     - ``summary.rpt`` missing or without its closing line
+   * - unread report
+     - a report missing, without a path, with slack INF, or whose worst path
+       differs from the worst slack
+   * - unannotated driver
+     - a driver without parasitics that is not explained below
+   * - missing copy
+     - fewer than four copies, or a copy without a timed register input
+
+A driver without parasitics is explained if it is a tie cell (a constant),
+or drives no net or a net without load. With ``FLAT_CLOCKS = ideal`` the
+clock nets are explained too, since an ideal clock takes no wire delay. Any
+other kind fails the session. Reports of an earlier run are deleted before
+a session starts, so a timer that writes nothing can't pass on old files.
+``tests/test_flat_timing.py`` holds each fault to a failing verdict, from
+the report excerpts in ``tests/cases/flat_timing/``.
+
+6. Runs
+=======
+
+Neither level had passed sign-off when these runs were made. Three sets of
+data were timed with the router's timer at 4 threads, each session in 17 to
+53 s and up to 4.1 GB of memory. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition
+     - Top
+     - Clocks
+     - Instances
+   * - A
+     - placed DEF, parasitics estimated from placement
+     - placed DEF, parasitics estimated from placement
+     - ideal
+     - 838,671
+   * - B
+     - routed DEF, SPEF of sign-off's extraction
+     - DEF after the clock tree, parasitics estimated from placement
+     - propagated
+     - 862,662
+   * - C
+     - routed DEF, SPEF of sign-off's extraction
+     - routed DEF, SPEF of sign-off's extraction
+     - propagated
+     - 863,270
+
+Run A is placement data throughout, on the east copies' earlier origin of
+237.06 um. In runs B and C the partition is the one routed at 21:26 on
+21 December, and its netlist and SPEF (SS and FF) were written by
+``signoff run`` with ``--only parasitics`` on a copy of its DEF. In run C the
+top is the one routed at 22:35, with its netlist and SPEF written the same
+way. None of these runs is a sign-off figure, and the routed top was built
+against partition views that may be older than the routed partition. The
+worst slack of each session is listed below (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, A
+     - Hold, A
+     - Setup, B
+     - Hold, B
+     - Setup, C
+     - Hold, C
+   * - func
+     - slow
+     - -578.27
+     - 1.34
+     - -309.08
+     - -29.17
+     - -488.19
+     - -21.16
+   * - func
+     - fast
+     - -150.31
+     - -5.07
+     - -73.23
+     - -36.25
+     - -108.35
+     - -25.71
+   * - shift
+     - slow
+     - 686.56
+     - 1.34
+     - 739.11
+     - -51.28
+     - 795.29
+     - -40.83
+   * - shift
+     - fast
+     - 771.75
+     - -5.07
+     - 797.24
+     - -70.61
+     - 825.59
+     - -45.72
+   * - bist
+     - slow
+     - -578.27
+     - 1.34
+     - -309.08
+     - -29.17
+     - -488.19
+     - -21.16
+   * - bist
+     - fast
+     - -150.31
+     - -5.07
+     - -73.23
+     - -36.25
+     - -108.35
+     - -25.71
+
+Every session of every run fails, on negative slack. In all three runs the
+worst setup paths run from partition registers through the scan chains'
+last stage to the top's ``scan_out`` ports (run C, func, slow:
+``u_part2/u_queue.out_data[165]$_DFFE_PP_`` to ``scan_out[40]``, -488.19 ps),
+and from ``scan_in`` ports to the copies' SI pins, all with the 380 ps scan
+budget of the top's SDC. The SI pin of ASAP7's scan flops has setup and
+hold arcs without a condition beside those that name SE, so these paths
+are timed in every mode. The hold misses of run C are at the SI pins of
+``u_part0`` from ``scan_in`` (-25.71 ps, fast) and, in shift mode, at the
+ring-to-core synchronizer (``u_ring_spine.control[1]`` to
+``u_control_sync.stage_first[1]``, -45.72 ps, fast), which the shift SDC
+times because both clocks are in phase there. func and bist give the same
+figures, since no worst path passes a collar.
+
+The worst slack at the register inputs of each copy in run C is listed
+below for func mode (ps). The paths that end there start inside the copy,
+at the top's registers or at the top's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``u_part0``
+     - 15.24
+     - -21.16
+     - 267.92
+     - -25.71
+   * - ``u_part1``
+     - 15.24
+     - 5.63
+     - 267.69
+     - -16.10
+   * - ``u_part2``
+     - -209.51
+     - 21.01
+     - 104.61
+     - 2.69
+   * - ``u_part3``
+     - -185.82
+     - 21.01
+     - 120.55
+     - -0.07
+
+The south copies' worst setup slack, 15.24 ps, is the partition's own worst
+path, and equals the figure of the partition timed alone with the same
+timer. The north copies lose setup on the paths from the spine, and
+``u_part0`` loses hold on the paths from ``scan_in``. Inside a copy, hold at
+the two worst end points of the partition's own timing (func, fast: 8.61 ps
+at ``u_lanes.g_lane[4].u_lane.held_re[4][22]$_DFF_P_/SI`` and 8.63 ps at
+``...mu_a0_im[0]$_DFF_P_/SI`` in sign-off's timer) came out at 8.62 and
+8.61 ps in each of the four copies in run B. The 4 to 6 ps loss that other
+designs saw inside a block was not seen here.
+
+Every unannotated driver was explained. Run C had 743, all unused adder
+outputs (CON and SN) without a load. Runs A and B had 3,541 and 9 tie
+cells besides, whose nets the placement estimate leaves out.
+
+OpenSTA (``sta``) timed run A at func and slow with the same script. Its 20
+worst setup slacks agreed with the router's timer within 0.1 ps (-578.19
+against -578.27 ps), and it found the same 4,237 unannotated drivers. It
+needed 7 minutes 24 s for the setup report alone, where the router's timer
+took 20 s for the whole session, so the tools include selects the latter.
+
+6.1 Bad inputs
+--------------
+
+The check was run three times on run A's data with a damaged partition
+SPEF of the fast corner. make stopped with exit 2 each time, and the
+verdict was fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``FF.spef`` missing
+     - all six sessions fail with ``missing input .../parasitics/FF.spef``,
+       and none starts
+   * - ``FF.spef`` cut off inside a net
+     - the three fast sessions end with exit 1 on ``STA-1670 ... syntax
+       error at the end of the file``, and the slow ones are judged as usual
+   * - ``FF.spef`` cut after 150,000 of its nets
+     - the three fast sessions fail with 246,980 unexplained unannotated
+       drivers (the first ``u_part0/remap27933/Y``)
+
+7. Open items
+=============
+
+The check has not run on outputs of whole sign-off runs, since neither
+level has had one. Once both levels have been through sign-off,
+``make check-flat`` with its defaults is the run that counts. Every run so
+far fails on the scan-port paths of section 6.
