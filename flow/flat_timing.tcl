@@ -3,14 +3,14 @@
 # Flat timing of the top with its four partitions
 # =============================================================================
 
-set mode    $::env(FLAT_MODE)
-set corner  $::env(FLAT_CORNER)
-set part    $::env(FLAT_PART)
-set top     $::env(FLAT_TOP)
-set out     $::env(FLAT_OUT)
-set root    [file normalize [file join [file dirname [info script]] ..]]
-set clocks  [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "propagated"}]
-set mended  [expr {[info exists ::env(FLAT_LIBERTY)] ? $::env(FLAT_LIBERTY) : ""}]
+set mode     $::env(FLAT_MODE)
+set corner   $::env(FLAT_CORNER)
+set part     $::env(FLAT_PART)
+set top      $::env(FLAT_TOP)
+set out      $::env(FLAT_OUT)
+set root     [file normalize [file join [file dirname [info script]] ..]]
+set clocks   [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "propagated"}]
+set mended   [expr {[info exists ::env(FLAT_LIBERTY)] ? $::env(FLAT_LIBERTY) : ""}]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 file mkdir $out
 
@@ -30,7 +30,7 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x128.lib
-# The kit's timing groups on output pins warn once a cell
+# Adders' arcs from their own outputs, which the timer drops, warn at every read
 if {[llength [info commands suppress_msg]]} { suppress_msg 1212 }
 foreach library $libraries {
     set copy [file join $mended [file tail $library]]
@@ -57,8 +57,6 @@ if {[llength $copies] != 4} { error "expected four copies of alcyone_part, found
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-# One extraction of the partition serves all four copies. A mirrored copy
-# keeps every wire's length and layer, so its parasitics are the same.
 # A flat layout whose names hold a slash is extracted with another divider,
 # which the reader must then be given.
 proc read_parasitics {file args} {
@@ -74,6 +72,8 @@ proc read_parasitics {file args} {
     if {$divider ne "/"} { sta::set_path_divider / }
 }
 
+# One extraction of the partition serves all four copies. A mirrored copy
+# keeps every wire's length and layer, so its parasitics are the same.
 read_parasitics $top/parasitics/$stem.spef
 foreach copy $copies {
     read_parasitics $part/parasitics/$stem.spef -path $copy
@@ -89,8 +89,8 @@ if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
 # The top's port budgets are set against the register nearest the mean
 # clock arrival. In the top's own sign-off the partitions are macros and
 # only the spine's registers count, so the copies' registers are hidden
-# from that search while the SDC is read. Left in, they pull the mean some
-# 190 ps later, into the partitions' deeper tree.
+# from that search while the SDC is read. Left in, they pull the mean
+# later, into the partitions' deeper clock tree.
 rename ::sta::all_registers ::sta::flat_every_register
 proc ::sta::all_registers {args} {
     set pattern "^([join $::copies |])/"
