@@ -23,7 +23,7 @@ from pathlib import Path
 STD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 STD_OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 MACRO_OUTPUTS = {"fakeram_256x128": ("rd_out",)}
-REPEATERS = {"BUF": False, "HB": False, "CKBUF": False, "INV": True, "CKINV": True}
+REPEATERS = {"BUF": False, "HB": False, "INV": True, "CKINVDC": True}
 LATCH = re.compile(r"^(DLL|DHL)")
 CLOCK_GATE = re.compile(r"^ICG")
 

@@ -30,7 +30,7 @@ module scan_case (clk, ring_clk, scan_en, test_mode, d, scan_in, scan_out);
  SDFHx1_ASAP7_75t_R \u_gamma.data_q[0]$_DFF_P_  (.CLK(gated_clock), .D(d), .SE(scan_en), .SI(in1_inverted), .QN(q4));
  SDFHx1_ASAP7_75t_R \u_gamma.data_q[1]$_DFF_P_  (.CLK(gated_clock), .D(q4), .SE(scan_en), .SI(q4), .QN(q5));
  INVx1_ASAP7_75t_R u_pair0 (.A(q5), .Y(q5_inverted));
- INVx1_ASAP7_75t_R u_pair1 (.A(q5_inverted), .Y(q5_restored));
+ CKINVDCx16_ASAP7_75t_R u_pair1 (.A(q5_inverted), .Y(q5_restored));
  DLLx1_ASAP7_75t_R scan_lockup_1 (.CLK(clk), .D(q5_restored), .Q(locked));
  SDFHx1_ASAP7_75t_R \u_sync.stage_first$_DFF_P_  (.CLK(ring_clock), .D(q5), .SE(scan_en), .SI(locked), .QN(q6));
  SDFHx1_ASAP7_75t_R \u_sync.stage_last$_DFF_P_  (.CLK(ring_clock), .D(q6), .SE(scan_en), .SI(q6), .QN(q7));
