@@ -377,6 +377,11 @@ against -578.27 ps), and it found the same 4,237 unannotated drivers. It
 needed 7 minutes 24 s for the setup report alone, where the router's timer
 took 20 s for the whole session, so the tools include selects the latter.
 
+The top of run C was also extracted by ``make flat-inputs`` with
+``FLAT_STAGE = final``, which uses the router's own extraction. With that
+SPEF, func at slow gave -491.08 ps setup and -22.28 ps hold, against
+-488.19 and -21.16 ps with sign-off's extraction.
+
 6.1 Bad inputs
 --------------
 
