@@ -242,11 +242,9 @@ data were timed with the router's timer at 4 threads, each session in 17 to
      - 863,270
 
 Run A is placement data throughout, on the east copies' earlier origin of
-237.06 um. In runs B and C the partition is the one routed at 21:26 on
-21 December, and its netlist and SPEF (SS and FF) were written by
-``signoff run`` with ``--only parasitics`` on a copy of its DEF. In run C the
-top is the one routed at 22:35, with its netlist and SPEF written the same
-way. None of these runs is a sign-off figure, and the routed top was built
+237.06 um. Runs B and C share one routed partition, whose netlist and SPEF
+(SS and FF) were written by ``signoff run`` with ``--only parasitics`` on a
+copy of its DEF. The routed top of run C was written the same way. None of these runs is a sign-off figure, and the routed top was built
 against partition views that may be older than the routed partition. The
 worst slack of each session is listed below (ps).
 
