@@ -384,14 +384,31 @@ The runs below used copies of the DEFs, taken while the flow went on.
      - 6 of 1,700 to 1,701, and 48 through the partitions
      - passed
      - passed, 3,395 shifts
+   * - Partition
+     - Second routed run (``8c6e848cd0a5``)
+     - 12 of 3,357 to 3,358
+     - passed
+     - passed, 3,395 shifts
+   * - Top
+     - Routed DEF of the latest run (``a9ced64fa09d``), second routed partition
+     - 6 of 1,700 to 1,701, and 48 through the partitions
+     - passed
+     - passed, 3,395 shifts
 
-The whole target took 57 to 70 s. Of that, the simulator took about 6 s for the
-partition and 11 s for the top, and the tracer about 15 s for the partition. The
-routed partition also passed with the unchanged cell models, without the
-50 ps output delay. The routed top was not checked, because the top's first
-routed run stopped at global routing and the second ahead of routing. The
-chain map was made from the routed partition and the second top
-placement.
+The whole target took 57 to 82 s. Of that, the simulator took about 6 s for
+the partition and 11 s for the top, and the tracer about 15 s for the
+partition. The first routed partition and the routed top also passed with
+the unchanged cell models, without the 50 ps output delay. The latest top run stopped at its
+final report, after routing, so its routed DEF was taken from the flow's
+results. The chain map was made from that DEF and the second routed
+partition.
+
+Repair leaves many buffers on the scan paths. The chains of the first
+routed partition pass through 5,760 buffers and inverters, those of the
+second through 24,722, and the spine chains of the routed top through 492.
+The tracer follows every one of them, the kit's clock inverters
+(``CKINVDCx*``) included, which cut chain 10 of the second routed partition
+until the tracer knew them.
 
 Verilator 5.046 built and ran the testbench on the good netlist of the
 unit tests, which passed, and on its copy without a lockup latch, which
@@ -404,7 +421,9 @@ simulator alone.
 -----------------
 
 Each check was seen to fail on a copy of a netlist with one fault, written
-by ``scripts/scan_mutate.py``. The shift test ran with the testbench made
+by ``scripts/scan_mutate.py``. The partition copies were made from the
+netlist of its first routed run, and the top copies from the placement of
+the top's first routed run. The shift test ran with the testbench made
 from the good map. The results are listed below.
 
 .. list-table::
