@@ -213,7 +213,7 @@ the report excerpts in ``tests/cases/flat_timing/``.
 6. Runs
 =======
 
-Neither level had passed sign-off when these runs were made. Three sets of
+Neither level had passed sign-off when these runs were made. Four sets of
 data were timed with the router's timer at 4 threads, each session in 17 to
 53 s and up to 4.1 GB of memory. They are listed below.
 
@@ -240,13 +240,22 @@ data were timed with the router's timer at 4 threads, each session in 17 to
      - routed DEF, SPEF of sign-off's extraction
      - propagated
      - 863,270
+   * - D
+     - a later routed layout, from a whole sign-off run of the partition
+     - as in run C
+     - propagated
+     - 940,618
 
 Run A is placement data throughout, on the east copies' earlier origin of
 237.06 um. Runs B and C share one routed partition, whose netlist and SPEF
 (SS and FF) were written by ``signoff run`` with ``--only parasitics`` on a
-copy of its DEF. The routed top of run C was written the same way. None of these runs is a sign-off figure, and the routed top was built
-against partition views that may be older than the routed partition. The
-worst slack of each session is listed below (ps).
+copy of its DEF. The routed top of runs C and D was written the same way.
+Run D takes the partition's netlist and SPEF from a whole sign-off run of
+the partition that was still going on, whose layout is later than the one
+the top was built with. The routed top may also have been built against
+partition views older than the partition of runs B and C. None of these
+runs is a sign-off figure. The worst slack of each session is listed below
+(ps).
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +268,8 @@ worst slack of each session is listed below (ps).
      - Hold, B
      - Setup, C
      - Hold, C
+     - Setup, D
+     - Hold, D
    * - func
      - slow
      - -578.27
@@ -267,6 +278,8 @@ worst slack of each session is listed below (ps).
      - -29.17
      - -488.19
      - -21.16
+     - -542.91
+     - -3.28
    * - func
      - fast
      - -150.31
@@ -275,12 +288,16 @@ worst slack of each session is listed below (ps).
      - -36.25
      - -108.35
      - -25.71
+     - -103.41
+     - -25.54
    * - shift
      - slow
      - 686.56
      - 1.34
      - 739.11
      - -51.28
+     - 795.29
+     - -40.83
      - 795.29
      - -40.83
    * - shift
@@ -291,6 +308,8 @@ worst slack of each session is listed below (ps).
      - -70.61
      - 825.59
      - -45.72
+     - 825.59
+     - -45.72
    * - bist
      - slow
      - -578.27
@@ -299,6 +318,8 @@ worst slack of each session is listed below (ps).
      - -29.17
      - -488.19
      - -21.16
+     - -542.91
+     - -3.28
    * - bist
      - fast
      - -150.31
@@ -307,6 +328,8 @@ worst slack of each session is listed below (ps).
      - -36.25
      - -108.35
      - -25.71
+     - -103.41
+     - -25.54
 
 Every session of every run fails, on negative slack. In all three runs the
 worst setup paths run from partition registers through the scan chains'
@@ -320,7 +343,10 @@ are timed in every mode. The hold misses of run C are at the SI pins of
 ring-to-core synchronizer (``u_ring_spine.control[1]`` to
 ``u_control_sync.stage_first[1]``, -45.72 ps, fast), which the shift SDC
 times because both clocks are in phase there. func and bist give the same
-figures, since no worst path passes a collar.
+figures, since no worst path passes a collar. Run D, with the later
+partition, fails in the same places: -542.91 ps setup into ``scan_out[40]``
+(func, slow) and -25.54 ps hold from ``scan_in[22]`` into ``u_part1``
+(func, fast).
 
 The worst slack at the register inputs of each copy in run C is listed
 below for func mode (ps). The paths that end there start inside the copy,
@@ -365,15 +391,18 @@ at ``u_lanes.g_lane[4].u_lane.held_re[4][22]$_DFF_P_/SI`` and 8.63 ps at
 8.61 ps in each of the four copies in run B. The 4 to 6 ps loss that other
 designs saw inside a block was not seen here.
 
-Every unannotated driver was explained. Run C had 743, all unused adder
-outputs (CON and SN) without a load. Runs A and B had 3,541 and 9 tie
-cells besides, whose nets the placement estimate leaves out.
+Every unannotated driver was explained. Runs C and D had 743 and 699, all
+unused adder outputs (CON and SN) without a load. Runs A and B had 3,541
+and 9 tie cells besides, whose nets the placement estimate leaves out.
 
 OpenSTA (``sta``) timed run A at func and slow with the same script. Its 20
 worst setup slacks agreed with the router's timer within 0.1 ps (-578.19
 against -578.27 ps), and it found the same 4,237 unannotated drivers. It
 needed 7 minutes 24 s for the setup report alone, where the router's timer
 took 20 s for the whole session, so the tools include selects the latter.
+On run B an OpenSTA session (func, fast) grew to 13.9 GB in 40 minutes and
+was ended by the system's memory limit while other jobs ran. The check
+reported it as ``session ended with -9`` and failed.
 
 The top of run C was also extracted by ``make flat-inputs`` with
 ``FLAT_STAGE = final``, which uses the router's own extraction. With that
