@@ -331,8 +331,8 @@ runs is a sign-off figure. The worst slack of each session is listed below
      - -103.41
      - -25.54
 
-Every session of every run fails, on negative slack. In all three runs the
-worst setup paths run from partition registers through the scan chains'
+Every session fails on negative slack, but shift at slow in run A. In every
+run the worst setup paths run from partition registers through the scan chains'
 last stage to the top's ``scan_out`` ports (run C, func, slow:
 ``u_part2/u_queue.out_data[165]$_DFFE_PP_`` to ``scan_out[40]``, -488.19 ps),
 and from ``scan_in`` ports to the copies' SI pins, all with the 380 ps scan
@@ -388,8 +388,9 @@ timer. The north copies lose setup on the paths from the spine, and
 the two worst end points of the partition's own timing (func, fast: 8.61 ps
 at ``u_lanes.g_lane[4].u_lane.held_re[4][22]$_DFF_P_/SI`` and 8.63 ps at
 ``...mu_a0_im[0]$_DFF_P_/SI`` in sign-off's timer) came out at 8.62 and
-8.61 ps in each of the four copies in run B. The 4 to 6 ps loss that other
-designs saw inside a block was not seen here.
+8.61 ps in each of the four copies in run B. The loss of 4 to 6 ps of hold
+inside a block that the sign-off command's closing notes give for flat
+timing was not seen here.
 
 Every unannotated driver was explained. Runs C and D had 743 and 699, all
 unused adder outputs (CON and SN) without a load. Runs A and B had 3,541
