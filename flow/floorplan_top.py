@@ -45,6 +45,14 @@ NORTH_GROUPS = [
     ("output", ["out_valid", "out_ready", "out_side", "out_data"]),
 ]
 
+# The scan ports of the north pair sit on the north edge. From the south
+# edge their paths crossed the whole spine and missed the functional
+# mode's 380 ps port budget by up to 165 ps (top run 8). Chain c of
+# partition p is bit SPINE_CHAINS + p * PART_CHAINS + c.
+SPINE_CHAINS = 6
+PART_CHAINS = 12
+SCAN_BUSES = ("scan_in", "scan_out")
+
 # Partition p: (column, row, orientation). The west copies are mirrored
 # about the vertical axis (FN, MY in the database).
 PARTITIONS = {0: (0, 0, "MY"), 1: (1, 0, "R0"), 2: (0, 1, "MY"), 3: (1, 1, "R0")}
@@ -77,8 +85,23 @@ def main():
     # places the east column on the site grid.
     height = 2 * MARGIN + pair_offset + part_height
     spine_cells = (summary["cell_area_um2"] + summary["scan_area_um2"]) / SPINE_UTILIZATION / height
-    south_pins = sum(ports[bus][1] for _, buses in SOUTH_GROUPS for bus in buses)
-    north_pins = sum(ports[bus][1] for _, buses in NORTH_GROUPS for bus in buses)
+    scan_width = ports["scan_in"][1]
+    if scan_width != SPINE_CHAINS + 4 * PART_CHAINS:
+        raise SystemExit(f"scan_in has {scan_width} bits, not {SPINE_CHAINS + 4 * PART_CHAINS}")
+    north_bits = sorted(SPINE_CHAINS + p * PART_CHAINS + c
+                        for p, (_, row, _) in PARTITIONS.items() if row == 1
+                        for c in range(PART_CHAINS))
+    south_bits = [b for b in range(scan_width) if b not in north_bits]
+    south_groups = [(name, [item for bus in buses
+                            for item in ([f"{bus}[{b}]" for b in south_bits] if bus in SCAN_BUSES else [bus])])
+                    for name, buses in SOUTH_GROUPS]
+    north_groups = NORTH_GROUPS + [("scan", [f"{bus}[{b}]" for bus in SCAN_BUSES for b in north_bits])]
+
+    def width_of(item):
+        return 1 if item.endswith("]") else ports[item][1]
+
+    south_pins = sum(width_of(item) for _, items in south_groups for item in items)
+    north_pins = sum(width_of(item) for _, items in north_groups for item in items)
     spine_pins = max(south_pins, north_pins) * PIN_PAIR / 2 + 2.0
     # The nets along one half of the spine are those of a partition pair
     # and the port bus at that end.
@@ -214,7 +237,11 @@ foreach gate $gates {
 proc ports_of {buses} {
   set names {}
   foreach bus $buses {
-    set bits [get_ports -quiet [list $bus "$bus\\[*\\]"]]
+    if {[regexp {^(.+)\[([0-9]+)\]$} $bus -> base index]} {
+      set bits [get_ports -quiet "$base\\[$index\\]"]
+    } else {
+      set bits [get_ports -quiet [list $bus "$bus\\[*\\]"]]
+    }
     if {[llength $bits] == 0} {
       error "no port $bus"
     }
@@ -228,8 +255,8 @@ proc ports_of {buses} {
 }
 """
     spans = {}
-    for edge, groups, total, y in (("south", SOUTH_GROUPS, south_pins, 0.0),
-                                   ("north", NORTH_GROUPS, north_pins, height)):
+    for edge, groups, total, y in (("south", south_groups, south_pins, 0.0),
+                                   ("north", north_groups, north_pins, height)):
         field = total * PIN_PAIR / 2
         start = (spine_low + spine_high) / 2 - field / 2
         text += fc.section(f"{edge.capitalize()} edge")

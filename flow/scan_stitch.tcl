@@ -110,6 +110,38 @@ proc move_first_stage_off_end {order} {
   return [linsert [lreplace $order $i $i] end $tail]
 }
 
+# With SCAN_PIN_EDGE = west, each chain runs east along the south half of
+# its strip and back along the north half, so that both of its ends lie at
+# the pin edge. Ends deep inside the partition cost up to 320 ps to the
+# scan outputs, which missed the top's port budget (top run 9).
+proc u_turn {chain} {
+  set keyed {}
+  foreach inst $chain {
+    lassign [$inst getLocation] x y
+    lappend keyed [list $x $y $inst]
+  }
+  set heights [lsort -integer [lmap entry $keyed {lindex $entry 1}]]
+  set middle [lindex $heights [expr {[llength $heights] / 2}]]
+  set out {}
+  set back {}
+  foreach entry $keyed {
+    if {[lindex $entry 1] < $middle} {
+      lappend out $entry
+    } else {
+      lappend back $entry
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $out] {
+    lappend ordered [lindex $entry 2]
+  }
+  foreach entry [lsort -integer -decreasing -index 0 $back] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+set u_turns [expr {[info exists ::env(SCAN_PIN_EDGE)] && $::env(SCAN_PIN_EDGE) eq "west"}]
+
 # -----------------------------------------------------------------------------
 # Cut into balanced chains
 # -----------------------------------------------------------------------------
@@ -126,6 +158,9 @@ for {set c 0} {$c < $chain_count} {incr c} {
   } else {
     set chain [lrange $core_order $start [expr {$start + $length - 1}]]
     incr start $length
+  }
+  if {$u_turns} {
+    set chain [u_turn $chain]
   }
   lappend chains $chain
 }

@@ -49,6 +49,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 # -----------------------------------------------------------------------------
 export SCAN_CHAINS            = 12
+export SCAN_PIN_EDGE          = west
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY          = 0.62
 
@@ -71,10 +72,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                   -max_skew 25 -max_slew 45
 
-# Extraction after detailed routing read hold up to 28 ps worse than the
-# global-route estimate at the SRAM write data and the input registers
-# (run 9), and flat timing at the top reads it a few ps worse again.
-export HOLD_SLACK_MARGIN  = 25
+# A margin of 25 ps took 22,919 hold buffers at the tree (run 11), most on
+# shift paths, and extraction then read +22 ps. The rest of the hold that
+# flat timing asks for is left to the timing ECO after routing.
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
 # -----------------------------------------------------------------------------
@@ -82,6 +83,6 @@ export SETUP_SLACK_MARGIN = 0
 # -----------------------------------------------------------------------------
 # Timing ECO on extracted wires after detailed routing
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/eco_route.tcl
-export ECO_HOLD_MARGIN       = 5
+export ECO_HOLD_MARGIN       = 10
 
 export SKIP_REPORT_METRICS = 1

@@ -85,6 +85,9 @@ export SETUP_SLACK_MARGIN = 0
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/eco_route.tcl
 export ECO_HOLD_MARGIN       = 5
 
+# The mesh layers get a resistance for the flow's own drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_report_pre.tcl
+
 # The partition's GDS is merged into the top's.
 export ADDITIONAL_GDS      = $(FLOW_BUILD)/alcyone_part/alcyone_part.final.gds
 export SKIP_REPORT_METRICS = 1
