@@ -3,9 +3,10 @@
 # Simulator, timer and layout tool of the idle power check
 # =============================================================================
 
-# Poppy runs the workload on the netlists of both levels (about 870,000
-# cells) in 1.5 GB and 35 minutes. A Verilator build of the same netlists
-# was stopped by the out-of-memory killer of this machine.
+# Poppy runs the workload on the routed netlists of both levels (about
+# 900,000 cells) in 1.5 GB, in 8 to 35 minutes as the machine is loaded. A
+# Verilator build of the same netlists was stopped by the out-of-memory
+# killer of this machine.
 POWER_SIM ?= $(SIM_EXE) sim --threads 2 --top power_window -f
 
 # laypnr writes the netlist of a DEF, and reads the VCDs and reports power
