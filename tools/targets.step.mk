@@ -4,7 +4,7 @@
 # =============================================================================
 
 # Poppy runs the workload on the routed netlists of both levels (about
-# 900,000 cells) in 1.5 GB, in 8 to 35 minutes as the machine is loaded. A
+# 940,000 cells) in 1.5 GB, in 8 to 35 minutes as the machine is loaded. A
 # Verilator build of the same netlists was stopped by the out-of-memory
 # killer of this machine.
 POWER_SIM ?= $(SIM_EXE) sim --threads 2 --top power_window -f
