@@ -53,6 +53,8 @@ SLVT_SUFFIX = "_ASAP7_75t_SL"
 # The flop that synthesis may map to and that has no scan twin
 UNSCANNABLE_FLOP = "DFFHQx4_"
 SOUTH_PREFIXES = ("in_", "ring_", "scan_", "clk", "rst_n", "test_mode")
+# Chains of the four partitions, which the top's scan ports pass straight through
+PARTITION_CHAINS = 48
 NORTH_PREFIXES = ("out_",)
 
 
@@ -575,6 +577,10 @@ def check_top(report, design, plan, settings, sizes):
                 f"{spine_util:.3f} (at most {SPINE_UTILIZATION_MAX})" + (f"; no size for {sorted(missing)[0]}" if missing else ""))
 
     signal = {n: p for n, p in design.pins.items() if p["use"] == "SIGNAL"}
+    # The scan ports of a partition's chains sit on the edge of its row, so
+    # that their paths stay within the port budget.
+    spine_chains = int(settings.get("SCAN_CHAINS", "0"))
+    north_row = {i for i, box in boxes.items() if box[1] >= height / 2}
     wrong = []
     for name, pin in signal.items():
         if pin["x"] is None:
@@ -582,6 +588,10 @@ def check_top(report, design, plan, settings, sizes):
             continue
         edge = "south" if pin["y"] <= 0.2 else "north" if pin["y"] >= height - 0.2 else "side"
         want = "north" if name.startswith(NORTH_PREFIXES) else "south" if name.startswith(SOUTH_PREFIXES) else None
+        bit = re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", name)
+        if bit and int(bit.group(1)) >= spine_chains:
+            partition = (int(bit.group(1)) - spine_chains) // (PARTITION_CHAINS // 4)
+            want = "north" if partition in north_row else "south"
         if edge != want or not (spine_low <= pin["x"] <= spine_high):
             wrong.append(name)
     report.item("pin sides", not wrong and bool(signal),
@@ -591,8 +601,8 @@ def check_top(report, design, plan, settings, sizes):
     check_chains(report, design, settings, 0, "spine")
     check_scan_enable(report, design)
     count = int(settings.get("SCAN_CHAINS", "0"))
-    passes = partition_passes(design, count, 48)
-    report.item("partition chains joined", not passes, f"{48 - len(passes) // 2} of 48 ports reach their partition"
+    passes = partition_passes(design, count, PARTITION_CHAINS)
+    report.item("partition chains joined", not passes, f"{PARTITION_CHAINS - len(passes) // 2} of {PARTITION_CHAINS} ports reach their partition"
                 if not passes else f"{len(passes)} ports do not reach a partition, e.g. {passes[0]}")
     check_layers(report, design, settings, "M9")
 

@@ -77,6 +77,7 @@ def test_bad_layout_fails(case, failed_check):
 @pytest.mark.parametrize("case, failed_check", [
     ("bad_top_channel.def", "north-south channels"),
     ("bad_spine_channel.def", "partition to spine channels"),
+    ("bad_scan_port_side.def", "pin sides"),
 ])
 def test_bad_top_fails(case, failed_check):
     code, output = run_top(CASES / case)

@@ -163,7 +163,7 @@ TOP_CHAINS = 2
 PART_CHAINS = 12
 
 
-def write_top(path, channel=6.48, halo=9.0):
+def write_top(path, channel=6.48, halo=9.0, south_scan_parts=(0, 1)):
     width = 2 * MARGIN + 2 * PART_SIZE[0] + SPINE_WIDTH
     height = 2 * MARGIN + 2 * PART_SIZE[1] + channel
     spine_low = MARGIN + PART_SIZE[0]
@@ -208,13 +208,15 @@ def write_top(path, channel=6.48, halo=9.0):
     nets.append("    - net_enable ( enable_buffer Y ) " + " ".join(enable_loads) + " ;")
     nets.append("    - scan_en ( PIN scan_en ) ( enable_buffer A ) ;")
 
-    # Partition chains pass straight through the spine
+    # Partition chains pass straight through the spine, from the edge of
+    # their partition's row
     for part in range(4):
+        edge = 0.0 if part in south_scan_parts else height
         for chain in range(PART_CHAINS):
             port = TOP_CHAINS + part * PART_CHAINS + chain
             x = spine_low + 1.0 + (port % 24) * 1.1
-            pin(f"scan_in[{port}]", "INPUT", x, 0.0)
-            pin(f"scan_out[{port}]", "OUTPUT", x + 0.5, 0.0)
+            pin(f"scan_in[{port}]", "INPUT", x, edge)
+            pin(f"scan_out[{port}]", "OUTPUT", x + 0.5, edge)
             nets.append(f"    - net_part_in{port} ( PIN scan_in[{port}] ) ( u_part{part} scan_in[{chain}] ) ;")
             nets.append(f"    - net_part_out{port} ( u_part{part} scan_out[{chain}] ) ( PIN scan_out[{port}] ) ;")
 
@@ -249,6 +251,7 @@ def write_top_cases(out):
     write_top(out / "good_top.def")
     write_top(out / "bad_top_channel.def", channel=15.12)
     write_top(out / "bad_spine_channel.def", halo=12.0)
+    write_top(out / "bad_scan_port_side.def", south_scan_parts=(0, 1, 3))
 
 
 def main():
