@@ -71,7 +71,14 @@ $(TOP_WORK)/inputs.stamp: $(SYNTH_DIR)/$(TOP).v
 # -----------------------------------------------------------------------------
 .PHONY: test test-python test-units test-bench test-early check-targets
 
-test: test-python test-units test-bench synth equiv place test-early check-targets
+test: test-python test-units test-reset test-bench synth equiv place test-early check-targets test-scan-place
+
+# Scan trace and shift test on the placed DEFs, which hold the stitched
+# chains; make signoff repeats them on the routed ones.
+.PHONY: test-scan-place
+test-scan-place: place part-views
+	$(MAKE) --no-print-directory test-scan SCAN_DIR=$(BUILD)/scan/place \
+	    SCAN_PART_DEF=$(PART_WORK)/$(PART).place.def SCAN_TOP_DEF=$(TOP_WORK)/$(TOP).place.def
 
 test-python:
 	$(PYTHON) -m pytest -q tests
@@ -116,5 +123,17 @@ check-targets: part-check top-check
 # -----------------------------------------------------------------------------
 .PHONY: signoff
 
-signoff: route
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml;)
+# Both levels to GDS and their hand-off views, the command on each level,
+# the partition first, then the project's own checks on the routed data.
+# Every step runs, and the target fails at the end if any step failed.
+SIGNOFF_CHECKS ?= check-flat test-scan test-reset check-targets-final check-power check-ir
+
+signoff: final handoff
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -21,6 +21,12 @@ set_case_analysis 0 [get_ports test_mode]
 # Collars in self-test position. bist_mode is high, so the inverted output of its
 # spine register, which feeds all four partitions, is low.
 set_case_analysis 0 [get_pins {u_bist_ctrl.bist_mode$_DFF_P_/QN}]
+# Read flat with the partitions' netlists, the case value stops at each
+# partition's own input register of bist_mode, so the flat timing sets it
+# there too. The top's own timing sees no such pin.
+if {[llength [get_pins -quiet {u_part*/bist_mode_q$_DFF_P_/QN}]] > 0} {
+    set_case_analysis 0 [get_pins {u_part*/bist_mode_q$_DFF_P_/QN}]
+}
 
 # Budgets outside the block, ps
 set detector_budget 340
