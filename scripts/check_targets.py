@@ -497,8 +497,10 @@ def spine_channels(design, numbered, boxes, sizes):
     """Width of the strip between each partition and the spine's cells.
 
     The strip is the partition's placement halo on its spine side where the
-    layout has one. Without a halo it runs up to the nearest standard cell
-    beside the partition, towards the spine.
+    layout has one. A routed layout has lost its halos, and the strip then
+    runs up to the nearest standard cell beside the partition. A share of
+    the cells is no measure there, since the spine is sparse and its cells
+    thin out gradually towards the partitions.
     """
     west = max(boxes[0][2], boxes[2][2])
     east = min(boxes[1][0], boxes[3][0])
