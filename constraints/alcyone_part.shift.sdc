@@ -22,3 +22,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] alcyone_part.ports.sdc]
+
+# -----------------------------------------------------------------------------
+# Ring-domain chain tail
+# -----------------------------------------------------------------------------
+# The last chain ends on the ring-domain flops behind its lockup latch, so
+# its scan output is launched by ring_clk and counts from the ring tree.
+set_output_delay {*}$ring_clock -max $core_budget [get_ports {scan_out[11]}]
+set_output_delay {*}$ring_clock -min 0            [get_ports {scan_out[11]}]
