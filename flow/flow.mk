@@ -229,7 +229,7 @@ FORCE:
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 
 .PHONY: handoff
-handoff: part-views top-final
+handoff: $(if $(filter 1,$(PART_DONE)),,part-views) top-final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP)
 	cp $(PART_WORK)/views/* $(PART_WORK)/$(PART).final.gds $(HANDOFF_DIR)/$(PART)/
 	cp $(TOP_WORK)/$(TOP).final.gds $(HANDOFF_DIR)/$(TOP)/
