@@ -66,7 +66,10 @@ module alcyone_tb;
   // --------------------------------------------------------------------------
 
   logic                  clk        = 1'b0;
-  logic                  rst_n      = 1'b0;
+  // Both resets start high and fall at time zero, so that the asynchronous
+  // set of each reset synchronizer sees an edge, as at power-up, before
+  // the first clock edge.
+  logic                  rst_n      = 1'b1;
   logic [255:0]          in_data    = '0;
   logic                  in_kind    = 1'b0;
   logic                  in_first   = 1'b0;
@@ -77,7 +80,7 @@ module alcyone_tb;
   logic                  out_valid;
   logic                  out_ready  = 1'b0;
   logic                  ring_clk   = 1'b0;
-  logic                  ring_rst_n = 1'b0;
+  logic                  ring_rst_n = 1'b1;
   logic [7:0]            ring_in    = '0;
   logic [7:0]            ring_out;
   logic                  scan_en    = 1'b0;
@@ -979,9 +982,9 @@ module alcyone_tb;
           low_run = (in_valid && !accepted) ? low_run + 1 : 0;
         end
         gap_position = in_ptr;
-        qrd_fault_pkg::fault_path = $sformatf(
-            "alcyone_tb.dut.u_part%0d.u_store.g_bank[%0d].g_slice[%0d].u_sram.u_macro",
-            FAULT_PARTITION, FAULT_BANK, FAULT_SLICE);
+        qrd_fault_pkg::fault_prefix = $sformatf("alcyone_tb.dut.u_part%0d.", FAULT_PARTITION);
+        qrd_fault_pkg::fault_suffix = $sformatf("g_bank[%0d].g_slice[%0d].u_sram.u_macro",
+                                                FAULT_BANK, FAULT_SLICE);
         qrd_fault_pkg::fault_bit = FAULT_BIT;
         qrd_fault_pkg::fault_value = 1'b1;
         qrd_fault_pkg::fault_enable = 1'b1;

@@ -36,7 +36,7 @@ module fakeram_256x128 (
   function automatic logic [BITS-1:0] apply_fault(input logic [BITS-1:0] word);
     logic [BITS-1:0] result;
     result = word;
-    if (qrd_fault_pkg::fault_enable && qrd_fault_pkg::fault_path == instance_path) begin
+    if (qrd_fault_pkg::fault_at(instance_path)) begin
       result[qrd_fault_pkg::fault_bit % BITS] = qrd_fault_pkg::fault_value;
     end
     return result;

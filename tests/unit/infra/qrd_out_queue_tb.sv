@@ -9,6 +9,7 @@ module qrd_out_queue_tb;
 
   localparam int DEPTH = 24;
   localparam int WIDTH = 16;
+  localparam int SIDE_W = 4;
 
   logic             clk        = 1'b0;
   logic             rst        = 1'b1;
@@ -38,7 +39,7 @@ module qrd_out_queue_tb;
     $finish;
   end
 
-  qrd_out_queue #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_dut (
+  qrd_out_queue #(.DEPTH(DEPTH), .WIDTH(WIDTH), .SIDE_W(SIDE_W)) u_dut (
     .clk        (clk),
     .rst        (rst),
     .push_valid (push_valid),
