@@ -9,10 +9,10 @@ of the design itself. Findings DR-1 to DR-8 come from that review, and
 SR-1 to SR-3 from a second review of the plan after those fixes. Each
 finding and its outcome is listed below. Bench runs are those of the
 testbench plan in the specification (chapter 14, Verification), and the
-model test is ``tests/test_model.py``. The status gives the runs that
-exist at commit 906ae48 of the testbench and at placement runs 6 and 7
-of the partition and 4 and 5 of the top. No clock tree, routing, IR sign-off run,
-four-state reset simulation or gate-level simulation has been run yet.
+model test is ``tests/test_model.py``. The status gives the results of the
+first full pass: the RTL of commit 7023e7e, partition routing run 12, top
+routing run 10 and the whole sign-off runs of both levels recorded in
+runs/signoff_part_1.rst and runs/signoff_top_1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -81,14 +81,16 @@ four-state reset simulation or gate-level simulation has been run yet.
        the core reset synchronizer asserts, one edge ahead of any
        partition reset register, and for the depth of the reset
        distribution after release.
-     - Bench runs ``reset_channel`` and ``reset_data``, a four-state
-       reset simulation of the top and a gate-level simulation from
-       random and all-ones start states
-     - Both bench runs pass. The four-state reset simulation and the
-       gate-level simulation have not been run. The bench runs in the
-       four-state simulator ended with ``BENCH PASS``, but assertions of
-       the partition failed at 2.98 ns, before the core reset had reached
-       the partitions (chapter 14, Results).
+     - Bench runs ``reset_channel`` and ``reset_data``, the four-state
+       reset simulation of both levels (``make test-reset``) and a
+       gate-level simulation from random and all-ones start states
+     - Both bench runs pass. The four-state reset simulation found the
+       partition's ``out_kind``, ``out_tone`` and ``out_order`` and the
+       top's ``out_side`` bit 11 unknown in all 600 samples after reset,
+       because the output queue's sideband register and the merge's
+       vector flag had no reset. Both have one since commit 7023e7e, and
+       the test passes with every control output known. The gate-level
+       simulation from random and all-ones start states has not been run.
    * - DR-5
      - A core reset in mid-data clears the record-valid state, and the
        next data beat waits for records that only a later channel pass
@@ -127,9 +129,10 @@ four-state reset simulation or gate-level simulation has been run yet.
        324 x 446 um, and fixed at RTL freeze.
      - ``flow/floorplan_top.py`` derives the outline, and
        ``scripts/check_targets.py`` checks the channels and the spine
-     - Top run 4 is 469.908 x 671.760 um from the synth_6 netlists and
-       top run 5 is 443.988 x 619.920 um from those of commit 3dcf8f0.
-       The target check passes in both.
+     - The spine was widened from 30.1 to 53.95 um for the nets along it
+       (top routing run 6 overflowed at 30 um), so the top of the first
+       full pass is 468.666 x 619.920 um (top routing run 10). The target
+       check passes on the routed DEFs of both levels.
    * - DR-8
      - Choosing ``LANES`` by the cell count nearest 70,000 can pick four
        lanes where six fit, and the channel pass then takes 5.3 us.

@@ -13,6 +13,10 @@ are estimates. Area is the cell area with the six SRAMs of a partition, or
 the utilization where the record of a layout run gives that instead. The
 worst slack of both placement runs is on ``scan_out[11]``, and -357 ps and
 -343 ps on register paths. A dash marks a figure that the stage does not give.
+Routing runs give the flow's final report on extraction unless marked, where
+"estimate" marks a figure that rests on the timer's estimate (part_route_9,
+section 3) and "flow corners" the slow and fast corners loaded in one
+session. Overflow is the global router's, DRC the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +231,103 @@ worst slack of both placement runs is on ``scan_out[11]``, and -357 ps and
      - -
      - 443.988 x 619.920 um die
      - top_place_5.rst
+   * - part_route_8
+     - alcyone_part
+     - GDS
+     - -
+     - -
+     - -
+     - 959 edges over adjusted capacity, all with free tracks
+     - 0 router
+     - -
+     - part_route_8.rst
+   * - part_route_9
+     - alcyone_part
+     - GDS
+     - +56.0 (estimate)
+     - 0
+     - -22.7 (estimate)
+     - -
+     - 0 router
+     - -
+     - part_route_9.rst
+   * - part_route_10
+     - alcyone_part
+     - views (stopped)
+     - -
+     - -
+     - -
+     - -
+     - 0 router
+     - -
+     - part_route_10.rst
+   * - part_route_11
+     - alcyone_part
+     - GDS and views
+     - +5.7 (flow corners)
+     - -
+     - +22.0 (flow corners)
+     - 1,152 edges over adjusted capacity, all with free tracks
+     - 0 router
+     - 68.1% utilization
+     - part_route_11.rst
+   * - part_route_12
+     - alcyone_part
+     - GDS and views
+     - +14.2 (flow corners); +20.6 sign-off
+     - 0
+     - +12.0 (flow corners); +11.8 sign-off
+     - 1,846 edges over adjusted capacity, all with free tracks
+     - 0 router; sign-off DRC pass
+     - 67.4% utilization, 210,635 cells
+     - part_route_12.rst, signoff_part_1.rst
+   * - top_route_6
+     - alcyone_top
+     - global route (failed)
+     - -57.9 (after the tree)
+     - -
+     - -
+     - 2,319 edges
+     - -
+     - 443.988 x 619.920 um die
+     - top_route_6.rst
+   * - top_route_7
+     - alcyone_top
+     - GDS
+     - -1.6 (estimate)
+     - -
+     - -49.1 (estimate)
+     - 0
+     - 0 router
+     - 469.422 x 619.920 um die
+     - top_route_7.rst
+   * - top_route_8
+     - alcyone_top
+     - GDS
+     - -164.7
+     - -3.32
+     - +33.3 (SS)
+     - 0
+     - 0 router
+     - 469.422 x 619.920 um die
+     - top_route_8.rst
+   * - top_route_9
+     - alcyone_top
+     - GDS
+     - -33.4
+     - -0.20
+     - +35.1 (SS)
+     - 0
+     - 0 router
+     - 468.666 x 619.920 um die
+     - top_route_9.rst
+   * - top_route_10
+     - alcyone_top
+     - GDS and views
+     - +8.2
+     - 0
+     - +9.7
+     - 0
+     - 0 router
+     - 468.666 x 619.920 um die, 43,548 cells
+     - top_route_10.rst, signoff_top_1.rst

@@ -86,6 +86,16 @@ from   = ["*"]
 to     = ["scan_out"]
 reason = "the tester shifts both clocks in phase, and outside shift mode this scan output carries no data"
 
+# Bit 7 of the ring byte and the ring reset are ring-domain inputs, timed
+# against ring_clk like the rest of the byte. They also reach the ring-tail
+# scan output, whose bound from ring_clk to clk makes the command count them
+# as asynchronous (whole run of partition routing run 12).
+[[crossing]]
+scheme = "other"
+from   = ["ring_in[7]", "ring_rst"]
+to     = ["u_ring.*", "u_fail_sync.*"]
+reason = "ring-domain inputs registered by ring-domain flops; the ring_clk to clk bound of the scan tail is what marks them asynchronous"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
