@@ -154,11 +154,14 @@ pin at its height and turns it toward the spine.
      - ``out_ready``, ``out_valid``, ``out_kind``, ``out_tone``, ``out_order``, ``out_data``
      - 70% to 99.5%
 
-At the top, 390 pins lie on the south edge (scan, input, clock and reset,
-ring, in that order from west to east) and 282 output pins on the north
-edge, all within the spine. Consecutive pins alternate between M5 and M7,
-each layer at its own pitch (0.144 um on M5, 0.128 um on M7), so that a
-pair of pins takes 0.144 um of edge.
+At the top, the scan, input, clock and reset and ring pins lie on the
+south edge, in that order from west to east, and the output pins on the
+north edge, all within the spine. The scan ports of the north pair (bits 30
+to 53 of ``scan_in`` and ``scan_out``) lie on the north edge beside the
+output bus, because from the south edge their paths crossed the whole spine
+and missed the functional port budget (runs/top_route_8.rst). Consecutive
+pins alternate between M5 and M7, each layer at its own pitch (0.144 um on
+M5, 0.128 um on M7), so that a pair of pins takes 0.144 um of edge.
 
 4. Top outline
 ==============
@@ -166,15 +169,18 @@ pair of pins takes 0.144 um of edge.
 The partitions stand 2.16 um from the die edge, the native copies east of
 the spine and the mirrored copies west of it. Partition 0 is south-west, 1
 south-east, 2 north-west and 3 north-east. The spine takes the largest of
-30 um, the spine's cells at 55% utilization, and the south pin field, and
-is then widened to put the east column on the site grid. Every partition
-corner lies on the 2.16 um grid of rows and M4 tracks, and the two rows of
-a column are one pair offset apart. The top generator
-(``flow/floorplan_top.py``) reads the partition's outline from the
-partition generator's results.
+30 um, the spine's cells at 55% utilization, the pin field of the wider
+edge, and the width that the nets along it need, and is then widened to put
+the east column on the site grid. The nets along one half of the spine are
+the ports of a partition pair and the port bus at that end. They run on M3,
+M5 and M7, which give 48.2 tracks a micron at the global router's 0.25
+adjustment, of which 60% may be taken. At 30 um the north half overflowed
+on these layers (runs/top_route_6.rst). Every partition corner lies on the
+2.16 um grid of rows and M4 tracks, and the two rows of a column are one
+pair offset apart. The top generator (``flow/floorplan_top.py``) reads the
+partition's outline from the partition generator's results.
 
-The outline from the netlists of partition run 6 and top run 4 is listed
-below.
+The outline of the first full pass (top routing run 10) is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -183,20 +189,19 @@ below.
      - Derivation
      - um
    * - Width
-     - 2.16 + 217.728 + 30.132 (spine) + 217.728 + 2.16
-     - 469.908
+     - 2.16 + 205.2 + 53.946 (spine) + 205.2 + 2.16
+     - 468.666
    * - Height
-     - 2.16 + 336.96 (pair offset) + 330.48 + 2.16
-     - 671.76
+     - 2.16 + 311.04 (pair offset) + 304.56 + 2.16
+     - 619.92
    * - Partition corners (x)
      - west column, east column
-     - 2.16, 250.02
+     - 2.16, 261.306
    * - Partition corners (y)
      - south row, north row
-     - 2.16, 339.12
+     - 2.16, 313.2
 
-The spine's 35,044 cells and the area of their scan swap fill 35% of it.
-The south pin field (390 pins at 0.144 um a pair) sets its width.
+The nets along the spine set its width.
 
 5. Power grid
 =============
@@ -356,11 +361,23 @@ The clock enters at the south edge of the spine. The four root clock gates
 are placed at the spine centre before global placement and held there,
 those of the west partitions west of the centre line and those of the south
 partitions below the middle row. Each partition's clock pin sits at
-mid-height on its spine-side edge, so each gated clock runs about 173 um
-up or down the spine to its partition. Inside a partition the clock pin is
-at mid-height of the west edge. The macros' clock pins lie at the far ends
-of the macro rows (the top of the north row and the bottom of the flipped
-south row).
+mid-height on its spine-side edge, so each gated clock runs the same
+distance, about 155 um, up or down the spine to its partition. The
+partition's view carries its own insertion delay (``max_clock_tree_path``,
+about 350 ps at SS), which the top's tree builder allows for.
+
+The trees are built from LVT BUFx4 to BUFx12 with a skew bound of 25 ps and
+a slew aim of 45 ps, with clock wires estimated on M5
+(``flow/cts_pre.tcl``). The SRAMs leave the clock net before the tree is
+built and each joins the leaf of the register tree whose driver lies
+nearest to its clock pin (``flow/cts_post.tcl``), since the tree builder
+would otherwise clock them on a macro tree of their own, well ahead of the
+registers. ``ring_clk`` gets its own small tree. After the tree the SDC is
+read again, so that the port budgets count from the mean clock arrival,
+and timing is repaired with a hold margin of 10 ps. After detailed routing
+a timing ECO repairs hold to 10 ps (5 ps at the top) on extracted wires
+(``flow/eco_route.tcl``). In partition routing run 12 the tree of clk
+reached its registers between 395.8 and 404.1 ps (8.2 ps of skew).
 
 7. Scan
 =======
@@ -374,7 +391,9 @@ test enable in the RTL.
 
 After global placement the scan flops are ordered along bands 10 um high,
 read west to east and back, and the order is cut into chains of equal
-length. The ring-domain flops (found by tracing each clock pin back to its
+length. In the partition each chain then runs east along the south half of
+its strip and back along the north half, so that both of its ends lie at
+the pin edge (``SCAN_PIN_EDGE``). The ring-domain flops (found by tracing each clock pin back to its
 port through buffers and clock gates) form the tail of the last chain,
 behind a lockup latch (``DLLx1``) clocked by the core clock and transparent
 while it is low. No chain ends on a synchronizer's first stage
