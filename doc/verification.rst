@@ -482,10 +482,20 @@ both cases.
 Before the latency checks and the sparse and wide-range stimulus were
 added, the runs were also made in Verilator from all-ones and from random
 register states (two seeds), with the RTL's assertions switched off, and
-all passed. In the four-state simulator every run ended with ``BENCH
-PASS``, but concurrent assertions in the partition RTL failed at 2.98 ns,
-before the core reset had reached the partitions, so the simulator exited
-with status 1. Neither was repeated for the present testbench.
+all passed. Since the assertions are disabled while their reset is
+asserted or unknown (section 10), every run in the four-state simulator
+ends with ``BENCH PASS``, exit status 0 and no failed assertion.
+
+The sign-off command's gate-level runs of the partition (runs/
+signoff_part_1.rst) found two faults of the bench, not of the design: the
+fault of ``bist_fault`` was matched by the macro's full instance path,
+which the flattened netlist renames, so no fault was injected, and the
+resets were held low from time zero, so the asynchronous set of the
+spine's reset synchronizer saw no edge and one random start state failed
+an assertion 1 ns into the run. The fault is now matched by the partition
+instance and the macro's own names, and both resets fall at the bench's
+first step. The top's bench check passed with these changes; the gate-level
+runs have not been repeated.
 
 9. Mutants that no test reaches
 ===============================
