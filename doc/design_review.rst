@@ -116,10 +116,11 @@ runs/signoff_part_1.rst and runs/signoff_top_1.rst.
      - Static IR-drop check of the sign-off command at both levels, with
        the bump map from the floorplan script, and a placement-stage power
        estimate
-     - The top generator writes the bump map, and the placement-stage
-       power estimate is 4.04 W. The partition's placement-stage drop
-       estimate is 1.26% in run 6 against its 1% share. No IR sign-off
-       run and no top-level drop analysis exist.
+     - The top generator writes the bump map, which sign-off reads from
+       the committed copy, and the placement-stage power estimate is
+       4.04 W. The partition's whole sign-off run measured 0.17% on VDD and
+       0.19% on VSS against its 1% share. No top-level drop result exists
+       yet, because the top's sign-off runs had not reached that check.
    * - DR-7
      - Two 145 um partitions and a 30 um spine make 320 um, wider than
        the 316 um top of the plan.
