@@ -69,7 +69,7 @@ The top is timed by the partition's Liberty views, not flat.
 Run 2 started at 02:05 with ``-j 3`` and was still running when the first
 full pass closed, 60 minutes later. The lines it had printed by then are
 listed below. It repeated run 1's crossing and port-buffer failures, and
-the bench, coverage-free RTL check, power and macro checks passed with the
+the bench, RTL, power and macro checks passed with the
 bench of commit 67a88e4.
 
 ::
