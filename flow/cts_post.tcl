@@ -92,6 +92,12 @@ if {[llength $slvt_cells] > 0 && [sta::worst_slack -max] < 0} {
   detailed_placement
 }
 
+# Port buffers that the repair took out are put back
+source [file join [file dirname [info script]] port_buffers.tcl]
+if {[llength [ensure_port_buffers]] > 0} {
+  detailed_placement
+}
+
 estimate_parasitics -placement
 report_wns
 report_tns

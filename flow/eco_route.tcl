@@ -33,12 +33,23 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN) || [sta::worst_slack -max] < 0} {
+# The setup margin stands for the sign-off extraction, which read the
+# top's port paths about 16 ps slower than this one (top sign-off run 1).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+source [file join [file dirname [info script]] port_buffers.tcl]
+set timing_repair [expr {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN) || [sta::worst_slack -max] < $setup_margin}]
+set port_buffers_missing [port_buffers_missing]
+puts "ECO: timing repair $timing_repair, ports without a buffer $port_buffers_missing"
+if {$timing_repair || $port_buffers_missing > 0} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-  if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -verbose
+  if {$timing_repair} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+    if {[sta::worst_slack -max] < $setup_margin} {
+      repair_timing -setup -setup_margin $setup_margin -verbose
+    }
   }
+  # After the repair, which may take out a port buffer
+  ensure_port_buffers
   detailed_placement
 
   # Wires of every net on a new, resized or moved cell are taken out, so

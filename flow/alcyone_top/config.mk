@@ -84,6 +84,9 @@ export SETUP_SLACK_MARGIN = 0
 # Timing ECO on extracted wires after detailed routing
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/eco_route.tcl
 export ECO_HOLD_MARGIN       = 5
+# Sign-off's extraction read the top's port paths about 16 ps slower than
+# the flow's (top sign-off run 1), so the ECO repairs setup to 20 ps.
+export ECO_SETUP_MARGIN      = 20
 
 # The mesh layers get a resistance for the flow's own drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_report_pre.tcl
