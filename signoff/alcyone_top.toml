@@ -106,11 +106,12 @@ from   = ["u_part*.scan_out"]
 to     = ["scan_out"]
 reason = "the tester shifts both clocks in phase, and outside shift mode these scan outputs carry no data"
 
-# The spine's own last chain ends on ring-domain flops behind its lockup
-# latch as well (top sign-off run 1).
+# The spine's own last chain ends on the reset tree's ring-domain flops
+# behind its lockup latch as well (top sign-off run 1, routing runs 10
+# and 11).
 [[crossing]]
 scheme = "other"
-from   = ["u_reset_tree.*", "u_ring_spine.*"]
+from   = ["u_reset_tree.*"]
 to     = ["scan_out"]
 reason = "the tester shifts both clocks in phase, and outside shift mode this scan output carries no data"
 
