@@ -281,6 +281,16 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router; sign-off DRC pass
      - 67.4% utilization, 210,635 cells
      - part_route_12.rst, signoff_part_1.rst
+   * - part_route_13
+     - alcyone_part
+     - GDS and views
+     - +17.4 (flow corners); +24.4 sign-off
+     - 0
+     - +12.0 (flow corners); +11.9 sign-off
+     - 2,017 edges over adjusted capacity, all with free tracks
+     - 0 router
+     - 211,034 cells, port buffers kept
+     - part_route_13.rst
    * - top_route_6
      - alcyone_top
      - global route (failed)
@@ -331,3 +341,13 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router
      - 468.666 x 619.920 um die, 43,548 cells
      - top_route_10.rst, signoff_top_1.rst
+   * - top_route_11
+     - alcyone_top
+     - GDS
+     - +30.6 (ECO, flow corners); +18.2 sign-off
+     - 0
+     - +10.9 (ECO, flow corners); +10.5 sign-off
+     - 0
+     - 0 router
+     - 468.666 x 619.920 um die, 43,779 cells
+     - top_route_11.rst
