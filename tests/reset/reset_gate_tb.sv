@@ -251,6 +251,43 @@ module reset_gate_tb;
     end
   end
 
+  // Partitions inside the top
+  // Their outputs reach the spine alone, and the spine takes a result only
+  // when it waits for one, so a partition that missed the core reset can
+  // hold a stale out_valid that no top port shows.
+  task automatic check_partition(string name, logic valid, logic kind,
+                                 logic [TONE_W-1:0] tone, logic [ORDER_W-1:0] order);
+    check_known({name, ".out_valid"}, 32'(valid));
+    check_known({name, ".out_kind"}, 32'(kind));
+    check_known({name, ".out_tone"}, 32'(tone));
+    check_known({name, ".out_order"}, 32'(order));
+    if (valid === 1'b1) begin
+      fail($sformatf("%s.out_valid high with no input since reset", name));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (core_checking) begin
+      check_partition("alcyone_top.u_part0", u_top.u_part0.out_valid, u_top.u_part0.out_kind,
+                      u_top.u_part0.out_tone, u_top.u_part0.out_order);
+      check_partition("alcyone_top.u_part1", u_top.u_part1.out_valid, u_top.u_part1.out_kind,
+                      u_top.u_part1.out_tone, u_top.u_part1.out_order);
+      check_partition("alcyone_top.u_part2", u_top.u_part2.out_valid, u_top.u_part2.out_kind,
+                      u_top.u_part2.out_tone, u_top.u_part2.out_order);
+      check_partition("alcyone_top.u_part3", u_top.u_part3.out_valid, u_top.u_part3.out_kind,
+                      u_top.u_part3.out_tone, u_top.u_part3.out_order);
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_checking) begin
+      check_known("alcyone_top.u_part0.ring_out", 32'(u_top.u_part0.ring_out));
+      check_known("alcyone_top.u_part1.ring_out", 32'(u_top.u_part1.ring_out));
+      check_known("alcyone_top.u_part2.ring_out", 32'(u_top.u_part2.ring_out));
+      check_known("alcyone_top.u_part3.ring_out", 32'(u_top.u_part3.ring_out));
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Register ring
   // --------------------------------------------------------------------------
