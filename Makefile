@@ -126,7 +126,7 @@ check-targets: part-check top-check
 # Both levels to GDS and their hand-off views, the command on each level,
 # the partition first, then the project's own checks on the routed data.
 # Every step runs, and the target fails at the end if any step failed.
-SIGNOFF_CHECKS ?= check-flat test-scan test-reset check-targets-final check-power check-ir
+SIGNOFF_CHECKS ?= check-flat test-scan test-reset test-reset-gate check-targets-final check-power check-ir
 
 signoff: final handoff
 	status=0; \

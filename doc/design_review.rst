@@ -90,7 +90,14 @@ runs/signoff_part_1.rst and runs/signoff_top_1.rst.
        because the output queue's sideband register and the merge's
        vector flag had no reset. Both have one since commit 7023e7e, and
        the test passes with every control output known. The gate-level
-       simulation from random and all-ones start states has not been run.
+       reset test (``make test-reset-gate``) runs the same sequence on the
+       hand-off netlists of both levels with every flop starting at 1, at
+       0 and from a seeded random draw, and checks the four partitions
+       inside the top as well. All three passed on the netlists of
+       partition routing run 13 and top routing run 11 (in_ready 11
+       cycles after release, 0 errors in 600 cycles). A copy with one
+       root clock gate's enable tied low, and one with a partition's
+       reset pin tied low, both failed it.
    * - DR-5
      - A core reset in mid-data clears the record-valid state, and the
        next data beat waits for records that only a later channel pass

@@ -169,6 +169,13 @@ every field that differs, and ends the run with ``BENCH FAIL``.
    * - Vector latency spread
      - Over the vectors that count for the previous check, the latency
        spreads by at most one cycle.
+   * - Idle core
+     - With no beat or credit in flight and no self-test, counted from 32
+       cycles into the idle span: with ``gate_en`` set no macro clock
+       edge arrives, with ``gate_en`` clear every macro gets one edge a
+       cycle, and no macro sees ``ce_in`` high. ``workload`` checks 992
+       cycles with the gates enabled, ``stream_rules`` 96 cycles with them
+       disabled and 268 with them enabled again.
 
 The drain rule is checked where one kind of beat follows the other at
 once. The first beat of the new kind must be accepted no later than six
@@ -502,9 +509,10 @@ runs have not been repeated.
 
 The sign-off mutant check draws single faults in the RTL and requires
 the runs to catch them, and the mutant run record gives the counts. The
-mutants below survived, and each changes no output under any input, or
-none that a two-state simulation can show. They are listed with the
-reason, because no check can be written for them.
+mutants below survived, and each changes no data output under any input,
+or none that a two-state simulation can show. They are listed with the
+reason. Three of them change the macro clocks or enables of an idle core,
+and the idle-core check of section 2 now catches them.
 
 .. list-table::
    :header-rows: 1
@@ -516,26 +524,28 @@ reason, because no check can be written for them.
      - The fail flags have the same reset, and the compare pipeline
        ``check`` is cleared by it too, so a clear in the first cycle after
        the release meets flags that are already 0.
-   * - Collar enable of a macro stuck at 1
+   * - Collar enable of a macro stuck at 1 (now caught)
      - The macro then reads in idle cycles. Its read data are gated by the
        bank flags, and the capture register is taken by the delay lines
        only in the cycle after a real read, so no output sees the extra
-       reads. In a four-state simulation the macro model would spoil its
-       array on an unknown address, but the sign-off runs are two-state.
+       reads. The idle-core check of section 2 counts the enabled macro
+       edges and catches it.
    * - Bank match of a macro's read enable stuck at 1
      - As for the collar enable: the macro also reads on reads of the
        other bank, whose data and capture are not selected.
    * - Root clock-gate override of a partition stuck at 1 or inverted
+       (now caught)
      - The enable registers reset to 1 and the busy flags of the input
        port reset to 1, so every gate is open for the whole core reset,
        and the partition's reset register has taken the release two edges
-       before an idle gate closes. Inverted, the gate stays open after the
-       release window, which costs power only.
-   * - ``gate_en`` synchronizer stage inverted or with another reset value
+       before an idle gate closes. No data output shows it. The idle-core
+       check sees the partition's macro clocks run with ``gate_en`` set.
+   * - ``gate_en`` synchronizer stage inverted (now caught) or with
+       another reset value
      - ``gate_en`` only allows a gate to close while its partition is idle,
-       and every result is identical with the gates open, so it changes
-       power only. The latency checks would show a gate that freezes the
-       start grid, and none does.
+       and every result is identical with the gates open, so no data
+       output shows it. The idle-core check sees the gates closed or open
+       against the setting of ``gate_en``.
    * - Reset value of a ring node's register address
      - The address is loaded by every command byte before a read or write
        uses it.
@@ -707,6 +717,41 @@ The testbench also builds in Verilator (``--binary --timing`` with
 and ends there with ``RESET PASS`` on the committed RTL. Verilator is
 two-state, so that run shows no unknown value and only the register reads
 and the ``in_ready`` and ``out_valid`` rules are tested by it.
+
+10.4 Gate-level runs from set start states
+------------------------------------------
+
+``make test-reset-gate`` runs the reset sequence on the hand-off netlists
+of both levels, the top with its four partitions and the partition alone,
+with the kit's cell models (50 ps clock to output) and the macro model.
+Every flop and latch starts at 1 (``ones``), at 0 (``zeros``) or from a
+random draw of seed 1175 (``random``), while the macro contents and data
+inputs stay unknown. The kit's flops store their inverted output, so the
+``ones`` start shows ``in_ready`` and ``out_valid`` at 1 and ``ring_out``
+at 0xff before the first edge. ``scan_en``, ``test_mode`` and both clocks
+are low from time zero, and the run fails if any output is unknown just
+before the first edge. On top of the checks of section 10.2, the
+``out_valid`` and known-value rules are also applied to the four
+partitions inside the top, because a partition that misses the core
+reset shows only there.
+
+The three starts passed on the netlists of partition routing run 13 and
+top routing run 11, each with 0 errors in 600 cycles and ``in_ready``
+rising 11 cycles after release, in 34 s and 1.9 GB together. Seeds 7 and
+424242 passed as well. Two copies of the top netlist were made to fail it:
+with the enable of one root clock gate tied low, a ring read gave 0x3f
+and partition 1's ``out_valid`` stayed high (601 errors); with one
+partition's reset pin tied low, that partition's ``out_valid`` was high
+with no input since reset.
+
+The simulator's two-state option did not serve here: on the hand-off
+netlists it printed nothing in 30 minutes, so the start states are set
+through the flops' initial values instead. With a random start in
+Verilator (``+verilator+rand+reset+2``) the RTL assertion
+``coefficients_apart`` of the lane array fails 1 ns into the run, because
+its ``disable iff`` does not hold it off while a reset register starts at
+0. That assertion is a weakness of the checks, not of the design, and is
+left open.
 
 11. Coverage
 ============
