@@ -31,6 +31,11 @@ module fakeram_256x128 (
 
   initial begin
     instance_path = $sformatf("%m");
+    qrd_fault_pkg::watch_macros++;
+  end
+
+  always @(posedge clk) begin
+    qrd_fault_pkg::watch_edge(instance_path, ce_in);
   end
 
   function automatic logic [BITS-1:0] apply_fault(input logic [BITS-1:0] word);

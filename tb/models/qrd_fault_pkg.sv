@@ -1,6 +1,6 @@
 // ============================================================================
 // qrd_fault_pkg.sv
-// Fault injection settings for the macro model
+// Fault injection and pin watch of the macro model
 // ============================================================================
 
 package qrd_fault_pkg;
@@ -30,6 +30,35 @@ package qrd_fault_pkg;
     tail_start = path.len() - fault_suffix.len();
     return path.substr(0, fault_prefix.len() - 1) == fault_prefix
         && path.substr(tail_start, path.len() - 1) == fault_suffix;
+  endfunction
+
+  // Pin watch
+  // Every macro model counts its clock edges, and the edges that find ce_in
+  // other than low, from the last call of watch_clear.
+  int    watch_macros       = 0;
+  int    watch_edges        = 0;
+  int    watch_enabled      = 0;
+  string watch_clocked_path = "";
+  string watch_enabled_path = "";
+
+  function automatic void watch_clear();
+    watch_edges = 0;
+    watch_enabled = 0;
+    watch_clocked_path = "";
+    watch_enabled_path = "";
+  endfunction
+
+  function automatic void watch_edge(input string path, input logic enable);
+    if (watch_edges == 0) begin
+      watch_clocked_path = path;
+    end
+    watch_edges++;
+    if (enable !== 1'b0) begin
+      if (watch_enabled == 0) begin
+        watch_enabled_path = path;
+      end
+      watch_enabled++;
+    end
   endfunction
 
 endpackage
