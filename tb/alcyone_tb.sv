@@ -36,6 +36,7 @@ module alcyone_tb;
   localparam int RING_RESET_SETTLE  = 5;
   localparam int STALL_TIMEOUT      = 4000;
   localparam int ISOLATION_CYCLES   = 256;
+  localparam int IDLE_SETTLE        = 32;
   localparam int VECTOR_GRID_WAIT   = 1;
   localparam int SPARSE_TONE_GAP    = 8;
   localparam int SPARSE_TONE_SPREAD = 40;
@@ -598,6 +599,41 @@ module alcyone_tb;
     end
   endtask
 
+  // With no tone in flight, no credit out and no self-test, every partition
+  // clock gate is closed while gate_en is set and open while it is clear,
+  // and no macro is enabled, because no output could use what it reads.
+  // The watch starts IDLE_SETTLE cycles into the idle span, once the last
+  // credit has come home and the gate enables have passed their registers.
+  task automatic check_idle(bit gate_enabled, int cycles);
+    int    want_edges;
+    string first;
+    if (in_ptr != in_limit || (exp_ptr < exp_total && exp_src[exp_ptr] < in_ptr)) begin
+      fail("idle check with beats in flight");
+    end
+    tick(IDLE_SETTLE);
+    qrd_fault_pkg::watch_clear();
+    tick(cycles - IDLE_SETTLE);
+    $display("idle core with gate_en %0d for %0d cycles: %0d macro clock edges, %0d enabled",
+             gate_enabled, cycles - IDLE_SETTLE, qrd_fault_pkg::watch_edges,
+             qrd_fault_pkg::watch_enabled);
+    if (qrd_fault_pkg::watch_macros == 0) begin
+      fail("no macro model reports its pins");
+    end
+    want_edges = gate_enabled ? 0 : qrd_fault_pkg::watch_macros * (cycles - IDLE_SETTLE);
+    if (qrd_fault_pkg::watch_edges != want_edges) begin
+      first = "";
+      if (qrd_fault_pkg::watch_edges > 0) begin
+        first = {" (first ", qrd_fault_pkg::watch_clocked_path, ")"};
+      end
+      fail($sformatf("idle core with gate_en %0d: %0d macro clock edges in %0d cycles, want %0d%s",
+                     gate_enabled, qrd_fault_pkg::watch_edges, cycles - IDLE_SETTLE, want_edges, first));
+    end
+    if (qrd_fault_pkg::watch_enabled != 0) begin
+      fail($sformatf("idle core: ce_in not low at %0d macro clock edges (first %s)",
+                     qrd_fault_pkg::watch_enabled, qrd_fault_pkg::watch_enabled_path));
+    end
+  endtask
+
   task automatic finish_run();
     wait_accepted(in_total);
     wait_outputs(exp_total);
@@ -814,7 +850,7 @@ module alcyone_tb;
 
     tick(64);
     $display("FIGURE idle_start_ns %0d", int'($realtime));
-    tick(1024);
+    check_idle(1'b1, 1024);
     $display("FIGURE idle_end_ns %0d", int'($realtime));
   endtask
 
@@ -1038,11 +1074,11 @@ module alcyone_tb;
 
     // Results must not depend on gate_en
     ring_write(0, REG_CTRL, 8'h00);
-    tick(8);
+    check_idle(1'b0, 128);
     send_to(phase_in_end[3]);
     wait_outputs(phase_exp_end[3]);
     ring_write(0, REG_CTRL, CTRL_RESET);
-    tick(300);
+    check_idle(1'b1, 300);
     send_to(phase_in_end[4]);
     wait_outputs(phase_exp_end[4]);
 
