@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+# =============================================================================
+# run_mutants.py
+# Bench runs on hand-made mutants of the RTL
+# =============================================================================
+
+import argparse
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# -----------------------------------------------------------------------------
+# Mutations
+# -----------------------------------------------------------------------------
+
+# One copy of the RTL holds every mutant, each switched on by its number in
+# +mutant=N (0 for none). Each edit is (file, old text, new text) and must
+# match exactly once. The RTL has no partition number, so a mutation of one
+# macro or register of one partition is made in every partition.
+SELECT = """\
+package mutant_select_pkg;
+  function automatic int read_choice();
+    int value;
+    if (!$value$plusargs("mutant=%d", value)) begin
+      value = 0;
+    end
+    return value;
+  endfunction
+  int chosen = read_choice();
+endpackage
+"""
+
+MUTANTS = {
+    "clean": (0, "no mutant", []),
+    "bist_clear_reset": (5, "reset value of bist_clear_q inverted", [
+        ("alcyone_part.sv",
+         "      bist_clear_q <= 1'b0;\n",
+         "      bist_clear_q <= (mutant_select_pkg::chosen == 5);\n"),
+    ]),
+    "collar_ce_stuck": (20, "ce_in of macro bank 0 slice 2 stuck at 1", [
+        ("qrd_sram.sv",
+         "module qrd_sram (\n",
+         "module qrd_sram #(parameter bit CE_STUCK = 1'b0) (\n"),
+        ("qrd_sram.sv",
+         "    .ce_in   (pin_ce)\n",
+         "    .ce_in   (pin_ce | (CE_STUCK && mutant_select_pkg::chosen == 20))\n"),
+        ("qrd_factor_store.sv",
+         "      qrd_sram u_sram (\n",
+         "      qrd_sram #(.CE_STUCK(bank == 0 && slice == 2)) u_sram (\n"),
+    ]),
+    "gate_en_sync_inverted": (24, "first stage of the gate_en synchronizer inverted", [
+        ("qrd_sync.sv",
+         "      stage_later[0] <= stage_first;\n",
+         "      stage_later[0] <= stage_first ^ WIDTH'((WIDTH == 2 && RESET_VALUE == 2'b11\n"
+         "                                              && mutant_select_pkg::chosen == 24) ? 2 : 0);\n"),
+    ]),
+    "root_override_stuck": (25, "override of root gate 0 stuck at 1", [
+        ("qrd_root_gates.sv",
+         "      .enable      (enable_q[p] | override_q[p]),\n",
+         "      .enable      (enable_q[p] | ((p == 0 && mutant_select_pkg::chosen == 25) ? 1'b1 : override_q[p])),\n"),
+    ]),
+}
+
+# -----------------------------------------------------------------------------
+# Build and run
+# -----------------------------------------------------------------------------
+
+# Kit cells that the RTL instantiates
+CELLS = """\
+`timescale 1ns/1ps
+module AO22x1_ASAP7_75t_R (output logic Y, input logic A1, A2, B1, B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+module ICGx1_ASAP7_75t_R (output logic GCLK, input logic CLK, ENA, SE);
+  logic state;
+  always_latch begin
+    if (!CLK) begin
+      state = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & state;
+endmodule
+"""
+
+
+def make_copy(folder, names):
+    rtl = folder / "rtl"
+    if rtl.exists():
+        shutil.rmtree(rtl)
+    shutil.copytree(ROOT / "rtl", rtl)
+    (rtl / "mutant_select_pkg.sv").write_text(SELECT)
+    for name in names:
+        for file_name, old, new in MUTANTS[name][2]:
+            path = rtl / file_name
+            text = path.read_text()
+            if text.count(old) != 1:
+                sys.exit(f"{name}: edit of {file_name} matches {text.count(old)} times")
+            path.write_text(text.replace(old, new))
+    return rtl
+
+
+def build(design, sources, obj, log):
+    bench = design["bench"]
+    cells = obj.parent / "cells.v"
+    obj.parent.mkdir(parents=True, exist_ok=True)
+    cells.write_text(CELLS)
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
+               "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+               "--x-initial", "unique", "--x-assign", "unique",
+               "--output-groups", "2", "--output-split-cfuncs", "1000",
+               "-CFLAGS", "-O1",
+               "-j", "2", "--Mdir", str(obj), "--top-module", bench["top"],
+               "-o", "bench"] + [str(cells)] + sources + [str(ROOT / f) for f in bench["files"]]
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode == 0 and (obj / "bench").exists()
+
+
+def run(design, obj, out_dir, extra):
+    results = []
+    for plusargs in design["bench"]["plusargs"]:
+        name = plusargs.lstrip("+").replace(" ", ",")
+        log = out_dir / f"{name}.log"
+        command = [str(obj / "bench"), "+verilator+seed+1", "+verilator+rand+reset+1"]
+        command += plusargs.split() + extra + ["+period_ns=0.851"]
+        start = time.monotonic()
+        with open(log, "w") as handle:
+            try:
+                subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                               timeout=60)
+            except subprocess.TimeoutExpired:
+                handle.write("BENCH FAIL time-out\n")
+        seconds = time.monotonic() - start
+        lines = log.read_text().splitlines()
+        text = [line for line in lines if not line.startswith("- ")]
+        failing = [line for line in lines if "BENCH FAIL" in line or "%Error" in line]
+        passed = bool(text) and text[-1] == "BENCH PASS" and not failing
+        results.append((name, passed, seconds, failing[0] if failing else ""))
+        print(f"  {name:22s} {'pass' if passed else 'FAIL'} {seconds:6.1f} s {failing[0] if failing else ''}",
+              flush=True)
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="/var/cache/alcyone-build/bench4")
+    parser.add_argument("--design", default="designs/alcyone_top.json")
+    parser.add_argument("--netlist", help="mutated netlist of the sign-off's mutant check")
+    parser.add_argument("--number", type=int, action="append", default=[],
+                        help="mutant number in that netlist (repeatable)")
+    parser.add_argument("--pristine", action="store_true",
+                        help="build the unedited RTL copy on its own")
+    parser.add_argument("mutants", nargs="*", default=list(MUTANTS))
+    arguments = parser.parse_args()
+    out = pathlib.Path(arguments.out)
+    design = json.loads((ROOT / arguments.design).read_text())
+    summary = []
+
+    if arguments.netlist:
+        # Netlist with every mutant behind a select, as the sign-off runs it
+        netlist = pathlib.Path(arguments.netlist).resolve()
+        work = out / "netlist"
+        work.mkdir(parents=True, exist_ok=True)
+        # The sign-off renames the top's RTL (rtlNN.sv) so that the netlist
+        # takes its name
+        sources = [str(ROOT / f) for f in design["files"] if not f.endswith(f"/{design['top']}.sv")]
+        sources += [str(path) for path in sorted(netlist.parent.glob("rtl[0-9]*.sv"))]
+        sources += [str(netlist)]
+        bench_files = [f for f in design["bench"]["files"] if not f.startswith("rtl/")]
+        local = dict(design, bench=dict(design["bench"], files=bench_files))
+        if not build(local, sources, work / "obj", work / "build.log"):
+            sys.exit(f"netlist build failed, see {work / 'build.log'}")
+        for number in arguments.number or [150]:
+            print(f"mutant {number} of {netlist}", flush=True)
+            folder = work / str(number)
+            folder.mkdir(exist_ok=True)
+            results = run(design, work / "obj", folder, [f"+signoff_mutant={number}"])
+            summary.append((f"netlist {number}", results))
+    else:
+        names = [] if arguments.pristine else [n for n in arguments.mutants if n != "clean"]
+        folder = out / ("pristine" if arguments.pristine else "mutants")
+        rtl = make_copy(folder, names)
+        files = [str(rtl / "mutant_select_pkg.sv")]
+        files += [str(rtl / pathlib.Path(f).name) for f in design["files"]]
+        files += [str(rtl / pathlib.Path(f).name) for f in design["bench"]["files"]
+                  if f.startswith("rtl/")]
+        bench_files = [f for f in design["bench"]["files"] if not f.startswith("rtl/")]
+        local = dict(design, bench=dict(design["bench"], files=bench_files))
+        if not build(local, files, folder / "obj", folder / "build.log"):
+            sys.exit(f"build failed, see {folder / 'build.log'}")
+        for name in ["clean"] + names:
+            number, change = MUTANTS[name][:2]
+            print(f"mutant {name} ({change})", flush=True)
+            (folder / name).mkdir(exist_ok=True)
+            summary.append((name, run(design, folder / "obj", folder / name, [f"+mutant={number}"])))
+
+    # Summary
+    print()
+    for name, results in summary:
+        failed = [r for r in results if not r[1]]
+        total = sum(r[2] for r in results)
+        verdict = "caught" if failed else "survived"
+        if name in ("clean", "netlist 150"):
+            verdict = "FAIL" if failed else "pass"
+        first = f"{failed[0][0]}: {failed[0][3]}" if failed else ""
+        print(f"{name:24s} {verdict:8s} {total:6.1f} s  {first}")
+
+
+if __name__ == "__main__":
+    main()
