@@ -186,7 +186,7 @@ def main():
         names = [] if arguments.pristine else [n for n in arguments.mutants if n != "clean"]
         folder = out / ("pristine" if arguments.pristine else "mutants")
         rtl = make_copy(folder, names)
-        files = [str(rtl / "mutant_select_pkg.sv")]
+        files = [str(rtl / "mutant_select_pkg.sv")] if names else []
         files += [str(rtl / pathlib.Path(f).name) for f in design["files"]]
         files += [str(rtl / pathlib.Path(f).name) for f in design["bench"]["files"]
                   if f.startswith("rtl/")]
@@ -201,15 +201,19 @@ def main():
             summary.append((name, run(design, folder / "obj", folder / name, [f"+mutant={number}"])))
 
     # Summary
+    # Exit 1 when any run fails with no mutant on
     print()
+    status = 0
     for name, results in summary:
         failed = [r for r in results if not r[1]]
         total = sum(r[2] for r in results)
         verdict = "caught" if failed else "survived"
         if name in ("clean", "netlist 150"):
             verdict = "FAIL" if failed else "pass"
+            status = 1 if failed else status
         first = f"{failed[0][0]}: {failed[0][3]}" if failed else ""
         print(f"{name:24s} {verdict:8s} {total:6.1f} s  {first}")
+    sys.exit(status)
 
 
 if __name__ == "__main__":
