@@ -37,6 +37,7 @@ module alcyone_tb;
   localparam int STALL_TIMEOUT      = 4000;
   localparam int ISOLATION_CYCLES   = 256;
   localparam int IDLE_SETTLE        = 32;
+  localparam int ASSERT_HOLD        = 32;
   localparam int VECTOR_GRID_WAIT   = 1;
   localparam int SPARSE_TONE_GAP    = 8;
   localparam int SPARSE_TONE_SPREAD = 40;
@@ -792,7 +793,9 @@ module alcyone_tb;
     out_ready_mode = READY_HIGH;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    tick(40);
+    tick(ASSERT_HOLD);
+    $asserton(0, alcyone_tb.dut);
+    tick(40 - ASSERT_HOLD);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     release_cycle = cycle;
@@ -806,6 +809,14 @@ module alcyone_tb;
   initial begin
     #(period_ns * WATCHDOG_CYCLES);
     fail("watchdog");
+  end
+
+  // The design's assertions are held off from power-up until the first
+  // reset has passed the synchronizers and the reset pipeline registers,
+  // because from a random start state those registers can read released
+  // at the first edges (gate-level run from seed 3, qrd_in_port.sv).
+  initial begin
+    $assertoff(0, alcyone_tb.dut);
   end
 
   initial begin
