@@ -116,6 +116,13 @@ so the two clocks drift against each other. Inputs change on the falling
 edge of their clock and outputs are sampled on the rising edge. A watchdog
 ends a run after 80,000 core cycles.
 
+The design's own assertions are held off from time 0 until 32 cycles into
+the first core reset. From a random start state the reset pipeline
+registers can read released at the first edges, before the reset has
+passed the synchronizers, and an assertion whose ``disable iff`` follows
+such a register then fails at 1 to 2 ns. Every one of twelve random seeds
+did so at RTL, and the partition's gate-level run failed from seed 3.
+
 Pacing is set per phase. At full rate ``in_valid`` is high whenever a beat
 is left to send and ``out_ready`` is always high. Random pacing withholds
 ``in_valid`` in 25% of cycles and raises ``out_ready`` in 65%, both from a

@@ -173,7 +173,57 @@ met by testbench changes for this draw. The sign-off's analysis of
 differences that no output uses would replace them, but it was skipped
 because the design is too large.
 
-5. Open items
+5. Idle-core check
+==================
+
+The four survivors at the top that change no data output include three
+that change the macro clocks or enables of an idle core. The testbench now
+checks that intent (verification plan, section 2, idle core): the macro
+model counts its clock edges and its edges with ``ce_in`` high, and the
+bench compares the counts over an idle span with the setting of
+``gate_en``. The check looks only at the macro model's own pins, so it
+runs unchanged on netlists.
+
+Each survivor of the top's draw was run with tb/run_mutants.py, on the
+mutated netlist of the sign-off's last top mutant run (selected by its
+number) and on a copy of the RTL with the edit made by hand. The results
+are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Mutant
+     - Result
+     - First failing run and message, mutated netlist
+   * - Collar enable of one macro in partition 0 stuck at 1 (all, 20)
+     - caught
+     - ``stream_rules``: idle core: ce_in not low at 96 macro clock edges
+   * - First stage of the ``gate_en`` synchronizer inverted (all, 24)
+     - caught
+     - ``workload``: idle core with gate_en 1: 23808 macro clock edges in
+       992 cycles, want 0
+   * - Root clock-gate override of partition 0 stuck at 1 (all, 25)
+     - caught
+     - ``workload``: idle core with gate_en 1: 5952 macro clock edges in
+       992 cycles, want 0
+   * - Reset value of ``bist_clear_q`` inverted (all, 5)
+     - survives
+     - no output or macro pin shows it
+   * - Bit 4 of the lower saturation limit of ``coef1`` (all, 12)
+     - survives
+     - equivalent
+   * - Target select and leading-one count of the boundary units (all, 1
+       and 8)
+     - survive
+     - need operands that no stimulus set reaches
+
+With the three caught, the draw gives 26 of 30 at the top, the bar. All
+eleven runs pass on the unmutated RTL at the top (26.0 s) and at the
+partition (27.1 s), and on the unmutated netlist (16.9 s). No
+partition-level mutant run was made with the new check.
+
+6. Open items
 =============
 
 The datapath survivors need operands chosen from the units' value
@@ -181,7 +231,7 @@ ranges, which were not derived. Matrices whose columns are 4 to 16 times
 each other were tried in a copy of the ``extremes`` stimulus and caught
 none of them, so that stimulus was not kept.
 
-6. Coverage
+7. Coverage
 ===========
 
 The coverage check was run once at the top (``--only coverage``, one
