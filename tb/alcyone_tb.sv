@@ -1029,7 +1029,8 @@ module alcyone_tb;
           low_run = (in_valid && !accepted) ? low_run + 1 : 0;
         end
         gap_position = in_ptr;
-        qrd_fault_pkg::fault_prefix = $sformatf("alcyone_tb.dut.u_part%0d.", FAULT_PARTITION);
+        qrd_fault_pkg::fault_prefix = "alcyone_tb.dut.";
+        qrd_fault_pkg::fault_block  = $sformatf("u_part%0d", FAULT_PARTITION);
         qrd_fault_pkg::fault_suffix = $sformatf("g_bank[%0d].g_slice[%0d].u_sram.u_macro",
                                                 FAULT_BANK, FAULT_SLICE);
         qrd_fault_pkg::fault_bit = FAULT_BIT;
