@@ -131,7 +131,12 @@ part-final: part-place
 	    && cp $(PART_RES)/6_final.gds $(PART_WORK)/$(PART).final.gds; fi
 
 # Timing views of the routed partition, one corner a session, from the
-# SDC without driving cells
+# SDC without driving cells. The copy of the GDS that the top merges has
+# the partition's via cells renamed (flow/gds_rename_vias.py), so that the
+# merge does not join them with the top's vias of the same name.
+PART_MERGE_GDS ?= $(PART_WORK)/$(PART).merge.gds
+KLAYOUT        ?= klayout
+
 part-views: part-final
 	[ $(PART_RES)/6_final.odb -nt $(PART_WORK)/views/$(PART)_typical.lib ] || exit 0; \
 	for corner in slow fast typical; do \
@@ -139,6 +144,9 @@ part-views: part-final
 	    VIEW_SDC=$(PART_SDC) VIEW_DIR=$(PART_WORK)/views FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_views.tcl || exit 1; \
 	done
+	[ $(PART_MERGE_GDS) -nt $(PART_WORK)/$(PART).final.gds ] \
+	    || $(KLAYOUT) -b -r $(FLOW_ROOT)/flow/gds_rename_vias.py -rd in_gds=$(PART_WORK)/$(PART).final.gds \
+	       -rd out_gds=$(PART_MERGE_GDS) -rd prefix=$(PART)_
 
 part-check:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_targets.py --level part \

@@ -91,6 +91,8 @@ export ECO_SETUP_MARGIN      = 20
 # The mesh layers get a resistance for the flow's own drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_report_pre.tcl
 
-# The partition's GDS is merged into the top's.
-export ADDITIONAL_GDS      = $(FLOW_BUILD)/alcyone_part/alcyone_part.final.gds
+# The partition's GDS is merged into the top's, from the copy whose via
+# cells are renamed (flow/gds_rename_vias.py): merged by name, the top's vias
+# took the partition's larger M4 pads, and LVS found a VDD-VSS short.
+export ADDITIONAL_GDS      = $(FLOW_BUILD)/alcyone_part/alcyone_part.merge.gds
 export SKIP_REPORT_METRICS = 1
