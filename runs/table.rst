@@ -351,3 +351,50 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router
      - 468.666 x 619.920 um die, 43,779 cells
      - top_route_11.rst
+
+2. Sign-off runs
+================
+
+Each whole run of the sign-off command is one row below. "Not printed"
+counts the checks that had printed no line when the run ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Ended
+     - Failed checks
+     - Not printed
+     - Record
+   * - part 1
+     - part_route_12
+     - memory limit, after 122 minutes
+     - crossings, gatesim, electrical, ir (stale row)
+     - routing, clocks, sdc, constrained, exceptions, levels, goals,
+       faults
+     - signoff_part_1.rst
+   * - top 1 and 2
+     - top_route_10
+     - memory limit; stopped at the close of the pass
+     - crossings, electrical, slack (-7.5 ps)
+     - most checks (see the record)
+     - signoff_top_1.rst
+   * - part 2
+     - part_route_13
+     - machine shut down, after more than 152 minutes
+     - gatesim
+     - clocks, sdc, constrained, exceptions, levels, goals, faults
+     - signoff_part_2.rst
+   * - top 3
+     - top_route_11 (rebuilt)
+     - memory limit, after 141 minutes
+     - gatesim, lvs
+     - drc, faults, goals, levels
+     - signoff_top_3.rst
+   * - part 3
+     - part_route_13 (rebuilt)
+     - completed, 161 minutes
+     - record (no row in runs/signoff.csv)
+     - none
+     - signoff_part_3.rst
