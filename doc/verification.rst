@@ -508,8 +508,18 @@ resets were held low from time zero, so the asynchronous set of the
 spine's reset synchronizer saw no edge and one random start state failed
 an assertion 1 ns into the run. The fault is now matched by the partition
 instance and the macro's own names, and both resets fall at the bench's
-first step. The top's bench check passed with these changes; the gate-level
-runs have not been repeated.
+first step.
+
+The top's whole run 3 (runs/signoff_top_3.rst) found the same fault of the
+bench at the top: the command's flattened top netlist names the partition
+instance ``u_u_part0``, so the prefix ``alcyone_tb.dut.u_part0.`` matched
+no macro and ``bist_fault`` read no failure on either netlist. The bench now
+matches the partition instance by its whole name or by its end after an
+underscore. The simulator model that run built, rebuilt with the mended
+bench, passes ``bist_fault`` from seed 1; with the old bench the same run
+fails as in the sign-off run. The partition's
+gate-level runs with the assertion hold of section 1.3 and this matching
+are in runs/signoff_part_3.rst.
 
 9. Mutants that no test reaches
 ===============================
