@@ -432,10 +432,81 @@ verdict was fail.
      - the three fast sessions fail with 246,980 unexplained unannotated
        drivers (the first ``u_part0/remap27933/Y``)
 
+6.2 Run E: partition routing run 13 and top routing run 11
+-----------------------------------------------------------
+
+Run E times the layouts of the first full pass: the partition's
+``layout/final.v`` and SPEF (SS, FF) as whole sign-off run 4 of the
+partition wrote them, and the top of routing run 11 extracted by
+``make flat-inputs FLAT_STAGE=final`` (the router's own extraction, which
+read within 3 ps of sign-off's on run C). It was made with::
+
+    make check-flat FLAT_TOP_DIR=build/flat/final/alcyone_top FLAT_DIR=build/flat/r13_11
+
+Six sessions of 18 to 22 s at 4 threads; verdict pass. The worst slack of
+each session is listed below (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Unannotated drivers
+   * - func
+     - slow
+     - 24.28
+     - 27.33
+     - 707
+   * - func
+     - fast
+     - 189.91
+     - 10.92
+     - 707
+   * - shift
+     - slow
+     - 765.57
+     - 27.33
+     - 707
+   * - shift
+     - fast
+     - 807.49
+     - 10.92
+     - 707
+   * - bist
+     - slow
+     - 24.28
+     - 27.33
+     - 707
+   * - bist
+     - fast
+     - 189.91
+     - 10.92
+     - 707
+
+The worst setup path at slow is inside each copy
+(``u_channel.g_boundary[0].u_boundary.after[11]`` to
+``...u_recip.check_low_2[11]``, 24.28 ps in all four), against 24.36 ps for
+the partition timed alone in its whole sign-off run 4. The worst hold at
+slow is inside each copy too (``u_lanes.g_lane[3].u_coef.shift_amount[1]``
+to ``[2]``, 27.33 ps). At fast the worst setup path runs in the spine, from
+``u_merge.receive_entry[3][1][121]`` to the lockup latch ``scan_lockup_5``
+(189.91 ps), and the worst hold path too
+(``u_in_port.slot_data[0][94]`` to ``slot_data[1][94]``, 10.92 ps); the
+copies' own worst hold at fast is 11.85 ps in func mode and 11.92 ps in
+shift mode, as in the partition's sign-off run 4 (11.85 and 11.92 ps). The scan-port paths that failed runs A to D pass: the
+``scan_out[40]`` path from ``u_part2/u_queue.out_body[224]`` has 204.15 ps
+at fast and does not reach the 20 worst paths at slow. In shift mode at
+slow the worst setup figure is the reset input ``rst_n`` into the core
+reset synchronizer (765.57 ps), since the shift clock is slow. All 707
+unannotated drivers are unused adder outputs without a load.
+
 7. Open items
 =============
 
-The check has not run on outputs of whole sign-off runs, since neither
-level has had one. Once both levels have been through sign-off,
-``make check-flat`` with its defaults is the run that counts. Every run so
-far fails on the scan-port paths of section 6.
+Run E passes in every session, but its top is the router's extraction, not
+the sign-off command's. ``make check-flat`` with its defaults, on the
+outputs of whole sign-off runs of both levels on the same layouts, is the
+run that counts. Runs A to D, on earlier layouts, fail on the scan-port
+paths of section 6.

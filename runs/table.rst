@@ -398,3 +398,9 @@ counts the checks that had printed no line when the run ended.
      - record (no row in runs/signoff.csv)
      - none
      - signoff_part_3.rst
+   * - part 4
+     - part_route_13 (rebuilt)
+     - completed, 104 minutes, SIGNOFF PASS
+     - none
+     - none
+     - signoff_part_4.rst
