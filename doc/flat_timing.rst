@@ -502,11 +502,69 @@ slow the worst setup figure is the reset input ``rst_n`` into the core
 reset synchronizer (765.57 ps), since the shift clock is slow. All 707
 unannotated drivers are unused adder outputs without a load.
 
+6.3 Run F: the outputs of the whole sign-off runs
+-------------------------------------------------
+
+Run F is ``make check-flat`` with its defaults (``FLAT_DIR`` set to
+``build/flat/so4``), on the netlists and SPEF that the partition's whole
+sign-off run 4 and the top's whole run 4 wrote, both on routing runs 13
+and 11. Six sessions of 18 to 22 s at 4 threads; verdict pass. The worst
+slack of each session is listed below (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Unannotated drivers
+   * - func
+     - slow
+     - 18.96
+     - 27.33
+     - 707
+   * - func
+     - fast
+     - 167.72
+     - 10.53
+     - 707
+   * - shift
+     - slow
+     - 766.92
+     - 27.33
+     - 707
+   * - shift
+     - fast
+     - 807.59
+     - 10.53
+     - 707
+   * - bist
+     - slow
+     - 18.96
+     - 27.33
+     - 707
+   * - bist
+     - fast
+     - 167.72
+     - 10.53
+     - 707
+
+With the top extracted by sign-off, the worst setup path at slow runs from
+the port ``scan_in[50]`` into the SI pin of
+``u_part3/u_channel.u_row_scale.top_re_3[14]`` (18.96 ps, against the
+380 ps scan budget of the top's SDC); inside the copies the worst is
+24.28 ps, as in run E. At fast the worst setup path is again
+``u_merge.receive_entry[3][1][121]`` to ``scan_lockup_5`` (167.72 ps), and
+the worst hold path ``u_in_port.slot_data[0][94]`` to ``slot_data[1][94]``
+(10.53 ps, against 10.51 ps for the top's own sign-off run 4). The copies'
+own hold at fast is 11.85 ps in func mode and 11.92 ps in shift mode.
+
 7. Open items
 =============
 
-Run E passes in every session, but its top is the router's extraction, not
-the sign-off command's. ``make check-flat`` with its defaults, on the
-outputs of whole sign-off runs of both levels on the same layouts, is the
-run that counts. Runs A to D, on earlier layouts, fail on the scan-port
-paths of section 6.
+Run F, ``make check-flat`` with its defaults on the outputs of the whole
+sign-off runs of both levels, is the run that counts, and passes in every
+session. Runs A to D, on earlier layouts, fail on the scan-port paths of
+section 6. The check's verdict rests on the 20 worst paths and the worst
+slack of each session; paths beyond those were not read.

@@ -404,3 +404,9 @@ counts the checks that had printed no line when the run ended.
      - none
      - none
      - signoff_part_4.rst
+   * - top 4
+     - top_route_11 (rebuilt)
+     - completed, 102 minutes
+     - drc (17,995 markers in 3 rules)
+     - none
+     - signoff_top_4.rst

@@ -39,6 +39,9 @@ sdc  = ["constraints/alcyone_top.bist.sdc"]
 # -----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x128"
+# The SRAMs lie inside the partition's GDS without a layout of their own;
+# their LEF gives the deck their pins, as the partition's database does there.
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
