@@ -29,7 +29,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch 5.40 -off
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# The stack's M6 pads take the height of its cut array, and M6, a
+# horizontal layer, allows 0.64 um at most (M6.W.2): six rows at 0.08 um
+# keep them under that where the full 1.12 um M8 strap would give 1.094 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------
