@@ -351,6 +351,16 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router
      - 468.666 x 619.920 um die, 43,779 cells
      - top_route_11.rst
+   * - top_route_12
+     - alcyone_top
+     - GDS
+     - +36.8 (ECO, flow corners)
+     - 0
+     - +9.7 (ECO, flow corners)
+     - 0
+     - 0 router
+     - 468.666 x 619.920 um die, 199,220 DEF components
+     - top_route_12.rst
 
 2. Sign-off runs
 ================
