@@ -519,7 +519,9 @@ underscore. The simulator model that run built, rebuilt with the mended
 bench, passes ``bist_fault`` from seed 1; with the old bench the same run
 fails as in the sign-off run. The partition's
 gate-level runs with the assertion hold of section 1.3 and this matching
-are in runs/signoff_part_3.rst.
+are in runs/signoff_part_3.rst. The top's whole run 4
+(runs/signoff_top_4.rst), with the mended bench, passed all 22 gate-level
+items, ``bist_fault`` on both netlists from every start state included.
 
 9. Mutants that no test reaches
 ===============================
