@@ -118,6 +118,8 @@ of a point, with the cells they belong to):
 
 The top's configuration did not name the SRAMs' LEF, so the command had no
 pins to draw for them inside the partition. The LEF is now named under the
-SRAM's [[macro]] of the top (signoff/alcyone_top.toml), and a DRC-only run
-on the same GDS was started at 20:14 (section 4, once it has ended). The row alcyone_top:drc stands in
-signoff/pending with these figures.
+SRAM's [[macro]] of the top (signoff/alcyone_top.toml). A DRC-only run
+on the same GDS, started at 20:14, was not taken to its end: the spine's
+grid fix (routing run 12) came first, and whole run 5 on it took its place
+(runs/signoff_top_5.rst). The row alcyone_top:drc stands in signoff/pending
+with these figures.

@@ -420,3 +420,9 @@ counts the checks that had printed no line when the run ended.
      - drc (17,995 markers in 3 rules)
      - none
      - signoff_top_4.rst
+   * - top 5
+     - top_route_12
+     - machine shut down in drc, after about 105 minutes
+     - drc (partial, 389 of 583 windows: M4.W.3 8,910, M4.S.2 52, M6.W.2 0)
+     - drc (rest), levels, goals, faults, record
+     - signoff_top_5.rst
