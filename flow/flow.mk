@@ -76,7 +76,9 @@ RESIZE_STAGES = 3_4_* 3_5_* 3_place.* $(LATE_STAGES)
 CTS_STAGES    = $(LATE_STAGES)
 ROUTE_STAGES  = 5_2_* 5_3_* 6_*
 ROUTE_HOOKS   = $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/port_buffers.tcl
-FLOOR_HOOKS   = $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/pdn_pins.tcl
+FLOOR_HOOKS   = $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/pdn_pins.tcl \
+                $(FLOW_ROOT)/flow/pdn_part.tcl $(FLOW_ROOT)/flow/pdn_top.tcl \
+                $(FLOW_ROOT)/flow/pdn_post_part.tcl $(FLOW_ROOT)/flow/pdn_sram_vias.tcl
 PLACE_HOOKS   = $(FLOW_ROOT)/flow/scan_stitch.tcl
 RESIZE_HOOKS  = $(FLOW_ROOT)/flow/repair_timing.tcl
 CTS_HOOKS     = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl $(FLOW_ROOT)/flow/port_buffers.tcl

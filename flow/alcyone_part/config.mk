@@ -32,7 +32,7 @@ export FOOTPRINT_TCL       = $(FLOW_LEVEL)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/floorplan/macros.tcl
 export TAPCELL_TCL         = $(FLOW_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(FLOW_ROOT)/flow/pdn_part.tcl
-export POST_PDN_TCL        = $(FLOW_ROOT)/flow/pdn_pins.tcl
+export POST_PDN_TCL        = $(FLOW_ROOT)/flow/pdn_post_part.tcl
 export SUPPLY_PIN_LAYER    = M6
 export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/flow/scan_swap.tcl
 
