@@ -291,6 +291,16 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router
      - 211,034 cells, port buffers kept
      - part_route_13.rst
+   * - part_route_14
+     - alcyone_part
+     - GDS and views
+     - +13.4 (flow corners)
+     - 0
+     - +11.9 (flow corners)
+     - 2,592 tracks on 2,099 edges over adjusted capacity, none short of tracks
+     - 0 router
+     - 0.671 placed utilization, 208,816 cells
+     - part_route_14.rst
    * - top_route_6
      - alcyone_top
      - global route (failed)
@@ -361,6 +371,16 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router
      - 468.666 x 619.920 um die, 199,220 DEF components
      - top_route_12.rst
+   * - top_route_13
+     - alcyone_top
+     - GDS
+     - +19.9 (ECO after repair, flow corners)
+     - 0
+     - +11.9 (ECO after repair, flow corners)
+     - 0
+     - 0 router
+     - 468.666 x 619.920 um die, 198,156 DEF components
+     - top_route_13.rst
 
 2. Sign-off runs
 ================

@@ -60,4 +60,4 @@ different from run 11; the ECO found no negative slack to repair. The
 drop through the fewer cuts is judged by the sign-off command's ir check.
 No new picture was drawn: the change lies in via arrays under 1 um.
 Whole sign-off run 5 of the top was started on this layout at 20:30
-(runs/signoff_top_5.rst once it has ended).
+(runs/signoff_top_5.rst; the machine was shut down during its DRC check).
