@@ -112,5 +112,17 @@ The other markers inside the clips lie in rules that the sign-off command
 does not judge, since stock blocks break them (M4.S.3, M4.S.5, M5.S.5 and
 the via-array rules V*.AUX.2), in cell rules at the clips' cut cells
 (GATE.S.1, LIG.S.4-5), and under a category that the deck names with
-blanks. The probe does not replace the command's drc check, which
-decides.
+blanks.
+
+The same deck on the whole top GDS of run 13 reduced to layer M4 alone
+(40/0, flattened; the steps that ``drc_probe.py --layer 40/0`` takes, run
+by hand before that option was written, 12 minutes and 4 GB) found
+markers in M4.S.3 (3,281), M4.S.4 (1,357) and M4.S.5 (44,826) only,
+rules that the command does not judge, and none in M4.W.3 or M4.S.2,
+which read M4 alone. A run of the script's --layer option beside the
+partition's whole sign-off run was ended by the memory limit (the
+script reported exit 2, "the deck did not run"). The probe does not
+replace the command's drc check, which decides.
+
+The picture ``part_route_14.png`` shows the routed layout (``make part-images
+IMAGE_STAGE=final IMAGE_VIEW=routing``).

@@ -43,3 +43,6 @@ clips of this GDS found no marker in M4.W.3, M4.S.2 or M6.W.2
 (runs/part_route_14.rst, section 3). The partition's whole sign-off run 5
 was started on run 14 at 22:56, and the top's whole run 6 follows it on
 this layout.
+
+The picture ``top_route_13.png`` shows the routed layout (``make top-images
+IMAGE_STAGE=final IMAGE_VIEW=routing``).

@@ -9,6 +9,10 @@ status is 1 when any of them has a marker, 2 when the deck did not run.
 
     drc_probe.py --gds top.gds --box 37,539,49,551 --box 444,436,456,448 \
         --rule M4.W.3 --rule M4.S.2 --work /tmp/probe
+
+With --layer L/D and no --box, the whole layout is kept on that one layer
+alone, flattened, which serves rules that read only one layer (such as
+M4.W.3 and M4.S.2 on 40/0) over the whole die.
 """
 
 import argparse
@@ -22,6 +26,25 @@ import klayout.db as kdb
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 DECK = os.path.join(FLOW_HOME, "platforms/asap7/drc/asap7.lydrc")
+
+
+def one_layer(gds, layer, out):
+    layout = kdb.Layout()
+    layout.read(gds)
+    number, datatype = (int(v) for v in layer.split("/"))
+    keep = layout.find_layer(number, datatype)
+    if keep is None:
+        raise SystemExit(f"drc_probe: the GDS has no layer {layer}")
+    for index in layout.layer_indexes():
+        if index != keep:
+            layout.delete_layer(index)
+    top = layout.top_cell()
+    top.flatten(True)
+    box = top.dbbox()
+    options = kdb.SaveLayoutOptions()
+    options.select_cell(top.cell_index())
+    layout.write(out, options)
+    return (box.left - 1, box.bottom - 1, box.right + 1, box.top + 1)
 
 
 def clip(gds, boxes, out):
@@ -60,12 +83,15 @@ def markers(report, boxes, margin):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--box", action="append", required=True, help="x0,y0,x1,y1 in um")
+    parser.add_argument("--box", action="append", default=[], help="x0,y0,x1,y1 in um")
+    parser.add_argument("--layer", help="L/D: keep this layer alone, over the whole layout")
     parser.add_argument("--rule", action="append", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--margin", type=float, default=0.6)
     args = parser.parse_args()
 
+    if bool(args.box) == bool(args.layer):
+        raise SystemExit("drc_probe: give either --box or --layer")
     boxes = [tuple(float(v) for v in b.split(",")) for b in args.box]
     if any(len(b) != 4 or b[0] >= b[2] or b[1] >= b[3] for b in boxes):
         raise SystemExit("drc_probe: a box is x0,y0,x1,y1 with x0 < x1 and y0 < y1")
@@ -74,7 +100,11 @@ def main():
     report = os.path.join(args.work, "probe.lyrdb")
     if os.path.exists(report):
         os.remove(report)
-    clip(args.gds, boxes, clipped)
+    if args.layer:
+        boxes = [one_layer(args.gds, args.layer, clipped)]
+        args.margin = 0.0
+    else:
+        clip(args.gds, boxes, clipped)
     run = subprocess.run(["klayout", "-b", "-r", DECK, "-rd", f"in_gds={clipped}", "-rd", f"report_file={report}"],
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(os.path.join(args.work, "deck.log"), "w") as log:
