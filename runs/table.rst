@@ -446,3 +446,9 @@ counts the checks that had printed no line when the run ended.
      - drc (partial, 389 of 583 windows: M4.W.3 8,910, M4.S.2 52, M6.W.2 0)
      - drc (rest), levels, goals, faults, record
      - signoff_top_5.rst
+   * - part 5
+     - part_route_14
+     - completed, 181 minutes, SIGNOFF PASS
+     - none
+     - none
+     - signoff_part_5.rst
