@@ -560,11 +560,49 @@ the worst hold path ``u_in_port.slot_data[0][94]`` to ``slot_data[1][94]``
 (10.53 ps, against 10.51 ps for the top's own sign-off run 4). The copies'
 own hold at fast is 11.85 ps in func mode and 11.92 ps in shift mode.
 
+6.4 Run G: partition routing run 14 and top routing run 13
+-----------------------------------------------------------
+
+Run G times the rebuilt layouts (the partition's trimmed SRAM supply
+vias): the partition's ``layout/final.v`` and SPEF as its whole sign-off
+run 5 wrote them, and the top of routing run 13 extracted by
+``make flat-inputs FLAT_STAGE=final``, as for run E. It was made with::
+
+    make check-flat FLAT_TOP_DIR=build/flat/final/alcyone_top FLAT_DIR=build/flat/r14_13
+
+Six sessions of about 40 s at 4 threads, beside the top's whole sign-off
+run 6; verdict pass. The worst slack of each session (ps)::
+
+   mode   corner  setup ps  hold ps unannotated  verdict
+   func   slow       20.61    26.92         675  pass
+   func   fast      179.70    11.82         675  pass
+   shift  slow      706.39    26.92         675  pass
+   shift  fast      779.10    11.82         675  pass
+   bist   slow       20.61    26.92         675  pass
+   bist   fast      179.70    11.82         675  pass
+
+The worst setup path at slow is inside each copy
+(``u_channel.g_boundary[0].u_boundary.after[11]`` to
+``...u_recip.check_low_2[17]``, 20.61 ps in all four), against 20.68 ps for
+the partition alone in its sign-off run 5. At fast the worst setup path
+runs in the spine from ``u_merge.receive_entry[3][1][110]`` to the lockup
+latch ``scan_lockup_5`` (179.70 ps), and the worst hold path lies inside
+``u_part0`` (``u_lanes.g_lane[3].u_coef.out_coef1_im[6]`` to
+``u_coef2_hold.g_shift.stage[0][6]``, 11.82 ps, against 11.81 ps for the
+partition alone). The 675 unannotated drivers of the slow func session
+are all marked ``open`` in ``unannotated.rpt``: 643 adder carry outputs
+(CON) and 32 sum outputs (SN) without a load.
+A run on the top's own sign-off outputs (as run F) waits for the top's
+whole run 6.
+
 7. Open items
 =============
 
 Run F, ``make check-flat`` with its defaults on the outputs of the whole
-sign-off runs of both levels, is the run that counts, and passes in every
-session. Runs A to D, on earlier layouts, fail on the scan-port paths of
+sign-off runs of both levels, passes in every session on the layouts of
+partition routing run 13 and top routing run 11. On the current layouts
+(partition run 14, top run 13) run G passes in every session with the
+top extracted by the router; the run on the top's sign-off outputs is not
+made yet. Runs A to D, on earlier layouts, fail on the scan-port paths of
 section 6. The check's verdict rests on the 20 worst paths and the worst
 slack of each session; paths beyond those were not read.
