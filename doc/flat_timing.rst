@@ -592,8 +592,31 @@ latch ``scan_lockup_5`` (179.70 ps), and the worst hold path lies inside
 partition alone). The 675 unannotated drivers of the slow func session
 are all marked ``open`` in ``unannotated.rpt``: 643 adder carry outputs
 (CON) and 32 sum outputs (SN) without a load.
-A run on the top's own sign-off outputs (as run F) waits for the top's
-whole run 6.
+Run H repeats it on the top's own sign-off outputs.
+
+6.5 Run H: the outputs of the sign-off runs of the rebuilt layouts
+------------------------------------------------------------------
+
+Run H is ``make check-flat FLAT_DIR=build/flat/so6`` with the other
+defaults, on the netlists and SPEF that the partition's whole sign-off
+run 5 (partition routing run 14) and the top's whole run 6 (top routing
+run 13) wrote; the top's run was still in its DRC check, and its netlist
+and SPEF had been written two hours before. Six sessions at 4 threads;
+verdict pass. The worst slack of each session (ps)::
+
+   mode   corner  setup ps  hold ps unannotated  verdict
+   func   slow       20.61    26.92         675  pass
+   func   fast      161.31    11.47         675  pass
+   shift  slow      711.83    26.92         675  pass
+   shift  fast      781.18    11.47         675  pass
+   bist   slow       20.61    26.92         675  pass
+   bist   fast      161.31    11.47         675  pass
+
+With the top extracted by sign-off, the worst setup path at slow is the
+one of run G inside each copy (20.61 ps). At fast the worst setup path is
+``u_merge.receive_entry[3][1][110]`` to ``scan_lockup_5`` (161.31 ps) and
+the worst hold path lies in the spine, ``u_merge.read_select[1][1][0]`` to
+``u_merge.receive_entry[1][5][54]`` (11.47 ps).
 
 7. Open items
 =============
@@ -601,8 +624,7 @@ whole run 6.
 Run F, ``make check-flat`` with its defaults on the outputs of the whole
 sign-off runs of both levels, passes in every session on the layouts of
 partition routing run 13 and top routing run 11. On the current layouts
-(partition run 14, top run 13) run G passes in every session with the
-top extracted by the router; the run on the top's sign-off outputs is not
-made yet. Runs A to D, on earlier layouts, fail on the scan-port paths of
+(partition run 14, top run 13) runs G (the top extracted by the router)
+and H (the sign-off runs' outputs) pass in every session. Runs A to D, on earlier layouts, fail on the scan-port paths of
 section 6. The check's verdict rests on the 20 worst paths and the worst
 slack of each session; paths beyond those were not read.
