@@ -452,3 +452,9 @@ counts the checks that had printed no line when the run ended.
      - none
      - none
      - signoff_part_5.rst
+   * - top 6
+     - top_route_13
+     - running in drc when recorded (03:25)
+     - none printed
+     - drc, levels, goals, faults, record
+     - signoff_top_6.rst
