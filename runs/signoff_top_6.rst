@@ -9,8 +9,10 @@ Top whole sign-off, run 6
 13 (runs/top_route_13.rst), with the partition of routing run 14 and its
 whole run 5 (SIGNOFF PASS) in build/signoff/alcyone_part, and with no row
 in signoff/pending. It started at 01:57 on 2026-12-23, right after the
-partition's run. Flat timing run H, the idle power check and the summed
-drop check ran beside it, after its own netlist and SPEF were written.
+partition's run. Flat timing run H and the idle power check ran beside it,
+after its own netlist and SPEF were written; the summed drop check
+(``make check-ir``) was tried and failed for want of the run's
+report.json, which is written at the end.
 
 2. Results
 ==========
