@@ -17,8 +17,7 @@ report.json, which is written at the end.
 2. Results
 ==========
 
-The lines that had printed when this record was written, at 03:25, in
-the DRC check::
+The run ended at 05:13 (196 minutes), in SIGNOFF PASS::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -49,7 +48,33 @@ the DRC check::
    PASS  clocks       24 of 24 items passed, 3124 s
    PASS  sdc          33 of 33 items passed, 3126 s
    PASS  mutants      2 of 2 items passed, 4580 s
+   PASS  drc          3 of 3 items passed, 11721 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS alcyone_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every check before DRC passed, as in run 4. The checks drc, levels,
-goals, faults and record had not printed, so the run has no verdict here,
-and the row alcyone_top:drc stays in signoff/pending.
+This is the first whole run of the top that passes every check. DRC finds
+no marker beyond the rules that stock blocks break (794,835 markers in 19
+such rules, not judged) on 583 of the die's 2,914 windows: the three
+rules of run 4 (M6.W.2, M4.W.3, M4.S.2) are gone with the grid fixes of
+top routing run 12 and partition routing run 14. Levels passes on the
+partition's whole run 5, and the goals pass (channel pass 4,227 cycles,
+vector latency 38, self-test 5,135). The figures were written to
+runs/signoff.csv by the command.
+
+Figures from the run's report.json:
+
+- Slack (ns), timed with the partition's views: setup +0.0252, hold
+  +0.0115.
+- Clock: latency 0.596 ns, skew 0.045 ns, port skew 0.012 ns.
+- Static drop, with each partition's power from its own run: VDD 0.805%
+  (5.63 mV, at u_part3), VSS 0.956% (6.69 mV, at an input buffer of the
+  spine's south edge). Summed over the levels (``make check-ir``, run
+  after the run ended): VSS 1.189%, within 3%.
+- Power over the workload 607.8 mW; cells of all levels 772,225.
+- Mutants 26 of 30 (86.7%) and 15 of 20 in control logic (75%).
+- Coverage: lines 98.67%, branches 97.81%.
+
+The row alcyone_top:drc was taken out of signoff/pending.

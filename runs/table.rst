@@ -454,7 +454,7 @@ counts the checks that had printed no line when the run ended.
      - signoff_part_5.rst
    * - top 6
      - top_route_13
-     - running in drc when recorded (03:25)
-     - none printed
-     - drc, levels, goals, faults, record
+     - completed, 196 minutes, SIGNOFF PASS
+     - none
+     - none
      - signoff_top_6.rst
