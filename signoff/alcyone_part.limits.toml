@@ -42,3 +42,8 @@ uncertainty_ns = [0.008, 0.025]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 205.2 x 304.56 um, sized for 63% utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 62500

@@ -98,3 +98,8 @@ max = 40
 [[goal]]
 figure = "bench_bist_cycles"           # march test of all 24 SRAMs
 max = 10000
+
+# outline at RTL freeze: 468.666 x 619.92 um, four partitions, spine and channels
+[[goal]]
+figure = "die_area_um2"
+max = 290600
