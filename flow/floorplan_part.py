@@ -5,14 +5,14 @@
 # =============================================================================
 
 import argparse
-import math
 import re
 from pathlib import Path
 
 import floorplan_common as fc
 
-UTILIZATION = 0.63
-ASPECT = 1.5
+# Outline frozen at RTL freeze (width, height in um), 62,494 um2 against
+# the die-area goal of 62,500 um2 in the locked limits
+FROZEN_OUTLINE = (205.2, 304.56)
 # North-south channel between the partitions of a pair at the top
 CHANNEL_TARGET = 6.0
 CHANNEL_MAX = 10.0
@@ -50,17 +50,18 @@ def read_ports(netlist, top):
 
 
 def outline(area, swap_area, macro_area):
-    """Core of the partition from its measured area."""
-    placed = area + swap_area + macro_area
-    width0 = math.sqrt(placed / UTILIZATION / ASPECT)
-    height0 = ASPECT * width0
+    """Core of the partition: the outline frozen at RTL freeze.
 
+    The outline is given, not grown with the netlist. It was sized for 63%
+    utilization at an aspect of 1.5 from the netlist of RTL freeze; the
+    utilization that a netlist gives in it is reported, and the targets
+    check holds it to 63% +/- 1.5%.
+    """
+    width, height = FROZEN_OUTLINE
     # The north copy sits one strap period multiple above the south one.
     pitch = fc.PLACEMENT_GRID
-    offset = fc.snap_near(height0 + CHANNEL_TARGET, pitch)
-    height = fc.snap_down(offset - CHANNEL_TARGET, 2 * fc.ROW_HEIGHT)
+    offset = fc.snap_near(height + CHANNEL_TARGET, pitch)
     channel = offset - height
-    width = fc.snap_up(placed / UTILIZATION / height, 8 * fc.SITE_WIDTH)
     return width, height, channel, offset
 
 

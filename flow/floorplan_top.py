@@ -29,6 +29,10 @@ SPINE_UTILIZATION = 0.55
 SPINE_TRACKS_PER_UM = (1 / 0.036 + 1 / 0.048 + 1 / 0.064) * 0.75
 SPINE_ROUTE_SHARE = 0.6
 MARGIN = 2.16
+# Outline frozen at RTL freeze (width, height in um), 290,535 um2 against
+# the die-area goal of 290,600 um2 in the locked limits. The spine is what
+# the outline leaves between the partition columns.
+FROZEN_OUTLINE = (468.666, 619.92)
 
 # South and north pins alternate between M5 and M7, each layer on its own
 # tracks, so a pin pair takes 0.144 um of M5 and 0.128 um of M7.
@@ -108,10 +112,17 @@ def main():
     spine_nets = 2 * part["signal_pins"] + max(south_pins, north_pins)
     spine_route = spine_nets / (SPINE_TRACKS_PER_UM * SPINE_ROUTE_SHARE)
     spine0 = max(SPINE_MIN, spine_cells, spine_pins, spine_route)
-    east_x = fc.snap_up(MARGIN + part_width + spine0, fc.SITE_WIDTH)
-    spine = east_x - MARGIN - part_width
-    width = fc.snap_up(east_x + part_width + MARGIN, fc.SITE_WIDTH)
-    height = fc.snap_up(height, 2 * fc.ROW_HEIGHT)
+    width, height = FROZEN_OUTLINE
+    spine = round(width - 2 * MARGIN - 2 * part_width, 3)
+    east_x = round(MARGIN + part_width + spine, 3)
+    if abs(2 * MARGIN + pair_offset + part_height - height) > 0.001:
+        raise SystemExit(f"partition pair ({pair_offset} + {part_height} um) does not fill the frozen "
+                         f"height {height} um")
+    if abs(east_x / fc.SITE_WIDTH - round(east_x / fc.SITE_WIDTH)) > 1e-6:
+        raise SystemExit(f"east column at {east_x} um is off the site grid")
+    if spine0 > spine:
+        raise SystemExit(f"the netlist needs a spine of {spine0:.2f} um, the frozen outline leaves {spine:.2f}")
+    spine_utilization = (summary["cell_area_um2"] + summary["scan_area_um2"]) / (spine * height)
     spine_low = MARGIN + part_width
     spine_high = east_x
 
@@ -317,6 +328,8 @@ proc ports_of {buses} {
         "width_um": round(width, 3),
         "height_um": round(height, 3),
         "spine_um": round(spine, 3),
+        "spine_needed_um": round(spine0, 3),
+        "spine_utilization": round(spine_utilization, 4),
         "spine_span_um": [round(spine_low, 3), round(spine_high, 3)],
         "channel_um": round(pair_offset - part_height, 3),
         "pair_offset_um": pair_offset,
@@ -327,7 +340,8 @@ proc ports_of {buses} {
         "pin_groups": {"south": [b for _, g in SOUTH_GROUPS for b in g],
                        "north": [b for _, g in NORTH_GROUPS for b in g]},
     })
-    print(f"top {width:.3f} x {height:.3f} um, spine {spine:.2f} um, "
+    print(f"top {width:.3f} x {height:.3f} um (frozen), spine {spine:.2f} um "
+          f"({spine0:.2f} needed, utilization {spine_utilization:.3f}), "
           f"channel {pair_offset - part_height:.2f} um")
 
 
