@@ -324,6 +324,7 @@ module alcyone_part
     .read_index     (read_index),
     .read_record    (read_record),
     .capture_record (capture_record),
+    .access_hold    (scan_en),
     .bist_mode      (bist_mode_q),
     .bist_ce        (collar_ce),
     .bist_we        (collar_we),

@@ -20,6 +20,9 @@ module qrd_factor_store
   output logic [REC_W-1:0]                  read_record,
   output logic [REC_W-1:0]                  capture_record,
 
+  // Test: macro accesses are held off while the scan chains shift
+  input  logic                              access_hold,
+
   // Self-test
   input  logic                              bist_mode,
   input  logic                              bist_ce,
@@ -72,6 +75,7 @@ module qrd_factor_store
         .clk        (clk),
         .rst        (rst),
         .bist_mode  (bist_mode),
+        .access_hold (access_hold),
         .func_ce    (write_hit | read_hit),
         .func_we    (write_hit),
         .func_addr  (address),

@@ -7,6 +7,9 @@ module qrd_sram (
   input  logic         clk,
   input  logic         rst,
   input  logic         bist_mode,
+  // Held high while the scan chains shift, so that no access changes the
+  // words that a capture sequence reads afterwards (design review SR-3)
+  input  logic         access_hold,
 
   input  logic         func_ce,
   input  logic         func_we,
@@ -24,6 +27,7 @@ module qrd_sram (
 
   logic         bist_mode_n;
   logic         pin_ce;
+  logic         macro_ce;
   logic         pin_we;
   logic [7:0]   pin_addr;
   logic [127:0] pin_wdata;
@@ -68,6 +72,10 @@ module qrd_sram (
     .mux_out  (pin_wdata)
   );
 
+  // The hold gates the enable after the collar. It adds no gate to the
+  // read data, which reach the first flop through the bank select alone.
+  assign macro_ce = pin_ce & ~access_hold;
+
   // ---------------------------------------------------------------------------
   // Macro
   // ---------------------------------------------------------------------------
@@ -78,7 +86,7 @@ module qrd_sram (
     .we_in   (pin_we),
     .wd_in   (pin_wdata),
     .clk     (clk),
-    .ce_in   (pin_ce)
+    .ce_in   (macro_ce)
   );
 
   assign rd_data = read_word;
@@ -91,7 +99,7 @@ module qrd_sram (
     if (rst) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= pin_ce & ~pin_we;
+      read_pending <= macro_ce & ~pin_we;
     end
   end
 

@@ -74,6 +74,7 @@ module collar_harness (
       .clk        (clk),
       .rst        (rst),
       .bist_mode  (mode_q),
+      .access_hold (1'b0),
       .func_ce    (func_ce_q[m]),
       .func_we    (func_we_q[m]),
       .func_addr  (func_addr_q),

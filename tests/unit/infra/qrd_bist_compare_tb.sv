@@ -60,6 +60,7 @@ module qrd_bist_compare_tb;
       .clk        (clk),
       .rst        (rst),
       .bist_mode  (bist_mode),
+      .access_hold (1'b0),
       .func_ce    (1'b0),
       .func_we    (1'b0),
       .func_addr  (8'h00),

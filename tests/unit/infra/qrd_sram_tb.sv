@@ -40,6 +40,7 @@ module qrd_sram_tb;
     .clk        (clk),
     .rst        (rst),
     .bist_mode  (bist_mode),
+    .access_hold (1'b0),
     .func_ce    (func_ce),
     .func_we    (func_we),
     .func_addr  (func_addr),
