@@ -125,15 +125,39 @@ check-targets: part-check top-check
 
 # Both levels to GDS and their hand-off views, the command on each level,
 # the partition first, then the project's own checks on the routed data.
-# Every step runs, and the target fails at the end if any step failed.
-SIGNOFF_CHECKS ?= check-flat test-scan test-reset test-reset-gate check-targets-final check-power check-ir
+# The checks that read only the layouts run beside the top's command, the
+# others after it. Every step runs, and the target fails at the end if
+# any step failed. Each step's start and end go to signoff.times.
+SIGNOFF_FLAGS       ?= --record
+SIGNOFF_JOBS        ?= 6
+SIGNOFF_SIDE_CHECKS ?= check-targets-final test-reset test-scan test-reset-gate
+SIGNOFF_CHECKS      ?= check-flat check-power check-ir
+SIGNOFF_TIMES       := $(BUILD)/signoff.times
 
 signoff: final handoff
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_TIMES)
 	status=0; \
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml || status=1; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
+	stamp() { echo "$$(date -u +%FT%TZ) $$*" | tee -a $(SIGNOFF_TIMES); }; \
+	stamp "start $(PART)"; \
+	$(SIGNOFF) run signoff/$(PART).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	stamp "end $(PART) status $$status"; \
+	stamp "start $(TOP)"; \
+	{ $(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff-$(TOP).log 2>&1; \
+	  echo $$? > $(BUILD)/signoff-$(TOP).status; } & \
+	top=$$!; \
+	for check in $(SIGNOFF_SIDE_CHECKS); do \
+	    stamp "start $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	    stamp "end $$check"; \
 	done; \
+	wait $$top; \
+	cat $(BUILD)/signoff-$(TOP).log; \
+	test "$$(cat $(BUILD)/signoff-$(TOP).status)" = 0 || status=1; \
+	stamp "end $(TOP) status $$status"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    stamp "start $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	    stamp "end $$check"; \
+	done; \
+	stamp "end status $$status"; \
 	exit $$status
