@@ -275,6 +275,7 @@ class Design:
             self.join(left, right)
         self.driver = {}
         self.conflicts = []
+        self.load_table = None
         for bit, direction in module.ports.items():
             if direction == "input":
                 self.drive(self.net(bit), ("port", bit))
@@ -353,6 +354,17 @@ class Design:
                 net = self.pin_net(name, "CLK")
                 continue
             return source, inversions, repeaters
+
+    def loads(self, net):
+        """Input pins on a net, as (instance, pin)."""
+        if self.load_table is None:
+            self.load_table = defaultdict(list)
+            for name, (master, pins) in self.module.instances.items():
+                outputs = self.output_pins(master, pins)
+                for pin, bit in pins.items():
+                    if pin not in outputs:
+                        self.load_table[self.net(bit)].append((name, pin))
+        return self.load_table.get(net, [])
 
     def clock_root(self, name, cache):
         net = self.pin_net(name, "CLK")
@@ -493,6 +505,7 @@ def trace(design, args):
             if key[0] == "out":
                 chain["out"] = element["name"]
                 break
+            in_parity = chain["parity"]
             chain["parity"] ^= int(element["inverts"])
             chain["length"] += element["length"]
             record = {"kind": element["kind"], "name": element["name"]}
@@ -503,6 +516,7 @@ def trace(design, args):
                 record["clock"] = design.clock_root(element["name"], clock_cache)
                 if key[0] == "flop":
                     record["unit"] = unit_of(element["name"])
+                    record["in_parity"] = in_parity
             chain["elements"].append(record)
         expected_out = start.replace(args.scan_in, args.scan_out, 1)
         if chain["out"] is not None and chain["out"] != expected_out:
@@ -525,6 +539,15 @@ def trace(design, args):
     check_domains(chains, args, failures)
     check_ends(chains, failures)
     return chains, failures
+
+
+def trace_reads(design, chains, args, failures):
+    if not any(master in MACRO_OUTPUTS for master, _ in design.module.instances.values()):
+        return [], []
+    reads = macro_reads(design, chains)
+    capture = capture_set(chains, args.capture_set)
+    check_reads(reads, args.capture_set, capture, failures)
+    return reads, capture
 
 
 def bit_index(bit):
@@ -612,6 +635,153 @@ def check_ends(chains, failures):
         last = chain["elements"][-1]
         if last["kind"] == "flop" and FIRST_STAGE.search(last["name"]):
             failures.append(f"{chain['in']}: chain ends on synchronizer first stage {last['name']}")
+
+
+# =============================================================================
+# Macro reads
+# =============================================================================
+# Cones are followed through combinational cells only, and no further than
+# this many cells from the macro pin or the flop.
+CONE_DEPTH = 16
+
+
+def sequential(master, pins):
+    return bool(STD_CELL.search(master)) and "CLK" in pins
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def register_name(flop):
+    return re.sub(r"\$_[A-Z0-9_]+$", "", flop)
+
+
+def forward(design, net):
+    """Flops and latches whose D input the net reaches."""
+    reached = set()
+    seen = {net}
+    frontier = [net]
+    for _ in range(CONE_DEPTH):
+        following = []
+        for current in frontier:
+            for name, pin in design.loads(current):
+                master, pins = design.module.instances[name]
+                if not STD_CELL.search(master):
+                    continue
+                if sequential(master, pins):
+                    if pin == "D":
+                        reached.add(name)
+                    continue
+                for output in design.output_pins(master, pins):
+                    after = design.net(pins[output])
+                    if after not in seen:
+                        seen.add(after)
+                        following.append(after)
+        frontier = following
+    return reached
+
+
+def backward(design, net):
+    """Flops, macro pins and ports that feed a net through combinational cells."""
+    sources = set()
+    seen = set()
+    frontier = [net]
+    for _ in range(CONE_DEPTH):
+        following = []
+        for current in frontier:
+            if current is None or current in seen or current.startswith("<const"):
+                continue
+            seen.add(current)
+            source = design.driver.get(current)
+            if source is None:
+                sources.add(("undriven", current))
+                continue
+            if source[0] == "port":
+                sources.add(source)
+                continue
+            _, name, pin = source
+            master, pins = design.module.instances[name]
+            if master in MACRO_OUTPUTS:
+                sources.add(("macro", name, bit_index(pin)))
+            elif not STD_CELL.search(master) or sequential(master, pins):
+                sources.add(("flop", name))
+            else:
+                outputs = design.output_pins(master, pins)
+                following += [design.net(bit) for input_pin, bit in pins.items() if input_pin not in outputs]
+        frontier = following
+    if any(current not in seen for current in frontier):
+        sources.add(("deep", net))
+    return sources
+
+
+def flop_positions(chains):
+    positions = {}
+    for chain in chains:
+        position = 0
+        for element in chain["elements"]:
+            if element["kind"] == "flop":
+                positions[element["name"]] = {"chain": chain["index"], "position": position,
+                                              "in_parity": element["in_parity"],
+                                              "out_parity": chain["parity"] ^ element["in_parity"]}
+                position += 1
+            elif element["kind"] == "block":
+                position += element["length"]
+    return positions
+
+
+def macro_reads(design, chains):
+    """Every scanned flop that a macro read data bit reaches, with what feeds it."""
+    positions = flop_positions(chains)
+    reached = defaultdict(set)
+    for name, (master, pins) in design.module.instances.items():
+        if master not in MACRO_OUTPUTS:
+            continue
+        for pin, bit in pins.items():
+            if pin.split("[")[0] in MACRO_OUTPUTS[master]:
+                for flop in forward(design, design.net(bit)):
+                    reached[flop].add(name)
+    reads = []
+    for flop in sorted(reached, key=natural):
+        sources = backward(design, design.pin_net(flop, "D"))
+        entry = {"flop": flop, "register": register_name(flop),
+                 "macros": [{"macro": s[1], "bit": s[2]} for s in sorted(s for s in sources if s[0] == "macro")],
+                 "flops": sorted((s[1] for s in sources if s[0] == "flop" and s[1] != flop), key=natural),
+                 "others": sorted(f"{s[0]} {s[1]}" for s in sources if s[0] not in ("macro", "flop"))}
+        entry.update(positions.get(flop, {"chain": None, "position": None}))
+        reads.append(entry)
+    return reads
+
+
+def capture_set(chains, registers):
+    """Chain places of the flops that the capture sequence loads."""
+    wanted = set(registers)
+    found = []
+    for name, place in flop_positions(chains).items():
+        register = register_name(name)
+        if re.sub(r"\[\d+\]$", "", register) in wanted:
+            found.append(dict(flop=name, register=register, **place))
+    return sorted(found, key=lambda entry: natural(entry["register"]))
+
+
+def check_reads(reads, registers, capture, failures):
+    if not reads:
+        failures.append("no scanned flop takes the macro read data")
+    for entry in reads:
+        if entry["chain"] is None:
+            failures.append(f"{entry['flop']} takes macro read data and is on no chain")
+        if entry["others"]:
+            failures.append(f"{entry['flop']} takes macro read data through a cone the tracer "
+                            f"cannot close ({entry['others'][0]})")
+    found = {re.sub(r"\[\d+\]$", "", entry["register"]) for entry in capture}
+    for register in registers:
+        if register not in found:
+            failures.append(f"capture set register {register} has no scan flop")
+
+
+def bank_select(reads):
+    """Flops that take the same bit of several macros, which is the bank select."""
+    return [entry for entry in reads if len({m["macro"] for m in entry["macros"]}) > 1]
 
 
 # =============================================================================
@@ -720,6 +890,47 @@ def render_level(data, depth, number):
         table = unit_summary(chain["elements"], depth)
         rows = [[f"``{unit}``", first, last, count] for unit, (first, last, count) in table.items()]
         lines += simple_table(["Unit", "First", "Last", "Flops"], rows)
+    lines += render_reads(data, f"{number}.{section + 1} Macro reads")
+    return lines
+
+
+def macro_label(names):
+    """Macro names without the path end that they all share."""
+    parts = [split_path(name) for name in names]
+    shared = 0
+    while all(len(p) > shared + 1 for p in parts) and len({tuple(p[len(p) - shared - 1:]) for p in parts}) == 1:
+        shared += 1
+    return {name: ".".join(p[:len(p) - shared]) for name, p in zip(names, parts)}
+
+
+def render_reads(data, heading):
+    reads = data.get("reads") or []
+    if not reads:
+        return []
+    selected = bank_select(reads)
+    macros = sorted({m["macro"] for entry in reads for m in entry["macros"]}, key=natural)
+    label = macro_label(macros)
+    flags = sorted({flag for entry in selected for flag in entry["flops"]}, key=natural)
+    lines = [heading, "-" * len(heading), ""]
+    lines += wrap(f"The read data of the {len(macros)} macros reach {len(reads):,} scan flops. "
+                  f"{len(reads) - len(selected):,} of them take one bit of one macro each, and the "
+                  f"{len(selected)} listed below take the same bit of a macro in each bank through "
+                  f"the bank select, which the flags "
+                  + " and ".join(f"``{register_name(flag)}``" for flag in flags)
+                  + " enable. Positions count shift cycles from the chain's scan input, so a flop at "
+                  "position P reaches the scan output after length - 1 - P shifts.")
+    lines.append("")
+    rows = [[f"``{entry['register']}``", entry["chain"], entry["position"],
+             ", ".join(f"``{label[m['macro']]}`` {m['bit']}" for m in entry["macros"])]
+            for entry in selected]
+    lines += simple_table(["Flop", "Chain", "Position", "Macro and bit"], rows)
+    if data.get("capture_set"):
+        lines += wrap("The capture sequence loads the flops below to issue a record read. A flop "
+                      "takes the scan-in bit inverted where its parity in is 1.")
+        lines.append("")
+        rows = [[f"``{entry['register']}``", entry["chain"], entry["position"], entry["in_parity"]]
+                for entry in data["capture_set"]]
+        lines += simple_table(["Flop", "Chain", "Position", "Parity in"], rows)
     return lines
 
 
@@ -753,6 +964,7 @@ def command_trace(args):
         module, digest = read_netlist(args.netlist, args.top)
         design = Design(module, blocks)
         chains, failures = trace(design, args)
+        reads, capture = trace_reads(design, chains, args, failures)
     except (NetlistError, OSError) as error:
         print(f"scan chains: {error}")
         return 2
@@ -768,6 +980,8 @@ def command_trace(args):
         "clock": args.clock,
         "second_clock": args.second_clock,
         "chains": chains,
+        "reads": reads,
+        "capture_set": capture,
         "failures": failures,
     }
     Path(args.json).write_text(json.dumps(data, indent=1) + "\n")
@@ -778,6 +992,9 @@ def command_trace(args):
     for chain in chains:
         print(f"  {chain['in']:<14} -> {str(chain['out']):<14} length {chain['length']:>6}  "
               f"parity {chain['parity']}  repeaters {chain['repeaters']}")
+    if reads:
+        print(f"  {len(reads)} flops take macro read data, {len(bank_select(reads))} of them "
+              f"through the bank select; {len(capture)} flops in the capture set")
     for failure in failures[:PRINTED_FAILURES]:
         print(f"FAIL {failure}")
     if len(failures) > PRINTED_FAILURES:
@@ -819,6 +1036,8 @@ def main():
     tracer.add_argument("--clock", default="clk")
     tracer.add_argument("--second-clock", default="ring_clk")
     tracer.add_argument("--depth", type=int, default=2)
+    tracer.add_argument("--capture-set", action="append", default=[], metavar="REGISTER",
+                        help="register whose flops the capture sequence loads")
 
     renderer = commands.add_parser("render")
     renderer.add_argument("maps", nargs="+")

@@ -14,7 +14,10 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "scan"
 TRACER = ROOT / "scripts" / "scan_chains.py"
 BENCH = ROOT / "scripts" / "scan_bench.py"
+MUTATE = ROOT / "scripts" / "scan_mutate.py"
 TEMPLATE = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
+CAPTURE_TEMPLATE = ROOT / "tests" / "scan" / "scan_capture_tb.sv"
+CAPTURE_SET = ["--capture-set", "u_data.waiting", "--capture-set", "u_data.waiting_tone"]
 
 sys.path.insert(0, str(ROOT / "scripts"))
 import scan_bench  # noqa: E402
@@ -134,3 +137,109 @@ def test_bench_refuses_failed_map(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert not (tmp_path / "tb.sv").exists()
+
+
+# -----------------------------------------------------------------------------
+# Macro reads and the capture bench
+# -----------------------------------------------------------------------------
+def test_scan_in_parity(tmp_path):
+    status, output, data = trace(tmp_path, "reads.v", *CAPTURE_SET)
+    assert status == 0, output
+    assert [e["in_parity"] for e in data["chains"][0]["elements"]] == [0, 1, 0, 0, 1, 0, 1]
+
+
+def test_reads_through_bank_select(tmp_path):
+    status, output, data = trace(tmp_path, "reads.v", *CAPTURE_SET)
+    assert status == 0, output
+    by_flop = {e["register"]: e for e in data["reads"]}
+    assert sorted(by_flop) == ["u_data.g_rotation[0].word_q[0]",
+                               "u_store.g_bank[0].g_slice[0].u_sram.capture[1]",
+                               "u_store.g_bank[1].g_slice[0].u_sram.capture[1]"]
+    word = by_flop["u_data.g_rotation[0].word_q[0]"]
+    assert word["macros"] == [{"macro": "u_store.g_bank[0].g_slice[0].u_sram.u_macro", "bit": 0},
+                              {"macro": "u_store.g_bank[1].g_slice[0].u_sram.u_macro", "bit": 0}]
+    assert word["flops"] == ["u_store.read_bank_data[0]$_DFF_P_", "u_store.read_bank_data[1]$_DFF_P_"]
+    assert (word["chain"], word["position"], word["out_parity"]) == (0, 2, 0)
+    capture = by_flop["u_store.g_bank[1].g_slice[0].u_sram.capture[1]"]
+    assert capture["macros"] == [{"macro": "u_store.g_bank[1].g_slice[0].u_sram.u_macro", "bit": 1}]
+    assert [(e["register"], e["position"], e["in_parity"]) for e in data["capture_set"]] == [
+        ("u_data.waiting", 3, 0), ("u_data.waiting_tone[0]", 4, 1)]
+    text = (tmp_path / "reads.rst").read_text()
+    assert "``u_data.g_rotation[0].word_q[0]``" in text
+
+
+def test_capture_set_missing(tmp_path):
+    status, output, data = trace(tmp_path, "reads.v", "--capture-set", "u_data.absent")
+    assert status == 1, output
+    assert "capture set register u_data.absent has no scan flop" in data["failures"]
+
+
+def test_unscanned_read_flop(tmp_path):
+    netlist = tmp_path / "unscanned.v"
+    netlist.write_text((CASES / "reads.v").read_text().replace(
+        "SDFHx1_ASAP7_75t_R \\u_data.g_rotation[0].word_q[0]$_DFF_P_  (.CLK(clk), .D(selected), "
+        ".SE(scan_en), .SI(flag_1_n), .QN(word_n));",
+        "DFFHQNx1_ASAP7_75t_R \\u_data.g_rotation[0].word_q[0]$_DFF_P_  (.CLK(clk), .D(selected), "
+        ".QN(word_n));\n BUFx2_ASAP7_75t_R u_bridge (.A(flag_1_n), .Y(word_restored_n));\n"
+        " INVx1_ASAP7_75t_R u_bridge_inverter (.A(word_restored_n), .Y(word_n_bridge));").replace(
+        ".SI(word_restored)", ".SI(word_n_bridge)"))
+    result = subprocess.run([sys.executable, str(TRACER), "trace", str(netlist), "--json", str(tmp_path / "u.json")],
+                            capture_output=True, text=True)
+    data = json.loads((tmp_path / "u.json").read_text())
+    assert result.returncode == 1, result.stdout
+    assert "u_data.g_rotation[0].word_q[0]$_DFF_P_ takes macro read data and is on no chain" in data["failures"]
+
+
+def capture_bench(tmp_path, *extra):
+    bench = tmp_path / "capture_tb.sv"
+    result = subprocess.run([sys.executable, str(BENCH), str(tmp_path / "reads.json"), "--capture",
+                             "--template", str(CAPTURE_TEMPLATE), "--out", str(bench), *extra],
+                            capture_output=True, text=True)
+    return result, bench
+
+
+def test_capture_bench_from_map(tmp_path):
+    trace(tmp_path, "reads.v", *CAPTURE_SET)
+    result, bench = capture_bench(tmp_path, "--bank-bit", "0", "--address-lsb", "0")
+    assert result.returncode == 0, result.stdout
+    text = bench.read_text()
+    assert "localparam int OBSERVERS = 1;" in text
+    assert "localparam int SET_CHAIN [SETS] = '{0, 0};" in text
+    assert "localparam int SET_STEP [SETS]  = '{3, 2};" in text
+    assert "localparam int OBSERVER_STEP [OBSERVERS]  = '{4};" in text
+    # Bit 0 of the checkerboard is 0 and of its complement 1, read in the
+    # order 0x5A, 0xA5, 0x5A, 0xA5
+    assert "1'h0,\n    1'h1,\n    1'h0,\n    1'h1" in text
+    assert ".scan_en(scan_en)" in text and ".bist_mode(bist_mode)" not in text
+    assert "@" not in text.replace("@(negedge", "")
+
+
+def test_capture_bench_needs_tone_flops(tmp_path):
+    trace(tmp_path, "reads.v", *CAPTURE_SET)
+    result, bench = capture_bench(tmp_path)
+    assert result.returncode == 1
+    assert "no scan flop for u_data.waiting_tone[10]" in result.stdout
+    assert not bench.exists()
+
+
+def mutate(tmp_path, *fault):
+    out = tmp_path / "fault.v"
+    result = subprocess.run([sys.executable, str(MUTATE), str(CASES / "reads.v"), str(tmp_path / "reads.json"),
+                             "--out", str(out), *fault], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return result.stdout, out.read_text()
+
+
+def test_fault_on_bank_flag(tmp_path):
+    trace(tmp_path, "reads.v", *CAPTURE_SET)
+    note, text = mutate(tmp_path, "select", "u_data.g_rotation[0].word_q[0]", "u_store.read_bank_data[1]")
+    assert "u_select input B2" in note
+    assert ".B2(1'b0)" in text and ".A2(flag_0)" in text
+
+
+def test_fault_on_read_bit(tmp_path):
+    trace(tmp_path, "reads.v", *CAPTURE_SET)
+    note, text = mutate(tmp_path, "read", "u_store.g_bank[1].g_slice[0].u_sram.u_macro", "0")
+    assert "reaches u_data.g_rotation[0].word_q[0]" in note
+    assert ".rd_out({high_1,\n    cut_read_bit})" in text
+    assert "assign low_1 = 1'b1;" in text
