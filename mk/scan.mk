@@ -74,6 +74,13 @@ SCAN_SOURCE ?= the netlists written from $(notdir $(SCAN_PART_DEF)) and $(notdir
 scan-map: $(SCAN_DIR)/$(PART).json $(SCAN_DIR)/$(TOP).json
 	$(PYTHON) scripts/scan_chains.py render $^ --rst doc/scan_chains.rst --source "$(SCAN_SOURCE)"
 
+# The self-test map takes the macros, their collars, capture flops and
+# compare slots, and the partition copies and ring, from the same netlists.
+.PHONY: bist-map
+
+bist-map: $(SCAN_DIR)/$(PART).json $(SCAN_DIR)/$(TOP).json
+	$(PYTHON) scripts/bist_map.py --layout $(SCAN_DIR) --source "$(SCAN_SOURCE)"
+
 # -----------------------------------------------------------------------------
 # Shift test
 # -----------------------------------------------------------------------------
