@@ -1,6 +1,6 @@
 # =============================================================================
 # scan.mk
-# Scan chain map and shift test of both levels
+# Scan chain maps, shift tests and the partition capture test
 # =============================================================================
 
 SCAN_DIR      ?= $(BUILD)/scan/test
@@ -17,6 +17,13 @@ SCAN_KIT_LEFS := $(addprefix $(SCAN_PLATFORM)/lef/,asap7_tech_1x_201209.lef \
 SCAN_KIT_MODELS := $(wildcard $(SCAN_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
                    $(SCAN_PLATFORM)/verilog/stdcell/empty.v
 SCAN_MACROS   := tb/models/qrd_fault_pkg.sv tb/models/fakeram_256x128.sv
+
+# Netlist copies with one fault each on the read path, which the capture
+# test must fail: a bank flag input of the bank select gate ahead of
+# word_q[5] tied to 0, and rd_out[4] of a bank 0 macro tied to 1.
+SCAN_FAULTS       ?= select read
+SCAN_FAULT_select ?= select 'u_data.g_rotation[0].word_q[5]' 'u_store.read_bank_data[1]'
+SCAN_FAULT_read   ?= read 'u_store.g_bank[0].g_slice[2].u_sram.u_macro' 4
 
 # Flop and latch outputs change 50 ps after the clock, so that the
 # zero-delay clock tree of a routed netlist cannot race the shift.
@@ -129,13 +136,6 @@ $(SCAN_DIR)/$(PART).capture.pass: $(SCAN_DIR)/$(PART)_capture_tb.sv $(SCAN_SOURC
 	    || { tail -n 30 $(SCAN_DIR)/$(PART).capture.log; exit 1; }
 	grep 'scan capture:' $(SCAN_DIR)/$(PART).capture.log
 	touch $@
-
-# Netlist copies with one fault each on the read path, which the capture
-# test must fail: a bank flag input of the bank select gate ahead of
-# word_q[5] tied to 0, and rd_out[4] of a bank 0 macro tied to 1.
-SCAN_FAULTS       ?= select read
-SCAN_FAULT_select ?= select 'u_data.g_rotation[0].word_q[5]' 'u_store.read_bank_data[1]'
-SCAN_FAULT_read   ?= read 'u_store.g_bank[0].g_slice[2].u_sram.u_macro' 4
 
 .PRECIOUS: $(SCAN_DIR)/$(PART).%.fault.v
 
