@@ -12,7 +12,8 @@ testbench plan in the specification (chapter 14, Verification), and the
 model test is ``tests/test_model.py``. The status gives the results of the
 first full pass: the RTL of commit 7023e7e, partition routing run 12, top
 routing run 10 and the whole sign-off runs of both levels recorded in
-runs/signoff_part_1.rst and runs/signoff_top_1.rst.
+runs/signoff_part_1.rst and runs/signoff_top_1.rst. SR-3 was closed later,
+on the RTL of commit 05e2c2a and the layout named in its row.
 
 .. list-table::
    :header-rows: 1
@@ -182,12 +183,21 @@ runs/signoff_part_1.rst and runs/signoff_top_1.rst.
        data that passes through the bank select to the lanes' operand
        multiplexers, so a stuck bank-select input passes both tests.
      - serious
-     - Open, because no ATPG or at-speed pattern flow exists yet. The
-       remedy is to load known words by self-test, block macro accesses
-       during shift, and add at-speed scan patterns that read those words
-       through the bank select into scanned lane flops.
-     - None yet
-     - Open
+     - The macro enable is gated after the collar by ``scan_en``, so no
+       macro access happens while the chains shift. Self-test writes a
+       checkerboard and its complement, and scan loads issue four record
+       reads that take the words through the bank select into the
+       rotation-0 word register (``word_q``), whose 48 flops are shifted
+       out and compared. Those flops take read data bits 0 to 42 of slice
+       0 and 2 to 6 of slice 2 in each bank, and no other read data bit
+       passes the bank select to a flop. The test showed no need for a
+       further RTL change. The capture clocks run at the shift rate, so
+       the delay of the path is left to the timing checks.
+     - Capture test in ``make test-scan`` (specification chapter 11,
+       section 7), run in CI on the placed DEFs
+     - Fixed. On the netlist written from the routed partition DEF
+       (``494db16603a5``) all 192 compared bits pass, and both fault
+       copies fail (a bank flag input tied to 0, a read bit tied to 1).
 
 The same review found the following parts of the plan sound: the
 eight-deep rotation chain fits a modulo schedule at every legal ``LANES``

@@ -743,9 +743,12 @@ of placement run 6 has 47,962 flops in the partition, and its chains hold
 at 100 MHz. The spine's chains hold 1,698 to 1,700 cells each.
 
 The logic around every macro (collars and capture registers) is on the
-chains. The branch of the read data that passes through the bank select
-to the lanes' operand multiplexers is observed by neither scan nor
-self-test. That gap is open (finding SR-3).
+chains. The macro enable is held off while the chains shift, so words
+written by self-test survive a scan load. A capture test reads them
+through the bank select into the scanned word register of the first
+rotation, which takes 96 of the 768 read data bits (chapter 11, section 7,
+and finding SR-3). Self-test observes every read data bit at its capture
+register.
 
 ========================
 11. Test logic

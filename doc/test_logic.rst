@@ -394,6 +394,26 @@ The runs below used copies of the DEFs, taken while the flow went on.
      - 6 of 1,700 to 1,701, and 48 through the partitions
      - passed
      - passed, 3,395 shifts
+   * - Partition
+     - Placement with the access hold (``555b4f403082``)
+     - 12 of 3,357 to 3,358
+     - passed
+     - passed, 3,395 shifts
+   * - Top
+     - Placement with the access hold (``9bf89e74c982``), placed partition
+     - 6 of 1,700 to 1,701, and 48 through the partitions
+     - passed
+     - passed, 3,395 shifts
+   * - Partition
+     - Routed DEF with the access hold (``494db16603a5``)
+     - 12 of 3,357 to 3,358
+     - passed
+     - passed, 3,395 shifts
+   * - Top
+     - Routed DEF with the access hold (``60326b6954e3``), routed partition
+     - 6 of 1,700 to 1,701, and 48 through the partitions
+     - passed
+     - passed, 3,395 shifts
 
 The whole target took 57 to 82 s. Of that, the simulator took about 6 s for
 the partition and 11 s for the top, and the tracer about 15 s for the
@@ -459,3 +479,217 @@ unit tests (``tests/test_scan_chains.py``) hold the tracer to one small
 netlist for each failure, and to a level with a block. A missing DEF stops
 the target before the tracer, and the shift test passes only when the
 simulator exits 0 and prints its pass line.
+
+7. Read path capture
+====================
+
+7.1 Observed read data
+----------------------
+
+Every read data bit of a macro reaches its own capture flop (section 2),
+which self-test compares. A second branch passes the bank select of the
+factor store, where ``read_record`` is the AND-OR of each bank's
+``read_data`` with its flag ``read_bank_data``, and ends in the word
+register of the first rotation (``word_q`` of ``u_data.g_rotation[0]``)
+in the cycle after the read. That register takes only the record bits of
+rotation 0 and the exponent of column 0, so only the read data bits below
+reach a scan flop through the bank select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Read data bits
+     - Record bits
+     - ``word_q`` bits
+   * - Slice 0 of both banks
+     - 0 to 42
+     - 0 to 42 (rotation 0)
+     - 0 to 42
+   * - Slice 2 of both banks
+     - 2 to 6
+     - 258 to 262 (exponent of column 0)
+     - 43 to 47
+
+These are 48 bits of each bank and 96 of the 768. No other read data bit
+reaches a flop through the bank select, because no logic takes the other
+record bits in the cycle of the read, and synthesis removed their bank
+select gates. The other 672 bits, all of slice 1 among them, are observed
+by self-test at the capture flops alone. The tracer finds these paths in
+the netlist written from the layout (section 7.4), and the flops of each
+path are listed in the Alcyone-QRD self-test map and the Alcyone-QRD scan
+chain map.
+
+7.2 Known words and the access hold
+-----------------------------------
+
+The words are written through the partition's self-test ports, with
+``bist_mode`` high and one operation per cycle on ``bist_valid``,
+``bist_write``, ``bist_addr`` and ``bist_pattern``. This is the path and
+the pattern expansion that March C- uses, it writes all six macros in one
+cycle, and it needs no state of the channel pass. A functional write would
+need a scan state of the channel controller that issues the write and
+carries the word, for each slice. The two writes are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - ``bist_pattern``
+     - Word in all six macros
+   * - 0x5A
+     - 01
+     - Checkerboard, ``0xAAAA...AAAA``
+   * - 0xA5
+     - 11
+     - Inverted checkerboard, ``0x5555...5555``
+
+A self-test write reaches both banks, so both hold the same word at an
+address. The other bank's read pins still show a different word, because
+a macro keeps ``rd_out`` while ``ce_in`` is low and shows the word of its
+own last read. The order of reads in section 7.3 uses this.
+
+The macro enable is gated after the collar, ``macro_ce = pin_ce &
+~access_hold``, and the partition ties ``access_hold`` to ``scan_en``.
+While the chains shift, no macro is enabled, whatever the shifted state
+gives the collars, so the words survive every load and unload. The read
+data carry no gate of the hold.
+
+7.3 Capture sequence
+--------------------
+
+Each read takes one load, two capture clocks and one unload, and each
+unload shifts in the next load. The steps are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``scan_en``
+     - Effect
+   * - Load
+     - 1
+     - Every flop of the partition is loaded with 0, except
+       ``u_data.waiting`` with 1 and ``u_data.waiting_tone[10:2]`` with
+       the bank and address. The tracer's map gives each flop's chain,
+       position and scan-in parity.
+   * - First capture
+     - 0
+     - The data controller issues the record read, because ``waiting``
+       is set. The three macros of the bank sample it, and
+       ``read_bank_data`` of that bank is set.
+   * - Second capture
+     - 0
+     - ``word_q`` takes the word through the bank select, and the
+       capture flops take it too. No read is issued, because ``waiting``
+       and ``in_valid_q`` took 0 at the first capture.
+   * - Unload
+     - 1
+     - The 48 ``word_q`` flops reach their scan outputs after ``L - 1 -
+       P`` shifts (chain length ``L``, position ``P``) and are compared.
+
+The four reads are given below. Over them every observed bit of every
+macro takes both values, and in reads 1 and 3 the bank that is not read
+shows the complement of the word read, so a flag that enables the wrong
+bank shows as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Bank
+     - Address
+     - Word read
+     - Other bank's read pins
+   * - 0
+     - 0
+     - 0x5A
+     - Checkerboard
+     - Unknown, masked by its cleared flag
+   * - 1
+     - 1
+     - 0xA5
+     - Inverted checkerboard
+     - Checkerboard (read 0)
+   * - 2
+     - 1
+     - 0x5A
+     - Checkerboard
+     - Checkerboard (read 0)
+   * - 3
+     - 0
+     - 0xA5
+     - Inverted checkerboard
+     - Checkerboard (read 2)
+
+The capture clocks run at the 100 MHz of the shift, so the test shows a
+stuck or broken read path and not its delay. The delay of the read path
+is held by the timing checks at 851 ps.
+
+7.4 Capture test
+----------------
+
+``scripts/scan_bench.py --capture`` generates the testbench from the
+partition's chain map. The tracer adds to that map every flop that the
+macro read data reach through combinational cells, with the macro bits and
+flops that feed it, the scan-in parity of every flop, and the flops of
+the capture set. The tracer fails a netlist in which a flop that takes
+read data is on no chain. The testbench resets the partition, writes the
+words, and runs the four reads on the netlist written from the layout,
+four-state from X and without timing, as the shift test does. It fails on
+any compared bit that differs or is unknown, and on any macro clock edge
+in a shift window that finds ``ce_in`` other than low.
+
+``make test-scan`` runs the capture test after the shift tests and then
+repeats it on two copies of the partition netlist, each with one fault
+made by ``scripts/scan_mutate.py``. A copy is caught only when the test
+runs to its end and fails. A pass on a copy, or a run that ends with
+neither result, fails the target. The copies are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault kind
+     - Fault
+   * - ``select``
+     - The input of the bank select gate ahead of ``word_q[5]`` that
+       carries ``read_bank_data[1]`` is tied to 0
+   * - ``read``
+     - ``rd_out[4]`` of the bank 0, slice 2 macro is cut from its net,
+       which is tied to 1. Through the bank select it reaches
+       ``word_q[45]``
+
+7.5 Results
+-----------
+
+The capture test ran on the netlists written from the partition DEFs of
+the RTL with the access hold, as part of ``make test-scan``. The results
+are listed below. Each fault copy differed in exactly one compared bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition DEF (SHA-256)
+     - Design
+     - ``select`` copy
+     - ``read`` copy
+   * - Placed (``555b4f403082``)
+     - passed, 192 bits in 4 reads
+     - failed, ``word_q[5]`` in read 2
+     - failed, ``word_q[45]`` in read 0
+   * - Routed (``494db16603a5``)
+     - passed, 192 bits in 4 reads
+     - failed, ``word_q[5]`` in read 2
+     - failed, ``word_q[45]`` in read 0
+
+The rule's own failures were seen once each on the placed netlist. A copy
+with ``rd_out[0]`` of the bank 0, slice 1 macro tied to 1, which reaches
+no flop through the bank select, passed the test and so failed the
+target, and a truncated netlist failed it with no verdict. On a copy of
+the routed netlist in which one macro's hold gate ignores ``scan_en``, the
+pin watch counted 705 to 2,823 enabled macro edges in each shift window,
+and 64 compared bits differed in reads 0 and 3, the two reads of that
+macro's bank. All 20 of them that the testbench printed were unknown.
+
+The capture test takes about 30 s in the simulator, and the whole
+``make test-scan`` target took 3 min 11 s on the placed DEFs and 3 min 44 s on the routed ones.
