@@ -692,4 +692,5 @@ and 64 compared bits differed in reads 0 and 3, the two reads of that
 macro's bank. All 20 of them that the testbench printed were unknown.
 
 The capture test takes about 30 s in the simulator, and the whole
-``make test-scan`` target took 3 min 11 s on the placed DEFs and 3 min 44 s on the routed ones.
+``make test-scan`` target took 3 min 11 s on the placed DEFs and 3 min
+44 s on the routed ones.

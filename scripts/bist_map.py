@@ -3,15 +3,11 @@
 # bist_map.py
 # Self-test map of the macros from the routed layout
 # =============================================================================
-"""Write the self-test map document from the layout of both levels, or check it.
+"""Write the self-test map from the layout of both levels, or check it.
 
-The layout folder holds each level's DEF, the netlist written from it and the
-partition's scan chain map, as the scan rules leave them. Macro instances,
-their placement, collar gates, capture flops, compare slots, partition copies
-and the ring come from there. The RTL gives only the names of the units, the
-ring register of the fail flags and the sizes. Without --layout, --check
-compares the parts that the RTL gives. An input that cannot be read, or a
-document that differs, is a failure.
+The layout folder is a scan folder of the make rules. The RTL gives only
+unit names, sizes and the FAIL register, and --check without --layout
+compares just those parts.
 """
 
 import argparse
