@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 # =============================================================================
 # scan_bench.py
-# Scan shift testbench from a chain map
+# Scan shift and capture testbenches from a chain map
 # =============================================================================
-"""Fill the shift testbench template with the chains of a map.
+"""Fill the shift or the capture testbench template with the chains of a map.
 
-Every chain gets its own pattern: a marker, its index and a 0011 tail. The
-patterns are checked here to differ from each other and from themselves
-under every shift and inversion, so that a chain of the wrong length, a
-swapped output or a lost inversion shows as a mismatch.
+Every chain gets its own shift pattern: a marker, its index and a 0011
+tail. The patterns are checked here to differ from each other and from
+themselves under every shift and inversion, so that a chain of the wrong
+length, a swapped output or a lost inversion shows as a mismatch.
 """
 
 import argparse
