@@ -511,11 +511,11 @@ reach a scan flop through the bank select.
      - 258 to 262 (exponent of column 0)
      - 43 to 47
 
-These are 48 bits of each bank and 96 of the 768. No other read data bit
-reaches a flop through the bank select, because no logic takes the other
-record bits in the cycle of the read, and synthesis removed their bank
-select gates. The other 672 bits, all of slice 1 among them, are observed
-by self-test at the capture flops alone. The tracer finds these paths in
+These are 48 bits of each bank and 96 of the 768. No logic takes the other
+record bits in the cycle of the read, and the tracer finds no other read
+data bit that reaches a flop through the bank select. The other 672 bits,
+all of slice 1 among them, are observed by self-test at the capture flops
+alone. The tracer finds these paths in
 the netlist written from the layout (section 7.4), and the flops of each
 path are listed in the Alcyone-QRD self-test map and the Alcyone-QRD scan
 chain map.
@@ -624,7 +624,7 @@ bank shows as well.
 
 The capture clocks run at the 100 MHz of the shift, so the test shows a
 stuck or broken read path and not its delay. The delay of the read path
-is held by the timing checks at 851 ps.
+is left to the timing checks at 851 ps.
 
 7.4 Capture test
 ----------------
