@@ -89,6 +89,13 @@ if {[llength $slvt_cells] > 0 && [sta::worst_slack -max] < 0} {
   unset_dont_use $slvt_cells
   repair_timing -setup -setup_margin 0 -max_passes 100 -verbose
   set_dont_use $slvt_cells
+  report_wns
+  report_tns
+
+  # Routing run 15 left 28.4% SLVT here, over the 28% limit, from one
+  # threshold swap of 76,314 cells
+  source [file join [file dirname [info script]] slvt_back.tcl]
+  lvt_where_slack_allows {200 150}
   detailed_placement
 }
 

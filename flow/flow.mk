@@ -80,8 +80,8 @@ FLOOR_HOOKS   = $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/pdn_pins.tcl \
                 $(FLOW_ROOT)/flow/pdn_part.tcl $(FLOW_ROOT)/flow/pdn_top.tcl \
                 $(FLOW_ROOT)/flow/pdn_post_part.tcl $(FLOW_ROOT)/flow/pdn_sram_vias.tcl
 PLACE_HOOKS   = $(FLOW_ROOT)/flow/scan_stitch.tcl
-RESIZE_HOOKS  = $(FLOW_ROOT)/flow/repair_timing.tcl
-CTS_HOOKS     = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl $(FLOW_ROOT)/flow/port_buffers.tcl
+RESIZE_HOOKS  = $(FLOW_ROOT)/flow/repair_timing.tcl $(FLOW_ROOT)/flow/slvt_back.tcl
+CTS_HOOKS     = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl $(FLOW_ROOT)/flow/slvt_back.tcl $(FLOW_ROOT)/flow/port_buffers.tcl
 
 define stage_stamp
 	@mkdir -p $(dir $(1))

@@ -17,6 +17,8 @@ if {[llength $blocks] > 0} {
   set_false_path -through [get_pins -of_objects $blocks -filter "name =~ scan_*"]
 }
 
+source [file join [file dirname [info script]] slvt_back.tcl]
+
 # DFFHQx4 has no scan twin. SLVT is barred from the first pass, although
 # its threshold swaps still bring in a few such cells.
 set slvt_cells [get_lib_cells -quiet */*_ASAP7_75t_SL]
@@ -54,32 +56,7 @@ if {[llength $slvt_cells] > 0 && [sta::worst_slack -max] < 0} {
   report_wns
   report_tns
 
-  foreach threshold {200 150} {
-    set chosen {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set master [[$inst getMaster] getName]
-      if {![string match *_ASAP7_75t_SL $master]} {
-        continue
-      }
-      set worst 1e9
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-          set worst [expr {min($worst, [get_property $pin slack_max])}]
-        }
-      }
-      if {$worst > $threshold} {
-        regsub {_SL$} $master {_L} lvt
-        lappend chosen [$inst getName] $lvt
-      }
-    }
-    foreach {name lvt} $chosen {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$lvt] 0]
-    }
-    puts "Back to LVT above $threshold ps: [expr {[llength $chosen] / 2}] cells"
-    report_wns
-    report_tns
-  }
+  lvt_where_slack_allows {200 150}
 }
 
 set slvt_count 0
