@@ -233,30 +233,46 @@ FORCE:
 # -----------------------------------------------------------------------------
 # Hand-off views of both levels
 # -----------------------------------------------------------------------------
-# GDS, LEF, Liberty a corner, netlist, SPEF and the mode SDCs of each
-# level. The top's views are written like the partition's, one corner a
-# session, with the partition's view of that corner read in.
-HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+# Each level hands off its GDS, LEF, Liberty at SS, TT and FF, the netlist
+# with scan, one SPEF for each extraction corner and the SDC of each mode
+# with the files it sources. The top's views are written like the
+# partition's, one corner a session, with the partition's view of that
+# corner read in. The manifest lists every file that the folder holds.
+HANDOFF_DIR      ?= $(FLOW_BUILD)/handoff
+HANDOFF_MODES    ?= func shift bist
+HANDOFF_MANIFEST ?= $(FLOW_ROOT)/doc/handoff_manifest.rst
 
 .PHONY: handoff
 handoff: $(if $(filter 1,$(PART_DONE)),,part-views) top-final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP)
 	cp $(PART_WORK)/views/* $(PART_WORK)/$(PART).final.gds $(HANDOFF_DIR)/$(PART)/
 	cp $(TOP_WORK)/$(TOP).final.gds $(HANDOFF_DIR)/$(TOP)/
+
 	cd $(PART_WORK) && RESULTS_DIR=$(PART_RES) HANDOFF_DIR=$(HANDOFF_DIR)/$(PART) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_handoff.tcl
 	cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RES) HANDOFF_DIR=$(HANDOFF_DIR)/$(TOP) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_handoff.tcl
+
 	for corner in slow fast typical; do \
 	    cd $(TOP_WORK) && SDC_FOR_VIEWS=1 VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DESIGN=$(TOP) \
 	    VIEW_BLOCK_DIR=$(PART_WORK)/views RESULTS_DIR=$(TOP_RES) VIEW_SDC=$(TOP_SDC) \
 	    VIEW_DIR=$(HANDOFF_DIR)/$(TOP) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_views.tcl || exit 1; \
 	done
+
+# Mode SDCs and the files they source
 	for level in $(PART) $(TOP); do \
-	    cp $(FLOW_ROOT)/constraints/$$level.*.sdc $(HANDOFF_DIR)/$$level/; \
+	    for mode in $(HANDOFF_MODES); do \
+	        sdc=$(FLOW_ROOT)/constraints/$$level.$$mode.sdc; \
+	        cp $$sdc $(HANDOFF_DIR)/$$level/; \
+	        for include in $$(sed -n 's/^ *source \[file join \[file dirname \[info script\]\] \([^]]*\)\] *$$/\1/p' $$sdc); do \
+	            cp $(FLOW_ROOT)/constraints/$$include $(HANDOFF_DIR)/$$level/; \
+	        done; \
+	    done; \
 	done
-	ls -l $(HANDOFF_DIR)/*
+
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --modes '$(HANDOFF_MODES)' \
+	    --out $(HANDOFF_MANIFEST)
 
 # -----------------------------------------------------------------------------
 # Slack of the routed levels, a mode and corner a session

@@ -13,6 +13,10 @@ set design [[ord::get_db_block] getName]
 # read it
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(HANDOFF_DIR)/$design.v
 
-# ASAP7 has one set of extraction rules, which serves every corner.
+# One SPEF for each extraction corner of sign-off, named after it. ASAP7
+# has a single rules file for all corners, so the three files hold the
+# same extraction.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(HANDOFF_DIR)/$design.spef
+foreach corner {SS TT FF} {
+    write_spef $::env(HANDOFF_DIR)/$design.$corner.spef
+}
