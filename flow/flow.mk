@@ -241,6 +241,8 @@ FORCE:
 HANDOFF_DIR      ?= $(FLOW_BUILD)/handoff
 HANDOFF_MODES    ?= func shift bist
 HANDOFF_MANIFEST ?= $(FLOW_ROOT)/doc/handoff_manifest.rst
+# Build named in the manifest, by default the checkout's commit
+HANDOFF_SOURCE   ?=
 
 .PHONY: handoff
 handoff: $(if $(filter 1,$(PART_DONE)),,part-views) top-final
@@ -272,7 +274,7 @@ handoff: $(if $(filter 1,$(PART_DONE)),,part-views) top-final
 	done
 
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --modes '$(HANDOFF_MODES)' \
-	    --out $(HANDOFF_MANIFEST)
+	    --out $(HANDOFF_MANIFEST) $(if $(HANDOFF_SOURCE),--source '$(HANDOFF_SOURCE)')
 
 # -----------------------------------------------------------------------------
 # Slack of the routed levels, a mode and corner a session

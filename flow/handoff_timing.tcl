@@ -45,10 +45,9 @@ foreach library $libraries {
 # -----------------------------------------------------------------------------
 # Netlist and parasitics
 # -----------------------------------------------------------------------------
-# The abstracts are read so that the partition copies are known as blocks.
-# The port budgets of the SDC count from the mean clock arrival of the
-# spine's own registers, and would take the copies' clock pins in with them
-# if the copies were linked from their Liberty alone.
+# OpenROAD links a design only on a technology, and knows the partition
+# copies as blocks only by their LEF. The SDC's port budgets count from the
+# mean clock arrival of the spine's registers and leave blocks out of it.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x128.lef

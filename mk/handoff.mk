@@ -6,8 +6,8 @@
 HANDOFF_TIMING_DIR     ?= $(BUILD)/handoff_timing
 HANDOFF_TIMING_THREADS ?= 4
 
-# The timer must read LEF, so that the partition copies are known as
-# blocks. The tools include may name another one and give it settings.
+# The timer must read LEF. The tools include may name another one and give
+# it settings.
 HANDOFF_TIMER       ?= openroad -no_init -exit -threads $(HANDOFF_TIMING_THREADS)
 HANDOFF_TIMER_SETUP ?=
 

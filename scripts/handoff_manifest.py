@@ -146,8 +146,8 @@ def commit():
         head_commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"],
                                      capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
-        return "an unknown commit"
-    return f"commit {head_commit}"
+        return "a build of an unknown commit"
+    return f"the build of commit {head_commit}"
 
 
 # -----------------------------------------------------------------------------
@@ -166,7 +166,7 @@ def manifest(entries, source):
         "from the SDC without its driving cells, one corner a session. The mode",
         "SDCs source the sign-off command's clock-arrival helper",
         "(/opt/signoff/sdc.tcl), which must be installed where they are read.",
-        f"Sizes and checksums (the first 12 digits of SHA-256) are those of the build of {source}.",
+        f"Sizes and checksums (the first 12 digits of SHA-256) are those of {source}.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
