@@ -1,0 +1,183 @@
+=============================
+Hand-off timing, runs 1 and 2
+=============================
+
+1. What was run
+===============
+
+``make check-handoff-timing`` times the top from its hand-off folder
+alone, in six sessions of the timer named by the tools include (4
+threads), one mode and one corner each. A session reads the top's
+hand-off netlist, the SPEF of its corner and the mode's SDC as handed
+off, with the partition's hand-off Liberty of that corner and its LEF.
+From the platform it reads only the kit's LEF and cell libraries and the
+SRAM's Liberty and LEF. OpenROAD's timer links a design only on a
+technology and knows the four partition copies as blocks only by their
+LEF, which the SDC's port budgets need, since they count from the mean
+clock arrival of the spine's own registers. The tools' timer gave the
+same func slacks at SS without the LEF files (a probe on run 1's layout).
+The kit's SEQ libraries are read from the same mended copies as flat
+timing. The slacks are compared with sign-off's figures within the record
+tolerance of the sign-off command, 2% of the 851 ps period (17.02 ps).
+
+Run 1 timed the hand-off folder that the earlier hand-off rule had
+written from top routing run 13 and partition routing run 14, which is
+the layout of the top's whole sign-off run 6. Its single SPEF of each
+level was linked under the three corner names for this run, and its flow
+SDC files were left out. Run 2 timed
+the folder that the new rule wrote (``make handoff``, 4 threads) from the
+layouts rebuilt at commit 05e2c2a, whose top reached GDS at 07:02 on
+2026-12-23. The layout stages were copied from that build and only the
+hand-off steps ran. The flow redid both GDS merges, whose output equals
+the copied GDS files record for record apart from the dates. No sign-off
+run of the rebuilt top existed, so both runs were compared with the
+figures of top run 6, read from that run's report.json before the build
+was rebuilt.
+
+2. Results
+==========
+
+The table below gives the slacks in ps. The items are those of sign-off,
+setup at SS and hold at FF in each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top run 6
+     - Run 1
+     - Difference
+     - Run 2
+     - Difference
+   * - Setup, func, SS
+     - 25.19
+     - 21.05
+     - -4.14
+     - 27.11
+     - +1.92
+   * - Hold, func, FF
+     - 11.47
+     - 11.88
+     - +0.41
+     - 11.36
+     - -0.11
+   * - Setup, shift, SS
+     - 711.88
+     - 706.39
+     - -5.50
+     - 780.06
+     - +68.17
+   * - Hold, shift, FF
+     - 11.47
+     - 11.88
+     - +0.41
+     - 11.36
+     - -0.11
+   * - Setup, bist, SS
+     - 25.19
+     - 21.05
+     - -4.14
+     - 27.11
+     - +1.92
+   * - Hold, bist, FF
+     - 11.47
+     - 11.88
+     - +0.41
+     - 11.36
+     - -0.11
+
+On its own layout, run 1 passes all eight items (the six above and the
+two worst slacks) within 5.50 ps. Run 2 passes against runs/signoff.csv,
+which is the check's default reference and holds only the worst slacks
+(setup +1.92 ps, hold -0.11 ps). Against the figures of each mode of run
+6 it fails in shift setup at SS by 68.17 ps. That item is the recovery
+check of ``rst_n`` into ``u_reset_tree.u_core_sync``, which the rebuilt
+layout drives through two buffers (arrival 89.67 ps) where top routing
+run 13 had four (164.61 ps). The difference is one of layout, and the
+other differences of run 2 are also taken against an older layout. Run 2
+must be compared again with the report.json of the next top sign-off run
+(``HANDOFF_REFERENCE=build/signoff/alcyone_top/report.json``).
+
+Each session took 4 to 28 s, as the machine was loaded, and about 0.5 GB.
+
+3. Sources of the difference
+============================
+
+On the layout of run 1, the func sessions were repeated with sign-off's
+own SPEF of run 6 in place of the hand-off SPEF, and in OpenROAD's timer
+in place of the tools' timer. These repeats were probes and are not part
+of the check. The table gives the slacks in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer
+     - SPEF
+     - Setup, func, SS
+     - Hold, func, FF
+   * - Tools' timer
+     - Hand-off
+     - 21.05
+     - 11.88
+   * - Tools' timer
+     - Sign-off
+     - 22.24
+     - 11.47
+   * - OpenROAD
+     - Hand-off
+     - 20.88
+     - not run
+   * - OpenROAD
+     - Sign-off
+     - 25.19
+     - not run
+
+With sign-off's SPEF and OpenROAD the session gives run 6's setup slack
+exactly, and with the tools' timer its hold slack. The hand-off SPEF is
+written by the router's extractor, and sign-off extracts again with its
+own. On this layout that costs 4.3 ps of setup and gives 0.41 ps of hold.
+
+The tools' timer also sets the required time of an output port apart
+from OpenROAD. Its worst path with sign-off's SPEF ends at
+``scan_out[32]`` with 22.24 ps, where OpenROAD reads 75.77 ps. The port's
+budget counts from a reference pin, the register nearest the mean clock
+arrival. OpenROAD takes that pin's late arrival (632.45 ps) and gives no
+reconvergence credit, while the tools' timer takes its early arrival
+(556.92 ps) with 22.03 ps of credit, which is 53.5 ps tighter. On this
+layout sign-off's worst setup path is elsewhere, so the worst slacks
+still agree within 4.14 ps. On another layout an output port could set
+the worst setup of this check and not that of sign-off.
+
+4. Checks seen to fail
+======================
+
+The manifest generator and the comparison were each run once on a bad
+input. The runs below failed as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - The hand-off folder of run 1, as the earlier rule wrote it
+     - The manifest generator fails with 10 faults. Each level lacks its
+       SS, TT and FF SPEF and holds a single SPEF and the flow SDC, which
+       are no hand-off files.
+   * - A copy of runs/signoff.csv with the top's setup slack raised by
+       30 ps
+     - The worst setup item fails at -34.14 ps.
+   * - Run 1's folder without the top's FF SPEF
+     - Every session fails for the missing input, and both items fail
+       with no session figure.
+   * - The partition's report.json as the reference
+     - The comparison fails, since the report is not the top's.
+
+5. Not done
+===========
+
+Run 2 has not been compared with a sign-off run of the same layout. The
+TT corner is not timed, and setup at FF and hold at SS are printed in
+each session but not compared. The partition's own hand-off netlist and
+SPEF are not timed by this check, since the top times the partition by
+its Liberty. The hand-off LEF and Liberty were not checked against their
+layouts here.
