@@ -163,6 +163,10 @@ input. The runs below failed as expected.
      - The manifest generator fails with 10 faults. Each level lacks its
        SS, TT and FF SPEF and holds a single SPEF and the flow SDC, which
        are no hand-off files.
+   * - Run 2's folder with the top's slow view standing as its fast view
+     - The manifest generator fails, since the mean clock-to-output of the
+       fast view (819.4 ps) is not below that of the typical one (599.1
+       ps).
    * - A copy of runs/signoff.csv with the top's setup slack raised by
        30 ps
      - The worst setup item fails at -34.14 ps.
