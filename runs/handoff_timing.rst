@@ -24,15 +24,15 @@ Run 1 timed the hand-off folder that the earlier hand-off rule had
 written from top routing run 13 and partition routing run 14, which is
 the layout of the top's whole sign-off run 6. Its single SPEF of each
 level was linked under the three corner names for this run, and its flow
-SDC files were left out. Run 2 timed
-the folder that the new rule wrote (``make handoff``, 4 threads) from the
-layouts rebuilt at commit 05e2c2a, whose top reached GDS at 07:02 on
-2026-12-23. The layout stages were copied from that build and only the
-hand-off steps ran. The flow redid both GDS merges, whose output equals
-the copied GDS files record for record apart from the dates. No sign-off
-run of the rebuilt top existed, so both runs were compared with the
-figures of top run 6, read from that run's report.json before the build
-was rebuilt.
+SDC files were left out. Run 2 timed the folder that the new rule wrote
+(``make handoff``, 4 threads) from partition routing run 15 and top
+routing run 14, built at commit 05e2c2a with the SR-3 change, whose top
+reached GDS at 07:02 on 2026-12-23. The layout stages were copied from
+that build and only the hand-off steps ran. The flow redid both GDS
+merges, whose output equals the copied GDS files record for record apart
+from the dates. No sign-off run of top routing run 14 existed, so both
+runs were compared with the figures of top run 6, read from that run's
+report.json before the build was rebuilt.
 
 2. Results
 ==========
@@ -91,12 +91,12 @@ two worst slacks) within 5.50 ps. Run 2 passes against runs/signoff.csv,
 which is the check's default reference and holds only the worst slacks
 (setup +1.92 ps, hold -0.11 ps). Against the figures of each mode of run
 6 it fails in shift setup at SS by 68.17 ps. That item is the recovery
-check of ``rst_n`` into ``u_reset_tree.u_core_sync``, which the rebuilt
-layout drives through two buffers (arrival 89.67 ps) where top routing
+check of ``rst_n`` into ``u_reset_tree.u_core_sync``, which top routing
+run 14 drives through two buffers (arrival 89.67 ps) where top routing
 run 13 had four (164.61 ps). The difference is one of layout, and the
 other differences of run 2 are also taken against an older layout. Run 2
-must be compared again with the report.json of the next top sign-off run
-(``HANDOFF_REFERENCE=build/signoff/alcyone_top/report.json``).
+is to be compared again with the report.json of a top sign-off run on
+the same layout (``HANDOFF_REFERENCE=build/signoff/alcyone_top/report.json``).
 
 Each session took 4 to 28 s, as the machine was loaded, and about 0.5 GB.
 
