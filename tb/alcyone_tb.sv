@@ -43,6 +43,9 @@ module alcyone_tb;
   localparam int SPARSE_TONE_SPREAD = 40;
   localparam int SPARSE_DATA_SPREAD = 12;
   localparam int WATCHDOG_CYCLES    = 80000;
+  localparam int SCAN_HOLD_CYCLES   = 64;
+  localparam int SCAN_RESET_CYCLES  = 40;
+  localparam int RECORD_SLICES      = 3;
 
   localparam int TOP_CHAINS = 54;
 
@@ -173,6 +176,7 @@ module alcyone_tb;
   int           worst_latency  = -1;
   int           worst_channel  = -1;
   bit           held_valid     = 0;
+  bit           shifting       = 0;
   int           stall_cycles   = 0;
   logic [279:0] held_beat;
 
@@ -350,7 +354,9 @@ module alcyone_tb;
     cycle++;
     accepted = 1'b0;
 
-    if (!rst_n) begin
+    if (shifting) begin
+      held_valid = 0;
+    end else if (!rst_n) begin
       if (cycle - reset_cycle >= RESET_SETTLE) begin
         judging = 1'b1;
         if (in_ready !== 1'b0) begin
@@ -834,6 +840,7 @@ module alcyone_tb;
       "bist_clean": run_bist_clean();
       "bist_fault": run_bist_fault();
       "stream_rules": run_stream_rules();
+      "value_ranges": run_value_ranges();
       default: fail("unknown run");
     endcase
     finish_run();
@@ -1116,6 +1123,81 @@ module alcyone_tb;
       wait_accepted(k);
       tick(SPARSE_TONE_GAP + next_random() % SPARSE_TONE_SPREAD);
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Value ranges and the scan hold
+  // --------------------------------------------------------------------------
+
+  task automatic run_value_ranges();
+    send_to(phase_in_end[0]);
+    wait_outputs(phase_exp_end[0]);
+    tick(IDLE_SETTLE);
+    qrd_fault_pkg::watch_clear();
+    send_to(phase_in_end[1]);
+    wait_outputs(phase_exp_end[1]);
+    tick(IDLE_SETTLE);
+    check_reads(phase_in_end[1] - phase_in_end[0]);
+
+    send_to(phase_in_end[2]);
+    wait_accepted(phase_in_start(2) + phase_arg[2]);
+    check_scan_hold(2);
+    send_to(phase_in_end[3]);
+  endtask
+
+  // A data symbol reads each tone's record once, from the three macros of
+  // one bank, and enables no other macro.
+  task automatic check_reads(int beats);
+    int want;
+    want = 2 * beats * RECORD_SLICES;
+    $display("data symbol of %0d beats: %0d macro clock edges, %0d enabled",
+             beats, qrd_fault_pkg::watch_edges, qrd_fault_pkg::watch_enabled);
+    if (qrd_fault_pkg::watch_enabled != want) begin
+      fail($sformatf("a data symbol of %0d beats enabled macros at %0d clock edges, want %0d",
+                     beats, qrd_fault_pkg::watch_enabled, want));
+    end
+  endtask
+
+  // While scan_en is high no macro may be enabled, so that the words that a
+  // capture sequence reads after a shift are those written before it. The
+  // hold starts in the middle of a data symbol, where every partition reads
+  // its records. On a netlist the chains shift, so the core is not judged
+  // until both resets have been applied as at power-up, and the rest of
+  // phase k is lost.
+  task automatic check_scan_hold(int k);
+    int edges;
+    int enabled;
+    string first;
+    shifting = 1;
+    scan_en = 1'b1;
+    qrd_fault_pkg::watch_clear();
+    tick(SCAN_HOLD_CYCLES);
+    edges = qrd_fault_pkg::watch_edges;
+    enabled = qrd_fault_pkg::watch_enabled;
+    first = qrd_fault_pkg::watch_enabled_path;
+    scan_en = 1'b0;
+    $display("scan hold for %0d cycles after %0d of %0d beats: %0d macro clock edges, %0d enabled",
+             SCAN_HOLD_CYCLES, in_ptr - phase_in_start(k), phase_in_end[k] - phase_in_start(k),
+             edges, enabled);
+    if (enabled != 0) begin
+      fail($sformatf("scan hold: ce_in not low at %0d macro clock edges while scan_en was high (first %s)",
+                     enabled, first));
+    end
+
+    driver_enable = 0;
+    tick();
+    core_reset_start();
+    ring_rst_n = 1'b0;
+    ring_reset_cycle = ring_cycle;
+    shifting = 0;
+    tick(SCAN_RESET_CYCLES);
+    exp_ptr = phase_exp_end[k];
+    in_ptr = phase_in_end[k];
+    send_to(phase_in_end[k + 1]);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_accepted(phase_in_end[k] + 1);
   endtask
 
 endmodule

@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
+from model import qrd_arith as arith_model  # noqa: E402
 from model import qrd_stream as stream  # noqa: E402
 
 FULL = 32767
@@ -224,6 +225,109 @@ def stress_matrix(rng):
 
 
 # -----------------------------------------------------------------------------
+# Matrices at the edges of the value ranges
+# -----------------------------------------------------------------------------
+
+# Figures that the search drives up, each a real value read off the model's
+# trace: the largest lane part entering boundary unit 1, 2 or 3, the largest
+# mu part of a column, kappa of a rotation and |g| of a row.
+EDGE_FIGURES = ([("lane", k) for k in (1, 2, 3)] + [("mu", k) for k in range(3)]
+                + [("kappa", r) for r in range(6)] + [("g", k) for k in range(4)])
+EDGE_SEEDS = 2
+EDGE_STARTS = 20
+EDGE_STEPS = 1000
+
+
+def edge_figures(H):
+    trace = arith_model.channel_trace(H)
+    figures = {}
+    for k, column, _, _ in trace["boundary"][1:]:
+        figures[("lane", k)] = max(max(abs(re), abs(im)) for re, im in column[k:])
+    rotation = 0
+    for k in range(3):
+        figures[("mu", k)] = 0.0
+        for _ in range(3 - k):
+            (mu_re, mu_im, mu_exp, kappa_mant, kappa_exp), _, _ = trace["coef"][rotation]
+            scale = 2.0 ** -(mu_exp + arith_model.MU_SHIFT_MIN)
+            figures[("mu", k)] = max(figures[("mu", k)], abs(mu_re) * scale, abs(mu_im) * scale)
+            figures[("kappa", rotation)] = kappa_mant * 2.0 ** -(kappa_exp + 2)
+            rotation += 1
+    for k, (_, _, _, (g_re, g_im, g_exp, _)) in enumerate(trace["row_scale"]):
+        figures[("g", k)] = math.hypot(g_re, g_im) * 2.0 ** -(g_exp + arith_model.G_SHIFT_MIN)
+    return figures
+
+
+def nudge(rng, H):
+    H = [list(row) for row in H]
+    r, c = rng.randrange(4), rng.randrange(4)
+    choice = rng.random()
+    if choice < 0.3:
+        H[r][c] = tuple(rng.choice((FULL, LOW, 0, rng.randint(LOW, FULL))) for _ in range(2))
+    elif choice < 0.7:
+        H[r][c] = (clip(H[r][c][0] + rng.gauss(0, 3000)), clip(H[r][c][1] + rng.gauss(0, 3000)))
+    else:
+        factor = 2.0 ** rng.uniform(-3, 1)
+        for row in range(4):
+            H[row][c] = (clip(H[row][c][0] * factor), clip(H[row][c][1] * factor))
+    return H
+
+
+def climb(rng, figure):
+    """Hill climb from the best of a few stress matrices."""
+    best_value, best = -1.0, None
+    for _ in range(EDGE_STARTS):
+        H = stress_matrix(rng)
+        value = edge_figures(H)[figure]
+        if value > best_value:
+            best_value, best = value, H
+    for _ in range(EDGE_STEPS):
+        H = nudge(rng, best)
+        value = edge_figures(H)[figure]
+        if value >= best_value:
+            best_value, best = value, H
+    return best
+
+
+def variants(H):
+    """The matrix negated, conjugated and turned by j, which keep its ranges."""
+    return [H,
+            [[(clip(-re), clip(-im)) for re, im in row] for row in H],
+            [[(re, clip(-im)) for re, im in row] for row in H],
+            [[(clip(-im), re) for re, im in row] for row in H]]
+
+
+def edge_pass(seed):
+    rng = random.Random(seed)
+    matrices = []
+    for figure in EDGE_FIGURES:
+        for _ in range(EDGE_SEEDS):
+            for H in variants(climb(rng, figure)):
+                matrices.extend([H] * 4)
+    while len(matrices) < stream.TONES:
+        matrices.append(stress_matrix(rng))
+    vectors = []
+    for H in matrices:
+        if rng.random() < 0.5:
+            vectors.append(receive_vector(rng, H, amplitude=rng.choice((0.5, 1.0, 2.0))))
+        else:
+            vectors.append([(rng.randint(LOW, FULL), rng.randint(LOW, FULL)) for _ in range(4)])
+    return matrices, [vectors]
+
+
+def edge_summary(matrices):
+    reached = {}
+    for H in matrices:
+        for figure, value in edge_figures(H).items():
+            reached[figure] = max(reached.get(figure, 0.0), value)
+    lanes = ", ".join(f"{reached[('lane', k)]:.0f}" for k in (1, 2, 3))
+    mus = ", ".join(f"{reached[('mu', k)]:.2f}" for k in range(3))
+    kappas = ", ".join(f"{reached[('kappa', r)]:.2f}" for r in range(6))
+    gains = ", ".join(f"{reached[('g', k)]:.2f}" for k in range(4))
+    return (f"largest lane part into boundary units 1 to 3: {lanes}; |mu| of columns 0 to 2: {mus}; "
+            f"kappa of rotations 0 to 5: {kappas}; |g| of rows 0 to 3: {gains}")
+
+
+# -----------------------------------------------------------------------------
 # Shared beat tables
 # -----------------------------------------------------------------------------
 
@@ -323,6 +427,7 @@ def build_cases(arith):
     pass_a, vectors_a = random_pass(11)
     pass_b, vectors_b = random_pass(12)
     pass_x, vectors_x = extreme_pass(13)
+    pass_e, vectors_e = edge_pass(14)
 
     chan_a = stream.channel_beats(pass_a)
     chan_b = stream.channel_beats(pass_b)
@@ -331,6 +436,8 @@ def build_cases(arith):
     data_a2 = stream.data_beats(vectors_a[1])
     data_b1 = stream.data_beats(vectors_b[0])
     data_x1 = stream.data_beats(vectors_x[0])
+    chan_e = stream.channel_beats(pass_e)
+    data_e1 = stream.data_beats(vectors_e[0])
     cases = []
 
     def new(name):
@@ -448,6 +555,18 @@ def build_cases(arith):
     case.send(data_a1[:256])
     case.phase()
     case.send(chan_b[:512])
+
+    # Edges of the value ranges, then the scan hold in mid-symbol
+    case = new("value_ranges")
+    case.send(chan_e)
+    case.phase()
+    case.send(data_e1)
+    case.phase()
+    case.send(data_e1[:512])
+    case.phase(256)
+    case.reset()
+    case.send(chan_e[:128])
+    print(f"value_ranges: {edge_summary(pass_e)}")
 
     for case in cases:
         case.finish()
