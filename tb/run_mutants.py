@@ -22,6 +22,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # +mutant=N (0 for none). Each edit is (file, old text, new text) and must
 # match exactly once. The RTL has no partition number, so a mutation of one
 # macro or register of one partition is made in every partition.
+# Edits are made in turn, so mutants may share an anchor that each keeps.
 SELECT = """\
 package mutant_select_pkg;
   function automatic int read_choice();
@@ -34,6 +35,13 @@ package mutant_select_pkg;
   int chosen = read_choice();
 endpackage
 """
+
+# Anchors of the boundary unit's edits
+ROW_FLAGS = "      flags      = (row_re[20:0] ^ {21{row_re[21]}}) | (row_im[20:0] ^ {21{row_im[21]}});\n      count      = leading_zeros({flags, 27'd0});\n"
+LAST_FLAGS = "                 | (in_im[COLUMN][20:0] ^ {21{in_im[COLUMN][21]}});\n      count      = leading_zeros({flags, 27'd0});\n"
+EXCHANGE = "          pivot_now <= (j == 0) ? 2'd0 : (swap ? 2'(j) : pivot_now);\n        end\n      end\n"
+ENERGY = '    always_ff @(posedge clk) begin\n      for (int j = 0; j < ROWS; j++) begin\n        if (at[AT_ENERGY - 1 + j]) begin\n'
+PREFIX = "      count = leading_zeros({sum, 28'd0});\n"
 
 MUTANTS = {
     "clean": (0, "no mutant", []),
@@ -63,6 +71,74 @@ MUTANTS = {
         ("qrd_root_gates.sv",
          "      .enable      (enable_q[p] | override_q[p]),\n",
          "      .enable      (enable_q[p] | ((p == 0 && mutant_select_pkg::chosen == 25) ? 1'b1 : override_q[p])),\n"),
+    ]),
+
+    # Leading-one counts: one entry of one unit's count changed before the
+    # clamp, as the sign-off's draw changes one constant of the function
+    "lane_count_4": (41, "leading-one count 4 of boundary unit 1 read as 6", [
+        ("qrd_boundary.sv", ROW_FLAGS,
+         ROW_FLAGS + "      if (COLUMN == 1 && count == 6'd4 && mutant_select_pkg::chosen == 41) count = 6'd6;\n"),
+    ]),
+    "lane_count_3": (42, "leading-one count 3 of boundary unit 2 read as 2", [
+        ("qrd_boundary.sv", ROW_FLAGS,
+         ROW_FLAGS + "      if (COLUMN == 2 && count == 6'd3 && mutant_select_pkg::chosen == 42) count = 6'd2;\n"),
+    ]),
+    "last_count_3": (43, "leading-one count 3 of boundary unit 3 read as 1", [
+        ("qrd_boundary.sv", LAST_FLAGS,
+         LAST_FLAGS + "      if (count == 6'd3 && mutant_select_pkg::chosen == 43) count = 6'd1;\n"),
+    ]),
+    "lane_count_2": (44, "leading-one count 2 of boundary unit 1 read as 0 (partition draw)", [
+        ("qrd_boundary.sv", ROW_FLAGS,
+         ROW_FLAGS + "      if (COLUMN == 1 && count == 6'd2 && mutant_select_pkg::chosen == 44) count = 6'd0;\n"),
+    ]),
+    "lane_count_1": (45, "leading-one count 1 of boundary unit 1 read as 33 (top draw)", [
+        ("qrd_boundary.sv", ROW_FLAGS,
+         ROW_FLAGS + "      if (COLUMN == 1 && count == 6'd1 && mutant_select_pkg::chosen == 45) count = 6'd33;\n"),
+    ]),
+    "prefix_count_11": (46, "prefix leading-one count 11 of boundary unit 2 read as 27 (top draw)", [
+        ("qrd_boundary.sv", PREFIX,
+         PREFIX + "      if (COLUMN == 2 && count == 6'd11 && mutant_select_pkg::chosen == 46) count = 6'd27;\n"),
+    ]),
+    # Datapath survivors of the last draws
+    "g_product_bit_15": (47, "bit 15 of the row scale's imaginary g product stuck at 0 (partition draw)", [
+        ("qrd_row_scale.sv", "  logic signed [33:0] raw_im;\n",
+         "  logic signed [33:0] raw_im;\n  logic signed [33:0] raw_im_full;\n"
+         "  assign raw_im = raw_im_full & ~(34'(mutant_select_pkg::chosen == 47) << 15);\n"),
+        ("qrd_row_scale.sv", "    .out_product (raw_im)\n", "    .out_product (raw_im_full)\n"),
+    ]),
+    "coef2_zero_shift": (48, "zero shift of coef2 lost in every lane and part (partition draw)", [
+        ("qrd_coef.sv", "    if (amount == 6'd0) begin\n",
+         "    if (amount == 6'd0 && mutant_select_pkg::chosen != 48) begin\n"),
+    ]),
+    "bank_match_stuck": (49, "bank match of the read enable of bank 0 slice 0 stuck at 1 (partition draw)", [
+        ("qrd_factor_store.sv", "      assign read_hit  = read_valid & (read_index[8] == bank[0]);\n",
+         "      assign read_hit  = read_valid & ((read_index[8] == bank[0])\n"
+         "                                       | (bank == 0 && slice == 0 && mutant_select_pkg::chosen == 49));\n"),
+    ]),
+    # Selects and conditions whose changed value no later cycle reads
+    "target_hold_bit": (50, "held target select of boundary unit 0 with bit 0 set (top draw)", [
+        ("qrd_boundary.sv", EXCHANGE,
+         EXCHANGE + "      if (COLUMN == 0 && !(|at[AT_PREFIX +: ROWS]) && mutant_select_pkg::chosen == 50) target_x[0] <= 1'b1;\n"),
+    ]),
+    "target_first_lost": (51, "first target select of boundary unit 2 not written (top draw)", [
+        ("qrd_boundary.sv", EXCHANGE,
+         EXCHANGE + "      if (COLUMN == 2 && at[AT_PREFIX] && mutant_select_pkg::chosen == 51) target_x <= target_x;\n"),
+    ]),
+    "energy_base_always": (52, "energy base of boundary unit 1 loaded from row 0 in every cycle (top draw)", [
+        ("qrd_boundary.sv", ENERGY,
+         ENERGY.replace("      for", "      if (COLUMN == 1 && mutant_select_pkg::chosen == 52) begin\n"
+                        "        energy_base <= weight_exponent(weight[COLUMN]) + exponent_t'(10 + 30)\n"
+                        "                     - exponent_t'(2) * exponent_t'(shift_e[0]);\n"
+                        "      end\n      for", 1)),
+    ]),
+    "pivot_weight_always": (53, "pivot weight of boundary unit 0 loaded in every cycle (top draw)", [
+        ("qrd_boundary.sv", "      if (|at[AT_ROTATION + PIVOT_AT +: ROTS]) begin\n",
+         "      if (|at[AT_ROTATION + PIVOT_AT +: ROTS] || (COLUMN == 0 && mutant_select_pkg::chosen == 53)) begin\n"),
+    ]),
+    # Scan hold
+    "scan_hold_lost": (54, "macro enable not held while scan_en is high", [
+        ("qrd_sram.sv", "  assign macro_ce = pin_ce & ~access_hold;\n",
+         "  assign macro_ce = pin_ce & ~(access_hold & (mutant_select_pkg::chosen != 54));\n"),
     ]),
 }
 
