@@ -68,6 +68,11 @@ Every set is drawn from a fixed seed.
        partition takes it, then wide-range random matrices up to 2,048
        tones
      - extremes
+   * - E
+     - 32 matrices at the edges of the value ranges, each in four forms and
+       on four consecutive tones, then wide-range random matrices up to
+       2,048 tones
+     - value_ranges
 
 The defined matrices of set X are the following:
 
@@ -105,11 +110,48 @@ chance:
 Half of their receive vectors are QPSK through ``H`` at an amplitude of
 0.5, 1 or 2, and the other half are drawn uniformly over the full range.
 
+The matrices of set E are found by the generator with a hill climb on the
+arithmetic model. Each climb starts from the best of 20 wide-range
+matrices and takes 1,000 steps, each of which changes one entry or scales
+one column and is kept when the figure does not fall. There are two climbs
+for each of 16 figures: the largest lane part entering boundary unit 1, 2
+and 3, the largest ``mu`` part of columns 0 to 2, ``kappa`` of each of the
+six rotations and ``|g|`` of each row. Every matrix found is also sent
+negated, conjugated and multiplied by j, which keep its magnitudes and
+give both signs of every part. The rest of the set and the receive vectors
+are drawn as for set X. The reach of both sets is compared below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Sets A, B and X
+     - Set E
+   * - Largest lane part into boundary units 1, 2 and 3
+     - 65,530, 88,726, 135,520
+     - 98,913, 137,079, 211,811
+   * - Least leading-one count there
+     - 5, 4, 3
+     - 4, 3, 3
+   * - Largest ``|mu|`` part of columns 0, 1 and 2
+     - 1.78, 1.75, 2.31
+     - 2.00, 2.16, 2.48
+   * - Largest ``kappa`` of rotations 0 to 5
+     - 1.00, 1.89, 2.55, 3.04, 3.25, 4.98
+     - 1.00, 2.00, 3.19, 4.00, 5.14, 15.97
+   * - Largest ``|g|`` of rows 0 to 3
+     - 2.63, 2.16, 1.93, 1.39
+     - 2.83, 2.60, 2.11, 2.00
+
+Section 9 derives the bounds that these figures approach.
+
 1.3 Ports and timing
 --------------------
 
 The testbench drives every input from time 0, with ``scan_en``,
-``test_mode`` and ``scan_in`` held at 0, and judges no output until the
+``test_mode`` and ``scan_in`` held at 0 (``value_ranges`` raises
+``scan_en`` for 64 cycles), and judges no output until the
 core reset has been asserted for four cycles. ``clk`` runs at the period
 given by ``+period_ns`` and ``ring_clk`` at 4 ns with an offset of 0.37 ns,
 so the two clocks drift against each other. Inputs change on the falling
@@ -204,7 +246,7 @@ the other kind were still in flight at acceptance.
 3. Runs
 =======
 
-The eleven runs are selected by ``+test=NAME``. Each is listed with what it
+The twelve runs are selected by ``+test=NAME``. Each is listed with what it
 does and the requirement or design-review finding that it covers.
 
 .. list-table::
@@ -296,6 +338,16 @@ does and the requirement or design-review finding that it covers.
        last at every phase of its grid and its clock gate closes between
        some of them.
      - Interface section 2.2, ``gate_en`` (section 5.2), arrival grid
+   * - ``value_ranges``
+     - The full pass of set E, then a full data symbol offered once the
+       last ``R`` has left, over which the macros must be enabled at
+       exactly three clock edges per tone (one read of the record's three
+       slices). Then 512 data beats of a new symbol, and after 256 of them
+       ``scan_en`` is held high for 64 cycles with the core not judged, in
+       which no macro may see ``ce_in`` high. Both resets follow for 40
+       cycles, as at power-up, and the first 64 tones of set E are
+       checked.
+     - Normalization and factor ranges, bank select of the reads, SR-3
 
 4. Figures
 ==========
@@ -426,7 +478,11 @@ stream model apply.
 The eleven runs were built and run by the sign-off bench step at the top
 level (``+period_ns=0.851``) on the RTL at the time of writing, and every
 run ended with ``BENCH PASS``. The runs took 26 s together in Verilator.
-The cycles, output beats and main figures of each run are listed below.
+The twelfth run, ``value_ranges``, was added later and run by the same
+step at both levels, where all twelve runs passed (the mutant run record,
+section 12). The cycles, output beats and main figures of each run are
+listed below. The output count of ``value_ranges`` includes the outputs
+lost in the scan hold, which are not judged.
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +538,11 @@ The cycles, output beats and main figures of each run are listed below.
      - 14,359
      - 2,800
      - vector_latency_cycles 39, channel_latency_cycles 139
+   * - value_ranges
+     - 6,139
+     - 3,648
+     - vector_latency_cycles 38, channel_latency_cycles 132,
+       reset_release_cycles 13 (twice)
 
 The channel pass takes 4,227 cycles, inside the limit of 4,230, with a
 latency of 132 cycles from the second beat of a matrix to its ``R`` beat.
@@ -531,7 +592,8 @@ the runs to catch them, and the mutant run record gives the counts. The
 mutants below survived, and each changes no data output under any input,
 or none that a two-state simulation can show. They are listed with the
 reason. Three of them change the macro clocks or enables of an idle core,
-and the idle-core check of section 2 now catches them.
+and the idle-core check of section 2 now catches them. The read count of
+``value_ranges`` catches a fourth.
 
 .. list-table::
    :header-rows: 1
@@ -549,9 +611,11 @@ and the idle-core check of section 2 now catches them.
        only in the cycle after a real read, so no output sees the extra
        reads. The idle-core check of section 2 counts the enabled macro
        edges and catches it.
-   * - Bank match of a macro's read enable stuck at 1
+   * - Bank match of a macro's read enable stuck at 1 (now caught)
      - As for the collar enable: the macro also reads on reads of the
-       other bank, whose data and capture are not selected.
+       other bank, whose data and capture are not selected. The read
+       count of ``value_ranges`` finds 7,168 enabled edges in the symbol
+       instead of 6,144.
    * - Root clock-gate override of a partition stuck at 1 or inverted
        (now caught)
      - The enable registers reset to 1 and the busy flags of the input
@@ -584,10 +648,58 @@ and the idle-core check of section 2 now catches them.
        when it is 1 or more, so no value lies between the true and the
        changed limit.
 
-Mutants of the datapath that only rare operands reach (an entry of a
-leading-one count, a product bit below the rounding point, a shift of
-zero in one coefficient unit) also survived. The wide-range matrices of
-set X did not reach them, and no analysis of their value range was made.
+   * - Select or condition of a boundary unit that loads a register in
+       more cycles, or skips a load that a later one overwrites (target
+       select of units 0 and 2, energy base of unit 1, pivot weight of
+       unit 0)
+     - Each register is read only in the cycle after one of its own
+       loads: the target select at the issue cycles 10 to 12 after the
+       prefix decisions of cycles 9 to 11, the energy base at cycles 5 to
+       7 after the loads of cycles 4 to 6, and the pivot weight at stage
+       3 of rotations 1 and 2 and at the gather cycle, after the loads at
+       stage 3 of rotations 0, 1 and 2. Jobs are at least 8 cycles apart,
+       so another job's marks do not change this.
+
+The datapath survivors of the last draws lie outside the value ranges
+that the arithmetic allows, so no input reaches them. The bounds follow
+from the square-root-free rotation, in which a row's lane values times the
+square root of its weight keep the column's energy, and which the model
+confirms (over 300 matrices the weighted energy of the rows left never
+exceeds 0.9990 of the column's input energy).
+
+- Lane values. A column's input energy is at most 8 x 2^30, so a lane
+  part weighted by ``d`` is below 2^16.5 / sqrt(d). A row's weight falls
+  to no less than half in each column, because the prefix sum at most
+  doubles with a row that does not exchange, and an exchanged row keeps
+  more than half of the old pivot weight. A part entering boundary unit
+  1, 2 or 3 is therefore below 2^17, 2^17.5 or 2^18, and its leading-one
+  count is at least 4, 3 or 3. Counts 2 and 1 of unit 1, which the last
+  draws changed, are never formed. Set E reaches counts 4, 3 and 3.
+- Prefix sums. The row with the largest exponent enters the sum
+  unshifted, with its mantissa of 2^15 or more moved up by two bits, so a
+  nonzero sum is at least 2^17 and its leading-one count is 0, 1 or 2.
+- Shift of ``coef2``. The shift is the sum of the ``mu`` and ``kappa``
+  exponents. A ``kappa`` exponent of 0 with a nonzero mantissa needs
+  ``kappa`` of 64 or more, and a ``mu`` exponent of 0 needs a ``mu`` part
+  of 8 or more. Within a rotation ``kappa |mu|^2`` is below 1 (it is
+  ``d_q |b|^2 / S`` without an exchange and the ratio of two prefix sums
+  with one). Columns 0 and 1 share the ``mu`` exponent over several
+  rotations, but there ``kappa`` is below 16, the largest ratio of their
+  weights times the growth of the prefix. A zero shift with a nonzero
+  product is never formed. The least shift reached is 8 in sets A, B and
+  X and 7 in set E.
+- Product bit 15 of ``g``. The longer part of the product is at least
+  2^29, since the pivot's top 16 bits are normalized and the scale
+  mantissa is 2^15 or more, so the rounding bit is bit 19 or above, and
+  clearing a set bit below the rounding bit never changes the result.
+  Only a shift held at its least value of 7 with ``|g|`` of 64 or more
+  would round at bit 16 or below, while ``|g|`` is the square root of the
+  row's weight and stays below 16.
+
+Each of these mutants was also made by hand in a copy of the RTL and run
+against all twelve runs, and each survived. The neighbouring counts that
+set E reaches (4 of unit 1 and 3 of unit 2) are caught only by
+``value_ranges``.
 
 10. Four-state reset simulation
 ===============================
@@ -776,7 +888,7 @@ left open.
 ============
 
 The sign-off coverage check counts the lines and branches of the RTL that
-the eleven testbench runs reach, with every instance of a module counted
+the testbench runs reach, with every instance of a module counted
 once, and requires 90% of each. The figures below were measured on commit
 6226a4f with ``signoff run signoff/alcyone_top.toml --only
 lock,design,bench,coverage --out build/reset/top_bench`` and the same
@@ -798,10 +910,13 @@ the partition).
      - 98.35% (1,311 of 1,333)
      - 97.16% (411 of 423)
 
-No exclusion is needed. The check leaves out 57 points in constant
-functions and in code that parameters switch off. The branches not
-reached are saturation and range limits of the datapath (the lane sums,
-the reciprocal and root outputs, the shift limits of the boundary unit and
-the row scale), one count branch of the boundary unit, and at the top the
-default state of the self-test controller and the saturated self-test
-cycle count.
+With ``value_ranges`` added, the same check on the twelve runs found
+98.67% (1,784 of 1,808) and 97.81% (626 of 640) at the top, and 98.36%
+(1,318 of 1,340) and 97.19% (415 of 427) for the partition (the mutant run
+record, section 12). No exclusion is needed. The check leaves out 57
+points in constant functions and in code that parameters switch off. The
+branches not reached are saturation and range limits of the datapath (the
+lane sums, the reciprocal and root outputs, the shift limits of the
+boundary unit and the row scale), one count branch of the boundary unit,
+and at the top the default state of the self-test controller and the
+saturated self-test cycle count.

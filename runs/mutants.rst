@@ -258,3 +258,221 @@ the row scale. Next come the minimum-shift clamps of the mu paths in
 three places of the boundary unit and one count range of its
 normalization, and in the self-test controller the default state and
 the full cycle count, which needs 65,535 cycles.
+
+8. Value ranges of the datapath survivors
+=========================================
+
+The datapath survivors of section 4 were traced to the value ranges that
+the arithmetic allows, and all of them lie outside those ranges. The
+bounds are derived in the verification plan, section 9. A part entering
+boundary unit 1 is below 2^17, so its leading-one count is 4 or more,
+while partition mutant 12 changes the entry for count 2 and top mutant 99
+the entry for count 1. A nonzero prefix sum has a count of 0 to 2, while
+top mutant 8 changes the entry for count 11. A zero shift of ``coef2``
+with a nonzero product needs ``kappa`` of 64 or more beside a ``mu`` part
+of 8 or more, and ``kappa`` stays below 16 wherever ``mu`` could be that
+large (partition mutant 25). Bit 15 of the ``g`` product lies below the
+rounding bit, which is bit 19 or above for every ``|g|`` below 64, and
+``|g|`` stays below 16 (partition mutant 16).
+
+Which entry each mutant changes was read off the mutated netlists of the
+last whole runs. Partition mutant 12 is the constant 2, selected by bit 18
+of the flags, and top mutant 99 the constant 1, selected by bit 19. Top
+mutant 8 is the constant 11 of the prefix count, selected by bit 8 of the
+sum.
+
+The selects and conditions of the top's boundary units (mutants 1, 96,
+106 and 107) load a register in more cycles, or skip a load that the next
+one overwrites, and each such register is read only in the cycle after
+one of its own loads (verification plan, section 9). Top mutant 1 is the
+first multiplexer of the target select, whose held value takes bit 0 at 1
+whenever no prefix decision is made. The mutants of this section cannot
+be caught by any test.
+
+9. Run value_ranges
+===================
+
+A twelfth run, ``value_ranges``, was added to the testbench. Its channel
+pass is set E (verification plan, section 1.2), 32 matrices that a hill
+climb on the arithmetic model drove to the largest lane parts into each
+boundary unit, the largest ``mu``, ``kappa`` and ``|g|``, each in four
+forms on four tones. It reaches the least leading-one counts that the
+bounds allow in every unit (4, 3 and 3 in units 1 to 3, against 5, 4 and
+3 before) and a ``kappa`` of 15.97 in rotation 5 (4.98 before).
+
+The run also holds two checks at the macro pins, in the manner of the
+idle-core check:
+
+- Over a full data symbol the macros must be enabled at exactly
+  three clock edges per tone, the record's three slices in one bank.
+  This is the intent behind partition mutant 108 (107 in the draws of
+  section 11), whose extra reads no output shows.
+- For 64 cycles of ``scan_en`` in the middle of a data symbol no macro
+  may see ``ce_in`` high (SR-3). The core is not judged during the hold,
+  since on a netlist the chains shift, and both resets then follow as at
+  power-up.
+
+The run takes about 2 s in the simulator, and the twelve runs took
+29.3 s together in the hand-mutant build below.
+
+10. Hand-made mutants
+=====================
+
+Each survivor of sections 4 and 8 was made by hand in a copy of the RTL
+with tb/run_mutants.py, together with the neighbouring counts that set E
+reaches and a lost scan hold, and every run of the testbench was made
+against each. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Mutant
+     - Result
+     - First failing run and message
+   * - Leading-one count 4 of boundary unit 1 read as 6
+     - caught
+     - ``value_ranges``: output beat 0 differs from the model in 9 values
+   * - Leading-one count 3 of boundary unit 2 read as 2
+     - caught
+     - ``value_ranges``: output beat 48 differs from the model in 4 values
+   * - Leading-one count 3 of boundary unit 3 read as 1
+     - caught
+     - ``extremes``: output beat 822 differs from the model in 1 value
+   * - Bank match of the read enable of bank 0, slice 0 stuck at 1
+     - caught
+     - ``value_ranges``: a data symbol of 1024 beats enabled macros at
+       7168 clock edges, want 6144
+   * - Macro enable not held while ``scan_en`` is high
+     - caught
+     - ``value_ranges``: scan hold: ce_in not low at 384 macro clock edges
+       while scan_en was high
+   * - Leading-one count 2 of unit 1 read as 0 (partition 12), count 1
+       read as 33 (top 99), prefix count 11 read as 27 (top 8)
+     - survive
+     - no run fails
+   * - Bit 15 of the ``g`` product (partition 16), zero shift of
+       ``coef2`` lost in every lane and part (partition 25)
+     - survive
+     - no run fails
+   * - Target select of units 0 and 2, energy base of unit 1, pivot
+       weight of unit 0 (top 1, 96, 106 and 107)
+     - survive
+     - no run fails
+
+Apart from the count 3 of unit 3, which ``extremes`` already reached,
+every caught mutant passes all eleven earlier runs. With no mutant on all
+twelve runs pass. Each check that the run adds was thus seen to fail once.
+
+11. Mutant runs 3 and 4
+=======================
+
+The command's mutant check was run again alone, with two cores for each
+level. Run 3 is the partition on the RTL with the scan hold of SR-3 and
+the testbench of section 5 (1,202 s). Run 4 is both levels on the same
+RTL with ``value_ranges`` added (partition 1,257 s, top 1,710 s, side by
+side). Both partition runs drew the same 50 mutants, and the change of
+SR-3 put no mutant on the scan hold at either level. The counts are given
+below, with run 2 and the top's whole run 6 (on the RTL before SR-3) for
+comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Before
+     - Run 3
+     - Run 4
+   * - Partition, all modules
+     - 27 of 30 (run 2)
+     - 27 of 30
+     - 27 of 30, pass
+   * - Partition, control logic
+     - 19 of 20 (run 2)
+     - 19 of 20
+     - 20 of 20, pass
+   * - Top, all modules
+     - 26 of 30 (whole run 6)
+     -
+     - 26 of 30, pass
+   * - Top, control logic
+     - 15 of 20 (whole run 6)
+     -
+     - 15 of 20, pass
+
+At the partition the read count of ``value_ranges`` catches mutant 107,
+the bank match of section 4. The survivors of run 4 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why it survives
+   * - Partition 12 (all), top 99 (control): entries of the leading-one
+       count of boundary unit 1
+     - Counts that no lane value forms (section 8)
+   * - Partition 16 (all): bit 15 of the imaginary ``g`` product
+     - Below the rounding bit for every ``|g|`` that occurs (section 8)
+   * - Partition 25 (all): zero shift of ``coef2`` in lane 5
+     - No rotation has a zero shift with a nonzero product (section 8)
+   * - Top 8 (all): entry 11 of the prefix count of boundary unit 2
+     - A nonzero prefix sum has a count of 0 to 2 (section 8)
+   * - Top 1 (all) and 96, 106, 107 (control): target select, energy
+       base and pivot weight of boundary units 0 to 2
+     - Loads that no later cycle reads (section 8)
+   * - Top 5 (all): reset value of ``bist_clear_q`` in partition 3
+     - No output can show it (section 4)
+   * - Top 12 (all): bit 4 of the lower saturation limit of ``coef1``
+     - No value lies between the true and the changed limit (section 4)
+   * - Top 103 (control): bit 5 of the matrix start-grid age
+     - The grid bits count as before (section 4)
+
+The top's draw holds the mutants of whole run 6 at the same places, with
+mutant 20 (the enable at a macro's ``ce_in`` pin) now on the enable behind
+the scan hold. Every survivor there is one that no test can catch, so 26 of 30 and 15 of 20 are the most that
+this draw allows. The command again skipped its analysis of differences
+that no output uses, because the design is too large.
+
+12. Bench and coverage with value_ranges
+========================================
+
+The command's bench and coverage checks were run alone at both levels
+(``--only bench,coverage``, two cores each) on the testbench of run 4.
+Both passed at both levels, with all twelve runs ending in ``BENCH PASS``.
+The results are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Twelve runs
+     - ``value_ranges``
+     - Lines
+     - Branches
+   * - Top
+     - 26.5 s
+     - 1.8 s
+     - 1,784 of 1,808 (98.67%)
+     - 626 of 640 (97.81%)
+   * - Partition
+     - 30.3 s
+     - 2.0 s
+     - 1,318 of 1,340 (98.36%)
+     - 415 of 427 (97.19%)
+
+In both levels ``value_ranges`` printed 6,144 enabled macro clock edges of
+25,452 over the data symbol, and 1,536 clock edges with none enabled over
+the scan hold. The coverage figures are those of the last whole runs.
+The new run reaches no line or branch that the others miss, because the
+uncovered saturation and range limits lie beyond the same bounds as the
+survivors of section 8.
+
+13. Open items
+==============
+
+The run was built and run on the RTL only. Its scan hold shifts the
+chains of a netlist, and its recovery from the shift by both resets was
+not simulated on a netlist, so the gate-level check of the command has
+not yet run it. The runs of the testbench now number twelve, the most
+that the command allows.
