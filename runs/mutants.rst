@@ -468,11 +468,23 @@ The new run reaches no line or branch that the others miss, because the
 uncovered saturation and range limits lie beyond the same bounds as the
 survivors of section 8.
 
-13. Open items
+13. Gate-level runs of value_ranges
+==================================
+
+The scan hold shifts the chains of a netlist, so ``value_ranges`` was also
+run on the routed netlists of the current build, the top's and the
+partition's, in the four-state simulator named in ``tools/README.rst``,
+with the kit's cell models as the reset gate test makes them (50 ps from
+clock to output). It passed from each of five start states (all ones, all
+zeros and three random states). Over the hold the macros saw 948 clock
+edges instead of 1,536, because the shifted gate enables close some
+partition clocks, and none of them was enabled. The recovery by both
+resets and the 64 tones after it passed in every run. The RTL passed the
+same run in that simulator as well.
+
+14. Open items
 ==============
 
-The run was built and run on the RTL only. Its scan hold shifts the
-chains of a netlist, and its recovery from the shift by both resets was
-not simulated on a netlist, so the gate-level check of the command has
-not yet run it. The runs of the testbench now number twelve, the most
-that the command allows.
+The command's own gate-level check has not yet run ``value_ranges``. The
+runs of the testbench now number twelve, the most that the command
+allows.
