@@ -469,7 +469,7 @@ uncovered saturation and range limits lie beyond the same bounds as the
 survivors of section 8.
 
 13. Gate-level runs of value_ranges
-==================================
+===================================
 
 The scan hold shifts the chains of a netlist, so ``value_ranges`` was also
 run on the routed netlists of the current build, the top's and the
