@@ -270,8 +270,9 @@ while partition mutant 12 changes the entry for count 2 and top mutant 99
 the entry for count 1. A nonzero prefix sum has a count of 0 to 2, while
 top mutant 8 changes the entry for count 11. A zero shift of ``coef2``
 with a nonzero product needs ``kappa`` of 64 or more beside a ``mu`` part
-of 8 or more, and ``kappa`` stays below 16 wherever ``mu`` could be that
-large (partition mutant 25). Bit 15 of the ``g`` product lies below the
+of 8 or more. In a single rotation ``kappa |mu|^2`` is below 1, and in the
+columns whose rotations share the ``mu`` exponent ``kappa`` stays below 16
+(partition mutant 25). Bit 15 of the ``g`` product lies below the
 rounding bit, which is bit 19 or above for every ``|g|`` below 64, and
 ``|g|`` stays below 16 (partition mutant 16).
 
@@ -430,8 +431,8 @@ the bank match of section 4. The survivors of run 4 are listed below.
 
 The top's draw holds the mutants of whole run 6 at the same places, with
 mutant 20 (the enable at a macro's ``ce_in`` pin) now on the enable behind
-the scan hold. Every survivor there is one that no test can catch, so 26 of 30 and 15 of 20 are the most that
-this draw allows. The command again skipped its analysis of differences
+the scan hold. Every survivor there is one that no test can catch, so 26
+of 30 and 15 of 20 are the most that this draw allows. The command again skipped its analysis of differences
 that no output uses, because the design is too large.
 
 12. Bench and coverage with value_ranges
@@ -461,12 +462,10 @@ The results are given below.
      - 1,318 of 1,340 (98.36%)
      - 415 of 427 (97.19%)
 
-In both levels ``value_ranges`` printed 6,144 enabled macro clock edges of
+At both levels ``value_ranges`` printed 6,144 enabled macro clock edges of
 25,452 over the data symbol, and 1,536 clock edges with none enabled over
-the scan hold. The coverage figures are those of the last whole runs.
-The new run reaches no line or branch that the others miss, because the
-uncovered saturation and range limits lie beyond the same bounds as the
-survivors of section 8.
+the scan hold. The coverage percentages equal those of the last whole
+runs. The lines and branches left uncovered were not compared with theirs.
 
 13. Gate-level runs of value_ranges
 ===================================
