@@ -663,18 +663,22 @@ and the idle-core check of section 2 now catches them. The read count of
 The datapath survivors of the last draws lie outside the value ranges
 that the arithmetic allows, so no input reaches them. The bounds follow
 from the square-root-free rotation, in which a row's lane values times the
-square root of its weight keep the column's energy, and which the model
-confirms (over 300 matrices the weighted energy of the rows left never
-exceeds 0.9990 of the column's input energy).
+square root of its weight keep the column's energy. ``tests/test_ranges.py``
+checks the bounds below on the model over 353 matrices (wide-range and
+Rayleigh matrices, the defined matrices of set X and five climbs of set
+E), in which the weighted energy of the rows left never exceeds the
+column's input energy by more than 0.015%.
 
 - Lane values. A column's input energy is at most 8 x 2^30, so a lane
   part weighted by ``d`` is below 2^16.5 / sqrt(d). A row's weight falls
   to no less than half in each column, because the prefix sum at most
   doubles with a row that does not exchange, and an exchanged row keeps
-  more than half of the old pivot weight. A part entering boundary unit
-  1, 2 or 3 is therefore below 2^17, 2^17.5 or 2^18, and its leading-one
-  count is at least 4, 3 or 3. Counts 2 and 1 of unit 1, which the last
-  draws changed, are never formed. Set E reaches counts 4, 3 and 3.
+  more than half of the old pivot weight (exactly half where a row's
+  energy equals the prefix before it). A part entering boundary unit 1, 2
+  or 3 is therefore at most 2^17, 2^17.5 or 2^18, so its leading-one count
+  is at least 3, 3 or 2, and it was 4, 3 and 3 at least in every matrix
+  tried. Counts 2 and 1 of unit 1, which the last draws changed, need parts
+  of 2^18 or more and are never formed. Set E reaches counts 4, 3 and 3.
 - Prefix sums. The row with the largest exponent enters the sum
   unshifted, with its mantissa of 2^15 or more moved up by two bits, so a
   nonzero sum is at least 2^17 and its leading-one count is 0, 1 or 2.

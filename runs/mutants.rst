@@ -263,11 +263,11 @@ the full cycle count, which needs 65,535 cycles.
 =========================================
 
 The datapath survivors of section 4 were traced to the value ranges that
-the arithmetic allows, and all of them lie outside those ranges. The
+the arithmetic allows, which tests/test_ranges.py checks on the model, and all of them lie outside those ranges. The
 bounds are derived in the verification plan, section 9. A part entering
-boundary unit 1 is below 2^17, so its leading-one count is 4 or more,
-while partition mutant 12 changes the entry for count 2 and top mutant 99
-the entry for count 1. A nonzero prefix sum has a count of 0 to 2, while
+boundary unit 1 is at most 2^17, so its leading-one count is 3 or more
+(4 or more in every matrix tried), while partition mutant 12 changes the
+entry for count 2 and top mutant 99 the entry for count 1. A nonzero prefix sum has a count of 0 to 2, while
 top mutant 8 changes the entry for count 11. A zero shift of ``coef2``
 with a nonzero product needs ``kappa`` of 64 or more beside a ``mu`` part
 of 8 or more. In a single rotation ``kappa |mu|^2`` is below 1, and in the
@@ -297,9 +297,9 @@ A twelfth run, ``value_ranges``, was added to the testbench. Its channel
 pass is set E (verification plan, section 1.2), 32 matrices that a hill
 climb on the arithmetic model drove to the largest lane parts into each
 boundary unit, the largest ``mu``, ``kappa`` and ``|g|``, each in four
-forms on four tones. It reaches the least leading-one counts that the
-bounds allow in every unit (4, 3 and 3 in units 1 to 3, against 5, 4 and
-3 before) and a ``kappa`` of 15.97 in rotation 5 (4.98 before).
+forms on four tones. It reaches leading-one counts of 4, 3 and 3 in units
+1 to 3 (5, 4 and 3 before), within one of what the bounds allow, and a
+``kappa`` of 15.97 in rotation 5 (4.98 before).
 
 The run also holds two checks at the macro pins, in the manner of the
 idle-core check:
