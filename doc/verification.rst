@@ -665,7 +665,7 @@ that the arithmetic allows, so no input reaches them. The bounds follow
 from the square-root-free rotation, in which a row's lane values times the
 square root of its weight keep the column's energy. ``tests/test_ranges.py``
 checks the bounds below on the model over 353 matrices (wide-range and
-Rayleigh matrices, the defined matrices of set X and five climbs of set
+Rayleigh matrices, the defined matrices of set X and five climbs made as for set
 E), in which the weighted energy of the rows left never exceeds the
 column's input energy by more than 0.015%.
 
