@@ -78,11 +78,15 @@ from   = ["u_bist.fail*"]
 reason = "sticky fail flags of the core reach the ring node through a two-stage qrd_sync"
 
 # The ring-domain flops end one scan chain behind a lockup latch, so that
-# chain's scan_out is launched by ring_clk. Which ring flop comes last
-# follows the placement, so the source is left open.
+# chain's scan_out is launched by ring_clk. Which of them comes last
+# follows the placement. In partition routing run 14 and the build after
+# it that was a flop of u_ring. The stage_later flops of u_fail_sync can
+# end the chain too, but are not listed, because a name that matches no
+# crossing fails the check. A layout that ends the chain on one of them
+# fails here and needs this entry changed.
 [[crossing]]
 scheme = "other"
-from   = ["*"]
+from   = ["u_ring.*"]
 to     = ["scan_out"]
 reason = "the tester shifts both clocks in phase, and outside shift mode this scan output carries no data"
 
