@@ -24,9 +24,9 @@ must then be changed.
 =======
 
 Each run was ``signoff run signoff/alcyone_part.toml --only crossings -j 1``
-on the synthesized netlist and the final DEF and GDS of the partition
-build of 2026-12-23 06:46 (final DEF sha256 494db166...), in which
-chain 11 ends on ``u_ring.reg_addr[2]``. The results are below.
+on the synthesized netlist and the final DEF and GDS of partition routing
+run 15 (final DEF sha256 494db166...), in which chain 11 ends on
+``u_ring.reg_addr[2]``. The results are below.
 
 ===============================================  ======  ======================================
 From                                             Result  Items
@@ -59,7 +59,7 @@ in the partition's whole run 5, where the chain ended on
 The top has no entry of that kind. Its spine chain ends on a ring-domain
 flop of the reset tree (``u_reset_tree.part_ring_rst[3]`` in top sign-off
 run 6,
-``u_reset_tree.part_ring_rst[2]`` in the build of 2026-12-23 07:02), and
+``u_reset_tree.part_ring_rst[2]`` in top routing run 14), and
 its entry names ``u_reset_tree.*``. The core-domain flops of that module
 cannot form a crossing into a clk-timed scan output, so the entry
 excepts no other source. Its end can move with the placement as the

@@ -79,11 +79,11 @@ reason = "sticky fail flags of the core reach the ring node through a two-stage 
 
 # The ring-domain flops end one scan chain behind a lockup latch, so that
 # chain's scan_out is launched by ring_clk. Which of them comes last
-# follows the placement. In partition routing run 14 and the build after
-# it that was a flop of u_ring. The stage_later flops of u_fail_sync can
-# end the chain too, but are not listed, because a name that matches no
-# crossing fails the check. A layout that ends the chain on one of them
-# fails here and needs this entry changed.
+# follows the placement. In partition routing runs 14 and 15 that was a
+# flop of u_ring. The stage_later flops of u_fail_sync can end the chain
+# too, but are not listed, because a name that matches no crossing fails
+# the check. A layout that ends the chain on one of them fails here and
+# needs this entry changed.
 [[crossing]]
 scheme = "other"
 from   = ["u_ring.*"]
