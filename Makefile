@@ -131,7 +131,7 @@ check-targets: part-check top-check
 SIGNOFF_FLAGS       ?= --record
 SIGNOFF_JOBS        ?= 6
 SIGNOFF_SIDE_CHECKS ?= check-targets-final test-reset test-scan test-reset-gate
-SIGNOFF_CHECKS      ?= check-flat check-power check-ir
+SIGNOFF_CHECKS      ?= check-flat check-power check-ir check-handoff-timing
 SIGNOFF_TIMES       := $(BUILD)/signoff.times
 
 signoff: final handoff
@@ -156,7 +156,8 @@ signoff: final handoff
 	stamp "end $(TOP) status $$status"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    stamp "start $$check"; \
-	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	    $(MAKE) --no-print-directory $$check HANDOFF_REFERENCE=$(BUILD)/signoff/$(TOP)/report.json \
+	        || { echo "$$check failed"; status=1; }; \
 	    stamp "end $$check"; \
 	done; \
 	stamp "end status $$status"; \
