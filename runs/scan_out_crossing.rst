@@ -58,11 +58,12 @@ in the partition's whole run 5, where the chain ended on
 
 The top has no entry of that kind. Its spine chain ends on a ring-domain
 flop of the reset tree (``u_reset_tree.part_ring_rst[3]`` in top sign-off
-run 6,
-``u_reset_tree.part_ring_rst[2]`` in top routing run 14), and
-its entry names ``u_reset_tree.*``. The core-domain flops of that module
-cannot form a crossing into a clk-timed scan output, so the entry
-excepts no other source. Its end can move with the placement as the
-partition's can, since ``u_ring_spine.u_node.ring_out[7]`` stands one
-place before it among the chain's 72 ring-domain flops. The top's
-crossings were not run again.
+run 6, ``u_reset_tree.part_ring_rst[2]`` in top routing run 14), and its
+entry names ``u_reset_tree.*``. The core-domain flops of that module
+cannot form a crossing into a clk-timed scan output, so the entry excepts
+no other source. Its end can move with the placement as the partition's
+can, since ``u_ring_spine.u_node.ring_out[7]`` stands one place before it
+among the chain's 72 ring-domain flops. The entry is left as it is. On
+top routing run 14, ``signoff run signoff/alcyone_top.toml --only
+crossings`` passes 10 of 10 items (30 crossings), and other/u_reset_tree.*
+takes the crossing from ``u_reset_tree.part_ring_rst[2]`` to scan_out[5].
