@@ -146,13 +146,17 @@ class StreamModel:
     def reset(self):
         self.synced = False
         self.channel_set = False
+        self.whole = False
         self.kind = None
         self.count = 0
         self.low_half = None
 
     def self_test_end(self):
-        # The march overwrites every record, so the stored pass is gone.
+        # The march overwrites every record, so the stored pass is gone, and
+        # a pass that was cut by the test goes on but can no longer set the
+        # channel set.
         self.channel_set = False
+        self.whole = False
         self.records = {}
 
     def accept(self, beat):
@@ -163,6 +167,7 @@ class StreamModel:
             self.low_half = None
             if beat.kind == KIND_CHANNEL:
                 self.channel_set = False
+                self.whole = True
         if not self.synced or beat.kind != self.kind:
             return []
         if beat.kind == KIND_CHANNEL:
@@ -180,7 +185,7 @@ class StreamModel:
         H = beat_matrix(self.low_half, beat.data)
         values, order, record = self.arith.channel(H)
         self.records[tone] = record
-        if self.count == PASS_BEATS:
+        if self.count == PASS_BEATS and self.whole:
             self.channel_set = True
         side = sideband(tone, KIND_CHANNEL, order, tone == 0)
         return [OutBeat(side, pack_values(values))]

@@ -174,6 +174,16 @@ def test_self_test_clears_the_channel_set():
     assert len(outputs(FULL_PASS + stream.data_beats(vectors(2)), model)) == stream.TONES + 1
 
 
+def test_self_test_in_mid_pass_keeps_the_channel_set_clear():
+    model = stream.StreamModel(TaggedArith())
+    outputs(FULL_PASS, model)
+    assert len(outputs(FULL_PASS[:600], model)) == 300
+    model.self_test_end()
+    assert len(outputs(FULL_PASS[600:], model)) == stream.TONES - 300
+    assert outputs(stream.data_beats(vectors(8)), model) == []
+    assert len(outputs(FULL_PASS + stream.data_beats(vectors(2)), model)) == stream.TONES + 1
+
+
 def test_sources_point_at_the_producing_beat():
     result = stream.expected(FULL_PASS[:6] + stream.data_beats(vectors(2)), TaggedArith())
     assert [position for position, _ in result] == [1, 3, 5]
