@@ -85,7 +85,8 @@
       "+test=extremes",
       "+test=bist_clean",
       "+test=bist_fault",
-      "+test=stream_rules"
+      "+test=stream_rules",
+      "+test=overlaps"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,11 +28,12 @@ module alcyone_tb;
   localparam int RESET_SETTLE       = 4;
   localparam int RESET_HOLD         = 12;
   localparam int RELEASE_LIMIT      = 32;
+  localparam int CORE_FIRST_ACCESS  = 13;
   localparam int BIST_LIMIT         = 10000;
   localparam int MARCH_CYCLES       = 5120;
   localparam int MARCH_OVERHEAD     = 100;
   localparam int RING_LATENCY       = 6;
-  localparam int RING_RELEASE_MAX   = 4;
+  localparam int RING_FIRST_ACCESS  = 3;
   localparam int RING_RESET_SETTLE  = 5;
   localparam int STALL_TIMEOUT      = 4000;
   localparam int ISOLATION_CYCLES   = 256;
@@ -43,6 +44,12 @@ module alcyone_tb;
   localparam int SPARSE_TONE_SPREAD = 40;
   localparam int SPARSE_DATA_SPREAD = 12;
   localparam int WATCHDOG_CYCLES    = 80000;
+  localparam int BIST_STEPS         = 14;
+  localparam int REQUEST_DELAY      = 24;
+  localparam int OVERLAP_LEAD       = 16;
+  localparam int OVERLAP_TAIL       = 4;
+  localparam int OVERLAP_HOLD       = 200;
+  localparam int BACKPRESSURE_STALL = 16;
 
   localparam int TOP_CHAINS = 54;
 
@@ -62,6 +69,8 @@ module alcyone_tb;
   localparam int REG_BIST_HI = 3;
   localparam int REG_FAIL    = 0;
   localparam int CTRL_RESET  = 8'h02;
+  localparam int STATUS_IDLE = 8'h08;
+  localparam int RING_PROBES = 8;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -167,6 +176,7 @@ module alcyone_tb;
   bit           judging        = 0;
   int           reset_cycle    = 0;
   int           release_cycle  = -1;
+  int           first_ready    = -1;
   int           last_ready_low = 0;
   int           last_accept    = -1;
   int           last_of_kind [2] = '{-1, -1};
@@ -363,10 +373,12 @@ module alcyone_tb;
       held_valid = 0;
     end else if (judging) begin
       if (release_cycle >= 0 && in_ready === 1'b1) begin
-        if (cycle - release_cycle > RELEASE_LIMIT) begin
-          fail($sformatf("in_ready rose %0d cycles after the core reset ended", cycle - release_cycle));
+        if (cycle - release_cycle != CORE_FIRST_ACCESS) begin
+          fail($sformatf("in_ready rose %0d cycles after the core reset ended, want %0d",
+                         cycle - release_cycle, CORE_FIRST_ACCESS));
         end
         $display("FIGURE reset_release_cycles %0d", cycle - release_cycle);
+        first_ready = cycle;
         release_cycle = -1;
       end
       if (in_valid && in_ready === 1'bx) begin
@@ -539,7 +551,8 @@ module alcyone_tb;
   endtask
 
   // Core reset in phase k: its outputs still in flight are lost, and the
-  // next phase is offered from the first cycle in which in_ready is high.
+  // next phase is offered from before the release, so that its first beat
+  // must be taken in the first cycle in which in_ready is high.
   task automatic core_reset(int k);
     core_reset_start();
     tick(RESET_SETTLE + 1);
@@ -558,6 +571,10 @@ module alcyone_tb;
     rst_n = 1'b1;
     release_cycle = cycle;
     wait_accepted(phase_in_end[k] + 1);
+    if (accept_cycle[phase_in_end[k]] != first_ready) begin
+      fail($sformatf("first beat after the core reset taken at cycle %0d, in_ready rose at %0d",
+                     accept_cycle[phase_in_end[k]], first_ready));
+    end
   endtask
 
   // The first beat of phase k+1 may wait for the drain of phase k, and no
@@ -834,6 +851,7 @@ module alcyone_tb;
       "bist_clean": run_bist_clean();
       "bist_fault": run_bist_fault();
       "stream_rules": run_stream_rules();
+      "overlaps": run_overlaps();
       default: fail("unknown run");
     endcase
     finish_run();
@@ -898,6 +916,10 @@ module alcyone_tb;
     wait_accepted(phase_in_start(1) + phase_arg[1]);
     core_reset(1);
     send_to(phase_in_end[4]);
+
+    // The last reset is followed by a beat that counts
+    wait_accepted(phase_in_start(4) + phase_arg[4]);
+    core_reset(4);
   endtask
 
   task automatic run_reset_data();
@@ -905,6 +927,10 @@ module alcyone_tb;
     wait_accepted(phase_in_start(1) + phase_arg[1]);
     core_reset(1);
     send_to(phase_in_end[4]);
+
+    // The last reset is followed by a beat that counts
+    wait_accepted(phase_in_start(4) + phase_arg[4]);
+    core_reset(4);
   endtask
 
   task automatic run_ring_reset();
@@ -912,7 +938,19 @@ module alcyone_tb;
     int status;
     int first_good;
     int start;
-    logic [7:0] command;
+    logic [7:0] probe_command [RING_PROBES];
+    logic [7:0] probe_data [RING_PROBES];
+    logic [7:0] probe_want [RING_PROBES];
+    for (int i = 0; i < RING_PROBES; i++) begin
+      probe_command[i] = ring_command(0, 0, REG_CTRL);
+      probe_data[i] = 8'h00;
+      probe_want[i] = CTRL_RESET;
+    end
+    probe_command[1] = ring_command(0, NODE_OF_PART[0], REG_FAIL);
+    probe_data[1] = 8'hff;
+    probe_want[1] = 8'h00;
+    probe_command[2] = ring_command(0, 0, REG_STATUS);
+    probe_want[2] = STATUS_IDLE;
     send_to(phase_in_end[0]);
 
     // Registers at their reset values
@@ -947,31 +985,34 @@ module alcyone_tb;
     ring_reset_cycle = ring_cycle;
     ring_tick(2 * RING_RESET_SETTLE);
 
-    // Back-to-back reads of CTRL from the first ring cycle after release
+    // Commands from the first ring cycle after release, one every other
+    // cycle from the second. The one that enters RING_FIRST_ACCESS cycles
+    // after the release is the first that every node must serve. Its FAIL
+    // read carries 0xff in the data byte, so that an unserved read shows.
     ring_rst_n = 1'b1;
     start = ring_cycle;
-    command = ring_command(0, 0, REG_CTRL);
-    for (int i = 0; i < 8; i++) begin
-      ring_in = command;
-      ring_tick();
-      ring_in = 8'h00;
+    for (int i = 0; i < 2 * RING_PROBES; i++) begin
+      ring_in = (i % 2 == 1) ? probe_command[i / 2] : (i > 0) ? probe_data[i / 2 - 1] : 8'h00;
       ring_tick();
     end
+    ring_in = 8'h00;
     ring_tick(RING_LATENCY + 2);
     first_good = -1;
-    for (int i = 0; i < 8; i++) begin
-      if (ring_seen[(start + 2 * i + RING_LATENCY + 1) % 256] === command
-          && ring_seen[(start + 2 * i + RING_LATENCY + 2) % 256] === CTRL_RESET) begin
+    for (int i = 0; i < RING_PROBES; i++) begin
+      if (ring_seen[(start + 2 * i + 1 + RING_LATENCY + 1) % 256] === probe_command[i]
+          && ring_seen[(start + 2 * i + 1 + RING_LATENCY + 2) % 256] === probe_want[i]) begin
         if (first_good < 0) begin
-          first_good = 2 * i;
+          first_good = 2 * i + 1;
         end
       end else if (first_good >= 0) begin
-        fail($sformatf("ring command %0d after the ring reset was lost", i));
+        fail($sformatf("ring command %0d after the ring reset was lost or read %h, want %h", i,
+                       ring_seen[(start + 2 * i + 1 + RING_LATENCY + 2) % 256], probe_want[i]));
       end
     end
     $display("FIGURE ring_release_cycles %0d", first_good);
-    if (first_good < 0 || first_good > RING_RELEASE_MAX) begin
-      fail($sformatf("no ring command within %0d cycles of the ring reset worked", RING_RELEASE_MAX));
+    if (first_good != RING_FIRST_ACCESS) begin
+      fail($sformatf("first ring command served %0d cycles after the ring reset, want %0d",
+                     first_good, RING_FIRST_ACCESS));
     end
 
     expect_register(0, REG_CTRL, CTRL_RESET, "CTRL after the ring reset");
@@ -1116,6 +1157,178 @@ module alcyone_tb;
       wait_accepted(k);
       tick(SPARSE_TONE_GAP + next_random() % SPARSE_TONE_SPREAD);
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Requests that meet on one resource
+  // --------------------------------------------------------------------------
+
+  task automatic run_overlaps();
+    int low_run;
+    int since;
+    send_to(phase_in_end[1]);
+
+    // out_ready low while the drain gap after a channel pass runs
+    wait_accepted(phase_in_end[0] - OVERLAP_LEAD);
+    out_ready_mode = READY_LOW;
+    wait_accepted(phase_in_end[0]);
+    tick(OVERLAP_HOLD);
+    if (in_ptr != phase_in_end[0]) begin
+      fail("a data beat was taken while out_ready held back results of the channel pass");
+    end
+    out_ready_mode = READY_HIGH;
+    wait_accepted(phase_in_end[0] + 1);
+    $display("drain gap with out_ready low: first data beat taken %0d cycles after the last channel beat",
+             accept_cycle[phase_in_end[0]] - accept_cycle[phase_in_end[0] - 1]);
+
+    // A channel pass behind vector words that wait for out_ready
+    send_to(phase_in_end[4]);
+    wait_accepted(phase_in_end[1] - OVERLAP_TAIL);
+    out_ready_mode = READY_LOW;
+    wait_accepted(phase_in_end[1] + 1);
+    if (accept_cycle[phase_in_end[1]] != accept_cycle[phase_in_end[1] - 1] + 1) begin
+      fail($sformatf("first channel beat taken %0d cycles after the last data beat, want 1",
+                     accept_cycle[phase_in_end[1]] - accept_cycle[phase_in_end[1] - 1]));
+    end
+    if (exp_ptr >= phase_exp_end[1]) begin
+      fail("no vector word was left waiting when the channel pass began");
+    end
+    tick(OVERLAP_HOLD);
+    out_ready_mode = READY_HIGH;
+
+    // Self-test in mid-pass at full rate, with ring traffic during it
+    wait_accepted(phase_in_end[2]);
+    overlap_self_test(1'b0);
+
+    // Self-test requested while back-pressure holds the input
+    wait_accepted(phase_in_end[3]);
+    out_ready_mode = READY_LOW;
+    low_run = 0;
+    since = cycle;
+    while (low_run < BACKPRESSURE_STALL) begin
+      tick();
+      low_run = (in_valid && !accepted) ? low_run + 1 : 0;
+      if (cycle - since > STALL_TIMEOUT) begin
+        fail("in_ready stayed high with out_ready held low");
+      end
+    end
+    overlap_self_test(1'b1);
+    send_to(phase_in_end[5]);
+  endtask
+
+  int overlap_cycles = 0;
+
+  // Self-test from a request in mid-traffic. The count is 5,134 cycles plus
+  // the drain, which ends before the last result of the beats taken so far
+  // leaves the block and, under back-pressure, not before out_ready returns.
+  task automatic overlap_self_test(bit backpressure);
+    int status;
+    int requested;
+    int released;
+    int blocked_at;
+    int snapshot;
+    int last_out;
+    int polls;
+    int low;
+    int high;
+    int cycles;
+    int least;
+    int most;
+
+    requested = cycle;
+    ring_write(0, REG_CTRL, 8'h03);
+    polls = 0;
+    do begin
+      ring_read(0, REG_STATUS, status);
+      polls++;
+      if (polls > 20) begin
+        fail("the self-test did not start");
+      end
+    end while (!status[1]);
+    blocked_at = in_ptr;
+
+    // The counts keep the previous test's value while a test runs
+    ring_read(0, REG_BIST_LO, low);
+    ring_read(0, REG_BIST_HI, high);
+    if (high * 256 + low != overlap_cycles) begin
+      fail($sformatf("cycle count reads %0d during a self-test, want the previous %0d",
+                     high * 256 + low, overlap_cycles));
+    end
+
+    if (backpressure) begin
+      tick(OVERLAP_HOLD);
+      ring_read(0, REG_STATUS, status);
+      if (status[1:0] != 2'b10) begin
+        fail($sformatf("STATUS %h while back-pressure holds the self-test's drain", status));
+      end
+      out_ready_mode = READY_HIGH;
+      released = cycle;
+    end else begin
+      // A start bit that rises during the test must start nothing
+      ring_write(0, REG_CTRL, 8'h01);
+      expect_register(0, REG_CTRL, 8'h01, "CTRL written during a self-test");
+      ring_write(0, REG_STATUS, 8'hff);
+      ring_write(1, REG_FAIL, 8'hff);
+      expect_register(1, REG_FAIL, 0, "FAIL written during a self-test");
+      ring_tick();
+      ring_rst_n = 1'b0;
+      ring_reset_cycle = ring_cycle;
+      ring_tick(2 * RING_RESET_SETTLE);
+      ring_rst_n = 1'b1;
+      ring_tick(2 * RING_FIRST_ACCESS);
+      expect_register(0, REG_CTRL, CTRL_RESET, "CTRL after a ring reset in a self-test");
+      ring_read(0, REG_STATUS, status);
+      if (status[1:0] != 2'b10) begin
+        fail($sformatf("STATUS %h after a ring reset in a self-test", status));
+      end
+      ring_write(0, REG_CTRL, 8'h03);
+    end
+
+    polls = 0;
+    do begin
+      snapshot = in_ptr;
+      ring_read(0, REG_STATUS, status);
+      polls++;
+      if (status[1] && snapshot != blocked_at) begin
+        fail("a beat was accepted while the self-test was busy");
+      end
+      if (polls > 2000) begin
+        fail("self-test did not finish");
+      end
+    end while (!status[0]);
+
+    ring_read(0, REG_BIST_LO, low);
+    ring_read(0, REG_BIST_HI, high);
+    cycles = high * 256 + low;
+    last_out = -1;
+    for (int i = 0; i < exp_ptr; i++) begin
+      if (exp_src[i] < blocked_at && match_cycle[i] > last_out) begin
+        last_out = match_cycle[i];
+      end
+    end
+    least = MARCH_CYCLES + BIST_STEPS + 1;
+    if (backpressure) begin
+      least = MARCH_CYCLES + BIST_STEPS + released - requested - REQUEST_DELAY;
+    end
+    most = MARCH_CYCLES + BIST_STEPS + last_out - requested;
+    overlap_cycles = cycles;
+    $display("FIGURE overlap_bist_cycles %0d", cycles);
+    $display("self-test %0s after %0d beats: %0d cycles, bounds %0d to %0d",
+             backpressure ? "under back-pressure" : "in mid-pass", blocked_at, cycles, least, most);
+    if (cycles < least || cycles > most) begin
+      fail($sformatf("self-test took %0d cycles, outside %0d to %0d", cycles, least, most));
+    end
+
+    if (!backpressure) begin
+      repeat (RING_PROBES) begin
+        ring_read(0, REG_STATUS, status);
+        if (status[1:0] != 2'b01) begin
+          fail($sformatf("STATUS %h: the start written during the self-test ran after it", status));
+        end
+      end
+    end
+    check_fail_flags(-1, 0);
+    ring_write(0, REG_CTRL, CTRL_RESET);
   endtask
 
 endmodule

@@ -365,6 +365,9 @@ def build_cases(arith):
     case.send(chan_a)
     case.phase()
     case.send(data_a1[:128])
+    case.phase(64)
+    case.reset()
+    case.send(chan_b[:128])
 
     # Core reset in a data symbol
     case = new("reset_data")
@@ -379,6 +382,9 @@ def build_cases(arith):
     case.send(chan_b)
     case.phase()
     case.send(data_b1[:128])
+    case.phase(64)
+    case.reset()
+    case.send(chan_a[:128])
 
     # Ring reset under core traffic
     case = new("ring_reset")
@@ -448,6 +454,25 @@ def build_cases(arith):
     case.send(data_a1[:256])
     case.phase()
     case.send(chan_b[:512])
+
+    # Requests that meet: back-pressure across both pass changes, a data
+    # beat inside a pass that rewrites the records, and two self-tests in
+    # one channel pass
+    case = new("overlaps")
+    case.send(chan_b)
+    case.phase()
+    case.send(data_b1[:256])
+    case.phase()
+    stray = stream.InBeat(stream.KIND_DATA, 0, data_b1[3].data)
+    case.send(chan_a[:600] + [stray] + chan_a[600:1200])
+    case.phase()
+    case.self_test()
+    case.send(chan_a[1200:2800])
+    case.phase()
+    case.self_test()
+    case.send(chan_a[2800:])
+    case.phase()
+    case.send(data_a1[:32])
 
     for case in cases:
         case.finish()
