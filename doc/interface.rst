@@ -597,29 +597,81 @@ rising until the next start, and are read only in that window.
 A self-test runs March C- with two data backgrounds over all 24 macros at
 once. On a start the spine lowers ``in_ready``, waits until every
 partition has returned all its results, and then runs the march. The
-cycle count runs from the start edge to ``bist_done`` and is about 5,200.
-When the self-test ends the channel set is cleared, so data beats are
-discarded until a new channel pass is complete. A core reset during a
-self-test ends it with ``bist_done`` low.
+cycle count runs from the start edge to ``bist_done`` and is
+``5,134 + D``, where ``D`` is the number of cycles that the start waits
+for the partitions to drain, at least 1. When the self-test ends the
+channel set is cleared, so data beats are discarded until a new channel
+pass is complete. Section 9 gives the outcome of a start in mid-traffic
+and of every other request that meets a self-test.
 
 7. Resets
 =========
 
+7.1 Core reset
+--------------
+
 A core reset alone clears the datapath, the pass state, the channel set,
 the output queues, the credits and the self-test state, and holds
 ``in_ready`` and ``out_valid`` low until its release has reached every
-partition. The first beat offered in the first cycle after ``in_ready``
-rises is accepted. Every partition clock gate opens one edge after the
-core reset synchronizer asserts, which is one edge ahead of any partition
-reset register, and stays open for the depth of the reset distribution
-after release, so the synchronous resets reach every register. The ring's configuration keeps
-its value through a core reset.
+partition. Every partition clock gate opens one edge after the core reset
+synchronizer asserts, which is one edge ahead of any partition reset
+register, and stays open for the depth of the reset distribution after
+release, so the synchronous resets reach every register. The ring's
+configuration keeps its value through a core reset.
+
+The release is listed below in rising edges of ``clk``, counted from the
+first edge at which the synchronizer samples ``rst_n`` high (edge 1). The
+count assumes that ``rst_n`` rises at least a recovery time ahead of that
+edge. Otherwise every event moves one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 2
+     - The core reset synchronizer releases.
+   * - 3
+     - The spine's core logic and the merge leave reset, and the release
+       count starts.
+   * - 4
+     - ``rst`` of every partition falls. A partition takes an input word
+       from the next edge on.
+   * - 11
+     - ``core_ready`` is set. It reaches STATUS through the ring's
+       synchronizer.
+   * - 12
+     - ``in_ready`` rises, and the clock gates leave the reset override
+       and follow their enables.
+   * - 13
+     - First transfer. A beat offered with ``in_valid`` high is taken at
+       this edge, and ``in_ready`` is low at every earlier edge.
+
+The first beat taken after a core reset is classified like any other, so
+it counts only if it has ``in_first`` high (section 2.2). ``out_valid``
+stays low until the first result, and ``out_ready`` may take any value
+from the release on.
+
+7.2 Ring reset
+--------------
 
 A ring reset alone clears the ring registers and the ring pipeline, and
-``ring_out`` is 0x00 while it lasts. The core sees ``gate_en`` return to 1
-through its synchronizer, and ``bist_start`` fall, which starts nothing.
-A command whose bytes straddle the end of a ring reset is lost. Traffic on
-the core streams continues unchanged.
+``ring_out`` is 0x00 from the second ``ring_clk`` edge after ``ring_rst_n``
+falls until the release has passed the spine. The core sees ``gate_en``
+return to 1 through its synchronizer, and ``bist_start`` fall, which
+starts nothing. Traffic on the core streams continues unchanged.
+
+The release is counted in rising edges of ``ring_clk`` in the same way.
+The synchronizer releases at edge 2, node 0, CTRL and the tail register
+leave reset at edge 3, and ``ring_rst`` of every partition falls at
+edge 4. A command whose command byte is sampled at ``ring_in`` at edge 4
+or later is served by every node. A command sampled at edges 1 to 3 is
+lost, and its data byte is replaced by 0x00, so it is never taken for a
+command downstream. STATUS, the cycle counts and the FAIL registers pass
+two-stage synchronizers that the ring reset clears, so a read of them in
+the command sampled at edge 4 may return 0. From the next command on they
+return the core's values.
 
 8. Test modes
 =============
@@ -629,3 +681,101 @@ run at 100 MHz. ``test_mode`` holds every clock gate open. Scan chain
 ``c`` of the top runs from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
 5 lie in the spine, and chains ``6 + 12*p`` to ``17 + 12*p`` in partition
 ``p``.
+
+9. Requests that meet
+=====================
+
+The outcome of every pair of requests that can meet on one resource is
+listed below with the testbench run that covers it. Runs are named as in
+the verification plan (section 3, Runs). Where a request is said to take
+effect when "the core sees" a ring bit, that is two ``clk`` edges after
+the ring register changes, through the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Requests
+     - Outcome
+     - Run
+   * - Ring write to CTRL while a self-test runs
+     - A rising ``bist_start`` starts nothing while the controller is
+       draining or marching, and is not kept: a new test needs
+       ``bist_start`` written to 0 and then to 1 after ``bist_done``. A
+       new ``gate_en`` reaches the core, but every gate stays open from
+       the Open step to the Close step of the test. The running test and
+       its count are unchanged.
+     - overlaps
+   * - Ring write to STATUS, a cycle count or FAIL while a self-test runs
+     - Ignored, as at any other time.
+     - overlaps
+   * - Ring read while a self-test runs
+     - STATUS shows ``bist_busy`` set and ``bist_done`` clear. The cycle
+       counts hold the count of the previous test (0 after a core reset).
+       FAIL shows the flags that the march has set so far and has no
+       meaning before ``bist_done``.
+     - overlaps
+   * - Self-test start during a channel pass
+     - ``in_ready`` falls two edges after the core sees ``bist_start``
+       rise, so at most two more beats are taken. Every beat taken before
+       then is processed and its R beat leaves. The march starts once all
+       those results have left the partitions. A half 0 whose half 1 was
+       not yet taken stays parked in the spine through the test. After
+       ``bist_done`` the pass goes on where it stopped: its remaining beats
+       are taken without ``in_first`` and give their R beats, but the pass
+       does not set the channel set, so the data that follows is
+       discarded until a complete new pass.
+     - overlaps
+   * - Self-test start during a data symbol
+     - As for a channel pass. Every vector taken before ``in_ready`` fell
+       leaves with its result, and the rest of the symbol is taken after
+       the test and discarded, because the end of the test clears the
+       channel set.
+     - bist_fault
+   * - Self-test start during back-pressure (``out_ready`` low and
+       ``in_ready`` low for want of credits)
+     - The drain waits for the detector. The march starts only after
+       ``out_ready`` has returned and every result has left the
+       partitions, and ``D`` of section 6 grows by the wait. No beat is
+       taken from the request to ``bist_done``.
+     - overlaps
+   * - Core reset during a self-test
+     - The test stops at once. ``bist_done`` and ``bist_busy`` read 0, the
+       cycle counts and the fail flags are cleared, and the collars return
+       to the functional inputs. A ``bist_start`` left at 1 starts nothing
+       after the release (section 5.2).
+     - bist_fault
+   * - Ring reset during a channel pass
+     - The streams go on unchanged. CTRL returns to 0x02, so a ``gate_en``
+       of 0 returns to 1.
+     - ring_reset
+   * - Ring reset during a self-test
+     - The test runs on to ``bist_done`` with its count unchanged. CTRL
+       returns to 0x02, and the fall of ``bist_start`` starts nothing.
+       STATUS shows the test busy again once the ring is out of reset
+       (section 7.2), and its results are read as after any other test.
+     - overlaps
+   * - Data beat for a tone whose record the current channel pass
+       rewrites
+     - A vector taken before the first beat of the pass is rotated with
+       the old record, because half 1 of the first matrix waits in the
+       spine until every vector result has left the partitions. A data
+       beat offered after the first beat of the pass is discarded,
+       because that beat clears the channel set. One without ``in_first``
+       is of the wrong kind and leaves the pass's tone count alone, and
+       one with ``in_first`` opens a symbol that is discarded and ends the
+       pass.
+     - channel_after_data, overlaps
+   * - Channel pass that starts while vector words of the last symbol wait
+       for ``out_ready``
+     - The first channel beat is taken in the cycle after the last data
+       beat, as at full rate. Half 1 of the first matrix waits in the
+       input slots until every vector word has left the partitions, and
+       every vector beat leaves at ``out_`` before the first R beat.
+     - overlaps
+   * - ``out_ready`` low while the drain gap after a channel pass runs
+     - ``in_ready`` stays low until every R word has left the partitions
+       and the input slots are empty, which waits for ``out_ready``. The
+       first data beat is then taken, and its latency counts from that
+       cycle (section 3.3).
+     - overlaps
