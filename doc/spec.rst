@@ -273,7 +273,7 @@ channel and in the data pass alike. In both forms the scaled factor obeys
 ``sqrt(d_t / d_s) |mu| <= 1``, where ``s`` is the row that becomes the
 pivot and ``t`` the other, so ``|mu|`` follows the ratio of the two
 weights. Without the exchange ``mu`` is a ratio of two Rayleigh entries and
-is unbounded (finding DR-2 of chapter 15).
+is unbounded (finding DR-2 of chapter 16).
 
 Either way, the weight that goes with each row changes by a factor between
 1/2 and 2, so the weights stay within a small range. They are held
@@ -305,7 +305,7 @@ scale is ``g_k = sqrt(d_k)`` with unit phase (section 4.5), so row ``k`` of
 Setting ``g_k = 0`` instead would discard the row. For an ``H`` with one
 zero column and the columns (0.5, 0, 0, 0), (0, 0.6, 0, 0) and
 (0, 0, 0.7, 0), every pivot after the first is zero as well, and all three
-streams would be lost (finding SR-1 of chapter 15).
+streams would be lost (finding SR-1 of chapter 16).
 
 4.5 Final normalization
 =======================
@@ -934,15 +934,22 @@ straps in place. M7 straps over each partition join the two by via stacks.
 .. include:: verification.rst
    :start-line: 3
 
+================
+15. Integration
+================
+
+.. include:: integration.rst
+   :start-line: 3
+
 ==================
-15. Design review
+16. Design review
 ==================
 
 .. include:: design_review.rst
    :start-line: 3
 
 ===============
-16. References
+17. References
 ===============
 
 .. [RLS] Y. Yokoyama, M. Kim and H. Arai, "FPGA implementation of RLS
