@@ -29,6 +29,7 @@ module alcyone_tb;
   localparam int RESET_HOLD         = 12;
   localparam int RELEASE_LIMIT      = 32;
   localparam int CORE_FIRST_ACCESS  = 13;
+  localparam int RESULT_DEADLINE    = 256;
   localparam int BIST_LIMIT         = 10000;
   localparam int MARCH_CYCLES       = 5120;
   localparam int MARCH_OVERHEAD     = 100;
@@ -554,6 +555,14 @@ module alcyone_tb;
   // next phase is offered from before the release, so that its first beat
   // must be taken in the first cycle in which in_ready is high.
   task automatic core_reset(int k);
+    // Results of beats taken long before the reset must have arrived, so
+    // that a beat lost after an earlier release shows here
+    for (int i = exp_ptr; i < phase_exp_end[k]; i++) begin
+      if (accept_cycle[exp_src[i]] >= 0 && cycle - accept_cycle[exp_src[i]] > RESULT_DEADLINE) begin
+        fail($sformatf("output %0d of input beat %0d, accepted %0d cycles before the core reset, is missing",
+                       i, exp_src[i], cycle - accept_cycle[exp_src[i]]));
+      end
+    end
     core_reset_start();
     tick(RESET_SETTLE + 1);
     driver_enable = 0;
