@@ -20,23 +20,24 @@ of a later run can replace them in place.
 1.1 Outline
 -----------
 
-The block is a rectangle of 468.666 x 619.920 um (290,535 um^2), with its
-origin at the south-west corner and core and die alike. It was built,
-checked and timed in orientation N only. The supply straps and the bump
-positions of section 2 are fixed relative to the block's own origin, so a
-mirrored or rotated placement needs its bumps moved with it, and such a
-placement was not analysed.
+The block is a rectangle of 468.666 x 619.920 um (290,535 um^2, top whole
+run 6), with its origin at the south-west corner and core and die alike.
+It was built, checked and timed in orientation N only. The supply straps
+and the bump positions of section 2 are fixed relative to the block's own
+origin, so a mirrored or rotated placement needs its bumps moved with it,
+and such a placement was not analysed.
 
 1.2 Pins
 --------
 
 Every signal pin lies within the spine, on the south or the north edge.
 Consecutive pins alternate between M5 and M7, so a pair of pins takes
-0.144 um of edge. An M5 pin is 0.024 um wide and 0.096 um deep, an M7 pin
-0.032 um wide and 0.128 um deep, both from the die edge inwards. The
-south edge holds the estimator stream, the clocks, the resets, the ring
-and the scan ports of the spine and the south partitions, and the north
-edge holds the detector stream and the scan ports of the north partitions.
+0.144 um of edge. In top routing run 13 an M5 pin is 0.024 um wide and
+0.096 um deep, and an M7 pin 0.032 um wide and 0.128 um deep, both from
+the die edge inwards. The south edge holds the estimator stream, the
+clocks, the resets, the ring and the scan ports of the spine and the south
+partitions, and the north edge holds the detector stream and the scan
+ports of the north partitions.
 
 .. include:: top_pins.rst
 
@@ -61,9 +62,9 @@ section 2 may land on the block's area.
 
 The block has one supply domain, VDD and VSS, at 0.7 V typical and 0.63 V
 at the slow corner. Its supply pins are the M9 straps listed in section
-1.2, which run the full height of the block, VDD and VSS alternating
-every 2.7 um. Below them an M8 mesh of 1.12 um straps, each net every 4.32 um, joins
-the spine's grid and, by via stacks, the M6 supply pins of the four
+1.2, which run the full height of the block, VDD and VSS alternating every
+2.7 um. Below them an M8 mesh of 1.12 um straps, each net every 4.32 um,
+joins the spine's grid and, by via stacks, the M6 supply pins of the four
 partitions. M8 carries no pin.
 
 The grid was sized and its drop analysed for the bump plan below. Each
@@ -214,7 +215,7 @@ conditions below holds, and closed otherwise.
    * - Core reset asserted, and after its release up to edge 12 of the
        release sequence
      - Reset override of the release count (chapter 3, section 7.1)
-   * - A beat on the input port or in the input slots
+   * - A beat taken at the input port or waiting in the input slots
      - Every partition, because the partition of a beat is known only
        after its classification
    * - A credit of the partition outstanding
@@ -365,8 +366,10 @@ run.
 The block has 54 scan chains, with their inputs and outputs listed below.
 Every chain inverts the shifted bit once for each flop (the chain map gives
 each chain's parity), and chains 5, 17, 29, 41 and 53 end on ring-domain
-flops behind a lockup latch. Both clocks are driven at 100 MHz with
-aligned edges while ``scan_en`` and ``test_mode`` are high.
+flops behind a lockup latch. ``scan_en`` reaches every scan flop of the
+block through one buffer tree and must be low outside shift. Both clocks
+are driven at 100 MHz with aligned edges while ``scan_en`` and
+``test_mode`` are high.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +448,8 @@ chapter 3, section 9.
 ==============================
 
 The block holds four copies of the hardened partition ``alcyone_part``
-(205.2 x 304.56 um), placed as listed below in top routing run 13. The
+(205.2 x 304.56 um in partition routing run 14), placed as listed below in
+top routing run 13. The
 west copies are the same netlist and layout, mirrored about the vertical
 axis, and one abstract, one set of views and one extraction serve all four.
 
@@ -509,13 +513,13 @@ both placements.
 8. What the views rest on
 =========================
 
-The SRAM ``fakeram_256x128`` has a typical Liberty view only. It is used at
-every corner with a derate of 10% either way, its power is taken at an
+The SRAM ``fakeram_256x128`` has a typical Liberty view only. It is used
+at every corner with a derate of 10% either way, its power is taken at an
 estimated 2 mW, and it has no layout in the GDS, so the sign-off DRC and
-LVS took its pins from its LEF. Every figure that passes through an SRAM is therefore
-an estimate: the slack of the read and write paths, the power and the
-drop. The integrator must merge the SRAM's real layout into the GDS and
-check these figures with its real views.
+LVS took its pins from its LEF. Every figure that passes through an SRAM
+is therefore an estimate: the slack of the read and write paths, the power
+and the drop. The integrator must merge the SRAM's real layout into the
+GDS and check these figures with its real views.
 
 The block's Liberty views were written from the routed layout in one
 session a corner, from the constraints without driving cells. They time
@@ -525,10 +529,10 @@ rules serves every corner.
 The items below were not checked.
 
 - DRC was judged by the sign-off command on a sample of windows (583 of
-  the top's 2,914), not on the whole layout. The M4 rules that once failed
-  were also probed on M4 over the whole top. The deck's own reports of top
-  whole run 6 hold markers in rules that the command did not count, on
-  spine signal wires.
+  the top's 2,914 in top whole run 6), not on the whole layout. The M4
+  rules that once failed were also probed on M4 over the whole top. The
+  deck's own reports of top whole run 6 hold markers in rules that the
+  command did not count, on spine signal wires.
 - The read path from the SRAMs through the bank select to the lanes is
   observed by neither scan nor self-test (finding SR-3 of chapter 16).
 - Some mutants of the RTL survive the bench (top whole run 6: 4 of 30, and

@@ -736,8 +736,9 @@ the ring register changes, through the synchronizer.
        ``in_ready`` low for want of credits)
      - The drain waits for the detector. The march starts only after
        ``out_ready`` has returned and every result has left the
-       partitions, and ``D`` of section 6 grows by the wait. No beat is
-       taken from the request to ``bist_done``.
+       partitions, and ``D`` of section 6 grows by the wait. As in a
+       channel pass, at most two beats are taken after the core sees the
+       start, and none after that until ``bist_done``.
      - overlaps
    * - Core reset during a self-test
      - The test stops at once. ``bist_done`` and ``bist_busy`` read 0, the
