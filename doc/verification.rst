@@ -6,7 +6,10 @@ The top level is verified by one self-checking testbench, ``alcyone_tb``,
 which drives ``alcyone_top`` at its ports and compares every output beat,
 data and sideband, with the beats that the reference models predict. The
 testbench was written from the interface specification and not from the
-RTL. The same testbench serves the partition, whose instance
+RTL. The release cycles of the interface specification's section 7 and the
+outcomes of its section 9, which the reset checks and the run
+``overlaps`` follow, were read from the RTL and written into that
+specification first. The same testbench serves the partition, whose instance
 ``dut.u_part0`` it exercises through the spine.
 
 1. Structure
@@ -155,8 +158,11 @@ every field that differs, and ends the run with ``BENCH FAIL``.
        input beat, where ``out_ready`` has been high since that acceptance.
    * - Core reset
      - From four cycles after ``rst_n`` falls until it rises, ``in_ready``
-       and ``out_valid`` are 0. ``in_ready`` rises within 32 cycles of the
-       release.
+       and ``out_valid`` are 0. ``in_ready`` is first high exactly 13
+       cycles after the release (interface specification, section 7.1),
+       and where a beat is offered from before the release it is accepted
+       in that cycle. Every result of a beat accepted more than 256 cycles
+       before a core reset must have arrived when the reset is asserted.
    * - Known values
      - After the first reset ``in_ready`` is never unknown while a beat is
        offered, and ``out_valid`` is never unknown.
@@ -204,7 +210,7 @@ the other kind were still in flight at acceptance.
 3. Runs
 =======
 
-The eleven runs are selected by ``+test=NAME``. Each is listed with what it
+The twelve runs are selected by ``+test=NAME``. Each is listed with what it
 does and the requirement or design-review finding that it covers.
 
 .. list-table::
@@ -228,26 +234,37 @@ does and the requirement or design-review finding that it covers.
      - Back-pressure by credits, restart of a pass, interface section 4.3
    * - ``reset_channel``
      - Core reset after 601 beats of a pass (inside a matrix). The next
-       pass is offered from the first cycle of ``in_ready`` and reset
-       again after 400 beats. Then 80 beats without a first flag, which
-       are discarded, a full pass and 128 data beats.
-     - Core reset alone during a channel pass, access after release,
-       discard until first, DR-4, DR-5
+       pass is offered from before the release and reset again after 400
+       beats. Then 80 beats without a first flag, which are discarded, a
+       full pass and 128 data beats, cut by a third reset after 64 of
+       them. The run ends with 64 tones of set B offered from before that
+       release. Each first beat after a release must be accepted in the
+       first cycle of ``in_ready``, and the first and last are the first
+       beats of passes, so that a refused beat changes the output.
+     - Core reset alone during a channel pass and during data, access in
+       the first cycle after release, discard until first, DR-4, DR-5
    * - ``reset_data``
      - A full pass of set A, then a core reset after 150 data beats. From
        the first cycle after release, 50 data beats that continue the
        symbol and 32 of a new symbol, all discarded. Then a full pass of
-       set B and 128 data beats.
-     - Core reset alone during data, DR-5
+       set B and 128 data beats, cut by a second reset after 64 of them,
+       and 64 tones of set A offered from before that release, whose first
+       beat must be accepted in the first cycle of ``in_ready``.
+     - Core reset alone during data, access in the first cycle after
+       release, DR-5
    * - ``ring_reset``
      - 1,200 tones at full rate while the ring checks the register reset
        values, read-only and unmapped registers and absent nodes, writes
        CTRL to 0x00, and then asserts a ring reset for ten ring cycles.
-       From the first ring cycle after release, eight back-to-back reads
-       of CTRL follow. One that entered within four ring cycles of the
-       release, and every later one, must return 0x02. Every ``R`` of the
+       Eight back-to-back reads follow, entering 1, 3, 5 and up to 15 ring
+       cycles after the release. The first must be lost. The one that
+       enters after three cycles, the first that the interface
+       specification (section 7.2) lets every node serve, reads FAIL of
+       node 1 with 0xff in its data byte and must return 0x00. The next
+       reads STATUS (0x08) and the rest CTRL (0x02). Every ``R`` of the
        core traffic is checked.
-     - Ring reset alone in mid-traffic, access after release
+     - Ring reset alone in mid-traffic, access in the first cycle after
+       release at the spine's node and at the partition ``u_part0``
    * - ``data_after_channel``
      - A full pass of set B with 256 data beats offered from the cycle
        after the last channel beat. Drain margin and vector latency.
@@ -296,6 +313,29 @@ does and the requirement or design-review finding that it covers.
        last at every phase of its grid and its clock gate closes between
        some of them.
      - Interface section 2.2, ``gate_en`` (section 5.2), arrival grid
+   * - ``overlaps``
+     - A full pass of set B with ``out_ready`` low from 16 beats before its
+       end until 200 cycles after it, during which no data beat may be
+       accepted. 256 data beats, with ``out_ready`` low from 4 beats
+       before their end for 200 cycles, and the full pass of set A from
+       the cycle after the last data beat, which must be accepted at once
+       while vector words wait. A data beat without a first flag after
+       300 tones of that pass. After 600 tones a self-test is requested
+       at full rate. While it runs, CTRL is written to 0x01 and read back,
+       STATUS and FAIL of node 1 are written, a ring reset is asserted for
+       ten ring cycles, STATUS must still show the test busy, and CTRL is
+       written to 0x03. After ``bist_done`` eight STATUS reads must show
+       no second test. After 1,400 tones ``out_ready`` is held low until
+       ``in_ready`` has been low for 16 cycles with a beat offered, a
+       second self-test is requested, and ``out_ready`` returns 200
+       cycles after the test reads busy. During each test the cycle
+       counts must read the previous test's count and no beat may be
+       accepted, and each count must lie within the bounds of the drain
+       (section 4). The pass then ends, and 32 data beats after it are
+       discarded, because the pass was cut by a self-test.
+     - Interface section 9: the requests that meet a self-test, a ring
+       reset in a self-test, data against a pass that rewrites its
+       records, and back-pressure across both pass changes
 
 4. Figures
 ==========
@@ -350,13 +390,22 @@ core cycles counted at the rising edge.
      - data_after_channel, channel_after_data
    * - ``reset_release_cycles``
      - Cycles from the release of ``rst_n`` to ``in_ready`` high
-     - 32
+     - exactly 13
      - all
    * - ``ring_release_cycles``
      - Ring cycles from the release of ``ring_rst_n`` to the entry of the
        first command that works
-     - 4
+     - exactly 3
      - ring_reset
+   * - ``overlap_bist_cycles``
+     - The count read after each self-test of ``overlaps``. It must be at
+       least 5,135, at most 5,134 plus the cycles from the request to the
+       last output of the beats accepted before it, and under
+       back-pressure at least 5,134 plus the cycles from the request to
+       the return of ``out_ready``, less 24 for the ring write and the
+       synchronizer
+     -
+     - overlaps
    * - ``backpressure_stall_cycles``
      - Cycles with a beat offered and ``in_ready`` low while ``out_ready``
        is held low
@@ -389,7 +438,7 @@ four-state simulator named in ``tools/README.rst`` runs the same files.
 7. Interpretations
 ==================
 
-The interface specification leaves five points open that the testbench
+The interface specification leaves four points open that the testbench
 must decide. They are listed below with the rule that the testbench and the
 stream model apply.
 
@@ -402,15 +451,14 @@ stream model apply.
    * - A beat of the wrong kind inside a pass or symbol (section 2.2)
      - It is discarded and takes no place in the tone count, because a
        channel pass consists of channel beats only.
-   * - End of a ring reset (section 7)
-     - The ring reset ends within four ring cycles of the release of
-       ``ring_rst_n``, which allows a two-stage synchronizer and one
-       register of distribution.
    * - Self-test count (section 6)
      - March C- over two backgrounds needs 5,120 operations at one a
-       cycle, and the drain, the start synchronizer and the broadcast
-       pipeline may add at most 100 cycles to the count, well inside the
-       required 10,000.
+       cycle. Where the start finds an idle core or a data symbol, the
+       drain, the start synchronizer and the broadcast pipeline may add
+       at most 100 cycles to the count, well inside the required 10,000.
+       The starts of ``overlaps`` wait for matrices and for the detector,
+       and are held to the bounds of the drain given with the figure
+       ``overlap_bist_cycles``.
    * - Fail flags after a core reset (sections 6 and 7)
      - A core reset clears the self-test state, so every FAIL register
        reads 0 after it until the next self-test.
@@ -423,9 +471,14 @@ stream model apply.
 8. Results
 ==========
 
-The eleven runs were built and run by the sign-off bench step at the top
-level (``+period_ns=0.851``) on the RTL at the time of writing, and every
-run ended with ``BENCH PASS``. The runs took 26 s together in Verilator.
+The twelve runs were built and run by the sign-off command's bench check
+on the bench of commit ef12442 (``signoff run signoff/alcyone_part.toml
+--only design,bench``, which runs the top-level testbench with the
+partition's RTL in all four copies, ``+period_ns=0.851``), and every run
+ended with ``BENCH PASS``. The runs took 32 s together in Verilator. The
+same check at the top on the bench of commit 2e87485 passed as well, in
+45 s on a machine shared with other jobs, where the command asks for 40 s.
+The gate-level runs of both levels are reported in runs/bench_gates_1.rst.
 The cycles, output beats and main figures of each run are listed below.
 
 .. list-table::
@@ -446,17 +499,19 @@ The cycles, output beats and main figures of each run are listed below.
      - 2,404
      - backpressure_stall_cycles 241
    * - reset_channel
-     - 5,687
-     - 2,712
-     - reset_release_cycles 13, vector_latency_cycles 38
+     - 5,875
+     - 2,776
+     - reset_release_cycles 13 after each of four releases,
+       vector_latency_cycles 38
    * - reset_data
-     - 9,036
-     - 4,524
-     - reset_release_cycles 13, vector_latency_cycles 38
+     - 9,224
+     - 4,588
+     - reset_release_cycles 13 after each of three releases,
+       vector_latency_cycles 38
    * - ring_reset
      - 2,684
      - 1,200
-     - ring_release_cycles 4
+     - ring_release_cycles 3
    * - data_after_channel
      - 4,674
      - 2,304
@@ -479,9 +534,22 @@ The cycles, output beats and main figures of each run are listed below.
      - 2,760
      - bist_cycles 5,173 (the drain is counted)
    * - stream_rules
-     - 14,359
+     - 14,481
      - 2,800
      - vector_latency_cycles 39, channel_latency_cycles 139
+   * - overlaps
+     - 20,254
+     - 4,352
+     - overlap_bist_cycles 5,273 in mid-pass (bounds 5,135 to 5,291) and
+       5,687 under back-pressure (bounds 5,540 to 5,705),
+       vector_latency_cycles 38, channel_latency_cycles 139
+
+In ``overlaps`` the first data beat after the pass with ``out_ready`` held
+low was accepted 256 cycles after the last channel beat, 56 cycles after
+``out_ready`` returned, and the first channel beat after the data symbol
+was accepted in the cycle after the last data beat, with vector words
+still waiting. The self-test in mid-pass started after 5,572 beats had
+been accepted, and the one under back-pressure after 7,244.
 
 The channel pass takes 4,227 cycles, inside the limit of 4,230, with a
 latency of 132 cycles from the second beat of a matrix to its ``R`` beat.
