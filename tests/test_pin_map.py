@@ -38,7 +38,7 @@ def test_buses_edges_and_layers(tmp_path):
     assert table[("``clk``", "south")][5] == "10.000"
     assert table[("``done``", "north")][2] == "out"
     assert table[("``side``", "east")][4] == "M4"
-    assert "20.000 x 30.000 um" in out.read_text()
+    assert "20.000 x 30.000 um outline" in out.read_text()
 
 
 def test_supply_straps(tmp_path):
