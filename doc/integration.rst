@@ -94,8 +94,7 @@ top's floorplan).
      - 864
      - 900
 
-A bump plan with a larger pitch, smaller pads or bumps off these centres
-gives a larger drop than section 2.2, and was not analysed.
+No other bump plan was analysed.
 
 2.2 Static drop
 ---------------
