@@ -740,6 +740,16 @@ the ring register changes, through the synchronizer.
        channel pass, at most two beats are taken after the core sees the
        start, and none after that until ``bist_done``.
      - overlaps
+   * - Core reset and ring reset together
+     - Each acts as it does alone (section 7), and the two releases may
+       come in either order.
+     - every run (both released together at power-up), ring_reset and
+       the core reset runs (each released with the other domain running)
+   * - Ring write to a register and a read of it in the next command
+     - The read returns the new value, because the node takes the write
+       while the next command's byte is in its first cycle.
+     - unit testbench of the ring node (back-to-back traffic against a
+       register model)
    * - Core reset during a self-test
      - The test stops at once. ``bist_done`` and ``bist_busy`` read 0, the
        cycle counts and the fail flags are cleared, and the collars return
