@@ -86,7 +86,8 @@
       "+test=bist_clean",
       "+test=bist_fault",
       "+test=stream_rules",
-      "+test=value_ranges"
+      "+test=value_ranges",
+      "+test=overlaps"
     ]
   },
   "spec": "doc/spec.rst",
