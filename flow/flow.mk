@@ -139,13 +139,22 @@ part-final: part-place
 PART_MERGE_GDS ?= $(PART_WORK)/$(PART).merge.gds
 KLAYOUT        ?= klayout
 
+# The three corners are written side by side, VIEW_CORES each, with a log
+# a corner that is printed if its session fails.
+VIEW_CORES ?= 2
+
 part-views: part-final
 	[ $(PART_RES)/6_final.odb -nt $(PART_WORK)/views/$(PART)_typical.lib ] || exit 0; \
+	mkdir -p $(PART_WORK)/views; pids=""; \
 	for corner in slow fast typical; do \
-	    cd $(PART_WORK) && SDC_FOR_VIEWS=1 VIEW_CORNER=$$corner VIEW_STAGE=6_final RESULTS_DIR=$(PART_RES) \
-	    VIEW_SDC=$(PART_SDC) VIEW_DIR=$(PART_WORK)/views FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/write_views.tcl || exit 1; \
-	done
+	    ( cd $(PART_WORK) && SDC_FOR_VIEWS=1 VIEW_CORNER=$$corner VIEW_STAGE=6_final RESULTS_DIR=$(PART_RES) \
+	      VIEW_SDC=$(PART_SDC) VIEW_DIR=$(PART_WORK)/views FLOW_HOME=$(FLOW_HOME) \
+	      $(OPENROAD_EXE) -exit -no_init -threads $(VIEW_CORES) $(FLOW_ROOT)/flow/write_views.tcl \
+	      > $(PART_WORK)/views.$$corner.log 2>&1 ) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast typical; do tail -n 3 $(PART_WORK)/views.$$corner.log; done; \
+	[ $$status -eq 0 ] || { for corner in slow fast typical; do tail -n 30 $(PART_WORK)/views.$$corner.log; done; exit 1; }
 	[ $(PART_MERGE_GDS) -nt $(PART_WORK)/$(PART).final.gds ] \
 	    || $(KLAYOUT) -b -r $(FLOW_ROOT)/flow/gds_rename_vias.py -rd in_gds=$(PART_WORK)/$(PART).final.gds \
 	       -rd out_gds=$(PART_MERGE_GDS) -rd prefix=$(PART)_
@@ -263,23 +272,31 @@ handoff: $(if $(filter 1,$(PART_DONE)),,part-views) top-final
 # -----------------------------------------------------------------------------
 REPORT_MODES   ?= func shift bist
 REPORT_CORNERS ?= SS FF
+REPORT_CORES   ?= $(FLOW_CORES)
+
+report_logs = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(1)/final_reports/$(mode).$(corner).log))
+PART_REPORTS := $(call report_logs,$(PART_WORK))
+TOP_REPORTS  := $(call report_logs,$(TOP_WORK))
 
 .PHONY: part-report top-report
-part-report:
-	mkdir -p $(PART_WORK)/final_reports
-	for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
-	    cd $(FLOW_ROOT) && RESULTS_DIR=$(PART_RES) REPORT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-	    REPORT_SDC=$(FLOW_ROOT)/constraints/$(PART).$$mode.sdc \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/report_final.tcl \
-	    > $(PART_WORK)/final_reports/$$mode.$$corner.log 2>&1 || exit 1; \
-	done; done
+part-report: $(PART_REPORTS)
+top-report: $(TOP_REPORTS)
 
-top-report:
-	mkdir -p $(TOP_WORK)/final_reports
-	for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
-	    view=$$(echo $$corner | sed 's/SS/slow/; s/FF/fast/'); \
-	    cd $(FLOW_ROOT) && RESULTS_DIR=$(TOP_RES) REPORT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-	    REPORT_SDC=$(FLOW_ROOT)/constraints/$(TOP).$$mode.sdc EXTRA_LIBS=$(PART_WORK)/views/$(PART)_$$view.lib \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/report_final.tcl \
-	    > $(TOP_WORK)/final_reports/$$mode.$$corner.log 2>&1 || exit 1; \
-	done; done
+# The stem is MODE.CORNER. A log is kept only when its session ends well,
+# so that a failed session is run again.
+$(PART_REPORTS): $(PART_WORK)/final_reports/%.log: $(PART_RES)/6_final.odb $(FLOW_ROOT)/flow/report_final.tcl
+	@mkdir -p $(@D)
+	cd $(FLOW_ROOT) && RESULTS_DIR=$(PART_RES) REPORT_CORNER=$(subst .,,$(suffix $*)) FLOW_HOME=$(FLOW_HOME) \
+	    REPORT_SDC=$(FLOW_ROOT)/constraints/$(PART).$(basename $*).sdc \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(REPORT_CORES) $(FLOW_ROOT)/flow/report_final.tcl \
+	    > $@.part 2>&1 || { tail -n 20 $@.part; exit 1; }
+	mv $@.part $@
+
+$(TOP_REPORTS): $(TOP_WORK)/final_reports/%.log: $(TOP_RES)/6_final.odb $(FLOW_ROOT)/flow/report_final.tcl
+	@mkdir -p $(@D)
+	view=$$(echo $(subst .,,$(suffix $*)) | sed 's/SS/slow/; s/FF/fast/'); \
+	cd $(FLOW_ROOT) && RESULTS_DIR=$(TOP_RES) REPORT_CORNER=$(subst .,,$(suffix $*)) FLOW_HOME=$(FLOW_HOME) \
+	    REPORT_SDC=$(FLOW_ROOT)/constraints/$(TOP).$(basename $*).sdc EXTRA_LIBS=$(PART_WORK)/views/$(PART)_$$view.lib \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(REPORT_CORES) $(FLOW_ROOT)/flow/report_final.tcl \
+	    > $@.part 2>&1 || { tail -n 20 $@.part; exit 1; }
+	mv $@.part $@
