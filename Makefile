@@ -71,15 +71,6 @@ $(TOP_WORK)/inputs.stamp: $(SYNTH_DIR)/$(TOP).v
 # -----------------------------------------------------------------------------
 .PHONY: test test-python test-units test-bench test-early check-targets
 
-test: test-python test-units test-reset test-bench synth equiv place test-early check-targets test-scan-place
-
-# Scan trace and shift test on the placed DEFs, which hold the stitched
-# chains; make signoff repeats them on the routed ones.
-.PHONY: test-scan-place
-test-scan-place: place part-views
-	$(MAKE) --no-print-directory test-scan SCAN_DIR=$(BUILD)/scan/place \
-	    SCAN_PART_DEF=$(PART_WORK)/$(PART).place.def SCAN_TOP_DEF=$(TOP_WORK)/$(TOP).place.def
-
 test-python:
 	$(PYTHON) -m pytest -q tests
 
@@ -91,32 +82,109 @@ test-units:
 	$(MAKE) -C tests/unit/infra all
 	$(MAKE) -C tests/unit/spine TEST=all
 
-# The two levels run side by side, since the mutants take most of the time;
-# each level's output is printed when both have ended.
-BENCH_CHECKS ?= lock,design,bench,mutants
+# The command's checks that need only the sources, one level a target.
+# BENCH_CORES pins the cores of each.
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
+BENCH_CORES  ?= 4
 
-test-bench:
+.PHONY: $(addprefix test-bench-,$(LEVELS))
+test-bench: $(addprefix test-bench-,$(LEVELS))
+
+$(addprefix test-bench-,$(LEVELS)): test-bench-%:
 	@mkdir -p $(CI_DIR)
-	$(foreach level,$(LEVELS),\
-	    $(SIGNOFF) run signoff/$(level).toml --only $(BENCH_CHECKS) --out $(CI_DIR)/$(level).bench \
-	        > $(CI_DIR)/$(level).bench.log 2>&1 & echo $$! > $(CI_DIR)/$(level).bench.pid;) \
-	status=0; \
-	for level in $(LEVELS); do \
-	    wait $$(cat $(CI_DIR)/$$level.bench.pid) || status=1; \
-	    cat $(CI_DIR)/$$level.bench.log; \
-	done; \
-	exit $$status
+	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(BENCH_CORES) --out $(CI_DIR)/$*.bench
 
 # Each level is held to its constraints on its placed database. The top is
-# timed with the views of the placed partition.
+# timed with the views of the partition.
 EARLY_INPUT_$(PART) ?= $(PART_WORK)/$(PART).place.def
 EARLY_INPUT_$(TOP)  ?= $(TOP_WORK)/$(TOP).place.def
 
+.PHONY: $(addprefix early-,$(LEVELS))
 test-early: place part-views
-	$(foreach level,$(LEVELS),\
-	    $(SIGNOFF) run signoff/$(level).toml --early $(EARLY_INPUT_$(level)) --out $(CI_DIR)/$(level).early;)
+	$(MAKE) --no-print-directory $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) --out $(CI_DIR)/$*.early
 
 check-targets: part-check top-check
+
+# Scan trace and shift test on the placed DEFs, which hold the stitched
+# chains; make signoff repeats them on the routed ones.
+SCAN_PLACE_VARS = SCAN_DIR=$(BUILD)/scan/place \
+    SCAN_PART_DEF=$(PART_WORK)/$(PART).place.def SCAN_TOP_DEF=$(TOP_WORK)/$(TOP).place.def
+
+.PHONY: test-scan-place
+test-scan-place: place part-views
+	$(MAKE) --no-print-directory test-scan $(SCAN_PLACE_VARS)
+
+# -----------------------------------------------------------------------------
+# CI
+# -----------------------------------------------------------------------------
+# make -j runs the stages side by side as their order allows. Each stage
+# writes its own log under CI_LOGS, with its times in stages.txt, and
+# prints that log when it fails. A stage calls the targets below the flow
+# directly, so that no two stages enter the same level's stamps at once.
+CI_LOGS  ?= $(CI_DIR)/logs
+CI_STAGE  = scripts/ci_stage.sh $(CI_LOGS)
+
+CI_STAGES := ci-units ci-bench-part ci-bench-top ci-synth-part ci-synth-top ci-part-flow \
+             ci-top-flow ci-part-route ci-part-equiv ci-part-early ci-top-route ci-top-equiv \
+             ci-top-early ci-targets ci-scan
+
+.PHONY: $(CI_STAGES)
+test: $(CI_STAGES)
+	@echo "stage          start    end        s status"
+	@cat $(CI_LOGS)/stages.txt
+
+ci-units:
+	+$(CI_STAGE) units $(MAKE) --no-print-directory test-python test-units test-reset
+
+ci-bench-part:
+	+$(CI_STAGE) bench-part $(MAKE) --no-print-directory test-bench-$(PART)
+
+ci-bench-top:
+	+$(CI_STAGE) bench-top $(MAKE) --no-print-directory test-bench-$(TOP)
+
+ci-synth-part:
+	+$(CI_STAGE) synth-part $(MAKE) --no-print-directory $(SYNTH_DIR)/$(PART).v
+
+ci-synth-top: ci-synth-part
+	+$(CI_STAGE) synth-top $(MAKE) --no-print-directory $(SYNTH_DIR)/$(TOP).v
+
+# The partition from floorplan to its views and merge copy, then the top on
+# those views. Both levels are synthesized before the partition's layout
+# starts, so that synthesis and the flow never share the cores.
+ci-part-flow: ci-synth-part ci-synth-top
+	+$(CI_STAGE) part-flow $(MAKE) --no-print-directory part-views
+
+ci-top-flow: ci-part-flow
+	+$(CI_STAGE) top-flow $(MAKE) --no-print-directory top-final PART_DONE=1
+
+# The partition's proof runs beside the top's layout. Its route check and
+# early check wait for the top's layout, to keep within the cores.
+ci-part-equiv: ci-part-flow
+	+$(CI_STAGE) part-equiv $(MAKE) --no-print-directory $(EQUIV_DIR)/$(PART).routed/pass
+
+ci-part-route: ci-top-flow
+	+$(CI_STAGE) part-route $(MAKE) --no-print-directory part-route-check
+
+ci-part-early: ci-top-flow
+	+$(CI_STAGE) part-early $(MAKE) --no-print-directory early-$(PART)
+
+ci-top-route: ci-top-flow
+	+$(CI_STAGE) top-route $(MAKE) --no-print-directory top-route-check
+
+ci-top-equiv: ci-top-flow
+	+$(CI_STAGE) top-equiv $(MAKE) --no-print-directory $(EQUIV_DIR)/$(TOP).routed/pass
+
+ci-top-early: ci-top-flow
+	+$(CI_STAGE) top-early $(MAKE) --no-print-directory early-$(TOP)
+
+ci-targets: ci-top-flow
+	+$(CI_STAGE) targets $(MAKE) --no-print-directory part-check top-check
+
+ci-scan: ci-top-flow
+	+$(CI_STAGE) scan $(MAKE) --no-print-directory test-scan $(SCAN_PLACE_VARS)
 
 # -----------------------------------------------------------------------------
 # Sign-off
