@@ -99,12 +99,14 @@ $(addprefix test-bench-,$(LEVELS)): test-bench-%:
 EARLY_INPUT_$(PART) ?= $(PART_WORK)/$(PART).place.def
 EARLY_INPUT_$(TOP)  ?= $(TOP_WORK)/$(TOP).place.def
 
+EARLY_CORES ?= 2
+
 .PHONY: $(addprefix early-,$(LEVELS))
 test-early: place part-views
 	$(MAKE) --no-print-directory $(addprefix early-,$(LEVELS))
 
 $(addprefix early-,$(LEVELS)): early-%:
-	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) --out $(CI_DIR)/$*.early
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) -j $(EARLY_CORES) --out $(CI_DIR)/$*.early
 
 check-targets: part-check top-check
 

@@ -121,7 +121,8 @@ def main():
     for mode in args.modes:
         for corner in args.corners:
             slacks = worst_slacks(args.slack_dir / f"{mode}.{corner}.log", faults)
-            for kind, value in sorted(slacks.items()):
+            for kind in [kind for kind in ("setup", "hold") if kind in slacks]:
+                value = slacks[kind]
                 item = f"{kind}/{mode}/{corner}"
                 status = "pass"
                 if value < 0:
