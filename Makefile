@@ -155,12 +155,14 @@ ci-synth-top: ci-synth-part
 
 # The partition from floorplan to its views and merge copy, then the top on
 # those views. Both levels are synthesized before the partition's layout
-# starts, so that synthesis and the flow never share the cores.
+# starts, so that synthesis and the flow never share the cores. The flow
+# targets run one at a time (-j1): under -j the top's stage stamps were
+# taken before the floorplan generator had written root_gates.tcl.
 ci-part-flow: ci-synth-part ci-synth-top
-	+$(CI_STAGE) part-flow $(MAKE) --no-print-directory part-views
+	+$(CI_STAGE) part-flow $(MAKE) -j1 --no-print-directory part-views
 
 ci-top-flow: ci-part-flow
-	+$(CI_STAGE) top-flow $(MAKE) --no-print-directory top-final PART_DONE=1
+	+$(CI_STAGE) top-flow $(MAKE) -j1 --no-print-directory top-final PART_DONE=1
 
 # The partition's proof runs beside the top's layout. Its route check and
 # early check wait for the top's layout, to keep within the cores.
