@@ -99,7 +99,9 @@ $(addprefix test-bench-,$(LEVELS)): test-bench-%:
 EARLY_INPUT_$(PART) ?= $(PART_WORK)/$(PART).place.def
 EARLY_INPUT_$(TOP)  ?= $(TOP_WORK)/$(TOP).place.def
 
-EARLY_CORES ?= 2
+# On two cores the partition's early check took about 32 minutes, its
+# three audits one after another, so CI starts it right after placement.
+EARLY_CORES ?= 3
 
 .PHONY: $(addprefix early-,$(LEVELS))
 test-early: place part-views
@@ -129,8 +131,8 @@ test-scan-place: place part-views
 CI_LOGS  ?= $(CI_DIR)/logs
 CI_STAGE  = scripts/ci_stage.sh $(CI_LOGS)
 
-CI_STAGES := ci-units ci-bench-part ci-bench-top ci-synth-part ci-synth-top ci-part-flow \
-             ci-top-flow ci-part-route ci-part-equiv ci-part-early ci-top-route ci-top-equiv \
+CI_STAGES := ci-units ci-bench-part ci-bench-top ci-synth-part ci-synth-top ci-part-place \
+             ci-part-flow ci-top-flow ci-part-route ci-part-equiv ci-part-early ci-top-route ci-top-equiv \
              ci-top-early ci-targets ci-scan
 
 .PHONY: $(CI_STAGES)
@@ -153,27 +155,32 @@ ci-synth-part:
 ci-synth-top: ci-synth-part
 	+$(CI_STAGE) synth-top $(MAKE) --no-print-directory $(SYNTH_DIR)/$(TOP).v
 
-# The partition from floorplan to its views and merge copy, then the top on
-# those views. Both levels are synthesized before the partition's layout
-# starts, so that synthesis and the flow never share the cores. The flow
-# targets run one at a time (-j1): under -j the top's stage stamps were
-# taken before the floorplan generator had written root_gates.tcl.
-ci-part-flow: ci-synth-part ci-synth-top
+# The partition is placed, then taken through routing to its views and
+# merge copy, and the top is built on those views. Both levels are
+# synthesized before the partition's layout starts, so that synthesis and
+# the flow never share the cores. The flow targets run one at a time
+# (-j1): under -j the top's stage stamps were taken before the floorplan
+# generator had written root_gates.tcl.
+ci-part-place: ci-synth-part ci-synth-top
+	+$(CI_STAGE) part-place $(MAKE) -j1 --no-print-directory part-place
+
+ci-part-flow: ci-part-place
 	+$(CI_STAGE) part-flow $(MAKE) -j1 --no-print-directory part-views
 
 ci-top-flow: ci-part-flow
 	+$(CI_STAGE) top-flow $(MAKE) -j1 --no-print-directory top-final PART_DONE=1
 
-# The partition's proof runs beside the top's layout. Its route check and
-# early check wait for the top's layout, to keep within the cores.
+# The partition's early check runs beside its routing, once the unit tests
+# have ended, and its proof beside the top's layout. Its route check waits
+# for the top's layout, to keep within the cores.
+ci-part-early: ci-part-place ci-units
+	+$(CI_STAGE) part-early $(MAKE) --no-print-directory early-$(PART)
+
 ci-part-equiv: ci-part-flow
 	+$(CI_STAGE) part-equiv $(MAKE) --no-print-directory $(EQUIV_DIR)/$(PART).routed/pass
 
 ci-part-route: ci-top-flow
 	+$(CI_STAGE) part-route $(MAKE) --no-print-directory part-route-check
-
-ci-part-early: ci-top-flow
-	+$(CI_STAGE) part-early $(MAKE) --no-print-directory early-$(PART)
 
 ci-top-route: ci-top-flow
 	+$(CI_STAGE) top-route $(MAKE) --no-print-directory top-route-check
