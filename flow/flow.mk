@@ -140,7 +140,7 @@ PART_MERGE_GDS ?= $(PART_WORK)/$(PART).merge.gds
 KLAYOUT        ?= klayout
 
 # The three corners are written side by side, VIEW_CORES each, with a log
-# a corner that is printed if its session fails.
+# a corner that is printed if its run fails.
 VIEW_CORES ?= 2
 
 part-views: part-final
@@ -282,8 +282,8 @@ TOP_REPORTS  := $(call report_logs,$(TOP_WORK))
 part-report: $(PART_REPORTS)
 top-report: $(TOP_REPORTS)
 
-# The stem is MODE.CORNER. A log is kept only when its session ends well,
-# so that a failed session is run again.
+# The stem is MODE.CORNER. A log is kept only when its run ends well,
+# so that a failed run is repeated.
 $(PART_REPORTS): $(PART_WORK)/final_reports/%.log: $(PART_RES)/6_final.odb $(FLOW_ROOT)/flow/report_final.tcl
 	@mkdir -p $(@D)
 	cd $(FLOW_ROOT) && RESULTS_DIR=$(PART_RES) REPORT_CORNER=$(subst .,,$(suffix $*)) FLOW_HOME=$(FLOW_HOME) \

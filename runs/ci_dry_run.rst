@@ -14,7 +14,7 @@ passed.
 The run was held to eight cores, not the fifteen that ``.ci/run`` pins by
 default, because other jobs shared the machine: a whole sign-off run of the
 partition with ``--record`` on six cores, DRC probes of the top's GDS in
-KLayout, a mutant run of the partition and a timing session of the
+KLayout, a mutant run of the partition and a timing run of the
 hand-off views. The load average stood between 12 and 20. The counts below
 were set from outside, as ``.ci/run`` allows.
 
@@ -138,8 +138,8 @@ replaces it as a whole, with the start and end times of section 1.
      - pass
 
 The partition's early check was the last stage to end. The others had all
-ended by 09:00:26. On two cores it ran its nine timing sessions two at a
-time and its three audit sessions one after another, 1,892 s in all for
+ended by 09:00:26. On two cores it ran its nine timing runs two at a
+time and its three audit runs one after another, 1,892 s in all for
 208,816 placed cells. From 09:15 it was the only stage left, on one core
 and about 3 GB. Since this run the partition's early check starts right
 after its placement (stage part-place) on three cores (``EARLY_CORES``),
