@@ -101,7 +101,7 @@ EARLY_INPUT_$(TOP)  ?= $(TOP_WORK)/$(TOP).place.def
 
 # On two cores the partition's early check took about 32 minutes, its
 # three audits one after another, so CI starts it right after placement.
-EARLY_CORES ?= 3
+EARLY_CORES ?= 2
 
 .PHONY: $(addprefix early-,$(LEVELS))
 test-early: place part-views

@@ -28,7 +28,7 @@ were set from outside, as ``.ci/run`` allows.
      - 6
      - 3
    * - ``FLOW_CORES``
-     - 6
+     - 5
      - 4
    * - ``BENCH_CORES``
      - 3
@@ -142,8 +142,7 @@ ended by 09:00:26. On two cores it ran its nine timing runs two at a
 time and its three audit runs one after another, 1,892 s in all for
 208,816 placed cells. From 09:15 it was the only stage left, on one core
 and about 3 GB. Since this run the partition's early check starts right
-after its placement (stage part-place) on three cores (``EARLY_CORES``),
-beside its routing. That order has not had a dry run yet.
+after its placement (stage part-place), beside its routing. That order has not had a dry run yet.
 
 3. Results
 ==========
