@@ -42,10 +42,14 @@ were set from outside, as ``.ci/run`` allows.
    * - ``VIEW_CORES``
      - 2
      - 1
+   * - ``EARLY_CORES``
+     - 2
+     - 2
 
-With three stages at a time the two bench checks left one stage for the
-rest until the partition's bench check ended, so units and synthesis ran
-one after the other.
+The defaults are those of ``.ci/run`` and the Makefile since this run. At
+commit 62b4755 ``FLOW_CORES`` defaulted to 6. With three stages at a time
+the two bench checks left one stage for the rest until the partition's
+bench check ended, so units and synthesis ran one after the other.
 
 2. Stage times
 ==============
@@ -142,7 +146,8 @@ ended by 09:00:26. On two cores it ran its nine timing runs two at a
 time and its three audit runs one after another, 1,892 s in all for
 208,816 placed cells. From 09:15 it was the only stage left, on one core
 and about 3 GB. Since this run the partition's early check starts right
-after its placement (stage part-place), beside its routing. That order has not had a dry run yet.
+after its placement (stage part-place), beside its routing. That order
+has not had a dry run yet.
 
 3. Results
 ==========
