@@ -1248,6 +1248,9 @@ module alcyone_tb;
     ring_rst_n = 1'b1;
     release_cycle = cycle;
     wait_accepted(phase_in_end[k] + 1);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Requests that meet on one resource
   // --------------------------------------------------------------------------
 
