@@ -87,7 +87,6 @@
       "+test=bist_clean",
       "+test=bist_fault",
       "+test=stream_rules",
-      "+test=value_ranges",
       "+test=overlaps"
     ]
   },

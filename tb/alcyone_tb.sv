@@ -866,7 +866,6 @@ module alcyone_tb;
       "bist_clean": run_bist_clean();
       "bist_fault": run_bist_fault();
       "stream_rules": run_stream_rules();
-      "value_ranges": run_value_ranges();
       "overlaps": run_overlaps();
       default: fail("unknown run");
     endcase
@@ -1051,10 +1050,6 @@ module alcyone_tb;
     check_switch(1);
   endtask
 
-  task automatic run_extremes();
-    send_to(phase_in_end[1]);
-  endtask
-
   task automatic run_bist_clean();
     int cycles;
     send_to(phase_in_end[1]);
@@ -1176,23 +1171,25 @@ module alcyone_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Value ranges and the scan hold
+  // Defined cases, value ranges and the scan hold
   // --------------------------------------------------------------------------
 
-  task automatic run_value_ranges();
-    send_to(phase_in_end[0]);
-    wait_outputs(phase_exp_end[0]);
+  // The pass of set E follows the data symbol of set X at once, and its
+  // data symbol waits for the last R so that the read count sees no write.
+  task automatic run_extremes();
+    send_to(phase_in_end[2]);
+    wait_outputs(phase_exp_end[2]);
     tick(IDLE_SETTLE);
     qrd_fault_pkg::watch_clear();
-    send_to(phase_in_end[1]);
-    wait_outputs(phase_exp_end[1]);
-    tick(IDLE_SETTLE);
-    check_reads(phase_in_end[1] - phase_in_end[0]);
-
-    send_to(phase_in_end[2]);
-    wait_accepted(phase_in_start(2) + phase_arg[2]);
-    check_scan_hold(2);
     send_to(phase_in_end[3]);
+    wait_outputs(phase_exp_end[3]);
+    tick(IDLE_SETTLE);
+    check_reads(phase_in_end[3] - phase_in_end[2]);
+
+    send_to(phase_in_end[4]);
+    wait_accepted(phase_in_start(4) + phase_arg[4]);
+    check_scan_hold(4);
+    send_to(phase_in_end[5]);
   endtask
 
   // A data symbol reads each tone's record once, from the three macros of

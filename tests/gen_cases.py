@@ -513,11 +513,22 @@ def build_cases(arith):
     case.phase()
     case.send(data_b1[:16])
 
-    # Defined cases of the arithmetic
+    # Defined cases of the arithmetic, then the edges of the value ranges
+    # and the scan hold in mid-symbol
     case = new("extremes")
     case.send(chan_x)
     case.phase()
     case.send(data_x1)
+    case.phase()
+    case.send(chan_e)
+    case.phase()
+    case.send(data_e1)
+    case.phase()
+    case.send(data_e1[:512])
+    case.phase(256)
+    case.reset()
+    case.send(chan_e[:128])
+    print(f"extremes, set E: {edge_summary(pass_e)}")
 
     # Self-test without a fault
     case = new("bist_clean")
@@ -561,18 +572,6 @@ def build_cases(arith):
     case.send(data_a1[:256])
     case.phase()
     case.send(chan_b[:512])
-
-    # Edges of the value ranges, then the scan hold in mid-symbol
-    case = new("value_ranges")
-    case.send(chan_e)
-    case.phase()
-    case.send(data_e1)
-    case.phase()
-    case.send(data_e1[:512])
-    case.phase(256)
-    case.reset()
-    case.send(chan_e[:128])
-    print(f"value_ranges: {edge_summary(pass_e)}")
 
     # Requests that meet: back-pressure across both pass changes, a data
     # beat inside a pass that rewrites the records, and two self-tests in
