@@ -75,7 +75,7 @@ Every set is drawn from a fixed seed.
      - 32 matrices at the edges of the value ranges, each in four forms and
        on four consecutive tones, then wide-range random matrices up to
        2,048 tones
-     - value_ranges
+     - extremes
 
 The defined matrices of set X are the following:
 
@@ -153,7 +153,7 @@ Section 9 derives the bounds that these figures approach.
 --------------------
 
 The testbench drives every input from time 0, with ``scan_en``,
-``test_mode`` and ``scan_in`` held at 0 (``value_ranges`` raises
+``test_mode`` and ``scan_in`` held at 0 (``extremes`` raises
 ``scan_en`` for 64 cycles), and judges no output until the
 core reset has been asserted for four cycles. ``clk`` runs at the period
 given by ``+period_ns`` and ``ring_clk`` at 4 ns with an offset of 0.37 ns,
@@ -253,7 +253,10 @@ the other kind were still in flight at acceptance.
 =======
 
 The twelve runs are selected by ``+test=NAME``. Each is listed with what it
-does and the requirement or design-review finding that it covers.
+does and the requirement or design-review finding that it covers. The
+sign-off command takes twelve runs at most, so the former run
+``value_ranges`` was folded into ``extremes``, where its phases follow the
+pass and symbol of set X unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +322,17 @@ does and the requirement or design-review finding that it covers.
      - DR-1
    * - ``extremes``
      - The full pass of set X and a full data symbol, which cover every
-       defined and every wide-range matrix with its receive vector.
+       defined and every wide-range matrix with its receive vector. Then
+       the full pass of set E from the cycle after the last data beat,
+       and a full data symbol offered once the last ``R`` has left, over
+       which the macros must be enabled at exactly three clock edges per
+       tone (one read of the record's three slices). Then 512 data beats
+       of a new symbol, and after 256 of them ``scan_en`` is held high
+       for 64 cycles with the core not judged, in which no macro may see
+       ``ce_in`` high. Both resets follow for 40 cycles, as at power-up,
+       and the first 64 tones of set E are checked.
      - DR-2, DR-3, SR-1, order code, sideband, saturation and
-       normalization
+       normalization, factor ranges, bank select of the reads, SR-3
    * - ``bist_clean``
      - A full pass of set A and 64 data beats, then a self-test over the
        ring with the input idle. ``bist_done`` must rise, ``bist_busy``
@@ -355,16 +366,6 @@ does and the requirement or design-review finding that it covers.
        last at every phase of its grid and its clock gate closes between
        some of them.
      - Interface section 2.2, ``gate_en`` (section 5.2), arrival grid
-   * - ``value_ranges``
-     - The full pass of set E, then a full data symbol offered once the
-       last ``R`` has left, over which the macros must be enabled at
-       exactly three clock edges per tone (one read of the record's three
-       slices). Then 512 data beats of a new symbol, and after 256 of them
-       ``scan_en`` is held high for 64 cycles with the core not judged, in
-       which no macro may see ``ce_in`` high. Both resets follow for 40
-       cycles, as at power-up, and the first 64 tones of set E are
-       checked.
-     - Normalization and factor ranges, bank select of the reads, SR-3
    * - ``overlaps``
      - A full pass of set B with ``out_ready`` low from 16 beats before its
        end until 200 cycles after it, during which no data beat may be
@@ -528,9 +529,8 @@ level (``+period_ns=0.851``) on the RTL at the time of writing, and every
 run ended with ``BENCH PASS``. The runs took 26 s together in Verilator.
 The twelfth run, ``value_ranges``, was added later and run by the same
 step at both levels, where all twelve runs passed (the mutant run record,
-section 12). The cycles, output beats and main figures of each run are
-listed below. The output count of ``value_ranges`` includes the outputs
-lost in the scan hold, which are not judged.
+section 12).
+
 The twelve runs were built and run by the sign-off command's bench check
 on the bench of commit ef12442 (``signoff run signoff/alcyone_part.toml
 --only design,bench``, which runs the top-level testbench with the
@@ -539,7 +539,16 @@ ended with ``BENCH PASS``. The runs took 32 s together in Verilator. The
 same check at the top on the bench of commit 2e87485 passed as well, in
 45 s on a machine shared with other jobs, where the command asks for 40 s.
 The gate-level runs of both levels are reported in runs/bench_gates_1.rst.
-The cycles, output beats and main figures of each run are listed below.
+
+Once both had been added the bench held thirteen runs, and ``value_ranges``
+was folded into ``extremes`` (section 3). The row of ``extremes`` below is
+taken from the folded bench, built as tb/run_mutants.py builds it and run
+at the top on the RTL in Verilator (``+period_ns=0.851``). There all twelve
+runs passed, in 32.1 s together, where the thirteen runs before the fold
+took 32.3 s in the same build on the same shared machine. Its output count
+includes the outputs lost in the scan hold, which are not judged. The other
+rows are those of the command's bench check. The cycles, output beats and
+main figures of each run are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -582,9 +591,11 @@ The cycles, output beats and main figures of each run are listed below.
      - drain_gap_cycles 133 and 1, vector_latency_cycles 38,
        channel_latency_cycles 168
    * - extremes
-     - 5,442
-     - 3,072
-     - vector_latency_cycles 38
+     - 11,427
+     - 6,720
+     - vector_latency_cycles 38, channel_latency_cycles 168 (the first
+       matrix of set E, held in the spine behind the data of set X),
+       reset_release_cycles 13 (twice)
    * - bist_clean
      - 14,436
      - 4,224
@@ -597,11 +608,6 @@ The cycles, output beats and main figures of each run are listed below.
      - 14,481
      - 2,800
      - vector_latency_cycles 39, channel_latency_cycles 139
-   * - value_ranges
-     - 6,139
-     - 3,648
-     - vector_latency_cycles 38, channel_latency_cycles 132,
-       reset_release_cycles 13 (twice)
    * - overlaps
      - 20,254
      - 4,352
@@ -665,7 +671,7 @@ mutants below survived, and each changes no data output under any input,
 or none that a two-state simulation can show. They are listed with the
 reason. Three of them change the macro clocks or enables of an idle core,
 and the idle-core check of section 2 now catches them. The read count of
-``value_ranges`` catches a fourth.
+``extremes`` (formerly in ``value_ranges``) catches a fourth.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +692,7 @@ and the idle-core check of section 2 now catches them. The read count of
    * - Bank match of a macro's read enable stuck at 1 (now caught)
      - As for the collar enable: the macro also reads on reads of the
        other bank, whose data and capture are not selected. The read
-       count of ``value_ranges`` finds 7,168 enabled edges in the symbol
+       count of ``extremes`` finds 7,168 enabled edges in the symbol
        instead of 6,144.
    * - Root clock-gate override of a partition stuck at 1 or inverted
        (now caught)
@@ -774,8 +780,8 @@ column's input energy by more than 0.015%.
 
 Each of these mutants was also made by hand in a copy of the RTL and run
 against all twelve runs, and each survived. The neighbouring counts that
-set E reaches (4 of unit 1 and 3 of unit 2) are caught only by
-``value_ranges``.
+set E reaches (4 of unit 1 and 3 of unit 2) are caught only by the
+phases of set E, now in ``extremes``.
 
 10. Four-state reset simulation
 ===============================

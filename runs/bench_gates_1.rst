@@ -155,3 +155,12 @@ so a word in the partition's first cycle was not sent. The gate-level runs
 use the netlists of the rebuild named in section 1, not those of the
 sign-off runs of record, and the three faults of section 3 were run on
 the RTL only.
+
+6. Later change
+===============
+
+The testbench later held thirteen runs, once ``value_ranges`` was added
+beside ``overlaps``, and ``value_ranges`` was then folded into
+``extremes`` to keep to the command's limit of twelve runs. The runs
+named in this record are unchanged by the fold, and the gate-level check
+has not been run on the folded testbench.

@@ -487,3 +487,50 @@ same run in that simulator as well.
 The command's own gate-level check has not yet run ``value_ranges``. The
 runs of the testbench now number twelve, the most that the command
 allows.
+
+15. Runs folded
+===============
+
+With ``overlaps`` added the testbench held thirteen runs, and the command
+takes twelve at most. ``value_ranges`` was therefore folded into
+``extremes``. The pass of set E now follows the data symbol of set X at
+once, and the phases of ``value_ranges`` follow unchanged, with the read
+count over the symbol of set E and the scan hold. The sections above name
+the runs as they stood when each was made.
+
+The hand-made mutants of section 10 that ``value_ranges`` and ``extremes``
+caught were run again with tb/run_mutants.py against the twelve runs of
+the folded testbench, at the top on the RTL in Verilator. Each is still
+caught, by ``extremes`` alone, as listed below. The output positions are
+those of section 10 moved by the 3,072 outputs of set X.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Mutant
+     - Result
+     - Message of ``extremes``
+   * - Leading-one count 4 of boundary unit 1 read as 6
+     - caught
+     - output beat 3072 differs from the model in 9 values
+   * - Leading-one count 3 of boundary unit 2 read as 2
+     - caught
+     - output beat 3120 differs from the model in 4 values
+   * - Leading-one count 3 of boundary unit 3 read as 1
+     - caught
+     - output beat 822 differs from the model in 1 value
+   * - Bank match of the read enable of bank 0, slice 0 stuck at 1
+     - caught
+     - a data symbol of 1024 beats enabled macros at 7168 clock edges,
+       want 6144
+   * - Macro enable not held while ``scan_en`` is high
+     - caught
+     - scan hold: ce_in not low at 384 macro clock edges while scan_en was
+       high
+
+With no mutant on, all twelve runs pass, in 32.1 s together, against
+32.3 s for the thirteen runs before the fold in the same build. The
+command's bench, coverage, mutant and gate-level checks have not been run
+on the folded testbench, and the other hand-made mutants of
+tb/run_mutants.py were not run again.
