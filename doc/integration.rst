@@ -263,8 +263,9 @@ when a self-test is started over the ring (section 6.2).
      - running
 
 ``scan_en`` high also holds every SRAM access off while the chains shift.
-Capture with ``scan_en`` low and ``test_mode`` high is not a timed mode,
-and no capture test was run.
+Capture with ``scan_en`` low and ``test_mode`` high is not a timed mode.
+The capture test of the read path runs its capture clocks at the 10 ns of
+the shift (chapter 11, section 7).
 
 4. Port budgets
 ===============
@@ -532,14 +533,18 @@ The items below were not checked.
   rules that once failed were also probed on M4 over the whole top. The
   deck's own reports of top whole run 6 hold markers in rules that the
   command did not count, on spine signal wires.
-- The read path from the SRAMs through the bank select to the lanes is
-  observed by neither scan nor self-test (finding SR-3 of chapter 16).
+- Through the bank select, scan observes 96 of a partition's 768 read
+  data bits (bits 0 to 42 of slice 0 and 2 to 6 of slice 2 in each bank),
+  which the capture test takes into the rotation-0 word register (chapter
+  11, section 7). The other 672, all of slice 1 among them, are observed
+  by self-test at the capture flops alone. The capture test runs at the
+  shift rate, so the delay of the path is checked by timing alone.
 - Some mutants of the RTL survive the bench (top whole run 6: 4 of 30, and
   5 of 20 in the control logic).
 - The drop is static only. Dynamic drop and electromigration were not
   analysed.
-- Orientations other than N, resets shorter than those of section 5 and a
-  capture test were not run.
+- Orientations other than N and resets shorter than those of section 5
+  were not run.
 - A partition port was never driven in the first cycle after its own
   ``rst`` falls, because the spine sends its first word ten edges later.
 - The four instances were not simulated or timed together, nor with the
