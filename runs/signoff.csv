@@ -12,19 +12,19 @@ alcyone_part,bench_idle_start_ns,5503
 alcyone_part,bench_reset_release_cycles,13
 alcyone_part,bench_ring_release_cycles,4
 alcyone_part,bench_vector_latency_cycles,38
-alcyone_part,cell_area_um2,33283.2
+alcyone_part,cell_area_um2,32704.4
 alcyone_part,core_area_um2,62495.7
 alcyone_part,die_area_um2,62495.7
 alcyone_part,excepted_endpoints,32
 alcyone_part,exceptions,12
-alcyone_part,hold_slack_ns,0.011813
+alcyone_part,hold_slack_ns,0.011875
 alcyone_part,max_delays_ns,0.851
 alcyone_part,period_ns,0.851
-alcyone_part,power_mw,144.77
-alcyone_part,setup_slack_ns,0.020682
-alcyone_part,synth_cells,185019
-alcyone_part,timed_endpoints,242459
-alcyone_part,wire_length_um,1.35145e+06
+alcyone_part,power_mw,140.048
+alcyone_part,setup_slack_ns,0.005873
+alcyone_part,synth_cells,183450
+alcyone_part,timed_endpoints,242447
+alcyone_part,wire_length_um,1.42469e+06
 alcyone_top,bench_backpressure_stall_cycles,241
 alcyone_top,bench_bist_cycles,5135
 alcyone_top,bench_channel_latency_cycles,132
