@@ -141,7 +141,7 @@ test: $(CI_STAGES)
 	@cat $(CI_LOGS)/stages.txt
 
 ci-units:
-	+$(CI_STAGE) units $(MAKE) --no-print-directory test-python test-units test-reset
+	+$(CI_STAGE) units $(MAKE) --no-print-directory test-python test-units test-reset test-bench4
 
 ci-bench-part:
 	+$(CI_STAGE) bench-part $(MAKE) --no-print-directory test-bench-$(PART)

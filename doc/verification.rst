@@ -966,6 +966,25 @@ its ``disable iff`` does not hold it off while a reset register starts at
 0. That assertion is a weakness of the checks, not of the design, and is
 left open.
 
+10.5 Every bench run in the four-state simulator
+------------------------------------------------
+
+``make test-bench4`` runs each of the twelve runs of the top's testbench
+(the ``plusargs`` of ``designs/alcyone_top.json``) in the four-state
+simulator from X, with the RTL of both levels and the kit's models of the
+clock gate and collar cells. A run passes when its last line is ``BENCH
+PASS`` with no ``BENCH FAIL``, no failed assertion and exit status 0; the
+target runs them all and fails if any failed. It is part of the CI's
+unit stage.
+
+On the RTL of commit c374f64 (the folded ``extremes`` run included) all
+twelve runs passed, in 131 s together on two threads; ``extremes`` took
+14 s and reported 11,427 cycles, the same figures as the two-state runs.
+As its failing input, a copy of ``qrd_out_queue.sv`` with bit 0 of the
+output body inverted was given through ``BENCH4_RTL``; ``workload`` and
+``extremes`` both failed with ``output beat 0 differs from the model in 1
+values`` at cycle 222, and the target exited with status 2.
+
 11. Coverage
 ============
 

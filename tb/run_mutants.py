@@ -55,8 +55,8 @@ MUTANTS = {
          "module qrd_sram (\n",
          "module qrd_sram #(parameter bit CE_STUCK = 1'b0) (\n"),
         ("qrd_sram.sv",
-         "    .ce_in   (pin_ce)\n",
-         "    .ce_in   (pin_ce | (CE_STUCK && mutant_select_pkg::chosen == 20))\n"),
+         "    .ce_in   (macro_ce)\n",
+         "    .ce_in   (macro_ce | (CE_STUCK && mutant_select_pkg::chosen == 20))\n"),
         ("qrd_factor_store.sv",
          "      qrd_sram u_sram (\n",
          "      qrd_sram #(.CE_STUCK(bank == 0 && slice == 2)) u_sram (\n"),
@@ -225,7 +225,7 @@ def run(design, obj, out_dir, extra):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default="/var/cache/alcyone-build/bench4")
+    parser.add_argument("--out", default=str(ROOT / "build" / "mutant_bench"))
     parser.add_argument("--design", default="designs/alcyone_top.json")
     parser.add_argument("--netlist", help="mutated netlist of the sign-off's mutant check")
     parser.add_argument("--number", type=int, action="append", default=[],

@@ -1,0 +1,27 @@
+# =============================================================================
+# bench4.mk
+# Top testbench in the four-state simulator, every run of the bench
+# =============================================================================
+# The sign-off command runs the bench two-state. Here every run of the
+# top's bench starts from X in the four-state simulator and must end with
+# BENCH PASS and no failed assertion. A run's log is kept in BENCH4_DIR,
+# and test-bench4 fails when any run fails, after running them all.
+
+.PHONY: test-bench4
+
+BENCH4_DIR   ?= $(BUILD)/bench4
+BENCH4_JSON  := designs/$(TOP).json
+BENCH4_TOP   := $(shell $(PYTHON) -c "import json; print(json.load(open('$(BENCH4_JSON)'))['bench']['top'])")
+BENCH4_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH4_JSON)'))['bench']['files']))")
+BENCH4_RTL   ?= $(RTL_$(TOP))
+BENCH4_RUNS  ?= $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('$(BENCH4_JSON)'))['bench']['plusargs']))")
+
+test-bench4:
+	@mkdir -p $(BENCH4_DIR) && rm -f $(BENCH4_DIR)/summary.new
+	@status=0; for run in $(BENCH4_RUNS); do \
+	    log=$(BENCH4_DIR)/$$run.log; start=$$(date +%s); \
+	    if $(call bench4_sim,$(BENCH4_RTL),$$run,$$log,$(BENCH4_DIR)/cache) \
+	        && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        result=pass; else result=FAIL; status=1; fi; \
+	    printf '%-20s %s %5d s\n' $$run $$result $$(( $$(date +%s) - start )) | tee -a $(BENCH4_DIR)/summary.new; \
+	done; mv $(BENCH4_DIR)/summary.new $(BENCH4_DIR)/summary.txt; exit $$status
