@@ -978,7 +978,7 @@ target runs them all and fails if any failed. It is part of the CI's
 unit stage.
 
 On the RTL of commit c374f64 (the folded ``extremes`` run included) all
-twelve runs passed, in 131 s together on two threads; ``extremes`` took
+twelve runs passed, in 117 s together on two threads; ``extremes`` took
 14 s and reported 11,427 cycles, the same figures as the two-state runs.
 As its failing input, a copy of ``qrd_out_queue.sv`` with bit 0 of the
 output body inverted was given through ``BENCH4_RTL``; ``workload`` and
