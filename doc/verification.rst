@@ -662,6 +662,19 @@ are in runs/signoff_part_3.rst. The top's whole run 4
 (runs/signoff_top_4.rst), with the mended bench, passed all 22 gate-level
 items, ``bist_fault`` on both netlists from every start state included.
 
+The top's whole run 7 (runs/signoff_top_7.rst) found a third fault of the
+bench, in the scan hold of ``extremes``. On the routed top netlist the
+spine's chains shift while ``scan_en`` is high, and the partitions, which
+that check simulates as RTL, see shifted values on their ports; the
+partition's assertion ``vector_interval`` failed there from every start
+state. The design is not at fault: no functional rule holds while the
+chains shift, and the bench already discards the core's state after the
+hold. The bench now turns the RTL's concurrent assertions off for the hold
+and on again after both resets have been held for 40 cycles. The
+simulator model of that run, rebuilt with the mended bench, passes
+``extremes`` from seeds 1 and 2 on the routed top netlist, with 0 of 972
+macro clock edges enabled during the hold.
+
 9. Mutants that no test reaches
 ===============================
 

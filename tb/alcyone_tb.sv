@@ -1210,12 +1210,18 @@ module alcyone_tb;
   // hold starts in the middle of a data symbol, where every partition reads
   // its records. On a netlist the chains shift, so the core is not judged
   // until both resets have been applied as at power-up, and the rest of
-  // phase k is lost.
+  // phase k is lost. For the same reason the RTL's concurrent assertions
+  // are off from the hold until both resets have been held: at gate level
+  // the level under test shifts its chains, and the RTL of the other level
+  // sees shifted values on its ports (the gate-level check of the top
+  // failed the partition's vector_interval there). They are on again
+  // after both resets have been held for SCAN_RESET_CYCLES, before release.
   task automatic check_scan_hold(int k);
     int edges;
     int enabled;
     string first;
     shifting = 1;
+    $assertoff;
     scan_en = 1'b1;
     qrd_fault_pkg::watch_clear();
     tick(SCAN_HOLD_CYCLES);
@@ -1238,6 +1244,7 @@ module alcyone_tb;
     ring_reset_cycle = ring_cycle;
     shifting = 0;
     tick(SCAN_RESET_CYCLES);
+    $asserton;
     exp_ptr = phase_exp_end[k];
     in_ptr = phase_in_end[k];
     send_to(phase_in_end[k + 1]);
