@@ -111,3 +111,27 @@ coefficient units 244, output scaling 232, others the rest.
   input delay at the ports; the boundary units' from short register-to-
   register paths that the tree's skew exposes. Neither fails; useful skew
   on the boundary units' leaf nets would cut buffers.
+
+4. Gate-level check again
+=========================
+
+The command's gate-level check alone (``signoff run
+signoff/alcyone_part.toml --only gatesim -j 6``) ran twice on the same
+netlists of partition routing run 16.
+
+- On the committed bench of commit c374f64, from 15:11 to 15:47 UTC on
+  2026-12-23, beside the top's whole run 7: the twelve runs on the
+  synthesized netlist passed, and the build of the final netlist's model
+  was ended by the machine's memory limit (Verilator, signal 9), so the
+  check ended as an error with 12 of 13 items passed. No final-netlist
+  run was made.
+- On the bench with the assertion hold of the scan hold (commit 5f85c97,
+  doc/verification.rst, section 8), from 16:49 to 17:48 UTC, beside the
+  top's whole run 7: ``PASS gatesim 24 of 24 items passed, 3528 s``. The
+  four items that failed in section 2 all pass, ``reset_channel`` and
+  ``reset_data`` on both netlists included, so those failures came from
+  the bench that the run had read mid-merge.
+
+Neither is a whole run: the partition's whole sign-off on the current
+bench is still to be made, and until then the partition is not signed
+off on it.
