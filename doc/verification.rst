@@ -662,6 +662,19 @@ are in runs/signoff_part_3.rst. The top's whole run 4
 (runs/signoff_top_4.rst), with the mended bench, passed all 22 gate-level
 items, ``bist_fault`` on both netlists from every start state included.
 
+The top's whole run 7 (runs/signoff_top_7.rst) found a third fault of the
+bench, in the scan hold of ``extremes``. On the routed top netlist the
+spine's chains shift while ``scan_en`` is high, and the partitions, which
+that check simulates as RTL, see shifted values on their ports; the
+partition's assertion ``vector_interval`` failed there from every start
+state. The design is not at fault: no functional rule holds while the
+chains shift, and the bench already discards the core's state after the
+hold. The bench now turns the RTL's concurrent assertions off for the hold
+and on again after both resets have been held for 40 cycles. The
+simulator model of that run, rebuilt with the mended bench, passes
+``extremes`` from seeds 1 and 2 on the routed top netlist, with 0 of 972
+macro clock edges enabled during the hold.
+
 9. Mutants that no test reaches
 ===============================
 
@@ -965,6 +978,25 @@ Verilator (``+verilator+rand+reset+2``) the RTL assertion
 its ``disable iff`` does not hold it off while a reset register starts at
 0. That assertion is a weakness of the checks, not of the design, and is
 left open.
+
+10.5 Every bench run in the four-state simulator
+------------------------------------------------
+
+``make test-bench4`` runs each of the twelve runs of the top's testbench
+(the ``plusargs`` of ``designs/alcyone_top.json``) in the four-state
+simulator from X, with the RTL of both levels and the kit's models of the
+clock gate and collar cells. A run passes when its last line is ``BENCH
+PASS`` with no ``BENCH FAIL``, no failed assertion and exit status 0; the
+target runs them all and fails if any failed. It is part of the CI's
+unit stage.
+
+On the RTL of commit c374f64 (the folded ``extremes`` run included) all
+twelve runs passed, in 117 s together on two threads; ``extremes`` took
+14 s and reported 11,427 cycles, the same figures as the two-state runs.
+As its failing input, a copy of ``qrd_out_queue.sv`` with bit 0 of the
+output body inverted was given through ``BENCH4_RTL``; ``workload`` and
+``extremes`` both failed with ``output beat 0 differs from the model in 1
+values`` at cycle 222, and the target exited with status 2.
 
 11. Coverage
 ============
