@@ -534,3 +534,30 @@ With no mutant on, all twelve runs pass, in 32.1 s together, against
 command's bench, coverage, mutant and gate-level checks have not been run
 on the folded testbench, and the other hand-made mutants of
 tb/run_mutants.py were not run again.
+
+16. The runner's whole list
+===========================
+
+SR-3's access hold moved the macro's enable pin from ``pin_ce`` to
+``macro_ce``, and the runner's edit ``collar_ce_stuck`` stopped the runner
+before it simulated anything. The edit now follows ``macro_ce``, and the
+runner's default output folder lies under ``build/``. ``python3
+tb/run_mutants.py`` with its default list then ran on the RTL and bench
+of commit b457299, at the top in Verilator, all twelve runs against each
+of the 18 hand-made mutants, from 16:14 to 16:46 UTC on 2026-12-23. With
+no mutant on, all twelve runs pass (42.2 s). Eight are caught and ten
+survive, as sections 5, 10 and 15 had them:
+
+- caught: ``collar_ce_stuck`` and ``bank_match_stuck`` (the read count of
+  ``extremes``), ``gate_en_sync_inverted`` and ``root_override_stuck``
+  (the idle-core check of ``workload``), ``lane_count_4``,
+  ``lane_count_3``, ``last_count_3`` (output values of ``extremes``) and
+  ``scan_hold_lost`` (the scan hold of ``extremes``);
+- survive: ``bist_clear_reset``, ``lane_count_2``, ``lane_count_1``,
+  ``prefix_count_11``, ``g_product_bit_15``, ``coef2_zero_shift``,
+  ``target_hold_bit``, ``target_first_lost``, ``energy_base_always`` and
+  ``pivot_weight_always``, each with its argument in sections 4 and 8.
+
+The top's whole run 7, on the same RTL with the bench of commit c374f64,
+scored 26 of 30 and 15 of 20, as run 6 did (runs/signoff_top_7.rst).
+Its survivors were not compared one by one with run 6's.
