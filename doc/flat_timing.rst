@@ -618,6 +618,32 @@ one of run G inside each copy (20.61 ps). At fast the worst setup path is
 the worst hold path lies in the spine, ``u_merge.read_select[1][1][0]`` to
 ``u_merge.receive_entry[1][5][54]`` (11.47 ps).
 
+6.6 Run I: the current layouts
+------------------------------
+
+Run I is ``make check-flat`` with its defaults, on the netlists and SPEF
+that the partition's whole run 6 (partition routing run 16) and the
+top's whole run 7 (top routing run 15) wrote, on 2026-12-23 from 18:27 to
+18:33 UTC. Six sessions at 4 threads; verdict pass. The worst slack of
+each session (ps)::
+
+   mode   corner  setup ps  hold ps unannotated  verdict
+   func   slow        5.98    29.85         671  pass
+   func   fast      176.32     8.41         671  pass
+   shift  slow      741.10    29.85         671  pass
+   shift  fast      795.27     8.41         671  pass
+   bist   slow        5.98    29.85         671  pass
+   bist   fast      176.32     8.41         671  pass
+
+At slow the worst setup path is the partition's own, lane 3's
+``u_coef.kappa_mant[2]`` to ``u_coef.product_im[22]`` in ``u_part0`` and
+``u_part1`` (5.98 ps, the partition alone gave 5.9 ps). At fast the worst
+hold path lies in the spine, ``u_merge.read_select[1][3][0]`` to
+``u_merge.receive_entry[1][1][103]`` (8.41 ps, the top's run 7 gave
+8.39 ps), and the worst setup path runs from ``u_merge.read_select`` to
+``scan_out[3]`` (176.32 ps). All 671 unannotated drivers are marked
+``open`` (outputs without a load).
+
 7. Open items
 =============
 
@@ -625,6 +651,8 @@ Run F, ``make check-flat`` with its defaults on the outputs of the whole
 sign-off runs of both levels, passes in every session on the layouts of
 partition routing run 13 and top routing run 11. On the current layouts
 (partition run 14, top run 13) runs G (the top extracted by the router)
-and H (the sign-off runs' outputs) pass in every session. Runs A to D, on earlier layouts, fail on the scan-port paths of
+and H (the sign-off runs' outputs) passed in every session, and on the
+layouts of partition run 16 and top run 15 run I passes in every
+session. Runs A to D, on earlier layouts, fail on the scan-port paths of
 section 6. The check's verdict rests on the 20 worst paths and the worst
 slack of each session; paths beyond those were not read.

@@ -1,6 +1,6 @@
-=============================
-Hand-off timing, runs 1 and 2
-=============================
+=====================================
+Hand-off timing, runs 1, 2 and 3
+=====================================
 
 1. What was run
 ===============
@@ -99,6 +99,30 @@ is to be compared again with the report.json of a top sign-off run on
 the same layout (``HANDOFF_REFERENCE=build/signoff/alcyone_top/report.json``).
 
 Each session took 4 to 28 s, as the machine was loaded, and about 0.5 GB.
+
+Run 3
+-----
+
+``make check-handoff-timing
+HANDOFF_REFERENCE=build/signoff/alcyone_top/report.json`` on the folder
+that ``make handoff`` (4 threads) wrote at commit 1c8be34 from partition
+routing run 16 and top routing run 15, on 2026-12-23 at 18:26 UTC,
+against the report.json of the top's whole run 7 on the same layout
+(runs/signoff_top_7.rst). All eight items pass, in 30 s::
+
+   item               hand-off ps sign-off ps difference  verdict
+   setup/func/SS            34.32       46.32     -12.00  pass
+   hold/func/FF              8.70        8.39      +0.31  pass
+   setup/shift/SS          738.91      741.10      -2.19  pass
+   hold/shift/FF             8.70        8.39      +0.31  pass
+   setup/bist/SS            34.32       46.32     -12.00  pass
+   hold/bist/FF              8.70        8.39      +0.31  pass
+   setup/worst/SS           34.32       46.32     -12.00  pass
+   hold/worst/FF             8.70        8.39      +0.31  pass
+
+The hand-off files give 12.00 ps less setup slack in func and bist at SS
+than sign-off, within the 17.02 ps tolerance; the cause of that
+difference was not traced in this run.
 
 3. Sources of the difference
 ============================
