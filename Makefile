@@ -207,8 +207,13 @@ ci-scan: ci-top-flow
 # The checks that read only the layouts run beside the top's command, the
 # others after it. Every step runs, and the target fails at the end if
 # any step failed. Each step's start and end go to signoff.times.
+# The partition's command runs on 6 cores, which its whole runs 5 and 6
+# held within the machine's memory. The top's is led by its DRC windows,
+# about 0.5 GB each in KLayout, and gets 10: its whole run 7 took 156
+# minutes on 8, with DRC the last check to end.
 SIGNOFF_FLAGS       ?= --record
 SIGNOFF_JOBS        ?= 6
+SIGNOFF_JOBS_TOP    ?= 10
 SIGNOFF_SIDE_CHECKS ?= check-targets-final test-reset test-scan test-reset-gate
 SIGNOFF_CHECKS      ?= check-flat check-power check-ir check-handoff-timing
 SIGNOFF_TIMES       := $(BUILD)/signoff.times
@@ -221,7 +226,7 @@ signoff: final handoff
 	$(SIGNOFF) run signoff/$(PART).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	stamp "end $(PART) status $$status"; \
 	stamp "start $(TOP)"; \
-	{ $(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff-$(TOP).log 2>&1; \
+	{ $(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_TOP) > $(BUILD)/signoff-$(TOP).log 2>&1; \
 	  echo $$? > $(BUILD)/signoff-$(TOP).status; } & \
 	top=$$!; \
 	for check in $(SIGNOFF_SIDE_CHECKS); do \
