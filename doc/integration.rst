@@ -14,6 +14,25 @@ top's whole sign-off run 6 (top routing run 13) and flat timing run H,
 and each stands in a table with a column for its run, so that the figures
 of a later run can replace them in place.
 
+The current layouts (partition routing run 16, top routing run 15, with
+SR-3's access hold) have had the partition's whole run 6, the top's whole
+run 7, flat timing run I and the project's checks, but no whole run that
+passes. The tables below keep the figures of the first full pass until
+the release run replaces them; the main figures of the current layouts
+are these (runs/signoff_top_7.rst, runs/signoff_part_6.rst):
+
+- mean arrival of ``clk`` at the spine's registers 588.3 ps at SS,
+  443.1 ps at TT and 359.6 ps at FF, of ``ring_clk`` 387.1, 292.9 and
+  238.0 ps; skew of ``clk`` 39.4 ps and port skew 14.6 ps at SS; the
+  partition's insertion delay 315 ps at SS with 36 ps of skew;
+- static drop: partition 0.148% VDD, 0.298% VSS; top 0.779% VDD, 0.950%
+  VSS; summed 0.927% and 1.248% (``make check-ir``);
+- power over ``workload`` 588.8 mW, each partition 140.0 mW; idle
+  standard cells 22.11 mW against 581.8 mW in the data pass
+  (``make check-power``);
+- slack: top setup +46.3 ps at SS and hold +8.4 ps at FF with the
+  partition's views; flat across both levels +5.98 ps and +8.41 ps.
+
 1. Outline and pins
 ===================
 
