@@ -5,51 +5,28 @@ CI dry run
 1. What was run
 ===============
 
-``.ci/run`` ran from a fresh clone of the branch at commit 62b4755 in
-``/var/cache/alcyone-ci/clone``, with ``build/`` a plain folder inside the
-clone and an empty home under ``build/home``. It started at 08:16:12 on
-2026-12-23 and ended at 09:21:22 with exit 0, after 3,910 s. Every stage
-passed.
+``.ci/run`` ran from a fresh clone of the branch at commit 1c8be34 in
+``/var/cache/alcyone-cidry/clone``, with ``build/`` a plain folder inside
+the clone and an empty home. It started at 18:17:53 on 2026-12-23 and
+ended at 19:09:23 with exit 0, after 3,090 s. Every stage passed.
 
-The run was held to eight cores, not the fifteen that ``.ci/run`` pins by
-default, because other jobs shared the machine: a whole sign-off run of the
-partition with ``--record`` on six cores, DRC probes of the top's GDS in
-KLayout, a mutant run of the partition and a timing run of the
-hand-off views. The load average stood between 12 and 20. The counts below
-were set from outside, as ``.ci/run`` allows.
+The run used the default counts of ``.ci/run`` for the machine's 15
+cores (``CI_JOBS`` 6, ``FLOW_CORES`` 5, ``BENCH_CORES`` 3,
+``REPORT_CORES`` 2, ``EQUIV_ROUTED_THREADS`` 2, ``EARLY_CORES`` 2). It
+was not alone: from 18:24 to 18:58 the project's checks of the routed
+layouts in the main build ran beside it on up to four cores (hand-off
+views, flat timing, idle power, the scan and gate-level reset tests), so
+the times below are upper bounds for the machine alone. The disk had
+82 GB free at the start, and the build folder held 14 GB at the end.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Setting
-     - Default (15 cores)
-     - This run (8 cores)
-   * - ``CI_JOBS``
-     - 6
-     - 3
-   * - ``FLOW_CORES``
-     - 5
-     - 4
-   * - ``BENCH_CORES``
-     - 3
-     - 2
-   * - ``REPORT_CORES``
-     - 2
-     - 2
-   * - ``EQUIV_ROUTED_THREADS``
-     - 2
-     - 2
-   * - ``VIEW_CORES``
-     - 2
-     - 1
-   * - ``EARLY_CORES``
-     - 2
-     - 2
-
-The defaults are those of ``.ci/run`` and the Makefile since this run. At
-commit 62b4755 ``FLOW_CORES`` defaulted to 6. With three stages at a time
-the two bench checks left one stage for the rest until the partition's
-bench check ended, so units and synthesis ran one after the other.
+The CI run of the previous stop, on an earlier commit, failed on two
+stages. The top's flow could not write its tree-stage database (``No
+space left on device``): the machine's disk was then nearly full of
+other build folders, which have since been removed. The partition's
+routed proof ended undecided at its time limit (2,692 s) while the disk
+was full; in this run the same stage passed in 197 s, and on the
+partition of routing run 16 the same proof took 2 minutes (exit 0).
+``.ci/run`` now prints the free space at its start and on a failure.
 
 2. Stage times
 ==============
@@ -65,97 +42,101 @@ replaces it as a whole, with the start and end times of section 1.
      - End
      - Seconds
      - Status
-   * - units
-     - 08:16:19
-     - 08:28:07
-     - 708
-     - pass
    * - synth-part
-     - 08:28:07
-     - 08:28:43
-     - 36
+     - 18:18:06
+     - 18:19:17
+     - 71
      - pass
    * - synth-top
-     - 08:28:43
-     - 08:28:49
-     - 6
+     - 18:19:17
+     - 18:19:28
+     - 11
+     - pass
+   * - part-place
+     - 18:19:28
+     - 18:25:18
+     - 350
+     - pass
+   * - units
+     - 18:18:06
+     - 18:30:05
+     - 719
      - pass
    * - bench-part
-     - 08:16:19
-     - 08:40:49
-     - 1,470
+     - 18:18:06
+     - 18:41:40
+     - 1,414
      - pass
    * - part-flow
-     - 08:28:49
-     - 08:44:35
-     - 946
+     - 18:25:18
+     - 18:42:39
+     - 1,041
      - pass
    * - part-equiv
-     - 08:44:35
-     - 08:47:00
-     - 145
+     - 18:42:39
+     - 18:45:56
+     - 197
      - pass
    * - bench-top
-     - 08:16:19
-     - 08:47:55
-     - 1,896
+     - 18:18:06
+     - 18:46:20
+     - 1,694
      - pass
    * - top-flow
-     - 08:44:35
-     - 08:49:50
-     - 315
-     - pass
-   * - top-route
-     - 08:49:50
-     - 08:50:57
-     - 67
+     - 18:42:39
+     - 18:49:32
+     - 413
      - pass
    * - top-equiv
-     - 08:51:31
-     - 08:51:45
-     - 14
-     - pass
-   * - part-route
-     - 08:49:50
-     - 08:53:01
-     - 191
+     - 18:49:32
+     - 18:49:54
+     - 22
      - pass
    * - targets
-     - 08:53:01
-     - 08:53:34
-     - 33
+     - 18:49:32
+     - 18:50:27
+     - 55
+     - pass
+   * - top-route
+     - 18:49:32
+     - 18:50:43
+     - 71
      - pass
    * - scan
-     - 08:53:34
-     - 08:54:26
-     - 52
+     - 18:50:04
+     - 18:51:36
+     - 92
+     - pass
+   * - part-route
+     - 18:49:32
+     - 18:52:13
+     - 161
      - pass
    * - top-early
-     - 08:51:47
-     - 09:00:26
-     - 519
+     - 18:49:32
+     - 18:59:26
+     - 594
      - pass
    * - part-early
-     - 08:49:50
-     - 09:21:22
-     - 1,892
+     - 18:30:05
+     - 19:09:23
+     - 2,358
      - pass
 
-The partition's early check was the last stage to end. The others had all
-ended by 09:00:26. On two cores it ran its nine timing runs two at a
-time and its three audit runs one after another, 1,892 s in all for
-208,816 placed cells. From 09:15 it was the only stage left, on one core
-and about 3 GB. Since this run the partition's early check starts right
-after its placement (stage part-place), beside its routing. That order
-has not had a dry run yet.
+The partition's early check was the last stage to end (2,358 s from
+18:30, after the unit stage); every other stage had ended by 18:59:26.
+The unit stage now also runs the twelve bench runs in the four-state
+simulator (``make test-bench4``).
 
 3. Results
 ==========
 
-Both levels routed with an empty router DRC report, no unrouted net and no
-open supply pin, and every worst slack of the final report was positive.
-The slack figures below are the flow's final report (``make part-report``
-and ``make top-report``), not the sign-off command's.
+Both levels routed with an empty router DRC report, no unrouted net and
+no open supply pin, and every worst slack of the final report was
+positive. The slack figures below are the flow's final report, not the
+sign-off command's; the layouts are those of five flow cores, which
+differ from the eight-core layouts of the main build (partition routing
+run 16, top routing run 15).
 
 .. list-table::
    :header-rows: 1
@@ -166,22 +147,23 @@ and ``make top-report``), not the sign-off command's.
      - Setup, shift SS
      - Route check
    * - ``alcyone_part``
-     - +60.87 ps
-     - +11.98 ps
-     - +4630.07 ps
+     - +1.98 ps
+     - +12.14 ps
+     - +4602.50 ps
      - pass
    * - ``alcyone_top``
-     - +22.45 ps
-     - +11.36 ps
-     - +780.06 ps
+     - +33.28 ps
+     - +8.70 ps
+     - +738.91 ps
      - pass
 
 The bist mode gave the func figures at both levels. The equivalence checker
 found the routed netlist of each level equivalent to its RTL (exit 0), the
-partition in 145 s and the top in 14 s. The scan shift test passed through
+partition in 197 s and the top in 22 s. The scan shift test passed through
 all 54 top chains, and the floorplan and scan target check passed.
 
-The bench checks passed at both levels with the figures below.
+The sign-off command's bench checks passed at both levels on the twelve-run
+bench with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +172,7 @@ The bench checks passed at both levels with the figures below.
      - Mutants caught, all and control
      - Coverage, lines and branches
    * - ``alcyone_part``
-     - 90.0%, 95.0%
+     - 90.0%, 100.0%
      - 98.36%, 97.19%
    * - ``alcyone_top``
      - 86.7%, 75.0%
@@ -243,10 +225,10 @@ in 2,345 s, the partition's flow in 1,360 s and the partition's proof in
 6. Not checked
 ==============
 
-The run on fifteen cores with the default counts was not made, so whether
-``.ci/run`` meets the aim of 30 minutes is not known. The route check reads
-the flow's own timing report. Its partition setup slack (+60.87 ps) lies
-far above the sign-off command's figure for partition routing run 14
-(+20.7 ps), an earlier layout, and the cause was not looked into. The
-early check ran on the placed DEFs only, and the scan shift test on the
-placed, not the routed, DEFs.
+The run was not alone on the machine (section 1), so its time is an upper
+bound; it stands at 3,090 s against the aim of 30 minutes, and the
+partition's early check alone took 2,358 s. The route check reads the
+flow's own timing report, whose partition setup slack here (+1.98 ps)
+is that of the five-core layout, not of the sign-off command. The early
+check ran on the placed DEFs only, and the scan shift test on the placed,
+not the routed, DEFs.
