@@ -790,3 +790,13 @@ the ring register changes, through the synchronizer.
        first data beat is then taken, and its latency counts from that
        cycle (section 3.3).
      - overlaps
+
+Every reset run (``reset_channel``, ``reset_data``, ``ring_reset``) ends
+with a transfer offered in the first cycle after that reset's release and
+fails if it is not taken then. These runs, with the other nine, pass on
+the RTL at both levels in the sign-off command's bench check (top whole
+run 7 and the CI dry run of commit 1c8be34), and on both netlists of its
+gate-level check at both levels with the mended bench of commit 5f85c97
+(``--only gatesim``, 24 of 24 items at each level, on partition routing
+run 16 and top routing run 15; runs/signoff_part_6.rst, section 4, and
+runs/signoff_top_7.rst).
