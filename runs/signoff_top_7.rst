@@ -128,6 +128,11 @@ each chain of them feeds (``python3 scripts/path_summary.py holds
 build/flowb/alcyone_top/alcyone_top.final.def``): the input port 1,086
 (72.7%), the merge 390 (26.1%), the north station 17.
 
+The command's gate-level check alone (``signoff run
+signoff/alcyone_top.toml --only gatesim -j 6``) then ran on the same
+netlists with the mended bench of commit 5f85c97, from 17:58 to 18:09 UTC:
+``PASS gatesim 24 of 24 items passed``. It is not a whole run.
+
 3. Next steps
 =============
 
