@@ -100,15 +100,20 @@ EARLY_INPUT_$(PART) ?= $(PART_WORK)/$(PART).place.def
 EARLY_INPUT_$(TOP)  ?= $(TOP_WORK)/$(TOP).place.def
 
 # On two cores the partition's early check took about 32 minutes, its
-# three audits one after another, so CI starts it right after placement.
+# three audits one after another, and ended last in CI (2,358 s of a
+# 3,090 s dry run, with every other stage done at 41 minutes). It gets
+# four cores, which the stages beside it leave free within 15 as long as
+# the partition's bench check ends before its flow does (as in both dry
+# runs); otherwise two cores more are pinned until that check ends.
 EARLY_CORES ?= 2
+EARLY_CORES_$(PART) ?= 4
 
 .PHONY: $(addprefix early-,$(LEVELS))
 test-early: place part-views
 	$(MAKE) --no-print-directory $(addprefix early-,$(LEVELS))
 
 $(addprefix early-,$(LEVELS)): early-%:
-	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) -j $(EARLY_CORES) --out $(CI_DIR)/$*.early
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) -j $(or $(EARLY_CORES_$*),$(EARLY_CORES)) --out $(CI_DIR)/$*.early
 
 check-targets: part-check top-check
 
