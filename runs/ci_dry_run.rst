@@ -5,27 +5,32 @@ CI dry run
 1. What was run
 ===============
 
-``.ci/run`` ran from a fresh clone of the branch at commit 1c8be34 in
+``.ci/run`` ran from a fresh clone of the branch at commit 55370fd in
 ``/var/cache/alcyone-cidry/clone``, with ``build/`` a plain folder inside
-the clone and an empty home. It started at 18:17:53 on 2026-12-23 and
-ended at 19:09:23 with exit 0, after 3,090 s. Every stage passed.
+the clone and an empty home, alone on the machine. It started at 19:12:47
+on 2026-12-23 and ended at 19:47:41 with exit 0, after 2,094 s. Every
+stage passed. The machine's used memory peaked at 25.3 GB, the disk had
+85 GB free at the start, and the build folder held 14 GB at the end.
 
 The run used the default counts of ``.ci/run`` for the machine's 15
 cores (``CI_JOBS`` 6, ``FLOW_CORES`` 5, ``BENCH_CORES`` 3,
-``REPORT_CORES`` 2, ``EQUIV_ROUTED_THREADS`` 2, ``EARLY_CORES`` 2). It
-was not alone: from 18:24 to 18:58 the project's checks of the routed
-layouts in the main build ran beside it on up to four cores (hand-off
-views, flat timing, idle power, the scan and gate-level reset tests), so
-the times below are upper bounds for the machine alone. The disk had
-82 GB free at the start, and the build folder held 14 GB at the end.
+``REPORT_CORES`` 2, ``EQUIV_ROUTED_THREADS`` 2), with the top's early
+check on 2 cores and, since commit 55370fd, the partition's on 4
+(``EARLY_CORES_alcyone_part``). The partition's bench check ended 5 s
+after its flow, so for those 5 s 17 cores were pinned.
+
+The dry run before it, of commit 1c8be34 with the partition's early check
+on 2 cores and other jobs of up to four cores beside it, passed every
+stage in 3,090 s (18:17:53 to 19:09:23); its early check ended last,
+after 2,358 s. The route checks of both runs read the same slacks to the
+hundredth of a picosecond, since the flow ran on the same five cores.
 
 The CI run of the previous stop, on an earlier commit, failed on two
 stages. The top's flow could not write its tree-stage database (``No
 space left on device``): the machine's disk was then nearly full of
 other build folders, which have since been removed. The partition's
 routed proof ended undecided at its time limit (2,692 s) while the disk
-was full; in this run the same stage passed in 197 s, and on the
-partition of routing run 16 the same proof took 2 minutes (exit 0).
+was full; in both dry runs the same stage passed in about 3 minutes.
 ``.ci/run`` now prints the free space at its start and on a failure.
 
 2. Stage times
@@ -43,90 +48,90 @@ replaces it as a whole, with the start and end times of section 1.
      - Seconds
      - Status
    * - synth-part
-     - 18:18:06
-     - 18:19:17
-     - 71
+     - 19:12:57
+     - 19:13:53
+     - 56
      - pass
    * - synth-top
-     - 18:19:17
-     - 18:19:28
-     - 11
+     - 19:13:53
+     - 19:14:01
+     - 8
      - pass
    * - part-place
-     - 18:19:28
-     - 18:25:18
-     - 350
+     - 19:14:01
+     - 19:17:45
+     - 224
      - pass
    * - units
-     - 18:18:06
-     - 18:30:05
-     - 719
-     - pass
-   * - bench-part
-     - 18:18:06
-     - 18:41:40
-     - 1,414
+     - 19:12:57
+     - 19:20:37
+     - 460
      - pass
    * - part-flow
-     - 18:25:18
-     - 18:42:39
-     - 1,041
+     - 19:17:45
+     - 19:31:37
+     - 832
+     - pass
+   * - bench-part
+     - 19:12:57
+     - 19:31:42
+     - 1,125
      - pass
    * - part-equiv
-     - 18:42:39
-     - 18:45:56
-     - 197
-     - pass
-   * - bench-top
-     - 18:18:06
-     - 18:46:20
-     - 1,694
+     - 19:31:37
+     - 19:34:38
+     - 181
      - pass
    * - top-flow
-     - 18:42:39
-     - 18:49:32
-     - 413
+     - 19:31:37
+     - 19:36:51
+     - 314
+     - pass
+   * - bench-top
+     - 19:12:57
+     - 19:37:06
+     - 1,449
      - pass
    * - top-equiv
-     - 18:49:32
-     - 18:49:54
-     - 22
+     - 19:36:51
+     - 19:37:08
+     - 17
      - pass
    * - targets
-     - 18:49:32
-     - 18:50:27
-     - 55
+     - 19:37:15
+     - 19:37:36
+     - 21
      - pass
    * - top-route
-     - 18:49:32
-     - 18:50:43
-     - 71
+     - 19:36:51
+     - 19:37:39
+     - 48
      - pass
    * - scan
-     - 18:50:04
-     - 18:51:36
-     - 92
+     - 19:37:32
+     - 19:39:07
+     - 95
      - pass
    * - part-route
-     - 18:49:32
-     - 18:52:13
-     - 161
-     - pass
-   * - top-early
-     - 18:49:32
-     - 18:59:26
-     - 594
+     - 19:36:51
+     - 19:39:09
+     - 138
      - pass
    * - part-early
-     - 18:30:05
-     - 19:09:23
-     - 2,358
+     - 19:20:37
+     - 19:44:33
+     - 1,436
+     - pass
+   * - top-early
+     - 19:36:51
+     - 19:47:41
+     - 650
      - pass
 
-The partition's early check was the last stage to end (2,358 s from
-18:30, after the unit stage); every other stage had ended by 18:59:26.
-The unit stage now also runs the twelve bench runs in the four-state
-simulator (``make test-bench4``).
+The top's early check ended last (650 s from the end of the top's flow);
+the partition's ended at 19:44:33, after 1,436 s on 4 cores against
+2,358 s on 2 in the run before. The unit stage also runs the twelve bench
+runs in the four-state simulator (``make test-bench4``).
 
 3. Results
 ==========
@@ -159,7 +164,7 @@ run 16, top routing run 15).
 
 The bist mode gave the func figures at both levels. The equivalence checker
 found the routed netlist of each level equivalent to its RTL (exit 0), the
-partition in 197 s and the top in 22 s. The scan shift test passed through
+partition in 181 s and the top in 17 s. The scan shift test passed through
 all 54 top chains, and the floorplan and scan target check passed.
 
 The sign-off command's bench checks passed at both levels on the twelve-run
@@ -225,10 +230,10 @@ in 2,345 s, the partition's flow in 1,360 s and the partition's proof in
 6. Not checked
 ==============
 
-The run was not alone on the machine (section 1), so its time is an upper
-bound; it stands at 3,090 s against the aim of 30 minutes, and the
-partition's early check alone took 2,358 s. The route check reads the
-flow's own timing report, whose partition setup slack here (+1.98 ps)
-is that of the five-core layout, not of the sign-off command. The early
-check ran on the placed DEFs only, and the scan shift test on the placed,
-not the routed, DEFs.
+The run took 2,094 s against the aim of 30 minutes (1,800 s); the top's
+bench check (1,449 s) and the chain of synthesis, the partition's
+placement and flow and the top's flow and early check (2,084 s) set its
+length. The route check reads the flow's own timing report, whose
+partition setup slack here (+1.98 ps) is that of the five-core layout,
+not of the sign-off command. The early check ran on the placed DEFs only,
+and the scan shift test on the placed, not the routed, DEFs.
