@@ -163,7 +163,9 @@ pass (``make check-power`` on the outputs of runs 5 and 6).
 The block has two clocks, both entering at the south edge. ``clk`` runs at
 851 ps (1.175 GHz at the slow corner) and ``ring_clk`` at 4 ns, and the two
 are asynchronous in ``func`` and ``bist``. Every crossing passes a
-two-stage synchronizer.
+two-stage synchronizer. Either clock may run slower than its rated period,
+at any ratio to the other, provided that each value written to CTRL stands
+for at least three ``clk`` cycles.
 
 The SoC must balance its own clock tree against the arrival of each clock
 at the block's port registers. The mean arrival from the clock pin and the
@@ -349,7 +351,9 @@ The two resets are independent. Either may be asserted or released at any
 time and in any order, and each alone leaves the other domain running.
 ``clk`` must run while ``rst_n`` is low and ``ring_clk`` while
 ``ring_rst_n`` is low, because every register behind the synchronizers is
-reset synchronously. The outcome of each reset alone is listed below.
+reset synchronously. ``ring_clk`` may stop while ``ring_rst_n`` is high.
+The streams and a running self-test go on, and the ring registers keep
+their values. The outcome of each reset alone is listed below.
 
 .. list-table::
    :header-rows: 1

@@ -291,7 +291,8 @@ Results leave in tone order within each pass or symbol. Every R beat of a
 channel pass leaves before the first vector beat that follows it, and
 every vector beat before the first R beat of a later channel pass. A
 vector beat leaves at most 40 cycles after the acceptance of its input
-beat, provided ``out_ready`` has been high since that acceptance.
+beat, provided ``out_ready`` has been high since the block last held no
+result.
 
 4. Partition ports
 ==================
@@ -549,7 +550,8 @@ The spine's registers at node 0 are listed below.
      - CTRL
      - rw
      - 0x02
-     - Bit 0 ``bist_start``, bit 1 ``gate_en``
+     - Bit 0 ``bist_start``, bit 1 ``gate_en``. Bits 7:2 read 0, and
+       writes to them are ignored.
    * - 1
      - STATUS
      - ro
@@ -596,13 +598,14 @@ rising until the next start, and are read only in that window.
 
 A self-test runs March C- with two data backgrounds over all 24 macros at
 once. On a start the spine lowers ``in_ready``, waits until every
-partition has returned all its results, and then runs the march. The
-cycle count runs from the start edge to ``bist_done`` and is
-``5,134 + D``, where ``D`` is the number of cycles that the start waits
-for the partitions to drain, at least 1. When the self-test ends the
-channel set is cleared, so data beats are discarded until a new channel
-pass is complete. Section 9 gives the outcome of a start in mid-traffic
-and of every other request that meets a self-test.
+partition has returned all its results, and then runs the march.
+``in_ready`` rises again one cycle after ``bist_done`` is set. The cycle
+count runs from the start edge to ``bist_done`` and is ``5,134 + D``,
+where ``D`` is the number of cycles that the start waits for the
+partitions to drain, at least 1. The count saturates at 0xFFFF. When the
+self-test ends the channel set is cleared, so data beats are discarded
+until a new channel pass is complete. Section 9 gives the outcome of a
+start in mid-traffic and of every other request that meets a self-test.
 
 7. Resets
 =========
@@ -699,10 +702,10 @@ the ring register changes, through the synchronizer.
      - Outcome
      - Run
    * - Ring write to CTRL while a self-test runs
-     - A rising ``bist_start`` starts nothing while the controller is
-       draining or marching, and is not kept: a new test needs
-       ``bist_start`` written to 0 and then to 1 after ``bist_done``. A
-       new ``gate_en`` reaches the core, but every gate stays open from
+     - A rising ``bist_start`` starts nothing from the start edge until
+       ``bist_done`` is set, and is not kept. A rise after ``bist_done``
+       starts a new test, whenever the 0 before it was written. A new
+       ``gate_en`` reaches the core, but every gate stays open from
        the Open step to the Close step of the test. The running test and
        its count are unchanged.
      - overlaps

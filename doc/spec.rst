@@ -73,9 +73,8 @@ partitions, the merge that returns results in tone order, the credit
 counters, the self-test controller, the reset synchronizers, the root
 clock gates and the ring's head and tail node.
 
-``LANES`` sets the size of a partition. Six lanes are planned, and 2, 3, 4
-and 6 are legal because both 48 and 12 must divide by the value. Every
-figure in this specification assumes six lanes.
+``LANES`` sets the size of a partition. The RTL is built for six lanes,
+and every figure in this specification is given for six.
 
 1.3 Targets
 ===========
@@ -483,9 +482,11 @@ the workload run at commit 906ae48, ``Lc`` was 132 cycles and the pass
 took 4,227 cycles (3.597 us), so the target is met with three cycles in
 hand. A matrix that arrives off the 8-cycle grid of its partition waits
 up to 7 cycles more (section 7.4), as in ``stream_rules`` with 139
-cycles, but a pass at the full rate never waits. With four lanes a
-partition would take a matrix every 12 cycles, and the pass would need
-6,144 cycles (5.2 us), which misses the target.
+cycles, but a pass at the full rate never waits. Off the full rate the
+latency of one matrix has no bound of its own (sections 8.1 and 8.2), and
+only the pass target applies. With four lanes a partition would take a
+matrix every 12 cycles, and the pass would need 6,144 cycles (5.2 us),
+which misses the target.
 
 The 48 lane slots per matrix hold the 28 multiply-adds of the six
 rotations on the remaining columns (18 for column 0, 8 for column 1 and 2
@@ -538,12 +539,11 @@ hand.
 ==========================
 
 The drain rule of section 2.2 holds the first data beat of a packet until
-the last ``R`` has left, which costs at most ``Lc - Lv`` cycles over the
-time the data beat would otherwise take. With ``Lc = 132`` and
-``Lv = 38`` this is at most 94 cycles (80 ns) once per packet. The bench
-runs ``data_after_channel`` and ``channel_after_data`` check the order and
-the drain margin across both boundaries and print the gap between the
-last beat of one kind and the first of the next as
+the last ``R`` has left. At the full rate with ``out_ready`` high, that
+beat is taken ``Lc + 1`` = 133 cycles after the last channel beat. The
+bench runs ``data_after_channel`` and ``channel_after_data`` check the
+order and the drain margin across both boundaries and print the gap
+between the last beat of one kind and the first of the next as
 ``FIGURE drain_gap_cycles``. At commit 906ae48 the gap from channel to
 data beats was 133 cycles. The first channel beat after data was taken one
 cycle after the last data beat and held in the spine until the vectors had
