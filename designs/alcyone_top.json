@@ -86,7 +86,10 @@
       "+test=bist_clean",
       "+test=bist_fault",
       "+test=stream_rules",
-      "+test=overlaps"
+      "+test=overlaps",
+      "+test=reset_entry",
+      "+test=reset_pulse",
+      "+test=restart_latency"
     ]
   },
   "spec": "doc/spec.rst",

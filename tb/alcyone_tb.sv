@@ -54,6 +54,13 @@ module alcyone_tb;
   localparam int OVERLAP_TAIL       = 4;
   localparam int OVERLAP_HOLD       = 200;
   localparam int BACKPRESSURE_STALL = 16;
+  localparam int ENTRY_EDGE         = 2;
+
+  // Core reset pulses inside the low phase of clk
+  localparam real PULSE_LEAD_NS  = 0.010;
+  localparam real PULSE_SHORT_NS = 0.020;
+  localparam real PULSE_LONG_NS  = 0.400;
+  localparam int  PULSE_PHASES   = 8;
 
   localparam int TOP_CHAINS = 54;
 
@@ -667,6 +674,10 @@ module alcyone_tb;
     end
   endtask
 
+  // Symbols restarted on consecutive cycles queue vectors for one pair, so
+  // their latency spreads wider than the grid wait
+  bit vector_spread_checked = 1;
+
   task automatic finish_run();
     wait_accepted(in_total);
     wait_outputs(exp_total);
@@ -674,7 +685,9 @@ module alcyone_tb;
     if (exp_ptr != exp_total) begin
       fail("output count differs from the model");
     end
-    check_latency_spread(1'b1, "vector");
+    if (vector_spread_checked) begin
+      check_latency_spread(1'b1, "vector");
+    end
     check_latency_spread(1'b0, "matrix");
     if (worst_latency >= 0) begin
       $display("FIGURE vector_latency_cycles %0d", worst_latency);
@@ -867,6 +880,9 @@ module alcyone_tb;
       "bist_fault": run_bist_fault();
       "stream_rules": run_stream_rules();
       "overlaps": run_overlaps();
+      "reset_entry": run_reset_entry();
+      "reset_pulse": run_reset_pulse();
+      "restart_latency": run_restart_latency();
       default: fail("unknown run");
     endcase
     finish_run();
@@ -1424,6 +1440,119 @@ module alcyone_tb;
     end
     check_fail_flags(-1, 0);
     ring_write(0, REG_CTRL, CTRL_RESET);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset entry and pulses that span no clock edge
+  // --------------------------------------------------------------------------
+
+  // The beat on offer when rst_n falls stays offered, and from the second
+  // edge after the fall no beat may be taken until the release sequence
+  // takes it at CORE_FIRST_ACCESS. Values are sampled between the falling
+  // and the rising edge, where they are stable.
+  task automatic watch_reset_entry();
+    for (int edge_index = 1; edge_index <= RESET_SETTLE; edge_index++) begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (edge_index == ENTRY_EDGE && in_valid !== 1'b1) begin
+        fail("no beat offered at the second edge after rst_n fell");
+      end
+      if (edge_index >= ENTRY_EDGE && in_valid && in_ready !== 1'b0) begin
+        fail($sformatf("in_ready is %b with a beat offered at edge %0d after rst_n fell",
+                       in_ready, edge_index));
+      end
+    end
+  endtask
+
+  task automatic run_reset_entry();
+    send_to(phase_in_end[0]);
+    wait_accepted(phase_arg[0]);
+    fork
+      watch_reset_entry();
+    join_none
+    core_reset(0);
+    send_to(phase_in_end[2]);
+  endtask
+
+  // Pulse on rst_n after the falling edge of clk and before the next rising
+  // edge. Outputs of phase k up to the second edge after it are still
+  // checked, the rest of phase k is lost, and the next phase must be taken
+  // at edge CORE_FIRST_ACCESS of the release sequence.
+  task automatic reset_pulse(int k, real width_ns);
+    if (PULSE_LEAD_NS + width_ns >= period_ns / 2.0) begin
+      fail($sformatf("a pulse of %0.3f ns does not fit in the low phase of clk", width_ns));
+    end
+    @(negedge clk);
+    #(PULSE_LEAD_NS);
+    rst_n = 1'b0;
+    #(width_ns);
+    rst_n = 1'b1;
+    driver_enable = 0;
+    tick();
+    release_cycle = cycle - 1;
+    tick();
+    if (exp_ptr > phase_exp_end[k]) begin
+      fail("outputs of a later phase before the core reset pulse");
+    end
+    $display("core reset pulse of %0.3f ns in phase %0d after %0d of %0d beats, %0d of %0d outputs",
+             width_ns, k, in_ptr - phase_in_start(k), phase_in_end[k] - phase_in_start(k),
+             exp_ptr - phase_exp_start(k), phase_exp_end[k] - phase_exp_start(k));
+    exp_ptr = phase_exp_end[k];
+    in_ptr = phase_in_end[k];
+    send_to(phase_in_end[k + 1]);
+    wait_accepted(phase_in_end[k] + 1);
+    if (accept_cycle[phase_in_end[k]] != first_ready) begin
+      fail($sformatf("first beat after the core reset pulse taken at cycle %0d, in_ready rose at %0d",
+                     accept_cycle[phase_in_end[k]], first_ready));
+    end
+  endtask
+
+  task automatic run_reset_pulse();
+    send_to(phase_in_end[0]);
+    for (int k = 0; k < PULSE_PHASES; k++) begin
+      wait_accepted(phase_in_start(k) + phase_arg[k]);
+      reset_pulse(k, (k % 2) ? PULSE_LONG_NS : PULSE_SHORT_NS);
+    end
+    send_to(phase_in_end[PULSE_PHASES + 1]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Symbols restarted on consecutive cycles
+  // --------------------------------------------------------------------------
+
+  // Each pattern starts with idle lanes: a short symbol, a gap of idle
+  // cycles, then three symbols opened on consecutive cycles, all of whose
+  // first beats go to the south pair. The gaps and the pair that took the
+  // last beat cover every phase of the pair's 2-cycle grid. The monitor
+  // holds every vector to LATENCY_LIMIT.
+  task automatic run_restart_latency();
+    int prefix;
+    int gap;
+    int worst;
+    vector_spread_checked = 0;
+    send_to(phase_in_end[0]);
+    wait_outputs(phase_exp_end[0]);
+    for (int k = 1; k < phases; k++) begin
+      if (phase_in_end[k] == phase_in_start(k)) begin
+        continue;
+      end
+      tick(IDLE_SETTLE);
+      prefix = phase_arg[k] & 8'hff;
+      gap = phase_arg[k] >> 8;
+      send_to(phase_in_start(k) + prefix);
+      wait_accepted(phase_in_start(k) + prefix);
+      tick(gap);
+      send_to(phase_in_end[k]);
+      wait_outputs(phase_exp_end[k]);
+      worst = -1;
+      for (int i = phase_exp_start(k); i < phase_exp_end[k]; i++) begin
+        if (out_latency[i] > worst) begin
+          worst = out_latency[i];
+        end
+      end
+      $display("restarts after a symbol of %0d beats and %0d idle cycles: worst vector latency %0d",
+               prefix, gap, worst);
+    end
   endtask
 
 endmodule

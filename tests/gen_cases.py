@@ -592,6 +592,36 @@ def build_cases(arith):
     case.phase()
     case.send(data_a1[:32])
 
+    # Core reset entered with beats on offer, then a full pass and data
+    case = new("reset_entry")
+    case.send(chan_a[:600])
+    case.phase(400)
+    case.reset()
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:64])
+
+    # Core reset pulses that span no clock edge, with R beats in flight, at
+    # each cycle of the 8-cycle result cadence
+    case = new("reset_pulse")
+    for shift in range(8):
+        case.send((chan_b if shift % 2 else chan_a)[:1400])
+        case.phase(1200 + shift)
+        case.reset()
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:64])
+
+    # Symbols restarted on consecutive cycles behind a short symbol, at
+    # every gap up to four idle cycles and both pairs last served. The
+    # argument holds the gap (bits 15 to 8) and the prefix length.
+    case = new("restart_latency")
+    case.send(chan_a)
+    case.phase()
+    for prefix, gap in [(1, g) for g in range(5)] + [(2, g) for g in range(5)] + [(11, 2)]:
+        case.send(data_a1[:prefix] + data_a1[:1] + data_a1[:1] + data_a1[:6])
+        case.phase((gap << 8) | prefix)
+
     for case in cases:
         case.finish()
     return tables, cases
