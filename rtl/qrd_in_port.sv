@@ -73,8 +73,11 @@ module qrd_in_port
   logic              a_kind;
   logic              a_first;
 
+  // The spine's reset holds in_ready low from the edge after the reset
+  // synchronizer asserts, one edge before ready_q clears. push needs no such
+  // gate, because every register that it feeds is reset in that cycle.
   assign push = in_valid & ready_q;
-  assign in_ready = ready_q;
+  assign in_ready = ready_q & !rst;
 
   // A free slot at the write pointer takes the port whether or not a beat
   // is offered or in_ready is high, so the ready decision stays off the
