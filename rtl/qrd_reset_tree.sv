@@ -36,9 +36,17 @@ module qrd_reset_tree #(
 
   // The merge has a reset register of its own, because its reset flops
   // spread over the whole north end of the spine.
+  // The spine's resets are held until the partition reset registers have
+  // fallen. A pulse on rst_n that spans no edge is held by the synchronizer
+  // for two edges only, and the spine would otherwise leave reset before
+  // the partitions enter it and take their old result words.
+  logic spine_hold;
+
+  assign spine_hold = core_rst_sync | part_rst_trunk | (|part_rst);
+
   always_ff @(posedge clk) begin
-    core_rst <= core_rst_sync;
-    merge_rst <= core_rst_sync;
+    core_rst <= spine_hold;
+    merge_rst <= spine_hold;
     part_rst_trunk <= core_rst_sync;
     for (int p = 0; p < PARTS; p++) begin
       part_rst[p] <= part_rst_trunk;
