@@ -8,7 +8,7 @@ module qrd_in_port
 #(
   parameter int CREDITS       = QUEUE_DEPTH,
   parameter int MATRIX_SPACING = 8,
-  parameter int VECTOR_SPACING = 2
+  parameter int VECTOR_AGE_MAX = 32
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -42,6 +42,7 @@ module qrd_in_port
   localparam int POS_W        = 12;
   localparam int CREDIT_W     = $clog2(CREDITS + 1);
   localparam int SPACING_W    = $clog2(MATRIX_SPACING);
+  localparam int GRID_W       = $clog2(VECTOR_AGE_MAX + 1);
   localparam logic [POS_W-1:0] CHANNEL_LAST = POS_W'(2 * TONES - 1);
   localparam logic [POS_W-1:0] DATA_LAST    = POS_W'(TONES / 2 - 1);
 
@@ -439,21 +440,31 @@ module qrd_in_port
   logic [PARTS-1:0]     take_home;
   logic [PARTS-1:0]     credit_take;
   logic [PARTS-1:0]     home_next;
+  logic [GRID_W-1:0]    grid_age [PARTS];
+  logic [GRID_W-1:0]    grid_age_keep [PARTS];
+  logic [PARTS-1:0]     vector_take;
 
   // Both outcomes are formed from registers, and the send decision only
   // selects between them. A matrix takes its credit with half 1, a cycle
   // after its first send, because no other send can fall in that cycle. Its
   // spacing count starts a cycle lower to keep the 8-cycle grid.
+  // grid_age copies the age count of the partition's data schedule, shifted
+  // to the send cycle, so a vector is sent only where it starts at once on
+  // the partition's 2-cycle grid. A wait by the spine's own spacing and a
+  // second one for the grid would otherwise add up. VECTOR_AGE_MAX is the
+  // saturation value of that count in the partition, 2 * ((LAST + 1) / 2).
+  // A smaller value would let a vector miss the grid by a cycle.
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       credit_keep[p] = credit[p] + CREDIT_W'(credit_return[p]);
       credit_take_value[p] = credit_keep[p] - 1'b1;
       spacing_keep[p] = spacing[p] == '0 ? '0 : spacing[p] - 1'b1;
-      keep_ok[p] = credit_keep[p] != '0 && spacing_keep[p] == '0;
+      grid_age_keep[p] = grid_age[p] == GRID_W'(VECTOR_AGE_MAX) ? grid_age[p] : grid_age[p] + 1'b1;
+      keep_ok[p] = credit_keep[p] != '0 && spacing_keep[p] == '0 && !grid_age_keep[p][0];
       keep_home[p] = credit_keep[p] == CREDIT_W'(CREDITS);
       take_home[p] = credit_take_value[p] == CREDIT_W'(CREDITS);
-      credit_take[p] = (send_half1 && hold_tone[1:0] == p[1:0])
-                     || (send_vector && data_pair == p[1]);
+      vector_take[p] = send_vector && data_pair == p[1];
+      credit_take[p] = (send_half1 && hold_tone[1:0] == p[1:0]) || vector_take[p];
       home_next[p] = credit_take[p] ? take_home[p] : keep_home[p];
     end
   end
@@ -463,6 +474,7 @@ module qrd_in_port
       for (int p = 0; p < PARTS; p++) begin
         credit[p] <= CREDIT_W'(CREDITS);
         spacing[p] <= '0;
+        grid_age[p] <= GRID_W'(VECTOR_AGE_MAX);
       end
       send_ok <= '1;
       all_home <= 1'b1;
@@ -471,10 +483,11 @@ module qrd_in_port
       for (int p = 0; p < PARTS; p++) begin
         credit[p] <= credit_take[p] ? credit_take_value[p] : credit_keep[p];
         if (credit_take[p]) begin
-          spacing[p] <= send_half1 ? SPACING_W'(MATRIX_SPACING - 2) : SPACING_W'(VECTOR_SPACING - 1);
+          spacing[p] <= send_half1 ? SPACING_W'(MATRIX_SPACING - 2) : '0;
         end else begin
           spacing[p] <= spacing_keep[p];
         end
+        grid_age[p] <= vector_take[p] ? GRID_W'(1) : grid_age_keep[p];
       end
       send_ok <= keep_ok & ~credit_take;
       all_home <= &home_next;

@@ -15,7 +15,7 @@ module alcyone_tb;
   localparam int    EXPECT_TABLE_MAX = 32768;
   localparam int    SEQUENCE_MAX     = 40960;
   localparam int    SCRIPT_MAX       = 4096;
-  localparam int    PHASE_MAX        = 16;
+  localparam int    PHASE_MAX        = 32;
   localparam string CASE_DIR         = "tests/cases/bench/";
 
   localparam int OP_SEND   = 1;
@@ -40,7 +40,7 @@ module alcyone_tb;
   localparam int ISOLATION_CYCLES   = 256;
   localparam int IDLE_SETTLE        = 32;
   localparam int ASSERT_HOLD        = 32;
-  localparam int VECTOR_GRID_WAIT   = 1;
+  localparam int VECTOR_GRID_WAIT   = 2;
   localparam int SPARSE_TONE_GAP    = 8;
   localparam int SPARSE_TONE_SPREAD = 40;
   localparam int SPARSE_DATA_SPREAD = 12;
@@ -613,8 +613,9 @@ module alcyone_tb;
   endtask
 
   // A word that finds its lanes idle starts on the grid at once, so it
-  // takes the least latency of its kind in the run, and a vector waits at
-  // most one cycle for the grid.
+  // takes the least latency of its kind in the run. A vector waits at most
+  // one cycle for its pair's grid, and one more behind a vector of the
+  // other pair that waits for its own.
   task automatic check_latency_spread(bit vector, string kind);
     int least = -1;
     int most = -1;
@@ -674,10 +675,6 @@ module alcyone_tb;
     end
   endtask
 
-  // Symbols restarted on consecutive cycles queue vectors for one pair, so
-  // their latency spreads wider than the grid wait
-  bit vector_spread_checked = 1;
-
   task automatic finish_run();
     wait_accepted(in_total);
     wait_outputs(exp_total);
@@ -685,9 +682,7 @@ module alcyone_tb;
     if (exp_ptr != exp_total) begin
       fail("output count differs from the model");
     end
-    if (vector_spread_checked) begin
-      check_latency_spread(1'b1, "vector");
-    end
+    check_latency_spread(1'b1, "vector");
     check_latency_spread(1'b0, "matrix");
     if (worst_latency >= 0) begin
       $display("FIGURE vector_latency_cycles %0d", worst_latency);
@@ -1522,14 +1517,14 @@ module alcyone_tb;
 
   // Each pattern starts with idle lanes: a short symbol, a gap of idle
   // cycles, then three symbols opened on consecutive cycles, all of whose
-  // first beats go to the south pair. The gaps and the pair that took the
-  // last beat cover every phase of the pair's 2-cycle grid. The monitor
-  // holds every vector to LATENCY_LIMIT.
+  // first beats go to the south pair. The short gaps and the pair that took
+  // the last beat cover every phase of the pair's 2-cycle grid, and the
+  // long ones the cycles in which the grid lapses after the last vector.
+  // The monitor holds every vector to LATENCY_LIMIT.
   task automatic run_restart_latency();
     int prefix;
     int gap;
     int worst;
-    vector_spread_checked = 0;
     send_to(phase_in_end[0]);
     wait_outputs(phase_exp_end[0]);
     for (int k = 1; k < phases; k++) begin

@@ -613,12 +613,15 @@ def build_cases(arith):
     case.send(data_a1[:64])
 
     # Symbols restarted on consecutive cycles behind a short symbol, at
-    # every gap up to four idle cycles and both pairs last served. The
-    # argument holds the gap (bits 15 to 8) and the prefix length.
+    # every gap up to four idle cycles and both pairs last served, and at
+    # gaps around the end of the partition's grid after its last vector.
+    # The argument holds the gap (bits 15 to 8) and the prefix length.
     case = new("restart_latency")
     case.send(chan_a)
     case.phase()
-    for prefix, gap in [(1, g) for g in range(5)] + [(2, g) for g in range(5)] + [(11, 2)]:
+    patterns = [(1, g) for g in range(5)] + [(2, g) for g in range(5)] + [(11, 2)]
+    patterns += [(1, g) for g in range(28, 34)]
+    for prefix, gap in patterns:
         case.send(data_a1[:prefix] + data_a1[:1] + data_a1[:1] + data_a1[:6])
         case.phase((gap << 8) | prefix)
 
