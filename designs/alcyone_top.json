@@ -86,7 +86,8 @@
       "+test=bist_clean",
       "+test=bist_fault",
       "+test=stream_rules",
-      "+test=overlaps"
+      "+test=overlaps",
+      "+test=bist_repeat"
     ]
   },
   "spec": "doc/spec.rst",

@@ -54,6 +54,7 @@ module alcyone_tb;
   localparam int OVERLAP_TAIL       = 4;
   localparam int OVERLAP_HOLD       = 200;
   localparam int BACKPRESSURE_STALL = 16;
+  localparam int RING_STREAM_MAX    = 2048;
 
   localparam int TOP_CHAINS = 54;
 
@@ -62,6 +63,12 @@ module alcyone_tb;
   localparam int FAULT_BANK      = 1;
   localparam int FAULT_SLICE     = 1;
   localparam int FAULT_BIT       = 77;
+
+  // Macro that takes the injected fault in bist_repeat
+  localparam int REPEAT_PARTITION = 3;
+  localparam int REPEAT_BANK      = 0;
+  localparam int REPEAT_SLICE     = 1;
+  localparam int REPEAT_BIT       = 117;
 
   // Ring node of each partition
   localparam int NODE_OF_PART [4] = '{1, 4, 2, 3};
@@ -74,6 +81,8 @@ module alcyone_tb;
   localparam int REG_FAIL    = 0;
   localparam int CTRL_RESET  = 8'h02;
   localparam int STATUS_IDLE = 8'h08;
+  localparam int STATUS_BUSY = 8'h0A;
+  localparam int STATUS_DONE = 8'h09;
   localparam int RING_PROBES = 8;
 
   // --------------------------------------------------------------------------
@@ -867,6 +876,7 @@ module alcyone_tb;
       "bist_fault": run_bist_fault();
       "stream_rules": run_stream_rules();
       "overlaps": run_overlaps();
+      "bist_repeat": run_bist_repeat();
       default: fail("unknown run");
     endcase
     finish_run();
@@ -1424,6 +1434,141 @@ module alcyone_tb;
     end
     check_fail_flags(-1, 0);
     ring_write(0, REG_CTRL, CTRL_RESET);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Self-test by the integration sequence
+  // --------------------------------------------------------------------------
+
+  // Steps 1 to 6 of the integration guide's self-test sequence, every
+  // command in the ring cycle after the one before. The counts and the FAIL
+  // registers come back in the arguments, and status_misses counts the
+  // STATUS reads after the start that show neither a busy nor a done test.
+  int         status_misses = 0;
+  int         stream_sent_at [RING_STREAM_MAX];
+  logic [7:0] stream_sent    [RING_STREAM_MAX];
+  int         stream_issued  = 0;
+
+  task automatic guide_self_test(output int cycles, output int flags [4]);
+    int         checked;
+    int         polls;
+    int         value;
+    int         last;
+    bit         done_seen;
+    logic [7:0] reads [6];
+    reads = '{8'h82, 8'h83, 8'h88, 8'h90, 8'h98, 8'hA0};
+    stream_issued = 0;
+    checked = 0;
+    polls = 0;
+    done_seen = 1'b0;
+    cycles = 0;
+    flags = '{0, 0, 0, 0};
+
+    ring_tick();
+    stream_command(8'hC0, 8'h02);
+    stream_command(8'hC0, 8'h03);
+    while (!done_seen) begin
+      stream_command(8'h81, 8'h00);
+      polls++;
+      if (stream_issued > RING_STREAM_MAX - 16) begin
+        fail("self-test did not finish");
+      end
+
+      // Answers that have come back
+      while (checked < stream_issued
+             && ring_cycle >= stream_sent_at[checked] + RING_LATENCY + 2) begin
+        stream_answer(checked, value);
+        if (stream_sent[checked] == 8'h81 && !done_seen) begin
+          if (value != STATUS_BUSY && value != STATUS_DONE) begin
+            status_misses++;
+            $display("STATUS read %0d after the start reads %h", checked - 1, value[7:0]);
+          end
+          done_seen = value[0];
+        end
+        checked++;
+      end
+    end
+    foreach (reads[i]) begin
+      stream_command(reads[i], 8'h00);
+    end
+    stream_command(8'hC0, 8'h02);
+    ring_in = 8'h00;
+    ring_tick(RING_LATENCY + 2);
+
+    // Counts and FAIL, the last six reads
+    last = stream_issued - 7;
+    for (int i = 0; i < 6; i++) begin
+      stream_answer(last + i, value);
+      if (i < 2) begin
+        cycles += value << (8 * i);
+      end else begin
+        flags[i - 2] = value;
+      end
+    end
+    $display("self-test by the integration sequence: %0d STATUS reads, %0d cycles, FAIL %h %h %h %h",
+             polls, cycles, flags[0][7:0], flags[1][7:0], flags[2][7:0], flags[3][7:0]);
+  endtask
+
+  // One command and its data byte, noting the ring cycle at which the
+  // command goes out
+  task automatic stream_command(logic [7:0] command, logic [7:0] data);
+    stream_sent_at[stream_issued] = ring_cycle;
+    stream_sent[stream_issued] = command;
+    stream_issued++;
+    ring_in = command;
+    ring_tick();
+    ring_in = data;
+    ring_tick();
+  endtask
+
+  task automatic stream_answer(input int index, output int value);
+    int start = stream_sent_at[index];
+    if (ring_seen[(start + RING_LATENCY + 1) % 256] !== stream_sent[index]) begin
+      fail($sformatf("ring command %h did not come back after %0d cycles", stream_sent[index],
+                     RING_LATENCY));
+    end
+    value = ring_seen[(start + RING_LATENCY + 2) % 256];
+  endtask
+
+  task automatic check_guide_flags(int cycles, int flags [4], int partition, int want);
+    if (cycles < MARCH_CYCLES || cycles > MARCH_CYCLES + MARCH_OVERHEAD) begin
+      fail($sformatf("self-test count reads %0d", cycles));
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (flags[NODE_OF_PART[p] - 1] != ((p == partition) ? want : 0)) begin
+        fail($sformatf("FAIL of partition %0d reads %h, want %h", p,
+                       flags[NODE_OF_PART[p] - 1][7:0], (p == partition) ? want[7:0] : 8'h00));
+      end
+    end
+  endtask
+
+  // Two self-tests by the integration sequence without a core reset between
+  // them, the second with a stuck read-data bit. Its reads must show its own
+  // results, not those of the first test.
+  task automatic run_bist_repeat();
+    int cycles;
+    int flags [4];
+    send_to(phase_in_end[1]);
+    wait_outputs(phase_exp_end[1]);
+    tick(16);
+    guide_self_test(cycles, flags);
+    check_guide_flags(cycles, flags, -1, 0);
+
+    qrd_fault_pkg::fault_prefix = "alcyone_tb.dut.";
+    qrd_fault_pkg::fault_block  = $sformatf("u_part%0d", REPEAT_PARTITION);
+    qrd_fault_pkg::fault_suffix = $sformatf("g_bank[%0d].g_slice[%0d].u_sram.u_macro",
+                                            REPEAT_BANK, REPEAT_SLICE);
+    qrd_fault_pkg::fault_bit = REPEAT_BIT;
+    qrd_fault_pkg::fault_value = 1'b1;
+    qrd_fault_pkg::fault_enable = 1'b1;
+    guide_self_test(cycles, flags);
+    qrd_fault_pkg::fault_enable = 1'b0;
+    check_guide_flags(cycles, flags, REPEAT_PARTITION, 1 << (3 * REPEAT_BANK + REPEAT_SLICE));
+    if (status_misses > 0) begin
+      fail($sformatf("%0d STATUS reads after a start showed neither a busy nor a done test",
+                     status_misses));
+    end
+    send_to(phase_in_end[3]);
   endtask
 
 endmodule

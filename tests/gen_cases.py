@@ -592,6 +592,19 @@ def build_cases(arith):
     case.phase()
     case.send(data_a1[:32])
 
+    # Two self-tests by the integration sequence without a core reset, the
+    # second with a fault
+    case = new("bist_repeat")
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:64])
+    case.phase()
+    case.self_test()
+    case.self_test()
+    case.send(chan_b)
+    case.phase()
+    case.send(data_b1[:64])
+
     for case in cases:
         case.finish()
     return tables, cases
