@@ -32,9 +32,12 @@ qrd_out_queue_tb    := $(ROOT)/rtl/qrd_out_queue.sv
 qrd_ring_node_tb    := $(ROOT)/rtl/qrd_ring_node.sv
 qrd_bist_compare_tb := $(MODEL) $(ROOT)/rtl/qrd_collar_mux.sv $(ROOT)/rtl/qrd_sram.sv \
                        $(ROOT)/rtl/qrd_bist_compare.sv $(KIT_CELLS)
+qrd_status_crossing_tb := $(ROOT)/rtl/qrd_pkg.sv $(HERE)/qrd_sync_late.sv $(ROOT)/rtl/qrd_bist_ctrl.sv \
+                          $(ROOT)/rtl/qrd_ring_node.sv $(ROOT)/rtl/qrd_ring_spine.sv
 
 BENCHES   := qrd_sync_tb qrd_reset_sync_tb qrd_clock_gate_tb qrd_collar_mux_tb \
-             qrd_sram_tb qrd_out_queue_tb qrd_ring_node_tb qrd_bist_compare_tb
+             qrd_sram_tb qrd_out_queue_tb qrd_ring_node_tb qrd_bist_compare_tb \
+             qrd_status_crossing_tb
 
 # ----------------------------------------------------------------------------
 # Build and run
