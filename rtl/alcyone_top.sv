@@ -175,7 +175,7 @@ module alcyone_top
   logic [SRAM_ADDR_W-1:0] bist_addr;
   logic [BIST_PAT_W-1:0]  bist_pattern;
   logic                   bist_done;
-  logic                   bist_busy;
+  logic                   bist_started;
   logic [15:0]            bist_cycles;
 
   qrd_bist_ctrl u_bist_ctrl (
@@ -193,7 +193,7 @@ module alcyone_top
     .bist_addr    (bist_addr),
     .bist_pattern (bist_pattern),
     .done         (bist_done),
-    .busy         (bist_busy),
+    .started      (bist_started),
     .cycles       (bist_cycles)
   );
 
@@ -413,20 +413,20 @@ module alcyone_top
   // --------------------------------------------------------------------------
 
   qrd_ring_spine u_ring_spine (
-    .ring_clk    (ring_clk),
-    .ring_rst    (ring_rst),
-    .clk         (clk),
-    .rst         (core_rst),
-    .ring_in     (ring_in),
-    .head_out    (ring_head),
-    .tail_in     (ring_part1),
-    .ring_out    (ring_out),
-    .bist_done   (bist_done),
-    .bist_busy   (bist_busy),
-    .core_ready  (core_released),
-    .bist_cycles (bist_cycles),
-    .bist_start  (bist_start),
-    .gate_en     (gate_en)
+    .ring_clk     (ring_clk),
+    .ring_rst     (ring_rst),
+    .clk          (clk),
+    .rst          (core_rst),
+    .ring_in      (ring_in),
+    .head_out     (ring_head),
+    .tail_in      (ring_part1),
+    .ring_out     (ring_out),
+    .bist_done    (bist_done),
+    .bist_started (bist_started),
+    .core_ready   (core_released),
+    .bist_cycles  (bist_cycles),
+    .bist_start   (bist_start),
+    .gate_en      (gate_en)
   );
 
 endmodule

@@ -30,7 +30,7 @@ module qrd_bist_ctrl
 
   // Status
   output logic                   done,
-  output logic                   busy,
+  output logic                   started,
   output logic [15:0]            cycles
 );
 
@@ -51,6 +51,7 @@ module qrd_bist_ctrl
   logic                   start_prev;
   logic                   start_edge;
   logic [WAIT_W-1:0]      wait_count;
+  logic                   busy;
   logic [15:0]            count;
   logic                   count_full;
   logic                   background;
@@ -201,6 +202,9 @@ module qrd_bist_ctrl
   // Status and cycle count
   // --------------------------------------------------------------------------
 
+  // started and done cross to the ring as one code that changes a single
+  // bit at each start and end: 00 before the first test, 10 running, 11
+  // ended. busy would change together with done, so it stays inside.
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
@@ -208,12 +212,14 @@ module qrd_bist_ctrl
       cycles <= '0;
       done <= 1'b0;
       busy <= 1'b0;
+      started <= 1'b0;
     end else begin
       if (state == STATE_IDLE && start_edge) begin
         count <= 16'd1;
         count_full <= 1'b0;
         done <= 1'b0;
         busy <= 1'b1;
+        started <= 1'b1;
       end else if (busy && !count_full) begin
         count <= count + 1'b1;
         count_full <= count == 16'hfffe;

@@ -93,13 +93,13 @@ reason = "the tester holds both resets released while it shifts"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_spine.control*"]
-reason = "CTRL bits of the ring reach the core through a two-stage qrd_sync"
+from   = ["u_ring_spine.control*", "u_ring_spine.start_request*"]
+reason = "gate_en of CTRL and the accepted start request of the ring reach the core through a two-stage qrd_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bist_ctrl.done*", "u_bist_ctrl.busy*", "u_bist_ctrl.cycles*", "u_reset_tree.core_released*"]
-reason = "self-test status and core release reach the ring through a two-stage qrd_sync; the cycle count is stable from done until the next start"
+from   = ["u_bist_ctrl.done*", "u_bist_ctrl.started*", "u_bist_ctrl.cycles*", "u_reset_tree.core_released*"]
+reason = "self-test status and core release reach the ring through a two-stage qrd_sync; started and done change one bit at a time, and the cycle count is stable from done until the next start"
 
 # In each partition the ring-domain flops end one scan chain behind a
 # lockup latch, so that chain's scan_out is launched by ring_clk.

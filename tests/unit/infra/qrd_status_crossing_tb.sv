@@ -7,12 +7,18 @@
 
 module qrd_status_crossing_tb;
 
-  localparam real CORE_PERIOD  = 0.851;
-  localparam int  STATUS_BITS  = 19;
-  localparam int  TESTS        = 2;
-  localparam int  RING_LATENCY = 2;
-  localparam int  STREAM_MAX   = 2048;
-  localparam int  REPORT_LIMIT = 3;
+  localparam real CORE_PERIOD   = 0.851;
+  localparam int  STATUS_BITS   = 19;
+  localparam int  TESTS         = 2;
+  localparam int  RING_LATENCY  = 2;
+  localparam int  STREAM_MAX    = 2048;
+  localparam int  REPORT_LIMIT  = 3;
+  localparam int  RELEASE_DEPTH = 8;
+  localparam int  SETTLE_READS  = 16;
+  localparam int  END_COUNT     = 5080;
+  localparam int  END_STEPS     = 48;
+  localparam int  END_ROUNDS    = 4;
+  localparam int  END_READS     = 6;
 
   localparam logic [7:0] STATUS_BUSY = 8'h0A;
   localparam logic [7:0] STATUS_DONE = 8'h09;
@@ -28,7 +34,7 @@ module qrd_status_crossing_tb;
   logic        bist_start;
   logic        finish;
   logic        bist_done;
-  logic        bist_busy;
+  logic        bist_started;
   logic [15:0] bist_cycles;
 
   // --------------------------------------------------------------------------
@@ -65,30 +71,41 @@ module qrd_status_crossing_tb;
     .bist_addr    (),
     .bist_pattern (),
     .done         (bist_done),
-    .busy         (bist_busy),
+    .started      (bist_started),
     .cycles       (bist_cycles)
   );
 
   // Node 0 feeds the tail directly, without partitions
   qrd_ring_spine u_ring_spine (
-    .ring_clk    (ring_clk),
-    .ring_rst    (ring_rst),
-    .clk         (clk),
-    .rst         (rst),
-    .ring_in     (ring_in),
-    .head_out    (head_out),
-    .tail_in     (head_out),
-    .ring_out    (ring_out),
-    .bist_done   (bist_done),
-    .bist_busy   (bist_busy),
-    .core_ready  (core_ready),
-    .bist_cycles (bist_cycles),
-    .bist_start  (bist_start),
-    .gate_en     ()
+    .ring_clk     (ring_clk),
+    .ring_rst     (ring_rst),
+    .clk          (clk),
+    .rst          (rst),
+    .ring_in      (ring_in),
+    .head_out     (head_out),
+    .tail_in      (head_out),
+    .ring_out     (ring_out),
+    .bist_done    (bist_done),
+    .bist_started (bist_started),
+    .core_ready   (core_ready),
+    .bist_cycles  (bist_cycles),
+    .bist_start   (bist_start),
+    .gate_en      ()
   );
 
+  // Core release after the reset, as in the reset tree
+  int release_count = 0;
+
   always_ff @(posedge clk) begin
-    core_ready <= !rst;
+    if (rst) begin
+      release_count <= 0;
+      core_ready <= 1'b0;
+    end else begin
+      if (release_count != RELEASE_DEPTH) begin
+        release_count <= release_count + 1;
+      end
+      core_ready <= release_count == RELEASE_DEPTH;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -237,6 +254,88 @@ module qrd_status_crossing_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Starts written around the end of a test
+  // --------------------------------------------------------------------------
+
+  // Software that does not wait for bist_done writes 0 and 1 to bist_start
+  // again and again while a test ends, the first pair when the core's count
+  // reaches the given value, and reads STATUS in between, after an idle gap
+  // of the given ring cycles. A STATUS read may show a test done only when
+  // the core runs none.
+  task automatic starts_at_end(int from_count, int gap);
+    logic [7:0] value;
+    int         race_misses;
+    issued = 0;
+    checked = 0;
+    race_misses = 0;
+    stream_command(8'hC0, 8'h02);
+    stream_command(8'hC0, 8'h03);
+    wait (tests_started != tests_ended);
+    wait (u_bist_ctrl.count >= from_count);
+    repeat (END_ROUNDS) begin
+      stream_command(8'hC0, 8'h02);
+      stream_command(8'hC0, 8'h03);
+      ring_in = 8'h00;
+      ring_tick(gap);
+      repeat (END_READS) begin
+        stream_command(8'h81, 8'h00);
+      end
+    end
+    ring_in = 8'h00;
+    ring_tick(RING_LATENCY + 3);
+    for (int i = 2; i < issued; i++) begin
+      stream_answer(i, value);
+      if (sent[i] == 8'h81 && (value[0] ? started_then[i] != ended_then[i]
+                                        : value != STATUS_BUSY)) begin
+        race_misses++;
+        if (race_misses <= REPORT_LIMIT) begin
+          $display("starts from count %0d, gap %0d: STATUS reads %h with %0d tests started, %0d ended",
+                   from_count, gap, value, started_then[i], ended_then[i]);
+        end
+      end
+    end
+    total_misses += race_misses;
+    wait (tests_started == tests_ended);
+    ring_tick(8);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Start cut by a core reset
+  // --------------------------------------------------------------------------
+
+  // The shortest core reset arrives before the core sees the rising
+  // bist_start. STATUS must not stay busy, and must never show the test
+  // done.
+  task automatic start_cut_by_reset();
+    logic [7:0] value;
+    issued = 0;
+    checked = 0;
+    stream_command(8'hC0, 8'h02);
+    fork
+      stream_command(8'hC0, 8'h03);
+      begin
+        @(posedge u_ring_spine.control[0]);
+        @(posedge clk);
+        rst = 1'b1;
+        repeat (2) @(posedge clk);
+        rst = 1'b0;
+      end
+    join
+    repeat (SETTLE_READS) begin
+      stream_command(8'h81, 8'h00);
+    end
+    ring_in = 8'h00;
+    ring_tick(RING_LATENCY + 3);
+    for (int i = 2; i < issued; i++) begin
+      stream_answer(i, value);
+      if (value[0] || (i == issued - 1 && value != 8'h08)) begin
+        total_misses++;
+        $display("start cut by a core reset: STATUS read %0d reads %h", i - 1, value);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Every status bit late in turn
   // --------------------------------------------------------------------------
 
@@ -260,6 +359,13 @@ module qrd_status_crossing_tb;
                late_bit, reads, TESTS, misses);
       total_misses += misses;
     end
+    qrd_late_pkg::late_bit = -1;
+    for (int gap = 0; gap < 2; gap++) begin
+      for (int step = 0; step < END_STEPS; step++) begin
+        starts_at_end(END_COUNT + step, gap);
+      end
+    end
+    start_cut_by_reset();
     if (total_misses != 0) begin
       $display("BENCH FAIL: %0d unexpected reads", total_misses);
     end else begin
