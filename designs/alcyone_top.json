@@ -89,7 +89,8 @@
       "+test=overlaps",
       "+test=reset_entry",
       "+test=reset_pulse",
-      "+test=restart_latency"
+      "+test=restart_latency",
+      "+test=bist_repeat"
     ]
   },
   "spec": "doc/spec.rst",
