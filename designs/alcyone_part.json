@@ -87,7 +87,10 @@
       "+test=bist_clean",
       "+test=bist_fault",
       "+test=stream_rules",
-      "+test=overlaps"
+      "+test=overlaps",
+      "+test=stray_after_pass",
+      "+test=pass_after_data",
+      "+test=pass_after_pass"
     ]
   },
   "spec": "doc/spec.rst",

@@ -175,8 +175,9 @@ class StreamModel:
         return self._data(beat)
 
     def _channel(self, beat):
+        # Beats after the end of a pass without a first flag are discarded
         if self.count >= PASS_BEATS:
-            raise ValueError("channel beat beyond the end of its pass")
+            return []
         tone, half = divmod(self.count, 2)
         self.count += 1
         if half == 0:
@@ -192,7 +193,7 @@ class StreamModel:
 
     def _data(self, beat):
         if self.count >= SYMBOL_BEATS:
-            raise ValueError("data beat beyond the end of its symbol")
+            return []
         m = self.count
         self.count += 1
         if not self.channel_set:

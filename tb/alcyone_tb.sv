@@ -24,6 +24,7 @@ module alcyone_tb;
   localparam int OP_END    = 4;
 
   localparam int LATENCY_LIMIT      = 40;
+  localparam int PASS_LIMIT         = 4230;
   localparam int DRAIN_MARGIN       = 6;
   localparam int RESET_SETTLE       = 4;
   localparam int RESET_HOLD         = 12;
@@ -867,6 +868,9 @@ module alcyone_tb;
       "bist_fault": run_bist_fault();
       "stream_rules": run_stream_rules();
       "overlaps": run_overlaps();
+      "stray_after_pass": run_stray_after_pass();
+      "pass_after_data": run_pass_after_data();
+      "pass_after_pass": run_pass_after_pass();
       default: fail("unknown run");
     endcase
     finish_run();
@@ -876,12 +880,26 @@ module alcyone_tb;
   // Runs
   // --------------------------------------------------------------------------
 
+  // Cycles from the first offer of a channel pass in phase k to its last
+  // R. At full rate the first beat of a phase is offered in the cycle after
+  // the last beat of the phase before.
+  function automatic int pass_cycles(int k);
+    int offered = (k == 0) ? accept_cycle[0] : accept_cycle[phase_in_start(k) - 1] + 1;
+    return match_cycle[phase_exp_end[k] - 1] - offered;
+  endfunction
+
+  task automatic check_pass(int k, string name);
+    $display("%s: %0d cycles from the first offer to the last R", name, pass_cycles(k));
+    if (pass_cycles(k) > PASS_LIMIT) begin
+      fail($sformatf("%s took %0d cycles from the first offer to the last R (limit %0d)",
+                     name, pass_cycles(k), PASS_LIMIT));
+    end
+  endtask
+
   task automatic run_workload();
-    int first_channel;
-    send_to(phase_in_end[1]);
-    wait_outputs(phase_exp_end[0]);
-    first_channel = accept_cycle[0];
-    $display("FIGURE channel_pass_cycles %0d", match_cycle[phase_exp_end[0] - 1] - first_channel);
+    int passes [3] = '{0, 2, 3};
+    int longest;
+    send_to(phase_in_end[3]);
 
     wait_accepted(phase_in_end[0] + 64);
     $display("FIGURE data_start_ns %0d", int'($realtime));
@@ -891,6 +909,17 @@ module alcyone_tb;
     $display("FIGURE data_beats_per_cycle %0.3f",
              real'(phase_in_end[1] - phase_in_end[0])
              / real'(accept_cycle[phase_in_end[1] - 1] - accept_cycle[phase_in_end[0]] + 1));
+
+    // Passes from idle, after data and after a pass
+    longest = 0;
+    foreach (passes[i]) begin
+      $display("pass in phase %0d: %0d cycles from the first offer to the last R",
+               passes[i], pass_cycles(passes[i]));
+      if (pass_cycles(passes[i]) > longest) begin
+        longest = pass_cycles(passes[i]);
+      end
+    end
+    $display("FIGURE channel_pass_cycles %0d", longest);
 
     tick(64);
     $display("FIGURE idle_start_ns %0d", int'($realtime));
@@ -1424,6 +1453,47 @@ module alcyone_tb;
     end
     check_fail_flags(-1, 0);
     ring_write(0, REG_CTRL, CTRL_RESET);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pass boundaries at full rate
+  // --------------------------------------------------------------------------
+
+  // A channel beat without a first flag after a full pass is discarded, and
+  // the symbol behind it must still wait for the last R of the pass.
+  task automatic run_stray_after_pass();
+    int last_channel;
+    int first_data;
+    int last_r;
+    send_to(phase_in_end[2]);
+    wait_outputs(exp_total);
+    last_channel = accept_cycle[phase_in_end[0] - 1];
+    first_data = accept_cycle[phase_in_end[1]];
+    last_r = match_cycle[phase_exp_end[0] - 1];
+    $display("stray channel beat taken %0d and first data beat %0d cycles after the last channel beat, last R after %0d",
+             accept_cycle[phase_in_end[0]] - last_channel, first_data - last_channel, last_r - last_channel);
+    if (first_data < last_r) begin
+      fail($sformatf("first data beat taken %0d cycles before the last R of the pass left",
+                     last_r - first_data));
+    end
+  endtask
+
+  task automatic run_pass_after_data();
+    send_to(phase_in_end[2]);
+    wait_outputs(exp_total);
+    $display("first channel beat taken %0d cycles after the last data beat",
+             accept_cycle[phase_in_end[1]] - accept_cycle[phase_in_end[1] - 1]);
+    check_pass(0, "pass from idle");
+    check_pass(2, "pass after data");
+  endtask
+
+  task automatic run_pass_after_pass();
+    send_to(phase_in_end[1]);
+    wait_outputs(exp_total);
+    $display("first beat of the second pass taken %0d cycles after the last beat of the first",
+             accept_cycle[phase_in_end[0]] - accept_cycle[phase_in_end[0] - 1]);
+    check_pass(0, "first pass");
+    check_pass(1, "second pass");
   endtask
 
 endmodule

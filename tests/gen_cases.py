@@ -445,11 +445,16 @@ def build_cases(arith):
         cases.append(case)
         return case
 
-    # Full pass and two symbols at full rate
+    # Full pass, two symbols, a pass after data and a pass after a pass, all
+    # at full rate
     case = new("workload")
     case.send(chan_a)
     case.phase()
     case.send(data_a1 + data_a2)
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    case.send(chan_a)
 
     # Short pass, full pass and data under random pacing
     case = new("backpressure")
@@ -591,6 +596,29 @@ def build_cases(arith):
     case.send(chan_a[2800:])
     case.phase()
     case.send(data_a1[:32])
+
+    # A channel beat without a first flag right after a full pass, then a
+    # symbol
+    case = new("stray_after_pass")
+    case.send(chan_a)
+    case.phase()
+    case.send(chan_a[1:2])
+    case.phase()
+    case.send(data_a1)
+
+    # A full pass right behind a full symbol
+    case = new("pass_after_data")
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1)
+    case.phase()
+    case.send(chan_b)
+
+    # Two full passes back to back
+    case = new("pass_after_pass")
+    case.send(chan_a)
+    case.phase()
+    case.send(chan_b)
 
     for case in cases:
         case.finish()
