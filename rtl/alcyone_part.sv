@@ -84,15 +84,22 @@ module alcyone_part
     in_data_q <= in_data;
   end
 
-  // The spine keeps matrices and vectors apart in the lanes, so the kind
-  // of the last word selects the lane operands of the whole pass.
+  // The lanes never hold matrices and vectors at once, so one register
+  // selects the lane operands of the whole pass. A vector takes the lanes
+  // on arrival. A matrix takes them only in the cycle ahead of its first
+  // lane operation, 30 cycles after its start, so it may follow the last
+  // vector of a symbol at once, whose lane operations end 24 cycles after
+  // its own start.
   logic pass_data;
+  logic lanes_due;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
       pass_data <= KIND_CHANNEL;
-    end else if (in_valid_q) begin
-      pass_data <= in_kind_q;
+    end else if (in_valid_q && in_kind_q == KIND_DATA) begin
+      pass_data <= KIND_DATA;
+    end else if (lanes_due) begin
+      pass_data <= KIND_CHANNEL;
     end
   end
 
@@ -138,6 +145,7 @@ module alcyone_part
     .in_data       (in_data_q),
     .lane_re       (lane_re),
     .lane_im       (lane_im),
+    .lanes_due     (lanes_due),
     .a_re          (channel_a_re),
     .a_im          (channel_a_im),
     .b_re          (channel_b_re),
@@ -422,5 +430,8 @@ module alcyone_part
 
   one_result : assert property (@(posedge clk) disable iff (rst_local !== 1'b0)
     !(matrix_valid && vector_valid));
+
+  lanes_one_pass : assert property (@(posedge clk) disable iff (rst_local !== 1'b0)
+    pass_data == KIND_DATA ? !(|channel_op2 || |channel_a_own) : !(|data_op2));
 
 endmodule

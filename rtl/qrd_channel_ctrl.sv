@@ -22,6 +22,7 @@ module qrd_channel_ctrl
   // Lanes
   input  logic signed [LANE_W-1:0] lane_re [LANES],
   input  logic signed [LANE_W-1:0] lane_im [LANES],
+  output logic                     lanes_due,
   output logic signed [LANE_W-1:0] a_re [LANES],
   output logic signed [LANE_W-1:0] a_im [LANES],
   output logic signed [LANE_W-1:0] b_re [LANES],
@@ -279,6 +280,9 @@ module qrd_channel_ctrl
   logic [DONE:0] token;
 
   assign token[0] = start;
+
+  // The first lane operands of a matrix are due in the next cycle
+  assign lanes_due = token[FIRST0 - 2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
