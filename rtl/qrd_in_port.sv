@@ -277,7 +277,6 @@ module qrd_in_port
   logic [PARTS-1:0]  send_ok;
   logic              last_kind;
   logic              all_home;
-  logic              drain_channel_ok;
   logic              drain_data_ok;
   logic              a_half0;
   logic              send_half0;
@@ -287,7 +286,6 @@ module qrd_in_port
   logic              send_vector;
   logic              tap_from_hold;
 
-  assign drain_channel_ok = last_kind == KIND_CHANNEL || all_home;
   assign drain_data_ok = last_kind == KIND_DATA || all_home;
   assign send_half1 = hold_state == HOLD_HALF1;
 
@@ -324,8 +322,8 @@ module qrd_in_port
       slot_half0[i] = slot_forward[i] & slot_kind[i] == KIND_CHANNEL & (slot_first[i] | !pass_pos[0]);
       slot_half1[i] = slot_forward[i] & slot_kind[i] == KIND_CHANNEL & !slot_first[i] & pass_pos[0];
       slot_vector[i] = slot_forward[i] & slot_kind[i] == KIND_DATA;
-      slot_send_half0[i] = slot_half1[i] & hold_matches & part_ok & drain_channel_ok & !bist_run;
-      slot_early[i] = slot_half0[i] & (slot_first[i] ? send_ok[0] : part_ok) & drain_channel_ok & !bist_run;
+      slot_send_half0[i] = slot_half1[i] & hold_matches & part_ok & !bist_run;
+      slot_early[i] = slot_half0[i] & (slot_first[i] ? send_ok[0] : part_ok) & !bist_run;
       slot_send_vector[i] = slot_vector[i] & !send_half1 & (slot_first[i] ? pair_ok_first : pair_ok)
                           & drain_data_ok & !bist_run;
       // A half 1 without its half 0 is dropped with the rest of its matrix.

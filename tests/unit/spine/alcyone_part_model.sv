@@ -84,9 +84,7 @@ module alcyone_part
   longint       last_matrix_edge;
   longint       last_vector_edge;
   int           channel_inside;
-  int           vector_inside;
   int           queue_channel;
-  int           queue_vector;
   logic         push_valid;
   logic [272:0] push_word;
   int           slot_now;
@@ -100,14 +98,12 @@ module alcyone_part
       end
       half0_seen <= 1'b0;
       channel_inside <= 0;
-      vector_inside <= 0;
       last_matrix_edge <= -100;
       last_vector_edge <= -100;
     end else begin
       slot_valid[slot_now] <= 1'b0;
       channel_inside <= channel_inside - int'(push_valid && !push_word[272])
                       + int'(valid_q && kind_q == 1'b0 && half_q);
-      vector_inside <= vector_inside - int'(push_valid && push_word[272]) + int'(valid_q && kind_q == 1'b1);
       if (valid_q) begin
         words_in <= words_in + 1;
         if (tone_q[1:0] != ring_id_part(ring_id)) begin
@@ -115,8 +111,10 @@ module alcyone_part
           errors <= errors + 1;
         end
         if (kind_q == 1'b0 && !half_q) begin
-          if (vector_inside != 0 || queue_vector != 0) begin
-            $display("ERROR %m: matrix %0d while vectors are inside", tone_q);
+          // A matrix may follow vectors at once, because it takes the lanes
+          // only after the last of them has left them
+          if (edges - last_vector_edge < 2) begin
+            $display("ERROR %m: matrix %0d only one cycle after a vector", tone_q);
             errors <= errors + 1;
           end
           if (edges - last_matrix_edge < 8) begin
@@ -191,15 +189,13 @@ module alcyone_part
 
   assign {out_kind, out_order, out_tone, out_data} = queue_out;
 
-  // Queue contents by kind, for the drain checks
+  // Matrices in the queue, for the drain check
   always_ff @(posedge clk) begin
     if (rst_q) begin
       queue_channel <= 0;
-      queue_vector <= 0;
     end else begin
       queue_channel <= queue_channel + int'(push_valid && !push_word[272])
                      - int'(out_valid && !out_kind);
-      queue_vector <= queue_vector + int'(push_valid && push_word[272]) - int'(out_valid && out_kind);
       if (out_valid) begin
         results_out <= results_out + 1;
       end
