@@ -91,7 +91,10 @@
       "+test=reset_entry",
       "+test=reset_pulse",
       "+test=restart_latency",
-      "+test=bist_repeat"
+      "+test=bist_repeat",
+      "+test=stray_after_pass",
+      "+test=pass_after_data",
+      "+test=pass_after_pass"
     ]
   },
   "spec": "doc/spec.rst",
