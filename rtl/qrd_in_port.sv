@@ -278,6 +278,7 @@ module qrd_in_port
   logic [TONE_W-1:0] hold_tone;
 
   logic [PARTS-1:0]  send_ok;
+  logic [PARTS-1:0]  vector_ok;
   logic              last_kind;
   logic              all_home;
   logic              drain_data_ok;
@@ -315,8 +316,8 @@ module qrd_in_port
   // parked half 0 always belongs to the pass position and needs no compare.
   assign hold_matches = hold_state == HOLD_HALF0;
   assign part_ok = send_ok[pass_pos[2:1]];
-  assign pair_ok = send_ok[{pass_pos[0], 1'b0}] & send_ok[{pass_pos[0], 1'b1}];
-  assign pair_ok_first = send_ok[0] & send_ok[1];
+  assign pair_ok = vector_ok[{pass_pos[0], 1'b0}] & vector_ok[{pass_pos[0], 1'b1}];
+  assign pair_ok_first = vector_ok[0] & vector_ok[1];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -443,6 +444,7 @@ module qrd_in_port
   logic [GRID_W-1:0]    grid_age [PARTS];
   logic [GRID_W-1:0]    grid_age_keep [PARTS];
   logic [PARTS-1:0]     vector_take;
+  logic [PARTS-1:0]     grid_free;
 
   // Both outcomes are formed from registers, and the send decision only
   // selects between them. A matrix takes its credit with half 1, a cycle
@@ -451,16 +453,18 @@ module qrd_in_port
   // grid_age copies the age count of the partition's data schedule, shifted
   // to the send cycle, so a vector is sent only where it starts at once on
   // the partition's 2-cycle grid. A wait by the spine's own spacing and a
-  // second one for the grid would otherwise add up. VECTOR_AGE_MAX is the
-  // saturation value of that count in the partition, 2 * ((LAST + 1) / 2).
-  // A smaller value would let a vector miss the grid by a cycle.
+  // second one for the grid would otherwise add up. Matrices keep their own
+  // 8-cycle grid and ignore this one. VECTOR_AGE_MAX is the saturation value
+  // of that count in the partition, 2 * ((LAST + 1) / 2). A smaller value
+  // would let a vector miss the grid by a cycle.
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       credit_keep[p] = credit[p] + CREDIT_W'(credit_return[p]);
       credit_take_value[p] = credit_keep[p] - 1'b1;
       spacing_keep[p] = spacing[p] == '0 ? '0 : spacing[p] - 1'b1;
       grid_age_keep[p] = grid_age[p] == GRID_W'(VECTOR_AGE_MAX) ? grid_age[p] : grid_age[p] + 1'b1;
-      keep_ok[p] = credit_keep[p] != '0 && spacing_keep[p] == '0 && !grid_age_keep[p][0];
+      keep_ok[p] = credit_keep[p] != '0 && spacing_keep[p] == '0;
+      grid_free[p] = !grid_age_keep[p][0];
       keep_home[p] = credit_keep[p] == CREDIT_W'(CREDITS);
       take_home[p] = credit_take_value[p] == CREDIT_W'(CREDITS);
       vector_take[p] = send_vector && data_pair == p[1];
@@ -477,6 +481,7 @@ module qrd_in_port
         grid_age[p] <= GRID_W'(VECTOR_AGE_MAX);
       end
       send_ok <= '1;
+      vector_ok <= '1;
       all_home <= 1'b1;
       last_kind <= KIND_CHANNEL;
     end else begin
@@ -490,6 +495,7 @@ module qrd_in_port
         grid_age[p] <= vector_take[p] ? GRID_W'(1) : grid_age_keep[p];
       end
       send_ok <= keep_ok & ~credit_take;
+      vector_ok <= keep_ok & grid_free & ~credit_take;
       all_home <= &home_next;
       if (send_half1) begin
         last_kind <= KIND_CHANNEL;
