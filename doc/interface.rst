@@ -188,7 +188,9 @@ accepted and discarded, with no output, in these cases:
   high;
 - every data beat while the channel set is clear;
 - every beat whose kind differs from that of the pass or symbol it
-  belongs to.
+  belongs to;
+- every beat without ``in_first`` that follows the last beat of a pass or
+  symbol.
 
 A data symbol is rotated with the records of the last complete channel
 pass.
@@ -198,16 +200,28 @@ pass.
 
 ``in_ready`` is low in these cases:
 
-- while the core reset is asserted and until its release has reached
-  every partition;
+- from the first ``clk`` edge after ``rst_n`` falls until its release has
+  reached every partition. A beat taken at that edge is lost with the
+  reset;
 - while the target partitions of the offered beat have no output credit
   (section 4.3);
-- on the first data beat after a channel pass, until every R beat of the
-  pass has left the partitions (the drain rule). The first channel beat
-  after data is taken one cycle after the last data beat and held inside
-  the spine until every vector has left the partitions, which keeps the
-  order of section 3.3;
+- for a data beat, from the last beat of a channel pass until every R
+  beat of the pass has left the partitions (the drain rule). The data
+  beat waits without being accepted;
 - from a self-test request until the self-test has finished.
+
+The drain rule holds back data beats alone. A channel beat with
+``in_first`` high is taken at once, so the first beat of a pass that
+follows a pass is taken at the first edge after the last beat of that
+pass. A channel beat without ``in_first`` after a pass is taken and
+discarded (section 2.2), and the data beat behind it still waits for the
+drain. A pass that follows data is taken at the full rate from the cycle
+after the last data beat.
+
+From the last beat of a channel pass until the drain ends, ``in_ready``
+follows ``in_kind`` through one gate, a combinational path from an input
+port to ``in_ready`` in the same cycle. The source must therefore not
+derive ``in_kind`` from ``in_ready``.
 
 The input never waits for ``out_ready`` directly. Back-pressure from the
 detector fills the output credits, and only then lowers ``in_ready``.
@@ -460,9 +474,12 @@ A matrix arrives as two words of the same tone, half 0 and then half 1,
 at least one cycle apart and at most eight. A receive vector arrives as
 one word. A partition takes a matrix every 8 cycles and a vector every 2
 cycles at most. The partition never stalls and has no ready output. The
-spine sends a word only against a credit (section 4.3) and obeys the
-drain rule, so a partition never holds matrices and vectors in its lanes
-at the same time.
+spine sends a word only against a credit (section 4.3). It sends a vector
+only once every R word of the preceding matrices has left the partition,
+and a matrix at least 2 cycles after the last vector. The partition hands
+its lanes to a matrix only in the cycle before the matrix's first lane
+operation, so it never holds matrices and vectors in its lanes at the
+same time.
 
 The record of a tone lies at partition index ``i = tone >> 2`` (0 to 511),
 in bank ``i[8]`` at address ``i[7:0]``. A matrix writes the record of its
@@ -584,14 +601,41 @@ Each partition has one register at its node.
      - 0x00
      - Bits 5:0 sticky fail flag of macro ``3*bank + slice``
 
-A self-test starts on a rising edge of ``bist_start`` as the core sees it
-through its synchronizer. The edge detector leaves reset at 1, so a bit
-that is already set when a core reset ends starts nothing. Software
-writes 0 before the next start. ``gate_en`` lets the partition clock
+A write that raises ``bist_start`` starts a self-test only while STATUS
+shows ``core_ready`` set and ``bist_busy`` clear. Any other raise starts
+nothing and is not kept, so software writes 0 and then 1 again. CTRL reads
+back what was written in either case. The core sees an accepted raise two
+``clk`` edges after CTRL changes, and the test starts at that edge. The
+core's edge detector leaves reset at 1, so a bit that is already set when
+a core reset ends starts nothing. ``gate_en`` lets the partition clock
 gates close when a partition is idle. Its changes reach the core through
 a synchronizer within four core cycles and never alter a result.
-``bist_done``, the fail flags and the counts are stable from ``bist_done``
-rising until the next start, and are read only in that window.
+
+STATUS takes the values below while ``core_ready`` reads 1. While it reads
+0, bits 0 and 1 have no meaning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - STATUS
+     - State
+   * - 0x08
+     - No self-test has run since the last core reset, or that reset
+       stopped the test.
+   * - 0x0A
+     - ``bist_busy``. From the write that raises ``bist_start`` until the
+       end of the test has crossed to the ring.
+   * - 0x09
+     - ``bist_done``. The last test has ended, until the next accepted
+       raise.
+
+0x0B is never read. When the command byte of an accepted raise is sampled
+at ring edge ``c``, CTRL changes at edge ``c + 2``, and a STATUS read in the
+next command returns 0x0A. The cycle counts and the fail flags hold from
+the end of a test until the next start. They are read in the commands
+after the STATUS read that shows ``bist_done``, at least two ring cycles
+later, by which time every bit has crossed.
 
 6. Self-test
 ============
@@ -616,16 +660,21 @@ start in mid-traffic and of every other request that meets a self-test.
 A core reset alone clears the datapath, the pass state, the channel set,
 the output queues, the credits and the self-test state, and holds
 ``in_ready`` and ``out_valid`` low until its release has reached every
-partition. Every partition clock gate opens one edge after the core reset
-synchronizer asserts, which is one edge ahead of any partition reset
-register, and stays open for the depth of the reset distribution after
-release, so the synchronous resets reach every register. The ring's
-configuration keeps its value through a core reset.
+partition. ``in_ready`` is low from the first ``clk`` edge after ``rst_n``
+falls (section 2.3). Every partition clock gate opens one edge after the
+core reset synchronizer asserts, which is one edge ahead of any partition
+reset register, and stays open for the depth of the reset distribution
+after release, so the synchronous resets reach every register. The spine's
+core logic and merge stay in reset until the partition reset registers
+have fallen, so a pulse on ``rst_n`` that spans no rising edge of ``clk``
+gives the same complete reset as a long one. The ring's configuration
+keeps its value through a core reset.
 
 The release is listed below in rising edges of ``clk``, counted from the
-first edge at which the synchronizer samples ``rst_n`` high (edge 1). The
-count assumes that ``rst_n`` rises at least a recovery time ahead of that
-edge. Otherwise every event moves one edge later.
+first edge at which the synchronizer samples ``rst_n`` high (edge 1), which
+for a pulse between two edges is the first edge after it. The count
+assumes that ``rst_n`` rises at least a recovery time ahead of that edge.
+Otherwise every event moves one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -636,11 +685,13 @@ edge. Otherwise every event moves one edge later.
    * - 2
      - The core reset synchronizer releases.
    * - 3
-     - The spine's core logic and the merge leave reset, and the release
-       count starts.
+     - The partition reset trunk falls, and the release count starts.
    * - 4
      - ``rst`` of every partition falls. A partition takes an input word
        from the next edge on.
+   * - 5
+     - The spine's core logic and the merge leave reset, and the
+       partition's own reset register falls.
    * - 11
      - ``core_ready`` is set. It reaches STATUS through the ring's
        synchronizer.
@@ -701,20 +752,25 @@ the ring register changes, through the synchronizer.
    * - Requests
      - Outcome
      - Run
-   * - Ring write to CTRL while a self-test runs
-     - A rising ``bist_start`` starts nothing from the start edge until
-       ``bist_done`` is set, and is not kept. A rise after ``bist_done``
-       starts a new test, whenever the 0 before it was written. A new
-       ``gate_en`` reaches the core, but every gate stays open from
-       the Open step to the Close step of the test. The running test and
-       its count are unchanged.
-     - overlaps
+   * - Ring write to CTRL while STATUS shows ``bist_busy``
+     - A rising ``bist_start`` starts nothing and is not kept. This holds
+       also just after the core has ended the test, so a new test needs
+       a STATUS read that shows ``bist_done`` first. A rise while STATUS
+       shows ``bist_done`` starts a new test, whenever the 0 before it
+       was written. A new ``gate_en`` reaches the core, but every gate
+       stays open from the Open step to the Close step of the test. The
+       running test and its count are unchanged.
+     - overlaps, bist_repeat, unit testbench of the status crossing
+   * - Ring write that raises ``bist_start`` while ``core_ready`` reads 0
+     - Starts nothing and is not kept.
+     - none (read from the RTL of the spine's ring node)
    * - Ring write to STATUS, a cycle count or FAIL while a self-test runs
      - Ignored, as at any other time.
      - overlaps
    * - Ring read while a self-test runs
-     - STATUS shows ``bist_busy`` set and ``bist_done`` clear. The cycle
-       counts hold the count of the previous test (0 after a core reset).
+     - From the write that raises ``bist_start``, STATUS reads 0x0A
+       (section 5.2). The cycle counts hold the count of the previous
+       test (0 after a core reset).
        FAIL shows the flags that the march has set so far and has no
        meaning before ``bist_done``.
      - overlaps
@@ -757,8 +813,10 @@ the ring register changes, through the synchronizer.
      - The test stops at once. ``bist_done`` and ``bist_busy`` read 0, the
        cycle counts and the fail flags are cleared, and the collars return
        to the functional inputs. A ``bist_start`` left at 1 starts nothing
-       after the release (section 5.2).
-     - bist_fault
+       after the release (section 5.2). A start written just before the
+       reset that the core has not yet taken is dropped, and STATUS shows
+       no test busy once ``core_ready`` has read 0.
+     - bist_fault, unit testbench of the status crossing
    * - Ring reset during a channel pass
      - The streams go on unchanged. CTRL returns to 0x02, so a ``gate_en``
        of 0 returns to 1.
@@ -768,13 +826,17 @@ the ring register changes, through the synchronizer.
        returns to 0x02, and the fall of ``bist_start`` starts nothing.
        STATUS shows the test busy again once the ring is out of reset
        (section 7.2), and its results are read as after any other test.
+       A start written before that test ends is refused, so the
+       integration guide's sequence, started then, reads the running
+       test's results.
      - overlaps
    * - Data beat for a tone whose record the current channel pass
        rewrites
      - A vector taken before the first beat of the pass is rotated with
-       the old record, because half 1 of the first matrix waits in the
-       spine until every vector result has left the partitions. A data
-       beat offered after the first beat of the pass is discarded,
+       the old record, because a partition reads a vector's record in the
+       vector's first cycle and starts the pass's matrices after its last
+       vector. A data beat offered after the first beat of the pass is
+       discarded,
        because that beat clears the channel set. One without ``in_first``
        is of the wrong kind and leaves the pass's tone count alone, and
        one with ``in_first`` opens a symbol that is discarded and ends the
@@ -783,23 +845,35 @@ the ring register changes, through the synchronizer.
    * - Channel pass that starts while vector words of the last symbol wait
        for ``out_ready``
      - The first channel beat is taken in the cycle after the last data
-       beat, as at full rate. Half 1 of the first matrix waits in the
-       input slots until every vector word has left the partitions, and
-       every vector beat leaves at ``out_`` before the first R beat.
+       beat, as at full rate, and the matrices are sent as the credits
+       allow. Every vector beat leaves at ``out_`` before the first R beat,
+       because the merge returns results in the order sent.
      - overlaps
    * - ``out_ready`` low while the drain gap after a channel pass runs
-     - ``in_ready`` stays low until every R word has left the partitions
-       and the input slots are empty, which waits for ``out_ready``. The
-       first data beat is then taken, and its latency counts from that
-       cycle (section 3.3).
+     - ``in_ready`` stays low for a data beat until every R word has left
+       the partitions and the input slots are empty, which waits for
+       ``out_ready``. The first data beat is then taken, and its latency
+       counts from that cycle (section 3.3).
      - overlaps
+   * - Channel beat without ``in_first`` right after a channel pass, and
+       a data symbol behind it
+     - The channel beat is taken in the cycle after the last beat of the
+       pass and discarded. The first data beat waits for the drain as
+       after any pass.
+     - stray_after_pass
+   * - Channel pass right after a channel pass or after a data symbol
+     - The first beat of the new pass is taken at the first edge after
+       the last beat before it, and the pass runs at the full rate.
+     - pass_after_pass, pass_after_data, workload
 
-Every reset run (``reset_channel``, ``reset_data``, ``ring_reset``) ends
-with a transfer offered in the first cycle after that reset's release and
-fails if it is not taken then. These runs, with the other nine, pass on
-the RTL at both levels in the sign-off command's bench check (top whole
+Every reset run (``reset_channel``, ``reset_data``, ``ring_reset``,
+``reset_entry``, ``reset_pulse``) ends with a transfer offered in the
+first cycle after that reset's release and fails if it is not taken then.
+The first three, with the other nine runs of the bench of that time, pass
+on the RTL at both levels in the sign-off command's bench check (top whole
 run 7 and the CI dry run of commit 1c8be34), and on both netlists of its
 gate-level check at both levels with the mended bench of commit 5f85c97
 (``--only gatesim``, 24 of 24 items at each level, on partition routing
 run 16 and top routing run 15; runs/signoff_part_6.rst, section 4, and
-runs/signoff_top_7.rst).
+runs/signoff_top_7.rst). ``reset_entry`` and ``reset_pulse`` pass on the
+RTL in the four-state simulator (commit 13af9a4).
