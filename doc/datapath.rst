@@ -361,23 +361,32 @@ only while it finishes after the output scaling of row 2 (cycle 120 at
 the present latencies), so a row scale shorter than 7 cycles would gain
 nothing more.
 
-7.6 Drain rule
-==============
+7.6 Pass changes
+================
 
-The spine keeps matrices and vectors apart in a partition. A vector enters
-only after every R word of the channel pass has left the partition, and a
-matrix only after every vector word has left. The partition relies on this
-in three places:
+The channel and data schedules never use the lanes at the same time. The
+spine sends a vector only after every R word of the channel pass has left
+the partition, and a matrix at least 2 cycles after the last vector to the
+partition. One register, ``pass_data``, selects the lane operands of the
+pass. A vector sets it on arrival. A matrix clears it only from cycle 30,
+the cycle before its first lane operation, on the channel schedule's
+output ``lanes_due``, while the lane operations of a vector end at cycle
+24 of its own schedule. A matrix that follows the last vector at
+once therefore never takes the lanes from it. The assertion
+``lanes_one_pass`` fails any operation of the other schedule while the
+select is set. The partition relies on the two passes being apart in
+three more places:
 
-- The lanes, the coefficient units and the output-scaling units take
-  their operands from either pass without a select, because the words of
-  the other pass are zero while the spine holds it back. The kind of the
-  last word also sets which pass drives the lane operand registers.
+- The coefficient units and the output-scaling units take their
+  operands from either pass without a select, because the words of the
+  other pass are zero in those cycles. A matrix feeds its first rotation
+  at cycle 30 and its first output scaling at cycle 49, after the last
+  feeds of the vector before it.
 - Slice 2 of a record is written in the cycle in which its R word enters
   the queue, so every record of a channel pass is complete before the
   first vector that could read it.
-- A vector reads its record in its first cycle, and the records it reads
-  are not written again until its word has left.
+- A vector reads its record in its first cycle, and a matrix that
+  follows it writes a record only in a later cycle.
 
 7.7 Reset
 =========

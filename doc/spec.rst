@@ -157,15 +157,17 @@ pass of the next packet overwrites them in the same tone order.
 2.2 Pass boundaries
 ===================
 
-The channel and data schedules never share the lanes. A partition admits
-no vector while a matrix of the pass is still in its lanes, and no matrix
-while a vector is. The spine therefore holds the first data beat of a
-packet until every ``R`` of the channel pass has left the partitions. It
-takes the first channel beat of the next packet at once but holds it
-inside until every vector has left.
-Every ``R`` beat of a pass leaves before the first vector beat that
-follows, so the merge can stay a fixed interleave. The wait is derived in
-section 6.5.
+The channel and data schedules never share the lanes. The spine holds the
+first data beat of a packet until every ``R`` of the channel pass has left
+the partitions. The channel pass of the next packet is taken at the full
+rate from the cycle after the last data beat, because a partition hands
+its lanes to a matrix only in the cycle before the matrix's first lane
+operation, after the lane operations of the last vector have ended
+(section 7.6). A pass that follows a pass is taken at the full rate as
+well. Every ``R`` beat of a pass leaves before the first vector beat that
+follows, and every vector beat before the first ``R`` of the next pass, so
+the merge can stay a fixed interleave. The gaps are derived in section
+6.5.
 
 2.3 Flow control
 ================
@@ -446,9 +448,11 @@ top of run 4 had none.
 A channel pass is 4,096 input beats, taken at one beat per cycle. Each
 partition then receives a matrix every 8 cycles, which is the channel
 schedule's initiation interval of ``48 / LANES`` cycles. The pass runs from
-the acceptance of its first beat to the transfer of its last ``R``. With
-``Lc`` the latency from the acceptance of the second beat of a matrix to
-its ``R`` at ``out_``, the last beat is accepted 4,095 cycles after the
+the first cycle in which its first beat is offered to the transfer of its
+last ``R``. At the full rate that beat is taken in the cycle in which it
+is first offered, from idle, behind a data symbol and behind a pass alike.
+With ``Lc`` the latency from the acceptance of the second beat of a matrix
+to its ``R`` at ``out_``, the last beat is accepted 4,095 cycles after the
 first, and
 
 .. math::
@@ -476,13 +480,18 @@ unit latencies is listed below.
    * - Total
      - 132
 
-The bench runs print ``Lc`` as ``FIGURE channel_latency_cycles``, and the
-workload bench run prints the pass as ``FIGURE channel_pass_cycles``. In
-the workload run at commit 906ae48, ``Lc`` was 132 cycles and the pass
-took 4,227 cycles (3.597 us), so the target is met with three cycles in
-hand. A matrix that arrives off the 8-cycle grid of its partition waits
-up to 7 cycles more (section 7.4), as in ``stream_rules`` with 139
-cycles, but a pass at the full rate never waits. Off the full rate the
+The bench runs print ``Lc`` as ``FIGURE channel_latency_cycles``. The
+workload bench run holds a pass from idle, a pass behind a data symbol
+and a pass behind a pass, and prints the longest of the three as ``FIGURE
+channel_pass_cycles``. In the workload run at commit 46bed44 each of the
+three took 4,227 cycles (3.597 us) with ``Lc`` of 132 cycles, so the
+target is met with three cycles in hand. The runs ``pass_after_data`` and
+``pass_after_pass`` fail a pass that takes longer than 4,230 cycles. The
+RTL of commit 5f1845c misses the target behind data by 6 cycles (4,236,
+verification plan, section 10.5). A matrix that arrives off the 8-cycle
+grid of its partition waits up to 7 cycles more (section 7.4), as in
+``stream_rules`` with 139 cycles, but a pass at the full rate never
+waits. Off the full rate the
 latency of one matrix has no bound of its own (sections 8.1 and 8.2), and
 only the pass target applies. With four lanes a partition would take a
 matrix every 12 cycles, and the pass would need 6,144 cycles (5.2 us),
@@ -527,27 +536,75 @@ latencies is listed below.
 
 The south partitions receive their input one cycle earlier and send their
 output through one more station than the north ones, so every tone sees
-the same depth through the spine and the merge is a fixed interleave. A
-vector that arrives off the 2-cycle grid of the partition waits one cycle
-more (section 7.4). The bench runs with data print the measured figure as
-``FIGURE vector_latency_cycles``. At commit 906ae48 it was 38 cycles in
-the workload run and 39 in ``stream_rules``, whose sparse vectors arrive
-at every phase of the grid, so the limit of 40 is met with one cycle in
-hand.
+the same depth through the spine and the merge is a fixed interleave.
+
+A partition starts vectors on a 2-cycle grid (section 7.4). The spine
+sends a vector only in a cycle in which it starts on that grid at once
+(section 8.2), so the grid wait takes place in the spine and the
+partition never waits. A vector held there for its pair's grid also holds
+the vector of the other pair behind it, because the spine sends in tone
+order. The worst latency is therefore listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Item
+     - Cycles
+   * - Total at the full rate
+     - 38
+   * - Wait for the grid of the vector's own pair
+     - 1
+   * - Wait behind the other pair's vector held for its grid
+     - 1
+   * - Worst case
+     - 40
+
+The limit of 40 is met with no cycle in hand. The bench runs with data
+print the measured figure as ``FIGURE vector_latency_cycles``. At commit
+5334e92 it was 38 cycles in the workload run, and 40 in ``stream_rules``,
+whose sparse vectors arrive at every phase of the grid, and in
+``restart_latency``, whose 17 patterns open three symbols on consecutive
+cycles after a symbol of 1, 2 or 11 beats and a gap of 0 to 4 or 28 to 33
+idle cycles.
 
 6.5 Gap at a pass boundary
 ==========================
 
 The drain rule of section 2.2 holds the first data beat of a packet until
-the last ``R`` has left. At the full rate with ``out_ready`` high, that
-beat is taken ``Lc + 1`` = 133 cycles after the last channel beat. The
-bench runs ``data_after_channel`` and ``channel_after_data`` check the
-order and the drain margin across both boundaries and print the gap
-between the last beat of one kind and the first of the next as
-``FIGURE drain_gap_cycles``. At commit 906ae48 the gap from channel to
-data beats was 133 cycles. The first channel beat after data was taken one
-cycle after the last data beat and held in the spine until the vectors had
-left, which gave that matrix a latency of 168 cycles.
+the last ``R`` has left. The gaps from the last beat taken before a
+boundary to the first beat taken after it, at the full rate with
+``out_ready`` high, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Boundary
+     - Cycles
+     - Derivation
+   * - Channel pass to data symbol
+     - 133
+     - ``Lc + 1``, the last ``R`` and the return of its credit
+   * - Data symbol to channel pass
+     - 1
+     - Full rate
+   * - Channel pass to channel pass
+     - 1
+     - Full rate
+
+A channel beat without ``in_first`` between a pass and the data behind it
+is taken one cycle after the pass and discarded, and the data beat still
+waits 133 cycles. A matrix after data follows the last vector at once
+with the latency ``Lc`` of any other matrix. The bench runs print the gap
+between the last beat of one kind and the first of the next as ``FIGURE
+drain_gap_cycles``, 133 and 1 cycles in ``channel_after_data``. At commit
+46bed44 the first matrix after data in that run had a latency of 132
+cycles, and ``pass_after_data`` took the first channel beat in the cycle
+after the last data beat. At commit 10e7f25 ``stray_after_pass`` took its
+first data beat 133 cycles after the last channel beat, and
+``pass_after_pass`` took the second pass's first beat in the cycle after
+the last beat of the first.
 
 6.6 Factor-store read path
 ==========================
@@ -672,11 +729,18 @@ the lockup latch covers the hold between them.
 
 In ``func`` and ``bist`` the two clocks are asynchronous. Every crossing
 passes through a two-stage synchronizer, one per bit, and only
-quasi-static values cross. Into the core these are ``bist_start`` and
-``gate_en``. Into the ring domain they are the status bits, the self-test
-cycle count and the fail flags, which settle before ``bist_done`` rises
-and hold until the next start, so a read after ``bist_done`` sees
-consistent values. Each crossing path is held to a maximum delay of one
+quasi-static values and codes that change one bit at a time cross. Into
+the core these are ``gate_en`` and the accepted start request, which the
+core sees as ``bist_start``. Into the ring domain they are the self-test
+status code, ``core_ready``, the self-test cycle count and the fail
+flags. The status code is the pair of core registers ``started`` and
+``done``, which reads 00 before any test, 10 while a test runs and 11 once
+it has ended, so each start and end changes one bit and every capture is
+a state that the core held. The fail flags settle before ``bist_done``
+rises, the count is latched in the same core cycle, and both hold until
+the next start. Software reads them after a STATUS read that shows
+``bist_done``, at least two ring cycles later, by which time every bit
+has crossed. Each crossing path is held to a maximum delay of one
 core period (851 ps), and its hold check is dropped, so that the wire to
 the first synchronizer stage stays short without timing the two clocks
 against each other.
@@ -696,7 +760,11 @@ partitions' clock gates before the distributed reset arrives. Every
 partition clock gate is therefore forced open from one edge after the
 core reset synchronizer asserts, which is one edge ahead of any partition
 reset register, until the reset distribution has settled after release
-(finding DR-4).
+(finding DR-4). The spine's core logic and merge are held in reset until
+the partition reset registers have fallen. The synchronizer holds a pulse
+on ``rst_n`` that spans no clock edge for two edges only, and the spine
+would otherwise leave reset before the partitions enter it and take their
+old result words.
 After a core reset the input discards beats up to the first beat of a pass,
 so the tone count restarts on a pass boundary (finding DR-5). What each
 reset alone does at the ports is defined in chapter 3 (Resets).

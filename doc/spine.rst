@@ -91,9 +91,15 @@ partition takes a copy in which bits 127 to 0 carry the upper vector of a
 data beat, so each partition finds its ``y`` in bits 127 to 0.
 
 The spine never sends two matrices to one partition less than 8 cycles
-apart, nor two vectors less than 2 cycles apart. At one beat per cycle the
-stream meets these spacings by itself, so the check only delays a word
-after a pass or symbol that restarts in mid-course.
+apart, nor any word less than 2 cycles after a vector to the same
+partition. It sends a vector only in a cycle in which the vector starts
+at once on the partition's 2-cycle data grid. For this it keeps, per
+partition, ``grid_age``, a copy of the partition's vector age count
+shifted to the send cycle, which saturates at ``VECTOR_AGE_MAX`` = 32 as
+the partition's count does. The partition then never waits for its grid.
+At one beat per cycle the stream meets these conditions by itself, so the
+checks only delay a word after a pass or symbol that restarts in
+mid-course.
 
 8.3 Merge
 =========
@@ -156,32 +162,48 @@ fit the buffer. The 4 cover the word in the partition's output register,
 the two that its registered ready still lets out, and the one decided in
 the cycle in which the spine's register falls.
 
-``in_ready`` is a register, so it cannot answer the beat on offer in the
-same cycle. It falls when both input slots may be full after the next edge,
-after the last beat of a channel pass (section 8.5), and from a self-test
-request to the end of the test. A beat whose partitions have no credit is
-therefore taken into a free slot and waits there, and ``in_ready`` falls
-at most two beats after the credits run out.
+``in_ready`` is the OR of two registers, ``ready_q``, which admits any
+beat, and ``channel_only_q``, which admits a channel beat alone during the
+drain (section 8.5), gated low by the spine's core reset. Neither register
+can answer the credits of the beat on offer in the same cycle. Both fall
+when both input slots may be full after the next edge, and from a
+self-test request to the end of the test. A beat whose partitions have no
+credit is therefore taken into a free slot and waits there, and
+``in_ready`` falls at most two beats after the credits run out. The core
+reset holds ``in_ready`` low from the first edge after ``rst_n`` falls,
+one edge before it clears the two registers.
 
 8.5 Drain rule
 ==============
 
-The port keeps its own count of the beats it has taken. In a cycle in
-which it may take the last beat of a channel pass, it lowers ``in_ready``
-for the next cycle, and once that beat is taken ``in_ready`` stays low
-until every credit is home and the input is empty. The offered beat is then a data beat, which must not
-be taken before the last ``R`` has left because its latency counts from
-acceptance. When the registered copy of the port shows a channel beat
-instead, ``in_ready`` rises at once, two cycles after the previous pass.
+The port keeps its own count of the beats it has taken. From the cycle in
+which it may take the last beat of a channel pass until every credit is
+home and the input is empty, ``channel_only_q`` replaces ``ready_q``, and
+``in_ready`` follows ``in_kind`` through one gate. A channel beat is then
+taken at once, and a data beat waits without being accepted, because its
+latency counts from acceptance. This is the only combinational path from
+an input port to ``in_ready``. The first beat of a pass that follows a
+pass is taken at the first edge after the last beat of the previous pass.
+Only a beat with ``in_first`` ends the wait early. A channel beat without
+it opens no pass, so it is taken and discarded and the hold goes on. The
+send decision keeps its own check (``drain_data_ok``): after a channel
+pass a vector leaves the input slots only once every credit is home.
 
-A channel pass that follows data is held at half 1 of its first matrix,
-which waits in the input slots until every vector result has left the
-partitions. In the spine testbench, with a 100-cycle channel and a 30-cycle
-vector partition, 107 cycles passed between the last channel beat and the
-first data beat, and the channel pass took 4,203 cycles from its first beat
-to its last ``R``. The last matrix took 107 cycles from its half 1 to its
+A channel pass that follows data is taken and sent at the full rate. A
+matrix may follow the last vector to its partition 2 cycles after it,
+because the partition hands its lanes to a matrix only in the cycle
+before its first lane operation (datapath chapter, section 7.6). The
+merge returns the results in the order sent, so every vector beat still
+leaves before the first ``R`` beat.
+
+In the spine testbench, with a 100-cycle channel and a 30-cycle vector
+partition, 107 cycles passed between the last channel beat and the first
+data beat, and the channel pass took 4,203 cycles from its first beat to
+its last ``R``. The last matrix took 107 cycles from its half 1 to its
 ``R``, which is the partition's 100 plus the 7 that a vector beat spends in
-the spine, and the testbench fails a pass in which it takes longer.
+the spine, and the testbench fails a pass in which it takes longer. Its
+behavioural partition fails a matrix that arrives less than 2 cycles
+after a vector.
 
 8.6 Self-test
 =============
@@ -198,7 +220,7 @@ the sequence below. The edge register leaves reset at 1.
      - Action
    * - Start
      - 1
-     - ``in_ready`` falls, ``bist_done`` is cleared
+     - ``in_ready`` falls, ``bist_done`` is cleared, ``started`` is set
    * - Drain
      - 1 or more
      - Wait until every credit is home and the input holds no beat other
@@ -248,15 +270,23 @@ resets below.
    * - Reset
      - Registers after the synchronizer
    * - Spine core logic
-     - 1
+     - 1, held while the trunk or a partition ``rst`` register is high
    * - Merge
-     - 1 (its own register)
+     - 1 (its own register), held in the same way
    * - Partition ``rst``
      - 2 (trunk and one per partition)
    * - Spine ring logic
      - 1
    * - Partition ``ring_rst``
      - 2 (trunk and one per partition)
+
+The spine's core and merge resets are the OR of the synchronizer output,
+the trunk and the four partition reset registers. A pulse on ``rst_n``
+that spans no clock edge is held by the synchronizer for two edges only,
+and the spine would otherwise leave reset before the partitions enter it
+and take their old result words. After a release the spine therefore
+leaves reset one edge after the partitions' ``rst``, at the same edge as
+the partition's own reset register.
 
 A release counter clears with the core reset and counts 8 cycles after the
 synchronizer releases. Until it has finished, every root clock gate is
@@ -315,12 +345,22 @@ the release count, and ``in_ready`` rises in the same cycle as before.
 =================
 
 The spine's node 0 holds CTRL and returns STATUS and the two cycle-count
-registers, all read from registers in the ring domain. The status bits and
-the cycle count cross from the core through two-stage synchronizers, and
-``bist_start`` and ``gate_en`` cross into the core the same way, with both
-core stages leaving reset at 1. A byte passes node 0, the four partitions
-and the tail register, so a command returns at ``ring_out`` six ring cycles
-after it entered.
+registers, all read from registers in the ring domain. A write that
+raises ``bist_start`` sets the ring register ``start_request`` only while
+STATUS shows ``core_ready`` set and no test busy, and a write of 0 clears
+it. ``start_request`` crosses into the core in place of CTRL bit 0. From
+the accepted write a second register, ``start_pending``, makes STATUS show
+``bist_busy``. It clears when the crossed status shows the test running,
+or when ``core_ready`` reads 0 because a core reset dropped the start.
+
+The core's status code (``started`` and ``done``), ``core_ready`` and the
+cycle count cross from the core through two-stage synchronizers, and
+``start_request`` and ``gate_en`` cross into the core the same way, with
+both core stages leaving reset at 1. STATUS bit 1 (``bist_busy``) is
+``start_pending`` or a running test, and bit 0 (``bist_done``) an ended
+test while ``start_pending`` is clear. A byte passes node 0, the four
+partitions and the tail register, so a command returns at ``ring_out``
+six ring cycles after it entered.
 
 8.9 Implementation
 ==================

@@ -257,9 +257,13 @@ release is served.
 ---------------------
 
 ``qrd_sync`` holds ``STAGES`` flops per bit (two by default) and nothing
-else, and each bit crosses on its own. Only quasi-static levels may cross
-through it, such as ``gate_en`` and ``bist_start`` from the ring domain to
-the core. The destination's synchronous reset loads ``RESET_VALUE`` into
+else, and each bit crosses on its own. Only quasi-static levels and codes
+that change one bit at a time may cross through it. Into the core these
+are ``gate_en`` and the accepted start request, which the core sees as
+``bist_start``. Into the ring domain they are the self-test status code
+(``started`` and ``done``, of which each start and end changes one bit),
+``core_ready``, the cycle count and the fail flags. The destination's
+synchronous reset loads ``RESET_VALUE`` into
 every stage. The first stage is named ``stage_first``, so that scan can
 keep it off the end of a chain.
 

@@ -106,7 +106,7 @@ module qrd_factor_store
       read_bank_capture ? capture[SLICES + slice] : capture[slice];
   end
 
-  // The drain rule keeps the two passes apart
+  // Reads wait for the last R of a pass, and writes follow the last read
   read_or_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_valid && (|write_valid)));
 
