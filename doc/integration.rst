@@ -165,7 +165,12 @@ The block has two clocks, both entering at the south edge. ``clk`` runs at
 are asynchronous in ``func`` and ``bist``. Every crossing passes a
 two-stage synchronizer. Either clock may run slower than its rated period,
 at any ratio to the other, provided that each value written to CTRL stands
-for at least three ``clk`` cycles.
+for at least three ``clk`` cycles. With ``ring_clk`` slower than about
+9 ns, ``rst_n`` must also be held low for at least two ``ring_clk``
+periods. The ring sees a core reset only through ``core_ready``, which
+stays low for about 9 ns after the shortest reset, and a start written
+just before a core reset that the ring does not see leaves ``bist_busy``
+set until the next ring reset.
 
 The SoC must balance its own clock tree against the arrival of each clock
 at the block's port registers. The mean arrival from the clock pin and the
@@ -337,6 +342,12 @@ capture, counted against the next edge.
      - 380, 0
      - -
 
+From the last beat of a channel pass until the drain ends, ``in_ready``
+follows ``in_kind`` through one gate in the same cycle (chapter 3, section
+2.3), so the budgets of both ports apply to one path through the block.
+The SoC must not derive ``in_kind`` from ``in_ready``. The results of top
+whole run 6 given below do not include this path.
+
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
 with 5 fF. ``rst_n`` and ``ring_rst_n`` are asynchronous: their path from
 the pin to the reset synchronizer is bounded to 851 ps, and they may be
@@ -375,10 +386,15 @@ their values. The outcome of each reset alone is listed below.
      - The command whose first byte is sampled at the 4th ``ring_clk``
        edge after ``ring_rst_n`` rises is served by every node.
 
-The release sequences are given edge by edge in chapter 3, section 7. The
-bench runs hold ``rst_n`` low for 18 core cycles in mid-traffic and 40 at
-power-up, and ``ring_rst_n`` for 10 ring cycles. Shorter resets were not
-run.
+A beat that is taken at the first ``clk`` edge after ``rst_n`` falls is
+lost with the reset, and no beat is taken after that edge until edge 13 of
+the release. A pulse on ``rst_n`` that spans no rising edge of ``clk`` gives
+the same complete reset and the same release as a long one. The release
+sequences are given edge by edge in chapter 3, section 7. The bench runs
+hold ``rst_n`` low for 18 core cycles in mid-traffic and 40 at power-up,
+and ``ring_rst_n`` for 10 ring cycles. ``reset_pulse`` also applies
+pulses of 20 ps and 400 ps between two rising edges of ``clk``. Shorter
+ring resets were not run.
 
 6. Test
 =======
@@ -442,11 +458,14 @@ below runs one test.
    * - 2
      - 0xC0 0x03
      - Write CTRL with ``bist_start`` at 1. The test starts on the rising
-       edge, and ``in_ready`` falls.
+       edge, and ``in_ready`` falls. The write starts a test only if
+       STATUS showed no test busy, which always holds after step 3 of the
+       previous test.
    * - 3
      - 0x81 0x00, repeated
      - Read STATUS until bit 0 (``bist_done``) is set. Bit 1
-       (``bist_busy``) is set while the test runs.
+       (``bist_busy``) is set from the write of step 2 until the test
+       ends.
    * - 4
      - 0x82 0x00, 0x83 0x00
      - Read BIST_CYCLES_LO and BIST_CYCLES_HI.
