@@ -61,11 +61,13 @@ Every set is drawn from a fixed seed.
        and two symbols of QPSK at amplitude 0.5 through ``H`` with noise
        at 0.01 of full scale
      - workload, reset runs, ring_reset, channel_after_data, bist runs,
-       stream_rules
+       stream_rules, restart_latency, stray_after_pass, pass_after_data,
+       pass_after_pass
    * - B
      - As A with another seed
-     - backpressure, reset_data, data_after_channel, channel_after_data,
-       bist runs
+     - workload, backpressure, reset_data, reset_pulse,
+       data_after_channel, channel_after_data, bist runs,
+       pass_after_data, pass_after_pass
    * - X
      - 48 defined matrices, each on four consecutive tones so that every
        partition takes it, then wide-range random matrices up to 2,048
@@ -223,7 +225,7 @@ every field that differs, and ends the run with ``BENCH FAIL``.
        of its matrix.
    * - Vector latency spread
      - Over the vectors that count for the previous check, the latency
-       spreads by at most one cycle.
+       spreads by at most two cycles (``VECTOR_GRID_WAIT``).
    * - Idle core
      - With no beat or credit in flight and no self-test, counted from 32
        cycles into the idle span: with ``gate_en`` set no macro clock
@@ -243,20 +245,21 @@ precedes its first expected vector.
 The two latency checks follow from the arrival grid (datapath chapter,
 Arrival grid). A partition starts matrices on a grid of 8 cycles and
 vectors on a grid of 2, and the grid restarts with the first word after
-the lanes have emptied. A word after idle lanes therefore never waits, and
-a vector waits at most one cycle. The checks hold no absolute latency,
-so that a change of the unit latencies does not touch the testbench. Words
-held in the spine by the drain rule are excluded because their results of
-the other kind were still in flight at acceptance.
+the lanes have emptied. A word after idle lanes therefore never waits. A
+vector waits at most one cycle for its pair's grid, which the spine keeps
+for the partition, and one more behind a vector of the other pair that
+waits for its own (specification, section 6.4). The checks hold no
+absolute latency, so that a change of the unit latencies does not touch
+the testbench. Words accepted while results of the other kind are still
+in flight, such as the first matrix after data, are excluded.
 
 3. Runs
 =======
 
-The twelve runs are selected by ``+test=NAME``. Each is listed with what it
-does and the requirement or design-review finding that it covers. The
-sign-off command takes twelve runs at most, so the former run
-``value_ranges`` was folded into ``extremes``, where its phases follow the
-pass and symbol of set X unchanged.
+The nineteen runs are selected by ``+test=NAME``. Each is listed with what
+it does and the requirement or design-review finding that it covers. The
+phases of the former run ``value_ranges`` follow the pass and symbol of set
+X in ``extremes``.
 
 .. list-table::
    :header-rows: 1
@@ -266,10 +269,14 @@ pass and symbol of set X unchanged.
      - Sequence and run-specific checks
      - Covers
    * - ``workload``
-     - A 2,048-tone pass of set A at full rate, then two full data symbols
-       at full rate from the cycle after the last channel beat, then
-       1,024 idle cycles with the clocks running.
-     - Throughput, vector latency, idle and data activity for power
+     - A 2,048-tone pass of set A at full rate, two full data symbols from
+       the cycle after its last beat, a pass of set B from the cycle after
+       the last data beat and a pass of set A from the cycle after the last
+       beat of that pass, all at full rate, then 1,024 idle cycles with the
+       clocks running. ``channel_pass_cycles`` is the longest of the three
+       passes.
+     - Throughput from idle, behind data and behind a pass, vector
+       latency, idle and data activity for power
    * - ``backpressure``
      - Random pacing throughout. A pass of set B cut after 100 tones and
        half a matrix and restarted by a first beat, the full pass, and
@@ -389,6 +396,57 @@ pass and symbol of set X unchanged.
      - Interface section 9: the requests that meet a self-test, a ring
        reset in a self-test, data against a pass that rewrites its
        records, and back-pressure across both pass changes
+   * - ``reset_entry``
+     - A pass of set A at full rate, with a core reset asserted after 400
+       beats while the next beat stays offered. From the second ``clk``
+       edge after ``rst_n`` falls until the release, ``in_ready`` must be
+       0. A full pass of set A, offered from before the release, and 64
+       data beats follow.
+     - Interface sections 2.3 and 7.1, no transfer into logic in reset
+   * - ``reset_pulse``
+     - Eight core reset pulses, of 20 ps and 400 ps in turn, each 10 ps
+       after a falling edge of ``clk`` and before the next rising edge.
+       Each cuts a pass of set A or B after 1,200 to 1,207 beats, so that
+       R beats are in flight at every cycle of the 8-cycle result
+       cadence, and the next pass must be taken at edge 13 of the release.
+       A full pass of set A and 64 data beats follow.
+     - Interface section 7.1, a reset pulse that spans no clock edge
+   * - ``restart_latency``
+     - A full pass of set A, then 17 patterns, each after 32 idle cycles:
+       a symbol of 1, 2 or 11 beats, a gap of 0 to 4 or 28 to 33 idle
+       cycles, and three symbols of 1, 1 and 6 beats opened on consecutive
+       cycles, whose first beats go to the south pair. Every vector must
+       leave within 40 cycles, and the run prints the worst latency of
+       each pattern.
+     - Vector latency with restarted symbols (interface sections 2.2 and
+       3.3), the spine's copy of the data grid
+   * - ``bist_repeat``
+     - A full pass of set A and 64 data beats, then steps 1 to 6 of the
+       integration guide's self-test sequence twice with no core reset
+       between, every ring command in the ring cycle after the one before
+       and no poll of ``bist_busy``. In the second test read data bit 117
+       of bank 0, slice 1 in ``u_part3`` is stuck at 1. Every STATUS read
+       after a start write must read 0x0A or 0x09, the first test must
+       read no FAIL flag, and the second must read FAIL 0x02 at node 3
+       only and a count within the march bounds. A pass of set B and 64
+       data beats follow with the fault removed.
+     - Integration guide section 6.2, STATUS values of interface section
+       5.2, memory self-test
+   * - ``stray_after_pass``
+     - A full pass of set A, one channel beat without a first flag in the
+       cycle after its last beat, and a full data symbol. The stray beat
+       is discarded, and the first data beat must not be accepted before
+       the last ``R`` of the pass has left.
+     - Interface sections 2.2 and 2.3, the drain rule
+   * - ``pass_after_data``
+     - A full pass of set A, a full symbol and a full pass of set B, each
+       from the cycle after the last beat before it. Each pass must end
+       within 4,230 cycles of the first offer of its first beat.
+     - Channel pass target behind data (specification, section 6.3)
+   * - ``pass_after_pass``
+     - Full passes of sets A and B back to back, with the limit of
+       ``pass_after_data`` on both.
+     - Channel pass target behind a pass
 
 4. Figures
 ==========
@@ -405,8 +463,9 @@ core cycles counted at the rising edge.
      - Limit
      - Runs
    * - ``channel_pass_cycles``
-     - From the acceptance of the first channel beat of a 2,048-tone pass
-       to the transfer of its last ``R`` beat
+     - From the first cycle in which the first channel beat of a
+       2,048-tone pass is offered to the transfer of its last ``R`` beat,
+       the longest of the three passes
      - 4,230
      - workload
    * - ``vector_latency_cycles``
@@ -622,15 +681,12 @@ was accepted in the cycle after the last data beat, with vector words
 still waiting. The self-test in mid-pass started after 5,572 beats had
 been accepted, and the one under back-pressure after 7,244.
 
-The channel pass takes 4,227 cycles, inside the limit of 4,230, with a
-latency of 132 cycles from the second beat of a matrix to its ``R`` beat.
-
-A change from channel to data beats holds the first data beat until the
-last ``R`` has left (133 cycles). A change from data to channel beats
-accepts the first channel beat one cycle after the last data beat, while
-vectors are still in the partitions, and holds it inside the spine, which
-gives that matrix a latency of 168 cycles. The output order is correct in
-both cases.
+In these runs the channel pass from idle took 4,227 cycles, inside the
+limit of 4,230, with a latency of 132 cycles from the second beat of a
+matrix to its ``R`` beat, and the first data beat after a pass was held
+until the last ``R`` had left (133 cycles). The output order was correct
+at every change of kind. Section 10.5 gives the nineteen runs on the RTL
+of commit 5f1845c.
 
 Before the latency checks and the sparse and wide-range stimulus were
 added, the runs were also made in Verilator from all-ones and from random
@@ -982,7 +1038,7 @@ left open.
 10.5 Every bench run in the four-state simulator
 ------------------------------------------------
 
-``make test-bench4`` runs each of the twelve runs of the top's testbench
+``make test-bench4`` runs each of the nineteen runs of the top's testbench
 (the ``plusargs`` of ``designs/alcyone_top.json``) in the four-state
 simulator from X, with the RTL of both levels and the kit's models of the
 clock gate and collar cells. A run passes when its last line is ``BENCH
@@ -997,6 +1053,74 @@ As its failing input, a copy of ``qrd_out_queue.sv`` with bit 0 of the
 output body inverted was given through ``BENCH4_RTL``; ``workload`` and
 ``extremes`` both failed with ``output beat 0 differs from the model in 1
 values`` at cycle 222, and the target exited with status 2.
+
+On the RTL of commit 5f1845c the nineteen runs took 53 s together on two
+threads each. Eighteen passed, and ``pass_after_data`` failed, as listed
+below with the main figures of each run. ``reset_release_cycles`` was 13
+at each of the 35 releases of the nineteen runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Run
+     - Result
+     - Figures
+   * - workload
+     - pass
+     - Passes of 4,227, 4,236 (behind data) and 4,230 (behind a pass)
+       cycles, ``channel_pass_cycles`` 4,236, ``vector_latency_cycles``
+       38, ``channel_latency_cycles`` 139, ``data_beats_per_cycle`` 1.000
+   * - channel_after_data
+     - pass
+     - ``drain_gap_cycles`` 133 and 1, ``channel_latency_cycles`` 139
+   * - data_after_channel
+     - pass
+     - ``drain_gap_cycles`` 133, ``channel_latency_cycles`` 132
+   * - stream_rules
+     - pass
+     - ``vector_latency_cycles`` 40, ``channel_latency_cycles`` 139
+   * - restart_latency
+     - pass
+     - Worst vector latency 40 in each of the 17 patterns
+   * - stray_after_pass
+     - pass
+     - Stray beat taken 1 cycle and first data beat 133 cycles after the
+       last channel beat, last ``R`` after 132
+   * - pass_after_data
+     - FAIL
+     - First channel beat taken 1 cycle after the last data beat. Pass
+       from idle 4,227 cycles, pass after data 4,236 against the limit of
+       4,230
+   * - pass_after_pass
+     - pass
+     - First beat of the second pass taken 1 cycle after the last beat
+       of the first, both passes 4,227 cycles
+   * - bist_repeat
+     - pass
+     - Each sequence 551 STATUS reads and 5,135 cycles, FAIL 00 00 00 00
+       and then 00 00 02 00 at nodes 1 to 4
+   * - reset_entry, reset_pulse
+     - pass
+     - ``reset_release_cycles`` 13 after each release
+   * - The other eight runs
+     - pass
+     - ``backpressure_stall_cycles`` 241, ``ring_release_cycles`` 3,
+       ``bist_cycles`` 5,135 and 5,173, ``overlap_bist_cycles`` 5,273 and
+       5,687, ``channel_latency_cycles`` 139 in ``extremes`` and
+       ``overlaps`` and 132 in the others
+
+The failure of ``pass_after_data`` is an open miss of the RTL. The input
+port's check of the partition's data grid (``grid_age``, spine, section
+8.2) holds matrices as well as vectors, so the matrices of a pass behind
+data wait for that grid until its count saturates 32 cycles after the
+last vector, and the pass ends 9 cycles late. With the check applied to
+vectors alone, in a copy of the input port in the build folder, all
+nineteen runs passed. Every pass of ``workload``, ``pass_after_data`` and
+``pass_after_pass`` then took 4,227 cycles, ``channel_latency_cycles`` was
+132 except 139 in ``stream_rules`` and ``overlaps``, and
+``vector_latency_cycles`` was 40 in ``restart_latency`` and
+``stream_rules`` and 38 in the others. No change was applied to ``rtl/``.
 
 11. Coverage
 ============
@@ -1034,3 +1158,56 @@ lane sums, the reciprocal and root outputs, the shift limits of the
 boundary unit and the row scale), one count branch of the boundary unit,
 and at the top the default state of the self-test controller and the
 saturated self-test cycle count.
+
+12. Self-test status crossing
+=============================
+
+A two-state simulation cannot show a synchronizer bit that resolves a
+cycle late, so the status crossing has a unit testbench of its own,
+``tests/unit/infra/qrd_status_crossing_tb.sv``. It joins the self-test
+controller to the spine's ring node 0 and registers, with the ring's tail
+fed from node 0 directly, ``clk`` at 851 ps and ``ring_clk`` at 4 ns with an
+offset of 0.37 ns. A model of the synchronizer
+(``tests/unit/infra/qrd_sync_late.sv``) gives one bit of the status
+synchronizer a third stage, as when its first stage resolves to the old
+value at every change. ``make -C tests/unit/infra qrd_status_crossing_tb``
+builds and runs it in Verilator.
+
+The phases and their checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Phase
+     - Sequence and check
+   * - Integration sequence
+     - With no bit late and with each of the 19 status bits late in turn,
+       after a reset of both domains, steps 1 to 6 of the integration
+       guide's self-test sequence run twice with every ring command in
+       the ring cycle after the one before. Every STATUS read after the
+       start write must read 0x0A, or 0x09 once the core has ended the
+       test that the write started, and the cycle counts must read the
+       core's count.
+   * - Starts around the end of a test
+     - Writes of 0 and 1 to ``bist_start``, four pairs each followed by
+       six STATUS reads, start when the core's count reaches 5,080 to
+       5,127, with an idle gap of 0 and of 1 ring cycle. A STATUS read
+       may show ``bist_done`` only when the core runs no test, and must
+       read 0x0A otherwise.
+   * - Start cut by a core reset
+     - A core reset of two ``clk`` cycles follows the CTRL change of a
+       start write before the core sees it. No STATUS read may show
+       ``bist_done``, and the last of 16 reads must be 0x08.
+
+The testbench fails on any unexpected read. On the RTL of commit 5641484,
+whose controller crossed ``bist_busy`` and ``bist_done`` as independent
+bits and cleared ``bist_done`` only at the core's start edge, it failed
+with 43 unexpected reads: 0x08 at the end of a test with ``bist_done``
+late, 0x0B with ``bist_busy`` late, and 0x08 or 0x09 after the start write
+with every bit in time. With the raise check on ``bist_busy`` removed
+from the spine's ring logic it failed with 0x09 while a new test ran, and with the
+clear of a pending start on ``core_ready`` low removed STATUS stayed 0x0A
+after the cut start (commit 4d483fe). On the RTL of commit 5f1845c it
+passed with 0 unexpected reads in 1,098 STATUS reads for each late bit
+(1,100 with bit 0 late).
