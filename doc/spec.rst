@@ -483,16 +483,14 @@ unit latencies is listed below.
 The bench runs print ``Lc`` as ``FIGURE channel_latency_cycles``. The
 workload bench run holds a pass from idle, a pass behind a data symbol
 and a pass behind a pass, and prints the longest of the three as ``FIGURE
-channel_pass_cycles``. In the workload run at commit 46bed44 each of the
+channel_pass_cycles``. In the workload run at commit 1aa3a97 each of the
 three took 4,227 cycles (3.597 us) with ``Lc`` of 132 cycles, so the
 target is met with three cycles in hand. The runs ``pass_after_data`` and
-``pass_after_pass`` fail a pass that takes longer than 4,230 cycles. The
-RTL of commit 5f1845c misses the target behind data by 6 cycles (4,236,
-verification plan, section 10.5). A matrix that arrives off the 8-cycle
-grid of its partition waits up to 7 cycles more (section 7.4), as in
-``stream_rules`` with 139 cycles, but a pass at the full rate never
-waits. Off the full rate the
-latency of one matrix has no bound of its own (sections 8.1 and 8.2), and
+``pass_after_pass`` fail a pass that takes longer than 4,230 cycles. A
+matrix that arrives off the 8-cycle grid of its partition waits up to 7
+cycles more (section 7.4), as in ``stream_rules`` with 139 cycles, but a
+pass at the full rate never waits. Off the full rate the latency of one
+matrix has no bound of its own (sections 8.1 and 8.2), and
 only the pass target applies. With four lanes a partition would take a
 matrix every 12 cycles, and the pass would need 6,144 cycles (5.2 us),
 which misses the target.

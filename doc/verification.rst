@@ -686,7 +686,7 @@ limit of 4,230, with a latency of 132 cycles from the second beat of a
 matrix to its ``R`` beat, and the first data beat after a pass was held
 until the last ``R`` had left (133 cycles). The output order was correct
 at every change of kind. Section 10.5 gives the nineteen runs on the RTL
-of commit 5f1845c.
+of commit 1aa3a97.
 
 Before the latency checks and the sparse and wide-range stimulus were
 added, the runs were also made in Verilator from all-ones and from random
@@ -1054,10 +1054,10 @@ output body inverted was given through ``BENCH4_RTL``; ``workload`` and
 ``extremes`` both failed with ``output beat 0 differs from the model in 1
 values`` at cycle 222, and the target exited with status 2.
 
-On the RTL of commit 5f1845c the nineteen runs took 53 s together on two
-threads each. Eighteen passed, and ``pass_after_data`` failed, as listed
-below with the main figures of each run. ``reset_release_cycles`` was 13
-at each of the 35 releases of the nineteen runs.
+On the RTL of commit 1aa3a97 the nineteen runs took 53 s together on two
+threads each, and all passed, with the main figures of each run listed
+below. ``reset_release_cycles`` was 13 at each of the 35 releases of the
+nineteen runs.
 
 .. list-table::
    :header-rows: 1
@@ -1068,12 +1068,12 @@ at each of the 35 releases of the nineteen runs.
      - Figures
    * - workload
      - pass
-     - Passes of 4,227, 4,236 (behind data) and 4,230 (behind a pass)
-       cycles, ``channel_pass_cycles`` 4,236, ``vector_latency_cycles``
-       38, ``channel_latency_cycles`` 139, ``data_beats_per_cycle`` 1.000
+     - Passes of 4,227 cycles from idle, behind data and behind a pass,
+       ``channel_pass_cycles`` 4,227, ``vector_latency_cycles`` 38,
+       ``channel_latency_cycles`` 132, ``data_beats_per_cycle`` 1.000
    * - channel_after_data
      - pass
-     - ``drain_gap_cycles`` 133 and 1, ``channel_latency_cycles`` 139
+     - ``drain_gap_cycles`` 133 and 1, ``channel_latency_cycles`` 132
    * - data_after_channel
      - pass
      - ``drain_gap_cycles`` 133, ``channel_latency_cycles`` 132
@@ -1088,10 +1088,9 @@ at each of the 35 releases of the nineteen runs.
      - Stray beat taken 1 cycle and first data beat 133 cycles after the
        last channel beat, last ``R`` after 132
    * - pass_after_data
-     - FAIL
+     - pass
      - First channel beat taken 1 cycle after the last data beat. Pass
-       from idle 4,227 cycles, pass after data 4,236 against the limit of
-       4,230
+       from idle and pass after data 4,227 cycles each
    * - pass_after_pass
      - pass
      - First beat of the second pass taken 1 cycle after the last beat
@@ -1107,20 +1106,13 @@ at each of the 35 releases of the nineteen runs.
      - pass
      - ``backpressure_stall_cycles`` 241, ``ring_release_cycles`` 3,
        ``bist_cycles`` 5,135 and 5,173, ``overlap_bist_cycles`` 5,273 and
-       5,687, ``channel_latency_cycles`` 139 in ``extremes`` and
-       ``overlaps`` and 132 in the others
+       5,687, ``channel_latency_cycles`` 139 in ``overlaps`` and 132 in
+       the others
 
-The failure of ``pass_after_data`` is an open miss of the RTL. The input
-port's check of the partition's data grid (``grid_age``, spine, section
-8.2) holds matrices as well as vectors, so the matrices of a pass behind
-data wait for that grid until its count saturates 32 cycles after the
-last vector, and the pass ends 9 cycles late. With the check applied to
-vectors alone, in a copy of the input port in the build folder, all
-nineteen runs passed. Every pass of ``workload``, ``pass_after_data`` and
-``pass_after_pass`` then took 4,227 cycles, ``channel_latency_cycles`` was
-132 except 139 in ``stream_rules`` and ``overlaps``, and
-``vector_latency_cycles`` was 40 in ``restart_latency`` and
-``stream_rules`` and 38 in the others. No change was applied to ``rtl/``.
+On commit 5f1845c, before the input port's copy of the partition's data
+grid was limited to vectors, ``pass_after_data`` failed with a pass of
+4,236 cycles behind data, because that check held the matrices behind
+data for the grid as well.
 
 11. Coverage
 ============
