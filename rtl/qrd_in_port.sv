@@ -59,7 +59,6 @@ module qrd_in_port
   // Two slots with pointers, so the wide registers load on registered
   // enables and only the pointers and the count wait for the send decision.
   logic              ready_q;
-  logic              channel_only_q;
   logic              push;
   logic              pop;
   logic [BEAT_W-1:0] slot_data [2];
@@ -75,17 +74,15 @@ module qrd_in_port
   logic              a_kind;
   logic              a_first;
 
-  // At a pass boundary in_ready follows in_kind, so that a channel beat is
-  // taken at once and a data beat waits for the drain without being
-  // accepted. The port reaches in_ready through this one gate. The spine's
-  // reset holds in_ready low from the edge after the reset synchronizer
-  // asserts, one edge before ready_q clears.
-  assign in_ready = (ready_q | (channel_only_q & in_kind == KIND_CHANNEL)) & !rst;
-  assign push = in_valid & in_ready;
+  // The spine's reset holds in_ready low from the edge after the reset
+  // synchronizer asserts, one edge before ready_q clears. push needs no such
+  // gate, because every register that it feeds is reset in that cycle.
+  assign push = in_valid & ready_q;
+  assign in_ready = ready_q & !rst;
 
   // A free slot at the write pointer takes the port whether or not a beat
   // is offered or in_ready is high, so the ready decision stays off the
-  // wide enables. The slot is free whenever in_ready may be high.
+  // wide enables. The slot is free whenever in_ready is high.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (write_slot == i[0] && slot_count != 2'd2) begin
@@ -125,10 +122,10 @@ module qrd_in_port
   // --------------------------------------------------------------------------
 
   // The tracker follows the pass position of the beats taken at the port, so
-  // in_ready can admit channel beats alone from the cycle after the last
-  // beat of a channel pass. The next beat may be a vector, which must wait
-  // for the drain without being accepted, because its latency counts from
-  // acceptance.
+  // the registered in_ready can fall before the first beat after a channel
+  // pass. That beat may be a vector, which must wait for the drain without
+  // being accepted, because its latency counts from acceptance.
+  logic             port_valid_q;
   logic             port_kind_q;
   logic             port_first_q;
   logic             port_taken_q;
@@ -148,6 +145,7 @@ module qrd_in_port
   logic             track_channel_last_next;
 
   always_ff @(posedge clk) begin
+    port_valid_q <= in_valid;
     port_kind_q <= in_kind;
     port_first_q <= in_first;
   end
@@ -530,36 +528,32 @@ module qrd_in_port
 
   logic [1:0] room_count;
   logic       room;
-  logic       ready_base;
   logic       last_may_enter;
   logic       drained;
+  logic       offered_first;
   logic       boundary_wait;
   logic       ready_next;
-  logic       channel_only_next;
 
-  // The next beat is assumed to be taken whenever in_ready may be high
-  assign room_count = slot_count - 2'(pop) + 2'(ready_q | channel_only_q);
+  // The next beat is assumed to be taken whenever in_ready is high
+  assign room_count = slot_count - 2'(pop) + 2'(ready_q);
   assign room = room_count <= 2'd1;
-  assign ready_base = released & !bist_hold & room;
 
-  assign last_may_enter = (ready_q | channel_only_q) & track_open_next & track_kind_next == KIND_CHANNEL
+  assign last_may_enter = ready_q & track_open_next & track_kind_next == KIND_CHANNEL
                         & track_channel_last_next;
 
-  // Only a first beat ends the wait, because a channel beat without one
-  // opens no pass and is discarded
+  // Only a first channel beat on offer ends the wait, because a channel beat
+  // without one opens no pass and is discarded
   assign drained = all_home & !a_valid & hold_state == HOLD_EMPTY;
-  assign boundary_wait = track_complete_next & !drained;
+  assign offered_first = port_valid_q & !port_taken_q & port_kind_q == KIND_CHANNEL & port_first_q;
+  assign boundary_wait = track_complete_next & !drained & !offered_first;
 
-  assign ready_next = ready_base & !last_may_enter & !boundary_wait;
-  assign channel_only_next = ready_base & (last_may_enter | boundary_wait);
+  assign ready_next = released & !bist_hold & room & !last_may_enter & !boundary_wait;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
-      channel_only_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
-      channel_only_q <= channel_only_next;
     end
   end
 
