@@ -381,6 +381,76 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router
      - 468.666 x 619.920 um die, 198,156 DEF components
      - top_route_13.rst
+   * - top_route_14
+     - alcyone_top
+     - GDS and views
+     - +22.0 (ECO stage, flow corners)
+     - -
+     - +11.3 (ECO stage, flow corners)
+     - -
+     - 0 router
+     - -
+     - top_route_14.rst
+   * - part_route_15
+     - alcyone_part
+     - GDS and views
+     - +61.0 (ECO stage, flow corners)
+     - -
+     - +12.0 (ECO stage, flow corners)
+     - -
+     - 0 router
+     - 0.664 placed utilization
+     - part_route_15.rst
+   * - part_route_16
+     - alcyone_part
+     - GDS and views
+     - +2.2 (ECO stage, flow corners)
+     - -
+     - +12.1 (ECO stage, flow corners)
+     - -
+     - 0 router
+     - 0.662 placed utilization, 208,322 cells
+     - part_route_16.rst
+   * - top_route_15
+     - alcyone_top
+     - GDS and views
+     - +33.4 (ECO stage, flow corners)
+     - -
+     - +8.7 (ECO stage, flow corners)
+     - -
+     - 0 router
+     - -
+     - top_route_15.rst
+   * - part_route_17
+     - alcyone_part
+     - GDS and views
+     - +12.5 (ECO stage, flow corners)
+     - -
+     - +12.1 (ECO stage, flow corners)
+     - -
+     - 0 router
+     - -
+     - part_route_17.rst
+   * - top_route_16
+     - alcyone_top
+     - GDS (port path failing)
+     - -70.1
+     - -0.07
+     - -40.6
+     - -
+     - 0 router
+     - -
+     - top_route_16.rst
+   * - top_route_17
+     - alcyone_top
+     - GDS and views
+     - +22.7
+     - 0
+     - +12.0
+     - -
+     - 0 router
+     - -
+     - top_route_17.rst
 
 2. Sign-off runs
 ================
