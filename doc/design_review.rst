@@ -152,8 +152,9 @@ on the RTL of commit 05e2c2a and the layout named in its row.
        channel-pass goal as a listed miss with its figure.
      - Run record "First synthesis of both levels", section 3 (Sizing
        rule for LANES), with the cell count at each value tried
-     - Six lanes are built. The channel pass takes 4,227 cycles against
-       4,230 in the workload run, so no miss is listed.
+     - Six lanes are built. The channel pass from idle takes 4,227
+       cycles against 4,230 in the workload run, and a pass behind a
+       pass misses the target by 5 cycles (specification, section 6.3).
    * - SR-1
      - A zero column makes the zero-pivot rule of the plan
        (``g_k = 0``) discard the row. For an ``H`` with one zero column

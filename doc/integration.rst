@@ -342,11 +342,8 @@ capture, counted against the next edge.
      - 380, 0
      - -
 
-From the last beat of a channel pass until the drain ends, ``in_ready``
-follows ``in_kind`` through one gate in the same cycle (chapter 3, section
-2.3), so the budgets of both ports apply to one path through the block.
-The SoC must not derive ``in_kind`` from ``in_ready``. The results of top
-whole run 6 given below do not include this path.
+``in_ready`` is driven by a register, gated by the core reset, and depends
+on no input port in the same cycle.
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
 with 5 fF. ``rst_n`` and ``ring_rst_n`` are asynchronous: their path from

@@ -205,23 +205,22 @@ pass.
   reset;
 - while the target partitions of the offered beat have no output credit
   (section 4.3);
-- for a data beat, from the last beat of a channel pass until every R
-  beat of the pass has left the partitions (the drain rule). The data
-  beat waits without being accepted;
+- after the last beat of a channel pass, until every R beat of the pass
+  has left the partitions (the drain rule) or a channel beat with
+  ``in_first`` high is offered. A beat that waits is not accepted;
 - from a self-test request until the self-test has finished.
 
-The drain rule holds back data beats alone. A channel beat with
-``in_first`` high is taken at once, so the first beat of a pass that
-follows a pass is taken at the first edge after the last beat of that
-pass. A channel beat without ``in_first`` after a pass is taken and
-discarded (section 2.2), and the data beat behind it still waits for the
-drain. A pass that follows data is taken at the full rate from the cycle
+A channel beat with ``in_first`` high ends the drain wait and is taken in
+the third cycle in which it is offered. The first beat of a pass offered
+right behind a pass is therefore taken at the third edge after the last
+beat of that pass, with ``in_ready`` low for two cycles. Any other beat
+waits for the drain. A channel beat without ``in_first`` is then taken and
+discarded (section 2.2), and the data beat behind it is taken in the next
+cycle. A pass that follows data is taken at the full rate from the cycle
 after the last data beat.
 
-From the last beat of a channel pass until the drain ends, ``in_ready``
-follows ``in_kind`` through one gate, a combinational path from an input
-port to ``in_ready`` in the same cycle. The source must therefore not
-derive ``in_kind`` from ``in_ready``.
+``in_ready`` is driven by a register, gated by the core reset, and depends
+on no input port in the same cycle.
 
 The input never waits for ``out_ready`` directly. Back-pressure from the
 detector fills the output credits, and only then lowers ``in_ready``.
@@ -857,14 +856,17 @@ the ring register changes, through the synchronizer.
      - overlaps
    * - Channel beat without ``in_first`` right after a channel pass, and
        a data symbol behind it
-     - The channel beat is taken in the cycle after the last beat of the
-       pass and discarded. The first data beat waits for the drain as
-       after any pass.
+     - The channel beat waits for the drain and is then taken and
+       discarded. The first data beat is taken in the next cycle.
      - stray_after_pass
-   * - Channel pass right after a channel pass or after a data symbol
+   * - Channel pass right after a data symbol
      - The first beat of the new pass is taken at the first edge after
-       the last beat before it, and the pass runs at the full rate.
-     - pass_after_pass, pass_after_data, workload
+       the last data beat, and the pass runs at the full rate.
+     - pass_after_data, workload
+   * - Channel pass right after a channel pass
+     - The first beat of the new pass is taken at the third edge after
+       the last beat of the previous pass.
+     - pass_after_pass, workload
 
 Every reset run (``reset_channel``, ``reset_data``, ``ring_reset``,
 ``reset_entry``, ``reset_pulse``) ends with a transfer offered in the

@@ -163,11 +163,11 @@ the partitions. The channel pass of the next packet is taken at the full
 rate from the cycle after the last data beat, because a partition hands
 its lanes to a matrix only in the cycle before the matrix's first lane
 operation, after the lane operations of the last vector have ended
-(section 7.6). A pass that follows a pass is taken at the full rate as
-well. Every ``R`` beat of a pass leaves before the first vector beat that
-follows, and every vector beat before the first ``R`` of the next pass, so
-the merge can stay a fixed interleave. The gaps are derived in section
-6.5.
+(section 7.6). A pass that follows a pass is not taken at the full rate
+(section 6.3). Every ``R`` beat of a pass leaves before the first
+vector beat that follows, and every vector beat before the first ``R`` of
+the next pass, so the merge can stay a fixed interleave. The gaps are
+derived in section 6.5.
 
 2.3 Flow control
 ================
@@ -447,13 +447,12 @@ top of run 4 had none.
 
 A channel pass is 4,096 input beats, taken at one beat per cycle. Each
 partition then receives a matrix every 8 cycles, which is the channel
-schedule's initiation interval of ``48 / LANES`` cycles. The pass runs from
-the first cycle in which its first beat is offered to the transfer of its
-last ``R``. At the full rate that beat is taken in the cycle in which it
-is first offered, from idle, behind a data symbol and behind a pass alike.
-With ``Lc`` the latency from the acceptance of the second beat of a matrix
-to its ``R`` at ``out_``, the last beat is accepted 4,095 cycles after the
-first, and
+schedule's initiation interval of ``48 / LANES`` cycles. The pass runs
+from the first cycle in which its first beat is offered to the transfer of
+its last ``R``. From idle and behind a data symbol that beat is taken in
+the cycle in which it is first offered. With ``Lc`` the latency from the
+acceptance of the second beat of a matrix to its ``R`` at ``out_``, the
+last beat is accepted 4,095 cycles after the first, and
 
 .. math::
 
@@ -481,19 +480,37 @@ unit latencies is listed below.
      - 132
 
 The bench runs print ``Lc`` as ``FIGURE channel_latency_cycles``. The
-workload bench run holds a pass from idle, a pass behind a data symbol
-and a pass behind a pass, and prints the longest of the three as ``FIGURE
-channel_pass_cycles``. In the workload run at commit 1aa3a97 each of the
-three took 4,227 cycles (3.597 us) with ``Lc`` of 132 cycles, so the
-target is met with three cycles in hand. The runs ``pass_after_data`` and
-``pass_after_pass`` fail a pass that takes longer than 4,230 cycles. A
-matrix that arrives off the 8-cycle grid of its partition waits up to 7
-cycles more (section 7.4), as in ``stream_rules`` with 139 cycles, but a
-pass at the full rate never waits. Off the full rate the latency of one
-matrix has no bound of its own (sections 8.1 and 8.2), and
-only the pass target applies. With four lanes a partition would take a
-matrix every 12 cycles, and the pass would need 6,144 cycles (5.2 us),
-which misses the target.
+workload bench run holds a pass from idle, a pass behind a data symbol and
+a pass behind a pass, and prints the longest of the three as ``FIGURE
+channel_pass_cycles``. The runs ``pass_after_data`` and
+``pass_after_pass`` fail a pass that takes longer than 4,230 cycles. On
+commit 9357fa9 the passes from idle and behind data took 4,227 cycles
+(3.597 us) with ``Lc`` of 132 cycles, so the target holds there with three
+cycles in hand.
+
+Behind a pass the target is missed by 5 cycles. The first beat of that
+pass is taken two cycles after it is first offered (section 6.5), and its
+matrices then arrive 2 cycles off the 8-cycle grid of each partition and
+wait 6 cycles (section 7.4), so ``Lc`` is 138 cycles and the pass takes
+4,235. ``pass_after_pass`` fails, and the workload run prints
+``channel_pass_cycles`` 4,235.
+
+The miss stays open. A registered ``in_ready`` must decide a cycle ahead
+whether the next beat may be taken, and a data beat must not be taken
+there, since its latency counts from acceptance and the drain takes 133
+cycles. Any gap of 1 to 7 cycles before the next pass costs a full 8-cycle
+slot in every partition, whose lanes the previous pass keeps busy. Only a
+gap of 0 keeps the pass within 4,230 cycles, and that needs a path from
+``in_kind`` to ``in_ready`` in the same cycle, for which the port budgets
+of 380 ps in and 380 ps out leave 66 ps against a spread of 78 ps between
+the early and late clock latency of the reference register.
+
+A matrix that arrives off the 8-cycle grid of its partition waits up to 7
+cycles more (section 7.4), as in ``stream_rules`` with 139 cycles. Off the
+full rate the latency of one matrix has no bound of its own (sections 8.1
+and 8.2), and only the pass target applies. With four lanes a partition
+would take a matrix every 12 cycles, and the pass would need 6,144 cycles
+(5.2 us), which misses the target.
 
 The 48 lane slots per matrix hold the 28 multiply-adds of the six
 rotations on the remaining columns (18 for column 0, 8 for column 1 and 2
@@ -588,20 +605,21 @@ boundary to the first beat taken after it, at the full rate with
      - 1
      - Full rate
    * - Channel pass to channel pass
-     - 1
-     - Full rate
+     - 3
+     - ``in_ready`` low for two cycles, until the registered port shows
+       the first beat (section 6.3)
 
 A channel beat without ``in_first`` between a pass and the data behind it
-is taken one cycle after the pass and discarded, and the data beat still
-waits 133 cycles. A matrix after data follows the last vector at once
-with the latency ``Lc`` of any other matrix. The bench runs print the gap
-between the last beat of one kind and the first of the next as ``FIGURE
-drain_gap_cycles``, 133 and 1 cycles in ``channel_after_data``. At commit
-46bed44 the first matrix after data in that run had a latency of 132
-cycles, and ``pass_after_data`` took the first channel beat in the cycle
-after the last data beat. At commit 10e7f25 ``stray_after_pass`` took its
-first data beat 133 cycles after the last channel beat, and
-``pass_after_pass`` took the second pass's first beat in the cycle after
+waits for the drain, is then taken and discarded, and the first data beat
+follows in the next cycle. A matrix after data follows the last vector at
+once with the latency ``Lc`` of any other matrix. The bench runs print the
+gap between the last beat of one kind and the first of the next as
+``FIGURE drain_gap_cycles``, 133 and 1 cycles in ``channel_after_data``.
+On commit 9357fa9 the first matrix after data in that run had a latency of
+132 cycles, ``pass_after_data`` took the first channel beat in the cycle
+after the last data beat, ``stray_after_pass`` took the stray beat 133 and
+the first data beat 134 cycles after the last channel beat, and
+``pass_after_pass`` took the first beat of the second pass 3 cycles after
 the last beat of the first.
 
 6.6 Factor-store read path

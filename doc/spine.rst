@@ -162,32 +162,32 @@ fit the buffer. The 4 cover the word in the partition's output register,
 the two that its registered ready still lets out, and the one decided in
 the cycle in which the spine's register falls.
 
-``in_ready`` is the OR of two registers, ``ready_q``, which admits any
-beat, and ``channel_only_q``, which admits a channel beat alone during the
-drain (section 8.5), gated low by the spine's core reset. Neither register
-can answer the credits of the beat on offer in the same cycle. Both fall
-when both input slots may be full after the next edge, and from a
-self-test request to the end of the test. A beat whose partitions have no
-credit is therefore taken into a free slot and waits there, and
-``in_ready`` falls at most two beats after the credits run out. The core
-reset holds ``in_ready`` low from the first edge after ``rst_n`` falls,
-one edge before it clears the two registers.
+``in_ready`` is the register ``ready_q``, gated low by the spine's core
+reset. It cannot answer the credits of the beat on offer in the same
+cycle. It falls when both input slots may be full after the next edge,
+after the last beat of a channel pass (section 8.5), and from a self-test
+request to the end of the test. A beat whose partitions have no credit is
+therefore taken into a free slot and waits there, and ``in_ready`` falls
+at most two beats after the credits run out. The core reset holds
+``in_ready`` low from the first edge after ``rst_n`` falls, one edge
+before it clears ``ready_q``.
 
 8.5 Drain rule
 ==============
 
-The port keeps its own count of the beats it has taken. From the cycle in
-which it may take the last beat of a channel pass until every credit is
-home and the input is empty, ``channel_only_q`` replaces ``ready_q``, and
-``in_ready`` follows ``in_kind`` through one gate. A channel beat is then
-taken at once, and a data beat waits without being accepted, because its
-latency counts from acceptance. This is the only combinational path from
-an input port to ``in_ready``. The first beat of a pass that follows a
-pass is taken at the first edge after the last beat of the previous pass.
-Only a beat with ``in_first`` ends the wait early. A channel beat without
-it opens no pass, so it is taken and discarded and the hold goes on. The
-send decision keeps its own check (``drain_data_ok``): after a channel
-pass a vector leaves the input slots only once every credit is home.
+The port keeps its own count of the beats it has taken. In a cycle in
+which it may take the last beat of a channel pass, it lowers ``ready_q``
+for the next cycle. Once that beat is taken, ``ready_q`` stays low until
+every credit is home and the input is empty, or until the registered copy
+of the port shows a channel beat with ``in_first`` on offer
+(``offered_first``). A data beat waits without being accepted, because its
+latency counts from acceptance. The first beat of a pass offered right
+behind a pass is therefore taken at the third edge after the last beat of
+the previous pass, with ``ready_q`` low for two cycles. A channel beat
+without ``in_first`` opens no pass and does not end the wait, so it is
+taken after the drain and discarded. The send decision keeps its own
+check, ``drain_data_ok``, so that after a channel pass a vector leaves the
+input slots only once every credit is home.
 
 A channel pass that follows data is taken and sent at the full rate. A
 matrix may follow the last vector to its partition 2 cycles after it,
