@@ -138,10 +138,9 @@ def test_symbol_restart_counts_from_tone_zero():
     assert tones(result) == [0, 2, 4, 0, 2]
 
 
-def test_beyond_end_of_pass_is_refused():
+def test_beyond_end_of_pass_is_discarded():
     extra = stream.InBeat(stream.KIND_CHANNEL, 0, FULL_PASS[1].data)
-    with pytest.raises(ValueError):
-        outputs(FULL_PASS + [extra])
+    assert outputs(FULL_PASS + [extra]) == outputs(FULL_PASS)
 
 
 # -----------------------------------------------------------------------------
