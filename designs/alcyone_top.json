@@ -93,7 +93,8 @@
       "+test=bist_repeat",
       "+test=stray_after_pass",
       "+test=pass_after_data",
-      "+test=pass_after_pass"
+      "+test=pass_after_pass",
+      "+test=symbol_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -42,6 +42,7 @@ module alcyone_tb;
   localparam int IDLE_SETTLE        = 32;
   localparam int ASSERT_HOLD        = 32;
   localparam int VECTOR_GRID_WAIT   = 2;
+  localparam int SYMBOL_STALLS      = 2;
   localparam int SPARSE_TONE_GAP    = 8;
   localparam int SPARSE_TONE_SPREAD = 40;
   localparam int SPARSE_DATA_SPREAD = 12;
@@ -892,6 +893,7 @@ module alcyone_tb;
       "stray_after_pass": run_stray_after_pass();
       "pass_after_data": run_pass_after_data();
       "pass_after_pass": run_pass_after_pass();
+      "symbol_rate": run_symbol_rate();
       default: fail("unknown run");
     endcase
     finish_run();
@@ -914,6 +916,20 @@ module alcyone_tb;
     if (pass_cycles(k) > PASS_LIMIT) begin
       fail($sformatf("%s took %0d cycles from the first offer to the last R (limit %0d)",
                      name, pass_cycles(k), PASS_LIMIT));
+    end
+  endtask
+
+  // A symbol offered at full rate is taken at one beat per cycle from beat
+  // 'from' of phase k on, less a few cycles at its start
+  task automatic check_symbol_rate(int k, int from, string name);
+    int first = phase_in_start(k) + from;
+    int last = phase_in_end[k] - 1;
+    int stalls = accept_cycle[last] - accept_cycle[first] - (last - first);
+    $display("%s: %0d beats taken in %0d cycles, %0d cycles without a beat",
+             name, last - first + 1, accept_cycle[last] - accept_cycle[first] + 1, stalls);
+    if (stalls > SYMBOL_STALLS) begin
+      fail($sformatf("%s: %0d cycles without a beat in %0d beats offered at full rate (limit %0d)",
+                     name, stalls, last - first + 1, SYMBOL_STALLS));
     end
   endtask
 
@@ -1745,6 +1761,7 @@ module alcyone_tb;
       fail($sformatf("first data beat taken %0d cycles before the last R of the pass left",
                      last_r - first_data));
     end
+    check_symbol_rate(2, 0, "symbol after the stray beat");
   endtask
 
   task automatic run_pass_after_data();
@@ -1763,6 +1780,33 @@ module alcyone_tb;
              accept_cycle[phase_in_end[0]] - accept_cycle[phase_in_end[0] - 1]);
     check_pass(0, "first pass");
     check_pass(1, "second pass");
+  endtask
+
+  // Symbols after idle lanes with a bubble behind their first beats, then a
+  // symbol behind a stray channel beat after a pass. The argument of a
+  // bubble phase holds the bubble (bits 15 to 8) and the beats ahead of it.
+  task automatic run_symbol_rate();
+    int prefix;
+    int gap;
+    send_to(phase_in_end[0]);
+    wait_outputs(phase_exp_end[0]);
+    for (int k = 1; k < 3; k++) begin
+      tick(IDLE_SETTLE);
+      prefix = phase_arg[k] & 8'hff;
+      gap = phase_arg[k] >> 8;
+      send_to(phase_in_start(k) + prefix);
+      wait_accepted(phase_in_start(k) + prefix);
+      tick(gap);
+      send_to(phase_in_end[k]);
+      wait_outputs(phase_exp_end[k]);
+      $display("symbol in phase %0d: beat %0d taken %0d cycles after the beat ahead of it", k, prefix,
+               accept_cycle[phase_in_start(k) + prefix] - accept_cycle[phase_in_start(k) + prefix - 1]);
+      check_symbol_rate(k, prefix, $sformatf("symbol after a bubble of %0d cycles", gap));
+    end
+    tick(IDLE_SETTLE);
+    send_to(phase_in_end[5]);
+    wait_outputs(exp_total);
+    check_symbol_rate(5, 0, "symbol after a pass and a stray beat");
   endtask
 
 endmodule

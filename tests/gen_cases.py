@@ -666,6 +666,23 @@ def build_cases(arith):
     case.phase()
     case.send(chan_b)
 
+    # Symbols after idle lanes with a bubble of one or three cycles behind
+    # their first beat, and a symbol behind a stray channel beat after a
+    # pass, each at full rate after the bubble. The argument holds the
+    # bubble (bits 15 to 8) and the beats ahead of it.
+    case = new("symbol_rate")
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1)
+    case.phase((1 << 8) | 1)
+    case.send(data_a2)
+    case.phase((3 << 8) | 1)
+    case.send(chan_a)
+    case.phase()
+    case.send(chan_a[1:2])
+    case.phase()
+    case.send(data_a1)
+
     for case in cases:
         case.finish()
     return tables, cases
