@@ -443,6 +443,8 @@ module qrd_in_port
   logic [GRID_W-1:0]    grid_age_keep [PARTS];
   logic [PARTS-1:0]     vector_take;
   logic [PARTS-1:0]     grid_free;
+  logic [PARTS-1:0]     grid_idle;
+  logic [PARTS-1:0]     phase_free;
 
   // Both outcomes are formed from registers, and the send decision only
   // selects between them. A matrix takes its credit with half 1, a cycle
@@ -463,11 +465,20 @@ module qrd_in_port
       grid_age_keep[p] = grid_age[p] == GRID_W'(VECTOR_AGE_MAX) ? grid_age[p] : grid_age[p] + 1'b1;
       keep_ok[p] = credit_keep[p] != '0 && spacing_keep[p] == '0;
       grid_free[p] = !grid_age_keep[p][0];
+      grid_idle[p] = grid_age_keep[p] == GRID_W'(VECTOR_AGE_MAX);
       keep_home[p] = credit_keep[p] == CREDIT_W'(CREDITS);
       take_home[p] = credit_take_value[p] == CREDIT_W'(CREDITS);
       vector_take[p] = send_vector && data_pair == p[1];
       credit_take[p] = (send_half1 && hold_tone[1:0] == p[1:0]) || vector_take[p];
       home_next[p] = credit_take[p] ? take_home[p] : keep_home[p];
+    end
+
+    // Opposite phases of the pairs
+    // A vector that restarts an idle grid waits for a cycle that the other
+    // pair's running grid leaves free. Data beats alternate between the
+    // pairs, so grids in one phase would take a whole symbol at half rate.
+    for (int p = 0; p < PARTS; p++) begin
+      phase_free[p] = !grid_idle[p] || grid_idle[p ^ 2] || !grid_free[p ^ 2] || vector_take[p ^ 2];
     end
   end
 
@@ -493,7 +504,7 @@ module qrd_in_port
         grid_age[p] <= vector_take[p] ? GRID_W'(1) : grid_age_keep[p];
       end
       send_ok <= keep_ok & ~credit_take;
-      vector_ok <= keep_ok & grid_free & ~credit_take;
+      vector_ok <= keep_ok & grid_free & phase_free & ~credit_take;
       all_home <= &home_next;
       if (send_half1) begin
         last_kind <= KIND_CHANNEL;
