@@ -205,6 +205,8 @@ pass.
   reset;
 - while the target partitions of the offered beat have no output credit
   (section 4.3);
+- for at most two cycles at the start of a data symbol, while a vector
+  waits for the vector grid of its partition;
 - after the last beat of a channel pass, until every R beat of the pass
   has left the partitions (the drain rule) or a channel beat with
   ``in_first`` high is offered. A beat that waits is not accepted;
@@ -857,8 +859,9 @@ the ring register changes, through the synchronizer.
    * - Channel beat without ``in_first`` right after a channel pass, and
        a data symbol behind it
      - The channel beat waits for the drain and is then taken and
-       discarded. The first data beat is taken in the next cycle.
-     - stray_after_pass
+       discarded. The first data beat is taken in the next cycle, and the
+       symbol loses at most two cycles at its start (section 2.3).
+     - stray_after_pass, symbol_rate
    * - Channel pass right after a data symbol
      - The first beat of the new pass is taken at the first edge after
        the last data beat, and the pass runs at the full rate.

@@ -556,9 +556,13 @@ the same depth through the spine and the merge is a fixed interleave.
 A partition starts vectors on a 2-cycle grid (section 7.4). The spine
 sends a vector only in a cycle in which it starts on that grid at once
 (section 8.2), so the grid wait takes place in the spine and the
-partition never waits. A vector held there for its pair's grid also holds
-the vector of the other pair behind it, because the spine sends in tone
-order. The worst latency is therefore listed below.
+partition never waits. Data beats alternate between the pairs, and the
+two pairs' grids are kept in opposite phases. A vector that restarts an
+idle grid is sent only in a cycle off the other pair's running grid and
+waits at most one cycle for it. A symbol offered at the full rate loses
+at most two cycles at its start. A vector held in the
+spine also holds the vector of the other pair behind it, because the
+spine sends in tone order. The worst latency is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -568,20 +572,29 @@ order. The worst latency is therefore listed below.
      - Cycles
    * - Total at the full rate
      - 38
-   * - Wait for the grid of the vector's own pair
+   * - Wait for the grid of the vector's own pair, or at a restart for
+       the opposite phase of the other pair's grid
      - 1
-   * - Wait behind the other pair's vector held for its grid
+   * - Wait behind the other pair's vector held in the spine
      - 1
    * - Worst case
      - 40
 
-The limit of 40 is met with no cycle in hand. The bench runs with data
-print the measured figure as ``FIGURE vector_latency_cycles``. At commit
-5334e92 it was 38 cycles in the workload run, and 40 in ``stream_rules``,
-whose sparse vectors arrive at every phase of the grid, and in
-``restart_latency``, whose 17 patterns open three symbols on consecutive
-cycles after a symbol of 1, 2 or 11 beats and a gap of 0 to 4 or 28 to 33
-idle cycles.
+The limit of 40 is met with no cycle in hand. An exhaustive search of
+data-beat inputs on a cycle model of the vector path, in which every
+cycle offers nothing, a restart or a continuing beat and a grid restarts
+after 32 idle cycles, gives a worst case of 40 cycles, and 39 with
+continuing beats only. No rule for sending a restart keeps the worst case
+at 39. The model holds data beats only, not channel beats, credits or
+matrices in the input slots.
+
+The bench runs with data print the measured figure as ``FIGURE
+vector_latency_cycles``. On commit ea4440c in the four-state simulator
+(verification plan, section 10.5) it is 38 cycles in the workload run, 39
+in ``stream_rules``, whose sparse vectors arrive at every phase of the
+grid, and 40 in ``restart_latency``, whose 17 patterns open three symbols
+on consecutive cycles after a symbol of 1, 2 or 11 beats and a gap of 0
+to 4 or 28 to 33 idle cycles.
 
 6.5 Gap at a pass boundary
 ==========================

@@ -97,9 +97,23 @@ at once on the partition's 2-cycle data grid. For this it keeps, per
 partition, ``grid_age``, a copy of the partition's vector age count
 shifted to the send cycle, which saturates at ``VECTOR_AGE_MAX`` = 32 as
 the partition's count does. The partition then never waits for its grid.
-At one beat per cycle the stream meets these conditions by itself, so the
-checks only delay a word after a pass or symbol that restarts in
-mid-course.
+
+Data beats alternate between the pairs, and a vector held for its own
+grid also holds the other pair's vector behind it. Grids of the two pairs
+in one phase would take a symbol at half the rate, so a vector that
+restarts an idle grid is sent only in a cycle in which the grid of the
+partition at the same position in the other pair (``p ^ 2``) is idle or
+off its own grid (``phase_free``). The two running grids then stay in
+opposite phases, and every beat of a symbol at the full rate finds its
+grid free. ``phase_free`` is formed from the grid copies and the vector
+sent in the current cycle, and joins the credit and spacing checks in the
+register ``vector_ok``. A restart waits at most one cycle for it. The
+first beat of a symbol right behind a symbol of odd length goes to the
+same pair as the last beat, and waits one cycle for the 2-cycle spacing.
+Within a symbol at one beat
+per cycle the stream meets these conditions by itself, so the checks
+delay a word only in the first cycles of a symbol and after a pass or
+symbol that restarts in mid-course.
 
 8.3 Merge
 =========
