@@ -1068,7 +1068,8 @@ output body inverted was given through ``BENCH4_RTL``; ``workload`` and
 ``extremes`` both failed with ``output beat 0 differs from the model in 1
 values`` at cycle 222, and the target exited with status 2.
 
-On the RTL of commit ea4440c nineteen of the twenty runs passed, and
+On the RTL of commit 8e8fbe7 (the RTL and bench of ea4440c) nineteen of
+the twenty runs passed in 71 s together on two threads each, and
 ``pass_after_pass`` read open. The main figures of each run are listed
 below. ``reset_release_cycles`` was 13 at each of the 36 releases of the
 twenty runs.
@@ -1094,14 +1095,17 @@ twenty runs.
      - ``drain_gap_cycles`` 133, ``channel_latency_cycles`` 132
    * - stream_rules
      - pass
-     - 14,488 cycles, ``vector_latency_cycles`` 39
+     - 14,488 cycles, ``vector_latency_cycles`` 39,
+       ``channel_latency_cycles`` 139
    * - restart_latency
      - pass
      - Worst vector latency 40 in each of the 17 patterns
    * - stray_after_pass
      - pass
-     - 5,445 cycles. The symbol after the stray beat took 1,024 beats in
-       1,026 cycles, 2 of them without a beat
+     - 5,445 cycles. Stray beat taken 133 and first data beat 134 cycles
+       after the last channel beat, last ``R`` after 132. The symbol after
+       the stray beat took 1,024 beats in 1,026 cycles, 2 of them without
+       a beat
    * - pass_after_data
      - pass
      - First channel beat taken 1 cycle after the last data beat. Pass
@@ -1114,7 +1118,7 @@ twenty runs.
      - pass
      - 1 cycle without a beat in each symbol after a bubble of 1 and of 3
        cycles, and 2 in the symbol after the stray beat (1,024 beats in
-       1,026 cycles)
+       1,026 cycles), 11,899 cycles in all
    * - bist_repeat
      - pass
      - Each sequence 551 STATUS reads and 5,135 cycles, FAIL 00 00 00 00
