@@ -451,6 +451,16 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router
      - -
      - top_route_17.rst
+   * - top_route_18
+     - alcyone_top
+     - GDS and views
+     - +20.1
+     - 0
+     - +12.1
+     - -
+     - 0 router
+     - -
+     - top_route_18.rst
 
 2. Sign-off runs
 ================
