@@ -83,18 +83,10 @@
       "+test=data_after_channel",
       "+test=channel_after_data",
       "+test=extremes",
-      "+test=bist_clean",
-      "+test=bist_fault",
+      "+test=bist",
       "+test=stream_rules",
       "+test=overlaps",
-      "+test=reset_entry",
-      "+test=reset_pulse",
-      "+test=restart_latency",
-      "+test=bist_repeat",
-      "+test=stray_after_pass",
-      "+test=pass_after_data",
-      "+test=pass_after_pass",
-      "+test=symbol_rate"
+      "+test=pass_after_pass"
     ]
   },
   "spec": "doc/spec.rst",

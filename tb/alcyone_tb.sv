@@ -882,18 +882,10 @@ module alcyone_tb;
       "data_after_channel": run_data_after_channel();
       "channel_after_data": run_channel_after_data();
       "extremes": run_extremes();
-      "bist_clean": run_bist_clean();
-      "bist_fault": run_bist_fault();
+      "bist": run_bist();
       "stream_rules": run_stream_rules();
       "overlaps": run_overlaps();
-      "reset_entry": run_reset_entry();
-      "reset_pulse": run_reset_pulse();
-      "restart_latency": run_restart_latency();
-      "bist_repeat": run_bist_repeat();
-      "stray_after_pass": run_stray_after_pass();
-      "pass_after_data": run_pass_after_data();
       "pass_after_pass": run_pass_after_pass();
-      "symbol_rate": run_symbol_rate();
       default: fail("unknown run");
     endcase
     finish_run();
@@ -906,8 +898,10 @@ module alcyone_tb;
   // Cycles from the first offer of a channel pass in phase k to its last
   // R. At full rate the first beat of a phase is offered in the cycle after
   // the last beat of the phase before.
+  int idle_phase = 0;
+
   function automatic int pass_cycles(int k);
-    int offered = (k == 0) ? accept_cycle[0] : accept_cycle[phase_in_start(k) - 1] + 1;
+    int offered = (k == idle_phase) ? accept_cycle[phase_in_start(k)] : accept_cycle[phase_in_start(k) - 1] + 1;
     return match_cycle[phase_exp_end[k] - 1] - offered;
   endfunction
 
@@ -931,6 +925,14 @@ module alcyone_tb;
       fail($sformatf("%s: %0d cycles without a beat in %0d beats offered at full rate (limit %0d)",
                      name, stalls, last - first + 1, SYMBOL_STALLS));
     end
+  endtask
+
+  // A folded scenario starts at phase k from idle lanes, once every beat
+  // before it is in and out
+  task automatic next_scenario(int k);
+    wait_accepted(phase_in_start(k));
+    wait_outputs(phase_exp_start(k));
+    tick(64);
   endtask
 
   task automatic run_workload();
@@ -1001,6 +1003,10 @@ module alcyone_tb;
     // The last reset is followed by a beat that counts
     wait_accepted(phase_in_start(4) + phase_arg[4]);
     core_reset(4);
+
+    // Reset entered with beats on offer
+    next_scenario(6);
+    run_reset_entry(6);
   endtask
 
   task automatic run_reset_data();
@@ -1012,6 +1018,10 @@ module alcyone_tb;
     // The last reset is followed by a beat that counts
     wait_accepted(phase_in_start(4) + phase_arg[4]);
     core_reset(4);
+
+    // Reset pulses between two edges
+    next_scenario(6);
+    run_reset_pulse(6);
   endtask
 
   task automatic run_ring_reset();
@@ -1105,15 +1115,34 @@ module alcyone_tb;
 
   task automatic run_data_after_channel();
     send_to(phase_in_end[1]);
-    wait_outputs(exp_total);
+    wait_outputs(phase_exp_end[1]);
     check_switch(0);
+
+    // Stray beat behind a pass, then symbol rates
+    next_scenario(2);
+    run_stray_after_pass(2);
+    next_scenario(5);
+    run_symbol_rate(5);
   endtask
 
   task automatic run_channel_after_data();
     send_to(phase_in_end[3]);
-    wait_outputs(exp_total);
+    wait_outputs(phase_exp_end[3]);
     check_switch(0);
     check_switch(1);
+
+    // Passes from idle and behind data
+    next_scenario(4);
+    run_pass_after_data(4);
+  endtask
+
+  // Clean self-test first, since its count is the figure of the run
+  task automatic run_bist();
+    run_bist_clean();
+    next_scenario(5);
+    run_bist_fault(5);
+    next_scenario(8);
+    run_bist_repeat(8);
   endtask
 
   task automatic run_bist_clean();
@@ -1127,14 +1156,14 @@ module alcyone_tb;
     send_to(phase_in_end[4]);
   endtask
 
-  task automatic run_bist_fault();
+  task automatic run_bist_fault(int base);
     int cycles;
     int status;
     int polls;
     int gap_position;
     int low_run;
-    send_to(phase_in_end[1]);
-    wait_accepted(phase_in_start(1) + phase_arg[1]);
+    send_to(phase_in_end[base + 1]);
+    wait_accepted(phase_in_start(base + 1) + phase_arg[base + 1]);
 
     fork
       self_test(cycles);
@@ -1154,22 +1183,22 @@ module alcyone_tb;
         qrd_fault_pkg::fault_bit = FAULT_BIT;
         qrd_fault_pkg::fault_value = 1'b1;
         qrd_fault_pkg::fault_enable = 1'b1;
-        wait_outputs(phase_exp_start(1));
-        while (exp_ptr < phase_exp_end[1] && exp_src[exp_ptr] < gap_position) begin
+        wait_outputs(phase_exp_start(base + 1));
+        while (exp_ptr < phase_exp_end[base + 1] && exp_src[exp_ptr] < gap_position) begin
           tick();
           if (cycle - last_accept > STALL_TIMEOUT) begin
             fail("results accepted before the self-test did not drain");
           end
         end
         $display("self-test request took effect after %0d data beats, %0d vectors out",
-                 gap_position - phase_in_start(1), exp_ptr - phase_exp_start(1));
-        exp_ptr = phase_exp_end[1];
+                 gap_position - phase_in_start(base + 1), exp_ptr - phase_exp_start(base + 1));
+        exp_ptr = phase_exp_end[base + 1];
       end
     join
     check_fail_flags(FAULT_PARTITION, 1 << (3 * FAULT_BANK + FAULT_SLICE));
 
     // Core reset alone in a second self-test, with bist_start left set
-    wait_accepted(phase_in_end[1]);
+    wait_accepted(phase_in_end[base + 1]);
     ring_write(0, REG_CTRL, CTRL_RESET);
     ring_write(0, REG_CTRL, 8'h03);
     polls = 0;
@@ -1181,7 +1210,7 @@ module alcyone_tb;
       end
     end while (!status[1]);
     tick(600);
-    core_reset(1);
+    core_reset(base + 1);
     qrd_fault_pkg::fault_enable = 1'b0;
     fork
       begin
@@ -1193,7 +1222,7 @@ module alcyone_tb;
         end
         check_fail_flags(-1, 0);
       end
-      wait_accepted(phase_in_end[2]);
+      wait_accepted(phase_in_end[base + 2]);
     join
     ring_write(0, REG_CTRL, CTRL_RESET);
   endtask
@@ -1215,6 +1244,10 @@ module alcyone_tb;
     send_sparse_data(phase_in_end[5]);
     wait_outputs(phase_exp_end[5]);
     send_sparse_tones(phase_in_end[6]);
+
+    // Restarts behind a short symbol
+    next_scenario(7);
+    run_restart_latency(7);
   endtask
 
   // Vectors alone or in short bursts, one beat at a time
@@ -1514,14 +1547,14 @@ module alcyone_tb;
     end
   endtask
 
-  task automatic run_reset_entry();
-    send_to(phase_in_end[0]);
-    wait_accepted(phase_arg[0]);
+  task automatic run_reset_entry(int base);
+    send_to(phase_in_end[base]);
+    wait_accepted(phase_in_start(base) + phase_arg[base]);
     fork
       watch_reset_entry();
     join_none
-    core_reset(0);
-    send_to(phase_in_end[2]);
+    core_reset(base);
+    send_to(phase_in_end[base + 2]);
   endtask
 
   // Pulse on rst_n after the falling edge of clk and before the next rising
@@ -1557,13 +1590,13 @@ module alcyone_tb;
     end
   endtask
 
-  task automatic run_reset_pulse();
-    send_to(phase_in_end[0]);
-    for (int k = 0; k < PULSE_PHASES; k++) begin
+  task automatic run_reset_pulse(int base);
+    send_to(phase_in_end[base]);
+    for (int k = base; k < base + PULSE_PHASES; k++) begin
       wait_accepted(phase_in_start(k) + phase_arg[k]);
-      reset_pulse(k, (k % 2) ? PULSE_LONG_NS : PULSE_SHORT_NS);
+      reset_pulse(k, ((k - base) % 2) ? PULSE_LONG_NS : PULSE_SHORT_NS);
     end
-    send_to(phase_in_end[PULSE_PHASES + 1]);
+    send_to(phase_in_end[base + PULSE_PHASES + 1]);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1576,13 +1609,13 @@ module alcyone_tb;
   // the last beat cover every phase of the pair's 2-cycle grid, and the
   // long ones the cycles in which the grid lapses after the last vector.
   // The monitor holds every vector to LATENCY_LIMIT.
-  task automatic run_restart_latency();
+  task automatic run_restart_latency(int base);
     int prefix;
     int gap;
     int worst;
-    send_to(phase_in_end[0]);
-    wait_outputs(phase_exp_end[0]);
-    for (int k = 1; k < phases; k++) begin
+    send_to(phase_in_end[base]);
+    wait_outputs(phase_exp_end[base]);
+    for (int k = base + 1; k < phases; k++) begin
       if (phase_in_end[k] == phase_in_start(k)) begin
         continue;
       end
@@ -1714,11 +1747,11 @@ module alcyone_tb;
   // Two self-tests by the integration sequence without a core reset between
   // them, the second with a stuck read-data bit. Its reads must show its own
   // results, not those of the first test.
-  task automatic run_bist_repeat();
+  task automatic run_bist_repeat(int base);
     int cycles;
     int flags [4];
-    send_to(phase_in_end[1]);
-    wait_outputs(phase_exp_end[1]);
+    send_to(phase_in_end[base + 1]);
+    wait_outputs(phase_exp_end[base + 1]);
     tick(16);
     guide_self_test(cycles, flags);
     check_guide_flags(cycles, flags, -1, 0);
@@ -1737,7 +1770,7 @@ module alcyone_tb;
       fail($sformatf("%0d STATUS reads after a start showed neither a busy nor a done test",
                      status_misses));
     end
-    send_to(phase_in_end[3]);
+    send_to(phase_in_end[base + 3]);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1746,31 +1779,32 @@ module alcyone_tb;
 
   // A channel beat without a first flag after a full pass is discarded, and
   // the symbol behind it must still wait for the last R of the pass.
-  task automatic run_stray_after_pass();
+  task automatic run_stray_after_pass(int base);
     int last_channel;
     int first_data;
     int last_r;
-    send_to(phase_in_end[2]);
-    wait_outputs(exp_total);
-    last_channel = accept_cycle[phase_in_end[0] - 1];
-    first_data = accept_cycle[phase_in_end[1]];
-    last_r = match_cycle[phase_exp_end[0] - 1];
+    send_to(phase_in_end[base + 2]);
+    wait_outputs(phase_exp_end[base + 2]);
+    last_channel = accept_cycle[phase_in_end[base] - 1];
+    first_data = accept_cycle[phase_in_end[base + 1]];
+    last_r = match_cycle[phase_exp_end[base] - 1];
     $display("stray channel beat taken %0d and first data beat %0d cycles after the last channel beat, last R after %0d",
-             accept_cycle[phase_in_end[0]] - last_channel, first_data - last_channel, last_r - last_channel);
+             accept_cycle[phase_in_end[base]] - last_channel, first_data - last_channel, last_r - last_channel);
     if (first_data < last_r) begin
       fail($sformatf("first data beat taken %0d cycles before the last R of the pass left",
                      last_r - first_data));
     end
-    check_symbol_rate(2, 0, "symbol after the stray beat");
+    check_symbol_rate(base + 2, 0, "symbol after the stray beat");
   endtask
 
-  task automatic run_pass_after_data();
-    send_to(phase_in_end[2]);
-    wait_outputs(exp_total);
+  task automatic run_pass_after_data(int base);
+    idle_phase = base;
+    send_to(phase_in_end[base + 2]);
+    wait_outputs(phase_exp_end[base + 2]);
     $display("first channel beat taken %0d cycles after the last data beat",
-             accept_cycle[phase_in_end[1]] - accept_cycle[phase_in_end[1] - 1]);
-    check_pass(0, "pass from idle");
-    check_pass(2, "pass after data");
+             accept_cycle[phase_in_end[base + 1]] - accept_cycle[phase_in_end[base + 1] - 1]);
+    check_pass(base, "pass from idle");
+    check_pass(base + 2, "pass after data");
   endtask
 
   task automatic run_pass_after_pass();
@@ -1785,12 +1819,12 @@ module alcyone_tb;
   // Symbols after idle lanes with a bubble behind their first beats, then a
   // symbol behind a stray channel beat after a pass. The argument of a
   // bubble phase holds the bubble (bits 15 to 8) and the beats ahead of it.
-  task automatic run_symbol_rate();
+  task automatic run_symbol_rate(int base);
     int prefix;
     int gap;
-    send_to(phase_in_end[0]);
-    wait_outputs(phase_exp_end[0]);
-    for (int k = 1; k < 3; k++) begin
+    send_to(phase_in_end[base]);
+    wait_outputs(phase_exp_end[base]);
+    for (int k = base + 1; k < base + 3; k++) begin
       tick(IDLE_SETTLE);
       prefix = phase_arg[k] & 8'hff;
       gap = phase_arg[k] >> 8;
@@ -1799,14 +1833,14 @@ module alcyone_tb;
       tick(gap);
       send_to(phase_in_end[k]);
       wait_outputs(phase_exp_end[k]);
-      $display("symbol in phase %0d: beat %0d taken %0d cycles after the beat ahead of it", k, prefix,
+      $display("symbol in phase %0d: beat %0d taken %0d cycles after the beat ahead of it", k - base, prefix,
                accept_cycle[phase_in_start(k) + prefix] - accept_cycle[phase_in_start(k) + prefix - 1]);
       check_symbol_rate(k, prefix, $sformatf("symbol after a bubble of %0d cycles", gap));
     end
     tick(IDLE_SETTLE);
-    send_to(phase_in_end[5]);
-    wait_outputs(exp_total);
-    check_symbol_rate(5, 0, "symbol after a pass and a stray beat");
+    send_to(phase_in_end[base + 5]);
+    wait_outputs(phase_exp_end[base + 5]);
+    check_symbol_rate(base + 5, 0, "symbol after a pass and a stray beat");
   endtask
 
 endmodule

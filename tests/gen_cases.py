@@ -481,6 +481,15 @@ def build_cases(arith):
     case.reset()
     case.send(chan_b[:128])
 
+    # Core reset entered with beats on offer, then a full pass and data
+    case.phase()
+    case.send(chan_a[:600])
+    case.phase(400)
+    case.reset()
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:64])
+
     # Core reset in a data symbol
     case = new("reset_data")
     case.send(chan_a)
@@ -498,6 +507,17 @@ def build_cases(arith):
     case.reset()
     case.send(chan_a[:128])
 
+    # Core reset pulses that span no clock edge, with R beats in flight, at
+    # each cycle of the 8-cycle result cadence
+    case.phase()
+    for shift in range(8):
+        case.send((chan_b if shift % 2 else chan_a)[:1400])
+        case.phase(1200 + shift)
+        case.reset()
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:64])
+
     # Ring reset under core traffic
     case = new("ring_reset")
     case.send(chan_a[:2400])
@@ -508,6 +528,32 @@ def build_cases(arith):
     case.phase()
     case.send(data_b1[:256])
 
+    # A channel beat without a first flag right after a full pass, then a
+    # symbol
+    case.phase()
+    case.send(chan_a)
+    case.phase()
+    case.send(chan_a[1:2])
+    case.phase()
+    case.send(data_a1)
+
+    # Symbols after idle lanes with a bubble of one or three cycles behind
+    # their first beat, and a symbol behind a stray channel beat after a
+    # pass, each at full rate after the bubble. The argument holds the
+    # bubble (bits 15 to 8) and the beats ahead of it.
+    case.phase()
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1)
+    case.phase((1 << 8) | 1)
+    case.send(data_a2)
+    case.phase((3 << 8) | 1)
+    case.send(chan_a)
+    case.phase()
+    case.send(chan_a[1:2])
+    case.phase()
+    case.send(data_a1)
+
     # Channel pass right after data
     case = new("channel_after_data")
     case.send(chan_a)
@@ -517,6 +563,14 @@ def build_cases(arith):
     case.send(chan_b[:600])
     case.phase()
     case.send(data_b1[:16])
+
+    # A full pass right behind a full symbol
+    case.phase()
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1)
+    case.phase()
+    case.send(chan_b)
 
     # Defined cases of the arithmetic, then the edges of the value ranges
     # and the scan hold in mid-symbol
@@ -536,7 +590,7 @@ def build_cases(arith):
     print(f"extremes, set E: {edge_summary(pass_e)}")
 
     # Self-test without a fault
-    case = new("bist_clean")
+    case = new("bist")
     case.send(chan_a)
     case.phase()
     case.send(data_a1[:64])
@@ -549,7 +603,7 @@ def build_cases(arith):
     case.send(data_b1[:64])
 
     # Self-test with a fault, requested in mid-data
-    case = new("bist_fault")
+    case.phase()
     case.send(chan_a)
     case.phase()
     case.send(data_a1[:512])
@@ -557,6 +611,19 @@ def build_cases(arith):
     case.self_test()
     case.reset()
     case.send(chan_b[:400])
+
+    # Two self-tests by the integration sequence without a core reset, the
+    # second with a fault
+    case.phase()
+    case.send(chan_a)
+    case.phase()
+    case.send(data_a1[:64])
+    case.phase()
+    case.self_test()
+    case.self_test()
+    case.send(chan_b)
+    case.phase()
+    case.send(data_b1[:64])
 
     # Discard rules and restarts
     case = new("stream_rules")
@@ -578,6 +645,19 @@ def build_cases(arith):
     case.phase()
     case.send(chan_b[:512])
 
+    # Symbols restarted on consecutive cycles behind a short symbol, at
+    # every gap up to four idle cycles and both pairs last served, and at
+    # gaps around the end of the partition's grid after its last vector.
+    # The argument holds the gap (bits 15 to 8) and the prefix length.
+    case.phase()
+    case.send(chan_a)
+    case.phase()
+    patterns = [(1, g) for g in range(5)] + [(2, g) for g in range(5)] + [(11, 2)]
+    patterns += [(1, g) for g in range(28, 34)]
+    for prefix, gap in patterns:
+        case.send(data_a1[:prefix] + data_a1[:1] + data_a1[:1] + data_a1[:6])
+        case.phase((gap << 8) | prefix)
+
     # Requests that meet: back-pressure across both pass changes, a data
     # beat inside a pass that rewrites the records, and two self-tests in
     # one channel pass
@@ -597,91 +677,11 @@ def build_cases(arith):
     case.phase()
     case.send(data_a1[:32])
 
-    # Core reset entered with beats on offer, then a full pass and data
-    case = new("reset_entry")
-    case.send(chan_a[:600])
-    case.phase(400)
-    case.reset()
-    case.send(chan_a)
-    case.phase()
-    case.send(data_a1[:64])
-
-    # Core reset pulses that span no clock edge, with R beats in flight, at
-    # each cycle of the 8-cycle result cadence
-    case = new("reset_pulse")
-    for shift in range(8):
-        case.send((chan_b if shift % 2 else chan_a)[:1400])
-        case.phase(1200 + shift)
-        case.reset()
-    case.send(chan_a)
-    case.phase()
-    case.send(data_a1[:64])
-
-    # Symbols restarted on consecutive cycles behind a short symbol, at
-    # every gap up to four idle cycles and both pairs last served, and at
-    # gaps around the end of the partition's grid after its last vector.
-    # The argument holds the gap (bits 15 to 8) and the prefix length.
-    case = new("restart_latency")
-    case.send(chan_a)
-    case.phase()
-    patterns = [(1, g) for g in range(5)] + [(2, g) for g in range(5)] + [(11, 2)]
-    patterns += [(1, g) for g in range(28, 34)]
-    for prefix, gap in patterns:
-        case.send(data_a1[:prefix] + data_a1[:1] + data_a1[:1] + data_a1[:6])
-        case.phase((gap << 8) | prefix)
-
-    # Two self-tests by the integration sequence without a core reset, the
-    # second with a fault
-    case = new("bist_repeat")
-    case.send(chan_a)
-    case.phase()
-    case.send(data_a1[:64])
-    case.phase()
-    case.self_test()
-    case.self_test()
-    case.send(chan_b)
-    case.phase()
-    case.send(data_b1[:64])
-
-    # A channel beat without a first flag right after a full pass, then a
-    # symbol
-    case = new("stray_after_pass")
-    case.send(chan_a)
-    case.phase()
-    case.send(chan_a[1:2])
-    case.phase()
-    case.send(data_a1)
-
-    # A full pass right behind a full symbol
-    case = new("pass_after_data")
-    case.send(chan_a)
-    case.phase()
-    case.send(data_a1)
-    case.phase()
-    case.send(chan_b)
-
     # Two full passes back to back
     case = new("pass_after_pass")
     case.send(chan_a)
     case.phase()
     case.send(chan_b)
-
-    # Symbols after idle lanes with a bubble of one or three cycles behind
-    # their first beat, and a symbol behind a stray channel beat after a
-    # pass, each at full rate after the bubble. The argument holds the
-    # bubble (bits 15 to 8) and the beats ahead of it.
-    case = new("symbol_rate")
-    case.send(chan_a)
-    case.phase()
-    case.send(data_a1)
-    case.phase((1 << 8) | 1)
-    case.send(data_a2)
-    case.phase((3 << 8) | 1)
-    case.send(chan_a)
-    case.phase()
-    case.send(chan_a[1:2])
-    case.phase()
-    case.send(data_a1)
 
     for case in cases:
         case.finish()
