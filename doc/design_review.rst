@@ -177,8 +177,8 @@ on the RTL of commit 05e2c2a and the layout named in its row.
        data beats are discarded until a new channel pass is complete.
        The test starts only on a rising edge of the synchronized start
        bit, and the edge detector leaves reset at 1.
-     - Bench runs ``bist_clean`` and ``bist_fault``
-     - Both pass, in 5,135 and 5,173 self-test cycles.
+     - Bench run ``bist`` (clean and faulty self-tests)
+     - Passes, in 5,135 and 5,173 self-test cycles.
    * - SR-3
      - Neither scan nor self-test observes the branch of the macro read
        data that passes through the bank select to the lanes' operand

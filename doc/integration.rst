@@ -389,7 +389,7 @@ the release. A pulse on ``rst_n`` that spans no rising edge of ``clk`` gives
 the same complete reset and the same release as a long one. The release
 sequences are given edge by edge in chapter 3, section 7. The bench runs
 hold ``rst_n`` low for 18 core cycles in mid-traffic and 40 at power-up,
-and ``ring_rst_n`` for 10 ring cycles. ``reset_pulse`` also applies
+and ``ring_rst_n`` for 10 ring cycles. ``reset_data`` also applies
 pulses of 20 ps and 400 ps between two rising edges of ``clk``. Shorter
 ring resets were not run.
 
@@ -477,8 +477,8 @@ below runs one test.
 The ring nodes and the partitions are paired as follows: node 1 is
 ``u_part0`` (south-west), node 2 ``u_part2`` (north-west), node 3
 ``u_part3`` (north-east) and node 4 ``u_part1`` (south-east). From an idle
-core the test takes 5,135 cycles (bench run ``bist_clean``, figure of top
-whole run 6). The test overwrites every factor record, so the SoC must
+core the test takes 5,135 cycles (clean self-test of bench run ``bist``,
+figure of top whole run 6). The test overwrites every factor record, so the SoC must
 send a complete channel pass after it before any data. The outcome of a
 test that is started in mid-traffic, or that meets a reset, is given in
 chapter 3, section 9.

@@ -761,7 +761,7 @@ the ring register changes, through the synchronizer.
        was written. A new ``gate_en`` reaches the core, but every gate
        stays open from the Open step to the Close step of the test. The
        running test and its count are unchanged.
-     - overlaps, bist_repeat, unit testbench of the status crossing
+     - overlaps, bist, unit testbench of the status crossing
    * - Ring write that raises ``bist_start`` while ``core_ready`` reads 0
      - Starts nothing and is not kept.
      - none (read from the RTL of the spine's ring node)
@@ -791,7 +791,7 @@ the ring register changes, through the synchronizer.
        leaves with its result, and the rest of the symbol is taken after
        the test and discarded, because the end of the test clears the
        channel set.
-     - bist_fault
+     - bist
    * - Self-test start during back-pressure (``out_ready`` low and
        ``in_ready`` low for want of credits)
      - The drain waits for the detector. The march starts only after
@@ -817,7 +817,7 @@ the ring register changes, through the synchronizer.
        after the release (section 5.2). A start written just before the
        reset that the core has not yet taken is dropped, and STATUS shows
        no test busy once ``core_ready`` has read 0.
-     - bist_fault, unit testbench of the status crossing
+     - bist, unit testbench of the status crossing
    * - Ring reset during a channel pass
      - The streams go on unchanged. CTRL returns to 0x02, so a ``gate_en``
        of 0 returns to 1.
@@ -861,24 +861,27 @@ the ring register changes, through the synchronizer.
      - The channel beat waits for the drain and is then taken and
        discarded. The first data beat is taken in the next cycle, and the
        symbol loses at most two cycles at its start (section 2.3).
-     - stray_after_pass, symbol_rate
+     - data_after_channel
    * - Channel pass right after a data symbol
      - The first beat of the new pass is taken at the first edge after
        the last data beat, and the pass runs at the full rate.
-     - pass_after_data, workload
+     - channel_after_data, workload
    * - Channel pass right after a channel pass
      - The first beat of the new pass is taken at the third edge after
        the last beat of the previous pass.
      - pass_after_pass, workload
 
-Every reset run (``reset_channel``, ``reset_data``, ``ring_reset``,
-``reset_entry``, ``reset_pulse``) ends with a transfer offered in the
-first cycle after that reset's release and fails if it is not taken then.
+Every reset run (``reset_channel``, ``reset_data``, ``ring_reset``) ends
+with a transfer offered in the first cycle after that reset's release and
+fails if it is not taken then, and so does each reset scenario within
+them.
 The first three, with the other nine runs of the bench of that time, pass
 on the RTL at both levels in the sign-off command's bench check (top whole
 run 7 and the CI dry run of commit 1c8be34), and on both netlists of its
 gate-level check at both levels with the mended bench of commit 5f85c97
 (``--only gatesim``, 24 of 24 items at each level, on partition routing
 run 16 and top routing run 15; runs/signoff_part_6.rst, section 4, and
-runs/signoff_top_7.rst). ``reset_entry`` and ``reset_pulse`` pass on the
-RTL in the four-state simulator (commit 13af9a4).
+runs/signoff_top_7.rst). The reset entered with a beat on offer and the
+reset pulses, then the runs ``reset_entry`` and ``reset_pulse`` and now
+scenarios of ``reset_channel`` and ``reset_data``, pass on the RTL in the
+four-state simulator (commit 13af9a4 and the folded bench).

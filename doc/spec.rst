@@ -482,7 +482,7 @@ unit latencies is listed below.
 The bench runs print ``Lc`` as ``FIGURE channel_latency_cycles``. The
 workload bench run holds a pass from idle, a pass behind a data symbol and
 a pass behind a pass, and prints the longest of the three as ``FIGURE
-channel_pass_cycles``. The runs ``pass_after_data`` and
+channel_pass_cycles``. The runs ``channel_after_data`` and
 ``pass_after_pass`` fail a pass that takes longer than 4,230 cycles. On
 commit 9357fa9 the passes from idle and behind data took 4,227 cycles
 (3.597 us) with ``Lc`` of 132 cycles, so the target holds there with three
@@ -591,10 +591,10 @@ matrices in the input slots.
 The bench runs with data print the measured figure as ``FIGURE
 vector_latency_cycles``. On commit ea4440c in the four-state simulator
 (verification plan, section 10.5) it is 38 cycles in the workload run, 39
-in ``stream_rules``, whose sparse vectors arrive at every phase of the
-grid, and 40 in ``restart_latency``, whose 17 patterns open three symbols
-on consecutive cycles after a symbol of 1, 2 or 11 beats and a gap of 0
-to 4 or 28 to 33 idle cycles.
+for the sparse vectors of ``stream_rules``, which arrive at every phase of
+the grid, and 40 in the restart scenario of that run, whose 17 patterns
+open three symbols on consecutive cycles after a symbol of 1, 2 or 11
+beats and a gap of 0 to 4 or 28 to 33 idle cycles.
 
 6.5 Gap at a pass boundary
 ==========================
@@ -629,8 +629,9 @@ once with the latency ``Lc`` of any other matrix. The bench runs print the
 gap between the last beat of one kind and the first of the next as
 ``FIGURE drain_gap_cycles``, 133 and 1 cycles in ``channel_after_data``.
 On commit 9357fa9 the first matrix after data in that run had a latency of
-132 cycles, ``pass_after_data`` took the first channel beat in the cycle
-after the last data beat, ``stray_after_pass`` took the stray beat 133 and
+132 cycles, the pass after data (now a scenario of ``channel_after_data``)
+took its first channel beat in the cycle after the last data beat, the
+stray beat after a pass (now in ``data_after_channel``) was taken 133 and
 the first data beat 134 cycles after the last channel beat, and
 ``pass_after_pass`` took the first beat of the second pass 3 cycles after
 the last beat of the first.
@@ -812,7 +813,7 @@ words and two data backgrounds the march takes 5,120 cycles at one
 operation per cycle. The controller's fixed steps add 14 cycles and the
 drain before the march at least one (chapter 8, Self-test), which gives
 5,135 cycles from an idle core against the limit of 10,000. The spine
-testbench read that figure, and the bench run ``bist_clean`` prints it for
+testbench read that figure, and the bench run ``bist`` prints it first for
 the whole block as ``FIGURE bist_cycles``.
 
 Each macro has one collar gate (an AO22 cell held by ``dont_touch``) on

@@ -60,14 +60,14 @@ Every set is drawn from a fixed seed.
      - 2,048 Rayleigh channels, i.i.d. CN(0, 0.25^2) of full scale,
        and two symbols of QPSK at amplitude 0.5 through ``H`` with noise
        at 0.01 of full scale
-     - workload, reset runs, ring_reset, channel_after_data, bist runs,
-       stream_rules, restart_latency, stray_after_pass, pass_after_data,
-       pass_after_pass, symbol_rate
+     - workload, reset_channel, reset_data, ring_reset,
+       data_after_channel, channel_after_data, bist, stream_rules,
+       overlaps, pass_after_pass
    * - B
      - As A with another seed
-     - workload, backpressure, reset_data, reset_pulse,
-       data_after_channel, channel_after_data, bist runs,
-       pass_after_data, pass_after_pass
+     - workload, backpressure, reset_channel, reset_data,
+       data_after_channel, channel_after_data, bist, stream_rules,
+       overlaps, pass_after_pass
    * - X
      - 48 defined matrices, each on four consecutive tones so that every
        partition takes it, then wide-range random matrices up to 2,048
@@ -257,10 +257,15 @@ in flight, such as the first matrix after data, are excluded.
 3. Runs
 =======
 
-The twenty runs are selected by ``+test=NAME``. Each is listed with what
-it does and the requirement or design-review finding that it covers. The
-phases of the former run ``value_ranges`` follow the pass and symbol of set
-X in ``extremes``.
+The twelve runs are selected by ``+test=NAME``, because the sign-off
+command's design check allows at most twelve. Each is listed with what it
+does and the requirement or design-review finding that it covers. Several
+runs hold more than one scenario. A later scenario starts once every beat
+before it has been accepted and its results have left, 64 cycles later,
+and its phases follow those of the scenario before, so the figures of the
+first scenario are printed first and are the same as when it ran alone.
+The phases of the former run ``value_ranges`` follow the pass and symbol
+of set X in ``extremes``.
 
 .. list-table::
    :header-rows: 1
@@ -295,17 +300,30 @@ X in ``extremes``.
        release. Each first beat after a release must be accepted in the
        first cycle of ``in_ready``, and the first and last are the first
        beats of passes, so that a refused beat changes the output.
+       A second scenario follows: a pass of set A at full rate, with a
+       core reset asserted after 400 beats while the next beat stays
+       offered. From the second ``clk`` edge after ``rst_n`` falls until
+       the release, ``in_ready`` must be 0. A full pass of set A, offered
+       from before the release, and 64 data beats follow.
      - Core reset alone during a channel pass and during data, access in
-       the first cycle after release, discard until first, DR-4, DR-5
+       the first cycle after release, discard until first, DR-4, DR-5,
+       no transfer into logic in reset (interface sections 2.3 and 7.1)
    * - ``reset_data``
      - A full pass of set A, then a core reset after 150 data beats. From
        the first cycle after release, 50 data beats that continue the
        symbol and 32 of a new symbol, all discarded. Then a full pass of
        set B and 128 data beats, cut by a second reset after 64 of them,
        and 64 tones of set A offered from before that release, whose first
-       beat must be accepted in the first cycle of ``in_ready``.
+       beat must be accepted in the first cycle of ``in_ready``. A second
+       scenario follows with eight core reset pulses, of 20 ps and 400 ps
+       in turn, each 10 ps after a falling edge of ``clk`` and before the
+       next rising edge. Each cuts a pass of set A or B after 1,200 to
+       1,207 beats, so that R beats are in flight at every cycle of the
+       8-cycle result cadence, and the next pass must be taken at edge 13
+       of the release. A full pass of set A and 64 data beats follow.
      - Core reset alone during data, access in the first cycle after
-       release, DR-5
+       release, DR-5, a reset pulse that spans no clock edge (interface
+       section 7.1)
    * - ``ring_reset``
      - 1,200 tones at full rate while the ring checks the register reset
        values, read-only and unmapped registers and absent nodes, writes
@@ -321,14 +339,31 @@ X in ``extremes``.
        release at the spine's node and at the partition ``u_part0``
    * - ``data_after_channel``
      - A full pass of set B with 256 data beats offered from the cycle
-       after the last channel beat. Drain margin and vector latency.
-     - DR-1
+       after the last channel beat. Drain margin and vector latency. Two
+       scenarios follow. In the first, a full pass of set A, one channel
+       beat without a first flag offered in the cycle after its last beat,
+       and a full data symbol. The stray beat is discarded, and the first
+       data beat must not be accepted before the last ``R`` of the pass
+       has left. In the second, a full pass of set A, then after 32 idle
+       cycles a symbol with a bubble of 1 cycle behind its first beat,
+       after 32 more a symbol with a bubble of 3 cycles, and after 32 more
+       a full pass, a channel beat without a first flag and a full symbol,
+       all at full rate. Each symbol must be taken with at most two cycles
+       without a beat (``SYMBOL_STALLS``), after its bubble where it has
+       one.
+     - DR-1, interface sections 2.2 and 2.3, the data rate at the start
+       of a symbol and the opposite phases of the pairs' vector grids
+       (specification, section 6.4)
    * - ``channel_after_data``
      - A full pass of set A and 128 data beats, then 600 tones of set B
        from the cycle after the last data beat, then 16 data beats that
        are discarded because that pass is incomplete. Drain margin at both
-       changes.
-     - DR-1
+       changes. A second scenario follows from idle lanes: a full pass of
+       set A, a full symbol and a full pass of set B, each from the cycle
+       after the last beat before it. Each pass must end within 4,230
+       cycles of the first offer of its first beat.
+     - DR-1, channel pass target from idle and behind data
+       (specification, section 6.3)
    * - ``extremes``
      - The full pass of set X and a full data symbol, which cover every
        defined and every wide-range matrix with its receive vector. Then
@@ -342,15 +377,12 @@ X in ``extremes``.
        and the first 64 tones of set E are checked.
      - DR-2, DR-3, SR-1, order code, sideband, saturation and
        normalization, factor ranges, bank select of the reads, SR-3
-   * - ``bist_clean``
-     - A full pass of set A and 64 data beats, then a self-test over the
-       ring with the input idle. ``bist_done`` must rise, ``bist_busy``
+   * - ``bist``
+     - Three scenarios. First, a full pass of set A and 64 data beats,
+       then a self-test over the ring with the input idle. ``bist_done`` must rise, ``bist_busy``
        must be seen, and every FAIL register must read 0. Then 64 data
        beats are discarded, and a full pass of set B and 64 data beats are
-       checked.
-     - Memory self-test, SR-2
-   * - ``bist_fault``
-     - A full pass of set A and 512 data beats. After 200 of them a
+       checked. Second, a full pass of set A and 512 data beats. After 200 of them a
        self-test is requested with ``in_valid`` held high. When
        ``in_ready`` has been low for 16 cycles, read data bit 77 of the
        macro in bank 1, slice 1 of partition 0 is held at 1, and every
@@ -360,9 +392,18 @@ X in ``extremes``.
        and cut by a core reset after 600 cycles, with ``bist_start`` left
        at 1. Over 40 status reads ``bist_busy`` and ``bist_done`` must stay
        0, every FAIL register must read 0, and 400 tones of set B are
-       checked.
-     - Self-test with a fault in mid-traffic, core reset in a self-test,
-       SR-2
+       checked. Third, a full pass of set A and 64 data beats, then steps 1
+       to 6 of the integration guide's self-test sequence twice with no
+       core reset between, every ring command in the ring cycle after the
+       one before and no poll of ``bist_busy``. In the second test read
+       data bit 117 of bank 0, slice 1 in ``u_part3`` is stuck at 1. Every
+       STATUS read after a start write must read 0x0A or 0x09, the first
+       test must read no FAIL flag, and the second must read FAIL 0x02 at
+       node 3 only and a count within the march bounds. A pass of set B
+       and 64 data beats follow with the fault removed.
+     - Memory self-test, SR-2, self-test with a fault in mid-traffic,
+       core reset in a self-test, integration guide section 6.2, STATUS
+       values of interface section 5.2
    * - ``stream_rules``
      - 32 data beats before any pass (discarded), a full pass with a data
        beat inside a matrix and another between matrices, 40 data beats,
@@ -373,8 +414,15 @@ X in ``extremes``.
        tones, sent one tone at a time with 8 to 47 idle cycles after each,
        so that each partition takes a matrix 40 to 200 cycles after the
        last at every phase of its grid and its clock gate closes between
-       some of them.
-     - Interface section 2.2, ``gate_en`` (section 5.2), arrival grid
+       some of them. A second scenario follows: a full pass of set A, then
+       17 patterns, each after 32 idle cycles: a symbol of 1, 2 or 11
+       beats, a gap of 0 to 4 or 28 to 33 idle cycles, and three symbols
+       of 1, 1 and 6 beats opened on consecutive cycles, whose first beats
+       go to the south pair. Every vector must leave within 40 cycles, and
+       the run prints the worst latency of each pattern.
+     - Interface section 2.2, ``gate_en`` (section 5.2), arrival grid,
+       vector latency with restarted symbols (interface sections 2.2 and
+       3.3), the spine's copy of the data grid
    * - ``overlaps``
      - A full pass of set B with ``out_ready`` low from 16 beats before its
        end until 200 cycles after it, during which no data beat may be
@@ -398,68 +446,11 @@ X in ``extremes``.
      - Interface section 9: the requests that meet a self-test, a ring
        reset in a self-test, data against a pass that rewrites its
        records, and back-pressure across both pass changes
-   * - ``reset_entry``
-     - A pass of set A at full rate, with a core reset asserted after 400
-       beats while the next beat stays offered. From the second ``clk``
-       edge after ``rst_n`` falls until the release, ``in_ready`` must be
-       0. A full pass of set A, offered from before the release, and 64
-       data beats follow.
-     - Interface sections 2.3 and 7.1, no transfer into logic in reset
-   * - ``reset_pulse``
-     - Eight core reset pulses, of 20 ps and 400 ps in turn, each 10 ps
-       after a falling edge of ``clk`` and before the next rising edge.
-       Each cuts a pass of set A or B after 1,200 to 1,207 beats, so that
-       R beats are in flight at every cycle of the 8-cycle result
-       cadence, and the next pass must be taken at edge 13 of the release.
-       A full pass of set A and 64 data beats follow.
-     - Interface section 7.1, a reset pulse that spans no clock edge
-   * - ``restart_latency``
-     - A full pass of set A, then 17 patterns, each after 32 idle cycles:
-       a symbol of 1, 2 or 11 beats, a gap of 0 to 4 or 28 to 33 idle
-       cycles, and three symbols of 1, 1 and 6 beats opened on consecutive
-       cycles, whose first beats go to the south pair. Every vector must
-       leave within 40 cycles, and the run prints the worst latency of
-       each pattern.
-     - Vector latency with restarted symbols (interface sections 2.2 and
-       3.3), the spine's copy of the data grid
-   * - ``bist_repeat``
-     - A full pass of set A and 64 data beats, then steps 1 to 6 of the
-       integration guide's self-test sequence twice with no core reset
-       between, every ring command in the ring cycle after the one before
-       and no poll of ``bist_busy``. In the second test read data bit 117
-       of bank 0, slice 1 in ``u_part3`` is stuck at 1. Every STATUS read
-       after a start write must read 0x0A or 0x09, the first test must
-       read no FAIL flag, and the second must read FAIL 0x02 at node 3
-       only and a count within the march bounds. A pass of set B and 64
-       data beats follow with the fault removed.
-     - Integration guide section 6.2, STATUS values of interface section
-       5.2, memory self-test
-   * - ``stray_after_pass``
-     - A full pass of set A, one channel beat without a first flag offered
-       in the cycle after its last beat, and a full data symbol. The stray
-       beat is discarded, and the first data beat must not be accepted
-       before the last ``R`` of the pass has left. The symbol must be
-       taken with at most two cycles without a beat (``SYMBOL_STALLS``).
-     - Interface sections 2.2 and 2.3, the drain rule, the data rate
-   * - ``pass_after_data``
-     - A full pass of set A, a full symbol and a full pass of set B, each
-       from the cycle after the last beat before it. Each pass must end
-       within 4,230 cycles of the first offer of its first beat.
-     - Channel pass target behind data (specification, section 6.3)
    * - ``pass_after_pass``
-     - Full passes of sets A and B back to back, with the limit of
-       ``pass_after_data`` on both. The run prints the cycles from the
+     - Full passes of sets A and B back to back, with the pass limit of
+       ``channel_after_data`` on both. The run prints the cycles from the
        last beat of the first pass to the first beat of the second.
      - Channel pass target behind a pass (specification, section 6.3)
-   * - ``symbol_rate``
-     - A full pass of set A, then after 32 idle cycles a symbol with a
-       bubble of 1 cycle behind its first beat, after 32 more a symbol
-       with a bubble of 3 cycles, and after 32 more a full pass, a channel
-       beat without a first flag and a full symbol, all at full rate. Each
-       symbol must be taken after its bubble with at most two cycles
-       without a beat (``SYMBOL_STALLS``).
-     - Data rate at the start of a symbol, the opposite phases of the
-       pairs' vector grids (specification, section 6.4)
 
 4. Figures
 ==========
@@ -490,7 +481,7 @@ core cycles counted at the rising edge.
    * - ``bist_cycles``
      - The count read from BIST_CYCLES_HI and BIST_CYCLES_LO
      - 5,120 to 5,220
-     - bist_clean, bist_fault
+     - bist (the clean test first)
    * - ``idle_start_ns``, ``idle_end_ns``
      - Window of 1,024 cycles with the clocks running and no tones, 64
        cycles after the last output
@@ -597,6 +588,11 @@ stream model apply.
 8. Results
 ==========
 
+The results below name the runs as they stood when each was made. The
+runs ``bist_clean`` and ``bist_fault`` are now the first two scenarios of
+``bist`` (section 3), and the runs of section 10.5 are given for the
+folded bench as well.
+
 The eleven runs were built and run by the sign-off bench step at the top
 level (``+period_ns=0.851``) on the RTL at the time of writing, and every
 run ended with ``BENCH PASS``. The runs took 26 s together in Verilator.
@@ -699,8 +695,8 @@ In these runs the channel pass from idle took 4,227 cycles, inside the
 limit of 4,230, with a latency of 132 cycles from the second beat of a
 matrix to its ``R`` beat, and the first data beat after a pass was held
 until the last ``R`` had left (133 cycles). The output order was correct
-at every change of kind. Section 10.5 gives the twenty runs on the RTL
-of commit ea4440c.
+at every change of kind. Section 10.5 gives the runs in the four-state
+simulator, before and after the bench was folded into twelve runs.
 
 Before the latency checks and the sparse and wide-range stimulus were
 added, the runs were also made in Verilator from all-ones and from random
@@ -1052,7 +1048,7 @@ left open.
 10.5 Every bench run in the four-state simulator
 ------------------------------------------------
 
-``make test-bench4`` runs each of the twenty runs of the top's testbench
+``make test-bench4`` runs each of the twelve runs of the top's testbench
 (the ``plusargs`` of ``designs/alcyone_top.json``) in the four-state
 simulator from X, with the RTL of both levels and the kit's models of the
 clock gate and collar cells. A run passes when its last line is ``BENCH
@@ -1069,10 +1065,12 @@ output body inverted was given through ``BENCH4_RTL``; ``workload`` and
 values`` at cycle 222, and the target exited with status 2.
 
 On the RTL of commit 8e8fbe7 (the RTL and bench of ea4440c) nineteen of
-the twenty runs passed in 71 s together on two threads each, and
-``pass_after_pass`` read open. The main figures of each run are listed
-below. ``reset_release_cycles`` was 13 at each of the 36 releases of the
-twenty runs.
+the twenty runs of that bench passed in 71 s together on two threads each,
+and ``pass_after_pass`` read open. The bench was then folded into the
+twelve runs of section 3 with the same RTL. There eleven runs passed in
+47 s together on two threads each, and ``pass_after_pass`` read open. The
+main figures of each run are listed below. ``reset_release_cycles`` was
+13 at each of the 28 releases of the twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -1087,51 +1085,52 @@ twenty runs.
        behind a pass, ``channel_pass_cycles`` 4,235,
        ``vector_latency_cycles`` 38, ``channel_latency_cycles`` 138,
        ``data_beats_per_cycle`` 1.000
-   * - channel_after_data
+   * - reset_channel
      - pass
-     - ``drain_gap_cycles`` 133 and 1, ``channel_latency_cycles`` 132
+     - 10,699 cycles, four core resets, the last entered with a beat on
+       offer
+   * - reset_data
+     - pass
+     - 23,342 cycles, two core resets and eight reset pulses after 1,201
+       to 1,208 beats of their passes
    * - data_after_channel
      - pass
-     - ``drain_gap_cycles`` 133, ``channel_latency_cycles`` 132
+     - ``drain_gap_cycles`` 133. Stray beat taken 133 and first data beat
+       134 cycles after the last channel beat, last ``R`` after 132. One
+       cycle without a beat in each symbol after a bubble of 1 and of 3
+       cycles, and 2 in each symbol after a stray beat (1,024 beats in
+       1,026 cycles). ``vector_latency_cycles`` 39, 21,842 cycles
+   * - channel_after_data
+     - pass
+     - ``drain_gap_cycles`` 133 and 1. First channel beat taken 1 cycle
+       after the last data beat, pass from idle and pass after data 4,227
+       cycles each
+   * - bist
+     - pass
+     - ``bist_cycles`` 5,135 (clean test) and 5,173 (faulty macro, the
+       drain is counted). Each integration sequence 551 STATUS reads and
+       5,135 cycles, FAIL 00 00 00 00 and then 00 00 02 00 at nodes 1 to 4
    * - stream_rules
      - pass
-     - 14,488 cycles, ``vector_latency_cycles`` 39,
+     - 20,385 cycles, ``channel_latency_cycles`` 139, worst vector
+       latency 40 in each of the 17 restart patterns
+   * - overlaps
+     - pass
+     - ``overlap_bist_cycles`` 5,273 and 5,687,
        ``channel_latency_cycles`` 139
-   * - restart_latency
-     - pass
-     - Worst vector latency 40 in each of the 17 patterns
-   * - stray_after_pass
-     - pass
-     - 5,445 cycles. Stray beat taken 133 and first data beat 134 cycles
-       after the last channel beat, last ``R`` after 132. The symbol after
-       the stray beat took 1,024 beats in 1,026 cycles, 2 of them without
-       a beat
-   * - pass_after_data
-     - pass
-     - First channel beat taken 1 cycle after the last data beat. Pass
-       from idle and pass after data 4,227 cycles each
    * - pass_after_pass
      - open
      - First beat of the second pass taken 3 cycles after the last beat
        of the first. First pass 4,227 cycles, second pass 4,235
-   * - symbol_rate
-     - pass
-     - 1 cycle without a beat in each symbol after a bubble of 1 and of 3
-       cycles, and 2 in the symbol after the stray beat (1,024 beats in
-       1,026 cycles), 11,899 cycles in all
-   * - bist_repeat
-     - pass
-     - Each sequence 551 STATUS reads and 5,135 cycles, FAIL 00 00 00 00
-       and then 00 00 02 00 at nodes 1 to 4
-   * - reset_entry, reset_pulse
-     - pass
-     - ``reset_release_cycles`` 13 after each release
-   * - The other eight runs
+   * - The other three runs
      - pass
      - ``backpressure_stall_cycles`` 241, ``ring_release_cycles`` 3,
-       ``bist_cycles`` 5,135 and 5,173, ``overlap_bist_cycles`` 5,273 and
-       5,687, ``channel_latency_cycles`` 139 in ``overlaps`` and 132 in
-       the others
+       11,391 cycles in ``extremes``
+
+With the reset tree of commit 7a83855 given through ``BENCH4_RTL``, the
+folded ``reset_data`` failed in its pulse scenario, after the second
+pulse, with ``BENCH FAIL reset_data: output beat 5989 differs from the
+model in 16 values``.
 
 ``pass_after_pass`` ended with ``BENCH FAIL pass_after_pass: second pass
 took 4235 cycles from the first offer to the last R (limit 4230)``. The
