@@ -1136,17 +1136,19 @@ module alcyone_tb;
     run_pass_after_data(4);
   endtask
 
-  // Clean self-test first, since its count is the figure of the run
+  // The sign-off keeps the last value of a figure in a run, so the count of
+  // the clean self-test is printed again after the faulty one.
   task automatic run_bist();
-    run_bist_clean();
+    int clean_cycles;
+    run_bist_clean(clean_cycles);
     next_scenario(5);
     run_bist_fault(5);
     next_scenario(8);
     run_bist_repeat(8);
+    $display("FIGURE bist_cycles %0d", clean_cycles);
   endtask
 
-  task automatic run_bist_clean();
-    int cycles;
+  task automatic run_bist_clean(output int cycles);
     send_to(phase_in_end[1]);
     wait_outputs(phase_exp_end[1]);
     tick(16);
