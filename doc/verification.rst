@@ -479,9 +479,12 @@ core cycles counted at the rising edge.
      - 40
      - all with data
    * - ``bist_cycles``
-     - The count read from BIST_CYCLES_HI and BIST_CYCLES_LO
+     - The count read from BIST_CYCLES_HI and BIST_CYCLES_LO after each
+       self-test of ``bist``, and again the count of its clean test at
+       the end of the run, because the sign-off command keeps the last
+       value of a figure in a run
      - 5,120 to 5,220
-     - bist (the clean test first)
+     - bist
    * - ``idle_start_ns``, ``idle_end_ns``
      - Window of 1,024 cycles with the clocks running and no tones, 64
        cycles after the last output
@@ -1107,8 +1110,8 @@ main figures of each run are listed below. ``reset_release_cycles`` was
        cycles each
    * - bist
      - pass
-     - ``bist_cycles`` 5,135 (clean test) and 5,173 (faulty macro, the
-       drain is counted). Each integration sequence 551 STATUS reads and
+     - ``bist_cycles`` 5,135 (clean test), 5,173 (faulty macro, the
+       drain is counted) and 5,135 again at the end. Each integration sequence 551 STATUS reads and
        5,135 cycles, FAIL 00 00 00 00 and then 00 00 02 00 at nodes 1 to 4
    * - stream_rules
      - pass
