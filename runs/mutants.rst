@@ -561,3 +561,50 @@ survive, as sections 5, 10 and 15 had them:
 The top's whole run 7, on the same RTL with the bench of commit c374f64,
 scored 26 of 30 and 15 of 20, as run 6 did (runs/signoff_top_7.rst).
 Its survivors were not compared one by one with run 6's.
+
+17. Probe with the open run left out
+====================================
+
+The sign-off command's coverage and mutant checks need every bench run to
+pass with no mutant on. Since ``pass_after_pass`` fails on the open miss
+of the pass behind a pass (specification, section 6.3), both checks stop
+with an error at both levels and are listed in ``signoff/pending``. As a
+probe, the same checks of the top were run alone on a copy of commit
+1533d58 whose bench lists (``plusargs`` of both design files) leave out
+``pass_after_pass`` and whose pending list leaves out the rows of these
+checks, with ``signoff run signoff/alcyone_top.toml --only
+coverage,mutants -j 3`` on 2026-12-24 from 05:40 to 06:01 UTC. The copy
+was not committed, and the probe is no sign-off run.
+
+::
+
+   PASS  coverage     3 of 3 items passed, 563 s
+   PASS  mutants      2 of 2 items passed
+
+The figures were lines 98.53% and branches 97.70%, mutants 27 of 30
+(90%) and 14 of 20 in control logic (70%), against bars of 26 and 14. A
+probe of the same kind on commit ea4440c (the twenty-run bench before the
+runs were folded into twelve) gave the same figures and the same ten
+survivors:
+
+- 2, 96 (``qrd_boundary.sv`` line 635), 105 (line 375) and 106 (line
+  796): the boundary units' selects and conditions of section 8, which
+  load a register in more cycles or skip a load that the next one
+  overwrites;
+- 9 and 99 (``qrd_arith_pkg.sv`` line 75) and 13 (``qrd_coef.sv`` line
+  68): constants of entries that the value ranges of section 8 never
+  select;
+- 103, bit 5 of the matrix grid's ``age`` in ``qrd_channel_ctrl.sv``
+  inverted. It moves the cycle at which the grid restarts after the lanes
+  have emptied by 32 cycles. Only a matrix that arrives off the grid in
+  that window, after a pause of its partition of over 100 cycles, could
+  show it. No run makes such a pause with the right phase, and no test was
+  added for it;
+- 109, the reset of the self-test compare's ``check`` pipeline in
+  ``qrd_bist_compare.sv`` lost. The pipeline then keeps up to three read
+  slots across a core reset. No run was added for a core reset in the read
+  slots of a self-test followed at once by a compare, so this survivor is
+  open as well.
+
+The partition's checks were probed in the same way after the top's; its
+result is added here when it has run.
