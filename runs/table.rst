@@ -538,3 +538,15 @@ counts the checks that had printed no line when the run ended.
      - none
      - none
      - signoff_top_6.rst
+   * - part 6
+     - part_route_16
+     - completed, 160 minutes, SIGNOFF FAIL
+     - gatesim (4 of 24 items, on a bench that changed during the run)
+     - none
+     - signoff_part_6.rst
+   * - top 7
+     - top_route_15
+     - completed, 156 minutes, SIGNOFF FAIL
+     - gatesim (extremes, a bench fault since mended), levels
+     - none
+     - signoff_top_7.rst
