@@ -212,13 +212,14 @@ ci-scan: ci-top-flow
 # The checks that read only the layouts run beside the top's command, the
 # others after it. Every step runs, and the target fails at the end if
 # any step failed. Each step's start and end go to signoff.times.
-# The partition's command runs on 6 cores, which its whole runs 5 and 6
-# held within the machine's memory. The top's is led by its DRC windows,
-# about 0.5 GB each in KLayout, and gets 10: its whole run 7 took 156
-# minutes on 8, with DRC the last check to end.
+# The partition's command runs on 6 cores and the top's on 8, which their
+# whole runs held within the machine's 47 GB. Each command holds 10 to 12
+# GB itself, and each gate-level model build up to 8.5 GB: at 10 cores
+# each, beside the checks that run next to the top, the machine's memory
+# limit ended both commands of release run 1.
 SIGNOFF_FLAGS       ?= --record
 SIGNOFF_JOBS        ?= 6
-SIGNOFF_JOBS_TOP    ?= 10
+SIGNOFF_JOBS_TOP    ?= 8
 SIGNOFF_SIDE_CHECKS ?= check-targets-final test-reset test-scan test-reset-gate
 SIGNOFF_CHECKS      ?= check-flat check-power check-ir check-handoff-timing
 SIGNOFF_TIMES       := $(BUILD)/signoff.times
