@@ -23,6 +23,8 @@ module alcyone_tb;
   localparam int OP_PHASE  = 3;
   localparam int OP_END    = 4;
 
+  localparam int KIND_CHANNEL = 0;
+
   localparam int LATENCY_LIMIT      = 40;
   localparam int PASS_LIMIT         = 4230;
   localparam int DRAIN_MARGIN       = 6;
@@ -51,6 +53,7 @@ module alcyone_tb;
   localparam int SCAN_RESET_CYCLES  = 40;
   localparam int RECORD_SLICES      = 3;
   localparam int BIST_STEPS         = 14;
+  localparam int BIST_PULSE_AT      = 4970;
   localparam int REQUEST_DELAY      = 24;
   localparam int OVERLAP_LEAD       = 16;
   localparam int OVERLAP_TAIL       = 4;
@@ -1007,6 +1010,10 @@ module alcyone_tb;
     // Reset entered with beats on offer
     next_scenario(6);
     run_reset_entry(6);
+
+    // Matrices alone after a reset of the idle core
+    next_scenario(9);
+    run_reset_alone(9);
   endtask
 
   task automatic run_reset_data();
@@ -1145,6 +1152,8 @@ module alcyone_tb;
     run_bist_fault(5);
     next_scenario(8);
     run_bist_repeat(8);
+    next_scenario(12);
+    run_bist_pulse(12);
     $display("FIGURE bist_cycles %0d", clean_cycles);
   endtask
 
@@ -1601,6 +1610,23 @@ module alcyone_tb;
     send_to(phase_in_end[base + PULSE_PHASES + 1]);
   endtask
 
+  // A partition's clock gate closes soon after the release, so its matrix
+  // grid is still in its first cycles when its first matrix arrives. Each
+  // of the first four tones follows the one before after ISOLATION_CYCLES,
+  // so that the latency rule of finish_run holds the first matrix of every
+  // partition to the least latency of the run. The data beat ahead of each
+  // tone is discarded and only moves the cycle at which the tone arrives.
+  task automatic run_reset_alone(int base);
+    core_reset(base);
+    for (int k = base + 2; k < base + 5; k++) begin
+      wait_outputs(phase_exp_end[k - 1]);
+      while (cycle - last_of_kind[KIND_CHANNEL] < ISOLATION_CYCLES) begin
+        tick();
+      end
+      send_to(phase_in_end[k]);
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Symbols restarted on consecutive cycles
   // --------------------------------------------------------------------------
@@ -1773,6 +1799,35 @@ module alcyone_tb;
                      status_misses));
     end
     send_to(phase_in_end[base + 3]);
+  endtask
+
+  // A reset pulse holds each partition's reset register for two edges
+  // only. It is placed in the last march element of the second background,
+  // where every operation is a read whose expected word is not zero, so a
+  // read slot of the compare pipeline is in flight when the reset comes.
+  // The slot must go with the reset, and every FAIL register reads 0.
+  task automatic run_bist_pulse(int base);
+    int status;
+    int polls;
+    int requested;
+    ring_write(0, REG_CTRL, 8'h03);
+    requested = cycle;
+    polls = 0;
+    do begin
+      ring_read(0, REG_STATUS, status);
+      polls++;
+      if (polls > 20) begin
+        fail("the self-test to be cut by a reset pulse did not start");
+      end
+    end while (!status[1]);
+    tick(BIST_PULSE_AT - (cycle - requested));
+    reset_pulse(base, PULSE_SHORT_NS);
+    ring_read(0, REG_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("STATUS %h after a reset pulse in a self-test with bist_start set", status));
+    end
+    check_fail_flags(-1, 0);
+    ring_write(0, REG_CTRL, CTRL_RESET);
   endtask
 
   // --------------------------------------------------------------------------

@@ -490,6 +490,18 @@ def build_cases(arith):
     case.phase()
     case.send(data_a1[:64])
 
+    # Core reset of an idle core, then the first four tones of a pass, each
+    # alone and behind a data beat without a first flag, which is discarded.
+    # Every partition takes its first matrix after the reset.
+    stray = stream.InBeat(stream.KIND_DATA, 0, data_a1[5].data)
+    case.phase()
+    case.phase()
+    case.reset()
+    for tone in range(4):
+        case.send([stray] + chan_a[2 * tone:2 * tone + 2])
+        if tone < 3:
+            case.phase()
+
     # Core reset in a data symbol
     case = new("reset_data")
     case.send(chan_a)
@@ -624,6 +636,13 @@ def build_cases(arith):
     case.send(chan_b)
     case.phase()
     case.send(data_b1[:64])
+
+    # Self-test cut in its reads by a core reset pulse that spans no edge
+    case.phase()
+    case.phase()
+    case.self_test()
+    case.reset()
+    case.send(chan_b[:128])
 
     # Discard rules and restarts
     case = new("stream_rules")
