@@ -304,10 +304,17 @@ of set X in ``extremes``.
        core reset asserted after 400 beats while the next beat stays
        offered. From the second ``clk`` edge after ``rst_n`` falls until
        the release, ``in_ready`` must be 0. A full pass of set A, offered
-       from before the release, and 64 data beats follow.
+       from before the release, and 64 data beats follow. In a third
+       scenario the idle core is reset, and tones 0 to 3 of set A follow
+       one at a time, each behind a data beat without a first flag, which
+       is discarded, and 256 cycles after the tone before. Every
+       partition's first matrix after the reset thus arrives alone, 10,
+       14, 19 or 23 partition clock edges after the release, and must take
+       the least matrix latency of the run.
      - Core reset alone during a channel pass and during data, access in
        the first cycle after release, discard until first, DR-4, DR-5,
-       no transfer into logic in reset (interface sections 2.3 and 7.1)
+       no transfer into logic in reset (interface sections 2.3 and 7.1),
+       the matrix grid of each partition after a reset
    * - ``reset_data``
      - A full pass of set A, then a core reset after 150 data beats. From
        the first cycle after release, 50 data beats that continue the
@@ -378,7 +385,7 @@ of set X in ``extremes``.
      - DR-2, DR-3, SR-1, order code, sideband, saturation and
        normalization, factor ranges, bank select of the reads, SR-3
    * - ``bist``
-     - Three scenarios. First, a full pass of set A and 64 data beats,
+     - Four scenarios. First, a full pass of set A and 64 data beats,
        then a self-test over the ring with the input idle. ``bist_done`` must rise, ``bist_busy``
        must be seen, and every FAIL register must read 0. Then 64 data
        beats are discarded, and a full pass of set B and 64 data beats are
@@ -400,10 +407,16 @@ of set X in ``extremes``.
        STATUS read after a start write must read 0x0A or 0x09, the first
        test must read no FAIL flag, and the second must read FAIL 0x02 at
        node 3 only and a count within the march bounds. A pass of set B
-       and 64 data beats follow with the fault removed.
+       and 64 data beats follow with the fault removed. Fourth, a
+       self-test is started and cut 4,970 cycles after the start write,
+       in the last march element of the second background, where every
+       operation is a read of a nonzero word, by a 20 ps reset pulse that
+       spans no ``clk`` edge. With ``bist_start`` left at 1, ``bist_busy``
+       and ``bist_done`` must read 0, every FAIL register must read 0,
+       and 64 tones of set B are checked.
      - Memory self-test, SR-2, self-test with a fault in mid-traffic,
-       core reset in a self-test, integration guide section 6.2, STATUS
-       values of interface section 5.2
+       core reset and reset pulse in a self-test, integration guide
+       section 6.2, STATUS values of interface section 5.2
    * - ``stream_rules``
      - 32 data beats before any pass (discarded), a full pass with a data
        beat inside a matrix and another between matrices, 40 data beats,
@@ -753,7 +766,9 @@ mutants below survived, and each changes no data output under any input,
 or none that a two-state simulation can show. They are listed with the
 reason. Three of them change the macro clocks or enables of an idle core,
 and the idle-core check of section 2 now catches them. The read count of
-``extremes`` (formerly in ``value_ranges``) catches a fourth.
+``extremes`` (formerly in ``value_ranges``) catches a fourth. Two more
+do change an output after a core reset, and scenarios of
+``reset_channel`` and ``bist`` now catch them.
 
 .. list-table::
    :header-rows: 1
@@ -795,13 +810,23 @@ and the idle-core check of section 2 now catches them. The read count of
    * - Stage enable of the fail-flag synchronizer stuck at 1
      - The first stage is cleared by the ring reset, so the second is 0
        one cycle into the reset, and ``ring_out`` is 0 throughout it.
-   * - Bit 5 of the matrix start-grid age inverted
-     - The low three bits, which set the grid, count as before, and the
-       stored count still reaches its limit after 128 cycles.
-   * - Reset of the self-test compare pipeline ``check`` lost
-     - The pipeline empties within three cycles once ``bist_mode`` is
-       cleared by the reset, while the fail flags are held at 0 for the
-       whole reset.
+   * - Bit 5 of the matrix start-grid age inverted (now caught)
+     - After a matrix start the count reaches its limit at the same edge
+       as before. The reset value of 128 reads as 160, however, so after
+       a core reset the count runs for 32 partition clock edges before it
+       holds, and a matrix arriving off its grid in that span waits, where
+       the true count lets it start at once. The clock gate keeps that
+       span open until the partition's first matrix. The third scenario
+       of ``reset_channel`` makes every partition's first matrix after a
+       reset arrive alone in that span.
+   * - Reset of the self-test compare pipeline ``check`` lost (now
+       caught)
+     - A reset pulse that spans no ``clk`` edge holds a partition's reset
+       register for two edges only. A read slot taken in the edge before
+       then reaches the compare in the first edge after the release,
+       against a capture register that the reset has cleared, and sets
+       the fail flags. The fourth scenario of ``bist`` places such a pulse
+       in the reads of a self-test.
    * - Bit 4 of the lower saturation limit of ``coef1`` inverted
      - With a 14-bit mantissa shifted up by five, the negated value is a
        multiple of 32 when the shift amount is 0 and at least -131,056

@@ -606,5 +606,66 @@ survivors:
   slots of a self-test followed at once by a compare, so this survivor is
   open as well.
 
+Both survivors are now caught by scenarios added to the end of two runs
+(commit 82c6cee). For 103 the window lies after a core reset rather than
+after a pause. The count resets to 128, which the mutated readers see as
+160, so the mutated count runs for 32 partition clock edges before it
+holds, while after a matrix start both counts reach 128 at the same edge.
+The partition's clock gate closes soon after the release, so the window
+stays open until its first matrix. ``reset_channel`` now resets the idle
+core and sends tones 0 to 3 one at a time, each alone behind a discarded
+data beat. They reach partitions 0 to 3 after 10, 14, 19 and 23 edges,
+off the mutated grid, and the latency rule for a matrix that finds idle
+lanes sees the wait. For 109, ``bist`` now cuts a self-test in the last
+march element of the second background by a 20 ps reset pulse, which
+holds the partitions in reset for two edges. The read slot taken in the
+edge before reaches the compare after the release, against a capture
+register cleared by the reset.
+
+Each mutant was made by hand in a copy of its RTL file and run in the
+four-state simulator (``make test-bench4`` with ``BENCH4_RTL``), on the
+bench before and after the change. The sign-off's draw mutates one
+instance, so 103 was also made in one partition at a time. The results
+are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Copy
+     - Bench before
+     - Bench after
+   * - 103 in all four partitions
+     - ``reset_channel`` and ``reset_data`` fail (the only runs tried)
+     - ``reset_channel`` fails: matrix output 0 after idle lanes took
+       139 cycles, where the least in the run is 132
+   * - 103 in ``u_part1``, ``u_part2`` or ``u_part3`` alone
+     - the eleven runs other than ``pass_after_pass`` pass
+     - ``reset_channel`` fails at matrix output 5189, 5190 or 5191,
+       which took 134, 137 or 133 cycles against 132
+   * - 109
+     - the eleven runs other than ``pass_after_pass`` pass
+     - ``bist`` fails: FAIL of partition 0 (node 1 register 0) reads
+       0000003f, want 00000000
+
+The copy with all four partitions mutated, and the one with ``u_part0``
+alone, fail at the first matrix after power-up, which goes to
+``u_part0``, so the survivor of the draw, if it is the same change, lies
+in another partition. On the unmutated RTL eleven runs pass and
+``pass_after_pass`` reads open, in 44.6 s for the twelve on two threads.
+``reset_channel`` grows from 10,699 to 11,705 cycles and ``bist`` from
+46,710 to 52,086, and their existing figures are unchanged. The
+sign-off's bench check (``--only bench -j 2``) gave the same two-state
+result, with the runs at 46 s in all (``reset_channel`` 2.4 s, ``bist``
+10.6 s):
+
+::
+
+   OPEN  bench        15 of 16 items passed, 191 s
+           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+
+The sign-off's mutant and coverage checks and the gate-level runs were
+not run on the new bench.
+
 The partition's checks were probed in the same way after the top's; its
 result is added here when it has run.
