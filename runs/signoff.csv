@@ -1,30 +1,31 @@
 name,figure,value
 alcyone_part,bench_backpressure_stall_cycles,241
 alcyone_part,bench_bist_cycles,5135
-alcyone_part,bench_channel_latency_cycles,132
-alcyone_part,bench_channel_pass_cycles,4227
+alcyone_part,bench_channel_latency_cycles,138
+alcyone_part,bench_channel_pass_cycles,4235
 alcyone_part,bench_data_beats_per_cycle,1
 alcyone_part,bench_data_end_ns,5416
 alcyone_part,bench_data_start_ns,3728
 alcyone_part,bench_drain_gap_cycles,133
-alcyone_part,bench_idle_end_ns,6375
-alcyone_part,bench_idle_start_ns,5503
+alcyone_part,bench_idle_end_ns,13433
+alcyone_part,bench_idle_start_ns,12561
+alcyone_part,bench_overlap_bist_cycles,5687
 alcyone_part,bench_reset_release_cycles,13
-alcyone_part,bench_ring_release_cycles,4
+alcyone_part,bench_ring_release_cycles,3
 alcyone_part,bench_vector_latency_cycles,38
-alcyone_part,cell_area_um2,32704.4
+alcyone_part,cell_area_um2,32931.7
 alcyone_part,core_area_um2,62495.7
 alcyone_part,die_area_um2,62495.7
 alcyone_part,excepted_endpoints,32
 alcyone_part,exceptions,12
-alcyone_part,hold_slack_ns,0.011875
+alcyone_part,hold_slack_ns,0.012016
 alcyone_part,max_delays_ns,0.851
 alcyone_part,period_ns,0.851
-alcyone_part,power_mw,140.048
-alcyone_part,setup_slack_ns,0.005873
-alcyone_part,synth_cells,183450
+alcyone_part,power_mw,154.401
+alcyone_part,setup_slack_ns,0.023065
+alcyone_part,synth_cells,184913
 alcyone_part,timed_endpoints,242447
-alcyone_part,wire_length_um,1.42469e+06
+alcyone_part,wire_length_um,1.43642e+06
 alcyone_top,bench_backpressure_stall_cycles,241
 alcyone_top,bench_bist_cycles,5135
 alcyone_top,bench_channel_latency_cycles,132

@@ -550,3 +550,9 @@ counts the checks that had printed no line when the run ended.
      - gatesim (extremes, a bench fault since mended), levels
      - none
      - signoff_top_7.rst
+   * - part 7
+     - part_route_17
+     - completed, 101 minutes, SIGNOFF OPEN
+     - none outside the open items (bench, gatesim, coverage, mutants on pass_after_pass)
+     - none
+     - signoff_part_7.rst
