@@ -667,5 +667,7 @@ result, with the runs at 46 s in all (``reset_channel`` 2.4 s, ``bist``
 The sign-off's mutant and coverage checks and the gate-level runs were
 not run on the new bench.
 
-The partition's checks were probed in the same way after the top's; its
-result is added here when it has run.
+A probe of the partition's checks in the same way was started after the
+top's and stopped during its coverage check (which had passed, 3 of 3
+items), to give the machine's memory to the release run; it was not run
+again, so the partition's mutant figure on this RTL is not known.
