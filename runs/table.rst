@@ -556,3 +556,9 @@ counts the checks that had printed no line when the run ended.
      - none outside the open items (bench, gatesim, coverage, mutants on pass_after_pass)
      - none
      - signoff_part_7.rst
+   * - top 8
+     - top_route_18
+     - completed, 75 minutes, SIGNOFF OPEN
+     - none outside the open items (bench, gatesim, coverage, mutants, goals on pass_after_pass; levels on the partition's OPEN)
+     - none
+     - signoff_top_8.rst
