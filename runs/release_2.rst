@@ -37,8 +37,23 @@ The steps below are from ``build/signoff.times`` and the target's log.
      - pass (found up to date from release run 1 and redone where their
        inputs changed)
    * - Top whole run 8
-     - 07:57, running
-     - recorded in runs/signoff_top_8.rst when it ends
-   * - make check-flat, check-power, check-ir, check-handoff-timing
-     - after the top's run
-     - not yet run
+     - 07:57, 09:12
+     - SIGNOFF OPEN: 22 checks pass, open items only the listed miss and
+       what follows from it (runs/signoff_top_8.rst)
+   * - make check-flat
+     - 09:12, 09:14
+     - pass, setup +8.50 ps at SS and hold +11.82 ps at FF in func
+   * - make check-power
+     - 09:14, 09:32
+     - pass, 22.010 mW idle against 589.900 mW data, 3.7% (at most 15%)
+   * - make check-ir
+     - 09:32, 09:32
+     - pass, summed over the levels VDD 1.037%, VSS 1.823% (at most 3%)
+   * - make check-handoff-timing
+     - 09:32, 09:32
+     - pass, setup 14.72 ps from the hand-off files against 8.44 ps in
+       the top's run, hold 12.05 against 11.81 ps
+
+The target ended at 09:32 UTC with status 0: every step passed or ended
+SIGNOFF OPEN on the listed items. Neither level is signed off, because
+SIGNOFF OPEN is not SIGNOFF PASS.
