@@ -562,3 +562,15 @@ counts the checks that had printed no line when the run ended.
      - none outside the open items (bench, gatesim, coverage, mutants, goals on pass_after_pass; levels on the partition's OPEN)
      - none
      - signoff_top_8.rst
+   * - part 8
+     - part_route_17 (rebuilt, same DEF)
+     - completed, 102 minutes, SIGNOFF OPEN
+     - none outside the open items (bench, gatesim, coverage, mutants on pass_after_pass)
+     - none
+     - signoff_part_8.rst
+   * - top 9
+     - top_route_18 (rebuilt, same DEF)
+     - completed, 68 minutes, SIGNOFF OPEN
+     - none outside the open items (bench, gatesim, coverage, mutants, goals on pass_after_pass; levels on the partition's OPEN)
+     - none
+     - signoff_top_9.rst
