@@ -671,3 +671,58 @@ A probe of the partition's checks in the same way was started after the
 top's and stopped during its coverage check (which had passed, 3 of 3
 items), to give the machine's memory to the release run; it was not run
 again, so the partition's mutant figure on this RTL is not known.
+
+18. Probe of both levels on the bench of commit 154f068
+========================================================
+
+After release run 3, the probe of section 17 was repeated on a copy of
+commit c608b42 (the bench of commit 154f068) at both levels: both bench
+lists leave out ``pass_after_pass`` and the pending list leaves out the
+rows of the coverage and mutant checks. ``signoff run
+signoff/alcyone_top.toml --only coverage,mutants -j 4`` ran from 14:25 to
+14:38 UTC on 2026-12-24, and the partition's the same way from 14:28 to
+14:37, side by side. The copy was not committed, and the probe is no
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines, branches
+     - Mutants, all
+     - Mutants, control logic
+     - Survivors
+   * - Top
+     - 98.53%, 97.70%
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - 2, 9, 13; 96, 99, 105, 106
+   * - Partition
+     - 98.14%, 96.96%
+     - 27 of 30 (90%), 4 others proved equivalent
+     - 20 of 20 (100%)
+     - 12, 16, 25
+
+At the top, 103 and 109, the two survivors of section 17, are now caught,
+which raises the control figure from 14 to 16 of 20; the other seven
+survivors are those of section 17. The partition's draw had not been
+judged on this RTL before. Its survivors:
+
+- 12 (``qrd_arith_pkg.sv`` line 75, a constant of the leading-zero count)
+  is of the kind of 9 and 99 in section 17: an entry that the value ranges
+  of section 8 never select.
+- 16, bit 15 of the product of ``u_g_im`` in the row-scale unit stuck at
+  0. By reasoning on ``qrd_row_scale.sv``, not by a run: the pivot is
+  normalized so that its longer part has 15 bits, so the longer product
+  has at least 29, and the output keeps ``raw >>> (L - 11)`` with at least
+  18 bits shifted out; the clamp at the smallest exponent shifts further.
+  Only the clamp at the largest exponent (``count_high``) could keep bit
+  15, for a row scale that overflows with a quadrature part 2^5 below the
+  in-phase part; the zero-energy branch gives a quadrature part of 0. No
+  run reaches that clamp, and whether any input can is not settled.
+- 25, ``amount == 0`` in ``round_right`` of lane 5's coefficient unit
+  (``qrd_coef.sv`` line 40) stuck at 0. It was not analysed in this
+  session. No run makes a zero shift in that lane's second coefficient,
+  and no test was added.
+
+These survivors have no better test yet and are listed as open.
