@@ -721,8 +721,12 @@ judged on this RTL before. Its survivors:
   in-phase part; the zero-energy branch gives a quadrature part of 0. No
   run reaches that clamp, and whether any input can is not settled.
 - 25, ``amount == 0`` in ``round_right`` of lane 5's coefficient unit
-  (``qrd_coef.sv`` line 40) stuck at 0. It was not analysed in this
-  session. No run makes a zero shift in that lane's second coefficient,
-  and no test was added.
+  (``qrd_coef.sv`` line 40) stuck at 0. The shift is the sum of the
+  record's mu and kappa exponent fields, so it is 0 only when both fields
+  are 0; the mutant then gives a quadrature part of 0. The kappa field is
+  0 for a zero pivot (mantissa 0, no visible change) and for a kappa
+  clamped high (``qrd_boundary.sv``, record form of kappa). Whether a
+  rotation of lane 5 can bring that clamp together with a mu field of 0
+  was not settled; no run makes it, and no test was added.
 
 These survivors have no better test yet and are listed as open.
