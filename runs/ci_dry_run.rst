@@ -237,3 +237,17 @@ length. The route check reads the flow's own timing report, whose
 partition setup slack here (+1.98 ps) is that of the five-core layout,
 not of the sign-off command. The early check ran on the placed DEFs only,
 and the scan shift test on the placed, not the routed, DEFs.
+
+7. Dry run of commit e68bb2a
+============================
+
+The CI run of commit 96a7eae failed in its units stage alone: the test
+``test_document_reads_the_layout`` found no DEF file named on the first
+line of the self-test map, which had been regenerated with a description
+of the runs in place of the file names. Commit df33003 regenerated both
+maps with a first line that names the DEF files and the runs.
+
+``.ci/run`` then ran from a fresh clone of commit e68bb2a under
+/var/cache, alone on the machine, with the default counts, on
+2026-12-24 from 14:47:55 to 15:07:14 UTC (1,159 s), and exited 0 with all
+sixteen stages passed.
