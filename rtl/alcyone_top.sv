@@ -88,6 +88,7 @@ module alcyone_top
   logic                tap_kind;
   logic                tap_half;
   logic [TONE_W-3:0]   tap_tone_high;
+  logic [PARTS-1:0][1:0] tap_tone_low;
   logic [BEAT_W/2-1:0] tap_data_high;
   logic [BEAT_W/2-1:0] tap_data_low;
   logic [BEAT_W/2-1:0] tap_data_odd;
@@ -112,6 +113,7 @@ module alcyone_top
     .tap_kind      (tap_kind),
     .tap_half      (tap_half),
     .tap_tone_high (tap_tone_high),
+    .tap_tone_low  (tap_tone_low),
     .tap_data_high (tap_data_high),
     .tap_data_low  (tap_data_low),
     .tap_data_odd  (tap_data_odd),
@@ -121,12 +123,13 @@ module alcyone_top
   );
 
   // North input station at mid-height
-  localparam int TAP_W = 2 + (TONE_W - 2) + 3 * BEAT_W / 2;
+  localparam int TAP_W = 2 + (TONE_W - 2) + 4 + 3 * BEAT_W / 2;
 
   logic [1:0]          north_valid;
   logic                north_kind;
   logic                north_half;
   logic [TONE_W-3:0]   north_tone_high;
+  logic [1:0][1:0]     north_tone_low;
   logic [BEAT_W/2-1:0] north_data_high;
   logic [BEAT_W/2-1:0] north_data_low;
   logic [BEAT_W/2-1:0] north_data_odd;
@@ -138,13 +141,16 @@ module alcyone_top
     .clk       (clk),
     .rst       (core_rst),
     .in_valid  (tap_valid[3:2]),
-    .in_data   ({tap_kind, tap_half, tap_tone_high, tap_data_high, tap_data_low, tap_data_odd}),
+    .in_data   ({tap_kind, tap_half, tap_tone_high, tap_tone_low[3:2], tap_data_high, tap_data_low,
+                 tap_data_odd}),
     .out_valid (north_valid),
-    .out_data  ({north_kind, north_half, north_tone_high, north_data_high, north_data_low, north_data_odd})
+    .out_data  ({north_kind, north_half, north_tone_high, north_tone_low, north_data_high, north_data_low,
+                 north_data_odd})
   );
 
   // Partition inputs, even copies take the beat as it is and odd copies the
-  // upper vector in the low half
+  // other vector in the low half. The spine gives each partition the low
+  // bits of its tone, which follow the pass's rotation.
   logic [PARTS-1:0]              part_in_valid;
   logic [PARTS-1:0]              part_in_kind;
   logic [PARTS-1:0]              part_in_half;
@@ -154,10 +160,10 @@ module alcyone_top
   assign part_in_valid = {north_valid, tap_valid[1:0]};
   assign part_in_kind = {north_kind, north_kind, tap_kind, tap_kind};
   assign part_in_half = {north_half, north_half, tap_half, tap_half};
-  assign part_in_tone[0] = {tap_tone_high, 2'd0};
-  assign part_in_tone[1] = {tap_tone_high, 2'd1};
-  assign part_in_tone[2] = {north_tone_high, 2'd2};
-  assign part_in_tone[3] = {north_tone_high, 2'd3};
+  assign part_in_tone[0] = {tap_tone_high, tap_tone_low[0]};
+  assign part_in_tone[1] = {tap_tone_high, tap_tone_low[1]};
+  assign part_in_tone[2] = {north_tone_high, north_tone_low[0]};
+  assign part_in_tone[3] = {north_tone_high, north_tone_low[1]};
   assign part_in_data[0] = {tap_data_high, tap_data_low};
   assign part_in_data[1] = {tap_data_high, tap_data_odd};
   assign part_in_data[2] = {north_data_high, north_data_low};
@@ -380,13 +386,17 @@ module alcyone_top
   assign word_data[3:2] = part_out_data[3:2];
   assign word_pending = {2'b00, word_valid[1:0]};
 
-  // Unit order, taken from the tap: one entry per matrix at its half 0 and
-  // one per vector beat
+  // Unit order, taken from the tap: one entry per matrix at its half 0,
+  // naming its partition, and one per vector beat, naming the partition of
+  // the lower vector. The upper vector is always in the next partition,
+  // mod 4: 0011 names 0, 0110 names 1, 1100 names 2 and 1001 names 3.
   logic       unit_push;
   logic [1:0] unit_part;
 
   assign unit_push = |tap_valid && (tap_kind == KIND_DATA || !tap_half);
-  assign unit_part = {tap_valid[2] | tap_valid[3], tap_kind == KIND_CHANNEL && (tap_valid[1] || tap_valid[3])};
+  assign unit_part = tap_kind == KIND_CHANNEL
+                   ? {tap_valid[2] | tap_valid[3], tap_valid[1] | tap_valid[3]}
+                   : {tap_valid[3], (tap_valid[1] & tap_valid[2]) | (tap_valid[3] & tap_valid[0])};
 
   qrd_merge u_merge (
     .clk           (clk),

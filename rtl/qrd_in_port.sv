@@ -8,7 +8,8 @@ module qrd_in_port
 #(
   parameter int CREDITS       = QUEUE_DEPTH,
   parameter int MATRIX_SPACING = 8,
-  parameter int VECTOR_AGE_MAX = 32
+  parameter int VECTOR_AGE_MAX = 32,
+  parameter int MATRIX_IDLE    = 255
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -29,6 +30,7 @@ module qrd_in_port
   output logic               tap_kind,
   output logic               tap_half,
   output logic [TONE_W-3:0]  tap_tone_high,
+  output logic [PARTS-1:0][1:0] tap_tone_low,
   output logic [BEAT_W/2-1:0] tap_data_high,
   output logic [BEAT_W/2-1:0] tap_data_low,
   output logic [BEAT_W/2-1:0] tap_data_odd,
@@ -43,6 +45,7 @@ module qrd_in_port
   localparam int CREDIT_W     = $clog2(CREDITS + 1);
   localparam int SPACING_W    = $clog2(MATRIX_SPACING);
   localparam int GRID_W       = $clog2(VECTOR_AGE_MAX + 1);
+  localparam int IDLE_W       = $clog2(MATRIX_IDLE + 1);
   localparam logic [POS_W-1:0] CHANNEL_LAST = POS_W'(2 * TONES - 1);
   localparam logic [POS_W-1:0] DATA_LAST    = POS_W'(TONES / 2 - 1);
 
@@ -225,9 +228,28 @@ module qrd_in_port
   logic             is_channel;
   logic             is_last;
   logic [TONE_W-1:0] channel_tone;
-  logic [1:0]       channel_part;
   logic             data_pair;
   logic [TONE_W-3:0] data_tone_high;
+
+  // Tone striping
+  // Tone t of a pass goes to partition (t + rotation) mod 4, and data beat
+  // m, which holds tones 2m and 2m + 1, to partitions (2m + rotation) and
+  // (2m + 1 + rotation) mod 4, with the rotation of the last channel pass.
+  // Each channel pass chooses its rotation with its first matrix (first_part
+  // below). pass_part is the partition of the tone at pass_pos, and the
+  // pair masks name the two partitions of an even and of an odd data beat.
+  // With an odd rotation the lower vector of a data beat goes to an odd
+  // partition, so the tap swaps the two vectors.
+  logic [1:0]       rotation;
+  logic [1:0]       pass_part;
+  logic [PARTS-1:0] pair_mask [2];
+  logic             vector_swap;
+  logic [1:0]       first_part;
+  logic             first_send;
+
+  function automatic logic [PARTS-1:0] pair_of(logic [1:0] low);
+    return PARTS'((5'b00011 << low) | (5'b00011 << low) >> PARTS);
+  endfunction
 
   assign context_kind = a_first ? a_kind : pass_kind;
   assign position = a_first ? '0 : pass_pos;
@@ -235,7 +257,6 @@ module qrd_in_port
   assign is_last = position == (context_kind == KIND_CHANNEL ? CHANNEL_LAST : DATA_LAST);
 
   assign channel_tone = position[POS_W-1:1];
-  assign channel_part = position[2:1];
   assign data_pair = position[0];
   assign data_tone_high = position[TONE_W-2:1];
 
@@ -246,11 +267,19 @@ module qrd_in_port
       pass_pos <= '0;
       pass_whole <= 1'b0;
       channel_set <= 1'b0;
+      pass_part <= '0;
     end else if (bist_end) begin
       pass_whole <= 1'b0;
       channel_set <= 1'b0;
     end else if (pop && counted) begin
       pass_pos <= a_first ? POS_W'(1) : pass_pos + 1'b1;
+      // Each beat moves the partition on with the tone. A first half 0
+      // that waits in the hold takes its partition when it is sent.
+      if (a_first && is_channel) begin
+        pass_part <= first_part;
+      end else if (!a_first && pass_pos[0]) begin
+        pass_part <= pass_part + 1'b1;
+      end
       pass_kind <= context_kind;
       pass_open <= !is_last;
       if (a_first && is_channel) begin
@@ -260,6 +289,8 @@ module qrd_in_port
       if (is_last && context_kind == KIND_CHANNEL && is_channel && (pass_whole || a_first)) begin
         channel_set <= 1'b1;
       end
+    end else if (first_send) begin
+      pass_part <= first_part;
     end
   end
 
@@ -274,6 +305,8 @@ module qrd_in_port
   logic              data_channel;
   logic              data_even;
   logic [TONE_W-1:0] hold_tone;
+  logic [1:0]        hold_part;
+  logic              hold_first;
 
   logic [PARTS-1:0]  send_ok;
   logic [PARTS-1:0]  vector_ok;
@@ -313,9 +346,9 @@ module qrd_in_port
   // Every counted beat other than a new half 0 empties the hold, so a
   // parked half 0 always belongs to the pass position and needs no compare.
   assign hold_matches = hold_state == HOLD_HALF0;
-  assign part_ok = send_ok[pass_pos[2:1]];
-  assign pair_ok = vector_ok[{pass_pos[0], 1'b0}] & vector_ok[{pass_pos[0], 1'b1}];
-  assign pair_ok_first = vector_ok[0] & vector_ok[1];
+  assign part_ok = send_ok[pass_part];
+  assign pair_ok = &(vector_ok | ~pair_mask[pass_pos[0]]);
+  assign pair_ok_first = &(vector_ok | ~pair_mask[0]);
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -324,8 +357,9 @@ module qrd_in_port
       slot_half0[i] = slot_forward[i] & slot_kind[i] == KIND_CHANNEL & (slot_first[i] | !pass_pos[0]);
       slot_half1[i] = slot_forward[i] & slot_kind[i] == KIND_CHANNEL & !slot_first[i] & pass_pos[0];
       slot_vector[i] = slot_forward[i] & slot_kind[i] == KIND_DATA;
-      slot_send_half0[i] = slot_half1[i] & hold_matches & part_ok & !bist_run;
-      slot_early[i] = slot_half0[i] & (slot_first[i] ? send_ok[0] : part_ok) & !bist_run;
+      slot_send_half0[i] = slot_half1[i] & hold_matches & (hold_first ? send_ok[first_part] : part_ok)
+                         & !bist_run;
+      slot_early[i] = slot_half0[i] & (slot_first[i] ? send_ok[first_part] : part_ok) & !bist_run;
       slot_send_vector[i] = slot_vector[i] & !send_half1 & (slot_first[i] ? pair_ok_first : pair_ok)
                           & drain_data_ok & !bist_run;
       // A half 1 without its half 0 is dropped with the rest of its matrix.
@@ -366,9 +400,35 @@ module qrd_in_port
     end
   end
 
+  // The first matrix of a pass chooses its partition, and with it the
+  // pass's rotation, in the cycle in which its half 0 is sent, whether
+  // early or from the hold.
+  assign first_send = (send_early && a_first) || (send_half0 && hold_first);
+
   always_ff @(posedge clk) begin
     if (a_half0) begin
       hold_tone <= channel_tone;
+      hold_first <= a_first;
+    end
+    if (a_half0 && !a_first) begin
+      hold_part <= pass_part;
+    end else if (first_send) begin
+      hold_part <= first_part;
+    end
+  end
+
+  // The data behind a complete pass keep its rotation
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rotation <= '0;
+      pair_mask[0] <= pair_of(2'd0);
+      pair_mask[1] <= pair_of(2'd2);
+      vector_swap <= 1'b0;
+    end else if (first_send) begin
+      rotation <= first_part;
+      pair_mask[0] <= pair_of(first_part);
+      pair_mask[1] <= pair_of(first_part + 2'd2);
+      vector_swap <= first_part[0];
     end
   end
 
@@ -396,13 +456,26 @@ module qrd_in_port
     if (rst) begin
       tap_valid <= '0;
     end else if (tap_from_hold) begin
-      tap_valid <= PARTS'(1) << hold_tone[1:0];
+      tap_valid <= PARTS'(1) << (hold_state == HOLD_HALF0 && hold_first ? first_part : hold_part);
     end else if (send_early) begin
-      tap_valid <= PARTS'(1) << channel_part;
+      tap_valid <= PARTS'(1) << (a_first ? first_part : pass_part);
     end else if (send_vector) begin
-      tap_valid <= data_pair ? 4'b1100 : 4'b0011;
+      tap_valid <= pair_mask[data_pair];
     end else begin
       tap_valid <= '0;
+    end
+  end
+
+  // Each partition's two low tone bits, the tone less the rotation. Only
+  // the send of a pass's first half 0 uses the new rotation: from the hold
+  // when it waits there, else early with the beat at the head.
+  logic use_first;
+
+  assign use_first = hold_state == HOLD_HALF0 ? hold_first : a_first && is_channel;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      tap_tone_low[p] <= 2'(p) - (use_first ? first_part : rotation);
     end
   end
 
@@ -420,8 +493,8 @@ module qrd_in_port
       tap_data_odd <= half0_data[BEAT_W/2-1:0];
     end else begin
       tap_data_high <= a_data[BEAT_W-1:BEAT_W/2];
-      tap_data_low <= a_data[BEAT_W/2-1:0];
-      tap_data_odd <= data_channel ? a_data[BEAT_W/2-1:0] : a_data[BEAT_W-1:BEAT_W/2];
+      tap_data_low <= !data_channel && vector_swap ? a_data[BEAT_W-1:BEAT_W/2] : a_data[BEAT_W/2-1:0];
+      tap_data_odd <= data_channel || vector_swap ? a_data[BEAT_W/2-1:0] : a_data[BEAT_W-1:BEAT_W/2];
     end
   end
 
@@ -468,8 +541,8 @@ module qrd_in_port
       grid_idle[p] = grid_age_keep[p] == GRID_W'(VECTOR_AGE_MAX);
       keep_home[p] = credit_keep[p] == CREDIT_W'(CREDITS);
       take_home[p] = credit_take_value[p] == CREDIT_W'(CREDITS);
-      vector_take[p] = send_vector && data_pair == p[1];
-      credit_take[p] = (send_half1 && hold_tone[1:0] == p[1:0]) || vector_take[p];
+      vector_take[p] = send_vector && pair_mask[data_pair][p];
+      credit_take[p] = (send_half1 && hold_part == p[1:0]) || vector_take[p];
       home_next[p] = credit_take[p] ? take_home[p] : keep_home[p];
     end
 
@@ -511,6 +584,39 @@ module qrd_in_port
       end else if (send_vector) begin
         last_kind <= KIND_DATA;
       end
+    end
+  end
+
+  // Partition of a pass's first matrix
+  // At one beat per cycle the matrices go round the partitions every two
+  // cycles, so partition (last + k) mod 4, where last took the latest
+  // matrix, has its 8-cycle grid slot 2k cycles after it. A pass's first
+  // matrix goes to the partition whose slot its half 1 meets, or misses by
+  // a cycle, and the rest follow round the partitions from there, so a
+  // pass behind a pass waits for no slot. first_part is that partition for
+  // a half 1 in the next cycle, registered a cycle ahead from the age of the
+  // latest half 1. Once the age saturates, every partition has long been
+  // empty (MATRIX_IDLE is above the partition's matrix age limit plus 8),
+  // and partition 0 takes the first matrix as from reset.
+  logic [1:0]        last_part;
+  logic [IDLE_W-1:0] matrix_age;
+  logic [1:0]        last_part_next;
+  logic [IDLE_W-1:0] matrix_age_next;
+
+  assign last_part_next = send_half1 ? hold_part : last_part;
+  assign matrix_age_next = send_half1 ? IDLE_W'(1)
+                         : matrix_age == IDLE_W'(MATRIX_IDLE) ? matrix_age : matrix_age + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_part <= 2'd3;
+      matrix_age <= IDLE_W'(MATRIX_IDLE);
+      first_part <= 2'd0;
+    end else begin
+      last_part <= last_part_next;
+      matrix_age <= matrix_age_next;
+      first_part <= matrix_age_next == IDLE_W'(MATRIX_IDLE) ? 2'd0
+                  : last_part_next + matrix_age_next[2:1] + 2'd1;
     end
   end
 

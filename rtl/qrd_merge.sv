@@ -198,13 +198,13 @@ module qrd_merge
   // Unit selects
   // --------------------------------------------------------------------------
 
-  // An R unit names its partition, and a vector unit the even partition of
-  // its pair. The low half of a beat always comes from that source, and the
-  // high half from the source's high half or from the odd partition's low
-  // half.
+  // An R unit names its partition, and a vector unit the partition of its
+  // lower vector, whose upper vector is in the next partition, mod 4. The
+  // low half of a beat always comes from the named source, and the high
+  // half from the source's high half or from the next partition's low half.
   logic [PARTS-1:0] low_select [HALF_COPIES+1];
   logic [PARTS-1:0] high_select [HALF_COPIES];
-  logic [1:0]       pair_select [HALF_COPIES];
+  logic [PARTS-1:0] pair_select [HALF_COPIES];
   logic [PARTS-1:0] unit_need;
   logic             unit_is_vector;
   logic [PARTS-1:0] next_source;
@@ -213,7 +213,7 @@ module qrd_merge
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       next_source[p] = next_part == p[1:0];
-      next_need[p] = next_source[p] || (next_is_vector && p[0] && next_part[1] == p[1]);
+      next_need[p] = next_source[p] || (next_is_vector && next_part + 2'd1 == p[1:0]);
     end
   end
 
@@ -224,7 +224,7 @@ module qrd_merge
       end
       for (int c = 0; c < HALF_COPIES; c++) begin
         high_select[c] <= next_is_vector ? '0 : next_source;
-        pair_select[c] <= next_is_vector ? {next_part[1], !next_part[1]} : 2'b00;
+        pair_select[c] <= next_is_vector ? {next_source[PARTS-2:0], next_source[PARTS-1]} : '0;
       end
       unit_need <= next_need;
     end
@@ -263,7 +263,7 @@ module qrd_merge
         if (high_select[c][p]) begin
           merge_data[BEAT_W/2 + c*COPY_W +: COPY_W] |= head[p][BEAT_W/2 + c*COPY_W +: COPY_W];
         end
-        if (p[0] && pair_select[c][p/2]) begin
+        if (pair_select[c][p]) begin
           merge_data[BEAT_W/2 + c*COPY_W +: COPY_W] |= head[p][c*COPY_W +: COPY_W];
         end
       end
@@ -286,7 +286,7 @@ module qrd_merge
 
   always_comb begin
     pair_tone = '0;
-    for (int p = 1; p < PARTS; p += 2) begin
+    for (int p = 0; p < PARTS; p++) begin
       if (unit_need[p] && !low_select[0][p]) begin
         pair_tone = head[p][BEAT_W +: TONE_W];
       end
@@ -299,7 +299,7 @@ module qrd_merge
     fire && unit_is_vector |-> pair_tone == merge_side[SIDE_TONE_LSB +: TONE_W] + 1'b1);
   merge_selects_one_hot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     unit_valid |-> $onehot(low_select[0]) && low_select[0] == low_select[HALF_COPIES]
-                   && $onehot(high_select[0] | {pair_select[0][1], 1'b0, pair_select[0][0], 1'b0}));
+                   && $onehot(high_select[0] | pair_select[0]));
 
   // --------------------------------------------------------------------------
   // Output register and skid register

@@ -1865,12 +1865,14 @@ module alcyone_tb;
   endtask
 
   task automatic run_pass_after_pass();
-    send_to(phase_in_end[1]);
+    send_to(phase_in_end[8]);
     wait_outputs(exp_total);
     $display("first beat of the second pass taken %0d cycles after the last beat of the first",
              accept_cycle[phase_in_end[0]] - accept_cycle[phase_in_end[0] - 1]);
     check_pass(0, "first pass");
     check_pass(1, "second pass");
+    check_pass(4, "pass restarted after a whole matrix");
+    check_pass(7, "pass restarted after a half 0");
   endtask
 
   // Symbols after idle lanes with a bubble behind their first beats, then a

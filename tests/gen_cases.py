@@ -696,11 +696,27 @@ def build_cases(arith):
     case.phase()
     case.send(data_a1[:32])
 
-    # Two full passes back to back
+    # Two full passes back to back, then two passes restarted by a first
+    # beat at full rate, one after a whole matrix and one after a half 0,
+    # each pass behind a pass followed by data on its records
     case = new("pass_after_pass")
     case.send(chan_a)
     case.phase()
     case.send(chan_b)
+    case.phase()
+    case.send(data_b1[:64])
+    case.phase()
+    case.send(chan_a[:1002])
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    case.send(data_b1[64:128])
+    case.phase()
+    case.send(chan_a[:1001])
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    case.send(data_b1[128:192])
 
     for case in cases:
         case.finish()

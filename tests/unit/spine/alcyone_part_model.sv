@@ -79,6 +79,7 @@ module alcyone_part
   logic [272:0] slot_word [SLOTS];
   logic [255:0] half0_data;
   logic [10:0]  half0_tone;
+  logic [1:0]   pass_low;
   longint       half0_edge;
   logic         half0_seen;
   longint       last_matrix_edge;
@@ -97,6 +98,7 @@ module alcyone_part
         slot_valid[i] <= 1'b0;
       end
       half0_seen <= 1'b0;
+      pass_low <= 2'(ring_id_part(ring_id));
       channel_inside <= 0;
       last_matrix_edge <= -100;
       last_vector_edge <= -100;
@@ -106,7 +108,11 @@ module alcyone_part
                       + int'(valid_q && kind_q == 1'b0 && half_q);
       if (valid_q) begin
         words_in <= words_in + 1;
-        if (tone_q[1:0] != ring_id_part(ring_id)) begin
+        // Every tone of a pass, and every vector behind it, has the low bits
+        // of the pass's first tone at this partition (the spine's rotation)
+        if (kind_q == 1'b0 && !half_q && tone_q < 4) begin
+          pass_low <= tone_q[1:0];
+        end else if (tone_q[1:0] != pass_low) begin
           $display("ERROR %m: tone %0d at the wrong partition", tone_q);
           errors <= errors + 1;
         end
