@@ -868,7 +868,8 @@ the ring register changes, through the synchronizer.
      - channel_after_data, workload
    * - Channel pass right after a channel pass
      - The first beat of the new pass is taken at the third edge after
-       the last beat of the previous pass.
+       the last beat of the previous pass, and the pass ends within its
+       target of 4,230 cycles (specification, section 6.3).
      - pass_after_pass, workload
 
 Every reset run (``reset_channel``, ``reset_data``, ``ring_reset``) ends

@@ -36,9 +36,12 @@ the ports carry 16-bit complex fixed-point samples.
 =============
 
 The top level ``alcyone_top`` holds a spine and four copies of the hardened
-partition ``alcyone_part``. Partition ``p`` processes the tones with
-``tone mod 4 = p``. Partitions 0 and 1 form the south pair and partitions 2
-and 3 the north pair. The west copies (0 and 2) are the same netlist as the
+partition ``alcyone_part``. A channel pass stripes its tones over the
+partitions in turn: tone ``t`` goes to partition ``(t + r) mod 4``, where
+the pass's rotation ``r`` is chosen with its first matrix (section 6.3),
+and the data symbols behind the pass keep that rotation. From idle ``r``
+is 0. Partitions 0 and 1 form the south pair and partitions 2 and 3 the
+north pair. The west copies (0 and 2) are the same netlist as the
 east copies, placed mirrored.
 
 The units of a partition are listed below in the order in which a tone
@@ -144,9 +147,11 @@ order. The next packet starts with a new channel pass.
 
 The spine sends the two beats of a matrix to the partition of its tone, so
 each partition receives one matrix in every eight cycles. Data beat ``m``
-holds tones ``2m`` and ``2m + 1``, which belong to one pair, so the even
-beats feed the south pair and the odd beats the north pair. Each partition
-then receives one vector in every two cycles. At one input beat per cycle
+holds tones ``2m`` and ``2m + 1``, which go to two partitions next to each
+other in the order 0, 1, 2, 3, 0. With rotation 0 the even beats feed the
+south pair and the odd beats the north pair; with rotation 1 the even
+beats feed partitions 1 and 2 and the odd beats partitions 3 and 0. Each
+partition then receives one vector in every two cycles. At one input beat per cycle
 the partitions run at their full rate in both passes, which is the rate
 for which ``LANES = 6`` was chosen.
 
@@ -163,8 +168,8 @@ the partitions. The channel pass of the next packet is taken at the full
 rate from the cycle after the last data beat, because a partition hands
 its lanes to a matrix only in the cycle before the matrix's first lane
 operation, after the lane operations of the last vector have ended
-(section 7.6). A pass that follows a pass is not taken at the full rate
-(section 6.3). Every ``R`` beat of a pass leaves before the first
+(section 7.6). A pass that follows a pass loses two cycles at its first
+beat (section 6.5) and keeps its target (section 6.3). Every ``R`` beat of a pass leaves before the first
 vector beat that follows, and every vector beat before the first ``R`` of
 the next pass, so the merge can stay a fixed interleave. The gaps are
 derived in section 6.5.
@@ -483,27 +488,33 @@ The bench runs print ``Lc`` as ``FIGURE channel_latency_cycles``. The
 workload bench run holds a pass from idle, a pass behind a data symbol and
 a pass behind a pass, and prints the longest of the three as ``FIGURE
 channel_pass_cycles``. The runs ``channel_after_data`` and
-``pass_after_pass`` fail a pass that takes longer than 4,230 cycles. On
-commit 9357fa9 the passes from idle and behind data took 4,227 cycles
-(3.597 us) with ``Lc`` of 132 cycles, so the target holds there with three
-cycles in hand.
+``pass_after_pass`` fail a pass that takes longer than 4,230 cycles.
 
-Behind a pass the target is missed by 5 cycles. The first beat of that
-pass is taken two cycles after it is first offered (section 6.5), and its
-matrices then arrive 2 cycles off the 8-cycle grid of each partition and
-wait 6 cycles (section 7.4), so ``Lc`` is 138 cycles and the pass takes
-4,235. ``pass_after_pass`` fails, and the workload run prints
-``channel_pass_cycles`` 4,235.
-
-The miss stays open. A registered ``in_ready`` must decide a cycle ahead
+Behind a pass the first beat is taken two cycles after it is first
+offered (section 6.5): a registered ``in_ready`` must decide a cycle ahead
 whether the next beat may be taken, and a data beat must not be taken
 there, since its latency counts from acceptance and the drain takes 133
-cycles. Any gap of 1 to 7 cycles before the next pass costs a full 8-cycle
-slot in every partition, whose lanes the previous pass keeps busy. Only a
-gap of 0 keeps the pass within 4,230 cycles, and that needs a path from
-``in_kind`` to ``in_ready`` in the same cycle, for which the port budgets
-of 380 ps in and 380 ps out leave 66 ps against a spread of 78 ps between
-the early and late clock latency of the reference register.
+cycles. The previous pass keeps each partition's lanes busy on its 8-cycle
+grid, and matrices go round the partitions every 2 cycles, so the slot of
+partition ``(l + k) mod 4`` comes ``2k`` cycles after the latest matrix,
+sent to partition ``l``. The spine therefore sends a pass's first matrix
+to the partition whose slot its half 1 meets, or misses by one cycle, and
+the pass's rotation follows from that choice. Behind a pass the two lost
+cycles are one matrix slot, so the new pass starts one partition further
+on and no matrix waits: the pass takes ``2 + 4095 + Lc`` = 4,229 cycles.
+A pass restarted by a first beat in mid-course is taken at once and waits
+at most one cycle for its first slot. With the registered ``in_ready``
+the first beat can't be taken earlier; that needs a path from ``in_kind``
+to ``in_ready`` in the same cycle, for which the port budgets of 380 ps
+in and 380 ps out leave 66 ps against a spread of 78 ps between the early
+and late clock latency of the reference register.
+
+On commit 50deeb3 in the bench runs of the top, the passes from idle and
+behind data took 4,227 cycles (3.597 us) with ``Lc`` of 132 cycles, the
+pass behind a pass 4,229 cycles (3.599 us), and in ``pass_after_pass`` a
+pass restarted after a whole matrix 4,227 and one restarted after a half 0
+4,228 cycles. The workload run prints ``channel_pass_cycles`` 4,229, so
+the target holds with one cycle in hand.
 
 A matrix that arrives off the 8-cycle grid of its partition waits up to 7
 cycles more (section 7.4), as in ``stream_rules`` with 139 cycles. Off the
@@ -556,8 +567,9 @@ the same depth through the spine and the merge is a fixed interleave.
 A partition starts vectors on a 2-cycle grid (section 7.4). The spine
 sends a vector only in a cycle in which it starts on that grid at once
 (section 8.2), so the grid wait takes place in the spine and the
-partition never waits. Data beats alternate between the pairs, and the
-two pairs' grids are kept in opposite phases. A vector that restarts an
+partition never waits. Data beats alternate between the pairs, the two
+partitions that take the even beats and the two that take the odd ones
+(section 2.1), and the two pairs' grids are kept in opposite phases. A vector that restarts an
 idle grid is sent only in a cycle off the other pair's running grid and
 waits at most one cycle for it. A symbol offered at the full rate loses
 at most two cycles at its start. A vector held in the
@@ -620,7 +632,8 @@ boundary to the first beat taken after it, at the full rate with
    * - Channel pass to channel pass
      - 3
      - ``in_ready`` low for two cycles, until the registered port shows
-       the first beat (section 6.3)
+       the first beat; the pass's rotation moves on by one partition
+       (section 6.3)
 
 A channel beat without ``in_first`` between a pass and the data behind it
 waits for the drain, is then taken and discarded, and the first data beat
@@ -632,9 +645,9 @@ On commit 9357fa9 the first matrix after data in that run had a latency of
 132 cycles, the pass after data (now a scenario of ``channel_after_data``)
 took its first channel beat in the cycle after the last data beat, the
 stray beat after a pass (now in ``data_after_channel``) was taken 133 and
-the first data beat 134 cycles after the last channel beat, and
-``pass_after_pass`` took the first beat of the second pass 3 cycles after
-the last beat of the first.
+the first data beat 134 cycles after the last channel beat. On commit
+50deeb3 ``pass_after_pass`` took the first beat of the second pass 3 cycles
+after the last beat of the first.
 
 6.6 Factor-store read path
 ==========================

@@ -84,11 +84,32 @@ discarded is not sent at all.
 8.2 Striping
 ============
 
-The tap register carries one 256-bit word, the tone bits 10 to 2 and one
-valid bit per partition. Bits 1 and 0 of ``in_tone`` are tied to the
-partition number. An even partition takes the beat as it is, and an odd
-partition takes a copy in which bits 127 to 0 carry the upper vector of a
-data beat, so each partition finds its ``y`` in bits 127 to 0.
+The tap register carries one 256-bit word, the tone bits 10 to 2, bits 1
+and 0 of each partition's tone and one valid bit per partition. Tone ``t``
+of a channel pass goes to partition ``(t + r) mod 4``, where ``r`` is the
+pass's rotation, and data beat ``m`` to partitions ``(2m + r) mod 4`` for
+its lower vector and ``(2m + 1 + r) mod 4`` for its upper one, with the
+rotation of the last pass. Bits 1 and 0 of partition ``p``'s ``in_tone``
+are therefore ``(p - r) mod 4``, registered in the tap for each partition.
+An even partition takes the beat as it is, and an odd partition takes a
+copy in which bits 127 to 0 carry the other half of a data beat. With an
+even rotation that half is the upper vector; with an odd one the tap
+swaps the two vectors, so that each partition finds its ``y`` in bits 127
+to 0.
+
+The rotation is chosen by the first matrix of each pass, in the cycle in
+which its half 0 is sent, early or from the hold. The spine keeps the
+partition ``l`` of the latest half 1 and its age ``a``, and sends the first
+matrix to partition ``(l + a div 2 + 1) mod 4`` (``first_part``,
+registered a cycle ahead). At one beat per cycle the matrices go round the
+partitions every 2 cycles, so that partition's 8-cycle grid slot falls in
+the cycle of the new half 1 or one cycle after it, and the pass's other
+matrices follow round the partitions on their slots. Once the age
+saturates at ``MATRIX_IDLE`` = 255 cycles, above the partition's matrix
+age limit of 128 cycles plus the longest grid wait, every partition is
+empty and the first matrix goes to partition 0, as from reset. The
+rotation, the two pair masks of even and odd data beats and the vector
+swap are registers that load with the first matrix.
 
 The spine never sends two matrices to one partition less than 8 cycles
 apart, nor any word less than 2 cycles after a vector to the same
@@ -98,8 +119,9 @@ partition, ``grid_age``, a copy of the partition's vector age count
 shifted to the send cycle, which saturates at ``VECTOR_AGE_MAX`` = 32 as
 the partition's count does. The partition then never waits for its grid.
 
-Data beats alternate between the pairs, and a vector held for its own
-grid also holds the other pair's vector behind it. Grids of the two pairs
+Data beats alternate between the pairs, here the two partitions of even
+beats and the two of odd beats, and a vector held for its own grid also
+holds the other pair's vector behind it. Grids of the two pairs
 in one phase would take a symbol at half the rate, so a vector that
 restarts an idle grid is sent only in a cycle in which the grid of the
 partition at the same position in the other pair (``p ^ 2``) is idle or
@@ -120,10 +142,12 @@ symbol that restarts in mid-course.
 
 Every send of a matrix (at its half 0) or of a vector beat pushes one unit
 into the order buffer, which names the partition of an ``R`` unit or the
-pair of a vector unit. The merge takes the oldest unit and waits until its
-word, or both words of the pair, stand at the head of the receive buffers.
-In normal operation this gives a fixed interleave, partitions 0, 1, 2, 3
-for ``R`` beats and the south and north pairs in turn for vector beats.
+partition of the lower vector of a vector unit, whose upper vector is in
+the next partition, mod 4. The merge takes the oldest unit and waits until
+its word, or both words of the vector beat, stand at the head of the
+receive buffers. In normal operation this gives a fixed interleave, the
+partitions in turn from the pass's rotation for ``R`` beats and the two
+pairs in turn for vector beats.
 Because the order is recorded as sent, tones that were discarded and
 passes that restarted keep their place without further rules.
 
@@ -146,8 +170,8 @@ The buffers are sized as follows.
      - 2
      - One beat taken while the head waits
 
-A vector beat is formed from the even partition's word in bits 127 to 0
-and the odd partition's word in bits 255 to 128. The sideband takes the
+A vector beat is formed from the named partition's word in bits 127 to 0
+and the next partition's word in bits 255 to 128. The sideband takes the
 tone and order of the source word, and the first flag is set on tone 0.
 
 The oldest unit waits in a next register ahead of the unit register, so

@@ -460,10 +460,16 @@ of set X in ``extremes``.
        reset in a self-test, data against a pass that rewrites its
        records, and back-pressure across both pass changes
    * - ``pass_after_pass``
-     - Full passes of sets A and B back to back, with the pass limit of
-       ``channel_after_data`` on both. The run prints the cycles from the
-       last beat of the first pass to the first beat of the second.
-     - Channel pass target behind a pass (specification, section 6.3)
+     - Full passes of sets A and B back to back, 64 data beats of set B,
+       then a pass of set A cut after 1,002 beats (a whole matrix) and
+       restarted at full rate by a pass of set B, 64 data beats, and the
+       same with a cut after 1,001 beats (a half 0). The pass limit of
+       ``channel_after_data`` holds for the first two passes and both
+       restarted ones. The run prints the cycles from the last beat of
+       the first pass to the first beat of the second.
+     - Channel pass target behind a pass and behind a restart at full
+       rate, and data behind a pass with an odd rotation (specification,
+       sections 2.1 and 6.3)
 
 4. Figures
 ==========
@@ -1168,6 +1174,23 @@ pass behind a pass misses the channel pass target by 5 cycles
 failing the target, and ``channel_pass_cycles`` of ``workload`` lies above
 the sign-off goal of 4,230. The target fails when a listed run passes, so
 that its entry is removed.
+
+On the RTL of commit 50deeb3, whose spine chooses each pass's rotation
+with its first matrix and whose ``pass_after_pass`` holds the restarted
+passes, all twelve runs passed in 52 s together on two threads each.
+``workload`` printed ``channel_pass_cycles`` 4,229,
+``channel_latency_cycles`` 132 and ``vector_latency_cycles`` 38;
+``data_after_channel`` and ``stream_rules`` gave the figures of the table
+above (21,842 and 20,385 cycles, worst vector latency 39 and 40);
+``backpressure_stall_cycles`` was 245 and ``reset_channel`` ran 11,705
+cycles. ``pass_after_pass``
+took the first beat of the second pass 3 cycles after the last beat of
+the first, and its passes took 4,227 (first), 4,229 (behind a pass), 4,227
+(restarted after a whole matrix) and 4,228 cycles (restarted after a half
+0), 19,257 cycles in all. The same bench on the RTL of the commit before
+(3f7849e) failed ``pass_after_pass`` in the two-state simulator with
+4,235 cycles behind a pass and 4,237 for the pass restarted after a whole
+matrix; the restart after a half 0 took 4,228 cycles there.
 
 11. Coverage
 ============
