@@ -730,3 +730,45 @@ judged on this RTL before. Its survivors:
   was not settled; no run makes it, and no test was added.
 
 These survivors have no better test yet and are listed as open.
+
+19. Probe of both levels on commit 91b6792
+==========================================
+
+With the rotation of the tone striping (commit 50deeb3) ``pass_after_pass``
+passes, so the bench lists and ``signoff/pending`` are whole again.
+``signoff run signoff/alcyone_top.toml --only coverage,mutants -j 4`` and
+the partition's the same way ran side by side on the tree of commit
+91b6792 (the RTL and bench of 50deeb3), from 16:00 UTC on 2026-12-24
+to 16:15 (top) and 16:11 (partition). This is a probe, not a sign-off run; the whole runs of release
+run 4 judge the same checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Coverage
+     - Mutants, all
+     - Mutants, control logic
+     - Survivors
+   * - Top
+     - PASS, 442 s
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - 2, 9, 13; 96, 99, 106, 107
+   * - Partition
+     - PASS, 306 s
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 12, 16, 25
+
+Both checks pass at both levels against the bars of 26 of 30 and 14 of
+20. The draw of the top moved where ``qrd_in_port.sv``, ``qrd_merge.sv``
+and ``alcyone_top.sv`` changed: ten of its mutants lie in those files, and
+all ten are caught, among them the new vector unit select of the merge
+order (20, by ``pass_after_pass``) and ``pair_ok`` inverted (103, by
+``workload``). Number 105 is now a mutant of the merge's output register
+and is caught. 107 (``qrd_boundary.sv`` line 796, the pivot's weight
+exponent in boundary unit 0 of partition 1, ``|at[...]`` stuck at 1) is a
+new survivor of the draw; it was not analysed and has no better test. The
+other survivors are those of section 18, and the partition's draw and
+survivors are unchanged, since its RTL is.

@@ -461,6 +461,16 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router
      - -
      - top_route_18.rst
+   * - top_route_19
+     - alcyone_top
+     - GDS and views
+     - +15.8
+     - 0
+     - +10.6
+     - -
+     - 0 router
+     - -
+     - top_route_19.rst
 
 2. Sign-off runs
 ================
