@@ -221,7 +221,9 @@ of the port shows a channel beat with ``in_first`` on offer
 (``offered_first``). A data beat waits without being accepted, because its
 latency counts from acceptance. The first beat of a pass offered right
 behind a pass is therefore taken at the third edge after the last beat of
-the previous pass, with ``ready_q`` low for two cycles. A channel beat
+the previous pass, with ``ready_q`` low for two cycles; its first matrix
+then goes to the partition whose grid slot comes next (section 8.2). A
+channel beat
 without ``in_first`` opens no pass and does not end the wait, so it is
 taken after the drain and discarded. The send decision keeps its own
 check, ``drain_data_ok``, so that after a channel pass a vector leaves the
