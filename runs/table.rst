@@ -584,3 +584,15 @@ counts the checks that had printed no line when the run ended.
      - none outside the open items (bench, gatesim, coverage, mutants, goals on pass_after_pass; levels on the partition's OPEN)
      - none
      - signoff_top_9.rst
+   * - part 9
+     - part_route_17 (rebuilt, same DEF)
+     - completed, 107 minutes, SIGNOFF PASS
+     - none
+     - none
+     - signoff_part_9.rst
+   * - top 10
+     - top_route_19 (rebuilt, same DEF)
+     - completed, 93 minutes, SIGNOFF PASS
+     - none
+     - none
+     - signoff_top_10.rst
