@@ -1169,11 +1169,10 @@ model in 16 values``.
 ``pass_after_pass`` ended with ``BENCH FAIL pass_after_pass: second pass
 took 4235 cycles from the first offer to the last R (limit 4230)``. The
 pass behind a pass misses the channel pass target by 5 cycles
-(specification, section 6.3). The miss is open and listed in
-``signoff/pending``, so the run stays in the bench, reads open rather than
-failing the target, and ``channel_pass_cycles`` of ``workload`` lies above
-the sign-off goal of 4,230. The target fails when a listed run passes, so
-that its entry is removed.
+(specification, section 6.3). On that RTL the miss was listed in
+``signoff/pending``, so the run read open rather than failing the target.
+A run listed there that passes fails the target, so that its entry is
+removed; the entry was removed with commit 50deeb3.
 
 On the RTL of commit 50deeb3, whose spine chooses each pass's rotation
 with its first matrix and whose ``pass_after_pass`` holds the restarted
