@@ -251,3 +251,14 @@ maps with a first line that names the DEF files and the runs.
 /var/cache, alone on the machine, with the default counts, on
 2026-12-24 from 14:47:55 to 15:07:14 UTC (1,159 s), and exited 0 with all
 sixteen stages passed.
+
+8. Dry run of commit d09583b
+============================
+
+With ``signoff/pending`` empty, the bench stages now run the sign-off
+command's coverage and mutant checks of both levels in full. ``.ci/run``
+ran from a fresh clone of commit d09583b under /var/cache, alone on the
+machine, with the default counts, on 2026-12-24 from 20:32:21 to
+20:51:28 UTC (1,147 s from the first stage), and exited 0 with all
+sixteen stages passed. ``bench-part`` took 875 s and ``bench-top`` 1,063
+s; ``part-early`` ended last, after 810 s.
