@@ -9,7 +9,7 @@ module qrd_in_port
   parameter int CREDITS       = QUEUE_DEPTH,
   parameter int MATRIX_SPACING = 8,
   parameter int VECTOR_AGE_MAX = 32,
-  parameter int MATRIX_IDLE    = 255
+  parameter int MATRIX_AGE_MAX = 128
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -45,7 +45,7 @@ module qrd_in_port
   localparam int CREDIT_W     = $clog2(CREDITS + 1);
   localparam int SPACING_W    = $clog2(MATRIX_SPACING);
   localparam int GRID_W       = $clog2(VECTOR_AGE_MAX + 1);
-  localparam int IDLE_W       = $clog2(MATRIX_IDLE + 1);
+  localparam int AGE_W        = $clog2(MATRIX_AGE_MAX + 1);
   localparam logic [POS_W-1:0] CHANNEL_LAST = POS_W'(2 * TONES - 1);
   localparam logic [POS_W-1:0] DATA_LAST    = POS_W'(TONES / 2 - 1);
 
@@ -588,35 +588,102 @@ module qrd_in_port
   end
 
   // Partition of a pass's first matrix
-  // At one beat per cycle the matrices go round the partitions every two
-  // cycles, so partition (last + k) mod 4, where last took the latest
-  // matrix, has its 8-cycle grid slot 2k cycles after it. A pass's first
-  // matrix goes to the partition whose slot its half 1 meets, or misses by
-  // a cycle, and the rest follow round the partitions from there, so a
-  // pass behind a pass waits for no slot. first_part is that partition for
-  // a half 1 in the next cycle, registered a cycle ahead from the age of the
-  // latest half 1. Once the age saturates, every partition has long been
-  // empty (MATRIX_IDLE is above the partition's matrix age limit plus 8),
-  // and partition 0 takes the first matrix as from reset.
-  logic [1:0]        last_part;
-  logic [IDLE_W-1:0] matrix_age;
-  logic [1:0]        last_part_next;
-  logic [IDLE_W-1:0] matrix_age_next;
+  // Each partition starts a matrix only on its own 8-cycle grid, which it
+  // keeps while its lanes are busy, and restarts with the first matrix once
+  // its age count has saturated at MATRIX_AGE_MAX (qrd_channel_ctrl).
+  // matrix_age and matrix_wait copy each partition's age count and waiting
+  // flag, shifted to the send cycle: a half 1 sent in a cycle meets the
+  // copy's values as it meets the partition's own on arrival. The copy
+  // follows the sends alone, so it holds whatever the passes before did.
+  // At one beat per cycle, matrix k of a pass leaves 2k cycles after the
+  // first, and matrix k of the last round of four starts in its partition
+  // 2k cycles plus its wait after that round's first send. The pass ends
+  // with the latest of those starts, so each choice of first partition is
+  // scored by the largest 2k + wait over the four partitions. A partition
+  // that would be sent to before its spacing allows it scores 15, since its
+  // send would stall the pass. first_part is the best choice for a first
+  // half 1 in the next cycle, the lowest on a tie, so partition 0 after
+  // idle partitions. It is registered a cycle ahead from the copy and the
+  // spacing counts of the next cycle, which sends the first half 0 and so
+  // no half 1. MATRIX_AGE_MAX is 8 * ((DONE + 7) / 8) in qrd_channel_ctrl;
+  // in RTL simulation tb/grid_copy_check.sv compares the copy with the
+  // partitions' own counts at every arrival.
+  logic [AGE_W-1:0] matrix_age [PARTS];
+  logic [PARTS-1:0] matrix_wait;
+  logic [AGE_W-1:0] matrix_age_next [PARTS];
+  logic [PARTS-1:0] matrix_wait_next;
+  logic [PARTS-1:0] matrix_start;
+  logic [AGE_W-1:0] ahead_age [PARTS];
+  logic [PARTS-1:0] ahead_wait;
+  logic [SPACING_W-1:0] spacing_next [PARTS];
+  logic [3:0]       slot_score [PARTS][PARTS];
+  logic [3:0]       choice_score [PARTS];
+  logic [1:0]       best_part;
 
-  assign last_part_next = send_half1 ? hold_part : last_part;
-  assign matrix_age_next = send_half1 ? IDLE_W'(1)
-                         : matrix_age == IDLE_W'(MATRIX_IDLE) ? matrix_age : matrix_age + 1'b1;
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      matrix_start[p] = (matrix_wait[p] | (send_half1 && hold_part == p[1:0]))
+                      & matrix_age[p][2:0] == 3'd0;
+      matrix_wait_next[p] = (matrix_wait[p] | (send_half1 && hold_part == p[1:0])) & ~matrix_start[p];
+      matrix_age_next[p] = matrix_start[p] ? AGE_W'(1)
+                         : matrix_age[p] == AGE_W'(MATRIX_AGE_MAX) ? matrix_age[p] : matrix_age[p] + 1'b1;
+      spacing_next[p] = credit_take[p] ? (send_half1 ? SPACING_W'(MATRIX_SPACING - 2) : '0)
+                      : spacing_keep[p];
+    end
+
+    // The copy a cycle on, at the first half 1, with no send between
+    for (int p = 0; p < PARTS; p++) begin
+      ahead_wait[p] = matrix_wait_next[p] & matrix_age_next[p][2:0] != 3'd0;
+      ahead_age[p] = matrix_wait_next[p] & matrix_age_next[p][2:0] == 3'd0 ? AGE_W'(1)
+                   : matrix_age_next[p] == AGE_W'(MATRIX_AGE_MAX) ? matrix_age_next[p]
+                   : matrix_age_next[p] + 1'b1;
+    end
+
+    // Matrix k meets partition p 2k cycles on. Its half 0 leaves 2k cycles
+    // after the next cycle, once the spacing count has run out. A count
+    // that saturates first leaves the partition idle, which starts at once.
+    for (int p = 0; p < PARTS; p++) begin
+      for (int k = 0; k < PARTS; k++) begin
+        if (32'(spacing_next[p]) > 2 * k) begin
+          slot_score[p][k] = 4'd15;
+        end else if (!ahead_wait[p] && 32'(ahead_age[p]) + 2 * k >= MATRIX_AGE_MAX) begin
+          slot_score[p][k] = 4'(2 * k);
+        end else begin
+          slot_score[p][k] = 4'(2 * k) + {1'b0, 3'd0 - ahead_age[p][2:0] - 3'(2 * k)};
+        end
+      end
+    end
+
+    for (int f = 0; f < PARTS; f++) begin
+      choice_score[f] = '0;
+      for (int k = 0; k < PARTS; k++) begin
+        if (slot_score[(f + k) % PARTS][k] > choice_score[f]) begin
+          choice_score[f] = slot_score[(f + k) % PARTS][k];
+        end
+      end
+    end
+
+    best_part = 2'd0;
+    for (int f = 1; f < PARTS; f++) begin
+      if (choice_score[f] < choice_score[best_part]) begin
+        best_part = 2'(f);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_part <= 2'd3;
-      matrix_age <= IDLE_W'(MATRIX_IDLE);
+      for (int p = 0; p < PARTS; p++) begin
+        matrix_age[p] <= AGE_W'(MATRIX_AGE_MAX);
+      end
+      matrix_wait <= '0;
       first_part <= 2'd0;
     end else begin
-      last_part <= last_part_next;
-      matrix_age <= matrix_age_next;
-      first_part <= matrix_age_next == IDLE_W'(MATRIX_IDLE) ? 2'd0
-                  : last_part_next + matrix_age_next[2:1] + 2'd1;
+      for (int p = 0; p < PARTS; p++) begin
+        matrix_age[p] <= matrix_age_next[p];
+      end
+      matrix_wait <= matrix_wait_next;
+      first_part <= best_part;
     end
   end
 

@@ -13,7 +13,7 @@ module alcyone_tb;
 
   localparam int    BEAT_TABLE_MAX   = 32768;
   localparam int    EXPECT_TABLE_MAX = 32768;
-  localparam int    SEQUENCE_MAX     = 40960;
+  localparam int    SEQUENCE_MAX     = 49152;
   localparam int    SCRIPT_MAX       = 4096;
   localparam int    PHASE_MAX        = 32;
   localparam string CASE_DIR         = "tests/cases/bench/";
@@ -938,15 +938,20 @@ module alcyone_tb;
     tick(64);
   endtask
 
+  // The pass of phases 4 and 5 pauses in its input and is not at full
+  // rate, so the longest pass is taken over the passes at full rate: from
+  // idle, after data, after a pass, and after the paused pass.
   task automatic run_workload();
-    int passes [3] = '{0, 2, 3};
+    int passes [4] = '{0, 2, 3, 6};
     int longest;
-    send_to(phase_in_end[3]);
+    send_to(phase_in_end[4]);
 
     wait_accepted(phase_in_end[0] + 64);
     $display("FIGURE data_start_ns %0d", int'($realtime));
     wait_accepted(phase_in_end[1]);
     $display("FIGURE data_end_ns %0d", int'($realtime));
+    send_paused(4);
+    send_to(phase_in_end[6]);
     wait_outputs(exp_total);
     $display("FIGURE data_beats_per_cycle %0.3f",
              real'(phase_in_end[1] - phase_in_end[0])
@@ -1864,15 +1869,53 @@ module alcyone_tb;
     check_pass(base + 2, "pass after data");
   endtask
 
+  // Offers the phases up to k at full rate, holds in_valid low for the
+  // pause in phase k's argument once its last beat is taken, and offers
+  // the rest. The pause is measured at the port.
+  task automatic send_paused(int k);
+    int pause;
+    send_to(phase_in_end[k]);
+    wait_accepted(phase_in_end[k]);
+    tick(phase_arg[k]);
+    send_to(phase_in_end[k + 1]);
+    wait_accepted(phase_in_end[k] + 1);
+    pause = accept_cycle[phase_in_end[k]] - accept_cycle[phase_in_end[k] - 1] - 1;
+    $display("pause of %0d cycles behind beat %0d of the pass", pause, phase_in_end[k] - phase_in_start(k));
+    if (pause != phase_arg[k]) begin
+      fail($sformatf("pause of %0d cycles at the port, want %0d", pause, phase_arg[k]));
+    end
+  endtask
+
+  // Full-rate passes behind passes whose matrices waited in the partitions,
+  // from phase 'base' on: a pause before a half 0, a discarded beat, a
+  // pause before a half 1
+  task automatic run_pass_after_pause(int base);
+    next_scenario(base);
+    send_paused(base);
+    send_to(phase_in_end[base + 2]);
+    wait_outputs(phase_exp_end[base + 2]);
+    check_pass(base + 2, "pass behind a pass that paused before a half 0");
+    next_scenario(base + 3);
+    send_to(phase_in_end[base + 4]);
+    wait_outputs(phase_exp_end[base + 4]);
+    check_pass(base + 4, "pass behind a pass that held a discarded beat");
+    next_scenario(base + 5);
+    send_paused(base + 5);
+    send_to(phase_in_end[base + 7]);
+    wait_outputs(phase_exp_end[base + 7]);
+    check_pass(base + 7, "pass behind a pass that paused before a half 1");
+  endtask
+
   task automatic run_pass_after_pass();
     send_to(phase_in_end[8]);
-    wait_outputs(exp_total);
+    wait_outputs(phase_exp_end[8]);
     $display("first beat of the second pass taken %0d cycles after the last beat of the first",
              accept_cycle[phase_in_end[0]] - accept_cycle[phase_in_end[0] - 1]);
     check_pass(0, "first pass");
     check_pass(1, "second pass");
     check_pass(4, "pass restarted after a whole matrix");
     check_pass(7, "pass restarted after a half 0");
+    run_pass_after_pause(9);
   endtask
 
   // Symbols after idle lanes with a bubble behind their first beats, then a

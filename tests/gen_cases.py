@@ -23,7 +23,7 @@ LOW = -32768
 # Sizes of the testbench arrays
 BEAT_TABLE_MAX = 32768
 EXPECT_TABLE_MAX = 32768
-SEQUENCE_MAX = 40960
+SEQUENCE_MAX = 49152
 SCRIPT_MAX = 4096
 
 OP_SEND = 1
@@ -446,13 +446,22 @@ def build_cases(arith):
         return case
 
     # Full pass, two symbols, a pass after data and a pass after a pass, all
-    # at full rate
+    # at full rate,
+    # then a pass whose input pauses for a cycle before the half 0 of tone
+    # 1,712, and a full-rate pass behind it. The argument of a phase is the
+    # pause in cycles behind its last beat.
     case = new("workload")
     case.send(chan_a)
     case.phase()
     case.send(data_a1 + data_a2)
     case.phase()
     case.send(chan_b)
+    case.phase()
+    case.send(chan_a)
+    case.phase()
+    case.send(chan_b[:3424])
+    case.phase(1)
+    case.send(chan_b[3424:])
     case.phase()
     case.send(chan_a)
 
@@ -698,7 +707,8 @@ def build_cases(arith):
 
     # Two full passes back to back, then two passes restarted by a first
     # beat at full rate, one after a whole matrix and one after a half 0,
-    # each pass behind a pass followed by data on its records
+    # each pass behind a pass followed by data on its records, then passes
+    # behind passes whose input paused or held a discarded beat
     case = new("pass_after_pass")
     case.send(chan_a)
     case.phase()
@@ -717,6 +727,27 @@ def build_cases(arith):
     case.send(chan_b)
     case.phase()
     case.send(data_b1[128:192])
+
+    # Full-rate passes behind passes that made matrices wait in their
+    # partitions: a pause of one cycle before a half 0, a discarded data beat
+    # before a half 0, and a pause of three cycles before a half 1. The
+    # argument of a phase is the pause in cycles behind its last beat.
+    case.phase()
+    case.send(chan_a[:3424])
+    case.phase(1)
+    case.send(chan_a[3424:])
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    case.send(chan_a[:2000] + [mismatch_data] + chan_a[2000:])
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    case.send(chan_a[:3425])
+    case.phase(3)
+    case.send(chan_a[3425:])
+    case.phase()
+    case.send(chan_b)
 
     for case in cases:
         case.finish()
