@@ -1,0 +1,96 @@
+==========================================
+Channel pass behind a paused pass: probe
+==========================================
+
+1. What was run
+===============
+
+``scripts/pause_sweep.sh`` on 2026-12-24, four-state simulator, top RTL:
+
+- ``JOBS=2 scripts/pause_sweep.sh build/pause_sweep`` on the RTL of
+  commit 3d11de2 (the input port with the copy of the partitions' grids);
+- ``RTL_COMMIT=2094d03 JOBS=2 scripts/pause_sweep.sh build/pause_sweep_old``
+  on the RTL before that change.
+
+Each case runs the bench's ``pass_after_pass`` with the pass limit lifted,
+so that every pass prints its cycles. The pause of both paused passes is
+set to ``g`` cycles; the rotation cases keep the committed pauses (1 and 3
+cycles) and force the first partition of every pass to each of the three
+rotations past the input port's choice. The grid copy check
+(tb/grid_copy_check.sv) is bound in the runs on commit 3d11de2, and
+reported no mismatch. The first attempt on commit 2094d03 had the check
+bound and failed to compile in all seven cases (that RTL has no copy);
+the script now leaves it out there.
+
+2. Results
+==========
+
+Cycles from the first offer to the last ``R`` of the full-rate pass behind
+the paused pass (limit 4,230).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behind a pause of g before a half 0
+     - Behind a discarded beat
+     - Behind a pause of g before a half 1
+   * - g = 1, 2094d03 / 3d11de2
+     - 4,236 / 4,234
+     - 4,236 / 4,234
+     - 4,235 / 4,233
+   * - g = 2
+     - 4,235 / 4,233
+     - 4,236 / 4,234
+     - 4,234 / 4,232
+   * - g = 3
+     - 4,234 / 4,232
+     - 4,236 / 4,234
+     - 4,233 / 4,231
+   * - g = 4
+     - 4,233 / 4,231
+     - 4,236 / 4,234
+     - 4,232 / 4,230
+   * - g = 5
+     - 4,232 / 4,230
+     - 4,236 / 4,234
+     - 4,231 / 4,229
+   * - g = 6
+     - 4,231 / 4,229
+     - 4,236 / 4,234
+     - 4,230 / 4,230
+   * - g = 7
+     - 4,230 / 4,230
+     - 4,236 / 4,234
+     - 4,229 / 4,229
+   * - 3d11de2, rotation forced one past the choice
+     - 4,236
+     - 4,236
+     - 4,233
+   * - 3d11de2, two past
+     - 4,238
+     - 4,238
+     - 4,235
+   * - 3d11de2, three past
+     - 4,240
+     - 4,240
+     - 4,239
+
+The discarded beat column does not depend on ``g``.
+
+3. Reading
+==========
+
+Every matrix of the paused pass from the pause on reaches its partition
+``g`` cycles after that partition's grid slot and waits ``8 - g`` cycles
+for the next one. Each partition keeps its grid while its lanes are busy,
+so the partitions' next free slots after the paused pass lie ``8 - g``
+cycles later, against the input, than after a full-rate pass. The pass
+behind must go round the partitions every 2 cycles, and no partition can
+take its matrix while the matrix before still waits there. On commit
+3d11de2 the input port takes the rotation that starts on the earliest of
+those slots; the three other rotations are 2 to 6 cycles slower in every
+column. With a 1-cycle pause or a discarded beat the earliest start leaves
+the pass at 4,234 cycles, and no choice of the input port reaches 4,230
+there. A pass behind a pause of 5 or more cycles before a half 0, or 4 or
+more before a half 1, meets the target.
