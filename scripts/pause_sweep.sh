@@ -93,7 +93,8 @@ status=0
 for name in "${names[@]}"; do
     log="$OUT/$name/out/pass_after_pass.log"
     figures=$(grep -s -e 'behind a pass that' "$log" | sed 's/.*: \([0-9]*\) cycles from.*/\1/' | tr '\n' ' ' || true)
-    if [ "$(grep -v '^- ' "$log" 2>/dev/null | tail -n 1)" != "BENCH PASS" ] || [ $(echo $figures | wc -w) -ne 3 ]; then
+    if [ "$(grep -v '^- ' "$log" 2>/dev/null | tail -n 1)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log" \
+        || [ $(echo $figures | wc -w) -ne 3 ]; then
         echo "$name: run failed or printed no three passes, see $log" | tee -a "$OUT/summary.txt"; status=1
     else
         echo "$name: $figures" | tee -a "$OUT/summary.txt"
