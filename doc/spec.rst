@@ -485,36 +485,55 @@ unit latencies is listed below.
      - 132
 
 The bench runs print ``Lc`` as ``FIGURE channel_latency_cycles``. The
-workload bench run holds a pass from idle, a pass behind a data symbol and
-a pass behind a pass, and prints the longest of the three as ``FIGURE
-channel_pass_cycles``. The runs ``channel_after_data`` and
-``pass_after_pass`` fail a pass that takes longer than 4,230 cycles.
+workload bench run holds a pass from idle, a pass behind a data symbol, a
+pass behind a pass, and a pass behind a pass whose input paused for one
+cycle, and prints the longest of the four as ``FIGURE
+channel_pass_cycles``; the paused pass itself is not at the full rate and
+is not counted. The runs ``channel_after_data`` and ``pass_after_pass``
+fail a pass that takes longer than 4,230 cycles.
 
 Behind a pass the first beat is taken two cycles after it is first
 offered (section 6.5): a registered ``in_ready`` must decide a cycle ahead
 whether the next beat may be taken, and a data beat must not be taken
 there, since its latency counts from acceptance and the drain takes 133
-cycles. The previous pass keeps each partition's lanes busy on its 8-cycle
-grid, and matrices go round the partitions every 2 cycles, so the slot of
-partition ``(l + k) mod 4`` comes ``2k`` cycles after the latest matrix,
-sent to partition ``l``. The spine therefore sends a pass's first matrix
-to the partition whose slot its half 1 meets, or misses by one cycle, and
-the pass's rotation follows from that choice. Behind a pass the two lost
-cycles are one matrix slot, so the new pass starts one partition further
-on and no matrix waits: the pass takes ``2 + 4095 + Lc`` = 4,229 cycles.
-A pass restarted by a first beat in mid-course is taken at once and waits
-at most one cycle for its first slot. With the registered ``in_ready``
-the first beat can't be taken earlier; that needs a path from ``in_kind``
-to ``in_ready`` in the same cycle, for which the port budgets of 380 ps
-in and 380 ps out leave 66 ps against a spread of 78 ps between the early
-and late clock latency of the reference register.
+cycles. Each partition starts a matrix only on its own 8-cycle grid,
+which it keeps while its lanes are busy (datapath, section 7.4). The spine
+keeps a copy of every partition's grid count and sends a pass's first
+matrix to the partition that lets the pass end soonest (spine, section
+8.2); the pass's rotation follows from that choice. Behind a pass taken
+at one beat per cycle the two lost cycles are one matrix slot, so the new
+pass starts one partition further on and no matrix waits: the pass takes
+``2 + 4095 + Lc`` = 4,229 cycles. A pass restarted by a first beat in
+mid-course is taken at once and waits at most one cycle for its first
+slot. With the registered ``in_ready`` the first beat can't be taken
+earlier; that needs a path from ``in_kind`` to ``in_ready`` in the same
+cycle, for which the port budgets of 380 ps in and 380 ps out leave 66 ps
+against a spread of 78 ps between the early and late clock latency of the
+reference register.
 
-On commit 50deeb3 in the bench runs of the top, the passes from idle and
-behind data took 4,227 cycles (3.597 us) with ``Lc`` of 132 cycles, the
-pass behind a pass 4,229 cycles (3.599 us), and in ``pass_after_pass`` a
-pass restarted after a whole matrix 4,227 and one restarted after a half 0
-4,228 cycles. The workload run prints ``channel_pass_cycles`` 4,229, so
-the target holds with one cycle in hand.
+Behind a pass whose input paused, or held a discarded beat, the target is
+missed. Each matrix of that pass from the pause on reaches its partition
+``g`` cycles after the partition's slot and waits ``8 - g`` cycles for the
+next one, and the partition keeps that grid, so every partition's next
+free slot lies later than behind a full-rate pass. The pass behind must
+go round the partitions every 2 cycles and can't start on an earlier
+slot with any rotation. It takes 4,234 cycles behind a pause of one cycle
+before a half 0 or a discarded beat, a cycle less for each further cycle
+of pause down to 4,230 at five cycles, and at most 4,230 behind longer
+pauses; a pause of up to five cycles before a half 1 costs a cycle less
+(run record "Channel pass behind a paused pass: probe", section 2). Two
+matrices 9, 12 or 15 cycles apart share a lane cycle (datapath, section
+7.4), so the partition can't move its grid to a late matrix; meeting
+4,230 there needs a change of the partition's matrix schedule, and the
+miss stays open (the project's open items).
+
+In the bench runs of the top on commit 3d11de2 the passes from idle and
+behind data take 4,227 cycles (3.597 us) with ``Lc`` of 132 cycles, the
+pass behind a full-rate pass 4,229 cycles (3.599 us), a pass restarted
+after a whole matrix 4,227 and one restarted after a half 0 4,228 cycles,
+and the pass behind a pass with a one-cycle pause before a half 0 4,234
+cycles (3.603 us). The workload run prints ``channel_pass_cycles`` 4,234,
+the last of these.
 
 A matrix that arrives off the 8-cycle grid of its partition waits up to 7
 cycles more (section 7.4), as in ``stream_rules`` with 139 cycles. Off the
@@ -641,13 +660,9 @@ follows in the next cycle. A matrix after data follows the last vector at
 once with the latency ``Lc`` of any other matrix. The bench runs print the
 gap between the last beat of one kind and the first of the next as
 ``FIGURE drain_gap_cycles``, 133 and 1 cycles in ``channel_after_data``.
-On commit 9357fa9 the first matrix after data in that run had a latency of
-132 cycles, the pass after data (now a scenario of ``channel_after_data``)
-took its first channel beat in the cycle after the last data beat, the
-stray beat after a pass (now in ``data_after_channel``) was taken 133 and
-the first data beat 134 cycles after the last channel beat. On commit
-50deeb3 ``pass_after_pass`` took the first beat of the second pass 3 cycles
-after the last beat of the first.
+``pass_after_pass`` prints the 3 cycles of a pass behind a pass, and
+``data_after_channel`` prints the stray beat taken 133 cycles and the first
+data beat 134 cycles after the last channel beat.
 
 6.6 Factor-store read path
 ==========================

@@ -98,18 +98,28 @@ swaps the two vectors, so that each partition finds its ``y`` in bits 127
 to 0.
 
 The rotation is chosen by the first matrix of each pass, in the cycle in
-which its half 0 is sent, early or from the hold. The spine keeps the
-partition ``l`` of the latest half 1 and its age ``a``, and sends the first
-matrix to partition ``(l + a div 2 + 1) mod 4`` (``first_part``,
-registered a cycle ahead). At one beat per cycle the matrices go round the
-partitions every 2 cycles, so that partition's 8-cycle grid slot falls in
-the cycle of the new half 1 or one cycle after it, and the pass's other
-matrices follow round the partitions on their slots. Once the age
-saturates at ``MATRIX_IDLE`` = 255 cycles, above the partition's matrix
-age limit of 128 cycles plus the longest grid wait, every partition is
-empty and the first matrix goes to partition 0, as from reset. The
-rotation, the two pair masks of even and odd data beats and the vector
-swap are registers that load with the first matrix.
+which its half 0 is sent, early or from the hold. Each partition starts a
+matrix only on its own 8-cycle grid, which it keeps while its lanes are
+busy and restarts once its matrix age count saturates at 128 cycles
+(datapath, section 7.4). The spine keeps, per partition, ``matrix_age``
+and ``matrix_wait``, a copy of that count and of the partition's waiting
+flag shifted to the send cycle, which saturates at ``MATRIX_AGE_MAX`` =
+128 as the partition's count does. From the copy one cycle on it scores
+each of the four first partitions: at one beat per cycle matrix ``k`` of
+a round of four leaves ``2k`` cycles after the first, so the score is the
+largest ``2k`` plus the wait for the grid over the four partitions, and
+15 where the 8-cycle spacing of a partition would stall the send. The
+lowest score wins, the lowest partition on a tie (``first_part``,
+registered a cycle ahead), so idle partitions give partition 0, as from
+reset. Behind a full-rate pass the winner's slot falls in the cycle of
+the new half 1 or one cycle after it, and the pass's other matrices follow
+round the partitions on their slots. Behind a pass whose input paused,
+the partitions' slots lie up to 7 cycles later and the pass behind starts
+on the earliest of them, which can miss the pass target (specification,
+section 6.3). The rotation, the two pair masks of even and odd data beats
+and the vector swap are registers that load with the first matrix. In
+RTL simulation ``tb/grid_copy_check.sv`` compares the copy with each
+partition's own count and flag at every arrival.
 
 The spine never sends two matrices to one partition less than 8 cycles
 apart, nor any word less than 2 cycles after a vector to the same

@@ -279,11 +279,14 @@ of set X in ``extremes``.
        offered from the cycle after its last beat, a pass of set B offered
        from the cycle after the last data beat and a pass of set A offered
        from the cycle after the last beat of that pass, all at full rate,
-       then 1,024 idle cycles with the clocks running. The run prints the
-       cycles of each pass and, as ``channel_pass_cycles``, the longest of
-       the three, and does not fail on them.
-     - Throughput from idle, behind data and behind a pass, vector
-       latency, idle and data activity for power
+       then a pass of set B whose input pauses for one cycle before the
+       half 0 of tone 1,712, and a pass of set A at full rate from the
+       cycle after its last beat, then 1,024 idle cycles with the clocks
+       running. The run prints the cycles of each pass and, as
+       ``channel_pass_cycles``, the longest of the four passes at full
+       rate (the paused pass is not one), and does not fail on them.
+     - Throughput from idle, behind data, behind a pass and behind a
+       paused pass, vector latency, idle and data activity for power
    * - ``backpressure``
      - Random pacing throughout. A pass of set B cut after 100 tones and
        half a matrix and restarted by a first beat, the full pass, and
@@ -466,10 +469,16 @@ of set X in ``extremes``.
        same with a cut after 1,001 beats (a half 0). The pass limit of
        ``channel_after_data`` holds for the first two passes and both
        restarted ones. The run prints the cycles from the last beat of
-       the first pass to the first beat of the second.
-     - Channel pass target behind a pass and behind a restart at full
-       rate, and data behind a pass with an odd rotation (specification,
-       sections 2.1 and 6.3)
+       the first pass to the first beat of the second. Then three pairs
+       of a pass of set A and a full-rate pass of set B behind it: the
+       pass of set A pauses for one cycle before the half 0 of tone
+       1,712, holds a data beat without ``in_first`` before tone 1,000,
+       or pauses for three cycles before the half 1 of tone 1,712. The
+       pass limit holds for each pass of set B.
+     - Channel pass target behind a pass, behind a restart at full rate
+       and behind a pass whose matrices waited for their partitions'
+       grids, and data behind a pass with an odd rotation
+       (specification, sections 2.1 and 6.3)
 
 4. Figures
 ==========
@@ -1190,6 +1199,33 @@ the first, and its passes took 4,227 (first), 4,229 (behind a pass), 4,227
 (3f7849e) failed ``pass_after_pass`` in the two-state simulator with
 4,235 cycles behind a pass and 4,237 for the pass restarted after a whole
 matrix; the restart after a half 0 took 4,228 cycles there.
+
+On the RTL of commit 3d11de2, whose input port chooses a pass's first
+partition from its copy of the partitions' grids, eleven runs passed and
+``pass_after_pass`` read open. It ended with ``BENCH FAIL pass_after_pass:
+pass behind a pass that paused before a half 0 took 4234 cycles from the
+first offer to the last R (limit 4230)``, after its first four passes had
+taken 4,227, 4,229, 4,227 and 4,228 cycles as on commit 50deeb3.
+``workload`` printed ``channel_pass_cycles`` 4,234 (its pass behind the
+paused pass) and 24,044 cycles in all. On the RTL before (2094d03) the
+same bench gave 4,236 cycles for that pass. The other two passes of the
+new scenarios are not reached once the first fails; with the pass limit
+lifted they take 4,234 (behind the discarded beat) and 4,231 cycles
+(run record "Channel pass behind a paused pass: probe").
+
+In these runs ``make test-bench4`` also binds ``tb/grid_copy_check.sv``,
+which holds, for each partition, the input port's copy of the matrix age
+count and waiting flag at each half-1 send and compares it with the
+partition's own count and flag when that half 1 arrives; a half 1 that
+arrives within 16 cycles after a core reset with no send on record was
+lost with it. The netlists have no hierarchy for it, so the sign-off
+command's bench does not hold it. No run reported a mismatch. With a copy
+of the input port whose ``MATRIX_AGE_MAX`` was 120, ``workload`` and the
+run then named ``pass_after_pause`` (the scenarios now in
+``pass_after_pass``) failed at the first arrival in each partition with
+``arrival 1 meets age 128, waiting 0; the copy had age 120, waiting 0``.
+Before the reset rule, ``reset_channel`` and ``reset_data`` failed with
+``a half 1 arrived that the input port did not send``.
 
 11. Coverage
 ============
