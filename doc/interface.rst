@@ -879,13 +879,6 @@ Every reset run (``reset_channel``, ``reset_data``, ``ring_reset``) ends
 with a transfer offered in the first cycle after that reset's release and
 fails if it is not taken then, and so does each reset scenario within
 them.
-The first three, with the other nine runs of the bench of that time, pass
-on the RTL at both levels in the sign-off command's bench check (top whole
-run 7 and the CI dry run of commit 1c8be34), and on both netlists of its
-gate-level check at both levels with the mended bench of commit 5f85c97
-(``--only gatesim``, 24 of 24 items at each level, on partition routing
-run 16 and top routing run 15; runs/signoff_part_6.rst, section 4, and
-runs/signoff_top_7.rst). The reset entered with a beat on offer and the
-reset pulses, then the runs ``reset_entry`` and ``reset_pulse`` and now
-scenarios of ``reset_channel`` and ``reset_data``, pass on the RTL in the
-four-state simulator (commit 13af9a4 and the folded bench).
+They pass on the RTL in the bench check and on both netlists in the
+gate-level check of partition whole run 10 and top whole run 11 (release
+run 5), and in the four-state simulator (``make test-bench4``).

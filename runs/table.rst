@@ -596,3 +596,15 @@ counts the checks that had printed no line when the run ended.
      - none
      - none
      - signoff_top_10.rst
+   * - part 10
+     - part_route_17 (rebuilt, same DEF)
+     - completed, 110 minutes, SIGNOFF OPEN
+     - none outside the open items (bench, gatesim, coverage, mutants on pass_after_pass)
+     - none
+     - signoff_part_10.rst
+   * - top 11
+     - top_route_20 (rebuilt, same DEF)
+     - completed, 88 minutes, SIGNOFF OPEN
+     - none outside the open items (bench, gatesim, coverage, mutants, goals on pass_after_pass; levels on the partition's OPEN)
+     - none
+     - signoff_top_11.rst
