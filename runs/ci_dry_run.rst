@@ -262,3 +262,17 @@ machine, with the default counts, on 2026-12-24 from 20:32:21 to
 20:51:28 UTC (1,147 s from the first stage), and exited 0 with all
 sixteen stages passed. ``bench-part`` took 875 s and ``bench-top`` 1,063
 s; ``part-early`` ended last, after 810 s.
+
+9. Dry run of commit a36a75d
+============================
+
+With ``signoff/pending`` listing the miss of ``pass_after_pass``, the
+bench stages run the sign-off command's bench, coverage and mutant checks
+of both levels, which end SIGNOFF OPEN on the listed rows (exit 0), and
+``test-bench4`` in the unit stage reads ``pass_after_pass`` as open.
+``.ci/run`` ran from a fresh clone of commit a36a75d under /var/cache,
+alone on the machine, with the default counts and an environment holding
+only ``PATH``, on 2026-12-25 from 03:24:51 to 03:41:19 UTC, and exited 0
+after 988 s with all sixteen stages passed. ``bench-part`` took 294 s and
+``bench-top`` 440 s, since coverage and mutants stop at the failing run;
+``part-early`` ended last, after 655 s.
