@@ -17,9 +17,12 @@ BENCH4_JSON  := designs/$(TOP).json
 BENCH4_TOP   := $(shell $(PYTHON) -c "import json; print(json.load(open('$(BENCH4_JSON)'))['bench']['top'])")
 BENCH4_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH4_JSON)'))['bench']['files']))")
 # The RTL-only check of the input port's copy of the partitions' matrix
-# grids is bound into the bench here, since the netlists that the sign-off
-# command simulates have no hierarchy for it to reach.
-BENCH4_FILES += $(if $(filter $(TOP),alcyone_top),tb/grid_copy_check.sv)
+# slots joins the bench here, since the netlists that the sign-off
+# command simulates have no hierarchy for it to reach. It is a root of its
+# own beside the bench's top: the simulator elaborates only the roots it
+# is given, and a module that no root instantiates is never run.
+BENCH4_CHECKS ?= $(if $(filter $(TOP),alcyone_top),grid_copy_check)
+BENCH4_FILES += $(addprefix tb/,$(addsuffix .sv,$(BENCH4_CHECKS)))
 BENCH4_RTL   ?= $(RTL_$(TOP))
 BENCH4_RUNS  ?= $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('$(BENCH4_JSON)'))['bench']['plusargs']))")
 BENCH4_OPEN  := $(shell sed -n 's|^$(TOP):bench:run/test=\([A-Za-z0-9_]*\).*|\1|p' signoff/pending)

@@ -80,13 +80,19 @@ module qrd_channel_ctrl
 
   // One row-scale unit serves the four rows, each on its own cycle of the
   // matrix interval. Row 3 ends the matrix, so it goes first and never
-  // waits, and each other row waits for the next free cycle.
+  // waits, and each other row waits ROW_HOLD cycles and then for the next
+  // free cycle. The holds place the rows at cycles whose distances leave
+  // the odd residues modulo 8 free of meetings between matrices, so that a
+  // late matrix can move its partition to a new residue within 2 cycles
+  // (see Matrix slots below).
+  localparam int ROW_HOLD [4] = '{7, 1, 3, 0};
+
   function automatic int row_scale_start(int k);
     int         start [4];
     logic [7:0] used;
     used = '0;
     for (int row = 3; row >= 0; row--) begin
-      start[row] = BOUNDARY_OUT[row];
+      start[row] = BOUNDARY_OUT[row] + ROW_HOLD[row];
       for (int step = 0; step < 8; step++) begin
         if (used[start[row] % 8]) begin
           start[row]++;
@@ -123,15 +129,6 @@ module qrd_channel_ctrl
   localparam int SCALE_AT [3] = '{SCALE0, SCALE1, SCALE2};
 
   localparam int DONE = later(ROW_SCALED[3], later(SCALE0, later(SCALE1, SCALE2)) + SCALE_OUT_LAT);
-
-  function automatic int bits_for(int value);
-    int result;
-    result = 1;
-    while ((1 << result) <= value) begin
-      result++;
-    end
-    return result;
-  endfunction
 
   // Width of a token slice for a delay line
   function automatic int span(int delay);
@@ -204,29 +201,94 @@ module qrd_channel_ctrl
   // Matrix slots
   // ==========================================================================
 
-  // Matrices start on a grid of 8 cycles, so that no two of them ever meet
-  // in a lane, a coefficient unit or a scaling unit. A matrix whose second
-  // half arrives off the grid waits up to 7 cycles in its own register. The
-  // grid restarts with the first matrix after the lanes are empty.
-  localparam int AGE_MAX = 8 * ((DONE + 7) / 8);
-  localparam int AGE_W   = bits_for(AGE_MAX);
+  // Two matrices meet in a shared unit when they start as far apart as two
+  // uses of that unit by one matrix: the operations of a lane, three cycles
+  // apart, the four rows entering the row-scale unit, and the two rows of
+  // output-scaling units 0 (rows 0 and 1) and 1 (rows 0 and 2). Every other
+  // unit and hold register serves a matrix for at most 8 cycles.
+  localparam int MEET_MAX = 255;
 
-  logic [BEAT_W-1:0]   first_half;
-  logic [2*BEAT_W-1:0] waiting_matrix;
-  logic [TONE_W-1:0]   waiting_tone;
-  logic                waiting;
-  logic [AGE_W-1:0]    age;
-  logic                arrive;
-  logic                on_grid;
-  logic                start;
-  logic                start_direct;
-  logic [2*BEAT_W-1:0] start_matrix;
-  logic [TONE_W-1:0]   start_tone;
+  function automatic logic [MEET_MAX:1] meeting_set();
+    logic [MEET_MAX:1] meet;
+    int                lane_first [LANES];
+    int                lane_ops   [LANES];
+    lane_first = '{FIRST0, FIRST0, FIRST0, FIRST1, FIRST1, FIRST2};
+    lane_ops   = '{6, 6, 6, 4, 4, 2};
+    meet = '0;
+    for (int r = 0; r < LANES; r++) begin
+      for (int i = 0; i < lane_ops[r]; i++) begin
+        for (int j = i + 1; j < lane_ops[r]; j++) begin
+          meet[3 * (j - i)] = 1'b1;
+        end
+      end
+    end
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        meet[(ROW_SCALE_IN[b] > ROW_SCALE_IN[a]) ? ROW_SCALE_IN[b] - ROW_SCALE_IN[a]
+                                                 : ROW_SCALE_IN[a] - ROW_SCALE_IN[b]] = 1'b1;
+      end
+    end
+    meet[(SCALE1 > SCALE0) ? SCALE1 - SCALE0 : SCALE0 - SCALE1] = 1'b1;
+    meet[(SCALE2 > SCALE0) ? SCALE2 - SCALE0 : SCALE0 - SCALE2] = 1'b1;
+    return meet;
+  endfunction
+
+  localparam logic [MEET_MAX:1] MEETING = meeting_set();
+
+  function automatic int longest_meeting();
+    int result;
+    result = 0;
+    for (int d = 1; d <= MEET_MAX; d++) begin
+      if (MEETING[d]) begin
+        result = d;
+      end
+    end
+    return result;
+  endfunction
+
+  localparam int MEET_LONGEST = longest_meeting();
+
+  // The set of MATRIX_BLOCK (qrd_pkg): every distance under 8, every
+  // meeting, and every distance up to the longest meeting in a residue
+  // modulo 8 with a meeting at 16 cycles or more
+  function automatic logic [MATRIX_BLOCK_W:1] schedule_block();
+    logic [MATRIX_BLOCK_W:1] set;
+    logic [7:0]              crowded;
+    crowded = '0;
+    for (int d = 16; d <= MEET_MAX; d++) begin
+      if (MEETING[d]) begin
+        crowded[d % 8] = 1'b1;
+      end
+    end
+    for (int d = 1; d <= MATRIX_BLOCK_W; d++) begin
+      set[d] = d < 8 || MEETING[d] || (crowded[d % 8] && d <= MEET_LONGEST);
+    end
+    return set;
+  endfunction
+
+  localparam logic [MATRIX_BLOCK_W:1] SCHEDULE_BLOCK = schedule_block();
+
+  // A matrix starts in the first cycle that no earlier matrix in flight
+  // blocks: blocked[d] is set where a start d cycles on is barred. Behind
+  // a full-rate stream that is the 8-cycle grid. A matrix whose second
+  // half arrives in a barred cycle waits in its own register, at most 7
+  // cycles, since the grid of the latest start is never barred. Late
+  // matrices move to a new residue where the set allows it, so an input
+  // pause does not make every later matrix wait. Partitions start empty.
+  logic [BEAT_W-1:0]           first_half;
+  logic [2*BEAT_W-1:0]         waiting_matrix;
+  logic [TONE_W-1:0]           waiting_tone;
+  logic                        waiting;
+  logic [MATRIX_BLOCK_W-1:0]   blocked;
+  logic                        arrive;
+  logic                        start;
+  logic                        start_direct;
+  logic [2*BEAT_W-1:0]         start_matrix;
+  logic [TONE_W-1:0]           start_tone;
 
   assign arrive       = in_valid & in_half;
-  assign on_grid      = age[2:0] == 3'd0;
-  assign start_direct = arrive & on_grid;
-  assign start        = start_direct | (waiting & on_grid);
+  assign start_direct = arrive & ~blocked[0];
+  assign start        = start_direct | (waiting & ~blocked[0]);
 
   // A matrix never arrives while another waits, so the waiting flag alone
   // selects the start matrix. The sort squares column 0 in this cycle, so
@@ -251,7 +313,7 @@ module qrd_channel_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (arrive && !on_grid) begin
+    if (arrive && blocked[0]) begin
       waiting_matrix <= {in_data, first_half};
       waiting_tone   <= in_tone;
     end
@@ -261,15 +323,11 @@ module qrd_channel_ctrl
     if (rst) begin
       waiting      <= 1'b0;
       waiting_copy <= '0;
-      age          <= AGE_W'(AGE_MAX);
+      blocked      <= '0;
     end else begin
       waiting      <= (waiting | arrive) & ~start;
       waiting_copy <= {16{(waiting | arrive) & ~start}};
-      if (start) begin
-        age <= AGE_W'(1);
-      end else if (age != AGE_W'(AGE_MAX)) begin
-        age <= age + 1'b1;
-      end
+      blocked      <= (blocked >> 1) | ({MATRIX_BLOCK_W{start}} & MATRIX_BLOCK);
     end
   end
 
@@ -1048,5 +1106,9 @@ module qrd_channel_ctrl
   // started before the next one arrives
   matrix_interval : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     arrive |-> !waiting);
+
+  // The shared set of barred distances is the one that this schedule needs
+  matrix_block : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    SCHEDULE_BLOCK == MATRIX_BLOCK && MEET_LONGEST <= MATRIX_BLOCK_W);
 
 endmodule

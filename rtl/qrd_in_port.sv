@@ -8,8 +8,7 @@ module qrd_in_port
 #(
   parameter int CREDITS       = QUEUE_DEPTH,
   parameter int MATRIX_SPACING = 8,
-  parameter int VECTOR_AGE_MAX = 32,
-  parameter int MATRIX_AGE_MAX = 128
+  parameter int VECTOR_AGE_MAX = 32
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -45,7 +44,6 @@ module qrd_in_port
   localparam int CREDIT_W     = $clog2(CREDITS + 1);
   localparam int SPACING_W    = $clog2(MATRIX_SPACING);
   localparam int GRID_W       = $clog2(VECTOR_AGE_MAX + 1);
-  localparam int AGE_W        = $clog2(MATRIX_AGE_MAX + 1);
   localparam logic [POS_W-1:0] CHANNEL_LAST = POS_W'(2 * TONES - 1);
   localparam logic [POS_W-1:0] DATA_LAST    = POS_W'(TONES / 2 - 1);
 
@@ -588,68 +586,84 @@ module qrd_in_port
   end
 
   // Partition of a pass's first matrix
-  // Each partition starts a matrix only on its own 8-cycle grid, which it
-  // keeps while its lanes are busy, and restarts with the first matrix once
-  // its age count has saturated at MATRIX_AGE_MAX (qrd_channel_ctrl).
-  // matrix_age and matrix_wait copy each partition's age count and waiting
-  // flag, shifted to the send cycle: a half 1 sent in a cycle meets the
-  // copy's values as it meets the partition's own on arrival. The copy
-  // follows the sends alone, so it holds whatever the passes before did.
-  // At one beat per cycle, matrix k of a pass leaves 2k cycles after the
-  // first, and matrix k of the last round of four starts in its partition
-  // 2k cycles plus its wait after that round's first send. The pass ends
-  // with the latest of those starts, so each choice of first partition is
-  // scored by the largest 2k + wait over the four partitions. A partition
-  // that would be sent to before its spacing allows it scores 15, since its
-  // send would stall the pass. first_part is the best choice for a first
-  // half 1 in the next cycle, the lowest on a tie, so partition 0 after
-  // idle partitions. It is registered a cycle ahead from the copy and the
-  // spacing counts of the next cycle, which sends the first half 0 and so
-  // no half 1. MATRIX_AGE_MAX is 8 * ((DONE + 7) / 8) in qrd_channel_ctrl;
-  // in RTL simulation tb/grid_copy_check.sv compares the copy with the
-  // partitions' own counts at every arrival.
-  logic [AGE_W-1:0] matrix_age [PARTS];
-  logic [PARTS-1:0] matrix_wait;
-  logic [AGE_W-1:0] matrix_age_next [PARTS];
-  logic [PARTS-1:0] matrix_wait_next;
-  logic [PARTS-1:0] matrix_start;
-  logic [AGE_W-1:0] ahead_age [PARTS];
-  logic [PARTS-1:0] ahead_wait;
-  logic [SPACING_W-1:0] spacing_next [PARTS];
-  logic [3:0]       slot_score [PARTS][PARTS];
-  logic [3:0]       choice_score [PARTS];
-  logic [1:0]       best_part;
+  // A partition starts a matrix in the first cycle that the matrices in
+  // flight there leave free, by the set of barred distances MATRIX_BLOCK
+  // (qrd_pkg, qrd_channel_ctrl). matrix_block and matrix_wait copy each
+  // partition's barred cycles and waiting flag, shifted to the send cycle:
+  // a half 1 sent in a cycle meets the copy's values as it meets the
+  // partition's own on arrival. The copy follows the sends alone, so it
+  // holds whatever the passes before did. At one beat per cycle, matrix k
+  // of a pass leaves 2k cycles after the first, and matrix k of the last
+  // round of four starts in its partition 2k cycles plus its wait after
+  // that round's first send. The pass ends with the latest of those
+  // starts, so each choice of first partition is scored by the largest
+  // 2k + wait over the four partitions. A partition that would be sent to
+  // before its spacing allows it scores 15, since its send would stall the
+  // pass. first_part is the best choice for a first half 1 in the next
+  // cycle, the lowest on a tie, so partition 0 after idle partitions. It is
+  // registered a cycle ahead from the copy and the spacing counts of the
+  // next cycle, which sends the first half 0 and so no half 1. In RTL
+  // simulation tb/grid_copy_check.sv compares the copy with the
+  // partitions' own state at every arrival.
+  localparam logic [MATRIX_BLOCK_W-1:0] BLOCK_AFTER = MATRIX_BLOCK;
+  localparam int SLOT_W = 16;
+
+  logic [MATRIX_BLOCK_W-1:0] matrix_block [PARTS];
+  logic [PARTS-1:0]          matrix_wait;
+  logic [MATRIX_BLOCK_W-1:0] matrix_block_next [PARTS];
+  logic [PARTS-1:0]          matrix_wait_next;
+  logic [PARTS-1:0]          matrix_start;
+  logic [PARTS-1:0]          ahead_start;
+  logic [MATRIX_BLOCK_W-1:0] ahead_block [PARTS];
+  logic [PARTS-1:0]          ahead_wait;
+  logic [SLOT_W-1:0]         slot_block [PARTS];
+  logic [SPACING_W-1:0]      spacing_next [PARTS];
+  logic [3:0]                slot_score [PARTS][PARTS];
+  logic [3:0]                choice_score [PARTS];
+  logic [1:0]                best_part;
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       matrix_start[p] = (matrix_wait[p] | (send_half1 && hold_part == p[1:0]))
-                      & matrix_age[p][2:0] == 3'd0;
+                      & ~matrix_block[p][0];
       matrix_wait_next[p] = (matrix_wait[p] | (send_half1 && hold_part == p[1:0])) & ~matrix_start[p];
-      matrix_age_next[p] = matrix_start[p] ? AGE_W'(1)
-                         : matrix_age[p] == AGE_W'(MATRIX_AGE_MAX) ? matrix_age[p] : matrix_age[p] + 1'b1;
+      matrix_block_next[p] = (matrix_block[p] >> 1) | ({MATRIX_BLOCK_W{matrix_start[p]}} & BLOCK_AFTER);
       spacing_next[p] = credit_take[p] ? (send_half1 ? SPACING_W'(MATRIX_SPACING - 2) : '0)
                       : spacing_keep[p];
     end
 
     // The copy a cycle on, at the first half 1, with no send between
     for (int p = 0; p < PARTS; p++) begin
-      ahead_wait[p] = matrix_wait_next[p] & matrix_age_next[p][2:0] != 3'd0;
-      ahead_age[p] = matrix_wait_next[p] & matrix_age_next[p][2:0] == 3'd0 ? AGE_W'(1)
-                   : matrix_age_next[p] == AGE_W'(MATRIX_AGE_MAX) ? matrix_age_next[p]
-                   : matrix_age_next[p] + 1'b1;
+      ahead_start[p] = matrix_wait_next[p] & ~matrix_block_next[p][0];
+      ahead_wait[p] = matrix_wait_next[p] & ~ahead_start[p];
+      ahead_block[p] = (matrix_block_next[p] >> 1) | ({MATRIX_BLOCK_W{ahead_start[p]}} & BLOCK_AFTER);
     end
 
-    // Matrix k meets partition p 2k cycles on. Its half 0 leaves 2k cycles
-    // after the next cycle, once the spacing count has run out. A count
-    // that saturates first leaves the partition idle, which starts at once.
+    // A matrix still waiting then starts in the first free cycle, within 7
+    for (int p = 0; p < PARTS; p++) begin
+      slot_block[p] = ahead_block[p][SLOT_W-1:0];
+      if (ahead_wait[p]) begin
+        for (int j = 7; j >= 0; j--) begin
+          if (!ahead_block[p][j]) begin
+            slot_block[p] = ahead_block[p][SLOT_W-1:0] | (SLOT_W'(1) << j)
+                          | SLOT_W'({BLOCK_AFTER, 1'b0} << j);
+          end
+        end
+      end
+    end
+
+    // Matrix k meets partition p 2k cycles on and starts in the first free
+    // cycle from then, at most 7 later. Its half 0 leaves 2k cycles after
+    // the next cycle, once the spacing count has run out.
     for (int p = 0; p < PARTS; p++) begin
       for (int k = 0; k < PARTS; k++) begin
-        if (32'(spacing_next[p]) > 2 * k) begin
-          slot_score[p][k] = 4'd15;
-        end else if (!ahead_wait[p] && 32'(ahead_age[p]) + 2 * k >= MATRIX_AGE_MAX) begin
-          slot_score[p][k] = 4'(2 * k);
-        end else begin
-          slot_score[p][k] = 4'(2 * k) + {1'b0, 3'd0 - ahead_age[p][2:0] - 3'(2 * k)};
+        slot_score[p][k] = 4'd15;
+        if (32'(spacing_next[p]) <= 2 * k) begin
+          for (int j = 7; j >= 0; j--) begin
+            if (!slot_block[p][2 * k + j]) begin
+              slot_score[p][k] = 4'(2 * k + j);
+            end
+          end
         end
       end
     end
@@ -674,13 +688,13 @@ module qrd_in_port
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int p = 0; p < PARTS; p++) begin
-        matrix_age[p] <= AGE_W'(MATRIX_AGE_MAX);
+        matrix_block[p] <= '0;
       end
       matrix_wait <= '0;
       first_part <= 2'd0;
     end else begin
       for (int p = 0; p < PARTS; p++) begin
-        matrix_age[p] <= matrix_age_next[p];
+        matrix_block[p] <= matrix_block_next[p];
       end
       matrix_wait <= matrix_wait_next;
       first_part <= best_part;

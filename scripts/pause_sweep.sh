@@ -65,13 +65,14 @@ PY
 
 # The copy of the grids that tb/grid_copy_check.sv reads is not in the RTL
 # of an earlier commit, so the check is bound only to the current RTL.
-CHECK=$([ -n "${RTL_COMMIT:-}" ] || echo tb/grid_copy_check.sv)
+CHECK=$([ -n "${RTL_COMMIT:-}" ] || echo grid_copy_check)
 
 run() {
     local dir=$1
     make -s --no-print-directory test-bench4 BENCH4_RUNS=pass_after_pass BENCH4_DIR="$dir/out" \
         BENCH4_RTL="$(echo $RTL | sed "s|rtl/|$dir/rtl/|g")" \
-        BENCH4_FILES="tb/models/qrd_fault_pkg.sv tb/models/fakeram_256x128.sv $dir/alcyone_tb.sv $CHECK" \
+        BENCH4_FILES="tb/models/qrd_fault_pkg.sv tb/models/fakeram_256x128.sv $dir/alcyone_tb.sv${CHECK:+ tb/$CHECK.sv}" \
+        BENCH4_CHECKS="$CHECK" \
         > "$dir/make.log" 2>&1 || true
 }
 
