@@ -163,29 +163,31 @@ The events of one matrix are listed below in order.
    * - 30
      - Boundary 0 done, rotation 0 to the coefficient units of lanes 0 to
        2, record slice 0 written
-   * - 31
+   * - 37
      - Row 0 into the row scale
-   * - 43
-     - ``g_0`` from the row scale
    * - 46
      - Column 1 complete at lane 0, into boundary unit 1
    * - 49
-     - Row 0 final, ``g_0`` and ``r_00``, ``r_01``, ``r_02`` and ``r_03``
-       into output scaling
+     - Row 0 final, ``g_0`` from the row scale, ``g_0`` and ``r_00``,
+       ``r_01``, ``r_02`` and ``r_03`` into output scaling
    * - 70
-     - Boundary 1 done, row 1 into the row scale
+     - Boundary 1 done
+   * - 71
+     - Row 1 into the row scale
    * - 80
      - Column 2 complete at lane 3, into boundary unit 2
    * - 83
      - Row 1 final, ``g_1`` and ``r_11``, ``r_12`` and ``r_13`` into
        output scaling
    * - 104
-     - Boundary 2 done, record slice 1 written, row 2 into the row scale
+     - Boundary 2 done, record slice 1 written
+   * - 107
+     - Row 2 into the row scale
    * - 108
      - ``a_3`` from lane 5, into boundary unit 3
    * - 113
      - Boundary 3 done, row 3 into the row scale
-   * - 116
+   * - 119
      - ``g_2`` and ``r_22``, ``r_23`` into output scaling
    * - 125
      - ``g_3`` and ``r_33``, record slice 2 written, R word into the
@@ -198,9 +200,13 @@ is written.
 
 One row-scale unit serves the four rows. Row 3 enters as soon as its
 boundary unit is done, because it ends the matrix, and each other row
-enters in the first cycle after its boundary unit whose residue modulo 8 is
-still free. The residues are 1, 0, 6 and 7 for rows 3, 2, 1 and 0, so row 0
-waits one cycle in a hold register. Rows 0 and 1 leave the row scale
+waits a fixed hold (``ROW_HOLD``: 7, 1 and 3 cycles for rows 0, 1 and 2)
+and then for the first cycle whose residue modulo 8 is still free. The
+rows enter at cycles 37, 71, 107 and 113, residues 5, 7, 3 and 1, and
+wait in hold registers. The holds are chosen so that the distances
+between the unit's uses, and between the two uses of output-scaling
+units 0 and 1, fall in the residues 2, 4 and 6 only (section 7.4); they
+add no cycle to the matrix, whose last row is row 3. Rows 0 and 1 leave the row scale
 before the lanes have finished them, and their output scaling starts with
 the last op2 result of their column. A one-hot AND-OR select feeds the
 unit's input register.
@@ -210,7 +216,7 @@ The output-scaling units are shared by the rows. Unit 0 takes ``r_01`` and
 ``r_13``. A unit that serves two rows must see them in different cycles
 modulo 8, and the schedule moves the later row by one cycle where the
 latencies would make them meet. At the present latencies rows 0, 1 and 2
-enter at residues 1, 3 and 4, so no row is moved.
+enter at cycles 49, 83 and 119, residues 1, 3 and 7, so no row is moved.
 
 7.3 Data pass
 =============
@@ -282,15 +288,34 @@ waits for rotation 5 at cycle 21. These two wait in hold registers.
 ================
 
 The schedules above hold for matrices 8 cycles apart and vectors 2 cycles
-apart. Words that arrive further apart can still meet: two matrices 9, 12
-or 15 cycles apart share a lane cycle, and so do two vectors 3 cycles
-apart. The partition therefore starts matrices on a grid of 8 cycles and
-vectors on a grid of 2. A matrix whose second half arrives off the grid
-waits in its own register for up to 7 cycles, and a vector waits for one
-cycle. The grid restarts with the first word after the lanes have emptied,
-so words at the full rate never wait. Because second halves arrive at
-least 8 cycles apart and vectors at least 2, a waiting word has always
-started before the next one arrives.
+apart. Vectors that arrive 3 cycles apart share a lane cycle, so the
+partition starts vectors on a grid of 2 and a vector waits for one cycle
+at most. Two matrices meet in a shared unit when they start as far apart
+as two uses of that unit by one matrix: 9, 12 or 15 cycles in a lane,
+34, 36, 42, 70 or 76 cycles in the row-scale unit, and 34 or 70 cycles in
+output-scaling units 0 and 1. Every other unit and hold register serves
+a matrix for at most 8 cycles.
+
+A partition starts a matrix in the first cycle that no matrix in flight
+bars, and keeps the barred cycles in a vector (``blocked``). A start bars
+the cycles at the distances of ``MATRIX_BLOCK`` (package ``qrd_pkg``):
+every distance under 8, the meetings above, and every distance up to the
+longest meeting, 76 cycles, in the residues modulo 8 that hold a meeting
+at 16 cycles or more, which are 2, 4 and 6. A distance in any other
+residue stays free as it grows by 8, so the 8-cycle grid of the latest
+start is never barred and a matrix whose second half arrives in a barred
+cycle waits in its own register for at most 7 cycles. Because second
+halves arrive at least 8 cycles apart, a waiting matrix has always
+started before the next one arrives. The partition derives the set from
+its schedule and asserts that it equals the package's constant.
+
+At the full rate the matrices of a partition start 8 cycles apart and
+never wait. A matrix that arrives ``g`` cycles late, after an input pause,
+is ``8 + g`` cycles behind the latest start. It starts at once at a
+distance of 11 or 13, one cycle later at 10, 12 or 15, and two cycles
+later at 9 or 14, and the partition's later matrices keep the new grid.
+With matrices of two residues in flight a third residue must be free
+towards both, which the vector checks.
 
 7.5 Latency
 ===========

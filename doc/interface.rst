@@ -216,9 +216,9 @@ A channel beat with ``in_first`` high ends the drain wait and is taken in
 the third cycle in which it is offered. The first beat of a pass offered
 right behind a pass is therefore taken at the third edge after the last
 beat of that pass, with ``in_ready`` low for two cycles. The pass ends
-within its target behind a pass taken at one beat per cycle; behind a
-pass whose input paused or held a discarded beat it takes up to 4,234
-cycles, an open miss (specification, section 6.3). Any other beat
+within its target behind a pass taken at one beat per cycle, and behind
+a pass whose input paused once or held a discarded beat (specification,
+section 6.3). Any other beat
 waits for the drain. A channel beat without ``in_first`` is then taken and
 discarded (section 2.2), and the data beat behind it is taken in the next
 cycle. A pass that follows data is taken at the full rate from the cycle

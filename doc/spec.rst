@@ -496,14 +496,21 @@ Behind a pass the first beat is taken two cycles after it is first
 offered (section 6.5): a registered ``in_ready`` must decide a cycle ahead
 whether the next beat may be taken, and a data beat must not be taken
 there, since its latency counts from acceptance and the drain takes 133
-cycles. Each partition starts a matrix only on its own 8-cycle grid,
-which it keeps while its lanes are busy (datapath, section 7.4). The spine
-keeps a copy of every partition's grid count and sends a pass's first
-matrix to the partition that lets the pass end soonest (spine, section
-8.2); the pass's rotation follows from that choice. Behind a pass taken
-at one beat per cycle the two lost cycles are one matrix slot, so the new
-pass starts one partition further on and no matrix waits: the pass takes
-``2 + 4095 + Lc`` = 4,229 cycles. A pass restarted by a first beat in
+cycles. Each partition starts a matrix in the first cycle that the
+matrices in flight there leave free (datapath, section 7.4): behind a
+full-rate stream that is its 8-cycle grid, and a late matrix moves the
+partition to a new residue modulo 8 within 2 cycles of its arrival. The
+spine keeps an exact copy of every partition's barred cycles and sends a
+pass's first matrix to the partition that lets the pass end soonest
+(spine, section 8.2); the pass's rotation follows from that choice.
+Behind a pass taken at one beat per cycle the two lost cycles are one
+matrix slot, so the new pass starts one partition further on and no
+matrix waits: the pass takes ``2 + 4095 + Lc`` = 4,229 cycles. Behind a
+pass whose input paused or held a discarded beat, the matrices of that
+pass from the pause on move their partitions by at most 2 cycles, and
+the pass behind takes at most 4,230 cycles for a single pause of 1 to 7
+cycles before a half 0 or a half 1 (run record "Channel pass behind a
+paused pass: probe", section 4). A pass restarted by a first beat in
 mid-course is taken at once and waits at most one cycle for its first
 slot. With the registered ``in_ready`` the first beat can't be taken
 earlier; that needs a path from ``in_kind`` to ``in_ready`` in the same
@@ -511,36 +518,28 @@ cycle, for which the port budgets of 380 ps in and 380 ps out leave 66 ps
 against a spread of 78 ps between the early and late clock latency of the
 reference register.
 
-Behind a pass whose input paused, or held a discarded beat, the target is
-missed. Each matrix of that pass from the pause on reaches its partition
-``g`` cycles after the partition's slot and waits ``8 - g`` cycles for the
-next one, and the partition keeps that grid, so every partition's next
-free slot lies later than behind a full-rate pass. The pass behind must
-go round the partitions every 2 cycles and can't start on an earlier
-slot with any rotation. It takes 4,234 cycles behind a pause of one cycle
-before a half 0 or a discarded beat, a cycle less for each further cycle
-of pause down to 4,230 at five cycles, and at most 4,230 behind longer
-pauses; a pause of up to five cycles before a half 1 costs a cycle less
-(run record "Channel pass behind a paused pass: probe", section 2). Two
-matrices 9, 12 or 15 cycles apart share a lane cycle (datapath, section
-7.4), so the partition can't move its grid to a late matrix; meeting
-4,230 there needs a change of the partition's matrix schedule, and the
-miss stays open (the project's open items).
+In the four-state bench runs of the top on commit 8febd4d the passes from
+idle and behind data take 4,227 cycles (3.597 us) with ``Lc`` of 132
+cycles, the pass behind a full-rate pass 4,229 cycles (3.599 us), a pass
+restarted after a whole matrix 4,227 and one restarted after a half 0
+4,228 cycles, the passes behind a pass with a one-cycle pause before a
+half 0 and behind a pass with a discarded beat 4,229 cycles each, and the
+pass behind a three-cycle pause before a half 1 4,230 cycles (3.600 us).
+The workload run prints ``channel_pass_cycles`` 4,229.
 
-In the bench runs of the top on commit 3d11de2 the passes from idle and
-behind data take 4,227 cycles (3.597 us) with ``Lc`` of 132 cycles, the
-pass behind a full-rate pass 4,229 cycles (3.599 us), a pass restarted
-after a whole matrix 4,227 and one restarted after a half 0 4,228 cycles,
-and the pass behind a pass with a one-cycle pause before a half 0 4,234
-cycles (3.603 us). The workload run prints ``channel_pass_cycles`` 4,234,
-the last of these.
+Two pauses of the pass before less than 76 cycles apart can leave a
+partition with matrices on two residues in flight. A third residue must
+then be free towards both, so a matrix behind the second pause may wait
+for the grid, up to 7 cycles, and the pass behind can then miss 4,230
+cycles. This follows from the set of barred distances; no bench run holds
+such a pass (the project's open items).
 
-A matrix that arrives off the 8-cycle grid of its partition waits up to 7
-cycles more (section 7.4), as in ``stream_rules`` with 139 cycles. Off the
-full rate the latency of one matrix has no bound of its own (sections 8.1
-and 8.2), and only the pass target applies. With four lanes a partition
-would take a matrix every 12 cycles, and the pass would need 6,144 cycles
-(5.2 us), which misses the target.
+A matrix that arrives in a barred cycle waits up to 7 cycles more
+(section 7.4); ``stream_rules`` prints 134 cycles. Off the full rate the
+latency of one matrix has no bound of its own (sections 8.1 and 8.2), and
+only the pass target applies. With four lanes a partition would take a
+matrix every 12 cycles, and the pass would need 6,144 cycles (5.2 us),
+which misses the target.
 
 The 48 lane slots per matrix hold the 28 multiply-adds of the six
 rotations on the remaining columns (18 for column 0, 8 for column 1 and 2

@@ -99,27 +99,27 @@ to 0.
 
 The rotation is chosen by the first matrix of each pass, in the cycle in
 which its half 0 is sent, early or from the hold. Each partition starts a
-matrix only on its own 8-cycle grid, which it keeps while its lanes are
-busy and restarts once its matrix age count saturates at 128 cycles
-(datapath, section 7.4). The spine keeps, per partition, ``matrix_age``
-and ``matrix_wait``, a copy of that count and of the partition's waiting
-flag shifted to the send cycle, which saturates at ``MATRIX_AGE_MAX`` =
-128 as the partition's count does. From the copy one cycle on it scores
-each of the four first partitions: at one beat per cycle matrix ``k`` of
-a round of four leaves ``2k`` cycles after the first, so the score is the
-largest ``2k`` plus the wait for the grid over the four partitions, and
-15 where the 8-cycle spacing of a partition would stall the send. The
-lowest score wins, the lowest partition on a tie (``first_part``,
-registered a cycle ahead), so idle partitions give partition 0, as from
-reset. Behind a full-rate pass the winner's slot falls in the cycle of
-the new half 1 or one cycle after it, and the pass's other matrices follow
-round the partitions on their slots. Behind a pass whose input paused,
-the partitions' slots lie up to 7 cycles later and the pass behind starts
-on the earliest of them, which can miss the pass target (specification,
-section 6.3). The rotation, the two pair masks of even and odd data beats
+matrix in the first cycle that the matrices in flight there leave free,
+by a vector of barred cycles (datapath, section 7.4). The spine keeps, per
+partition, ``matrix_block`` and ``matrix_wait``, an exact copy of that
+vector and of the partition's waiting flag shifted to the send cycle,
+updated by the same rule from the package's set ``MATRIX_BLOCK``. From
+the copy one cycle on, with a waiting matrix started in its first free
+cycle, it scores each of the four first partitions: at one beat per cycle
+matrix ``k`` of a round of four leaves ``2k`` cycles after the first, so
+the score is the largest ``2k`` plus the wait for the first free cycle
+over the four partitions, and 15 where the 8-cycle spacing of a
+partition would stall the send. The lowest score wins, the lowest
+partition on a tie (``first_part``, registered a cycle ahead), so idle
+partitions give partition 0, as from reset. Behind a full-rate pass the
+winner's slot falls in the cycle of the new half 1 or one cycle after
+it, and the pass's other matrices follow round the partitions on their
+slots. Behind a pass whose input paused, the partitions have moved their
+grids by at most 2 cycles past the pause, and the pass behind starts on
+the earliest free cycles (specification, section 6.3). The rotation, the two pair masks of even and odd data beats
 and the vector swap are registers that load with the first matrix. In
 RTL simulation ``tb/grid_copy_check.sv`` compares the copy with each
-partition's own count and flag at every arrival.
+partition's own vector and flag at every arrival.
 
 The spine never sends two matrices to one partition less than 8 cycles
 apart, nor any word less than 2 cycles after a vector to the same

@@ -476,7 +476,7 @@ of set X in ``extremes``.
        or pauses for three cycles before the half 1 of tone 1,712. The
        pass limit holds for each pass of set B.
      - Channel pass target behind a pass, behind a restart at full rate
-       and behind a pass whose matrices waited for their partitions'
+       and behind a pass whose late matrices moved their partitions'
        grids, and data behind a pass with an odd rotation
        (specification, sections 2.1 and 6.3)
 
@@ -1226,6 +1226,26 @@ run then named ``pass_after_pause`` (the scenarios now in
 ``arrival 1 meets age 128, waiting 0; the copy had age 120, waiting 0``.
 Before the reset rule, ``reset_channel`` and ``reset_data`` failed with
 ``a half 1 arrived that the input port did not send``.
+
+On the RTL of commit 8febd4d, whose partitions start a matrix in the
+first cycle that the matrices in flight leave free (datapath, section
+7.4), all twelve runs of ``make test-bench4`` passed. ``pass_after_pass``
+took 4,227, 4,229, 4,227 and 4,228 cycles for its first four passes, as
+before, 4,229 behind the one-cycle pause before a half 0, 4,229 behind
+the discarded beat and 4,230 behind the three-cycle pause before a half
+1; ``workload`` printed ``channel_pass_cycles`` 4,229. The check now
+compares the vector of barred cycles and the waiting flag. The runs of
+``make test-bench4`` before this commit did not run it: the simulator
+elaborates only the roots it is given, and the check was named among the
+files but not as a root; a module of the same form named only among the
+files printed nothing. It is now a root of its own (``BENCH4_CHECKS``).
+On a copy of the input port whose set of barred distances lacked 34,
+``pass_after_pass`` failed at the second arrival in each partition with
+``arrival 2 meets barred cycles 01454545454545454d6, waiting 0; the copy
+had 01454545454505454d6, waiting 0``. The partition's assertion
+``matrix_block``, which compares the package's set with the one derived
+from the schedule, failed ``stream_rules`` on a package set without
+distance 15.
 
 11. Coverage
 ============

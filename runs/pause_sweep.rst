@@ -94,3 +94,68 @@ column. With a 1-cycle pause or a discarded beat the earliest start leaves
 the pass at 4,234 cycles, and no choice of the input port reaches 4,230
 there. A pass behind a pause of 5 or more cycles before a half 0, or 4 or
 more before a half 1, meets the target.
+
+4. Run on commit 8febd4d
+========================
+
+``JOBS=6 scripts/pause_sweep.sh /var/cache/sweep1`` on 2026-12-25 on the
+RTL of commit 8febd4d, whose partitions start a matrix in the first cycle
+that the matrices in flight leave free (datapath, section 7.4). The grid
+copy check is a root of the simulation there and reported no mismatch in
+any case. Cycles of the pass behind, as in section 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behind a pause of g before a half 0
+     - Behind a discarded beat
+     - Behind a pause of g before a half 1
+   * - g = 1
+     - 4,229
+     - 4,229
+     - 4,230
+   * - g = 2
+     - 4,230
+     - 4,229
+     - 4,229
+   * - g = 3
+     - 4,229
+     - 4,229
+     - 4,230
+   * - g = 4
+     - 4,230
+     - 4,229
+     - 4,229
+   * - g = 5
+     - 4,229
+     - 4,229
+     - 4,229
+   * - g = 6
+     - 4,229
+     - 4,229
+     - 4,230
+   * - g = 7
+     - 4,230
+     - 4,229
+     - 4,229
+   * - Rotation forced one past the choice
+     - 4,231
+     - 4,231
+     - 4,232
+   * - Two past
+     - 4,233
+     - 4,233
+     - 4,232
+   * - Three past
+     - 4,232
+     - 4,232
+     - 4,231
+
+Every case meets 4,230 with the input port's choice, and each forced
+rotation is slower. A late matrix now starts within 2 cycles of its
+arrival and its partition keeps the new grid, so the partitions' free
+cycles after the paused pass lie at most 2 cycles later than after a
+full-rate pass, and the two cycles lost between the passes absorb them.
+Each pass holds a single pause; passes with two pauses close together
+were not run.
