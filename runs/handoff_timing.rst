@@ -1,5 +1,5 @@
 =====================================
-Hand-off timing, runs 1, 2 and 3
+Hand-off timing, runs 1 to 4
 =====================================
 
 1. What was run
@@ -171,6 +171,65 @@ reconvergence credit, while the tools' timer takes its early arrival
 layout sign-off's worst setup path is elsewhere, so the worst slacks
 still agree within 4.14 ps. On another layout an output port could set
 the worst setup of this check and not that of sign-off.
+
+Run 4: the output paths from a partition's scan outputs
+------------------------------------------------------
+
+In release run 5 the check failed: its worst setup, +35.78 ps, was the
+output path from ``u_part3/scan_out[10]`` to the port ``scan_out[52]``,
+while the top's sign-off run reported its output paths apart (+67.56 ps)
+from its register paths (+55.52 ps), and the check compared with the
+latter. To find where the two readings part, the build of partition
+routing run 18 and top routing run 21 (commit 1d511a9) was timed on
+2026-12-25 both ways: ``make handoff FLOW_CORES=4`` and ``make
+check-handoff-timing`` (against runs/signoff.csv, which is of an older
+layout), and ``make flat-inputs FLAT_STAGE=final`` with ``make
+check-flat`` on the routed DEFs. A copy of the flat timing script with one
+more ``report_checks -to`` timed the same port in a flat session (func,
+SS); the copy was not kept.
+
+The hand-off sessions' worst setup at SS in func is again an output path,
+``u_part2/scan_out[10]`` to ``scan_out[40]``, at +31.83 ps. The flat
+session reads +90.99 ps on the same port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, func at SS
+     - Hand-off files
+     - Flat
+   * - Arrival at ``scan_out[40]``
+     - 986.97 ps
+     - 984.60 ps
+   * - Reference pin of the output delay
+     - ``u_merge.receive_count[1][1]``
+     - ``u_merge.receive_entry[2][3][234]``
+   * - Clock latency at the reference pin
+     - 551.85 ps
+     - 629.58 ps
+   * - Required time (after 380 ps of output delay)
+     - 1,018.81 ps
+     - 1,075.58 ps
+   * - Slack
+     - +31.83 ps
+     - +90.99 ps
+
+The data arrive within 2.4 ps of each other; the partition's timing view
+reproduces its clock-to-output arc. The difference lies in the port
+budgets. The top's SDC counts them from the register nearest the mean
+clock arrival of the registers that the timer sees (``at_mean_arrival``,
+from the sign-off command's SDC helper). Read flat, those include the
+partitions' own registers, whose clock arrives about 630 ps after the
+edge; with the partitions as timing views only the spine's registers
+count, and the mean lies 78 ps earlier. Every output budget of the top
+therefore reads about 78 ps tighter from the hand-off files than in
+sign-off, and every input budget looser. The check compares the worst
+path of any kind with sign-off's register-path figure, so it passes when
+a register path is the worst of the hand-off sessions (release run 4)
+and fails when an output path is (release run 5). The hand-off files do
+not carry the reference pin that sign-off's flat reading chooses; an
+integrator timing the top from them meets the same tighter output
+budgets. This stays open (the project's open items).
 
 4. Checks seen to fail
 ======================
