@@ -471,6 +471,36 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router
      - -
      - top_route_19.rst
+   * - top_route_20
+     - alcyone_top
+     - GDS and views
+     - +43.9
+     - 0
+     - +11.8
+     - -
+     - 0 router
+     - -
+     - top_route_20.rst
+   * - part_route_18
+     - alcyone_part
+     - GDS and views
+     - +9.2 (ECO stage, flow corners)
+     - -
+     - +11.9 (ECO stage, flow corners)
+     - -
+     - 0 router
+     - 431,976 components in the final DEF
+     - part_route_18.rst
+   * - top_route_21
+     - alcyone_top
+     - GDS and views
+     - +25.2
+     - 0
+     - +10.3
+     - -
+     - 0 router
+     - 202,415 components in the final DEF
+     - top_route_21.rst
 
 2. Sign-off runs
 ================
@@ -608,3 +638,27 @@ counts the checks that had printed no line when the run ended.
      - none outside the open items (bench, gatesim, coverage, mutants, goals on pass_after_pass; levels on the partition's OPEN)
      - none
      - signoff_top_11.rst
+   * - part 11, first attempt
+     - part_route_18 (rebuilt, same DEF)
+     - memory limit, after 11 minutes (-j 10)
+     - none
+     - all checks after equiv
+     - release_6.rst
+   * - part 11
+     - part_route_18 (rebuilt, same DEF)
+     - completed, 88 minutes, SIGNOFF PASS
+     - none
+     - none
+     - signoff_part_11.rst
+   * - top 12, first attempt
+     - top_route_21 (rebuilt, same DEF)
+     - memory limit, after 4 minutes (-j 8)
+     - none
+     - all checks after grid
+     - signoff_top_12.rst
+   * - top 12
+     - top_route_21 (rebuilt, same DEF)
+     - completed, 115 minutes (-j 5), SIGNOFF PASS
+     - none
+     - none
+     - signoff_top_12.rst
