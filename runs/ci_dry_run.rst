@@ -276,3 +276,17 @@ only ``PATH``, on 2026-12-25 from 03:24:51 to 03:41:19 UTC, and exited 0
 after 988 s with all sixteen stages passed. ``bench-part`` took 294 s and
 ``bench-top`` 440 s, since coverage and mutants stop at the failing run;
 ``part-early`` ended last, after 655 s.
+
+10. Dry run of commit 6f519f5
+=============================
+
+With ``signoff/pending`` empty, the bench stages run the sign-off
+command's design, bench, coverage and mutant checks of both levels to the
+end, and each ends SIGNOFF PARTIAL with those four checks passed (exit
+0); ``test-bench4`` in the unit stage runs the grid copy check as a root
+of its own and passes all twelve runs. ``.ci/run`` ran from a fresh clone
+of commit 6f519f5 under /var/cache, alone on the machine, with the
+default counts and an environment holding only ``PATH``, on 2026-12-25
+from 09:11:40 to 09:28:19 UTC, and exited 0 with all sixteen stages
+passed. ``bench-top`` ended last, after 999 s, and ``bench-part`` took
+797 s.
