@@ -81,11 +81,14 @@ module qrd_channel_ctrl
   // One row-scale unit serves the four rows, each on its own cycle of the
   // matrix interval. Row 3 ends the matrix, so it goes first and never
   // waits, and each other row waits ROW_HOLD cycles and then for the next
-  // free cycle. The holds place the rows at cycles whose distances leave
-  // the odd residues modulo 8 free of meetings between matrices, so that a
-  // late matrix can move its partition to a new residue within 2 cycles
-  // (see Matrix slots below).
-  localparam int ROW_HOLD [4] = '{7, 1, 3, 0};
+  // free cycle. The holds bring rows 0 and 1 to the cycles just after row
+  // 2, so that the unit serves a matrix within 7 cycles and output-scaling
+  // units 0 and 1 take their two rows 1 cycle apart. Two matrices then
+  // meet in a shared unit only in the lanes, at most 15 cycles apart, and
+  // a late matrix waits at most 1 cycle (see Matrix slots below). Rows 0
+  // and 1 are still scaled by cycle DONE, so the holds add no cycle to the
+  // matrix.
+  localparam int ROW_HOLD [4] = '{78, 39, 3, 0};
 
   function automatic int row_scale_start(int k);
     int         start [4];
@@ -270,11 +273,13 @@ module qrd_channel_ctrl
 
   // A matrix starts in the first cycle that no earlier matrix in flight
   // blocks: blocked[d] is set where a start d cycles on is barred. Behind
-  // a full-rate stream that is the 8-cycle grid. A matrix whose second
-  // half arrives in a barred cycle waits in its own register, at most 7
-  // cycles, since the grid of the latest start is never barred. Late
-  // matrices move to a new residue where the set allows it, so an input
-  // pause does not make every later matrix wait. Partitions start empty.
+  // a full-rate stream that is the 8-cycle grid. Every meeting lies within
+  // 15 cycles, so only the latest start bars a cycle 8 or more cycles after
+  // it, at 9, 12 and 15. A matrix whose second half arrives in a barred
+  // cycle waits in its own register for the next cycle, or for the latest
+  // start's grid where that is later. A partition's starts therefore never
+  // lag its arrivals by more than 1 cycle, whatever the input did before,
+  // and 1 cycle is the pass target's margin. Partitions start empty.
   logic [BEAT_W-1:0]           first_half;
   logic [2*BEAT_W-1:0]         waiting_matrix;
   logic [TONE_W-1:0]           waiting_tone;
@@ -1106,6 +1111,25 @@ module qrd_channel_ctrl
   // started before the next one arrives
   matrix_interval : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     arrive |-> !waiting);
+
+  // Cycles since the latest start, saturated at 16, for the check below
+  // alone; synthesis removes it
+  logic [4:0] since_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      since_start <= 5'd16;
+    end else if (start) begin
+      since_start <= 5'd1;
+    end else if (since_start != 5'd16) begin
+      since_start <= since_start + 5'd1;
+    end
+  end
+
+  // A matrix waits beyond the latest start's spacing of 8 cycles only in
+  // the cycle it arrives, so the starts lag the arrivals by 1 cycle at most
+  matrix_lag : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    waiting && !start |-> since_start < 5'd8);
 
   // The shared set of barred distances is the one that this schedule needs
   matrix_block : assert property (@(posedge clk) disable iff (rst !== 1'b0)

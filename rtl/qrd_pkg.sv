@@ -50,19 +50,18 @@ package qrd_pkg;
 
   // Matrix starts in a partition
   // Bit d of MATRIX_BLOCK is set where a matrix must not start d cycles
-  // after another one in the same partition: under 8 cycles, where the two
-  // would meet in a lane, the row-scale unit or an output-scaling unit, and
-  // at every distance up to the longest such one in a residue modulo 8 that
-  // holds a meeting at 16 cycles or more. Distances in the other residues
-  // stay free as they grow by 8, so the 8-cycle grid of the latest start is
-  // always free and a matrix waits at most 7 cycles. qrd_channel_ctrl
-  // derives the set from its schedule and asserts that it equals this one.
-  localparam int MATRIX_BLOCK_W = 76;
+  // after another one in the same partition: under 8 cycles, and where the
+  // two would meet in a lane (9, 12 and 15 cycles). The row-scale unit and
+  // the output-scaling units serve a matrix within 7 cycles, so they add
+  // no distance of 8 or more. qrd_channel_ctrl derives the set from its
+  // schedule and asserts that it equals this one. The width leaves bit 16
+  // clear, since the input port scores starts up to 15 cycles on.
+  localparam int MATRIX_BLOCK_W = 16;
 
   function automatic logic [MATRIX_BLOCK_W:1] matrix_block_set();
     logic [MATRIX_BLOCK_W:1] set;
     for (int d = 1; d <= MATRIX_BLOCK_W; d++) begin
-      set[d] = d < 8 || d == 9 || d == 15 || (d % 8) inside {2, 4, 6};
+      set[d] = d < 8 || d == 9 || d == 12 || d == 15;
     end
     return set;
   endfunction

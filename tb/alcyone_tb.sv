@@ -13,7 +13,7 @@ module alcyone_tb;
 
   localparam int    BEAT_TABLE_MAX   = 32768;
   localparam int    EXPECT_TABLE_MAX = 32768;
-  localparam int    SEQUENCE_MAX     = 49152;
+  localparam int    SEQUENCE_MAX     = 65536;
   localparam int    SCRIPT_MAX       = 4096;
   localparam int    PHASE_MAX        = 32;
   localparam string CASE_DIR         = "tests/cases/bench/";
@@ -938,11 +938,11 @@ module alcyone_tb;
     tick(64);
   endtask
 
-  // The pass of phases 4 and 5 pauses in its input and is not at full
-  // rate, so the longest pass is taken over the passes at full rate: from
-  // idle, after data, after a pass, and after the paused pass.
+  // The pass of phases 4 to 8 pauses four times in its input and is not at
+  // full rate, so the longest pass is taken over the passes at full rate:
+  // from idle, after data, after a pass, and after the paused pass.
   task automatic run_workload();
-    int passes [4] = '{0, 2, 3, 6};
+    int passes [4] = '{0, 2, 3, 9};
     int longest;
     send_to(phase_in_end[4]);
 
@@ -950,8 +950,8 @@ module alcyone_tb;
     $display("FIGURE data_start_ns %0d", int'($realtime));
     wait_accepted(phase_in_end[1]);
     $display("FIGURE data_end_ns %0d", int'($realtime));
-    send_paused(4);
-    send_to(phase_in_end[6]);
+    send_pauses(4, 4);
+    send_to(phase_in_end[9]);
     wait_outputs(exp_total);
     $display("FIGURE data_beats_per_cycle %0.3f",
              real'(phase_in_end[1] - phase_in_end[0])
@@ -1872,18 +1872,31 @@ module alcyone_tb;
   // Offers the phases up to k at full rate, holds in_valid low for the
   // pause in phase k's argument once its last beat is taken, and offers
   // the rest. The pause is measured at the port.
+  // First phase of the pass that send_paused counts its beats from
+  int paused_pass = -1;
+
   task automatic send_paused(int k);
     int pause;
+    int first = (paused_pass >= 0) ? paused_pass : k;
     send_to(phase_in_end[k]);
     wait_accepted(phase_in_end[k]);
     tick(phase_arg[k]);
     send_to(phase_in_end[k + 1]);
     wait_accepted(phase_in_end[k] + 1);
     pause = accept_cycle[phase_in_end[k]] - accept_cycle[phase_in_end[k] - 1] - 1;
-    $display("pause of %0d cycles behind beat %0d of the pass", pause, phase_in_end[k] - phase_in_start(k));
+    $display("pause of %0d cycles behind beat %0d of the pass", pause, phase_in_end[k] - phase_in_start(first));
     if (pause != phase_arg[k]) begin
       fail($sformatf("pause of %0d cycles at the port, want %0d", pause, phase_arg[k]));
     end
+  endtask
+
+  // Pauses behind the last beats of phases k to k + count - 1, in turn
+  task automatic send_pauses(int k, int count);
+    paused_pass = k;
+    for (int i = 0; i < count; i++) begin
+      send_paused(k + i);
+    end
+    paused_pass = -1;
   endtask
 
   // Full-rate passes behind passes whose matrices waited in the partitions,
@@ -1916,6 +1929,24 @@ module alcyone_tb;
     check_pass(4, "pass restarted after a whole matrix");
     check_pass(7, "pass restarted after a half 0");
     run_pass_after_pause(9);
+    run_pass_after_pauses(17);
+  endtask
+
+  // Full-rate passes behind passes whose input paused more than once close
+  // together, from phase 'base' on: a pass behind two pauses, then a pass
+  // behind four pauses and a pass behind that one
+  task automatic run_pass_after_pauses(int base);
+    next_scenario(base);
+    send_pauses(base, 2);
+    send_to(phase_in_end[base + 3]);
+    wait_outputs(phase_exp_end[base + 3]);
+    check_pass(base + 3, "pass behind a pass that paused twice");
+    next_scenario(base + 4);
+    send_pauses(base + 4, 4);
+    send_to(phase_in_end[base + 10]);
+    wait_outputs(phase_exp_end[base + 10]);
+    check_pass(base + 9, "pass behind a pass that paused four times");
+    check_pass(base + 10, "pass behind that pass");
   endtask
 
   // Symbols after idle lanes with a bubble behind their first beats, then a

@@ -23,7 +23,7 @@ LOW = -32768
 # Sizes of the testbench arrays
 BEAT_TABLE_MAX = 32768
 EXPECT_TABLE_MAX = 32768
-SEQUENCE_MAX = 49152
+SEQUENCE_MAX = 65536
 SCRIPT_MAX = 4096
 
 OP_SEND = 1
@@ -349,6 +349,22 @@ class Tables:
         return self.expects[key]
 
 
+# Pauses of the input of a pass, as (beat, cycles): 1, 6, 3 and 6 cycles
+# before beats 3,817, 3,823, 3,824 and 3,839
+CLOSE_PAUSES = [(3817, 1), (3823, 6), (3824, 3), (3839, 6)]
+
+
+def send_with_pauses(case, beats, pauses):
+    """Sends a pass as one phase for each pause: a phase's argument is the
+    pause behind its last beat, and the last phase is left open."""
+    start = 0
+    for beat, cycles in pauses:
+        case.send(beats[start:beat])
+        case.phase(cycles)
+        start = beat
+    case.send(beats[start:])
+
+
 class Case:
     """One run: its input sequence, expected outputs and phase marks."""
 
@@ -447,9 +463,10 @@ def build_cases(arith):
 
     # Full pass, two symbols, a pass after data and a pass after a pass, all
     # at full rate,
-    # then a pass whose input pauses for a cycle before the half 0 of tone
-    # 1,712, and a full-rate pass behind it. The argument of a phase is the
-    # pause in cycles behind its last beat.
+    # then a pass whose input pauses four times close together, for 1, 6, 3
+    # and 6 cycles before its beats 3,817, 3,823, 3,824 and 3,839, and a
+    # full-rate pass behind it. The argument of a phase is the pause in
+    # cycles behind its last beat.
     case = new("workload")
     case.send(chan_a)
     case.phase()
@@ -459,9 +476,7 @@ def build_cases(arith):
     case.phase()
     case.send(chan_a)
     case.phase()
-    case.send(chan_b[:3424])
-    case.phase(1)
-    case.send(chan_b[3424:])
+    send_with_pauses(case, chan_b, CLOSE_PAUSES)
     case.phase()
     case.send(chan_a)
 
@@ -748,6 +763,21 @@ def build_cases(arith):
     case.send(chan_a[3425:])
     case.phase()
     case.send(chan_b)
+
+    # Full-rate passes behind passes whose input paused more than once close
+    # together: twice (1 cycle before beat 3,681, 2 cycles before beat
+    # 3,686), then four times (CLOSE_PAUSES) with a second full-rate pass
+    # behind the first
+    case.phase()
+    send_with_pauses(case, chan_a, [(3681, 1), (3686, 2)])
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    send_with_pauses(case, chan_a, CLOSE_PAUSES)
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    case.send(chan_a)
 
     for case in cases:
         case.finish()
