@@ -212,14 +212,14 @@ ci-scan: ci-top-flow
 # The checks that read only the layouts run beside the top's command, the
 # others after it. Every step runs, and the target fails at the end if
 # any step failed. Each step's start and end go to signoff.times.
-# The partition's command runs on 6 cores and the top's on 8, which their
-# whole runs held within the machine's 47 GB. Each command holds 10 to 12
-# GB itself, and each gate-level model build up to 8.5 GB: at 10 cores
-# each, beside the checks that run next to the top, the machine's memory
-# limit ended both commands of release run 1.
+# The partition's command runs on 6 cores and the top's on 5. Each command
+# holds 18 to 22 GB itself, and each gate-level model build up to 8.5 GB:
+# at 10 cores each, beside the checks that run next to the top, the
+# machine's memory limit ended both commands of release run 1, and the
+# top's command at 8 cores ended the same way in release run 6.
 SIGNOFF_FLAGS       ?= --record
 SIGNOFF_JOBS        ?= 6
-SIGNOFF_JOBS_TOP    ?= 8
+SIGNOFF_JOBS_TOP    ?= 5
 SIGNOFF_SIDE_CHECKS ?= check-targets-final test-reset test-scan test-reset-gate
 SIGNOFF_CHECKS      ?= check-flat check-power check-ir check-handoff-timing
 SIGNOFF_TIMES       := $(BUILD)/signoff.times
