@@ -6,8 +6,9 @@
 # Runs the top bench's pass_after_pass in the four-state simulator (make
 # test-bench4) on copies that lift the pass limit, so that every pass
 # prints its cycles:
-#   - with the pause of both paused passes set to g = 1 to 7 cycles (the
-#     pause before a half 0 at tone 1,712 and the one before a half 1);
+#   - with the pause of both passes that pause once set to g = 1 to 7
+#     cycles (the pause before a half 0 at tone 1,712 and the one before a
+#     half 1); the passes with close pauses later in the run keep theirs;
 #   - with g as committed and the first partition of every pass forced to
 #     each of the three rotations past the input port's choice.
 # The lines of OUT/summary.txt give, for each case, the cycles of the pass
@@ -37,11 +38,13 @@ prepare() {
 import sys
 pause, src, dst = int(sys.argv[1]), sys.argv[2], sys.argv[3]
 lines = []
+swept = 0
 for line in open(src).read().splitlines():
     if not line.startswith("//"):
         fields = [line[i:i + 8] for i in range(0, 40, 8)]
-        if int(fields[0], 16) == 3 and int(fields[1], 16) != 0:
+        if int(fields[0], 16) == 3 and int(fields[1], 16) != 0 and swept < 2:
             fields[1] = f"{pause:08x}"
+            swept += 1
         line = "".join(fields)
     lines.append(line)
 open(dst, "w").write("\n".join(lines) + "\n")
@@ -93,7 +96,7 @@ wait
 status=0
 for name in "${names[@]}"; do
     log="$OUT/$name/out/pass_after_pass.log"
-    figures=$(grep -s -e 'behind a pass that' "$log" | sed 's/.*: \([0-9]*\) cycles from.*/\1/' | tr '\n' ' ' || true)
+    figures=$(grep -s -e 'behind a pass that paused before' -e 'behind a pass that held' "$log" | sed 's/.*: \([0-9]*\) cycles from.*/\1/' | tr '\n' ' ' || true)
     if [ "$(grep -v '^- ' "$log" 2>/dev/null | tail -n 1)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log" \
         || [ $(echo $figures | wc -w) -ne 3 ]; then
         echo "$name: run failed or printed no three passes, see $log" | tee -a "$OUT/summary.txt"; status=1

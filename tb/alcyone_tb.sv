@@ -15,7 +15,7 @@ module alcyone_tb;
   localparam int    EXPECT_TABLE_MAX = 32768;
   localparam int    SEQUENCE_MAX     = 65536;
   localparam int    SCRIPT_MAX       = 4096;
-  localparam int    PHASE_MAX        = 32;
+  localparam int    PHASE_MAX        = 128;
   localparam string CASE_DIR         = "tests/cases/bench/";
 
   localparam int OP_SEND   = 1;
@@ -889,7 +889,13 @@ module alcyone_tb;
       "stream_rules": run_stream_rules();
       "overlaps": run_overlaps();
       "pass_after_pass": run_pass_after_pass();
-      default: fail("unknown run");
+      default: begin
+        if (test_name.substr(0, 10) == "pause_probe") begin
+          run_pause_probe();
+        end else begin
+          fail("unknown run");
+        end
+      end
     endcase
     finish_run();
   end
@@ -1875,6 +1881,11 @@ module alcyone_tb;
   // First phase of the pass that send_paused counts its beats from
   int paused_pass = -1;
 
+  // A pause longer at the port than asked fails the run, except in the
+  // pause probe, which prints the extra cycles, in which in_ready was low
+  // with the beat behind the pause on offer
+  bit pause_exact = 1'b1;
+
   task automatic send_paused(int k);
     int pause;
     int first = (paused_pass >= 0) ? paused_pass : k;
@@ -1885,7 +1896,9 @@ module alcyone_tb;
     wait_accepted(phase_in_end[k] + 1);
     pause = accept_cycle[phase_in_end[k]] - accept_cycle[phase_in_end[k] - 1] - 1;
     $display("pause of %0d cycles behind beat %0d of the pass", pause, phase_in_end[k] - phase_in_start(first));
-    if (pause != phase_arg[k]) begin
+    if (pause > phase_arg[k] && !pause_exact) begin
+      $display("in_ready low for %0d cycles behind a pause of %0d", pause - phase_arg[k], phase_arg[k]);
+    end else if (pause != phase_arg[k]) begin
       fail($sformatf("pause of %0d cycles at the port, want %0d", pause, phase_arg[k]));
     end
   endtask
@@ -1947,6 +1960,26 @@ module alcyone_tb;
     wait_outputs(phase_exp_end[base + 10]);
     check_pass(base + 9, "pass behind a pass that paused four times");
     check_pass(base + 10, "pass behind that pass");
+  endtask
+
+  // Cases of the pause probe (scripts/pause_probe.sh), which is not in the
+  // bench list: the pauses in phase arguments, and every non-empty phase
+  // whose own argument and the one before are 0 is a full-rate pass behind
+  // a paused pass, whose cycles are checked
+  task automatic run_pause_probe();
+    pause_exact = 1'b0;
+    for (int k = 0; k < phases; k++) begin
+      if (phase_arg[k] > 0) begin
+        send_paused(k);
+      end
+    end
+    send_to(phase_in_end[phases - 1]);
+    wait_outputs(exp_total);
+    for (int k = 1; k < phases; k++) begin
+      if (phase_arg[k] == 0 && phase_arg[k - 1] == 0 && phase_in_end[k] > phase_in_start(k)) begin
+        check_pass(k, $sformatf("pass in phase %0d behind a paused pass", k));
+      end
+    end
   endtask
 
   // Symbols after idle lanes with a bubble behind their first beats, then a

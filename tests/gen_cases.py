@@ -438,7 +438,30 @@ class Case:
 # Runs
 # -----------------------------------------------------------------------------
 
-def build_cases(arith):
+def add_probe_cases(new, chan_a, chan_b, files, seed):
+    """Cases of the pause probe (scripts/pause_probe.sh), outside the bench
+    list: in each file seven trials back to back, each a pass whose input
+    pauses 2 to 12 times at random beats of a window before its end, for
+    1 to 8 cycles and now and then up to 40, and a full-rate pass behind
+    it. Sets A and B take turns."""
+    for index in range(files):
+        case = new(f"pause_probe_{index}")
+        for trial in range(7):
+            rng = random.Random(seed * 100000 + index * 100 + trial)
+            paused, behind = (chan_a, chan_b) if trial % 2 == 0 else (chan_b, chan_a)
+            window = rng.choice([40, 200, 600, 2000])
+            count = rng.randint(2, 12)
+            beats = sorted(rng.sample(range(len(paused) - window, len(paused)), count))
+            pauses = [(beat, rng.randint(1, 8) if rng.random() < 0.85 else rng.randint(9, 40))
+                      for beat in beats]
+            if trial:
+                case.phase()
+            send_with_pauses(case, paused, pauses)
+            case.phase()
+            case.send(behind)
+
+
+def build_cases(arith, probe=None):
     tables = Tables()
     pass_a, vectors_a = random_pass(11)
     pass_b, vectors_b = random_pass(12)
@@ -779,6 +802,9 @@ def build_cases(arith):
     case.phase()
     case.send(chan_a)
 
+    if probe:
+        add_probe_cases(new, chan_a, chan_b, *probe)
+
     for case in cases:
         case.finish()
     return tables, cases
@@ -818,10 +844,12 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "bench"))
     parser.add_argument("--arith", default="model.qrd_arith",
                         help="module with channel() and rotate()")
+    parser.add_argument("--probe", nargs=2, type=int, metavar=("FILES", "SEED"),
+                        help="add the pause probe's cases (not for the bench folder)")
     args = parser.parse_args()
 
     arith = CachedArith(importlib.import_module(args.arith))
-    tables, cases = build_cases(arith)
+    tables, cases = build_cases(arith, args.probe)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     write_tables(out, tables)
