@@ -163,32 +163,33 @@ The events of one matrix are listed below in order.
    * - 30
      - Boundary 0 done, rotation 0 to the coefficient units of lanes 0 to
        2, record slice 0 written
-   * - 37
-     - Row 0 into the row scale
    * - 46
      - Column 1 complete at lane 0, into boundary unit 1
    * - 49
-     - Row 0 final, ``g_0`` from the row scale, ``g_0`` and ``r_00``,
-       ``r_01``, ``r_02`` and ``r_03`` into output scaling
+     - Row 0 final in the lanes, into its hold registers
    * - 70
      - Boundary 1 done
-   * - 71
-     - Row 1 into the row scale
    * - 80
      - Column 2 complete at lane 3, into boundary unit 2
    * - 83
-     - Row 1 final, ``g_1`` and ``r_11``, ``r_12`` and ``r_13`` into
-       output scaling
+     - Row 1 final in the lanes, into its hold registers
    * - 104
      - Boundary 2 done, record slice 1 written
    * - 107
      - Row 2 into the row scale
    * - 108
-     - ``a_3`` from lane 5, into boundary unit 3
+     - ``a_3`` from lane 5, into boundary unit 3, row 0 into the row scale
+   * - 109
+     - Row 1 into the row scale
    * - 113
      - Boundary 3 done, row 3 into the row scale
    * - 119
      - ``g_2`` and ``r_22``, ``r_23`` into output scaling
+   * - 120
+     - ``g_0`` and ``r_00``, ``r_01``, ``r_02`` and ``r_03`` into output
+       scaling
+   * - 121
+     - ``g_1`` and ``r_11``, ``r_12`` and ``r_13`` into output scaling
    * - 125
      - ``g_3`` and ``r_33``, record slice 2 written, R word into the
        output queue
@@ -200,23 +201,23 @@ is written.
 
 One row-scale unit serves the four rows. Row 3 enters as soon as its
 boundary unit is done, because it ends the matrix, and each other row
-waits a fixed hold (``ROW_HOLD``: 7, 1 and 3 cycles for rows 0, 1 and 2)
-and then for the first cycle whose residue modulo 8 is still free. The
-rows enter at cycles 37, 71, 107 and 113, residues 5, 7, 3 and 1, and
-wait in hold registers. The holds are chosen so that the distances
-between the unit's uses, and between the two uses of output-scaling
-units 0 and 1, fall in the residues 2, 4 and 6 only (section 7.4); they
-add no cycle to the matrix, whose last row is row 3. Rows 0 and 1 leave the row scale
-before the lanes have finished them, and their output scaling starts with
-the last op2 result of their column. A one-hot AND-OR select feeds the
+waits a fixed hold (``ROW_HOLD``: 78, 39 and 3 cycles for rows 0, 1 and
+2) and then for the first cycle whose residue modulo 8 is still free. The
+rows enter at cycles 108, 109, 107 and 113 and wait in hold registers, so
+the unit serves a matrix within 7 cycles and two matrices never meet in
+it at 8 cycles or more (section 7.4). The holds add no cycle to the
+matrix, whose last row is row 3. A one-hot AND-OR select feeds the
 unit's input register.
 
 The output-scaling units are shared by the rows. Unit 0 takes ``r_01`` and
 ``r_12``, unit 1 takes ``r_02`` and ``r_23``, unit 2 ``r_03`` and unit 3
 ``r_13``. A unit that serves two rows must see them in different cycles
 modulo 8, and the schedule moves the later row by one cycle where the
-latencies would make them meet. At the present latencies rows 0, 1 and 2
-enter at cycles 49, 83 and 119, residues 1, 3 and 7, so no row is moved.
+latencies would make them meet. Rows 0, 1 and 2 enter at cycles 120, 121
+and 119, when their row scales are done, so no row is moved, and units 0
+and 1 take their two rows 1 cycle apart. The final rows of the lanes wait
+for their scaling in hold registers: row 0 from cycle 49, row 1 from 83
+and row 2 from 111.
 
 7.3 Data pass
 =============
@@ -291,31 +292,34 @@ The schedules above hold for matrices 8 cycles apart and vectors 2 cycles
 apart. Vectors that arrive 3 cycles apart share a lane cycle, so the
 partition starts vectors on a grid of 2 and a vector waits for one cycle
 at most. Two matrices meet in a shared unit when they start as far apart
-as two uses of that unit by one matrix: 9, 12 or 15 cycles in a lane,
-34, 36, 42, 70 or 76 cycles in the row-scale unit, and 34 or 70 cycles in
-output-scaling units 0 and 1. Every other unit and hold register serves
-a matrix for at most 8 cycles.
+as two uses of that unit by one matrix: 9, 12 or 15 cycles in a lane. The
+row-scale unit and output-scaling units 0 and 1 serve a matrix within 7
+cycles (section 7.2), and every other unit and hold register serves a
+matrix for at most 8 cycles.
 
 A partition starts a matrix in the first cycle that no matrix in flight
 bars, and keeps the barred cycles in a vector (``blocked``). A start bars
 the cycles at the distances of ``MATRIX_BLOCK`` (package ``qrd_pkg``):
-every distance under 8, the meetings above, and every distance up to the
-longest meeting, 76 cycles, in the residues modulo 8 that hold a meeting
-at 16 cycles or more, which are 2, 4 and 6. A distance in any other
-residue stays free as it grows by 8, so the 8-cycle grid of the latest
-start is never barred and a matrix whose second half arrives in a barred
-cycle waits in its own register for at most 7 cycles. Because second
-halves arrive at least 8 cycles apart, a waiting matrix has always
-started before the next one arrives. The partition derives the set from
-its schedule and asserts that it equals the package's constant.
+every distance under 8, and 9, 12 and 15. A start 8 cycles or more after
+the latest one is therefore barred only by that start, since every
+earlier one lies at least 16 cycles back. A matrix whose second half
+arrives 9, 12 or 15 cycles after the latest start waits in its own
+register and starts in the next cycle; one that arrives sooner than 8
+cycles after it starts at 8, which is never barred. Because second
+halves arrive at least 8 cycles apart, a matrix never waits more than 1
+cycle, and a waiting matrix has always started before the next one
+arrives. The partition derives the set from its schedule and asserts
+that it equals the package's constant, and asserts that no matrix waits
+beyond the latest start's spacing of 8 cycles after the cycle in which it
+arrives (``matrix_lag``).
 
 At the full rate the matrices of a partition start 8 cycles apart and
 never wait. A matrix that arrives ``g`` cycles late, after an input pause,
-is ``8 + g`` cycles behind the latest start. It starts at once at a
-distance of 11 or 13, one cycle later at 10, 12 or 15, and two cycles
-later at 9 or 14, and the partition's later matrices keep the new grid.
-With matrices of two residues in flight a third residue must be free
-towards both, which the vector checks.
+is ``8 + g`` cycles behind the latest start; it starts at once or, at a
+distance of 9, 12 or 15, one cycle later, and the partition's later
+matrices keep its grid. A partition's starts so lag its arrivals by 1
+cycle at most, whatever the input did before: one pause, several close
+together, a discarded beat or back-pressure.
 
 7.5 Latency
 ===========
@@ -368,23 +372,21 @@ word entering the output queue, is the sum of the steps below.
      - 5
    * - Row scale of row 3
      - 12
-   * - Total, without and with a grid wait
-     - 125 to 132
+   * - Total, without and with a wait for a free cycle
+     - 125 to 126
 
-The same partition bench run measured 125 cycles at the full rate and 125
-to 132 with irregular arrivals. The workload run of the top testbench at commit
-906ae48 measured 132 cycles from the top's input to its output, so the
-spine, the input register and the queue add 7 cycles, as they do for a
-vector. A channel pass of 2,048 tones took 4,227 cycles in that run.
+The workload run of the top testbench at commit 906ae48 measured 132
+cycles from the top's input to its output, so the spine, the input
+register and the queue add 7 cycles, as they do for a vector. A channel
+pass of 2,048 tones took 4,227 cycles in that run.
 
 Every step of this sum is a unit latency or a dependency of the lane
 chains. The three boundary units of columns 0 to 2 take 72 of the cycles,
 so the matrix latency falls by three cycles for every cycle taken off
 ``BOUNDARY_LAT``, and by one for every cycle taken off the sort, the
-column 3 unit or the row scale. The row scale of row 3 ends the matrix
-only while it finishes after the output scaling of row 2 (cycle 120 at
-the present latencies), so a row scale shorter than 7 cycles would gain
-nothing more.
+column 3 unit or the row scale. The row scale of row 3 and the output
+scaling of row 1 both end in cycle 125, and both move with the row-scale
+latency.
 
 7.6 Pass changes
 ================

@@ -216,9 +216,9 @@ A channel beat with ``in_first`` high ends the drain wait and is taken in
 the third cycle in which it is offered. The first beat of a pass offered
 right behind a pass is therefore taken at the third edge after the last
 beat of that pass, with ``in_ready`` low for two cycles. The pass ends
-within its target behind a pass taken at one beat per cycle, and behind
-a pass whose input paused once or held a discarded beat (specification,
-section 6.3). Any other beat
+within its target behind any pass: one taken at one beat per cycle, or
+one whose input paused, however often, held a discarded beat or was held
+by back-pressure (specification, section 6.3). Any other beat
 waits for the drain. A channel beat without ``in_first`` is then taken and
 discarded (section 2.2), and the data beat behind it is taken in the next
 cycle. A pass that follows data is taken at the full rate from the cycle
@@ -872,13 +872,14 @@ the ring register changes, through the synchronizer.
    * - Channel pass right after a channel pass
      - The first beat of the new pass is taken at the third edge after
        the last beat of the previous pass, and the pass ends within its
-       target of 4,230 cycles (specification, section 6.3).
-     - pass_after_pass, workload
+       target of 4,230 cycles (specification, section 6.3), also behind
+       a pass whose input paused.
+     - pass_after_pass, pass_after_pauses, workload
 
 Every reset run (``reset_channel``, ``reset_data``, ``ring_reset``) ends
 with a transfer offered in the first cycle after that reset's release and
 fails if it is not taken then, and so does each reset scenario within
 them.
 They pass on the RTL in the bench check and on both netlists in the
-gate-level check of partition whole run 10 and top whole run 11 (release
-run 5), and in the four-state simulator (``make test-bench4``).
+gate-level check of the sign-off runs that the README names, and in the
+four-state simulator (``make test-bench4``).

@@ -486,11 +486,12 @@ unit latencies is listed below.
 
 The bench runs print ``Lc`` as ``FIGURE channel_latency_cycles``. The
 workload bench run holds a pass from idle, a pass behind a data symbol, a
-pass behind a pass, and a pass behind a pass whose input paused for one
-cycle, and prints the longest of the four as ``FIGURE
+pass behind a pass, and a pass behind a pass whose input paused four
+times close together (1, 6, 3 and 6 cycles before its beats 3,817, 3,823,
+3,824 and 3,839), and prints the longest of the four as ``FIGURE
 channel_pass_cycles``; the paused pass itself is not at the full rate and
-is not counted. The runs ``channel_after_data`` and ``pass_after_pass``
-fail a pass that takes longer than 4,230 cycles.
+is not counted. The runs ``channel_after_data``, ``pass_after_pass`` and
+``pass_after_pauses`` fail a pass that takes longer than 4,230 cycles.
 
 Behind a pass the first beat is taken two cycles after it is first
 offered (section 6.5): a registered ``in_ready`` must decide a cycle ahead
@@ -498,19 +499,19 @@ whether the next beat may be taken, and a data beat must not be taken
 there, since its latency counts from acceptance and the drain takes 133
 cycles. Each partition starts a matrix in the first cycle that the
 matrices in flight there leave free (datapath, section 7.4): behind a
-full-rate stream that is its 8-cycle grid, and a late matrix moves the
-partition to a new residue modulo 8 within 2 cycles of its arrival. The
+full-rate stream that is its 8-cycle grid, and a matrix waits at most 1
+cycle, so a partition's starts lag its arrivals by 1 cycle at most. The
 spine keeps an exact copy of every partition's barred cycles and sends a
 pass's first matrix to the partition that lets the pass end soonest
 (spine, section 8.2); the pass's rotation follows from that choice.
 Behind a pass taken at one beat per cycle the two lost cycles are one
 matrix slot, so the new pass starts one partition further on and no
 matrix waits: the pass takes ``2 + 4095 + Lc`` = 4,229 cycles. Behind a
-pass whose input paused or held a discarded beat, the matrices of that
-pass from the pause on move their partitions by at most 2 cycles, and
-the pass behind takes at most 4,230 cycles for a single pause of 1 to 7
-cycles before a half 0 or a half 1 (run record "Channel pass behind a
-paused pass: probe", section 4). A pass restarted by a first beat in
+pass whose input paused, once or any number of times, held a discarded
+beat or was stalled by the detector, the starts of every partition lag
+their arrivals by at most 1 cycle, the pass target's margin, and the
+pass behind takes at most 4,230 cycles (run record "Channel pass behind
+a paused pass: probe", section 5). A pass restarted by a first beat in
 mid-course is taken at once and waits at most one cycle for its first
 slot. With the registered ``in_ready`` the first beat can't be taken
 earlier; that needs a path from ``in_kind`` to ``in_ready`` in the same
@@ -518,24 +519,20 @@ cycle, for which the port budgets of 380 ps in and 380 ps out leave 66 ps
 against a spread of 78 ps between the early and late clock latency of the
 reference register.
 
-In the four-state bench runs of the top on commit 8febd4d the passes from
+In the four-state bench runs of the top on commit 2cf9435 the passes from
 idle and behind data take 4,227 cycles (3.597 us) with ``Lc`` of 132
 cycles, the pass behind a full-rate pass 4,229 cycles (3.599 us), a pass
 restarted after a whole matrix 4,227 and one restarted after a half 0
-4,228 cycles, the passes behind a pass with a one-cycle pause before a
-half 0 and behind a pass with a discarded beat 4,229 cycles each, and the
-pass behind a three-cycle pause before a half 1 4,230 cycles (3.600 us).
-The workload run prints ``channel_pass_cycles`` 4,229.
+4,228 cycles. The passes behind a pass with a one-cycle pause before a
+half 0, with a discarded beat and with a three-cycle pause before a
+half 1 take 4,230 cycles (3.600 us) each, the pass behind two close
+pauses 4,229, the pass behind four close pauses 4,230, and the pass
+behind that one 4,230 cycles. The workload run prints
+``channel_pass_cycles`` 4,230.
 
-Two pauses of the pass before less than 76 cycles apart can leave a
-partition with matrices on two residues in flight. A third residue must
-then be free towards both, so a matrix behind the second pause may wait
-for the grid, up to 7 cycles, and the pass behind can then miss 4,230
-cycles. This follows from the set of barred distances; no bench run holds
-such a pass (the project's open items).
-
-A matrix that arrives in a barred cycle waits up to 7 cycles more
-(section 7.4); ``stream_rules`` prints 134 cycles. Off the full rate the
+A matrix that arrives in a barred cycle waits at most 1 cycle (datapath,
+section 7.4); ``stream_rules`` prints 133 cycles, and the runs with passes
+behind passes 134. Off the full rate the
 latency of one matrix has no bound of its own (sections 8.1 and 8.2), and
 only the pass target applies. With four lanes a partition would take a
 matrix every 12 cycles, and the pass would need 6,144 cycles (5.2 us),

@@ -114,9 +114,10 @@ partition on a tie (``first_part``, registered a cycle ahead), so idle
 partitions give partition 0, as from reset. Behind a full-rate pass the
 winner's slot falls in the cycle of the new half 1 or one cycle after
 it, and the pass's other matrices follow round the partitions on their
-slots. Behind a pass whose input paused, the partitions have moved their
-grids by at most 2 cycles past the pause, and the pass behind starts on
-the earliest free cycles (specification, section 6.3). The rotation, the two pair masks of even and odd data beats
+slots. Behind a pass whose input paused, however often, each
+partition's starts lag its arrivals by at most 1 cycle, and the pass
+behind starts on the earliest free cycles (specification, section 6.3).
+The rotation, the two pair masks of even and odd data beats
 and the vector swap are registers that load with the first matrix. In
 RTL simulation ``tb/grid_copy_check.sv`` compares the copy with each
 partition's own vector and flag at every arrival.

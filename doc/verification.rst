@@ -279,8 +279,9 @@ of set X in ``extremes``.
        offered from the cycle after its last beat, a pass of set B offered
        from the cycle after the last data beat and a pass of set A offered
        from the cycle after the last beat of that pass, all at full rate,
-       then a pass of set B whose input pauses for one cycle before the
-       half 0 of tone 1,712, and a pass of set A at full rate from the
+       then a pass of set B whose input pauses four times close
+       together, for 1, 6, 3 and 6 cycles before its beats 3,817, 3,823,
+       3,824 and 3,839, and a pass of set A at full rate from the
        cycle after its last beat, then 1,024 idle cycles with the clocks
        running. The run prints the cycles of each pass and, as
        ``channel_pass_cycles``, the longest of the four passes at full
@@ -474,10 +475,16 @@ of set X in ``extremes``.
        pass of set A pauses for one cycle before the half 0 of tone
        1,712, holds a data beat without ``in_first`` before tone 1,000,
        or pauses for three cycles before the half 1 of tone 1,712. The
-       pass limit holds for each pass of set B.
+       pass limit holds for each pass of set B. Then a pass of set A that
+       pauses for 1 cycle before its beat 3,681 and for 2 before its beat
+       3,686, with a full-rate pass of set B behind it, and from idle a
+       pass of set A that pauses for 1, 6, 3 and 6 cycles before its
+       beats 3,817, 3,823, 3,824 and 3,839, with a full-rate pass of set
+       B behind it and one of set A behind that. The pass limit holds for
+       each of the three full-rate passes.
      - Channel pass target behind a pass, behind a restart at full rate
-       and behind a pass whose late matrices moved their partitions'
-       grids, and data behind a pass with an odd rotation
+       and behind a pass whose input paused once or several times close
+       together, and data behind a pass with an odd rotation
        (specification, sections 2.1 and 6.3)
 
 4. Figures
@@ -1246,6 +1253,27 @@ had 01454545454505454d6, waiting 0``. The partition's assertion
 ``matrix_block``, which compares the package's set with the one derived
 from the schedule, failed ``stream_rules`` on a package set without
 distance 15.
+
+On the RTL of commit 2cf9435, whose partitions serve a matrix in the
+row-scale unit and in output-scaling units 0 and 1 within 7 cycles, so
+that two matrices meet only in a lane (datapath, section 7.4), all twelve
+runs of ``make test-bench4`` passed at the top and in the partition's
+list. ``pass_after_pass`` took 4,227, 4,229, 4,227 and 4,228 cycles for
+its first four passes, 4,230 behind each of the single pause before a
+half 0, the discarded beat and the pause before a half 1, 4,229 behind
+the two close pauses, 4,230 behind the four close pauses and 4,230 for
+the pass behind that, in 65,336 cycles; ``workload`` printed
+``channel_pass_cycles`` 4,230 and ``stream_rules``
+``channel_latency_cycles`` 133. The same bench on the RTL of commit
+ae360c5 failed ``pass_after_pass`` with ``BENCH FAIL pass_after_pass:
+pass behind a pass that paused twice took 4231 cycles from the first
+offer to the last R (limit 4230)``, and its ``workload`` printed
+``channel_pass_cycles`` 4,234 for the pass behind the four pauses. The
+partition's new assertion ``matrix_lag``, which fails where a matrix
+keeps waiting 8 or more cycles after the latest start, was added to a
+copy of that earlier RTL; with the bench of that time extended by the
+two cases, it failed in the pass behind two pauses
+(``alcyone_tb.dut.u_part0.u_channel.matrix_lag``).
 
 11. Coverage
 ============

@@ -159,3 +159,85 @@ cycles after the paused pass lie at most 2 cycles later than after a
 full-rate pass, and the two cycles lost between the passes absorb them.
 Each pass holds a single pause; passes with two pauses close together
 were not run.
+
+5. Runs on commit 2cf9435
+=========================
+
+The RTL of commit 2cf9435 serves a matrix in the row-scale unit and in
+output-scaling units 0 and 1 within 7 cycles, so two matrices meet only
+in a lane and a partition's starts lag its arrivals by 1 cycle at most
+(datapath, section 7.4). Its ``pass_after_pass`` also holds passes behind
+close pauses; the sweep changes only the two single pauses.
+
+``JOBS=3 scripts/pause_sweep.sh build/pause_sweep27b`` on 2026-12-25,
+grid copy check bound, no mismatch reported. Cycles of the pass behind,
+as in section 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behind a pause of g before a half 0
+     - Behind a discarded beat
+     - Behind a pause of g before a half 1
+   * - g = 1
+     - 4,230
+     - 4,230
+     - 4,229
+   * - g = 2
+     - 4,229
+     - 4,230
+     - 4,229
+   * - g = 3
+     - 4,229
+     - 4,230
+     - 4,230
+   * - g = 4
+     - 4,230
+     - 4,230
+     - 4,229
+   * - g = 5
+     - 4,229
+     - 4,230
+     - 4,229
+   * - g = 6
+     - 4,229
+     - 4,230
+     - 4,230
+   * - g = 7
+     - 4,230
+     - 4,230
+     - 4,229
+   * - Rotation forced one past the choice
+     - 4,230
+     - 4,230
+     - 4,230
+   * - Two past
+     - 4,232
+     - 4,232
+     - 4,232
+   * - Three past
+     - 4,230
+     - 4,230
+     - 4,230
+
+``scripts/pause_probe.sh`` then ran passes behind random close pauses:
+each case holds seven trials, each a pass that pauses 2 to 12 times at
+random beats of a window of 40, 200, 600 or 2,000 beats before its end,
+for 1 to 8 cycles and now and then 9 to 40, with a full-rate pass behind
+it.
+
+- ``JOBS=4 scripts/pause_probe.sh build/pause_probe 12 1`` (12 cases,
+  seed 1, grid copy check bound): all 84 passes behind took 4,229 or
+  4,230 cycles; the probe passed.
+- ``RTL_COMMIT=ae360c5 JOBS=4 scripts/pause_probe.sh
+  build/pause_probe_old 4 1`` (the first 4 of those cases on the RTL
+  before): passes of up to 4,232 cycles, three of the 28 over 4,230; the
+  probe failed, as it should on that RTL.
+
+In both runs ``in_ready`` was low for one cycle with the beat behind a
+pause offered again, behind 3 pauses of the 12 cases on commit 2cf9435
+and behind 1 of the 4 on ae360c5. Interface section 2.3 does not list
+that case; the project's open items hold it. Before the probe printed
+those cycles, its first attempt failed two cases on the bench's exact
+check of the pause at the port.
