@@ -501,6 +501,26 @@ session. Overflow is the global router's, DRC the detailed router's count.
      - 0 router
      - 202,415 components in the final DEF
      - top_route_21.rst
+   * - part_route_19
+     - alcyone_part
+     - GDS and views
+     - +25.9
+     - 0
+     - +12.7
+     - -
+     - 0 router
+     - 434,427 components in the final DEF
+     - part_route_19.rst
+   * - top_route_22
+     - alcyone_top
+     - GDS and views
+     - +23.4
+     - 0
+     - +12.7
+     - -
+     - 0 router
+     - 200,908 components in the final DEF
+     - top_route_22.rst
 
 2. Sign-off runs
 ================

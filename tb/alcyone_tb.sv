@@ -13,7 +13,7 @@ module alcyone_tb;
 
   localparam int    BEAT_TABLE_MAX   = 32768;
   localparam int    EXPECT_TABLE_MAX = 32768;
-  localparam int    SEQUENCE_MAX     = 65536;
+  localparam int    SEQUENCE_MAX     = 81920;
   localparam int    SCRIPT_MAX       = 4096;
   localparam int    PHASE_MAX        = 128;
   localparam string CASE_DIR         = "tests/cases/bench/";
@@ -1943,6 +1943,11 @@ module alcyone_tb;
     check_pass(7, "pass restarted after a half 0");
     run_pass_after_pause(9);
     run_pass_after_pauses(17);
+    // A pass restarted after its first matrix, and a symbol behind it
+    next_scenario(28);
+    send_to(phase_in_end[30]);
+    wait_outputs(phase_exp_end[30]);
+    check_pass(29, "pass restarted after one matrix");
   endtask
 
   // Full-rate passes behind passes whose input paused more than once close

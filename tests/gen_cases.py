@@ -23,7 +23,7 @@ LOW = -32768
 # Sizes of the testbench arrays
 BEAT_TABLE_MAX = 32768
 EXPECT_TABLE_MAX = 32768
-SEQUENCE_MAX = 65536
+SEQUENCE_MAX = 81920
 SCRIPT_MAX = 4096
 
 OP_SEND = 1
@@ -801,6 +801,17 @@ def build_cases(arith, probe=None):
     case.send(chan_b)
     case.phase()
     case.send(chan_a)
+
+    # Data behind a pass with an odd rotation: from idle, a pass cut after
+    # its first matrix (partition 0) and restarted at full rate, which
+    # starts in partition 1, then a symbol on its records. Its even data
+    # beats go to partitions 1 and 2, and its odd ones to 3 and 0.
+    case.phase()
+    case.send(chan_a[:2])
+    case.phase()
+    case.send(chan_b)
+    case.phase()
+    case.send(data_b1[:64])
 
     if probe:
         add_probe_cases(new, chan_a, chan_b, *probe)
