@@ -481,7 +481,10 @@ of set X in ``extremes``.
        pass of set A that pauses for 1, 6, 3 and 6 cycles before its
        beats 3,817, 3,823, 3,824 and 3,839, with a full-rate pass of set
        B behind it and one of set A behind that. The pass limit holds for
-       each of the three full-rate passes.
+       each of the three full-rate passes. Last, from idle, a pass of set
+       A cut after its first matrix and restarted at full rate by a pass
+       of set B, which starts in partition 1, and 64 data beats of set B
+       behind it, whose pairs of partitions are 1 and 2, and 3 and 0.
      - Channel pass target behind a pass, behind a restart at full rate
        and behind a pass whose input paused once or several times close
        together, and data behind a pass with an odd rotation
@@ -1274,6 +1277,18 @@ keeps waiting 8 or more cycles after the latest start, was added to a
 copy of that earlier RTL; with the bench of that time extended by the
 two cases, it failed in the pass behind two pauses
 (``alcyone_tb.dut.u_part0.u_channel.matrix_lag``).
+
+On that RTL a full-rate pass behind a full pass starts in partition 0,
+where it started in partition 1 before, so the data symbol behind it has
+an even rotation, and no other data of the bench went to partitions 1
+and 2 together: top whole run 13 left mutant 20 alive (``tap_valid[1]``
+stuck at 0 in the unit order, ``alcyone_top.sv`` line 399). The restarted
+pass of commit da4ae0e, with a symbol behind it on the pairs 1 and 2 and
+3 and 0, fails ``pass_after_pass`` on a copy of the RTL with that mutant
+(``output beat 33834 differs from the model in 16 values``); on the RTL
+as it is all twelve runs pass in the four-state simulator, and the
+restarted pass takes 4,227 cycles. The sign-off runs of release run 7
+predate that commit.
 
 11. Coverage
 ============
