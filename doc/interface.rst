@@ -874,7 +874,7 @@ the ring register changes, through the synchronizer.
        the last beat of the previous pass, and the pass ends within its
        target of 4,230 cycles (specification, section 6.3), also behind
        a pass whose input paused.
-     - pass_after_pass, pass_after_pauses, workload
+     - pass_after_pass, workload
 
 Every reset run (``reset_channel``, ``reset_data``, ``ring_reset``) ends
 with a transfer offered in the first cycle after that reset's release and

@@ -490,8 +490,10 @@ pass behind a pass, and a pass behind a pass whose input paused four
 times close together (1, 6, 3 and 6 cycles before its beats 3,817, 3,823,
 3,824 and 3,839), and prints the longest of the four as ``FIGURE
 channel_pass_cycles``; the paused pass itself is not at the full rate and
-is not counted. The runs ``channel_after_data``, ``pass_after_pass`` and
-``pass_after_pauses`` fail a pass that takes longer than 4,230 cycles.
+is not counted. The runs ``channel_after_data`` and ``pass_after_pass``
+fail a pass that takes longer than 4,230 cycles; ``pass_after_pass`` also
+holds passes behind one pause, a discarded beat, two close pauses and
+four close pauses.
 
 Behind a pass the first beat is taken two cycles after it is first
 offered (section 6.5): a registered ``in_ready`` must decide a cycle ahead
