@@ -8,30 +8,16 @@ clock, resets, streams, register ring and scan ports, and the instances
 share nothing but the supplies. An integrator needs only the hand-off
 files of section 9 and this specification.
 
-Every figure names the run that made it. The figures of this chapter come
-from the partition's whole sign-off run 5 (partition routing run 14), the
-top's whole sign-off run 6 (top routing run 13) and flat timing run H,
-and each stands in a table with a column for its run, so that the figures
-of a later run can replace them in place.
-
-The current layouts (partition routing run 16, top routing run 15, with
-SR-3's access hold) have had the partition's whole run 6, the top's whole
-run 7, flat timing run I and the project's checks, but no whole run that
-passes. The tables below keep the figures of the first full pass until
-the release run replaces them; the main figures of the current layouts
-are these (runs/signoff_top_7.rst, runs/signoff_part_6.rst):
-
-- mean arrival of ``clk`` at the spine's registers 588.3 ps at SS,
-  443.1 ps at TT and 359.6 ps at FF, of ``ring_clk`` 387.1, 292.9 and
-  238.0 ps; skew of ``clk`` 39.4 ps and port skew 14.6 ps at SS; the
-  partition's insertion delay 315 ps at SS with 36 ps of skew;
-- static drop: partition 0.148% VDD, 0.298% VSS; top 0.779% VDD, 0.950%
-  VSS; summed 0.927% and 1.248% (``make check-ir``);
-- power over ``workload`` 588.8 mW, each partition 140.0 mW; idle
-  standard cells 22.11 mW against 581.8 mW in the data pass
-  (``make check-power``);
-- slack: top setup +46.3 ps at SS and hold +8.4 ps at FF with the
-  partition's views; flat across both levels +5.98 ps and +8.41 ps.
+Every figure names the run that made it. The block handed over is the
+layout of partition routing run 19 and top routing run 22, built by
+release run 7 from a fresh clone of commit bdd3ae0 (runs/release_7.rst).
+Its figures come from the partition's whole sign-off run 12 and the top's
+whole sign-off run 13, which both end SIGNOFF PASS, and from the
+project's checks of that release (flat timing, idle power and summed
+drop). Each figure stands in a table with a column for its run, or in a
+sentence that names it, so that the figures of a later release replace
+them in place. A figure that still comes from an earlier layout says so
+in its run.
 
 1. Outline and pins
 ===================
@@ -39,8 +25,8 @@ are these (runs/signoff_top_7.rst, runs/signoff_part_6.rst):
 1.1 Outline
 -----------
 
-The block is a rectangle of 468.666 x 619.920 um (290,535 um^2, top whole
-run 6), with its origin at the south-west corner and core and die alike.
+The block is a rectangle of 468.666 x 619.920 um (290,535 um^2, top routing
+run 22), with its origin at the south-west corner and core and die alike.
 It was built, checked and timed in orientation N only. The supply straps
 and the bump positions of section 2 are fixed relative to the block's own
 origin, so a mirrored or rotated placement needs its bumps moved with it,
@@ -51,7 +37,7 @@ and such a placement was not analysed.
 
 Every signal pin lies within the spine, on the south or the north edge.
 Consecutive pins alternate between M5 and M7, so a pair of pins takes
-0.144 um of edge. In top routing run 13 an M5 pin is 0.024 um wide and
+0.144 um of edge. In top routing run 22 an M5 pin is 0.024 um wide and
 0.096 um deep, and an M7 pin 0.032 um wide and 0.128 um deep, both from
 the die edge inwards. The south edge holds the estimator stream, the
 clocks, the resets, the ring and the scan ports of the spine and the south
@@ -133,26 +119,27 @@ two drops add. The shares and the measured drops are listed below.
      - Run
    * - Partition
      - 1% (7 mV)
-     - 0.171% (1.19 mV)
-     - 0.233% (1.63 mV)
-     - partition whole run 5
+     - 0.154% (1.08 mV)
+     - 0.249% (1.74 mV)
+     - partition whole run 12
    * - Top, each partition's power from its own run
      - 2% (14 mV)
-     - 0.805% (5.63 mV, at ``u_part3``)
-     - 0.956% (6.69 mV, at an input buffer of the spine's south edge)
-     - top whole run 6
+     - 0.893% (6.25 mV, at ``u_part3``)
+     - 1.518% (10.6 mV, at a hold buffer of the spine's south edge)
+     - top whole run 13
    * - Summed over the levels
      - 3% (21 mV)
-     - 0.98%
-     - 1.19%
-     - ``make check-ir`` on runs 5 and 6
+     - 1.047%
+     - 1.767%
+     - ``make check-ir`` on runs 12 and 13 (release run 7)
 
 The currents come from the activity of the bench run ``workload``. The
-block draws 607.8 mW over that run in top whole run 6, of which each
-partition takes 144.8 mW in partition whole run 5, and each SRAM is taken
+block draws 672.9 mW over that run in top whole run 13, of which each
+partition takes 160.7 mW in partition whole run 12, and each SRAM is taken
 at an estimated 2 mW (section 8). With the clocks running and no tones
-the standard cells draw 22.31 mW against 603.1 mW in the full-rate data
-pass (``make check-power`` on the outputs of runs 5 and 6).
+the standard cells draw 22.71 mW against 601.3 mW in the full-rate data
+pass (``make check-power`` on the outputs of runs 12 and 13, release run
+7).
 
 3. Clocks and modes
 ===================
@@ -174,9 +161,9 @@ set until the next ring reset.
 
 The SoC must balance its own clock tree against the arrival of each clock
 at the block's port registers. The mean arrival from the clock pin and the
-spread of those registers about it are listed below for top whole run 6.
-In the same run the tree of ``clk`` had 44.6 ps of skew over the spine's
-registers and a slew of at most 32.6 ps at the typical corner.
+spread of those registers about it are listed below for top whole run 13.
+In the same run the tree of ``clk`` had 47.9 ps of skew over the spine's
+registers and a slew of at most 33.4 ps at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -188,38 +175,38 @@ registers and a slew of at most 32.6 ps at the typical corner.
      - Run
    * - ``clk``
      - SS
-     - 595.5
-     - 8.4
-     - top whole run 6
+     - 607.4
+     - 12.6
+     - top whole run 13
    * - ``clk``
      - TT
-     - 455.1
-     - 10.5
-     - top whole run 6
+     - 461.7
+     - 11.4
+     - top whole run 13
    * - ``clk``
      - FF
-     - 373.5
-     - 11.6
-     - top whole run 6
+     - 377.3
+     - 10.7
+     - top whole run 13
    * - ``ring_clk``
      - SS
-     - 364.7
-     - 5.6
-     - top whole run 6
+     - 372.3
+     - 1.9
+     - top whole run 13
    * - ``ring_clk``
      - TT
-     - 276.3
-     - 4.7
-     - top whole run 6
+     - 280.6
+     - 1.5
+     - top whole run 13
    * - ``ring_clk``
      - FF
-     - 224.8
-     - 4.2
-     - top whole run 6
+     - 227.2
+     - 2.4
+     - top whole run 13
 
 Each partition has its own tree behind its root clock gate, with an
-insertion delay of 336 ps at SS and 30 ps of skew from its clock pin in
-partition whole run 5. The partitions' registers face no SoC port, so
+insertion delay of 331 ps at SS and 25 ps of skew from its clock pin in
+partition whole run 12. The partitions' registers face no SoC port, so
 these figures matter only inside the block.
 
 3.2 Clock gates
@@ -299,7 +286,7 @@ the shift (chapter 11, section 7).
 The port budgets at the SoC boundary are listed below. Each counts from
 the mean arrival of the port's clock at the block's registers (section
 3.1), which the constraints take as the register nearest that mean (in top
-whole run 6 at SS, ``u_merge.credit_return[2]``). An input delay is the
+whole run 13 at SS, ``u_merge.receive_entry[0][4][9]``). An input delay is the
 time from that clock edge to the arrival of the input at its pin, and an
 output delay is the time that the SoC needs from the pin to its own
 capture, counted against the next edge.
@@ -348,9 +335,9 @@ on no input port in the same cycle.
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
 with 5 fF. ``rst_n`` and ``ring_rst_n`` are asynchronous: their path from
 the pin to the reset synchronizer is bounded to 851 ps, and they may be
-asserted at any time. With these budgets top whole run 6 passed every
-mode and corner, with a worst setup slack of +25.2 ps at SS and a worst
-hold slack of +11.5 ps at FF.
+asserted at any time. With these budgets top whole run 13 passed every
+mode and corner, with a worst setup slack of +24.8 ps at SS and a worst
+hold slack of +11.8 ps at FF.
 
 5. Resets
 =========
@@ -418,18 +405,18 @@ are driven at 100 MHz with aligned edges while ``scan_en`` and
    * - 0 to 5
      - Spine
      - South edge
-     - 1,700 to 1,701
-     - top routing run 13
+     - 1,723 to 1,724
+     - top routing run 22
    * - ``6 + 12p`` to ``17 + 12p``, p = 0, 1
      - South partitions
      - South edge
-     - 3,357 to 3,358
-     - partition routing run 14
+     - 3,452 to 3,453
+     - partition routing run 19
    * - ``6 + 12p`` to ``17 + 12p``, p = 2, 3
      - North partitions
      - North edge
-     - 3,357 to 3,358
-     - partition routing run 14
+     - 3,452 to 3,453
+     - partition routing run 19
 
 The order of every chain is given in the Alcyone-QRD scan chain map, and
 the shift test of chapter 11, section 6 shifts all 54 chains at once.
@@ -478,7 +465,7 @@ The ring nodes and the partitions are paired as follows: node 1 is
 ``u_part0`` (south-west), node 2 ``u_part2`` (north-west), node 3
 ``u_part3`` (north-east) and node 4 ``u_part1`` (south-east). From an idle
 core the test takes 5,135 cycles (clean self-test of bench run ``bist``,
-figure of top whole run 6). The test overwrites every factor record, so the SoC must
+figure of top whole run 13). The test overwrites every factor record, so the SoC must
 send a complete channel pass after it before any data. The outcome of a
 test that is started in mid-traffic, or that meets a reset, is given in
 chapter 3, section 9.
@@ -487,8 +474,8 @@ chapter 3, section 9.
 ==============================
 
 The block holds four copies of the hardened partition ``alcyone_part``
-(205.2 x 304.56 um in partition routing run 14), placed as listed below in
-top routing run 13. The
+(205.2 x 304.56 um in partition routing run 19), placed as listed below in
+top routing run 22. The
 west copies are the same netlist and layout, mirrored about the vertical
 axis, and one abstract, one set of views and one extraction serve all four.
 
@@ -528,7 +515,7 @@ partition half of the clock period and the spine the other half, with a
 for the native and the mirrored copies (``signoff/alcyone_part.toml``).
 The top is signed off with the partition's views, which leave out the
 paths inside the copies, so flat timing times both levels together in
-each mode and corner. The runs below show one set of budgets holding in
+each mode and corner. The run below shows one set of budgets holding in
 both placements.
 
 .. list-table::
@@ -538,16 +525,15 @@ both placements.
    * - Run
      - Result
      - Layouts
-   * - flat timing run G
-     - Six sessions pass. The worst setup path at SS lies inside each
-       copy with 20.61 ps in all four, native and mirrored, against
-       20.68 ps for the partition alone.
-     - partition routing run 14, top routing run 13 (the router's
-       extraction)
-   * - flat timing run H
-     - Six sessions pass, setup +20.61 ps at SS and hold +11.47 ps at FF.
-       The worst setup path at SS is again inside each copy.
-     - the outputs of partition whole run 5 and top whole run 6
+   * - flat timing of release run 7 (``make check-flat``)
+     - Six sessions pass, setup +25.09 ps at SS and hold +11.78 ps at FF.
+       The worst setup path at SS runs from ``in_valid`` to the input
+       port's ``slot_count``; inside each copy, native and mirrored, the
+       worst setup path is the same register with 30.39 ps in all four,
+       against 30.4 ps for the partition alone. The worst hold path lies
+       in the spine, ``u_merge.read_select`` to ``u_merge.receive_entry``.
+     - the outputs of partition whole run 12 and top whole run 13
+       (partition routing run 19, top routing run 22)
 
 8. What the views rest on
 =========================
@@ -568,18 +554,19 @@ rules serves every corner.
 The items below were not checked.
 
 - DRC was judged by the sign-off command on a sample of windows (583 of
-  the top's 2,914 in top whole run 6), not on the whole layout. The M4
-  rules that once failed were also probed on M4 over the whole top. The
-  deck's own reports of top whole run 6 hold markers in rules that the
-  command did not count, on spine signal wires.
+  the top's 2,914 in top whole run 13), not on the whole layout. The M4
+  rules that once failed were also probed on M4 over the whole top, on
+  an earlier layout (top routing run 13). The deck's own reports of top
+  whole run 6 held markers in rules that the command did not count, on
+  spine signal wires; those of run 13 were not read.
 - Through the bank select, scan observes 96 of a partition's 768 read
   data bits (bits 0 to 42 of slice 0 and 2 to 6 of slice 2 in each bank),
   which the capture test takes into the rotation-0 word register (chapter
   11, section 7). The other 672, all of slice 1 among them, are observed
   by self-test at the capture flops alone. The capture test runs at the
   shift rate, so the delay of the path is checked by timing alone.
-- Some mutants of the RTL survive the bench (top whole run 6: 4 of 30, and
-  5 of 20 in the control logic).
+- Some mutants of the RTL survive the bench (top whole run 13: 4 of 30,
+  and 4 of 20 in the control logic; partition whole run 12: 3 of 30).
 - The drop is static only. Dynamic drop and electromigration were not
   analysed.
 - Orientations other than N and resets shorter than those of section 5

@@ -682,3 +682,15 @@ counts the checks that had printed no line when the run ended.
      - none
      - none
      - signoff_top_12.rst
+   * - part 12
+     - part_route_19 (rebuilt, same DEF)
+     - completed, 121 minutes (-j 6), SIGNOFF PASS
+     - none
+     - none
+     - signoff_part_12.rst
+   * - top 13
+     - top_route_22 (rebuilt, same DEF)
+     - completed, 125 minutes (-j 5), SIGNOFF PASS
+     - none
+     - none
+     - signoff_top_13.rst
