@@ -290,3 +290,14 @@ default counts and an environment holding only ``PATH``, on 2026-12-25
 from 09:11:40 to 09:28:19 UTC, and exited 0 with all sixteen stages
 passed. ``bench-top`` ended last, after 999 s, and ``bench-part`` took
 797 s.
+
+11. Dry run of commit a4126af
+=============================
+
+``.ci/run`` ran from a fresh clone of commit a4126af under /var/cache,
+with the default counts and an environment holding only ``PATH``, on
+2026-12-25 from 15:19:14 to 15:39:30 UTC, beside the idle-power check of
+release run 7 (two threads), and exited 0 with all sixteen stages
+passed. The bench holds the passes behind close pauses and the data
+behind a pass with an odd rotation in ``pass_after_pass``. ``bench-top``
+ended last, after 1,212 s, and ``bench-part`` took 906 s.
