@@ -839,8 +839,9 @@ words and two data backgrounds the march takes 5,120 cycles at one
 operation per cycle. The controller's fixed steps add 14 cycles and the
 drain before the march at least one (chapter 8, Self-test), which gives
 5,135 cycles from an idle core against the limit of 10,000. The spine
-testbench read that figure, and the bench run ``bist`` prints it for the
-whole block from its clean self-test as ``FIGURE bist_cycles``.
+testbench and the bench run ``bist`` hold a test from an idle core to that
+figure exactly, and ``bist`` prints it for the whole block from its clean
+self-test as ``FIGURE bist_cycles``.
 
 Each macro has one collar gate (an AO22 cell held by ``dont_touch``) on
 every address, control and write-data pin, and nothing on its read data

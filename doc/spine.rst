@@ -305,7 +305,8 @@ in the next cycle.
 
 The cycle count runs from the start edge to ``bist_done`` and is
 ``5,134 + D``, where ``D`` is the drain wait of at least one cycle. From an idle core the
-spine testbench read 5,135 cycles. A self-test that starts in mid-pass
+count is 5,135, and the spine testbench and the bench run ``bist`` fail on
+any other count there. A self-test that starts in mid-pass
 lets the pass finish, but that pass cannot set the channel set.
 
 8.7 Resets and clock gates

@@ -391,7 +391,9 @@ of set X in ``extremes``.
    * - ``bist``
      - Four scenarios. First, a full pass of set A and 64 data beats,
        then a self-test over the ring with the input idle. ``bist_done`` must rise, ``bist_busy``
-       must be seen, and every FAIL register must read 0. Then 64 data
+       must be seen, the count must read 5,135 (section 6 of the interface
+       gives ``5,134 + D``, and the drain ``D`` of an idle core is 1 cycle)
+       and every FAIL register must read 0. Then 64 data
        beats are discarded, and a full pass of set B and 64 data beats are
        checked. Second, a full pass of set A and 512 data beats. After 200 of them a
        self-test is requested with ``in_valid`` held high. When
@@ -410,7 +412,8 @@ of set X in ``extremes``.
        data bit 117 of bank 0, slice 1 in ``u_part3`` is stuck at 1. Every
        STATUS read after a start write must read 0x0A or 0x09, the first
        test must read no FAIL flag, and the second must read FAIL 0x02 at
-       node 3 only and a count within the march bounds. A pass of set B
+       node 3 only. Both start on an idle core, and each count must read
+       5,135. A pass of set B
        and 64 data beats follow with the fault removed. Fourth, a
        self-test is started and cut 4,970 cycles after the start write,
        in the last march element of the second background, where every
@@ -521,7 +524,8 @@ core cycles counted at the rising edge.
        self-test of ``bist``, and again the count of its clean test at
        the end of the run, because the sign-off command keeps the last
        value of a figure in a run
-     - 5,120 to 5,220
+     - 5,120 to 5,220; exactly 5,135 for a test that starts on an idle
+       core
      - bist
    * - ``idle_start_ns``, ``idle_end_ns``
      - Window of 1,024 cycles with the clocks running and no tones, 64
@@ -614,6 +618,9 @@ stream model apply.
        cycle. Where the start finds an idle core or a data symbol, the
        drain, the start synchronizer and the broadcast pipeline may add
        at most 100 cycles to the count, well inside the required 10,000.
+       A start on an idle core drains in 1 cycle, so its count is held to
+       5,135 exactly: the clean test of ``bist`` and both tests of the
+       integration sequence.
        The starts of ``overlaps`` wait for matrices and for the detector,
        and are held to the bounds of the drain given with the figure
        ``overlap_bist_cycles``.

@@ -53,6 +53,9 @@ module alcyone_tb;
   localparam int SCAN_RESET_CYCLES  = 40;
   localparam int RECORD_SLICES      = 3;
   localparam int BIST_STEPS         = 14;
+  // Count of a self-test that starts on an idle core: the fixed steps and
+  // the march, and a drain wait of one cycle (interface, section 6)
+  localparam int BIST_IDLE_CYCLES   = MARCH_CYCLES + BIST_STEPS + 1;
   localparam int BIST_PULSE_AT      = 4970;
   localparam int REQUEST_DELAY      = 24;
   localparam int OVERLAP_LEAD       = 16;
@@ -1168,11 +1171,22 @@ module alcyone_tb;
     $display("FIGURE bist_cycles %0d", clean_cycles);
   endtask
 
+  // A self-test that starts on an idle core takes exactly 5,134 cycles and
+  // a drain of one. A count that is off shows a step of the controller that
+  // is too long or too short.
+  task automatic check_idle_count(int cycles, string name);
+    if (cycles != BIST_IDLE_CYCLES) begin
+      fail($sformatf("%s from an idle core took %0d cycles, want %0d", name, cycles,
+                     BIST_IDLE_CYCLES));
+    end
+  endtask
+
   task automatic run_bist_clean(output int cycles);
     send_to(phase_in_end[1]);
     wait_outputs(phase_exp_end[1]);
     tick(16);
     self_test(cycles);
+    check_idle_count(cycles, "clean self-test");
     check_fail_flags(-1, 0);
     ring_write(0, REG_CTRL, CTRL_RESET);
     send_to(phase_in_end[4]);
@@ -1794,6 +1808,7 @@ module alcyone_tb;
     tick(16);
     guide_self_test(cycles, flags);
     check_guide_flags(cycles, flags, -1, 0);
+    check_idle_count(cycles, "first self-test by the integration sequence");
 
     qrd_fault_pkg::fault_prefix = "alcyone_tb.dut.";
     qrd_fault_pkg::fault_block  = $sformatf("u_part%0d", REPEAT_PARTITION);
@@ -1805,6 +1820,7 @@ module alcyone_tb;
     guide_self_test(cycles, flags);
     qrd_fault_pkg::fault_enable = 1'b0;
     check_guide_flags(cycles, flags, REPEAT_PARTITION, 1 << (3 * REPEAT_BANK + REPEAT_SLICE));
+    check_idle_count(cycles, "second self-test by the integration sequence");
     if (status_misses > 0) begin
       fail($sformatf("%0d STATUS reads after a start showed neither a busy nor a done test",
                      status_misses));

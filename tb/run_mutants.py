@@ -140,6 +140,16 @@ MUTANTS = {
         ("qrd_sram.sv", "  assign macro_ce = pin_ce & ~access_hold;\n",
          "  assign macro_ce = pin_ce & ~(access_hold & (mutant_select_pkg::chosen != 54));\n"),
     ]),
+    "bist_flush_count_up": (55, "flush wait of the self-test counts up (qrd_bist_ctrl.sv line 158)", [
+        ("qrd_bist_ctrl.sv",
+         "            wait_count <= WAIT_W'(CLOSE_CYCLES - 1);\n"
+         "          end else begin\n"
+         "            wait_count <= wait_count - 1'b1;\n",
+         "            wait_count <= WAIT_W'(CLOSE_CYCLES - 1);\n"
+         "          end else begin\n"
+         "            wait_count <= (mutant_select_pkg::chosen == 55) ? wait_count + 1'b1\n"
+         "                                                          : wait_count - 1'b1;\n"),
+    ]),
 }
 
 # -----------------------------------------------------------------------------

@@ -480,8 +480,10 @@ module spine_tb;
     ring_access(1'b0, 3'd0, 3'd3, 8'h00, high);
     count = int'({high, low});
     $display("FIGURE bist_cycles %0d", count);
-    if (count < 5120 || count > 5300) begin
-      fail($sformatf("self-test took %0d cycles", count));
+    // From an idle core: 5,120 operations, 14 fixed steps and one cycle of
+    // drain (interface, section 6)
+    if (count != 5135) begin
+      fail($sformatf("self-test from an idle core took %0d cycles, want 5135", count));
     end
     for (int node = 1; node <= 4; node++) begin
       ring_expect(3'(node), 3'd0, 8'h00);
