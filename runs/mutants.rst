@@ -772,3 +772,30 @@ exponent in boundary unit 0 of partition 1, ``|at[...]`` stuck at 1) is a
 new survivor of the draw; it was not analysed and has no better test. The
 other survivors are those of section 18, and the partition's draw and
 survivors are unchanged, since its RTL is.
+
+20. The self-test's flush wait counting up
+==========================================
+
+``wait_count <= wait_count + 1'b1`` in place of ``- 1'b1`` in the flush
+step of ``qrd_bist_ctrl.sv`` (line 158) makes the flush last 10 cycles in
+place of 8, so a self-test from an idle core counts 5,137 cycles where
+interface section 6 gives 5,135. No sign-off draw has held it. The bench
+held the count only to the march bounds of 5,120 to 5,220, and the spine
+testbench to 5,120 to 5,300, so both passed it: ``make test-bench4
+TOP=alcyone_top BENCH4_RUNS=bist`` on a copy of the RTL with the edit and
+the bench of commit 4b5506e passed, reading 5,137, 5,175 and 5,137.
+
+Commit 483d5f6 holds a self-test that starts on an idle core to 5,135
+cycles exactly: the clean test of ``bist`` and both tests of the
+integration sequence at the top, and the test of the spine testbench.
+The edit is the runner's mutant ``bist_flush_count_up`` (55). ``python3
+tb/run_mutants.py clean bist_flush_count_up`` on the RTL and bench of
+483d5f6, at the top in Verilator, on 2026-12-26:
+
+- with no mutant on, all twelve runs pass (34.8 s);
+- with the mutant on, ``bist`` fails ("clean self-test from an idle core
+  took 5137 cycles, want 5135") and the other eleven runs pass.
+
+The spine testbench (``make -C tests/unit/spine TEST=all``) with
+``RTL_DIR`` set to a copy of the RTL with the edit fails ("self-test from
+an idle core took 5137 cycles, want 5135") and passes on the RTL.
