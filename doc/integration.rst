@@ -14,7 +14,13 @@ release run 7 from a fresh clone of commit bdd3ae0 (runs/release_7.rst).
 Its figures come from the partition's whole sign-off run 12 and the top's
 whole sign-off run 13, which both end SIGNOFF PASS, and from the
 project's checks of that release (flat timing, idle power and summed
-drop). Each figure stands in a table with a column for its run, or in a
+drop). Release run 8 built the same layout again, byte for byte, from
+commit 483d5f6, whose bench holds a self-test from an idle core to
+5,135 cycles (runs/release_8.rst). Its whole runs, partition run 13 and
+top run 14, also end SIGNOFF PASS, and the figures read from them equal
+those of runs 12 and 13: the slack, the drop, the power, and the mean
+arrivals, skew and slew of the clocks. The same holds for the project's
+checks. Only the mutant count below comes from run 14. Each figure stands in a table with a column for its run, or in a
 sentence that names it, so that the figures of a later release replace
 them in place. A figure that still comes from an earlier layout says so
 in its run.
@@ -565,8 +571,8 @@ The items below were not checked.
   11, section 7). The other 672, all of slice 1 among them, are observed
   by self-test at the capture flops alone. The capture test runs at the
   shift rate, so the delay of the path is checked by timing alone.
-- Some mutants of the RTL survive the bench (top whole run 13: 4 of 30,
-  and 4 of 20 in the control logic; partition whole run 12: 3 of 30).
+- Some mutants of the RTL survive the bench (top whole run 14: 3 of 30,
+  and 4 of 20 in the control logic; partition whole run 13: 3 of 30).
 - The drop is static only. Dynamic drop and electromigration were not
   analysed.
 - Orientations other than N and resets shorter than those of section 5

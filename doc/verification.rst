@@ -1295,7 +1295,8 @@ pass of commit da4ae0e, with a symbol behind it on the pairs 1 and 2 and
 (``output beat 33834 differs from the model in 16 values``); on the RTL
 as it is all twelve runs pass in the four-state simulator, and the
 restarted pass takes 4,227 cycles. The sign-off runs of release run 7
-predate that commit.
+predate that commit; in those of release run 8 (top whole run 14) the
+top's mutant check catches mutant 20.
 
 11. Coverage
 ============

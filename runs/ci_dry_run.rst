@@ -301,3 +301,23 @@ release run 7 (two threads), and exited 0 with all sixteen stages
 passed. The bench holds the passes behind close pauses and the data
 behind a pass with an odd rotation in ``pass_after_pass``. ``bench-top``
 ended last, after 1,212 s, and ``bench-part`` took 906 s.
+
+12. Three stages of commit 2e960ad
+==================================
+
+On a new machine, the three stages that run the bench and the unit
+benches (``make -k -j 3 ci-units ci-bench-part ci-bench-top
+BENCH_CORES=3``) ran from a fresh clone of commit 2e960ad under
+/var/cache, with an environment holding only ``PATH``, on 2026-12-26
+from 11:10:16 to 11:24:30 UTC, beside partition whole run 13 of release
+run 8. The package step of ``.ci/run`` was not run first, and
+``test-python`` in ``units`` failed with "No module named pytest". With
+pytest and numpy installed as ``.ci/run`` installs them, ``make
+test-python`` in the same clone then passed (137 passed, 1 expected
+failure). Every other part of ``units`` passed (unit benches, reset test,
+the twelve runs of the four-state bench), and so did ``bench-part`` (770
+s) and ``bench-top`` (854 s): the command's design, bench, coverage and
+mutant checks pass at both levels, and the top's bench reads
+``bench_bist_cycles`` 5,135 and catches 27 of 30 mutants (16 of 20 of
+control logic). The layout stages were not run in this dry run; their
+inputs have not changed since the dry run of section 11.

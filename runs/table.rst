@@ -694,3 +694,15 @@ counts the checks that had printed no line when the run ended.
      - none
      - none
      - signoff_top_13.rst
+   * - part 13
+     - part_route_19 (rebuilt, same DEF)
+     - completed, 67 minutes (-j 6), SIGNOFF PASS
+     - none
+     - none
+     - signoff_part_13.rst
+   * - top 14
+     - top_route_22 (rebuilt, same DEF)
+     - completed, 88 minutes (-j 5), SIGNOFF PASS
+     - none
+     - none
+     - signoff_top_14.rst
