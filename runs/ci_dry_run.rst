@@ -321,3 +321,13 @@ mutant checks pass at both levels, and the top's bench reads
 ``bench_bist_cycles`` 5,135 and catches 27 of 30 mutants (16 of 20 of
 control logic). The layout stages were not run in this dry run; their
 inputs have not changed since the dry run of section 11.
+
+13. Dry run of commit 86f08c8
+=============================
+
+``.ci/run`` ran from a fresh clone of commit 86f08c8 under /var/cache,
+with the default counts and an environment holding only ``PATH``, on
+2026-12-26 from 13:57:32 to 14:11:18 UTC, alone on the machine, and
+exited 0 with all sixteen stages passed. ``bench-top`` ended last, after
+822 s, and ``bench-part`` took 761 s; ``part-early`` took 439 s and
+``part-flow`` 279 s.
