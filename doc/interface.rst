@@ -205,8 +205,11 @@ pass.
   reset;
 - while the target partitions of the offered beat have no output credit
   (section 4.3);
-- for at most two cycles at the start of a data symbol, while a vector
-  waits for the vector grid of its partition;
+- for at most two cycles at the start of a data symbol, and for one cycle
+  two beats after an input pause inside one, while a vector waits for the
+  vector grid of its partition;
+- inside a channel pass, for one cycle two beats after a half 1 that is
+  not taken in the cycle after its half 0;
 - after the last beat of a channel pass, until every R beat of the pass
   has left the partitions (the drain rule) or a channel beat with
   ``in_first`` high is offered. A beat that waits is not accepted;

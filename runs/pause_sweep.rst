@@ -237,7 +237,35 @@ it.
 
 In both runs ``in_ready`` was low for one cycle with the beat behind a
 pause offered again, behind 3 pauses of the 12 cases on commit 2cf9435
-and behind 1 of the 4 on ae360c5. Interface section 2.3 does not list
-that case; the project's open items hold it. Before the probe printed
+and behind 1 of the 4 on ae360c5. Interface section 2.3 did not list
+that case when these runs were made (section 6). Before the probe printed
 those cycles, its first attempt failed two cases on the bench's exact
 check of the pause at the port.
+
+6. Cause of the one-cycle dips
+==============================
+
+No probe was run for this section. The cause was read from the input
+port's RTL (``rtl/qrd_in_port.sv``, hold state and ``ready_q``) on
+commit 2c2e8e6, and interface section 2.3 now lists both cases below.
+
+Inside a channel pass, a half 0 whose half 1 is not taken in the next
+cycle is parked in the hold. When the half 1 arrives, the half 0 is sent
+from the hold and the half 1 stays at the head of the input slots for
+one more cycle. The beat behind it is taken with ``ready_q`` high, so
+both slots may be full after the following edge, and ``ready_q`` falls
+for one cycle. The beat two behind the half 1 is therefore offered with
+``in_ready`` low once. A pause before a half 0 leaves the hold empty and
+gives no dip.
+
+Inside a data symbol, a pause of an odd number of cycles puts the
+vectors behind it off the 2-cycle vector grid of their partitions
+(spine, section 8.2). A vector then waits one cycle for its grid in the
+spine, which fills the input slots in the same way. This case was read
+from the spine chapter, not traced in the RTL.
+
+By reasoning, the dips the probe printed are pauses that ended in such a
+cycle, because the bench only sees the dip of a beat that follows a
+pause. No run checked that reading. The dip costs the paused pass a
+cycle, and every pass of the runs on commit 2cf9435 stayed within the
+4,230-cycle target.
